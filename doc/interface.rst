@@ -1,0 +1,197 @@
+Badlands-CTR interface
+======================
+
+This page describes what you see at the block's ports and registers. The
+arithmetic behind the data is in the design plan (doc/plan.rst).
+
+Ports
+-----
+
+====  ===================  =====  =========  =========================================
+Edge  Port                 Width  Clock      Function
+====  ===================  =====  =========  =========================================
+West  ``clk``              1                 Core clock, 120 MHz
+West  ``rst_n``            1                 Core reset, active low, asynchronous
+West  ``smp_valid``        1      clk        A sample is present
+West  ``smp_i``            12     clk        In-phase sample, two's complement
+West  ``smp_q``            12     clk        Quadrature sample, two's complement
+East  ``sym_valid``        1      clk        A symbol is present
+East  ``sym_i``            10     clk        In-phase symbol
+East  ``sym_q``            10     clk        Quadrature symbol
+East  ``sym_frame_start``  1      clk        First header symbol of a frame
+East  ``sym_header``       1      clk        Header symbol
+East  ``sym_pn``           2      clk        Header mode of the frame (0 PN420, 1 PN595, 2 PN945)
+North ``ring_clk``         1                 Ring clock, 20 MHz, asynchronous to clk
+North ``ring_rst_n``       1                 Ring reset, active low, asynchronous
+North ``ring_in_valid``    1      ring_clk   A ring frame is present
+North ``ring_in_data``     48     ring_clk   Ring frame in
+North ``ring_out_valid``   1      ring_clk   A ring frame is present
+North ``ring_out_data``    48     ring_clk   Ring frame out
+South ``scan_clk``         1                 Scan shift clock, 25 MHz
+South ``scan_en``          1                 Scan shift enable
+South ``test_mode``        1                 Test mode: both clock roots take scan_clk
+South ``scan_in``          8      scan_clk   Scan chain inputs
+South ``scan_out``         8      scan_clk   Scan chain outputs
+====  ===================  =====  =========  =========================================
+
+Every input is registered at the edge before any logic, and every output comes
+straight from a register. The sample input has no back-pressure: a sample is
+taken in every cycle in which ``smp_valid`` is high, and at most one sample may
+arrive every 6 cycles. Symbols leave at most one every 6 cycles, each for one
+cycle, with the markers valid in the same cycle as ``sym_valid``; outside that
+cycle the symbol outputs hold their last value.
+
+Symbol timing at the east port
+------------------------------
+
+Symbol j of a sent frame leaves when the symbol one frame plus 32 symbols
+younger is interpolated, so every symbol's delay is F + 32 symbols, fixed for
+the mode. It reaches ``sym_valid`` a fixed number of cycles, at most 20, after
+the input register took the sample whose strobe interpolated that younger
+symbol. Only frames
+bounded by two tracked headers, and written since the last core reset or the
+start of acquisition, are sent, so ``sym_valid`` stays low during acquisition.
+
+Ring frames
+-----------
+
+The ring moves one 48-bit frame per ``ring_clk`` cycle while ``ring_*_valid``
+is high.
+
+=====  ======  ==========================================
+Bits   Field   Meaning
+=====  ======  ==========================================
+47:46  op      0 idle, 1 write, 2 read, 3 response
+45:40  hop     Hop count; a node takes a request at zero
+39:32  addr    Register address
+31:0   data    Write data, or read data in a response
+=====  ======  ==========================================
+
+The node takes a write or read whose hop count is zero and, one ``ring_clk``
+cycle later, sends a response in its place. Every other write or read leaves
+one cycle later with its hop count decremented, and idle and response frames
+leave one cycle later unchanged. In a response, hop bit 5 is set when the
+access was refused and hop bit 4 is set when the core is in reset; the other
+hop bits are 0, and addr is the request's. A write's response carries the
+written data; a read's carries the register's value, or 0 when refused.
+
+An access is refused when its address is not in the map, when it writes a
+read-only register or reads ``APPLY``, and when it writes ``APPLY`` while an
+apply is still in flight or while the core is in reset. A refused access
+changes nothing.
+
+While the ring domain is in reset, ``ring_out_valid`` is low and every incoming
+frame is dropped.
+
+Register map
+------------
+
+Configuration registers belong to the ring domain and keep their values across
+a core reset. A write to ``APPLY`` sends all of them to the core at once.
+
+=======  ===================  ======  ================  =====================================================
+Address  Name                 Access  Reset             Fields
+=======  ===================  ======  ================  =====================================================
+0x00     ``ID``               R       0x43545201        Block identifier and revision
+0x01     ``CONTROL``          RW      0x00000000        1:0 pn_mode, 3:2 start_state (0 coarse, 1 fine,
+                                                        2 tracking), 4 restart
+0x02     ``FREQ_INIT``        RW      0x00000000        31:0 NCO frequency word after a restart
+0x03     ``STEP_INIT``        RW      0x00008000        15:0 interval step after a restart,
+                                                        31:16 interval accumulator after a restart
+0x04     ``SYMBOL_INIT``      RW      0x00000000        12:0 symbol index of the first strobe after a
+                                                        restart into the fine search or tracking
+0x05     ``TIMING_GAINS``     RW      0x00000820        7:0 timing_kp, 15:8 timing_ki
+0x06     ``CARRIER_GAINS``    RW      0x00002010        7:0 carrier_kp, 15:8 carrier_ki
+0x07     ``COARSE_THRESHOLD`` RW      0x00400000        31:0 least coarse-sweep power for a header
+0x08     ``TRACK_THRESHOLD``  RW      0x00400000        31:0 least averaged power for lock
+0x09     ``LOSS_LIMIT``       RW      0x00000004        3:0 missed headers before lock is lost (0: never)
+0x0F     ``APPLY``            W                         Any write sends the configuration to the core
+0x10     ``STATUS``           R       0x00000000        1:0 state (0 coarse, 1 fine, 2 tracking),
+                                                        2 configured, 3 core in reset, 4 apply in flight,
+                                                        11:8 missed headers, 31:16 frames sent
+0x11     ``PEAK_POWER``       R       0x00000000        31:0 last peak power (averaged in tracking)
+0x12     ``PEAK_POSITION``    R       0x00000000        15:0 last absolute peak position, 31:16 origin
+0x13     ``TIMING_ERROR``     R       0x00000000        31:0 last clamped timing error, sign-extended
+0x14     ``FREQ_WORD``        R       0x00000000        31:0 NCO frequency word in effect
+0x15     ``STEP_PHASE``       R       0x00000000        15:0 interval step in effect, 31:16 last header phase
+0x16     ``COARSE_RESULT``    R       0x00000000        15:0 best coarse position, 31:16 sweeps done
+0x17     ``ERRORS``           R       0x00000000        0 frame marker mismatch (sticky until core reset)
+=======  ===================  ======  ================  =====================================================
+
+Status registers 0x11 to 0x17 and bits 1:0, 2 and 31:8 of ``STATUS`` hold the
+last complete snapshot from the core. Bit 3 of ``STATUS`` shows the core reset
+as seen from the ring, and bit 4 shows an apply whose handshake has not ended.
+The core sends a new snapshot about every 12 ``ring_clk`` cycles.
+
+Configuration and status crossings
+----------------------------------
+
+Configuration crosses from the ring to the core as shadow registers under a
+four-phase request and acknowledge. A write to ``APPLY`` copies the
+configuration registers into the shadow registers and raises the request. The
+core loads the shadows on the request's rising edge, as seen through its
+synchronizer, and acknowledges; the ring drops the request when the
+acknowledge arrives, and the apply has ended when the acknowledge falls. A
+write to a configuration register while an apply is in flight changes the
+register but not the shadows.
+
+Status crosses back as a snapshot under a second four-phase handshake: the
+core holds a snapshot and raises its request, the ring copies the snapshot
+into its status registers on the request's rising edge and acknowledges, and
+the core takes a new snapshot once the acknowledge has fallen.
+
+Resets
+------
+
+========================  ==================================================================
+Event                     Effect
+========================  ==================================================================
+Core reset alone          The core stops at once: ``sym_valid`` falls, partial frames are cut,
+                          and the sample input is ignored until the reset ends. The core then
+                          runs on the register reset values (PN420, coarse sweep) and reports
+                          itself unconfigured until the next apply. The ring's registers keep
+                          their written values; ``STATUS`` bit 3 is set while the reset lasts,
+                          and writes to ``APPLY`` are refused. Reads return the last snapshot.
+Ring reset alone          The ring node forwards nothing and drops incoming frames. The
+                          registers return to their reset values and an apply in flight is
+                          dropped. The core keeps its last applied configuration and ignores
+                          the request until the ring reset ends.
+Both                      Both of the above.
+========================  ==================================================================
+
+Each reset passes a two-stage synchronizer. The first sample after a core reset
+is taken at the third rising ``clk`` edge after ``rst_n`` rises, and the first
+ring frame at the third rising ``ring_clk`` edge after ``ring_rst_n`` rises;
+earlier ones are ignored.
+
+Where requests meet
+-------------------
+
+=================================================  =========================================================
+Case                                               Outcome
+=================================================  =========================================================
+Ring write to a configuration register during      The register changes, the shadows sent to the core do
+an apply                                           not
+Ring read of a status register while a snapshot    The read returns the complete previous or the complete
+lands                                              new snapshot, never a mixture
+Write to ``APPLY`` while an apply is in flight     Refused
+Apply while the core is in reset                   Refused
+Frame buffer read and write                        A word is written in the strobe's cycle and read in the
+                                                   next cycle, so no macro sees both in one cycle
+Power SRAM clear, averaging and peak search        One controller runs them in that order; a clear that is
+                                                   asked for during averaging starts after it
+PN mode change against a frame in flight           In tracking the change waits for the next frame start;
+                                                   the frame being read is finished and no partial frame
+                                                   leaves. Outside tracking it takes effect at once
+=================================================  =========================================================
+
+Power states
+------------
+
+=========  =======================================================================
+State      Activity
+=========  =======================================================================
+Full load  Coarse sweep in PN420: every lane updates on every sample
+Tracking   Lanes run only across the header window
+Idle       ``smp_valid`` held low with ``clk`` running
+=========  =======================================================================

@@ -1,0 +1,408 @@
+Badlands-CTR design plan
+========================
+
+Badlands-CTR recovers carrier frequency, carrier phase and symbol timing for a
+DTMB demodulator. It takes complex baseband from the decimation filter at two
+samples per symbol and hands the channel estimator one symbol-rate stream with
+frame markers. It is one flat hard macro on IHP SG13G2, clocked at 120 MHz
+(8.333 ns), with five single-port SRAMs. This plan is the specification of the
+block: every number that the reference model, the RTL and the testbench share
+is given here once. The ports, the ring protocol and the register map are in
+the interface description (doc/interface.rst).
+
+Frame structure
+---------------
+
+A frame is a header of H symbols followed by a body of 3,780 symbols, so a
+frame holds F = H + 3780 symbols.
+
+========  =====  =====  ===========  ===================  ==============
+Mode      H      F      ``pn_mode``  Header generator      Seed
+========  =====  =====  ===========  ===================  ==============
+PN420     420    4200   0            x^8+x^6+x^5+x+1       all ones
+PN595     595    4375   1            x^10+x^3+1            all ones
+PN945     945    4725   2            x^9+x^4+1             all ones
+========  =====  =====  ===========  ===================  ==============
+
+Header chip j (j = 0 .. H-1) is bit N-1 of an N-stage shift register r that
+starts at the seed for every header. After each chip the register shifts left
+by one and takes as its new bit 0 the XOR of the bits r[t-1] for every term x^t
+of the generator with t >= 1 (x^N included). The three generators are maximal,
+with periods 255, 1023 and 511. A header symbol carries (1+j) for chip 0 and
+-(1+j) for chip 1, and every header of a stream has the same phase. Code 3 of
+``pn_mode`` is treated as PN420.
+
+Arithmetic conventions
+----------------------
+
+Every product, and every division by a power of two, is rounded to nearest
+with ties away from zero and then saturated to the stated width::
+
+    rnd(x, k) = sign(x) * floor((|x| + 2^(k-1)) / 2^k)     (k >= 1)
+    satN(x)   = min(max(x, -2^(N-1)), 2^(N-1) - 1)
+
+Where a sum of products is rounded, it is rounded once. The CORDIC's
+micro-rotations use arithmetic shifts (floor), since they are not products.
+Phases wrap: a 32-bit phase spans one turn, as does a 16-bit one.
+
+Sine and cosine come from one table of 257 quarter-wave entries
+``Q[a] = round(2047 * sin(2*pi*a/1024))`` for a = 0 .. 256 (Q[256] = 2047).
+A 32-bit phase p selects entry ``a = ((p + 2^21) >> 22) mod 1024``; with
+quadrant ``d = a >> 8`` and ``r = a mod 256``:
+
+===  ===========  ===========
+d    sin          cos
+===  ===========  ===========
+0    Q[r]         Q[256-r]
+1    Q[256-r]     -Q[r]
+2    -Q[r]        -Q[256-r]
+3    -Q[256-r]    Q[r]
+===  ===========  ===========
+
+Both values are 12-bit signed with 2047 standing for one. A rotation of a
+complex value (x, y) by the phase -p is::
+
+    x' = satW(rnd(x*cos + y*sin, 11))
+    y' = satW(rnd(y*cos - x*sin, 11))
+
+with W the width of the result.
+
+Samples and the interval accumulator
+------------------------------------
+
+Samples are numbered n = 0, 1, 2, ... in the order they are accepted, from the
+last core reset or restart. The sample count kept in hardware is n modulo
+2^16; differences of sample counts are taken modulo 2^16 as signed values.
+
+The interval accumulator ``acc`` (16 bits) steps once per sample by the
+interval step ``step`` (16 bits, 0x8000 for exactly two samples a symbol)::
+
+    sum = acc + step                 (17 bits)
+    strobe(n) = sum >= 2^16
+    mu(n)     = min(0xFFFF, 2 * (2^16 - acc))     (only when strobe(n))
+    acc       = sum mod 2^16
+
+``acc`` is the value before sample n's step. A strobe at sample n produces one
+symbol, interpolated between samples n-2 and n-1 at fraction ``mu / 2^16``
+from sample n-2.
+
+Carrier NCO and derotator (``ctr_nco``)
+---------------------------------------
+
+The NCO phase ``phi`` is 32 bits. Sample n (12-bit I and Q) is rotated by
+-phi(n) with W = 12, giving the derotated sample y(n). Then
+``phi(n+1) = phi(n) + f(n)``, where f(n) is the 32-bit frequency word in effect
+for sample n. A restart sets phi to 0.
+
+The correlator input is ``c(n) = sat8(rnd(y(n), 4))`` for I and Q.
+
+Farrow interpolator (``ctr_farrow``)
+------------------------------------
+
+For a strobe at sample n, with a = y(n-3), b = y(n-2), c = y(n-1), d = y(n)
+(I and Q alike) and f = mu(n)::
+
+    v3 = -a + 3b - 3c + d
+    v2 = 3a - 6b + 3c
+    v1 = -2a - 3b + 6c - d
+    h3 = rnd(v3 * f, 16)
+    h2 = rnd((v2 + h3) * f, 16)
+    h1 = rnd((v1 + h2) * f, 16)
+    y6 = 6b + h1
+    s  = sat10(rnd(y6 * 10923, 18))
+
+This is the cubic Lagrange interpolator in Farrow form; y6 is six times the
+interpolated 12-bit value and 10923 / 2^18 is one sixth of one quarter. The
+sample history is cleared by a core reset only. The symbol s (10-bit I and Q)
+is tagged with its symbol index, its header flag and its frame's state and
+header mode, and goes to the frame buffer.
+
+Symbols and frames
+------------------
+
+Every strobe is one symbol. The symbol index i counts strobes modulo F. The
+header flag is i < H. The strobe with i = 0 is a frame start; its sample
+number and mu are latched as the frame reference ``nref`` and ``muref``.
+
+Each state change, each new loop word and each deferred restart takes effect
+after the sample that carries a frame-start strobe, so the words f and step in
+effect for sample n change only for samples after a frame start.
+
+Header correlator (``ctr_corr``)
+--------------------------------
+
+Lane k (k = 0 .. LANES-1) correlates 2H consecutive correlator inputs starting
+at sample s0 + k, against the header with each chip held for two samples::
+
+    A_I = sum over j = 0 .. 2H-1 of  g(j) * (cI(s0+k+j) + cQ(s0+k+j))
+    A_Q = sum over j = 0 .. 2H-1 of  g(j) * (cQ(s0+k+j) - cI(s0+k+j))
+    g(j) = +1 for chip (j >> 1) = 0, and -1 for chip 1
+
+A_I and A_Q are 20-bit signed; this is the correlation with the conjugate of
+(1+j) times the chip. The window's power is::
+
+    P = rnd(A_I, 4)^2 + rnd(A_Q, 4)^2        (32 bits unsigned)
+
+A PN chip shift register runs along the lanes one sample per lane, so lane k
+sees exactly what lane 0 saw k samples earlier. The results leave through a
+shift chain, one lane every two cycles, into the single squarer and the power
+SRAM's read-modify-write.
+
+Positions
+~~~~~~~~~
+
+In the coarse sweep a window's position is ``q = (sample count since the sweep
+started) mod 2F`` at its first sample. In the fine search and in tracking a
+window's position is counted from the frame reference of the frame in which
+the window's header lies::
+
+    u = s - nref(m) + 258
+
+where s is the window's first sample. The header's first symbol lies at
+u = 255.5 + muref / 2^16 when the timing is right, so a locked peak sits at
+position 256.
+
+Coarse sweep
+~~~~~~~~~~~~
+
+A sweep frame is 2F samples. In each sweep frame, lane 0 starts windows back to
+back at q = base + j*2H for j = 0 .. J-1, with J = floor(F/H) (10, 7 and 5).
+``base`` is 0 in the first sweep frame and steps by LANES in each following
+one. The sweep lasts K = ceil((2F - (J-1)*2H) / LANES) sweep frames, which is
+ceil(2H/LANES) for PN420 and PN945 and ceil(1610/LANES) for PN595, and covers
+every position of the frame once. Each window's position is
+``(base + k + j*2H) mod 2F``.
+
+The sweep keeps the largest P and its position (the first one wins a tie). The
+result is final at the sample where q reaches
+``qdone = J*2H - 2F + K*LANES + 64`` in the frame after the last sweep frame.
+If the best power is below ``coarse_threshold`` a new sweep starts with the
+next sample (q = 0, base = 0). Otherwise the frame counter is aligned: the
+first strobe at or after the next sample whose q equals
+``(qbest + 2) mod 2F`` becomes symbol 0, and the fine search begins with its
+frame. The lanes rest between the sweep and the fine search. In PN420, every
+lane updates on every sample during the sweep.
+
+Fine search
+~~~~~~~~~~~
+
+The fine search lasts M = ceil(512/LANES) frames after the aligned frame. In
+fine frame m (m = 1 .. M) lane 0 starts at::
+
+    s0 = nref(m-1) + 2F + base(m) - 258,    base(m) = min((m-1)*LANES, 512-LANES)
+
+so lane k covers position u = base(m) + k when the previous frame held exactly
+2F samples, and one position more or less otherwise. The power SRAM holds one
+32-bit average per position u = 0 .. 511, at address u; a window whose u is
+outside 0 .. 511 is dropped. Each window updates its entry by::
+
+    avg' = avg + rnd(P - avg, 2)
+
+The power SRAM is cleared after a core reset and on entry to the fine search.
+After the averaging of frame M, the controller reads all 512 entries and takes
+the largest (the first wins a tie) as the fine peak p. If its average is below
+``track_threshold`` the coarse sweep starts after the next frame start;
+otherwise tracking starts with the next frame, with the window origin
+``o = p - 256``.
+
+Tracking
+~~~~~~~~
+
+In tracking frame m lane 0 starts at::
+
+    s0 = nref(m-1) + 2F + (256 - LANES/2 + o(m)) - 258
+
+Lane k covers absolute position u(k) = s0 + k - nref(m) + 258 and relative
+position r(k) = u(k) - o(m), which lies within 256 - LANES/2 - 1 ..
+256 + LANES/2. Averages are kept by relative position at address r. When the
+origin moved by D = o(m) - o(m-1) (one of -1, 0, +1), lane k reads its old
+average from address r(k) + D and writes the new one at r(k), so every
+average stays with its absolute position. The reads run one lane ahead of the
+writes, so no entry is written before it is read. In the first tracking frame
+after the fine search or a restart, no average is read and ``avg' = P``.
+
+The peak is the lane with the largest new average (the first wins a tie), at
+relative position rp with power P0 and neighbours' new averages Pm (lane
+kp-1) and Pp (lane kp+1). Its refinement, in 1/256 of a sample, is::
+
+    num = Pp - Pm
+    den = 2 * (2*P0 - Pp - Pm)
+    delta = sign(num) * min(128, floor(|num| * 256 / den))
+
+and delta = 0 when the peak lane is the first or the last, or when den is 0.
+The peak lane's own complex result (A_I, A_Q) of this frame goes to loop
+control. After the frame the origin moves: ``o(m+1) = o(m) + 1`` if
+``256*rp + delta >= 257*256``, ``o(m) - 1`` if ``256*rp + delta <= 255*256``,
+and stays otherwise.
+
+Lock is lost when the peak's average stays below ``track_threshold`` in
+``loss_limit`` consecutive frames (never, if ``loss_limit`` is 0). The coarse
+sweep then starts after the next frame start.
+
+The lanes run only across the header window in tracking, and their clocks
+stop in between.
+
+Loop control (``ctr_loop``)
+---------------------------
+
+Loop control owns the interval accumulator, the sample and symbol counts, the
+frame reference, the acquisition and tracking state and both loop filters.
+Each tracking frame m yields:
+
+Timing error, in 1/65536 of a sample, from the absolute peak position
+up = rp + o(m)::
+
+    e  = (up - 256) * 65536 + 256 * delta + 32768 - muref(m)
+    ec = max(-131071, min(131071, e))
+
+Header phase, 16 bits, from the peak lane's (A_I, A_Q) by CORDIC vectoring
+(below).
+
+Timing filter. ``tint`` is 24 bits signed with 8 fraction bits of the step::
+
+    tint = tint - rnd(ec * timing_ki, 12)
+    step = sat16u(rnd(tint, 8) - rnd(ec * timing_kp, 20))
+
+Carrier filter, from the second tracked header on, with the wrapped 16-bit
+difference ``d = theta(m) - theta(m-1)``::
+
+    cint = cint + rnd(d * carrier_ki, 4)          (32 bits, wraps)
+    f    = cint + rnd(d * carrier_kp, 4)          (32 bits, wraps)
+
+``sat16u`` saturates to 0 .. 65535. Both new words take effect after the next
+frame start. A restart loads ``step = step_init``, ``tint = step_init * 256``,
+``f = cint = freq_init``, ``acc = acc_init`` and phi = 0.
+
+Body slope, for the phase tracker, from the same d::
+
+    slope = rnd(d * RF, 12),    RF = 63913 (PN420), 61356 (PN595), 56811 (PN945)
+
+RF is round(2^28 / F), so the slope is the phase change per symbol in 32-bit
+phase units.
+
+CORDIC vectoring. With X = A_I and Y = A_Q widened to 24 bits, z = 0: if X < 0
+then X = -X, Y = -Y and z = 0x8000. Then for i = 0 .. 15::
+
+    if Y >= 0:  X, Y, z = X + (Y >> i), Y - (X >> i), z + T[i]
+    else:       X, Y, z = X - (Y >> i), Y + (X >> i), z - T[i]
+
+with T[i] = round(65536 * atan(2^-i) / (2*pi)) and z taken modulo 2^16. The
+header phase theta is z.
+
+Phase tracker (``ctr_track``)
+-----------------------------
+
+The tracker writes every symbol into the frame buffer and reads each symbol
+back when the symbol one frame plus 32 symbols younger is written. Symbol w
+(counted from the last core reset, modulo 6,144) goes to word w div 3, slot
+w mod 3, of the 2,048-word buffer: macro ``(w div 3) >> 9``, row
+``(w div 3) mod 512``. A slot holds I (bits 9:0), Q (19:10) and the header
+flag (20); slots 0, 1 and 2 sit at bits 20:0, 41:21 and 62:42, and bit 63
+marks the word that holds a frame's first symbol. A word is written in the
+cycle of the strobe that completes it, and a read takes the cycle after.
+
+Frame m is sent east when its header was processed in tracking and the frame
+after it also starts in tracking, so the next header's phase will be known.
+Its symbols leave one per strobe, symbol j when symbol ``w0(m) + F + 32 + j``
+is written (w0 is the buffer position of the frame's first symbol). Header
+symbols are rotated by ``theta(m) * 2^16``; body symbol j (j >= H) by::
+
+    phase(j) = theta(m) * 2^16 + slope(m) * (j - floor(H/2))     (32 bits)
+
+where slope(m) comes from theta(m+1) - theta(m). Both use the rotation above
+with W = 10. ``sym_frame_start`` marks j = 0, ``sym_header`` marks j < H and
+``sym_pn`` carries the frame's header mode.
+
+Restart and mode change
+-----------------------
+
+An apply through the ring with the ``restart`` bit set, or with a new
+``pn_mode``, restarts acquisition. In tracking it waits for the next frame
+start; the frame that starts there and the frame before it are not sent, and
+the frame being read finishes. In any other state it takes effect at once, so
+apply it while the input is idle where the sample alignment matters. After a
+restart the core starts in ``start_state``: the coarse sweep; the fine search,
+with the first strobe taking symbol index ``symbol_init``; or tracking, with
+the same alignment and o = 0. An apply without a restart changes only the
+gains, thresholds and ``loss_limit``, at once.
+
+Rates and latency
+-----------------
+
+At most one sample arrives every 6 cycles, and every unit accepts one every 6
+cycles with a fixed latency. Two strobes can fall on consecutive samples when
+the step is above 0x8000, so the buffer, the tracker and the east path accept
+a symbol every 6 cycles.
+
+================================================  ===================
+Step (tracking, 32 lanes)                         Cycles
+================================================  ===================
+Last lane finishes (half the lanes after the      96
+header, 6 cycles a sample)
+Unload, square and average 32 positions           70
+(one lane every two cycles)
+Peak, neighbours and refinement divider           20
+CORDIC vectoring and phase difference             20
+Body slope (constant multiply)                    4
+Total, against 384 (32 symbols)                   210
+================================================  ===================
+
+At 48 lanes the same steps take about 290 cycles. A buffer read reaches the
+east port within 9 cycles: SRAM read, capture register, symbol select,
+rotation (two stages), round and saturate, output register.
+
+Pipeline and unit interfaces
+----------------------------
+
+All units run on the core clock below the test clock mux, with the
+synchronized core reset, and each unit gates its own clock. Samples arrive at
+least 6 cycles apart, and every per-sample output below holds its value until
+the next sample's, so a unit with less than 6 cycles of latency can take a
+neighbour's per-sample output at any time before then.
+
+The input register (cycle t0) holds ``in_valid`` for one cycle and ``in_i``,
+``in_q`` until the next sample.
+
+=============  ======================================  ====================================================
+From, to       Signals                                 Timing
+=============  ======================================  ====================================================
+top, nco,      ``in_valid``, ``in_i[11:0]``,           t0
+loop           ``in_q[11:0]``
+loop, nco      ``freq_word[31:0]``, ``nco_restart``    f(n) on the cycle of sample n's ``in_valid``
+loop, farrow   ``smp_strobe``, ``smp_mu[15:0]``,       From t0+1 until the next sample's
+               ``sym_index[12:0]``, ``sym_header``,
+               ``sym_frame_start``, ``frame_tracking``,
+               ``frame_pn[1:0]``
+nco, farrow,   ``nco_valid``, ``nco_i[11:0]``,         ``nco_valid`` pulses at t0+4 (fixed)
+corr           ``nco_q[11:0]``
+farrow, track  ``fsym_valid``, ``fsym_i[9:0]``,        ``fsym_valid`` pulses at t0+10 (fixed), only for
+               ``fsym_q[9:0]``, ``fsym_index[12:0]``,  strobes
+               ``fsym_header``, ``fsym_frame_start``,
+               ``fsym_tracking``, ``fsym_pn[1:0]``
+loop, track    ``hdr_valid``, ``hdr_phase[15:0]``,     ``hdr_valid`` pulses once per tracked header; the
+               ``hdr_slope[20:0]``,                    slope belongs to the frame before that header and
+               ``hdr_slope_valid``,                    is valid when that frame's header was tracked too
+               ``track_restart``
+track, loop    ``frames_sent[15:0]``, ``marker_error``  Held
+ring, core     ``cfg_load`` and the configuration      ``cfg_load`` pulses in the core domain; the fields
+               fields                                  hold from then until the next load
+core, ring     Status fields                           Held registers, sampled for each snapshot
+=============  ======================================  ====================================================
+
+``frame_tracking`` is 1 for every symbol of a frame that starts in tracking,
+and ``frame_pn`` gives the frame's header mode. The tracker's east-port path
+takes at most 9 cycles from the buffer read, so a symbol leaves at most
+t0 + 10 + 1 + 9 = t0 + 20 after the sample whose strobe triggered its read.
+
+The configuration fields in the core domain are ``cfg_pn_mode[1:0]``,
+``cfg_start_state[1:0]``, ``cfg_restart``, ``cfg_freq_init[31:0]``,
+``cfg_step_init[15:0]``, ``cfg_acc_init[15:0]``, ``cfg_symbol_init[12:0]``,
+``cfg_timing_kp[7:0]``, ``cfg_timing_ki[7:0]``, ``cfg_carrier_kp[7:0]``,
+``cfg_carrier_ki[7:0]``, ``cfg_coarse_threshold[31:0]``,
+``cfg_track_threshold[31:0]`` and ``cfg_loss_limit[3:0]``; after a core reset
+they hold the register reset values until the first load. The status fields
+are ``st_state[1:0]``, ``st_configured``, ``st_missed[3:0]``,
+``st_frames_sent[15:0]``, ``st_peak_power[31:0]``, ``st_peak_position[15:0]``,
+``st_origin[15:0]``, ``st_timing_error[31:0]``, ``st_freq_word[31:0]``,
+``st_step[15:0]``, ``st_header_phase[15:0]``, ``st_coarse_position[15:0]``,
+``st_sweeps[15:0]`` and ``st_errors[7:0]``, in the registers' formats.
