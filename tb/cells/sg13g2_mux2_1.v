@@ -1,0 +1,12 @@
+// Behavioural model of the kit's two-input mux, for the project's own simulations
+`timescale 1ns/1ps
+module sg13g2_mux2_1 (
+  input  wire A0,
+  input  wire A1,
+  input  wire S,
+  output wire X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
