@@ -406,3 +406,27 @@ are ``st_state[1:0]``, ``st_configured``, ``st_missed[3:0]``,
 ``st_origin[15:0]``, ``st_timing_error[31:0]``, ``st_freq_word[31:0]``,
 ``st_step[15:0]``, ``st_header_phase[15:0]``, ``st_coarse_position[15:0]``,
 ``st_sweeps[15:0]`` and ``st_errors[7:0]``, in the registers' formats.
+
+Between loop control and the correlator:
+
+===================  ==========================================  =============================================
+From, to             Signals                                     Meaning
+===================  ==========================================  =============================================
+loop, corr           ``smp_count[15:0]``, ``win_start``,         Per-sample record: this sample is lane 0's
+                     ``win_mode[1:0]``, ``win_pn[1:0]``,         first sample of a window generation; mode 0
+                     ``win_pos[13:0]``, ``win_origin[15:0]``,    coarse, 1 fine, 2 tracking, 3 first tracking
+                     ``win_delta[1:0]``                          frame; q of lane 0 in the sweep; o(m) and D
+loop, corr           ``frame_ref[15:0]``                         nref of the latest frame start, held
+loop, corr           ``corr_clear``, ``scan_start``,             Pulses: clear the power SRAM; read all 512
+                     ``lanes_abort``                             entries for the fine peak; stop every window
+corr, loop           ``gen_valid``, ``gen_power[31:0]``,         Coarse: the best window of a generation
+                     ``gen_pos[13:0]``                           (first in lane order on a tie)
+corr, loop           ``avg_valid``                               Fine: the frame's averaging has ended
+corr, loop           ``scan_valid``, ``scan_pos[8:0]``,          Fine peak over the 512 entries
+                     ``scan_power[31:0]``
+corr, loop           ``peak_valid``, ``peak_rel[9:0]``,          Tracking: rp, P0, Pm, Pp, peak at the first
+                     ``peak_power[31:0]``, ``peak_prev[31:0]``,  or last lane, and the peak lane's complex
+                     ``peak_next[31:0]``, ``peak_edge``,         result
+                     ``peak_ai[19:0]``, ``peak_aq[19:0]``
+corr, loop           ``clear_busy``                              The clear has not ended
+===================  ==========================================  =============================================
