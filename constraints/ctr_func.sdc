@@ -49,7 +49,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Scan outputs
-# The chains' last flops drive scan_out, which carries no functional data and
-# is strobed only in shift mode, where its budget is checked.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports on clk
+# The scan ports carry no functional data in this mode, but the flops' scan
+# inputs keep their timing checks. Time them against clk with the west and
+# east budgets, so that every endpoint stays constrained; their own budgets
+# hold in shift mode. The ring domain's chain crosses to clk here and falls
+# under the crossing bounds above.
+set_input_delay {*}$core -max 3.3 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 3.8 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
