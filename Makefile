@@ -1,0 +1,105 @@
+# Badlands-CTR build
+
+BLOCK ?= ctr
+TOP := ctr_top
+LANES ?= 32
+PARAMETERS := LANES $(LANES)
+PARAMETER_FLAGS := LANES=$(LANES)
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+RTL_FILES ?= $(sort $(shell git ls-files 'rtl/*.sv'))
+FLOW_SDC := constraints/ctr_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+BUILD_DIR ?= build/$(BLOCK)
+SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
+
+include tools/tools.mk
+
+LIB_SCRIPTS := flow/lib/common.tcl flow/lib/reports.tcl
+BLOCK_SETUP := flow/$(BLOCK)/setup.tcl
+
+.PHONY: all synth floorplan pdn place cts route finish eco ci-place check-place equiv early clean FORCE
+all: place
+
+# Hash each stage's inputs by content
+# A stage reruns only when the hash of its inputs changes, so touching a file
+# without changing it, or rebuilding an earlier stage to the same result, costs
+# nothing.
+define hash_inputs
+@mkdir -p $(@D)
+@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.hash=) changed"; fi
+endef
+
+# Synthesis
+$(BUILD_DIR)/synth.hash: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) FORCE
+	$(call hash_inputs,$(TOP) $(PARAMETERS))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
+	@mkdir -p $(BUILD_DIR)/reports
+	$(call synthesize,$@.tmp,$(BUILD_DIR)/stages,$(BUILD_DIR)/reports) > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; exit 1)
+	mv $@.tmp $@
+	@grep -E "^(cells|registers|area|worst slack)" $(BUILD_DIR)/synth.log
+
+synth: $(BUILD_DIR)/synth.v
+
+# Layout stages
+$(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/$(BLOCK)/floorplan.tcl $(BLOCK_SETUP) $(LIB_SCRIPTS) $(SDC_FILES) FORCE
+	$(call hash_inputs,floorplan)
+
+$(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/floorplan.odb flow/lib/pdn.tcl $(BLOCK_SETUP) $(LIB_SCRIPTS) FORCE
+	$(call hash_inputs,pdn)
+
+$(BUILD_DIR)/place.hash: $(BUILD_DIR)/pdn.odb flow/lib/place.tcl flow/lib/scan_stitch.tcl $(BLOCK_SETUP) $(LIB_SCRIPTS) $(SDC_FILES) FORCE
+	$(call hash_inputs,place)
+
+$(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.odb flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl $(BLOCK_SETUP) $(LIB_SCRIPTS) $(SDC_FILES) FORCE
+	$(call hash_inputs,cts)
+
+$(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb flow/lib/route.tcl $(BLOCK_SETUP) $(LIB_SCRIPTS) $(SDC_FILES) FORCE
+	$(call hash_inputs,route)
+
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/route.odb flow/lib/finish.tcl $(BLOCK_SETUP) $(LIB_SCRIPTS) $(SDC_FILES) FORCE
+	$(call hash_inputs,finish)
+
+$(BUILD_DIR)/eco.hash: $(BUILD_DIR)/finish.odb flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl $(BLOCK_SETUP) $(LIB_SCRIPTS) $(SDC_FILES) FORCE
+	$(call hash_inputs,eco)
+
+$(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.hash
+	$(call layout,flow/lib/$*.tcl) > $(BUILD_DIR)/$*.log 2>&1 || (tail -20 $(BUILD_DIR)/$*.log; exit 1)
+	@grep -E "^(floorplan|scan|report|stage):" $(BUILD_DIR)/$*.log || true
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/finish.odb
+eco: $(BUILD_DIR)/eco.odb
+
+# Flow through placement, held to its gates
+$(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb flow/lib/checks.tcl scripts/check_floorplan.py $(SDC_FILES)
+	for mode in func shift; do \
+		CHECK_MODE=$$mode $(call layout,flow/lib/checks.tcl) > $(BUILD_DIR)/checks_$$mode.log 2>&1; status=$$?; \
+		grep -E "^check" $(BUILD_DIR)/checks_$$mode.log; \
+		if [ $$status -ne 0 ]; then tail -5 $(BUILD_DIR)/checks_$$mode.log; exit 1; fi; \
+	done
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --setup $(BLOCK_SETUP) --floorplan flow/$(BLOCK)/floorplan.tcl
+	touch $@
+
+check-place: $(BUILD_DIR)/place.checked
+ci-place: check-place equiv
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD_DIR)/place_equiv.v: $(BUILD_DIR)/place.odb flow/lib/netlist.tcl
+	$(call layout,flow/lib/netlist.tcl) > $(BUILD_DIR)/netlist.log 2>&1 || (tail -20 $(BUILD_DIR)/netlist.log; exit 1)
+
+equiv: $(BUILD_DIR)/place_equiv.v
+	$(call equivalence,$<,$(BUILD_DIR)/stages,$(BUILD_DIR)/equiv)
+
+# Early sign-off on the placed layout
+early: $(BUILD_DIR)/place.odb
+	cp $(BUILD_DIR)/place.def $(BUILD_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def
+
+clean:
+	rm -rf $(BUILD_DIR)

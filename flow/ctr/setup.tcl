@@ -1,0 +1,75 @@
+# Badlands-CTR block settings
+
+set top ctr_top
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Libraries
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set corners {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Constraints by mode
+set mode_sdc {
+    func constraints/ctr_func.sdc
+    shift constraints/ctr_shift.sdc
+}
+
+# Cells that layout leaves alone
+set dont_use {
+    sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+    sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16
+}
+
+# Routing layers
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Tracks on the cells' grid
+# The kit's own tracks miss the cells' 0.48 um site grid, which slows the
+# router, so every routing layer takes 0.48 um across and 0.42 um along rows.
+set tracks {
+    Metal1 {0.0 0.48 0.0 0.42}
+    Metal2 {0.0 0.48 0.0 0.42}
+    Metal3 {0.0 0.48 0.0 0.42}
+    Metal4 {0.0 0.48 0.0 0.42}
+    Metal5 {0.0 0.48 0.0 0.42}
+    TopMetal1 {1.46 2.28 1.46 2.28}
+}
+
+# Scan flops and chains
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains 8
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_domains {clk ring_clk}
+
+# Grid
+set followpin_width 0.44
+set m5_width 2.0
+set m5_pitch 60.48
+set m5_offset 17.01
+set tm1_width 4.0
+set tm1_pitch 100.8
+set tm1_offset 25.2
+set sram_m5_width 2.0
+set sram_m5_pitch 20.0
+set sram_m5_offset 5.0
+
+# Placement
+set place_density 0.62
+set max_displacement {200 100}
+
+# Hold margin at the fast corner
+set hold_margin 0.1

@@ -1,0 +1,19 @@
+# Finishing stage
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+load_stage route {slow fast}
+source flow/lib/reports.tcl
+
+# Fill the rows
+# Decap cells break Metal1 spacing next to routed wires, so only fill cells go in.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement -verbose
+
+# Extract and time
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage finish
+
+save_stage finish 1
+write_verilog $build/finish.v

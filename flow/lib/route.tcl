@@ -1,0 +1,28 @@
+# Routing stage
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+load_stage cts {slow fast}
+source flow/lib/reports.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route globally
+# Crowding Metal2 slows the router most, so it takes the largest cut.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $max_displacement
+global_route -start_incremental
+global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 30
+
+# Route in detail
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+check_antennas
+
+report_stage route
+save_stage route
