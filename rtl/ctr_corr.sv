@@ -1,0 +1,292 @@
+// Header correlator
+module ctr_corr #(
+  parameter int LANES = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        nco_valid,
+  input  logic [11:0] nco_i,
+  input  logic [11:0] nco_q,
+  input  logic [15:0] smp_count,
+  input  logic        win_start,
+  input  logic [1:0]  win_mode,
+  input  logic [1:0]  win_pn,
+  input  logic [13:0] win_pos,
+  input  logic [15:0] win_origin,
+  input  logic [1:0]  win_delta,
+  input  logic [15:0] frame_ref,
+  input  logic        corr_clear,
+  input  logic        scan_start,
+  input  logic        lanes_abort,
+  output logic        gen_valid,
+  output logic [31:0] gen_power,
+  output logic [13:0] gen_pos,
+  output logic        avg_valid,
+  output logic        scan_valid,
+  output logic [8:0]  scan_pos,
+  output logic [31:0] scan_power,
+  output logic        peak_valid,
+  output logic [9:0]  peak_rel,
+  output logic [31:0] peak_power,
+  output logic [31:0] peak_prev,
+  output logic [31:0] peak_next,
+  output logic        peak_edge,
+  output logic [19:0] peak_ai,
+  output logic [19:0] peak_aq,
+  output logic        clear_busy
+);
+
+  logic unit_clk;
+  logic input_clk;
+  logic chain_clk;
+  logic record_clk;
+  logic generation_clk;
+
+  logic        unit_enable;
+  logic        generation_busy;
+  logic        power_busy;
+  logic        sample;
+  logic        step;
+  logic        step_q;
+  logic        running;
+  logic        generation_done;
+  logic        shift;
+
+  logic signed [12:0] rounded_i;
+  logic signed [12:0] rounded_q;
+  logic signed [8:0]  scaled_i;
+  logic signed [8:0]  scaled_q;
+  logic signed [7:0]  corr_i;
+  logic signed [7:0]  corr_q;
+  logic [8:0]         sum;
+  logic [8:0]         diff;
+
+  logic [LANES:0]   active;
+  logic [LANES:0]   first;
+  logic [LANES:0]   last;
+  logic [LANES:0]   chip;
+  logic [19:0]      result_i [LANES+1];
+  logic [19:0]      result_q [LANES+1];
+
+  logic [1:0]  start_mode;
+  logic [1:0]  start_pn;
+  logic [15:0] start_sample;
+  logic [13:0] start_position;
+  logic [15:0] start_origin;
+  logic [1:0]  start_delta;
+  logic [1:0]  generation_mode;
+  logic [1:0]  generation_pn;
+  logic [15:0] generation_sample;
+  logic [13:0] generation_position;
+  logic [15:0] generation_origin;
+  logic [1:0]  generation_delta;
+
+  logic [31:0] best_power;
+  logic [13:0] best_position;
+
+  // Stop the unit clock while no window runs and the power stage rests
+  assign generation_busy = running | (|active);
+  assign unit_enable = (nco_valid & (win_start | generation_busy)) | step_q | lanes_abort
+                     | corr_clear | scan_start | power_busy;
+
+  ctr_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // Take a sample while some lane needs it
+  assign sample = nco_valid & (win_start | generation_busy) & ~lanes_abort;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_q <= 1'b0;
+    end else begin
+      step_q <= sample;
+    end
+  end
+
+  assign step = step_q & ~lanes_abort;
+
+  // Round the sample to 8 bits
+  assign rounded_i = 13'(signed'(nco_i)) + (nco_i[11] ? 13'sd7 : 13'sd8);
+  assign rounded_q = 13'(signed'(nco_q)) + (nco_q[11] ? 13'sd7 : 13'sd8);
+  assign scaled_i = rounded_i[12:4];
+  assign scaled_q = rounded_q[12:4];
+  assign corr_i = (scaled_i > 9'sd127) ? 8'sd127 : scaled_i[7:0];
+  assign corr_q = (scaled_q > 9'sd127) ? 8'sd127 : scaled_q[7:0];
+
+  ctr_clock_gate u_input_gate (
+    .clk         (unit_clk),
+    .enable      (sample | lanes_abort),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  // Broadcast the two correlation terms to every lane
+  always_ff @(posedge input_clk) begin
+    sum <= 9'(corr_i) + 9'(corr_q);
+    diff <= 9'(corr_q) - 9'(corr_i);
+  end
+
+  ctr_pn_gen u_pn_gen (
+    .clk     (input_clk),
+    .rst_n   (rst_n),
+    .sample  (sample),
+    .abort   (lanes_abort),
+    .start   (win_start),
+    .pn      (win_pn),
+    .active  (active[0]),
+    .first   (first[0]),
+    .last    (last[0]),
+    .chip    (chip[0]),
+    .running (running)
+  );
+
+  // Keep the record of the generation that lane 0 runs
+  ctr_clock_gate u_record_gate (
+    .clk         (unit_clk),
+    .enable      (nco_valid & win_start & ~lanes_abort),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_mode <= 2'd0;
+      start_pn <= 2'd0;
+      start_sample <= 16'd0;
+      start_position <= 14'd0;
+      start_origin <= 16'd0;
+      start_delta <= 2'd0;
+    end else begin
+      start_mode <= win_mode;
+      start_pn <= win_pn;
+      start_sample <= smp_count;
+      start_position <= win_pos;
+      start_origin <= win_origin;
+      start_delta <= win_delta;
+    end
+  end
+
+  // Hand the record on when lane 0 ends its window
+  // In the coarse sweep lane 0 starts the next generation while the other lanes
+  // still finish this one, so the unload works from this copy.
+  ctr_clock_gate u_generation_gate (
+    .clk         (unit_clk),
+    .enable      (step & last[0]),
+    .test_enable (scan_en),
+    .gated_clk   (generation_clk)
+  );
+
+  always_ff @(posedge generation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generation_mode <= 2'd0;
+      generation_pn <= 2'd0;
+      generation_sample <= 16'd0;
+      generation_position <= 14'd0;
+      generation_origin <= 16'd0;
+      generation_delta <= 2'd0;
+    end else begin
+      generation_mode <= start_mode;
+      generation_pn <= start_pn;
+      generation_sample <= start_sample;
+      generation_position <= start_position;
+      generation_origin <= start_origin;
+      generation_delta <= start_delta;
+    end
+  end
+
+  // Run the lanes, each one sample behind the one before
+  // Token k enters lane k; lane 0 passes the generator's tokens through.
+  ctr_clock_gate u_chain_gate (
+    .clk         (unit_clk),
+    .enable      (step | lanes_abort),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  assign result_i[LANES] = 20'd0;
+  assign result_q[LANES] = 20'd0;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    ctr_corr_lane #(
+      .INDEX (k)
+    ) u_lane (
+      .clk       (unit_clk),
+      .chain_clk (chain_clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .step      (step),
+      .abort     (lanes_abort),
+      .shift     (shift),
+      .active_in (active[k]),
+      .first_in  (first[k]),
+      .last_in   (last[k]),
+      .chip_in   (chip[k]),
+      .active    (active[k+1]),
+      .first     (first[k+1]),
+      .last      (last[k+1]),
+      .chip      (chip[k+1]),
+      .sum       (sum),
+      .diff      (diff),
+      .chain_i   (result_i[k+1]),
+      .chain_q   (result_q[k+1]),
+      .result_i  (result_i[k]),
+      .result_q  (result_q[k])
+    );
+  end
+
+  assign generation_done = step & last[LANES];
+
+  // Square, average and search the lane results
+  ctr_power_ctrl #(
+    .LANES (LANES)
+  ) u_power (
+    .clk                 (unit_clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .generation_done     (generation_done),
+    .abort               (lanes_abort),
+    .clear_request       (corr_clear),
+    .scan_request        (scan_start),
+    .generation_mode     (generation_mode),
+    .generation_pn       (generation_pn),
+    .generation_sample   (generation_sample),
+    .generation_position (generation_position),
+    .generation_origin   (generation_origin),
+    .generation_delta    (generation_delta),
+    .frame_ref           (frame_ref),
+    .head_i              (result_i[0]),
+    .head_q              (result_q[0]),
+    .shift               (shift),
+    .busy                (power_busy),
+    .gen_valid           (gen_valid),
+    .avg_valid           (avg_valid),
+    .scan_valid          (scan_valid),
+    .peak_valid          (peak_valid),
+    .clear_busy          (clear_busy),
+    .best_power          (best_power),
+    .best_position       (best_position),
+    .best_prev           (peak_prev),
+    .best_next           (peak_next),
+    .best_edge           (peak_edge),
+    .best_ai             (peak_ai),
+    .best_aq             (peak_aq)
+  );
+
+  // Share the search registers between the three reports
+  assign gen_power = best_power;
+  assign gen_pos = best_position;
+  assign scan_power = best_power;
+  assign scan_pos = best_position[8:0];
+  assign peak_power = best_power;
+  assign peak_rel = best_position[9:0];
+
+  a_lane_count : assert property (@(posedge clk) LANES >= 24 && LANES <= 48);
+
+endmodule

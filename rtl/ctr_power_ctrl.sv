@@ -1,0 +1,456 @@
+// Correlator power stage and power SRAM controller
+module ctr_power_ctrl #(
+  parameter int LANES = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        generation_done,
+  input  logic        abort,
+  input  logic        clear_request,
+  input  logic        scan_request,
+  input  logic [1:0]  generation_mode,
+  input  logic [1:0]  generation_pn,
+  input  logic [15:0] generation_sample,
+  input  logic [13:0] generation_position,
+  input  logic [15:0] generation_origin,
+  input  logic [1:0]  generation_delta,
+  input  logic [15:0] frame_ref,
+  input  logic [19:0] head_i,
+  input  logic [19:0] head_q,
+  output logic        shift,
+  output logic        busy,
+  output logic        gen_valid,
+  output logic        avg_valid,
+  output logic        scan_valid,
+  output logic        peak_valid,
+  output logic        clear_busy,
+  output logic [31:0] best_power,
+  output logic [13:0] best_position,
+  output logic [31:0] best_prev,
+  output logic [31:0] best_next,
+  output logic        best_edge,
+  output logic [19:0] best_ai,
+  output logic [19:0] best_aq
+);
+
+  localparam int LAST_FEED = 2 * LANES - 1;
+  localparam int LAST_CYCLE = 2 * LANES + 3;
+  localparam int SCAN_END = 515;
+  localparam int CLEAR_END = 512;
+
+  typedef enum logic [1:0] {
+    IDLE = 2'd0,
+    CLEAR = 2'd1,
+    UNLOAD = 2'd2,
+    SCAN = 2'd3
+  } state_t;
+
+  state_t      state;
+  logic [9:0]  count;
+  logic        clear_pending;
+  logic        scan_pending;
+  logic        unload_pending;
+  logic [1:0]  mode;
+  logic [1:0]  pn;
+  logic        read_command;
+  logic        write_command;
+  logic [8:0]  address;
+  logic [31:0] value;
+  logic [13:0] value_position;
+  logic [15:0] read_position;
+  logic [15:0] write_position;
+  logic [31:0] prev_value;
+  logic        need_next;
+  logic [19:0] tail_i [2];
+  logic [19:0] tail_q [2];
+  logic [31:0] power;
+  logic [31:0] stored;
+
+  logic        idle;
+  logic        start_clear;
+  logic        start_unload;
+  logic        start_scan;
+  logic        coarse;
+  logic        fine;
+  logic        tracking;
+  logic        odd;
+  logic        unload_read;
+  logic        unload_write;
+  logic        unload_compare;
+  logic        unload_end;
+  logic        scan_read;
+  logic        scan_value;
+  logic        scan_compare;
+  logic        scan_end;
+  logic        clear_write;
+  logic        clear_end;
+  logic        read_ok;
+  logic        write_ok;
+  logic        compare;
+  logic        first_compare;
+  logic        better;
+  logic        value_load;
+  logic        address_load;
+  logic        position_load;
+  logic        tail_shift;
+  logic [31:0] value_next;
+  logic [13:0] value_position_next;
+  logic [15:0] offset;
+  logic [15:0] origin_used;
+  logic [15:0] delta_used;
+  logic [15:0] write_base;
+  logic [15:0] read_base;
+  logic [15:0] write_step;
+  logic [13:0] double_frame;
+  logic        below;
+  logic [33:0] weighted;
+  logic [31:0] average;
+
+  logic square_clk;
+  logic tail_clk;
+  logic value_clk;
+  logic address_clk;
+  logic position_clk;
+  logic result_clk;
+
+  // Decode the job and its cycle
+  assign idle = (state == IDLE);
+  assign start_clear = idle & clear_pending;
+  assign start_unload = idle & ~clear_pending & unload_pending & ~abort;
+  assign start_scan = idle & ~clear_pending & ~unload_pending & scan_pending;
+
+  assign coarse = (mode == 2'd0);
+  assign fine = (mode == 2'd1);
+  assign tracking = mode[1];
+  assign odd = count[0];
+
+  assign unload_read = (state == UNLOAD) & odd & (count <= 10'(LAST_FEED));
+  assign unload_write = (state == UNLOAD) & ~odd & (count >= 10'd4) & (count <= 10'(LAST_CYCLE - 1));
+  assign unload_compare = (state == UNLOAD) & odd & (count >= 10'd5) & ~fine;
+  assign unload_end = (state == UNLOAD) & (count == 10'(LAST_CYCLE));
+
+  assign scan_read = (state == SCAN) & (count <= 10'd511);
+  assign scan_value = (state == SCAN) & (count >= 10'd3) & (count <= 10'd514);
+  assign scan_compare = (state == SCAN) & (count >= 10'd4);
+  assign scan_end = (state == SCAN) & (count == 10'(SCAN_END));
+
+  assign clear_write = (state == CLEAR) & (count <= 10'd511);
+  assign clear_end = (state == CLEAR) & (count == 10'(CLEAR_END));
+
+  // Sequence the jobs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= CLEAR;
+      count <= 10'd0;
+    end else if (abort && state == UNLOAD) begin
+      state <= IDLE;
+      count <= 10'd0;
+    end else if (start_clear) begin
+      state <= CLEAR;
+      count <= 10'd0;
+    end else if (start_unload) begin
+      state <= UNLOAD;
+      count <= 10'd0;
+    end else if (start_scan) begin
+      state <= SCAN;
+      count <= 10'd0;
+    end else if (unload_end || scan_end || clear_end) begin
+      state <= IDLE;
+      count <= 10'd0;
+    end else if (!idle) begin
+      count <= count + 10'd1;
+    end
+  end
+
+  // Hold requests until their job starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+      scan_pending <= 1'b0;
+      unload_pending <= 1'b0;
+    end else begin
+      if (clear_request) begin
+        clear_pending <= 1'b1;
+      end else if (start_clear) begin
+        clear_pending <= 1'b0;
+      end
+      if (scan_request) begin
+        scan_pending <= 1'b1;
+      end else if (start_scan) begin
+        scan_pending <= 1'b0;
+      end
+      if (abort) begin
+        unload_pending <= 1'b0;
+      end else if (generation_done) begin
+        unload_pending <= 1'b1;
+      end else if (start_unload) begin
+        unload_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Report the clear until it has written the last entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b1;
+    end else if (clear_request) begin
+      clear_busy <= 1'b1;
+    end else if (clear_end && !clear_pending) begin
+      clear_busy <= 1'b0;
+    end
+  end
+
+  // Pulse the results
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_valid <= 1'b0;
+      avg_valid <= 1'b0;
+      peak_valid <= 1'b0;
+      scan_valid <= 1'b0;
+    end else begin
+      gen_valid <= unload_end & coarse & ~abort;
+      avg_valid <= unload_end & fine & ~abort;
+      peak_valid <= unload_end & tracking & ~abort;
+      scan_valid <= scan_end;
+    end
+  end
+
+  assign busy = ~idle | clear_pending | scan_pending | unload_pending
+              | gen_valid | avg_valid | peak_valid | scan_valid;
+
+  // Shift the capture chain towards lane 0 after each lane's second pass
+  assign shift = (state == UNLOAD) & odd & (count < 10'(LAST_FEED));
+
+  // Square the lane results, in-phase first
+  ctr_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      ((state == UNLOAD) & (count <= 10'(LAST_FEED + 2))),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  ctr_squarer u_squarer (
+    .clk    (square_clk),
+    .rst_n  (rst_n),
+    .second (odd),
+    .value  (odd ? head_q : head_i),
+    .power  (power)
+  );
+
+  // Delay the lane results to the peak comparison
+  assign tail_shift = (state == UNLOAD) & odd & (count <= 10'(LAST_FEED + 2)) & tracking;
+
+  ctr_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_shift),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_i[0] <= head_i;
+    tail_q[0] <= head_q;
+    tail_i[1] <= tail_i[0];
+    tail_q[1] <= tail_q[0];
+  end
+
+  // Find the first address of the generation
+  // Positions count from the frame reference, and tracking keeps its averages
+  // by position relative to the window origin, reading each one D places on.
+  assign offset = generation_sample - frame_ref + 16'd258;
+  assign origin_used = generation_mode[1] ? generation_origin : 16'd0;
+  assign delta_used = (generation_mode == 2'd2) ? {{14{generation_delta[1]}}, generation_delta} : 16'd0;
+  assign write_base = (generation_mode == 2'd0) ? {2'd0, generation_position} : offset - origin_used;
+  assign read_base = offset - origin_used + delta_used;
+
+  // Wrap coarse positions at two frames of samples
+  always_comb begin
+    case (pn)
+      2'd1: double_frame = 14'd8750;
+      2'd2: double_frame = 14'd9450;
+      default: double_frame = 14'd8400;
+    endcase
+  end
+
+  assign write_step = (coarse && write_position[13:0] == double_frame - 14'd1) ? 16'd0 : write_position + 16'd1;
+
+  assign position_load = start_unload | unload_read | unload_write;
+
+  ctr_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_load),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= 2'd0;
+      pn <= 2'd0;
+      read_position <= 16'd0;
+      write_position <= 16'd0;
+    end else if (start_unload) begin
+      mode <= generation_mode;
+      pn <= generation_pn;
+      read_position <= read_base;
+      write_position <= write_base;
+    end else begin
+      if (unload_read) begin
+        read_position <= read_position + 16'd1;
+      end
+      if (unload_write) begin
+        write_position <= write_step;
+      end
+    end
+  end
+
+  // Decide which lanes touch the SRAM
+  // A fine window outside positions 0 to 511 is dropped, and the first
+  // tracking frame writes its power without reading.
+  always_comb begin
+    case (mode)
+      2'd1: begin
+        read_ok = (read_position[15:9] == 7'd0);
+        write_ok = (write_position[15:9] == 7'd0);
+      end
+      2'd2: begin
+        read_ok = 1'b1;
+        write_ok = 1'b1;
+      end
+      2'd3: begin
+        read_ok = 1'b0;
+        write_ok = 1'b1;
+      end
+      default: begin
+        read_ok = 1'b0;
+        write_ok = 1'b0;
+      end
+    endcase
+  end
+
+  // Issue the SRAM commands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_command <= 1'b0;
+      write_command <= 1'b0;
+    end else begin
+      read_command <= (unload_read & read_ok & ~abort) | scan_read;
+      write_command <= (unload_write & write_ok & ~abort) | clear_write;
+    end
+  end
+
+  assign address_load = unload_read | unload_write | scan_read | clear_write;
+
+  ctr_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (unload_read) begin
+      address <= read_position[8:0];
+    end else if (unload_write) begin
+      address <= write_position[8:0];
+    end else begin
+      address <= count[8:0];
+    end
+  end
+
+  ctr_sram_cp u_sram (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .read       (read_command),
+    .write      (write_command),
+    .address    (address),
+    .write_data (value),
+    .read_data  (stored)
+  );
+
+  // Average the power into the stored value
+  // avg + rnd(P - avg, 2) equals (3 avg + P + 2 - [P < avg]) >> 2.
+  assign below = (power < stored);
+  assign weighted = {2'd0, stored} + {1'd0, stored, 1'b1} + {2'd0, power} + {33'd0, ~below};
+  assign average = weighted[33:2];
+
+  always_comb begin
+    if (state == CLEAR) begin
+      value_next = 32'd0;
+    end else if (state == SCAN) begin
+      value_next = stored;
+    end else if (mode == 2'd1 || mode == 2'd2) begin
+      value_next = average;
+    end else begin
+      value_next = power;
+    end
+  end
+
+  assign value_position_next = (state == SCAN) ? 14'(count - 10'd3) : write_position[13:0];
+
+  assign value_load = unload_write | scan_value | (clear_write & (count == 10'd0));
+
+  ctr_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (value_load),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    value <= value_next;
+    value_position <= value_position_next;
+  end
+
+  // Keep the first largest value, its neighbours and its lane result
+  assign compare = unload_compare | scan_compare;
+  assign first_compare = (state == SCAN) ? (count == 10'd4) : (count == 10'd5);
+  assign better = first_compare | (value > best_power);
+
+  ctr_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (compare & ~abort),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_power <= 32'd0;
+      best_position <= 14'd0;
+      best_prev <= 32'd0;
+      best_next <= 32'd0;
+      best_edge <= 1'b0;
+      best_ai <= 20'd0;
+      best_aq <= 20'd0;
+      prev_value <= 32'd0;
+      need_next <= 1'b0;
+    end else begin
+      if (better) begin
+        best_power <= value;
+        best_position <= value_position;
+      end
+      if (state == UNLOAD && tracking) begin
+        prev_value <= value;
+        if (better) begin
+          best_prev <= first_compare ? 32'd0 : prev_value;
+          best_next <= 32'd0;
+          need_next <= 1'b1;
+          best_edge <= first_compare | (count == 10'(LAST_CYCLE));
+          best_ai <= tail_i[1];
+          best_aq <= tail_q[1];
+        end else if (need_next) begin
+          best_next <= value;
+          need_next <= 1'b0;
+        end
+      end
+    end
+  end
+
+  a_request_overrun : assert property (@(posedge clk) disable iff (!rst_n) generation_done |-> !unload_pending && state != UNLOAD);
+
+endmodule
