@@ -1,0 +1,4 @@
+rtl/ctr_clock_gate.sv
+tb/cells/sg13g2_slgcp_1.v
+rtl/ctr_farrow.sv
+tests/unit/nco_farrow/tb_ctr_farrow.sv

@@ -1,0 +1,2 @@
+rtl/ctr_sincos.sv
+tests/unit/nco_farrow/tb_ctr_sincos.sv
