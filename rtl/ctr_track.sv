@@ -92,6 +92,8 @@ module ctr_track (
   logic [1:0]  waiting_slot;
   logic [1:0]  waiting_pn;
   logic [15:0] waiting_theta;
+  logic [10:0] waiting_target_word;
+  logic [1:0]  waiting_target_slot;
 
   // Read start
   logic [10:0] delay_word;
@@ -145,6 +147,8 @@ module ctr_track (
   logic               subtract;
   logic        [31:0] theta_wide;
   logic        [31:0] phase;
+  logic        [31:0] phase_base;
+  logic        [31:0] phase_step;
   logic        [31:0] phase_next;
   logic        [9:0]  table_index;
   logic signed [11:0] sine_next;
@@ -428,6 +432,8 @@ module ctr_track (
       waiting_word <= '0;
       waiting_slot <= '0;
       waiting_pn <= '0;
+      waiting_target_word <= '0;
+      waiting_target_slot <= '0;
     end else begin
       if (flush) begin
         waiting_valid <= 1'b0;
@@ -440,6 +446,8 @@ module ctr_track (
         waiting_word <= newest_word;
         waiting_slot <= newest_slot;
         waiting_pn <= newest_pn;
+        waiting_target_word <= target_word;
+        waiting_target_slot <= target_slot;
       end
     end
   end
@@ -450,9 +458,9 @@ module ctr_track (
     end
   end
 
-  // Find the read start, one frame plus 32 symbols after the first symbol
+  // Find the read start, one frame plus 32 symbols after the first symbol, as the frame is kept
   always_comb begin
-    case (waiting_pn)
+    case (newest_pn)
       PN595: begin
         delay_word = 11'd1469;
         delay_slot = 2'd0;
@@ -468,11 +476,11 @@ module ctr_track (
     endcase
   end
 
-  assign slot_sum = {1'b0, waiting_slot} + {1'b0, delay_slot};
+  assign slot_sum = {1'b0, newest_slot} + {1'b0, delay_slot};
   assign slot_carry = slot_sum >= 3'd3;
   assign target_slot = slot_carry ? 2'(slot_sum - 3'd3) : slot_sum[1:0];
-  assign target_word = waiting_word + delay_word + {10'd0, slot_carry};
-  assign start_match = waiting_valid & (write_word == target_word) & (write_slot == target_slot);
+  assign target_word = newest_word + delay_word + {10'd0, slot_carry};
+  assign start_match = waiting_valid & (write_word == waiting_target_word) & (write_slot == waiting_target_slot);
   assign due = fsym_valid & start_match;
   assign start = due & ~reader_active;
 
@@ -608,13 +616,18 @@ module ctr_track (
 
   always_comb begin
     if (symbol_header) begin
-      phase_next = theta_wide;
+      phase_base = theta_wide;
+      phase_step = '0;
     end else if (symbol_body_first) begin
-      phase_next = theta_wide + 32'(offset);
+      phase_base = theta_wide;
+      phase_step = 32'(offset);
     end else begin
-      phase_next = phase + slope_wide;
+      phase_base = phase;
+      phase_step = slope_wide;
     end
   end
+
+  assign phase_next = phase_base + phase_step;
 
   always_ff @(posedge phase_clk) begin
     phase <= phase_next;
