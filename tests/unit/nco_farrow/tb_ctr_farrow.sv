@@ -10,7 +10,7 @@ module tb_ctr_farrow;
   localparam logic [7:0] RESET = 8'h04;
 
   logic               clk = 1'b0;
-  logic               rst_n;
+  logic               rst_n = 1'b1;
   logic               scan_en = 1'b0;
   logic               nco_valid = 1'b0;
   logic signed [11:0] nco_i = '0;

@@ -6,7 +6,7 @@ module tb_ctr_nco_farrow;
   localparam int DEPTH = 65536;
 
   logic               clk = 1'b0;
-  logic               rst_n;
+  logic               rst_n = 1'b1;
   logic               scan_en = 1'b0;
   logic               in_valid = 1'b0;
   logic signed [11:0] in_i = '0;
