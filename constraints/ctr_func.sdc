@@ -10,12 +10,17 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan inputs
+# The chip holds the scan inputs low outside test.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
 source [file join [file dirname [info script]] ctr_common.sdc]
 
 # West samples on clk
+set west [get_ports {smp_valid smp_i[*] smp_q[*]}]
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 3.3 [get_ports {smp_valid smp_i[*] smp_q[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {smp_valid smp_i[*] smp_q[*]}]
+set_input_delay {*}$core -max 3.3 $west
+set_input_delay {*}$core -min 0.0 $west
 
 # East symbols on clk
 set east [get_ports {sym_valid sym_i[*] sym_q[*] sym_frame_start sym_header sym_pn[*]}]
@@ -23,11 +28,13 @@ set_output_delay {*}$core -max 3.8 $east
 set_output_delay {*}$core -min 0.0 $east
 
 # North ring on ring_clk
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set ring [at_mean_arrival ring_clk]
-set_input_delay {*}$ring -max 20.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay {*}$ring -max 20.0 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max 20.0 $ring_inputs
+set_input_delay {*}$ring -min 0.0 $ring_inputs
+set_output_delay {*}$ring -max 20.0 $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # Reset inputs
 # rst_n and ring_rst_n are asynchronous and reach only their reset synchronizers
@@ -49,13 +56,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Scan ports on clk
-# The scan ports carry no functional data in this mode, but the flops' scan
-# inputs keep their timing checks. Time them against clk with the west and
-# east budgets, so that every endpoint stays constrained; their own budgets
-# hold in shift mode. The ring domain's chain crosses to clk here and falls
-# under the crossing bounds above.
-set_input_delay {*}$core -max 3.3 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 3.8 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# Scan outputs
+# The chains' last flops drive scan_out, which nothing strobes in this mode.
+# Bound the path to one core period, so that it stays timed without a budget
+# of its own, which holds in shift mode.
+set_max_delay 8.333 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -21,21 +21,25 @@ set_case_analysis 0 [get_ports ring_clk]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 
+# Functional inputs
+# The tester holds the functional inputs still while it shifts.
+set_case_analysis 0 [get_ports {smp_valid smp_i[*] smp_q[*]}]
+set_case_analysis 0 [get_ports {ring_in_valid ring_in_data[*]}]
+
 source [file join [file dirname [info script]] ctr_common.sdc]
 
 # Scan ports on scan_clk
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 set scan [at_mean_arrival scan_clk]
-set_input_delay {*}$scan -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$scan -max 10.0 $scan_inputs
+set_input_delay {*}$scan -min 0.0 $scan_inputs
+set_output_delay {*}$scan -max 10.0 $scan_outputs
+set_output_delay {*}$scan -min 0.0 $scan_outputs
 
-# Functional ports on scan_clk
-# The functional ports toggle with the chains' first and last flops during
-# shift, so they get the same test-access allowance as the scan ports.
-set inputs [get_ports {smp_valid smp_i[*] smp_q[*] ring_in_valid ring_in_data[*]}]
-set outputs [get_ports {sym_valid sym_i[*] sym_q[*] sym_frame_start sym_header sym_pn[*] ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$scan -max 10.0 $inputs
-set_input_delay {*}$scan -min 0.0 $inputs
-set_output_delay {*}$scan -max 10.0 $outputs
-set_output_delay {*}$scan -min 0.0 $outputs
+# Functional outputs
+# The functional outputs follow the chains' flops during shift, and nothing
+# strobes them. Bound them to one shift period, so that they stay timed
+# without a budget of their own, which holds in functional mode.
+set_max_delay 40.0 -ignore_clock_latency -to [get_ports {sym_valid sym_i[*] sym_q[*] sym_frame_start sym_header sym_pn[*]}]
+set_max_delay 40.0 -ignore_clock_latency -to [get_ports {ring_out_valid ring_out_data[*]}]
