@@ -83,6 +83,9 @@ $(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb flow/lib/checks.tcl scripts/c
 		grep -E "^check" $(BUILD_DIR)/checks_$$mode.log; \
 		if [ $$status -ne 0 ]; then tail -5 $(BUILD_DIR)/checks_$$mode.log; exit 1; fi; \
 	done
+	@echo "check: endpoints unconstrained in every mode:"
+	@comm -12 $(BUILD_DIR)/reports/unconstrained_func.txt $(BUILD_DIR)/reports/unconstrained_shift.txt | tee $(BUILD_DIR)/reports/unconstrained.txt
+	@test ! -s $(BUILD_DIR)/reports/unconstrained.txt
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --setup $(BLOCK_SETUP) --floorplan flow/$(BLOCK)/floorplan.tcl
 	touch $@
 

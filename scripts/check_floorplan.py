@@ -8,6 +8,7 @@ import sys
 from collections import defaultdict
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 MACRO_PLACES = {
@@ -130,8 +131,10 @@ def main():
     print(f"check_floorplan: reading {args.def_file}")
 
     # Read the views and the layout
-    lefs = [os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
-    lefs += [os.path.join(KIT, "sg13g2_sram", "lef", f"{m}.lef") for m in setup["macro_masters"]]
+    lefs = [os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
+    for master in setup["macro_masters"]:
+        lef = os.path.join(PLATFORM, "lef", f"{master}.lef")
+        lefs.append(lef if os.path.exists(lef) else os.path.join(KIT, "sg13g2_sram", "lef", f"{master}.lef"))
     masters = read_lef(lefs)
     design = read_def(args.def_file)
     dbu = design["dbu"]

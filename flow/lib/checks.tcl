@@ -39,18 +39,32 @@ foreach item $unmatched {
 }
 puts "check: $mode constraints read, [llength $unmatched] queries matched nothing"
 
-# Check that every endpoint is constrained
-# Inputs without a delay are left out, since the asynchronous resets must have
-# none.
+# List the unconstrained endpoints
+# An endpoint may go untimed in one mode if another mode times it, so this
+# mode's list is written out and the lists of all modes are compared after.
 set_parasitics_model
 estimate_parasitics -placement
-with_output_to_variable setup_text {
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+with_output_to_variable endpoint_text {
+    check_setup -verbose -unconstrained_endpoints
 }
-if {[string trim $setup_text] ne ""} {
-    fail "$mode: check_setup:\n$setup_text"
+set endpoints {}
+foreach line [split $endpoint_text "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+        lappend endpoints $name
+    }
 }
-puts "check: $mode check_setup done"
+set out [open $reports/unconstrained_$mode.txt w]
+puts -nonewline $out [join [lsort -unique $endpoints] "\n"]
+close $out
+puts "check: $mode leaves [llength $endpoints] endpoints unconstrained"
+
+# Check clocks and loops
+with_output_to_variable clock_text {
+    check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
+}
+if {[string trim $clock_text] ne ""} {
+    fail "$mode: check_setup:\n$clock_text"
+}
 
 # Check the macros
 set core [$block getCoreArea]

@@ -6,12 +6,21 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
+proc view_file {kind name} {
+    global kit platform
+    set file $platform/$kind/$name
+    if {![file exists $file]} {
+        set file $kit/sg13g2_sram/$kind/$name
+    }
+    return $file
+}
+
 proc read_libraries {{corner_names {slow}}} {
-    global kit corners macro_masters tech_lef cell_lef
+    global corners macro_masters tech_lef cell_lef
     read_lef $tech_lef
     read_lef $cell_lef
     foreach master $macro_masters {
-        read_lef $kit/sg13g2_sram/lef/$master.lef
+        read_lef [view_file lef $master.lef]
     }
     if {[llength $corner_names] > 1} {
         define_corners {*}$corner_names
@@ -22,9 +31,9 @@ proc read_libraries {{corner_names {slow}}} {
         if {[llength $corner_names] > 1} {
             set where [list -corner $name]
         }
-        read_liberty {*}$where $kit/sg13g2_stdcell/lib/$cells.lib
+        read_liberty {*}$where [view_file lib $cells.lib]
         foreach master $macro_masters {
-            read_liberty {*}$where $kit/sg13g2_sram/lib/${master}_$macros.lib
+            read_liberty {*}$where [view_file lib ${master}_$macros.lib]
         }
     }
 }
