@@ -5,9 +5,12 @@ PNR := laypnr
 EQUIV := eqcheck
 SIM := poppy
 
-KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# Take the flow platform's views before the kit's, as sign-off does
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+KIT_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+view_lib = $(firstword $(wildcard $(PLATFORM_LIB)/$(1)) $(KIT_SRAM_LIB)/$(1))
+SLOW_LIBS := $(call view_lib,sg13g2_stdcell_slow_1p08V_125C.lib) \
+	$(foreach macro,$(MACROS),$(call view_lib,$(macro)_slow_1p08V_125C.lib))
 
 # Synthesize: netlist, stages folder, reports folder
 define synthesize
@@ -45,6 +48,7 @@ printf '%s\n' \
 	"clock: ['clk', 'ring_clk']" \
 	"control_rule: off" \
 	"constants: {scan_en: 0}" \
+	"reset: {rst_n: 0, ring_rst_n: 0}" \
 	"hints: ['in/stages']" \
 	"budget_wall_s: 1800" \
 	"threads: 4" \
