@@ -15,6 +15,9 @@ set corners {
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 
+# Extraction rules, as sign-off extracts
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 # Constraints by mode
 set mode_sdc {
     func constraints/ctr_func.sdc

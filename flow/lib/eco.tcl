@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Open the routed design for edits
 remove_fillers
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 global_route -start_incremental
 
 source flow/$::env(BLOCK)/eco.tcl
@@ -20,6 +20,6 @@ detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 -to
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_stage eco
 save_stage eco 1

@@ -12,7 +12,7 @@ global_connect
 check_placement -verbose
 
 # Extract and time
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_stage finish
 
 save_stage finish 1
