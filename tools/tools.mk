@@ -49,6 +49,7 @@ printf '%s\n' \
 	"control_rule: off" \
 	"constants: {scan_en: 0}" \
 	"reset: {rst_n: 0, ring_rst_n: 0}" \
+	"reset_cycles: 4" \
 	"hints: ['in/stages']" \
 	"budget_wall_s: 1800" \
 	"threads: 4" \
