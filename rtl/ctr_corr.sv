@@ -70,17 +70,15 @@ module ctr_corr #(
   logic [19:0]      result_i [LANES+1];
   logic [19:0]      result_q [LANES+1];
 
+  logic [15:0] origin_used;
+  logic [15:0] base_next;
   logic [1:0]  start_mode;
   logic [1:0]  start_pn;
-  logic [15:0] start_sample;
-  logic [13:0] start_position;
-  logic [15:0] start_origin;
+  logic [15:0] start_base;
   logic [1:0]  start_delta;
   logic [1:0]  generation_mode;
   logic [1:0]  generation_pn;
-  logic [15:0] generation_sample;
-  logic [13:0] generation_position;
-  logic [15:0] generation_origin;
+  logic [15:0] generation_base;
   logic [1:0]  generation_delta;
 
   logic [31:0] best_power;
@@ -147,6 +145,12 @@ module ctr_corr #(
   );
 
   // Keep the record of the generation that lane 0 runs
+  // A coarse record keeps the sweep position of lane 0. The others keep its
+  // sample count plus 258 less the tracking origin, so that the frame reference
+  // taken at the unload gives the power SRAM address.
+  assign origin_used = win_mode[1] ? win_origin : 16'd0;
+  assign base_next = (win_mode == 2'd0) ? {2'd0, win_pos} : smp_count + 16'd258 - origin_used;
+
   ctr_clock_gate u_record_gate (
     .clk         (unit_clk),
     .enable      (nco_valid & win_start & ~lanes_abort),
@@ -158,16 +162,12 @@ module ctr_corr #(
     if (!rst_n) begin
       start_mode <= 2'd0;
       start_pn <= 2'd0;
-      start_sample <= 16'd0;
-      start_position <= 14'd0;
-      start_origin <= 16'd0;
+      start_base <= 16'd0;
       start_delta <= 2'd0;
     end else begin
       start_mode <= win_mode;
       start_pn <= win_pn;
-      start_sample <= smp_count;
-      start_position <= win_pos;
-      start_origin <= win_origin;
+      start_base <= base_next;
       start_delta <= win_delta;
     end
   end
@@ -186,22 +186,20 @@ module ctr_corr #(
     if (!rst_n) begin
       generation_mode <= 2'd0;
       generation_pn <= 2'd0;
-      generation_sample <= 16'd0;
-      generation_position <= 14'd0;
-      generation_origin <= 16'd0;
+      generation_base <= 16'd0;
       generation_delta <= 2'd0;
     end else begin
       generation_mode <= start_mode;
       generation_pn <= start_pn;
-      generation_sample <= start_sample;
-      generation_position <= start_position;
-      generation_origin <= start_origin;
+      generation_base <= start_base;
       generation_delta <= start_delta;
     end
   end
 
   // Run the lanes, each one sample behind the one before
-  // Token k enters lane k; lane 0 passes the generator's tokens through.
+  // Token k enters lane k, and lane 0 passes the generator's tokens through.
+  // The capture chain closes into a ring, so that after two more shifts lane
+  // LANES-2 holds the result of the lane whose average is being compared.
   ctr_clock_gate u_chain_gate (
     .clk         (unit_clk),
     .enable      (step | lanes_abort),
@@ -209,8 +207,8 @@ module ctr_corr #(
     .gated_clk   (chain_clk)
   );
 
-  assign result_i[LANES] = 20'd0;
-  assign result_q[LANES] = 20'd0;
+  assign result_i[LANES] = result_i[0];
+  assign result_q[LANES] = result_q[0];
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     ctr_corr_lane #(
@@ -256,13 +254,13 @@ module ctr_corr #(
     .scan_request        (scan_start),
     .generation_mode     (generation_mode),
     .generation_pn       (generation_pn),
-    .generation_sample   (generation_sample),
-    .generation_position (generation_position),
-    .generation_origin   (generation_origin),
+    .generation_base     (generation_base),
     .generation_delta    (generation_delta),
     .frame_ref           (frame_ref),
     .head_i              (result_i[0]),
     .head_q              (result_q[0]),
+    .tap_i               (result_i[LANES-2]),
+    .tap_q               (result_q[LANES-2]),
     .shift               (shift),
     .busy                (power_busy),
     .gen_valid           (gen_valid),

@@ -12,13 +12,13 @@ module ctr_power_ctrl #(
   input  logic        scan_request,
   input  logic [1:0]  generation_mode,
   input  logic [1:0]  generation_pn,
-  input  logic [15:0] generation_sample,
-  input  logic [13:0] generation_position,
-  input  logic [15:0] generation_origin,
+  input  logic [15:0] generation_base,
   input  logic [1:0]  generation_delta,
   input  logic [15:0] frame_ref,
   input  logic [19:0] head_i,
   input  logic [19:0] head_q,
+  input  logic [19:0] tap_i,
+  input  logic [19:0] tap_q,
   output logic        shift,
   output logic        busy,
   output logic        gen_valid,
@@ -63,8 +63,6 @@ module ctr_power_ctrl #(
   logic [15:0] write_position;
   logic [31:0] prev_value;
   logic        need_next;
-  logic [19:0] tail_i [2];
-  logic [19:0] tail_q [2];
   logic [31:0] power;
   logic [31:0] stored;
 
@@ -94,11 +92,8 @@ module ctr_power_ctrl #(
   logic        value_load;
   logic        address_load;
   logic        position_load;
-  logic        tail_shift;
   logic [31:0] value_next;
   logic [13:0] value_position_next;
-  logic [15:0] offset;
-  logic [15:0] origin_used;
   logic [15:0] delta_used;
   logic [15:0] write_base;
   logic [15:0] read_base;
@@ -109,7 +104,6 @@ module ctr_power_ctrl #(
   logic [31:0] average;
 
   logic square_clk;
-  logic tail_clk;
   logic value_clk;
   logic address_clk;
   logic position_clk;
@@ -220,8 +214,10 @@ module ctr_power_ctrl #(
   assign busy = ~idle | clear_pending | scan_pending | unload_pending
               | gen_valid | avg_valid | peak_valid | scan_valid;
 
-  // Shift the capture chain towards lane 0 after each lane's second pass
-  assign shift = (state == UNLOAD) & odd & (count < 10'(LAST_FEED));
+  // Rotate the capture ring towards lane 0 after each lane's second pass
+  // Two rotations past the last lane leave each lane's result in lane
+  // LANES-2 when its average is compared.
+  assign shift = (state == UNLOAD) & odd & (count <= 10'(LAST_FEED + 2));
 
   // Square the lane results, in-phase first
   ctr_clock_gate u_square_gate (
@@ -239,31 +235,12 @@ module ctr_power_ctrl #(
     .power  (power)
   );
 
-  // Delay the lane results to the peak comparison
-  assign tail_shift = (state == UNLOAD) & odd & (count <= 10'(LAST_FEED + 2)) & tracking;
-
-  ctr_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (tail_shift),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
-  );
-
-  always_ff @(posedge tail_clk) begin
-    tail_i[0] <= head_i;
-    tail_q[0] <= head_q;
-    tail_i[1] <= tail_i[0];
-    tail_q[1] <= tail_q[0];
-  end
-
   // Find the first address of the generation
-  // Positions count from the frame reference, and tracking keeps its averages
-  // by position relative to the window origin, reading each one D places on.
-  assign offset = generation_sample - frame_ref + 16'd258;
-  assign origin_used = generation_mode[1] ? generation_origin : 16'd0;
+  // Tracking keeps its averages by position relative to the window origin,
+  // and reads each one D places on.
   assign delta_used = (generation_mode == 2'd2) ? {{14{generation_delta[1]}}, generation_delta} : 16'd0;
-  assign write_base = (generation_mode == 2'd0) ? {2'd0, generation_position} : offset - origin_used;
-  assign read_base = offset - origin_used + delta_used;
+  assign write_base = (generation_mode == 2'd0) ? generation_base : generation_base - frame_ref;
+  assign read_base = write_base + delta_used;
 
   // Wrap coarse positions at two frames of samples
   always_comb begin
@@ -441,8 +418,8 @@ module ctr_power_ctrl #(
           best_next <= 32'd0;
           need_next <= 1'b1;
           best_edge <= first_compare | (count == 10'(LAST_CYCLE));
-          best_ai <= tail_i[1];
-          best_aq <= tail_q[1];
+          best_ai <= tap_i;
+          best_aq <= tap_q;
         end else if (need_next) begin
           best_next <= value;
           need_next <= 1'b0;

@@ -12,9 +12,6 @@ module ctr_squarer (
   logic [19:0] rounded;
   logic [15:0] magnitude;
   logic        second_1;
-  logic [15:0] high_high;
-  logic [15:0] high_low;
-  logic [15:0] low_low;
   logic        second_2;
   logic [31:0] square;
 
@@ -38,16 +35,12 @@ module ctr_squarer (
     magnitude <= rounded[19:4];
   end
 
-  // Form the partial squares of the two bytes
+  // Square in a stage of its own
   always_ff @(posedge clk) begin
-    high_high <= magnitude[15:8] * magnitude[15:8];
-    high_low <= magnitude[15:8] * magnitude[7:0];
-    low_low <= magnitude[7:0] * magnitude[7:0];
+    square <= magnitude * magnitude;
   end
 
-  // Add them, and add the in-phase square on the quadrature pass
-  assign square = {high_high, 16'd0} + {7'd0, high_low, 9'd0} + {16'd0, low_low};
-
+  // Add the in-phase square on the quadrature pass
   always_ff @(posedge clk) begin
     if (second_2) begin
       power <= square + power;
