@@ -458,8 +458,15 @@ module ctr_tb;
     end
   endtask
 
+  // Wait for count rising edges of ring_clk, waking only twice
   task automatic wait_ring_cycles(int count);
-    repeat (count) @(posedge ring_clk);
+    if (count > 0) begin
+      @(posedge ring_clk);
+    end
+    if (count > 1) begin
+      #(real'(count - 1) * RING_PERIOD_NS - RING_PERIOD_NS / 4.0);
+      @(posedge ring_clk);
+    end
   endtask
 
   // Send APPLY once; it must be accepted
@@ -538,12 +545,50 @@ module ctr_tb;
     end
   endtask
 
-  task automatic send_sample(int index);
-    sample_slot(1'b1, samples[index][23:0]);
-    drive_cycle[index] = cycle;
-    samples_sent = index + 1;
-    last_sample_cycle = cycle;
-    repeat (pacing - 1) sample_slot(1'b0, '0);
+  // Sample engine
+  // It drives samples engine_next up to engine_stop - 1 at the set pacing and
+  // hands back in the slot before the next one would be due, so that events take
+  // no extra cycle. It runs as a plain process because a task that wakes in every
+  // cycle costs more than the design's own evaluation in this simulator.
+  bit engine_run = 1'b0;
+  int engine_next = 0;
+  int engine_stop = 0;
+  int engine_gap = 0;
+
+  always @(negedge clk) begin
+    if (engine_run) begin
+      if (engine_gap > 0) begin
+        smp_valid = 1'b0;
+        engine_gap--;
+      end else if (engine_next < engine_stop) begin
+        smp_valid = 1'b1;
+        smp_i = samples[engine_next][23:12];
+        smp_q = samples[engine_next][11:0];
+        drive_cycle[engine_next] = cycle;
+        last_sample_cycle = cycle;
+        engine_next++;
+        samples_sent = engine_next;
+        engine_gap = pacing - 1;
+        if (engine_next % 10000 == 0) begin
+          $display("samples: %0d of %0d sent, %0d of %0d symbols checked at %0.1f ns", engine_next, n_samples,
+                   exp_index, n_expected, $realtime);
+        end
+      end
+      if (engine_gap == 0 && engine_next >= engine_stop) begin
+        engine_run = 1'b0;
+      end
+    end
+  end
+
+  // Let the engine run up to sample stop, or through its idle gap
+  task automatic run_engine(int stop);
+    if (engine_next >= stop && engine_gap == 0) begin
+      return;
+    end
+    @(posedge clk);
+    engine_stop = stop;
+    engine_run = 1'b1;
+    wait (!engine_run);
   endtask
 
   // Drop smp_valid if the last slot left it high
@@ -873,7 +918,10 @@ module ctr_tb;
           ring_reset_traffic(int'(argument), 1'b1);
         join_none
       end
-      EV_IDLE: repeat (argument) sample_slot(1'b0, '0);
+      EV_IDLE: begin
+        engine_gap = int'(argument);
+        run_engine(engine_next);
+      end
       EV_PACING: begin
         if (argument < MIN_PACING) begin
           fail($sformatf("event %0d: pacing %0d is below %0d cycles", index, argument, MIN_PACING));
@@ -931,20 +979,18 @@ module ctr_tb;
 
     // Drive the samples with their events
     next = 0;
-    for (int index = 0; index <= n_samples; index++) begin
-      while (next < n_events && int'(events[next][63:40]) == index) begin
+    forever begin
+      while (next < n_events && int'(events[next][63:40]) == engine_next) begin
         do_event(next, next);
       end
-      if (next < n_events && int'(events[next][63:40]) < index) begin
+      if (next < n_events && int'(events[next][63:40]) < engine_next) begin
         fail($sformatf("event %0d names sample %0d, which has passed", next, events[next][63:40]));
         next++;
-      end
-      if (index < n_samples) begin
-        send_sample(index);
-        if (index % 10000 == 9999) begin
-          $display("samples: %0d of %0d sent, %0d of %0d symbols checked at %0.1f ns", index + 1, n_samples,
-                   exp_index, n_expected, $realtime);
-        end
+      end else if (engine_next >= n_samples) begin
+        break;
+      end else begin
+        run_engine(next < n_events && int'(events[next][63:40]) < n_samples ? int'(events[next][63:40])
+                                                                            : n_samples);
       end
     end
     if (next < n_events) begin
@@ -954,7 +1000,7 @@ module ctr_tb;
     // Let the last symbols leave, and watch for extra ones
     wait (!ring_reset_running);
     drain_east();
-    repeat (200) sample_slot(1'b0, '0);
+    repeat (200) @(negedge clk);
     if (exp_index != n_expected) begin
       fail($sformatf("east port: %0d of %0d expected symbols arrived", exp_index, n_expected));
     end
