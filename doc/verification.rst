@@ -1,0 +1,243 @@
+Badlands-CTR verification
+=========================
+
+The top-level testbench ``ctr_tb`` (``tb/ctr_tb.sv`` with the package
+``tb/ctr_tb_pkg.sv``) checks ``ctr_top`` at its ports only. It was written from
+the interface description and the design plan, not from the RTL. The data that
+the east port must deliver comes from the Python reference model as case files
+in ``tests/cases/NAME/``. Everything about the ring, the registers and the
+resets is checked against the interface description alone.
+
+Each run takes one case, chosen with ``+case=NAME``. The bench prints its
+progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after twelve
+errors, and a watchdog ends a run that exceeds twice its expected length.
+
+How the bench drives the block
+------------------------------
+
+=================  ==============================================================
+Input              Driven as
+=================  ==============================================================
+``clk``            Period from ``+period_ns`` (8.333 ns unless given)
+``ring_clk``       50 ns, asynchronous to ``clk``
+``scan_clk``       40 ns, with ``test_mode`` and ``scan_en`` held at 0
+``smp_*``          Changed at falling ``clk`` edges, ``smp_valid`` high for one
+                   cycle a sample, one sample every 6 cycles unless a case sets a
+                   longer pacing
+``ring_in_*``      Changed at falling ``ring_clk`` edges, one frame a cycle
+``rst_n``,         Asserted twice at the start (see below), then as the case asks
+``ring_rst_n``
+=================  ==============================================================
+
+Both resets are asserted at 1 ns, before any clock edge, released, and asserted
+again once the reset synchronizers have come out of reset. The first assertion
+gives a four-state simulation a clean start. The second gives the synchronized
+resets a falling edge, which the registers on gated clocks need in a two-state
+simulation that starts from zeros. The checkers start with the second assertion.
+
+East-port checks
+----------------
+
+Every cycle with ``sym_valid`` high must carry the next expected symbol: I, Q,
+``sym_frame_start``, ``sym_header`` and ``sym_pn``. The bench also checks the
+following.
+
+* The distance from the cycle in which the trigger sample was driven to the
+  ``sym_valid`` cycle is the same for every symbol of a run and at most 21
+  cycles. The interface allows 20 cycles from the input register to
+  ``sym_valid``, and the drive cycle adds one.
+* No expected symbol is missing. A symbol counts as missing as soon as its time
+  has passed, and the run fails if any are still outstanding at the end.
+* No symbol arrives beyond the expected list, and no two arrive less than 6
+  cycles apart.
+* The symbol outputs hold their value while ``sym_valid`` is low, except across
+  a core reset.
+* ``sym_valid`` stays low during a core reset, and no ``sym_*`` output is
+  unknown after reset (this check has effect in the four-state simulator).
+
+The case files are plain hex words, which the bench reads with ``$readmemh``.
+Their lengths are checked against ``meta.hex``.
+
+=================  ==========================================================
+File               One word per line
+=================  ==========================================================
+``meta.hex``       Number of samples, of expected symbols, of events
+``samples.hex``    ``{I[11:0], Q[11:0]}`` of each sample, in driving order
+``events.hex``     Sample index (63:40), kind (39:32), argument (31:0)
+``expected.hex``   Trigger sample index (55:32), ``sym_frame_start`` (31),
+                   ``sym_header`` (30), ``sym_pn`` (29:28), I (19:10), Q (9:0)
+=================  ==========================================================
+
+An event takes place before its sample is driven. The kinds are a ring write
+(an address event, then a data event), an apply (a write to ``APPLY``, and with
+argument bit 0 a wait until ``STATUS`` shows the apply ended and the core
+configured), a core reset, a ring reset, an idle time, a new pacing and a mark
+for the power windows. A mark prints ``MARK n`` and ``FIGURE markn_ns``.
+
+Ring checks
+-----------
+
+A monitor watches every ``ring_clk`` cycle. A frame that the node's input
+register takes at one rising edge must leave from its output register at the
+next. A write or read with hop 0 must come back as a response with the request's
+address and hop bits 3:0 clear. Every other write or read must leave with its
+hop decremented, and idle and response frames must leave unchanged.
+``ring_out_valid`` must follow ``ring_in_valid`` in the same way, must be low
+during a ring reset, and must stay low for frames offered at the first two
+rising edges after ``ring_rst_n`` rises.
+
+The monitor also holds a model of the configuration registers. It checks every
+read of ``ID`` and of a configuration register, every refusal that follows from
+the register map, the echo of write data, and zero data in a refused read. Only
+the fields that the register map defines are compared, since the other bits of
+a configuration register are not specified. The core-in-reset flag in responses
+and in ``STATUS`` bit 3 is compared with ``rst_n`` once the reset has held for
+8 ``ring_clk`` cycles, because the ring sees the core reset through
+synchronizers.
+
+Runs
+----
+
+Each run takes the case of its name. The reference model writes the case files
+and describes how each case was made.
+
+============  ================================================================  ===============
+Run           Checks                                                            Review findings
+============  ================================================================  ===============
+workload      PN420 tracking from a lock loaded through the ring, 6 frames at   R2
+              one sample every 6 cycles. Prints ``FIGURE cycles_per_sample``,
+              the mean interval between accepted samples in a run in which
+              every symbol was checked
+acquire       PN420 from the coarse sweep with the first header near sample     R3
+              3,000, through the fine search into tracking and 3 sent frames
+pn595         PN595 tracking from a loaded lock, 4 frames                       R2
+pn945         PN945 tracking with an interval step of 0x8002, so strobes fall   R2
+              on consecutive samples, through a frame buffer wrap
+ppm           PN420 at +100 ppm, header 0.3 sample off the grid, from a fine    R1
+              search start, until several frames are sent
+mode_change   PN945 to PN420 with the apply landing mid-body, and back with     R7
+              the apply landing mid-header: no partial frame, ``sym_pn``
+              right, the first new frame delayed by the new mode's frame
+              plus 32 symbols
+power_full    One PN420 frame of coarse sweep at the full sample rate, with     R3
+              marks around it; no symbol may leave
+power_idle    ``smp_valid`` low for one PN420 frame time, with marks around
+              it; no symbol may leave
+reset_core    A core reset in mid-traffic and the order tests below             R4
+reset_ring    A ring reset in mid-traffic and the order tests below             R4
+ring          The ring protocol and register map (below)                        R4
+============  ================================================================  ===============
+
+Every vector run also reads ``STATUS`` every 16 ``ring_clk`` cycles during
+traffic and checks the core-in-reset bit and that the frame count never falls.
+At the end it checks that no apply is in flight, that ``STATUS`` counts as many
+sent frames as began at the east port, and that ``ERRORS`` is clear.
+
+Ring run
+~~~~~~~~
+
+The ring run needs no case files. The core receives no samples. In order, it
+checks the following.
+
+#. ``ID`` and the reset value of every register. A status register may read 0
+   or the idle core's first snapshot, whose ``STEP_PHASE`` holds the step
+   0x8000.
+#. Every configuration register reads back two fixed patterns and a random one.
+#. Refusals: unmapped addresses (read and write), writes to ``ID`` and to
+   every status register, and a read of ``APPLY``. None changes a register.
+#. A stream of 400 random slots with gaps: hop counts 0, 1, 63 and random, all
+   four ops, and addresses in and out of the map. Hop-0 writes to ``APPLY`` are
+   turned into reads.
+#. An apply, a second ``APPLY`` in the next cycle (refused, in flight), a write
+   to ``FREQ_INIT`` in the cycle after, and a ``STATUS`` read that must show
+   bit 4. ``FREQ_WORD`` is then read in every cycle. It must move once from the
+   old word to the applied one, with every bit changing, and never show the
+   word written during the apply. A second apply of the complement repeats the
+   check.
+#. A core reset: ``STATUS`` bit 3 rises, ``APPLY`` is refused with both hop
+   flags, reads return the last snapshot and a configuration write is taken.
+   After the reset the core is unconfigured on reset values and the ring keeps
+   its registers. A second core reset is followed by ``APPLY`` in every ring
+   cycle from the release until one is taken. Each refusal before it must carry
+   the core-in-reset flag, and each after it must be an in-flight refusal.
+#. A ring reset in the middle of a frame stream, with frames offered during the
+   reset and at the first two edges after it (all dropped), a read at the third
+   edge (taken, reset value), and a check that the core kept its applied
+   configuration.
+
+Reset runs
+~~~~~~~~~~
+
+In ``reset_core`` the case's core reset comes after the symbols of the samples
+driven so far have left, so the expected list is exact. During the reset the
+bench keeps offering samples, reads ``STATUS`` until bit 3 is set, and sees
+``APPLY`` refused. The sample offered at the second rising ``clk`` edge after
+the release must be ignored, and the next sample is driven for the third edge.
+An apply that follows a core reset is sent in every ring cycle until it is
+taken, so it lands in the first ring cycle in which the core is out of reset.
+
+In ``reset_ring`` the ring reset runs while samples keep flowing, and the east
+port must stay exactly as the model gives it.
+
+After the case's samples, both runs reset the same domain again in ten order
+tests: after one apply and after two, with the reset 0, 1, 2 or 3 ``clk``
+cycles after the ring edge at which the node takes the last apply, or after that
+apply has ended. The core starts each series idle and unconfigured. Every apply
+restarts it into the fine search in PN945 with its own ``FREQ_INIT``, so
+``STATUS`` and ``FREQ_WORD`` show which configuration the core holds.
+
+* After a core reset the core must report itself unconfigured, in the coarse
+  sweep, with ``FREQ_WORD`` 0 and no apply in flight, still 15 ring cycles
+  later. The ring keeps its registers. A request still in flight at the reset
+  must therefore not be loaded when the reset ends.
+* After a ring reset the core must hold the whole configuration of the
+  interrupted apply or the whole one before it. When the apply had ended, it
+  must hold that apply. A core that loaded the cleared registers would show the
+  coarse sweep with ``FREQ_WORD`` 0.
+
+Running one
+-----------
+
+Build the bench with Verilator from the project's root, with the RTL, the
+kit's clock cell models in ``tb/cells/`` and the SRAM models::
+
+    S=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL \
+      --top-module ctr_tb -o bench --Mdir build/bench \
+      $S/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+      $S/RM_IHPSG13_1P_512x64_c2_bm_bist.v $S/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+      tb/cells/*.v rtl/*.sv tb/ctr_tb_pkg.sv tb/ctr_tb.sv
+    build/bench/bench +case=workload +period_ns=8.333
+
+Run it from the project's root, because the bench reads
+``tests/cases/NAME/``. The sign-off command builds and runs every case the same
+way (``signoff run signoff/ctr.toml --only bench``). The four-state simulator
+takes the same files and plusargs (see ``tools/``).
+
+Review findings
+---------------
+
+===  ==============================================================================
+No.  Coverage by the bench
+===  ==============================================================================
+R1   ``ppm`` covers +100 ppm from 0.3 sample off for a few frames. The 60-frame
+     runs at 0 and -100 ppm are long model runs outside the bench.
+R2   ``workload``, ``pn595`` and ``pn945`` run the three modes at the full rate,
+     ``pn945`` with step 0x8002 through a buffer wrap. The frame buffer
+     wrapper's assertion is active in every run. A step of 0x7FFE is not run.
+R3   ``acquire`` finds a header near sample 3,000 in PN420. The headers near
+     samples 0, 8,300 and 9,400 (PN945) need long runs outside the bench.
+     ``power_full`` is the full-load activity run. The bench cannot see lane
+     enables, so it does not check that every lane updates.
+R4   Covered by ``reset_core``, ``reset_ring`` and ``ring``, except that the
+     order tests run with the core idle rather than in mid-frame.
+R5   The X checks on ``sym_*`` and ``ring_out_*`` take effect in the four-state
+     simulator, whose SRAM models start unknown. The core reset in tracking with
+     the header then moved by 100 positions is not covered yet.
+R6   Not covered by the bench, which runs 32 lanes only. The window positions
+     0, 1, 510 and 511 at 24, 32 and 48 lanes and the 2,000-frame tracking run
+     need runs outside the bench.
+R7   ``mode_change``.
+R8   Not a bench item. Floorplan runs at 24, 32 and 48 lanes cover it.
+R9   Not a bench item. Sign-off timing checks port skew.
+===  ==============================================================================
