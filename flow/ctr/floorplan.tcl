@@ -10,6 +10,7 @@ set scan_gap 40.0
 set margin_x 10.08
 set margin_y 11.34
 set utilization 0.52
+set aspect 2.0
 
 proc find_macro {pattern} {
     set found {}
@@ -63,9 +64,14 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# The south strip sets the width: the power SRAM, two frame buffer SRAMs,
-# three halos and the scan pin gap. The height then gives the utilization.
-set core_width [snap [expr {$cp_width + 2 * $fb_width + 3 * $halo + $scan_gap}] $site_width]
+# The south strip sets the least width: the power SRAM, two frame buffer
+# SRAMs, three halos and the scan pin gap. Where the measured area would make
+# the core taller than 2:1 at that width, the core widens to 2:1 and the
+# south strip's channel west of the frame buffers takes the difference. The
+# height then gives the utilization.
+set least_width [expr {$cp_width + 2 * $fb_width + 3 * $halo + $scan_gap}]
+set area_width [expr {sqrt($aspect * ($cell_area + $macro_area) / $utilization)}]
+set core_width [snap [expr {max($least_width, $area_width)}] $site_width]
 set core_height [snap [expr {($cell_area + $macro_area) / $utilization / $core_width}] $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -114,10 +120,10 @@ foreach inst [list $fb0 $fb1 $fb2 $fb3 $cp] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Keep logic out of the scan pin channel
-# The channel between the power SRAM and the south frame buffers only carries
-# the scan ports' wires, and logic there would choke its mouth.
+# The channel east of the power SRAM only carries the scan ports' wires, and
+# logic there would choke its mouth.
 set channel_left [expr {$core_left + $cp_width + $halo}]
-set channel_right [expr {$fb2_x - $halo}]
+set channel_right [expr {$channel_left + $scan_gap}]
 set strip_top [expr {$core_bottom + $fb_height + $halo}]
 create_blockage -region [list $channel_left $core_bottom $channel_right $strip_top] -soft
 
