@@ -48,8 +48,10 @@ module ctr_corr #(
   logic        generation_busy;
   logic        power_busy;
   logic        sample;
-  logic        step;
-  logic        step_q;
+  logic        pass_i;
+  logic        pass_q;
+  logic        first_pass;
+  logic        second_pass;
   logic        running;
   logic        generation_done;
   logic        shift;
@@ -60,8 +62,8 @@ module ctr_corr #(
   logic signed [8:0]  scaled_q;
   logic signed [7:0]  corr_i;
   logic signed [7:0]  corr_q;
-  logic [8:0]         sum;
-  logic [8:0]         diff;
+  logic [8:0]         term;
+  logic [8:0]         difference;
 
   logic [LANES:0]   active;
   logic [LANES:0]   first;
@@ -86,7 +88,7 @@ module ctr_corr #(
 
   // Stop the unit clock while no window runs and the power stage rests
   assign generation_busy = running | (|active);
-  assign unit_enable = (nco_valid & (win_start | generation_busy)) | step_q | lanes_abort
+  assign unit_enable = (nco_valid & (win_start | generation_busy)) | first_pass | second_pass | lanes_abort
                      | corr_clear | scan_start | power_busy;
 
   ctr_clock_gate u_unit_gate (
@@ -99,15 +101,19 @@ module ctr_corr #(
   // Take a sample while some lane needs it
   assign sample = nco_valid & (win_start | generation_busy) & ~lanes_abort;
 
+  // Run each lane twice a sample, for A_I and then for A_Q
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_q <= 1'b0;
+      first_pass <= 1'b0;
+      second_pass <= 1'b0;
     end else begin
-      step_q <= sample;
+      first_pass <= sample;
+      second_pass <= pass_i;
     end
   end
 
-  assign step = step_q & ~lanes_abort;
+  assign pass_i = first_pass & ~lanes_abort;
+  assign pass_q = second_pass & ~lanes_abort;
 
   // Round the sample to 8 bits
   assign rounded_i = 13'(signed'(nco_i)) + (nco_i[11] ? 13'sd7 : 13'sd8);
@@ -119,15 +125,19 @@ module ctr_corr #(
 
   ctr_clock_gate u_input_gate (
     .clk         (unit_clk),
-    .enable      (sample | lanes_abort),
+    .enable      (sample | pass_i | lanes_abort),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
 
-  // Broadcast the two correlation terms to every lane
+  // Broadcast cI + cQ for the first pass and cQ - cI for the second
   always_ff @(posedge input_clk) begin
-    sum <= 9'(corr_i) + 9'(corr_q);
-    diff <= 9'(corr_q) - 9'(corr_i);
+    if (pass_i) begin
+      term <= difference;
+    end else begin
+      term <= 9'(corr_i) + 9'(corr_q);
+      difference <= 9'(corr_q) - 9'(corr_i);
+    end
   end
 
   ctr_pn_gen u_pn_gen (
@@ -177,7 +187,7 @@ module ctr_corr #(
   // still finish this one, so the unload works from this copy.
   ctr_clock_gate u_generation_gate (
     .clk         (unit_clk),
-    .enable      (step & last[0]),
+    .enable      (pass_q & last[0]),
     .test_enable (scan_en),
     .gated_clk   (generation_clk)
   );
@@ -202,7 +212,7 @@ module ctr_corr #(
   // LANES-2 holds the result of the lane whose average is being compared.
   ctr_clock_gate u_chain_gate (
     .clk         (unit_clk),
-    .enable      (step | lanes_abort),
+    .enable      (pass_q | lanes_abort),
     .test_enable (scan_en),
     .gated_clk   (chain_clk)
   );
@@ -218,7 +228,8 @@ module ctr_corr #(
       .chain_clk (chain_clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .step      (step),
+      .pass_i    (pass_i),
+      .pass_q    (pass_q),
       .abort     (lanes_abort),
       .shift     (shift),
       .active_in (active[k]),
@@ -229,8 +240,7 @@ module ctr_corr #(
       .first     (first[k+1]),
       .last      (last[k+1]),
       .chip      (chip[k+1]),
-      .sum       (sum),
-      .diff      (diff),
+      .term      (term),
       .chain_i   (result_i[k+1]),
       .chain_q   (result_q[k+1]),
       .result_i  (result_i[k]),
@@ -238,7 +248,7 @@ module ctr_corr #(
     );
   end
 
-  assign generation_done = step & last[LANES];
+  assign generation_done = pass_q & last[LANES];
 
   // Square, average and search the lane results
   ctr_power_ctrl #(
@@ -286,5 +296,6 @@ module ctr_corr #(
   assign peak_rel = best_position[9:0];
 
   a_lane_count : assert property (@(posedge clk) LANES >= 24 && LANES <= 48);
+  a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n) nco_valid |=> !nco_valid [*2]);
 
 endmodule

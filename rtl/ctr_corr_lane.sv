@@ -6,7 +6,8 @@ module ctr_corr_lane #(
   input  logic        chain_clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        step,
+  input  logic        pass_i,
+  input  logic        pass_q,
   input  logic        abort,
   input  logic        shift,
   input  logic        active_in,
@@ -17,25 +18,24 @@ module ctr_corr_lane #(
   output logic        first,
   output logic        last,
   output logic        chip,
-  input  logic [8:0]  sum,
-  input  logic [8:0]  diff,
+  input  logic [8:0]  term,
   input  logic [19:0] chain_i,
   input  logic [19:0] chain_q,
   output logic [19:0] result_i,
   output logic [19:0] result_q
 );
 
-  logic        acc_clk;
+  logic        acc_i_clk;
+  logic        acc_q_clk;
   logic        result_clk;
   logic [19:0] acc_i;
   logic [19:0] acc_q;
-  logic [19:0] acc_i_next;
-  logic [19:0] acc_q_next;
-  logic [8:0]  operand_i;
-  logic [8:0]  operand_q;
+  logic        keep_i;
+  logic        keep_q;
+  logic [19:0] base;
+  logic [8:0]  operand;
   logic        carry;
-  logic [19:0] base_i;
-  logic [19:0] base_q;
+  logic [19:0] total;
   logic        capture;
 
   // Take this lane's tokens one sample after the lane before it
@@ -65,33 +65,42 @@ module ctr_corr_lane #(
     end
   end
 
-  // Isolate the operands outside the window
-  assign operand_i = {9{active}} & (sum ^ {9{chip}});
-  assign operand_q = {9{active}} & (diff ^ {9{chip}});
+  // Isolate the operand outside the window
+  assign operand = {9{active}} & (term ^ {9{chip}});
   assign carry = active & chip;
 
-  // Start from zero on the window's first sample
-  assign base_i = {20{~first}} & acc_i;
-  assign base_q = {20{~first}} & acc_q;
-
-  assign acc_i_next = base_i + {{11{operand_i[8]}}, operand_i} + {19'd0, carry};
-  assign acc_q_next = base_q + {{11{operand_q[8]}}, operand_q} + {19'd0, carry};
+  // Add to A_I on the first pass and to A_Q on the second, from zero on the
+  // window's first sample
+  assign keep_i = pass_i & ~first;
+  assign keep_q = pass_q & ~first;
+  assign base = ({20{keep_i}} & acc_i) | ({20{keep_q}} & acc_q);
+  assign total = base + {{11{operand[8]}}, operand} + {19'd0, carry};
 
   // Accumulate only inside the window
-  ctr_clock_gate u_acc_gate (
+  ctr_clock_gate u_acc_i_gate (
     .clk         (clk),
-    .enable      (step & active),
+    .enable      (pass_i & active),
     .test_enable (scan_en),
-    .gated_clk   (acc_clk)
+    .gated_clk   (acc_i_clk)
   );
 
-  always_ff @(posedge acc_clk) begin
-    acc_i <= acc_i_next;
-    acc_q <= acc_q_next;
+  ctr_clock_gate u_acc_q_gate (
+    .clk         (clk),
+    .enable      (pass_q & active),
+    .test_enable (scan_en),
+    .gated_clk   (acc_q_clk)
+  );
+
+  always_ff @(posedge acc_i_clk) begin
+    acc_i <= total;
   end
 
-  // Capture at the window's end, else shift towards lane 0
-  assign capture = step & last;
+  always_ff @(posedge acc_q_clk) begin
+    acc_q <= total;
+  end
+
+  // Capture on the window's last second pass, else shift towards lane 0
+  assign capture = pass_q & last;
 
   ctr_clock_gate u_result_gate (
     .clk         (clk),
@@ -102,8 +111,8 @@ module ctr_corr_lane #(
 
   always_ff @(posedge result_clk) begin
     if (capture) begin
-      result_i <= acc_i_next;
-      result_q <= acc_q_next;
+      result_i <= acc_i;
+      result_q <= total;
     end else begin
       result_i <= chain_i;
       result_q <= chain_q;

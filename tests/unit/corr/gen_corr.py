@@ -22,6 +22,9 @@ REQUEST_LEAD = 2
 RESET_LEAD = 12
 RESET_LENGTH = 4
 
+# Cycle of a lane's second pass, after the sample's own cycle
+LAST_PASS = 2
+
 # Power stage job lengths, from the cycle after the job starts to its last cycle
 CLEAR_LAST = 512
 SCAN_LAST = 515
@@ -356,12 +359,12 @@ def generations(case, times, aborts, resets):
         if final >= len(samples):
             continue
         cut = position + 1 < len(starts) and starts[position + 1] <= lane0_last
-        cut = cut or any(times[n] <= a <= times[final] + 1 for a in aborts)
-        cut = cut or any(low <= times[final] + 1 and times[n] < high for low, high in resets)
+        cut = cut or any(times[n] <= a <= times[final] + LAST_PASS for a in aborts)
+        cut = cut or any(low <= times[final] + LAST_PASS and times[n] < high for low, high in resets)
         if cut:
             lost += 1
             continue
-        done[times[final] + 1] = n
+        done[times[final] + LAST_PASS] = n
     return done, lost
 
 

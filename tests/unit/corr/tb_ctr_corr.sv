@@ -126,8 +126,7 @@ module tb_ctr_corr #(
     always @(negedge clk) begin
       if (rst_n && !dut.g_lane[k].u_lane.active) begin
         isolation_checked++;
-        if (dut.g_lane[k].u_lane.operand_i !== '0 || dut.g_lane[k].u_lane.operand_q !== '0
-            || dut.g_lane[k].u_lane.carry !== 1'b0) begin
+        if (dut.g_lane[k].u_lane.operand !== '0 || dut.g_lane[k].u_lane.carry !== 1'b0) begin
           $error("cycle %0d: lane %0d operand moves outside its window", cycle, k);
           isolation_errors++;
         end
