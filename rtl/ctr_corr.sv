@@ -1,6 +1,7 @@
 // Header correlator
 module ctr_corr #(
-  parameter int LANES = 32
+  parameter int LANES = 32,
+  parameter int BANK_LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -48,10 +49,10 @@ module ctr_corr #(
   logic        generation_busy;
   logic        power_busy;
   logic        sample;
-  logic        pass_i;
-  logic        pass_q;
   logic        first_pass;
   logic        second_pass;
+  logic        third_pass;
+  logic        chain_step;
   logic        running;
   logic        generation_done;
   logic        shift;
@@ -64,6 +65,8 @@ module ctr_corr #(
   logic signed [7:0]  corr_q;
   logic [8:0]         term;
   logic [8:0]         difference;
+
+  localparam int BANKS = (LANES + BANK_LANES - 1) / BANK_LANES;
 
   logic [LANES:0]   active;
   logic [LANES:0]   first;
@@ -88,8 +91,8 @@ module ctr_corr #(
 
   // Stop the unit clock while no window runs and the power stage rests
   assign generation_busy = running | (|active);
-  assign unit_enable = (nco_valid & (win_start | generation_busy)) | first_pass | second_pass | lanes_abort
-                     | corr_clear | scan_start | power_busy;
+  assign unit_enable = (nco_valid & (win_start | generation_busy)) | first_pass | second_pass | third_pass
+                     | lanes_abort | corr_clear | scan_start | power_busy;
 
   ctr_clock_gate u_unit_gate (
     .clk         (clk),
@@ -102,18 +105,21 @@ module ctr_corr #(
   assign sample = nco_valid & (win_start | generation_busy) & ~lanes_abort;
 
   // Run each lane twice a sample, for A_I and then for A_Q
+  // The passes come two and three cycles after the sample is taken, behind a
+  // register stage that copies the broadcast into each bank of lanes.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pass <= 1'b0;
       second_pass <= 1'b0;
+      third_pass <= 1'b0;
     end else begin
       first_pass <= sample;
-      second_pass <= pass_i;
+      second_pass <= first_pass & ~lanes_abort;
+      third_pass <= second_pass & ~lanes_abort;
     end
   end
 
-  assign pass_i = first_pass & ~lanes_abort;
-  assign pass_q = second_pass & ~lanes_abort;
+  assign chain_step = third_pass & ~lanes_abort;
 
   // Round the sample to 8 bits
   assign rounded_i = 13'(signed'(nco_i)) + (nco_i[11] ? 13'sd7 : 13'sd8);
@@ -125,14 +131,14 @@ module ctr_corr #(
 
   ctr_clock_gate u_input_gate (
     .clk         (unit_clk),
-    .enable      (sample | pass_i | lanes_abort),
+    .enable      (sample | first_pass | lanes_abort),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
 
   // Broadcast cI + cQ for the first pass and cQ - cI for the second
   always_ff @(posedge input_clk) begin
-    if (pass_i) begin
+    if (first_pass) begin
       term <= difference;
     end else begin
       term <= 9'(corr_i) + 9'(corr_q);
@@ -187,7 +193,7 @@ module ctr_corr #(
   // still finish this one, so the unload works from this copy.
   ctr_clock_gate u_generation_gate (
     .clk         (unit_clk),
-    .enable      (pass_q & last[0]),
+    .enable      (chain_step & last[0]),
     .test_enable (scan_en),
     .gated_clk   (generation_clk)
   );
@@ -206,13 +212,49 @@ module ctr_corr #(
     end
   end
 
+  // Copy the broadcast and the pass flags into each bank
+  // Only a bank with a lane in its window takes the new term.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int LOW = b * BANK_LANES + 1;
+    localparam int HIGH = (b + 1) * BANK_LANES < LANES ? (b + 1) * BANK_LANES : LANES;
+
+    logic       bank_clk;
+    logic       bank_busy;
+    logic       first_copy;
+    logic       second_copy;
+    logic [8:0] term_copy;
+
+    assign bank_busy = |active[HIGH:LOW];
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_copy <= 1'b0;
+        second_copy <= 1'b0;
+      end else begin
+        first_copy <= first_pass & ~lanes_abort;
+        second_copy <= second_pass & ~lanes_abort;
+      end
+    end
+
+    ctr_clock_gate u_bank_gate (
+      .clk         (unit_clk),
+      .enable      ((first_pass | second_pass) & bank_busy),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      term_copy <= term;
+    end
+  end
+
   // Run the lanes, each one sample behind the one before
   // Token k enters lane k, and lane 0 passes the generator's tokens through.
   // The capture chain closes into a ring, so that after two more shifts lane
   // LANES-2 holds the result of the lane whose average is being compared.
   ctr_clock_gate u_chain_gate (
     .clk         (unit_clk),
-    .enable      (pass_q | lanes_abort),
+    .enable      (chain_step | lanes_abort),
     .test_enable (scan_en),
     .gated_clk   (chain_clk)
   );
@@ -228,8 +270,8 @@ module ctr_corr #(
       .chain_clk (chain_clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .pass_i    (pass_i),
-      .pass_q    (pass_q),
+      .pass_i    (g_bank[k / BANK_LANES].first_copy),
+      .pass_q    (g_bank[k / BANK_LANES].second_copy),
       .abort     (lanes_abort),
       .shift     (shift),
       .active_in (active[k]),
@@ -240,7 +282,7 @@ module ctr_corr #(
       .first     (first[k+1]),
       .last      (last[k+1]),
       .chip      (chip[k+1]),
-      .term      (term),
+      .term      (g_bank[k / BANK_LANES].term_copy),
       .chain_i   (result_i[k+1]),
       .chain_q   (result_q[k+1]),
       .result_i  (result_i[k]),
@@ -248,7 +290,7 @@ module ctr_corr #(
     );
   end
 
-  assign generation_done = pass_q & last[LANES];
+  assign generation_done = chain_step & last[LANES];
 
   // Square, average and search the lane results
   ctr_power_ctrl #(
@@ -296,6 +338,9 @@ module ctr_corr #(
   assign peak_rel = best_position[9:0];
 
   a_lane_count : assert property (@(posedge clk) LANES >= 24 && LANES <= 48);
-  a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n) nco_valid |=> !nco_valid [*2]);
+  // Check that each sample's two passes end before the next sample is taken
+  a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+                                      nco_valid |-> !$past(nco_valid, 1) && !$past(nco_valid, 2)
+                                                    && !$past(nco_valid, 3));
 
 endmodule

@@ -211,13 +211,20 @@ module ctr_power_ctrl #(
     end
   end
 
-  assign busy = ~idle | clear_pending | scan_pending | unload_pending
+  assign busy = ~idle | clear_pending | scan_pending | unload_pending | shift
               | gen_valid | avg_valid | peak_valid | scan_valid;
 
   // Rotate the capture ring towards lane 0 after each lane's second pass
   // Two rotations past the last lane leave each lane's result in lane
-  // LANES-2 when its average is compared.
-  assign shift = (state == UNLOAD) & odd & (count <= 10'(LAST_FEED + 2));
+  // LANES-2 when its average is compared. The shift is decided a cycle
+  // ahead, so that its register drives all lanes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= 1'b0;
+    end else begin
+      shift <= (state == UNLOAD) & ~odd & (count <= 10'(LAST_FEED + 1)) & ~abort;
+    end
+  end
 
   // Square the lane results, in-phase first
   ctr_clock_gate u_square_gate (

@@ -23,7 +23,7 @@ RESET_LEAD = 12
 RESET_LENGTH = 4
 
 # Cycle of a lane's second pass, after the sample's own cycle
-LAST_PASS = 2
+LAST_PASS = 3
 
 # Power stage job lengths, from the cycle after the job starts to its last cycle
 CLEAR_LAST = 512
