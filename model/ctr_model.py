@@ -1,0 +1,931 @@
+# Badlands-CTR reference model
+
+import math
+from dataclasses import dataclass, field, fields, replace
+
+import numpy as np
+
+
+# Frame structure
+BODY = 3780
+HEADER = {0: 420, 1: 595, 2: 945}
+GENERATOR = {0: (8, (8, 6, 5, 1)), 1: (10, (10, 3)), 2: (9, (9, 4))}
+SLOPE_FACTOR = {0: 63913, 1: 61356, 2: 56811}
+SWEEP_WINDOWS = {0: 10, 1: 7, 2: 5}
+BUFFER_SYMBOLS = 6144
+READ_AHEAD = 32
+POWER_WORDS = 512
+PEAK_HOME = 256
+WINDOW_OFFSET = 258
+
+COARSE, FINE, TRACKING = 0, 1, 2
+STATE_NAMES = {COARSE: "coarse", FINE: "fine", TRACKING: "tracking"}
+
+# Register map
+ID, CONTROL, FREQ_INIT, STEP_INIT, SYMBOL_INIT = 0x00, 0x01, 0x02, 0x03, 0x04
+TIMING_GAINS, CARRIER_GAINS, COARSE_THRESHOLD, TRACK_THRESHOLD = 0x05, 0x06, 0x07, 0x08
+LOSS_LIMIT, APPLY = 0x09, 0x0F
+WRITABLE = (CONTROL, FREQ_INIT, STEP_INIT, SYMBOL_INIT, TIMING_GAINS, CARRIER_GAINS,
+            COARSE_THRESHOLD, TRACK_THRESHOLD, LOSS_LIMIT)
+
+# Event kinds of the test cases
+EV_ADDRESS, EV_DATA, EV_APPLY, EV_CORE_RESET, EV_RING_RESET = 0x01, 0x02, 0x03, 0x04, 0x05
+EV_IDLE, EV_PACING, EV_MARK = 0x06, 0x07, 0x08
+
+MASK16 = 0xFFFF
+MASK32 = 0xFFFFFFFF
+
+
+def effective_mode(pn_mode):
+    return 0 if pn_mode == 3 else pn_mode
+
+
+def header_length(mode):
+    return HEADER[mode]
+
+
+def frame_length(mode):
+    return HEADER[mode] + BODY
+
+
+# Rounding and saturation
+
+def rnd(x, k):
+    half = 1 << (k - 1)
+    if x >= 0:
+        return (x + half) >> k
+    return -((-x + half) >> k)
+
+
+def sat(x, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, x))
+
+
+def sat_unsigned(x, bits):
+    return max(0, min((1 << bits) - 1, x))
+
+
+def wrap(x, bits):
+    x &= (1 << bits) - 1
+    return x - (1 << bits) if x >> (bits - 1) else x
+
+
+def rnd_array(x, k):
+    x = np.asarray(x, dtype=np.int64)
+    half = 1 << (k - 1)
+    return np.where(x >= 0, (x + half) >> k, -((half - x) >> k))
+
+
+def sat_array(x, bits):
+    top = (1 << (bits - 1)) - 1
+    return np.clip(x, -top - 1, top)
+
+
+# Header sequences
+
+def pn_chips(mode, count=None):
+    stages, taps = GENERATOR[mode]
+    if count is None:
+        count = HEADER[mode]
+    mask = (1 << stages) - 1
+    register = mask
+    chips = []
+    for _ in range(count):
+        chips.append((register >> (stages - 1)) & 1)
+        feedback = 0
+        for t in taps:
+            feedback ^= (register >> (t - 1)) & 1
+        register = ((register << 1) | feedback) & mask
+    return chips
+
+
+def lfsr_period(mode):
+    stages, taps = GENERATOR[mode]
+    mask = (1 << stages) - 1
+    register = mask
+    for period in range(1, 1 << stages):
+        feedback = 0
+        for t in taps:
+            feedback ^= (register >> (t - 1)) & 1
+        register = ((register << 1) | feedback) & mask
+        if register == mask:
+            return period
+    return None
+
+
+_CHIP_SIGNS = {}
+
+
+def chip_signs(mode):
+    # Each chip is held for two samples, +1 for chip 0 and -1 for chip 1.
+    if mode not in _CHIP_SIGNS:
+        chips = np.array(pn_chips(mode), dtype=np.int64)
+        _CHIP_SIGNS[mode] = np.repeat(1 - 2 * chips, 2)
+    return _CHIP_SIGNS[mode]
+
+
+# Sine and cosine
+
+QUARTER = [int(math.floor(2047 * math.sin(2 * math.pi * a / 1024) + 0.5)) for a in range(257)]
+
+
+def table_entry(a):
+    d, r = a >> 8, a & 255
+    if d == 0:
+        return QUARTER[r], QUARTER[256 - r]
+    if d == 1:
+        return QUARTER[256 - r], -QUARTER[r]
+    if d == 2:
+        return -QUARTER[r], -QUARTER[256 - r]
+    return -QUARTER[256 - r], QUARTER[r]
+
+
+SIN_TABLE = np.array([table_entry(a)[0] for a in range(1024)], dtype=np.int64)
+COS_TABLE = np.array([table_entry(a)[1] for a in range(1024)], dtype=np.int64)
+
+
+def table_address(phase):
+    return (((phase & MASK32) + (1 << 21)) >> 22) & 1023
+
+
+def sin_cos(phase):
+    return table_entry(table_address(phase))
+
+
+def rotate(x, y, phase, width):
+    s, c = sin_cos(phase)
+    return sat(rnd(x * c + y * s, 11), width), sat(rnd(y * c - x * s, 11), width)
+
+
+def rotate_array(x, y, phase, width):
+    phase = np.asarray(phase, dtype=np.int64) & MASK32
+    a = ((phase + (1 << 21)) >> 22) & 1023
+    s, c = SIN_TABLE[a], COS_TABLE[a]
+    x = np.asarray(x, dtype=np.int64)
+    y = np.asarray(y, dtype=np.int64)
+    return (sat_array(rnd_array(x * c + y * s, 11), width),
+            sat_array(rnd_array(y * c - x * s, 11), width))
+
+
+def correlator_input(y):
+    return sat(rnd(y, 4), 8)
+
+
+# Interval accumulator
+
+def interval_step(acc, step):
+    total = acc + step
+    strobe = total >= 1 << 16
+    mu = min(MASK16, 2 * ((1 << 16) - acc)) if strobe else None
+    return total & MASK16, strobe, mu
+
+
+# Farrow interpolator
+
+def farrow(a, b, c, d, mu):
+    v3 = -a + 3 * b - 3 * c + d
+    v2 = 3 * a - 6 * b + 3 * c
+    v1 = -2 * a - 3 * b + 6 * c - d
+    h3 = rnd(v3 * mu, 16)
+    h2 = rnd((v2 + h3) * mu, 16)
+    h1 = rnd((v1 + h2) * mu, 16)
+    y6 = 6 * b + h1
+    return sat(rnd(y6 * 10923, 18), 10)
+
+
+def farrow_array(a, b, c, d, mu):
+    v3 = -a + 3 * b - 3 * c + d
+    v2 = 3 * a - 6 * b + 3 * c
+    v1 = -2 * a - 3 * b + 6 * c - d
+    h3 = rnd_array(v3 * mu, 16)
+    h2 = rnd_array((v2 + h3) * mu, 16)
+    h1 = rnd_array((v1 + h2) * mu, 16)
+    y6 = 6 * b + h1
+    return sat_array(rnd_array(y6 * 10923, 18), 10)
+
+
+# Correlator lanes and power
+
+def lane_correlation(c_i, c_q, mode):
+    """Correlate 2H correlator inputs (sequences of cI and cQ) against the header."""
+    signs = chip_signs(mode)
+    c_i = np.asarray(c_i, dtype=np.int64)
+    c_q = np.asarray(c_q, dtype=np.int64)
+    return int(signs @ (c_i + c_q)), int(signs @ (c_q - c_i))
+
+
+def window_correlations(sums, differences, starts, mode):
+    signs = chip_signs(mode)
+    length = len(signs)
+    starts = np.asarray(starts, dtype=np.int64)
+    a_i = np.empty(len(starts), dtype=np.int64)
+    a_q = np.empty(len(starts), dtype=np.int64)
+    offsets = np.arange(length, dtype=np.int64)
+    chunk = max(1, 400000 // length)
+    for first in range(0, len(starts), chunk):
+        index = starts[first:first + chunk, None] + offsets[None, :]
+        a_i[first:first + chunk] = sums[index].astype(np.int64) @ signs
+        a_q[first:first + chunk] = differences[index].astype(np.int64) @ signs
+    return a_i, a_q
+
+
+def power(a_i, a_q):
+    return rnd(a_i, 4) ** 2 + rnd(a_q, 4) ** 2
+
+
+def power_array(a_i, a_q):
+    return rnd_array(a_i, 4) ** 2 + rnd_array(a_q, 4) ** 2
+
+
+def average(old, new):
+    return old + rnd(new - old, 2)
+
+
+# Peak refinement divider
+
+def refine(previous, peak, following):
+    num = following - previous
+    den = 2 * (2 * peak - following - previous)
+    if den == 0:
+        return 0
+    magnitude = min(128, (abs(num) * 256) // den)
+    return -magnitude if num < 0 else magnitude
+
+
+# CORDIC vectoring
+
+ARCTAN = [int(math.floor(65536 * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5)) for i in range(16)]
+
+
+def cordic(a_i, a_q):
+    x, y, z = a_i, a_q, 0
+    if x < 0:
+        x, y, z = -x, -y, 0x8000
+    for i in range(16):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ARCTAN[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - ARCTAN[i]
+    return z & MASK16
+
+
+# Loop filters
+
+def timing_error(peak_position, delta, muref):
+    e = (peak_position - PEAK_HOME) * 65536 + 256 * delta + 32768 - muref
+    return e, max(-131071, min(131071, e))
+
+
+def timing_filter(tint, ec, kp, ki):
+    # The integrator holds the step with 8 fraction bits, so it is kept in 0 .. 2^24-1.
+    tint = sat_unsigned(tint - rnd(ec * ki, 12), 24)
+    step = sat_unsigned(rnd(tint, 8) - rnd(ec * kp, 20), 16)
+    return tint, step
+
+
+def carrier_filter(cint, difference, kp, ki):
+    cint = (cint + rnd(difference * ki, 4)) & MASK32
+    word = (cint + rnd(difference * kp, 4)) & MASK32
+    return cint, word
+
+
+def body_slope(difference, mode):
+    return rnd(difference * SLOPE_FACTOR[mode], 12)
+
+
+def body_phase(theta, slope, j, mode):
+    if j < HEADER[mode]:
+        return (theta << 16) & MASK32
+    return ((theta << 16) + slope * (j - HEADER[mode] // 2)) & MASK32
+
+
+# Configuration
+
+@dataclass
+class Config:
+    pn_mode: int = 0
+    start_state: int = COARSE
+    restart: int = 0
+    freq_init: int = 0
+    step_init: int = 0x8000
+    acc_init: int = 0
+    symbol_init: int = 0
+    timing_kp: int = 32
+    timing_ki: int = 8
+    carrier_kp: int = 16
+    carrier_ki: int = 32
+    coarse_threshold: int = 0x400000
+    track_threshold: int = 0x400000
+    loss_limit: int = 4
+
+    @classmethod
+    def from_registers(cls, registers):
+        control = registers[CONTROL]
+        return cls(
+            pn_mode=control & 3,
+            start_state=(control >> 2) & 3,
+            restart=(control >> 4) & 1,
+            freq_init=registers[FREQ_INIT] & MASK32,
+            step_init=registers[STEP_INIT] & MASK16,
+            acc_init=(registers[STEP_INIT] >> 16) & MASK16,
+            symbol_init=registers[SYMBOL_INIT] & 0x1FFF,
+            timing_kp=registers[TIMING_GAINS] & 0xFF,
+            timing_ki=(registers[TIMING_GAINS] >> 8) & 0xFF,
+            carrier_kp=registers[CARRIER_GAINS] & 0xFF,
+            carrier_ki=(registers[CARRIER_GAINS] >> 8) & 0xFF,
+            coarse_threshold=registers[COARSE_THRESHOLD] & MASK32,
+            track_threshold=registers[TRACK_THRESHOLD] & MASK32,
+            loss_limit=registers[LOSS_LIMIT] & 0xF,
+        )
+
+    def registers(self):
+        return {
+            CONTROL: self.pn_mode | (self.start_state << 2) | (self.restart << 4),
+            FREQ_INIT: self.freq_init & MASK32,
+            STEP_INIT: (self.step_init & MASK16) | ((self.acc_init & MASK16) << 16),
+            SYMBOL_INIT: self.symbol_init & 0x1FFF,
+            TIMING_GAINS: self.timing_kp | (self.timing_ki << 8),
+            CARRIER_GAINS: self.carrier_kp | (self.carrier_ki << 8),
+            COARSE_THRESHOLD: self.coarse_threshold,
+            TRACK_THRESHOLD: self.track_threshold,
+            LOSS_LIMIT: self.loss_limit,
+        }
+
+
+RESET_REGISTERS = Config().registers()
+
+
+class Ring:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.values = dict(RESET_REGISTERS)
+        self.address = None
+
+    def write(self, address, data):
+        if address in WRITABLE:
+            self.values[address] = data & MASK32
+
+    def config(self):
+        return Config.from_registers(self.values)
+
+
+# Records kept for the east port and the trace
+
+@dataclass
+class Frame:
+    index: int
+    era: int
+    epoch: int
+    mode: int
+    nref: int
+    muref: int
+    first_strobe: int
+    buffer_position: int = 0
+    state: int = COARSE
+    cut: bool = False
+    tracked: bool = False
+    sent: bool = False
+    fine_frame: int = None
+    window_start: int = None
+    window_end: int = None
+    positions: tuple = None
+    origin: int = None
+    delta_origin: int = None
+    peak_relative: int = None
+    peak_power: int = None
+    peak_previous: int = None
+    peak_next: int = None
+    peak_edge: bool = None
+    delta: int = None
+    timing_error: int = None
+    timing_error_clamped: int = None
+    theta: int = None
+    difference: int = None
+    slope: int = None
+    step: int = None
+    freq_word: int = None
+    tint: int = None
+    cint: int = None
+    missed: int = None
+    next_origin: int = None
+    fine_peak: int = None
+    fine_power: int = None
+    header_a_i: int = None
+    header_a_q: int = None
+    step_in_effect: int = None
+    freq_in_effect: int = None
+
+    def summary(self):
+        parts = [f"frame {self.index:3d}", STATE_NAMES[self.state], f"pn{HEADER[self.mode]}",
+                 f"nref {self.nref}", f"muref {self.muref:#06x}"]
+        if self.fine_frame is not None:
+            parts.append(f"fine {self.fine_frame}")
+        if self.peak_relative is not None:
+            parts.append(f"rp {self.peak_relative} o {self.origin} delta {self.delta} "
+                         f"e {self.timing_error_clamped} theta {self.theta:#06x} step {self.step:#06x} "
+                         f"f {self.freq_word:#010x}")
+        if self.fine_peak is not None:
+            parts.append(f"fine peak {self.fine_peak} avg {self.fine_power}")
+        if self.sent:
+            parts.append("sent")
+        if self.cut:
+            parts.append("cut")
+        return " ".join(parts)
+
+
+@dataclass
+class Sweep:
+    start: int
+    mode: int
+    done_sample: int
+    best_power: int = None
+    best_position: int = None
+    found: bool = None
+    align_sample: int = None
+
+
+@dataclass
+class Result:
+    symbols: np.ndarray
+    frames: list
+    sweeps: list
+    strobe_sample: np.ndarray
+    strobe_mu: np.ndarray
+    strobe_index: np.ndarray
+    strobe_i: np.ndarray
+    strobe_q: np.ndarray
+    notes: list = field(default_factory=list)
+
+
+SYMBOL_FIELDS = [("trigger", np.int64), ("frame_start", np.int64), ("header", np.int64),
+                 ("pn", np.int64), ("i", np.int64), ("q", np.int64), ("frame", np.int64)]
+
+
+class Model:
+    def __init__(self, lanes=32, log=None):
+        if lanes % 2 or not 2 <= lanes <= 256:
+            raise ValueError("lane count must be even")
+        self.lanes = lanes
+        self.log = log
+
+    # Run a whole case
+
+    def run(self, samples_i, samples_q, events=()):
+        self.samples_i = np.asarray(samples_i, dtype=np.int64)
+        self.samples_q = np.asarray(samples_q, dtype=np.int64)
+        total = len(self.samples_i)
+        self.sums = np.zeros(total + 1, dtype=np.int16)
+        self.differences = np.zeros(total + 1, dtype=np.int16)
+        self.ring = Ring()
+        self.frames = []
+        self.sweeps = []
+        self.notes = []
+        self.era = -1
+        self.epoch = 0
+        self.era_ends = []
+        self.strobe_count = 0
+        self.strobe_parts = []
+        self.n = 0
+        self._core_reset()
+
+        events = sorted(events, key=lambda e: e[0])
+        pointer = 0
+        while True:
+            while pointer < len(events) and events[pointer][0] <= self.n:
+                self._event(*events[pointer])
+                pointer += 1
+            if self.n >= total:
+                break
+            limit = total
+            if pointer < len(events):
+                limit = min(limit, events[pointer][0])
+            if self.actions:
+                limit = min(limit, min(a[0] for a in self.actions) + 1)
+            limit = max(limit, self.n + 1)
+            self._advance(limit)
+            self._run_actions()
+
+        self.era_ends.append(self.strobe_count)
+        return self._result()
+
+    # Events
+
+    def _event(self, sample, kind, argument):
+        if kind == EV_ADDRESS:
+            self.ring.address = argument & 0xFF
+        elif kind == EV_DATA:
+            if self.ring.address is not None:
+                self.ring.write(self.ring.address, argument)
+        elif kind == EV_APPLY:
+            self._apply(self.ring.config())
+        elif kind == EV_CORE_RESET:
+            self.era_ends.append(self.strobe_count)
+            self._core_reset()
+        elif kind == EV_RING_RESET:
+            self.ring.reset()
+        elif kind in (EV_IDLE, EV_PACING, EV_MARK):
+            pass
+        else:
+            raise ValueError(f"unknown event kind {kind:#x} at sample {sample}")
+
+    def _note(self, text):
+        self.notes.append((self.n, text))
+        if self.log:
+            self.log(f"sample {self.n}: {text}")
+
+    def _core_reset(self):
+        self.era += 1
+        self.era_start = self.strobe_count
+        self.config = Config()
+        self.configured = False
+        self.history_i = np.zeros(3, dtype=np.int64)
+        self.history_q = np.zeros(3, dtype=np.int64)
+        self.memory = np.zeros(POWER_WORDS, dtype=np.int64)
+        self._restart(Config(), reason="core reset")
+
+    def _apply(self, config):
+        restart = config.restart or effective_mode(config.pn_mode) != self.mode
+        self.configured = True
+        self.config = replace(self.config, timing_kp=config.timing_kp, timing_ki=config.timing_ki,
+                              carrier_kp=config.carrier_kp, carrier_ki=config.carrier_ki,
+                              coarse_threshold=config.coarse_threshold,
+                              track_threshold=config.track_threshold, loss_limit=config.loss_limit)
+        if not restart:
+            return
+        if self.state == TRACKING:
+            self.deferred = config
+            self._note("restart waits for the next frame start")
+        else:
+            self._restart(config, reason="apply")
+
+    def _restart(self, config, reason):
+        self.epoch += 1
+        self.restart_config = config
+        self.config = replace(config)
+        self.mode = effective_mode(config.pn_mode)
+        self.phi = 0
+        self.acc = config.acc_init & MASK16
+        self.step = config.step_init & MASK16
+        self.tint = (config.step_init & MASK16) * 256
+        self.freq = config.freq_init & MASK32
+        self.cint = config.freq_init & MASK32
+        self.last_index = (config.symbol_init - 1) % frame_length(self.mode)
+        self.pending_words = None
+        self.pending_state = None
+        self.deferred = None
+        self.actions = []
+        self.align_from = None
+        self.align_sweep = None
+        self.current = None
+        self.fine_frame = None
+        self.origin = 0
+        self.first_tracking = True
+        self.last_tracked = None
+        self.missed = 0
+        start = config.start_state if config.start_state in (FINE, TRACKING) else COARSE
+        self.state = start
+        if start == COARSE:
+            self._start_sweep(self.n)
+        elif start == FINE:
+            self.memory[:] = 0
+        self._note(f"restart ({reason}) into {STATE_NAMES[start]}, pn{HEADER[self.mode]}")
+
+    # Sample processing
+
+    def _advance(self, limit):
+        n0 = self.n
+        count = limit - n0
+        positions = np.arange(count, dtype=np.int64)
+        acc_before = (self.acc + self.step * positions) & MASK16
+        strobe = np.flatnonzero(acc_before + self.step >= 1 << 16)
+        F = frame_length(self.mode)
+        index = (self.last_index + 1 + np.arange(len(strobe), dtype=np.int64)) % F
+
+        # Force symbol 0 on the first strobe at or after the coarse alignment sample
+        aligned_at = None
+        if self.align_from is not None:
+            forced = np.flatnonzero(strobe + n0 >= self.align_from)
+            if len(forced):
+                aligned_at = forced[0]
+                index[aligned_at:] = np.arange(len(strobe) - aligned_at, dtype=np.int64) % F
+
+        # Stop after the first frame start
+        starts = np.flatnonzero(index == 0)
+        at_frame_start = len(starts) > 0
+        if at_frame_start:
+            last = starts[0]
+            count = int(strobe[last]) + 1
+            strobe = strobe[:last + 1]
+            index = index[:last + 1]
+            positions = positions[:count]
+            acc_before = acc_before[:count]
+            aligned = aligned_at is not None and last == aligned_at
+        else:
+            aligned = False
+
+        # Derotate
+        phase = (self.phi + self.freq * positions) & MASK32
+        y_i, y_q = rotate_array(self.samples_i[n0:n0 + count], self.samples_q[n0:n0 + count], phase, 12)
+        c_i = sat_array(rnd_array(y_i, 4), 8)
+        c_q = sat_array(rnd_array(y_q, 4), 8)
+        self.sums[n0:n0 + count] = c_i + c_q
+        self.differences[n0:n0 + count] = c_q - c_i
+
+        # Interpolate
+        extended_i = np.concatenate([self.history_i, y_i])
+        extended_q = np.concatenate([self.history_q, y_q])
+        mu = np.minimum(MASK16, 2 * ((1 << 16) - acc_before[strobe]))
+        s_i = farrow_array(extended_i[strobe], extended_i[strobe + 1], extended_i[strobe + 2],
+                           extended_i[strobe + 3], mu)
+        s_q = farrow_array(extended_q[strobe], extended_q[strobe + 1], extended_q[strobe + 2],
+                           extended_q[strobe + 3], mu)
+        if len(strobe):
+            self.strobe_parts.append((strobe + n0, mu, index, s_i, s_q))
+
+        # Update the running state
+        self.phi = (self.phi + self.freq * count) & MASK32
+        self.acc = (self.acc + self.step * count) & MASK16
+        if len(index):
+            self.last_index = int(index[-1])
+        self.history_i = extended_i[-3:].copy()
+        self.history_q = extended_q[-3:].copy()
+        self.strobe_count += len(strobe)
+        self.n = n0 + count
+
+        if at_frame_start:
+            if aligned:
+                self.align_from = None
+            self._frame_start(n0 + int(strobe[-1]), int(mu[-1]), self.strobe_count - 1, aligned)
+
+    def _run_actions(self):
+        while True:
+            due = [a for a in self.actions if a[0] < self.n]
+            if not due:
+                return
+            action = min(due, key=lambda a: a[0])
+            self.actions.remove(action)
+            action[1](*action[2])
+
+    # Frame starts
+
+    def _frame_start(self, sample, mu, strobe, aligned):
+        previous = self.current
+        frame = Frame(index=len(self.frames), era=self.era, epoch=self.epoch, mode=self.mode,
+                      nref=sample, muref=mu, first_strobe=strobe,
+                      buffer_position=(strobe - self.era_start) % BUFFER_SYMBOLS, state=self.state)
+        self.frames.append(frame)
+
+        # Run a waiting restart after this sample
+        if self.deferred is not None:
+            frame.cut = True
+            self._restart(self.deferred, reason="deferred apply")
+            return
+
+        # Load the loop words and the state decided in the last frame
+        if self.pending_words is not None:
+            self.step, self.freq = self.pending_words
+            self.pending_words = None
+        if self.pending_state is not None:
+            target, origin = self.pending_state
+            self.pending_state = None
+            if target == COARSE:
+                self.state = COARSE
+                self._start_sweep(sample + 1)
+                self._note("lock lost or fine search failed, coarse sweep")
+            else:
+                self.state = TRACKING
+                self.origin = origin
+                self.first_tracking = True
+                self.last_tracked = None
+                self.missed = 0
+                self._note(f"tracking with origin {origin}")
+        if aligned:
+            self.state = FINE
+            self.fine_frame = None
+            self.memory[:] = 0
+            self._note("frame counter aligned, fine search")
+        frame.state = self.state
+        frame.step_in_effect = self.step
+        frame.freq_in_effect = self.freq
+        self.current = frame
+
+        related = previous is not None and previous.epoch == self.epoch and not previous.cut
+        F = frame_length(self.mode)
+        H = header_length(self.mode)
+        if self.state == FINE:
+            if self.fine_frame is None or not related:
+                self.fine_frame = 0
+            else:
+                self.fine_frame += 1
+                m = self.fine_frame
+                base = min((m - 1) * self.lanes, POWER_WORDS - self.lanes)
+                start = previous.nref + 2 * F + base - WINDOW_OFFSET
+                self._schedule(frame, start, self._fine_frame)
+            frame.fine_frame = self.fine_frame
+        elif self.state == TRACKING and related:
+            start = previous.nref + 2 * F + (PEAK_HOME - self.lanes // 2 + self.origin) - WINDOW_OFFSET
+            frame.origin = self.origin
+            frame.tracked = True
+            self._schedule(frame, start, self._tracking_frame)
+            if previous.tracked:
+                previous.sent = True
+
+    def _schedule(self, frame, start, handler):
+        H = header_length(frame.mode)
+        frame.window_start = start
+        frame.window_end = start + self.lanes - 1 + 2 * H - 1
+        self.actions.append((frame.window_end, handler, (frame,)))
+
+    def _lanes(self, frame):
+        starts = frame.window_start + np.arange(self.lanes, dtype=np.int64)
+        if starts[0] < 0:
+            raise ValueError("correlator window before the first sample")
+        a_i, a_q = window_correlations(self.sums, self.differences, starts, frame.mode)
+        positions = starts - frame.nref + WINDOW_OFFSET
+        return a_i, a_q, power_array(a_i, a_q), positions
+
+    # Fine search
+
+    def _fine_frame(self, frame):
+        a_i, a_q, powers, positions = self._lanes(frame)
+        frame.positions = (int(positions[0]), int(positions[-1]))
+        for k in range(self.lanes):
+            u = int(positions[k])
+            if 0 <= u < POWER_WORDS:
+                self.memory[u] = average(int(self.memory[u]), int(powers[k]))
+        M = -(-POWER_WORDS // self.lanes)
+        if frame.fine_frame == M:
+            peak = int(np.argmax(self.memory))
+            frame.fine_peak = peak
+            frame.fine_power = int(self.memory[peak])
+            if frame.fine_power < self.config.track_threshold:
+                self.pending_state = (COARSE, None)
+            else:
+                self.pending_state = (TRACKING, peak - PEAK_HOME)
+
+    # Tracking
+
+    def _tracking_frame(self, frame):
+        a_i, a_q, powers, positions = self._lanes(frame)
+        frame.positions = (int(positions[0]), int(positions[-1]))
+        origin = frame.origin
+        shift = 0 if self.first_tracking else origin - self.last_origin
+        frame.delta_origin = shift
+        relative = positions - origin
+        old = self.memory.copy()
+        averages = np.empty(self.lanes, dtype=np.int64)
+        for k in range(self.lanes):
+            if self.first_tracking:
+                value = int(powers[k])
+            else:
+                value = average(int(old[(int(relative[k]) + shift) % POWER_WORDS]), int(powers[k]))
+            averages[k] = value
+            self.memory[int(relative[k]) % POWER_WORDS] = value
+        self.first_tracking = False
+        self.last_origin = origin
+
+        # Peak and refinement
+        kp = int(np.argmax(averages))
+        rp = int(relative[kp])
+        p0 = int(averages[kp])
+        edge = kp == 0 or kp == self.lanes - 1
+        pm = int(averages[kp - 1]) if kp > 0 else 0
+        pp = int(averages[kp + 1]) if kp < self.lanes - 1 else 0
+        delta = 0 if edge else refine(pm, p0, pp)
+        frame.peak_relative, frame.peak_power = rp, p0
+        frame.peak_previous, frame.peak_next, frame.peak_edge = pm, pp, edge
+        frame.delta = delta
+        frame.header_a_i, frame.header_a_q = int(a_i[kp]), int(a_q[kp])
+
+        # Origin for the next frame
+        if 256 * rp + delta >= 257 * 256:
+            self.origin = origin + 1
+        elif 256 * rp + delta <= 255 * 256:
+            self.origin = origin - 1
+        frame.next_origin = self.origin
+
+        # Lock watch
+        if p0 < self.config.track_threshold:
+            self.missed += 1
+        else:
+            self.missed = 0
+        frame.missed = self.missed
+        if self.config.loss_limit and self.missed >= self.config.loss_limit:
+            self.pending_state = (COARSE, None)
+
+        # Timing loop
+        e, ec = timing_error(rp + origin, delta, frame.muref)
+        frame.timing_error, frame.timing_error_clamped = e, ec
+        self.tint, step = timing_filter(self.tint, ec, self.config.timing_kp, self.config.timing_ki)
+
+        # Carrier loop and body slope
+        theta = cordic(frame.header_a_i, frame.header_a_q)
+        frame.theta = theta
+        freq = self.freq if self.pending_words is None else self.pending_words[1]
+        previous = self.last_tracked
+        if previous is not None and previous.epoch == frame.epoch and previous.index == frame.index - 1:
+            difference = wrap(theta - previous.theta, 16)
+            frame.difference = difference
+            previous.slope = body_slope(difference, frame.mode)
+            self.cint, freq = carrier_filter(self.cint, difference, self.config.carrier_kp,
+                                             self.config.carrier_ki)
+        self.last_tracked = frame
+        self.pending_words = (step, freq)
+        frame.step, frame.freq_word, frame.tint, frame.cint = step, freq, self.tint, self.cint
+
+    # Coarse sweep
+
+    def _start_sweep(self, start):
+        self.state = COARSE
+        self.fine_frame = None
+        F = frame_length(self.mode)
+        H = header_length(self.mode)
+        J = SWEEP_WINDOWS[self.mode]
+        K = -(-(2 * F - (J - 1) * 2 * H) // self.lanes)
+        done = J * 2 * H - 2 * F + K * self.lanes + 64
+        sweep = Sweep(start=start, mode=self.mode, done_sample=start + K * 2 * F + done)
+        self.sweeps.append(sweep)
+        self.actions.append((sweep.done_sample, self._sweep_done, (sweep, K, J)))
+
+    def _sweep_done(self, sweep, K, J):
+        F = frame_length(sweep.mode)
+        H = header_length(sweep.mode)
+        b = np.arange(K, dtype=np.int64)[:, None, None]
+        j = np.arange(J, dtype=np.int64)[None, :, None]
+        k = np.arange(self.lanes, dtype=np.int64)[None, None, :]
+        relative = (b * self.lanes + k + j * 2 * H).ravel()
+        starts = (sweep.start + b * 2 * F + b * self.lanes + k + j * 2 * H).ravel()
+        a_i, a_q = window_correlations(self.sums, self.differences, starts, sweep.mode)
+        powers = power_array(a_i, a_q)
+        best = int(np.argmax(powers))
+        sweep.best_power = int(powers[best])
+        sweep.best_position = int(relative[best] % (2 * F))
+        sweep.found = sweep.best_power >= self.config.coarse_threshold
+        if not sweep.found:
+            self._note(f"coarse sweep found nothing (best {sweep.best_power})")
+            self._start_sweep(sweep.done_sample + 1)
+            return
+        target = (sweep.best_position + 2) % (2 * F)
+        q = (sweep.done_sample - sweep.start) % (2 * F)
+        wait = (target - q) % (2 * F)
+        if wait == 0:
+            wait = 2 * F
+        sweep.align_sample = sweep.done_sample + wait
+        self.align_from = sweep.align_sample
+        self._note(f"coarse peak at q {sweep.best_position}, power {sweep.best_power}, "
+                   f"symbol 0 at or after sample {sweep.align_sample}")
+
+    # East port
+
+    def _result(self):
+        if self.strobe_parts:
+            parts = list(zip(*self.strobe_parts))
+            strobe_sample, strobe_mu, strobe_index, strobe_i, strobe_q = (np.concatenate(p) for p in parts)
+        else:
+            strobe_sample = strobe_mu = strobe_index = strobe_i = strobe_q = np.zeros(0, dtype=np.int64)
+        rows = []
+        for position, frame in enumerate(self.frames):
+            if not frame.sent:
+                continue
+            F = frame_length(frame.mode)
+            H = header_length(frame.mode)
+            era_end = self.era_ends[frame.era]
+            first = frame.first_strobe + F + READ_AHEAD
+            count = max(0, min(F, era_end - first))
+            if count == 0:
+                continue
+            j = np.arange(count, dtype=np.int64)
+            if count > H and frame.slope is None:
+                successor = self.frames[position + 1]
+                raise RuntimeError(f"frame {frame.index}: body read before the next header phase "
+                                   f"(header window ends at {successor.window_end})")
+            slope = frame.slope if frame.slope is not None else 0
+            phase = np.where(j < H, frame.theta << 16, (frame.theta << 16) + slope * (j - H // 2))
+            out_i, out_q = rotate_array(strobe_i[frame.first_strobe:frame.first_strobe + count],
+                                        strobe_q[frame.first_strobe:frame.first_strobe + count], phase, 10)
+            block = np.zeros(count, dtype=SYMBOL_FIELDS)
+            block["trigger"] = strobe_sample[first:first + count]
+            block["frame_start"] = j == 0
+            block["header"] = j < H
+            block["pn"] = frame.mode
+            block["i"] = out_i
+            block["q"] = out_q
+            block["frame"] = frame.index
+            successor = self.frames[position + 1]
+            if count > H and successor.window_end is not None:
+                body_trigger = int(strobe_sample[first + H])
+                if body_trigger <= successor.window_end:
+                    self.notes.append((body_trigger, f"frame {frame.index}: body read at sample "
+                                       f"{body_trigger} before header window ends at {successor.window_end}"))
+            rows.append(block)
+        symbols = np.concatenate(rows) if rows else np.zeros(0, dtype=SYMBOL_FIELDS)
+        return Result(symbols=symbols, frames=self.frames, sweeps=self.sweeps, strobe_sample=strobe_sample,
+                      strobe_mu=strobe_mu, strobe_index=strobe_index, strobe_i=strobe_i, strobe_q=strobe_q,
+                      notes=self.notes)
+
+
+def run(samples_i, samples_q, events=(), lanes=32, log=None):
+    return Model(lanes=lanes, log=log).run(samples_i, samples_q, events)
