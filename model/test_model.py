@@ -1,0 +1,390 @@
+# Reference model checks
+
+import filecmp
+import functools
+import math
+import os
+import sys
+import time
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ctr_model as cm
+import gen_cases
+import stimulus as st
+
+
+# Arithmetic
+
+def test_rounding_ties_away_from_zero():
+    assert [cm.rnd(x, 1) for x in (-3, -2, -1, 1, 2, 3)] == [-2, -1, -1, 1, 1, 2]
+    assert [cm.rnd(x, 2) for x in (-6, -5, -2, 2, 5, 6)] == [-2, -1, -1, 1, 1, 2]
+    assert cm.rnd(0, 4) == 0
+    values = np.arange(-5000, 5001)
+    for k in (1, 2, 4, 11, 16):
+        assert np.array_equal(cm.rnd_array(values, k), [cm.rnd(int(v), k) for v in values])
+
+
+def test_saturation():
+    assert cm.sat(2048, 12) == 2047
+    assert cm.sat(-2049, 12) == -2048
+    assert cm.sat(-300, 8) == -128
+    assert cm.sat_unsigned(-1, 16) == 0
+    assert cm.sat_unsigned(70000, 16) == 65535
+    assert cm.wrap(0x18000, 16) == -32768
+
+
+def test_lfsr_periods():
+    assert cm.lfsr_period(0) == 255
+    assert cm.lfsr_period(1) == 1023
+    assert cm.lfsr_period(2) == 511
+    for mode in (0, 1, 2):
+        chips = cm.pn_chips(mode)
+        assert len(chips) == cm.HEADER[mode]
+        assert chips[:cm.GENERATOR[mode][0]] == [1] * cm.GENERATOR[mode][0]
+
+
+def test_sine_table_symmetry():
+    assert cm.QUARTER[0] == 0 and cm.QUARTER[256] == 2047
+    assert all(a <= b for a, b in zip(cm.QUARTER, cm.QUARTER[1:]))
+    for a in range(1024):
+        s, c = cm.table_entry(a)
+        assert (s, c) == (-cm.table_entry((1024 - a) % 1024)[0], cm.table_entry((1024 - a) % 1024)[1])
+        assert c == cm.table_entry((a + 256) % 1024)[0]
+        assert abs(s * s + c * c - 2047 * 2047) < 2 * 2047
+        assert abs(s - 2047 * math.sin(2 * math.pi * a / 1024)) <= 0.5
+    assert cm.sin_cos(0) == (0, 2047)
+    assert cm.sin_cos(1 << 30) == (2047, 0)
+    assert cm.table_address((1 << 21) - 1) == 0 and cm.table_address(1 << 21) == 1
+    assert cm.table_address(0xFFFFFFFF) == 0
+
+
+def test_rotation():
+    assert cm.rotate(1000, -700, 0, 12) == (1000, -700)
+    assert cm.rotate(1000, 0, 1 << 30, 12) == (0, -1000)
+    assert cm.rotate(2047, 2047, 1 << 29, 12)[0] == 2047
+    rng = np.random.default_rng(3)
+    x = rng.integers(-2048, 2048, 500)
+    y = rng.integers(-2048, 2048, 500)
+    p = rng.integers(0, 1 << 32, 500)
+    vi, vq = cm.rotate_array(x, y, p, 10)
+    assert [(int(a), int(b)) for a, b in zip(vi, vq)] == [cm.rotate(int(a), int(b), int(c), 10)
+                                                        for a, b, c in zip(x, y, p)]
+
+
+def test_farrow_cubic_exact_up_to_rounding():
+    rng = np.random.default_rng(5)
+    worst = 0.0
+    for _ in range(3000):
+        degree = int(rng.integers(0, 4))
+        coefficients = rng.uniform(-1, 1, degree + 1)
+        scale = 1800 / max(1.0, sum(abs(coefficients)) * 2 ** degree)
+
+        def value(t):
+            return scale * sum(c * t ** j for j, c in enumerate(coefficients))
+
+        # Use integer samples of a polynomial whose values are integers at the sample points
+        points = [int(round(value(t))) for t in (-1, 0, 1, 2)]
+        a, b, c, d = points
+        mu = int(rng.integers(0, 65536))
+        f = mu / 65536
+        exact = (b + f * ((-2 * a - 3 * b + 6 * c - d) + f * ((3 * a - 6 * b + 3 * c)
+                 + f * (-a + 3 * b - 3 * c + d))) / 6)
+        got = cm.farrow(a, b, c, d, mu)
+        worst = max(worst, abs(got - exact / 4))
+        assert abs(got - exact / 4) <= 1.0
+    assert cm.farrow(100, 200, 300, 400, 0) == cm.rnd(6 * 200 * 10923, 18)
+    a = rng.integers(-2048, 2048, (4, 400))
+    mu = rng.integers(0, 65536, 400)
+    assert np.array_equal(cm.farrow_array(*a, mu), [cm.farrow(*map(int, a[:, k]), int(mu[k])) for k in range(400)])
+
+
+def test_interval_accumulator():
+    acc, strobe, mu = cm.interval_step(0x8000, 0x8000)
+    assert (acc, strobe, mu) == (0, True, 0xFFFF)
+    acc, strobe, mu = cm.interval_step(0x7FFF, 0x8000)
+    assert (acc, strobe, mu) == (0xFFFF, False, None)
+    acc, strobe, mu = cm.interval_step(0xC000, 0x8000)
+    assert (acc, strobe, mu) == (0x4000, True, 0x8000)
+
+
+def test_cordic_angle_error(progress):
+    rng = np.random.default_rng(7)
+    worst = 0.0
+    for _ in range(20000):
+        radius = rng.uniform(30000, 520000)
+        angle = rng.uniform(0, 2 * math.pi)
+        a_i = int(round(radius * math.cos(angle)))
+        a_q = int(round(radius * math.sin(angle)))
+        reference = math.atan2(a_q, a_i) / (2 * math.pi) * 65536
+        error = (cm.cordic(a_i, a_q) - reference + 32768) % 65536 - 32768
+        worst = max(worst, abs(error))
+    progress(f"CORDIC worst error {worst:.2f} LSB of 2^-16 turn for magnitudes 30000 to 520000")
+    assert worst <= 4.0
+    assert cm.cordic(100000, 0) == 0
+    assert cm.cordic(-100000, 0) == 0x8000
+    assert abs(cm.cordic(0, 100000) - 0x4000) <= 2
+
+
+def test_loop_pieces():
+    assert cm.refine(100, 200, 100) == 0
+    assert cm.refine(0, 100, 100) == 128
+    assert cm.refine(100, 100, 0) == -128
+    assert cm.refine(50, 100, 75) == 42
+    assert cm.refine(5, 5, 5) == 0
+    assert cm.timing_error(256, 0, 32768) == (0, 0)
+    assert cm.timing_error(300, 0, 32768)[1] == 131071
+    tint, step = cm.timing_filter(0x8000 * 256, 65536, 32, 8)
+    assert (tint, step) == (0x8000 * 256 - 128, 0x8000 - 2)
+    cint, word = cm.carrier_filter(0, 100, 16, 32)
+    assert (cint, word) == (200, 300)
+    assert cm.body_slope(-1000, 0) == cm.rnd(-1000 * 63913, 12)
+    assert cm.average(0, 10) == 3 and cm.average(10, 0) == 7 and cm.average(1, 0) == 1
+    assert cm.power(160, -16) == 101
+
+
+def test_lane_correlation_matches_definition():
+    rng = np.random.default_rng(9)
+    c_i = rng.integers(-128, 128, 2000)
+    c_q = rng.integers(-128, 128, 2000)
+    for mode in (0, 1, 2):
+        chips = cm.pn_chips(mode)
+        length = 2 * cm.HEADER[mode]
+        expected_i = sum((1 - 2 * chips[j >> 1]) * (c_i[j] + c_q[j]) for j in range(length))
+        expected_q = sum((1 - 2 * chips[j >> 1]) * (c_q[j] - c_i[j]) for j in range(length))
+        assert cm.lane_correlation(c_i[:length], c_q[:length], mode) == (expected_i, expected_q)
+        sums = (c_i + c_q).astype(np.int16)
+        differences = (c_q - c_i).astype(np.int16)
+        a_i, a_q = cm.window_correlations(sums, differences, [0, 3], mode)
+        assert (a_i[0], a_q[0]) == (expected_i, expected_q)
+        assert (a_i[1], a_q[1]) == cm.lane_correlation(c_i[3:3 + length], c_q[3:3 + length], mode)
+
+
+def test_front_end_matches_scalar_definition():
+    rng = np.random.default_rng(11)
+    count = 3000
+    samples_i = rng.integers(-2048, 2048, count)
+    samples_q = rng.integers(-2048, 2048, count)
+    config = cm.Config(start_state=cm.COARSE, restart=1, freq_init=0x12345678, step_init=0x80F1, acc_init=0x4321)
+    events = gen_cases.configure(0, config)
+    result = cm.run(samples_i, samples_q, events)
+
+    # Replay the NCO, accumulator and interpolator one sample at a time
+    phi, acc, step, freq = 0, 0x4321, 0x80F1, 0x12345678
+    history = [(0, 0)] * 3
+    strobes = []
+    for n in range(count):
+        y = cm.rotate(int(samples_i[n]), int(samples_q[n]), phi, 12)
+        acc, strobe, mu = cm.interval_step(acc, step)
+        if strobe:
+            a, b, c = history
+            strobes.append((n, mu, cm.farrow(a[0], b[0], c[0], y[0], mu), cm.farrow(a[1], b[1], c[1], y[1], mu)))
+        history = history[1:] + [y]
+        phi = (phi + freq) & cm.MASK32
+    assert len(strobes) == len(result.strobe_sample)
+    for k, (n, mu, s_i, s_q) in enumerate(strobes):
+        assert (n, mu, s_i, s_q) == (result.strobe_sample[k], result.strobe_mu[k], result.strobe_i[k],
+                                     result.strobe_q[k])
+
+
+# Test cases
+
+@functools.lru_cache(maxsize=None)
+def built_case(name):
+    builder = {b.__name__: b for b in gen_cases.BUILDERS}[name]
+    case, _ = gen_cases.build(builder)
+    return case
+
+
+@pytest.mark.parametrize("name", [b.__name__ for b in gen_cases.BUILDERS])
+def test_case_output(name, progress, tmp_path):
+    started = time.time()
+    case = built_case(name)
+    symbols = case.result.symbols
+    progress(f"case {name}: {len(case.samples_i)} samples, {len(symbols)} symbols, "
+             f"{time.time() - started:.1f} s")
+    silent = name in ("power_full", "power_idle", "ring")
+    assert (len(symbols) == 0) == silent
+    if not silent:
+        assert symbols["frame_start"].sum() >= 1
+        frames = np.unique(symbols["frame"])
+        for frame in frames[:-1]:
+            rows = symbols[symbols["frame"] == frame]
+            F = cm.frame_length(int(rows["pn"][0]))
+            cut_by_reset = name == "reset_core" and rows["trigger"][-1] < case.facts["reset"]
+            assert rows["frame_start"][0] == 1 and rows["frame_start"][1:].sum() == 0
+            if cut_by_reset:
+                continue
+            assert len(rows) == F
+            assert rows["header"].sum() == cm.HEADER[int(rows["pn"][0])]
+    if name == "acquire":
+        states = [f.state for f in case.result.frames]
+        assert cm.FINE in states and cm.TRACKING in states
+        assert sum(1 for f in case.result.frames if f.sent) >= 3
+    if name == "pn945":
+        assert case.facts["consecutive_strobes"] >= 1
+    if name == "mode_change":
+        assert sorted(set(symbols["pn"].tolist())) == [0, 2]
+
+    # Compare with the committed files
+    committed = os.path.join(gen_cases.CASES_DIR, name)
+    if os.path.isdir(committed):
+        gen_cases.write_case(case, str(tmp_path))
+        for file in ("meta.hex", "samples.hex", "events.hex", "expected.hex"):
+            assert filecmp.cmp(os.path.join(committed, file), tmp_path / file, shallow=False), \
+                f"tests/cases/{name}/{file} is out of date: run model/gen_cases.py"
+
+
+def test_header_symbols_decode(progress):
+    case = built_case("workload")
+    symbols = case.result.symbols
+    rows = symbols[symbols["frame"] == np.unique(symbols["frame"])[0]]
+    chips = np.array(cm.pn_chips(0))
+    header = rows[rows["header"] == 1]
+    signs = np.sign(header["i"] + header["q"])
+    agreement = np.mean(signs == 1 - 2 * chips)
+    progress(f"workload header chips decoded from the east port: {agreement:.4f}")
+    assert agreement > 0.99
+
+
+# Review findings
+
+PPM_TIMING = (0, 100, -100)
+
+
+@functools.lru_cache(maxsize=None)
+def r1_run(ppm, frames=60):
+    stimulus = st.make_stimulus([st.Segment(0, frames, lead=100)], seed=21, tau=0.3, ppm=ppm, snr_db=25,
+                                carrier_hz=100.0)
+    acc, symbol_init = gen_cases.lock(stimulus, 0, 0, offset=-0.3)
+    config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    result = cm.run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
+    times = np.array([h.time for h in stimulus.headers])
+    offsets = []
+    for frame in result.frames:
+        instant = frame.nref - 2 + frame.muref / 65536
+        offsets.append(instant - times[np.argmin(np.abs(times - instant))])
+    return stimulus, result, np.array(offsets)
+
+
+@pytest.mark.parametrize("ppm", PPM_TIMING)
+def test_r1_timing_loop_settles(ppm, progress):
+    stimulus, result, offsets = r1_run(ppm)
+    frames = result.frames
+    tracked = [f for f in frames if f.step is not None]
+    assert len(frames) == 60 and all(f.state == cm.TRACKING for f in frames)
+    assert all(f.missed == 0 for f in tracked)
+
+    # Count F strobes between frame starts
+    starts = [int(np.searchsorted(result.strobe_sample, f.nref)) for f in frames]
+    assert all(b - a == cm.frame_length(0) for a, b in zip(starts, starts[1:]))
+
+    errors = np.array([f.timing_error_clamped for f in tracked]) / 65536
+    steps = np.array([f.step for f in tracked])
+    target = 32768 / (1 + ppm * 1e-6)
+    progress(f"R1 {ppm:+d} ppm: |e| after frame 30 at most {np.max(np.abs(errors[30:])):.2f} samples, "
+             f"mean step of the last 20 frames {steps[-20:].mean():.2f} against {target:.2f}, "
+             f"frame start at most {np.max(np.abs(offsets[30:])):.2f} samples off the header "
+             f"(rms {np.sqrt(np.mean(offsets[30:] ** 2)):.2f})")
+    assert abs(steps[-20:].mean() - target) < 1.0
+    assert np.max(np.abs(errors[30:])) < 1.5
+
+
+@pytest.mark.xfail(strict=True, reason="the averaged power profile lags the frame reference by about three "
+                   "frames and the 16-bit step moves the timing 0.26 sample a frame per LSB, so the timing "
+                   "wanders past one sample at +100 ppm")
+def test_r1_frame_start_on_header():
+    for ppm in PPM_TIMING:
+        _, _, offsets = r1_run(ppm)
+        assert np.max(np.abs(offsets[30:])) < 1.0
+
+
+def acquisition(mode, header_sample, lanes=32):
+    F = cm.frame_length(mode)
+    H = cm.HEADER[mode]
+    J = cm.SWEEP_WINDOWS[mode]
+    K = -(-(2 * F - (J - 1) * 2 * H) // lanes)
+    M = -(-cm.POWER_WORDS // lanes)
+    frames = K + M + 6
+    lead = int(header_sample // 2)
+    tau = header_sample - 2 * lead
+    stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=31 + lead, tau=tau, snr_db=25,
+                                carrier_hz=150.0)
+    config = gen_cases.base_config(mode, cm.COARSE)
+    result = cm.Model(lanes=lanes).run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
+    return stimulus, result, K, M
+
+
+@pytest.mark.parametrize("mode,header_sample", [(0, 0.3), (0, 3000.4), (0, 8300.6), (2, 9400.2)])
+def test_r3_acquisition(mode, header_sample, progress):
+    started = time.time()
+    stimulus, result, K, M = acquisition(mode, header_sample)
+    F = cm.frame_length(mode)
+    sweep = next(s for s in result.sweeps if s.found)
+    tracking = [f for f in result.frames if f.state == cm.TRACKING]
+    assert tracking, "acquisition did not reach tracking"
+    first = tracking[0]
+    limit = (K + M + 4) * 2 * F
+    position = (header_sample - 0.5) % (2 * F)
+    progress(f"R3 pn{cm.HEADER[mode]} header at {header_sample}: coarse position {sweep.best_position} "
+             f"(header window at {position:.1f}), tracking from sample {first.nref} "
+             f"(limit {limit}), first peak {first.peak_relative + first.origin}, "
+             f"{time.time() - started:.1f} s")
+    assert abs((sweep.best_position - position + F) % (2 * F) - F) <= 1.0
+    assert first.nref <= limit
+    assert abs(first.peak_relative + first.origin - 256) <= 3
+    assert all(f.state == cm.TRACKING for f in result.frames[result.frames.index(first):])
+
+
+@functools.lru_cache(maxsize=None)
+def edge_stimulus():
+    return st.make_stimulus([st.Segment(0, 30, lead=300)], seed=41, tau=0.5, snr_db=25)
+
+
+@pytest.mark.parametrize("lanes", [24, 32, 48])
+@pytest.mark.parametrize("position", [0, 1, 510, 511])
+def test_r6_fine_search_edges(lanes, position, progress):
+    stimulus = edge_stimulus()
+    acc, symbol_init = gen_cases.lock(stimulus, 0, 0, offset=256.5 - position)
+    config = gen_cases.base_config(0, cm.FINE, acc_init=acc, symbol_init=symbol_init)
+    M = -(-cm.POWER_WORDS // lanes)
+    limit = (M + 4) * 2 * cm.frame_length(0) + 600
+    result = cm.Model(lanes=lanes).run(stimulus.i[:limit], stimulus.q[:limit], gen_cases.configure(0, config))
+    fine = [f for f in result.frames if f.positions is not None and f.state == cm.FINE]
+    assert [f.fine_frame for f in fine] == list(range(1, M + 1))
+    for f in fine:
+        base = min((f.fine_frame - 1) * lanes, cm.POWER_WORDS - lanes)
+        assert base - 1 <= f.positions[0] <= base + 1
+        assert f.positions[1] <= cm.POWER_WORDS
+    peak = fine[-1].fine_peak
+    tracking = [f for f in result.frames if f.peak_relative is not None]
+    progress(f"R6 {lanes} lanes, header at {position}: fine peak {peak}, first tracking rp "
+             f"{tracking[0].peak_relative} with origin {tracking[0].origin}")
+    assert abs(peak - position) <= 1
+    assert tracking[0].origin == peak - 256
+    assert abs(tracking[0].peak_relative - 256) <= 1
+
+
+@pytest.mark.slow
+@pytest.mark.parametrize("ppm", [100, -100])
+def test_r6_long_tracking(ppm, progress):
+    frames = int(os.environ.get("CTR_LONG_FRAMES", "2000"))
+    started = time.time()
+    stimulus = st.make_stimulus([st.Segment(0, frames, lead=100)], seed=51, tau=0.3, ppm=ppm, snr_db=25,
+                                carrier_hz=100.0)
+    progress(f"R6 long run {ppm:+d} ppm: {len(stimulus.i)} samples generated in {time.time() - started:.0f} s")
+    acc, symbol_init = gen_cases.lock(stimulus, 0, 0)
+    step = int(round(32768 / (1 + ppm * 1e-6)))
+    config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, step_init=step)
+    result = cm.run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
+    tracked = [f for f in result.frames if f.peak_relative is not None]
+    relative = np.array([f.peak_relative for f in tracked])
+    origins = np.array([f.origin for f in tracked])
+    progress(f"R6 long run {ppm:+d} ppm: {len(tracked)} tracked frames, peak at {relative.min()} to "
+             f"{relative.max()}, origin {origins.min()} to {origins.max()}, {time.time() - started:.0f} s")
+    assert len(tracked) == frames - 1
+    assert all(f.state == cm.TRACKING for f in result.frames)
+    assert np.all(np.abs(relative - 256) <= 1)
