@@ -929,3 +929,46 @@ class Model:
 
 def run(samples_i, samples_q, events=(), lanes=32, log=None):
     return Model(lanes=lanes, log=log).run(samples_i, samples_q, events)
+
+
+# Case replay
+
+def read_case(folder):
+    def words(name):
+        with open(f"{folder}/{name}") as source:
+            return [int(line, 16) for line in source if line.strip()]
+
+    def signed12(value):
+        return value - 4096 if value & 0x800 else value
+
+    samples = words("samples.hex")
+    samples_i = np.array([signed12(w >> 12) for w in samples], dtype=np.int64)
+    samples_q = np.array([signed12(w & 0xFFF) for w in samples], dtype=np.int64)
+    events = [(w >> 40, (w >> 32) & 0xFF, w & MASK32) for w in words("events.hex")]
+    return samples_i, samples_q, events
+
+
+def main(argv=None):
+    import argparse
+    import time
+
+    parser = argparse.ArgumentParser(description="Replay a test case and print the per-frame trace.")
+    parser.add_argument("folder", help="case folder, for example tests/cases/acquire")
+    parser.add_argument("--lanes", type=int, default=32)
+    args = parser.parse_args(argv)
+    samples_i, samples_q, events = read_case(args.folder)
+    started = time.time()
+    result = Model(lanes=args.lanes, log=print).run(samples_i, samples_q, events)
+    for sweep in result.sweeps:
+        print(f"sweep from sample {sweep.start}: done at {sweep.done_sample}, best {sweep.best_power} "
+              f"at q {sweep.best_position}, align from {sweep.align_sample}")
+    for frame in result.frames:
+        print(frame.summary())
+    for sample, text in result.notes:
+        if "body read" in text:
+            print(f"sample {sample}: {text}")
+    print(f"{len(samples_i)} samples, {len(result.symbols)} symbols, {time.time() - started:.2f} s")
+
+
+if __name__ == "__main__":
+    main()
