@@ -1,0 +1,599 @@
+#!/usr/bin/env python3
+"""Check a loop control testbench trace against an event-level reference of loop control."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+
+from ctr_model import (HEADER, SWEEP_WINDOWS, body_slope, carrier_filter,  # noqa: E402
+                       cordic, refine, timing_error, timing_filter, wrap)
+
+COARSE, FINE, TRACKING = 0, 1, 2
+WINDOWS = SWEEP_WINDOWS
+HEADER_LATENCY = 21
+
+RESET_CONFIG = dict(pn=0, start=0, restart=0, freq=0, step=0x8000, acc=0, symbol=0,
+                    tkp=0x20, tki=0x08, ckp=0x10, cki=0x20,
+                    cthr=0x400000, tthr=0x400000, loss=4)
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+class LoopReference:
+    """Loop control at the level of samples and results, as the design plan gives it."""
+
+    def __init__(self, lanes, report):
+        self.lanes = lanes
+        self.report = report
+        self.fine_frames = -(-512 // lanes)
+        self.frames = []
+        self.expected_pulses = []
+        self.expected_headers = []
+        self.reset(0)
+
+    # Mode geometry
+    def header(self):
+        return HEADER[self.pn]
+
+    def frame(self):
+        return HEADER[self.pn] + 3780
+
+    def sweep_frames(self):
+        span = 2 * self.frame() - (WINDOWS[self.pn] - 1) * 2 * self.header()
+        return -(-span // self.lanes)
+
+    def sweep_done(self):
+        return WINDOWS[self.pn] * 2 * self.header() - 2 * self.frame() + self.sweep_frames() * self.lanes + 64
+
+    def reset(self, cycle):
+        self.config = dict(RESET_CONFIG)
+        self.pn = 0
+        self.state = COARSE
+        self.acc = 0
+        self.step = 0x8000
+        self.freq = 0
+        self.tint = 0x8000 * 256
+        self.cint = 0
+        self.step_next = 0x8000
+        self.freq_next = 0
+        self.sample_next = 0
+        self.symbol_first = True
+        self.symbol_init = 0
+        self.index = 0
+        self.nco_restart = False
+        self.nref = 0
+        self.muref = 0
+        self.frame_tracking = 0
+        self.frame_pn = 0
+        self.pending = None
+        self.restart_pending = False
+        self.abort_due = False
+        self.clear_due = False
+        self.configured = False
+        self.sweeps = 0
+        self.coarse_position = 0
+        self.peak_power_status = 0
+        self.peak_position_status = 0
+        self.error_status = 0
+        self.theta_last = 0
+        self.start_sweep()
+        self.aligning = False
+        self.enter_fine_counts()
+        self.schedule = None
+        self.origin = 0
+        self.missed = 0
+        self.theta_previous = None
+        self.first_pending = False
+        self.peak_expected = False
+        self.scan_expected = False
+
+    def start_sweep(self):
+        self.q = 0
+        self.sweep_frame = 0
+        self.base = 0
+        self.window_next = 0
+        self.window_count = 0
+        self.best = (0, 0)
+
+    def enter_fine_counts(self):
+        self.fine_count = 0
+        self.fine_base = 0
+        self.average_count = 0
+        self.frame_seen = False
+        self.schedule_due = False
+
+    # Restart from the configuration
+    def restart(self, cycle):
+        c = self.config
+        self.pn = 0 if c["pn"] == 3 else c["pn"]
+        start = COARSE if c["start"] == 3 else c["start"]
+        self.state = start
+        self.acc = c["acc"]
+        self.step = c["step"]
+        self.freq = c["freq"]
+        self.tint = c["step"] * 256
+        self.cint = c["freq"]
+        self.step_next = c["step"]
+        self.freq_next = c["freq"]
+        self.sample_next = 0
+        self.symbol_first = True
+        self.symbol_init = c["symbol"] % (HEADER[self.pn] + 3780)
+        self.nco_restart = True
+        self.pending = None
+        self.restart_pending = False
+        self.start_sweep()
+        self.aligning = False
+        self.enter_fine_counts()
+        self.schedule = None
+        self.origin = 0
+        self.missed = 0
+        self.theta_previous = None
+        self.first_pending = start == TRACKING
+        self.peak_expected = False
+        self.scan_expected = False
+        self.abort_due = True
+        self.clear_due = start == FINE
+        self.expected_pulses.append((cycle + 1, "restart"))
+        self.report(f"restart at cycle {cycle} into state {start}, mode {self.pn}")
+
+    def load(self, cycle, fields):
+        keys = ["pn", "start", "restart", "freq", "step", "acc", "symbol", "tkp", "tki", "ckp", "cki",
+                "cthr", "tthr", "loss"]
+        self.config = dict(zip(keys, fields))
+        self.config["freq"] &= 0xFFFFFFFF
+        self.config["cthr"] &= 0xFFFFFFFF
+        self.config["tthr"] &= 0xFFFFFFFF
+        self.configured = True
+        requested = 0 if self.config["pn"] == 3 else self.config["pn"]
+        if self.config["restart"] or requested != self.pn:
+            if self.state == TRACKING:
+                self.restart_pending = True
+            else:
+                self.restart(cycle)
+
+    def set_schedule(self, target, mode, position, delta):
+        self.schedule = dict(target=target & 0xFFFF, mode=mode, position=position, delta=delta & 3)
+
+    def schedule_fine(self, reference):
+        self.set_schedule(reference + 2 * self.frame() + self.fine_base - 258, 1, self.fine_base, 0)
+        self.fine_count += 1
+        self.fine_base = min(self.fine_base + self.lanes, 512 - self.lanes)
+        self.frame_seen = False
+        self.schedule_due = False
+
+    def schedule_tracking(self, reference, mode, delta):
+        half = self.lanes // 2
+        self.set_schedule(reference + 2 * self.frame() + 256 - half - 258 + self.origin, mode, 256 - half, delta)
+
+    # One accepted sample
+    def sample(self, cycle, absolute=None):
+        record = {}
+        expected_freq = self.freq
+        expected_restart = self.nco_restart
+        n = self.sample_next
+        total = self.acc + self.step
+        strobe = total >= 1 << 16
+        mu = min(0xFFFF, 2 * (65536 - self.acc))
+        self.acc = total & 0xFFFF
+        self.sample_next = (n + 1) & 0xFFFF
+        self.nco_restart = False
+        first_after_restart = self.symbol_first and n == 0
+
+        # Sweep position and alignment
+        q = self.q
+        align = False
+        if self.aligning:
+            if q == self.align_target:
+                self.align_armed = True
+            align = strobe and self.align_armed
+
+        index = None
+        if strobe:
+            if align:
+                index = 0
+            elif self.symbol_first:
+                index = self.symbol_init
+            else:
+                index = 0 if self.index >= self.frame() - 1 else self.index + 1
+            self.index = index
+            self.symbol_first = False
+        frame_start = strobe and index == 0
+
+        restart_here = frame_start and self.restart_pending
+        window = None
+
+        # Coarse sweep windows
+        sweeping = self.state == COARSE and not self.aligning
+        coarse_done = False
+        if sweeping:
+            if (self.sweep_frame < self.sweep_frames() and self.window_count < WINDOWS[self.pn]
+                    and q == self.window_next):
+                window = dict(mode=0, pos=q)
+                self.window_count += 1
+                self.window_next += 2 * self.header()
+            if self.sweep_frame == self.sweep_frames() and q == self.sweep_done():
+                coarse_done = True
+
+        # Scheduled windows
+        scheduled = False
+        if self.schedule is not None and n == self.schedule["target"]:
+            s = self.schedule
+            window = dict(mode=s["mode"], pos=s["position"], origin=self.origin, delta=s["delta"])
+            self.schedule = None
+            if s["mode"] >= 2:
+                self.peak_expected = True
+            if s["mode"] == 1 and self.fine_count < self.fine_frames:
+                if self.frame_seen or frame_start:
+                    self.schedule_fine(n if frame_start else self.nref)
+                    scheduled = True
+                else:
+                    self.schedule_due = True
+
+        # Frame start
+        if frame_start:
+            self.nref = n
+            self.muref = mu
+            if not restart_here:
+                new_state = self.state
+                if align:
+                    new_state = FINE
+                    self.aligning = False
+                    self.expected_pulses.append((cycle + 1, "clear"))
+                elif self.pending is not None:
+                    new_state = self.pending
+                self.pending = None
+                if new_state == COARSE and self.state != COARSE:
+                    self.start_sweep()
+                    q = -1
+                self.state = new_state
+                self.step = self.step_next
+                self.freq = self.freq_next
+                if self.state == FINE and not scheduled and (self.fine_count == 0 or self.schedule_due):
+                    self.schedule_fine(n)
+                    scheduled = True
+                if not scheduled:
+                    self.frame_seen = True
+                if self.state == TRACKING and self.first_pending:
+                    self.first_pending = False
+                    self.theta_previous = None
+                    self.schedule_tracking(n, 3, 0)
+            self.frames.append(dict(kind="frame", cycle=cycle, nref=n, absolute=absolute, muref=mu,
+                                    state=self.state, cut=int(restart_here)))
+
+        record.update(strobe=int(strobe), fs=int(frame_start), count=n, win_start=int(window is not None))
+        if strobe:
+            record.update(mu=mu, index=index, header=int(index < self.header()))
+        if frame_start:
+            self.frame_tracking = int(self.state == TRACKING and not restart_here)
+            self.frame_pn = self.pn
+        elif first_after_restart:
+            self.frame_tracking = 0
+            self.frame_pn = self.pn
+        record.update(tracking=self.frame_tracking, frame_pn=self.frame_pn)
+        if window is not None:
+            record.update(window, pn=self.pn)
+
+        # Step the sweep counter
+        if self.state == COARSE and q >= 0:
+            wrap = q == 2 * self.frame() - 1
+            self.q = 0 if wrap else q + 1
+            if sweeping and wrap:
+                self.sweep_frame = min(self.sweep_frame + 1, self.sweep_frames())
+                self.base += self.lanes
+                self.window_next = self.base
+                self.window_count = 0
+        if coarse_done:
+            self.sweeps += 1
+            self.coarse_position = self.best[1]
+            self.peak_power_status = self.best[0]
+            if self.best[0] >= self.config["cthr"]:
+                self.aligning = True
+                self.align_armed = False
+                self.align_target = (self.best[1] + 2) % (2 * self.frame())
+                self.enter_fine_counts()
+                self.report(f"coarse result {self.best} at cycle {cycle}, aligning to q {self.align_target}")
+            else:
+                self.start_sweep()
+                self.report(f"coarse sweep found nothing at cycle {cycle}")
+
+        # Deliver the restart notices with the first sample after a restart
+        if self.abort_due:
+            self.expected_pulses.append((cycle + 1, "abort"))
+            if self.clear_due:
+                self.expected_pulses.append((cycle + 1, "clear"))
+            self.abort_due = False
+            self.clear_due = False
+
+        if restart_here:
+            self.restart(cycle)
+        return expected_freq, expected_restart, record
+
+    # Correlator results
+    def results_open(self):
+        return not self.abort_due
+
+    def gen(self, cycle, power, position):
+        if self.results_open() and self.state == COARSE and not self.aligning:
+            if power > self.best[0]:
+                self.best = (power, position)
+
+    def average(self, cycle):
+        if self.results_open() and self.state == FINE and self.fine_count > 0:
+            self.average_count += 1
+            if self.average_count == self.fine_frames:
+                self.expected_pulses.append((cycle + 1, "scan"))
+                self.scan_expected = True
+
+    def scan(self, cycle, position, power):
+        if not (self.results_open() and self.scan_expected):
+            return
+        self.scan_expected = False
+        self.peak_power_status = power
+        self.peak_position_status = position
+        if power >= self.config["tthr"]:
+            self.pending = TRACKING
+            self.origin = position - 256
+            self.missed = 0
+            self.first_pending = False
+            self.theta_previous = None
+            self.schedule_tracking(self.nref, 3, 0)
+            self.report(f"fine peak {position} power {power}, tracking with origin {self.origin}")
+        else:
+            self.pending = COARSE
+            self.report(f"fine peak {position} power {power} below threshold")
+
+    def peak(self, cycle, rel, power, prev, nxt, edge, ai, aq):
+        if not (self.results_open() and self.peak_expected):
+            return
+        self.peak_expected = False
+        c = self.config
+        delta = 0 if edge else refine(prev, power, nxt)
+        error, clamped = timing_error(rel + self.origin, delta, self.muref)
+        theta = cordic(signed(ai, 20), signed(aq, 20))
+        up = rel + self.origin
+        refined = 256 * rel + delta
+        origin_next = self.origin + (1 if refined >= 257 * 256 else -1 if refined <= 255 * 256 else 0)
+        delta_origin = origin_next - self.origin
+        below = power < c["tthr"]
+        self.missed = min(15, self.missed + 1) if below else 0
+        lost = below and c["loss"] != 0 and self.missed >= c["loss"]
+
+        # Timing filter
+        self.tint, self.step_next = timing_filter(self.tint, clamped, c["tkp"], c["tki"])
+
+        # Carrier filter and slope
+        slope = None
+        if self.theta_previous is not None:
+            d = wrap(theta - self.theta_previous, 16)
+            self.cint, self.freq_next = carrier_filter(self.cint, d, c["ckp"], c["cki"])
+            slope = body_slope(d, self.pn)
+        self.expected_headers.append((cycle + HEADER_LATENCY, theta, slope))
+        self.theta_previous = theta
+        self.theta_last = theta
+
+        self.peak_power_status = power
+        self.peak_position_status = up & 0xFFFF
+        self.error_status = clamped
+        self.origin = origin_next
+        if lost:
+            self.pending = COARSE
+            self.report(f"lock lost at cycle {cycle}")
+        else:
+            self.schedule_tracking(self.nref, 2, delta_origin)
+        self.frames.append(dict(kind="header", cycle=cycle, nref=self.nref, muref=self.muref, state=self.state,
+                                e=error, ec=clamped, delta=delta, theta=theta, step=self.step_next,
+                                f=self.freq_next, o=self.origin, rel=rel, missed=self.missed))
+
+
+def parse(path):
+    events = []
+    lanes = None
+    with open(path) as trace:
+        for line in trace:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "#":
+                if words[1] == "lanes":
+                    lanes = int(words[2])
+                continue
+            kind = words[0]
+            cycle = int(words[1])
+            rest = words[2:]
+            events.append((cycle, kind, rest))
+    order = {"Z": 0, "K": 1, "H": 1, "V": 2, "S": 3, "L": 4, "G": 5, "A": 5, "C": 5, "P": 5, "T": 6}
+    events.sort(key=lambda event: (event[0], order[event[1]]))
+    return lanes, events
+
+
+def check(path, frames_path, verbose):
+    lanes, events = parse(path)
+    failures = []
+    notes = []
+
+    def report(text):
+        notes.append(text)
+        if verbose:
+            print("  " + text)
+
+    model = LoopReference(lanes, report)
+    load_cycles = {cycle for cycle, kind, _ in events if kind == "L"}
+    pending_records = {}
+    absolute_of = {}
+    windows = []
+    outstanding = []
+    pulses = []
+    headers = []
+    samples = 0
+    status = None
+
+    for cycle, kind, rest in events:
+        if kind == "K":
+            values = []
+        elif all(word.lstrip("-").isdigit() for word in rest):
+            values = [int(word) for word in rest]
+        else:
+            failures.append(f"cycle {cycle}: unknown value in {kind} {' '.join(rest)}")
+            continue
+        if kind == "Z":
+            model.reset(cycle + 2)
+            model.expected_pulses.append((cycle + 2, "clear"))
+            report(f"core reset ends at cycle {cycle}")
+        elif kind == "V":
+            samples += 1
+            freq, restart, record = model.sample(cycle, values[0])
+            absolute_of[cycle] = values[0]
+            if values[1] & 0xFFFFFFFF != freq:
+                failures.append(f"cycle {cycle}: freq_word {values[1]:#x}, expected {freq:#x}")
+            if values[2] != int(restart):
+                failures.append(f"cycle {cycle}: nco_restart {values[2]}, expected {int(restart)}")
+            pending_records[cycle] = record
+        elif kind == "S":
+            record = pending_records.pop(cycle, None)
+            if record is None:
+                failures.append(f"cycle {cycle}: record without a sample")
+                continue
+            (strobe, mu, index, header, fs, tracking, frame_pn, count, win_start, mode, pn, pos, origin, delta,
+             frame_ref, state) = values
+            seen = dict(strobe=strobe, fs=fs, count=count, win_start=win_start, tracking=tracking,
+                        frame_pn=frame_pn)
+            if strobe:
+                seen.update(mu=mu, index=index, header=header)
+            if win_start:
+                seen.update(mode=mode, pn=pn, pos=pos)
+                if mode != 0:
+                    seen.update(origin=origin, delta=delta & 3)
+            for key, value in record.items():
+                if seen.get(key) != value:
+                    failures.append(f"sample at cycle {cycle}: {key} = {seen.get(key)}, expected {value}")
+            if win_start and mode != 0:
+                outstanding.append((absolute_of[cycle], mode))
+            if fs and frame_ref != record["count"]:
+                failures.append(f"cycle {cycle}: frame_ref {frame_ref}, expected {record['count']}")
+            if cycle not in load_cycles and state != model.state:
+                failures.append(f"cycle {cycle}: state {state}, expected {model.state}")
+        elif kind == "L":
+            model.load(cycle, values)
+        elif kind == "G":
+            model.gen(cycle, values[0], values[1])
+        elif kind == "A":
+            model.average(cycle)
+            if outstanding:
+                windows.append(outstanding.pop(0))
+        elif kind == "C":
+            model.scan(cycle, values[0], values[1])
+        elif kind == "P":
+            model.peak(cycle, *values)
+            if outstanding:
+                windows.append(outstanding.pop(0))
+        elif kind == "K":
+            pulses.append((cycle, rest[0]))
+            if rest[0] == "abort":
+                outstanding.clear()
+        elif kind == "H":
+            headers.append((cycle, values[0], values[1], values[2]))
+        elif kind == "T":
+            status = values
+        if len(failures) > 20:
+            break
+
+    # Compare the pulses and header results
+    expected = sorted(model.expected_pulses)
+    if sorted(pulses) != expected:
+        missing = sorted(set(expected) - set(pulses))
+        extra = sorted(set(pulses) - set(expected))
+        failures.append(f"pulses differ: missing {missing[:6]}, unexpected {extra[:6]}")
+    if len(headers) != len(model.expected_headers):
+        failures.append(f"{len(headers)} header results, expected {len(model.expected_headers)}")
+    for seen, wanted in zip(headers, model.expected_headers):
+        cycle, phase, slope, slope_valid = seen
+        if cycle != wanted[0] or phase != wanted[1] or slope_valid != int(wanted[2] is not None) or (
+                wanted[2] is not None and slope != wanted[2]):
+            failures.append(f"header result {seen}, expected {wanted}")
+
+    # Compare the final status
+    if status is None:
+        failures.append("no status at the end of the trace")
+    else:
+        (state, configured, missed, _frames, peak_power, peak_position, origin, error, freq, step, phase,
+         coarse_position, sweeps, _errors) = status
+        wanted = dict(state=model.state, configured=int(model.configured), missed=model.missed,
+                      peak_power=model.peak_power_status, peak_position=model.peak_position_status,
+                      origin=model.origin, error=model.error_status, freq=model.freq, step=model.step,
+                      phase=model.theta_last, coarse_position=model.coarse_position, sweeps=model.sweeps)
+        got = dict(state=state, configured=configured, missed=missed, peak_power=peak_power,
+                   peak_position=peak_position, origin=origin, error=error, freq=freq & 0xFFFFFFFF, step=step,
+                   phase=phase, coarse_position=coarse_position, sweeps=sweeps)
+        for key in wanted:
+            if got[key] != wanted[key]:
+                failures.append(f"status {key} = {got[key]}, expected {wanted[key]}")
+
+    if frames_path:
+        with open(frames_path, "w") as out:
+            for frame in model.frames:
+                out.write(" ".join(f"{key}={value}" for key, value in frame.items()) + "\n")
+
+    headers_tracked = sum(1 for frame in model.frames if frame["kind"] == "header")
+    print(f"checked {samples} samples, {len(pulses)} pulses, {len(headers)} header results "
+          f"({headers_tracked} tracked frames)")
+    return failures, model, windows, samples
+
+
+def compare_model(expect_path, model, windows, samples):
+    """Compare the frames and windows with those of the reference model."""
+    failures = []
+    wanted = []
+    with open(expect_path) as expect:
+        for line in expect:
+            if line.strip():
+                wanted.append(dict((key, int(value)) for key, value in
+                                   (word.split("=") for word in line.split())))
+    frames = [frame for frame in model.frames if frame["kind"] == "frame"]
+    headers = [frame for frame in model.frames if frame["kind"] == "header"]
+    if len(frames) != len(wanted):
+        failures.append(f"{len(frames)} frame starts, the model has {len(wanted)}")
+    for seen, want in zip(frames, wanted):
+        got = dict(nref=seen["absolute"], muref=seen["muref"], state=seen["state"], cut=seen["cut"])
+        for key in got:
+            if got[key] != want[key]:
+                failures.append(f"frame at sample {want['nref']}: {key} {got[key]}, model {want[key]}")
+    model_headers = [want for want in wanted if "rel" in want]
+    if len(headers) != len(model_headers):
+        failures.append(f"{len(headers)} tracked headers, the model has {len(model_headers)}")
+    for seen, want in zip(headers, model_headers):
+        for key in ("rel", "delta", "e", "ec", "theta", "step", "f", "o", "missed"):
+            if seen[key] != want[key]:
+                failures.append(f"header of frame at sample {want['nref']}: {key} {seen[key]}, model {want[key]}")
+    scheduled = windows
+    model_windows = [want["window"] for want in wanted if "window" in want and want["end"] < samples]
+    if [start for start, _ in scheduled] != model_windows:
+        failures.append(f"window starts differ: {[s for s, _ in scheduled][:8]} against the model's "
+                        f"{model_windows[:8]}")
+    print(f"compared {len(frames)} frames, {len(headers)} tracked headers and {len(scheduled)} windows "
+          f"with the model")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("trace")
+    parser.add_argument("--frames", help="write the per-frame trace here")
+    parser.add_argument("--expect", help="compare with the reference model's frames in this file")
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args()
+    failures, model, windows, samples = check(args.trace, args.frames, args.verbose)
+    if args.expect:
+        failures += compare_model(args.expect, model, windows, samples)
+    for failure in failures[:20]:
+        print("FAIL " + failure)
+    print("FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

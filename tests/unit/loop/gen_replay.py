@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Run the reference model on a stimulus and write what the loop control testbench replays.
+
+For each case this writes NAME.txt (the apply script), NAME.samples (the sample count),
+NAME.replay (the correlator results the model computed) and NAME.expect (the model's frames).
+"""
+
+import argparse
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
+
+import ctr_model  # noqa: E402
+from ctr_model import EV_ADDRESS, EV_APPLY, EV_DATA, Config  # noqa: E402
+from stimulus import Segment, lock_timing, make_stimulus, symbol_index  # noqa: E402
+
+from gen_scripts import APPLY as SCRIPT_APPLY, IDLE, line  # noqa: E402
+
+
+def apply_events(sample, config):
+    """Ring writes and an apply before a sample, as the model takes them."""
+    events = []
+    for address, value in config.registers().items():
+        events.append((sample, EV_ADDRESS, address))
+        events.append((sample, EV_DATA, value))
+    events.append((sample, EV_APPLY, 0))
+    return events
+
+
+def apply_line(sample, config):
+    """The same apply in the testbench script, between the sample before and this one."""
+    freq = config.freq_init - (1 << 32) if config.freq_init >= 1 << 31 else config.freq_init
+    fields = [config.pn_mode, config.start_state, config.restart, freq, config.step_init, config.acc_init,
+              config.symbol_init, config.timing_kp, config.timing_ki, config.carrier_kp, config.carrier_ki,
+              config.coarse_threshold, config.track_threshold, config.loss_limit]
+    if sample == 0:
+        return [line(0, IDLE, 24), line(0, SCRIPT_APPLY, 3, *fields)]
+    return [line(sample - 1, SCRIPT_APPLY, 2, *fields)]
+
+
+def locked(stim, mode, start_state, first_sample, offset=0.0, **fields):
+    """A restart whose first sample is first_sample, with the strobes on the symbol centres."""
+    acc, _first, instant = lock_timing(stim.tau - first_sample + offset)
+    index = symbol_index(stim, first_sample + instant - offset, mode)
+    return Config(pn_mode=mode, start_state=start_state, restart=1, acc_init=acc, symbol_init=index, **fields)
+
+
+def cases():
+    result = {}
+
+    # Acquire PN420 from the coarse sweep after reset, first header near sample 3000
+    stim = make_stimulus([Segment(0, 48, lead=1500)], seed=11, tau=0.4, carrier_hz=900.0, snr_db=25.0)
+    config = Config(track_threshold=0x0010_0000)
+    result["acquire"] = (stim, [(0, config)])
+
+    # Fine search from a loaded start at +100 ppm, header 0.3 sample off the grid, then tracking
+    stim = make_stimulus([Segment(0, 40, lead=600)], seed=12, tau=0.3, ppm=100.0, carrier_hz=-700.0)
+    config = locked(stim, 0, 1, 0, offset=-0.3, track_threshold=0x0010_0000)
+    result["ppm"] = (stim, [(0, config)])
+
+    # PN945 from a loaded lock with a fast step, then a change to PN595 that lands mid-body
+    # The second apply is aligned to where the deferred restart falls, found by a first run.
+    stim = make_stimulus([Segment(2, 9, lead=300), Segment(1, 10)], seed=13, tau=1.2, ppm=-40.0,
+                         carrier_hz=400.0)
+    config = locked(stim, 2, 2, 0, step_init=0x8002, track_threshold=0x0100_0000)
+    change = int(stim.headers_of(1)[0].time) - 5000
+
+    def second(restart_sample):
+        return locked(stim, 1, 2, restart_sample, track_threshold=0x0100_0000)
+    result["change"] = (stim, [(0, config), (change, second)])
+    return result
+
+
+def run_model(stim, applies, lanes):
+    events = []
+    for sample, config in applies:
+        events += apply_events(sample, config)
+    return ctr_model.Model(lanes=lanes).run(stim.i, stim.q, events)
+
+
+def write_case(folder, name, stim, applies, lanes):
+    # Settle applies that depend on where a deferred restart falls
+    if any(callable(config) for _, config in applies):
+        placeholder = [(sample, config if not callable(config) else config(0)) for sample, config in applies]
+        first = run_model(stim, placeholder, lanes)
+        deferred = [sample for sample, text in first.notes if "deferred" in text]
+        applies = [(sample, config if not callable(config) else config(deferred[0])) for sample, config in applies]
+    script = []
+    for sample, config in applies:
+        script += apply_line(sample, config)
+    result = run_model(stim, applies, lanes)
+    total = len(stim.i)
+
+    # Correlator results in the order the testbench meets them
+    replay = []
+    for sweep in result.sweeps:
+        if sweep.best_power is not None:
+            replay.append(f"G {sweep.done_sample - 200} {sweep.best_power} {sweep.best_position}")
+    for frame in result.frames:
+        if frame.fine_peak is not None:
+            replay.append(f"C {frame.window_end} {frame.fine_peak} {frame.fine_power}")
+        if frame.peak_relative is not None:
+            replay.append(f"P {frame.window_end} {frame.peak_relative} {frame.peak_power} {frame.peak_previous} "
+                          f"{frame.peak_next} {int(frame.peak_edge)} {frame.header_a_i} {frame.header_a_q}")
+
+    # Frames as the model sees them
+    expect = []
+    for frame in result.frames:
+        words = [f"nref={frame.nref}", f"muref={frame.muref}", f"state={frame.state}", f"cut={int(frame.cut)}"]
+        if frame.window_start is not None:
+            words += [f"window={frame.window_start}", f"end={frame.window_end}"]
+        if frame.peak_relative is not None:
+            words += [f"rel={frame.peak_relative}", f"delta={frame.delta}", f"e={frame.timing_error}",
+                      f"ec={frame.timing_error_clamped}", f"theta={frame.theta}", f"step={frame.step}",
+                      f"f={frame.freq_word}", f"o={frame.next_origin}", f"missed={frame.missed}"]
+        expect.append(" ".join(words))
+
+    with open(os.path.join(folder, name + ".txt"), "w") as out:
+        out.write("\n".join(script) + "\n")
+    with open(os.path.join(folder, name + ".samples"), "w") as out:
+        out.write(f"{total}\n")
+    with open(os.path.join(folder, name + ".replay"), "w") as out:
+        out.write("\n".join(replay) + "\n")
+    with open(os.path.join(folder, name + ".expect"), "w") as out:
+        out.write("\n".join(expect) + "\n")
+    tracked = sum(1 for frame in result.frames if frame.peak_relative is not None)
+    print(f"wrote {name}: {total} samples, {len(result.frames)} frames, {tracked} tracked, "
+          f"{len(result.sweeps)} sweeps")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True, help="folder for the files")
+    parser.add_argument("--lanes", type=int, default=32)
+    parser.add_argument("--case", action="append", help="only these cases")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name, (stim, applies) in cases().items():
+        if args.case and name not in args.case:
+            continue
+        write_case(args.out, name, stim, applies, args.lanes)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Write the scenario scripts that drive the loop control testbench."""
+
+import argparse
+import os
+
+APPLY, CHANNEL, SIGNAL, IDLE, RESET, PACING = 1, 2, 3, 4, 5, 6
+COARSE, FINE, TRACKING = 0, 1, 2
+FRAME = {0: 4200, 1: 4375, 2: 4725}
+LOCK = 0x0100_0000
+
+
+def line(sample, kind, *values):
+    fields = [sample, kind] + list(values)
+    fields += [0] * (17 - len(fields))
+    return " ".join(str(field) for field in fields)
+
+
+def apply(sample, offset, pn, start, restart, freq=0, step=0x8000, acc=0, symbol=0, timing=(0x20, 0x08),
+          carrier=(0x10, 0x20), coarse=LOCK, track=LOCK, loss=4):
+    if freq >= 1 << 31:
+        freq -= 1 << 32
+    return line(sample, APPLY, offset, pn, start, restart, freq, step, acc, symbol, timing[0], timing[1],
+                carrier[0], carrier[1], coarse, track, loss)
+
+
+def channel(sample, pn, start, ppm=0.0, carrier=0):
+    return line(sample, CHANNEL, pn, round(start * 1000), round(ppm * 1000), carrier)
+
+
+def aligned_symbol(pn, first_strobe, header_strobe):
+    """Symbol index for the first strobe so that the strobe of the header start is symbol 0."""
+    strobes = (header_strobe - first_strobe) // 2
+    return (-strobes) % FRAME[pn]
+
+
+def locked(pn, restart_at, header, start_state, frames, ppm=0.0, carrier=0, step=0x8000, pacing=None):
+    """A lock loaded at a sample with the header start at a sample after it."""
+    lines = []
+    if pacing:
+        lines.append(line(0, PACING, *pacing))
+    lines.append(channel(0, pn, restart_at + header, ppm, carrier))
+    lines.append(line(restart_at, IDLE, 24))
+    # With acc_init 0x4000 the strobes fall on odd samples after the restart, each at mu one half,
+    # so the header start x is interpolated at the strobe of sample x + 2.
+    symbol = aligned_symbol(pn, 1, int(header) + 2 if int(header) % 2 == 1 else int(header) + 3)
+    lines.append(apply(restart_at, 3, pn, start_state, 1, step=step, acc=0x4000, symbol=symbol))
+    total = restart_at + int(header) + frames * 2 * FRAME[pn] + 400
+    return lines, total
+
+
+def scenarios():
+    cases = {}
+
+    # Acquire PN420 from the coarse sweep after reset
+    lines = [channel(0, 0, 3000.3, 0.0, 60000), apply(0, 2, 0, COARSE, 0)]
+    cases["acquire"] = (lines, 27 * 8400 + 9000 + 17 * 8400 + 8 * 8400)
+
+    # Track PN420 at +100 ppm with a carrier offset, samples with random gaps
+    lines, total = locked(0, 0, 1001.3, TRACKING, 40, ppm=100.0, carrier=90000, pacing=(6, 3))
+    cases["track"] = (lines, total)
+
+    # Track PN945 with a fast step, then lose the signal until lock is lost
+    lines, total = locked(2, 0, 2001.0, TRACKING, 26, ppm=-60.0, carrier=-40000, step=0x8002)
+    lines.append(line(10 * 9450, SIGNAL, 0))
+    cases["lose"] = (lines, total)
+
+    # Fine search from a loaded start in PN595, then tracking
+    lines, total = locked(1, 0, 1400.6, FINE, 24, ppm=30.0, carrier=20000)
+    cases["fine"] = (lines, total)
+
+    # Change the mode in tracking, mid-body and mid-header, and restart in the sweep
+    lines, _ = locked(2, 0, 1001.0, TRACKING, 4)
+    lines.append(apply(3 * 9450 + 5000, 0, 0, TRACKING, 1, acc=0x4000, symbol=77))
+    lines.append(apply(3 * 9450 + 5000 + 3 * 8400 + 300, 4, 2, FINE, 0, acc=0x1234, symbol=4000))
+    lines.append(apply(3 * 9450 + 5000 + 3 * 8400 + 9000, 1, 1, COARSE, 1))
+    lines.append(apply(3 * 9450 + 5000 + 3 * 8400 + 9000 + 3000, 0, 1, COARSE, 1, step=0x7FF0))
+    cases["modes"] = (lines, 3 * 9450 + 5000 + 3 * 8400 + 9000 + 3000 + 2 * 8750)
+
+    # Reset the core in tracking, then load a lock again
+    lines, _ = locked(0, 0, 801.0, TRACKING, 6)
+    lines.append(line(3 * 8400 + 1234, RESET, 5))
+    lines.append(line(3 * 8400 + 1300, IDLE, 10))
+    restart = 3 * 8400 + 1300
+    header = 3 * 8400 + 801.0 + 8400 - restart
+    symbol = aligned_symbol(0, 1, int(header) + 2 if int(header) % 2 == 1 else int(header) + 3)
+    lines.append(apply(restart, 2, 0, TRACKING, 1, acc=0x4000, symbol=symbol))
+    cases["reset"] = (lines, restart + 6 * 8400)
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True, help="folder for the scripts")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name, (lines, total) in scenarios().items():
+        with open(os.path.join(args.out, name + ".txt"), "w") as script:
+            script.write("\n".join(lines) + "\n")
+        with open(os.path.join(args.out, name + ".samples"), "w") as count:
+            count.write(f"{total}\n")
+        print(f"wrote {name}: {len(lines)} lines, {total} samples")
+
+
+if __name__ == "__main__":
+    main()
