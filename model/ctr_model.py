@@ -34,6 +34,7 @@ EV_IDLE, EV_PACING, EV_MARK = 0x06, 0x07, 0x08
 
 MASK16 = 0xFFFF
 MASK32 = 0xFFFFFFFF
+SEGMENT_SAMPLES = 1 << 14
 
 
 def effective_mode(pn_mode):
@@ -504,7 +505,7 @@ class Model:
                 limit = min(limit, events[pointer][0])
             if self.actions:
                 limit = min(limit, min(a[0] for a in self.actions) + 1)
-            limit = max(limit, self.n + 1)
+            limit = max(min(limit, self.n + SEGMENT_SAMPLES), self.n + 1)
             self._advance(limit)
             self._run_actions()
 
