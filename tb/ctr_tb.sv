@@ -108,6 +108,8 @@ module ctr_tb;
   bit poller_on = 1'b0;
   bit poller_done = 1'b1;
   bit ring_reset_running = 1'b0;
+  bit early_apply_done = 1'b1;
+  bit apply_stream_pending = 1'b0;
   real core_reset_changed_ns = 0.0;
   logic [31:0] config_model [16];
   logic [95:0] reply_queue [$];
@@ -644,7 +646,9 @@ module ctr_tb;
   endtask
 
   // Core reset as a vector event, with samples flowing before and after
-  task automatic core_reset_event(int hold_cycles);
+  // An apply that follows starts from the release, so that it lands in the
+  // first ring cycle in which the core is out of reset.
+  task automatic core_reset_event(int hold_cycles, bit apply_follows);
     bit checks_done;
     longint start;
 
@@ -653,12 +657,22 @@ module ctr_tb;
     assert_core_reset();
     $display("core reset at sample %0d, %0.1f ns", samples_sent, $realtime);
     checks_done = 1'b0;
+    early_apply_done = !apply_follows;
     fork
       begin
+        int attempts;
+
         ring_lock();
         core_reset_ring_checks();
-        ring_unlock();
         checks_done = 1'b1;
+        if (apply_follows) begin
+          wait (rst_n);
+          apply_stream(attempts);
+          apply_after_reset = 1'b0;
+          $display("APPLY taken at attempt %0d from the first ring cycle after the core reset ended", attempts);
+        end
+        ring_unlock();
+        early_apply_done = 1'b1;
       end
     join_none
 
@@ -769,9 +783,9 @@ module ctr_tb;
         if (core_reset_settled(asked_ns) && status[STATUS_CORE_RESET] != !rst_n) begin
           fail($sformatf("ring: STATUS %h core-in-reset bit disagrees with rst_n %0d", status, rst_n));
         end
-        if (core_resets != last_resets) begin
+        // Reads return the last snapshot until the core sends one after its reset
+        if (core_resets != last_resets || !rst_n || asked_ns - core_reset_changed_ns < 40.0 * RING_PERIOD_NS) begin
           last_resets = core_resets;
-          last_frames = 0;
         end else if (int'(status[31:16]) < last_frames && !restart_after_frames) begin
           fail($sformatf("ring: frames sent went back from %0d to %0d", last_frames, status[31:16]));
         end
@@ -865,13 +879,13 @@ module ctr_tb;
     logic [31:0] argument;
     logic [7:0] address;
     int attempts;
-    real start_ns;
 
     kind = events[index][39:32];
     argument = events[index][31:0];
     quiet_input();
     if (kind != EV_RING_RESET && kind != EV_IDLE && kind != EV_PACING && kind != EV_MARK) begin
       wait (!ring_reset_running);
+      wait (early_apply_done);
     end
     case (kind)
       EV_WRITE_ADDR: begin
@@ -892,25 +906,31 @@ module ctr_tb;
         if (frames_started > 0) begin
           restart_after_frames = 1'b1;
         end
-        if (apply_unconfirmed) begin
-          apply_confirm();
-        end
-        if (apply_after_reset) begin
-          start_ns = $realtime;
-          apply_stream(attempts);
-          $display("apply accepted at attempt %0d, %0.1f ns after the last core reset ended", attempts,
-                   $realtime - core_reset_changed_ns);
+        if (apply_stream_pending) begin
+          apply_stream_pending = 1'b0;
         end else begin
-          apply_once();
+          if (apply_unconfirmed) begin
+            apply_confirm();
+          end
+          if (apply_after_reset) begin
+            apply_stream(attempts);
+            $display("APPLY taken at attempt %0d after the last core reset ended", attempts);
+          end else begin
+            apply_once();
+          end
+          apply_after_reset = 1'b0;
         end
-        apply_after_reset = 1'b0;
         if (argument[0]) begin
           apply_confirm();
         end
         ring_unlock();
         $display("apply done before sample %0d at %0.1f ns", samples_sent, $realtime);
       end
-      EV_CORE_RESET: core_reset_event(int'(argument));
+      EV_CORE_RESET: begin
+        core_reset_event(int'(argument), index + 1 < n_events && events[index + 1][63:40] == events[index][63:40]
+                                         && events[index + 1][39:32] == EV_APPLY);
+        apply_stream_pending = !early_apply_done;
+      end
       EV_RING_RESET: begin
         wait (!ring_reset_running);
         ring_reset_running = 1'b1;
