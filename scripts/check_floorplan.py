@@ -132,9 +132,7 @@ def main():
 
     # Read the views and the layout
     lefs = [os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
-    for master in setup["macro_masters"]:
-        lef = os.path.join(PLATFORM, "lef", f"{master}.lef")
-        lefs.append(lef if os.path.exists(lef) else os.path.join(KIT, "sg13g2_sram", "lef", f"{master}.lef"))
+    lefs += [os.path.join(KIT, "sg13g2_sram", "lef", f"{master}.lef") for master in setup["macro_masters"]]
     masters = read_lef(lefs)
     design = read_def(args.def_file)
     dbu = design["dbu"]

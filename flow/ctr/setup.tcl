@@ -5,7 +5,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Libraries
-# Take the flow platform's views before the kit's, as sign-off does: its
+# Take the cells' views from the flow platform, as sign-off does: its
 # technology LEF names the via rules that the written DEF refers to.
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef

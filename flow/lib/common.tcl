@@ -6,21 +6,21 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
-proc view_file {kind name} {
-    global kit platform
-    set file $platform/$kind/$name
-    if {![file exists $file]} {
-        set file $kit/sg13g2_sram/$kind/$name
-    }
-    return $file
+# Take the SRAM views from the kit
+# The flow platform's copy of the 512x64 Liberty gives A_DOUT a capacitance
+# limit of 6.4e-14 in a library counted in picofarads, which no load meets;
+# the kit's views give 0.064 pF, the end of the delay tables.
+proc macro_view {kind name} {
+    global kit
+    return $kit/sg13g2_sram/$kind/$name
 }
 
 proc read_libraries {{corner_names {slow}}} {
-    global corners macro_masters tech_lef cell_lef
+    global corners macro_masters tech_lef cell_lef platform
     read_lef $tech_lef
     read_lef $cell_lef
     foreach master $macro_masters {
-        read_lef [view_file lef $master.lef]
+        read_lef [macro_view lef $master.lef]
     }
     if {[llength $corner_names] > 1} {
         define_corners {*}$corner_names
@@ -31,9 +31,9 @@ proc read_libraries {{corner_names {slow}}} {
         if {[llength $corner_names] > 1} {
             set where [list -corner $name]
         }
-        read_liberty {*}$where [view_file lib $cells.lib]
+        read_liberty {*}$where $platform/lib/$cells.lib
         foreach master $macro_masters {
-            read_liberty {*}$where [view_file lib ${master}_$macros.lib]
+            read_liberty {*}$where [macro_view lib ${master}_$macros.lib]
         }
     }
 }
