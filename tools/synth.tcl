@@ -7,29 +7,22 @@ set reports [lindex $argv 2]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-# Take the flow platform's views before the kit's, as sign-off does
-proc view_file {kind name} {
-    global kit platform
-    set file $platform/$kind/$name
-    if {![file exists $file]} {
-        set file $kit/sg13g2_sram/$kind/$name
-    }
-    return $file
-}
 
 set_thread_count 4
 
 # Read the slow corner, macros last
-read_liberty [view_file lib sg13g2_stdcell_slow_1p08V_125C.lib]
+# Cells come from the flow platform, as sign-off reads them, and SRAMs from
+# the kit, whose 512x64 views have the right A_DOUT capacitance limit.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $::env(MACROS) {
-    read_liberty [view_file lib ${macro}_slow_1p08V_125C.lib]
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
 # Read the technology for wire estimates
-read_lef -tech [view_file lef sg13g2_tech.lef]
-read_lef [view_file lef sg13g2_stdcell.lef]
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $::env(MACROS) {
-    read_lef [view_file lef $macro.lef]
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
 # Bar cells that only layout may place

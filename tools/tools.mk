@@ -5,12 +5,11 @@ PNR := laypnr
 EQUIV := eqcheck
 SIM := poppy
 
-# Take the flow platform's views before the kit's, as sign-off does
+# Cells from the flow platform, as sign-off reads them, and SRAMs from the kit
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-view_lib = $(firstword $(wildcard $(PLATFORM_LIB)/$(1)) $(KIT_SRAM_LIB)/$(1))
-SLOW_LIBS := $(call view_lib,sg13g2_stdcell_slow_1p08V_125C.lib) \
-	$(foreach macro,$(MACROS),$(call view_lib,$(macro)_slow_1p08V_125C.lib))
+SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(KIT_SRAM_LIB)/$(macro)_slow_1p08V_125C.lib)
 
 # Synthesize: netlist, stages folder, reports folder
 define synthesize
