@@ -564,7 +564,6 @@ class Model:
 
     def _restart(self, config, reason):
         self.epoch += 1
-        self.restart_config = config
         self.config = replace(config)
         self.mode = effective_mode(config.pn_mode)
         self.phi = 0
@@ -579,7 +578,6 @@ class Model:
         self.deferred = None
         self.actions = []
         self.align_from = None
-        self.align_sweep = None
         self.current = None
         self.fine_frame = None
         self.origin = 0
