@@ -288,7 +288,7 @@ module ctr_loop #(
   logic        peak_below;
   logic        peak_accept;
   logic        header_busy;
-  logic        timing_ready;
+  logic        slope_pending;
   logic [17:0] error_clamped;
   logic        refine_done;
   logic        phase_done;
@@ -322,7 +322,7 @@ module ctr_loop #(
   logic        marker_seen;
 
   // Gate the whole unit when it has no work
-  assign header_busy = divider_busy | cordic_busy | filter_busy | timing_ready;
+  assign header_busy = divider_busy | cordic_busy | filter_busy;
   assign unit_enable = in_valid | cfg_load | restart_pending | gen_valid | avg_valid | scan_valid | peak_valid
                      | header_busy | corr_clear | scan_start | lanes_abort | track_restart | clear_after_reset
                      | (marker_error & ~marker_seen);
@@ -718,7 +718,6 @@ module ctr_loop #(
       first_pending <= 1'b0;
       peak_expected <= 1'b0;
       phase_known <= 1'b0;
-      timing_ready <= 1'b0;
       corr_clear <= 1'b0;
       scan_start <= 1'b0;
       lanes_abort <= 1'b0;
@@ -727,7 +726,6 @@ module ctr_loop #(
       marker_seen <= 1'b0;
     end else begin
       clear_after_reset <= 1'b0;
-      timing_ready <= refine_done;
       scan_start <= 1'b0;
       track_restart <= restart_now;
       lanes_abort <= abort_due & in_valid;
@@ -756,7 +754,6 @@ module ctr_loop #(
         first_pending <= start_state == TRACKING;
         peak_expected <= 1'b0;
         phase_known <= 1'b0;
-        timing_ready <= 1'b0;
       end else begin
         if (restart_request) begin
           restart_pending <= 1'b1;
@@ -906,6 +903,8 @@ module ctr_loop #(
     end
   end
 
+  // Run both filters once the header phase is known
+  // The timing error was kept at the refinement, some cycles earlier.
   ctr_loop_filter u_filter (
     .clk            (unit_clk),
     .rst_n          (rst_n),
@@ -913,17 +912,17 @@ module ctr_loop #(
     .restart        (restart_now),
     .step_init      (cfg_step_init),
     .freq_init      (cfg_freq_init),
-    .timing_start   (timing_ready),
+    .start          (phase_done),
     .timing_error   (error_clamped),
     .timing_kp      (cfg_timing_kp),
     .timing_ki      (cfg_timing_ki),
-    .carrier_start  (phase_done),
     .carrier_enable (phase_known),
     .header_phase   (cordic_phase),
     .carrier_kp     (cfg_carrier_kp),
     .carrier_ki     (cfg_carrier_ki),
     .slope_factor   (slope_factor(pn)),
     .busy           (filter_busy),
+    .slope_pending  (slope_pending),
     .step_next      (step_next),
     .freq_next      (freq_next),
     .phase_last     (hdr_phase),
@@ -995,7 +994,8 @@ module ctr_loop #(
 
   // The header path ends before the first body symbol of the frame before is read
   a_header_budget : assert property (@(posedge clk) disable iff (!rst_n)
-    (in_valid && strobe && state == TRACKING && index_now == header_symbols(pn) + 13'd32) |-> !(peak_expected || header_busy));
+    (in_valid && strobe && state == TRACKING && index_now == header_symbols(pn) + 13'd32)
+    |-> !(peak_expected || divider_busy || cordic_busy || slope_pending));
 
   // A fine window never meets a clear in progress
   a_clear_before_window : assert property (@(posedge clk) disable iff (!rst_n)

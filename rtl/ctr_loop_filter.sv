@@ -6,17 +6,17 @@ module ctr_loop_filter (
   input  logic               restart,
   input  logic        [15:0] step_init,
   input  logic        [31:0] freq_init,
-  input  logic               timing_start,
+  input  logic               start,
   input  logic signed [17:0] timing_error,
   input  logic        [7:0]  timing_kp,
   input  logic        [7:0]  timing_ki,
-  input  logic               carrier_start,
   input  logic               carrier_enable,
   input  logic        [15:0] header_phase,
   input  logic        [7:0]  carrier_kp,
   input  logic        [7:0]  carrier_ki,
   input  logic        [15:0] slope_factor,
   output logic               busy,
+  output logic               slope_pending,
   output logic        [15:0] step_next,
   output logic        [31:0] freq_next,
   output logic        [15:0] phase_last,
@@ -25,10 +25,25 @@ module ctr_loop_filter (
   output logic               slope_tracked
 );
 
+  // Steps of one header's sequence
+  // The slope comes first, as the phase tracker waits for it. The products
+  // are formed most significant bit first, one bit a cycle, on one adder.
+  typedef enum logic [3:0] {
+    IDLE,
+    SLOPE_PRODUCT,
+    SLOPE_TAKE,
+    CARRIER_KI_PRODUCT,
+    CARRIER_TAKE,
+    CARRIER_KP_PRODUCT,
+    FREQ_TAKE,
+    TIMING_KI_PRODUCT,
+    INTEGRATOR_TAKE,
+    TIMING_KP_PRODUCT,
+    STEP_TAKE
+  } step_t;
 
   logic control_clk;
   logic operand_a_clk;
-  logic operand_b_clk;
   logic product_clk;
   logic integrator_clk;
   logic step_clk;
@@ -37,18 +52,19 @@ module ctr_loop_filter (
   logic carrier_clk;
   logic freq_clk;
 
-  logic        [2:0]  timing_stage;
-  logic        [4:0]  carrier_stage;
-  logic               carrier_run;
+  step_t              sequence_step;
+  logic        [3:0]  count;
+  logic               multiplying;
+  logic               product_load;
+  logic        [15:0] operand_b_load;
   logic signed [17:0] operand_a;
-  logic        [7:0]  operand_b;
+  logic        [15:0] operand_b;
   logic signed [33:0] product;
   logic        [23:0] integrator;
   logic        [31:0] carrier_integrator;
 
-  logic signed [26:0] product_row;
-  logic signed [33:0] product_full;
   logic signed [15:0] phase_difference;
+  logic signed [33:0] product_step;
   logic        [1:0]  round_select;
   logic signed [33:0] round_bias;
   logic signed [33:0] round_sum;
@@ -58,41 +74,111 @@ module ctr_loop_filter (
   logic signed [18:0] step_sum;
   logic        [31:0] carrier_sum;
 
-  // Sequence the shared multiplier
-  // Timing: error x ki, then error x kp. Carrier: d x RF in two bytes, d x ki, d x kp.
-  assign carrier_run = slope_tracked;
+  assign multiplying = (sequence_step == SLOPE_PRODUCT) | (sequence_step == CARRIER_KI_PRODUCT)
+                     | (sequence_step == CARRIER_KP_PRODUCT) | (sequence_step == TIMING_KI_PRODUCT)
+                     | (sequence_step == TIMING_KP_PRODUCT);
+  assign busy = (sequence_step != IDLE) | slope_valid;
+  assign slope_pending = (sequence_step == SLOPE_PRODUCT) | (sequence_step == SLOPE_TAKE);
 
+  // Walk through the sequence
+  // Without a previous header the carrier products are left out.
   ctr_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (restart | timing_start | carrier_start | busy),
+    .enable      (restart | start | busy),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      timing_stage <= '0;
-      carrier_stage <= '0;
+      sequence_step <= IDLE;
+      count <= '0;
       slope_valid <= 1'b0;
     end else if (restart) begin
-      timing_stage <= '0;
-      carrier_stage <= '0;
+      sequence_step <= IDLE;
+      count <= '0;
       slope_valid <= 1'b0;
     end else begin
-      timing_stage <= {timing_stage[1:0], timing_start};
-      carrier_stage <= {carrier_stage[3:0], carrier_start};
-      slope_valid <= carrier_stage[2];
+      slope_valid <= sequence_step == SLOPE_TAKE;
+      if (multiplying) begin
+        count <= count - 4'd1;
+      end
+      case (sequence_step)
+        IDLE: begin
+          if (start && carrier_enable) begin
+            sequence_step <= SLOPE_PRODUCT;
+            count <= 4'd15;
+          end else if (start) begin
+            sequence_step <= SLOPE_TAKE;
+          end
+        end
+        SLOPE_PRODUCT: begin
+          if (count == 4'd0) begin
+            sequence_step <= SLOPE_TAKE;
+          end
+        end
+        SLOPE_TAKE: begin
+          sequence_step <= slope_tracked ? CARRIER_KI_PRODUCT : TIMING_KI_PRODUCT;
+          count <= 4'd7;
+        end
+        CARRIER_KI_PRODUCT: begin
+          if (count == 4'd0) begin
+            sequence_step <= CARRIER_TAKE;
+          end
+        end
+        CARRIER_TAKE: begin
+          sequence_step <= CARRIER_KP_PRODUCT;
+          count <= 4'd7;
+        end
+        CARRIER_KP_PRODUCT: begin
+          if (count == 4'd0) begin
+            sequence_step <= FREQ_TAKE;
+          end
+        end
+        FREQ_TAKE: begin
+          sequence_step <= TIMING_KI_PRODUCT;
+          count <= 4'd7;
+        end
+        TIMING_KI_PRODUCT: begin
+          if (count == 4'd0) begin
+            sequence_step <= INTEGRATOR_TAKE;
+          end
+        end
+        INTEGRATOR_TAKE: begin
+          sequence_step <= TIMING_KP_PRODUCT;
+          count <= 4'd7;
+        end
+        TIMING_KP_PRODUCT: begin
+          if (count == 4'd0) begin
+            sequence_step <= STEP_TAKE;
+          end
+        end
+        default: begin
+          sequence_step <= IDLE;
+        end
+      endcase
     end
   end
 
-  assign busy = (|timing_stage) | (|carrier_stage) | slope_valid;
-
   // Load the operands only for a product that is used
+  // A gain sits in the top byte of the multiplier, so each product takes eight steps.
   assign phase_difference = $signed(header_phase - phase_last);
+  assign product_load = (start & carrier_enable) | (sequence_step == SLOPE_TAKE) | (sequence_step == CARRIER_TAKE)
+                      | (sequence_step == FREQ_TAKE) | (sequence_step == INTEGRATOR_TAKE);
+
+  always_comb begin
+    case (sequence_step)
+      IDLE: operand_b_load = slope_factor;
+      SLOPE_TAKE: operand_b_load = slope_tracked ? {carrier_ki, 8'd0} : {timing_ki, 8'd0};
+      CARRIER_TAKE: operand_b_load = {carrier_kp, 8'd0};
+      FREQ_TAKE: operand_b_load = {timing_ki, 8'd0};
+      default: operand_b_load = {timing_kp, 8'd0};
+    endcase
+  end
 
   ctr_clock_gate u_operand_a_gate (
     .clk         (clk),
-    .enable      (timing_start | (carrier_start & carrier_enable)),
+    .enable      ((start & carrier_enable) | (sequence_step == FREQ_TAKE) | ((sequence_step == SLOPE_TAKE) & ~slope_tracked)),
     .test_enable (scan_en),
     .gated_clk   (operand_a_clk)
   );
@@ -100,61 +186,39 @@ module ctr_loop_filter (
   always_ff @(posedge operand_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a <= '0;
-    end else if (timing_start) begin
-      operand_a <= timing_error;
-    end else begin
+    end else if (sequence_step == IDLE) begin
       operand_a <= 18'(phase_difference);
-    end
-  end
-
-  ctr_clock_gate u_operand_b_gate (
-    .clk         (clk),
-    .enable      (timing_start | timing_stage[0] | (carrier_start & carrier_enable) | (carrier_run & (|carrier_stage[2:0]))),
-    .test_enable (scan_en),
-    .gated_clk   (operand_b_clk)
-  );
-
-  always_ff @(posedge operand_b_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_b <= '0;
-    end else if (timing_start) begin
-      operand_b <= timing_ki;
-    end else if (timing_stage[0]) begin
-      operand_b <= timing_kp;
-    end else if (carrier_start) begin
-      operand_b <= slope_factor[7:0];
-    end else if (carrier_stage[0]) begin
-      operand_b <= slope_factor[15:8];
-    end else if (carrier_stage[1]) begin
-      operand_b <= carrier_ki;
     end else begin
-      operand_b <= carrier_kp;
+      operand_a <= timing_error;
     end
   end
 
-  // Multiply in a stage of its own
-  // The high byte of RF adds its row to the low byte's product, shifted by eight.
-  assign product_row = operand_a * $signed({1'b0, operand_b});
-  assign product_full = carrier_stage[1] ? (34'(product_row) <<< 8) + product : 34'(product_row);
+  // Shift and add, one multiplier bit a cycle
+  assign product_step = (product <<< 1) + (operand_b[15] ? 34'(operand_a) : 34'sd0);
 
   ctr_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (timing_stage[0] | timing_stage[1] | (carrier_run & (|carrier_stage[3:0]))),
+    .enable      (product_load | multiplying),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_b <= '0;
       product <= '0;
+    end else if (multiplying) begin
+      operand_b <= {operand_b[14:0], 1'b0};
+      product <= product_step;
     end else begin
-      product <= product_full;
+      operand_b <= operand_b_load;
+      product <= '0;
     end
   end
 
-  // Round the product for the stage that takes it
-  // Every stage takes one rounding, so one adder serves the 4, 12 and 20 bit shifts.
-  assign round_select = timing_stage[2] ? 2'd2 : (timing_stage[1] | carrier_stage[2]) ? 2'd1 : 2'd0;
+  // Round the product for the step that takes it
+  // Every step takes one rounding, so one adder serves the 4, 12 and 20 bit shifts.
+  assign round_select = (sequence_step == STEP_TAKE) ? 2'd2 : ((sequence_step == SLOPE_TAKE) | (sequence_step == INTEGRATOR_TAKE)) ? 2'd1 : 2'd0;
 
   always_comb begin
     case (round_select)
@@ -174,13 +238,87 @@ module ctr_loop_filter (
     endcase
   end
 
+  // Keep the header phase for the next difference
+  ctr_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (restart | start),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_last <= '0;
+      slope_tracked <= 1'b0;
+    end else if (restart) begin
+      slope_tracked <= 1'b0;
+    end else begin
+      phase_last <= header_phase;
+      slope_tracked <= carrier_enable;
+    end
+  end
+
+  // Scale the phase difference to a slope per symbol
+  ctr_clock_gate u_slope_gate (
+    .clk         (clk),
+    .enable      ((sequence_step == SLOPE_TAKE) & slope_tracked),
+    .test_enable (scan_en),
+    .gated_clk   (slope_clk)
+  );
+
+  always_ff @(posedge slope_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope <= '0;
+    end else begin
+      slope <= product_rounded[20:0];
+    end
+  end
+
+  // Integrate the phase difference and form the frequency word
+  // The integrator takes d x ki first, so the same sum then gives the word.
+  assign carrier_sum = carrier_integrator + 32'(product_rounded);
+
+  ctr_clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (restart | (sequence_step == CARRIER_TAKE)),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_integrator <= '0;
+    end else if (restart) begin
+      carrier_integrator <= freq_init;
+    end else begin
+      carrier_integrator <= carrier_sum;
+    end
+  end
+
+  ctr_clock_gate u_freq_gate (
+    .clk         (clk),
+    .enable      (restart | (sequence_step == FREQ_TAKE)),
+    .test_enable (scan_en),
+    .gated_clk   (freq_clk)
+  );
+
+  always_ff @(posedge freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_next <= '0;
+    end else if (restart) begin
+      freq_next <= freq_init;
+    end else begin
+      freq_next <= carrier_sum;
+    end
+  end
+
   // Integrate the timing error
   // The integrator holds the step with 8 fraction bits and stays in 0 .. 2^24-1.
   assign integrator_sum = $signed({2'b0, integrator}) - 26'(product_rounded);
 
   ctr_clock_gate u_integrator_gate (
     .clk         (clk),
-    .enable      (restart | timing_stage[1]),
+    .enable      (restart | (sequence_step == INTEGRATOR_TAKE)),
     .test_enable (scan_en),
     .gated_clk   (integrator_clk)
   );
@@ -205,7 +343,7 @@ module ctr_loop_filter (
 
   ctr_clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (restart | timing_stage[2]),
+    .enable      (restart | (sequence_step == STEP_TAKE)),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
@@ -224,81 +362,7 @@ module ctr_loop_filter (
     end
   end
 
-  // Keep the header phase for the next difference
-  ctr_clock_gate u_phase_gate (
-    .clk         (clk),
-    .enable      (restart | carrier_start),
-    .test_enable (scan_en),
-    .gated_clk   (phase_clk)
-  );
-
-  always_ff @(posedge phase_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_last <= '0;
-      slope_tracked <= 1'b0;
-    end else if (restart) begin
-      slope_tracked <= 1'b0;
-    end else begin
-      phase_last <= header_phase;
-      slope_tracked <= carrier_enable;
-    end
-  end
-
-  // Scale the phase difference to a slope per symbol
-  ctr_clock_gate u_slope_gate (
-    .clk         (clk),
-    .enable      (carrier_run & carrier_stage[2]),
-    .test_enable (scan_en),
-    .gated_clk   (slope_clk)
-  );
-
-  always_ff @(posedge slope_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slope <= '0;
-    end else begin
-      slope <= product_rounded[20:0];
-    end
-  end
-
-  // Integrate the phase difference and form the frequency word
-  // The integrator takes d x ki first, so the same sum then gives the word.
-  assign carrier_sum = carrier_integrator + 32'(product_rounded);
-
-  ctr_clock_gate u_carrier_gate (
-    .clk         (clk),
-    .enable      (restart | (carrier_run & carrier_stage[3])),
-    .test_enable (scan_en),
-    .gated_clk   (carrier_clk)
-  );
-
-  always_ff @(posedge carrier_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      carrier_integrator <= '0;
-    end else if (restart) begin
-      carrier_integrator <= freq_init;
-    end else begin
-      carrier_integrator <= carrier_sum;
-    end
-  end
-
-  ctr_clock_gate u_freq_gate (
-    .clk         (clk),
-    .enable      (restart | (carrier_run & carrier_stage[4])),
-    .test_enable (scan_en),
-    .gated_clk   (freq_clk)
-  );
-
-  always_ff @(posedge freq_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      freq_next <= '0;
-    end else if (restart) begin
-      freq_next <= freq_init;
-    end else begin
-      freq_next <= carrier_sum;
-    end
-  end
-
-  // Keep the two sequences apart on the shared multiplier
-  a_sequences_apart : assert property (@(posedge clk) disable iff (!rst_n) (timing_start || carrier_start) |-> !(timing_stage[1:0] != 0 || carrier_stage[4:0] != 0 || timing_start && carrier_start));
+  // A header starts the sequence only when the last one has ended
+  a_one_sequence : assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
 
 endmodule

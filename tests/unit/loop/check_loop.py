@@ -12,7 +12,8 @@ from ctr_model import (HEADER, SWEEP_WINDOWS, body_slope, carrier_filter,  # noq
 
 COARSE, FINE, TRACKING = 0, 1, 2
 WINDOWS = SWEEP_WINDOWS
-HEADER_LATENCY = 21
+HEADER_LATENCY = 35
+FIRST_HEADER_LATENCY = 19
 
 RESET_CONFIG = dict(pn=0, start=0, restart=0, freq=0, step=0x8000, acc=0, symbol=0,
                     tkp=0x20, tki=0x08, ckp=0x10, cki=0x20,
@@ -372,7 +373,8 @@ class LoopReference:
             d = wrap(theta - self.theta_previous, 16)
             self.cint, self.freq_next = carrier_filter(self.cint, d, c["ckp"], c["cki"])
             slope = body_slope(d, self.pn)
-        self.expected_headers.append((cycle + HEADER_LATENCY, theta, slope))
+        latency = HEADER_LATENCY if slope is not None else FIRST_HEADER_LATENCY
+        self.expected_headers.append((cycle + latency, theta, slope))
         self.theta_previous = theta
         self.theta_last = theta
 
