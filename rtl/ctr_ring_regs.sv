@@ -124,9 +124,15 @@ module ctr_ring_regs (
     .q     (apply_ack_seen)
   );
 
+  // Keep sampling the core reset through a ring reset
+  // A cleared synchronizer would show the core running for two cycles after
+  // the ring reset, and an apply taken then would be lost if the core were
+  // still in reset. The core sets core_down at once with its own reset, and
+  // the ring's reset lasts at least two ring cycles, so the output is known by
+  // the first cycle after it.
   ctr_sync u_core_down_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (1'b1),
     .d     (core_down),
     .q     (core_in_reset)
   );
