@@ -443,19 +443,15 @@ module tb_ctr_ring;
     if (!checking) begin
       e.valid = 1'b0;
     end else if (ring_rst_n === 1'b1) begin
-      // Check what the ring sees of the core reset
-      if (ring_up_edges < 2) begin
-        check(core_seen == 1'b0, "core reset view is not clear while its synchronizer refills");
-      end else begin
-        sample_time = ring_edge_time[1];
-        level = core_level_over(sample_time - 3 * CLK_PERIOD - 1000, sample_time + 1000);
-        if (level == 1) begin
-          check(core_seen == 1'b0, "ring sees the core in reset long after the reset ended");
-        end
-        level = core_level_over(sample_time - 1000, sample_time + 1000);
-        if (level == 0) begin
-          check(core_seen == 1'b1, "ring does not see a core reset");
-        end
+      // Check what the ring sees of the core reset, two ring edges late
+      sample_time = ring_edge_time[1];
+      level = core_level_over(sample_time - 3 * CLK_PERIOD - 1000, sample_time + 1000);
+      if (level == 1) begin
+        check(core_seen == 1'b0, "ring sees the core in reset long after the reset ended");
+      end
+      level = core_level_over(sample_time - 1000, sample_time + 1000);
+      if (level == 0) begin
+        check(core_seen == 1'b1, "ring does not see a core reset");
       end
 
       // Check the apply in flight against the handshake's least and greatest length
@@ -530,6 +526,7 @@ module tb_ctr_ring;
                 a.values[r] = reg_model[r];
               end
               a.accepted_at = $time;
+              check(core_level_over($time - 3 * RING_PERIOD, $time) != 0, "apply accepted long into a core reset");
               shadow_model = a.values;
               shadow_known = 1'b1;
               if (rst_n !== 1'b1) begin
@@ -922,8 +919,10 @@ module tb_ctr_ring;
   endtask
 
   // One reset episode
-  // domain 0 resets the ring, 1 the core, 2 both.
-  task automatic reset_episode(input int domain, input int applies_before, input int point, input int stream);
+  // domain 0 resets the ring, 1 the core, 2 both, releasing the ring first
+  // when ring_first is set.
+  task automatic reset_episode(input int domain, input int applies_before, input int point, input int stream,
+                               input bit ring_first);
     logic [47:0] frame;
     logic [31:0] tag;
     bit got;
@@ -931,8 +930,8 @@ module tb_ctr_ring;
     int accepts_at_release;
     longint hold;
     $display("[%0t ps] reset: %s after %0d apply(s), point %0d, %s across the release", $time,
-             (domain == 0) ? "ring" : (domain == 1) ? "core" : "both", applies_before, point,
-             (stream == STREAM_APPLY) ? "APPLY" : "STATUS");
+             (domain == 0) ? "ring" : (domain == 1) ? "core" : ring_first ? "both, ring released first" : "both, core released first",
+             applies_before, point, (stream == STREAM_APPLY) ? "APPLY" : "STATUS");
     settle();
     traffic_on = 1'b1;
     for (int i = 0; i < applies_before - 1; i++) begin
@@ -979,7 +978,7 @@ module tb_ctr_ring;
       @(posedge rst_n);
       @(posedge ring_clk);
     end else begin
-      if ($urandom_range(0, 1) == 0) begin
+      if (ring_first) begin
         ring_reset_raw_n = 1'b1;
         #($urandom_range(0, 300000));
         core_reset_raw_n = 1'b1;
@@ -1107,7 +1106,7 @@ module tb_ctr_ring;
     stream_kind = STREAM_NONE;
     traffic_on = 1'b0;
     wait_response(first_ring_tag, frame, got);
-    check(got && (frame[31:0] == 32'd0), "STATUS not zero in the first ring cycle after power-up");
+    check(got && (frame[31:0] == 32'h0000_0008), "STATUS in the first ring cycle after power-up does not show only the core reset");
     test_registers();
     core_reset_raw_n = 1'b1;
     @(posedge rst_n);
@@ -1126,10 +1125,11 @@ module tb_ctr_ring;
       test_apply();
       test_snapshot();
       for (int point = 0; point <= 6; point++) begin
-        reset_episode(0, 1 + (point + round) % 2, point, ((point + round) % 2 == 0) ? STREAM_APPLY : STREAM_STATUS);
-        reset_episode(1, 1 + (point + round) % 2, point, ((point + round) % 2 == 0) ? STREAM_STATUS : STREAM_APPLY);
+        reset_episode(0, 1 + (point + round) % 2, point, ((point + round) % 2 == 0) ? STREAM_APPLY : STREAM_STATUS, 1'b1);
+        reset_episode(1, 1 + (point + round) % 2, point, ((point + round) % 2 == 0) ? STREAM_STATUS : STREAM_APPLY, 1'b0);
       end
-      reset_episode(2, 1 + round % 2, round % 7, (round % 2 == 0) ? STREAM_APPLY : STREAM_STATUS);
+      reset_episode(2, 1 + round % 2, round % 7, (round % 2 == 0) ? STREAM_APPLY : STREAM_STATUS, (round % 4) < 2);
+      reset_episode(2, 2 - round % 2, (round + 3) % 7, (round % 2 == 0) ? STREAM_STATUS : STREAM_APPLY, (round % 4) >= 2);
     end
 
     settle();
