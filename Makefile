@@ -6,7 +6,7 @@ LANES ?= 32
 PARAMETERS := LANES $(LANES)
 PARAMETER_FLAGS := LANES=$(LANES)
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-RTL_FILES ?= $(sort $(shell git ls-files 'rtl/*.sv'))
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/ctr_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 BUILD_DIR ?= build/$(BLOCK)

@@ -16,4 +16,5 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_stage finish
 
 save_stage finish 1
-write_verilog $build/finish.v
+write_def $build/final.def
+write_verilog $build/final.v
