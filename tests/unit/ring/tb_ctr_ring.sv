@@ -133,6 +133,12 @@ module tb_ctr_ring;
   logic [31:0] cfg_expected [1:9];
   bit          configured_at [0:1048575];
 
+  // Apply handshake length and snapshot age, in steady running
+  bit          in_flight_prev = 1'b0;
+  longint      flight_min = 1000000000;
+  longint      flight_max = 0;
+  longint      age_max = 0;
+
   // Snapshot tracking
   bit          snapshot_valid_prev = 1'b0;
   logic [31:0] snapshot_prev = '0;
@@ -466,6 +472,14 @@ module tb_ctr_ring;
         check(in_flight == 1'b0, "apply in flight stuck");
       end
 
+      // Measure how long STATUS bit 4 stays set when no reset comes between
+      if (in_flight_prev && !in_flight && (last_accept > last_ring_reset)
+          && (core_level_over(last_accept - 12 * RING_PERIOD, $time) == 1)) begin
+        flight_min = ($time - last_accept < flight_min) ? $time - last_accept : flight_min;
+        flight_max = ($time - last_accept > flight_max) ? $time - last_accept : flight_max;
+      end
+      in_flight_prev = in_flight;
+
       // Note the first frames after each release
       if (ring_up_edges == 0) begin
         first_ring_tag = presented.tag;
@@ -613,6 +627,7 @@ module tb_ctr_ring;
       end
       if ((rst_n === 1'b1) && (ring_rst_n === 1'b1) && ($time - last_core_rise > 2000000) && ($time - last_ring_rise > 2000000)) begin
         check(stamp - dut.u_regs.peak_power <= 110, "held snapshot is stale");
+        age_max = (longint'(stamp - dut.u_regs.peak_power) > age_max) ? longint'(stamp - dut.u_regs.peak_power) : age_max;
       end
       snapshot_valid_prev = 1'b1;
       snapshot_prev = dut.u_regs.peak_power;
@@ -1135,6 +1150,8 @@ module tb_ctr_ring;
     settle();
     $display("snapshots: %0d copies, mean interval %0.2f core cycles over %0d steady steps",
              snapshot_copies, (snapshot_gaps > 0) ? real'(snapshot_steps) / real'(snapshot_gaps) : 0.0, snapshot_gaps);
+    $display("apply: STATUS bit 4 set for %0d to %0d ring cycles; snapshot: at most %0d core cycles old",
+             flight_min / RING_PERIOD - 1, flight_max / RING_PERIOD - 1, age_max);
     $display("coverage: %0d requests acknowledged without a load, %0d applies cut by a core reset, %0d loads of a cut apply",
              stale_acks, applies_cut, late_loads);
     $display("coverage: APPLY refused %0d times in flight and %0d times in core reset, %0d first-cycle accesses",
