@@ -1,0 +1,199 @@
+Badlands-CTR registers
+======================
+
+Badlands-CTR is configured and observed through registers on the chip's
+register ring. The block's node sits on the ring clock (``ring_clk``, 20 MHz)
+and answers every write or read whose hop count is zero when it reaches the
+block. The frame format and the node's forwarding are specified in the
+interface description (Badlands-CTR interface, Ring frames).
+
+The registers fall into two groups. You write the configuration registers in
+any order, and they take effect only when you write ``APPLY``, which sends all
+of them to the core at once. The status registers hold the last snapshot that
+the core sent, so every read returns a value from one complete snapshot. Both
+transfers cross between ``ring_clk`` and the core clock ``clk`` under their own
+handshakes, and each domain can be reset alone.
+
+Register map
+------------
+
+Bits that no field names read as 0, and writes to them are ignored.
+
+=======  ====================  ======  ==========  ==========================================
+Address  Name                  Access  Reset       Contents
+=======  ====================  ======  ==========  ==========================================
+0x00     ``ID``                R       0x43545201  Block identifier and revision
+0x01     ``CONTROL``           RW      0x00000000  Header mode, start state, restart
+0x02     ``FREQ_INIT``         RW      0x00000000  NCO frequency word after a restart
+0x03     ``STEP_INIT``         RW      0x00008000  Interval step and accumulator after a restart
+0x04     ``SYMBOL_INIT``       RW      0x00000000  Symbol index of the first strobe after a restart
+0x05     ``TIMING_GAINS``      RW      0x00000820  Timing loop gains
+0x06     ``CARRIER_GAINS``     RW      0x00002010  Carrier loop gains
+0x07     ``COARSE_THRESHOLD``  RW      0x00400000  Least coarse-sweep power for a header
+0x08     ``TRACK_THRESHOLD``   RW      0x00400000  Least averaged power for lock
+0x09     ``LOSS_LIMIT``        RW      0x00000004  Missed headers before lock is lost
+0x0F     ``APPLY``             W                   Sends the configuration to the core
+0x10     ``STATUS``            R       0x00000000  State, configured, core in reset, apply in
+                                                   flight, missed headers, frames sent
+0x11     ``PEAK_POWER``        R       0x00000000  Last peak power
+0x12     ``PEAK_POSITION``     R       0x00000000  Last peak position and window origin
+0x13     ``TIMING_ERROR``      R       0x00000000  Last timing error
+0x14     ``FREQ_WORD``         R       0x00000000  NCO frequency word in effect
+0x15     ``STEP_PHASE``        R       0x00000000  Interval step in effect and last header phase
+0x16     ``COARSE_RESULT``     R       0x00000000  Best coarse position and sweeps done
+0x17     ``ERRORS``            R       0x00000000  Sticky error flags
+=======  ====================  ======  ==========  ==========================================
+
+Every other address is refused.
+
+Configuration registers
+-----------------------
+
+The configuration registers belong to the ring domain. They keep their values
+across a core reset and return to their reset values with a ring reset.
+
+====================  =====  ====================  =============================================
+Register              Bits   Field                 Meaning
+====================  =====  ====================  =============================================
+``CONTROL``           1:0    ``pn_mode``           Header mode: 0 PN420, 1 PN595, 2 PN945
+                                                   (3 is taken as PN420)
+\                     3:2    ``start_state``       State after a restart: 0 coarse sweep,
+                                                   1 fine search, 2 tracking
+\                     4      ``restart``           Restart acquisition with this apply
+``FREQ_INIT``         31:0   ``freq_init``         NCO frequency word loaded by a restart
+``STEP_INIT``         15:0   ``step_init``         Interval step loaded by a restart
+                                                   (0x8000 is two samples a symbol)
+\                     31:16  ``acc_init``          Interval accumulator loaded by a restart
+``SYMBOL_INIT``       12:0   ``symbol_init``       Symbol index of the first strobe after a
+                                                   restart into the fine search or tracking
+``TIMING_GAINS``      7:0    ``timing_kp``         Timing loop proportional gain
+\                     15:8   ``timing_ki``         Timing loop integral gain
+``CARRIER_GAINS``     7:0    ``carrier_kp``        Carrier loop proportional gain
+\                     15:8   ``carrier_ki``        Carrier loop integral gain
+``COARSE_THRESHOLD``  31:0   ``coarse_threshold``  Least best power of a coarse sweep that
+                                                   starts the fine search
+``TRACK_THRESHOLD``   31:0   ``track_threshold``   Least averaged peak power for lock
+``LOSS_LIMIT``        3:0    ``loss_limit``        Consecutive missed headers before lock is
+                                                   lost (0: never)
+====================  =====  ====================  =============================================
+
+An apply with ``restart`` set, or with a new ``pn_mode``, restarts acquisition.
+An apply without either changes only the gains, thresholds and ``loss_limit``.
+The design plan (Restart and mode change) describes when the core acts on each.
+
+Status registers
+----------------
+
+=================  =====  =========================================================
+Register           Bits   Meaning
+=================  =====  =========================================================
+``ID``             31:8   Block identifier 0x435452 ("CTR" in ASCII)
+\                  7:0    Revision, 1
+``STATUS``         1:0    State: 0 coarse sweep, 1 fine search, 2 tracking
+\                  2      Configured: the core has loaded a configuration since its
+                          last reset
+\                  3      Core in reset, as the ring sees it (live)
+\                  4      Apply in flight: its handshake has not ended (live)
+\                  11:8   Missed headers in a row
+\                  31:16  Frames sent east
+``PEAK_POWER``     31:0   Last peak power, averaged in tracking
+``PEAK_POSITION``  15:0   Last absolute peak position
+\                  31:16  Window origin
+``TIMING_ERROR``   31:0   Last clamped timing error in 1/65536 of a sample,
+                          sign-extended
+``FREQ_WORD``      31:0   NCO frequency word in effect
+``STEP_PHASE``     15:0   Interval step in effect
+\                  31:16  Last header phase
+``COARSE_RESULT``  15:0   Best coarse position
+\                  31:16  Coarse sweeps done
+``ERRORS``         0      Frame marker mismatch, sticky until a core reset
+=================  =====  =========================================================
+
+``ID`` is a constant. All other fields come from the last snapshot, except
+``STATUS`` bits 3 and 4, which show the ring's view at the time of the read.
+
+Applying a configuration
+------------------------
+
+To configure the core:
+
+1. Write the configuration registers that you want to change.
+2. Write ``APPLY`` with any data. The response shows whether it was accepted.
+3. Read ``STATUS`` until bit 4 is clear. The apply has then ended.
+
+The ring copies all configuration registers into a set of shadow registers in
+the cycle that it takes the ``APPLY`` frame, and raises its request to the
+core. The core loads the shadows three to four ``clk`` cycles later, and ``STATUS``
+bit 4 stays set for five to seven ring cycles while the handshake ends. Bit 2
+of ``STATUS`` shows the core configured once the next snapshot has landed.
+
+A write to a configuration register while an apply is in flight changes the
+register but not the configuration being sent. A second write to ``APPLY``
+while bit 4 is set is refused, so wait for bit 4 to clear and write ``APPLY``
+again to send the newer values.
+
+Reading status
+--------------
+
+The core takes a snapshot of its status every 72 ``clk`` cycles (600 ns, 12
+ring cycles) and the ring copies it into the status registers three to four
+ring cycles later. A status read is therefore never more than about 16 ring
+cycles old while both domains run.
+
+Each read returns a value from one snapshot. Two reads of different
+registers can come from different snapshots, because a snapshot can land
+between them.
+
+Responses
+---------
+
+The node answers a write or read in place, one ring cycle after it arrives.
+
+==========================================  ============  ========================
+Access                                      Hop bit 5     Response data
+==========================================  ============  ========================
+Read of a readable register                 0             Register value
+Write to a configuration register           0             Write data as sent
+Write to ``APPLY`` that starts an apply     0             Write data as sent
+Read of an unknown address or of ``APPLY``  1             0
+Write to an unknown address or a read-only  1             Write data as sent
+register
+Write to ``APPLY`` while bit 4 or bit 3 of  1             Write data as sent
+``STATUS`` is set
+==========================================  ============  ========================
+
+Hop bit 4 of every response is set while the ring sees the core in reset, and
+the other hop bits are 0. A refused access changes nothing.
+
+Resets
+------
+
+The ring domain and the core domain reset independently. Each sees the other's
+reset through a synchronizer, two to three cycles of its own clock late.
+
+**Ring reset.** The node forwards nothing and drops every frame that arrives.
+The configuration registers return to their reset values, and the status
+registers read their reset values until the first snapshot after the reset
+lands. An apply in
+flight is dropped: the core completes it only if it had already seen the
+request, which it does three to four ``clk`` cycles after the ``APPLY`` frame.
+Otherwise the core keeps the configuration it last loaded. The first frame
+after the reset is handled normally, so an ``APPLY`` in that cycle starts an
+apply if the core is out of reset.
+
+**Core reset.** The core returns to the register reset values (PN420, coarse
+sweep), and ``STATUS`` bit 2 falls with the first snapshot after the reset. The configuration
+registers keep their written values. Reads return the last snapshot taken
+before the reset, with ``STATUS`` bit 3 set, and every response has hop bit 4
+set. ``APPLY`` is refused for as long as bit 3 is set, which lasts two to four
+ring cycles beyond the core reset. Write ``APPLY`` once
+bit 3 has cleared to configure the core again.
+
+An apply that is in flight when a core reset begins, or that the ring takes
+during a core reset before it sees it, is never loaded, even after the reset ends. Its
+handshake ends by itself shortly after the core comes out of reset, and
+``STATUS`` bit 4 then clears. Write ``APPLY`` again.
+
+**Both.** The two descriptions above both apply. If the ring comes out of reset
+first, it sees the core reset from its first cycle, so ``APPLY`` is refused
+until the core is out of reset.
