@@ -627,7 +627,7 @@ module tb_ctr_ring;
       end
       if ((rst_n === 1'b1) && (ring_rst_n === 1'b1) && ($time - last_core_rise > 2000000) && ($time - last_ring_rise > 2000000)) begin
         check(stamp - dut.u_regs.peak_power <= 110, "held snapshot is stale");
-        age_max = (longint'(stamp - dut.u_regs.peak_power) > age_max) ? longint'(stamp - dut.u_regs.peak_power) : age_max;
+        age_max = (longint'(32'(stamp - dut.u_regs.peak_power)) > age_max) ? longint'(32'(stamp - dut.u_regs.peak_power)) : age_max;
       end
       snapshot_valid_prev = 1'b1;
       snapshot_prev = dut.u_regs.peak_power;
