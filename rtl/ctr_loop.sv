@@ -989,7 +989,7 @@ module ctr_loop #(
   assign st_errors = {7'd0, marker_seen};
 
   // Samples come at least six cycles apart
-  a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n) 
+  a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n)
     in_valid |-> !($past(in_valid, 1) || $past(in_valid, 2) || $past(in_valid, 3) || $past(in_valid, 4) || $past(in_valid, 5)));
 
   // The header path ends before the first body symbol of the frame before is read
