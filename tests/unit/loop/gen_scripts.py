@@ -71,7 +71,7 @@ def scenarios():
 
     # Change the mode in tracking, mid-body and mid-header, and restart in the sweep
     lines, _ = locked(2, 0, 1001.0, TRACKING, 4)
-    lines.append(apply(3 * 9450 + 5000, 0, 0, TRACKING, 1, acc=0x4000, symbol=77))
+    lines.append(apply(3 * 9450 + 5000, 0, 0, TRACKING, 1, acc=0x4000, symbol=8000))
     lines.append(apply(3 * 9450 + 5000 + 3 * 8400 + 300, 4, 2, FINE, 0, acc=0x1234, symbol=4000))
     lines.append(apply(3 * 9450 + 5000 + 3 * 8400 + 9000, 1, 1, COARSE, 1))
     lines.append(apply(3 * 9450 + 5000 + 3 * 8400 + 9000 + 3000, 0, 1, COARSE, 1, step=0x7FF0))
