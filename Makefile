@@ -25,9 +25,9 @@ all: place
 # without changing it, or rebuilding an earlier stage to the same result, costs
 # nothing.
 define hash_inputs
-@mkdir -p $(@D)
-@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.hash=) changed"; fi
+@mkdir -p $(@D); new=$@.$$$$; \
+	{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F:.hash=) changed"; fi
 endef
 
 # Synthesis
