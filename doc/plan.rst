@@ -177,10 +177,11 @@ The sweep keeps the largest P and its position (the first one wins a tie). The
 result is final at the sample where q reaches
 ``qdone = J*2H - 2F + K*LANES + 64`` in the frame after the last sweep frame.
 If the best power is below ``coarse_threshold`` a new sweep starts with the
-next sample (q = 0, base = 0). Otherwise the frame counter is aligned: the
-first strobe at or after the next sample whose q equals
-``(qbest + 2) mod 2F`` becomes symbol 0, and the fine search begins with its
-frame. The lanes rest between the sweep and the fine search. In PN420, every
+next sample (q = 0, base = 0). Otherwise the frame counter is aligned to the
+strobe whose instant lies nearest the header: counting from the first sample
+after qdone whose q equals ``(qbest + 1) mod 2F``, the first strobe at that
+sample with mu >= 0x8000, or else the first strobe at any later sample,
+becomes symbol 0. The fine search begins with its frame. The lanes rest between the sweep and the fine search. In PN420, every
 lane updates on every sample during the sweep.
 
 Fine search
@@ -200,10 +201,18 @@ outside 0 .. 511 is dropped. Each window updates its entry by::
 
 The power SRAM is cleared after a core reset and on entry to the fine search.
 After the averaging of frame M, the controller reads all 512 entries and takes
-the largest (the first wins a tie) as the fine peak p. If its average is below
-``track_threshold`` the coarse sweep starts after the next frame start;
-otherwise tracking starts with the next frame, with the window origin
-``o = p - 256``.
+the largest (the first wins a tie) as the fine peak p. Each position was
+averaged once from zero, so the peak's average is compared with
+``track_threshold / 4`` (rounded down). If it is below, the coarse sweep
+starts after the next frame start.
+
+Otherwise the frame counter moves so that the header lands at position 256.
+With ``k = floor((p - 256) / 2)``, the strobe that ends frame M takes symbol
+index ``(-k) mod F`` instead of 0, so the next frame start comes k strobes
+later than it would have, and the origin becomes ``o = p - 256 - 2k`` (0 or
+1). Tracking starts at that next frame start, whose reference schedules the
+first tracking window one frame later; the lanes rest in between. The state
+reads tracking from the strobe that ends frame M.
 
 Tracking
 ~~~~~~~~
@@ -221,15 +230,18 @@ average stays with its absolute position. The reads run one lane ahead of the
 writes, so no entry is written before it is read. In the first tracking frame
 after the fine search or a restart, no average is read and ``avg' = P``.
 
-The peak is the lane with the largest new average (the first wins a tie), at
-relative position rp with power P0 and neighbours' new averages Pm (lane
-kp-1) and Pp (lane kp+1). Its refinement, in 1/256 of a sample, is::
+The peak is the lane kp with the largest new average (the first wins a tie),
+at relative position rp. Its refinement uses this frame's own powers, not the
+averages, because the averages lag the timing loop by about three frames: with
+P0, Pm and Pp the powers P of lanes kp, kp-1 and kp+1 in this frame, the
+refinement in 1/256 of a sample is::
 
     num = Pp - Pm
     den = 2 * (2*P0 - Pp - Pm)
     delta = sign(num) * min(128, floor(|num| * 256 / den))
 
-and delta = 0 when the peak lane is the first or the last, or when den is 0.
+and delta = 0 when the peak lane is the first or the last, or when den is 0
+or negative.
 The peak lane's own complex result (A_I, A_Q) of this frame goes to loop
 control. After the frame the origin moves: ``o(m+1) = o(m) + 1`` if
 ``256*rp + delta >= 257*256``, ``o(m) - 1`` if ``256*rp + delta <= 255*256``,
@@ -258,7 +270,8 @@ up = rp + o(m)::
 Header phase, 16 bits, from the peak lane's (A_I, A_Q) by CORDIC vectoring
 (below).
 
-Timing filter. ``tint`` is 24 bits signed with 8 fraction bits of the step::
+Timing filter. ``tint`` is 24 bits unsigned with 8 fraction bits of the step,
+saturated to 0 .. 2^24 - 1::
 
     tint = tint - rnd(ec * timing_ki, 12)
     step = sat16u(rnd(tint, 8) - rnd(ec * timing_kp, 20))
@@ -277,7 +290,7 @@ Body slope, for the phase tracker, from the same d::
 
     slope = rnd(d * RF, 12),    RF = 63913 (PN420), 61356 (PN595), 56811 (PN945)
 
-RF is round(2^28 / F), so the slope is the phase change per symbol in 32-bit
+RF is floor(2^28 / F), so the slope is the phase change per symbol in 32-bit
 phase units.
 
 CORDIC vectoring. With X = A_I and Y = A_Q widened to 24 bits, z = 0: if X < 0
@@ -288,6 +301,23 @@ then X = -X, Y = -Y and z = 0x8000. Then for i = 0 .. 15::
 
 with T[i] = round(65536 * atan(2^-i) / (2*pi)) and z taken modulo 2^16. The
 header phase theta is z.
+
+Further rules
+~~~~~~~~~~~~~
+
+* A frame's state is the state after its frame-start sample.
+* After a restart into the fine search or tracking there is no earlier frame
+  reference, so the first frame start is frame 0. It has no windows, and the
+  fine or tracking frames count from the next one.
+* The first strobe after every restart takes index ``symbol_init mod F``; the
+  first after a core reset takes 0.
+* Tracking addresses r and r + D are taken modulo 512.
+* A missed header (average below ``track_threshold``) still updates both loop
+  filters. The count of missed headers stops at 15.
+* Lock loss and a failed fine search keep the loop words. The carrier filter
+  then waits again for two consecutive tracked headers.
+* ``start_state`` 3 is taken as the coarse sweep, and ``pn_mode`` 3 as PN420
+  (``sym_pn`` 0).
 
 Phase tracker (``ctr_track``)
 -----------------------------
@@ -324,7 +354,9 @@ apply it while the input is idle where the sample alignment matters. After a
 restart the core starts in ``start_state``: the coarse sweep; the fine search,
 with the first strobe taking symbol index ``symbol_init``; or tracking, with
 the same alignment and o = 0. An apply without a restart changes only the
-gains, thresholds and ``loss_limit``, at once.
+gains, thresholds and ``loss_limit``, at once. A deferred restart also changes
+those at once, and the rest at the frame start; a second apply while one waits
+replaces it. A restart outside tracking takes effect before the next sample.
 
 Rates and latency
 -----------------
@@ -424,9 +456,10 @@ corr, loop           ``gen_valid``, ``gen_power[31:0]``,         Coarse: the bes
 corr, loop           ``avg_valid``                               Fine: the frame's averaging has ended
 corr, loop           ``scan_valid``, ``scan_pos[8:0]``,          Fine peak over the 512 entries
                      ``scan_power[31:0]``
-corr, loop           ``peak_valid``, ``peak_rel[9:0]``,          Tracking: rp, P0, Pm, Pp, peak at the first
-                     ``peak_power[31:0]``, ``peak_prev[31:0]``,  or last lane, and the peak lane's complex
-                     ``peak_next[31:0]``, ``peak_edge``,         result
-                     ``peak_ai[19:0]``, ``peak_aq[19:0]``
+corr, loop           ``peak_valid``, ``peak_rel[9:0]``,          Tracking: rp, the peak's new average, this
+                     ``peak_power[31:0]``, ``peak_raw[31:0]``,   frame's P0, Pm and Pp, peak at the first or
+                     ``peak_prev[31:0]``, ``peak_next[31:0]``,   last lane, and the peak lane's complex result
+                     ``peak_edge``, ``peak_ai[19:0]``,
+                     ``peak_aq[19:0]``
 corr, loop           ``clear_busy``                              The clear has not ended
 ===================  ==========================================  =============================================
