@@ -14,8 +14,11 @@ sdc = ["constraints/ctr_func.sdc"]
 name = "shift"
 sdc = ["constraints/ctr_shift.sdc"]
 
+# The flow platform's copy of this view limits every read-data pin to 0.064 fF,
+# which no load meets; the kit's own views give 0.064 pF.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -31,3 +34,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan chains are stitched by location after the first global placement"
+
+# Clock, reset and test ports, and each mode's other outputs, take the same
+# driver and load as the data ports.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
