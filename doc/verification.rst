@@ -181,8 +181,8 @@ port must stay exactly as the model gives it.
 
 After the case's samples, both runs reset the same domain again in ten order
 tests: after one apply and after two, with the reset 0, 1, 2 or 3 ``clk``
-cycles after the ring edge at which the node takes the last apply, or after that
-apply has ended. The core starts each series idle and unconfigured. Every apply
+cycles after the ring edge at which the node acts on the last apply (the edge
+that loads its response), or after that apply has ended. The core starts each series idle and unconfigured. Every apply
 restarts it into the fine search in PN945 with its own ``FREQ_INIT``, so
 ``STATUS`` and ``FREQ_WORD`` show which configuration the core holds.
 
@@ -213,6 +213,40 @@ Run it from the project's root, because the bench reads
 ``tests/cases/NAME/``. The sign-off command builds and runs every case the same
 way (``signoff run signoff/ctr.toml --only bench``). The four-state simulator
 takes the same files and plusargs (see ``tools/``).
+
+Results
+-------
+
+Every run passes on the RTL of commit 3c2575c, both in the sign-off command's
+bench check (Verilator, ``+period_ns=8.333``) and in the four-state simulator.
+The distance from trigger sample to ``sym_valid`` is 20 cycles in every run
+with symbols, and ``workload`` gives ``FIGURE cycles_per_sample 6.000``. The
+times are Verilator's processor seconds in the bench check.
+
+============  =================  ===========
+Run           Symbols checked    Seconds
+============  =================  ===========
+workload      16,807             5.4
+acquire       12,604             45.4
+pn595         8,757              3.9
+pn945         9,457              4.0
+ppm           12,604             20.7
+mode_change   13,657             9.0
+power_full    0                  1.1
+power_idle    0                  0.8
+reset_core    4,475              5.6
+reset_ring    8,407              3.9
+ring          0                  0.1
+Total                            100.1
+============  =================  ===========
+
+The eleven runs take 100 s together, more than the 40 s that the sign-off
+command allows for the bench. ``acquire`` and ``ppm`` alone take 66 s.
+``acquire`` runs 48 PN420 frames of samples (the coarse sweep, the fine search
+and three tracked frames) and ``ppm`` runs 21 (the fine search and the tracked
+frames), at 6 cycles a sample. The other nine runs take 34 s. The design
+simulates at about 80,000 core cycles a second, and almost all of that time is
+the design's own evaluation, so the bench cannot shorten it much.
 
 Review findings
 ---------------
