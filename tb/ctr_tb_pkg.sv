@@ -1,4 +1,4 @@
-// Testbench constants and ring frame helpers
+// Testbench constants and ring frame functions
 package ctr_tb_pkg;
 
   // Ring frame operations
