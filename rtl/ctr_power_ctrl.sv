@@ -28,6 +28,7 @@ module ctr_power_ctrl #(
   output logic        clear_busy,
   output logic [31:0] best_power,
   output logic [13:0] best_position,
+  output logic [31:0] best_raw,
   output logic [31:0] best_prev,
   output logic [31:0] best_next,
   output logic        best_edge,
@@ -61,7 +62,8 @@ module ctr_power_ctrl #(
   logic [13:0] value_position;
   logic [15:0] read_position;
   logic [15:0] write_position;
-  logic [31:0] prev_value;
+  logic [31:0] raw;
+  logic [31:0] prev_raw;
   logic        need_next;
   logic [31:0] power;
   logic [31:0] stored;
@@ -105,6 +107,7 @@ module ctr_power_ctrl #(
 
   logic square_clk;
   logic value_clk;
+  logic raw_clk;
   logic address_clk;
   logic position_clk;
   logic result_clk;
@@ -390,7 +393,21 @@ module ctr_power_ctrl #(
     value_position <= value_position_next;
   end
 
-  // Keep the first largest value, its neighbours and its lane result
+  // Keep each tracking lane's own power beside its average
+  ctr_clock_gate u_raw_gate (
+    .clk         (clk),
+    .enable      (unload_write & tracking),
+    .test_enable (scan_en),
+    .gated_clk   (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
+    raw <= power;
+  end
+
+  // Keep the first largest value, the powers around it and its lane result
+  // In tracking the peak is chosen by average, but its own power and its
+  // neighbours' are this frame's, for the refinement.
   assign compare = unload_compare | scan_compare;
   assign first_compare = (state == SCAN) ? (count == 10'd4) : (count == 10'd5);
   assign better = first_compare | (value > best_power);
@@ -406,12 +423,13 @@ module ctr_power_ctrl #(
     if (!rst_n) begin
       best_power <= 32'd0;
       best_position <= 14'd0;
+      best_raw <= 32'd0;
       best_prev <= 32'd0;
       best_next <= 32'd0;
       best_edge <= 1'b0;
       best_ai <= 20'd0;
       best_aq <= 20'd0;
-      prev_value <= 32'd0;
+      prev_raw <= 32'd0;
       need_next <= 1'b0;
     end else begin
       if (better) begin
@@ -419,16 +437,17 @@ module ctr_power_ctrl #(
         best_position <= value_position;
       end
       if (state == UNLOAD && tracking) begin
-        prev_value <= value;
+        prev_raw <= raw;
         if (better) begin
-          best_prev <= first_compare ? 32'd0 : prev_value;
+          best_raw <= raw;
+          best_prev <= first_compare ? 32'd0 : prev_raw;
           best_next <= 32'd0;
           need_next <= 1'b1;
           best_edge <= first_compare | (count == 10'(LAST_CYCLE));
           best_ai <= tap_i;
           best_aq <= tap_q;
         end else if (need_next) begin
-          best_next <= value;
+          best_next <= raw;
           need_next <= 1'b0;
         end
       end

@@ -407,8 +407,9 @@ def unload(case, start, frame_ref, memory, decision, abort_cycle):
     best = first_largest(values)
     return "peak", {
         "power": values[best],
-        "prev": values[best - 1] if best > 0 else 0,
-        "next": values[best + 1] if best < lanes - 1 else 0,
+        "raw": powers[best],
+        "prev": powers[best - 1] if best > 0 else 0,
+        "next": powers[best + 1] if best < lanes - 1 else 0,
         "edge": int(best in (0, lanes - 1)),
         "rel": bits(base + best, 10),
         "ai": bits(results[best][0], 20),
@@ -584,7 +585,8 @@ def main():
               [e["power"] | e["pos"] << 32 | e["cycle"] << 64 for e in expected["scan"]], 24)
     write_hex(os.path.join(args.out, "peak.hex"),
               [e["power"] | e["prev"] << 32 | e["next"] << 64 | e["ai"] << 96 | e["aq"] << 116
-               | e["rel"] << 136 | e["edge"] << 146 | e["cycle"] << 160 for e in expected["peak"]], 48)
+               | e["rel"] << 136 | e["edge"] << 146 | e["cycle"] << 160 | e["raw"] << 192
+               for e in expected["peak"]], 56)
     write_hex(os.path.join(args.out, "clear.hex"), [e["cycle"] for e in expected["clear"]], 8)
     meta = [len(case.samples), len(expected["gen"]), len(expected["avg"]), len(expected["scan"]),
             len(expected["peak"]), START_GAP, 1200, args.lanes, len(expected["clear"])]

@@ -38,6 +38,7 @@ module tb_ctr_corr #(
   logic        peak_valid;
   logic [9:0]  peak_rel;
   logic [31:0] peak_power;
+  logic [31:0] peak_raw;
   logic [31:0] peak_prev;
   logic [31:0] peak_next;
   logic        peak_edge;
@@ -49,7 +50,7 @@ module tb_ctr_corr #(
   logic [95:0]  gen_expected [EVENTS];
   logic [31:0]  avg_expected [EVENTS];
   logic [95:0]  scan_expected [EVENTS];
-  logic [191:0] peak_expected [EVENTS];
+  logic [223:0] peak_expected [EVENTS];
   logic [31:0]  clear_expected [EVENTS];
   logic [31:0]  meta [9];
   string        folder;
@@ -100,6 +101,7 @@ module tb_ctr_corr #(
     .peak_valid  (peak_valid),
     .peak_rel    (peak_rel),
     .peak_power  (peak_power),
+    .peak_raw    (peak_raw),
     .peak_prev   (peak_prev),
     .peak_next   (peak_next),
     .peak_edge   (peak_edge),
@@ -149,7 +151,7 @@ module tb_ctr_corr #(
   always @(negedge clk) begin
     if (rst_n) begin
       check(!$isunknown({gen_valid, avg_valid, scan_valid, peak_valid, clear_busy}), "unknown control output");
-      check(!$isunknown({gen_power, gen_pos, scan_pos, scan_power, peak_rel, peak_power, peak_prev,
+      check(!$isunknown({gen_power, gen_pos, scan_pos, scan_power, peak_rel, peak_power, peak_raw, peak_prev,
                          peak_next, peak_edge, peak_ai, peak_aq}), "unknown result output");
       if (clear_busy_before && !clear_busy) begin
         if (clear_seen >= meta[8]) begin
@@ -196,14 +198,15 @@ module tb_ctr_corr #(
         if (peak_seen >= meta[4]) begin
           check(1'b0, "peak beyond the expected ones");
         end else begin
-          automatic logic [191:0] word = peak_expected[peak_seen];
-          check(peak_power == word[31:0] && peak_prev == word[63:32] && peak_next == word[95:64]
+          automatic logic [223:0] word = peak_expected[peak_seen];
+          check(peak_power == word[31:0] && peak_raw == word[223:192] && peak_prev == word[63:32]
+                && peak_next == word[95:64]
                 && peak_ai == word[115:96] && peak_aq == word[135:116] && peak_rel == word[145:136]
                 && peak_edge == word[146] && cycle == int'(word[191:160]),
-                $sformatf("peak %0d: rel %0d power %0d prev %0d next %0d edge %0d ai %0d aq %0d cycle %0d, expected %0d %0d %0d %0d %0d %0d %0d %0d",
-                          peak_seen, peak_rel, peak_power, peak_prev, peak_next, peak_edge,
+                $sformatf("peak %0d: rel %0d power %0d raw %0d prev %0d next %0d edge %0d ai %0d aq %0d cycle %0d, expected %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                          peak_seen, peak_rel, peak_power, peak_raw, peak_prev, peak_next, peak_edge,
                           signed'(peak_ai), signed'(peak_aq), cycle,
-                          word[145:136], word[31:0], word[63:32], word[95:64], word[146],
+                          word[145:136], word[31:0], word[223:192], word[63:32], word[95:64], word[146],
                           signed'(word[115:96]), signed'(word[135:116]), word[191:160]));
           peak_seen++;
         end
