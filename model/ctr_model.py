@@ -17,6 +17,8 @@ READ_AHEAD = 32
 POWER_WORDS = 512
 PEAK_HOME = 256
 WINDOW_OFFSET = 258
+MISSED_LIMIT = 15
+ALIGN_MU = 0x8000
 
 COARSE, FINE, TRACKING = 0, 1, 2
 STATE_NAMES = {COARSE: "coarse", FINE: "fine", TRACKING: "tracking"}
@@ -248,10 +250,129 @@ def average(old, new):
 def refine(previous, peak, following):
     num = following - previous
     den = 2 * (2 * peak - following - previous)
-    if den == 0:
+    if den <= 0:
         return 0
     magnitude = min(128, (abs(num) * 256) // den)
     return -magnitude if num < 0 else magnitude
+
+
+def peak_refinement(powers, kp):
+    """Refinement of the peak lane kp from this frame's powers; 0 at the first and last lane."""
+    if kp == 0 or kp == len(powers) - 1:
+        return 0
+    return refine(int(powers[kp - 1]), int(powers[kp]), int(powers[kp + 1]))
+
+
+def origin_step(peak_relative, delta):
+    fine_position = 256 * peak_relative + delta
+    if fine_position >= 256 * (PEAK_HOME + 1):
+        return 1
+    if fine_position <= 256 * (PEAK_HOME - 1):
+        return -1
+    return 0
+
+
+def count_missed(missed, peak_average, track_threshold):
+    if peak_average >= track_threshold:
+        return 0
+    return min(MISSED_LIMIT, missed + 1)
+
+
+# Coarse sweep
+
+def sweep_plan(mode, lanes):
+    """Windows per sweep frame J, sweep frames K and the q at which the result is final."""
+    F = frame_length(mode)
+    H = header_length(mode)
+    windows = SWEEP_WINDOWS[mode]
+    frames = -(-(2 * F - (windows - 1) * 2 * H) // lanes)
+    done = windows * 2 * H - 2 * F + frames * lanes + 64
+    return windows, frames, done
+
+
+def sweep_window_starts(mode, lanes):
+    """Offsets from the sweep start of every window's first sample, in search order, and their positions q."""
+    F = frame_length(mode)
+    H = header_length(mode)
+    windows, frames, _ = sweep_plan(mode, lanes)
+    b = np.arange(frames, dtype=np.int64)[:, None, None]
+    j = np.arange(windows, dtype=np.int64)[None, :, None]
+    k = np.arange(lanes, dtype=np.int64)[None, None, :]
+    positions = (b * lanes + k + j * 2 * H).ravel() % (2 * F)
+    offsets = (b * 2 * F + b * lanes + k + j * 2 * H).ravel()
+    return offsets, positions
+
+
+def alignment_sample(best_position, done_sample, sweep_start, mode):
+    """First sample after the result whose q is one past the best position."""
+    period = 2 * frame_length(mode)
+    target = (best_position + 1) % period
+    q = (done_sample - sweep_start) % period
+    wait = (target - q) % period
+    return done_sample + (wait if wait else period)
+
+
+def aligning_strobe(strobe_samples, strobe_mu, align_sample):
+    """Position in the list of the strobe that becomes symbol 0, or None.
+
+    That is the strobe at the alignment sample when its mu is at least 0x8000,
+    and otherwise the first strobe at a later sample.
+    """
+    strobe_samples = np.asarray(strobe_samples)
+    strobe_mu = np.asarray(strobe_mu)
+    hits = np.flatnonzero(((strobe_samples == align_sample) & (strobe_mu >= ALIGN_MU))
+                          | (strobe_samples > align_sample))
+    return int(hits[0]) if len(hits) else None
+
+
+# Fine search and tracking windows
+
+def fine_frames(lanes):
+    return -(-POWER_WORDS // lanes)
+
+
+def fine_base(m, lanes):
+    return min((m - 1) * lanes, POWER_WORDS - lanes)
+
+
+def fine_window_start(reference, mode, m, lanes):
+    return reference + 2 * frame_length(mode) + fine_base(m, lanes) - WINDOW_OFFSET
+
+
+def tracking_window_start(reference, mode, origin, lanes):
+    return reference + 2 * frame_length(mode) + PEAK_HOME - lanes // 2 + origin - WINDOW_OFFSET
+
+
+def window_end(start, mode, lanes):
+    return start + lanes - 1 + 2 * header_length(mode) - 1
+
+
+def fine_average(memory, positions, powers):
+    """Average each lane's power into the entry of its position; positions outside 0 .. 511 are dropped."""
+    for u, value in zip(positions, powers):
+        if 0 <= u < POWER_WORDS:
+            memory[u] = average(int(memory[u]), int(value))
+
+
+def tracking_average(memory, relative, powers, shift, first):
+    """Average each lane's power into address r from the old entry at r + D; returns the new averages."""
+    old = memory.copy()
+    averages = np.empty(len(powers), dtype=np.int64)
+    for k, (r, value) in enumerate(zip(relative, powers)):
+        averages[k] = int(value) if first else average(int(old[(int(r) + shift) % POWER_WORDS]), int(value))
+        memory[int(r) % POWER_WORDS] = averages[k]
+    return averages
+
+
+def fine_threshold(track_threshold):
+    # Each position was averaged once from zero, so it holds about a quarter of its power.
+    return track_threshold // 4
+
+
+def tracking_entry(peak, mode):
+    """Symbol index taken by the strobe that ends the last fine frame, and the window origin."""
+    k = (peak - PEAK_HOME) // 2
+    return (-k) % frame_length(mode), peak - PEAK_HOME - 2 * k
 
 
 # CORDIC vectoring
@@ -397,6 +518,7 @@ class Frame:
     delta_origin: int = None
     peak_relative: int = None
     peak_power: int = None
+    peak_raw: int = None
     peak_previous: int = None
     peak_next: int = None
     peak_edge: bool = None
@@ -414,6 +536,7 @@ class Frame:
     next_origin: int = None
     fine_peak: int = None
     fine_power: int = None
+    entry_index: int = None
     header_a_i: int = None
     header_a_q: int = None
     step_in_effect: int = None
@@ -554,9 +677,13 @@ class Model:
                               carrier_kp=config.carrier_kp, carrier_ki=config.carrier_ki,
                               coarse_threshold=config.coarse_threshold,
                               track_threshold=config.track_threshold, loss_limit=config.loss_limit)
+
+        # Let a later apply replace a restart that still waits
         if not restart:
-            return
-        if self.state == TRACKING:
+            if self.deferred is not None:
+                self._note("waiting restart replaced by an apply without restart")
+            self.deferred = None
+        elif self.state == TRACKING:
             self.deferred = config
             self._note("restart waits for the next frame start")
         else:
@@ -574,11 +701,13 @@ class Model:
         self.cint = config.freq_init & MASK32
         self.last_index = (config.symbol_init - 1) % frame_length(self.mode)
         self.pending_words = None
-        self.pending_state = None
+        self.pending_coarse = False
         self.deferred = None
         self.actions = []
         self.align_from = None
-        self.current = None
+        self.entry_index = None
+        self.entry_origin = None
+        self.reference = None
         self.fine_frame = None
         self.origin = 0
         self.first_tracking = True
@@ -600,30 +729,22 @@ class Model:
         positions = np.arange(count, dtype=np.int64)
         acc_before = (self.acc + self.step * positions) & MASK16
         strobe = np.flatnonzero(acc_before + self.step >= 1 << 16)
-        F = frame_length(self.mode)
-        index = (self.last_index + 1 + np.arange(len(strobe), dtype=np.int64)) % F
+        mu = np.minimum(MASK16, 2 * ((1 << 16) - acc_before[strobe]))
+        index = (self.last_index + 1 + np.arange(len(strobe), dtype=np.int64)) % frame_length(self.mode)
+        renumbered = self._renumber(strobe + n0, mu, index)
 
-        # Force symbol 0 on the first strobe at or after the coarse alignment sample
-        aligned_at = None
-        if self.align_from is not None:
-            forced = np.flatnonzero(strobe + n0 >= self.align_from)
-            if len(forced):
-                aligned_at = forced[0]
-                index[aligned_at:] = np.arange(len(strobe) - aligned_at, dtype=np.int64) % F
-
-        # Stop after the first frame start
-        starts = np.flatnonzero(index == 0)
-        at_frame_start = len(starts) > 0
-        if at_frame_start:
-            last = starts[0]
+        # Stop after the first frame start or renumbered strobe
+        stops = np.flatnonzero(index == 0).tolist()
+        if renumbered is not None:
+            stops.append(renumbered)
+        last = min(stops) if stops else None
+        if last is not None:
             count = int(strobe[last]) + 1
             strobe = strobe[:last + 1]
             index = index[:last + 1]
+            mu = mu[:last + 1]
             positions = positions[:count]
             acc_before = acc_before[:count]
-            aligned = aligned_at is not None and last == aligned_at
-        else:
-            aligned = False
 
         # Derotate
         phase = (self.phi + self.freq * positions) & MASK32
@@ -636,7 +757,6 @@ class Model:
         # Interpolate
         extended_i = np.concatenate([self.history_i, y_i])
         extended_q = np.concatenate([self.history_q, y_q])
-        mu = np.minimum(MASK16, 2 * ((1 << 16) - acc_before[strobe]))
         s_i = farrow_array(extended_i[strobe], extended_i[strobe + 1], extended_i[strobe + 2],
                            extended_i[strobe + 3], mu)
         s_q = farrow_array(extended_q[strobe], extended_q[strobe + 1], extended_q[strobe + 2],
@@ -653,11 +773,34 @@ class Model:
         self.history_q = extended_q[-3:].copy()
         self.strobe_count += len(strobe)
         self.n = n0 + count
+        if last is None:
+            return
 
-        if at_frame_start:
-            if aligned:
-                self.align_from = None
+        # Act on the last strobe of the segment
+        aligned = False
+        if last == renumbered and self.align_from is not None:
+            self.align_from = None
+            aligned = True
+        elif last == renumbered:
+            self._enter_tracking()
+        if index[-1] == 0:
             self._frame_start(n0 + int(strobe[-1]), int(mu[-1]), self.strobe_count - 1, aligned)
+
+    def _renumber(self, strobe_samples, mu, index):
+        """Renumber the strobes from the one that aligns the frame counter or enters tracking."""
+        if self.align_from is not None:
+            renumbered = aligning_strobe(strobe_samples, mu, self.align_from)
+            first_index = 0
+        elif self.entry_index is not None:
+            natural_starts = np.flatnonzero(index == 0)
+            renumbered = int(natural_starts[0]) if len(natural_starts) else None
+            first_index = self.entry_index
+        else:
+            return None
+        if renumbered is not None:
+            count = len(index) - renumbered
+            index[renumbered:] = (first_index + np.arange(count, dtype=np.int64)) % frame_length(self.mode)
+        return renumbered
 
     def _run_actions(self):
         while True:
@@ -671,7 +814,6 @@ class Model:
     # Frame starts
 
     def _frame_start(self, sample, mu, strobe, aligned):
-        previous = self.current
         frame = Frame(index=len(self.frames), era=self.era, epoch=self.epoch, mode=self.mode,
                       nref=sample, muref=mu, first_strobe=strobe,
                       buffer_position=(strobe - self.era_start) % BUFFER_SYMBOLS, state=self.state)
@@ -683,59 +825,43 @@ class Model:
             self._restart(self.deferred, reason="deferred apply")
             return
 
-        # Load the loop words and the state decided in the last frame
+        # Load the loop words and a state change decided in the last frame
         if self.pending_words is not None:
             self.step, self.freq = self.pending_words
             self.pending_words = None
-        if self.pending_state is not None:
-            target, origin = self.pending_state
-            self.pending_state = None
-            if target == COARSE:
-                self.state = COARSE
-                self._start_sweep(sample + 1)
-                self._note("lock lost or fine search failed, coarse sweep")
-            else:
-                self.state = TRACKING
-                self.origin = origin
-                self.first_tracking = True
-                self.last_tracked = None
-                self.missed = 0
-                self._note(f"tracking with origin {origin}")
+        if self.pending_coarse:
+            self.pending_coarse = False
+            self._start_sweep(sample + 1)
+            self._note("lock lost or fine search failed, coarse sweep")
         if aligned:
             self.state = FINE
-            self.fine_frame = None
+            self.reference = None
             self.memory[:] = 0
             self._note("frame counter aligned, fine search")
         frame.state = self.state
         frame.step_in_effect = self.step
         frame.freq_in_effect = self.freq
-        self.current = frame
 
-        related = previous is not None and previous.epoch == self.epoch and not previous.cut
-        F = frame_length(self.mode)
-        H = header_length(self.mode)
+        # Schedule this frame's windows from the frame before it
+        reference = self.reference
+        self.reference = frame
         if self.state == FINE:
-            if self.fine_frame is None or not related:
-                self.fine_frame = 0
-            else:
-                self.fine_frame += 1
-                m = self.fine_frame
-                base = min((m - 1) * self.lanes, POWER_WORDS - self.lanes)
-                start = previous.nref + 2 * F + base - WINDOW_OFFSET
-                self._schedule(frame, start, self._fine_frame)
+            self.fine_frame = 0 if reference is None else self.fine_frame + 1
             frame.fine_frame = self.fine_frame
-        elif self.state == TRACKING and related:
-            start = previous.nref + 2 * F + (PEAK_HOME - self.lanes // 2 + self.origin) - WINDOW_OFFSET
+            if reference is not None:
+                start = fine_window_start(reference.nref, self.mode, self.fine_frame, self.lanes)
+                self._schedule(frame, start, self._fine_frame)
+        elif self.state == TRACKING and reference is not None:
             frame.origin = self.origin
             frame.tracked = True
+            start = tracking_window_start(reference.nref, self.mode, self.origin, self.lanes)
             self._schedule(frame, start, self._tracking_frame)
-            if previous.tracked:
-                previous.sent = True
+            if reference.tracked:
+                reference.sent = True
 
     def _schedule(self, frame, start, handler):
-        H = header_length(frame.mode)
         frame.window_start = start
-        frame.window_end = start + self.lanes - 1 + 2 * H - 1
+        frame.window_end = window_end(start, frame.mode, self.lanes)
         self.actions.append((frame.window_end, handler, (frame,)))
 
     def _lanes(self, frame):
@@ -751,19 +877,31 @@ class Model:
     def _fine_frame(self, frame):
         a_i, a_q, powers, positions = self._lanes(frame)
         frame.positions = (int(positions[0]), int(positions[-1]))
-        for k in range(self.lanes):
-            u = int(positions[k])
-            if 0 <= u < POWER_WORDS:
-                self.memory[u] = average(int(self.memory[u]), int(powers[k]))
-        M = -(-POWER_WORDS // self.lanes)
-        if frame.fine_frame == M:
-            peak = int(np.argmax(self.memory))
-            frame.fine_peak = peak
-            frame.fine_power = int(self.memory[peak])
-            if frame.fine_power < self.config.track_threshold:
-                self.pending_state = (COARSE, None)
-            else:
-                self.pending_state = (TRACKING, peak - PEAK_HOME)
+        fine_average(self.memory, positions, powers)
+        if frame.fine_frame < fine_frames(self.lanes):
+            return
+
+        # Take the fine peak over all positions
+        peak = int(np.argmax(self.memory))
+        frame.fine_peak = peak
+        frame.fine_power = int(self.memory[peak])
+        if frame.fine_power < fine_threshold(self.config.track_threshold):
+            self.pending_coarse = True
+            return
+        self.entry_index, self.entry_origin = tracking_entry(peak, frame.mode)
+        frame.entry_index = self.entry_index
+        self._note(f"fine peak {peak}, strobe ending the frame takes index {self.entry_index}")
+
+    def _enter_tracking(self):
+        self.state = TRACKING
+        self.origin = self.entry_origin
+        self.entry_index = None
+        self.entry_origin = None
+        self.reference = None
+        self.first_tracking = True
+        self.last_tracked = None
+        self.missed = 0
+        self._note(f"tracking with origin {self.origin}")
 
     # Tracking
 
@@ -774,53 +912,37 @@ class Model:
         shift = 0 if self.first_tracking else origin - self.last_origin
         frame.delta_origin = shift
         relative = positions - origin
-        old = self.memory.copy()
-        averages = np.empty(self.lanes, dtype=np.int64)
-        for k in range(self.lanes):
-            if self.first_tracking:
-                value = int(powers[k])
-            else:
-                value = average(int(old[(int(relative[k]) + shift) % POWER_WORDS]), int(powers[k]))
-            averages[k] = value
-            self.memory[int(relative[k]) % POWER_WORDS] = value
+        averages = tracking_average(self.memory, relative, powers, shift, self.first_tracking)
         self.first_tracking = False
         self.last_origin = origin
 
-        # Peak and refinement
+        # Choose the peak by average and refine it from this frame's powers
         kp = int(np.argmax(averages))
         rp = int(relative[kp])
-        p0 = int(averages[kp])
-        edge = kp == 0 or kp == self.lanes - 1
-        pm = int(averages[kp - 1]) if kp > 0 else 0
-        pp = int(averages[kp + 1]) if kp < self.lanes - 1 else 0
-        delta = 0 if edge else refine(pm, p0, pp)
-        frame.peak_relative, frame.peak_power = rp, p0
-        frame.peak_previous, frame.peak_next, frame.peak_edge = pm, pp, edge
+        delta = peak_refinement(powers, kp)
+        frame.peak_relative, frame.peak_power, frame.peak_raw = rp, int(averages[kp]), int(powers[kp])
+        frame.peak_edge = kp == 0 or kp == self.lanes - 1
+        frame.peak_previous = 0 if kp == 0 else int(powers[kp - 1])
+        frame.peak_next = 0 if kp == self.lanes - 1 else int(powers[kp + 1])
         frame.delta = delta
         frame.header_a_i, frame.header_a_q = int(a_i[kp]), int(a_q[kp])
 
-        # Origin for the next frame
-        if 256 * rp + delta >= 257 * 256:
-            self.origin = origin + 1
-        elif 256 * rp + delta <= 255 * 256:
-            self.origin = origin - 1
+        # Move the origin for the next frame
+        self.origin = origin + origin_step(rp, delta)
         frame.next_origin = self.origin
 
-        # Lock watch
-        if p0 < self.config.track_threshold:
-            self.missed += 1
-        else:
-            self.missed = 0
+        # Watch the lock
+        self.missed = count_missed(self.missed, frame.peak_power, self.config.track_threshold)
         frame.missed = self.missed
         if self.config.loss_limit and self.missed >= self.config.loss_limit:
-            self.pending_state = (COARSE, None)
+            self.pending_coarse = True
 
-        # Timing loop
+        # Run the timing loop
         e, ec = timing_error(rp + origin, delta, frame.muref)
         frame.timing_error, frame.timing_error_clamped = e, ec
         self.tint, step = timing_filter(self.tint, ec, self.config.timing_kp, self.config.timing_ki)
 
-        # Carrier loop and body slope
+        # Run the carrier loop and the body slope
         theta = cordic(frame.header_a_i, frame.header_a_q)
         frame.theta = theta
         freq = self.freq if self.pending_words is None else self.pending_words[1]
@@ -840,42 +962,31 @@ class Model:
     def _start_sweep(self, start):
         self.state = COARSE
         self.fine_frame = None
-        F = frame_length(self.mode)
-        H = header_length(self.mode)
-        J = SWEEP_WINDOWS[self.mode]
-        K = -(-(2 * F - (J - 1) * 2 * H) // self.lanes)
-        done = J * 2 * H - 2 * F + K * self.lanes + 64
-        sweep = Sweep(start=start, mode=self.mode, done_sample=start + K * 2 * F + done)
+        self.reference = None
+        self.align_from = None
+        self.entry_index = None
+        _, frames, done = sweep_plan(self.mode, self.lanes)
+        sweep = Sweep(start=start, mode=self.mode,
+                      done_sample=start + frames * 2 * frame_length(self.mode) + done)
         self.sweeps.append(sweep)
-        self.actions.append((sweep.done_sample, self._sweep_done, (sweep, K, J)))
+        self.actions.append((sweep.done_sample, self._sweep_done, (sweep,)))
 
-    def _sweep_done(self, sweep, K, J):
-        F = frame_length(sweep.mode)
-        H = header_length(sweep.mode)
-        b = np.arange(K, dtype=np.int64)[:, None, None]
-        j = np.arange(J, dtype=np.int64)[None, :, None]
-        k = np.arange(self.lanes, dtype=np.int64)[None, None, :]
-        relative = (b * self.lanes + k + j * 2 * H).ravel()
-        starts = (sweep.start + b * 2 * F + b * self.lanes + k + j * 2 * H).ravel()
-        a_i, a_q = window_correlations(self.sums, self.differences, starts, sweep.mode)
+    def _sweep_done(self, sweep):
+        offsets, positions = sweep_window_starts(sweep.mode, self.lanes)
+        a_i, a_q = window_correlations(self.sums, self.differences, sweep.start + offsets, sweep.mode)
         powers = power_array(a_i, a_q)
         best = int(np.argmax(powers))
         sweep.best_power = int(powers[best])
-        sweep.best_position = int(relative[best] % (2 * F))
+        sweep.best_position = int(positions[best])
         sweep.found = sweep.best_power >= self.config.coarse_threshold
         if not sweep.found:
             self._note(f"coarse sweep found nothing (best {sweep.best_power})")
             self._start_sweep(sweep.done_sample + 1)
             return
-        target = (sweep.best_position + 2) % (2 * F)
-        q = (sweep.done_sample - sweep.start) % (2 * F)
-        wait = (target - q) % (2 * F)
-        if wait == 0:
-            wait = 2 * F
-        sweep.align_sample = sweep.done_sample + wait
+        sweep.align_sample = alignment_sample(sweep.best_position, sweep.done_sample, sweep.start, sweep.mode)
         self.align_from = sweep.align_sample
         self._note(f"coarse peak at q {sweep.best_position}, power {sweep.best_power}, "
-                   f"symbol 0 at or after sample {sweep.align_sample}")
+                   f"symbol 0 from sample {sweep.align_sample}")
 
     # East port
 
@@ -952,7 +1063,7 @@ def main(argv=None):
     import time
 
     parser = argparse.ArgumentParser(description="Replay a test case and print the per-frame trace.")
-    parser.add_argument("folder", help="case folder, for example tests/cases/acquire")
+    parser.add_argument("folder", help="case folder, for example tests/cases/workload")
     parser.add_argument("--lanes", type=int, default=32)
     args = parser.parse_args(argv)
     samples_i, samples_q, events = read_case(args.folder)

@@ -18,9 +18,9 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
 LANES = 32
 
-# The reset timing gains (kp 32, ki 8) are unstable with the averaged power in the timing
-# error path, so every case runs the timing loop with kp 32, ki 1.
-TIMING_KP, TIMING_KI = 32, 1
+# The reset timing gains (kp 32, ki 8) put the timing loop into a limit cycle of several
+# samples that loses lock at 100 ppm, so every case runs it with kp 32, ki 2.
+TIMING_KP, TIMING_KI = 32, 2
 TRACK_THRESHOLD = 0x100000
 FRAME_420 = cm.frame_length(0)
 
@@ -118,24 +118,6 @@ def workload():
     starts = [f.nref for f in case.result.frames]
     case.events += [(starts[3] + 1, cm.EV_MARK, 1), (starts[4] + 1, cm.EV_MARK, 2)]
     case.events.sort(key=lambda e: e[0])
-    return case
-
-
-def acquire():
-    mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 50, lead=1500)], seed=102, tau=0.7, carrier_hz=-90.0,
-                                snr_db=25)
-    config = base_config(mode, cm.COARSE)
-    case = Case("acquire", "PN420 acquisition from the coarse sweep with the first header at sample 3000.7, "
-                "through the fine search into tracking, until three tracked frames are sent",
-                stimulus.i, stimulus.q, configure(0, config))
-    result = run_model(case)
-    frames = sent_frames(result)
-    if len(frames) < 3:
-        raise RuntimeError("acquire: fewer than three frames sent")
-    trim_after(case, last_trigger(result, frames[2]) + 8)
-    run_model(case)
-    case.facts["header"] = stimulus.headers[0].time
     return case
 
 
@@ -286,7 +268,7 @@ def ring():
                 empty, empty, [])
 
 
-BUILDERS = [workload, acquire, pn595, pn945, ppm, mode_change, power_full, power_idle, reset_core, reset_ring,
+BUILDERS = [workload, pn595, pn945, ppm, mode_change, power_full, power_idle, reset_core, reset_ring,
             ring]
 
 

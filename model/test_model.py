@@ -6,6 +6,7 @@ import math
 import os
 import sys
 import time
+from dataclasses import replace
 
 import numpy as np
 import pytest
@@ -135,15 +136,52 @@ def test_loop_pieces():
     assert cm.refine(100, 100, 0) == -128
     assert cm.refine(50, 100, 75) == 42
     assert cm.refine(5, 5, 5) == 0
+    assert cm.refine(900, 300, 10) == 0
+    assert cm.peak_refinement([50, 100, 75], 1) == 42
+    assert cm.peak_refinement([100, 50, 75], 0) == 0
+    assert cm.peak_refinement([50, 75, 100], 2) == 0
+    assert cm.origin_step(257, 0) == 1 and cm.origin_step(256, 128) == 0 and cm.origin_step(255, 0) == -1
+    assert cm.origin_step(256, -128) == 0 and cm.origin_step(258, -256) == 1
+    assert cm.count_missed(3, 99, 100) == 4 and cm.count_missed(15, 0, 1) == 15
+    assert cm.count_missed(7, 100, 100) == 0
     assert cm.timing_error(256, 0, 32768) == (0, 0)
     assert cm.timing_error(300, 0, 32768)[1] == 131071
     tint, step = cm.timing_filter(0x8000 * 256, 65536, 32, 8)
     assert (tint, step) == (0x8000 * 256 - 128, 0x8000 - 2)
+    assert cm.timing_filter(100, 131071, 32, 255)[0] == 0
+    assert cm.timing_filter((1 << 24) - 100, -131071, 0, 255) == ((1 << 24) - 1, 65535)
     cint, word = cm.carrier_filter(0, 100, 16, 32)
     assert (cint, word) == (200, 300)
     assert cm.body_slope(-1000, 0) == cm.rnd(-1000 * 63913, 12)
+    assert [cm.SLOPE_FACTOR[m] for m in (0, 1, 2)] == [(1 << 28) // cm.frame_length(m) for m in (0, 1, 2)]
     assert cm.average(0, 10) == 3 and cm.average(10, 0) == 7 and cm.average(1, 0) == 1
     assert cm.power(160, -16) == 101
+
+
+def test_acquisition_pieces():
+    assert cm.sweep_plan(0, 32) == (10, 27, 10 * 840 - 8400 + 27 * 32 + 64)
+    assert cm.sweep_plan(1, 32)[1] == -(-1610 // 32)
+    assert cm.sweep_plan(2, 24)[1] == -(-1890 // 24)
+    offsets, positions = cm.sweep_window_starts(0, 32)
+    assert sorted(set(positions.tolist())) == list(range(8400))
+    assert cm.alignment_sample(100, 50, 0, 0) == 101
+    assert cm.alignment_sample(100, 650, 600, 0) == 701
+    assert cm.alignment_sample(8399, 1000, 0, 0) == 8400
+    assert cm.alignment_sample(999, 1000, 0, 0) == 1000 + 8400
+    samples = np.array([8, 10, 12, 14])
+    assert cm.aligning_strobe(samples, np.array([1, 0x8000, 5, 5]), 10) == 1
+    assert cm.aligning_strobe(samples, np.array([1, 0x7FFF, 5, 5]), 10) == 2
+    assert cm.aligning_strobe(samples, np.array([1, 2, 3, 4]), 11) == 2
+    assert cm.aligning_strobe(samples, np.array([1, 2, 3, 4]), 14) is None
+    assert cm.fine_frames(32) == 16 and cm.fine_frames(24) == 22 and cm.fine_frames(48) == 11
+    assert cm.fine_base(16, 32) == 480 and cm.fine_base(22, 24) == 488 and cm.fine_base(11, 48) == 464
+    assert cm.fine_threshold(0x400000) == 0x100000 and cm.fine_threshold(7) == 1
+    assert cm.tracking_entry(256, 0) == (0, 0)
+    assert cm.tracking_entry(257, 0) == (0, 1)
+    assert cm.tracking_entry(260, 0) == (4200 - 2, 0)
+    assert cm.tracking_entry(251, 0) == (3, 1)
+    assert cm.tracking_entry(0, 2) == (128, 0)
+    assert cm.tracking_entry(511, 1) == (4375 - 127, 1)
 
 
 def test_lane_correlation_matches_definition():
@@ -203,7 +241,8 @@ def built_case(name):
 def test_case_output(name, progress, tmp_path):
     started = time.time()
     case = built_case(name)
-    symbols = case.result.symbols
+    result = case.result
+    symbols = result.symbols
     progress(f"case {name}: {len(case.samples_i)} samples, {len(symbols)} symbols, "
              f"{time.time() - started:.1f} s")
     silent = name in ("power_full", "power_idle", "ring")
@@ -220,22 +259,29 @@ def test_case_output(name, progress, tmp_path):
                 continue
             assert len(rows) == F
             assert rows["header"].sum() == cm.HEADER[int(rows["pn"][0])]
-    if name == "acquire":
-        states = [f.state for f in case.result.frames]
-        assert cm.FINE in states and cm.TRACKING in states
-        assert sum(1 for f in case.result.frames if f.sent) >= 3
     if name == "pn945":
         assert case.facts["consecutive_strobes"] >= 1
     if name == "mode_change":
         assert sorted(set(symbols["pn"].tolist())) == [0, 2]
+        assert sum(1 for f in result.frames if f.cut) == 2
+        for frame in (f for f in result.frames if f.sent):
+            first = frame.first_strobe + cm.frame_length(frame.mode) + cm.READ_AHEAD
+            rows = symbols[symbols["frame"] == frame.index]
+            assert rows["trigger"][0] == result.strobe_sample[first]
 
     # Compare with the committed files
     committed = os.path.join(gen_cases.CASES_DIR, name)
-    if os.path.isdir(committed):
-        gen_cases.write_case(case, str(tmp_path))
-        for file in ("meta.hex", "samples.hex", "events.hex", "expected.hex"):
-            assert filecmp.cmp(os.path.join(committed, file), tmp_path / file, shallow=False), \
-                f"tests/cases/{name}/{file} is out of date: run model/gen_cases.py"
+    assert os.path.isdir(committed), f"tests/cases/{name} is missing: run model/gen_cases.py"
+    gen_cases.write_case(case, str(tmp_path))
+    for file in ("meta.hex", "samples.hex", "events.hex", "expected.hex"):
+        assert filecmp.cmp(os.path.join(committed, file), tmp_path / file, shallow=False), \
+            f"tests/cases/{name}/{file} is out of date: run model/gen_cases.py"
+
+
+def test_committed_cases_are_the_generated_ones():
+    folders = sorted(d for d in os.listdir(gen_cases.CASES_DIR)
+                     if os.path.isdir(os.path.join(gen_cases.CASES_DIR, d)))
+    assert folders == sorted(b.__name__ for b in gen_cases.BUILDERS)
 
 
 def test_header_symbols_decode(progress):
@@ -250,32 +296,72 @@ def test_header_symbols_decode(progress):
     assert agreement > 0.99
 
 
+# Restart and lock rules
+
+@functools.lru_cache(maxsize=None)
+def short_stream():
+    return st.make_stimulus([st.Segment(0, 3, lead=20)], seed=61, tau=0.4, snr_db=28)
+
+
+def test_apply_without_restart_replaces_waiting_restart():
+    stimulus = short_stream()
+    acc, symbol_init = gen_cases.lock(stimulus, 0, 0)
+    config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    middle = int(stimulus.headers[1].time) + 3000
+    events = gen_cases.configure(0, config)
+    waiting = events + gen_cases.configure(middle, config)
+    replaced = waiting + gen_cases.configure(middle + 10, replace(config, restart=0, timing_kp=20))
+    assert sum(f.cut for f in cm.run(stimulus.i, stimulus.q, waiting).frames) == 1
+    result = cm.run(stimulus.i, stimulus.q, replaced)
+    assert not any(f.cut for f in result.frames)
+    assert len(result.symbols) > 0
+
+
+def test_missed_headers_stop_at_fifteen_and_keep_the_loops_running():
+    stimulus = short_stream()
+    acc, symbol_init = gen_cases.lock(stimulus, 0, 0)
+    config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, loss_limit=0)
+    silence = 24 * 2 * cm.frame_length(0)
+    samples_i = np.concatenate([stimulus.i, np.zeros(silence, dtype=np.int64)])
+    samples_q = np.concatenate([stimulus.q, np.zeros(silence, dtype=np.int64)])
+    result = cm.run(samples_i, samples_q, gen_cases.configure(0, config))
+    tracked = [f for f in result.frames if f.missed is not None]
+    missed = [f.missed for f in tracked]
+    assert missed[:2] == [0, 0] and max(missed) == cm.MISSED_LIMIT and missed[-1] == cm.MISSED_LIMIT
+    assert all(f.state == cm.TRACKING for f in result.frames)
+    assert len({f.tint for f in tracked if f.missed}) > 1
+
+
 # Review findings
 
 PPM_TIMING = (0, 100, -100)
 
 
-@functools.lru_cache(maxsize=None)
-def r1_run(ppm, frames=60):
-    stimulus = st.make_stimulus([st.Segment(0, frames, lead=100)], seed=21, tau=0.3, ppm=ppm, snr_db=25,
-                                carrier_hz=100.0)
-    acc, symbol_init = gen_cases.lock(stimulus, 0, 0, offset=-0.3)
-    config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    result = cm.run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
-    times = np.array([h.time for h in stimulus.headers])
+def frame_offsets(result, headers):
     offsets = []
     for frame in result.frames:
         instant = frame.nref - 2 + frame.muref / 65536
-        offsets.append(instant - times[np.argmin(np.abs(times - instant))])
-    return stimulus, result, np.array(offsets)
+        offsets.append(instant - headers[np.argmin(np.abs(headers - instant))])
+    return np.array(offsets)
+
+
+@functools.lru_cache(maxsize=None)
+def r1_run(ppm, timing=(gen_cases.TIMING_KP, gen_cases.TIMING_KI), frames=60):
+    stimulus = st.make_stimulus([st.Segment(0, frames, lead=100)], seed=21, tau=0.3, ppm=ppm, snr_db=25,
+                                carrier_hz=100.0)
+    acc, symbol_init = gen_cases.lock(stimulus, 0, 0, offset=-0.3)
+    config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, timing_kp=timing[0],
+                                   timing_ki=timing[1])
+    result = cm.run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
+    return result, frame_offsets(result, np.array([h.time for h in stimulus.headers]))
 
 
 @pytest.mark.parametrize("ppm", PPM_TIMING)
 def test_r1_timing_loop_settles(ppm, progress):
-    stimulus, result, offsets = r1_run(ppm)
+    result, offsets = r1_run(ppm)
     frames = result.frames
     tracked = [f for f in frames if f.step is not None]
-    assert len(frames) == 60 and all(f.state == cm.TRACKING for f in frames)
+    assert len(frames) >= 59 and all(f.state == cm.TRACKING for f in frames)
     assert all(f.missed == 0 for f in tracked)
 
     # Count F strobes between frame starts
@@ -285,58 +371,74 @@ def test_r1_timing_loop_settles(ppm, progress):
     errors = np.array([f.timing_error_clamped for f in tracked]) / 65536
     steps = np.array([f.step for f in tracked])
     target = 32768 / (1 + ppm * 1e-6)
-    progress(f"R1 {ppm:+d} ppm: |e| after frame 30 at most {np.max(np.abs(errors[30:])):.2f} samples, "
-             f"mean step of the last 20 frames {steps[-20:].mean():.2f} against {target:.2f}, "
-             f"frame start at most {np.max(np.abs(offsets[30:])):.2f} samples off the header "
-             f"(rms {np.sqrt(np.mean(offsets[30:] ** 2)):.2f})")
+    progress(f"R1 {ppm:+d} ppm, timing kp {gen_cases.TIMING_KP} ki {gen_cases.TIMING_KI}: |e| after frame 30 "
+             f"at most {np.max(np.abs(errors[30:])):.2f} samples, mean step of the last 20 frames "
+             f"{steps[-20:].mean():.2f} against {target:.2f}, frame start at most "
+             f"{np.max(np.abs(offsets[30:])):.2f} samples off the header (rms {np.sqrt(np.mean(offsets[30:] ** 2)):.2f})")
     assert abs(steps[-20:].mean() - target) < 1.0
-    assert np.max(np.abs(errors[30:])) < 1.5
+    assert np.max(np.abs(errors[30:])) < 1.0
+    assert np.max(np.abs(offsets[30:])) < 1.0
 
 
-@pytest.mark.xfail(strict=True, reason="the averaged power profile lags the frame reference by about three "
-                   "frames and the 16-bit step moves the timing 0.26 sample a frame per LSB, so the timing "
-                   "wanders past one sample at +100 ppm")
-def test_r1_frame_start_on_header():
-    for ppm in PPM_TIMING:
-        _, _, offsets = r1_run(ppm)
-        assert np.max(np.abs(offsets[30:])) < 1.0
+@pytest.mark.xfail(strict=True, reason="with the reset timing gains the peak chosen by average lags the timing, "
+                   "the refinement around it then has den <= 0 and gives delta 0, and the error takes the "
+                   "wrong sign, so the timing runs in a limit cycle of several samples and loses lock")
+def test_r1_reset_timing_gains_settle(progress):
+    result, offsets = r1_run(100, timing=(32, 8))
+    progress(f"R1 +100 ppm, timing kp 32 ki 8: frame start at most {np.max(np.abs(offsets[30:])):.2f} samples "
+             f"off the header after frame 30 (rms {np.sqrt(np.mean(offsets[30:] ** 2)):.2f})")
+    assert np.max(np.abs(offsets[30:])) < 1.0
 
 
 def acquisition(mode, header_sample, lanes=32):
-    F = cm.frame_length(mode)
-    H = cm.HEADER[mode]
-    J = cm.SWEEP_WINDOWS[mode]
-    K = -(-(2 * F - (J - 1) * 2 * H) // lanes)
-    M = -(-cm.POWER_WORDS // lanes)
-    frames = K + M + 6
+    _, sweep_frames, _ = cm.sweep_plan(mode, lanes)
+    frames = sweep_frames + cm.fine_frames(lanes) + 6
     lead = int(header_sample // 2)
     tau = header_sample - 2 * lead
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=31 + lead, tau=tau, snr_db=25,
                                 carrier_hz=150.0)
     config = gen_cases.base_config(mode, cm.COARSE)
     result = cm.Model(lanes=lanes).run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
-    return stimulus, result, K, M
+    return result, sweep_frames
 
 
-@pytest.mark.parametrize("mode,header_sample", [(0, 0.3), (0, 3000.4), (0, 8300.6), (2, 9400.2)])
-def test_r3_acquisition(mode, header_sample, progress):
+@pytest.mark.parametrize("mode,header", [(0, 0.3), (0, 3000.4), (0, 8300.6), (2, 9400.2)])
+def test_r3_acquisition(mode, header, progress):
     started = time.time()
-    stimulus, result, K, M = acquisition(mode, header_sample)
+    result, sweep_frames = acquisition(mode, header)
     F = cm.frame_length(mode)
     sweep = next(s for s in result.sweeps if s.found)
-    tracking = [f for f in result.frames if f.state == cm.TRACKING]
-    assert tracking, "acquisition did not reach tracking"
-    first = tracking[0]
-    limit = (K + M + 4) * 2 * F
-    position = (header_sample - 0.5) % (2 * F)
-    progress(f"R3 pn{cm.HEADER[mode]} header at {header_sample}: coarse position {sweep.best_position} "
-             f"(header window at {position:.1f}), tracking from sample {first.nref} "
-             f"(limit {limit}), first peak {first.peak_relative + first.origin}, "
-             f"{time.time() - started:.1f} s")
+    fine = [f for f in result.frames if f.state == cm.FINE]
+    tracked = [f for f in result.frames if f.peak_relative is not None]
+    assert fine and tracked, "acquisition did not reach tracking"
+
+    # Check the coarse position and the strobe that became symbol 0
+    position = (header - 0.5) % (2 * F)
     assert abs((sweep.best_position - position + F) % (2 * F) - F) <= 1.0
+    aligned = fine[0]
+    before = aligned.first_strobe - 1
+    assert aligned.nref > sweep.align_sample or (aligned.nref == sweep.align_sample and aligned.muref >= 0x8000)
+    assert result.strobe_sample[before] < sweep.align_sample or (
+        result.strobe_sample[before] == sweep.align_sample and result.strobe_mu[before] < 0x8000)
+
+    # Check the tracking entry and the first tracked header
+    last_fine = fine[-1]
+    assert last_fine.fine_frame == cm.fine_frames(32)
+    index, origin = cm.tracking_entry(last_fine.fine_peak, mode)
+    assert result.strobe_index[last_fine.first_strobe + F] == index
+    first = tracked[0]
+    limit = (sweep_frames + cm.fine_frames(32) + 5) * 2 * F
+    headers = header + 2 * F * np.arange(len(result.frames) + 2)
+    offsets = frame_offsets(result, headers)
+    progress(f"R3 pn{cm.HEADER[mode]} header at {header}: coarse position {sweep.best_position} (header window "
+             f"at {position:.1f}), fine peak {last_fine.fine_peak}, first tracked header at sample {first.nref} "
+             f"(limit {limit}) with rp {first.peak_relative} and origin {first.origin}, frame starts in tracking "
+             f"at most {np.max(np.abs(offsets[first.index:])):.2f} samples off the header, {time.time() - started:.1f} s")
+    assert first.origin == origin and first.index == last_fine.index + 2
     assert first.nref <= limit
-    assert abs(first.peak_relative + first.origin - 256) <= 3
-    assert all(f.state == cm.TRACKING for f in result.frames[result.frames.index(first):])
+    assert abs(first.peak_relative - 256) <= 1
+    assert np.max(np.abs(offsets[first.index:])) < 1.0
+    assert all(f.state == cm.TRACKING for f in result.frames[first.index - 1:])
 
 
 @functools.lru_cache(maxsize=None)
@@ -350,13 +452,13 @@ def test_r6_fine_search_edges(lanes, position, progress):
     stimulus = edge_stimulus()
     acc, symbol_init = gen_cases.lock(stimulus, 0, 0, offset=256.5 - position)
     config = gen_cases.base_config(0, cm.FINE, acc_init=acc, symbol_init=symbol_init)
-    M = -(-cm.POWER_WORDS // lanes)
-    limit = (M + 4) * 2 * cm.frame_length(0) + 600
+    M = cm.fine_frames(lanes)
+    limit = (M + 5) * 2 * cm.frame_length(0) + 600
     result = cm.Model(lanes=lanes).run(stimulus.i[:limit], stimulus.q[:limit], gen_cases.configure(0, config))
     fine = [f for f in result.frames if f.positions is not None and f.state == cm.FINE]
     assert [f.fine_frame for f in fine] == list(range(1, M + 1))
     for f in fine:
-        base = min((f.fine_frame - 1) * lanes, cm.POWER_WORDS - lanes)
+        base = cm.fine_base(f.fine_frame, lanes)
         assert base - 1 <= f.positions[0] <= base + 1
         assert f.positions[1] <= cm.POWER_WORDS
     peak = fine[-1].fine_peak
@@ -364,7 +466,7 @@ def test_r6_fine_search_edges(lanes, position, progress):
     progress(f"R6 {lanes} lanes, header at {position}: fine peak {peak}, first tracking rp "
              f"{tracking[0].peak_relative} with origin {tracking[0].origin}")
     assert abs(peak - position) <= 1
-    assert tracking[0].origin == peak - 256
+    assert tracking[0].origin == cm.tracking_entry(peak, 0)[1]
     assert abs(tracking[0].peak_relative - 256) <= 1
 
 
@@ -398,12 +500,4 @@ def test_r6_long_tracking_holds_lock(ppm, progress):
              f"{origins.max()}, {run['seconds']:.0f} s")
     assert len(relative) == run["frames"] - 1
     assert all(state == cm.TRACKING for state in run["states"])
-    assert np.all(np.abs(relative - 256) <= 2)
-
-
-@pytest.mark.slow
-@pytest.mark.xfail(strict=True, reason="the timing wander of the plan's loop moves the peak two positions "
-                   "in a frame now and then, before the origin follows")
-def test_r6_long_tracking_peak_within_one():
-    for ppm in (100, -100):
-        assert np.all(np.abs(long_tracking(ppm)["relative"] - 256) <= 1)
+    assert np.all(np.abs(relative - 256) <= 1)
