@@ -16,13 +16,13 @@ import stimulus as st
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
+LONG_DIR = os.path.join(REPOSITORY, "build", "cases")
 LANES = 32
 
 # The reset timing gains (kp 32, ki 8) put the timing loop into a limit cycle of several
 # samples that loses lock at 100 ppm, so every case runs it with kp 32, ki 2.
 TIMING_KP, TIMING_KI = 32, 2
-TRACK_THRESHOLD = 0x100000
-FRAME_420 = cm.frame_length(0)
+SILENT = ("power_full", "power_idle", "ring", "fine")
 
 
 @dataclass
@@ -37,8 +37,7 @@ class Case:
 
 
 def base_config(mode, start_state, **changes):
-    values = dict(pn_mode=mode, start_state=start_state, restart=1, timing_kp=TIMING_KP, timing_ki=TIMING_KI,
-                  track_threshold=TRACK_THRESHOLD)
+    values = dict(pn_mode=mode, start_state=start_state, restart=1, timing_kp=TIMING_KP, timing_ki=TIMING_KI)
     values.update(changes)
     return cm.Config(**values)
 
@@ -90,136 +89,177 @@ def sent_frames(result):
     return [f for f in result.frames if f.sent]
 
 
-def trim_after(case, sample):
-    """Cut the samples after the given one and drop later events."""
-    case.samples_i = case.samples_i[:sample + 1]
-    case.samples_q = case.samples_q[:sample + 1]
-    case.events = [e for e in case.events if e[0] <= sample + 1]
-
-
 def last_trigger(result, frame):
     rows = result.symbols[result.symbols["frame"] == frame.index]
     return int(rows["trigger"][-1])
 
 
-# Cases
+def trim_after(case, sample):
+    """Cut the samples after the given one, drop later events and the symbols they would trigger."""
+    case.samples_i = case.samples_i[:sample + 1]
+    case.samples_q = case.samples_q[:sample + 1]
+    case.events = [e for e in case.events if e[0] <= sample + 1]
+    if case.result is not None:
+        symbols = case.result.symbols
+        case.result.symbols = symbols[symbols["trigger"] <= sample]
+
+
+def end_with_frame(case, count):
+    """End the case with the last symbol of the count-th sent frame."""
+    frames = sent_frames(case.result)
+    if len(frames) < count:
+        raise RuntimeError(f"{case.name}: {len(frames)} frames sent, {count} wanted")
+    trim_after(case, last_trigger(case.result, frames[count - 1]))
+
+
+def consecutive_strobes(acc, step, count):
+    """Samples whose strobe follows one on the sample before."""
+    n = np.arange(count, dtype=np.int64)
+    before = (acc + step * n) & cm.MASK16
+    strobes = np.flatnonzero(before + step >= 1 << 16)
+    return strobes[1:][np.diff(strobes) == 1]
+
+
+# Cases for the testbench
 
 def workload():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=100)], seed=101, tau=0.4, carrier_hz=120.0,
-                                snr_db=28, tail=40)
+    stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20)], seed=101, tau=0.4, carrier_hz=120.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     events = [(0, cm.EV_PACING, 6)] + configure(0, config)
     case = Case("workload", "PN420 tracking from a loaded lock at one sample every 6 cycles with a 120 Hz "
-                "carrier offset; sustained throughput and the tracking power window (marks around frame 3)",
-                stimulus.i, stimulus.q, events)
+                "carrier offset, two frames sent; sustained throughput and the tracking power window "
+                "(marks around frame 2)", stimulus.i, stimulus.q, events)
     run_model(case)
     starts = [f.nref for f in case.result.frames]
-    case.events += [(starts[3] + 1, cm.EV_MARK, 1), (starts[4] + 1, cm.EV_MARK, 2)]
+    case.events += [(starts[2] + 1, cm.EV_MARK, 1), (starts[3] + 1, cm.EV_MARK, 2)]
     case.events.sort(key=lambda e: e[0])
+    end_with_frame(case, 2)
     return case
 
 
 def pn595():
     mode = 1
-    stimulus = st.make_stimulus([st.Segment(mode, 4, lead=80, modulation="qam16")], seed=103, tau=1.2,
-                                carrier_hz=60.0, snr_db=28, tail=40)
+    stimulus = st.make_stimulus([st.Segment(mode, 4, lead=20, modulation="qam16")], seed=103, tau=1.2,
+                                carrier_hz=60.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    return Case("pn595", "PN595 tracking from a loaded lock for four frames with 16QAM bodies",
+    case = Case("pn595", "PN595 tracking from a loaded lock with 16QAM bodies until one frame is sent",
                 stimulus.i, stimulus.q, configure(0, config))
+    run_model(case)
+    end_with_frame(case, 1)
+    return case
 
 
 def pn945():
     mode = 2
     step = 0x8002
     ppm = (0x8000 / step - 1) * 1e6
-    stimulus = st.make_stimulus([st.Segment(mode, 4, lead=80)], seed=104, tau=0.5, ppm=ppm, carrier_hz=40.0,
-                                snr_db=28, tail=40)
-    acc, symbol_init = lock(stimulus, mode, 0, step=step)
+    frame = 2 * cm.frame_length(mode)
+
+    # Place a pair of strobes on consecutive samples while the sent frame is read
+    for tenth in range(20):
+        tau = 0.1 * tenth
+        stimulus = st.make_stimulus([st.Segment(mode, 4, lead=20)], seed=104, tau=tau, ppm=ppm,
+                                    carrier_hz=40.0, snr_db=28)
+        acc, symbol_init = lock(stimulus, mode, 0, step=step)
+        pairs = consecutive_strobes(acc, step, len(stimulus.i))
+        inside = pairs[(pairs > 2 * frame + 200) & (pairs < 3 * frame - 200)]
+        if len(inside):
+            break
+    else:
+        raise RuntimeError("pn945: no consecutive strobes while the sent frame is read")
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, step_init=step,
                          timing_kp=0, timing_ki=0)
     case = Case("pn945", "PN945 tracking from a loaded lock with the interval step held at 0x8002 (timing "
-                "gains 0), so strobes fall on consecutive samples, through three frame buffer wraps",
-                stimulus.i, stimulus.q, configure(0, config))
-    result = run_model(case)
-    gaps = np.diff(result.strobe_sample)
-    case.facts["consecutive_strobes"] = int(np.count_nonzero(gaps == 1))
+                "gains 0), so strobes fall on consecutive samples while the sent frame is read, through "
+                "two frame buffer wraps until one frame is sent", stimulus.i, stimulus.q, configure(0, config))
+    run_model(case)
+    end_with_frame(case, 1)
+    case.facts["consecutive_strobe"] = int(inside[0])
     return case
 
 
 def ppm():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 24, lead=100)], seed=105, tau=0.3, ppm=100.0,
-                                carrier_hz=200.0, snr_db=25)
+    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=105, tau=0.3, ppm=100.0, carrier_hz=200.0,
+                                snr_db=25)
     acc, symbol_init = lock(stimulus, mode, 0, offset=-0.3)
-    config = base_config(mode, cm.FINE, acc_init=acc, symbol_init=symbol_init)
-    case = Case("ppm", "PN420 at +100 ppm sample clock offset with the header 0.3 sample off the strobe grid, "
-                "from a fine-search start, until three frames are sent",
-                stimulus.i, stimulus.q, configure(0, config))
-    result = run_model(case)
-    frames = sent_frames(result)
-    if len(frames) < 3:
-        raise RuntimeError("ppm: fewer than three frames sent")
-    trim_after(case, last_trigger(result, frames[2]) + 8)
+    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    case = Case("ppm", "PN420 at +100 ppm sample clock offset from a tracking lock loaded 0.3 sample off the "
+                "header, until four frames are sent", stimulus.i, stimulus.q, configure(0, config))
     run_model(case)
+    end_with_frame(case, 4)
+    return case
+
+
+def fine():
+    mode = 0
+    position = 40
+    stimulus = st.make_stimulus([st.Segment(mode, 3, lead=20)], seed=111, tau=0.5, carrier_hz=-40.0, snr_db=25)
+    acc, symbol_init = lock(stimulus, mode, 0, offset=cm.PEAK_HOME + 0.5 - position)
+    config = base_config(mode, cm.FINE, acc_init=acc, symbol_init=symbol_init)
+    case = Case("fine", f"PN420 fine search from a loaded alignment with the header at position {position}, "
+                "through the windows and averaging of two fine frames; no symbols leave",
+                stimulus.i, stimulus.q, configure(0, config))
+    run_model(case)
+    second = next(f for f in case.result.frames if f.fine_frame == 2)
+    trim_after(case, second.window_end + 2)
     return case
 
 
 def mode_change():
-    lead = 60
-    segments = [st.Segment(2, 3, lead=lead), st.Segment(0, 3, lead=lead), st.Segment(2, 3, lead=lead)]
-    stimulus = st.make_stimulus(segments, seed=106, tau=0.6, carrier_hz=80.0, snr_db=28, tail=40)
+    lead = 20
+    segments = [st.Segment(2, 3, lead=lead), st.Segment(0, 3, lead=lead), st.Segment(2, 1, lead=lead)]
+    stimulus = st.make_stimulus(segments, seed=106, tau=0.6, carrier_hz=80.0, snr_db=28)
     acc, symbol_init = lock(stimulus, 2, 0)
     first = base_config(2, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     case = Case("mode_change", "PN945 tracking, then PN420 applied mid-body and PN945 applied mid-header, "
-                "both with a restart into tracking; no partial frame and the new frame delay on each switch",
-                stimulus.i, stimulus.q, configure(0, first))
+                "both with a restart into tracking; the frame being read finishes, no partial frame, "
+                "the PN420 frame leaves F + 32 symbols late", stimulus.i, stimulus.q, configure(0, first))
+    headers = [int(round(h.time)) for h in stimulus.headers]
+    switch_420 = headers[2] + 5000
+    switch_945 = headers[5] + 400
 
-    # Apply PN420 in the body of the third PN945 frame
-    result = run_model(case)
-    frames = [f for f in result.frames if f.mode == 2]
-    switch_420 = frames[2].nref + 5000
-    second = base_config(0, cm.TRACKING, acc_init=0, symbol_init=0)
-    case.events += configure(switch_420, second)
-    result = run_model(case)
-    restart = next(f for f in result.frames if f.cut)
-    acc, symbol_init = lock(stimulus, 0, restart.nref + 1)
-    second = base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case.events = [e for e in case.events if e[0] != switch_420] + configure(switch_420, second)
+    # Lock each restart to the stream once the model shows its sample
+    for switch, mode in ((switch_420, 0), (switch_945, 2)):
+        case.events += configure(switch, base_config(mode, cm.TRACKING))
+        case.events.sort(key=lambda e: e[0])
+        run_model(case)
+        restart = [f for f in case.result.frames if f.cut][-1]
+        acc, symbol_init = lock(stimulus, mode, restart.nref + 1)
+        config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+        case.events = [e for e in case.events if e[0] != switch] + configure(switch, config)
+        case.events.sort(key=lambda e: e[0])
 
-    # Apply PN945 in the header of the third PN420 frame
-    result = run_model(case)
-    frames = [f for f in result.frames if f.mode == 0 and not f.cut]
-    switch_945 = frames[2].nref + 400
-    third = base_config(2, cm.TRACKING, acc_init=0, symbol_init=0)
-    case.events += configure(switch_945, third)
-    result = run_model(case)
-    restart = [f for f in result.frames if f.cut][1]
-    acc, symbol_init = lock(stimulus, 2, restart.nref + 1)
-    third = base_config(2, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case.events = [e for e in case.events if e[0] != switch_945] + configure(switch_945, third)
-    case.events.sort(key=lambda e: e[0])
+    # End once the PN420 frame has left
+    run_model(case)
+    if [f.mode for f in sent_frames(case.result)][:2] != [2, 0]:
+        raise RuntimeError("mode_change: one PN945 and one PN420 frame should be sent")
+    end_with_frame(case, 2)
     case.facts["switches"] = (switch_420, switch_945)
     return case
 
 
 def power_full():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 1, lead=200)], seed=107, tau=0.0, snr_db=28, tail=100)
+    frame = 2 * cm.frame_length(mode)
+    stimulus = st.make_stimulus([st.Segment(mode, 2, lead=100)], seed=107, tau=0.0, snr_db=28)
     config = base_config(mode, cm.COARSE)
     events = [(0, cm.EV_PACING, 6)] + configure(0, config)
-    events += [(100, cm.EV_MARK, 1), (100 + 2 * FRAME_420, cm.EV_MARK, 2)]
-    return Case("power_full", "Coarse sweep in PN420 at the full sample rate for one frame between the marks "
-                "(full-load power window); no symbols leave", stimulus.i, stimulus.q, events)
+    events += [(frame, cm.EV_MARK, 1), (2 * frame, cm.EV_MARK, 2)]
+    case = Case("power_full", "Coarse sweep in PN420 at the full sample rate for two frames, the second "
+                "between the marks (full-load power window); no symbols leave", stimulus.i, stimulus.q, events)
+    trim_after(case, 2 * frame + 100)
+    return case
 
 
 def power_idle():
     config = base_config(0, cm.COARSE)
     stimulus = st.make_stimulus([st.Segment(0, 0, lead=16)], seed=108)
     events = configure(0, config)
-    events += [(0, cm.EV_MARK, 1), (0, cm.EV_IDLE, 2 * FRAME_420 * 6), (0, cm.EV_MARK, 2)]
+    events += [(0, cm.EV_MARK, 1), (0, cm.EV_IDLE, 2 * cm.frame_length(0) * 6), (0, cm.EV_MARK, 2)]
     return Case("power_idle", "Input valid held low for one PN420 frame time between the marks after the "
                 "configuration (idle power window), then a few samples; no symbols leave",
                 stimulus.i, stimulus.q, events)
@@ -227,37 +267,45 @@ def power_idle():
 
 def reset_core():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=100)], seed=109, tau=0.9, carrier_hz=50.0,
-                                snr_db=28, tail=40)
-    acc, symbol_init = lock(stimulus, mode, 0)
+    before = st.make_stimulus([st.Segment(mode, 3, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
+    acc, symbol_init = lock(before, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case = Case("reset_core", "PN420 tracking, a core reset alone in the header of frame 2 while frame 1 is "
-                "sent, an apply right after the reset ends with a new loaded lock, frames sent again",
-                stimulus.i, stimulus.q, configure(0, config))
-    result = run_model(case)
-    reset_at = result.frames[2].nref + 600
-    acc, symbol_init = lock(stimulus, mode, reset_at)
+
+    # Reset in the header of frame 2 while frame 1 leaves, then lock to a new stream
+    reset_at = int(round(before.headers[2].time)) + 600
+    after = st.make_stimulus([st.Segment(mode, 3, lead=20)], seed=112, tau=1.3, carrier_hz=-30.0, snr_db=28)
+    acc, symbol_init = lock(after, mode, 0)
     relock = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case.events += write_events(reset_at, {cm.STEP_INIT: relock.registers()[cm.STEP_INIT],
-                                           cm.SYMBOL_INIT: symbol_init})
-    case.events += [(reset_at, cm.EV_CORE_RESET, 20), (reset_at, cm.EV_APPLY, 1)]
+    samples_i = np.concatenate([before.i[:reset_at], after.i])
+    samples_q = np.concatenate([before.q[:reset_at], after.q])
+    events = configure(0, config)
+    events += write_events(reset_at, {cm.STEP_INIT: relock.registers()[cm.STEP_INIT],
+                                      cm.SYMBOL_INIT: symbol_init})
+    events += [(reset_at, cm.EV_CORE_RESET, 20), (reset_at, cm.EV_APPLY, 1)]
+    case = Case("reset_core", "PN420 tracking, a core reset alone in the header of frame 2 while frame 1 "
+                "leaves, then an apply right after the reset ends with a lock loaded for a new stream, "
+                "until the header and 600 body symbols of a new frame have left",
+                samples_i, samples_q, events)
+    run_model(case)
+    frame = next(f for f in sent_frames(case.result) if f.era == 1)
+    rows = case.result.symbols[case.result.symbols["frame"] == frame.index]
+    trim_after(case, int(rows["trigger"][cm.HEADER[mode] + 599]))
     case.facts["reset"] = reset_at
     return case
 
 
 def reset_ring():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 4, lead=100)], seed=110, tau=1.6, carrier_hz=-70.0,
-                                snr_db=28, tail=40)
+    stimulus = st.make_stimulus([st.Segment(mode, 4, lead=20)], seed=110, tau=1.6, carrier_hz=-70.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case = Case("reset_ring", "PN420 tracking, a ring reset alone while frame 1 is sent, then a ring write "
-                "right after the reset ends; the east port is unaffected",
-                stimulus.i, stimulus.q, configure(0, config))
-    result = run_model(case)
-    reset_at = result.frames[2].nref + 3000
-    case.events += [(reset_at, cm.EV_RING_RESET, 5)]
-    case.events += write_events(reset_at, {cm.LOSS_LIMIT: 6})
+    reset_at = int(round(stimulus.headers[2].time)) + 3000
+    events = configure(0, config) + [(reset_at, cm.EV_RING_RESET, 5)]
+    events += write_events(reset_at, {cm.LOSS_LIMIT: 6})
+    case = Case("reset_ring", "PN420 tracking, a ring reset alone while frame 1 leaves, then a ring write "
+                "right after the reset ends; the east port is unaffected", stimulus.i, stimulus.q, events)
+    run_model(case)
+    end_with_frame(case, 1)
     case.facts["reset"] = reset_at
     return case
 
@@ -268,8 +316,72 @@ def ring():
                 empty, empty, [])
 
 
-BUILDERS = [workload, pn595, pn945, ppm, mode_change, power_full, power_idle, reset_core, reset_ring,
-            ring]
+BUILDERS = [workload, pn595, pn945, ppm, fine, mode_change, power_full, power_idle, reset_core, reset_ring, ring]
+
+
+# Long cases, run outside the sign-off bench
+
+LONG_SUMMARIES = {
+    "long_acquire_0": "PN420 acquisition from the coarse sweep with the first header at sample 0.3, through the "
+                      "fine search into tracking, until two frames are sent",
+    "long_acquire_3000": "PN420 acquisition as above with the first header at sample 3000.4",
+    "long_acquire_8300": "PN420 acquisition as above with the first header at sample 8300.6",
+    "long_acquire_pn945": "PN945 acquisition as above with the first header at sample 9400.2",
+    "long_ppm": "60 PN420 frames at +100 ppm from a tracking lock loaded 0.3 sample off the header, every "
+                "frame from frame 1 on sent",
+}
+
+
+def r1_case(ppm_offset, frames=60, name="r1", **changes):
+    stimulus = st.make_stimulus([st.Segment(0, frames, lead=100)], seed=21, tau=0.3, ppm=ppm_offset, snr_db=25,
+                                carrier_hz=100.0)
+    acc, symbol_init = lock(stimulus, 0, 0, offset=-0.3)
+    config = base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, **changes)
+    case = Case(name, LONG_SUMMARIES.get(name, ""), stimulus.i, stimulus.q, configure(0, config))
+    case.facts["headers"] = np.array([h.time for h in stimulus.headers])
+    return case
+
+
+def acquisition_case(name, mode, header_sample, lanes=LANES):
+    _, sweep_frames, _ = cm.sweep_plan(mode, lanes)
+    frames = sweep_frames + cm.fine_frames(lanes) + 8
+    lead = int(header_sample // 2)
+    tau = header_sample - 2 * lead
+    stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=31 + lead, tau=tau, snr_db=25,
+                                carrier_hz=150.0)
+    config = base_config(mode, cm.COARSE)
+    case = Case(name, LONG_SUMMARIES[name], stimulus.i, stimulus.q, configure(0, config))
+    case.facts["header"] = header_sample
+    case.facts["sweep_frames"] = sweep_frames
+    run_model(case)
+    end_with_frame(case, 2)
+    return case
+
+
+def long_acquire_0():
+    return acquisition_case("long_acquire_0", 0, 0.3)
+
+
+def long_acquire_3000():
+    return acquisition_case("long_acquire_3000", 0, 3000.4)
+
+
+def long_acquire_8300():
+    return acquisition_case("long_acquire_8300", 0, 8300.6)
+
+
+def long_acquire_pn945():
+    return acquisition_case("long_acquire_pn945", 2, 9400.2)
+
+
+def long_ppm():
+    case = r1_case(100, name="long_ppm")
+    run_model(case)
+    end_with_frame(case, len(sent_frames(case.result)) - 1)
+    return case
+
+
+LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acquire_pn945, long_ppm]
 
 
 # Files
@@ -304,7 +416,7 @@ def check_case(case):
     for sample, kind, _ in case.events:
         if not 0 <= sample <= len(case.samples_i):
             raise RuntimeError(f"{case.name}: event outside the samples")
-    silent = case.name in ("power_full", "power_idle", "ring")
+    silent = case.name in SILENT
     if silent and len(symbols):
         raise RuntimeError(f"{case.name}: symbols expected to be absent")
     if not silent and not len(symbols):
@@ -328,24 +440,46 @@ A case folder contains ``meta.hex`` (sample, symbol and event counts),
 ``samples.hex``, ``events.hex`` and ``expected.hex``, in the formats that the
 testbench reads. Unless a case says otherwise, the configuration is written
 through the ring at sample 0 and applied with a restart, with timing gains
-kp {kp} and ki {ki} and a track threshold of {threshold:#x}.
+kp {kp} and ki {ki} and every other register at its reset value.
 
 """
+
+README_LONG = """
+Long cases
+----------
+
+The long cases hold 400,000 to 775,000 samples each, so they run outside
+sign-off and are not committed. ``make long-cases`` writes them to
+``build/cases/NAME/`` in the same format (about 21 MB in all), and
+``python3 model/gen_cases.py --long NAME ...`` writes some of them. Because
+the testbench reads ``tests/cases/NAME``, select one with
+``+case=../../build/cases/NAME``. Note that ``long_ppm`` expects 239,400
+symbols.
+
+{table}
+"""
+
+
+def table(rows):
+    widths = [max(len(r[c]) for r in rows) for c in range(len(rows[0]))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(v.ljust(w) for v, w in zip(rows[0], widths)).rstrip(), rule]
+    for row in rows[1:]:
+        lines.append("  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
 
 
 def write_readme(cases):
     rows = [("Case", "Samples", "Symbols", "What it tests")]
     for case in cases:
         rows.append((case.name, str(len(case.samples_i)), str(len(case.result.symbols)), case.summary))
-    widths = [max(len(r[c]) for r in rows) for c in range(4)]
-    rule = "  ".join("=" * w for w in widths)
-    lines = [rule, "  ".join(v.ljust(w) for v, w in zip(rows[0], widths)).rstrip(), rule]
-    for row in rows[1:]:
-        lines.append("  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
-    lines.append(rule)
-    text = README_HEAD.format(kp=TIMING_KP, ki=TIMING_KI, threshold=TRACK_THRESHOLD) + "\n".join(lines) + "\n"
+    long_rows = [("Case", "What it tests")] + list(LONG_SUMMARIES.items())
+    text = (README_HEAD.format(kp=TIMING_KP, ki=TIMING_KI) + table(rows) + "\n"
+            + README_LONG.format(table=table(long_rows)))
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as out:
         out.write(text)
+
 
 
 def build(builder):
@@ -359,9 +493,12 @@ def build(builder):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write (all when none are given)")
-    parser.add_argument("--output", default=CASES_DIR, help="folder for the case folders")
+    parser.add_argument("--long", action="store_true", help="write the long cases instead")
+    parser.add_argument("--output", help="folder for the case folders")
     args = parser.parse_args()
-    known = {b.__name__: b for b in BUILDERS}
+    builders = LONG_BUILDERS if args.long else BUILDERS
+    output = args.output or (LONG_DIR if args.long else CASES_DIR)
+    known = {b.__name__: b for b in builders}
     names = args.names or list(known)
     for name in names:
         if name not in known:
@@ -369,12 +506,12 @@ def main():
     cases = []
     for name in names:
         case, seconds = build(known[name])
-        write_case(case, os.path.join(args.output, name))
+        write_case(case, os.path.join(output, name))
         cases.append(case)
-        facts = " ".join(f"{k} {v}" for k, v in case.facts.items())
+        facts = " ".join(f"{k} {v}" for k, v in case.facts.items() if not isinstance(v, np.ndarray))
         print(f"{name}: {len(case.samples_i)} samples, {len(case.result.symbols)} symbols, "
               f"{len(case.events)} events, {seconds:.1f} s {facts}".rstrip(), flush=True)
-    if not args.names and args.output == CASES_DIR:
+    if not args.names and not args.long and output == CASES_DIR:
         write_readme(cases)
 
 

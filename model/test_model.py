@@ -232,8 +232,14 @@ def test_front_end_matches_scalar_definition():
 
 @functools.lru_cache(maxsize=None)
 def built_case(name):
-    builder = {b.__name__: b for b in gen_cases.BUILDERS}[name]
-    case, _ = gen_cases.build(builder)
+    # Check a long case on its planning run, which the trimmed run repeats exactly
+    builders = {b.__name__: b for b in gen_cases.BUILDERS}
+    long_builders = {b.__name__: b for b in gen_cases.LONG_BUILDERS}
+    if name in long_builders:
+        case = long_builders[name]()
+        gen_cases.check_case(case)
+        return case
+    case, _ = gen_cases.build(builders[name])
     return case
 
 
@@ -245,7 +251,7 @@ def test_case_output(name, progress, tmp_path):
     symbols = result.symbols
     progress(f"case {name}: {len(case.samples_i)} samples, {len(symbols)} symbols, "
              f"{time.time() - started:.1f} s")
-    silent = name in ("power_full", "power_idle", "ring")
+    silent = name in gen_cases.SILENT
     assert (len(symbols) == 0) == silent
     if not silent:
         assert symbols["frame_start"].sum() >= 1
@@ -259,8 +265,14 @@ def test_case_output(name, progress, tmp_path):
                 continue
             assert len(rows) == F
             assert rows["header"].sum() == cm.HEADER[int(rows["pn"][0])]
+    if name == "fine":
+        fine = [f for f in result.frames if f.positions is not None]
+        assert [f.fine_frame for f in fine] == [1, 2]
+        assert all(f.state == cm.FINE for f in result.frames)
     if name == "pn945":
-        assert case.facts["consecutive_strobes"] >= 1
+        pair = case.facts["consecutive_strobe"]
+        assert np.count_nonzero(np.diff(result.strobe_sample) == 1) >= 1
+        assert symbols["trigger"][0] < pair < symbols["trigger"][-1]
     if name == "mode_change":
         assert sorted(set(symbols["pn"].tolist())) == [0, 2]
         assert sum(1 for f in result.frames if f.cut) == 2
@@ -268,6 +280,8 @@ def test_case_output(name, progress, tmp_path):
             first = frame.first_strobe + cm.frame_length(frame.mode) + cm.READ_AHEAD
             rows = symbols[symbols["frame"] == frame.index]
             assert rows["trigger"][0] == result.strobe_sample[first]
+    if name == "reset_core":
+        assert symbols["trigger"][0] < case.facts["reset"] < symbols["trigger"][-1]
 
     # Compare with the committed files
     committed = os.path.join(gen_cases.CASES_DIR, name)
@@ -346,14 +360,14 @@ def frame_offsets(result, headers):
 
 
 @functools.lru_cache(maxsize=None)
-def r1_run(ppm, timing=(gen_cases.TIMING_KP, gen_cases.TIMING_KI), frames=60):
-    stimulus = st.make_stimulus([st.Segment(0, frames, lead=100)], seed=21, tau=0.3, ppm=ppm, snr_db=25,
-                                carrier_hz=100.0)
-    acc, symbol_init = gen_cases.lock(stimulus, 0, 0, offset=-0.3)
-    config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, timing_kp=timing[0],
-                                   timing_ki=timing[1])
-    result = cm.run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
-    return result, frame_offsets(result, np.array([h.time for h in stimulus.headers]))
+def r1_run(ppm, timing=None):
+    if ppm == 100 and timing is None:
+        case = built_case("long_ppm")
+    else:
+        gains = {} if timing is None else dict(timing_kp=timing[0], timing_ki=timing[1])
+        case = gen_cases.r1_case(ppm, **gains)
+        gen_cases.run_model(case)
+    return case.result, frame_offsets(case.result, case.facts["headers"])
 
 
 @pytest.mark.parametrize("ppm", PPM_TIMING)
@@ -390,23 +404,17 @@ def test_r1_reset_timing_gains_settle(progress):
     assert np.max(np.abs(offsets[30:])) < 1.0
 
 
-def acquisition(mode, header_sample, lanes=32):
-    _, sweep_frames, _ = cm.sweep_plan(mode, lanes)
-    frames = sweep_frames + cm.fine_frames(lanes) + 6
-    lead = int(header_sample // 2)
-    tau = header_sample - 2 * lead
-    stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=31 + lead, tau=tau, snr_db=25,
-                                carrier_hz=150.0)
-    config = gen_cases.base_config(mode, cm.COARSE)
-    result = cm.Model(lanes=lanes).run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
-    return result, sweep_frames
+R3_CASES = ["long_acquire_0", "long_acquire_3000", "long_acquire_8300", "long_acquire_pn945"]
 
 
-@pytest.mark.parametrize("mode,header", [(0, 0.3), (0, 3000.4), (0, 8300.6), (2, 9400.2)])
-def test_r3_acquisition(mode, header, progress):
+@pytest.mark.parametrize("name", R3_CASES)
+def test_r3_acquisition(name, progress):
     started = time.time()
-    result, sweep_frames = acquisition(mode, header)
+    case = built_case(name)
+    result = case.result
+    mode = result.frames[-1].mode
     F = cm.frame_length(mode)
+    header = case.facts["header"]
     sweep = next(s for s in result.sweeps if s.found)
     fine = [f for f in result.frames if f.state == cm.FINE]
     tracked = [f for f in result.frames if f.peak_relative is not None]
@@ -423,22 +431,24 @@ def test_r3_acquisition(mode, header, progress):
 
     # Check the tracking entry and the first tracked header
     last_fine = fine[-1]
-    assert last_fine.fine_frame == cm.fine_frames(32)
+    assert last_fine.fine_frame == cm.fine_frames(gen_cases.LANES)
     index, origin = cm.tracking_entry(last_fine.fine_peak, mode)
     assert result.strobe_index[last_fine.first_strobe + F] == index
     first = tracked[0]
-    limit = (sweep_frames + cm.fine_frames(32) + 5) * 2 * F
+    limit = (case.facts["sweep_frames"] + cm.fine_frames(gen_cases.LANES) + 5) * 2 * F
     headers = header + 2 * F * np.arange(len(result.frames) + 2)
     offsets = frame_offsets(result, headers)
-    progress(f"R3 pn{cm.HEADER[mode]} header at {header}: coarse position {sweep.best_position} (header window "
-             f"at {position:.1f}), fine peak {last_fine.fine_peak}, first tracked header at sample {first.nref} "
-             f"(limit {limit}) with rp {first.peak_relative} and origin {first.origin}, frame starts in tracking "
-             f"at most {np.max(np.abs(offsets[first.index:])):.2f} samples off the header, {time.time() - started:.1f} s")
+    progress(f"R3 {name}: coarse position {sweep.best_position} (header window at {position:.1f}), fine peak "
+             f"{last_fine.fine_peak}, first tracked header at sample {first.nref} (limit {limit}) with rp "
+             f"{first.peak_relative} and origin {first.origin}, frame starts in tracking at most "
+             f"{np.max(np.abs(offsets[first.index:])):.2f} samples off the header, "
+             f"{len(np.unique(result.symbols['frame']))} frames sent, {time.time() - started:.1f} s")
     assert first.origin == origin and first.index == last_fine.index + 2
     assert first.nref <= limit
     assert abs(first.peak_relative - 256) <= 1
     assert np.max(np.abs(offsets[first.index:])) < 1.0
     assert all(f.state == cm.TRACKING for f in result.frames[first.index - 1:])
+    assert len(np.unique(result.symbols["frame"])) == 2
 
 
 @functools.lru_cache(maxsize=None)
