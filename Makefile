@@ -17,7 +17,7 @@ include tools/tools.mk
 LIB_SCRIPTS := flow/lib/common.tcl flow/lib/reports.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan pdn place cts route finish eco ci-place check-place equiv early clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco ci-place check-place equiv early long-cases clean FORCE
 all: place
 
 # Hash each stage's inputs by content
@@ -103,6 +103,12 @@ equiv: $(BUILD_DIR)/place_equiv.v
 early: $(BUILD_DIR)/place.odb
 	cp $(BUILD_DIR)/place.def $(BUILD_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def
+
+# Long testbench cases
+# They are about 21 MB of vectors, so they are written to the build folder
+# instead of being committed under tests/cases.
+long-cases:
+	python3 model/gen_cases.py --long --output build/cases
 
 clean:
 	rm -rf $(BUILD_DIR)
