@@ -100,7 +100,7 @@ Address  Name                 Access  Reset             Fields
                                                         31:16 interval accumulator after a restart
 0x04     ``SYMBOL_INIT``      RW      0x00000000        12:0 symbol index of the first strobe after a
                                                         restart into the fine search or tracking
-0x05     ``TIMING_GAINS``     RW      0x00000820        7:0 timing_kp, 15:8 timing_ki
+0x05     ``TIMING_GAINS``     RW      0x00000220        7:0 timing_kp, 15:8 timing_ki
 0x06     ``CARRIER_GAINS``    RW      0x00002010        7:0 carrier_kp, 15:8 carrier_ki
 0x07     ``COARSE_THRESHOLD`` RW      0x00400000        31:0 least coarse-sweep power for a header
 0x08     ``TRACK_THRESHOLD``  RW      0x00400000        31:0 least averaged power for lock

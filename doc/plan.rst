@@ -240,8 +240,9 @@ refinement in 1/256 of a sample is::
     den = 2 * (2*P0 - Pp - Pm)
     delta = sign(num) * min(128, floor(|num| * 256 / den))
 
-and delta = 0 when the peak lane is the first or the last, or when den is 0
-or negative.
+and delta = 0 when the peak lane is the first or the last. When den is 0 or
+negative (this frame's own peak lies beside the averaged one), delta is
+``128 * sign(num)``, the formula's own limit.
 The peak lane's own complex result (A_I, A_Q) of this frame goes to loop
 control. After the frame the origin moves: ``o(m+1) = o(m) + 1`` if
 ``256*rp + delta >= 257*256``, ``o(m) - 1`` if ``256*rp + delta <= 255*256``,

@@ -27,7 +27,7 @@ Address  Name                  Access  Reset       Contents
 0x02     ``FREQ_INIT``         RW      0x00000000  NCO frequency word after a restart
 0x03     ``STEP_INIT``         RW      0x00008000  Interval step and accumulator after a restart
 0x04     ``SYMBOL_INIT``       RW      0x00000000  Symbol index of the first strobe after a restart
-0x05     ``TIMING_GAINS``      RW      0x00000820  Timing loop gains
+0x05     ``TIMING_GAINS``      RW      0x00000220  Timing loop gains
 0x06     ``CARRIER_GAINS``     RW      0x00002010  Carrier loop gains
 0x07     ``COARSE_THRESHOLD``  RW      0x00400000  Least coarse-sweep power for a header
 0x08     ``TRACK_THRESHOLD``   RW      0x00400000  Least averaged power for lock

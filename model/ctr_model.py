@@ -251,7 +251,7 @@ def refine(previous, peak, following):
     num = following - previous
     den = 2 * (2 * peak - following - previous)
     if den <= 0:
-        return 0
+        return 128 * ((num > 0) - (num < 0))
     magnitude = min(128, (abs(num) * 256) // den)
     return -magnitude if num < 0 else magnitude
 
@@ -434,7 +434,7 @@ class Config:
     acc_init: int = 0
     symbol_init: int = 0
     timing_kp: int = 32
-    timing_ki: int = 8
+    timing_ki: int = 2
     carrier_kp: int = 16
     carrier_ki: int = 32
     coarse_threshold: int = 0x400000

@@ -17,10 +17,7 @@ import stimulus as st
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
 LONG_DIR = os.path.join(REPOSITORY, "build", "cases")
-LANES = 32
-
-# The reset timing gains (kp 32, ki 8) put the timing loop into a limit cycle of several
-# samples that loses lock at 100 ppm, so every case runs it with kp 32, ki 2.
+LANES = 24
 TIMING_KP, TIMING_KI = 32, 2
 SILENT = ("power_full", "power_idle", "ring", "fine")
 

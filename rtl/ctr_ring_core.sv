@@ -168,7 +168,7 @@ module ctr_ring_core (
       cfg_acc_init <= 16'h0000;
       cfg_symbol_init <= 13'h0000;
       cfg_timing_kp <= 8'h20;
-      cfg_timing_ki <= 8'h08;
+      cfg_timing_ki <= 8'h02;
       cfg_carrier_kp <= 8'h10;
       cfg_carrier_ki <= 8'h20;
       cfg_coarse_threshold <= 32'h0040_0000;

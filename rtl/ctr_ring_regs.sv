@@ -68,7 +68,7 @@ module ctr_ring_regs (
   localparam logic [31:0] FREQ_INIT_RESET = 32'h0000_0000;
   localparam logic [31:0] STEP_INIT_RESET = 32'h0000_8000;
   localparam logic [12:0] SYMBOL_INIT_RESET = 13'h0000;
-  localparam logic [15:0] TIMING_GAINS_RESET = 16'h0820;
+  localparam logic [15:0] TIMING_GAINS_RESET = 16'h0220;
   localparam logic [15:0] CARRIER_GAINS_RESET = 16'h2010;
   localparam logic [31:0] COARSE_THRESHOLD_RESET = 32'h0040_0000;
   localparam logic [31:0] TRACK_THRESHOLD_RESET = 32'h0040_0000;

@@ -81,7 +81,7 @@ package ctr_tb_pkg;
     case (addr)
       REG_ID: return ID_VALUE;
       REG_STEP_INIT: return 32'h0000_8000;
-      REG_TIMING_GAINS: return 32'h0000_0820;
+      REG_TIMING_GAINS: return 32'h0000_0220;
       REG_CARRIER_GAINS: return 32'h0000_2010;
       REG_COARSE_THRESHOLD: return 32'h0040_0000;
       REG_TRACK_THRESHOLD: return 32'h0040_0000;
