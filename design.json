@@ -66,20 +66,21 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 35,
   "plusargs": [
    "+case=workload",
-   "+case=acquire",
    "+case=pn595",
    "+case=pn945",
    "+case=ppm",
+   "+case=fine",
    "+case=mode_change",
    "+case=power_full",
    "+case=power_idle",
    "+case=reset_core",
    "+case=reset_ring",
    "+case=ring"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "model/ctr_model.py",

@@ -41,3 +41,9 @@ reason = "The scan chains are stitched by location after the first global placem
 name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Power from one tracked PN420 frame of the sustained workload
+[power]
+workload = "case=workload"
+from_ns = "mark1_ns"
+to_ns = "mark2_ns"
