@@ -29,7 +29,7 @@ foreach query $queries {
         return $found
     }]
 }
-read_mode $mode
+read_modes $mode
 foreach query $queries {
     rename $query {}
     rename ::checked_$query $query

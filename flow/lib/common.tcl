@@ -16,25 +16,22 @@ proc macro_view {kind name} {
 }
 
 proc read_libraries {{corner_names {slow}}} {
-    global corners macro_masters tech_lef cell_lef platform
+    global corners macro_masters tech_lef cell_lef platform corner_libraries
     read_lef $tech_lef
     read_lef $cell_lef
     foreach master $macro_masters {
         read_lef [macro_view lef $master.lef]
     }
-    if {[llength $corner_names] > 1} {
-        define_corners {*}$corner_names
-    }
     foreach name $corner_names {
         lassign [dict get $corners $name] cells macros
-        set where {}
-        if {[llength $corner_names] > 1} {
-            set where [list -corner $name]
-        }
-        read_liberty {*}$where $platform/lib/$cells.lib
+        set files [list $platform/lib/$cells.lib]
         foreach master $macro_masters {
-            read_liberty {*}$where [macro_view lib ${master}_$macros.lib]
+            lappend files [macro_view lib ${master}_$macros.lib]
         }
+        foreach file $files {
+            read_liberty $file
+        }
+        dict set corner_libraries $name $files
     }
 }
 
@@ -43,16 +40,30 @@ proc set_parasitics_model {} {
     source $platform/setRC.tcl
 }
 
-proc read_mode {mode} {
-    global mode_sdc
-    read_sdc [dict get $mode_sdc $mode]
+# Read each mode's constraints
+# With more than one corner, every mode gets a scene at every corner, so that
+# repairs see hold in shift mode as well as in functional mode.
+proc read_modes {{modes {func}} {corner_names {slow}}} {
+    global mode_sdc corner_libraries
+    if {[llength $modes] == 1 && [llength $corner_names] == 1} {
+        read_sdc [dict get $mode_sdc $modes]
+        return
+    }
+    foreach mode $modes {
+        read_sdc -mode $mode [dict get $mode_sdc $mode]
+    }
+    foreach mode $modes {
+        foreach name $corner_names {
+            define_scene ${mode}_$name -mode $mode -liberty [dict get $corner_libraries $name]
+        }
+    }
 }
 
-proc load_stage {name {corner_names {slow}}} {
+proc load_stage {name {corner_names {slow}} {modes {func}}} {
     global build dont_use
     read_libraries $corner_names
     read_db $build/$name.odb
-    read_mode func
+    read_modes $modes $corner_names
     set_parasitics_model
     set_dont_use $dont_use
 }

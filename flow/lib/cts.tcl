@@ -1,17 +1,11 @@
 # Clock tree stage
 
 source flow/lib/common.tcl
-load_stage place {slow fast}
+load_stage place {slow fast} {func shift}
 source flow/lib/reports.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source flow/$::env(BLOCK)/clock.tcl
-
-# Read the constraints again against the built tree
-# The port budgets count from the mean clock arrival, which exists only now.
-set ::clock_tree_built 1
-read_mode func
-estimate_parasitics -placement
 
 # Repair setup, then hold at the fast corner
 repair_timing -setup

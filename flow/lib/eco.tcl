@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-load_stage finish {slow fast}
+load_stage finish {slow fast} {func shift}
 source flow/lib/reports.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

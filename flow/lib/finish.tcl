@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-load_stage route {slow fast}
+load_stage route {slow fast} {func shift}
 source flow/lib/reports.tcl
 
 # Fill the rows

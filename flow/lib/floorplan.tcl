@@ -5,7 +5,7 @@ source flow/lib/common.tcl
 read_libraries
 read_verilog $::env(NETLIST)
 link_design $top
-read_mode func
+read_modes func
 set_dont_use $dont_use
 
 source flow/$::env(BLOCK)/floorplan.tcl

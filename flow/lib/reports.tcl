@@ -36,6 +36,16 @@ proc report_stage {name} {
         $cells $cell_area $macro_area $utilization]
     set out [open $file a]
     puts $out $summary
-    close $out
     puts "report: $summary"
+    foreach scene [sta::scenes] {
+        set scene_name [$scene name]
+        if {$scene_name eq "default"} {
+            continue
+        }
+        set line [format "%s %s: setup wns %.3f, hold wns %.3f" $name $scene_name \
+            [sta::worst_slack -max -scene $scene_name] [sta::worst_slack -min -scene $scene_name]]
+        puts $out $line
+        puts "report: $line"
+    }
+    close $out
 }

@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-load_stage cts {slow fast}
+load_stage cts {slow fast} {func shift}
 source flow/lib/reports.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $reports/congestion.rpt
+global_route -verbose -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
