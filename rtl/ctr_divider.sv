@@ -24,6 +24,8 @@ module ctr_divider (
   logic [35:0] remainder;
   logic [35:0] divisor;
   logic [7:0]  quotient;
+  logic        limit;
+  logic        quotient_bit;
 
   logic signed [32:0] difference;
   logic signed [32:0] drop;
@@ -42,8 +44,13 @@ module ctr_divider (
   assign curvature = {divisor[33:0], 2'b0} + {remainder[34:0], 1'b0};
 
   // Take one quotient bit a cycle, most significant first
+  // A denominator of zero or below sets the first bit, which clips the result
+  // to half a position with the numerator's sign. The remainder then runs on
+  // unused.
   assign shifted = {remainder[34:0], 1'b0};
   assign trial = {1'b0, shifted} - {1'b0, divisor};
+  assign limit = (count == 4'd0) & (divisor[35] | (divisor == '0));
+  assign quotient_bit = ~trial[36] | limit;
 
   ctr_clock_gate u_data_gate (
     .clk         (clk),
@@ -69,16 +76,15 @@ module ctr_divider (
       remainder <= magnitude;
       divisor <= curvature;
     end else begin
-      if (count == 4'd0) begin
-        zero <= zero | divisor[35] | (divisor == '0);
+      if (limit) begin
+        zero <= zero | (remainder == '0);
       end
       if (trial[36]) begin
         remainder <= shifted;
-        quotient <= {quotient[6:0], 1'b0};
       end else begin
         remainder <= trial[35:0];
-        quotient <= {quotient[6:0], 1'b1};
       end
+      quotient <= {quotient[6:0], quotient_bit};
     end
   end
 
@@ -117,7 +123,8 @@ module ctr_divider (
   assign busy = folding | running | done;
 
   // Clip to half a position and apply the sign
-  // A set top bit means the ratio reached one half, which is the clip itself.
+  // A set top bit means the ratio reached one half, which is the clip itself,
+  // or that the denominator was not positive.
   assign capped = quotient[7] ? 8'd128 : quotient;
   assign delta = zero ? 9'sd0 : negative ? -$signed({1'b0, capped}) : $signed({1'b0, capped});
 
