@@ -56,6 +56,7 @@ module ctr_loop #(
   input  logic        peak_valid,
   input  logic [9:0]  peak_rel,
   input  logic [31:0] peak_power,
+  input  logic [31:0] peak_raw,
   input  logic [31:0] peak_prev,
   input  logic [31:0] peak_next,
   input  logic        peak_edge,
@@ -188,6 +189,7 @@ module ctr_loop #(
   logic schedule_clk;
   logic track_clk;
   logic capture_clk;
+  logic entry_clk;
   logic result_clk;
   logic coarse_clk;
 
@@ -204,6 +206,7 @@ module ctr_loop #(
   logic [14:0] acc_negative;
   logic [15:0] mu;
   logic [15:0] count_now;
+  logic [12:0] wrap_index;
   logic [12:0] index_next;
   logic [12:0] index_now;
   logic        frame_start;
@@ -213,7 +216,6 @@ module ctr_loop #(
   logic [1:0]  state_new;
   logic        aligning;
   logic        pending_coarse;
-  logic        pending_tracking;
   logic        restart_pending;
   logic        restart_request;
   logic        restart_now;
@@ -242,6 +244,7 @@ module ctr_loop #(
   logic        coarse_done;
   logic        coarse_found;
   logic        align_hit;
+  logic        align_early;
   logic        gen_better;
   logic        sweep_reset;
   logic [13:0] align_sum;
@@ -259,6 +262,11 @@ module ctr_loop #(
   logic        average_accept;
   logic        scan_accept;
   logic        scan_found;
+  logic        entry_pending;
+  logic [12:0] entry_index;
+  logic        entry_wrap;
+  logic [12:0] entry_index_new;
+  logic        entry_hit;
 
   // Window schedule
   logic        schedule_armed;
@@ -342,7 +350,8 @@ module ctr_loop #(
 
   // Number the sample and the symbol
   assign count_now = sample_first ? 16'd0 : smp_count + 16'd1;
-  assign index_next = (sym_index >= frame_last(pn)) ? 13'd0 : sym_index + 13'd1;
+  assign wrap_index = entry_pending ? entry_index : 13'd0;
+  assign index_next = (sym_index >= frame_last(pn)) ? wrap_index : sym_index + 13'd1;
   assign index_now = align_hit ? 13'd0 : symbol_first ? symbol_init : index_next;
   assign frame_start = in_valid & strobe & (index_now == 13'd0);
 
@@ -363,7 +372,7 @@ module ctr_loop #(
       state_new = FINE;
     end else if (pending_coarse) begin
       state_new = COARSE;
-    end else if (pending_tracking) begin
+    end else if (entry_hit) begin
       state_new = TRACKING;
     end
   end
@@ -377,10 +386,15 @@ module ctr_loop #(
                        & (sweep_q == window_next);
   assign coarse_done = in_valid & sweeping & (sweep_frame == sweep_frames(pn)) & (sweep_q == sweep_done(pn));
   assign coarse_found = coarse_done & (best_power >= cfg_coarse_threshold);
-  assign align_hit = in_valid & strobe & aligning & (align_armed | (sweep_q == align_target));
   assign gen_better = gen_valid & results_open & sweeping & (gen_power > best_power);
   assign sweep_reset = restart_now | coarse_entry | (coarse_done & ~coarse_found);
-  assign align_sum = best_position + 14'd2;
+
+  // Align on the strobe nearest the header
+  // The strobe at the target sample counts only when its mu is 0x8000 or more,
+  // which holds exactly when acc is at most 0xC000.
+  assign align_sum = best_position + 14'd1;
+  assign align_early = (sweep_q == align_target) & (acc <= 16'hC000);
+  assign align_hit = in_valid & strobe & aligning & (align_armed | align_early);
 
   // Schedule fine windows from the reference of the frame before
   // A fine window with a base above 258 starts after its own frame start, so
@@ -392,7 +406,15 @@ module ctr_loop #(
                        & ~restart_now;
   assign average_accept = avg_valid & results_open & (state == FINE) & (fine_count != 5'd0);
   assign scan_accept = scan_valid & results_open & scan_expected;
-  assign scan_found = scan_accept & (scan_power >= cfg_track_threshold);
+  assign scan_found = scan_accept & (scan_power >= {2'd0, cfg_track_threshold[31:2]});
+
+  // Find the tracking entry
+  // The strobe that would start the frame after the last fine frame takes index
+  // (-k) mod F, with k = floor((p - 256) / 2). The frame start then moves by k
+  // strobes, and the fine peak p lands at origin 0 or 1.
+  assign entry_wrap = scan_pos[8:1] > 8'd128;
+  assign entry_index_new = (entry_wrap ? frame_last(pn) + 13'd129 : 13'd128) - 13'(scan_pos[8:1]);
+  assign entry_hit = in_valid & strobe & entry_pending & (sym_index >= frame_last(pn));
 
   // Schedule tracking windows around the peak
   assign tracking_first = frame_start & ~restart_at_frame & (state_new == TRACKING) & first_pending;
@@ -403,8 +425,8 @@ module ctr_loop #(
   // A fine target counts from the frame start that is latest at its window's
   // start, a tracking target from the latest frame reference.
   assign schedule_reference = ((fine_schedule | tracking_first) & frame_start) ? count_now : frame_ref;
-  assign schedule_offset = fine_schedule ? 16'(fine_base) : scan_found ? 16'(scan_pos) : tracking_first ? origin : origin_next;
-  assign schedule_constant = frame_samples(pn) - 16'd258 + (fine_schedule ? 16'd0 : scan_found ? 16'(TRACK_BASE - 256) : 16'(TRACK_BASE));
+  assign schedule_offset = fine_schedule ? 16'(fine_base) : tracking_first ? origin : origin_next;
+  assign schedule_constant = frame_samples(pn) - 16'd258 + (fine_schedule ? 16'd0 : 16'(TRACK_BASE));
   assign schedule_target_new = schedule_reference + schedule_offset + schedule_constant;
 
   always_comb begin
@@ -417,7 +439,7 @@ module ctr_loop #(
       schedule_mode_new = WINDOW_FINE;
       schedule_position_new = fine_base;
       schedule_delta_new = 2'd0;
-    end else if (scan_found | tracking_first) begin
+    end else if (tracking_first) begin
       schedule_load = 1'b1;
       schedule_mode_new = WINDOW_FIRST;
       schedule_delta_new = 2'd0;
@@ -704,10 +726,10 @@ module ctr_loop #(
       state <= COARSE;
       aligning <= 1'b0;
       pending_coarse <= 1'b0;
-      pending_tracking <= 1'b0;
       restart_pending <= 1'b0;
       clear_due <= 1'b0;
       clear_after_reset <= 1'b1;
+      entry_pending <= 1'b0;
       fine_count <= '0;
       fine_base <= '0;
       average_count <= '0;
@@ -741,8 +763,8 @@ module ctr_loop #(
         state <= start_state;
         aligning <= 1'b0;
         pending_coarse <= 1'b0;
-        pending_tracking <= 1'b0;
         restart_pending <= 1'b0;
+        entry_pending <= 1'b0;
         clear_due <= start_state == FINE;
         fine_count <= '0;
         fine_base <= '0;
@@ -755,18 +777,18 @@ module ctr_loop #(
         peak_expected <= 1'b0;
         phase_known <= 1'b0;
       end else begin
-        if (restart_request) begin
-          restart_pending <= 1'b1;
+        // Let a later apply replace a waiting restart, or cancel it without one
+        if (cfg_load) begin
+          restart_pending <= restart_request;
         end
         if (in_valid) begin
           clear_due <= 1'b0;
         end
 
-        // Change state at a frame start
-        if (frame_start) begin
+        // Change state at a frame start or at the tracking entry
+        if (frame_start | entry_hit) begin
           state <= state_new;
           pending_coarse <= 1'b0;
-          pending_tracking <= 1'b0;
         end
         if (coarse_found) begin
           aligning <= 1'b1;
@@ -800,8 +822,10 @@ module ctr_loop #(
         end
         if (scan_accept) begin
           scan_expected <= 1'b0;
-          pending_tracking <= scan_found;
+          entry_pending <= scan_found;
           pending_coarse <= ~scan_found;
+        end else if (entry_hit) begin
+          entry_pending <= 1'b0;
         end
 
         // Arm and fire scheduled windows
@@ -810,7 +834,10 @@ module ctr_loop #(
         end else if (schedule_hit) begin
           schedule_armed <= 1'b0;
         end
-        if (scan_found | tracking_first) begin
+        if (scan_found) begin
+          first_pending <= 1'b1;
+          phase_known <= 1'b0;
+        end else if (tracking_first) begin
           first_pending <= 1'b0;
           phase_known <= 1'b0;
         end
@@ -849,13 +876,29 @@ module ctr_loop #(
     end
   end
 
+  // Keep the first index of the tracking entry
+  ctr_clock_gate u_entry_gate (
+    .clk         (unit_clk),
+    .enable      (scan_found),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_index <= '0;
+    end else begin
+      entry_index <= entry_index_new;
+    end
+  end
+
   ctr_divider u_divider (
     .clk        (unit_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .abort      (restart_now),
     .start      (peak_accept),
-    .power_peak (peak_power),
+    .power_peak (peak_raw),
     .power_prev (peak_prev),
     .power_next (peak_next),
     .at_edge    (peak_edge),
@@ -894,7 +937,7 @@ module ctr_loop #(
       origin <= '0;
       missed <= '0;
     end else if (scan_found) begin
-      origin <= 16'(scan_pos) - 16'd256;
+      origin <= {15'd0, scan_pos[0]};
       missed <= '0;
     end else begin
       origin <= origin_next;

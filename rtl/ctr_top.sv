@@ -203,6 +203,7 @@ module ctr_top #(
   logic        peak_valid;
   logic [9:0]  peak_rel;
   logic [31:0] peak_power;
+  logic [31:0] peak_raw;
   logic [31:0] peak_prev;
   logic [31:0] peak_next;
   logic        peak_edge;
@@ -269,6 +270,7 @@ module ctr_top #(
     .peak_valid           (peak_valid),
     .peak_rel             (peak_rel),
     .peak_power           (peak_power),
+    .peak_raw             (peak_raw),
     .peak_prev            (peak_prev),
     .peak_next            (peak_next),
     .peak_edge            (peak_edge),
@@ -383,6 +385,7 @@ module ctr_top #(
     .peak_valid  (peak_valid),
     .peak_rel    (peak_rel),
     .peak_power  (peak_power),
+    .peak_raw    (peak_raw),
     .peak_prev   (peak_prev),
     .peak_next   (peak_next),
     .peak_edge   (peak_edge),

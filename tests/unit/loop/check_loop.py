@@ -7,8 +7,9 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
-from ctr_model import (HEADER, SWEEP_WINDOWS, body_slope, carrier_filter,  # noqa: E402
-                       cordic, refine, timing_error, timing_filter, wrap)
+from ctr_model import (ALIGN_MU, HEADER, SWEEP_WINDOWS, body_slope, carrier_filter,  # noqa: E402
+                       cordic, count_missed, fine_threshold, origin_step, refine, timing_error,
+                       timing_filter, tracking_entry, wrap)
 
 COARSE, FINE, TRACKING = 0, 1, 2
 WINDOWS = SWEEP_WINDOWS
@@ -16,7 +17,7 @@ HEADER_LATENCY = 35
 FIRST_HEADER_LATENCY = 19
 
 RESET_CONFIG = dict(pn=0, start=0, restart=0, freq=0, step=0x8000, acc=0, symbol=0,
-                    tkp=0x20, tki=0x08, ckp=0x10, cki=0x20,
+                    tkp=0x20, tki=0x02, ckp=0x10, cki=0x20,
                     cthr=0x400000, tthr=0x400000, loss=4)
 
 
@@ -92,6 +93,7 @@ class LoopReference:
         self.first_pending = False
         self.peak_expected = False
         self.scan_expected = False
+        self.entry = None
 
     def start_sweep(self):
         self.q = 0
@@ -137,6 +139,7 @@ class LoopReference:
         self.first_pending = start == TRACKING
         self.peak_expected = False
         self.scan_expected = False
+        self.entry = None
         self.abort_due = True
         self.clear_due = start == FINE
         self.expected_pulses.append((cycle + 1, "restart"))
@@ -156,6 +159,9 @@ class LoopReference:
                 self.restart_pending = True
             else:
                 self.restart(cycle)
+        else:
+            # An apply without a restart cancels one that waits
+            self.restart_pending = False
 
     def set_schedule(self, target, mode, position, delta):
         self.schedule = dict(target=target & 0xFFFF, mode=mode, position=position, delta=delta & 3)
@@ -185,25 +191,43 @@ class LoopReference:
         self.nco_restart = False
         first_after_restart = self.symbol_first and n == 0
 
-        # Sweep position and alignment
+        # Sweep position and alignment: the strobe at the target sample if its
+        # mu is at least one half, else the first strobe after it
         q = self.q
         align = False
         if self.aligning:
-            if q == self.align_target:
+            at_target = q == self.align_target
+            align = strobe and (self.align_armed or (at_target and mu >= ALIGN_MU))
+            if at_target:
                 self.align_armed = True
-            align = strobe and self.align_armed
+
+        if align:
+            self.report(f"frame counter aligned at sample {n}, mu {mu:#06x}, "
+                        f"{'at' if q == self.align_target else 'after'} the target")
 
         index = None
+        entry_hit = False
         if strobe:
             if align:
                 index = 0
             elif self.symbol_first:
                 index = self.symbol_init
+            elif self.index >= self.frame() - 1:
+                index = 0
+                if self.entry is not None:
+                    index = self.entry[0]
+                    entry_hit = True
             else:
-                index = 0 if self.index >= self.frame() - 1 else self.index + 1
+                index = self.index + 1
             self.index = index
             self.symbol_first = False
         frame_start = strobe and index == 0
+
+        # Enter tracking at the strobe that ends the last fine frame
+        if entry_hit:
+            self.state = TRACKING
+            self.entry = None
+            self.report(f"tracking entered at sample {n} with index {index}, origin {self.origin}")
 
         restart_here = frame_start and self.restart_pending
         window = None
@@ -295,7 +319,7 @@ class LoopReference:
             if self.best[0] >= self.config["cthr"]:
                 self.aligning = True
                 self.align_armed = False
-                self.align_target = (self.best[1] + 2) % (2 * self.frame())
+                self.align_target = (self.best[1] + 1) % (2 * self.frame())
                 self.enter_fine_counts()
                 self.report(f"coarse result {self.best} at cycle {cycle}, aligning to q {self.align_target}")
             else:
@@ -336,33 +360,32 @@ class LoopReference:
         self.scan_expected = False
         self.peak_power_status = power
         self.peak_position_status = position
-        if power >= self.config["tthr"]:
-            self.pending = TRACKING
-            self.origin = position - 256
+        if power >= fine_threshold(self.config["tthr"]):
+            self.entry = tracking_entry(position, self.pn)
+            self.origin = self.entry[1]
             self.missed = 0
-            self.first_pending = False
+            self.first_pending = True
             self.theta_previous = None
-            self.schedule_tracking(self.nref, 3, 0)
-            self.report(f"fine peak {position} power {power}, tracking with origin {self.origin}")
+            self.report(f"fine peak {position} power {power}, entry index {self.entry[0]} origin {self.entry[1]}")
         else:
             self.pending = COARSE
             self.report(f"fine peak {position} power {power} below threshold")
 
-    def peak(self, cycle, rel, power, prev, nxt, edge, ai, aq):
+    def peak(self, cycle, rel, power, raw, prev, nxt, edge, ai, aq):
         if not (self.results_open() and self.peak_expected):
             return
         self.peak_expected = False
         c = self.config
-        delta = 0 if edge else refine(prev, power, nxt)
+
+        # Refine from this frame's powers, watch the lock on the average
+        delta = 0 if edge else refine(prev, raw, nxt)
         error, clamped = timing_error(rel + self.origin, delta, self.muref)
         theta = cordic(signed(ai, 20), signed(aq, 20))
         up = rel + self.origin
-        refined = 256 * rel + delta
-        origin_next = self.origin + (1 if refined >= 257 * 256 else -1 if refined <= 255 * 256 else 0)
+        origin_next = self.origin + origin_step(rel, delta)
         delta_origin = origin_next - self.origin
-        below = power < c["tthr"]
-        self.missed = min(15, self.missed + 1) if below else 0
-        lost = below and c["loss"] != 0 and self.missed >= c["loss"]
+        self.missed = count_missed(self.missed, power, c["tthr"])
+        lost = power < c["tthr"] and c["loss"] != 0 and self.missed >= c["loss"]
 
         # Timing filter
         self.tint, self.step_next = timing_filter(self.tint, clamped, c["tkp"], c["tki"])

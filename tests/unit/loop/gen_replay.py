@@ -51,9 +51,14 @@ def cases():
     result = {}
 
     # Acquire PN420 from the coarse sweep after reset, first header near sample 3000
-    stim = make_stimulus([Segment(0, 48, lead=1500)], seed=11, tau=0.4, carrier_hz=900.0, snr_db=25.0)
+    stim = make_stimulus([Segment(0, 62, lead=1500)], seed=11, tau=0.4, carrier_hz=900.0, snr_db=25.0)
     config = Config(track_threshold=0x0010_0000)
     result["acquire"] = (stim, [(0, config)])
+
+    # Acquire the same stream with every strobe at mu 0x4000, so the alignment passes over the
+    # strobe at its target sample and the fine peak lies below position 256
+    config = Config(restart=1, acc_init=0x6000, track_threshold=0x0010_0000)
+    result["late"] = (stim, [(0, config)])
 
     # Fine search from a loaded start at +100 ppm, header 0.3 sample off the grid, then tracking
     stim = make_stimulus([Segment(0, 40, lead=600)], seed=12, tau=0.3, ppm=100.0, carrier_hz=-700.0)
@@ -102,8 +107,9 @@ def write_case(folder, name, stim, applies, lanes):
         if frame.fine_peak is not None:
             replay.append(f"C {frame.window_end} {frame.fine_peak} {frame.fine_power}")
         if frame.peak_relative is not None:
-            replay.append(f"P {frame.window_end} {frame.peak_relative} {frame.peak_power} {frame.peak_previous} "
-                          f"{frame.peak_next} {int(frame.peak_edge)} {frame.header_a_i} {frame.header_a_q}")
+            replay.append(f"P {frame.window_end} {frame.peak_relative} {frame.peak_power} {frame.peak_raw} "
+                          f"{frame.peak_previous} {frame.peak_next} {int(frame.peak_edge)} {frame.header_a_i} "
+                          f"{frame.header_a_q}")
 
     # Frames as the model sees them
     expect = []

@@ -16,7 +16,7 @@ def line(sample, kind, *values):
     return " ".join(str(field) for field in fields)
 
 
-def apply(sample, offset, pn, start, restart, freq=0, step=0x8000, acc=0, symbol=0, timing=(0x20, 0x08),
+def apply(sample, offset, pn, start, restart, freq=0, step=0x8000, acc=0, symbol=0, timing=(0x20, 0x02),
           carrier=(0x10, 0x20), coarse=LOCK, track=LOCK, loss=4):
     if freq >= 1 << 31:
         freq -= 1 << 32
@@ -34,8 +34,8 @@ def aligned_symbol(pn, first_strobe, header_strobe):
     return (-strobes) % FRAME[pn]
 
 
-def locked(pn, restart_at, header, start_state, frames, ppm=0.0, carrier=0, step=0x8000, pacing=None):
-    """A lock loaded at a sample with the header start at a sample after it."""
+def locked(pn, restart_at, header, start_state, frames, ppm=0.0, carrier=0, step=0x8000, pacing=None, shift=0):
+    """A lock loaded at a sample with the header start at a sample after it, or shift symbols off it."""
     lines = []
     if pacing:
         lines.append(line(0, PACING, *pacing))
@@ -44,6 +44,7 @@ def locked(pn, restart_at, header, start_state, frames, ppm=0.0, carrier=0, step
     # With acc_init 0x4000 the strobes fall on odd samples after the restart, each at mu one half,
     # so the header start x is interpolated at the strobe of sample x + 2.
     symbol = aligned_symbol(pn, 1, int(header) + 2 if int(header) % 2 == 1 else int(header) + 3)
+    symbol = (symbol + shift) % FRAME[pn]
     lines.append(apply(restart_at, 3, pn, start_state, 1, step=step, acc=0x4000, symbol=symbol))
     total = restart_at + int(header) + frames * 2 * FRAME[pn] + 400
     return lines, total
@@ -53,8 +54,9 @@ def scenarios():
     cases = {}
 
     # Acquire PN420 from the coarse sweep after reset
+    # The length covers the sweep and the fine search at 24 lanes, then eight tracked frames.
     lines = [channel(0, 0, 3000.3, 0.0, 60000), apply(0, 2, 0, COARSE, 0)]
-    cases["acquire"] = (lines, 27 * 8400 + 9000 + 17 * 8400 + 8 * 8400)
+    cases["acquire"] = (lines, 35 * 8400 + 9000 + 25 * 8400 + 8 * 8400)
 
     # Track PN420 at +100 ppm with a carrier offset, samples with random gaps
     lines, total = locked(0, 0, 1001.3, TRACKING, 40, ppm=100.0, carrier=90000, pacing=(6, 3))
@@ -66,8 +68,24 @@ def scenarios():
     cases["lose"] = (lines, total)
 
     # Fine search from a loaded start in PN595, then tracking
-    lines, total = locked(1, 0, 1400.6, FINE, 24, ppm=30.0, carrier=20000)
+    lines, total = locked(1, 0, 1400.6, FINE, 30, ppm=30.0, carrier=20000)
     cases["fine"] = (lines, total)
+
+    # Fine search with the loaded frame start 90 symbols early and 100 late, so that
+    # tracking starts with the frame counter moved back and forward
+    lines, total = locked(0, 0, 1201.0, FINE, 30, ppm=-20.0, carrier=10000, shift=90)
+    cases["ahead"] = (lines, total)
+    lines, total = locked(0, 0, 1201.0, FINE, 30, ppm=20.0, carrier=-10000, shift=-100)
+    cases["behind"] = (lines, total)
+
+    # Cancel a waiting restart with an apply without one, then replace a waiting restart
+    # into the fine search with one into tracking
+    lines, _ = locked(0, 0, 1001.0, TRACKING, 8)
+    lines.append(apply(2 * 8400 + 3000, 0, 0, COARSE, 1))
+    lines.append(apply(2 * 8400 + 4000, 0, 0, COARSE, 0, timing=(0x18, 0x06)))
+    lines.append(apply(4 * 8400 + 3000, 0, 0, FINE, 1, acc=0x1234, symbol=100))
+    lines.append(apply(4 * 8400 + 3500, 0, 0, TRACKING, 1, acc=0x4000, symbol=2000, step=0x8001))
+    cases["replace"] = (lines, 8 * 8400)
 
     # Change the mode in tracking, mid-body and mid-header, and restart in the sweep
     lines, _ = locked(2, 0, 1001.0, TRACKING, 4)

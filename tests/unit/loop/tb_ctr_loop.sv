@@ -38,7 +38,7 @@ module tb_ctr_loop;
   logic [15:0] cfg_acc_init = '0;
   logic [12:0] cfg_symbol_init = '0;
   logic [7:0]  cfg_timing_kp = 8'h20;
-  logic [7:0]  cfg_timing_ki = 8'h08;
+  logic [7:0]  cfg_timing_ki = 8'h02;
   logic [7:0]  cfg_carrier_kp = 8'h10;
   logic [7:0]  cfg_carrier_ki = 8'h20;
   logic [31:0] cfg_coarse_threshold = 32'h0040_0000;
@@ -75,6 +75,7 @@ module tb_ctr_loop;
   logic        peak_valid = 1'b0;
   logic [9:0]  peak_rel = '0;
   logic [31:0] peak_power = '0;
+  logic [31:0] peak_raw = '0;
   logic [31:0] peak_prev = '0;
   logic [31:0] peak_next = '0;
   logic        peak_edge = 1'b0;
@@ -157,6 +158,7 @@ module tb_ctr_loop;
     .peak_valid           (peak_valid),
     .peak_rel             (peak_rel),
     .peak_power           (peak_power),
+    .peak_raw             (peak_raw),
     .peak_prev            (peak_prev),
     .peak_next            (peak_next),
     .peak_edge            (peak_edge),
@@ -247,7 +249,7 @@ module tb_ctr_loop;
   longint scans [MAX_REPLAY][2];
   int     peak_count = 0;
   int     peak_next_index = 0;
-  longint peaks [MAX_REPLAY][7];
+  longint peaks [MAX_REPLAY][8];
 
   // Frame geometry of a header mode
   function automatic int header_of(input int pn);
@@ -315,6 +317,7 @@ module tb_ctr_loop;
     longint best;
     longint old_average;
     longint averages [];
+    longint powers [];
     int     ai;
     int     aq;
     int     best_lane;
@@ -329,12 +332,14 @@ module tb_ctr_loop;
       return;
     end
     averages = new[LANES];
+    powers = new[LANES];
     best = -1;
     best_lane = 0;
     best_ai = 0;
     best_aq = 0;
     for (int k = 0; k < LANES; k++) begin
       lane_result(window_first[w] + k, window_pn[w], power, ai, aq);
+      powers[k] = power;
       position = int'(16'(window_count_at[w] + k - int'(frame_ref) + 258));
       if (position >= 32768) begin
         position = position - 65536;
@@ -385,17 +390,19 @@ module tb_ctr_loop;
       if (position >= 32768) begin
         position = position - 65536;
       end
+      // Choose the peak by average and give this frame's powers around it
       peak_valid <= 1'b1;
       peak_rel <= 10'(position - window_origin[w]);
       peak_power <= 32'(averages[best_lane]);
-      peak_prev <= (best_lane > 0) ? 32'(averages[best_lane - 1]) : 32'd0;
-      peak_next <= (best_lane < LANES - 1) ? 32'(averages[best_lane + 1]) : 32'd0;
+      peak_raw <= 32'(powers[best_lane]);
+      peak_prev <= (best_lane > 0) ? 32'(powers[best_lane - 1]) : 32'd0;
+      peak_next <= (best_lane < LANES - 1) ? 32'(powers[best_lane + 1]) : 32'd0;
       peak_edge <= (best_lane == 0) || (best_lane == LANES - 1);
       peak_ai <= 20'(best_ai);
       peak_aq <= 20'(best_aq);
-      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, (position - window_origin[w]) & 1023,
-              averages[best_lane], (best_lane > 0) ? averages[best_lane - 1] : 0,
-              (best_lane < LANES - 1) ? averages[best_lane + 1] : 0,
+      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, (position - window_origin[w]) & 1023,
+              averages[best_lane], powers[best_lane], (best_lane > 0) ? powers[best_lane - 1] : 0,
+              (best_lane < LANES - 1) ? powers[best_lane + 1] : 0,
               (best_lane == 0) || (best_lane == LANES - 1), best_ai, best_aq);
     end
   endtask
@@ -414,14 +421,16 @@ module tb_ctr_loop;
       peak_valid <= 1'b1;
       peak_rel <= 10'(peaks[peak_next_index][0]);
       peak_power <= 32'(peaks[peak_next_index][1]);
-      peak_prev <= 32'(peaks[peak_next_index][2]);
-      peak_next <= 32'(peaks[peak_next_index][3]);
-      peak_edge <= 1'(peaks[peak_next_index][4]);
-      peak_ai <= 20'(peaks[peak_next_index][5]);
-      peak_aq <= 20'(peaks[peak_next_index][6]);
-      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, peaks[peak_next_index][0],
+      peak_raw <= 32'(peaks[peak_next_index][2]);
+      peak_prev <= 32'(peaks[peak_next_index][3]);
+      peak_next <= 32'(peaks[peak_next_index][4]);
+      peak_edge <= 1'(peaks[peak_next_index][5]);
+      peak_ai <= 20'(peaks[peak_next_index][6]);
+      peak_aq <= 20'(peaks[peak_next_index][7]);
+      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, peaks[peak_next_index][0],
               peaks[peak_next_index][1], peaks[peak_next_index][2], peaks[peak_next_index][3],
-              peaks[peak_next_index][4], peaks[peak_next_index][5], peaks[peak_next_index][6]);
+              peaks[peak_next_index][4], peaks[peak_next_index][5], peaks[peak_next_index][6],
+              peaks[peak_next_index][7]);
       peak_next_index++;
     end else if (kind == RESULT_GIVEN) begin
       gen_valid <= 1'b1;
@@ -562,7 +571,7 @@ module tb_ctr_loop;
         scan_count++;
       end else if (kind == "P") begin
         void'($fscanf(file, "%d", word));
-        for (int f = 0; f < 7; f++) begin
+        for (int f = 0; f < 8; f++) begin
           void'($fscanf(file, "%d", word));
           peaks[peak_count][f] = word;
         end
