@@ -112,3 +112,14 @@ long-cases:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Scan shift through every chain of the stitched netlist
+# It reads what the flow has written and builds nothing.
+SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+.PHONY: scan-check xcheck
+scan-check:
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --stitch-log $(BUILD_DIR)/place.log --work build/scan_check
+
+# Four-state simulation of the bench cases from reset
+xcheck:
+	python3 scripts/xcheck.py --work build/xcheck
