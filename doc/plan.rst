@@ -356,8 +356,8 @@ restart the core starts in ``start_state``: the coarse sweep; the fine search,
 with the first strobe taking symbol index ``symbol_init``; or tracking, with
 the same alignment and o = 0. An apply without a restart changes only the
 gains, thresholds and ``loss_limit``, at once. A deferred restart also changes
-those at once, and the rest at the frame start; a second apply while one waits
-replaces it. A restart outside tracking takes effect before the next sample.
+those at once, and the rest at the frame start. A second apply while one waits
+replaces it when it restarts too, and cancels it when it does not. A restart outside tracking takes effect before the next sample.
 
 Rates and latency
 -----------------

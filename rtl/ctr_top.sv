@@ -1,6 +1,6 @@
 // Badlands-CTR top level
 module ctr_top #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
