@@ -139,6 +139,29 @@ by row band, so that it starts and ends near the south edge. No chain ends on a
 synchronizer's first stage. The scan enable gets its own buffer tree in the
 placement repair.
 
+Clock trees
+-----------
+
+Each domain's tree starts at its test clock mux. The tree builder clusters at
+most eight registers under a buffer, because the kit's Liberty limits fanout
+to 8 on clock nets too, and bounds the skew to 200 ps. In shift mode
+scan_clk drives both trees, so their insertion delays must match, or every
+path between the domains and every scan port sees the difference as skew.
+The ring tree, with about 700 registers against the core tree's 5,700, is
+the shorter one: after the tree is built, the clock script measures both
+trees' mean insertion in shift mode at the slow corner and adds buffers at
+the ring tree's root until they agree within 60 ps. The ring domain's 50 ns
+period pays nothing for them. From the tree on, the flow times both modes at
+the slow and fast corners, so hold is repaired in shift mode as well.
+
+Ports
+-----
+
+Every port that switches in some mode is buffered after the first global
+placement, the scan inputs by hand because case analysis holds them in the
+flow's functional constraints. The clock inputs meet only their test clock
+muxes.
+
 Sizes by lane count
 -------------------
 
@@ -157,8 +180,9 @@ Lanes  Cells um2     Core um               Die um                Aspect  Band um
 =====  ============  ====================  ====================  ======  ==========
 
 After placement repair the utilization reads 53.0% at 24 and 32 lanes and
-53.2% at 48 lanes. The clock tree and routing add about 1.5 points more
-(54.6% at 32 lanes after routing).
+53.2% at 48 lanes. Port buffers, the clock tree, hold repair in both modes
+and routing bring it to 54.9% at 32 lanes (run record "Sign-off timing of the
+routed design").
 
 Checks
 ------

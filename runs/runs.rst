@@ -5,18 +5,21 @@ Each row is one run of the flow that decided something, named by the title of
 its record in this folder. Timing is the flow's own at the slow corner with 5%
 derates and 250 ps of setup uncertainty; hold is at the fast corner once the
 tree is built, and against ideal clocks before it. A dash means that the
-stage was not reached or the figure does not apply.
+stage was not reached or the figure does not apply. The row marked signoff
+gives the sign-off command's own slack, over both modes and three corners.
 
-==========================================  =======  ======  ======  ======  ======  ========  ===  =========
-Record                                      RTL      Stage   WNS ns  TNS ns  Hold    Overflow  DRC  Cell area
-                                                                             ns                     um2
-==========================================  =======  ======  ======  ======  ======  ========  ===  =========
-Power grid: rails, straps and via stacks    004c107  grid    --      --      --      --        --   --
-SRAM read-data load limit                   004c107  place   --      --      --      --        --   707,516
-First placement at 32 lanes                 004c107  place   0.860   0.00    -0.478  --        --   707,516
-First placement at 32 lanes                 004c107  finish  0.719   0.00    0.077   none      0    747,961
-Floorplan at 24, 32 and 48 lanes (24)       004c107  place   0.583   0.00    -0.615  --        --   643,297
-Floorplan at 24, 32 and 48 lanes (48)       004c107  place   0.742   0.00    -0.483  --        --   835,727
-Flow gates on bad inputs                    004c107  place   --      --      --      --        --   --
-Early sign-off of the placed design         004c107  place   --      --      --      --        --   --
-==========================================  =======  ======  ======  ======  ======  ========  ===  =========
+==========================================  =======  =======  ======  ======  ======  ========  ===  =========
+Record                                      RTL      Stage    WNS ns  TNS ns  Hold    Overflow  DRC  Cell area
+                                                                              ns                     um2
+==========================================  =======  =======  ======  ======  ======  ========  ===  =========
+Power grid: rails, straps and via stacks    004c107  grid     --      --      --      --        --   --
+SRAM read-data load limit                   004c107  place    --      --      --      --        --   707,516
+First placement at 32 lanes                 004c107  place    0.860   0.00    -0.478  --        --   707,516
+First placement at 32 lanes                 004c107  finish   0.719   0.00    0.077   0         0    747,961
+Floorplan at 24, 32 and 48 lanes (24)       004c107  place    0.583   0.00    -0.615  --        --   643,297
+Floorplan at 24, 32 and 48 lanes (48)       004c107  place    0.742   0.00    -0.483  --        --   835,727
+Flow gates on bad inputs                    004c107  place    --      --      --      --        --   --
+Early sign-off of the placed design         004c107  place    --      --      --      --        --   --
+Sign-off timing of the routed design        004c107  finish   0.671   0.00    0.059   0         0    757,840
+Sign-off timing of the routed design        004c107  signoff  0.641   0.00    0.068   --        --   757,840
+==========================================  =======  =======  ======  ======  ======  ========  ===  =========
