@@ -2,9 +2,10 @@
 
 BLOCK ?= ctr
 TOP := ctr_top
-LANES ?= 32
-PARAMETERS := LANES $(LANES)
-PARAMETER_FLAGS := LANES=$(LANES)
+# Override the RTL's lane count with LANES=N; without it the RTL's own holds
+LANES ?=
+PARAMETERS := $(if $(LANES),LANES $(LANES))
+PARAMETER_FLAGS := $(if $(LANES),LANES=$(LANES))
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/ctr_func.sdc
