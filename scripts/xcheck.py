@@ -48,7 +48,7 @@ def write_file_list(path, design, rtl_folder):
 
 
 def run_case(name, top, files, work, timeout):
-    log = os.path.join(work, f"{name}.log")
+    log = os.path.join(work, f"{os.path.basename(name)}.log")
     started = time.time()
     say(f"case {name}")
     lines = []
@@ -89,6 +89,8 @@ def run_case(name, top, files, work, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Run bench cases in four states and check the control outputs")
     parser.add_argument("--cases", nargs="+", help="bench cases to run (default: every case of the bench)")
+    parser.add_argument("--long-cases", help="folder of long cases; runs its acquisitions instead of the bench cases")
+    parser.add_argument("--lanes", type=int, help="lane count, where the cases were made at another count")
     parser.add_argument("--rtl", help="folder that replaces rtl/, for a changed copy of the RTL")
     parser.add_argument("--work", default="build/xcheck", help="work folder")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each case")
@@ -104,8 +106,31 @@ def main():
     design = read_design()
     cases = arguments.cases or [word.split("=", 1)[1] for word in design["bench"]["plusargs"]
                                 if word.startswith("+case=")]
+
+    # Take the acquisitions from the long cases
+    # The bench reads a case from tests/cases/NAME, so a case elsewhere is
+    # named by its path from there.
+    if arguments.long_cases:
+        folder = os.path.abspath(arguments.long_cases)
+        names = sorted(name for name in os.listdir(folder) if name.startswith("long_acquire")) \
+            if os.path.isdir(folder) else []
+        if not names:
+            print(f"XCHECK FAIL: no long_acquire cases in {folder} (make long-cases writes them)", flush=True)
+            return 1
+        cases = [os.path.relpath(os.path.join(folder, name), os.path.join(ROOT, "tests", "cases"))
+                 for name in names]
+
     files = os.path.join(work, "files.f")
     top = write_file_list(files, design, rtl)
+    if arguments.lanes:
+        override = os.path.join(work, "lanes.sv")
+        with open(override, "w") as handle:
+            handle.write(f"// Lane count of the design under the bench\nmodule xcheck_lanes;\n"
+                         f"  defparam {top}.dut.LANES = {arguments.lanes};\nendmodule\n")
+        with open(files, "a") as handle:
+            handle.write(override + "\n")
+        top += ",xcheck_lanes"
+        say(f"design at {arguments.lanes} lanes")
     say(f"RTL from {rtl or os.path.join(ROOT, 'rtl')}, file list {files}")
 
     failures = []
