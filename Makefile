@@ -124,3 +124,16 @@ scan-check:
 # Four-state simulation of the bench cases from reset
 xcheck:
 	python3 scripts/xcheck.py --work build/xcheck
+
+# Continuous integration
+# The model's self-checks, the bench and its mutants through the sign-off
+# command, the flow through placement with its gates and the equivalence
+# check, and the early sign-off run on the placed layout.
+.PHONY: ci model-test bench-ci
+model-test:
+	python3 -m pytest -q model
+
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+
+ci: model-test bench-ci ci-place early
