@@ -420,6 +420,7 @@ def main():
 
     # Hold the traced chains to the stitching report
     if arguments.stitch_log:
+        failures_before = len(failures)
         stitched = read_stitch_log(arguments.stitch_log)
         if sorted(stitched) != list(range(CHAINS)):
             fail(f"stitch log {arguments.stitch_log} reports chains {sorted(stitched)}, not 0 to {CHAINS - 1}")
@@ -433,6 +434,8 @@ def main():
             elif flops and (plain(flops[0]) != report["first"] or plain(flops[-1]) != report["last"]):
                 fail(f"chain {chain['index']}: runs {plain(flops[0])} to {plain(flops[-1])}, "
                      f"stitched {report['first']} to {report['last']}")
+        if len(failures) > failures_before:
+            say("the netlist and the stitching report may come from different placements")
         say(f"traced chains compared with {arguments.stitch_log}")
 
     # Expect each chain at its stitched length, or at its traced one
