@@ -434,7 +434,7 @@ def main():
             elif flops and (plain(flops[0]) != report["first"] or plain(flops[-1]) != report["last"]):
                 fail(f"chain {chain['index']}: runs {plain(flops[0])} to {plain(flops[-1])}, "
                      f"stitched {report['first']} to {report['last']}")
-        if len(failures) > failures_before:
+        if len(failures) - failures_before >= CHAINS:
             say("the netlist and the stitching report may come from different placements")
         say(f"traced chains compared with {arguments.stitch_log}")
 
