@@ -275,3 +275,99 @@ R7   ``mode_change``.
 R8   Not a bench item. Floorplan runs at 24, 32 and 48 lanes cover it.
 R9   Not a bench item. Sign-off timing checks port skew.
 ===  ==============================================================================
+
+Scan shift and four-state checks
+--------------------------------
+
+Two short scripts of the project's own cover what the sign-off command does
+not: a scan shift through every chain of the stitched netlist, and a
+four-state simulation of the RTL in which no control output may be unknown
+after reset. Both run in the simulator (``tools/simulate.sh``) and end with
+one verdict line, and each exits with 1 on a failure or on anything that
+kept it from running.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-check`` tests the routed netlist ``build/ctr/final.v`` against
+the stitching report in ``build/ctr/place.log``. Give ``SCAN_NETLIST`` to
+test another netlist of the same placement, such as ``build/ctr/place.v``.
+It builds nothing, so run the flow first. The script
+``scripts/scan_shift.py`` copies the netlist into ``build/scan_check/`` and
+works on the copy, so a flow run that rewrites the netlist meanwhile does not
+disturb it.
+
+The script first traces each chain backwards from ``scan_out[i]`` through
+buffers, delay cells and inverters to the flops' ``Q`` and ``SCD`` pins, until
+it reaches a scan input. It fails when a chain ends anywhere but
+``scan_in[i]``, when a flop sits on two chains or on none, and when a chain's
+length or first and last flop differ from the ``scan:`` lines of the
+stitching report.
+
+It then simulates the netlist with ``test_mode`` and ``scan_en`` at 1, both
+resets released, ``clk`` and ``ring_clk`` stopped, and ``scan_clk`` at
+40 ns. Every chain gets its own stream of three segments, each as long as the
+longest chain plus 32 cycles: a walking one (the one at cycle 16 + 37i for
+chain i), alternating bits, and random bits. Every pattern therefore passes
+through the longest chain at least twice. ``scan_out`` is read a quarter
+period after each rising edge. A chain passes when, from its length on, its
+output equals its own input stream delayed by exactly its stitched length in
+every cycle, with no unknown bit. Otherwise the script names the first wrong
+cycle and what the output shows instead: another chain's input, the right
+input after another length, a constant or an unknown value.
+
+The cell models are written by Yosys from the flow platform's slow-corner
+Liberty. They have no delays, and every flop updates with a non-blocking
+assignment, so the clock tree's buffers do not race the data. Liberty leaves
+out the clock gate's function, so ``sg13g2_slgcp_1`` takes the model in
+``tb/cells/``. The SRAMs take the kit's functional models.
+
+The check does not cover the shift's timing (hold in shift mode belongs to
+the sign-off timing check), capture mode, or fault coverage. Its first runs
+and its runs on broken netlists are in the run record "Scan shift through
+the eight chains".
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make xcheck`` runs every case of the top-level testbench in the simulator
+in four states, where registers and the kit's SRAM models start unknown. The
+script ``scripts/xcheck.py`` adds one file to the bench, the monitor
+``tests/xcheck/ctr_xcheck.sv``, which is bound into ``ctr_top`` and leaves the
+bench unchanged. Its checks are the following.
+
+================================  =============================================================
+Check                             When
+================================  =============================================================
+Every word of the five SRAM       At 0.5 ns. A model that starts known would make the run
+models is unknown                 prove nothing, so the case fails
+``sym_valid``,                    On every change, from the first rising edge of ``rst_n``
+``sym_frame_start``,              after it was low
+``sym_header``, ``sym_pn`` known
+``sym_i``, ``sym_q`` known        At every falling ``clk`` edge with ``sym_valid`` high
+``ring_out_valid`` known          On every change, from the first rising edge of
+                                  ``ring_rst_n`` after it was low
+``ring_out_data`` known (op,      At every falling ``ring_clk`` edge with ``ring_out_valid``
+hop, addr, data)                  high
+================================  =============================================================
+
+The checks stay armed through every later reset. Note that the bench's own
+checks for unknown outputs start at its second reset, so an output that is
+unknown only between the first and second reset is seen by the monitor
+alone. A case passes when the simulator exits with 0, the bench prints
+``BENCH PASS``, the monitor prints ``XCHECK PASS``, both domains were armed
+and the SRAMs were counted at the start.
+
+The bench's cases start from loaded locks. To run the acquisitions from
+reset through the coarse sweep and the fine search into tracking, write the
+long cases and give their folder::
+
+    make long-cases
+    python3 scripts/xcheck.py --long-cases build/cases --work build/xcheck_long
+
+``--lanes N`` sets the design's lane count where the cases were made at
+another count, and ``--rtl DIR`` runs a changed copy of the RTL.
+
+The check covers the RTL only. The netlist is not run in four states, and
+internal registers are judged only through the outputs they reach. Its first
+runs are in the run record "Four-state simulation from reset".
