@@ -319,7 +319,7 @@ def stimulus_streams(segment, seed):
     streams = []
     for index in range(CHAINS):
         walking = [0] * segment
-        walking[16 + 37 * index] = 1
+        walking[(16 + 37 * index) % segment] = 1
         alternating = [(cycle + index) % 2 for cycle in range(segment)]
         scrambled = [generator.getrandbits(1) for _ in range(segment)]
         streams.append(walking + alternating + scrambled)
