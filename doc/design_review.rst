@@ -26,7 +26,8 @@ testbench (doc/verification.rst), "model" a test of the reference model
        frame reference latched at the strobe of each frame's first header
        symbol.
      - Model: 60 PN420 frames at 0 and +/-100 ppm from 0.3 sample off.
-       Bench: ``ppm``.
+       Bench: ``ppm`` (six frames from a loaded lock). Long run:
+       ``long_ppm`` (60 frames at +100 ppm, RTL against the model).
    * - R2
      - In PN420 and PN945 the strobe that completes a word also triggers a
        read, so a read and a write met in one cycle; strobes can come 6
@@ -42,8 +43,10 @@ testbench (doc/verification.rst), "model" a test of the reference model
      - High
      - Two-stage acquisition: a coarse sweep over all 2F positions with every
        lane restarting back to back, then a fine search over 512 positions.
-     - Model: first header near samples 0, 3,000, 8,300 (PN420) and 9,400
-       (PN945). Bench: ``acquire``, ``power_full``.
+     - Model and long runs ``long_acquire_0``, ``long_acquire_3000``,
+       ``long_acquire_8300`` and ``long_acquire_pn945`` (RTL against the
+       model, from the coarse sweep into tracking). Bench: ``power_full``
+       (every lane on every sample), ``fine``.
    * - R4
      - A toggle apply reset with the ring reloaded cleared shadows, and a
        status read during a core reset had no defined answer.
@@ -59,8 +62,10 @@ testbench (doc/verification.rst), "model" a test of the reference model
      - The power SRAM is cleared after a core reset and on entry to the fine
        search; only frames written since the last reset or acquisition start
        are sent; A_MEN is held low in test mode.
-     - Four-state simulation with X-initialised SRAMs (not yet run); bench:
-       ``reset_core``.
+     - Four-state simulation (``make xcheck``) with X-initialised SRAMs on
+       every bench case and the four long acquisitions; bench:
+       ``reset_core``. The core reset in tracking followed by a header moved
+       by 100 positions is not yet run.
    * - R6
      - A peak near position 5 wrapped its lanes onto words 501 to 511, and the
        last fine window overran position 511 at every lane count but 32.
