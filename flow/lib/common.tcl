@@ -68,6 +68,37 @@ proc load_stage {name {corner_names {slow}} {modes {func}}} {
     set_dont_use $dont_use
 }
 
+# Buffer each input that meets logic directly
+# Sign-off wants a buffer between every port that switches in some mode and
+# its logic. buffer_ports leaves out inputs held by case analysis (the scan
+# inputs, held low in functional mode), and timing repair can move loads of
+# the asynchronous resets in front of their buffers, so every stage that
+# repairs calls this after. The clocks meet only their test clock muxes, and
+# the test controls switch in no mode.
+proc buffer_direct_inputs {} {
+    global scan_enable
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+            continue
+        }
+        if {[$bterm getName] in [list clk ring_clk test_mode $scan_enable]} {
+            continue
+        }
+        set direct 0
+        foreach iterm [$net getITerms] {
+            if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set direct 1
+            }
+        }
+        if {$direct} {
+            insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+                -buffer_name port_buffer -net_name port_buffer
+            puts "ports: buffered [$bterm getName]"
+        }
+    }
+}
+
 proc save_stage {name {def 0}} {
     global build
     write_db $build/$name.odb.tmp

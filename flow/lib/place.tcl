@@ -12,16 +12,8 @@ global_placement -timing_driven -density $place_density
 source flow/lib/scan_stitch.tcl
 
 # Buffer the ports
-# Every port that switches in some mode gets a buffer before its logic.
-# buffer_ports leaves out inputs held by case analysis, so the scan inputs,
-# held low in functional mode, get theirs one by one.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match "$scan_in\\\[*" [$bterm getName]]} {
-        insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_2 \
-            -buffer_name scan_in_buffer -net_name scan_in_buffer
-    }
-}
+buffer_direct_inputs
 
 # Buffer the scan enable
 # Case analysis holds scan_en, so the repair below would leave its net

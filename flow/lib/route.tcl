@@ -15,6 +15,7 @@ global_route -verbose -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+buffer_direct_inputs
 detailed_placement -max_displacement $max_displacement
 global_route -start_incremental
 global_route -end_incremental
