@@ -179,10 +179,14 @@ Lanes  Cells um2     Core um               Die um                Aspect  Band um
 48     801,838       2,387.52 x 1,194.48   2,407.68 x 1,217.16   2.00    772
 =====  ============  ====================  ====================  ======  ==========
 
+The RTL at commit e108e72, which sets 24 lanes, measured 622,209 um2 and
+gave a core of 2,238.24 x 1,122.66 um and a die of 2,258.40 x 1,145.34 um
+(run record "Flow at the RTL's own 24 lanes").
+
 After placement repair the utilization reads 53.0% at 24 and 32 lanes and
 53.2% at 48 lanes. Port buffers, the clock tree, hold repair in both modes
 and routing bring it to 54.9% at 32 lanes (run record "Sign-off timing of the
-routed design").
+routed design") and to 55.0% at the RTL's own 24 lanes.
 
 Checks
 ------

@@ -35,5 +35,12 @@ limit"), the same run passes its checks (SIGNOFF PARTIAL)::
     PASS  exceptions   3 of 3 items passed
     PASS  sdc          22 of 22 items passed
 
-That entry belongs in the sign-off configuration, which is not part of the
-layout scripts; until it is there, the early run fails as above.
+The sign-off configuration has since taken both additions. With it, the
+early run on the placed design of the RTL at commit e108e72 (the RTL's own
+24 lanes) passed its checks as they stand::
+
+    PASS  lock         2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          22 of 22 items passed
+    SIGNOFF PARTIAL ctr (not signed off): 4 passed; not applicable: placement

@@ -22,4 +22,7 @@ Flow gates on bad inputs                    004c107  place    --      --      --
 Early sign-off of the placed design         004c107  place    --      --      --      --        --   --
 Sign-off timing of the routed design        004c107  finish   0.671   0.00    0.059   0         0    757,840
 Sign-off timing of the routed design        004c107  signoff  0.641   0.00    0.068   --        --   757,840
+Flow at the RTL's own 24 lanes              e108e72  place    0.584   0.00    -0.548  --        --   653,351
+Flow at the RTL's own 24 lanes              e108e72  finish   0.783   0.00    0.047   0         0    700,963
+Flow at the RTL's own 24 lanes              e108e72  signoff  0.782   0.00    0.030   --        --   700,963
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
