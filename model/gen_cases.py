@@ -31,6 +31,72 @@ class Case:
     events: list
     result: cm.Result = None
     facts: dict = field(default_factory=dict)
+    checks: list = field(default_factory=list)
+    status: list = None
+
+
+# Status registers as loop control reports them
+
+STATUS_CHECK = 0x100
+
+
+class StatusModel(cm.Model):
+    """The reference model, with the status fields kept as the core holds them.
+
+    A check event (kind STATUS_CHECK, never written to events.hex) records the
+    fields before its sample, after that sample's own events.
+    """
+
+    def run(self, samples_i, samples_q, events=()):
+        self.snapshots = []
+        return super().run(samples_i, samples_q, events)
+
+    def _core_reset(self):
+        super()._core_reset()
+        self.reported = dict(peak_power=0, peak_position=0, timing_error=0, header_phase=0, coarse_position=0,
+                             sweeps=0)
+
+    def _event(self, sample, kind, argument):
+        if kind != STATUS_CHECK:
+            super()._event(sample, kind, argument)
+            return
+
+        # Take the origin and miss count that the fine peak loads before tracking starts
+        entry = self.entry_index is not None
+        self.snapshots.append(dict(self.reported, sample=sample, era=self.era, state=self.state,
+                                   configured=self.configured, missed=0 if entry else self.missed,
+                                   origin=self.entry_origin if entry else self.origin, freq=self.freq,
+                                   step=self.step))
+
+    def _sweep_done(self, sweep):
+        super()._sweep_done(sweep)
+        self.reported.update(peak_power=sweep.best_power, coarse_position=sweep.best_position,
+                             sweeps=self.reported["sweeps"] + 1)
+
+    def _fine_frame(self, frame):
+        super()._fine_frame(frame)
+        if frame.fine_peak is not None:
+            self.reported.update(peak_power=frame.fine_power, peak_position=frame.fine_peak)
+
+    def _tracking_frame(self, frame):
+        super()._tracking_frame(frame)
+        self.reported.update(peak_power=frame.peak_power, peak_position=frame.peak_relative + frame.origin,
+                             timing_error=frame.timing_error_clamped, header_phase=frame.theta)
+
+
+def status_words(snapshot, frames_sent):
+    """The eight status registers 0x10 to 0x17 of one snapshot."""
+    return [
+        snapshot["state"] | int(snapshot["configured"]) << 2 | snapshot["missed"] << 8
+        | (frames_sent & cm.MASK16) << 16,
+        snapshot["peak_power"] & cm.MASK32,
+        (snapshot["peak_position"] & cm.MASK16) | (snapshot["origin"] & cm.MASK16) << 16,
+        snapshot["timing_error"] & cm.MASK32,
+        snapshot["freq"] & cm.MASK32,
+        (snapshot["step"] & cm.MASK16) | (snapshot["header_phase"] & cm.MASK16) << 16,
+        (snapshot["coarse_position"] & cm.MASK16) | (snapshot["sweeps"] & cm.MASK16) << 16,
+        0,
+    ]
 
 
 def base_config(mode, start_state, **changes):
@@ -78,8 +144,20 @@ def lock(stimulus, mode, sample, step=0x8000, offset=0.0):
 
 
 def run_model(case, log=None):
-    case.result = cm.Model(lanes=LANES, log=log).run(case.samples_i, case.samples_q, case.events)
-    return case.result
+    """Run the model, with a status check at each of the case's check samples and after the last sample."""
+    points = sorted(n for n in set(case.checks) if n < len(case.samples_i)) + [len(case.samples_i)]
+    model = StatusModel(lanes=LANES, log=log)
+    result = model.run(case.samples_i, case.samples_q, case.events + [(n, STATUS_CHECK, 0) for n in points])
+    case.result = result
+
+    # Count the frames whose first symbol has left by each check, since the last core reset
+    starts = result.symbols[result.symbols["frame_start"] == 1]
+    eras = np.array([result.frames[index].era for index in starts["frame"]], dtype=np.int64)
+    case.status = []
+    for snapshot in model.snapshots:
+        sent = int(np.count_nonzero((starts["trigger"] < snapshot["sample"]) & (eras == snapshot["era"])))
+        case.status.append((snapshot["sample"], status_words(snapshot, sent)))
+    return result
 
 
 def sent_frames(result):
@@ -214,7 +292,8 @@ def mode_change():
     first = base_config(2, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     case = Case("mode_change", "PN945 tracking, then PN420 applied mid-body and PN945 applied mid-header, "
                 "both with a restart into tracking; the frame being read finishes, no partial frame, "
-                "the PN420 frame leaves F + 32 symbols late", stimulus.i, stimulus.q, configure(0, first))
+                "the PN420 frame leaves F + 32 symbols late; the status is also read before each apply",
+                stimulus.i, stimulus.q, configure(0, first))
     headers = [int(round(h.time)) for h in stimulus.headers]
     switch_420 = headers[2] + 5000
     switch_945 = headers[5] + 400
@@ -236,6 +315,7 @@ def mode_change():
         raise RuntimeError("mode_change: one PN945 and one PN420 frame should be sent")
     end_with_frame(case, 2)
     case.facts["switches"] = (switch_420, switch_945)
+    case.checks = [switch_420 - 1, switch_945 - 1]
     return case
 
 
@@ -281,13 +361,15 @@ def reset_core():
     events += [(reset_at, cm.EV_CORE_RESET, 20), (reset_at, cm.EV_APPLY, 1)]
     case = Case("reset_core", "PN420 tracking, a core reset alone in the header of frame 2 while frame 1 "
                 "leaves, then an apply right after the reset ends with a lock loaded for a new stream, "
-                "until the header and 600 body symbols of a new frame have left",
+                "until the header and 600 body symbols of a new frame have left; the status is also read "
+                "before the reset",
                 samples_i, samples_q, events)
     run_model(case)
     frame = next(f for f in sent_frames(case.result) if f.era == 1)
     rows = case.result.symbols[case.result.symbols["frame"] == frame.index]
     trim_after(case, int(rows["trigger"][cm.HEADER[mode] + 599]))
     case.facts["reset"] = reset_at
+    case.checks = [reset_at - 1]
     return case
 
 
@@ -352,6 +434,10 @@ def acquisition_case(name, mode, header_sample, lanes=LANES):
     case.facts["sweep_frames"] = sweep_frames
     run_model(case)
     end_with_frame(case, 2)
+
+    # Read the status after each sweep and after the fine search's scan
+    case.checks = [s.done_sample + 1 for s in case.result.sweeps if s.best_power is not None]
+    case.checks += [f.window_end + 1 for f in case.result.frames if f.fine_peak is not None]
     return case
 
 
@@ -398,6 +484,11 @@ def write_case(case, directory):
              | (symbols["pn"] << 28) | ((symbols["i"] & 0x3FF) << 10) | (symbols["q"] & 0x3FF))
     with open(os.path.join(directory, "expected.hex"), "w") as out:
         out.write("".join(f"{w:014x}\n" for w in words.tolist()))
+    if not len(case.samples_i):
+        return
+    with open(os.path.join(directory, "status.hex"), "w") as out:
+        for sample, registers in case.status:
+            out.write("".join(f"{w:08x}\n" for w in [sample] + registers))
 
 
 def check_case(case):
@@ -434,10 +525,15 @@ and ``python3 model/gen_cases.py NAME ...`` to regenerate some of them. The
 generator is seeded, so a run reproduces the committed files exactly.
 
 A case folder contains ``meta.hex`` (sample, symbol and event counts),
-``samples.hex``, ``events.hex`` and ``expected.hex``, in the formats that the
-testbench reads. Unless a case says otherwise, the configuration is written
-through the ring at sample 0 and applied with a restart, with timing gains
-kp {kp} and ki {ki} and every other register at its reset value.
+``samples.hex``, ``events.hex``, ``expected.hex`` and, in every case with
+samples, ``status.hex``, in the formats that the testbench reads. The status
+file holds one block of nine words for each status check: the sample before
+which the testbench stops the input and reads the status registers, then the
+values of ``STATUS`` to ``ERRORS`` (0x10 to 0x17) that the model predicts. The
+last check follows the last sample. Unless a case says otherwise, the
+configuration is written through the ring at sample 0 and applied with a
+restart, with timing gains kp {kp} and ki {ki} and every other register at its
+reset value.
 
 """
 
@@ -445,13 +541,14 @@ README_LONG = """
 Long cases
 ----------
 
-The long cases hold 400,000 to 775,000 samples each, so they run outside
+The long cases hold 0.5 to 1 million samples each, so they run outside
 sign-off and are not committed. ``make long-cases`` writes them to
-``build/cases/NAME/`` in the same format (about 21 MB in all), and
-``python3 model/gen_cases.py --long NAME ...`` writes some of them. Because
-the testbench reads ``tests/cases/NAME``, select one with
-``+case=../../build/cases/NAME``. Note that ``long_ppm`` expects 239,400
-symbols.
+``build/cases/NAME/`` in the same format (about 25 MB in all), and
+``python3 model/gen_cases.py --long NAME ...`` writes some of them. The
+testbench takes them with ``+case_dir=build/cases +case=NAME``, and
+``make long-tests`` runs them all. Note that ``long_ppm`` expects 239,400
+symbols. The acquisitions also check the status after each coarse sweep and
+after the fine search's scan.
 
 {table}
 """

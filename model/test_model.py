@@ -232,13 +232,7 @@ def test_front_end_matches_scalar_definition():
 
 @functools.lru_cache(maxsize=None)
 def built_case(name):
-    # Check a long case on its planning run, which the trimmed run repeats exactly
-    builders = {b.__name__: b for b in gen_cases.BUILDERS}
-    long_builders = {b.__name__: b for b in gen_cases.LONG_BUILDERS}
-    if name in long_builders:
-        case = long_builders[name]()
-        gen_cases.check_case(case)
-        return case
+    builders = {b.__name__: b for b in gen_cases.BUILDERS + gen_cases.LONG_BUILDERS}
     case, _ = gen_cases.build(builders[name])
     return case
 
@@ -282,14 +276,65 @@ def test_case_output(name, progress, tmp_path):
             assert rows["trigger"][0] == result.strobe_sample[first]
     if name == "reset_core":
         assert symbols["trigger"][0] < case.facts["reset"] < symbols["trigger"][-1]
+    if len(case.samples_i):
+        check_status(case)
 
     # Compare with the committed files
     committed = os.path.join(gen_cases.CASES_DIR, name)
     assert os.path.isdir(committed), f"tests/cases/{name} is missing: run model/gen_cases.py"
     gen_cases.write_case(case, str(tmp_path))
-    for file in ("meta.hex", "samples.hex", "events.hex", "expected.hex"):
+    files = ["meta.hex", "samples.hex", "events.hex", "expected.hex"]
+    if len(case.samples_i):
+        files.append("status.hex")
+    for file in files:
         assert filecmp.cmp(os.path.join(committed, file), tmp_path / file, shallow=False), \
             f"tests/cases/{name}/{file} is out of date: run model/gen_cases.py"
+
+
+def status_fields(words):
+    status, power, position, error, freq, step_phase, coarse, errors = words
+    return dict(state=status & 3, configured=status >> 2 & 1, live=status >> 3 & 3, missed=status >> 8 & 15,
+                frames=status >> 16, power=power, position=position & 0xFFFF, origin=position >> 16,
+                error=cm.wrap(error, 32), freq=freq, step=step_phase & 0xFFFF, phase=step_phase >> 16,
+                coarse=coarse & 0xFFFF, sweeps=coarse >> 16, errors=errors)
+
+
+def check_status(case):
+    """Hold each status check to what the case's frames and sweeps show."""
+    result = case.result
+    assert [sample for sample, _ in case.status][-1] == len(case.samples_i)
+    assert [sample for sample, _ in case.status] == sorted(set(sample for sample, _ in case.status))
+    final = status_fields(case.status[-1][1])
+    assert final["live"] == 0 and final["errors"] == 0
+    assert final["configured"] == 1
+    era = result.frames[-1].era if result.frames else 0
+    starts = result.symbols["frame"][result.symbols["frame_start"] == 1]
+    assert final["frames"] == sum(1 for index in starts if result.frames[index].era == era)
+    tracked = [f for f in result.frames if f.peak_relative is not None and f.era == era]
+    if tracked:
+        last = tracked[-1]
+        assert final["power"] == last.peak_power
+        assert final["error"] == last.timing_error_clamped
+        assert final["phase"] == last.theta
+    else:
+        assert final["power"] == 0 and final["error"] == 0 and final["phase"] == 0
+    assert final["state"] == result.frames[-1].state or not result.frames
+
+
+@pytest.mark.parametrize("name", ["reset_core", "mode_change"])
+def test_mid_run_status(name):
+    case = built_case(name)
+    checks = [status_fields(words) for _, words in case.status]
+    assert len(checks) == len(case.checks) + 1
+    for sample, words in case.status[:-1]:
+        fields = status_fields(words)
+        assert fields["state"] == cm.TRACKING and fields["configured"] == 1 and fields["live"] == 0
+    if name == "reset_core":
+        before, after = checks
+        assert before["frames"] == 1 and after["frames"] == 1
+        assert before["phase"] != after["phase"]
+    else:
+        assert [c["frames"] for c in checks] == [1, 2, 2]
 
 
 def test_committed_cases_are_the_generated_ones():
@@ -439,6 +484,15 @@ def test_r3_acquisition(name, progress):
     assert np.max(np.abs(offsets[first.index:])) < 1.0
     assert all(f.state == cm.TRACKING for f in result.frames[first.index - 1:])
     assert len(np.unique(result.symbols["frame"])) == 2
+
+    # Check the status after the sweep, after the fine search's scan and at the end
+    swept, scanned, final = (status_fields(words) for _, words in case.status)
+    assert (swept["state"], swept["sweeps"], swept["coarse"]) == (cm.COARSE, 1, sweep.best_position)
+    assert swept["power"] == sweep.best_power and swept["position"] == 0
+    assert (scanned["state"], scanned["position"], scanned["power"]) == (cm.FINE, last_fine.fine_peak,
+                                                                         last_fine.fine_power)
+    assert scanned["origin"] == origin and scanned["sweeps"] == 1
+    assert final["state"] == cm.TRACKING and final["frames"] == 2 and final["sweeps"] == 1
 
 
 @functools.lru_cache(maxsize=None)
