@@ -4,8 +4,10 @@ module ctr_tb;
   import ctr_tb_pkg::*;
 
   localparam int MAX_SAMPLES = 1 << 20;
-  localparam int MAX_SYMBOLS = 1 << 17;
+  localparam int MAX_SYMBOLS = 1 << 18;
   localparam int MAX_EVENTS = 1 << 12;
+  localparam int MAX_CHECKS = 32;
+  localparam int CHECK_WORDS = 9;
   localparam int MAX_DISTANCE = 21;
   localparam int MAX_ERRORS = 12;
   localparam int MIN_PACING = 6;
@@ -15,6 +17,11 @@ module ctr_tb;
   // The ring's view of the core reset passes synchronizers, so the bench
   // judges the core-in-reset flags only once rst_n has held this long.
   localparam real RESET_VIEW_NS = 8 * RING_PERIOD_NS;
+
+  // A status check lets the input rest this long before it waits for a
+  // snapshot, because the fine search's scan of 512 averages runs on after
+  // the last sample of its frame.
+  localparam int SETTLE_CYCLES = 2000;
 
   // Ports
   logic clk = 1'b0;
@@ -67,6 +74,7 @@ module ctr_tb;
 
   // Run state
   string case_name = "";
+  string case_root = "tests/cases";
   string case_folder = "";
   int errors = 0;
   real period_ns = 8.333;
@@ -78,9 +86,11 @@ module ctr_tb;
   logic [56:0] expected [MAX_SYMBOLS];
   logic [64:0] events [MAX_EVENTS];
   logic [31:0] meta [3];
+  logic [32:0] status_file [MAX_CHECKS * CHECK_WORDS];
   int n_samples = 0;
   int n_expected = 0;
   int n_events = 0;
+  int n_checks = 0;
   int pacing = MIN_PACING;
 
   // Sample bookkeeping
@@ -96,7 +106,6 @@ module ctr_tb;
   bit reset_seen_by_east = 1'b1;
   int frames_started = 0;
   int core_resets = 0;
-  bit restart_after_frames = 1'b0;
 
   // Ring state
   bit ring_busy = 1'b0;
@@ -138,22 +147,32 @@ module ctr_tb;
 
   // Clocks
 
+  // Run scan_clk only in the test-mode check, which stops clk and ring_clk low
+  // Elsewhere scan_clk rests low, because once test_mode is driven the clock
+  // muxes are no longer constant, and every scan_clk edge would cost the
+  // simulator a pass over the design's triggers.
+  bit clocks_running = 1'b1;
+  bit scan_running = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 8.333;
     end
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = clocks_running && !clk;
   end
 
   // Start the ring and scan clocks off the core clock's edges
   initial begin
     #3.0;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = clocks_running && !ring_clk;
   end
 
   initial begin
     #1.0;
-    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+    forever begin
+      wait (scan_running);
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = scan_running && !scan_clk;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -615,7 +634,6 @@ module ctr_tb;
     core_resets++;
     core_configured = 1'b0;
     frames_started = 0;
-    restart_after_frames = 1'b0;
     apply_after_reset = 1'b1;
   endtask
 
@@ -786,7 +804,7 @@ module ctr_tb;
         // Reads return the last snapshot until the core sends one after its reset
         if (core_resets != last_resets || !rst_n || asked_ns - core_reset_changed_ns < 40.0 * RING_PERIOD_NS) begin
           last_resets = core_resets;
-        end else if (int'(status[31:16]) < last_frames && !restart_after_frames) begin
+        end else if (int'(status[31:16]) < last_frames) begin
           fail($sformatf("ring: frames sent went back from %0d to %0d", last_frames, status[31:16]));
         end
         last_frames = int'(status[31:16]);
@@ -854,14 +872,48 @@ module ctr_tb;
         fail($sformatf("events.hex is not sorted at event %0d", index));
       end
     end
-    $display("case %s: %0d samples, %0d expected symbols, %0d events", case_name, n_samples, n_expected, n_events);
+    load_status();
+    $display("case %s: %0d samples, %0d expected symbols, %0d events, %0d status checks", case_name, n_samples,
+             n_expected, n_events, n_checks);
   endtask
+
+  // Load the status checks: a sample index and the eight status registers each
+  task automatic load_status();
+    int words;
+
+    if (n_samples == 0) begin
+      return;
+    end
+    check_file("status.hex");
+    foreach (status_file[index]) begin
+      status_file[index] = {1'b1, 32'd0};
+    end
+    $readmemh({case_folder, "/status.hex"}, status_file);
+    words = 0;
+    while (words < MAX_CHECKS * CHECK_WORDS && !status_file[words][32]) begin
+      words++;
+    end
+    n_checks = words / CHECK_WORDS;
+    if (words == 0 || words % CHECK_WORDS != 0 || check_sample(n_checks - 1) != n_samples) begin
+      fail($sformatf("status.hex holds %0d words, not whole checks ending after the last sample", words));
+      n_checks = 0;
+    end
+    for (int check = 1; check < n_checks; check++) begin
+      if (check_sample(check) <= check_sample(check - 1)) begin
+        fail($sformatf("status.hex is not sorted at check %0d", check));
+      end
+    end
+  endtask
+
+  function automatic int check_sample(int check);
+    return int'(status_file[check * CHECK_WORDS][31:0]);
+  endfunction
 
   // Allow time for every sample, pause and access, and twice that again
   function automatic real case_budget_ns();
     real cycles;
 
-    cycles = real'(n_samples) * 8.0 + 200000.0;
+    cycles = real'(n_samples) * 8.0 + 200000.0 + real'(n_checks) * 2.0 * SETTLE_CYCLES;
     for (int index = 0; index < n_events; index++) begin
       case (events[index][39:32])
         EV_IDLE, EV_CORE_RESET: cycles += real'(events[index][31:0]);
@@ -903,9 +955,6 @@ module ctr_tb;
       EV_WRITE_DATA: fail($sformatf("event %0d: write data without write address", index));
       EV_APPLY: begin
         ring_lock();
-        if (frames_started > 0) begin
-          restart_after_frames = 1'b1;
-        end
         if (apply_stream_pending) begin
           apply_stream_pending = 1'b0;
         end else begin
@@ -958,37 +1007,70 @@ module ctr_tb;
     next = index + 1;
   endtask
 
-  // Count the frames whose every symbol is in the expected list
-  function automatic int complete_frames();
-    int started;
-    int tail;
-    int frame_length;
-
-    started = 0;
-    tail = 0;
-    for (int index = 0; index < n_expected; index++) begin
-      if (expected[index][31]) begin
-        started++;
-        tail = 0;
-      end
-      tail++;
-    end
-    if (n_expected == 0) begin
-      return 0;
-    end
-    case (expected[n_expected - 1][29:28])
-      2'd1: frame_length = 4375;
-      2'd2: frame_length = 4725;
-      default: frame_length = 4200;
+  function automatic string status_name(int register);
+    case (register)
+      0: return "STATUS";
+      1: return "PEAK_POWER";
+      2: return "PEAK_POSITION";
+      3: return "TIMING_ERROR";
+      4: return "FREQ_WORD";
+      5: return "STEP_PHASE";
+      6: return "COARSE_RESULT";
+      default: return "ERRORS";
     endcase
-    return tail == frame_length ? started : started - 1;
   endfunction
+
+  // Read every status register once the core has settled, and compare it with the model
+  // The input rests from the check's sample on, so the snapshot holds the
+  // results of every sample before it and nothing after.
+  task automatic status_check(int check, output logic [31:0] status);
+    logic [31:0] value;
+    logic [31:0] want;
+    logic [5:0] hop;
+    int mismatches;
+
+    quiet_input();
+    wait (!ring_reset_running);
+    wait (early_apply_done);
+    ring_lock();
+    if (apply_unconfirmed) begin
+      apply_confirm();
+    end
+
+    // Wait for the core to finish, then for a snapshot taken after that
+    if (cycle < last_sample_cycle + SETTLE_CYCLES) begin
+      repeat (int'(last_sample_cycle + SETTLE_CYCLES - cycle)) @(negedge clk);
+    end
+    wait_ring_cycles(24);
+
+    // Read the status registers in address order
+    mismatches = 0;
+    status = '0;
+    for (int register = 0; register < 8; register++) begin
+      ring_read(REG_STATUS + 8'(register), value, hop);
+      want = status_file[check * CHECK_WORDS + 1 + register][31:0];
+      if (hop != 6'd0) begin
+        fail($sformatf("ring: read of %s gave hop flags %b", status_name(register), hop));
+      end
+      if (value !== want) begin
+        mismatches++;
+        fail($sformatf("status check %0d before sample %0d: %s reads %h, expected %h (bits %h differ)", check,
+                       check_sample(check), status_name(register), value, want, value ^ want));
+      end
+      if (register == 0) begin
+        status = value;
+      end
+    end
+    ring_unlock();
+    $display("status check %0d before sample %0d: STATUS %h, %0d of 8 registers differ", check, check_sample(check),
+             status, mismatches);
+  endtask
 
   task automatic run_vectors();
     int next;
+    int check;
+    int stop;
     logic [31:0] status;
-    logic [31:0] value;
-    int complete;
 
     load_case();
     watchdog_ns = case_budget_ns();
@@ -997,11 +1079,16 @@ module ctr_tb;
       status_poller();
     join_none
 
-    // Drive the samples with their events
+    // Drive the samples with their events and the status checks between them
     next = 0;
+    check = 0;
     forever begin
       while (next < n_events && int'(events[next][63:40]) == engine_next) begin
         do_event(next, next);
+      end
+      while (check < n_checks - 1 && check_sample(check) == engine_next) begin
+        status_check(check, status);
+        check++;
       end
       if (next < n_events && int'(events[next][63:40]) < engine_next) begin
         fail($sformatf("event %0d names sample %0d, which has passed", next, events[next][63:40]));
@@ -1009,8 +1096,14 @@ module ctr_tb;
       end else if (engine_next >= n_samples) begin
         break;
       end else begin
-        run_engine(next < n_events && int'(events[next][63:40]) < n_samples ? int'(events[next][63:40])
-                                                                            : n_samples);
+        stop = n_samples;
+        if (next < n_events && int'(events[next][63:40]) < stop) begin
+          stop = int'(events[next][63:40]);
+        end
+        if (check < n_checks - 1 && check_sample(check) < stop) begin
+          stop = check_sample(check);
+        end
+        run_engine(stop);
       end
     end
     if (next < n_events) begin
@@ -1026,30 +1119,16 @@ module ctr_tb;
     end
     $display("east port: %0d symbols checked, distance %0d cycles", exp_index, ref_distance);
 
-    // Stop the poller and read the final status
+    // Stop the poller and check the final status
     poller_on = 1'b0;
     wait (poller_done);
-    wait (!ring_busy);
-    ring_lock();
-    if (apply_unconfirmed) begin
-      apply_confirm();
+    if (n_checks > 0) begin
+      status_check(n_checks - 1, status);
+      if (int'(status[31:16]) != frames_started) begin
+        fail($sformatf("ring: STATUS frames sent %0d, east port started %0d frames since the last core reset",
+                       status[31:16], frames_started));
+      end
     end
-    wait_ring_cycles(40);
-    read_value(REG_STATUS, status);
-    if (status[STATUS_CORE_RESET] || status[STATUS_APPLY_BUSY]) begin
-      fail($sformatf("ring: final STATUS %h shows a core reset or an apply in flight", status));
-    end
-    complete = complete_frames();
-    if (restart_after_frames) begin
-      $display("frames sent not compared, because a restart followed sent frames");
-    end else if (int'(status[31:16]) != frames_started && int'(status[31:16]) != complete) begin
-      fail($sformatf("ring: STATUS frames sent %0d, east port started %0d frames", status[31:16], frames_started));
-    end
-    read_value(REG_ERRORS, value);
-    if (value[0]) begin
-      fail("ring: ERRORS shows a frame marker mismatch");
-    end
-    ring_unlock();
     $display("final STATUS %h, %0d frames started at the east port", status, frames_started);
 
     // Report the sustained sample interval
@@ -1457,7 +1536,133 @@ module ctr_tb;
     ring_reset_traffic(3, 1'b1);
     ring_lock();
     ring_reset_values_kept();
+    ring_test_mode();
     ring_unlock();
+  endtask
+
+  // Test mode
+
+  // Send one frame on scan_clk and return the first frame that leaves
+  task automatic scan_ring_access(logic [47:0] frame, output logic [47:0] leaving);
+    bit seen;
+
+    @(negedge scan_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = frame;
+    @(negedge scan_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    seen = 1'b0;
+    leaving = '0;
+    for (int edge_count = 0; edge_count < 4 && !seen; edge_count++) begin
+      if (ring_out_valid) begin
+        seen = 1'b1;
+        leaving = ring_out_data;
+        if (edge_count != 1) begin
+          fail($sformatf("test mode: frame %h left after %0d scan_clk edges, expected 2", frame, edge_count + 1));
+        end
+      end
+      @(negedge scan_clk);
+    end
+    if (!seen) begin
+      fail($sformatf("test mode: frame %h never left the ring node", frame));
+    end
+  endtask
+
+  // Access a register on scan_clk and check the response's form
+  task automatic scan_register(logic [1:0] op, logic [7:0] address, logic [31:0] data, output logic [31:0] value,
+                               output logic [5:0] hop);
+    logic [47:0] response;
+
+    scan_ring_access(ring_frame(op, 6'd0, address, data), response);
+    value = response[31:0];
+    hop = response[45:40];
+    if (response[47:46] != OP_RESPONSE || response[39:32] != address || hop[3:0] != 4'd0) begin
+      fail($sformatf("test mode: response %h to an access of register %h", response, address));
+    end
+    if (op == OP_WRITE && address != REG_APPLY && !hop[HOP_REFUSED]) begin
+      config_model[address] = data;
+    end
+  endtask
+
+  // Stop clk and ring_clk, run both clock roots from scan_clk and see the ring and the core work
+  // The ring answers only on ring root edges, and an apply ends and shows in
+  // a snapshot only on core root edges, so either root that ignored scan_clk fails.
+  task automatic ring_test_mode();
+    logic [47:0] response;
+    logic [31:0] value;
+    logic [31:0] word;
+    logic [5:0] hop;
+    int polls;
+
+    $display("ring: test mode with clk and ring_clk stopped");
+    word = 32'h6B3D_94C2;
+    ring_checking = 1'b0;
+    clocks_running = 1'b0;
+    #(RING_PERIOD_NS);
+    scan_running = 1'b1;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+
+    // Read ID and forward a frame
+    scan_register(OP_READ, REG_ID, 32'd0, value, hop);
+    if (value != ID_VALUE || hop != 6'd0) begin
+      fail($sformatf("test mode: ID reads %h with hop %b", value, hop));
+    end
+    scan_ring_access(ring_frame(OP_READ, 6'd1, REG_ID, 32'h1234_5678), response);
+    if (response != ring_frame(OP_READ, 6'd0, REG_ID, 32'h1234_5678)) begin
+      fail($sformatf("test mode: frame with hop 1 left as %h", response));
+    end
+
+    // Reset the core, which the ring sees at once
+    assert_core_reset();
+    repeat (6) @(negedge scan_clk);
+    scan_register(OP_READ, REG_STATUS, 32'd0, value, hop);
+    if (!value[STATUS_CORE_RESET] || !hop[HOP_CORE_RESET]) begin
+      fail($sformatf("test mode: STATUS %h hop %b during a core reset", value, hop));
+    end
+    rst_n = 1'b1;
+    core_reset_changed_ns = $realtime;
+    repeat (6) @(negedge scan_clk);
+
+    // Apply a configuration; the core loads it and reports it on scan_clk
+    scan_register(OP_WRITE, REG_CONTROL, control_word(2'd2, 2'd1, 1'b1), value, hop);
+    scan_register(OP_WRITE, REG_FREQ_INIT, word, value, hop);
+    scan_register(OP_WRITE, REG_APPLY, 32'd1, value, hop);
+    if (hop != 6'd0) begin
+      fail($sformatf("test mode: APPLY after the core reset gave hop %b", hop));
+    end
+    polls = 0;
+    value = 32'h1 << STATUS_APPLY_BUSY;
+    while ((value & 32'h1F) != 32'h5 && polls < 60) begin
+      scan_register(OP_READ, REG_STATUS, 32'd0, value, hop);
+      polls++;
+    end
+    if ((value & 32'h1F) != 32'h5) begin
+      fail($sformatf("test mode: STATUS %h after %0d reads, expected the fine search, configured", value, polls));
+    end
+    polls = 0;
+    scan_register(OP_READ, REG_FREQ_WORD, 32'd0, value, hop);
+    while (value != word && polls < 60) begin
+      scan_register(OP_READ, REG_FREQ_WORD, 32'd0, value, hop);
+      polls++;
+    end
+    if (value != word) begin
+      fail($sformatf("test mode: FREQ_WORD %h, expected the applied %h", value, word));
+    end
+    $display("test mode: apply ended and FREQ_WORD %h after %0d reads", value, polls + 1);
+
+    // Return to the functional clocks and read the word there
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    scan_running = 1'b0;
+    clocks_running = 1'b1;
+    wait_ring_cycles(4);
+    ring_checking = 1'b1;
+    read_value(REG_FREQ_WORD, value);
+    if (value != word) begin
+      fail($sformatf("ring: FREQ_WORD %h after test mode, expected %h", value, word));
+    end
   endtask
 
   // After a ring reset the core keeps the configuration of the last apply
@@ -1488,7 +1693,8 @@ module ctr_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    case_folder = {"tests/cases/", case_name};
+    void'($value$plusargs("case_dir=%s", case_root));
+    case_folder = {case_root, "/", case_name};
     for (int address = 0; address < 16; address++) begin
       config_model[address] = reset_value(8'(address));
     end
