@@ -57,6 +57,41 @@ printf '%s\n' \
 cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml
 endef
 
+# Run every long_* case of a folder in the testbench: case folder, work folder
+# The simulator keeps the compiled bench in its cache, so only the first case
+# compiles it. Each case prints one PASS or FAIL line with its time, and the
+# call fails if any case fails or none is found.
+BENCH_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
+	$(wildcard tb/cells/*.v)
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+define long_bench_cases
+@mkdir -p $(2)
+@printf '%s\n' -DFUNCTIONAL $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(2)/files.f
+@names=$$(cd $(1) 2>/dev/null && ls -d long_* 2>/dev/null); \
+	if [ -z "$$names" ]; then echo "FAIL  no long cases in $(1)"; exit 1; fi; \
+	failed=0; \
+	for name in $$names; do \
+		start=$$(date +%s%N); \
+		tools/simulate.sh ctr_tb $(2)/files.f --cache $(2)/cache +case=$$name +case_dir=$(1) \
+			+period_ns=8.333 > $(2)/$$name.log 2>&1; \
+		status=$$?; \
+		tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+		seconds=$$((tenths / 10)).$$((tenths % 10)); \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/$$name.log | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+			echo "PASS  $$name  $$seconds s"; \
+		else \
+			echo "FAIL  $$name  $$seconds s  (see $(2)/$$name.log)"; \
+			grep -m 3 -E '^ERROR|[Ee]rror' $(2)/$$name.log; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "long tests: $$failed failed"; exit 1; fi; \
+	echo "long tests: all passed"
+endef
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
