@@ -18,7 +18,7 @@ include tools/tools.mk
 LIB_SCRIPTS := flow/lib/common.tcl flow/lib/reports.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan pdn place cts route finish eco ci-place check-place equiv early long-cases clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco ci-place check-place equiv early long-cases long-tests clean FORCE
 all: place
 
 # Hash each stage's inputs by content
@@ -110,6 +110,10 @@ early: $(BUILD_DIR)/place.odb
 # instead of being committed under tests/cases.
 long-cases:
 	python3 model/gen_cases.py --long --output build/cases
+
+# Run the long cases in the testbench, outside sign-off
+long-tests: long-cases
+	$(call long_bench_cases,build/cases,build/long_tests)
 
 clean:
 	rm -rf $(BUILD_DIR)
