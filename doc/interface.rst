@@ -89,39 +89,67 @@ Register map
 Configuration registers belong to the ring domain and keep their values across
 a core reset. A write to ``APPLY`` sends all of them to the core at once.
 
-=======  ===================  ======  ================  =====================================================
-Address  Name                 Access  Reset             Fields
-=======  ===================  ======  ================  =====================================================
-0x00     ``ID``               R       0x43545201        Block identifier and revision
-0x01     ``CONTROL``          RW      0x00000000        1:0 pn_mode, 3:2 start_state (0 coarse, 1 fine,
-                                                        2 tracking), 4 restart
-0x02     ``FREQ_INIT``        RW      0x00000000        31:0 NCO frequency word after a restart
-0x03     ``STEP_INIT``        RW      0x00008000        15:0 interval step after a restart,
-                                                        31:16 interval accumulator after a restart
-0x04     ``SYMBOL_INIT``      RW      0x00000000        12:0 symbol index of the first strobe after a
-                                                        restart into the fine search or tracking
-0x05     ``TIMING_GAINS``     RW      0x00000220        7:0 timing_kp, 15:8 timing_ki
-0x06     ``CARRIER_GAINS``    RW      0x00002010        7:0 carrier_kp, 15:8 carrier_ki
-0x07     ``COARSE_THRESHOLD`` RW      0x00400000        31:0 least coarse-sweep power for a header
-0x08     ``TRACK_THRESHOLD``  RW      0x00400000        31:0 least averaged power for lock
-0x09     ``LOSS_LIMIT``       RW      0x00000004        3:0 missed headers before lock is lost (0: never)
-0x0F     ``APPLY``            W                         Any write sends the configuration to the core
-0x10     ``STATUS``           R       0x00000000        1:0 state (0 coarse, 1 fine, 2 tracking),
-                                                        2 configured, 3 core in reset, 4 apply in flight,
-                                                        11:8 missed headers, 31:16 frames sent
-0x11     ``PEAK_POWER``       R       0x00000000        31:0 last peak power (averaged in tracking)
-0x12     ``PEAK_POSITION``    R       0x00000000        15:0 last absolute peak position, 31:16 origin
-0x13     ``TIMING_ERROR``     R       0x00000000        31:0 last clamped timing error, sign-extended
-0x14     ``FREQ_WORD``        R       0x00000000        31:0 NCO frequency word in effect
-0x15     ``STEP_PHASE``       R       0x00000000        15:0 interval step in effect, 31:16 last header phase
-0x16     ``COARSE_RESULT``    R       0x00000000        15:0 best coarse position, 31:16 sweeps done
-0x17     ``ERRORS``           R       0x00000000        0 frame marker mismatch (sticky until core reset)
-=======  ===================  ======  ================  =====================================================
+=======  ====================  ======  ================  ==================================================================
+Address  Name                  Access  Reset             Fields
+=======  ====================  ======  ================  ==================================================================
+0x00     ``ID``                R       0x43545201        Block identifier and revision
+0x01     ``CONTROL``           RW      0x00000000        1:0 pn_mode, 3:2 start_state (0 coarse, 1 fine, 2 tracking),
+                                                         4 restart
+0x02     ``FREQ_INIT``         RW      0x00000000        31:0 NCO frequency word after a restart
+0x03     ``STEP_INIT``         RW      0x00008000        15:0 interval step after a restart,
+                                                         31:16 interval accumulator after a restart
+0x04     ``SYMBOL_INIT``       RW      0x00000000        12:0 symbol index of the first strobe after a restart into the
+                                                         fine search or tracking
+0x05     ``TIMING_GAINS``      RW      0x00000220        7:0 timing_kp, 15:8 timing_ki
+0x06     ``CARRIER_GAINS``     RW      0x00002010        7:0 carrier_kp, 15:8 carrier_ki
+0x07     ``COARSE_THRESHOLD``  RW      0x00400000        31:0 least coarse-sweep power for a header
+0x08     ``TRACK_THRESHOLD``   RW      0x00400000        31:0 least averaged power for lock
+0x09     ``LOSS_LIMIT``        RW      0x00000004        3:0 missed headers before lock is lost (0: never)
+0x0F     ``APPLY``             W                         Any write sends the configuration to the core
+0x10     ``STATUS``            R       0x00000000        1:0 state: 0 coarse sweep, also while the frame counter waits
+                                                         for the aligning strobe, 1 fine search, 2 tracking from the strobe
+                                                         that ends the last fine frame until the frame start after lock is
+                                                         lost. 2 configured: an apply was loaded since the last core reset.
+                                                         3 core in reset. 4 apply in flight. 11:8 missed headers: tracked
+                                                         headers in a row whose average was below track_threshold, at
+                                                         most 15, cleared by a restart and by a fine search that finds its
+                                                         peak. 31:16 frames sent: frames whose first symbol has left the
+                                                         east port since the last core reset, modulo 2^16
+0x11     ``PEAK_POWER``        R       0x00000000        31:0 power of the latest of these results: the peak's new
+                                                         average of a tracked header, the fine peak's average when the
+                                                         fine search's scan ends, and the best window power when a coarse
+                                                         sweep ends, whether or not the fine or coarse result passes its
+                                                         threshold
+0x12     ``PEAK_POSITION``     R       0x00000000        15:0 position of the latest of these results: the absolute peak
+                                                         position rp + o(m) of a tracked header, and the fine peak p when
+                                                         the scan ends (a coarse sweep leaves it unchanged). 31:16 window
+                                                         origin, two's complement: 0 after a restart, p mod 2 when the
+                                                         scan finds the fine peak, then o(m+1) after each tracked header
+0x13     ``TIMING_ERROR``      R       0x00000000        31:0 clamped timing error ec of the last tracked header,
+                                                         sign-extended
+0x14     ``FREQ_WORD``         R       0x00000000        31:0 NCO frequency word f in effect
+0x15     ``STEP_PHASE``        R       0x00000000        15:0 interval step in effect, 31:16 header phase of the last
+                                                         tracked header
+0x16     ``COARSE_RESULT``     R       0x00000000        15:0 best position q of the last coarse sweep that ended,
+                                                         31:16 coarse sweeps that ended, whether or not they found a header
+0x17     ``ERRORS``            R       0x00000000        0 frame marker mismatch (sticky until core reset)
+=======  ====================  ======  ================  ==================================================================
 
 Status registers 0x11 to 0x17 and bits 1:0, 2 and 31:8 of ``STATUS`` hold the
 last complete snapshot from the core. Bit 3 of ``STATUS`` shows the core reset
 as seen from the ring, and bit 4 shows an apply whose handshake has not ended.
 The core sends a new snapshot about every 12 ``ring_clk`` cycles.
+
+A result reaches the status fields when loop control takes it, within 1,000
+``clk`` cycles after the last sample of its window, with no further sample
+needed. A core reset returns every status field to its reset value, except the
+interval step, which returns to 0x8000. A restart sets the state, clears the
+missed headers and the origin, and puts ``freq_init`` and ``step_init`` in
+effect. It keeps the frames sent, the results in ``PEAK_POWER``,
+``PEAK_POSITION`` bits 15:0, ``TIMING_ERROR``, ``STEP_PHASE`` bits 31:16 and
+``COARSE_RESULT``, and ``ERRORS``. The frequency word and the step that
+the loop filters form after each tracked header take effect after the next
+frame start.
 
 Configuration and status crossings
 ----------------------------------

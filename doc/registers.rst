@@ -84,9 +84,9 @@ The design plan (Restart and mode change) describes when the core acts on each.
 Status registers
 ----------------
 
-=================  =====  =========================================================
+=================  =====  ================================================================
 Register           Bits   Meaning
-=================  =====  =========================================================
+=================  =====  ================================================================
 ``ID``             31:8   Block identifier 0x435452 ("CTR" in ASCII)
 \                  7:0    Revision, 1
 ``STATUS``         1:0    State: 0 coarse sweep, 1 fine search, 2 tracking
@@ -94,23 +94,30 @@ Register           Bits   Meaning
                           last reset
 \                  3      Core in reset, as the ring sees it (live)
 \                  4      Apply in flight: its handshake has not ended (live)
-\                  11:8   Missed headers in a row
-\                  31:16  Frames sent east
-``PEAK_POWER``     31:0   Last peak power, averaged in tracking
-``PEAK_POSITION``  15:0   Last absolute peak position
-\                  31:16  Window origin
-``TIMING_ERROR``   31:0   Last clamped timing error in 1/65536 of a sample,
-                          sign-extended
+\                  11:8   Missed headers in a row, at most 15
+\                  31:16  Frames whose first symbol has left the east port since the
+                          last core reset
+``PEAK_POWER``     31:0   Power of the last result: the peak average of a tracked
+                          header, the fine search's peak average or the best window power
+                          of a coarse sweep
+``PEAK_POSITION``  15:0   Position of the last tracked or fine peak (a coarse sweep
+                          leaves it unchanged)
+\                  31:16  Window origin, two's complement
+``TIMING_ERROR``   31:0   Clamped timing error of the last tracked header in 1/65536 of
+                          a sample, sign-extended
 ``FREQ_WORD``      31:0   NCO frequency word in effect
 ``STEP_PHASE``     15:0   Interval step in effect
-\                  31:16  Last header phase
-``COARSE_RESULT``  15:0   Best coarse position
-\                  31:16  Coarse sweeps done
+\                  31:16  Header phase of the last tracked header
+``COARSE_RESULT``  15:0   Best position of the last coarse sweep that ended
+\                  31:16  Coarse sweeps that ended since the last core reset
 ``ERRORS``         0      Frame marker mismatch, sticky until a core reset
-=================  =====  =========================================================
+=================  =====  ================================================================
 
 ``ID`` is a constant. All other fields come from the last snapshot, except
 ``STATUS`` bits 3 and 4, which show the ring's view at the time of the read.
+A core reset clears every result, and a restart keeps the results, the frame
+count and the sweep count. The interface description (Register map) gives the
+exact rule for each field.
 
 Applying a configuration
 ------------------------
