@@ -141,3 +141,46 @@ bench-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
 
 ci: model-test bench-ci ci-place early
+
+# Hand-off views
+# They are written from the routed database (VIEW_STAGE=eco takes the ECO
+# stage's instead), each timing model in a session of its own with one corner
+# loaded.
+VIEW_STAGE ?= finish
+VIEW_CORNERS := slow fast typ
+VIEW_MODES := func shift
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_WORK := $(BUILD_DIR)/views_work
+VIEW_SCRIPTS := flow/lib/views.tcl flow/lib/view_constraints.tcl flow/lib/view_model.tcl \
+	flow/lib/port_figures.tcl flow/$(BLOCK)/views.tcl
+VIEW_ENV := VIEWS=$(VIEWS_DIR) VIEW_WORK=$(VIEWS_WORK) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNERS="$(VIEW_CORNERS)"
+.PHONY: views
+
+# Copy the constraints without their port drivers, for the timing models
+$(VIEWS_WORK)/sdc.done: $(SDC_FILES)
+	rm -rf $(VIEWS_WORK)/sdc && mkdir -p $(VIEWS_WORK)/sdc
+	@for file in $(SDC_FILES); do grep -v '^[[:space:]]*set_driving_cell' $$file > $(VIEWS_WORK)/sdc/$$(basename $$file); done
+	@removed=$$(cat $(SDC_FILES) | grep -c '^[[:space:]]*set_driving_cell'); \
+		if [ $$removed -eq 0 ]; then echo "views: FAIL no driving-cell line in the constraints"; exit 1; fi; \
+		echo "views: constraints copied without their $$removed driving-cell lines"
+	touch $@
+
+# Write the views, one session for the layout views, one for each mode's
+# constraints and one for each corner's timing model
+$(VIEWS_WORK)/written: $(BUILD_DIR)/$(VIEW_STAGE).odb $(VIEWS_WORK)/sdc.done $(VIEW_SCRIPTS) $(LIB_SCRIPTS) $(BLOCK_SETUP) $(SDC_FILES)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	$(VIEW_ENV) $(call layout,flow/lib/views.tcl) > $(VIEWS_WORK)/views.log 2>&1 || (tail -20 $(VIEWS_WORK)/views.log; exit 1)
+	@grep "^views:" $(VIEWS_WORK)/views.log
+	@for mode in $(VIEW_MODES); do \
+		VIEW_MODE=$$mode $(VIEW_ENV) $(call layout,flow/lib/view_constraints.tcl) > $(VIEWS_WORK)/constraints_$$mode.log 2>&1 \
+			|| { tail -20 $(VIEWS_WORK)/constraints_$$mode.log; exit 1; }; \
+		grep "^views:" $(VIEWS_WORK)/constraints_$$mode.log; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(VIEW_ENV) $(call layout,flow/lib/view_model.tcl) > $(VIEWS_WORK)/model_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_WORK)/model_$$corner.log; exit 1; }; \
+		grep "^views:" $(VIEWS_WORK)/model_$$corner.log; \
+	done
+	touch $@
+
+views: $(VIEWS_WORK)/written
