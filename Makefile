@@ -145,7 +145,8 @@ ci: model-test bench-ci ci-place early
 # Hand-off views
 # They are written from the routed database (VIEW_STAGE=eco takes the ECO
 # stage's instead), each timing model in a session of its own with one corner
-# loaded.
+# loaded, and are checked against the RTL, the interface description and the
+# flat timing before the target is done.
 VIEW_STAGE ?= finish
 VIEW_CORNERS := slow fast typ
 VIEW_MODES := func shift
@@ -153,6 +154,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_WORK := $(BUILD_DIR)/views_work
 VIEW_SCRIPTS := flow/lib/views.tcl flow/lib/view_constraints.tcl flow/lib/view_model.tcl \
 	flow/lib/port_figures.tcl flow/$(BLOCK)/views.tcl
+VIEW_CHECKS := flow/lib/check_model.tcl flow/lib/check_netlist.tcl scripts/check_views.py
 VIEW_ENV := VIEWS=$(VIEWS_DIR) VIEW_WORK=$(VIEWS_WORK) VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNERS="$(VIEW_CORNERS)"
 .PHONY: views
 
@@ -183,4 +185,29 @@ $(VIEWS_WORK)/written: $(BUILD_DIR)/$(VIEW_STAGE).odb $(VIEWS_WORK)/sdc.done $(V
 	done
 	touch $@
 
-views: $(VIEWS_WORK)/written
+# Check the views
+# Each model is read back in the timer and must give every port's figures
+# of the flat netlist at its corner. The netlist and the slow parasitics are
+# timed with each mode's written constraints and with its source constraints,
+# which must give the same slack.
+$(VIEWS_WORK)/checked: $(VIEWS_WORK)/written $(VIEW_CHECKS) $(BLOCK_SETUP) rtl/$(TOP).sv doc/interface.rst
+	@for corner in $(VIEW_CORNERS); do \
+		TOP=$(TOP) BLOCK=$(BLOCK) VIEW_CORNER=$$corner VIEW_LIBRARY=$$(ls $(VIEWS_DIR)/$(TOP)_$${corner}_*.lib) $(VIEW_ENV) \
+			sta -no_splash -exit flow/lib/check_model.tcl > $(VIEWS_WORK)/check_model_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_WORK)/check_model_$$corner.log; exit 1; }; \
+		grep "^views:" $(VIEWS_WORK)/check_model_$$corner.log; \
+	done
+	@for mode in $(VIEW_MODES); do \
+		for constraints in $(VIEWS_DIR)/$(TOP)_$$mode.sdc constraints/$(BLOCK)_$$mode.sdc; do \
+			TOP=$(TOP) VIEW_MODE=$$mode VIEW_SDC=$$constraints LIBERTY="$(SLOW_LIBS)" VIEW_SPEF=$$(ls $(VIEWS_DIR)/$(TOP)_slow_*.spef) $(VIEW_ENV) \
+				sta -no_splash -exit flow/lib/check_netlist.tcl > $(VIEWS_WORK)/check_$$(basename $$constraints .sdc).log 2>&1 \
+				|| { tail -20 $(VIEWS_WORK)/check_$$(basename $$constraints .sdc).log; exit 1; }; \
+			grep "^views:" $(VIEWS_WORK)/check_$$(basename $$constraints .sdc).log; \
+		done; \
+	done
+	python3 scripts/check_views.py --top $(TOP) --rtl rtl/$(TOP).sv --interface doc/interface.rst \
+		--def $(BUILD_DIR)/$(VIEW_STAGE).def --setup $(BLOCK_SETUP) --settings flow/$(BLOCK)/views.tcl --views $(VIEWS_DIR) --work $(VIEWS_WORK) \
+		--corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --sources $(foreach mode,$(VIEW_MODES),constraints/$(BLOCK)_$(mode).sdc)
+	touch $@
+
+views: $(VIEWS_WORK)/checked
