@@ -1,0 +1,202 @@
+Badlands-CTR integration
+========================
+
+Badlands-CTR is a flat hard macro of 2,258.40 x 1,145.34 um on IHP SG13G2.
+Samples from the decimation filter enter on its west edge, symbols for the
+equalizer leave on its east edge, and the configuration ring runs along its
+north edge. The block is clocked by ``clk`` at 120 MHz and by ``ring_clk`` at
+20 MHz, and it takes one supply pair, ``VDD`` and ``VSS``, on TopMetal1.
+The ports and registers themselves are specified in the interface
+description.
+
+Outline and pins
+----------------
+
+The abstract's outline is the block's die, with its origin at the south-west
+corner. The pin edges below hold with the block placed unrotated (R0), north
+up. Every signal pin is a 0.20 x 0.72 um rectangle on the block's edge, and
+the abstract gives each pin its antenna areas.
+
+=====  ==========================================  ==========  =============================
+Edge   Ports                                       Layer       Span along the edge
+=====  ==========================================  ==========  =============================
+West   ``clk``, ``rst_n``, ``smp_*`` (27 pins)     Metal3      y = 595.88 to 796.00 um
+East   ``sym_*`` (25 pins)                         Metal3      y = 527.00 to 727.12 um
+North  ``ring_*`` (100 pins)                       Metal2      x = 384.38 to 593.86 um
+South  ``scan_*``, ``test_mode`` (19 pins)         Metal2      x = 448.70 to 484.42 um
+=====  ==========================================  ==========  =============================
+
+Metal1 to Metal5 and TopMetal1 are blocked over the whole outline, so you
+can route across the block on TopMetal2 alone. The block draws nothing on
+TopMetal2.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are 22 straps each on TopMetal1, 4 um wide, running
+south to north from about 11 um above the block's south edge to about 11 um
+below its north edge. The nets alternate every 50.4 um:
+
+====  ====================================  ========
+Net   Strap centres                         Pitch
+====  ====================================  ========
+VSS   x = 35.28 + n x 100.8 um, n = 0..21   100.8 um
+VDD   x = 85.68 + n x 100.8 um, n = 0..21   100.8 um
+====  ====================================  ========
+
+Run your TopMetal2 straps east to west across the block and connect them to
+every TopMetal1 strap of their net with TopVia2 at the crossings. In
+OpenROAD's grid generator this is a macro grid on the block's master with
+an ``add_pdn_connect`` between TopMetal1 and TopMetal2 and no stripes of its
+own. The SRAMs' array supply is tied to ``VDD`` inside the block, so there is
+no second supply to bring in. The static drop limit of 3% per rail is shared
+between your grid and the block's, because the drops add. The block's own
+drop has not been measured yet.
+
+Clocks
+------
+
+=============  ==========  ==========  ==================================================
+Clock          Period      Source      Relation
+=============  ==========  ==========  ==================================================
+``clk``        8.333 ns    West pin    Core clock
+``ring_clk``   50.0 ns     North pin   Asynchronous to ``clk``
+``scan_clk``   40.0 ns     South pin   Scan shift only; ``test_mode`` high selects it
+                                       for both of the block's clock roots
+=============  ==========  ==========  ==================================================
+
+No path between ``clk`` and ``ring_clk`` needs timing at the chip, since
+the block makes its crossings under handshakes of its own. In functional
+mode, hold ``test_mode``, ``scan_en`` and ``scan_in`` low.
+
+Each clock pin feeds a tree inside the block, and the timing models give its
+insertion delay as clock tree delays. The port budgets count from the mean
+arrival of each clock at the block's registers, so your tree must reach the
+block's clock pin that much earlier than your own registers. The figures
+below are those of the models at zero input slew and the mean arrivals of
+the routed block with its 5% on-chip variation:
+
+=======  ==================  ==============  ==================  ==============
+Corner   ``clk`` tree ns     ``clk`` mean    ``ring_clk`` tree   ``ring_clk``
+                                             ns                  mean
+=======  ==================  ==============  ==================  ==============
+Slow     3.719 to 4.016      3.899           1.902 to 1.950      1.926
+Typical  2.282 to 2.460      2.396           1.182 to 1.214      1.199
+Fast     1.497 to 1.601      1.572           0.798 to 0.819      0.805
+=======  ==================  ==============  ==================  ==============
+
+The models give ``clk`` a minimum period of 7.564 ns at the slow corner,
+against 8.333 ns.
+
+Port budgets
+------------
+
+The specification sets these budgets. Every delay counts from the mean
+arrival of the clock at the block's registers, and every minimum delay is 0.
+
+========================================  ==========  ================  =================
+Ports                                     Clock       Input delay max   Output delay max
+========================================  ==========  ================  =================
+``smp_valid``, ``smp_i``, ``smp_q``       ``clk``     3.3 ns
+``sym_*``                                 ``clk``                       3.8 ns
+``ring_in_*``, ``ring_out_*``             ring_clk    20.0 ns           20.0 ns
+``scan_in``, ``scan_out`` (shift mode)    scan_clk    10.0 ns           10.0 ns
+========================================  ==========  ================  =================
+
+Seen from the clock pins, with the block's insertion included and the
+block's own uncertainty of 250 ps for setup and 50 ps for hold, the ports
+need the following. A negative setup time lets data arrive after the edge at
+the pin.
+
+=======  ================  ================  ==================  ==================
+Corner   West inputs       North inputs      East outputs        North outputs
+         setup / hold ns   setup / hold ns   clock to output     clock to output
+                                             max / min ns        max / min ns
+=======  ================  ================  ==================  ==================
+Slow     -1.765 / 3.183    -0.447 / 1.419    5.102 / 4.464       2.714 / 2.308
+Typical  -0.979 / 1.960    -0.186 / 0.904    3.126 / 2.723       1.678 / 1.434
+Fast     -0.566 / 1.295    -0.061 / 0.629    2.047 / 1.779       1.117 / 0.964
+=======  ================  ================  ==================  ==================
+
+With your tree balanced to the mean arrivals above, hold at the fast corner
+is met with 0.28 ns to spare at the west inputs and 0.18 ns at the north
+inputs for data that changes right at your registers' edge, and the outputs
+change at least 0.21 ns (east) and 0.16 ns (north) after it. Without that
+balance, the hold times in the table apply at the pins as they stand.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each passes
+a two-stage synchronizer inside the block. Either may be asserted alone. The
+first sample after a core reset is taken at the third rising ``clk`` edge
+after ``rst_n`` rises, and the first ring frame at the third rising
+``ring_clk`` edge after ``ring_rst_n`` rises. The block bounds the wire from
+each reset pin to its synchronizer to one core period and checks no hold on
+it. What each reset does to the core, the ring and the outputs is given in
+the interface description (Resets).
+
+Views
+-----
+
+``make views`` writes the views into build/ctr/views from the routed
+database and checks them before it ends. The layout itself (GDS) is written
+by ``make gds``.
+
+================================  =============================================================
+View                              How it is made
+================================  =============================================================
+``ctr_top.lef``                   Abstract of the routed block, with every layer that the
+                                  block uses blocked over the outline
+``ctr_top_slow_1p08V_125C.lib``   Timing models in functional mode, each written in a session
+``ctr_top_typ_1p20V_25C.lib``     of its own with only its corner's cell and SRAM libraries,
+``ctr_top_fast_1p32V_m40C.lib``   that corner's parasitics and the functional constraints
+                                  without their port driving cells
+``ctr_top.v``                     Netlist without fill cells, for timing and simulation
+``ctr_top.pg.v``                  Netlist with supply connections and every instance, for
+                                  layout-versus-schematic
+``ctr_top_<corner>.spef``         Parasitics extracted with the kit's extraction rules, one file
+                                  for each corner above
+``ctr_top_func.sdc``              Each mode's constraints as the routed block resolves them at
+``ctr_top_shift.sdc``             the slow corner, for flat timing with the netlist
+================================  =============================================================
+
+Note these points when you use them:
+
+* The models' delay arcs carry no on-chip variation, while their setup and
+  hold arcs already carry the block's. Apply your cell derate to the block's
+  arcs as to any cell. With the block's own 5%, the models give the flat
+  figures again.
+* Each output may drive at most 0.3 pF, where the models' tables end.
+* The models hold functional mode only. The scan ports and ``test_mode``
+  have no arcs, and the resets have the one-period bound as a setup arc
+  against their clock. To time scan shift through the block, time the chip
+  flat with the netlist, the SPEF and the shift-mode constraints.
+* The kit's extraction rules are nominal. The slow SPEF carries 12% more
+  capacitance and the fast SPEF 12% less, as the block was signed off, by
+  the scale in each file's ``*C_UNIT`` line. Your reader must honour that
+  scale, as OpenSTA does.
+* The written constraints name the block's own registers as reference pins
+  of the port delays, so they apply to the block's netlist and not to its
+  model.
+
+Checks
+------
+
+``make views`` fails unless every check below passes:
+
+* The abstract's outline equals the die, its signal pins equal the RTL's
+  ports bit for bit in name and direction, each pin lies on the edge and
+  layer above, the supply pins lie on TopMetal1 alone, and the abstract
+  blocks Metal1 to TopMetal1 and draws nothing on TopMetal2.
+* Each model, read back by the timer in a top of its own with the block's
+  uncertainty, derate and load, gives every data port's setup, hold and
+  clock-to-output figures of the flat netlist at its corner, within 2% or
+  10 ps, whichever is larger.
+* Both netlists have the RTL's ports, and the logical one has no fill cell.
+* The netlist with the slow SPEF gives the same slack with the written
+  constraints as with the block's source constraints in both modes, and no
+  driver with a load lacks parasitics.
+
+The first run of these checks is described in the run record "Hand-off
+views".
