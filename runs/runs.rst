@@ -25,4 +25,5 @@ Sign-off timing of the routed design        004c107  signoff  0.641   0.00    0.
 Flow at the RTL's own 24 lanes              e108e72  place    0.584   0.00    -0.548  --        --   653,351
 Flow at the RTL's own 24 lanes              e108e72  finish   0.783   0.00    0.047   0         0    700,963
 Flow at the RTL's own 24 lanes              e108e72  signoff  0.782   0.00    0.030   --        --   700,963
+Hand-off views                              e108e72  views    0.769   0.00    0.038   --        --   700,963
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
