@@ -164,7 +164,7 @@ $(VIEWS_WORK)/sdc.done: $(SDC_FILES)
 	@for file in $(SDC_FILES); do grep -v '^[[:space:]]*set_driving_cell' $$file > $(VIEWS_WORK)/sdc/$$(basename $$file); done
 	@removed=$$(cat $(SDC_FILES) | grep -c '^[[:space:]]*set_driving_cell'); \
 		if [ $$removed -eq 0 ]; then echo "views: FAIL no driving-cell line in the constraints"; exit 1; fi; \
-		echo "views: constraints copied without their $$removed driving-cell lines"
+		echo "views: constraints copied, driving-cell lines left out: $$removed"
 	touch $@
 
 # Write the views, one session for the layout views, one for each mode's
