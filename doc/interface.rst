@@ -2,7 +2,7 @@ Badlands-CTR interface
 ======================
 
 This page describes what you see at the block's ports and registers. The
-arithmetic behind the data is in the design plan (doc/plan.rst).
+arithmetic behind the data is in the design plan.
 
 Ports
 -----

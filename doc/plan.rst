@@ -8,7 +8,7 @@ frame markers. It is one flat hard macro on IHP SG13G2, clocked at 120 MHz
 (8.333 ns), with five single-port SRAMs. This plan is the specification of the
 block: every number that the reference model, the RTL and the testbench share
 is given here once. The ports, the ring protocol and the register map are in
-the interface description (doc/interface.rst).
+the interface description.
 
 Frame structure
 ---------------
