@@ -8,7 +8,8 @@ the east port must deliver comes from the Python reference model as case files
 in ``tests/cases/NAME/``. Everything about the ring, the registers and the
 resets is checked against the interface description alone.
 
-Each run takes one case, chosen with ``+case=NAME``. The bench prints its
+Each run takes one case, chosen with ``+case=NAME``, from ``tests/cases/NAME``
+or from the folder that ``+case_dir=FOLDER`` gives. The bench prints its
 progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after twelve
 errors, and a watchdog ends a run that exceeds twice its expected length.
 
@@ -18,9 +19,12 @@ How the bench drives the block
 =================  ==============================================================
 Input              Driven as
 =================  ==============================================================
-``clk``            Period from ``+period_ns`` (8.333 ns unless given)
-``ring_clk``       50 ns, asynchronous to ``clk``
-``scan_clk``       40 ns, with ``test_mode`` and ``scan_en`` held at 0
+``clk``            Period from ``+period_ns`` (8.333 ns unless given), stopped
+                   low during the ring run's test-mode check
+``ring_clk``       50 ns, asynchronous to ``clk``, stopped low with ``clk``
+``scan_clk``       40 ns during the test-mode check and low otherwise, with
+                   ``scan_en`` held at 0 and ``test_mode`` at 0 outside that
+                   check
 ``smp_*``          Changed at falling ``clk`` edges, ``smp_valid`` high for one
                    cycle a sample, one sample every 6 cycles unless a case sets a
                    longer pacing
@@ -56,7 +60,8 @@ following.
   unknown after reset (this check has effect in the four-state simulator).
 
 The case files are plain hex words, which the bench reads with ``$readmemh``.
-Their lengths are checked against ``meta.hex``.
+Their lengths are checked against ``meta.hex``, and ``status.hex`` must hold
+whole checks, sorted, the last one after the last sample.
 
 =================  ==========================================================
 File               One word per line
@@ -66,6 +71,9 @@ File               One word per line
 ``events.hex``     Sample index (63:40), kind (39:32), argument (31:0)
 ``expected.hex``   Trigger sample index (55:32), ``sym_frame_start`` (31),
                    ``sym_header`` (30), ``sym_pn`` (29:28), I (19:10), Q (9:0)
+``status.hex``     Nine words for each status check: the sample index before
+                   which it is made (the number of samples for the final
+                   check), then ``STATUS`` to ``ERRORS`` (0x10 to 0x17)
 =================  ==========================================================
 
 An event takes place before its sample is driven. The kinds are a ring write
@@ -104,17 +112,17 @@ and describes how each case was made.
 ============  ================================================================  ===============
 Run           Checks                                                            Review findings
 ============  ================================================================  ===============
-workload      PN420 tracking from a lock loaded through the ring, 6 frames at   R2
-              one sample every 6 cycles. Prints ``FIGURE cycles_per_sample``,
-              the mean interval between accepted samples in a run in which
-              every symbol was checked
-acquire       PN420 from the coarse sweep with the first header near sample     R3
-              3,000, through the fine search into tracking and 3 sent frames
-pn595         PN595 tracking from a loaded lock, 4 frames                       R2
+workload      PN420 tracking from a lock loaded through the ring, two frames    R2
+              sent at one sample every 6 cycles. Prints
+              ``FIGURE cycles_per_sample``, the mean interval between
+              accepted samples in a run in which every symbol was checked
+pn595         PN595 tracking from a loaded lock, one frame sent                 R2
 pn945         PN945 tracking with an interval step of 0x8002, so strobes fall   R2
-              on consecutive samples, through a frame buffer wrap
-ppm           PN420 at +100 ppm, header 0.3 sample off the grid, from a fine    R1
-              search start, until several frames are sent
+              on consecutive samples, through two frame buffer wraps
+ppm           PN420 at +100 ppm, header 0.3 sample off the grid, from a         R1
+              loaded lock, until four frames are sent
+fine          PN420 fine search from a loaded alignment through two fine        R3
+              frames; no symbol may leave
 mode_change   PN945 to PN420 with the apply landing mid-body, and back with     R7
               the apply landing mid-header: no partial frame, ``sym_pn``
               right, the first new frame delayed by the new mode's frame
@@ -125,13 +133,32 @@ power_idle    ``smp_valid`` low for one PN420 frame time, with marks around
               it; no symbol may leave
 reset_core    A core reset in mid-traffic and the order tests below             R4
 reset_ring    A ring reset in mid-traffic and the order tests below             R4
-ring          The ring protocol and register map (below)                        R4
+ring          The ring protocol, the register map and test mode (below)         R4
 ============  ================================================================  ===============
 
 Every vector run also reads ``STATUS`` every 16 ``ring_clk`` cycles during
-traffic and checks the core-in-reset bit and that the frame count never falls.
-At the end it checks that no apply is in flight, that ``STATUS`` counts as many
-sent frames as began at the east port, and that ``ERRORS`` is clear.
+traffic and checks the core-in-reset bit and that the frame count never falls
+except across a core reset.
+
+Status checks
+~~~~~~~~~~~~~
+
+Every vector run compares all eight status registers with the model at the
+checks that ``status.hex`` lists. At a check the bench stops the input before
+the check's sample, after that sample's events. It lets the input rest 2,000
+``clk`` cycles, so that loop control takes every result of the samples before
+it, waits 24 ``ring_clk`` cycles for a snapshot taken after that, and reads
+``STATUS`` to ``ERRORS`` (0x10 to 0x17). Each must equal the model's word
+exactly, ``STATUS`` bits 3 and 4 included, which must both be 0, and every
+response must have hop bits 5 and 4 clear.
+
+The final check follows the last sample, once every expected symbol has left.
+There the frames sent in ``STATUS`` must also equal the frame starts that the
+east port showed since the last core reset. Checks within a run stand before
+the core reset in ``reset_core``, before each apply in ``mode_change``, and
+after each coarse sweep and after the fine search's scan in the long
+acquisition cases, whose results tracking later overwrites. ``workload`` has
+none, because a pause would change its sample interval.
 
 Ring run
 ~~~~~~~~
@@ -164,6 +191,16 @@ checks the following.
    reset and at the first two edges after it (all dropped), a read at the third
    edge (taken, reset value), and a check that the core kept its applied
    configuration.
+#. Test mode: ``clk`` and ``ring_clk`` stop low and ``test_mode`` rises with
+   ``scan_en`` at 0, so that both clock roots run on ``scan_clk`` alone. A read
+   of ``ID`` must be answered, and a frame with hop 1 forwarded, two
+   ``scan_clk`` edges after it is offered. A core reset must show in
+   ``STATUS`` bit 3. After it, an apply of a new ``FREQ_INIT`` must be taken,
+   ``STATUS`` must show it ended with the core configured, and ``FREQ_WORD``
+   must show the new word. The ring answers only on ring root edges, and the
+   apply ends and reaches a snapshot only on core root edges, so the check
+   fails if either root ignores ``scan_clk``. The functional clocks then
+   restart, and a read of ``FREQ_WORD`` must give the same word.
 
 Reset runs
 ~~~~~~~~~~
@@ -214,39 +251,88 @@ Run it from the project's root, because the bench reads
 way (``signoff run signoff/ctr.toml --only bench``). The four-state simulator
 takes the same files and plusargs (see ``tools/``).
 
+The long cases run outside sign-off. ``make long-tests`` writes them with
+``make long-cases`` into ``build/cases/``, builds the bench once in the
+simulator and runs every case with ``+case_dir=build/cases``. It prints one
+``PASS`` or ``FAIL`` line with the time of each case, keeps the logs in
+``build/long_tests/`` and fails if any case fails. To run one by hand, give the
+bench ``+case_dir=build/cases +case=long_ppm``.
+
 Results
 -------
 
-Every run passes on the RTL of commit 3c2575c, both in the sign-off command's
-bench check (Verilator, ``+period_ns=8.333``) and in the four-state simulator.
-The distance from trigger sample to ``sym_valid`` is 20 cycles in every run
-with symbols, and ``workload`` gives ``FIGURE cycles_per_sample 6.000``. The
-times are Verilator's processor seconds in the bench check.
+Every run passes on the RTL of commit e108e72 (24 lanes) with the bench of
+commit 487e053, in the sign-off command's bench check (Verilator,
+``+period_ns=8.333``) and in the four-state simulator (``make xcheck``). Every
+status check agreed with the model in all eight registers. The distance from
+trigger sample to ``sym_valid`` is 20 cycles in every run with symbols, and
+``workload`` gives ``FIGURE cycles_per_sample 6.000``.
 
-============  =================  ===========
-Run           Symbols checked    Seconds
-============  =================  ===========
-workload      16,807             5.4
-acquire       12,604             45.4
-pn595         8,757              3.9
-pn945         9,457              4.0
-ppm           12,604             20.7
-mode_change   13,657             9.0
-power_full    0                  1.1
-power_idle    0                  0.8
-reset_core    4,475              5.6
-reset_ring    8,407              3.9
-ring          0                  0.1
-Total                            100.1
-============  =================  ===========
+The seconds are Verilator's processor seconds of the sign-off command's build,
+each run alone, while other jobs loaded the machine (load average about 12).
+The bench before the status checks and the test-mode check, run on the same
+RTL in the same session, took 24.0 s for the eleven runs. Instruction counts,
+which the load does not move, rose from 88.4 to 93.9 billion (6.2%).
 
-The eleven runs take 100 s together, more than the 40 s that the sign-off
-command allows for the bench. ``acquire`` and ``ppm`` alone take 66 s.
-``acquire`` runs 48 PN420 frames of samples (the coarse sweep, the fine search
-and three tracked frames) and ``ppm`` runs 21 (the fine search and the tracked
-frames), at 6 cycles a sample. The other nine runs take 34 s. The design
-simulates at about 80,000 core cycles a second, and almost all of that time is
-the design's own evaluation, so the bench cannot shorten it much.
+============  =================  ==============  =======
+Run           Symbols checked    Status checks   Seconds
+============  =================  ==============  =======
+workload      8,400              1               3.2
+pn595         4,375              1               2.2
+pn945         4,725              1               1.8
+ppm           16,800             1               3.9
+fine          0                  1               2.3
+mode_change   8,925              3               5.2
+power_full    0                  1               1.5
+power_idle    0                  1               0.7
+reset_core    1,288              2               3.6
+reset_ring    4,200              1               2.6
+ring          0                  0               0.1
+Total                                            27.2
+============  =================  ==============  =======
+
+The sign-off command ran the eleven runs four at a time in 34.3 s of
+simulation (``rtl_simulation_s``) under the same load.
+
+``make long-tests`` passed every long case in the simulator, 58 s in all with
+the cases' generation (21 s). Every status check agreed with the model.
+
+==================  =========  =======  ==============  =======
+Case                Samples    Symbols  Status checks   Seconds
+==================  =========  =======  ==============  =======
+long_acquire_0      529,265    8,400    3               6.8
+long_acquire_3000   523,865    8,400    3               5.5
+long_acquire_8300   529,165    8,400    3               4.5
+long_acquire_pn945  1,011,165  9,450    3               10.1
+long_ppm            495,914    239,400  1               6.3
+==================  =========  =======  ==============  =======
+
+Faults planted in copies of the RTL of commit e108e72 show what the new checks
+catch. The bench before these checks passed every vector run with each of the
+first two faults. The last one was run with ``make long-tests`` and the planted RTL.
+
+==============================================  ======================================================
+Fault in the copy                               Result
+==============================================  ======================================================
+Squarer: bit 15 of the quadrature square held   6 of 10 vector runs fail at the final status check,
+at 1 in the sum                                 for example ``PEAK_POWER reads 011302a1, expected
+                                                0112e2a1`` in ``pn595``
+Power SRAM: read data bit 22 held at 1          6 of 10 vector runs fail, for example ``PEAK_POWER
+                                                reads 00a91a00, expected 0079da01`` in ``ppm``
+Core clock mux: ``scan_clk`` input held at 0    ``ring`` fails: ``APPLY`` refused with the
+                                                core-in-reset flag in test mode
+Ring clock mux: ``scan_clk`` input held at 0    ``ring`` fails: the first frame in test mode never
+                                                leaves the node
+Sweep count steps by 2                          The four long acquisitions fail at their first
+                                                status check (``COARSE_RESULT``); the bench and
+                                                ``long_ppm`` pass
+==============================================  ======================================================
+
+An operand bit of one correlator lane (lane 7 of 24, bit 4 inverted) passed
+every bench run and every long case. A lane's power reaches the east port or a
+status register only when it holds the tracking peak or a neighbour (lanes 11
+to 13), the fine peak (lane 17 in every long case) or the coarse best (lanes
+0, 0, 20 and 16), so lane 7 is never seen.
 
 Review findings
 ---------------
@@ -254,21 +340,24 @@ Review findings
 ===  ==============================================================================
 No.  Coverage by the bench
 ===  ==============================================================================
-R1   ``ppm`` covers +100 ppm from 0.3 sample off for a few frames. The 60-frame
-     runs at 0 and -100 ppm are long model runs outside the bench.
+R1   ``ppm`` covers +100 ppm from 0.3 sample off for four sent frames, and the
+     long case ``long_ppm`` for 60 frames. The 60-frame runs at 0 and -100 ppm
+     are model runs outside the bench.
 R2   ``workload``, ``pn595`` and ``pn945`` run the three modes at the full rate,
      ``pn945`` with step 0x8002 through a buffer wrap. The frame buffer
      wrapper's assertion is active in every run. A step of 0x7FFE is not run.
-R3   ``acquire`` finds a header near sample 3,000 in PN420. The headers near
-     samples 0, 8,300 and 9,400 (PN945) need long runs outside the bench.
-     ``power_full`` is the full-load activity run. The bench cannot see lane
-     enables, so it does not check that every lane updates.
+R3   ``fine`` runs two frames of the fine search. The acquisitions from the
+     coarse sweep with headers near samples 0, 3,000 and 8,300 (PN420) and
+     9,400 (PN945) are long cases outside the bench, with the status checked
+     after the sweep and after the fine search's scan. ``power_full`` is the
+     full-load activity run. The bench cannot see lane enables, so it does not
+     check that every lane updates.
 R4   Covered by ``reset_core``, ``reset_ring`` and ``ring``, except that the
      order tests run with the core idle rather than in mid-frame.
 R5   The X checks on ``sym_*`` and ``ring_out_*`` take effect in the four-state
      simulator, whose SRAM models start unknown. The core reset in tracking with
      the header then moved by 100 positions is not covered yet.
-R6   Not covered by the bench, which runs 32 lanes only. The window positions
+R6   Not covered by the bench, which runs the RTL's own 24 lanes only. The window positions
      0, 1, 510 and 511 at 24, 32 and 48 lanes and the 2,000-frame tracking run
      need runs outside the bench.
 R7   ``mode_change``.
