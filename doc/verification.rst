@@ -291,8 +291,8 @@ ring          0                  0               0.1
 Total                                            27.2
 ============  =================  ==============  =======
 
-The sign-off command ran the eleven runs four at a time in 34.3 s of
-simulation (``rtl_simulation_s``) under the same load.
+Two runs of the sign-off command's bench check, four runs at a time under the
+same load, gave 34.3 s and 28.9 s of simulation (``rtl_simulation_s``).
 
 ``make long-tests`` passed every long case in the simulator, 58 s in all with
 the cases' generation (21 s). Every status check agreed with the model.
