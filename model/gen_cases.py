@@ -292,19 +292,23 @@ def mode_change():
     first = base_config(2, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     case = Case("mode_change", "PN945 tracking, then PN420 applied mid-body and PN945 applied mid-header, "
                 "both with a restart into tracking; the frame being read finishes, no partial frame, "
-                "the PN420 frame leaves F + 32 symbols late; the status is also read before each apply",
+                "the PN420 frame leaves F + 32 symbols late; the PN420 lock is three symbols off, so that its first "
+                "headers peak six and five positions above the window's centre; the status is also read before "
+                "each apply",
                 stimulus.i, stimulus.q, configure(0, first))
     headers = [int(round(h.time)) for h in stimulus.headers]
     switch_420 = headers[2] + 5000
     switch_945 = headers[5] + 400
 
     # Lock each restart to the stream once the model shows its sample
-    for switch, mode in ((switch_420, 0), (switch_945, 2)):
+    # The PN420 lock is three symbols off the other way from reset_core's, so
+    # that its first headers peak above the window's centre.
+    for switch, mode, offset in ((switch_420, 0, -6.0), (switch_945, 2, 0.0)):
         case.events += configure(switch, base_config(mode, cm.TRACKING))
         case.events.sort(key=lambda e: e[0])
         run_model(case)
         restart = [f for f in case.result.frames if f.cut][-1]
-        acc, symbol_init = lock(stimulus, mode, restart.nref + 1)
+        acc, symbol_init = lock(stimulus, mode, restart.nref + 1, offset=offset)
         config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
         case.events = [e for e in case.events if e[0] != switch] + configure(switch, config)
         case.events.sort(key=lambda e: e[0])
@@ -349,9 +353,12 @@ def reset_core():
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
 
     # Reset in the header of frame 2 while frame 1 leaves, then lock to a new stream
+    # The new lock is three symbols off, so that the first two headers peak
+    # six and five positions below the window's centre, on lanes that a
+    # centred peak never uses, while the origin and the timing loop pull in.
     reset_at = int(round(before.headers[2].time)) + 600
     after = st.make_stimulus([st.Segment(mode, 3, lead=20)], seed=112, tau=1.3, carrier_hz=-30.0, snr_db=28)
-    acc, symbol_init = lock(after, mode, 0)
+    acc, symbol_init = lock(after, mode, 0, offset=6.0)
     relock = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     samples_i = np.concatenate([before.i[:reset_at], after.i])
     samples_q = np.concatenate([before.q[:reset_at], after.q])
@@ -360,7 +367,8 @@ def reset_core():
                                       cm.SYMBOL_INIT: symbol_init})
     events += [(reset_at, cm.EV_CORE_RESET, 20), (reset_at, cm.EV_APPLY, 1)]
     case = Case("reset_core", "PN420 tracking, a core reset alone in the header of frame 2 while frame 1 "
-                "leaves, then an apply right after the reset ends with a lock loaded for a new stream, "
+                "leaves, then an apply right after the reset ends with a lock loaded three symbols off for a new "
+                "stream, so that its first headers peak six and five positions below the window's centre, "
                 "until the header and 600 body symbols of a new frame have left; the status is also read "
                 "before the reset",
                 samples_i, samples_q, events)
