@@ -18,7 +18,7 @@ include tools/tools.mk
 LIB_SCRIPTS := flow/lib/common.tcl flow/lib/reports.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan pdn place cts route finish eco ci-place check-place equiv early long-cases long-tests clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco gds ci-place check-place equiv early long-cases long-tests clean FORCE
 all: place
 
 # Hash each stage's inputs by content
@@ -76,6 +76,23 @@ cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/finish.odb
 eco: $(BUILD_DIR)/eco.odb
+
+# Stream the final DEF to GDS
+# The LEF views are the ones the layout was made with; the cells and SRAMs
+# are drawn from the kit's own layouts, and the layer map is the kit's.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+STREAM_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.odb scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $(BUILD_DIR)/final.def --map $(LAYER_MAP) --output $@ \
+		$(foreach lef,$(STREAM_LEFS),--lef $(lef)) $(foreach gds,$(STREAM_GDS),--gds $(gds))
+
+gds: $(BUILD_DIR)/final.gds
 
 # Flow through placement, held to its gates
 $(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb flow/lib/checks.tcl scripts/check_floorplan.py $(SDC_FILES)
