@@ -126,7 +126,8 @@ fine          PN420 fine search from a loaded alignment through two fine        
 mode_change   PN945 to PN420 with the apply landing mid-body, and back with     R7
               the apply landing mid-header: no partial frame, ``sym_pn``
               right, the first new frame delayed by the new mode's frame
-              plus 32 symbols
+              plus 32 symbols. The PN420 lock is three symbols off, so its
+              first headers peak above the window's centre
 power_full    One PN420 frame of coarse sweep at the full sample rate, with     R3
               marks around it; no symbol may leave
 power_idle    ``smp_valid`` low for one PN420 frame time, with marks around
@@ -212,6 +213,9 @@ bench keeps offering samples, reads ``STATUS`` until bit 3 is set, and sees
 the release must be ignored, and the next sample is driven for the third edge.
 An apply that follows a core reset is sent in every ring cycle until it is
 taken, so it lands in the first ring cycle in which the core is out of reset.
+Its lock is three symbols off, so the first two headers of the new stream peak
+six and five positions below the window's centre, on lanes that a centred peak
+never uses, while the origin and the timing loop pull in.
 
 In ``reset_ring`` the ring reset runs while samples keep flowing, and the east
 port must stay exactly as the model gives it.
@@ -262,37 +266,41 @@ Results
 -------
 
 Every run passes on the RTL of commit e108e72 (24 lanes) with the bench of
-commit 487e053, in the sign-off command's bench check (Verilator,
-``+period_ns=8.333``) and in the four-state simulator (``make xcheck``). Every
-status check agreed with the model in all eight registers. The distance from
-trigger sample to ``sym_valid`` is 20 cycles in every run with symbols, and
-``workload`` gives ``FIGURE cycles_per_sample 6.000``.
+commit 487e053 and the cases of commit d03c66e, in the sign-off command's bench
+check (Verilator, ``+period_ns=8.333``), and with the cases of commit 7a8e46d
+also in the four-state simulator (``make xcheck``). Every status check agreed
+with the model in all eight registers. The distance from trigger sample to
+``sym_valid`` is 20 cycles in every run with symbols, and ``workload`` gives
+``FIGURE cycles_per_sample 6.000``. The sign-off command's mutant check then
+caught 27 of 30 mutants over all modules and 15 of 20 in control logic.
 
 The seconds are Verilator's processor seconds of the sign-off command's build,
-each run alone, while other jobs loaded the machine (load average about 12).
-The bench before the status checks and the test-mode check, run on the same
-RTL in the same session, took 24.0 s for the eleven runs. Instruction counts,
-which the load does not move, rose from 88.4 to 93.9 billion (6.2%).
+each run alone, while other jobs loaded the machine (load average about 14).
+On the cases of commit 7a8e46d the bench before the status checks and the
+test-mode check took 24.0 s for the eleven runs against 27.2 s for the new
+one, run by turns in one session. Their instruction counts, which the load
+does not move, were 88.4 and 93.9 billion (6.2% more).
 
 ============  =================  ==============  =======
 Run           Symbols checked    Status checks   Seconds
 ============  =================  ==============  =======
 workload      8,400              1               3.2
-pn595         4,375              1               2.2
-pn945         4,725              1               1.8
-ppm           16,800             1               3.9
-fine          0                  1               2.3
-mode_change   8,925              3               5.2
-power_full    0                  1               1.5
-power_idle    0                  1               0.7
+pn595         4,375              1               2.6
+pn945         4,725              1               2.7
+ppm           16,800             1               5.0
+fine          0                  1               1.7
+mode_change   8,925              3               5.5
+power_full    0                  1               1.7
+power_idle    0                  1               0.8
 reset_core    1,288              2               3.6
 reset_ring    4,200              1               2.6
 ring          0                  0               0.1
-Total                                            27.2
+Total                                            29.6
 ============  =================  ==============  =======
 
-Two runs of the sign-off command's bench check, four runs at a time under the
-same load, gave 34.3 s and 28.9 s of simulation (``rtl_simulation_s``).
+The sign-off command ran the eleven runs four at a time in 29.4 s of
+simulation (``rtl_simulation_s``) in the run of the mutant check, and in
+34.3 s and 28.9 s on the cases of commit 7a8e46d, all under similar load.
 
 ``make long-tests`` passed every long case in the simulator, 58 s in all with
 the cases' generation (21 s). Every status check agreed with the model.
@@ -309,7 +317,8 @@ long_ppm            495,914    239,400  1               6.3
 
 Faults planted in copies of the RTL of commit e108e72 show what the new checks
 catch. The bench before these checks passed every vector run with each of the
-first two faults. The last one was run with ``make long-tests`` and the planted RTL.
+first two faults. The first five faults were run on the cases of commit
+7a8e46d, the sweep count fault with ``make long-tests`` and the planted RTL.
 
 ==============================================  ======================================================
 Fault in the copy                               Result
@@ -326,13 +335,18 @@ Ring clock mux: ``scan_clk`` input held at 0    ``ring`` fails: the first frame 
 Sweep count steps by 2                          The four long acquisitions fail at their first
                                                 status check (``COARSE_RESULT``); the bench and
                                                 ``long_ppm`` pass
+Lane 7 of 24: operand bit 4 inverted            ``reset_core`` fails at the first body symbol of
+                                                the new stream's frame, whose slope comes from the
+                                                header that peaked on lane 7
+Lane 18 of 24: operand bit 4 inverted           ``mode_change`` fails at the first symbol of the
+                                                PN420 frame (run in the four-state simulator)
 ==============================================  ======================================================
 
-An operand bit of one correlator lane (lane 7 of 24, bit 4 inverted) passed
-every bench run and every long case. A lane's power reaches the east port or a
-status register only when it holds the tracking peak or a neighbour (lanes 11
-to 13), the fine peak (lane 17 in every long case) or the coarse best (lanes
-0, 0, 20 and 16), so lane 7 is never seen.
+With every lock centred, as before the relocks of ``reset_core`` and
+``mode_change`` were moved three symbols off, the lane 7 fault passed every
+bench run and every long case. A lane's power reaches the east port or a
+status register only when it holds the tracking peak or a neighbour, the fine
+peak or the coarse best, and a centred peak sits on lanes 11 to 13.
 
 Review findings
 ---------------
