@@ -317,8 +317,9 @@ long_ppm            495,914    239,400  1               6.3
 
 Faults planted in copies of the RTL of commit e108e72 show what the new checks
 catch. The bench before these checks passed every vector run with each of the
-first two faults. The first five faults were run on the cases of commit
-7a8e46d, the sweep count fault with ``make long-tests`` and the planted RTL.
+first two faults. The first four faults were run on the cases of commit
+7a8e46d, the sweep count fault with ``make long-tests`` and the planted RTL,
+and the lane faults on the cases of commit d03c66e.
 
 ==============================================  ======================================================
 Fault in the copy                               Result
