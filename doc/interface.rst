@@ -7,32 +7,32 @@ arithmetic behind the data is in the design plan.
 Ports
 -----
 
-====  ===================  =====  =========  =========================================
-Edge  Port                 Width  Clock      Function
-====  ===================  =====  =========  =========================================
-West  ``clk``              1                 Core clock, 120 MHz
-West  ``rst_n``            1                 Core reset, active low, asynchronous
-West  ``smp_valid``        1      clk        A sample is present
-West  ``smp_i``            12     clk        In-phase sample, two's complement
-West  ``smp_q``            12     clk        Quadrature sample, two's complement
-East  ``sym_valid``        1      clk        A symbol is present
-East  ``sym_i``            10     clk        In-phase symbol
-East  ``sym_q``            10     clk        Quadrature symbol
-East  ``sym_frame_start``  1      clk        First header symbol of a frame
-East  ``sym_header``       1      clk        Header symbol
-East  ``sym_pn``           2      clk        Header mode of the frame (0 PN420, 1 PN595, 2 PN945)
-North ``ring_clk``         1                 Ring clock, 20 MHz, asynchronous to clk
-North ``ring_rst_n``       1                 Ring reset, active low, asynchronous
-North ``ring_in_valid``    1      ring_clk   A ring frame is present
-North ``ring_in_data``     48     ring_clk   Ring frame in
-North ``ring_out_valid``   1      ring_clk   A ring frame is present
-North ``ring_out_data``    48     ring_clk   Ring frame out
-South ``scan_clk``         1                 Scan shift clock, 25 MHz
-South ``scan_en``          1                 Scan shift enable
-South ``test_mode``        1                 Test mode: both clock roots take scan_clk
-South ``scan_in``          8      scan_clk   Scan chain inputs
-South ``scan_out``         8      scan_clk   Scan chain outputs
-====  ===================  =====  =========  =========================================
+=====  ===================  =====  =========  =========================================
+Edge   Port                 Width  Clock      Function
+=====  ===================  =====  =========  =========================================
+West   ``clk``              1                 Core clock, 120 MHz
+West   ``rst_n``            1                 Core reset, active low, asynchronous
+West   ``smp_valid``        1      clk        A sample is present
+West   ``smp_i``            12     clk        In-phase sample, two's complement
+West   ``smp_q``            12     clk        Quadrature sample, two's complement
+East   ``sym_valid``        1      clk        A symbol is present
+East   ``sym_i``            10     clk        In-phase symbol
+East   ``sym_q``            10     clk        Quadrature symbol
+East   ``sym_frame_start``  1      clk        First header symbol of a frame
+East   ``sym_header``       1      clk        Header symbol
+East   ``sym_pn``           2      clk        Header mode of the frame (0 PN420, 1 PN595, 2 PN945)
+North  ``ring_clk``         1                 Ring clock, 20 MHz, asynchronous to clk
+North  ``ring_rst_n``       1                 Ring reset, active low, asynchronous
+North  ``ring_in_valid``    1      ring_clk   A ring frame is present
+North  ``ring_in_data``     48     ring_clk   Ring frame in
+North  ``ring_out_valid``   1      ring_clk   A ring frame is present
+North  ``ring_out_data``    48     ring_clk   Ring frame out
+South  ``scan_clk``         1                 Scan shift clock, 25 MHz
+South  ``scan_en``          1                 Scan shift enable
+South  ``test_mode``        1                 Test mode: both clock roots take scan_clk
+South  ``scan_in``          8      scan_clk   Scan chain inputs
+South  ``scan_out``         8      scan_clk   Scan chain outputs
+=====  ===================  =====  =========  =========================================
 
 Every input is registered at the edge before any logic, and every output comes
 straight from a register. The sample input has no back-pressure: a sample is
@@ -187,7 +187,9 @@ Ring reset alone          The ring node forwards nothing and drops incoming fram
 Both                      Both of the above.
 ========================  ==================================================================
 
-Each reset passes a two-stage synchronizer. The first sample after a core reset
+In test mode both clock roots take ``scan_clk`` and both reset synchronizers
+are bypassed, so ``rst_n`` and ``ring_rst_n`` act on their domains directly.
+Outside test mode each reset passes a two-stage synchronizer. The first sample after a core reset
 is taken at the third rising ``clk`` edge after ``rst_n`` rises, and the first
 ring frame at the third rising ``ring_clk`` edge after ``ring_rst_n`` rises;
 earlier ones are ignored.

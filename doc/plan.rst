@@ -396,31 +396,32 @@ neighbour's per-sample output at any time before then.
 The input register (cycle t0) holds ``in_valid`` for one cycle and ``in_i``,
 ``in_q`` until the next sample.
 
-=============  ======================================  ====================================================
-From, to       Signals                                 Timing
-=============  ======================================  ====================================================
-top, nco,      ``in_valid``, ``in_i[11:0]``,           t0
+=============  ============================================  ====================================================
+From, to       Signals                                       Timing
+=============  ============================================  ====================================================
+top, nco,      ``in_valid``, ``in_i[11:0]``,                 t0
 loop           ``in_q[11:0]``
-loop, nco      ``freq_word[31:0]``, ``nco_restart``    f(n) on the cycle of sample n's ``in_valid``
-loop, farrow   ``smp_strobe``, ``smp_mu[15:0]``,       From t0+1 until the next sample's
+loop, nco      ``freq_word[31:0]``, ``nco_restart``          f(n) on the cycle of sample n's ``in_valid``
+loop, farrow   ``smp_strobe``, ``smp_mu[15:0]``,             From t0+1 until the next sample's
                ``sym_index[12:0]``, ``sym_header``,
                ``sym_frame_start``, ``frame_tracking``,
                ``frame_pn[1:0]``
-nco, farrow,   ``nco_valid``, ``nco_i[11:0]``,         ``nco_valid`` pulses at t0+4 (fixed)
+nco, farrow,   ``nco_valid``, ``nco_i[11:0]``,               ``nco_valid`` pulses at t0+4 (fixed)
 corr           ``nco_q[11:0]``
-farrow, track  ``fsym_valid``, ``fsym_i[9:0]``,        ``fsym_valid`` pulses at t0+10 (fixed), only for
-               ``fsym_q[9:0]``, ``fsym_index[12:0]``,  strobes
+farrow, track  ``fsym_valid``, ``fsym_i[9:0]``,              ``fsym_valid`` pulses at t0+10 (fixed), only for
+               ``fsym_q[9:0]``, ``fsym_index[12:0]``,        strobes
                ``fsym_header``, ``fsym_frame_start``,
                ``fsym_tracking``, ``fsym_pn[1:0]``
-loop, track    ``hdr_valid``, ``hdr_phase[15:0]``,     ``hdr_valid`` pulses once per tracked header; the
-               ``hdr_slope[20:0]``,                    slope belongs to the frame before that header and
-               ``hdr_slope_valid``,                    is valid when that frame's header was tracked too
+loop, track    ``hdr_valid``, ``hdr_phase[15:0]``,           ``hdr_valid`` pulses once per tracked header; the
+               ``hdr_slope[20:0]``,                          slope belongs to the frame before that header and
+               ``hdr_slope_valid``,                          is valid when that frame's header was tracked too
                ``track_restart``
-track, loop    ``frames_sent[15:0]``, ``marker_error``  Held
-ring, core     ``cfg_load`` and the configuration      ``cfg_load`` pulses in the core domain; the fields
-               fields                                  hold from then until the next load
-core, ring     Status fields                           Held registers, sampled for each snapshot
-=============  ======================================  ====================================================
+track, loop    ``frames_sent[15:0]``,                        Held
+               ``marker_error``
+ring, core     ``cfg_load`` and the configuration            ``cfg_load`` pulses in the core domain; the fields
+               fields                                        hold from then until the next load
+core, ring     Status fields                                 Held registers, sampled for each snapshot
+=============  ============================================  ====================================================
 
 ``frame_tracking`` is 1 for every symbol of a frame that starts in tracking,
 and ``frame_pn`` gives the frame's header mode. The tracker's east-port path
