@@ -228,3 +228,8 @@ $(VIEWS_WORK)/checked: $(VIEWS_WORK)/written $(VIEW_CHECKS) $(BLOCK_SETUP) rtl/$
 	touch $@
 
 views: $(VIEWS_WORK)/checked
+
+# Power of the three activity states at the typical corner
+.PHONY: power-states
+power-states:
+	python3 scripts/power_states.py --source $(BUILD_DIR) --work build/power

@@ -1,0 +1,151 @@
+Power states at the typical corner
+==================================
+
+This is the first measurement of the three power states of the
+specification's power requirement, made with ``make power-states``
+(``scripts/power_states.py``). It took the routed netlist and DEF of the flow
+at the RTL's own 24 lanes (RTL commit e108e72, finishing stage with 40,081
+cells) and copied them into ``build/power``. The testbench and the three
+power cases came from commit d03c66e.
+
+OpenROAD extracted the routed wires with the kit's OpenRCX rules and timed the
+functional mode's constraints on the built clock tree. Cells took the
+platform's ``sg13g2_stdcell_typ_1p20V_25C`` Liberty and the SRAMs the kit's
+``typ_1p20V_25C`` views.
+
+Activity
+--------
+
+Each case ran twice on the netlist in the simulator, with the kit's cell and
+SRAM models and their specify blocks off. The first run gave the bench's
+verdict (all three passed) and the marks. The second dumped the block's nets
+and cell pins between the marks and stopped 50 ps after the second. The
+script then read the acquisition state and ``smp_valid`` back from each dump.
+
+=========  ===========  ========================  ================  =================
+State      Case         Window ns                 Samples accepted  Acquisition state
+=========  ===========  ========================  ================  =================
+Full load  power_full   422,708.8 to 842,742.4    8,400             coarse sweep
+Tracking   workload     844,892.6 to 1,264,926.2  8,400             tracking
+Idle       power_idle   2,678.0 to 422,708.8      0                 coarse sweep
+=========  ===========  ========================  ================  =================
+
+Every window is one PN420 frame (8,400 samples at one every 6 cycles). In each
+state the dump annotated all 142,018 leaf pins (none unannotated), clock pins
+included. OpenROAD's check of the dumped clock periods against the SDC found
+no difference.
+
+Results
+-------
+
+Power is in mW, for the whole window. Cells are the sequential, combinational
+and clock groups together. The clock group is the clock tree's buffers and
+the clock gates, and the flops' clock pins count as sequential.
+
+=========  =====  ========  =========  =======  ===========  =====  =====
+State      Cells  Internal  Switching  Leakage  Clock group  SRAMs  Total
+=========  =====  ========  =========  =======  ===========  =====  =====
+Full load  9.465  6.571     2.885      0.009    3.432        0.128  9.593
+Tracking   5.778  3.930     1.839      0.009    2.594        0.148  5.926
+Idle       2.378  1.821     0.548      0.009    1.670        0.002  2.380
+=========  =====  ========  =========  =======  ===========  =====  =====
+
+=================================  ================================  =====  ======
+Figure                             Measured                          Limit  Result
+=================================  ================================  =====  ======
+Idle over full load, cells         25.1%                             15%    missed
+Tracking over full load, cells     61.0%                             75%    met
+Flops behind a clock gate          96.9% (5,654 of 5,834)            90%    met
+=================================  ================================  =====  ======
+
+A flop counts as gated when its clock pin, traced back through buffers and
+inverters, reaches the output of an ``sg13g2_slgcp_1``. Of the 180 ungated
+flops, 148 are port registers (50 on ``clk``, 98 on ``ring_clk``), which the
+architecture allows to share an ungated clock level. Without them the share
+is 99.4%. The other 32 are the reset and crossing synchronizers, the ring
+crossing's handshake flops and ``u_ring.u_core.interval_count``.
+
+Why idle misses
+---------------
+
+::
+
+    idle cells by part (mW): clock tree above the gates 1.225, ungated flops 0.471, clock tree below the gates 0.373, flops behind gates 0.226, logic and data buffers 0.046, clock gates 0.039
+    idle registers (mW): u_nco.phase 0.165, in_i (ungated) 0.062, in_q (ungated) 0.062, sym_q (ungated) 0.052, sym_i (ungated) 0.052, ...
+
+Three things keep the idle state at 2.38 mW, against 1.42 mW allowed.
+
+The clock trunk runs in every state. On ``clk``, 167 buffers lie between
+``u_clk_mux`` and the first gates, and they draw 1.12 mW (the ring clock's 55
+add 0.11 mW). Besides 8 unit gates, this trunk feeds 71 ungated flops and the
+``A_CLK`` pins of the four frame buffer macros. The tree builder places those
+sinks 24 to 27 buffers deep, to match the latency of the gated branches.
+Buffers that feed only the ungated flops take 0.37 mW, those that feed only
+the macros 0.19 mW, and those that feed both 0.14 mW.
+
+The NCO stays clocked after the configuration's restart. ``nco_restart`` is
+set by a restart and cleared only by the next sample, and in ``ctr_nco`` it
+enables ``u_gate_unit`` and ``u_gate_phase``. With no sample in the idle frame,
+the NCO's clock branch runs in every cycle (0.34 mW), and so do the flops on
+it, mostly the 32 ``phase`` flops (0.19 mW in all).
+
+The ungated flops themselves take 0.47 mW: 0.38 mW for the 71 on ``clk`` and
+0.10 mW for the 109 on ``ring_clk``.
+
+Suggested RTL changes
+---------------------
+
+These changes are not made, and their effect is an estimate from this run's
+instance figures.
+
+* Clear the NCO phase in the restart's own cycle, and let the unit and phase
+  gates see only that cycle, while the held restart still selects the zero
+  phase for the lookup (``ctr_loop``, ``ctr_nco``). About 0.52 mW comes off
+  idle.
+* Put the core domain's port registers behind one common gate, opened for an
+  incoming sample and for an east-port symbol, and gate each frame buffer
+  macro's clock in ``ctr_sram_fb`` with its access enable one cycle ahead. The
+  buffers that serve only those sinks then stop with their gates, and the
+  port registers stop in idle. About 0.8 mW comes off idle, and about 0.5 mW
+  off full load.
+
+Together they would bring idle to about 1.1 mW against about 9.0 mW at full
+load, near 12%, which meets the limit with little margin. The trunk's depth to
+ungated sinks is also the clock tree stage's choice, and the flow could
+shorten it.
+
+Estimated and unchecked
+-----------------------
+
+* SRAM power rests on the internal power tables of the kit's Liberty. It is
+  0.13 mW at full load and 0.15 mW in tracking, and the limits, which are on
+  standard-cell power, do not count it.
+* The simulation has no delays, so glitches are not counted.
+* The simulator starts the netlist unknown. At the window's start 5,146
+  (full load), 5,062 (tracking) and 14,831 (idle) of the 40,309 block nets
+  were unknown, and in tracking none were left at the end. An unknown net that
+  holds counts no transitions. The full-load window of the previous routed
+  copy of the same RTL, rerun from a random two-state start, gave the same
+  power to three digits (9.49 mW), so the unknown nets do not move the
+  figures.
+* Each state is one frame from one stimulus seed. Scan shift and static IR
+  drop were not run.
+
+Bad input
+---------
+
+In a copy of this run under ``build/power_bad`` the full-load and idle dumps
+were swapped. The script read idle as 398.0% of full load and tracking as
+242.9%, both window checks failed, and it exited with status 1::
+
+    power: FAIL full window: 0 samples, not one PN420 frame of 8400
+    power: FAIL idle window: smp_valid is not held low (8400 samples)
+    power states: FAIL (idle 398.0%, tracking 242.9%, gated 96.9%), missed idle, tracking, 2 check(s) failed: ...
+
+Run time
+--------
+
+The whole run took 10 min 9 s: extraction 28 s, the two simulations of each
+case 75 s (full load), 76 s (tracking) and 8 s (idle), and power analysis
+232 s, 139 s and 47 s, most of it reading the dumps (1.5 GB, 0.86 GB and
+0.22 GB).
