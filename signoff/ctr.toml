@@ -29,6 +29,26 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "Asynchronous reset inputs, each into its own reset synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core.cfg_ack", "u_ring.u_core.snapshot_request", "u_ring.u_regs.apply_request", "u_ring.u_regs.status_ack"]
+reason = "Four-phase request and acknowledge of the configuration and status handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core.core_down", "u_ring.u_regs.ring_up"]
+reason = "Each domain's reset state, seen by the other domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_regs.shadow_*"]
+reason = "Configuration shadows, held from the apply until the acknowledge returns; the core loads them through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core.snapshot_*"]
+reason = "Status snapshot, held until the acknowledge falls; the ring copies it through a clock gate enabled by the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
