@@ -388,8 +388,10 @@ Pipeline and unit interfaces
 ----------------------------
 
 All units run on the core clock below the test clock mux, with the
-synchronized core reset, and each unit gates its own clock. Samples arrive at
-least 6 cycles apart, and every per-sample output below holds its value until
+synchronized core reset, and each unit gates its own clock. The core's port
+registers share one gate, which opens for a sample or a symbol and for the
+cycle after it, and each SRAM takes its clock through a gate that opens only in
+the cycles that access it. Samples arrive at least 6 cycles apart, and every per-sample output below holds its value until
 the next sample's, so a unit with less than 6 cycles of latency can take a
 neighbour's per-sample output at any time before then.
 
@@ -401,7 +403,8 @@ From, to       Signals                                       Timing
 =============  ============================================  ====================================================
 top, nco,      ``in_valid``, ``in_i[11:0]``,                 t0
 loop           ``in_q[11:0]``
-loop, nco      ``freq_word[31:0]``, ``nco_restart``          f(n) on the cycle of sample n's ``in_valid``
+loop, nco      ``freq_word[31:0]``                           f(n) on the cycle of sample n's ``in_valid``
+loop, nco      ``nco_restart``                               Pulses for one cycle, the cycle after a restart
 loop, farrow   ``smp_strobe``, ``smp_mu[15:0]``,             From t0+1 until the next sample's
                ``sym_index[12:0]``, ``sym_header``,
                ``sym_frame_start``, ``frame_tracking``,
@@ -422,6 +425,11 @@ ring, core     ``cfg_load`` and the configuration            ``cfg_load`` pulses
                fields                                        hold from then until the next load
 core, ring     Status fields                                 Held registers, sampled for each snapshot
 =============  ============================================  ====================================================
+
+``nco_restart`` clears phi in its own cycle. After a deferred restart it
+comes in the cycle after the frame-start sample, so that sample keeps its
+phase. After an immediate restart a sample can arrive in the pulse's cycle, and
+it is rotated by phase 0.
 
 ``frame_tracking`` is 1 for every symbol of a frame that starts in tracking,
 and ``frame_pn`` gives the frame's header mode. The tracker's east-port path

@@ -476,7 +476,6 @@ module ctr_loop #(
       acc <= '0;
       sample_first <= 1'b1;
       symbol_first <= 1'b1;
-      nco_restart <= 1'b0;
       smp_count <= '0;
       smp_strobe <= 1'b0;
       sym_frame_start <= 1'b0;
@@ -487,13 +486,11 @@ module ctr_loop #(
         acc <= cfg_acc_init;
         sample_first <= 1'b1;
         symbol_first <= 1'b1;
-        nco_restart <= 1'b1;
         abort_due <= 1'b1;
       end else if (in_valid) begin
         acc <= acc_sum[15:0];
         sample_first <= 1'b0;
         symbol_first <= symbol_first & ~strobe;
-        nco_restart <= 1'b0;
         abort_due <= 1'b0;
       end
       if (in_valid) begin
@@ -504,6 +501,13 @@ module ctr_loop #(
       end
     end
   end
+
+  // Clear the NCO phase in the cycle after a restart
+  // The pulse comes after the sample that carries a deferred restart, so that
+  // sample keeps its phase, and it lets the NCO's clocks stop before the next
+  // sample. An immediate restart can meet a sample in the pulse's cycle, and
+  // the NCO then rotates that sample by phase 0 already.
+  assign nco_restart = track_restart;
 
   // Tag each symbol
   ctr_clock_gate u_symbol_gate (

@@ -80,6 +80,9 @@ module ctr_ring_core (
   logic       interval_done;
   logic       take_snapshot;
   logic       gclk_snapshot;
+  logic       handshake_enable;
+  logic       gclk_handshake;
+  logic       gclk_interval;
 
   // Sample the other domain
   ctr_sync u_apply_request_sync (
@@ -103,10 +106,22 @@ module ctr_ring_core (
     .q     (status_ack_seen)
   );
 
+  // Clock the handshake registers only when one of them changes
+  // The synchronizers stay on the ungated clock, so they sample every cycle.
+  assign handshake_enable = core_down | ~armed | (request_live ^ cfg_ack) | cfg_load | take_snapshot
+                          | (snapshot_request & status_ack_seen);
+
+  ctr_clock_gate u_gate_handshake (
+    .clk         (clk),
+    .enable      (handshake_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_handshake)
+  );
+
   // Show the ring that the core is in reset
   // core_down stays set for two cycles after the reset, until the
   // synchronizers above hold their first real samples.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_handshake or negedge rst_n) begin
     if (!rst_n) begin
       core_waking <= 1'b1;
       core_down <= 1'b1;
@@ -123,7 +138,7 @@ module ctr_ring_core (
   // A request that is already high when the core leaves reset was raised
   // before the reset ended, so it is acknowledged without a load and the core
   // stays unconfigured until the next apply.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_handshake or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
     end else if (!core_down && !apply_request_seen) begin
@@ -132,7 +147,7 @@ module ctr_ring_core (
   end
 
   // Acknowledge by following the request
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_handshake or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
     end else begin
@@ -142,7 +157,7 @@ module ctr_ring_core (
 
   assign load = request_live && !cfg_ack && armed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_handshake or negedge rst_n) begin
     if (!rst_n) begin
       cfg_load <= 1'b0;
     end else begin
@@ -197,7 +212,14 @@ module ctr_ring_core (
   // by the reset has reached the ring long before the snapshot changes.
   assign interval_done = (interval_count == 7'(SNAPSHOT_INTERVAL - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ctr_clock_gate u_gate_interval (
+    .clk         (clk),
+    .enable      (~interval_done | take_snapshot),
+    .test_enable (scan_en),
+    .gated_clk   (gclk_interval)
+  );
+
+  always_ff @(posedge gclk_interval or negedge rst_n) begin
     if (!rst_n) begin
       interval_count <= '0;
     end else if (take_snapshot) begin
@@ -210,7 +232,7 @@ module ctr_ring_core (
   // Take a snapshot once the last handshake has ended
   assign take_snapshot = interval_done && !snapshot_request && !status_ack_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_handshake or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_request <= 1'b0;
     end else if (take_snapshot) begin

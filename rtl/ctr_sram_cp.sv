@@ -13,14 +13,23 @@ module ctr_sram_cp (
 
   logic        read_taken;
   logic        capture_clk;
+  logic        macro_clk;
   logic [31:0] macro_dout;
 
   // Keep the macro idle in test mode, so scan shift never writes it
   logic memory_enable;
   assign memory_enable = (read | write) & ~test_mode;
 
+  // Clock the macro only in the cycles that access it
+  ctr_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (memory_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   RM_IHPSG13_1P_512x32_c2_bm_bist u_cp (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk),
     .A_MEN       (memory_enable),
     .A_WEN       (write),
     .A_REN       (read),

@@ -20,6 +20,7 @@ module ctr_sram_fb (
   logic [3:0]  read_hit;
   logic [3:0]  access;
   logic [3:0]  answer;
+  logic [3:0]  macro_clk;
   logic [1:0]  read_macro;
   logic [8:0]  row [4];
   logic [63:0] dout [4];
@@ -60,9 +61,19 @@ module ctr_sram_fb (
     end
   end
 
+  // Clock each macro only in the cycles that access it
+  for (genvar k = 0; k < 4; k++) begin : g_macro_gate
+    ctr_clock_gate u_gate_macro (
+      .clk         (clk),
+      .enable      (access[k]),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk[k])
+    );
+  end
+
   // Macros
   RM_IHPSG13_1P_512x64_c2_bm_bist u_fb0 (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk[0]),
     .A_MEN       (access[0]),
     .A_WEN       (write_hit[0]),
     .A_REN       (read_hit[0]),
@@ -82,7 +93,7 @@ module ctr_sram_fb (
   );
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_fb1 (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk[1]),
     .A_MEN       (access[1]),
     .A_WEN       (write_hit[1]),
     .A_REN       (read_hit[1]),
@@ -102,7 +113,7 @@ module ctr_sram_fb (
   );
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_fb2 (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk[2]),
     .A_MEN       (access[2]),
     .A_WEN       (write_hit[2]),
     .A_REN       (read_hit[2]),
@@ -122,7 +133,7 @@ module ctr_sram_fb (
   );
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_fb3 (
-    .A_CLK       (clk),
+    .A_CLK       (macro_clk[3]),
     .A_MEN       (access[3]),
     .A_WEN       (write_hit[3]),
     .A_REN       (read_hit[3]),

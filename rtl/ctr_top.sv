@@ -27,6 +27,7 @@ module ctr_top #(
 );
 
   logic core_clk;
+  logic port_clk;
   logic ring_root_clk;
   logic core_rst_n;
   logic ring_domain_rst_n;
@@ -66,7 +67,7 @@ module ctr_top #(
   logic [11:0] in_i;
   logic [11:0] in_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge port_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -75,7 +76,7 @@ module ctr_top #(
   end
 
   // Load sample data only with a valid sample, so the datapath holds still
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge port_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_i <= '0;
       in_q <= '0;
@@ -430,8 +431,19 @@ module ctr_top #(
     .east_pn          (east_pn)
   );
 
+  // Gate every core port register on one clock
+  // The gate opens for a sample or a symbol and for the cycle after, when the
+  // valid registers fall. Both port groups stay on one clock level, so their
+  // clock arrivals match.
+  ctr_clock_gate u_port_gate (
+    .clk         (core_clk),
+    .enable      (smp_valid | in_valid | east_valid | sym_valid),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
   // East output registers
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge port_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sym_valid <= 1'b0;
     end else begin
@@ -440,7 +452,7 @@ module ctr_top #(
   end
 
   // Change the symbol outputs only with a symbol, so they hold between beats
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge port_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sym_i <= '0;
       sym_q <= '0;

@@ -220,6 +220,8 @@ module tb_ctr_loop;
   real    peak_level = 268435456.0;
   real    noise_level = 4.0;
   real    nco_phase = 0.0;
+  bit     restart_seen = 1'b0;
+  bit     restart_before = 1'b0;
   real    sample_phase [];
 
   // Windows and results in flight
@@ -649,6 +651,13 @@ module tb_ctr_loop;
 
     // Watch the pulses of this cycle
     if (rst_n) begin
+      if (nco_restart) begin
+        if (restart_before) begin
+          $error("cycle %0d: nco_restart high for more than one cycle", cycle);
+        end
+        restart_seen = 1'b1;
+      end
+      restart_before = nco_restart;
       if (lanes_abort) begin
         $fwrite(trace, "K %0d abort\n", cycle);
         window_count = 0;
@@ -724,6 +733,8 @@ module tb_ctr_loop;
       reset_cycles--;
       window_count = 0;
       event_count = 0;
+      restart_seen = 1'b0;
+      restart_before = 1'b0;
       if (reset_cycles == 0) begin
         wait_cycles = 3;
         $fwrite(trace, "Z %0d\n", cycle);
@@ -749,13 +760,15 @@ module tb_ctr_loop;
           // Drive the sample and keep the phase the NCO gives it
           in_valid <= 1'b1;
           previous_valid = 1'b1;
-          if (nco_restart) begin
+          // Take a restart pulse since the last sample, or in this cycle
+          if (restart_seen) begin
             nco_phase = 0.0;
           end
           sample_phase[sample] = nco_phase;
           nco_phase = nco_phase + real'(freq_word) / 4294967296.0;
           nco_phase = nco_phase - $floor(nco_phase);
-          $fwrite(trace, "V %0d %0d %0d %0d\n", cycle, sample, freq_word, nco_restart);
+          $fwrite(trace, "V %0d %0d %0d %0d\n", cycle, sample, freq_word, restart_seen);
+          restart_seen = 1'b0;
           if (replaying && given_next < given_count && given[given_next][0] == sample) begin
             push_event(cycle + 1, RESULT_GIVEN, 0);
           end

@@ -1091,7 +1091,7 @@ module tb_ctr_ring;
     reg_reset[2] = 32'h0000_0000;
     reg_reset[3] = 32'h0000_8000;
     reg_reset[4] = 32'h0000_0000;
-    reg_reset[5] = 32'h0000_0820;
+    reg_reset[5] = 32'h0000_0220;
     reg_reset[6] = 32'h0000_2010;
     reg_reset[7] = 32'h0040_0000;
     reg_reset[8] = 32'h0040_0000;
