@@ -87,11 +87,13 @@ testbench (doc/verification.rst), "model" a test of the reference model
      - High
      - Both macro pairs are anchored at the east edge with a 20 um halo; the
        south strip sets the least core width of 2,086 um.
-     - Floorplan through global placement at 24, 32 and 48 lanes
-       (runs/), and the CI floorplan check.
+     - Floorplan through global placement at 24, 32 and 48 lanes (run
+       "Floorplan at 24, 32 and 48 lanes"), and the CI floorplan check.
    * - R9
      - The sample input register was ungated while the symbol output
        registers sat behind two gate levels, 0.5 to 0.9 ns later.
      - Medium
      - The port registers of each domain share one clock level.
-     - Sign-off port skew after clock-tree synthesis (not yet run).
+     - Sign-off port skew on the routed design at the slow, typical and
+       fast corners in both modes (runs: "Flow at the RTL's own 24 lanes"
+       and the whole sign-off run).
