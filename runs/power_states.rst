@@ -149,3 +149,133 @@ The whole run took 10 min 9 s: extraction 28 s, the two simulations of each
 case 75 s (full load), 76 s (tracking) and 8 s (idle), and power analysis
 232 s, 139 s and 47 s, most of it reading the dumps (1.5 GB, 0.86 GB and
 0.22 GB).
+
+Second run: idle clocking cut
+-----------------------------
+
+The second run measured the routed netlist of RTL commit 119c36f against the
+first run's RTL e108e72, with the same script and options
+(``python3 scripts/power_states.py --source build/ctr_powerfix --work
+build/power_fix``). The flow was built from 119c36f's RTL in a folder of its
+own, ``build/ctr_powerfix``. The testbench and the three power cases came from
+commit ea92735, where they are the same files as in d03c66e.
+
+Changes
+~~~~~~~
+
+* ``nco_restart`` is a one-cycle pulse in the cycle after the restart, in
+  place of a level held until the next sample. ``ctr_nco`` is unchanged: the
+  pulse clocks its phase bank once and clears phi, and a sample that meets the
+  pulse (an immediate restart one cycle before a sample) still looks up phase
+  0. A deferred restart's pulse comes after its frame-start sample, so that
+  sample keeps its phase. The NCO's clocks then stop for the whole idle frame.
+* Each of the four frame buffer macros and the power SRAM takes ``A_CLK``
+  through its own gate, enabled by the same term as its ``A_MEN``, so a macro
+  is clocked only in its access cycles and never in test mode.
+* The core's 50 port registers (``in_*``, ``sym_*``) share one gate,
+  ``u_port_gate``, which opens for ``smp_valid``, ``in_valid``,
+  ``east_valid`` or ``sym_valid``. They stay on one clock level, as the
+  design review's rule on port registers requires.
+* In the ring crossing's core side, the handshake registers (``core_waking``,
+  ``core_down``, ``armed``, ``cfg_ack``, ``cfg_load``, ``snapshot_request``)
+  share a gate that opens when one of them can change, and
+  ``interval_count`` has a gate that closes while the count waits at its end.
+  The synchronizers and the reset synchronizers stay on the ungated clock.
+
+Results
+~~~~~~~
+
+Power is in mW at the typical corner, for one PN420 frame, as in the first run.
+
+=========  ===========  =====  ========  =========  =======  ===========  =====
+State      RTL          Cells  Internal  Switching  Leakage  Clock group  SRAMs
+=========  ===========  =====  ========  =========  =======  ===========  =====
+Full load  e108e72      9.465  6.571     2.885      0.009    3.432        0.128
+Full load  119c36f      9.075  6.253     2.812      0.009    3.235        0.124
+Tracking   e108e72      5.778  3.930     1.839      0.009    2.594        0.148
+Tracking   119c36f      5.525  3.707     1.808      0.009    2.494        0.115
+Idle       e108e72      2.378  1.821     0.548      0.009    1.670        0.002
+Idle       119c36f      1.265  0.931     0.326      0.009    1.030        0.002
+=========  ===========  =====  ========  =========  =======  ===========  =====
+
+================================  ====================  ====================  =====  ======
+Figure                            e108e72               119c36f               Limit  Result
+================================  ====================  ====================  =====  ======
+Idle over full load, cells        25.1%                 13.9%                 15%    met
+Tracking over full load, cells    61.0%                 60.9%                 75%    met
+Flops behind a clock gate         96.9% (5,654/5,834)   98.0% (5,716/5,833)   90%    met
+================================  ====================  ====================  =====  ======
+
+The idle state by part, in mW::
+
+    e108e72: clock tree above the gates 1.225, ungated flops 0.471, clock tree below the gates 0.373, flops behind gates 0.226, logic and data buffers 0.046, clock gates 0.039
+    119c36f: clock tree above the gates 0.905, ungated flops 0.136, flops behind gates 0.087, clock tree below the gates 0.053, logic and data buffers 0.047, clock gates 0.037
+
+The 117 flops left ungated are the ring's 98 port registers and 19
+synchronizer and reset synchronizer stages (8 on ``clk``). The buffers above
+the gates fell from 222 to 179, and they still draw 0.905 mW in idle, which
+is now the largest part. Idle meets its limit by 1.1 points (0.10 mW).
+
+The run took 13 min 13 s: extraction 48 s, the simulations 128 s, 129 s and
+11 s, and power analysis 283 s, 144 s and 48 s.
+
+Flow figures
+~~~~~~~~~~~~
+
+The flow's own figures of ``build/ctr_powerfix`` (slow corner with derates for
+setup, fast corner for hold):
+
+=======  ============  ======  ============  ======  =============  ===========
+Stage    Setup WNS ns  TNS ns  Hold WNS ns   Cells   Cell area um2  Utilization
+=======  ============  ======  ============  ======  =============  ===========
+place    0.836         0.00    -0.545        36,609  651,941        53.2%
+cts      0.752         0.00    0.100         39,633  696,423        55.0%
+route    0.784         0.00    0.100         40,213  701,625        55.2%
+finish   0.781         0.00    0.060         40,213  701,625        55.2%
+=======  ============  ======  ============  ======  =============  ===========
+
+The global router ended without overflow (usage 17.8%), and the detailed
+router with no violation.
+
+The sign-off command's slack and clock checks ran on this build, from a copy of
+the configuration whose files point at ``build/ctr_powerfix``. Slack passed 36
+of 36 items (setup 0.784 ns, hold 0.028 ns over both modes and three corners),
+and the clock checks 13 of 13. The core's port registers lie within 0.106 ns
+of their mean clock arrival at the slow corner (0 of 50 over 0.5 ns), and the
+gating check from ``smp_valid`` to ``u_port_gate`` has 2.41 ns of slack::
+
+    0.10564 ns (at most 0.5), sym_frame_start$_DFFE_PP0P_/CLK at 3.98, mean 3.874; 0 of 50 port registers over
+    2.4129 ns (at least 0), smp_valid to u_port_gate.u_cell/GATE
+
+Verification
+~~~~~~~~~~~~
+
+The sign-off command's bench passed 16 of 16 runs, and its mutant check
+caught 27 of 30 (90%) over all and 15 of 20 (75%) in control, the same as
+before. The four-state check (``scripts/xcheck.py``) passed its 11 cases, and
+the crossing check passed 7 of 7 on the routed design of
+``build/ctr_powerfix``. The unit testbenches of loop control (six scripts and
+four replays at 24 lanes), the tracker (six cases), the correlator (eleven
+cases at 24 lanes) and the ring (two seeds) passed.
+
+The loop testbench now fails when ``nco_restart`` stays high for more than one
+cycle, and it takes a pulse since the last sample as that sample's restart.
+Run against e108e72's loop control it stopped at the first apply. With every
+apply of the mode-change and acquisition scripts moved to the cycle before a
+sample, the trace held two immediate restarts whose pulse met a sample, and
+the check passed. The ring testbench expected ``TIMING_GAINS`` to reset to
+0x820, and failed on both RTL versions. It now expects the register map's
+0x220. With ``cfg_load`` left out of the handshake gate's enable it failed
+3,094 checks, and the tracker testbench failed its PN420 case when the frame
+buffer gates opened only for reads.
+
+Not checked
+~~~~~~~~~~~
+
+* Of the sign-off command's timing group, only the slack and clock checks ran
+  on this build. The other timing checks (corners, parasitics, electrical,
+  constraints, exceptions) and the layout and deck groups were not run.
+* The hand-off views, the integration guide's pin timing, scan shift and the
+  equivalence check still rest on the e108e72 build.
+* The caveats of the first run hold here too: one frame and one seed per state,
+  no glitches, and SRAM power from the kit's Liberty tables.
