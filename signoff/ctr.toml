@@ -1,10 +1,13 @@
 include = "signoff/ctr.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/ctr"
+
 [files]
-synth = "build/ctr/synth.v"
-def = "build/ctr/final.def"
-gds = "build/ctr/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
