@@ -18,7 +18,7 @@ include tools/tools.mk
 LIB_SCRIPTS := flow/lib/common.tcl flow/lib/reports.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl
 
-.PHONY: all synth floorplan pdn place cts route finish eco gds ci-place check-place equiv early long-cases long-tests clean FORCE
+.PHONY: picture all synth floorplan pdn place cts route finish eco gds ci-place check-place equiv early long-cases long-tests clean FORCE
 all: place
 
 # Hash each stage's inputs by content
@@ -229,7 +229,26 @@ $(VIEWS_WORK)/checked: $(VIEWS_WORK)/written $(VIEW_CHECKS) $(BLOCK_SETUP) rtl/$
 
 views: $(VIEWS_WORK)/checked
 
+# Layout picture for the README
+# It is committed, so it is drawn only when asked for.
+picture: $(BUILD_DIR)/finish.odb
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
 # Power of the three activity states at the typical corner
 .PHONY: power-states
 power-states:
 	python3 scripts/power_states.py --source $(BUILD_DIR) --work build/power
+
+# Whole sign-off from a clean checkout
+# Builds every stage to GDS and the hand-off views, runs the sign-off command
+# on the result, then the project's own checks. A failing step does not stop
+# the later ones, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) finish gds views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) -j 10 || status=1; \
+	for check in scan-check xcheck power-states long-tests; do \
+		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
