@@ -155,7 +155,7 @@ model-test:
 	python3 -m pytest -q model
 
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
 
 ci: model-test bench-ci ci-place early
 

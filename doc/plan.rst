@@ -473,3 +473,22 @@ corr, loop           ``peak_valid``, ``peak_rel[9:0]``,          Tracking: rp, t
                      ``peak_aq[19:0]``
 corr, loop           ``clear_busy``                              The clear has not ended
 ===================  ==========================================  =============================================
+
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit 119c36f with 24 correlator lanes, the count in
+the allowed 24 to 48 that comes nearest the specification's 31,000 placed
+cells. Synthesis gives 32,153 cells. Counted with every flop at its scan
+twin's area, the standard cells take 621,579 um2 and the five SRAMs
+680,130 um2, so 52% utilization asks for a core of 2.503 mm2::
+
+    core  2,237.76 x 1,118.88 um   (2.504 mm2, aspect 2.00)
+    die   2,257.92 x 1,141.56 um   (2.578 mm2)
+
+The south strip's least width of 2,085.60 um would give an aspect near 1.7
+at this area, so the core is widened to the specification's 2:1 and the extra
+width goes to the strips west of the frame-buffer SRAMs. The floorplan guide
+derives every size and gives the macro, pin and grid placement. The placed
+design reaches 53.2% and the routed one 55.2%, with the clock tree, repair
+buffers and port buffers added.
