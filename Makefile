@@ -147,7 +147,7 @@ xcheck:
 	python3 scripts/xcheck.py --work build/xcheck
 
 # Continuous integration
-# The model's self-checks, the bench and its mutants through the sign-off
+# The model's self-checks, the bench, its mutants and coverage through the sign-off
 # command, the flow through placement with its gates and the equivalence
 # check, and the early sign-off run on the placed layout.
 .PHONY: ci model-test bench-ci
