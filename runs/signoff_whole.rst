@@ -54,17 +54,17 @@ on the frozen RTL's layout too. The run wrote its figures to runs/signoff.csv
 Figures
 -------
 
-====================  ================  =================================
-Figure                Value             Limit
-====================  ================  =================================
-setup_slack_ns        0.782             0
-hold_slack_ns         0.030             0
-ir_drop_pct           0.05 (VDD)       3
-power_mw              5.931             none (tracked frame of the workload)
-synth_cells           32,241            93,000 (1.5 x the locked 62,000)
-lines, branches       94.6%, 91.0%      90%
-mutants               27 of 30, 15/20   85%, 70%
-====================  ================  =================================
+====================  ====================  ======================================
+Figure                Value                 Limit
+====================  ====================  ======================================
+setup_slack_ns        0.782                 0
+hold_slack_ns         0.030                 0
+ir_drop_pct           0.05 (VDD)            3
+power_mw              5.931                 none (tracked frame of the workload)
+synth_cells           32,241                93,000 (1.5 x the locked 62,000)
+lines, branches       94.6%, 91.0%          90%
+mutants               27 of 30, 15 of 20    85%, 70%
+====================  ====================  ======================================
 
 Not judged by this run: the power states (idle and tracking against full
 load) and the share of gated flops, which the project's own
