@@ -36,9 +36,10 @@ sample.
 ``--only drc,lvs``::
 
     PASS  lvs          11 of 11 items passed, 830 s
-
-The DRC run on the frozen layout's GDS had not ended when this record was
-committed; its result is not yet known.
+    PASS  drc          3 of 3 items passed, 3362 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist,
+            RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
 
 Project checks
 --------------
@@ -72,5 +73,6 @@ Static IR drop           0.03% (0.38 mV)
 Coverage                 94.6% lines, 90.8% branches
 =======================  =======================
 
-Not run on this layout: the sign-off command as one whole run, so the verdict
-SIGNOFF PASS has not been given.
+Every check of the sign-off command has passed on this layout, but in
+separate runs; no single whole run has judged it, so the verdict SIGNOFF PASS
+has not been given.

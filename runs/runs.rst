@@ -29,6 +29,6 @@ Hand-off views                              e108e72  views    0.769   0.00    0.
 Power states at the typical corner          119c36f  finish   0.781   0.00    0.060   0         0    701,625
 Power states at the typical corner          119c36f  signoff  0.784   0.00    0.028   --        --   701,625
 Whole sign-off run                          e108e72  signoff  0.782   0.00    0.030   --        0    700,963
-Checks of the frozen RTL                    119c36f  signoff  0.784   0.00    0.028   --        --   701,625
+Checks of the frozen RTL                    119c36f  signoff  0.784   0.00    0.028   --        0    701,625
 GDS and the kit's decks                     e108e72  gds      --      --      --      --        0    700,963
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========

@@ -59,7 +59,7 @@ are the project's own (see the verification guide).
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off |
 | Gate-level simulation, coverage | pass, 90% lines and branches | pass; 94.6% lines, 90.8% branches | sign-off |
 | Mutants | 85% overall, 70% in control | 90% (27 of 30), 75% (15 of 20) | sign-off |
-| DRC and LVS, kit's decks, no waiver | no violation | DRC and LVS pass on the e108e72 layout (whole run); LVS passes on the frozen layout, its DRC run had not ended when this was committed | sign-off drc, lvs |
+| DRC and LVS, kit's decks, no waiver | no violation | pass on the frozen layout; also on the e108e72 layout in the whole run | sign-off drc, lvs |
 | Scan shift through every chain | 8 chains | pass, chains of 733 to 734 flops on clk and 696 on ring_clk | `make scan-check` |
 | Four-state, no unknown control output after reset | pass | pass on 11 bench cases | `make xcheck` |
 
