@@ -48,9 +48,13 @@ Symbol j of a sent frame leaves when the symbol one frame plus 32 symbols
 younger is interpolated, so every symbol's delay is F + 32 symbols, fixed for
 the mode. It reaches ``sym_valid`` a fixed number of cycles, at most 20, after
 the input register took the sample whose strobe interpolated that younger
-symbol. Only frames
-bounded by two tracked headers, and written since the last core reset or the
-start of acquisition, are sent, so ``sym_valid`` stays low during acquisition.
+symbol. A frame is sent when its own header was found in tracking, it is not
+the first frame after tracking began, and the next frame also starts in
+tracking. Frames written before the last core reset or the start of
+acquisition are never sent, so ``sym_valid`` stays low during acquisition. A
+sent frame always leaves whole. When the next header is missed (a fade), the
+frame's body is derotated with the last phase slope measured between two found
+headers, and the frame with the missed header is not sent.
 
 Ring frames
 -----------

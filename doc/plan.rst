@@ -248,9 +248,18 @@ control. After the frame the origin moves: ``o(m+1) = o(m) + 1`` if
 ``256*rp + delta >= 257*256``, ``o(m) - 1`` if ``256*rp + delta <= 255*256``,
 and stays otherwise.
 
-Lock is lost when the peak's average stays below ``track_threshold`` in
-``loss_limit`` consecutive frames (never, if ``loss_limit`` is 0). The coarse
-sweep then starts after the next frame start.
+A tracked header is found when its peak's new average is at least
+``track_threshold``, and missed otherwise. Lock is lost when the header is
+missed in ``loss_limit`` consecutive frames (never, if ``loss_limit`` is 0).
+The coarse sweep then starts after the next frame start.
+
+The first tracking frame after the fine search or a restart also measures the
+carrier offset, because the header-to-header phase difference cannot tell an
+offset of whole turns per frame (1.19 kHz in PN420 at the full sample rate)
+from none. Lane LANES/2, at relative position 256, keeps its partial sums
+(B_I, B_Q) over the first H samples of its window (j = 0 .. H-1), in the
+format of A_I and A_Q. The second half of the window is then
+(A_I - B_I, A_Q - B_Q), with A that lane's own result.
 
 The lanes run only across the header window in tracking, and their clocks
 stop in between.
@@ -277,11 +286,29 @@ saturated to 0 .. 2^24 - 1::
     tint = tint - rnd(ec * timing_ki, 12)
     step = sat16u(rnd(tint, 8) - rnd(ec * timing_kp, 20))
 
-Carrier filter, from the second tracked header on, with the wrapped 16-bit
-difference ``d = theta(m) - theta(m-1)``::
+Carrier filter, with the wrapped 16-bit difference
+``d = theta(m) - theta(m-1)``, when headers m-1 and m are both found and
+header m-1 is not the first of the tracking run::
 
     cint = cint + rnd(d * carrier_ki, 4)          (32 bits, wraps)
     f    = cint + rnd(d * carrier_kp, 4)          (32 bits, wraps)
+
+Otherwise the carrier filter does not run and f keeps its value, except in
+the first tracking frame. There the carrier estimate replaces the filter when
+the header is found and its peak lies at rp = 255, 256 or 257, so that lane
+LANES/2 lies within one position of it. Both halves of that lane's window are
+vectored with the CORDIC below, ``theta1`` from (B_I, B_Q) and ``theta2`` from
+(A_I - B_I, A_Q - B_Q), and::
+
+    e_f  = wrap16(theta2 - theta1)                (signed)
+    cint = cint + rnd(e_f * FH, 12)               (32 bits, wraps)
+    f    = cint
+
+with FH = round(2^28 / H) = 639133 (PN420), 451151 (PN595) and 284055
+(PN945). The halves lie H samples apart, so this is the offset in 32-bit
+phase per sample, unambiguous up to half a turn per H samples (23.8 kHz in
+PN420 at the full sample rate), which is beyond the point where the header's
+own correlation fails.
 
 ``sat16u`` saturates to 0 .. 65535. Both new words take effect after the next
 frame start. A restart loads ``step = step_init``, ``tint = step_init * 256``,
@@ -313,10 +340,11 @@ Further rules
 * The first strobe after every restart takes index ``symbol_init mod F``; the
   first after a core reset takes 0.
 * Tracking addresses r and r + D are taken modulo 512.
-* A missed header (average below ``track_threshold``) still updates both loop
-  filters. The count of missed headers stops at 15.
+* A missed header still runs the timing filter, but forms no phase
+  difference, so the carrier filter and the body slope skip it. The count of
+  missed headers stops at 15.
 * Lock loss and a failed fine search keep the loop words. The carrier filter
-  then waits again for two consecutive tracked headers.
+  then waits again for two consecutive found headers.
 * ``start_state`` 3 is taken as the coarse sweep, and ``pn_mode`` 3 as PN420
   (``sym_pn`` 0).
 
@@ -332,17 +360,27 @@ flag (20); slots 0, 1 and 2 sit at bits 20:0, 41:21 and 62:42, and bit 63
 marks the word that holds a frame's first symbol. A word is written in the
 cycle of the strobe that completes it, and a read takes the cycle after.
 
-Frame m is sent east when its header was processed in tracking and the frame
-after it also starts in tracking, so the next header's phase will be known.
-Its symbols leave one per strobe, symbol j when symbol ``w0(m) + F + 32 + j``
-is written (w0 is the buffer position of the frame's first symbol). Header
-symbols are rotated by ``theta(m) * 2^16``; body symbol j (j >= H) by::
+Frame m is sent east when its header was found in tracking, it is not the
+first frame of the tracking run, and the frame after it also starts in
+tracking. All three are known when frame m+1 starts, 32 symbols before the
+first symbol of frame m leaves, whereas the next header's phase is known only
+32 symbols after that header ends. The frame is therefore committed before
+its next header is measured, and a missed next header changes only the slope
+of its body. The first frame of a tracking run is never sent, since its body
+was derotated by the frequency word from before the carrier estimate.
+
+The symbols of a sent frame leave one per strobe, symbol j when symbol
+``w0(m) + F + 32 + j`` is written (w0 is the buffer position of the frame's
+first symbol). Header symbols are rotated by ``theta(m) * 2^16``, the frame's
+own header phase. Body symbol j (j >= H) is rotated by::
 
     phase(j) = theta(m) * 2^16 + slope(m) * (j - floor(H/2))     (32 bits)
 
-where slope(m) comes from theta(m+1) - theta(m). Both use the rotation above
-with W = 10. ``sym_frame_start`` marks j = 0, ``sym_header`` marks j < H and
-``sym_pn`` carries the frame's header mode.
+where slope(m) is the body slope from theta(m+1) - theta(m) when header m+1
+is found. When header m+1 is missed, slope(m) is the last body slope formed
+in this tracking run, or 0 if none has been formed. Both use the rotation
+above with W = 10. ``sym_frame_start`` marks j = 0, ``sym_header`` marks
+j < H and ``sym_pn`` carries the frame's header mode.
 
 Restart and mode change
 -----------------------
