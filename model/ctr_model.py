@@ -11,6 +11,7 @@ BODY = 3780
 HEADER = {0: 420, 1: 595, 2: 945}
 GENERATOR = {0: (8, (8, 6, 5, 1)), 1: (10, (10, 3)), 2: (9, (9, 4))}
 SLOPE_FACTOR = {0: 63913, 1: 61356, 2: 56811}
+CARRIER_FACTOR = {0: 639133, 1: 451151, 2: 284055}
 SWEEP_WINDOWS = {0: 10, 1: 7, 2: 5}
 BUFFER_SYMBOLS = 6144
 READ_AHEAD = 32
@@ -416,6 +417,26 @@ def body_slope(difference, mode):
     return rnd(difference * SLOPE_FACTOR[mode], 12)
 
 
+def half_window(sums, differences, start, mode):
+    """Partial sums (B_I, B_Q) of the window starting at the sample, over its first H samples."""
+    H = HEADER[mode]
+    signs = chip_signs(mode)[:H]
+    return (int(sums[start:start + H].astype(np.int64) @ signs),
+            int(differences[start:start + H].astype(np.int64) @ signs))
+
+
+def carrier_estimate(cint, half_i, half_q, a_i, a_q, mode):
+    """Phases of both window halves, their wrapped difference e_f and the new integrator."""
+    first = cordic(half_i, half_q)
+    second = cordic(a_i - half_i, a_q - half_q)
+    error = wrap(second - first, 16)
+    return first, second, error, (cint + rnd(error * CARRIER_FACTOR[mode], 12)) & MASK32
+
+
+def estimate_window(peak_relative):
+    return abs(peak_relative - PEAK_HOME) <= 1
+
+
 def body_phase(theta, slope, j, mode):
     if j < HEADER[mode]:
         return (theta << 16) & MASK32
@@ -509,6 +530,8 @@ class Frame:
     state: int = COARSE
     cut: bool = False
     tracked: bool = False
+    run_first: bool = False
+    found: bool = None
     sent: bool = False
     fine_frame: int = None
     window_start: int = None
@@ -528,6 +551,13 @@ class Frame:
     theta: int = None
     difference: int = None
     slope: int = None
+    slope_held: bool = False
+    half_i: int = None
+    half_q: int = None
+    theta_first: int = None
+    theta_second: int = None
+    carrier_error: int = None
+    estimated: bool = False
     step: int = None
     freq_word: int = None
     tint: int = None
@@ -551,6 +581,13 @@ class Frame:
             parts.append(f"rp {self.peak_relative} o {self.origin} delta {self.delta} "
                          f"e {self.timing_error_clamped} theta {self.theta:#06x} step {self.step:#06x} "
                          f"f {self.freq_word:#010x}")
+            parts.append("found" if self.found else "missed")
+            if self.run_first:
+                parts.append("first")
+            if self.carrier_error is not None:
+                parts.append(f"e_f {self.carrier_error}" + ("" if self.estimated else " unused"))
+            if self.slope is not None:
+                parts.append(f"slope {self.slope}" + (" held" if self.slope_held else ""))
         if self.fine_peak is not None:
             parts.append(f"fine peak {self.fine_peak} avg {self.fine_power}")
         if self.sent:
@@ -589,11 +626,14 @@ SYMBOL_FIELDS = [("trigger", np.int64), ("frame_start", np.int64), ("header", np
 
 
 class Model:
-    def __init__(self, lanes=32, log=None):
+    def __init__(self, lanes=32, log=None, estimate=True):
         if lanes % 2 or not 2 <= lanes <= 256:
             raise ValueError("lane count must be even")
         self.lanes = lanes
         self.log = log
+
+        # Leave out the carrier estimate only to show what it prevents
+        self.estimate = estimate
 
     # Run a whole case
 
@@ -712,6 +752,7 @@ class Model:
         self.origin = 0
         self.first_tracking = True
         self.last_tracked = None
+        self.last_slope = 0
         self.missed = 0
         start = config.start_state if config.start_state in (FINE, TRACKING) else COARSE
         self.state = start
@@ -856,7 +897,7 @@ class Model:
             frame.tracked = True
             start = tracking_window_start(reference.nref, self.mode, self.origin, self.lanes)
             self._schedule(frame, start, self._tracking_frame)
-            if reference.tracked:
+            if reference.tracked and reference.found and not reference.run_first:
                 reference.sent = True
 
     def _schedule(self, frame, start, handler):
@@ -900,6 +941,7 @@ class Model:
         self.reference = None
         self.first_tracking = True
         self.last_tracked = None
+        self.last_slope = 0
         self.missed = 0
         self._note(f"tracking with origin {self.origin}")
 
@@ -909,10 +951,12 @@ class Model:
         a_i, a_q, powers, positions = self._lanes(frame)
         frame.positions = (int(positions[0]), int(positions[-1]))
         origin = frame.origin
-        shift = 0 if self.first_tracking else origin - self.last_origin
+        first = self.first_tracking
+        frame.run_first = first
+        shift = 0 if first else origin - self.last_origin
         frame.delta_origin = shift
         relative = positions - origin
-        averages = tracking_average(self.memory, relative, powers, shift, self.first_tracking)
+        averages = tracking_average(self.memory, relative, powers, shift, first)
         self.first_tracking = False
         self.last_origin = origin
 
@@ -932,6 +976,7 @@ class Model:
         frame.next_origin = self.origin
 
         # Watch the lock
+        frame.found = frame.peak_power >= self.config.track_threshold
         self.missed = count_missed(self.missed, frame.peak_power, self.config.track_threshold)
         frame.missed = self.missed
         if self.config.loss_limit and self.missed >= self.config.loss_limit:
@@ -947,12 +992,29 @@ class Model:
         frame.theta = theta
         freq = self.freq if self.pending_words is None else self.pending_words[1]
         previous = self.last_tracked
-        if previous is not None and previous.epoch == frame.epoch and previous.index == frame.index - 1:
+        paired = (previous is not None and previous.epoch == frame.epoch and previous.index == frame.index - 1
+                  and previous.found and not previous.run_first)
+        if paired and frame.found:
             difference = wrap(theta - previous.theta, 16)
             frame.difference = difference
             previous.slope = body_slope(difference, frame.mode)
+            self.last_slope = previous.slope
             self.cint, freq = carrier_filter(self.cint, difference, self.config.carrier_kp,
                                              self.config.carrier_ki)
+        elif paired:
+            previous.slope = self.last_slope
+            previous.slope_held = True
+
+        # Measure the carrier offset across the first header's halves
+        if first:
+            centre = frame.window_start + self.lanes // 2
+            frame.half_i, frame.half_q = half_window(self.sums, self.differences, centre, frame.mode)
+            a_i_centre, a_q_centre = int(a_i[self.lanes // 2]), int(a_q[self.lanes // 2])
+            frame.theta_first, frame.theta_second, frame.carrier_error, cint = carrier_estimate(
+                self.cint, frame.half_i, frame.half_q, a_i_centre, a_q_centre, frame.mode)
+            if self.estimate and frame.found and estimate_window(rp):
+                frame.estimated = True
+                self.cint = freq = cint
         self.last_tracked = frame
         self.pending_words = (step, freq)
         frame.step, frame.freq_word, frame.tint, frame.cint = step, freq, self.tint, self.cint
@@ -1037,8 +1099,8 @@ class Model:
                       notes=self.notes)
 
 
-def run(samples_i, samples_q, events=(), lanes=32, log=None):
-    return Model(lanes=lanes, log=log).run(samples_i, samples_q, events)
+def run(samples_i, samples_q, events=(), lanes=32, log=None, estimate=True):
+    return Model(lanes=lanes, log=log, estimate=estimate).run(samples_i, samples_q, events)
 
 
 # Case replay
