@@ -199,7 +199,7 @@ def consecutive_strobes(acc, step, count):
 
 def workload():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20)], seed=101, tau=0.4, carrier_hz=120.0, snr_db=28)
+    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=20)], seed=101, tau=0.4, carrier_hz=120.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     events = [(0, cm.EV_PACING, 6)] + configure(0, config)
@@ -216,7 +216,7 @@ def workload():
 
 def pn595():
     mode = 1
-    stimulus = st.make_stimulus([st.Segment(mode, 4, lead=20, modulation="qam16")], seed=103, tau=1.2,
+    stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20, modulation="qam16")], seed=103, tau=1.2,
                                 carrier_hz=60.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
@@ -236,11 +236,11 @@ def pn945():
     # Place a pair of strobes on consecutive samples while the sent frame is read
     for tenth in range(20):
         tau = 0.1 * tenth
-        stimulus = st.make_stimulus([st.Segment(mode, 4, lead=20)], seed=104, tau=tau, ppm=ppm,
+        stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20)], seed=104, tau=tau, ppm=ppm,
                                     carrier_hz=40.0, snr_db=28)
         acc, symbol_init = lock(stimulus, mode, 0, step=step)
         pairs = consecutive_strobes(acc, step, len(stimulus.i))
-        inside = pairs[(pairs > 2 * frame + 200) & (pairs < 3 * frame - 200)]
+        inside = pairs[(pairs > 3 * frame + 200) & (pairs < 4 * frame - 200)]
         if len(inside):
             break
     else:
@@ -258,7 +258,7 @@ def pn945():
 
 def ppm():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=105, tau=0.3, ppm=100.0, carrier_hz=200.0,
+    stimulus = st.make_stimulus([st.Segment(mode, 8, lead=20)], seed=105, tau=0.3, ppm=100.0, carrier_hz=200.0,
                                 snr_db=25)
     acc, symbol_init = lock(stimulus, mode, 0, offset=-0.3)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
@@ -286,7 +286,7 @@ def fine():
 
 def mode_change():
     lead = 20
-    segments = [st.Segment(2, 3, lead=lead), st.Segment(0, 3, lead=lead), st.Segment(2, 1, lead=lead)]
+    segments = [st.Segment(2, 4, lead=lead), st.Segment(0, 4, lead=lead), st.Segment(2, 1, lead=lead)]
     stimulus = st.make_stimulus(segments, seed=106, tau=0.6, carrier_hz=80.0, snr_db=28)
     acc, symbol_init = lock(stimulus, 2, 0)
     first = base_config(2, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
@@ -297,8 +297,8 @@ def mode_change():
                 "each apply",
                 stimulus.i, stimulus.q, configure(0, first))
     headers = [int(round(h.time)) for h in stimulus.headers]
-    switch_420 = headers[2] + 5000
-    switch_945 = headers[5] + 400
+    switch_420 = headers[3] + 5000
+    switch_945 = headers[7] + 400
 
     # Lock each restart to the stream once the model shows its sample
     # The PN420 lock is three symbols off the other way from reset_core's, so
@@ -348,16 +348,16 @@ def power_idle():
 
 def reset_core():
     mode = 0
-    before = st.make_stimulus([st.Segment(mode, 3, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
+    before = st.make_stimulus([st.Segment(mode, 4, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
     acc, symbol_init = lock(before, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
 
-    # Reset in the header of frame 2 while frame 1 leaves, then lock to a new stream
+    # Reset in the header of frame 3 while frame 2 leaves, then lock to a new stream
     # The new lock is three symbols off, so that the first two headers peak
     # six and five positions below the window's centre, on lanes that a
     # centred peak never uses, while the origin and the timing loop pull in.
-    reset_at = int(round(before.headers[2].time)) + 600
-    after = st.make_stimulus([st.Segment(mode, 3, lead=20)], seed=112, tau=1.3, carrier_hz=-30.0, snr_db=28)
+    reset_at = int(round(before.headers[3].time)) + 600
+    after = st.make_stimulus([st.Segment(mode, 4, lead=20)], seed=112, tau=1.3, carrier_hz=-30.0, snr_db=28)
     acc, symbol_init = lock(after, mode, 0, offset=6.0)
     relock = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     samples_i = np.concatenate([before.i[:reset_at], after.i])
@@ -366,7 +366,7 @@ def reset_core():
     events += write_events(reset_at, {cm.STEP_INIT: relock.registers()[cm.STEP_INIT],
                                       cm.SYMBOL_INIT: symbol_init})
     events += [(reset_at, cm.EV_CORE_RESET, 20), (reset_at, cm.EV_APPLY, 1)]
-    case = Case("reset_core", "PN420 tracking, a core reset alone in the header of frame 2 while frame 1 "
+    case = Case("reset_core", "PN420 tracking, a core reset alone in the header of frame 3 while frame 2 "
                 "leaves, then an apply right after the reset ends with a lock loaded three symbols off for a new "
                 "stream, so that its first headers peak six and five positions below the window's centre, "
                 "until the header and 600 body symbols of a new frame have left; the status is also read "
@@ -383,13 +383,13 @@ def reset_core():
 
 def reset_ring():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 4, lead=20)], seed=110, tau=1.6, carrier_hz=-70.0, snr_db=28)
+    stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20)], seed=110, tau=1.6, carrier_hz=-70.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    reset_at = int(round(stimulus.headers[2].time)) + 3000
+    reset_at = int(round(stimulus.headers[3].time)) + 3000
     events = configure(0, config) + [(reset_at, cm.EV_RING_RESET, 5)]
     events += write_events(reset_at, {cm.LOSS_LIMIT: 6})
-    case = Case("reset_ring", "PN420 tracking, a ring reset alone while frame 1 leaves, then a ring write "
+    case = Case("reset_ring", "PN420 tracking, a ring reset alone while frame 2 leaves, then a ring write "
                 "right after the reset ends; the east port is unaffected", stimulus.i, stimulus.q, events)
     run_model(case)
     end_with_frame(case, 1)
@@ -415,7 +415,7 @@ LONG_SUMMARIES = {
     "long_acquire_8300": "PN420 acquisition as above with the first header at sample 8300.6",
     "long_acquire_pn945": "PN945 acquisition as above with the first header at sample 9400.2",
     "long_ppm": "60 PN420 frames at +100 ppm from a tracking lock loaded 0.3 sample off the header, every "
-                "frame from frame 1 on sent",
+                "frame from frame 2 on sent",
 }
 
 
@@ -554,7 +554,7 @@ sign-off and are not committed. ``make long-cases`` writes them to
 ``build/cases/NAME/`` in the same format (about 25 MB in all), and
 ``python3 model/gen_cases.py --long NAME ...`` writes some of them. The
 testbench takes them with ``+case_dir=build/cases +case=NAME``, and
-``make long-tests`` runs them all. Note that ``long_ppm`` expects 239,400
+``make long-tests`` runs them all. Note that ``long_ppm`` expects 235,200
 symbols. The acquisitions also check the status after each coarse sweep and
 after the fine search's scan.
 
@@ -610,7 +610,7 @@ def main():
         case, seconds = build(known[name])
         write_case(case, os.path.join(output, name))
         cases.append(case)
-        facts = " ".join(f"{k} {v}" for k, v in case.facts.items() if not isinstance(v, np.ndarray))
+        facts = " ".join(f"{k} {v}" for k, v in case.facts.items() if isinstance(v, (int, float, tuple)))
         print(f"{name}: {len(case.samples_i)} samples, {len(case.result.symbols)} symbols, "
               f"{len(case.events)} events, {seconds:.1f} s {facts}".rstrip(), flush=True)
     if not args.names and not args.long and output == CASES_DIR:

@@ -359,7 +359,7 @@ def test_header_symbols_decode(progress):
 
 @functools.lru_cache(maxsize=None)
 def short_stream():
-    return st.make_stimulus([st.Segment(0, 3, lead=20)], seed=61, tau=0.4, snr_db=28)
+    return st.make_stimulus([st.Segment(0, 4, lead=20)], seed=61, tau=0.4, snr_db=28)
 
 
 def test_apply_without_restart_replaces_waiting_restart():
