@@ -414,6 +414,8 @@ LONG_SUMMARIES = {
     "long_acquire_3000": "PN420 acquisition as above with the first header at sample 3000.4",
     "long_acquire_8300": "PN420 acquisition as above with the first header at sample 8300.6",
     "long_acquire_pn945": "PN945 acquisition as above with the first header at sample 9400.2",
+    "long_acquire_pn595": "PN595 acquisition as above with the first header at sample 8600.7, a position that "
+                          "only the last window of sweep frame 61 of 68 tests",
     "long_ppm": "60 PN420 frames at +100 ppm from a tracking lock loaded 0.3 sample off the header, every "
                 "frame from frame 2 on sent",
 }
@@ -465,6 +467,10 @@ def long_acquire_pn945():
     return acquisition_case("long_acquire_pn945", 2, 9400.2)
 
 
+def long_acquire_pn595():
+    return acquisition_case("long_acquire_pn595", 1, 8600.7)
+
+
 def long_ppm():
     case = r1_case(100, name="long_ppm")
     run_model(case)
@@ -472,7 +478,8 @@ def long_ppm():
     return case
 
 
-LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acquire_pn945, long_ppm]
+LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acquire_pn945, long_acquire_pn595,
+                 long_ppm]
 
 
 # Files
