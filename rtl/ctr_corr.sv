@@ -37,6 +37,10 @@ module ctr_corr #(
   output logic        peak_edge,
   output logic [19:0] peak_ai,
   output logic [19:0] peak_aq,
+  output logic [19:0] half_ai,
+  output logic [19:0] half_aq,
+  output logic [19:0] centre_ai,
+  output logic [19:0] centre_aq,
   output logic        clear_busy
 );
 
@@ -68,6 +72,7 @@ module ctr_corr #(
   logic [8:0]         difference;
 
   localparam int BANKS = (LANES + BANK_LANES - 1) / BANK_LANES;
+  localparam int CENTRE = LANES / 2;
 
   logic [LANES:0]   active;
   logic [LANES:0]   first;
@@ -75,6 +80,12 @@ module ctr_corr #(
   logic [LANES:0]   chip;
   logic [19:0]      result_i [LANES+1];
   logic [19:0]      result_q [LANES+1];
+  logic [19:0]      half_i [LANES];
+  logic [19:0]      half_q [LANES];
+  logic [19:0]      full_i [LANES];
+  logic [19:0]      full_q [LANES];
+  logic             half;
+  logic             estimate;
 
   logic [15:0] origin_used;
   logic [15:0] base_next;
@@ -147,7 +158,9 @@ module ctr_corr #(
     end
   end
 
-  ctr_pn_gen u_pn_gen (
+  ctr_pn_gen #(
+    .CENTRE (CENTRE)
+  ) u_pn_gen (
     .clk     (input_clk),
     .rst_n   (rst_n),
     .sample  (sample),
@@ -158,6 +171,7 @@ module ctr_corr #(
     .first   (first[0]),
     .last    (last[0]),
     .chip    (chip[0]),
+    .half    (half),
     .running (running)
   );
 
@@ -213,6 +227,9 @@ module ctr_corr #(
     end
   end
 
+  // Measure the carrier offset in the first tracking frame only
+  assign estimate = (start_mode == 2'd3);
+
   // Copy the broadcast and the pass flags into each bank
   // Only a bank with a lane in its window takes the new term.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -265,7 +282,8 @@ module ctr_corr #(
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     ctr_corr_lane #(
-      .INDEX (k)
+      .INDEX  (k),
+      .CENTRE (k == CENTRE)
     ) u_lane (
       .clk       (unit_clk),
       .chain_clk (chain_clk),
@@ -279,6 +297,8 @@ module ctr_corr #(
       .first_in  (first[k]),
       .last_in   (last[k]),
       .chip_in   (chip[k]),
+      .half_in   (half),
+      .estimate  (estimate),
       .active    (active[k+1]),
       .first     (first[k+1]),
       .last      (last[k+1]),
@@ -287,9 +307,18 @@ module ctr_corr #(
       .chain_i   (result_i[k+1]),
       .chain_q   (result_q[k+1]),
       .result_i  (result_i[k]),
-      .result_q  (result_q[k])
+      .result_q  (result_q[k]),
+      .half_i    (half_i[k]),
+      .half_q    (half_q[k]),
+      .full_i    (full_i[k]),
+      .full_q    (full_q[k])
     );
   end
+
+  assign half_ai = half_i[CENTRE];
+  assign half_aq = half_q[CENTRE];
+  assign centre_ai = full_i[CENTRE];
+  assign centre_aq = full_q[CENTRE];
 
   assign generation_done = chain_step & last[LANES];
 

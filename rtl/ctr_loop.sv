@@ -62,12 +62,16 @@ module ctr_loop #(
   input  logic        peak_edge,
   input  logic [19:0] peak_ai,
   input  logic [19:0] peak_aq,
+  input  logic [19:0] half_ai,
+  input  logic [19:0] half_aq,
+  input  logic [19:0] centre_ai,
+  input  logic [19:0] centre_aq,
   input  logic        clear_busy,
 
   output logic        hdr_valid,
   output logic [15:0] hdr_phase,
   output logic [20:0] hdr_slope,
-  output logic        hdr_slope_valid,
+  output logic        hdr_send,
   output logic        track_restart,
   input  logic [15:0] frames_sent,
   input  logic        marker_error,
@@ -97,6 +101,11 @@ module ctr_loop #(
   localparam logic [1:0] WINDOW_FINE = 2'd1;
   localparam logic [1:0] WINDOW_TRACKING = 2'd2;
   localparam logic [1:0] WINDOW_FIRST = 2'd3;
+
+  // Vectors of one header, in the order the CORDIC takes them
+  localparam logic [1:0] VECTOR_PEAK = 2'd0;
+  localparam logic [1:0] VECTOR_FIRST_HALF = 2'd1;
+  localparam logic [1:0] VECTOR_SECOND_HALF = 2'd2;
 
   // Search sizes from the lane count
   localparam int FINE_FRAMES = (512 + LANES - 1) / LANES;
@@ -174,6 +183,14 @@ module ctr_loop #(
     endcase
   endfunction
 
+  function automatic logic [19:0] estimate_factor(input logic [1:0] pn);
+    case (pn)
+      2'd1: return 20'd451151;
+      2'd2: return 20'd284055;
+      default: return 20'd639133;
+    endcase
+  endfunction
+
   // Clocks
   logic unit_clk;
   logic unit_enable;
@@ -192,6 +209,8 @@ module ctr_loop #(
   logic entry_clk;
   logic result_clk;
   logic coarse_clk;
+  logic vector_clk;
+  logic estimate_clk;
 
   // Sample path
   logic [15:0] acc;
@@ -289,7 +308,7 @@ module ctr_loop #(
   // Tracking
   logic [15:0] origin;
   logic [3:0]  missed;
-  logic        phase_known;
+  logic        run_first;
   logic        first_pending;
   logic        peak_expected;
   logic [9:0]  peak_position;
@@ -305,6 +324,17 @@ module ctr_loop #(
   logic        filter_busy;
   logic signed [8:0]  delta;
   logic        [15:0] cordic_phase;
+  logic               cordic_start;
+  logic               cordic_done;
+  logic signed [19:0] cordic_i;
+  logic signed [19:0] cordic_q;
+  logic        [1:0]  vector_step;
+  logic        [1:0]  vector_next;
+  logic               estimate_start;
+  logic               estimate_enable;
+  logic               half_done;
+  logic               second_done;
+  logic        [15:0] estimate_phase;
   logic signed [17:0] position_offset;
   logic signed [17:0] error_fraction;
   logic signed [17:0] error_high;
@@ -743,7 +773,7 @@ module ctr_loop #(
       schedule_armed <= 1'b0;
       first_pending <= 1'b0;
       peak_expected <= 1'b0;
-      phase_known <= 1'b0;
+      run_first <= 1'b0;
       corr_clear <= 1'b0;
       scan_start <= 1'b0;
       lanes_abort <= 1'b0;
@@ -779,7 +809,7 @@ module ctr_loop #(
         schedule_armed <= 1'b0;
         first_pending <= start_state == TRACKING;
         peak_expected <= 1'b0;
-        phase_known <= 1'b0;
+        run_first <= 1'b0;
       end else begin
         // Let a later apply replace a waiting restart, or cancel it without one
         if (cfg_load) begin
@@ -840,10 +870,12 @@ module ctr_loop #(
         end
         if (scan_found) begin
           first_pending <= 1'b1;
-          phase_known <= 1'b0;
+          run_first <= 1'b0;
         end else if (tracking_first) begin
           first_pending <= 1'b0;
-          phase_known <= 1'b0;
+          run_first <= 1'b1;
+        end else if (phase_done) begin
+          run_first <= 1'b0;
         end
         if (schedule_hit & schedule_mode[1]) begin
           peak_expected <= 1'b1;
@@ -854,9 +886,6 @@ module ctr_loop #(
         // Leave tracking after the frame start when lock is lost
         if (refine_done & lock_lost) begin
           pending_coarse <= 1'b1;
-        end
-        if (phase_done) begin
-          phase_known <= 1'b1;
         end
       end
     end
@@ -870,13 +899,19 @@ module ctr_loop #(
     .gated_clk   (capture_clk)
   );
 
+  // Measure the carrier offset only when the run's first header is found
+  // with its peak within one position of the centre lane
+  assign estimate_start = run_first & (peak_power >= cfg_track_threshold) & (peak_rel >= 10'd255) & (peak_rel <= 10'd257);
+
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_position <= '0;
       peak_below <= 1'b0;
+      estimate_enable <= 1'b0;
     end else begin
       peak_position <= peak_rel;
       peak_below <= peak_power < cfg_track_threshold;
+      estimate_enable <= estimate_start;
     end
   end
 
@@ -911,18 +946,85 @@ module ctr_loop #(
     .delta      (delta)
   );
 
+  // Vector both window halves ahead of the peak lane when estimating
+  // The peak lane goes last, so that its phase is the one the filters take.
+  assign half_done = cordic_done & (vector_step == VECTOR_FIRST_HALF);
+  assign second_done = cordic_done & (vector_step == VECTOR_SECOND_HALF);
+  assign phase_done = cordic_done & (vector_step == VECTOR_PEAK);
+  assign cordic_start = peak_accept | half_done | second_done;
+
+  always_comb begin
+    if (peak_accept) begin
+      vector_next = estimate_start ? VECTOR_FIRST_HALF : VECTOR_PEAK;
+    end else if (half_done) begin
+      vector_next = VECTOR_SECOND_HALF;
+    end else begin
+      vector_next = VECTOR_PEAK;
+    end
+  end
+
+  always_comb begin
+    case (vector_next)
+      VECTOR_FIRST_HALF: begin
+        cordic_i = half_ai;
+        cordic_q = half_aq;
+      end
+      VECTOR_SECOND_HALF: begin
+        cordic_i = centre_ai - half_ai;
+        cordic_q = centre_aq - half_aq;
+      end
+      default: begin
+        cordic_i = peak_ai;
+        cordic_q = peak_aq;
+      end
+    endcase
+  end
+
+  ctr_clock_gate u_vector_gate (
+    .clk         (unit_clk),
+    .enable      (cordic_start),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_step <= VECTOR_PEAK;
+    end else begin
+      vector_step <= vector_next;
+    end
+  end
+
   ctr_cordic u_cordic (
     .clk     (unit_clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .abort   (restart_now),
-    .start   (peak_accept),
-    .in_i    (peak_ai),
-    .in_q    (peak_aq),
+    .start   (cordic_start),
+    .in_i    (cordic_i),
+    .in_q    (cordic_q),
     .busy    (cordic_busy),
-    .done    (phase_done),
+    .done    (cordic_done),
     .phase   (cordic_phase)
   );
+
+  // Form e_f from the two half phases
+  ctr_clock_gate u_estimate_gate (
+    .clk         (unit_clk),
+    .enable      (half_done | second_done),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_phase <= '0;
+    end else if (half_done) begin
+      estimate_phase <= cordic_phase;
+    end else begin
+      estimate_phase <= cordic_phase - estimate_phase;
+    end
+  end
 
   // Move the origin, count misses and keep the timing error
   ctr_clock_gate u_track_gate (
@@ -953,29 +1055,34 @@ module ctr_loop #(
   // Run both filters once the header phase is known
   // The timing error was kept at the refinement, some cycles earlier.
   ctr_loop_filter u_filter (
-    .clk            (unit_clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .restart        (restart_now),
-    .step_init      (cfg_step_init),
-    .freq_init      (cfg_freq_init),
-    .start          (phase_done),
-    .timing_error   (error_clamped),
-    .timing_kp      (cfg_timing_kp),
-    .timing_ki      (cfg_timing_ki),
-    .carrier_enable (phase_known),
-    .header_phase   (cordic_phase),
-    .carrier_kp     (cfg_carrier_kp),
-    .carrier_ki     (cfg_carrier_ki),
-    .slope_factor   (slope_factor(pn)),
-    .busy           (filter_busy),
-    .slope_pending  (slope_pending),
-    .step_next      (step_next),
-    .freq_next      (freq_next),
-    .phase_last     (hdr_phase),
-    .slope          (slope),
-    .slope_valid    (hdr_valid),
-    .slope_tracked  (hdr_slope_valid)
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .restart         (restart_now),
+    .step_init       (cfg_step_init),
+    .freq_init       (cfg_freq_init),
+    .start           (phase_done),
+    .run_start       (tracking_first),
+    .header_found    (~peak_below),
+    .header_first    (run_first),
+    .timing_error    (error_clamped),
+    .timing_kp       (cfg_timing_kp),
+    .timing_ki       (cfg_timing_ki),
+    .header_phase    (cordic_phase),
+    .carrier_kp      (cfg_carrier_kp),
+    .carrier_ki      (cfg_carrier_ki),
+    .slope_factor    (slope_factor(pn)),
+    .estimate_enable (estimate_enable),
+    .estimate_error  (estimate_phase),
+    .estimate_factor (estimate_factor(pn)),
+    .busy            (filter_busy),
+    .slope_pending   (slope_pending),
+    .step_next       (step_next),
+    .freq_next       (freq_next),
+    .phase_last      (hdr_phase),
+    .slope           (slope),
+    .slope_valid     (hdr_valid),
+    .header_send     (hdr_send)
   );
 
   assign hdr_slope = slope;
@@ -1043,6 +1150,14 @@ module ctr_loop #(
   a_header_budget : assert property (@(posedge clk) disable iff (!rst_n)
     (in_valid && strobe && state == TRACKING && index_now == header_symbols(pn) + 13'd32)
     |-> !(peak_expected || divider_busy || cordic_busy || slope_pending));
+
+  // The estimate runs only on the first header of a tracking run
+  a_estimate_first : assert property (@(posedge clk) disable iff (!rst_n)
+    (cordic_start && vector_next != VECTOR_PEAK) |-> run_first);
+
+  // Both loop words are ready before the frame start that puts them in effect
+  a_words_ready : assert property (@(posedge clk) disable iff (!rst_n)
+    (frame_start && state == TRACKING) |-> !header_busy);
 
   // A fine window never meets a clear in progress
   a_clear_before_window : assert property (@(posedge clk) disable iff (!rst_n)

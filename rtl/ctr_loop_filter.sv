@@ -7,14 +7,19 @@ module ctr_loop_filter (
   input  logic        [15:0] step_init,
   input  logic        [31:0] freq_init,
   input  logic               start,
+  input  logic               run_start,
+  input  logic               header_found,
+  input  logic               header_first,
   input  logic signed [17:0] timing_error,
   input  logic        [7:0]  timing_kp,
   input  logic        [7:0]  timing_ki,
-  input  logic               carrier_enable,
   input  logic        [15:0] header_phase,
   input  logic        [7:0]  carrier_kp,
   input  logic        [7:0]  carrier_ki,
   input  logic        [15:0] slope_factor,
+  input  logic               estimate_enable,
+  input  logic        [15:0] estimate_error,
+  input  logic        [19:0] estimate_factor,
   output logic               busy,
   output logic               slope_pending,
   output logic        [15:0] step_next,
@@ -22,15 +27,19 @@ module ctr_loop_filter (
   output logic        [15:0] phase_last,
   output logic signed [20:0] slope,
   output logic               slope_valid,
-  output logic               slope_tracked
+  output logic               header_send
 );
 
   // Steps of one header's sequence
   // The slope comes first, as the phase tracker waits for it. The products
   // are formed most significant bit first, one bit a cycle, on one adder.
+  // The carrier estimate of a tracking run's first header takes the slope's
+  // place, since that header forms no slope.
   typedef enum logic [3:0] {
     IDLE,
     SLOPE_PRODUCT,
+    ESTIMATE_PRODUCT,
+    ESTIMATE_TAKE,
     SLOPE_TAKE,
     CARRIER_KI_PRODUCT,
     CARRIER_TAKE,
@@ -53,35 +62,44 @@ module ctr_loop_filter (
   logic freq_clk;
 
   step_t              sequence_step;
-  logic        [3:0]  count;
+  logic        [4:0]  count;
   logic               multiplying;
+  logic               carrier_now;
+  logic               estimate_now;
+  logic               slope_tracked;
+  logic               pair_open;
   logic               product_load;
-  logic        [15:0] operand_b_load;
+  logic        [19:0] operand_b_load;
   logic signed [17:0] operand_a;
-  logic        [15:0] operand_b;
-  logic signed [33:0] product;
+  logic        [19:0] operand_b;
+  logic signed [35:0] product;
   logic        [23:0] integrator;
   logic        [31:0] carrier_integrator;
 
   logic signed [15:0] phase_difference;
-  logic signed [33:0] product_step;
+  logic signed [35:0] product_step;
   logic        [1:0]  round_select;
-  logic signed [33:0] round_bias;
-  logic signed [33:0] round_sum;
-  logic signed [21:0] product_rounded;
+  logic signed [35:0] round_bias;
+  logic signed [35:0] round_sum;
+  logic signed [23:0] product_rounded;
   logic signed [25:0] integrator_sum;
   logic        [16:0] integrator_round8;
   logic signed [18:0] step_sum;
   logic        [31:0] carrier_sum;
 
-  assign multiplying = (sequence_step == SLOPE_PRODUCT) | (sequence_step == CARRIER_KI_PRODUCT)
+  assign multiplying = (sequence_step == SLOPE_PRODUCT) | (sequence_step == ESTIMATE_PRODUCT) | (sequence_step == CARRIER_KI_PRODUCT)
                      | (sequence_step == CARRIER_KP_PRODUCT) | (sequence_step == TIMING_KI_PRODUCT)
                      | (sequence_step == TIMING_KP_PRODUCT);
   assign busy = (sequence_step != IDLE) | slope_valid;
   assign slope_pending = (sequence_step == SLOPE_PRODUCT) | (sequence_step == SLOPE_TAKE);
 
+  // Pair this header with the one before when both are found and the one
+  // before is not the run's first
+  assign carrier_now = pair_open & header_found & ~header_first;
+  assign estimate_now = estimate_enable & header_first;
+
   // Walk through the sequence
-  // Without a previous header the carrier products are left out.
+  // Without a pair the carrier products are left out.
   ctr_clock_gate u_control_gate (
     .clk         (clk),
     .enable      (restart | start | busy),
@@ -101,55 +119,66 @@ module ctr_loop_filter (
     end else begin
       slope_valid <= sequence_step == SLOPE_TAKE;
       if (multiplying) begin
-        count <= count - 4'd1;
+        count <= count - 5'd1;
       end
       case (sequence_step)
         IDLE: begin
-          if (start && carrier_enable) begin
+          if (start && carrier_now) begin
             sequence_step <= SLOPE_PRODUCT;
-            count <= 4'd15;
+            count <= 5'd15;
+          end else if (start && estimate_now) begin
+            sequence_step <= ESTIMATE_PRODUCT;
+            count <= 5'd19;
           end else if (start) begin
             sequence_step <= SLOPE_TAKE;
           end
         end
         SLOPE_PRODUCT: begin
-          if (count == 4'd0) begin
+          if (count == 5'd0) begin
             sequence_step <= SLOPE_TAKE;
           end
         end
+        ESTIMATE_PRODUCT: begin
+          if (count == 5'd0) begin
+            sequence_step <= ESTIMATE_TAKE;
+          end
+        end
+        ESTIMATE_TAKE: begin
+          sequence_step <= SLOPE_TAKE;
+        end
         SLOPE_TAKE: begin
           sequence_step <= slope_tracked ? CARRIER_KI_PRODUCT : TIMING_KI_PRODUCT;
-          count <= 4'd7;
+          count <= 5'd7;
         end
         CARRIER_KI_PRODUCT: begin
-          if (count == 4'd0) begin
+          if (count == 5'd0) begin
             sequence_step <= CARRIER_TAKE;
           end
         end
         CARRIER_TAKE: begin
           sequence_step <= CARRIER_KP_PRODUCT;
-          count <= 4'd7;
+          count <= 5'd7;
         end
         CARRIER_KP_PRODUCT: begin
-          if (count == 4'd0) begin
+          if (count == 5'd0) begin
             sequence_step <= FREQ_TAKE;
           end
         end
         FREQ_TAKE: begin
           sequence_step <= TIMING_KI_PRODUCT;
-          count <= 4'd7;
+          count <= 5'd7;
         end
         TIMING_KI_PRODUCT: begin
-          if (count == 4'd0) begin
+          if (count == 5'd0) begin
             sequence_step <= INTEGRATOR_TAKE;
           end
         end
         INTEGRATOR_TAKE: begin
           sequence_step <= TIMING_KP_PRODUCT;
-          count <= 4'd7;
+          count <= 5'd7;
         end
         TIMING_KP_PRODUCT: begin
-          if (count == 4'd0) begin
+          if (count == 5'd0) begin
             sequence_step <= STEP_TAKE;
           end
         end
@@ -161,24 +190,25 @@ module ctr_loop_filter (
   end
 
   // Load the operands only for a product that is used
-  // A gain sits in the top byte of the multiplier, so each product takes eight steps.
+  // A gain sits in the top byte of the multiplier, so each product takes
+  // eight steps, the slope factor sixteen and the estimate's factor twenty.
   assign phase_difference = $signed(header_phase - phase_last);
-  assign product_load = (start & carrier_enable) | (sequence_step == SLOPE_TAKE) | (sequence_step == CARRIER_TAKE)
-                      | (sequence_step == FREQ_TAKE) | (sequence_step == INTEGRATOR_TAKE);
+  assign product_load = (start & (carrier_now | estimate_now)) | (sequence_step == SLOPE_TAKE)
+                      | (sequence_step == CARRIER_TAKE) | (sequence_step == FREQ_TAKE) | (sequence_step == INTEGRATOR_TAKE);
 
   always_comb begin
     case (sequence_step)
-      IDLE: operand_b_load = slope_factor;
-      SLOPE_TAKE: operand_b_load = slope_tracked ? {carrier_ki, 8'd0} : {timing_ki, 8'd0};
-      CARRIER_TAKE: operand_b_load = {carrier_kp, 8'd0};
-      FREQ_TAKE: operand_b_load = {timing_ki, 8'd0};
-      default: operand_b_load = {timing_kp, 8'd0};
+      IDLE: operand_b_load = carrier_now ? {slope_factor, 4'd0} : estimate_factor;
+      SLOPE_TAKE: operand_b_load = slope_tracked ? {carrier_ki, 12'd0} : {timing_ki, 12'd0};
+      CARRIER_TAKE: operand_b_load = {carrier_kp, 12'd0};
+      FREQ_TAKE: operand_b_load = {timing_ki, 12'd0};
+      default: operand_b_load = {timing_kp, 12'd0};
     endcase
   end
 
   ctr_clock_gate u_operand_a_gate (
     .clk         (clk),
-    .enable      ((start & carrier_enable) | (sequence_step == FREQ_TAKE) | ((sequence_step == SLOPE_TAKE) & ~slope_tracked)),
+    .enable      ((start & (carrier_now | estimate_now)) | (sequence_step == FREQ_TAKE) | ((sequence_step == SLOPE_TAKE) & ~slope_tracked)),
     .test_enable (scan_en),
     .gated_clk   (operand_a_clk)
   );
@@ -186,15 +216,17 @@ module ctr_loop_filter (
   always_ff @(posedge operand_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a <= '0;
-    end else if (sequence_step == IDLE) begin
+    end else if (sequence_step == IDLE && carrier_now) begin
       operand_a <= 18'(phase_difference);
+    end else if (sequence_step == IDLE) begin
+      operand_a <= 18'($signed(estimate_error));
     end else begin
       operand_a <= timing_error;
     end
   end
 
   // Shift and add, one multiplier bit a cycle
-  assign product_step = (product <<< 1) + (operand_b[15] ? 34'(operand_a) : 34'sd0);
+  assign product_step = (product <<< 1) + (operand_b[19] ? 36'(operand_a) : 36'sd0);
 
   ctr_clock_gate u_product_gate (
     .clk         (clk),
@@ -208,7 +240,7 @@ module ctr_loop_filter (
       operand_b <= '0;
       product <= '0;
     end else if (multiplying) begin
-      operand_b <= {operand_b[14:0], 1'b0};
+      operand_b <= {operand_b[18:0], 1'b0};
       product <= product_step;
     end else begin
       operand_b <= operand_b_load;
@@ -218,13 +250,15 @@ module ctr_loop_filter (
 
   // Round the product for the step that takes it
   // Every step takes one rounding, so one adder serves the 4, 12 and 20 bit shifts.
-  assign round_select = (sequence_step == STEP_TAKE) ? 2'd2 : ((sequence_step == SLOPE_TAKE) | (sequence_step == INTEGRATOR_TAKE)) ? 2'd1 : 2'd0;
+  assign round_select = (sequence_step == STEP_TAKE) ? 2'd2
+                      : ((sequence_step == SLOPE_TAKE) | (sequence_step == ESTIMATE_TAKE) | (sequence_step == INTEGRATOR_TAKE)) ? 2'd1
+                      : 2'd0;
 
   always_comb begin
     case (round_select)
-      2'd2: round_bias = (34'sd1 <<< 19) - {33'd0, product[33]};
-      2'd1: round_bias = (34'sd1 <<< 11) - {33'd0, product[33]};
-      default: round_bias = 34'sd8 - {33'd0, product[33]};
+      2'd2: round_bias = (36'sd1 <<< 19) - {35'd0, product[35]};
+      2'd1: round_bias = (36'sd1 <<< 11) - {35'd0, product[35]};
+      default: round_bias = 36'sd8 - {35'd0, product[35]};
     endcase
   end
 
@@ -232,16 +266,18 @@ module ctr_loop_filter (
 
   always_comb begin
     case (round_select)
-      2'd2: product_rounded = 22'(round_sum >>> 20);
-      2'd1: product_rounded = 22'(round_sum >>> 12);
-      default: product_rounded = 22'(round_sum >>> 4);
+      2'd2: product_rounded = 24'(round_sum >>> 20);
+      2'd1: product_rounded = 24'(round_sum >>> 12);
+      default: product_rounded = 24'(round_sum >>> 4);
     endcase
   end
 
   // Keep the header phase for the next difference
+  // A found header that is not the run's first opens a pair with the next,
+  // and its frame may be sent.
   ctr_clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (restart | start),
+    .enable      (restart | run_start | start),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
   );
@@ -250,24 +286,33 @@ module ctr_loop_filter (
     if (!rst_n) begin
       phase_last <= '0;
       slope_tracked <= 1'b0;
-    end else if (restart) begin
+      pair_open <= 1'b0;
+    end else if (restart || run_start) begin
       slope_tracked <= 1'b0;
+      pair_open <= 1'b0;
     end else begin
       phase_last <= header_phase;
-      slope_tracked <= carrier_enable;
+      slope_tracked <= carrier_now;
+      pair_open <= header_found & ~header_first;
     end
   end
 
+  assign header_send = pair_open;
+
   // Scale the phase difference to a slope per symbol
+  // The slope holds the last one formed in the run, for a frame whose next
+  // header is missed.
   ctr_clock_gate u_slope_gate (
     .clk         (clk),
-    .enable      ((sequence_step == SLOPE_TAKE) & slope_tracked),
+    .enable      (run_start | ((sequence_step == SLOPE_TAKE) & slope_tracked)),
     .test_enable (scan_en),
     .gated_clk   (slope_clk)
   );
 
   always_ff @(posedge slope_clk or negedge rst_n) begin
     if (!rst_n) begin
+      slope <= '0;
+    end else if (run_start) begin
       slope <= '0;
     end else begin
       slope <= product_rounded[20:0];
@@ -276,11 +321,12 @@ module ctr_loop_filter (
 
   // Integrate the phase difference and form the frequency word
   // The integrator takes d x ki first, so the same sum then gives the word.
+  // The estimate's sum is both the new integrator and the new word.
   assign carrier_sum = carrier_integrator + 32'(product_rounded);
 
   ctr_clock_gate u_carrier_gate (
     .clk         (clk),
-    .enable      (restart | (sequence_step == CARRIER_TAKE)),
+    .enable      (restart | (sequence_step == CARRIER_TAKE) | (sequence_step == ESTIMATE_TAKE)),
     .test_enable (scan_en),
     .gated_clk   (carrier_clk)
   );
@@ -297,7 +343,7 @@ module ctr_loop_filter (
 
   ctr_clock_gate u_freq_gate (
     .clk         (clk),
-    .enable      (restart | (sequence_step == FREQ_TAKE)),
+    .enable      (restart | (sequence_step == FREQ_TAKE) | (sequence_step == ESTIMATE_TAKE)),
     .test_enable (scan_en),
     .gated_clk   (freq_clk)
   );
@@ -364,5 +410,11 @@ module ctr_loop_filter (
 
   // A header starts the sequence only when the last one has ended
   a_one_sequence : assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
+
+  // A run begins only between sequences
+  a_run_between : assert property (@(posedge clk) disable iff (!rst_n) run_start |-> !busy && !start);
+
+  // The estimate and the carrier filter never meet on one header
+  a_estimate_alone : assert property (@(posedge clk) disable iff (!rst_n) start |-> !(carrier_now && estimate_now));
 
 endmodule

@@ -1,5 +1,7 @@
 // Header chip generator and lane 0 window control
-module ctr_pn_gen (
+module ctr_pn_gen #(
+  parameter int CENTRE = 16
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       sample,
@@ -10,6 +12,7 @@ module ctr_pn_gen (
   output logic       first,
   output logic       last,
   output logic       chip,
+  output logic       half,
   output logic       running
 );
 
@@ -24,9 +27,11 @@ module ctr_pn_gen (
   logic [1:0]  mode_now;
   logic        active_now;
   logic        last_now;
+  logic        half_now;
   logic        chip_now;
   logic        feedback;
   logic [10:0] window_end;
+  logic [10:0] half_end;
 
   // Restart at a window start, else continue
   assign sequence_now = start ? 10'h3FF : sequence_q;
@@ -41,21 +46,29 @@ module ctr_pn_gen (
         chip_now = sequence_now[9];
         feedback = sequence_now[9] ^ sequence_now[2];
         window_end = 11'd1189;
+        half_end = 11'(594 + CENTRE);
       end
       2'd2: begin
         chip_now = sequence_now[8];
         feedback = sequence_now[8] ^ sequence_now[3];
         window_end = 11'd1889;
+        half_end = 11'(944 + CENTRE);
       end
       default: begin
         chip_now = sequence_now[7];
         feedback = sequence_now[7] ^ sequence_now[5] ^ sequence_now[4] ^ sequence_now[0];
         window_end = 11'd839;
+        half_end = 11'(419 + CENTRE);
       end
     endcase
   end
 
   assign last_now = active_now & (index_now == window_end);
+
+  // Mark the sample at which lane CENTRE takes the last of its first H samples
+  // The lane runs CENTRE samples behind lane 0, so the strobe goes to it
+  // directly instead of through the lanes before it.
+  assign half_now = active_now & (index_now == half_end);
 
   // Advance once per sample, stepping the sequence after every second sample
   always_ff @(posedge clk or negedge rst_n) begin
@@ -64,6 +77,7 @@ module ctr_pn_gen (
       first <= 1'b0;
       last <= 1'b0;
       chip <= 1'b0;
+      half <= 1'b0;
       running <= 1'b0;
       sequence_q <= 10'h3FF;
       count_q <= 11'd0;
@@ -73,12 +87,14 @@ module ctr_pn_gen (
       first <= 1'b0;
       last <= 1'b0;
       chip <= 1'b0;
+      half <= 1'b0;
       running <= 1'b0;
     end else if (sample) begin
       active <= active_now;
       first <= start;
       last <= last_now;
       chip <= active_now & chip_now;
+      half <= half_now;
       running <= active_now & ~last_now;
       count_q <= index_now + 11'd1;
       mode_q <= mode_now;

@@ -210,11 +210,15 @@ module ctr_top #(
   logic        peak_edge;
   logic [19:0] peak_ai;
   logic [19:0] peak_aq;
+  logic [19:0] half_ai;
+  logic [19:0] half_aq;
+  logic [19:0] centre_ai;
+  logic [19:0] centre_aq;
   logic        clear_busy;
   logic        hdr_valid;
   logic [15:0] hdr_phase;
   logic [20:0] hdr_slope;
-  logic        hdr_slope_valid;
+  logic        hdr_send;
   logic        track_restart;
   logic [15:0] frames_sent;
   logic        marker_error;
@@ -277,11 +281,15 @@ module ctr_top #(
     .peak_edge            (peak_edge),
     .peak_ai              (peak_ai),
     .peak_aq              (peak_aq),
+    .half_ai              (half_ai),
+    .half_aq              (half_aq),
+    .centre_ai            (centre_ai),
+    .centre_aq            (centre_aq),
     .clear_busy           (clear_busy),
     .hdr_valid            (hdr_valid),
     .hdr_phase            (hdr_phase),
     .hdr_slope            (hdr_slope),
-    .hdr_slope_valid      (hdr_slope_valid),
+    .hdr_send             (hdr_send),
     .track_restart        (track_restart),
     .frames_sent          (frames_sent),
     .marker_error         (marker_error),
@@ -392,6 +400,10 @@ module ctr_top #(
     .peak_edge   (peak_edge),
     .peak_ai     (peak_ai),
     .peak_aq     (peak_aq),
+    .half_ai     (half_ai),
+    .half_aq     (half_aq),
+    .centre_ai   (centre_ai),
+    .centre_aq   (centre_aq),
     .clear_busy  (clear_busy)
   );
 
@@ -419,7 +431,7 @@ module ctr_top #(
     .hdr_valid        (hdr_valid),
     .hdr_phase        (hdr_phase),
     .hdr_slope        (hdr_slope),
-    .hdr_slope_valid  (hdr_slope_valid),
+    .hdr_send         (hdr_send),
     .track_restart    (track_restart),
     .frames_sent      (frames_sent),
     .marker_error     (marker_error),

@@ -15,7 +15,7 @@ module ctr_track (
   input  logic               hdr_valid,
   input  logic        [15:0] hdr_phase,
   input  logic signed [20:0] hdr_slope,
-  input  logic               hdr_slope_valid,
+  input  logic               hdr_send,
   input  logic               track_restart,
   output logic        [15:0] frames_sent,
   output logic               marker_error,
@@ -392,7 +392,7 @@ module ctr_track (
 
   assign flush = restart_count == 4'd1;
 
-  // Queue each new frame, and keep the previous one if its header was tracked and the new frame starts in tracking
+  // Queue each new frame, and keep the previous one if its header may be sent and the new frame starts in tracking
   assign push = fsym_valid & fsym_frame_start;
   assign move = push & newest_valid & newest_header & fsym_tracking;
 
@@ -415,7 +415,7 @@ module ctr_track (
         newest_slot <= write_slot;
         newest_pn <= fsym_pn;
       end else if (hdr_valid) begin
-        newest_header <= 1'b1;
+        newest_header <= hdr_send;
       end
     end
   end
@@ -555,7 +555,9 @@ module ctr_track (
   end
 
   // Take the body slope from the next header
-  assign slope_load = hdr_valid & hdr_slope_valid & reader_active & ~slope_ok;
+  // A missed header brings the last slope formed in the run, which is the
+  // body slope of the frame before it.
+  assign slope_load = hdr_valid & reader_active & ~slope_ok;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin

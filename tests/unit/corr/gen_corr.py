@@ -7,6 +7,8 @@ import pathlib
 import random
 import sys
 
+import numpy as np
+
 REPOSITORY = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(REPOSITORY / "model"))
 import ctr_model  # noqa: E402
@@ -405,7 +407,20 @@ def unload(case, start, frame_ref, memory, decision, abort_cycle):
             memory[(base + k) % WORDS] = value
         values.append(value)
     best = first_largest(values)
+    centre = lanes // 2
+    half = {"estimate": 0, "half_i": 0, "half_q": 0, "centre_i": 0, "centre_q": 0}
+    if rec["mode"] == FIRST_TRACKING:
+        # Keep lane LANES/2's sums over the first H samples of its window
+        signs = ctr_model.chip_signs(mode)[:HEADER[rec["pn"]]]
+        first_i = c_i[centre:centre + HEADER[rec["pn"]]]
+        first_q = c_q[centre:centre + HEADER[rec["pn"]]]
+        half = {"estimate": 1,
+                "half_i": bits(int(signs @ (np.asarray(first_i) + np.asarray(first_q))), 20),
+                "half_q": bits(int(signs @ (np.asarray(first_q) - np.asarray(first_i))), 20),
+                "centre_i": bits(results[centre][0], 20),
+                "centre_q": bits(results[centre][1], 20)}
     return "peak", {
+        **half,
         "power": values[best],
         "raw": powers[best],
         "prev": powers[best - 1] if best > 0 else 0,
@@ -586,7 +601,9 @@ def main():
     write_hex(os.path.join(args.out, "peak.hex"),
               [e["power"] | e["prev"] << 32 | e["next"] << 64 | e["ai"] << 96 | e["aq"] << 116
                | e["rel"] << 136 | e["edge"] << 146 | e["cycle"] << 160 | e["raw"] << 192
-               for e in expected["peak"]], 56)
+               | e["half_i"] << 224 | e["half_q"] << 244 | e["centre_i"] << 264 | e["centre_q"] << 284
+               | e["estimate"] << 304
+               for e in expected["peak"]], 80)
     write_hex(os.path.join(args.out, "clear.hex"), [e["cycle"] for e in expected["clear"]], 8)
     meta = [len(case.samples), len(expected["gen"]), len(expected["avg"]), len(expected["scan"]),
             len(expected["peak"]), START_GAP, 1200, args.lanes, len(expected["clear"])]

@@ -44,13 +44,17 @@ module tb_ctr_corr #(
   logic        peak_edge;
   logic [19:0] peak_ai;
   logic [19:0] peak_aq;
+  logic [19:0] half_ai;
+  logic [19:0] half_aq;
+  logic [19:0] centre_ai;
+  logic [19:0] centre_aq;
   logic        clear_busy;
 
   logic [127:0] stimulus [DEPTH];
   logic [95:0]  gen_expected [EVENTS];
   logic [31:0]  avg_expected [EVENTS];
   logic [95:0]  scan_expected [EVENTS];
-  logic [223:0] peak_expected [EVENTS];
+  logic [319:0] peak_expected [EVENTS];
   logic [31:0]  clear_expected [EVENTS];
   logic [31:0]  meta [9];
   string        folder;
@@ -61,6 +65,7 @@ module tb_ctr_corr #(
   int           avg_seen = 0;
   int           scan_seen = 0;
   int           peak_seen = 0;
+  int           estimate_seen = 0;
   int           clear_seen = 0;
   int           unit_edges = 0;
   int           quiet_checked = 0;
@@ -107,6 +112,10 @@ module tb_ctr_corr #(
     .peak_edge   (peak_edge),
     .peak_ai     (peak_ai),
     .peak_aq     (peak_aq),
+    .half_ai     (half_ai),
+    .half_aq     (half_aq),
+    .centre_ai   (centre_ai),
+    .centre_aq   (centre_aq),
     .clear_busy  (clear_busy)
   );
 
@@ -152,7 +161,8 @@ module tb_ctr_corr #(
     if (rst_n) begin
       check(!$isunknown({gen_valid, avg_valid, scan_valid, peak_valid, clear_busy}), "unknown control output");
       check(!$isunknown({gen_power, gen_pos, scan_pos, scan_power, peak_rel, peak_power, peak_raw, peak_prev,
-                         peak_next, peak_edge, peak_ai, peak_aq}), "unknown result output");
+                         peak_next, peak_edge, peak_ai, peak_aq, half_ai, half_aq, centre_ai, centre_aq}),
+            "unknown result output");
       if (clear_busy_before && !clear_busy) begin
         if (clear_seen >= meta[8]) begin
           check(1'b0, "clear end beyond the expected ones");
@@ -198,7 +208,7 @@ module tb_ctr_corr #(
         if (peak_seen >= meta[4]) begin
           check(1'b0, "peak beyond the expected ones");
         end else begin
-          automatic logic [223:0] word = peak_expected[peak_seen];
+          automatic logic [319:0] word = peak_expected[peak_seen];
           check(peak_power == word[31:0] && peak_raw == word[223:192] && peak_prev == word[63:32]
                 && peak_next == word[95:64]
                 && peak_ai == word[115:96] && peak_aq == word[135:116] && peak_rel == word[145:136]
@@ -208,6 +218,15 @@ module tb_ctr_corr #(
                           signed'(peak_ai), signed'(peak_aq), cycle,
                           word[145:136], word[31:0], word[223:192], word[63:32], word[95:64], word[146],
                           signed'(word[115:96]), signed'(word[135:116]), word[191:160]));
+          if (word[304]) begin
+            check(half_ai == word[243:224] && half_aq == word[263:244] && centre_ai == word[283:264]
+                  && centre_aq == word[303:284],
+                  $sformatf("peak %0d: centre lane half %0d %0d full %0d %0d, expected %0d %0d %0d %0d", peak_seen,
+                            signed'(half_ai), signed'(half_aq), signed'(centre_ai), signed'(centre_aq),
+                            signed'(word[243:224]), signed'(word[263:244]), signed'(word[283:264]),
+                            signed'(word[303:284])));
+            estimate_seen++;
+          end
           peak_seen++;
         end
       end
@@ -307,6 +326,7 @@ module tb_ctr_corr #(
     check(clear_seen == int'(meta[8]), $sformatf("%0d clear ends, %0d expected", clear_seen, meta[8]));
     check(isolation_errors == 0, $sformatf("%0d lane cycles with moving operands outside a window", isolation_errors));
     $display("tb_ctr_corr: %0d quiet sample gaps and %0d idle lane cycles checked", quiet_checked, isolation_checked);
+    $display("tb_ctr_corr: %0d first tracking windows with the centre lane's halves checked", estimate_seen);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors > 0) begin
       $display("tb_ctr_corr: FAIL");

@@ -106,12 +106,20 @@ class Stream:
         self.position = 0
 
 
-def build(stream, aligned=False):
-    """Add the header events and work out the expected east-port beats."""
+def build(stream, aligned=False, missed=()):
+    """Add the header events and work out the expected east-port beats.
+
+    The header events stand in for loop control: frame k's header is missed
+    when k is in missed, a found header that is not the first of its run may
+    be sent, and each header carries the last body slope formed in its run.
+    """
     symbols = stream.symbols
     frames = [n for n, s in enumerate(symbols) if s["start"]]
     theta = {}
     slope = {}
+    found = {}
+    run_first = {}
+    held = 0
 
     # Header phase within 32 symbols after the header ends
     for k, first in enumerate(frames):
@@ -126,17 +134,23 @@ def build(stream, aligned=False):
         high = symbols[end]["cycle"]
         cycle = high if stream.random.random() < 0.3 else stream.random.randint(low, high)
         previous = frames[k - 1] if k > 0 else None
-        slope_valid = (previous is not None and previous in theta and previous + FRAME[symbols[previous]["pn"]] == first
-                       and symbols[previous]["segment"] == s["segment"])
-        if aligned and slope_valid and k % 2 == 1:
+        contiguous = (previous is not None and previous in theta and previous + FRAME[symbols[previous]["pn"]] == first
+                      and symbols[previous]["segment"] == s["segment"])
+        run_first[first] = not contiguous
+        found[first] = k not in missed
+        if run_first[first]:
+            held = 0
+        paired = contiguous and found[previous] and not run_first[previous] and found[first]
+        if aligned and paired and k % 2 == 1:
             theta[first] = (theta[previous] + aligned_difference(symbols[previous]["pn"])) & 0xFFFF
         else:
             theta[first] = stream.random.randint(0, 0xFFFF)
-        value = 0
-        if slope_valid:
-            value = body_slope(theta[previous], theta[first], symbols[previous]["pn"])
-            slope[previous] = value
-        stream.events.append((cycle, KIND_HEADER, theta[first] | ((value & 0x1FFFFF) << 16) | (int(slope_valid) << 37)))
+        if paired:
+            held = body_slope(theta[previous], theta[first], symbols[previous]["pn"])
+        if contiguous:
+            slope[previous] = held
+        send = found[first] and not run_first[first]
+        stream.events.append((cycle, KIND_HEADER, theta[first] | ((held & 0x1FFFFF) << 16) | (int(send) << 37)))
 
     for n, s in enumerate(symbols):
         payload = (s["i"] & 0x3FF) | ((s["q"] & 0x3FF) << 10) | (s["index"] << 20)
@@ -151,13 +165,15 @@ def build(stream, aligned=False):
             if first <= last < read_start and symbols[first]["epoch"] == symbols[last]["epoch"]:
                 dropped.add(first)
 
-    # Send frames bounded by two tracked headers
+    # Send frames whose own header was found, that do not begin a run, and whose successor tracks
     beats = []
     sent_in_epoch = {}
     for k, first in enumerate(frames):
         s = symbols[first]
         pn = s["pn"]
         if first not in theta or first in dropped or k + 1 >= len(frames):
+            continue
+        if not found[first] or run_first[first]:
             continue
         successor = symbols[frames[k + 1]]
         if not successor["tracking"] or successor["epoch"] != s["epoch"]:
@@ -206,21 +222,28 @@ def case_pn420(seed):
     # Six tracked frames after a partial one, some strobes on consecutive samples
     s = Stream(seed, [(12, 70), (6, 20), (18, 10)])
     s.run(0, 4000, 200 + 7 * FRAME[0] + 40, always)
-    return s, True
+    return s, True, ()
 
 
 def case_pn595(seed):
     # Lock lost after two frames, then tracking again
     s = Stream(seed, [(12, 75), (6, 15), (18, 10)])
     s.run(1, 4300, 75 + 8 * FRAME[1] + 40, lambda k: k not in (3, 4))
-    return s, True
+    return s, True, ()
 
 
 def case_pn945(seed):
     # Mostly consecutive strobes, through two buffer wraps
     s = Stream(seed, [(6, 60), (12, 40)])
     s.run(2, 4700, 25 + 5 * FRAME[2] + 40, always)
-    return s, True
+    return s, True, ()
+
+
+def case_fade(seed):
+    # Headers missed right after the run's second, and twice in a row later
+    s = Stream(seed, [(12, 70), (6, 20), (18, 10)])
+    s.run(0, 4000, 200 + 10 * FRAME[0] + 40, always)
+    return s, True, {2, 5, 6}
 
 
 def case_restart(seed):
@@ -231,7 +254,7 @@ def case_restart(seed):
     s.run(0, 3000, 1200 + 2 * FRAME[0] + 1000, always)
     s.restart()
     s.run(0, 2500, 1700 + 3 * FRAME[0] + 40, always)
-    return s, False
+    return s, False, ()
 
 
 def case_mode(seed):
@@ -240,7 +263,7 @@ def case_mode(seed):
     s.run(2, 0, 3 * FRAME[2] + 1, always)
     s.restart(early=5)
     s.run(0, 4100, 100 + 3 * FRAME[0] + 40, always)
-    return s, False
+    return s, False, ()
 
 
 def case_reset(seed):
@@ -249,13 +272,14 @@ def case_reset(seed):
     s.run(0, 0, 3 * FRAME[0] + 1500, always)
     s.reset()
     s.run(1, 4000, 375 + 3 * FRAME[1] + 40, always)
-    return s, False
+    return s, False, ()
 
 
 CASES = {
     "pn420": case_pn420,
     "pn595": case_pn595,
     "pn945": case_pn945,
+    "fade": case_fade,
     "restart": case_restart,
     "mode": case_mode,
     "reset": case_reset,
@@ -269,8 +293,8 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
     for name in args.cases:
-        stream, aligned = CASES[name](args.seed)
-        beats, frames_sent = build(stream, aligned=aligned)
+        stream, aligned, missed = CASES[name](args.seed)
+        beats, frames_sent = build(stream, aligned=aligned, missed=missed)
         write_case(os.path.join(args.out, name), stream, beats, frames_sent)
 
 

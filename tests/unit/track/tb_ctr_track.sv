@@ -24,7 +24,7 @@ module tb_ctr_track;
   logic               hdr_valid = 1'b0;
   logic        [15:0] hdr_phase = '0;
   logic signed [20:0] hdr_slope = '0;
-  logic               hdr_slope_valid = 1'b0;
+  logic               hdr_send = 1'b0;
   logic               track_restart = 1'b0;
   logic        [15:0] frames_sent;
   logic               marker_error;
@@ -68,7 +68,7 @@ module tb_ctr_track;
     .hdr_valid        (hdr_valid),
     .hdr_phase        (hdr_phase),
     .hdr_slope        (hdr_slope),
-    .hdr_slope_valid  (hdr_slope_valid),
+    .hdr_send         (hdr_send),
     .track_restart    (track_restart),
     .frames_sent      (frames_sent),
     .marker_error     (marker_error),
@@ -144,7 +144,7 @@ module tb_ctr_track;
         hdr_valid <= 1'b1;
         hdr_phase <= payload[15:0];
         hdr_slope <= payload[36:16];
-        hdr_slope_valid <= payload[37];
+        hdr_send <= payload[37];
       end
       KIND_RESTART: begin
         track_restart <= 1'b1;
