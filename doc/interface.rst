@@ -78,6 +78,8 @@ leave one cycle later unchanged. In a response, hop bit 5 is set when the
 access was refused and hop bit 4 is set when the core is in reset; the other
 hop bits are 0, and addr is the request's. A write's response carries the
 written data; a read's carries the register's value, or 0 when refused.
+Because a node takes only writes and reads, a response passes every later
+node unchanged, even with a hop field of 0, and returns to the controller.
 
 An access is refused when its address is not in the map, when it writes a
 read-only register or reads ``APPLY``, and when it writes ``APPLY`` while an
@@ -184,10 +186,17 @@ Core reset alone          The core stops at once: ``sym_valid`` falls, partial f
                           itself unconfigured until the next apply. The ring's registers keep
                           their written values; ``STATUS`` bit 3 is set while the reset lasts,
                           and writes to ``APPLY`` are refused. Reads return the last snapshot.
-Ring reset alone          The ring node forwards nothing and drops incoming frames. The
-                          registers return to their reset values and an apply in flight is
-                          dropped. The core keeps its last applied configuration and ignores
-                          the request until the ring reset ends.
+Ring reset alone          The ring node forwards nothing and drops incoming frames, and the
+                          registers return to their reset values. The core samples an apply's
+                          request at the first rising ``clk`` edge after the ring edge that
+                          takes the ``APPLY`` frame. A ring reset before that edge drops the
+                          apply, and the core keeps its last applied configuration. After
+                          that edge the apply completes: the core loads the whole
+                          configuration of that apply at the third rising ``clk`` edge after
+                          the ring edge, because the shadow registers hold it until the next
+                          apply is taken. A ring reset that meets the sampling edge can have
+                          either outcome, but the core loads at most once and never loads
+                          the reset values or a mixture.
 Both                      Both of the above.
 ========================  ==================================================================
 

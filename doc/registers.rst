@@ -130,9 +130,10 @@ To configure the core:
 
 The ring copies all configuration registers into a set of shadow registers in
 the cycle that it takes the ``APPLY`` frame, and raises its request to the
-core. The core loads the shadows three to four ``clk`` cycles later, and ``STATUS``
-bit 4 stays set for five to seven ring cycles while the handshake ends. Bit 2
-of ``STATUS`` shows the core configured once the next snapshot has landed.
+core. The core loads the shadows at the third rising ``clk`` edge after the
+ring edge that takes the frame, and ``STATUS`` bit 4 stays set for five to
+seven ring cycles while the handshake ends. Bit 2 of ``STATUS`` shows the core
+configured once the next snapshot has landed.
 
 A write to a configuration register while an apply is in flight changes the
 register but not the configuration being sent. A second write to ``APPLY``
@@ -181,12 +182,13 @@ reset through a synchronizer, two to three cycles of its own clock late.
 **Ring reset.** The node forwards nothing and drops every frame that arrives.
 The configuration registers return to their reset values, and the status
 registers read their reset values until the first snapshot after the reset
-lands. An apply in
-flight is dropped: the core completes it only if it had already seen the
-request, which it does three to four ``clk`` cycles after the ``APPLY`` frame.
-Otherwise the core keeps the configuration it last loaded. The first frame
-after the reset is handled normally, so an ``APPLY`` in that cycle starts an
-apply if the core is out of reset.
+lands. An apply in flight is dropped unless the core has already sampled its
+request, which it does at the first rising ``clk`` edge after the ring edge
+that takes the ``APPLY`` frame. Such an apply completes with its whole
+configuration, because the shadow registers keep it through the ring reset.
+Otherwise the core keeps the configuration it last loaded, and it never loads
+the cleared registers. The first frame after the reset is handled normally, so
+an ``APPLY`` in that cycle starts an apply if the core is out of reset.
 
 **Core reset.** The core returns to the register reset values (PN420, coarse
 sweep), and ``STATUS`` bit 2 falls with the first snapshot after the reset. The configuration
