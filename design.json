@@ -78,6 +78,8 @@
    "+case=power_idle",
    "+case=reset_core",
    "+case=reset_ring",
+   "+case=fade",
+   "+case=carrier",
    "+case=ring"
   ],
   "timescale": "1ns/1ps"

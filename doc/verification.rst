@@ -134,6 +134,14 @@ power_idle    ``smp_valid`` low for one PN420 frame time, with marks around
               it; no symbol may leave
 reset_core    A core reset in mid-traffic and the order tests below             R4
 reset_ring    A ring reset in mid-traffic and the order tests below             R4
+fade          PN420 tracking with the header of frame 4 zeroed and the
+              tracking threshold set so that only that header is missed:
+              frame 3 leaves whole with the body slope of frame 2, frame 4
+              is not sent and frame 5 is
+carrier       PN420 tracking from freq_init 0 with a carrier offset of 1.03
+              turns a frame (2.45 kHz at one sample every 6 cycles): the
+              first tracked header's carrier estimate sets the frequency
+              word, and two frames are sent
 ring          The ring protocol, the register map and test mode (below)         R4
 ============  ================================================================  ===============
 
@@ -379,6 +387,48 @@ R7   ``mode_change``.
 R8   Not a bench item. Floorplan runs at 24, 32 and 48 lanes cover it.
 R9   Not a bench item. Sign-off timing checks port skew.
 ===  ==============================================================================
+
+Timing search checks
+~~~~~~~~~~~~~~~~~~~~
+
+``model/test_review.py`` checks the timing error and the coarse sweep in the
+model at 24 lanes. It runs in about 30 s with ``make model-test``. The figures
+below are from the model of commit c336a75, and the long case ran in the
+simulator on the RTL of commit 12c0e19.
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Timing error against the    PN420 at +20 and -20 ppm from an exact lock with the
+header's true offset        step matched to the sample clock, 59 tracked frames
+                            each. The header crosses the sample grid about six
+                            times. Where the averaged peak lane is the frame's
+                            own peak lane, e differs from the true offset by at
+                            most 0.078 sample. In the 14 and 11 frames where the
+                            own peak lies beside it, the difference reaches
+                            0.208 and 0.280 sample (rms 0.080 and 0.088 over
+                            all frames), because the refinement stops half a
+                            position from the averaged peak. The check of
+                            0.1 sample in every frame is kept as an expected
+                            failure. With the refinement taken from the
+                            averages, the difference reaches 1.337 sample
+                            (rms 0.507) and the checks fail.
+Coarse sweep coverage       Every mode at 24, 32 and 48 lanes tests every
+                            position of the sweep frame once or twice, and the
+                            last window ends 66 samples before the result.
+                            PN595 tests 2,674 positions twice. A PN595 sweep cut
+                            to ceil(2H/LANES) frames fails the check, with
+                            positions 8,340 (24 and 48 lanes) or 8,356
+                            (32 lanes) to 8,749 untested.
+PN595 acquisition at the    Headers at sweep positions 8,359.8, 8,599.8 and
+end of the sweep frame      8,749.1 give coarse positions 8,360, 8,600 and
+                            8,749, and each reaches tracking at rp 256. With the
+                            cut sweep, the header at 8,599.8 gives 2,644.
+``long_acquire_pn595``      The header at sweep position 8,600.2 through the
+                            sweep, the fine search and two sent frames. It
+                            passed in the simulator in 10.5 s, with its three
+                            status checks agreeing.
+==========================  ====================================================
 
 Scan shift and four-state checks
 --------------------------------

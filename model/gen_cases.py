@@ -2,10 +2,11 @@
 # Test cases for the top-level testbench
 
 import argparse
+import math
 import os
 import sys
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -20,6 +21,8 @@ LONG_DIR = os.path.join(REPOSITORY, "build", "cases")
 LANES = 24
 TIMING_KP, TIMING_KI = 32, 2
 SILENT = ("power_full", "power_idle", "ring", "fine")
+FULL_RATE = 20e6
+CARRIER_TURNS = 1.03
 
 
 @dataclass
@@ -397,13 +400,68 @@ def reset_ring():
     return case
 
 
+def fade(faded=4):
+    mode = 0
+    H = cm.header_length(mode)
+    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=113, tau=0.7, carrier_hz=90.0, snr_db=28)
+    acc, symbol_init = lock(stimulus, mode, 0)
+
+    # Zero the samples of one header
+    first = int(math.floor(stimulus.headers[faded].time))
+    samples_i, samples_q = stimulus.i.copy(), stimulus.q.copy()
+    samples_i[first:first + 2 * H] = 0
+    samples_q[first:first + 2 * H] = 0
+
+    # Put the threshold between the faded header's average and the next one's
+    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    probe = Case("fade", "", samples_i, samples_q, configure(0, config))
+    frames = run_model(probe).frames
+    threshold = (frames[faded].peak_power + frames[faded + 1].peak_power) // 2
+    config = replace(config, track_threshold=threshold)
+    case = Case("fade", f"PN420 tracking from a loaded lock with the header of frame {faded} zeroed and "
+                f"track_threshold {threshold:#x} between that header's average and the next one's, so frame "
+                f"{faded - 1} is sent whole with the body slope of frame {faded - 2}, frame {faded} is not sent "
+                f"and frame {faded + 1} is, until its header and 600 body symbols have left",
+                samples_i, samples_q, configure(0, config))
+    run_model(case)
+    found = [f.found for f in case.result.frames[1:faded + 3]]
+    if found != [True] * (faded - 1) + [False] + [True] * 2:
+        raise RuntimeError(f"fade: headers found {found}")
+    frame = case.result.frames[faded + 1]
+    rows = case.result.symbols[case.result.symbols["frame"] == frame.index]
+    trim_after(case, int(rows["trigger"][H + 599]))
+    case.facts.update(faded=faded, fade=(first, first + 2 * H), threshold=threshold, stimulus=stimulus)
+    return case
+
+
+def carrier():
+    mode = 0
+    turns = CARRIER_TURNS
+    frame = 2 * cm.frame_length(mode)
+    carrier_hz = turns * st.SAMPLE_RATE / frame
+    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=20)], seed=114, tau=1.1, carrier_hz=carrier_hz,
+                                snr_db=28)
+    acc, symbol_init = lock(stimulus, mode, 0)
+    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    case = Case("carrier", f"PN420 tracking from a loaded lock with freq_init 0 and a carrier offset of {turns} "
+                f"turns a frame ({turns * FULL_RATE / frame / 1e3:.2f} kHz at one sample every 6 cycles), which "
+                f"the header-to-header difference alone would take for {turns - 1:.2f} turns; the carrier "
+                "estimate of the first tracked header sets the frequency word, two frames sent",
+                stimulus.i, stimulus.q, configure(0, config))
+    run_model(case)
+    end_with_frame(case, 2)
+    case.facts.update(carrier_word=carrier_hz / st.SAMPLE_RATE * 2 ** 32, stimulus=stimulus)
+    return case
+
+
 def ring():
     empty = np.zeros(0, dtype=np.int64)
     return Case("ring", "Ring protocol and register map, checked by the testbench alone; no samples",
                 empty, empty, [])
 
 
-BUILDERS = [workload, pn595, pn945, ppm, fine, mode_change, power_full, power_idle, reset_core, reset_ring, ring]
+BUILDERS = [workload, pn595, pn945, ppm, fine, mode_change, power_full, power_idle, reset_core, reset_ring, fade,
+            carrier, ring]
 
 
 # Long cases, run outside the sign-off bench

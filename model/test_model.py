@@ -158,6 +158,23 @@ def test_loop_pieces():
     assert cm.power(160, -16) == 101
 
 
+def test_carrier_estimate_pieces():
+    assert [cm.CARRIER_FACTOR[m] for m in (0, 1, 2)] == [639133, 451151, 284055]
+    assert all(abs(cm.CARRIER_FACTOR[m] - 2 ** 28 / cm.HEADER[m]) < 5 for m in (0, 1, 2))
+    assert [cm.estimate_window(r) for r in (254, 255, 256, 257, 258)] == [False, True, True, True, False]
+    for first, second in ((0x0100, 0x0200), (0xFFC0, 0x0010), (0x4000, 0x3F00), (0x7FF0, 0x8010)):
+        radius = 200000
+        half_i = int(round(radius * math.cos(2 * math.pi * first / 65536)))
+        half_q = int(round(radius * math.sin(2 * math.pi * first / 65536)))
+        a_i = half_i + int(round(radius * math.cos(2 * math.pi * second / 65536)))
+        a_q = half_q + int(round(radius * math.sin(2 * math.pi * second / 65536)))
+        theta1, theta2, error, cint = cm.carrier_estimate(0x100, half_i, half_q, a_i, a_q, 0)
+        assert abs(cm.wrap(theta1 - first, 16)) <= 4 and abs(cm.wrap(theta2 - second, 16)) <= 4
+        assert error == cm.wrap(theta2 - theta1, 16) and abs(error - cm.wrap(second - first, 16)) <= 8
+        assert cint == (0x100 + cm.rnd(error * 639133, 12)) & cm.MASK32
+    assert cm.carrier_estimate(5, 1000, 0, 2000, 0, 2)[3] == 5
+
+
 def test_acquisition_pieces():
     assert cm.sweep_plan(0, 32) == (10, 27, 10 * 840 - 8400 + 27 * 32 + 64)
     assert cm.sweep_plan(1, 32)[1] == -(-1610 // 32)
@@ -555,3 +572,132 @@ def test_r6_long_tracking_holds_lock(ppm, progress):
     assert len(relative) == run["frames"] - 1
     assert all(state == cm.TRACKING for state in run["states"])
     assert np.all(np.abs(relative - 256) <= 1)
+
+
+# Fades and carrier offsets
+
+def sent_symbols(case, result, frame):
+    """East-port symbols of a sent frame and the transmitted symbols they stand for."""
+    stimulus = case.facts["stimulus"]
+    rows = result.symbols[result.symbols["frame"] == frame.index]
+    first = stimulus.nearest_symbol(frame.nref - 2 + frame.muref / 65536)
+    return rows["i"] + 1j * rows["q"], stimulus.symbols[first:first + len(rows)]
+
+
+def constellation(case, result, frame):
+    """RMS phase error in degrees and the share of quadrants right."""
+    received, sent = sent_symbols(case, result, frame)
+    error = np.angle(received * np.conj(sent), deg=True)
+    right = (np.sign(received.real) == np.sign(sent.real)) & (np.sign(received.imag) == np.sign(sent.imag))
+    return float(np.sqrt(np.mean(error ** 2))), float(np.mean(right))
+
+
+def fade_faults(case, result):
+    faded = case.facts["faded"]
+    frames = result.frames
+    before, missed, after = frames[faded - 1], frames[faded], frames[faded + 1]
+    formed = [f.slope for f in frames[:faded - 1] if f.slope is not None and not f.slope_held]
+    F = cm.frame_length(before.mode)
+    faults = []
+    if missed.found or missed.sent or np.any(result.symbols["frame"] == missed.index):
+        faults.append(f"faded frame {missed.index} found or sent")
+    if not before.sent or np.count_nonzero(result.symbols["frame"] == before.index) != F:
+        faults.append(f"frame {before.index} not sent whole")
+    if not before.slope_held or before.slope != (formed[-1] if formed else 0):
+        faults.append(f"frame {before.index} slope {before.slope}, last formed {formed[-1:]}")
+    if not after.sent or not np.any(result.symbols["frame"] == after.index):
+        faults.append(f"frame {after.index} after the fade not sent")
+    for frame in (before, after):
+        if frame.sent:
+            rms, right = constellation(case, result, frame)
+            if rms > 10 or right < 0.99:
+                faults.append(f"frame {frame.index}: phase error {rms:.1f} degrees rms, {right:.3f} right")
+    return faults
+
+
+def carrier_faults(case, result):
+    true = case.facts["carrier_word"]
+    frames = result.frames
+    F = cm.frame_length(frames[0].mode)
+
+    # Hold f within a tenth of the carrier filter's range, half a turn per frame
+    limit = 0.1 * 2 ** 32 / (2 * 2 * F)
+    faults = []
+    first = next(f for f in frames if f.run_first)
+    for frame in frames[first.index:]:
+        if frame.freq_word is not None:
+            error = (frame.freq_word - true + 2 ** 31) % 2 ** 32 - 2 ** 31
+            if abs(error) > limit:
+                faults.append(f"frame {frame.index}: f {frame.freq_word} is {error:.0f} off the offset")
+    sent = [f for f in frames if f.sent and np.any(result.symbols["frame"] == f.index)]
+    if len(sent) < 2:
+        faults.append(f"{len(sent)} frames sent")
+    for frame in sent:
+        rms, right = constellation(case, result, frame)
+        if rms > 10 or right < 0.99:
+            faults.append(f"frame {frame.index}: phase error {rms:.1f} degrees rms, {right:.3f} right")
+    return faults
+
+
+def test_fade_holds_the_last_slope(progress):
+    case = built_case("fade")
+    result = case.result
+    faded = case.facts["faded"]
+    before = result.frames[faded - 1]
+    rms, right = constellation(case, result, before)
+    progress(f"fade: header {faded} average {result.frames[faded].peak_power} against threshold "
+             f"{case.facts['threshold']}, frame {before.index} sent with held slope {before.slope}, "
+             f"phase error {rms:.2f} degrees rms")
+    assert fade_faults(case, result) == []
+    assert [f.index for f in result.frames if f.sent] == [faded - 2, faded - 1, faded + 1]
+    assert before.slope == result.frames[faded - 2].slope
+
+
+def test_fade_before_any_slope_holds_zero():
+    case = gen_cases.fade(faded=3)
+    result = case.result
+    assert fade_faults(case, result) == []
+    assert result.frames[2].slope == 0 and result.frames[2].slope_held
+
+
+def test_fade_check_fails_when_the_fade_is_taken_as_found(progress):
+    case = built_case("fade")
+    config = replace(cm.Config.from_registers(registers(case.events)), restart=1,
+                     track_threshold=cm.Config().track_threshold)
+    result = cm.Model(lanes=gen_cases.LANES).run(case.samples_i, case.samples_q, gen_cases.configure(0, config))
+    faults = fade_faults(case, result)
+    progress(f"fade at the reset threshold: {faults}")
+    assert faults
+
+
+def registers(events):
+    values = dict(cm.RESET_REGISTERS)
+    address = None
+    for _, kind, argument in events:
+        if kind == cm.EV_ADDRESS:
+            address = argument
+        elif kind == cm.EV_DATA:
+            values[address] = argument
+    return values
+
+
+def test_carrier_estimate_sets_the_frequency(progress):
+    case = built_case("carrier")
+    result = case.result
+    first = next(f for f in result.frames if f.run_first)
+    errors = [constellation(case, result, f) for f in result.frames if f.sent
+              and np.any(result.symbols["frame"] == f.index)]
+    progress(f"carrier: true offset {case.facts['carrier_word']:.0f}, e_f {first.carrier_error}, f after the "
+             f"estimate {first.freq_word}, sent frames' phase error "
+             f"{', '.join(f'{rms:.2f}' for rms, _ in errors)} degrees rms")
+    assert first.estimated
+    assert carrier_faults(case, result) == []
+
+
+def test_carrier_check_fails_without_the_estimate(progress):
+    case = built_case("carrier")
+    result = cm.Model(lanes=gen_cases.LANES, estimate=False).run(case.samples_i, case.samples_q, case.events)
+    faults = carrier_faults(case, result)
+    progress(f"carrier without the estimate: {len(faults)} faults, first: {faults[:1]}")
+    assert not any(f.estimated for f in result.frames)
+    assert faults
