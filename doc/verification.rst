@@ -430,48 +430,6 @@ end of the sweep frame      8,749.1 give coarse positions 8,360, 8,600 and
                             status checks agreeing.
 ==========================  ====================================================
 
-Timing search checks
-~~~~~~~~~~~~~~~~~~~~
-
-``model/test_review.py`` checks the timing error and the coarse sweep in the
-model at 24 lanes. It runs in about 30 s with ``make model-test``. The figures
-below are from the model of commit c336a75, and the long case ran in the
-simulator on the RTL of commit 12c0e19.
-
-==========================  ====================================================
-Check                       Result
-==========================  ====================================================
-Timing error against the    PN420 at +20 and -20 ppm from an exact lock with the
-header's true offset        step matched to the sample clock, 59 tracked frames
-                            each. The header crosses the sample grid about six
-                            times. Where the averaged peak lane is the frame's
-                            own peak lane, e differs from the true offset by at
-                            most 0.078 sample. In the 14 and 11 frames where the
-                            own peak lies beside it, the difference reaches
-                            0.208 and 0.280 sample (rms 0.080 and 0.088 over
-                            all frames), because the refinement stops half a
-                            position from the averaged peak. The check of
-                            0.1 sample in every frame is kept as an expected
-                            failure. With the refinement taken from the
-                            averages, the difference reaches 1.337 sample
-                            (rms 0.507) and the checks fail.
-Coarse sweep coverage       Every mode at 24, 32 and 48 lanes tests every
-                            position of the sweep frame once or twice, and the
-                            last window ends 66 samples before the result.
-                            PN595 tests 2,674 positions twice. A PN595 sweep cut
-                            to ceil(2H/LANES) frames fails the check, with
-                            positions 8,340 (24 and 48 lanes) or 8,356
-                            (32 lanes) to 8,749 untested.
-PN595 acquisition at the    Headers at sweep positions 8,359.8, 8,599.8 and
-end of the sweep frame      8,749.1 give coarse positions 8,360, 8,600 and
-                            8,749, and each reaches tracking at rp 256. With the
-                            cut sweep, the header at 8,599.8 gives 2,644.
-``long_acquire_pn595``      The header at sweep position 8,600.2 through the
-                            sweep, the fine search and two sent frames. It
-                            passed in the simulator in 10.5 s, with its three
-                            status checks agreeing.
-==========================  ====================================================
-
 Scan shift and four-state checks
 --------------------------------
 
