@@ -88,7 +88,8 @@ def describe(run, ppm):
     return (f"{ppm:+d} ppm: {len(run['difference'])} tracked frames, |e - true| at most "
             f"{np.max(np.abs(settled)):.3f} sample (rms {np.sqrt(np.mean(settled ** 2)):.3f}), "
             f"{np.count_nonzero(np.abs(settled) > 0.1)} frames beyond 0.1; "
-            f"{np.count_nonzero(~same)} frames whose own peak lane differs from the averaged one; "
+            f"at most {np.max(np.abs(settled[same])):.3f} where the frame's own peak lane is the averaged one "
+            f"and {np.count_nonzero(~same)} frames where it is not; "
             f"true offset {run['true'].min():+.2f} to {run['true'].max():+.2f}, muref swept "
             f"{run['muref'].min()} to {run['muref'].max()}, {run['seconds']:.1f} s")
 
