@@ -169,8 +169,8 @@ A sweep frame is 2F samples. In each sweep frame, lane 0 starts windows back to
 back at q = base + j*2H for j = 0 .. J-1, with J = floor(F/H) (10, 7 and 5).
 ``base`` is 0 in the first sweep frame and steps by LANES in each following
 one. The sweep lasts K = ceil((2F - (J-1)*2H) / LANES) sweep frames, which is
-ceil(2H/LANES) for PN420 and PN945 and ceil(1610/LANES) for PN595, and covers
-every position of the frame once. Each window's position is
+ceil(2H/LANES) for PN420 and PN945 and ceil(1610/LANES) for PN595, and tests
+every position of the frame at least once. Each window's position is
 ``(base + k + j*2H) mod 2F``.
 
 The sweep keeps the largest P and its position (the first one wins a tie). The
@@ -230,9 +230,13 @@ average stays with its absolute position. The reads run one lane ahead of the
 writes, so no entry is written before it is read. In the first tracking frame
 after the fine search or a restart, no average is read and ``avg' = P``.
 
-The peak is the lane kp with the largest new average (the first wins a tie),
-at relative position rp. Its refinement uses this frame's own powers, not the
-averages, because the averages lag the timing loop by about three frames: with
+The peak is the lane kp with the largest power P of this frame (the first
+wins a tie), at relative position rp, and its average is the new average at
+kp. The peak is chosen and refined from this frame's own powers, not from the
+averages, because the averages lag the header by about three frames: under a
+sample-clock offset the header moves against the sample grid, and a peak
+lane taken from the averages can lie a position away from this frame's, which
+the refinement below cannot reach. The averages serve the lock decision. With
 P0, Pm and Pp the powers P of lanes kp, kp-1 and kp+1 in this frame, the
 refinement in 1/256 of a sample is::
 
@@ -241,8 +245,7 @@ refinement in 1/256 of a sample is::
     delta = sign(num) * min(128, floor(|num| * 256 / den))
 
 and delta = 0 when the peak lane is the first or the last. When den is 0 or
-negative (this frame's own peak lies beside the averaged one), delta is
-``128 * sign(num)``, the formula's own limit.
+negative, delta is ``128 * sign(num)``, the formula's own limit.
 The peak lane's own complex result (A_I, A_Q) of this frame goes to loop
 control. After the frame the origin moves: ``o(m+1) = o(m) + 1`` if
 ``256*rp + delta >= 257*256``, ``o(m) - 1`` if ``256*rp + delta <= 255*256``,
@@ -255,8 +258,8 @@ The coarse sweep then starts after the next frame start.
 
 The first tracking frame after the fine search or a restart also measures the
 carrier offset, because the header-to-header phase difference cannot tell an
-offset of whole turns per frame (1.19 kHz in PN420 at the full sample rate)
-from none. Lane LANES/2, at relative position 256, keeps its partial sums
+offset of whole turns per frame (2.38 kHz in PN420 at the full sample rate)
+from none, and aliases every offset beyond half a turn per frame. Lane LANES/2, at relative position 256 or next to it, keeps its partial sums
 (B_I, B_Q) over the first H samples of its window (j = 0 .. H-1), in the
 format of A_I and A_Q. The second half of the window is then
 (A_I - B_I, A_Q - B_Q), with A that lane's own result.
@@ -304,7 +307,7 @@ vectored with the CORDIC below, ``theta1`` from (B_I, B_Q) and ``theta2`` from
     cint = cint + rnd(e_f * FH, 12)               (32 bits, wraps)
     f    = cint
 
-with FH = round(2^28 / H) = 639133 (PN420), 451151 (PN595) and 284055
+with FH = round(2^28 / H) = 639132 (PN420), 451152 (PN595) and 284059
 (PN945). The halves lie H samples apart, so this is the offset in 32-bit
 phase per sample, unambiguous up to half a turn per H samples (23.8 kHz in
 PN420 at the full sample rate), which is beyond the point where the header's
