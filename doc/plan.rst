@@ -259,10 +259,11 @@ The coarse sweep then starts after the next frame start.
 The first tracking frame after the fine search or a restart also measures the
 carrier offset, because the header-to-header phase difference cannot tell an
 offset of whole turns per frame (2.38 kHz in PN420 at the full sample rate)
-from none, and aliases every offset beyond half a turn per frame. Lane LANES/2, at relative position 256 or next to it, keeps its partial sums
-(B_I, B_Q) over the first H samples of its window (j = 0 .. H-1), in the
-format of A_I and A_Q. The second half of the window is then
-(A_I - B_I, A_Q - B_Q), with A that lane's own result.
+from none, and aliases every offset beyond half a turn per frame. Lane
+LANES/2, at relative position 256 or next to it, keeps its partial sums (B_I,
+B_Q) over the first H samples of its window (j = 0 .. H-1), in the format of
+A_I and A_Q. The second half of the window is then (A_I - B_I, A_Q - B_Q),
+with A that lane's own result.
 
 The lanes run only across the header window in tracking, and their clocks
 stop in between.
