@@ -230,13 +230,14 @@ average stays with its absolute position. The reads run one lane ahead of the
 writes, so no entry is written before it is read. In the first tracking frame
 after the fine search or a restart, no average is read and ``avg' = P``.
 
-The peak is the lane kp with the largest power P of this frame (the first
-wins a tie), at relative position rp, and its average is the new average at
-kp. The peak is chosen and refined from this frame's own powers, not from the
-averages, because the averages lag the header by about three frames: under a
-sample-clock offset the header moves against the sample grid, and a peak
-lane taken from the averages can lie a position away from this frame's, which
-the refinement below cannot reach. The averages serve the lock decision. With
+The averaged peak is the lane ka with the largest new average (the first
+wins a tie), and its average is the peak's average. The peak itself is the lane kp with the largest power P of this frame among
+ka-1, ka and ka+1 (those inside the window, the first winning a tie), at
+relative position rp. The averages lag the header by about three frames, and
+under a sample-clock offset the header moves against the sample grid, so this
+frame's peak can lie a position beside the averaged one, where a refinement
+around ka would stop half a position short. Keeping kp next to ka stops a
+faded header's noise from moving the timing by more than a position. With
 P0, Pm and Pp the powers P of lanes kp, kp-1 and kp+1 in this frame, the
 refinement in 1/256 of a sample is::
 
@@ -247,12 +248,14 @@ refinement in 1/256 of a sample is::
 and delta = 0 when the peak lane is the first or the last. When den is 0 or
 negative, delta is ``128 * sign(num)``, the formula's own limit.
 The peak lane's own complex result (A_I, A_Q) of this frame goes to loop
-control. After the frame the origin moves: ``o(m+1) = o(m) + 1`` if
-``256*rp + delta >= 257*256``, ``o(m) - 1`` if ``256*rp + delta <= 255*256``,
-and stays otherwise.
+control.
 
-A tracked header is found when its peak's new average is at least
-``track_threshold``, and missed otherwise. Lock is lost when the header is
+A tracked header is found when its peak's power P0 is at least
+``track_threshold``, and missed otherwise. The decision rests on this frame's
+power, so a faded header is missed at once and steers nothing. After a found
+header the origin moves: ``o(m+1) = o(m) + 1`` if
+``256*rp + delta >= 257*256``, ``o(m) - 1`` if ``256*rp + delta <= 255*256``,
+and stays otherwise. After a missed header it stays. Lock is lost when the header is
 missed in ``loss_limit`` consecutive frames (never, if ``loss_limit`` is 0).
 The coarse sweep then starts after the next frame start.
 
@@ -284,8 +287,8 @@ up = rp + o(m)::
 Header phase, 16 bits, from the peak lane's (A_I, A_Q) by CORDIC vectoring
 (below).
 
-Timing filter. ``tint`` is 24 bits unsigned with 8 fraction bits of the step,
-saturated to 0 .. 2^24 - 1::
+Timing filter, after a found header. ``tint`` is 24 bits unsigned with 8
+fraction bits of the step, saturated to 0 .. 2^24 - 1::
 
     tint = tint - rnd(ec * timing_ki, 12)
     step = sat16u(rnd(tint, 8) - rnd(ec * timing_kp, 20))
@@ -344,9 +347,9 @@ Further rules
 * The first strobe after every restart takes index ``symbol_init mod F``; the
   first after a core reset takes 0.
 * Tracking addresses r and r + D are taken modulo 512.
-* A missed header still runs the timing filter, but forms no phase
-  difference, so the carrier filter and the body slope skip it. The count of
-  missed headers stops at 15.
+* A missed header runs neither loop filter, so both loop words keep their
+  values, and forms no phase difference, so the body slope skips it too. The
+  count of missed headers stops at 15.
 * Lock loss and a failed fine search keep the loop words. The carrier filter
   then waits again for two consecutive found headers.
 * ``start_state`` 3 is taken as the coarse sweep, and ``pn_mode`` 3 as PN420

@@ -11,7 +11,7 @@ BODY = 3780
 HEADER = {0: 420, 1: 595, 2: 945}
 GENERATOR = {0: (8, (8, 6, 5, 1)), 1: (10, (10, 3)), 2: (9, (9, 4))}
 SLOPE_FACTOR = {0: 63913, 1: 61356, 2: 56811}
-CARRIER_FACTOR = {0: 639133, 1: 451151, 2: 284055}
+CARRIER_FACTOR = {0: 639132, 1: 451152, 2: 284059}
 SWEEP_WINDOWS = {0: 10, 1: 7, 2: 5}
 BUFFER_SYMBOLS = 6144
 READ_AHEAD = 32
@@ -257,6 +257,15 @@ def refine(previous, peak, following):
     return -magnitude if num < 0 else magnitude
 
 
+def peak_lane(powers, averages):
+    averaged = int(np.argmax(averages))
+    best = max(averaged - 1, 0)
+    for lane in range(best + 1, min(averaged + 2, len(powers))):
+        if powers[lane] > powers[best]:
+            best = lane
+    return best
+
+
 def peak_refinement(powers, kp):
     """Refinement of the peak lane kp from this frame's powers; 0 at the first and last lane."""
     if kp == 0 or kp == len(powers) - 1:
@@ -273,8 +282,8 @@ def origin_step(peak_relative, delta):
     return 0
 
 
-def count_missed(missed, peak_average, track_threshold):
-    if peak_average >= track_threshold:
+def count_missed(missed, peak_power, track_threshold):
+    if peak_power >= track_threshold:
         return 0
     return min(MISSED_LIMIT, missed + 1)
 
@@ -960,32 +969,32 @@ class Model:
         self.first_tracking = False
         self.last_origin = origin
 
-        # Choose the peak by average and refine it from this frame's powers
-        kp = int(np.argmax(averages))
+        # Choose and refine the peak from this frame's powers
+        kp = peak_lane(powers, averages)
         rp = int(relative[kp])
         delta = peak_refinement(powers, kp)
-        frame.peak_relative, frame.peak_power, frame.peak_raw = rp, int(averages[kp]), int(powers[kp])
+        frame.peak_relative, frame.peak_power, frame.peak_raw = rp, int(averages.max()), int(powers[kp])
         frame.peak_edge = kp == 0 or kp == self.lanes - 1
         frame.peak_previous = 0 if kp == 0 else int(powers[kp - 1])
         frame.peak_next = 0 if kp == self.lanes - 1 else int(powers[kp + 1])
         frame.delta = delta
         frame.header_a_i, frame.header_a_q = int(a_i[kp]), int(a_q[kp])
 
-        # Move the origin for the next frame
-        self.origin = origin + origin_step(rp, delta)
-        frame.next_origin = self.origin
-
         # Watch the lock
-        frame.found = frame.peak_power >= self.config.track_threshold
-        self.missed = count_missed(self.missed, frame.peak_power, self.config.track_threshold)
+        frame.found = frame.peak_raw >= self.config.track_threshold
+        self.missed = count_missed(self.missed, frame.peak_raw, self.config.track_threshold)
         frame.missed = self.missed
         if self.config.loss_limit and self.missed >= self.config.loss_limit:
             self.pending_coarse = True
 
-        # Run the timing loop
+        # Move the origin and run the timing loop on a found header only
         e, ec = timing_error(rp + origin, delta, frame.muref)
         frame.timing_error, frame.timing_error_clamped = e, ec
-        self.tint, step = timing_filter(self.tint, ec, self.config.timing_kp, self.config.timing_ki)
+        step = self.step if self.pending_words is None else self.pending_words[0]
+        if frame.found:
+            self.origin = origin + origin_step(rp, delta)
+            self.tint, step = timing_filter(self.tint, ec, self.config.timing_kp, self.config.timing_ki)
+        frame.next_origin = self.origin
 
         # Run the carrier loop and the body slope
         theta = cordic(frame.header_a_i, frame.header_a_q)

@@ -412,16 +412,12 @@ def fade(faded=4):
     samples_i[first:first + 2 * H] = 0
     samples_q[first:first + 2 * H] = 0
 
-    # Put the threshold between the faded header's average and the next one's
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    probe = Case("fade", "", samples_i, samples_q, configure(0, config))
-    frames = run_model(probe).frames
-    threshold = (frames[faded].peak_power + frames[faded + 1].peak_power) // 2
-    config = replace(config, track_threshold=threshold)
-    case = Case("fade", f"PN420 tracking from a loaded lock with the header of frame {faded} zeroed and "
-                f"track_threshold {threshold:#x} between that header's average and the next one's, so frame "
-                f"{faded - 1} is sent whole with the body slope of frame {faded - 2}, frame {faded} is not sent "
-                f"and frame {faded + 1} is, until its header and 600 body symbols have left",
+    threshold = config.track_threshold
+    case = Case("fade", f"PN420 tracking from a loaded lock with the header of frame {faded} zeroed, so that "
+                f"header alone is missed at the reset track_threshold, frame {faded - 1} is sent whole with the "
+                f"body slope of frame {faded - 2}, frame {faded} is not sent and leaves the loops and the window "
+                f"alone, and frame {faded + 1} is sent, until its header and 600 body symbols have left",
                 samples_i, samples_q, configure(0, config))
     run_model(case)
     found = [f.found for f in case.result.frames[1:faded + 3]]

@@ -159,8 +159,8 @@ def test_loop_pieces():
 
 
 def test_carrier_estimate_pieces():
-    assert [cm.CARRIER_FACTOR[m] for m in (0, 1, 2)] == [639133, 451151, 284055]
-    assert all(abs(cm.CARRIER_FACTOR[m] - 2 ** 28 / cm.HEADER[m]) < 5 for m in (0, 1, 2))
+    assert [cm.CARRIER_FACTOR[m] for m in (0, 1, 2)] == [639132, 451152, 284059]
+    assert all(cm.CARRIER_FACTOR[m] == round(2 ** 28 / cm.HEADER[m]) for m in (0, 1, 2))
     assert [cm.estimate_window(r) for r in (254, 255, 256, 257, 258)] == [False, True, True, True, False]
     for first, second in ((0x0100, 0x0200), (0xFFC0, 0x0010), (0x4000, 0x3F00), (0x7FF0, 0x8010)):
         radius = 200000
@@ -171,7 +171,7 @@ def test_carrier_estimate_pieces():
         theta1, theta2, error, cint = cm.carrier_estimate(0x100, half_i, half_q, a_i, a_q, 0)
         assert abs(cm.wrap(theta1 - first, 16)) <= 4 and abs(cm.wrap(theta2 - second, 16)) <= 4
         assert error == cm.wrap(theta2 - theta1, 16) and abs(error - cm.wrap(second - first, 16)) <= 8
-        assert cint == (0x100 + cm.rnd(error * 639133, 12)) & cm.MASK32
+        assert cint == (0x100 + cm.rnd(error * 639132, 12)) & cm.MASK32
     assert cm.carrier_estimate(5, 1000, 0, 2000, 0, 2)[3] == 5
 
 
@@ -393,7 +393,7 @@ def test_apply_without_restart_replaces_waiting_restart():
     assert len(result.symbols) > 0
 
 
-def test_missed_headers_stop_at_fifteen_and_keep_the_loops_running():
+def test_missed_headers_stop_at_fifteen_and_hold_the_loops():
     stimulus = short_stream()
     acc, symbol_init = gen_cases.lock(stimulus, 0, 0)
     config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, loss_limit=0)
@@ -405,7 +405,7 @@ def test_missed_headers_stop_at_fifteen_and_keep_the_loops_running():
     missed = [f.missed for f in tracked]
     assert missed[:2] == [0, 0] and max(missed) == cm.MISSED_LIMIT and missed[-1] == cm.MISSED_LIMIT
     assert all(f.state == cm.TRACKING for f in result.frames)
-    assert len({f.tint for f in tracked if f.missed}) > 1
+    assert len({(f.tint, f.step, f.next_origin) for f in tracked if f.missed}) == 1
 
 
 # Review findings
@@ -645,7 +645,7 @@ def test_fade_holds_the_last_slope(progress):
     faded = case.facts["faded"]
     before = result.frames[faded - 1]
     rms, right = constellation(case, result, before)
-    progress(f"fade: header {faded} average {result.frames[faded].peak_power} against threshold "
+    progress(f"fade: header {faded} power {result.frames[faded].peak_raw} against threshold "
              f"{case.facts['threshold']}, frame {before.index} sent with held slope {before.slope}, "
              f"phase error {rms:.2f} degrees rms")
     assert fade_faults(case, result) == []
@@ -662,11 +662,10 @@ def test_fade_before_any_slope_holds_zero():
 
 def test_fade_check_fails_when_the_fade_is_taken_as_found(progress):
     case = built_case("fade")
-    config = replace(cm.Config.from_registers(registers(case.events)), restart=1,
-                     track_threshold=cm.Config().track_threshold)
+    config = replace(cm.Config.from_registers(registers(case.events)), restart=1, track_threshold=0)
     result = cm.Model(lanes=gen_cases.LANES).run(case.samples_i, case.samples_q, gen_cases.configure(0, config))
     faults = fade_faults(case, result)
-    progress(f"fade at the reset threshold: {faults}")
+    progress(f"fade at track_threshold 0: {faults}")
     assert faults
 
 

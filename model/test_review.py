@@ -115,8 +115,6 @@ def test_timing_error_from_own_powers(ppm, progress):
     assert np.max(np.abs(difference)) < 0.5
 
 
-@pytest.mark.xfail(strict=True, reason="the peak lane comes from the averages and its refinement stops at half a "
-                   "position, so a header more than half a position from the averaged peak is reported short")
 @pytest.mark.parametrize("ppm", DRIFT_PPM)
 def test_timing_error_within_a_tenth_in_every_frame(ppm, progress):
     run = drift(ppm)
@@ -126,6 +124,15 @@ def test_timing_error_within_a_tenth_in_every_frame(ppm, progress):
              f"true {run['true'][worst]:+.3f}, own peak lane {'same as' if run['same_lane'][worst] else 'beside'} "
              f"the averaged one")
     assert np.max(np.abs(difference)) <= 0.1
+
+
+def test_timing_error_check_fails_with_averaged_peak_lane(monkeypatch, progress):
+    # Choose the peak lane by average, as the plan did before the second review
+    monkeypatch.setattr(cm, "peak_lane", lambda powers, averages: int(np.argmax(averages)))
+    run = drift_run(20)
+    progress("timing error with the peak lane taken from the averages, " + describe(run, 20))
+    with pytest.raises(AssertionError):
+        assert np.max(np.abs(run["difference"][SETTLED:])) <= 0.1
 
 
 def test_timing_error_check_fails_with_averaged_refinement(monkeypatch, progress):
