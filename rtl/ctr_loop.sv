@@ -185,9 +185,9 @@ module ctr_loop #(
 
   function automatic logic [19:0] estimate_factor(input logic [1:0] pn);
     case (pn)
-      2'd1: return 20'd451151;
-      2'd2: return 20'd284055;
-      default: return 20'd639133;
+      2'd1: return 20'd451152;
+      2'd2: return 20'd284059;
+      default: return 20'd639132;
     endcase
   endfunction
 

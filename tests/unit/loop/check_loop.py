@@ -7,14 +7,15 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
-from ctr_model import (ALIGN_MU, HEADER, SWEEP_WINDOWS, body_slope, carrier_filter,  # noqa: E402
-                       cordic, count_missed, fine_threshold, origin_step, refine, timing_error,
+from ctr_model import (ALIGN_MU, HEADER, SWEEP_WINDOWS, body_slope, carrier_estimate,  # noqa: E402
+                       carrier_filter, cordic, count_missed, fine_threshold, origin_step, refine, timing_error,
                        timing_filter, tracking_entry, wrap)
 
 COARSE, FINE, TRACKING = 0, 1, 2
 WINDOWS = SWEEP_WINDOWS
 HEADER_LATENCY = 35
 FIRST_HEADER_LATENCY = 19
+ESTIMATE_LATENCY = 74
 
 RESET_CONFIG = dict(pn=0, start=0, restart=0, freq=0, step=0x8000, acc=0, symbol=0,
                     tkp=0x20, tki=0x02, ckp=0x10, cki=0x20,
@@ -90,6 +91,9 @@ class LoopReference:
         self.origin = 0
         self.missed = 0
         self.theta_previous = None
+        self.run_first = False
+        self.pair_open = False
+        self.slope_held = 0
         self.first_pending = False
         self.peak_expected = False
         self.scan_expected = False
@@ -136,6 +140,8 @@ class LoopReference:
         self.origin = 0
         self.missed = 0
         self.theta_previous = None
+        self.run_first = False
+        self.pair_open = False
         self.first_pending = start == TRACKING
         self.peak_expected = False
         self.scan_expected = False
@@ -286,6 +292,9 @@ class LoopReference:
                 if self.state == TRACKING and self.first_pending:
                     self.first_pending = False
                     self.theta_previous = None
+                    self.run_first = True
+                    self.pair_open = False
+                    self.slope_held = 0
                     self.schedule_tracking(n, 3, 0)
             self.frames.append(dict(kind="frame", cycle=cycle, nref=n, absolute=absolute, muref=mu,
                                     state=self.state, cut=int(restart_here)))
@@ -366,12 +375,13 @@ class LoopReference:
             self.missed = 0
             self.first_pending = True
             self.theta_previous = None
+            self.run_first = False
             self.report(f"fine peak {position} power {power}, entry index {self.entry[0]} origin {self.entry[1]}")
         else:
             self.pending = COARSE
             self.report(f"fine peak {position} power {power} below threshold")
 
-    def peak(self, cycle, rel, power, raw, prev, nxt, edge, ai, aq):
+    def peak(self, cycle, rel, power, raw, prev, nxt, edge, ai, aq, half_i, half_q, centre_i, centre_q):
         if not (self.results_open() and self.peak_expected):
             return
         self.peak_expected = False
@@ -390,14 +400,24 @@ class LoopReference:
         # Timing filter
         self.tint, self.step_next = timing_filter(self.tint, clamped, c["tkp"], c["tki"])
 
-        # Carrier filter and slope
-        slope = None
-        if self.theta_previous is not None:
+        # Carrier filter and slope between two found headers, the earlier not the run's first
+        found = power >= c["tthr"]
+        latency = FIRST_HEADER_LATENCY
+        if self.pair_open and found and not self.run_first:
             d = wrap(theta - self.theta_previous, 16)
             self.cint, self.freq_next = carrier_filter(self.cint, d, c["ckp"], c["cki"])
-            slope = body_slope(d, self.pn)
-        latency = HEADER_LATENCY if slope is not None else FIRST_HEADER_LATENCY
-        self.expected_headers.append((cycle + latency, theta, slope))
+            self.slope_held = body_slope(d, self.pn)
+            latency = HEADER_LATENCY
+        elif self.run_first and found and 255 <= rel <= 257:
+            # Carrier estimate from the centre lane's two halves
+            _, _, _, self.cint = carrier_estimate(self.cint, signed(half_i, 20), signed(half_q, 20),
+                                                  signed(centre_i, 20), signed(centre_q, 20), self.pn)
+            self.freq_next = self.cint
+            latency = ESTIMATE_LATENCY
+        send = found and not self.run_first
+        self.expected_headers.append((cycle + latency, theta, self.slope_held, int(send)))
+        self.pair_open = send
+        self.run_first = False
         self.theta_previous = theta
         self.theta_last = theta
 
@@ -536,10 +556,8 @@ def check(path, frames_path, verbose):
     if len(headers) != len(model.expected_headers):
         failures.append(f"{len(headers)} header results, expected {len(model.expected_headers)}")
     for seen, wanted in zip(headers, model.expected_headers):
-        cycle, phase, slope, slope_valid = seen
-        if cycle != wanted[0] or phase != wanted[1] or slope_valid != int(wanted[2] is not None) or (
-                wanted[2] is not None and slope != wanted[2]):
-            failures.append(f"header result {seen}, expected {wanted}")
+        if tuple(seen) != tuple(wanted):
+            failures.append(f"header result (cycle, phase, slope, send) {seen}, expected {wanted}")
 
     # Compare the final status
     if status is None:

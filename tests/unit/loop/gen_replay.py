@@ -82,20 +82,21 @@ def run_model(stim, applies, lanes):
     events = []
     for sample, config in applies:
         events += apply_events(sample, config)
-    return ctr_model.Model(lanes=lanes).run(stim.i, stim.q, events)
+    model = ctr_model.Model(lanes=lanes)
+    return model.run(stim.i, stim.q, events), model
 
 
 def write_case(folder, name, stim, applies, lanes):
     # Settle applies that depend on where a deferred restart falls
     if any(callable(config) for _, config in applies):
         placeholder = [(sample, config if not callable(config) else config(0)) for sample, config in applies]
-        first = run_model(stim, placeholder, lanes)
+        first, _ = run_model(stim, placeholder, lanes)
         deferred = [sample for sample, text in first.notes if "deferred" in text]
         applies = [(sample, config if not callable(config) else config(deferred[0])) for sample, config in applies]
     script = []
     for sample, config in applies:
         script += apply_line(sample, config)
-    result = run_model(stim, applies, lanes)
+    result, model = run_model(stim, applies, lanes)
     total = len(stim.i)
 
     # Correlator results in the order the testbench meets them
@@ -103,13 +104,19 @@ def write_case(folder, name, stim, applies, lanes):
     for sweep in result.sweeps:
         if sweep.best_power is not None:
             replay.append(f"G {sweep.done_sample - 200} {sweep.best_power} {sweep.best_position}")
+    halves = (0, 0, 0, 0)
     for frame in result.frames:
         if frame.fine_peak is not None:
             replay.append(f"C {frame.window_end} {frame.fine_peak} {frame.fine_power}")
+        if frame.half_i is not None:
+            # Give the centre lane's half sums with its own full result, which the model keeps unnamed
+            centre_i, centre_q = ctr_model.window_correlations(model.sums, model.differences,
+                                                               [frame.window_start + lanes // 2], frame.mode)
+            halves = (frame.half_i, frame.half_q, int(centre_i[0]), int(centre_q[0]))
         if frame.peak_relative is not None:
             replay.append(f"P {frame.window_end} {frame.peak_relative} {frame.peak_power} {frame.peak_raw} "
                           f"{frame.peak_previous} {frame.peak_next} {int(frame.peak_edge)} {frame.header_a_i} "
-                          f"{frame.header_a_q}")
+                          f"{frame.header_a_q} {' '.join(str(value) for value in halves)}")
 
     # Frames as the model sees them
     expect = []

@@ -81,11 +81,16 @@ module tb_ctr_loop;
   logic        peak_edge = 1'b0;
   logic [19:0] peak_ai = '0;
   logic [19:0] peak_aq = '0;
+  logic [19:0] half_ai = '0;
+  logic [19:0] half_aq = '0;
+  logic [19:0] centre_ai = '0;
+  logic [19:0] centre_aq = '0;
+  int          halves [4] = '{0, 0, 0, 0};
   logic        clear_busy = 1'b0;
   logic        hdr_valid;
   logic [15:0] hdr_phase;
   logic [20:0] hdr_slope;
-  logic        hdr_slope_valid;
+  logic        hdr_send;
   logic        track_restart;
   logic [15:0] frames_sent = '0;
   logic        marker_error = 1'b0;
@@ -164,11 +169,15 @@ module tb_ctr_loop;
     .peak_edge            (peak_edge),
     .peak_ai              (peak_ai),
     .peak_aq              (peak_aq),
+    .half_ai              (half_ai),
+    .half_aq              (half_aq),
+    .centre_ai            (centre_ai),
+    .centre_aq            (centre_aq),
     .clear_busy           (clear_busy),
     .hdr_valid            (hdr_valid),
     .hdr_phase            (hdr_phase),
     .hdr_slope            (hdr_slope),
-    .hdr_slope_valid      (hdr_slope_valid),
+    .hdr_send             (hdr_send),
     .track_restart        (track_restart),
     .frames_sent          (frames_sent),
     .marker_error         (marker_error),
@@ -251,7 +260,7 @@ module tb_ctr_loop;
   longint scans [MAX_REPLAY][2];
   int     peak_count = 0;
   int     peak_next_index = 0;
-  longint peaks [MAX_REPLAY][8];
+  longint peaks [MAX_REPLAY][12];
 
   // Frame geometry of a header mode
   function automatic int header_of(input int pn);
@@ -311,6 +320,43 @@ module tb_ctr_loop;
     round_i = round_shift(longint'(ai), 4);
     round_q = round_shift(longint'(aq), 4);
     power = round_i * round_i + round_q * round_q + longint'($urandom_range(0, int'(noise_level)));
+  endtask
+
+  // Give the centre lane's two half sums and their total for a first tracking window
+  // Each half is vectored at its own middle, a quarter of the window from either end.
+  task automatic half_results(input int first, input int pn);
+    int  header;
+    real amplitude;
+    real phase;
+    real middle;
+    int  index;
+    int  part_i [2];
+    int  part_q [2];
+    longint power;
+    int  ai;
+    int  aq;
+    header = header_of(pn);
+    lane_result(first, pn, power, ai, aq);
+    amplitude = $sqrt(real'(ai) * real'(ai) + real'(aq) * real'(aq)) / 2.0;
+    for (int h = 0; h < 2; h++) begin
+      middle = real'(first) + real'(header) * (0.5 + real'(h));
+      phase = channel_phase + channel_carrier * middle;
+      index = int'($floor(middle));
+      if (index >= 0 && index < total_samples) begin
+        phase = phase - sample_phase[index];
+      end
+      phase = 2.0 * 3.14159265358979 * (phase - $floor(phase));
+      part_i[h] = int'(amplitude * $cos(phase)) + int'($urandom_range(0, 32)) - 16;
+      part_q[h] = int'(amplitude * $sin(phase)) + int'($urandom_range(0, 32)) - 16;
+    end
+    halves[0] = part_i[0];
+    halves[1] = part_q[0];
+    halves[2] = part_i[0] + part_i[1];
+    halves[3] = part_q[0] + part_q[1];
+    half_ai <= 20'(halves[0]);
+    half_aq <= 20'(halves[1]);
+    centre_ai <= 20'(halves[2]);
+    centre_aq <= 20'(halves[3]);
   endtask
 
   // Produce the result of a finished window generation
@@ -402,10 +448,14 @@ module tb_ctr_loop;
       peak_edge <= (best_lane == 0) || (best_lane == LANES - 1);
       peak_ai <= 20'(best_ai);
       peak_aq <= 20'(best_aq);
-      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, (position - window_origin[w]) & 1023,
+      if (window_mode[w] == 3) begin
+        half_results(window_first[w] + LANES / 2, window_pn[w]);
+      end
+      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, (position - window_origin[w]) & 1023,
               averages[best_lane], powers[best_lane], (best_lane > 0) ? powers[best_lane - 1] : 0,
               (best_lane < LANES - 1) ? powers[best_lane + 1] : 0,
-              (best_lane == 0) || (best_lane == LANES - 1), best_ai, best_aq);
+              (best_lane == 0) || (best_lane == LANES - 1), best_ai, best_aq, halves[0], halves[1], halves[2],
+              halves[3]);
     end
   endtask
 
@@ -429,10 +479,15 @@ module tb_ctr_loop;
       peak_edge <= 1'(peaks[peak_next_index][5]);
       peak_ai <= 20'(peaks[peak_next_index][6]);
       peak_aq <= 20'(peaks[peak_next_index][7]);
-      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, peaks[peak_next_index][0],
+      half_ai <= 20'(peaks[peak_next_index][8]);
+      half_aq <= 20'(peaks[peak_next_index][9]);
+      centre_ai <= 20'(peaks[peak_next_index][10]);
+      centre_aq <= 20'(peaks[peak_next_index][11]);
+      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, peaks[peak_next_index][0],
               peaks[peak_next_index][1], peaks[peak_next_index][2], peaks[peak_next_index][3],
               peaks[peak_next_index][4], peaks[peak_next_index][5], peaks[peak_next_index][6],
-              peaks[peak_next_index][7]);
+              peaks[peak_next_index][7], peaks[peak_next_index][8], peaks[peak_next_index][9],
+              peaks[peak_next_index][10], peaks[peak_next_index][11]);
       peak_next_index++;
     end else if (kind == RESULT_GIVEN) begin
       gen_valid <= 1'b1;
@@ -573,7 +628,7 @@ module tb_ctr_loop;
         scan_count++;
       end else if (kind == "P") begin
         void'($fscanf(file, "%d", word));
-        for (int f = 0; f < 8; f++) begin
+        for (int f = 0; f < 12; f++) begin
           void'($fscanf(file, "%d", word));
           peaks[peak_count][f] = word;
         end
@@ -678,7 +733,7 @@ module tb_ctr_loop;
         $fwrite(trace, "K %0d restart\n", cycle);
       end
       if (hdr_valid) begin
-        $fwrite(trace, "H %0d %0d %0d %0d\n", cycle, hdr_phase, $signed(hdr_slope), hdr_slope_valid);
+        $fwrite(trace, "H %0d %0d %0d %0d\n", cycle, hdr_phase, $signed(hdr_slope), hdr_send);
         frames_sent <= frames_sent + 16'd1;
       end
     end
