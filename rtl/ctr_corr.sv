@@ -356,6 +356,7 @@ module ctr_corr #(
     .best_prev           (peak_prev),
     .best_next           (peak_next),
     .best_edge           (peak_edge),
+    .best_rel            (peak_rel),
     .best_ai             (peak_ai),
     .best_aq             (peak_aq)
   );
@@ -366,7 +367,6 @@ module ctr_corr #(
   assign scan_power = best_power;
   assign scan_pos = best_position[8:0];
   assign peak_power = best_power;
-  assign peak_rel = best_position[9:0];
 
   a_lane_count : assert property (@(posedge clk) LANES >= 24 && LANES <= 48);
   // Check that each sample's two passes end before the next sample is taken

@@ -487,7 +487,7 @@ module ctr_loop #(
   assign refined = $signed({2'b0, peak_position, 8'd0}) + 20'(delta);
   assign origin_up = refined >= 20'sd65792;
   assign origin_down = refined <= 20'sd65280;
-  assign origin_next = origin_up ? origin + 16'd1 : origin_down ? origin - 16'd1 : origin;
+  assign origin_next = peak_below ? origin : origin_up ? origin + 16'd1 : origin_down ? origin - 16'd1 : origin;
   assign absolute_peak = 16'(peak_position) + origin;
   assign missed_next = peak_below ? ((missed == 4'hF) ? missed : missed + 4'd1) : 4'd0;
   assign lock_lost = peak_below & (cfg_loss_limit != 4'd0) & (missed_next >= cfg_loss_limit);
@@ -899,9 +899,10 @@ module ctr_loop #(
     .gated_clk   (capture_clk)
   );
 
+  // Decide found or missed on the peak lane's own power, so a fade is missed at once
   // Measure the carrier offset only when the run's first header is found
   // with its peak within one position of the centre lane
-  assign estimate_start = run_first & (peak_power >= cfg_track_threshold) & (peak_rel >= 10'd255) & (peak_rel <= 10'd257);
+  assign estimate_start = run_first & (peak_raw >= cfg_track_threshold) & (peak_rel >= 10'd255) & (peak_rel <= 10'd257);
 
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -910,7 +911,7 @@ module ctr_loop #(
       estimate_enable <= 1'b0;
     end else begin
       peak_position <= peak_rel;
-      peak_below <= peak_power < cfg_track_threshold;
+      peak_below <= peak_raw < cfg_track_threshold;
       estimate_enable <= estimate_start;
     end
   end

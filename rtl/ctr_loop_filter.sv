@@ -99,7 +99,8 @@ module ctr_loop_filter (
   assign estimate_now = estimate_enable & header_first;
 
   // Walk through the sequence
-  // Without a pair the carrier products are left out.
+  // Without a pair the carrier products are left out, and a missed header
+  // runs no product at all, so both loop words keep their values.
   ctr_clock_gate u_control_gate (
     .clk         (clk),
     .enable      (restart | start | busy),
@@ -147,7 +148,13 @@ module ctr_loop_filter (
           sequence_step <= SLOPE_TAKE;
         end
         SLOPE_TAKE: begin
-          sequence_step <= slope_tracked ? CARRIER_KI_PRODUCT : TIMING_KI_PRODUCT;
+          if (slope_tracked) begin
+            sequence_step <= CARRIER_KI_PRODUCT;
+          end else if (header_found) begin
+            sequence_step <= TIMING_KI_PRODUCT;
+          end else begin
+            sequence_step <= IDLE;
+          end
           count <= 5'd7;
         end
         CARRIER_KI_PRODUCT: begin
@@ -193,7 +200,7 @@ module ctr_loop_filter (
   // A gain sits in the top byte of the multiplier, so each product takes
   // eight steps, the slope factor sixteen and the estimate's factor twenty.
   assign phase_difference = $signed(header_phase - phase_last);
-  assign product_load = (start & (carrier_now | estimate_now)) | (sequence_step == SLOPE_TAKE)
+  assign product_load = (start & (carrier_now | estimate_now)) | ((sequence_step == SLOPE_TAKE) & (slope_tracked | header_found))
                       | (sequence_step == CARRIER_TAKE) | (sequence_step == FREQ_TAKE) | (sequence_step == INTEGRATOR_TAKE);
 
   always_comb begin
@@ -208,7 +215,7 @@ module ctr_loop_filter (
 
   ctr_clock_gate u_operand_a_gate (
     .clk         (clk),
-    .enable      ((start & (carrier_now | estimate_now)) | (sequence_step == FREQ_TAKE) | ((sequence_step == SLOPE_TAKE) & ~slope_tracked)),
+    .enable      ((start & (carrier_now | estimate_now)) | (sequence_step == FREQ_TAKE) | ((sequence_step == SLOPE_TAKE) & ~slope_tracked & header_found)),
     .test_enable (scan_en),
     .gated_clk   (operand_a_clk)
   );

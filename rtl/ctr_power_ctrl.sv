@@ -32,6 +32,7 @@ module ctr_power_ctrl #(
   output logic [31:0] best_prev,
   output logic [31:0] best_next,
   output logic        best_edge,
+  output logic [9:0]  best_rel,
   output logic [19:0] best_ai,
   output logic [19:0] best_aq
 );
@@ -64,7 +65,14 @@ module ctr_power_ctrl #(
   logic [15:0] write_position;
   logic [31:0] raw;
   logic [31:0] prev_raw;
+  logic [31:0] before_raw;
+  logic [19:0] prev_ai;
+  logic [19:0] prev_aq;
   logic        need_next;
+  logic        follow;
+  logic        last_compare;
+  logic        take_before;
+  logic        take_after;
   logic [31:0] power;
   logic [31:0] stored;
 
@@ -406,11 +414,16 @@ module ctr_power_ctrl #(
   end
 
   // Keep the first largest value, the powers around it and its lane result
-  // In tracking the peak is chosen by average, but its own power and its
-  // neighbours' are this frame's, for the refinement.
+  // In tracking the averaged peak is the lane with the largest average, and
+  // the peak lane is the one with the largest own power beside it or on it.
+  // A later lane that passes the averaged peak starts the choice again, so
+  // the lane before it and the one before that are kept as they pass.
   assign compare = unload_compare | scan_compare;
   assign first_compare = (state == SCAN) ? (count == 10'd4) : (count == 10'd5);
+  assign last_compare = (count == 10'(LAST_CYCLE));
   assign better = first_compare | (value > best_power);
+  assign take_before = ~first_compare & (prev_raw >= raw);
+  assign take_after = raw > best_raw;
 
   ctr_clock_gate u_result_gate (
     .clk         (clk),
@@ -427,10 +440,15 @@ module ctr_power_ctrl #(
       best_prev <= 32'd0;
       best_next <= 32'd0;
       best_edge <= 1'b0;
+      best_rel <= 10'd0;
       best_ai <= 20'd0;
       best_aq <= 20'd0;
       prev_raw <= 32'd0;
+      before_raw <= 32'd0;
+      prev_ai <= 20'd0;
+      prev_aq <= 20'd0;
       need_next <= 1'b0;
+      follow <= 1'b0;
     end else begin
       if (better) begin
         best_power <= value;
@@ -438,17 +456,45 @@ module ctr_power_ctrl #(
       end
       if (state == UNLOAD && tracking) begin
         prev_raw <= raw;
-        if (better) begin
+        before_raw <= prev_raw;
+        prev_ai <= tap_i;
+        prev_aq <= tap_q;
+        if (better && take_before) begin
+          best_raw <= prev_raw;
+          best_prev <= (count == 10'd7) ? 32'd0 : before_raw;
+          best_next <= raw;
+          need_next <= 1'b0;
+          follow <= ~last_compare;
+          best_edge <= (count == 10'd7);
+          best_rel <= value_position[9:0] - 10'd1;
+          best_ai <= prev_ai;
+          best_aq <= prev_aq;
+        end else if (better) begin
           best_raw <= raw;
           best_prev <= first_compare ? 32'd0 : prev_raw;
           best_next <= 32'd0;
-          need_next <= 1'b1;
-          best_edge <= first_compare | (count == 10'(LAST_CYCLE));
+          need_next <= ~last_compare;
+          follow <= ~last_compare;
+          best_edge <= first_compare | last_compare;
+          best_rel <= value_position[9:0];
+          best_ai <= tap_i;
+          best_aq <= tap_q;
+        end else if (follow && take_after) begin
+          best_raw <= raw;
+          best_prev <= prev_raw;
+          best_next <= 32'd0;
+          need_next <= ~last_compare;
+          follow <= 1'b0;
+          best_edge <= last_compare;
+          best_rel <= value_position[9:0];
           best_ai <= tap_i;
           best_aq <= tap_q;
         end else if (need_next) begin
           best_next <= raw;
           need_next <= 1'b0;
+          follow <= 1'b0;
+        end else begin
+          follow <= 1'b0;
         end
       end
     end

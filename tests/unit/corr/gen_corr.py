@@ -406,7 +406,8 @@ def unload(case, start, frame_ref, memory, decision, abort_cycle):
         if k < written:
             memory[(base + k) % WORDS] = value
         values.append(value)
-    best = first_largest(values)
+    averaged = first_largest(values)
+    best = ctr_model.peak_lane(powers, values)
     centre = lanes // 2
     half = {"estimate": 0, "half_i": 0, "half_q": 0, "centre_i": 0, "centre_q": 0}
     if rec["mode"] == FIRST_TRACKING:
@@ -421,7 +422,8 @@ def unload(case, start, frame_ref, memory, decision, abort_cycle):
                 "centre_q": bits(results[centre][1], 20)}
     return "peak", {
         **half,
-        "power": values[best],
+        "beside": int(best != averaged),
+        "power": values[averaged],
         "raw": powers[best],
         "prev": powers[best - 1] if best > 0 else 0,
         "next": powers[best + 1] if best < lanes - 1 else 0,
@@ -610,7 +612,8 @@ def main():
     write_hex(os.path.join(args.out, "meta.hex"), meta, 8)
     print(f"case {args.case}, {args.lanes} lanes: {len(case.samples)} samples, {len(expected['gen'])} coarse, "
           f"{len(expected['avg'])} fine, {len(expected['scan'])} scans, {len(expected['peak'])} peaks, "
-          f"{len(expected['clear'])} clears, {lost} cut, {sum(quiet)} quiet gaps")
+          f"{len(expected['clear'])} clears, {lost} cut, {sum(quiet)} quiet gaps, "
+          f"{sum(e['beside'] for e in expected['peak'])} peaks beside the averaged lane")
 
 
 if __name__ == "__main__":

@@ -392,16 +392,18 @@ class LoopReference:
         error, clamped = timing_error(rel + self.origin, delta, self.muref)
         theta = cordic(signed(ai, 20), signed(aq, 20))
         up = rel + self.origin
-        origin_next = self.origin + origin_step(rel, delta)
+        # Decide found or missed on the peak lane's own power
+        found = raw >= c["tthr"]
+        origin_next = self.origin + origin_step(rel, delta) if found else self.origin
         delta_origin = origin_next - self.origin
-        self.missed = count_missed(self.missed, power, c["tthr"])
-        lost = power < c["tthr"] and c["loss"] != 0 and self.missed >= c["loss"]
+        self.missed = count_missed(self.missed, raw, c["tthr"])
+        lost = not found and c["loss"] != 0 and self.missed >= c["loss"]
 
-        # Timing filter
-        self.tint, self.step_next = timing_filter(self.tint, clamped, c["tkp"], c["tki"])
+        # Timing filter after a found header
+        if found:
+            self.tint, self.step_next = timing_filter(self.tint, clamped, c["tkp"], c["tki"])
 
         # Carrier filter and slope between two found headers, the earlier not the run's first
-        found = power >= c["tthr"]
         latency = FIRST_HEADER_LATENCY
         if self.pair_open and found and not self.run_first:
             d = wrap(theta - self.theta_previous, 16)

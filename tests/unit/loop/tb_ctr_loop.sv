@@ -369,6 +369,9 @@ module tb_ctr_loop;
     int     ai;
     int     aq;
     int     best_lane;
+    int     averaged_lane;
+    int     lane_ai [];
+    int     lane_aq [];
     int     best_ai;
     int     best_aq;
     int     position;
@@ -381,6 +384,8 @@ module tb_ctr_loop;
     end
     averages = new[LANES];
     powers = new[LANES];
+    lane_ai = new[LANES];
+    lane_aq = new[LANES];
     best = -1;
     best_lane = 0;
     best_ai = 0;
@@ -388,6 +393,8 @@ module tb_ctr_loop;
     for (int k = 0; k < LANES; k++) begin
       lane_result(window_first[w] + k, window_pn[w], power, ai, aq);
       powers[k] = power;
+      lane_ai[k] = ai;
+      lane_aq[k] = aq;
       position = int'(16'(window_count_at[w] + k - int'(frame_ref) + 258));
       if (position >= 32768) begin
         position = position - 65536;
@@ -434,14 +441,23 @@ module tb_ctr_loop;
         end
         track_average[(position - window_origin[w]) & 1023] = averages[k];
       end
+      // Take the peak lane by this frame's power beside or on the averaged peak
+      averaged_lane = best_lane;
+      best_lane = (averaged_lane > 0) ? averaged_lane - 1 : 0;
+      for (int k = best_lane + 1; k <= averaged_lane + 1 && k < LANES; k++) begin
+        if (powers[k] > powers[best_lane]) begin
+          best_lane = k;
+        end
+      end
+      best_ai = lane_ai[best_lane];
+      best_aq = lane_aq[best_lane];
       position = int'(16'(window_count_at[w] + best_lane - int'(frame_ref) + 258));
       if (position >= 32768) begin
         position = position - 65536;
       end
-      // Choose the peak by average and give this frame's powers around it
       peak_valid <= 1'b1;
       peak_rel <= 10'(position - window_origin[w]);
-      peak_power <= 32'(averages[best_lane]);
+      peak_power <= 32'(averages[averaged_lane]);
       peak_raw <= 32'(powers[best_lane]);
       peak_prev <= (best_lane > 0) ? 32'(powers[best_lane - 1]) : 32'd0;
       peak_next <= (best_lane < LANES - 1) ? 32'(powers[best_lane + 1]) : 32'd0;
@@ -452,7 +468,7 @@ module tb_ctr_loop;
         half_results(window_first[w] + LANES / 2, window_pn[w]);
       end
       $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, (position - window_origin[w]) & 1023,
-              averages[best_lane], powers[best_lane], (best_lane > 0) ? powers[best_lane - 1] : 0,
+              averages[averaged_lane], powers[best_lane], (best_lane > 0) ? powers[best_lane - 1] : 0,
               (best_lane < LANES - 1) ? powers[best_lane + 1] : 0,
               (best_lane == 0) || (best_lane == LANES - 1), best_ai, best_aq, halves[0], halves[1], halves[2],
               halves[3]);
