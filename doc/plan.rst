@@ -460,10 +460,12 @@ farrow, track  ``fsym_valid``, ``fsym_i[9:0]``,              ``fsym_valid`` puls
                ``fsym_q[9:0]``, ``fsym_index[12:0]``,        strobes
                ``fsym_header``, ``fsym_frame_start``,
                ``fsym_tracking``, ``fsym_pn[1:0]``
-loop, track    ``hdr_valid``, ``hdr_phase[15:0]``,           ``hdr_valid`` pulses once per tracked header; the
-               ``hdr_slope[20:0]``,                          slope belongs to the frame before that header and
-               ``hdr_slope_valid``,                          is valid when that frame's header was tracked too
-               ``track_restart``
+loop, track    ``hdr_valid``, ``hdr_phase[15:0]``,           ``hdr_valid`` pulses once per tracked header,
+               ``hdr_slope[20:0]``, ``hdr_send``,            found or missed. The slope is the last one
+               ``track_restart``                             formed in the tracking run (0 if none) and
+                                                             belongs to the frame before that header.
+                                                             ``hdr_send`` is 1 when the header was found and
+                                                             is not the run's first, so its frame may be sent
 track, loop    ``frames_sent[15:0]``,                        Held
                ``marker_error``
 ring, core     ``cfg_load`` and the configuration            ``cfg_load`` pulses in the core domain; the fields
@@ -511,11 +513,14 @@ corr, loop           ``gen_valid``, ``gen_power[31:0]``,         Coarse: the bes
 corr, loop           ``avg_valid``                               Fine: the frame's averaging has ended
 corr, loop           ``scan_valid``, ``scan_pos[8:0]``,          Fine peak over the 512 entries
                      ``scan_power[31:0]``
-corr, loop           ``peak_valid``, ``peak_rel[9:0]``,          Tracking: rp, the peak's new average, this
-                     ``peak_power[31:0]``, ``peak_raw[31:0]``,   frame's P0, Pm and Pp, peak at the first or
-                     ``peak_prev[31:0]``, ``peak_next[31:0]``,   last lane, and the peak lane's complex result
-                     ``peak_edge``, ``peak_ai[19:0]``,
+corr, loop           ``peak_valid``, ``peak_rel[9:0]``,          Tracking: rp, the averaged peak's new
+                     ``peak_power[31:0]``, ``peak_raw[31:0]``,   average, this frame's P0, Pm and Pp, peak at
+                     ``peak_prev[31:0]``, ``peak_next[31:0]``,   the first or last lane, and the peak lane's
+                     ``peak_edge``, ``peak_ai[19:0]``,           complex result
                      ``peak_aq[19:0]``
+corr, loop           ``half_ai[19:0]``, ``half_aq[19:0]``,       First tracking frame: lane LANES/2's (B_I,
+                     ``centre_ai[19:0]``, ``centre_aq[19:0]``    B_Q) and (A_I, A_Q), held from before
+                                                                 ``peak_valid`` until the next such frame
 corr, loop           ``clear_busy``                              The clear has not ended
 ===================  ==========================================  =============================================
 
