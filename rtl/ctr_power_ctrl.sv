@@ -500,6 +500,11 @@ module ctr_power_ctrl #(
     end
   end
 
+  // The peak lane lies on the averaged peak or beside it
+  a_peak_beside : assert property (@(posedge clk) disable iff (!rst_n)
+                                   peak_valid |-> (best_rel == best_position[9:0]) || (best_rel == best_position[9:0] + 10'd1)
+                                                  || (best_rel == best_position[9:0] - 10'd1));
+
   a_request_overrun : assert property (@(posedge clk) disable iff (!rst_n) generation_done |-> !unload_pending && state != UNLOAD);
 
 endmodule
