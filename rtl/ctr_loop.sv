@@ -899,11 +899,11 @@ module ctr_loop #(
     .gated_clk   (capture_clk)
   );
 
-  // Decide found or missed on the peak lane's own power, so a fade is missed at once
   // Measure the carrier offset only when the run's first header is found
   // with its peak within one position of the centre lane
   assign estimate_start = run_first & (peak_raw >= cfg_track_threshold) & (peak_rel >= 10'd255) & (peak_rel <= 10'd257);
 
+  // Decide found or missed on the peak lane's own power, so that a fade is missed at once
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_position <= '0;
