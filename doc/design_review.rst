@@ -97,3 +97,90 @@ testbench (doc/verification.rst), "model" a test of the reference model
      - Sign-off port skew on the routed design at the slow, typical and
        fast corners in both modes (runs: "Flow at the RTL's own 24 lanes"
        and the whole sign-off run).
+
+Second review
+-------------
+
+A second reading of the plan, from the requirements and the plan alone, worked
+six more cases through it. Each case was then run as a directed test on the
+design of the time. Three held and led to fixes, one held in part, and two
+were already handled by the plan, which the tests confirm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A frame's header leaves before the next header is measured, so a
+       faded next header left the frame's body derotated by a noise phase,
+       and the faded frame was sent with it.
+     - High
+     - A frame is committed when the next frame starts, and only if its own
+       header was found and it does not begin its tracking run. Its header
+       is rotated by its own phase. When the next header is missed, the body
+       takes the run's last formed slope. A missed header forms no phase
+       difference and moves neither loop word nor the window.
+     - Bench: ``fade`` (header 4 zeroed). Model: the fade tests, also at
+       threshold 0, where the check fails. Tracker unit bench: headers 2, 5
+       and 6 missed.
+   * - S2
+     - The peak lane was chosen from the averages, which lag the header by
+       about three frames. At +/-20 ppm the header crosses the sample grid
+       and the frame's own peak lies a lane beside the averaged one, so the
+       timing error missed the header's true offset by up to 0.28 sample
+       (0.46 on other seeds). The claimed sweep of +/-0.5 sample did not
+       appear, because the refinement already used the frame's own powers.
+     - Medium
+     - The peak lane is the one with the largest power of the frame among
+       the averaged peak and its two neighbours. Found or missed is decided
+       on that lane's power.
+     - Model: timing error against the header's true offset over 60 frames
+       at +20 and -20 ppm, within 0.078 sample in every frame, and failing
+       with the peak lane or the refinement taken from the averages. Bench:
+       ``ppm``.
+   * - S3
+     - The header-to-header phase difference cannot tell whole turns per
+       frame from none, so a carrier offset of 2.38 kHz (PN420 at the full
+       rate) locked falsely with the body turning once a frame.
+     - High
+     - In the first tracking frame the centre lane also sums the first half
+       of its window, and the phase between the two halves sets the
+       frequency word. That frame is not sent.
+     - Bench: ``carrier`` (1.03 turns a frame, estimate within 3,300 of
+       526,645 NCO units). Model: the same case fails with the estimate
+       switched off.
+   * - S4
+     - A read response that kept hop count 0 would be taken by the next
+       ring node, and the refusal had no place in the frame.
+     - Medium
+     - Already specified: a node takes only writes and reads, responses
+       pass unchanged, and a response's hop field carries the refusal and
+       core-in-reset bits.
+     - Ring chain unit bench with a model of the next node: 673 frames
+       returned, and planted node faults fail.
+   * - S5
+     - A sweep of ceil(2H/LANES) frames would leave PN595 headers at sweep
+       positions 8,356 to 8,749 untested.
+     - High
+     - Already specified: the PN595 sweep runs ceil(1610/LANES) frames and
+       its last window may run past the sweep frame. The plan now says
+       every position is tested at least once, since some are tested twice.
+     - Model: coverage of every position in every mode at 24, 32 and 48
+       lanes, and PN595 acquisition at positions 8,360, 8,600 and 8,749.
+       Long run: ``long_acquire_pn595`` on the RTL.
+   * - S6
+     - A ring reset just after the core sampled an apply request could
+       have loaded cleared shadow registers into the core.
+     - High
+     - Already built: the shadows have no reset and change only when an
+       apply starts, so such an apply completes whole. The interface
+       description now states the outcome.
+     - Ring unit bench resetting the ring at every core-cycle offset from
+       -4 to +4 around the request's sampling edge, at five phases and
+       three alignments: never reset values or a mix, and a copy with reset
+       shadows fails.

@@ -425,9 +425,14 @@ Body slope (constant multiply)                    4
 Total, against 384 (32 symbols)                   210
 ================================================  ===================
 
-At 48 lanes the same steps take about 290 cycles. A buffer read reaches the
-east port within 9 cycles: SRAM read, capture register, symbol select,
-rotation (two stages), round and saturate, output register.
+At 48 lanes the same steps take about 290 cycles. In the top-level bench at
+24 lanes the header phase and slope reach the tracker 155 cycles after the
+centre lane's window ends when a slope is formed, and 139 cycles when it is
+not. The first frame of a tracking run takes 194 cycles, because the carrier
+estimate adds two CORDIC passes and one filter step. No body waits for that
+frame's phase, since the frame is never sent. A buffer read reaches the east
+port within 9 cycles: SRAM read, capture register, symbol select, rotation
+(two stages), round and saturate, output register.
 
 Pipeline and unit interfaces
 ----------------------------
