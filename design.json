@@ -78,8 +78,7 @@
    "+case=power_idle",
    "+case=reset_core",
    "+case=reset_ring",
-   "+case=fade",
-   "+case=carrier",
+   "+case=carrier_fade",
    "+case=ring"
   ],
   "timescale": "1ns/1ps"

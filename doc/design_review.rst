@@ -125,7 +125,7 @@ were already handled by the plan, which the tests confirm.
        is rotated by its own phase. When the next header is missed, the body
        takes the run's last formed slope. A missed header forms no phase
        difference and moves neither loop word nor the window.
-     - Bench: ``fade`` (header 4 zeroed). Model: the fade tests, also at
+     - Bench: ``carrier_fade`` (header 4 zeroed). Model: the fade tests, also at
        threshold 0, where the check fails. Tracker unit bench: headers 2, 5
        and 6 missed.
    * - S2
@@ -151,8 +151,8 @@ were already handled by the plan, which the tests confirm.
      - In the first tracking frame the centre lane also sums the first half
        of its window, and the phase between the two halves sets the
        frequency word. That frame is not sent.
-     - Bench: ``carrier`` (1.03 turns a frame, estimate within 3,300 of
-       526,645 NCO units). Model: the same case fails with the estimate
+     - Bench: ``carrier_fade`` (1.03 turns a frame, estimate within 140
+       of 526,645 NCO units). Model: the same case fails with the estimate
        switched off.
    * - S4
      - A read response that kept hop count 0 would be taken by the next

@@ -134,14 +134,12 @@ power_idle    ``smp_valid`` low for one PN420 frame time, with marks around
               it; no symbol may leave
 reset_core    A core reset in mid-traffic and the order tests below             R4
 reset_ring    A ring reset in mid-traffic and the order tests below             R4
-fade          PN420 tracking with the header of frame 4 zeroed and the
-              tracking threshold set so that only that header is missed:
-              frame 3 leaves whole with the body slope of frame 2, frame 4
-              is not sent and frame 5 is
-carrier       PN420 tracking from freq_init 0 with a carrier offset of 1.03
+carrier_fade  PN420 tracking from freq_init 0 with a carrier offset of 1.03       S1, S3
               turns a frame (2.45 kHz at one sample every 6 cycles): the
               first tracked header's carrier estimate sets the frequency
-              word, and two frames are sent
+              word. The header of frame 4 is zeroed, so it alone is missed:
+              frame 3 leaves whole with the body slope of frame 2, frame 4
+              is not sent and frame 5 is
 ring          The ring protocol, the register map and test mode (below)         R4
 ============  ================================================================  ===============
 

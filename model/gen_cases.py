@@ -400,10 +400,14 @@ def reset_ring():
     return case
 
 
-def fade(faded=4):
+def carrier_fade(faded=4):
     mode = 0
     H = cm.header_length(mode)
-    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=113, tau=0.7, carrier_hz=90.0, snr_db=28)
+    turns = CARRIER_TURNS
+    frame = 2 * cm.frame_length(mode)
+    carrier_hz = turns * st.SAMPLE_RATE / frame
+    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=113, tau=0.7, carrier_hz=carrier_hz,
+                                snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
 
     # Zero the samples of one header
@@ -414,39 +418,24 @@ def fade(faded=4):
 
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     threshold = config.track_threshold
-    case = Case("fade", f"PN420 tracking from a loaded lock with the header of frame {faded} zeroed, so that "
-                f"header alone is missed at the reset track_threshold, frame {faded - 1} is sent whole with the "
-                f"body slope of frame {faded - 2}, frame {faded} is not sent and leaves the loops and the window "
-                f"alone, and frame {faded + 1} is sent, until its header and 600 body symbols have left",
+    case = Case("carrier_fade", f"PN420 tracking from a loaded lock with freq_init 0 and a carrier offset of "
+                f"{turns} turns a frame ({turns * FULL_RATE / frame / 1e3:.2f} kHz at one sample every 6 cycles), "
+                f"which the header-to-header difference alone would take for {turns - 1:.2f} turns, so the "
+                f"carrier estimate of the first tracked header sets the frequency word; the header of frame "
+                f"{faded} is zeroed, so that header alone is missed at the reset track_threshold, frame "
+                f"{faded - 1} is sent whole with the body slope of frame {faded - 2}, frame {faded} is not sent "
+                f"and leaves the loops and the window alone, and frame {faded + 1} is sent, until its header and "
+                f"600 body symbols have left",
                 samples_i, samples_q, configure(0, config))
     run_model(case)
     found = [f.found for f in case.result.frames[1:faded + 3]]
     if found != [True] * (faded - 1) + [False] + [True] * 2:
-        raise RuntimeError(f"fade: headers found {found}")
-    frame = case.result.frames[faded + 1]
-    rows = case.result.symbols[case.result.symbols["frame"] == frame.index]
+        raise RuntimeError(f"carrier_fade: headers found {found}")
+    sent = case.result.frames[faded + 1]
+    rows = case.result.symbols[case.result.symbols["frame"] == sent.index]
     trim_after(case, int(rows["trigger"][H + 599]))
-    case.facts.update(faded=faded, fade=(first, first + 2 * H), threshold=threshold, stimulus=stimulus)
-    return case
-
-
-def carrier():
-    mode = 0
-    turns = CARRIER_TURNS
-    frame = 2 * cm.frame_length(mode)
-    carrier_hz = turns * st.SAMPLE_RATE / frame
-    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=20)], seed=114, tau=1.1, carrier_hz=carrier_hz,
-                                snr_db=28)
-    acc, symbol_init = lock(stimulus, mode, 0)
-    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case = Case("carrier", f"PN420 tracking from a loaded lock with freq_init 0 and a carrier offset of {turns} "
-                f"turns a frame ({turns * FULL_RATE / frame / 1e3:.2f} kHz at one sample every 6 cycles), which "
-                f"the header-to-header difference alone would take for {turns - 1:.2f} turns; the carrier "
-                "estimate of the first tracked header sets the frequency word, two frames sent",
-                stimulus.i, stimulus.q, configure(0, config))
-    run_model(case)
-    end_with_frame(case, 2)
-    case.facts.update(carrier_word=carrier_hz / st.SAMPLE_RATE * 2 ** 32, stimulus=stimulus)
+    case.facts.update(faded=faded, fade=(first, first + 2 * H), threshold=threshold, stimulus=stimulus,
+                      carrier_word=carrier_hz / st.SAMPLE_RATE * 2 ** 32)
     return case
 
 
@@ -456,8 +445,8 @@ def ring():
                 empty, empty, [])
 
 
-BUILDERS = [workload, pn595, pn945, ppm, fine, mode_change, power_full, power_idle, reset_core, reset_ring, fade,
-            carrier, ring]
+BUILDERS = [workload, pn595, pn945, ppm, fine, mode_change, power_full, power_idle, reset_core, reset_ring,
+            carrier_fade, ring]
 
 
 # Long cases, run outside the sign-off bench
@@ -472,6 +461,10 @@ LONG_SUMMARIES = {
                           "only the last window of sweep frame 61 of 68 tests",
     "long_ppm": "60 PN420 frames at +100 ppm from a tracking lock loaded 0.3 sample off the header, every "
                 "frame from frame 2 on sent",
+    "long_reset_move": "PN420 tracking, a core reset alone in the header of frame 3, then the stream goes on with "
+                       "its headers 100 samples later and no apply, so the core acquires on its reset values from "
+                       "the coarse sweep and finds the moved header in one sweep, until two frames after the reset "
+                       "are sent",
 }
 
 
@@ -532,8 +525,40 @@ def long_ppm():
     return case
 
 
+def long_reset_move(moved=100):
+    mode = 0
+    before = st.make_stimulus([st.Segment(mode, 4, lead=20)], seed=115, tau=0.4, carrier_hz=70.0, snr_db=25)
+    acc, symbol_init = lock(before, mode, 0)
+    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+
+    # Reset in the header of frame 3, then move the next header by 100 samples
+    reset_at = int(round(before.headers[3].time)) + 600
+    header_after = before.headers[3].time + 2 * cm.frame_length(mode) - reset_at + moved
+    lead = int(header_after // 2)
+    _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
+    frames = sweep_frames + cm.fine_frames(LANES) + 8
+    after = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=116, tau=header_after - 2 * lead,
+                             carrier_hz=70.0, snr_db=25)
+    samples_i = np.concatenate([before.i[:reset_at], after.i])
+    samples_q = np.concatenate([before.q[:reset_at], after.q])
+    events = configure(0, config) + [(reset_at, cm.EV_CORE_RESET, 20)]
+    case = Case("long_reset_move", LONG_SUMMARIES["long_reset_move"], samples_i, samples_q, events)
+    run_model(case)
+    sweeps = [s for s in case.result.sweeps if s.start >= reset_at]
+    if not sweeps or not sweeps[0].found:
+        raise RuntimeError("long_reset_move: the first sweep after the reset found nothing")
+    expected = (reset_at + header_after - sweeps[0].start) % (2 * cm.frame_length(mode))
+    if abs(sweeps[0].best_position - expected) > 1:
+        raise RuntimeError(f"long_reset_move: coarse position {sweeps[0].best_position}, header at {expected:.1f}")
+    end_with_frame(case, 3)
+    case.facts.update(reset=reset_at, header_after=header_after)
+    case.checks = [reset_at - 1] + [s.done_sample + 1 for s in sweeps if s.best_power is not None]
+    case.checks += [f.window_end + 1 for f in case.result.frames if f.fine_peak is not None]
+    return case
+
+
 LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acquire_pn945, long_acquire_pn595,
-                 long_ppm]
+                 long_ppm, long_reset_move]
 
 
 # Files

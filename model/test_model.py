@@ -640,7 +640,7 @@ def carrier_faults(case, result):
 
 
 def test_fade_holds_the_last_slope(progress):
-    case = built_case("fade")
+    case = built_case("carrier_fade")
     result = case.result
     faded = case.facts["faded"]
     before = result.frames[faded - 1]
@@ -654,14 +654,14 @@ def test_fade_holds_the_last_slope(progress):
 
 
 def test_fade_before_any_slope_holds_zero():
-    case = gen_cases.fade(faded=3)
+    case = gen_cases.carrier_fade(faded=3)
     result = case.result
     assert fade_faults(case, result) == []
     assert result.frames[2].slope == 0 and result.frames[2].slope_held
 
 
 def test_fade_check_fails_when_the_fade_is_taken_as_found(progress):
-    case = built_case("fade")
+    case = built_case("carrier_fade")
     config = replace(cm.Config.from_registers(registers(case.events)), restart=1, track_threshold=0)
     result = cm.Model(lanes=gen_cases.LANES).run(case.samples_i, case.samples_q, gen_cases.configure(0, config))
     faults = fade_faults(case, result)
@@ -681,7 +681,7 @@ def registers(events):
 
 
 def test_carrier_estimate_sets_the_frequency(progress):
-    case = built_case("carrier")
+    case = built_case("carrier_fade")
     result = case.result
     first = next(f for f in result.frames if f.run_first)
     errors = [constellation(case, result, f) for f in result.frames if f.sent
@@ -694,7 +694,7 @@ def test_carrier_estimate_sets_the_frequency(progress):
 
 
 def test_carrier_check_fails_without_the_estimate(progress):
-    case = built_case("carrier")
+    case = built_case("carrier_fade")
     result = cm.Model(lanes=gen_cases.LANES, estimate=False).run(case.samples_i, case.samples_q, case.events)
     faults = carrier_faults(case, result)
     progress(f"carrier without the estimate: {len(faults)} faults, first: {faults[:1]}")
