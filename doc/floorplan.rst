@@ -181,7 +181,10 @@ Lanes  Cells um2     Core um               Die um                Aspect  Band um
 
 The RTL at commit e108e72, which sets 24 lanes, measured 622,209 um2 and
 gave a core of 2,238.24 x 1,122.66 um and a die of 2,258.40 x 1,145.34 um
-(run record "Flow at the RTL's own 24 lanes").
+(run record "Flow at the RTL's own 24 lanes"). The RTL frozen again at
+commit 5f40510, after the second review, measures 643,914 um2 and gives a
+core of 2,256.96 x 1,130.22 um and a die of 2,277.12 x 1,152.90 um (run
+record "Flow after the second review").
 
 After placement repair the utilization reads 53.0% at 24 and 32 lanes and
 53.2% at 48 lanes. Port buffers, the clock tree, hold repair in both modes

@@ -532,18 +532,22 @@ corr, loop           ``clear_busy``                              The clear has n
 Outline at RTL freeze
 ---------------------
 
-The RTL was frozen at commit 119c36f with 24 correlator lanes, the count in
-the allowed 24 to 48 that comes nearest the specification's 31,000 placed
-cells. Synthesis gives 32,153 cells. Counted with every flop at its scan
-twin's area, the standard cells take 621,579 um2 and the five SRAMs
-680,130 um2, so 52% utilization asks for a core of 2.503 mm2::
+The RTL was first frozen at commit 119c36f with 24 correlator lanes, the
+count in the allowed 24 to 48 that comes nearest the specification's 31,000
+placed cells. The fixes of the second review (carrier estimate, send rule and
+peak choice, see the design review) were made after it, and the RTL was
+frozen again at commit 5f40510. Synthesis now gives 33,463 cells, 1,310 more.
+Counted with every flop at its scan twin's area, the standard cells take
+643,914 um2 and the five SRAMs 680,130 um2, so 52% utilization asks for a
+core of 2.546 mm2::
 
-    core  2,237.76 x 1,118.88 um   (2.504 mm2, aspect 2.00)
-    die   2,257.92 x 1,141.56 um   (2.578 mm2)
+    core  2,256.96 x 1,130.22 um   (2.551 mm2, aspect 2.00)
+    die   2,277.12 x 1,152.90 um   (2.625 mm2)
 
 The south strip's least width of 2,085.60 um would give an aspect near 1.7
 at this area, so the core is widened to the specification's 2:1 and the extra
 width goes to the strips west of the frame-buffer SRAMs. The floorplan guide
 derives every size and gives the macro, pin and grid placement. The placed
-design reaches 53.2% and the routed one 55.2%, with the clock tree, repair
-buffers and port buffers added.
+design reaches 53.2% and the routed one 55.3%, with the clock tree, repair
+buffers and port buffers added (the first freeze's core was 2,237.76 x
+1,118.88 um).
