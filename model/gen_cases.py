@@ -208,10 +208,14 @@ def workload():
     events = [(0, cm.EV_PACING, 6)] + configure(0, config)
     case = Case("workload", "PN420 tracking from a loaded lock at one sample every 6 cycles with a 120 Hz "
                 "carrier offset, two frames sent; sustained throughput and the tracking power window "
-                "(marks around frame 2)", stimulus.i, stimulus.q, events)
+                "(marks around frame 3, while frame 2 leaves)", stimulus.i, stimulus.q, events)
     run_model(case)
+
+    # Mark a frame in which a sent frame leaves
+    # The first frame of a tracking run is never sent, so frame 2 is the
+    # first to leave, during frame 3.
     starts = [f.nref for f in case.result.frames]
-    case.events += [(starts[2] + 1, cm.EV_MARK, 1), (starts[3] + 1, cm.EV_MARK, 2)]
+    case.events += [(starts[3] + 1, cm.EV_MARK, 1), (starts[4] + 1, cm.EV_MARK, 2)]
     case.events.sort(key=lambda e: e[0])
     end_with_frame(case, 2)
     return case
