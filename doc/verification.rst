@@ -116,7 +116,9 @@ workload      PN420 tracking from a lock loaded through the ring, two frames    
               sent at one sample every 6 cycles. Prints
               ``FIGURE cycles_per_sample``, the mean interval between
               accepted samples in a run in which every symbol was checked
-pn595         PN595 tracking from a loaded lock, one frame sent                 R2
+pn595         PN595 tracking from a loaded lock, one frame sent, at an input    R2
+              level of rms 24 (the other cases use 520), so that the peak
+              refinement's divisor is small and its low remainder bits count
 pn945         PN945 tracking with an interval step of 0x8002, so strobes fall   R2
               on consecutive samples, through two frame buffer wraps
 ppm           PN420 at +100 ppm, header 0.3 sample off the grid, from a         R1
@@ -390,27 +392,27 @@ Timing search checks
 ~~~~~~~~~~~~~~~~~~~~
 
 ``model/test_review.py`` checks the timing error and the coarse sweep in the
-model at 24 lanes. It runs in about 30 s with ``make model-test``. The figures
-below are from the model of commit c336a75, and the long case ran in the
-simulator on the RTL of commit 12c0e19.
+model at 24 lanes. It runs in about 30 s with ``make model-test``. The timing
+figures are from the model of commit 16f41a0, which takes the peak lane from
+the frame's own powers beside the averaged peak (design review S2). The sweep
+figures are from the model of commit c336a75, whose sweep is unchanged since,
+and the long case ran in the simulator on the RTL of commit 12c0e19 and again
+on the refrozen RTL of commit 5f40510 (``make long-tests``).
 
 ==========================  ====================================================
 Check                       Result
 ==========================  ====================================================
 Timing error against the    PN420 at +20 and -20 ppm from an exact lock with the
 header's true offset        step matched to the sample clock, 59 tracked frames
-                            each. The reference strobe crosses a sample 10 and
-                            9 times. Where the averaged peak lane is the frame's
-                            own peak lane, e differs from the true offset by at
-                            most 0.078 sample. In the 14 and 11 frames where the
-                            own peak lies beside it, the difference reaches
-                            0.208 and 0.280 sample (rms 0.080 and 0.088 over
-                            all frames), because the refinement stops half a
-                            position from the averaged peak. The check of
-                            0.1 sample in every frame is kept as an expected
-                            failure. With the refinement taken from the
-                            averages, the difference reaches 1.337 sample
-                            (rms 0.507) and the checks fail.
+                            each, while the reference strobe crosses a sample
+                            about ten times. The error e differs from the true
+                            offset by at most 0.078 and 0.076 sample in every
+                            frame (rms 0.048 and 0.049). With the peak lane
+                            taken from the averages, as before the second
+                            review, the difference reaches 0.208 sample in 9
+                            frames beyond 0.1, and the check fails. With the
+                            refinement also taken from the averages it reaches
+                            0.456 sample.
 Coarse sweep coverage       Every mode at 24, 32 and 48 lanes tests every
                             position of the sweep frame once or twice, and the
                             last window ends 66 samples before the result.

@@ -223,11 +223,14 @@ def workload():
 
 def pn595():
     mode = 1
+    # Drive an eighth of the usual level, so that the header powers and the
+    # refinement's divisor come out 64 times smaller
     stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20, modulation="qam16")], seed=103, tau=1.2,
-                                carrier_hz=60.0, snr_db=28)
+                                carrier_hz=60.0, snr_db=28, rms=24.0)
     acc, symbol_init = lock(stimulus, mode, 0)
-    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case = Case("pn595", "PN595 tracking from a loaded lock with 16QAM bodies until one frame is sent",
+    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, track_threshold=0x800)
+    case = Case("pn595", "PN595 tracking from a loaded lock with 16QAM bodies at an eighth of the usual input "
+                "level (rms 65) and track_threshold 0x10000, until one frame is sent",
                 stimulus.i, stimulus.q, configure(0, config))
     run_model(case)
     end_with_frame(case, 1)
