@@ -102,11 +102,13 @@ passed. Of the five survivors, 1 and 28 change the fine search's and the
 sweep's frame counts and show only after 22 or 31 frames, longer than the
 bench allows, 26 resets a register that is always written before it is read,
 and 23 keeps a flag set that the next window sets anyway. Survivor 11 flips
-bit 9 of the refinement divider's remainder. At the usual input level the
-divisor is about 2^22, so the flip reaches the quotient in about one division
-in 200, and no case's few tracked headers met one. The ``pn595`` case now
-runs at an input level of rms 24, where the divisor is about 90,000 and a
-flip changes the quotient in about half the divisions. With the mutant
+bit 9 of the refinement divider's remainder. At the usual input level (rms
+520) the divisor is about 4 x 10^7, and a model of the divider with random
+numerators changed the quotient in 0.07% of divisions at that size, so no
+case's few tracked headers met one. The ``pn595`` case now runs at an input
+level of rms 24, where the divisor is about 90,000 and the same model changed
+the quotient in 24% of the divisions at that size (51% at
+40,000). With the mutant
 written by hand into a copy of the RTL, ``pn595`` then fails at its status
 check (``TIMING_ERROR reads 00000fd0, expected 000010d0``), and passes on the
 RTL itself. The mutant check alone then passed on the same draw::
