@@ -64,8 +64,9 @@ testbench (doc/verification.rst), "model" a test of the reference model
        are sent; A_MEN is held low in test mode.
      - Four-state simulation (``make xcheck``) with X-initialised SRAMs on
        every bench case and the four long acquisitions; bench:
-       ``reset_core``. The core reset in tracking followed by a header moved
-       by 100 positions is not yet run.
+       ``reset_core``. Long run: ``long_reset_move`` (a core reset in
+       tracking, then the header moved by 100 samples, found by the first
+       sweep on the reset values).
    * - R6
      - A peak near position 5 wrapped its lanes onto words 501 to 511, and the
        last fine window overran position 511 at every lane count but 32.

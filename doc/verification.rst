@@ -310,17 +310,20 @@ The sign-off command ran the eleven runs four at a time in 29.4 s of
 simulation (``rtl_simulation_s``) in the run of the mutant check, and in
 34.3 s and 28.9 s on the cases of commit 7a8e46d, all under similar load.
 
-``make long-tests`` passed every long case in the simulator, 58 s in all with
-the cases' generation (21 s). Every status check agreed with the model.
+``make long-tests`` passed every long case in the simulator on the RTL of
+commit 5f40510 with the cases of commit 16f41a0. Every status check agreed
+with the model.
 
 ==================  =========  =======  ==============  =======
 Case                Samples    Symbols  Status checks   Seconds
 ==================  =========  =======  ==============  =======
-long_acquire_0      529,265    8,400    3               6.8
-long_acquire_3000   523,865    8,400    3               5.5
-long_acquire_8300   529,165    8,400    3               4.5
-long_acquire_pn945  1,011,165  9,450    3               10.1
-long_ppm            495,914    239,400  1               6.3
+long_acquire_0      537,665    8,400    3               4.5
+long_acquire_3000   532,265    8,400    3               4.9
+long_acquire_8300   537,565    8,400    3               4.5
+long_acquire_pn945  1,020,615  9,450    3               11.9
+long_acquire_pn595  848,665    8,750    3               7.6
+long_ppm            495,914    235,200  1               7.7
+long_reset_move     563,005    8,667    4               6.9
 ==================  =========  =======  ==============  =======
 
 Faults planted in copies of the RTL of commit e108e72 show what the new checks
