@@ -1,7 +1,7 @@
 Badlands-CTR integration
 ========================
 
-Badlands-CTR is a flat hard macro of 2,258.40 x 1,145.34 um on IHP SG13G2.
+Badlands-CTR is a flat hard macro of 2,277.12 x 1,152.90 um on IHP SG13G2.
 Samples from the decimation filter enter on its west edge, symbols for the
 equalizer leave on its east edge, and the configuration ring runs along its
 north edge. The block is clocked by ``clk`` at 120 MHz and by ``ring_clk`` at
@@ -20,9 +20,9 @@ the abstract gives each pin its antenna areas.
 =====  ==========================================  ==========  =============================
 Edge   Ports                                       Layer       Span along the edge
 =====  ==========================================  ==========  =============================
-West   ``clk``, ``rst_n``, ``smp_*`` (27 pins)     Metal3      y = 595.88 to 796.00 um
-East   ``sym_*`` (25 pins)                         Metal3      y = 527.00 to 727.12 um
-North  ``ring_*`` (100 pins)                       Metal2      x = 384.38 to 593.86 um
+West   ``clk``, ``rst_n``, ``smp_*`` (27 pins)     Metal3      y = 664.76 to 912.76 um
+East   ``sym_*`` (25 pins)                         Metal3      y = 570.68 to 822.88 um
+North  ``ring_*`` (100 pins)                       Metal2      x = 363.26 to 574.66 um
 South  ``scan_*``, ``test_mode`` (19 pins)         Metal2      x = 448.70 to 484.42 um
 =====  ==========================================  ==========  =============================
 
@@ -33,14 +33,14 @@ TopMetal2.
 Supply
 ------
 
-``VDD`` and ``VSS`` are 22 straps each on TopMetal1, 4 um wide, running
+``VDD`` has 22 straps and ``VSS`` 23 on TopMetal1, 4 um wide, running
 south to north from about 11 um above the block's south edge to about 11 um
 below its north edge. The nets alternate every 50.4 um:
 
 ====  ====================================  ========
 Net   Strap centres                         Pitch
 ====  ====================================  ========
-VSS   x = 35.28 + n x 100.8 um, n = 0..21   100.8 um
+VSS   x = 35.28 + n x 100.8 um, n = 0..22   100.8 um
 VDD   x = 85.68 + n x 100.8 um, n = 0..21   100.8 um
 ====  ====================================  ========
 
@@ -80,12 +80,12 @@ the routed block with its 5% on-chip variation:
 Corner   ``clk`` tree ns     ``clk`` mean    ``ring_clk`` tree   ``ring_clk``
                                              ns                  mean
 =======  ==================  ==============  ==================  ==============
-Slow     3.719 to 4.016      3.899           1.902 to 1.950      1.926
-Typical  2.282 to 2.460      2.396           1.182 to 1.214      1.199
-Fast     1.497 to 1.601      1.572           0.798 to 0.819      0.805
+Slow     3.786 to 4.225      4.108           1.755 to 1.812      1.786
+Typical  2.303 to 2.588      2.527           1.081 to 1.121      1.105
+Fast     1.493 to 1.697      1.658           0.720 to 0.742      0.734
 =======  ==================  ==============  ==================  ==============
 
-The models give ``clk`` a minimum period of 7.564 ns at the slow corner,
+The models give ``clk`` a minimum period of 7.508 ns at the slow corner,
 against 8.333 ns.
 
 Port budgets
@@ -113,15 +113,15 @@ Corner   West inputs       North inputs      East outputs        North outputs
          setup / hold ns   setup / hold ns   clock to output     clock to output
                                              max / min ns        max / min ns
 =======  ================  ================  ==================  ==================
-Slow     -1.765 / 3.183    -0.447 / 1.419    5.102 / 4.464       2.714 / 2.308
-Typical  -0.979 / 1.960    -0.186 / 0.904    3.126 / 2.723       1.678 / 1.434
-Fast     -0.566 / 1.295    -0.061 / 0.629    2.047 / 1.779       1.117 / 0.964
+Slow     -0.413 / 3.447    -0.350 / 1.331    6.085 / 4.771       2.606 / 2.187
+Typical  -0.167 / 2.112    -0.113 / 0.844    3.673 / 2.922       1.599 / 1.349
+Fast     -0.039 / 1.394    0.001 / 0.579     2.347 / 1.906       1.049 / 0.894
 =======  ================  ================  ==================  ==================
 
 With your tree balanced to the mean arrivals above, hold at the fast corner
-is met with 0.28 ns to spare at the west inputs and 0.18 ns at the north
+is met with 0.26 ns to spare at the west inputs and 0.15 ns at the north
 inputs for data that changes right at your registers' edge, and the outputs
-change at least 0.21 ns (east) and 0.16 ns (north) after it. Without that
+change at least 0.25 ns (east) and 0.16 ns (north) after it. Without that
 balance, the hold times in the table apply at the pins as they stand.
 
 Resets

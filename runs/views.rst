@@ -124,3 +124,125 @@ Not checked here: the models and abstract in a chip's own floorplan, clock
 tree and timing, the GDS, the block's static IR drop, views of the ECO
 stage's database (``VIEW_STAGE=eco``), and shift-mode timing models, which
 are not written.
+
+Views of the RTL frozen again at 5f40510
+----------------------------------------
+
+The rebuild of the run record "Flow after the second review" wrote and
+checked new views in build/ctr, while the integration guide still quoted
+those of e108e72. Neither the flow nor ``make views`` was run again here. The
+views, the model logs and the port tables were copied to build/views2, and
+every figure of the guide was read from them as before:
+
+* The outline, the pin spans (outer edges of the pin rectangles) and the
+  supply straps from the abstract.
+* The clock tree delays from the rise tables of each model's
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at zero input
+  slew, and the minimum period from its ``minimum_period`` arc.
+* The mean arrivals from the model sessions' log lines.
+* The port table as the worst over each edge's ports in the flat tables
+  ``flat_<corner>.tsv`` of the model sessions. Setup is the period minus the
+  required time. The table takes the largest setup and hold times and the
+  latest and earliest clock to output, printed to three decimals as
+  ``check_views`` prints them.
+* The hold margins at the fast corner as the mean arrival minus the hold time
+  for inputs, and the earliest clock to output minus the mean arrival for
+  outputs.
+
+The same reading of the first run's views, which are still in
+build/ctr_freeze1, gave every figure of the old guide exactly. The models'
+own tables would have differed from it by up to 4 ps (slow ``sym_valid``
+4.460 against 4.464), so the guide quotes the flat figures. ``figures.py`` is
+a short parser of the abstract, the Liberty clock pins and the port tables,
+and ``flat_fine.tcl`` repeats the model session's flat timing in OpenSTA on
+the written netlist and SPEF. The commands were::
+
+    python3 build/views2/figures.py build/views2/old
+    python3 build/views2/figures.py build/views2/new
+    grep "arrives at its registers" build/views2/new/model_*.log
+    cd build/views2
+    for corner in slow typ fast; do FOLDER=new CORNER=$corner FIGURES=1 sta -threads 2 -no_splash -exit flat_fine.tcl; done
+    FOLDER=old CORNER=slow FIGURES=1 sta -threads 2 -no_splash -exit flat_fine.tcl
+    for folder in old new; do FOLDER=$folder CORNER=slow sta -threads 2 -no_splash -exit path_ports.tcl; done
+
+The new views gave::
+
+    die 2277.12 x 1152.9
+    west: 27 pins, ['Metal3'], sizes [(0.72, 0.2)], y = 664.76 to 912.76
+    east: 25 pins, ['Metal3'], sizes [(0.72, 0.2)], y = 570.68 to 822.88
+    north: 100 pins, ['Metal2'], sizes [(0.2, 0.72)], x = 363.26 to 574.66
+    south: 19 pins, ['Metal2'], sizes [(0.2, 0.72)], x = 448.70 to 484.42
+    VDD: 22 straps on ['TopMetal1'], widths [4.0], first centre 85.68, last 2202.48, pitch [100.8]
+    VSS: 23 straps on ['TopMetal1'], widths [4.0], first centre 35.28, last 2252.88, pitch [100.8]
+    slow model clk: tree 3.786 to 4.225, minimum period 7.508
+    views: slow_1p08V_125C clk arrives at its registers 4.108 ns after the port on average
+    views: fast_1p32V_m40C ring_clk arrives at its registers 0.734 ns after the port on average
+    flat slow: west inputs (25) setup -0.413 [smp_valid] hold 3.447 [smp_valid]; ...
+    flat fast: ... north inputs (49) setup 0.001 [ring_in_data[32]] hold 0.579 [ring_in_data[31]]; ...
+
+The die grew with the added cells, and the wider die takes one more
+``VSS`` strap. The west setup time rose by 1.35 ns at the slow corner and the
+east clock to output by about 1 ns. The port registers now share one clock
+gate (commit 119c36f), and ``smp_valid`` drives its enable. The gate's
+clock pin sits 2.13 ns into the tree, against 4.31 ns at the registers
+behind it, so the worst west path in OpenSTA now ends at the gate::
+
+    Startpoint: smp_valid (input port clocked by clk)
+    Endpoint: u_port_gate.u_cell (rising clock gating-check end-point clocked by clk)
+       2.131   10.464   clock network delay (propagated)
+               1.131   slack (MET)
+
+``sym_valid`` leaves from a register behind the same gate. Its clock arrives
+at 4.43 ns against 4.12 ns before, and its clock to Q grew from 0.49 to
+0.81 ns.
+
+=======================================  =======================  =======================
+Figure                                   e108e72                  5f40510
+=======================================  =======================  =======================
+Die (um)                                 2,258.40 x 1,145.34      2,277.12 x 1,152.90
+West pin span, y (um)                    595.88 to 796.00         664.76 to 912.76
+East pin span, y (um)                    527.00 to 727.12         570.68 to 822.88
+North pin span, x (um)                   384.38 to 593.86         363.26 to 574.66
+``VSS`` straps                           22                       23
+``clk`` tree and mean, slow (ns)         3.719 to 4.016, 3.899    3.786 to 4.225, 4.108
+``clk`` tree and mean, typical (ns)      2.282 to 2.460, 2.396    2.303 to 2.588, 2.527
+``clk`` tree and mean, fast (ns)         1.497 to 1.601, 1.572    1.493 to 1.697, 1.658
+``ring_clk`` tree and mean, slow (ns)    1.902 to 1.950, 1.926    1.755 to 1.812, 1.786
+``ring_clk`` tree and mean, typical      1.182 to 1.214, 1.199    1.081 to 1.121, 1.105
+``ring_clk`` tree and mean, fast         0.798 to 0.819, 0.805    0.720 to 0.742, 0.734
+``clk`` minimum period, slow (ns)        7.564                    7.508
+West setup / hold, slow (ns)             -1.765 / 3.183           -0.413 / 3.447
+West setup / hold, typical               -0.979 / 1.960           -0.167 / 2.112
+West setup / hold, fast                  -0.566 / 1.295           -0.039 / 1.394
+North setup / hold, slow                 -0.447 / 1.419           -0.350 / 1.331
+North setup / hold, typical              -0.186 / 0.904           -0.113 / 0.844
+North setup / hold, fast                 -0.061 / 0.629           0.001 / 0.579
+East clock to output, slow               5.102 / 4.464            6.085 / 4.771
+East clock to output, typical            3.126 / 2.723            3.673 / 2.922
+East clock to output, fast               2.047 / 1.779            2.347 / 1.906
+North clock to output, slow              2.714 / 2.308            2.606 / 2.187
+North clock to output, typical           1.678 / 1.434            1.599 / 1.349
+North clock to output, fast              1.117 / 0.964            1.049 / 0.894
+Hold margin at west inputs, fast         0.28                     0.26
+Hold margin at north inputs, fast        0.18                     0.15
+Output margin at east outputs, fast      0.21                     0.25
+=======================================  =======================  =======================
+
+Two figures sit on a rounding tie. The typical west hold is 2.1125 in the
+flat table and is quoted as 2.112, as ``check_views`` printed it. The north
+input margin at the fast corner is 0.734 minus 0.5785, or 0.155, and
+OpenSTA's mean arrival of 0.7333 gives 0.1548, so the guide quotes 0.15 to
+avoid overstating it.
+
+As a cross-check, OpenSTA timed the netlist with each corner's SPEF and the
+functional constraints without port drivers. Its mean arrivals lie within
+2 ps of the layout session's (4.108, 1.787, 2.527, 1.105, 1.658 and
+0.733 ns), and every port figure within 2.2 ps but one. The hold time of
+``smp_valid`` comes out 32 ps lower at the slow corner (3.415 against
+3.447), 20 ps lower at the typical and 13 ps lower at the fast corner. The
+first run's views differ as much (23 ps at ``ring_in_data[32]``), and the
+guide keeps the layout session's figures, which the models reproduce and
+which are the larger.
+
+Not checked here: the views themselves, whose checks passed in the rebuild's
+own ``make views`` and were not repeated.
