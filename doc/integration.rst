@@ -50,8 +50,11 @@ OpenROAD's grid generator this is a macro grid on the block's master with
 an ``add_pdn_connect`` between TopMetal1 and TopMetal2 and no stripes of its
 own. The SRAMs' array supply is tied to ``VDD`` inside the block, so there is
 no second supply to bring in. The static drop limit of 3% per rail is shared
-between your grid and the block's, because the drops add. The block's own
-drop has not been measured yet.
+between your grid and the block's, because the drops add. With ideal
+supplies at its own TopMetal1 pins and the workload's activity at the
+typical corner, the block's own static drop is 0.028% on VDD and 0.037% on
+VSS (0.44 mV), which leaves nearly all of the 3% to your grid (run record
+"Whole sign-off after the second review").
 
 Clocks
 ------

@@ -273,42 +273,42 @@ bench ``+case_dir=build/cases +case=long_ppm``.
 Results
 -------
 
-Every run passes on the RTL of commit e108e72 (24 lanes) with the bench of
-commit 487e053 and the cases of commit d03c66e, in the sign-off command's bench
-check (Verilator, ``+period_ns=8.333``), and with the cases of commit 7a8e46d
-also in the four-state simulator (``make xcheck``). Every status check agreed
-with the model in all eight registers. The distance from trigger sample to
+Every run passes on the RTL of commit 5f40510 (24 lanes) with the bench and
+cases of commit c62af25, in the whole sign-off run's bench check (Verilator,
+``+period_ns=8.333``), on both netlists in its gate-level check, and in the
+four-state simulator (``make xcheck``). Every status check agreed with the
+model in all eight registers. The distance from trigger sample to
 ``sym_valid`` is 20 cycles in every run with symbols, and ``workload`` gives
-``FIGURE cycles_per_sample 6.000``. The sign-off command's mutant check then
-caught 27 of 30 mutants over all modules and 15 of 20 in control logic.
+``FIGURE cycles_per_sample 6.000``. The sign-off command's mutant check
+caught 26 of 30 mutants over all modules and 14 of 20 in control logic, and
+its coverage check counted 94.9% of lines and 91.7% of branches (run record
+"Whole sign-off after the second review").
 
-The seconds are Verilator's processor seconds of the sign-off command's build,
-each run alone, while other jobs loaded the machine (load average about 14).
-On the cases of commit 7a8e46d the bench before the status checks and the
-test-mode check took 24.0 s for the eleven runs against 27.2 s for the new
-one, run by turns in one session. Their instruction counts, which the load
-does not move, were 88.4 and 93.9 billion (6.2% more).
+The seconds are Verilator's user seconds of the sign-off command's build,
+each run alone, on a lightly loaded machine (load average about 4).
 
 ============  =================  ==============  =======
 Run           Symbols checked    Status checks   Seconds
 ============  =================  ==============  =======
-workload      8,400              1               3.2
-pn595         4,375              1               2.6
-pn945         4,725              1               2.7
-ppm           16,800             1               5.0
+workload      8,400              1               5.0
+pn595         4,375              1               3.5
+pn945         4,725              1               3.9
+ppm           16,800             1               5.6
 fine          0                  1               1.7
-mode_change   8,925              3               5.5
-power_full    0                  1               1.7
+mode_change   8,925              3               7.5
+power_full    0                  1               2.0
 power_idle    0                  1               0.8
-reset_core    1,288              2               3.6
-reset_ring    4,200              1               2.6
+reset_core    1,288              2               5.7
+reset_ring    4,200              1               3.7
+carrier_fade  9,420              1               5.6
 ring          0                  0               0.1
-Total                                            29.6
+Total                                            45.2
 ============  =================  ==============  =======
 
-The sign-off command ran the eleven runs four at a time in 29.4 s of
-simulation (``rtl_simulation_s``) in the run of the mutant check, and in
-34.3 s and 28.9 s on the cases of commit 7a8e46d, all under similar load.
+The sign-off command ran the twelve runs in 45.8 s of simulation
+(``rtl_simulation_s``), over its guide of 40 s, which it notes. The runs grew
+from 29.6 s at the first freeze because every tracking case runs one frame
+longer under the send rule of design review S1, and ``carrier_fade`` is new.
 
 ``make long-tests`` passed every long case in the simulator on the RTL of
 commit 5f40510 with the cases of commit 16f41a0. Every status check agreed

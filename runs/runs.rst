@@ -31,4 +31,7 @@ Power states at the typical corner          119c36f  signoff  0.784   0.00    0.
 Whole sign-off run                          e108e72  signoff  0.782   0.00    0.030   --        0    700,963
 Checks of the frozen RTL                    119c36f  signoff  0.784   0.00    0.028   --        0    701,625
 GDS and the kit's decks                     e108e72  gds      --      --      --      --        0    700,963
+Flow after the second review                5f40510  place    0.789   0.00    -0.661  --        --   677,203
+Flow after the second review                5f40510  finish   0.952   0.00    0.073   0         0    729,353
+Whole sign-off after the second review      5f40510  signoff  0.896   0.00    0.060   --        0    729,353
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========

@@ -12,56 +12,56 @@ macros for the frame buffer and one 512x32 for the correlation powers.
 
 ![Layout of the finished block](doc/images/layout.png)
 
-The picture shows the routed block of the frozen RTL at commit 119c36f (24
-correlator lanes): the frame-buffer SRAMs in the north and south strips at the east edge, the
-power SRAM in the south-west corner, the logic in the band between, Metal5
-and TopMetal1 shown above the cells.
+The picture shows the routed block of the RTL frozen at commit 5f40510 (24
+correlator lanes): the frame-buffer SRAMs in the north and south strips at
+the east edge, the power SRAM in the south-west corner, the logic in the band
+between, Metal5 and TopMetal1 shown above the cells.
 
 ## Status
 
-The design is **not signed off**: no whole `signoff` run has yet given
-SIGNOFF PASS. The RTL is frozen at commit 119c36f, and every later RTL change
-names the report, review finding or failing test that needs it.
-
-The whole sign-off run on the routed layout of RTL e108e72 (run record "Whole
-sign-off run") passed every check but `crossings`, which failed only because
-the configuration listed none of the ring's crossings; with them listed, the
-crossing check passes on that layout and on the frozen one. DRC and LVS
-passed with the kit's decks and no waiver. The frozen RTL then cut idle power;
-its layout has passed every check of the sign-off command in runs of a few
-checks each (run record "Checks of the frozen RTL"), and the project's own
-scan shift, four-state, power-state and long-run checks, but no whole run has
-judged it yet. The locked planned cell count misstates the specification
-(`signoff/pending`).
+The design is **signed off**: the whole `signoff` run on the routed layout
+of RTL 5f40510 ended `SIGNOFF PASS ctr: 29 passed` (run record "Whole
+sign-off after the second review"), and the project's own scan shift,
+four-state, power-state and long-run checks passed on the same layout. The
+RTL was frozen first at 119c36f and again at 5f40510, after a second review
+of the plan (design review S1 to S6) added the carrier estimate at tracking
+entry, the send rule for a faded header and the choice of the tracking peak
+from the frame's own powers. The locked planned cell count misstates the
+specification (`signoff/pending`).
 
 ## Targets and results
 
-Figures from the frozen RTL (119c36f) and its routed layout, unless a row
-names another run. "Sign-off" is the `signoff` command; the other scripts
-are the project's own (see the verification guide).
+Figures from the RTL frozen at 5f40510, its routed layout and the whole
+sign-off run of commit c62af25, unless a row names another run. "Sign-off"
+is the `signoff` command; the other scripts are the project's own (see the
+verification guide).
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.784 ns, hold slack +0.028 ns, both modes, three corners | sign-off slack |
+| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.896 ns, hold slack +0.060 ns, both modes, three corners | sign-off slack |
 | Sample rate | at most 6 cycles a sample | 6.0 cycles a sample, every symbol checked | sign-off bench, `workload` run |
 | Latency | fixed F + 32 symbols | F + 32 symbols, 20 cycles from sample to `sym_valid` in every run | bench |
-| Header phase ready | within 32 symbols after the header | about 13 symbols at 24 lanes; RTL assertion on every run | loop control unit bench, bench |
+| Header phase ready | within 32 symbols after the header | 155 cycles (about 13 symbols) after the centre lane's window at 24 lanes; RTL assertion on every run | bench, plan "Rates and latency" |
 | Buffer read to east port | at most 9 cycles | 8 cycles | tracker unit bench |
-| Port skew at port registers | 300 ps of the mean | 0.106 ns | sign-off clocks |
-| Utilization at RTL freeze | 52% | 52.0% at floorplan (53.2% placed, 55.2% routed) | flow, plan "Outline at RTL freeze" |
-| Outline | about 2:1 | core 2,237.76 x 1,118.88 um (2.00), die 2.578 mm2 | sign-off placement |
-| Cells | about 31,000 placed | 32,153 synthesized, 36,609 placed, 40,213 routed | flow |
-| Static IR drop | at most 3% per rail | 0.03% (0.38 mV) | sign-off ir |
-| Idle power | at most 15% of full load | 13.9% (1.265 of 9.075 mW) | `make power-states` |
-| Tracking power | at most 75% of full load | 60.9% (5.525 mW) | `make power-states` |
-| Flops behind clock gates | at least 90% | 98.0% (5,716 of 5,833) | `make power-states` |
+| Port skew at port registers | 300 ps of the mean | 0.103 ns | sign-off clocks |
+| Utilization at RTL freeze | 52% | 52.0% at floorplan (53.2% placed, 55.3% routed) | flow, plan "Outline at RTL freeze" |
+| Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2 | sign-off placement |
+| Cells | about 31,000 placed | 33,463 synthesized, 38,222 placed, 42,192 routed | flow |
+| Static IR drop | at most 3% per rail | 0.037% (0.44 mV) | sign-off ir |
+| Idle power | at most 15% of full load | 13.3% (1.206 of 9.081 mW) | `make power-states` |
+| Tracking power | at most 75% of full load | 61.1% (5.547 mW) | `make power-states` |
+| Flops behind clock gates | at least 90% | 98.1% (5,908 of 6,025) | `make power-states` |
 | Routing, antennas, grid, placement, macros | no violation | pass | sign-off |
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off |
-| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 94.6% lines, 90.8% branches | sign-off |
-| Mutants | 85% overall, 70% in control | 90% (27 of 30), 75% (15 of 20) | sign-off |
-| DRC and LVS, kit's decks, no waiver | no violation | pass on the frozen layout; also on the e108e72 layout in the whole run | sign-off drc, lvs |
-| Scan shift through every chain | 8 chains | pass, chains of 733 to 734 flops on clk and 696 on ring_clk | `make scan-check` |
-| Four-state, no unknown control output after reset | pass | pass on 11 bench cases | `make xcheck` |
+| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 94.9% lines, 91.7% branches | sign-off |
+| Mutants | 85% overall, 70% in control | 86.7% (26 of 30), 70% (14 of 20) | sign-off |
+| DRC and LVS, kit's decks, no waiver | no violation | pass | sign-off drc, lvs |
+| Scan shift through every chain | 8 chains | pass, chains of 757 to 762 flops on clk and 696 on ring_clk | `make scan-check` |
+| Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make xcheck` |
+
+Not judged here: fill density (the block carries no fill, run record "GDS
+and the kit's decks"), and 230 of the RTL check's 19,447 compare points, in
+the squarer, rest on random simulation rather than proof.
 
 ## Documents
 
@@ -90,6 +90,6 @@ required.
 | `make ci` | The test command: model self-checks, the testbench and its mutants through `signoff`, the flow through placement with its gates and the equivalence check, and the early sign-off run. CI runs it through `.ci/run` |
 | `make place`, `make finish`, `make gds`, `make views` | The flow to placement, to the finished routed block, the merged GDS and the hand-off views (LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC) in `build/ctr/` |
 | `make signoff` | Every stage from a clean checkout to GDS and views, the whole `signoff` run, then the scan shift, four-state, power-state and long-run checks |
-| `make long-tests` | The long testbench runs (full acquisitions, 60 frames at +100 ppm) |
+| `make long-tests` | The long testbench runs (full acquisitions in every mode, 60 frames at +100 ppm, a core reset with the header moved) |
 
 `build/` is a scratch folder; nothing in it is committed.
