@@ -109,7 +109,7 @@ Address  Name                  Access  Reset             Fields
 0x05     ``TIMING_GAINS``      RW      0x00000220        7:0 timing_kp, 15:8 timing_ki
 0x06     ``CARRIER_GAINS``     RW      0x00002010        7:0 carrier_kp, 15:8 carrier_ki
 0x07     ``COARSE_THRESHOLD``  RW      0x00400000        31:0 least coarse-sweep power for a header
-0x08     ``TRACK_THRESHOLD``   RW      0x00400000        31:0 least averaged power for lock
+0x08     ``TRACK_THRESHOLD``   RW      0x00400000        31:0 least peak power of a found header
 0x09     ``LOSS_LIMIT``        RW      0x00000004        3:0 missed headers before lock is lost (0: never)
 0x0F     ``APPLY``             W                         Any write sends the configuration to the core
 0x10     ``STATUS``            R       0x00000000        1:0 state: 0 coarse sweep, also while the frame counter waits
@@ -117,7 +117,7 @@ Address  Name                  Access  Reset             Fields
                                                          that ends the last fine frame until the frame start after lock is
                                                          lost. 2 configured: an apply was loaded since the last core reset.
                                                          3 core in reset. 4 apply in flight. 11:8 missed headers: tracked
-                                                         headers in a row whose average was below track_threshold, at
+                                                         headers in a row whose peak power was below track_threshold, at
                                                          most 15, cleared by a restart and by a fine search that finds its
                                                          peak. 31:16 frames sent: frames whose first symbol has left the
                                                          east port since the last core reset, modulo 2^16

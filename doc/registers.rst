@@ -30,7 +30,7 @@ Address  Name                  Access  Reset       Contents
 0x05     ``TIMING_GAINS``      RW      0x00000220  Timing loop gains
 0x06     ``CARRIER_GAINS``     RW      0x00002010  Carrier loop gains
 0x07     ``COARSE_THRESHOLD``  RW      0x00400000  Least coarse-sweep power for a header
-0x08     ``TRACK_THRESHOLD``   RW      0x00400000  Least averaged power for lock
+0x08     ``TRACK_THRESHOLD``   RW      0x00400000  Least peak power of a found header
 0x09     ``LOSS_LIMIT``        RW      0x00000004  Missed headers before lock is lost
 0x0F     ``APPLY``             W                   Sends the configuration to the core
 0x10     ``STATUS``            R       0x00000000  State, configured, core in reset, apply in
@@ -72,7 +72,9 @@ Register              Bits   Field                 Meaning
 \                     15:8   ``carrier_ki``        Carrier loop integral gain
 ``COARSE_THRESHOLD``  31:0   ``coarse_threshold``  Least best power of a coarse sweep that
                                                    starts the fine search
-``TRACK_THRESHOLD``   31:0   ``track_threshold``   Least averaged peak power for lock
+``TRACK_THRESHOLD``   31:0   ``track_threshold``   Least peak power P0 of a found tracking
+                                                   header; the fine search holds its peak
+                                                   average to a quarter of it
 ``LOSS_LIMIT``        3:0    ``loss_limit``        Consecutive missed headers before lock is
                                                    lost (0: never)
 ====================  =====  ====================  =============================================
