@@ -74,6 +74,26 @@ The hold slack by mode and corner, in ns: func 0.211 (slow), 0.123 (typical),
 0.060 (fast); shift 0.282, 0.158 and 0.080. The setup slack: func 0.896,
 2.517 and 3.302; shift 27.631, 28.467 and 28.904.
 
+From a clean checkout
+---------------------
+
+``make signoff`` then ran in a fresh clone of commit 0b2d9d0 with an empty
+home folder, which is the whole rebuild that the project's documents
+promise: synthesis, every flow stage to GDS, the hand-off views, the whole
+sign-off run and the project's own checks. It took 80 minutes. The flow
+reproduced the layout's figures exactly (33,463 cells, finishing stage setup
++0.952 ns and hold +0.073 ns, 42,192 cells), and the sign-off run gave the
+same slack, power and IR figures as above, so its record check now compared
+them with runs/signoff.csv::
+
+    PASS  record       18 of 18 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3737 s
+    SIGNOFF PASS ctr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN CHECK PASS: 8 chains shift exactly, 5.7 s
+    XCHECK PASS: 12 cases, no control output unknown after reset, 18.7 s
+    power states: PASS (idle 13.3%, tracking 61.1%, gated 98.1%)
+    long tests: all passed
+
 Left open
 ---------
 

@@ -19,10 +19,12 @@ between, Metal5 and TopMetal1 shown above the cells.
 
 ## Status
 
-The design is **signed off**: the whole `signoff` run on the routed layout
-of RTL 5f40510 ended `SIGNOFF PASS ctr: 29 passed` (run record "Whole
-sign-off after the second review"), and the project's own scan shift,
-four-state, power-state and long-run checks passed on the same layout. The
+The design is **signed off**: `make signoff` in a clean checkout of commit
+0b2d9d0 rebuilt the block from the RTL frozen at 5f40510 to GDS and its
+views, and the whole `signoff` run ended `SIGNOFF PASS ctr: 30 passed`,
+with the project's own scan shift, four-state, power-state and long-run
+checks passing on the same layout (run record "Whole sign-off after the
+second review"). The
 RTL was frozen first at 119c36f and again at 5f40510, after a second review
 of the plan (design review S1 to S6) added the carrier estimate at tracking
 entry, the send rule for a faded header and the choice of the tracking peak
