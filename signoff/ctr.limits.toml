@@ -74,3 +74,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 6.0
+
+# Outline at RTL freeze: die 2,277.12 x 1,152.90 um from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2626000
