@@ -528,3 +528,22 @@ another count, and ``--rtl DIR`` runs a changed copy of the RTL.
 The check covers the RTL only. The netlist is not run in four states, and
 internal registers are judged only through the outputs they reach. Its first
 runs are in the run record "Four-state simulation from reset".
+
+Continuous integration
+----------------------
+
+CI runs ``.ci/run``, which installs what the checks use and calls
+``make -k ci``: the model's self-checks, the sign-off command's lock, design,
+bench, coverage and mutant checks, the flow through placement with its
+floorplan and constraint gates, the equivalence check of the placed netlist
+and the early sign-off run. The guide for its time is 20 minutes.
+
+==========================================  ============  ================
+Run                                         Commit        Wall time
+==========================================  ============  ================
+Landing check of the second review          f64c938       716 s
+Fresh clone, empty ``HOME``, load about 14  010ebe4       579 s
+==========================================  ============  ================
+
+The mutant check is the longest step (452 s of the second run). Both runs
+are within the guide, so nothing was dropped or shortened for time.
