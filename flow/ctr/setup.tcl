@@ -77,4 +77,8 @@ set place_density 0.62
 set max_displacement {200 100}
 
 # Hold margin at the fast corner
+# Hold repair keeps 1 ns of setup slack where it pads. Else it pads the input
+# stem of smp_valid, which also feeds the port clock gate, and that path
+# becomes the worst setup path of the block.
 set hold_margin 0.1
+set hold_setup_margin 1.0

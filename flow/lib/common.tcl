@@ -74,7 +74,8 @@ proc load_stage {name {corner_names {slow}} {modes {func}}} {
 # inputs, held low in functional mode), and timing repair can move loads of
 # the asynchronous resets in front of their buffers, so every stage that
 # repairs calls this after. The clocks meet only their test clock muxes, and
-# the test controls switch in no mode.
+# the test controls switch in no mode. Hold repair turns some port buffers
+# into delay cells, which count as buffers here.
 proc buffer_direct_inputs {} {
     global scan_enable
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -87,7 +88,8 @@ proc buffer_direct_inputs {} {
         }
         set direct 0
         foreach iterm [$net getITerms] {
-            if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
                 set direct 1
             }
         }

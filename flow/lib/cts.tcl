@@ -9,7 +9,7 @@ source flow/$::env(BLOCK)/clock.tcl
 
 # Repair setup, then hold at the fast corner
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 buffer_direct_inputs
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

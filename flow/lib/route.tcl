@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -verbose -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 buffer_direct_inputs
 detailed_placement -max_displacement $max_displacement
 global_route -start_incremental
