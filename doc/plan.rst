@@ -551,3 +551,74 @@ derives every size and gives the macro, pin and grid placement. The placed
 design reaches 53.2% and the routed one 55.3%, with the clock tree, repair
 buffers and port buffers added (the first freeze's core was 2,237.76 x
 1,118.88 um).
+
+Planned size
+------------
+
+The specification's 31,000 placed cells was an estimate. At 24 lanes, the
+least that the specification allows, the RTL frozen at commit 5f40510
+synthesizes to 33,463 cells (33,458 standard cells and the five SRAMs) and
+places 38,087 standard cells, which grow to 42,093 with the clock trees and
+hold repair (run record "Cell census"). This is the planned size.
+
+The synthesized netlist is flat. Its registers, clock gates and SRAMs keep
+their hierarchical instance names, and each gate of synthesis is counted in
+the unit whose registers, SRAMs or output ports it feeds. A gate that feeds
+more than one unit is counted once, as shared.
+
+=========================================  ======  =========
+Unit                                       Cells   Registers
+=========================================  ======  =========
+Correlator lanes (24, about 326 each)      7,829   2,093
+Correlator input, PN generator and banks   629     127
+Power control and peak search              2,506   444
+Squarer                                    852     82
+Power SRAM and its wrapper                 38      33
+Carrier NCO and derotator                  2,595   144
+Farrow interpolator                        4,188   248
+Loop control                               2,804   526
+Loop filters                               1,708   227
+CORDIC                                     1,365   70
+Divider                                    1,209   89
+Phase tracker                              4,857   520
+Frame buffer SRAMs and their wrapper       302     250
+Register ring                              1,659   1,071
+Port registers, resets, clock muxes, ties  304     101
+Shared, mostly loop control's operands     618     0
+Total                                      33,463  6,025
+=========================================  ======  =========
+
+Placement, the clock trees and repair add cells and take some of synthesis'
+buffers out. The next table counts the standard cells after each stage by
+where they come from. Filler cells are not counted, and the flow places no
+tap cells, since the kit's cells need none. Placement repair replaces 1,356
+of synthesis' buffers and inverters, and timing repair at the clock tree 100
+more.
+
+=================================================  ======  ==========  ======
+Cells                                              Placed  Clock tree  Routed
+=================================================  ======  ==========  ======
+Synthesized cells kept                             32,102  32,002      32,002
+Port buffers                                       166     166         166
+Fanout, slew and setup buffers                     3,115   2,949       2,949
+Scan enable tree                                   1,245   1,061       1,061
+Tie cells                                          1,459   1,459       1,459
+Clock buffers, core clock tree                     --      2,184       2,184
+Clock buffers, ring clock tree                     --      272         272
+Clock buffers between clock ports and their muxes  --      28          28
+Hold buffers and delay cells                       --      845         1,972
+Total                                              38,087  40,961      42,093
+=================================================  ======  ==========  ======
+
+There is one port buffer on each port but the three clocks, scan_en and
+test_mode. The fanout limit of 8 sets most of the rest. The scan enable tree
+reaches 6,025 scan flops and 178 clock gates. Of the tie cells, 939 hold the
+SRAMs' test and mask inputs, one to each pin, and 520 hold the RESET_B pins
+of the 3,399 flops without reset and 15 constant flop inputs, eight to a tie
+at most. The core clock tree has 167 clock gates and the ring clock tree 11,
+and 3 of the ring tree's buffers sit at its root to match the core tree's
+insertion delay in shift mode. No antenna diode was needed.
+
+The locked ``cells`` limit of 62,000 is not the planned size. It is a ceiling
+of twice the estimate, because the settings of synthesis alone move a cell
+count by half.

@@ -34,4 +34,7 @@ GDS and the kit's decks                     e108e72  gds      --      --      --
 Flow after the second review                5f40510  place    0.789   0.00    -0.661  --        --   677,203
 Flow after the second review                5f40510  finish   0.952   0.00    0.073   0         0    729,353
 Whole sign-off after the second review      5f40510  signoff  0.896   0.00    0.060   --        0    729,353
+Cell census                                 5f40510  place    0.799   0.00    -0.659  --        --   676,628
+Cell census                                 5f40510  finish   0.950   0.00    0.097   0         0    730,735
+Cell census                                 5f40510  signoff  0.973   0.00    0.088   --        --   730,735
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
