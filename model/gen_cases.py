@@ -268,14 +268,24 @@ def pn945():
 
 def ppm():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 8, lead=20)], seed=105, tau=0.3, ppm=100.0, carrier_hz=200.0,
+    stimulus = st.make_stimulus([st.Segment(mode, 8, lead=20)], seed=105, tau=0.8, ppm=-100.0, carrier_hz=200.0,
                                 snr_db=25)
-    acc, symbol_init = lock(stimulus, mode, 0, offset=-0.3)
+    acc, symbol_init = lock(stimulus, mode, 0, offset=0.3)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case = Case("ppm", "PN420 at +100 ppm sample clock offset from a tracking lock loaded 0.3 sample off the "
-                "header, until four frames are sent", stimulus.i, stimulus.q, configure(0, config))
+    case = Case("ppm", "PN420 at -100 ppm sample clock offset from a tracking lock loaded 0.3 sample off the "
+                "header, until four frames are sent; the window origin falls to -2 and climbs back to -1 before "
+                "the final status check", stimulus.i, stimulus.q, configure(0, config))
     run_model(case)
     end_with_frame(case, 4)
+
+    # Move the origin up from below zero, where its upper bits are all ones
+    last = case.samples_i.size
+    climbs = [f.index for f in case.result.frames
+              if f.origin is not None and f.origin < 0 and f.next_origin is not None and f.next_origin > f.origin
+              and f.window_end is not None and f.window_end < last]
+    if not climbs:
+        raise RuntimeError("ppm: the origin never climbs from below zero")
+    case.facts["climb_frame"] = climbs[0]
     return case
 
 
@@ -413,9 +423,11 @@ def carrier_fade(faded=4):
     turns = CARRIER_TURNS
     frame = 2 * cm.frame_length(mode)
     carrier_hz = turns * st.SAMPLE_RATE / frame
-    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=113, tau=0.7, carrier_hz=carrier_hz,
+    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=113, tau=0.5, carrier_hz=carrier_hz,
                                 snr_db=28)
-    acc, symbol_init = lock(stimulus, mode, 0)
+    # Load the lock 0.3 sample off, so that the body slope which the frame
+    # before the fade keeps is large
+    acc, symbol_init = lock(stimulus, mode, 0, offset=0.3)
 
     # Zero the samples of one header
     first = int(math.floor(stimulus.headers[faded].time))
@@ -425,7 +437,8 @@ def carrier_fade(faded=4):
 
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     threshold = config.track_threshold
-    case = Case("carrier_fade", f"PN420 tracking from a loaded lock with freq_init 0 and a carrier offset of "
+    case = Case("carrier_fade", f"PN420 tracking from a lock loaded 0.3 sample off the header with freq_init "
+                f"0 and a carrier offset of "
                 f"{turns} turns a frame ({turns * FULL_RATE / frame / 1e3:.2f} kHz at one sample every 6 cycles), "
                 f"which the header-to-header difference alone would take for {turns - 1:.2f} turns, so the "
                 f"carrier estimate of the first tracked header sets the frequency word; the header of frame "
@@ -438,10 +451,15 @@ def carrier_fade(faded=4):
     found = [f.found for f in case.result.frames[1:faded + 3]]
     if found != [True] * (faded - 1) + [False] + [True] * 2:
         raise RuntimeError(f"carrier_fade: headers found {found}")
+    # A held slope of 2048 turns the body by two steps of the derotator's phase table
+    held = case.result.frames[faded - 1]
+    if faded > 3 and abs(held.slope) < 2048:
+        raise RuntimeError(f"carrier_fade: frame {faded - 1} keeps the slope {held.slope}")
     sent = case.result.frames[faded + 1]
     rows = case.result.symbols[case.result.symbols["frame"] == sent.index]
     trim_after(case, int(rows["trigger"][H + 599]))
-    case.facts.update(faded=faded, fade=(first, first + 2 * H), threshold=threshold, stimulus=stimulus,
+    case.facts.update(faded=faded, fade=(first, first + 2 * H), threshold=threshold, held_slope=held.slope,
+                      stimulus=stimulus,
                       carrier_word=carrier_hz / st.SAMPLE_RATE * 2 ** 32)
     return case
 
