@@ -26,7 +26,7 @@ testbench (doc/verification.rst), "model" a test of the reference model
        frame reference latched at the strobe of each frame's first header
        symbol.
      - Model: 60 PN420 frames at 0 and +/-100 ppm from 0.3 sample off.
-       Bench: ``ppm`` (six frames from a loaded lock). Long run:
+       Bench: ``ppm`` (six frames at -100 ppm from a loaded lock). Long run:
        ``long_ppm`` (60 frames at +100 ppm, RTL against the model).
    * - R2
      - In PN420 and PN945 the strobe that completes a word also triggers a
@@ -152,9 +152,9 @@ were already handled by the plan, which the tests confirm.
      - In the first tracking frame the centre lane also sums the first half
        of its window, and the phase between the two halves sets the
        frequency word. That frame is not sent.
-     - Bench: ``carrier_fade`` (1.03 turns a frame, estimate within 140
-       of 526,645 NCO units). Model: the same case fails with the estimate
-       switched off.
+     - Bench: ``carrier_fade`` (1.03 turns a frame, lock 0.3 sample off,
+       estimate within 1,700 of 526,645 NCO units). Model: the same case
+       fails with the estimate switched off.
    * - S4
      - A read response that kept hop count 0 would be taken by the next
        ring node, and the refusal had no place in the frame.

@@ -121,8 +121,10 @@ pn595         PN595 tracking from a loaded lock, one frame sent, at an input    
               refinement's divisor is small and its low remainder bits count
 pn945         PN945 tracking with an interval step of 0x8002, so strobes fall   R2
               on consecutive samples, through two frame buffer wraps
-ppm           PN420 at +100 ppm, header 0.3 sample off the grid, from a         R1
-              loaded lock, until four frames are sent
+ppm           PN420 at -100 ppm, header 0.3 sample off the grid, from a         R1
+              loaded lock, until four frames are sent. The window origin
+              falls to -2 and climbs back to -1 before the final status
+              check, so an origin below zero also moves up
 fine          PN420 fine search from a loaded alignment through two fine        R3
               frames; no symbol may leave
 mode_change   PN945 to PN420 with the apply landing mid-body, and back with     R7
@@ -141,7 +143,10 @@ carrier_fade  PN420 tracking from freq_init 0 with a carrier offset of 1.03     
               first tracked header's carrier estimate sets the frequency
               word. The header of frame 4 is zeroed, so it alone is missed:
               frame 3 leaves whole with the body slope of frame 2, frame 4
-              is not sent and frame 5 is
+              is not sent and frame 5 is. The lock is loaded 0.3 sample off
+              the header, which leaves a held slope of -3,246 (about three
+              steps of the derotator's phase table across the body), so
+              frame 3 shows which slope it took
 ring          The ring protocol, the register map and test mode (below)         R4
 ============  ================================================================  ===============
 
@@ -273,42 +278,50 @@ bench ``+case_dir=build/cases +case=long_ppm``.
 Results
 -------
 
-Every run passes on the RTL of commit 5f40510 (24 lanes) with the bench and
-cases of commit c62af25, in the whole sign-off run's bench check (Verilator,
-``+period_ns=8.333``), on both netlists in its gate-level check, and in the
-four-state simulator (``make xcheck``). Every status check agreed with the
-model in all eight registers. The distance from trigger sample to
-``sym_valid`` is 20 cycles in every run with symbols, and ``workload`` gives
-``FIGURE cycles_per_sample 6.000``. The sign-off command's mutant check
-caught 26 of 30 mutants over all modules and 14 of 20 in control logic, and
-its coverage check counted 94.9% of lines and 91.7% of branches (run record
-"Whole sign-off after the second review").
+Every run passes on the RTL of commit 5f40510 (24 lanes). With the bench and
+cases of commit c62af25 they passed the whole sign-off run's bench check
+(Verilator, ``+period_ns=8.333``), both netlists in its gate-level check and
+the four-state simulator (``make xcheck``). Commit 86916ca changed the cases
+``ppm`` and ``carrier_fade`` (see Mutants below). With it every run passed
+the sign-off command's bench check, and the two changed cases passed the
+four-state simulator. The gate-level check has not been run on them. Every
+status check agreed with the model in all eight registers. The distance from
+trigger sample to ``sym_valid`` is 20 cycles in every run with symbols, and
+``workload`` gives ``FIGURE cycles_per_sample 6.000``. The coverage check
+counted 94.9% of lines and 91.7% of branches with the cases of commit
+c62af25 (run record "Whole sign-off after the second review").
 
-The seconds are Verilator's user seconds of the sign-off command's build,
-each run alone, on a lightly loaded machine (load average about 4).
+The seconds are the CPU seconds that Verilator reports for each run of the
+sign-off command's bench check with the cases of commit 86916ca, six runs at
+a time on a shared machine (load average about 10). Their sum is the
+command's ``rtl_simulation_s``.
 
 ============  =================  ==============  =======
 Run           Symbols checked    Status checks   Seconds
 ============  =================  ==============  =======
-workload      8,400              1               5.0
-pn595         4,375              1               3.5
-pn945         4,725              1               3.9
-ppm           16,800             1               5.6
-fine          0                  1               1.7
-mode_change   8,925              3               7.5
-power_full    0                  1               2.0
-power_idle    0                  1               0.8
-reset_core    1,288              2               5.7
-reset_ring    4,200              1               3.7
-carrier_fade  9,420              1               5.6
+workload      8,400              1               2.8
+pn595         4,375              1               2.7
+pn945         4,725              1               2.3
+ppm           16,800             1               3.7
+fine          0                  1               1.5
+mode_change   8,925              3               5.7
+power_full    0                  1               1.5
+power_idle    0                  1               0.6
+reset_core    1,288              2               3.7
+reset_ring    4,200              1               3.0
+carrier_fade  9,420              1               3.5
 ring          0                  0               0.1
-Total                                            45.2
+Total                                            31.0
 ============  =================  ==============  =======
 
-The sign-off command ran the twelve runs in 45.8 s of simulation
-(``rtl_simulation_s``), over its guide of 40 s, which it notes. The runs grew
-from 29.6 s at the first freeze because every tracking case runs one frame
-longer under the send rule of design review S1, and ``carrier_fade`` is new.
+The sign-off command ran the twelve runs in 31.0 s of simulation, within its
+guide of 40 s. The cases of commit c62af25 gave 32.1 s in the same way on the
+same machine, since ``ppm`` and ``carrier_fade`` kept their lengths. The
+whole sign-off run after the second review measured 45.8 s for those cases
+with ten checks at a time, so the figure moves by up to half with the
+machine's load. The runs grew from 29.6 s at the first freeze because every
+tracking case runs one frame longer under the send rule of design review S1,
+and ``carrier_fade`` is new.
 
 ``make long-tests`` passed every long case in the simulator on the RTL of
 commit 5f40510 with the cases of commit 16f41a0. Every status check agreed
@@ -360,15 +373,92 @@ bench run and every long case. A lane's power reaches the east port or a
 status register only when it holds the tracking peak or a neighbour, the fine
 peak or the coarse best, and a centred peak sits on lanes 11 to 13.
 
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic from the RTL, and counts one as caught when some bench
+run fails with it. On the RTL of commit 5f40510 with the cases of commit
+86916ca it caught 26 of 30 over all modules (bar 85%) and 16 of 20 in control
+logic (80%, bar 70%), against 26 and 14 with the cases of commit c62af25 (run
+record "Mutants after closure"). The two control mutants that the new cases
+catch are an origin increment with bit 9 of the origin held at 0, which
+``ppm`` shows at its final status check (``PEAK_POSITION`` reads fdff00ff,
+expected ffff00ff), and a slope register that every header's slope step
+loads, which ``carrier_fade`` shows in the body of frame 3.
+
+Eight mutants survive. Four are long counters that no bench run reaches, and
+four change nothing that the ports or the status registers can show.
+
+=====  ==================================  ====================================================
+No.    Mutant (``rtl/``)                   Why no bench run sees it
+=====  ==================================  ====================================================
+1      ``ctr_loop.sv:851``,                The fine search never starts its scan. This shows
+       ``average_count`` steps by 0        first at the status after the scan, 22 fine frames
+                                           (about 193,000 samples) after the aligned frame.
+                                           ``long_acquire_0`` fails there (``PEAK_POWER`` reads
+                                           00937ff9, expected 0024a670)
+105    ``ctr_loop.sv:850``, bit 2 of       The count falls back below 4 in every cycle without
+       ``average_count`` cleared while     an average, so the scan never starts. Seen only as
+       no average is taken                 for mutant 1, and ``long_acquire_0`` fails at the
+                                           same check
+28     ``ctr_loop.sv:685``, bit 2 of the   The sweep frame count skips values and never equals
+       next ``sweep_frame`` held at 1      35, so the sweep never ends. This shows first at the
+                                           status after the sweep, 294,905 samples (35 frames)
+                                           into an acquisition. ``long_acquire_0`` fails there
+                                           (``COARSE_RESULT`` reads 00000000, expected
+                                           00010000)
+98     ``ctr_loop.sv:413``, ``sweeping``   No coarse window is started and the sweep never
+       takes ``aligning`` for              ends. Seen only as for mutant 28, and
+       ``~aligning``                       ``long_acquire_0`` fails at the same check
+23     ``ctr_loop.sv:883``,                Equivalent at the ports. A tracking peak comes only
+       ``peak_expected`` stays set after   from a window with a tracking mode, whose start sets
+       an accepted peak                    the flag in both designs, and a restart or core
+                                           reset clears it in both. The flag feeds only the
+                                           acceptance of that peak and the RTL's assertion
+                                           ``a_header_budget``, which fails in the tracking
+                                           cases with the mutant written into the RTL. The
+                                           mutant check runs without assertions
+26     ``ctr_loop.sv:907``,                Equivalent. The register is written at every
+       ``peak_below`` without reset        accepted peak. It is read by the origin, miss and
+                                           loss logic only at the refinement's end, and by the
+                                           loop filter only from the filter start on, and both
+                                           follow an accepted peak, also after a core reset
+100    ``ctr_loop_filter.sv:203``, first   Equivalent. The mutant loads the multiplier's
+       term of ``product_load`` inverted   operand and clears the product in every cycle
+                                           without a multiply step, except where ``start``
+                                           begins a product. A header starts the sequence
+                                           only from the idle step, whose operand choice is
+                                           the same in the cycle before, so the operand is
+                                           already loaded. A product is read only by the take
+                                           step right after its own multiply steps
+109    ``ctr_loop.sv:526``, ``win_start``  ``win_start`` also falls at an immediate restart
+       follows ``window_now`` also at a    without a sample. This differs only when an apply
+       restart without a sample            outside tracking lands within the three cycles
+                                           between a window's first sample and its arrival at
+                                           the correlator. The window that the unchanged
+                                           design starts there is aborted at the next sample,
+                                           and the next window rewrites its record before any
+                                           use
+=====  ==================================  ====================================================
+
+Mutants 1, 105, 28 and 98 are caught by the long cases outside sign-off.
+Each was written into a copy of the RTL and ``long_acquire_0`` run in
+Verilator, which passed on the RTL itself. A bench run that reaches the fine
+search's scan from a loaded alignment would hold about 193,000 samples and
+one that reaches the end of a PN420 sweep about 295,000, against 420,000 in
+all twelve runs now, so either would take the bench well past its 40 s
+guide. No register loads the sweep's or the fine search's frame count.
+
 Review findings
 ---------------
 
 ===  ==============================================================================
 No.  Coverage by the bench
 ===  ==============================================================================
-R1   ``ppm`` covers +100 ppm from 0.3 sample off for four sent frames, and the
-     long case ``long_ppm`` for 60 frames. The 60-frame runs at 0 and -100 ppm
-     are model runs outside the bench.
+R1   ``ppm`` covers -100 ppm from 0.3 sample off for four sent frames, and the
+     long case ``long_ppm`` +100 ppm for 60 frames. The 60-frame runs at 0 and
+     -100 ppm are model runs outside the bench.
 R2   ``workload``, ``pn595`` and ``pn945`` run the three modes at the full rate,
      ``pn945`` with step 0x8002 through a buffer wrap. The frame buffer
      wrapper's assertion is active in every run. A step of 0x7FFE is not run.
