@@ -37,4 +37,5 @@ Whole sign-off after the second review      5f40510  signoff  0.896   0.00    0.
 Cell census                                 5f40510  place    0.799   0.00    -0.659  --        --   676,628
 Cell census                                 5f40510  finish   0.950   0.00    0.097   0         0    730,735
 Cell census                                 5f40510  signoff  0.973   0.00    0.088   --        --   730,735
+Mutants after closure                       5f40510  mutants  --      --      --      --        --   --
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
