@@ -532,6 +532,53 @@ def milliwatts(value):
     return f"{1000 * value:.3f}"
 
 
+# Lay out a simple reStructuredText table
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{text:<{width}}" for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(f"{str(text):<{width}}" for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+# Write the report for the chip team
+# It carries no time or path, so the same layout and bench give the same file.
+def write_report(path, info, results, flops, gated, ratios):
+    source = "routed netlist with its extracted parasitics" if info["routed"] else "placed netlist with estimated wires"
+    lines = ["Badlands-CTR power states", "=" * 25, "",
+             f"Power of the {source} of RTL commit {info['rtl_commit']},",
+             f"at the typical corner (typ_1p20V_25C), with the activity of the testbench of",
+             f"commit {info.get('bench_commit', 'unknown')}. Each state is one PN420 frame of 8,400 samples at one sample",
+             "every 6 cycles, after the case has loaded its configuration through the ring.",
+             "Power is in mW over that frame.", ""]
+    rows = []
+    for state, _, label in STATES:
+        result = results[state]
+        rows.append([label, milliwatts(result["clock"]), milliwatts(result["sequential"]),
+                     milliwatts(result["combinational"]), milliwatts(result["cells"]["total"]),
+                     milliwatts(result["macros"]), milliwatts(result["total"])])
+    lines += table(["State", "Clock network", "Registers", "Combinational", "Standard cells",
+                    "SRAMs (estimate)", "Total (estimate)"], rows)
+    lines += ["",
+              "The clock network holds the clock tree's buffers, the clock gates and the clock",
+              "multiplexer. The registers are the flops, their clock pins included, and the",
+              "standard cells are those three groups together.", ""]
+    rows = []
+    for label, measured, limit, met in ratios:
+        rows.append([label, measured, limit, "met" if met else "missed"])
+    lines += table(["Figure", "Measured", "Limit", "Result"], rows)
+    lines += ["",
+              f"Gated flops are counted on the layout: {len(gated):,} of {len(flops):,} flops take their clock",
+              "through a clock gate.", "",
+              "The SRAM figures, and the totals that include them, are estimates. The kit's",
+              "SRAM Liberty models give one fixed energy for each pin transition, without slew",
+              "or load tables, and one leakage figure. The ratios count standard cells only.",
+              "The simulation has no delays, so glitches are not counted."]
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of the full-load, tracking and idle states")
     parser.add_argument("--source", default="build/ctr", help="layout folder with final.v, final.def, synth.hash")
@@ -543,6 +590,8 @@ def main():
     arguments = parser.parse_args()
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
+    report_file = work / "power_report.rst"
+    report_file.unlink(missing_ok=True)
     times = {}
 
     # Copy the layout and extract it
@@ -658,6 +707,17 @@ def main():
     report = "\n".join(lines)
     print(report)
     (work / "power_states.txt").write_text(report + "\n")
+    ratios = [
+        ("Idle over full load, standard cells", f"{100 * idle_ratio:.1f}%", f"at most {100 * IDLE_LIMIT:.0f}%",
+         idle_ratio <= IDLE_LIMIT),
+        ("Tracking over full load, standard cells", f"{100 * tracking_ratio:.1f}%",
+         f"at most {100 * TRACKING_LIMIT:.0f}%", tracking_ratio <= TRACKING_LIMIT),
+        ("Flops behind a clock gate", f"{100 * gated_share:.1f}%", f"at least {100 * GATED_LIMIT:.0f}%",
+         gated_share >= GATED_LIMIT),
+    ]
+    if not failures:
+        write_report(report_file, info, results, flops, gated, ratios)
+        say(f"wrote {report_file}")
     summary = {"layout": info, "states": results, "idle_ratio": idle_ratio, "tracking_ratio": tracking_ratio,
                "flops": len(flops), "gated": len(gated), "port_registers": len(port_registers),
                "marks": marks, "seconds": times, "failures": failures, "misses": misses}
