@@ -235,9 +235,22 @@ picture: $(BUILD_DIR)/finish.odb
 	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Power of the three activity states at the typical corner
+POWER_DIR := build/power
 .PHONY: power-states
 power-states:
-	python3 scripts/power_states.py --source $(BUILD_DIR) --work build/power
+	python3 scripts/power_states.py --source $(BUILD_DIR) --work $(POWER_DIR)
+
+# Hand-off set
+# One folder with the GDS, the views, the power report and the register map,
+# and a manifest that names the commit and the run record of the sign-off
+# (SIGNOFF_RECORD="record title").
+SIGNOFF_RECORD ?= Whole sign-off after the second review
+HANDOFF_DIR := build/handoff
+.PHONY: handoff
+handoff: gds views power-states
+	python3 scripts/handoff.py --top $(TOP) --views $(VIEWS_DIR) --gds $(BUILD_DIR)/final.gds \
+		--power $(POWER_DIR)/power_report.rst --registers doc/registers.rst \
+		--record "$(SIGNOFF_RECORD)" --output $(HANDOFF_DIR)
 
 # Whole sign-off from a clean checkout
 # Builds every stage to GDS and the hand-off views, runs the sign-off command
