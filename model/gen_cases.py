@@ -490,6 +490,23 @@ LONG_SUMMARIES = {
                        "its headers 100 samples later and no apply, so the core acquires on its reset values from "
                        "the coarse sweep and finds the moved header in one sweep, until two frames after the reset "
                        "are sent",
+    "long_range_pn420_fast": "PN420 acquisition from the coarse sweep at +100 ppm and +800 Hz, the sample clock "
+                             "edge of the acquisition range, until two frames are sent after the timing loop has "
+                             "pulled the frame start within a sample of the header",
+    "long_range_pn420_slow": "PN420 acquisition as above at -100 ppm and -800 Hz",
+    "long_range_pn420_high": "PN420 acquisition as above at +5 ppm and +10 kHz, the carrier edge, which the first "
+                             "tracked header's carrier estimate must reach",
+    "long_range_pn420_low": "PN420 acquisition as above at -5 ppm and -10 kHz",
+    "long_range_pn595_fast": "PN595 acquisition as above at +100 ppm and +800 Hz",
+    "long_range_pn595_slow": "PN595 acquisition as above at -90 ppm and -800 Hz",
+    "long_range_pn945_fast": "PN945 acquisition as above at +80 ppm and +800 Hz, stopped five frames into "
+                             "tracking, before the timing has pulled in, at the testbench's limit of 2^20 samples",
+    "long_range_pn945_slow": "PN945 acquisition as above at -80 ppm and -800 Hz, stopped four frames into tracking",
+    "long_range_pn945_high": "PN945 acquisition as above at +5 ppm and +6 kHz",
+    "long_range_pn945_low": "PN945 acquisition as above at -5 ppm and -6 kHz",
+    "long_range_pn945_passed": "PN945 at +80 ppm with the header near the end of a sweep window, so the sweep "
+                               "passes over it and takes the repeat of the header's first 434 chips 511 chips "
+                               "late; the core tracks that false peak, four frames sent",
 }
 
 
@@ -582,8 +599,96 @@ def long_reset_move(moved=100):
     return case
 
 
+BENCH_SAMPLES = 1 << 20
+
+
+def range_case(name, mode, header_sample, ppm, carrier, seed, sent=2, false_lock=False):
+    """Acquisition from the coarse sweep at a sample clock and a carrier offset (Hz at the full rate)."""
+    _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
+    frames = sweep_frames + cm.fine_frames(LANES) + 30
+    lead = int(header_sample // 2)
+    stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=seed, tau=header_sample - 2 * lead,
+                                ppm=ppm, snr_db=25, carrier_hz=carrier * st.SAMPLE_RATE / FULL_RATE)
+    case = Case(name, LONG_SUMMARIES[name], stimulus.i, stimulus.q, configure(0, base_config(mode, cm.COARSE)))
+    run_model(case)
+
+    # Find the frame from which every header is found within a sample of its place
+    headers = np.array([h.time for h in stimulus.headers])
+    tracked = [f for f in case.result.frames if f.peak_relative is not None]
+    errors = [f.nref - 2 + f.muref / 65536 - headers[np.argmin(np.abs(headers - f.nref))] for f in tracked]
+    held = [f.found and abs(e) < 1 for f, e in zip(tracked, errors)]
+    settled = len(held) - next((k for k, h in enumerate(reversed(held)) if not h), len(held))
+    frames = sent_frames(case.result)
+    if false_lock:
+        if not all(abs(e) > 1000 for e in errors):
+            raise RuntimeError(f"{name}: expected a lock on the header's repeat, frame start errors {errors[:4]}")
+        last = frames[3]
+    elif settled >= len(held) - sent - 2:
+        raise RuntimeError(f"{name}: timing not held after {len(held)} tracked frames")
+    else:
+        last = [f for f in frames if f.index >= tracked[settled].index][sent - 1]
+
+    # Stop at the last whole sent frame within the testbench's 2^20 samples
+    if last_trigger(case.result, last) >= BENCH_SAMPLES - 1:
+        last = [f for f in frames if last_trigger(case.result, f) < BENCH_SAMPLES - 1][-1]
+        case.facts["cut_at_frame"] = last.index - tracked[0].index
+    trim_after(case, last_trigger(case.result, last))
+    case.checks = [s.done_sample + 1 for s in case.result.sweeps if s.best_power is not None]
+    case.checks += [f.window_end + 1 for f in case.result.frames if f.fine_peak is not None]
+    case.facts.update(header=header_sample, pull_in=settled, first_error=round(float(errors[0]), 2),
+                      estimated=int(tracked[0].estimated))
+    return case
+
+
+def long_range_pn420_fast():
+    return range_case("long_range_pn420_fast", 0, 4700.5, 100, 800, 51)
+
+
+def long_range_pn420_slow():
+    return range_case("long_range_pn420_slow", 0, 1500.3, -100, -800, 52)
+
+
+def long_range_pn420_high():
+    return range_case("long_range_pn420_high", 0, 7300.8, 5, 10000, 53)
+
+
+def long_range_pn420_low():
+    return range_case("long_range_pn420_low", 0, 4700.5, -5, -10000, 54)
+
+
+def long_range_pn595_fast():
+    return range_case("long_range_pn595_fast", 1, 3900.8, 100, 800, 61)
+
+
+def long_range_pn595_slow():
+    return range_case("long_range_pn595_slow", 1, 7000.2, -90, -800, 62)
+
+
+def long_range_pn945_fast():
+    return range_case("long_range_pn945_fast", 2, 12000.3, 80, 800, 55)
+
+
+def long_range_pn945_slow():
+    return range_case("long_range_pn945_slow", 2, 4100.7, -80, -800, 56)
+
+
+def long_range_pn945_high():
+    return range_case("long_range_pn945_high", 2, 2200.6, 5, 6000, 57)
+
+
+def long_range_pn945_low():
+    return range_case("long_range_pn945_low", 2, 12000.3, -5, -6000, 58)
+
+
+def long_range_pn945_passed():
+    return range_case("long_range_pn945_passed", 2, 9400.2, 80, 800, 59, false_lock=True)
+
+
 LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acquire_pn945, long_acquire_pn595,
-                 long_ppm, long_reset_move]
+                 long_ppm, long_reset_move,
+                 long_range_pn420_fast, long_range_pn420_slow, long_range_pn420_high, long_range_pn420_low,
+                 long_range_pn595_fast, long_range_pn595_slow, long_range_pn945_fast, long_range_pn945_slow,
+                 long_range_pn945_high, long_range_pn945_low, long_range_pn945_passed]
 
 
 # Files
@@ -662,7 +767,7 @@ Long cases
 
 The long cases hold 0.5 to 1 million samples each, so they run outside
 sign-off and are not committed. ``make long-cases`` writes them to
-``build/cases/NAME/`` in the same format (about 25 MB in all), and
+``build/cases/NAME/`` in the same format (about 100 MB in all), and
 ``python3 model/gen_cases.py --long NAME ...`` writes some of them. The
 testbench takes them with ``+case_dir=build/cases +case=NAME``, and
 ``make long-tests`` runs them all. Note that ``long_ppm`` expects 235,200
