@@ -251,7 +251,7 @@ def main():
                                                                         "rate, first:last:step")
     parser.add_argument("--residual", default="-100,-80,-5,0,5,80,100",
                         help="sample clock offsets of the residual runs")
-    parser.add_argument("--skip", default="", help="parts to leave out: ppm, carrier, edges, passed, residual")
+    parser.add_argument("--skip", default="", help="parts to leave out: ppm, carrier, edges, gate, passed, residual")
     args = parser.parse_args()
 
     def span(text):
@@ -284,6 +284,16 @@ def main():
                     acquired = sum(r["ok"] for r in rows if r["ppm"] == p and r["carrier"] == c)
                     print(f"{name}: edge {p:+d} ppm {c:+d} Hz acquired at {acquired} of {len(HEADERS[mode])} "
                           f"header positions", flush=True)
+
+            # Find where a sample clock offset stops the carrier estimate
+            if "gate" not in skip:
+                carrier = RANGE[mode][2]
+                for ppm in (ESTIMATE_PPM, 10, 15):
+                    rows = sweep([(mode, h, sign * ppm, sign * carrier) for sign in (1, -1)
+                                  for h in HEADERS[mode]], pool)
+                    print(f"{name}: at +-{ppm} ppm and +-{carrier} Hz the estimate ran in "
+                          f"{sum(r['estimated'] for r in rows)} and acquisition held in "
+                          f"{sum(r['ok'] for r in rows)} of {len(rows)} runs", flush=True)
 
             # Count the headers that the sweep passes over at the sample clock edges
             if "passed" not in skip:
