@@ -355,6 +355,143 @@ Further rules
 * ``start_state`` 3 is taken as the coarse sweep, and ``pn_mode`` 3 as PN420
   (``sym_pn`` 0).
 
+Acquisition range
+-----------------
+
+The block acquires from the coarse sweep into tracking within the offsets
+below. They hold at the RTL's 24 lanes with the reset gains, thresholds and
+``loss_limit``, for an input at rms 520 with 25 dB SNR. Offsets count from
+the rates that ``freq_init`` and ``step_init`` give, so you can load a known
+offset there. Carrier offsets are in Hz at the full sample rate (one sample
+every 6 cycles) and scale with the sample rate.
+
+========  ==================  ========================  ===================
+Mode      Sample clock        Carrier, sample clock     Carrier, otherwise
+                              within 5 ppm
+========  ==================  ========================  ===================
+PN420     -100 to +100 ppm    -10 to +10 kHz            -0.8 to +0.8 kHz
+PN595     -90 to +100 ppm     -9 to +9 kHz              -0.8 to +0.8 kHz
+PN945     -80 to +80 ppm      -6 to +6 kHz              -0.8 to +0.8 kHz
+========  ==================  ========================  ===================
+
+The figures come from the reference model at six header positions a mode
+(run record "Acquisition range and residual timing"). In PN945 a positive
+sample clock offset has one exception, described under the sweep below.
+
+Carrier offset
+~~~~~~~~~~~~~~
+
+The sweep, the fine search and the first tracked header all correlate at
+``freq_init``. A carrier offset turns the header against the sequence, and the
+window's power falls as sinc^2 of the turns made over its 2H samples, to
+nothing at one turn (23.8 kHz in PN420, 16.8 kHz in PN595 and 10.6 kHz in
+PN945). At rms 520 the header's power is about 9.8 x 10^6 in PN420,
+1.9 x 10^7 in PN595 and 4.7 x 10^7 in PN945, against reset thresholds of
+4.19 x 10^6. PN420 therefore fails between 11 and 12 kHz, and PN595 between
+10 and 11 kHz, where the power falls below the threshold. The PN945 header
+repeats its first 434 chips, because its generator's period is 511, so a
+window 511 chips early or late matches 434 chips. That shorter match loses
+less to the carrier, and from about 7 kHz it beats the header's own peak and
+the core locks 511 chips off. The carrier estimate is unambiguous up to one
+turn over the header, the same point as the correlation's null, so the
+estimate never sets the limit. The range keeps at least 1 kHz below the
+first failure.
+
+The estimate runs only when the first tracked peak lies at rp 255 to 257. The
+fine search measures the header once, in the fine frame whose lanes cover it,
+near the middle of the search, and the first tracked window follows about 13
+frames later with the step still at ``step_init``. By then the header has
+moved by about 13 x 2F x ppm x 10^-6 samples, 1.1 samples at 10 ppm in
+PN420. Beyond 5 ppm the estimate can be skipped (the model first saw it at
+10 ppm in PN595 and PN945 and at 15 ppm in PN420). The header-to-header
+difference then measures the offset only modulo one turn a frame (2.38 kHz
+in PN420, 2.29 kHz in PN595 and 2.12 kHz in PN945), and the carrier loop
+settles on the alias nearest ``freq_init``. The carrier must then lie within
+half a turn a frame of ``freq_init``, and the range keeps 0.8 kHz against
+the smallest half turn, 1.06 kHz in PN945. Outside it the headers are still
+found, but the frequency word is off by whole turns a frame and the body
+phase with it.
+
+Sample clock offset
+~~~~~~~~~~~~~~~~~~~
+
+The sweep and the fine search run at ``step_init``, so the header moves
+against the frame by 2F x ppm x 10^-6 samples a frame (0.84 sample at
+100 ppm in PN420 and 0.95 in PN945).
+
+* Sweep. The lanes step forward by LANES positions a sweep frame and meet a
+  header drifting backward or slowly forward. A header that drifts forward
+  near the end of a window's range can leave it before the lanes arrive,
+  because the sweep's last windows reach only K x LANES - (2F - (J-1) x 2H)
+  positions past the frame's end (0 in PN420, 22 in PN595 and 6 in PN945).
+  At the positive edge this passes over 3.3% of header positions in PN420
+  (+100 ppm), 0.4% in PN595 (+100 ppm) and 2.8% in PN945 (+80 ppm), and
+  none at a negative offset. In PN420 and PN595
+  such a sweep finds nothing above the threshold and the next sweep starts.
+  In PN945 it finds the header's repeat 511 chips off, at about a fifth of
+  the header's power, and the core tracks it. This is the exception to the
+  PN945 range.
+* Coarse alignment. The result is final after the last sweep frame, up to K
+  frames after the window that found the header, so the header lies up to
+  K x 2F x ppm x 10^-6 positions from 256 in the fine search (30 at 100 ppm
+  in PN420, 60 at 80 ppm in PN945), well inside its 512 positions.
+* Fine search. After the frame that measures it, the header drifts for the
+  rest of the search and one frame more. The first tracked peak then lies
+  up to 12 positions from the centre at 100 ppm in PN420, the edge of the
+  24-lane window (relative positions 243 to 268). A little further the peak
+  leaves the window, four headers are missed and lock is lost. The lanes
+  step upward in the fine search, so a header drifting upward is met later
+  and has fewer frames left to drift, and the positive edge lies further
+  out.
+* Pull-in. The first tracked timing error reaches 13 samples, which the
+  clamp limits to 2 samples. The proportional path then moves the step by 4
+  units a frame (about one sample a PN420 frame) and the integrator by a
+  quarter unit, while the origin follows the peak one position a frame. At
+  the sample clock edges the frame start comes within one sample of the
+  header after 14 to 21 frames. Frames sent before then leave with their
+  symbol timing up to 7 symbols off the header.
+
+Residual timing error
+~~~~~~~~~~~~~~~~~~~~~
+
+One unit of the 16-bit interval step moves the strobes by 2F / 32768
+samples over a frame, 0.256 sample in PN420 and 0.288 sample in PN945. The
+rate that a sample clock offset needs mostly lies between two units, so the
+loop holds it only on average, and the body timing walks between the steps. The
+proportional path rounds an error below 0.25 sample to no change
+(``rnd(ec * 32, 20)``), and the integrator changes the step by one unit only
+after 256 / ``rnd(ec * 2, 12)`` frames, about 50 frames at 0.15 sample.
+The timing therefore drifts for many frames before the step turns, and the
+proportional path then kicks it by one or two units. The bodies' timing
+errors, measured in the model over 118 frames after 40 frames of tracking
+from a lock loaded 0.3 sample off, are as follows (run record "Acquisition
+range and residual timing"). The drift is the change of the error across one
+body, the body mean error the range of the bodies' mean errors and the RMS
+their root mean square.
+
+======  ========  ============  ================  =====  ============
+Mode    Offset    Drift within  Body mean error   RMS    Worst symbol
+                  a body
+======  ========  ============  ================  =====  ============
+PN420   0 ppm     0.231         -0.441 to +0.213  0.238  0.556
+PN420   -100 ppm  0.397         -0.678 to +0.430  0.277  0.717
+PN420   +100 ppm  0.525         -0.452 to +0.773  0.260  0.857
+PN420   -5 ppm    0.499         -0.805 to +0.343  0.242  0.901
+PN420   +5 ppm    0.499         -0.364 to +0.714  0.251  0.810
+PN595   0 ppm     0.231         -0.451 to +0.235  0.254  0.567
+PN595   +100 ppm  0.525         -0.504 to +0.881  0.296  0.964
+PN945   0 ppm     0.231         -0.588 to +0.277  0.284  0.588
+PN945   -80 ppm   0.605         -0.814 to +0.752  0.378  0.858
+PN945   +80 ppm   0.549         -0.703 to +0.685  0.390  0.774
+======  ========  ============  ================  =====  ============
+
+All figures are in samples, two to a symbol. The equalizer must therefore
+take body symbols whose mean timing wanders over up to 1.6 samples from
+frame to frame and drifts by up to 0.6 sample within one body. At 0 ppm the
+needed step is a whole unit and the walk is smallest. Where the needed rate
+falls between two units, no setting of the gains removes the walk of up to one
+unit's 0.256 sample a PN420 frame.
+
 Phase tracker (``ctr_track``)
 -----------------------------
 
