@@ -339,6 +339,71 @@ long_ppm            495,914    235,200  1               7.7
 long_reset_move     563,005    8,667    4               6.9
 ==================  =========  =======  ==============  =======
 
+The range cases acquire from the coarse sweep at the corners of the
+acquisition range that the design plan states, in PN420, PN595 and PN945.
+Each ends two sent frames after the frame start has come within a sample of
+the header, or at the bench's limit of 2^20 samples. All eleven passed in
+the simulator on the RTL of commit 5f40510 with the cases of commit
+10c872a, and all three status checks of each agreed with the model
+(after the sweep, after the fine search's scan and at the end). The pull-in
+is the number of tracked frames before the frame start stays within a
+sample of the header. The seconds are wall-clock times of ``make long-tests``
+on the shared machine.
+
+=======================  ===============  =========  =======  =======  ===========================================
+Case                     Offsets          Samples    Symbols  Seconds  Outcome, the same in the model and the RTL
+=======================  ===============  =========  =======  =======  ===========================================
+long_range_pn420_fast    +100 ppm, +800   668,432    75,600   6.4      First frame start 10.5 samples off, pull-in
+                         Hz                                            17 frames
+long_range_pn420_slow    -100 ppm, -800   707,094    92,400   4.1      12.3 samples off, pull-in 21 frames
+                         Hz
+long_range_pn420_high    +5 ppm, +10 kHz  544,968    12,600   3.9      Estimate used, pull-in 2 frames
+long_range_pn420_low     -5 ppm, -10 kHz  542,362    8,400    4.3      Estimate used, no pull-in
+long_range_pn595_fast    +100 ppm, +800   1,001,566  87,500   6.2      9.7 samples off, pull-in 19 frames
+                         Hz
+long_range_pn595_slow    -90 ppm, -800    1,030,722  91,875   7.2      11.7 samples off, pull-in 21 frames
+                         Hz
+long_range_pn945_fast    +80 ppm, +800    1,042,193  23,625   8.8      8.4 samples off, stopped five frames into
+                         Hz                                            tracking (the model pulls in after 16)
+long_range_pn945_slow    -80 ppm, -800    1,043,592  18,900   9.6      12.3 samples off, stopped four frames into
+                         Hz                                            tracking (the model pulls in after 15)
+long_range_pn945_high    +5 ppm, +6 kHz   1,022,871  14,175   7.0      Estimate used, pull-in 2 frames
+long_range_pn945_low     -5 ppm, -6 kHz   1,023,210  9,450    7.6      Estimate used, no pull-in
+long_range_pn945_passed  +80 ppm, +800    1,040,613  18,900   8.3      Miss: the sweep passes over the header and
+                         Hz                                            the core tracks its repeat 511 chips late
+=======================  ===============  =========  =======  =======  ===========================================
+
+``long_range_pn945_passed`` is a listed miss of the design, not of the bench.
+Its header lies in the 2.8% of PN945 positions that the sweep passes over at
++80 ppm, and the core locks onto the header's repeat and sends frames that
+start about 1,020 samples (511 chips) late. It holds that lock in the model
+for as long as it runs. The RTL does the same as the model. The two PN945
+sample clock edges stop before their timing has pulled in, because the sweep
+and the fine search alone take about 967,000 samples, so their pull-in is
+checked in the model only.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The acquisition range search (run record "Acquisition range and residual
+timing") found these limits of the frozen design. None is a fault of the
+RTL, which matches the model in every case above.
+
+* The body timing limit-cycles because the interval step's unit moves a
+  PN420 frame by 0.256 sample. After tracking settles, the bodies' mean
+  timing error spans 0.65 sample at 0 ppm in PN420 and up to 1.6 samples at
+  the sample clock edges, and one body drifts by up to 0.6 sample.
+* After acquisition at a sample clock offset, the frame start lies up to 13
+  samples off the header for the first 14 to 21 frames, and frames sent
+  then leave up to 7 symbols off.
+* The carrier estimate runs only when the first tracked peak lies within a
+  position of the centre, which a sample clock offset beyond 5 ppm can
+  prevent. The carrier must then lie within 0.8 kHz of ``freq_init``.
+* In PN945 a positive sample clock offset lets the sweep pass over a share
+  of header positions (2.8% at +80 ppm), and a carrier offset beyond about
+  7 kHz lets the header's repeat outrank it. In both cases the core locks
+  511 chips off and stays there.
+
 Faults planted in copies of the RTL of commit e108e72 show what the new checks
 catch. The bench before these checks passed every vector run with each of the
 first two faults. The first four faults were run on the cases of commit
