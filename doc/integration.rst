@@ -15,7 +15,9 @@ Outline and pins
 The abstract's outline is the block's die, with its origin at the south-west
 corner. The pin edges below hold with the block placed unrotated (R0), north
 up. Every signal pin is a 0.20 x 0.72 um rectangle on the block's edge, and
-the abstract gives each pin its antenna areas.
+the abstract gives each pin its antenna areas. The figures in this section
+and the next are those of the closure layout's abstract (run record "Views
+of the closure layout").
 
 =====  ==========================================  ==========  =============================
 Edge   Ports                                       Layer       Span along the edge
@@ -76,20 +78,41 @@ Each clock pin feeds a tree inside the block, and the timing models give its
 insertion delay as clock tree delays. The port budgets count from the mean
 arrival of each clock at the block's registers, so your tree must reach the
 block's clock pin that much earlier than your own registers. The figures
-below are those of the models at zero input slew and the mean arrivals of
-the routed block with its 5% on-chip variation:
+below are those of the models at zero input slew and the mean arrivals at
+the block's flops in the sessions that wrote the models, all without
+on-chip variation (run record "Views of the closure layout"):
 
 =======  ==================  ==============  ==================  ==============
 Corner   ``clk`` tree ns     ``clk`` mean    ``ring_clk`` tree   ``ring_clk``
                                              ns                  mean
 =======  ==================  ==============  ==================  ==============
-Slow     3.786 to 4.225      4.108           1.755 to 1.812      1.786
-Typical  2.303 to 2.588      2.527           1.081 to 1.121      1.105
-Fast     1.493 to 1.697      1.658           0.720 to 0.742      0.734
+Slow     4.033 to 4.410      4.294           1.887 to 1.947      1.916
+Typical  2.472 to 2.702      2.641           1.164 to 1.201      1.184
+Fast     1.608 to 1.766      1.735           0.767 to 0.797      0.785
 =======  ==================  ==============  ==================  ==============
 
-The models give ``clk`` a minimum period of 7.508 ns at the slow corner,
+The models give ``clk`` a minimum period of 7.454 ns at the slow corner,
 against 8.333 ns.
+
+The skew below is the spread of each clock's arrivals at the block's sinks,
+from OpenSTA on the written netlist and each corner's SPEF, one corner in
+each session, without on-chip variation. The five SRAMs take ``clk`` ahead
+of the flops, and the earliest of them sets the low end of the models'
+``clk`` tree delay.
+
+=======  =========================  ================  =========================
+Corner   ``clk`` at flops ns        ``clk`` at SRAM   ``ring_clk`` at flops ns
+                                    clock pins ns
+=======  =========================  ================  =========================
+Slow     4.198 to 4.411, skew 0.21  4.032 to 4.092    1.887 to 1.949, skew 0.06
+Typical  2.565 to 2.703, skew 0.14  2.471 to 2.504    1.164 to 1.203, skew 0.04
+Fast     1.681 to 1.765, skew 0.08  1.607 to 1.643    0.767 to 0.797, skew 0.03
+=======  =========================  ================  =========================
+
+Over the flops and SRAMs together, the ``clk`` skew is 0.38 ns at the slow
+corner, 0.23 ns at the typical and 0.16 ns at the fast corner. The block's
+own timing, with its 5% on-chip variation, and the port figures below
+already include this skew.
 
 Port budgets
 ------------
@@ -108,23 +131,25 @@ Ports                                     Clock       Input delay max   Output d
 
 Seen from the clock pins, with the block's insertion included and the
 block's own uncertainty of 250 ps for setup and 50 ps for hold, the ports
-need the following. A negative setup time lets data arrive after the edge at
-the pin.
+need the following. Each figure is the worst over the edge's ports in the
+flat timing of the closure layout, which the Liberty models reproduce within
+11 ps (run record "Views of the closure layout"). A negative setup time lets
+data arrive after the edge at the pin.
 
 =======  ================  ================  ==================  ==================
 Corner   West inputs       North inputs      East outputs        North outputs
          setup / hold ns   setup / hold ns   clock to output     clock to output
                                              max / min ns        max / min ns
 =======  ================  ================  ==================  ==================
-Slow     -0.413 / 3.447    -0.350 / 1.331    6.085 / 4.771       2.606 / 2.187
-Typical  -0.167 / 2.112    -0.113 / 0.844    3.673 / 2.922       1.599 / 1.349
-Fast     -0.039 / 1.394    0.001 / 0.579     2.347 / 1.906       1.049 / 0.894
+Slow     -0.485 / 3.665    -0.574 / 1.524    6.232 / 4.929       2.702 / 2.304
+Typical  -0.209 / 2.256    -0.257 / 0.960    3.764 / 3.017       1.663 / 1.424
+Fast     -0.068 / 1.480    -0.095 / 0.652    2.408 / 1.968       1.095 / 0.945
 =======  ================  ================  ==================  ==================
 
 With your tree balanced to the mean arrivals above, hold at the fast corner
-is met with 0.26 ns to spare at the west inputs and 0.15 ns at the north
+is met with 0.25 ns to spare at the west inputs and 0.13 ns at the north
 inputs for data that changes right at your registers' edge, and the outputs
-change at least 0.25 ns (east) and 0.16 ns (north) after it. Without that
+change at least 0.23 ns (east) and 0.16 ns (north) after it. Without that
 balance, the hold times in the table apply at the pins as they stand.
 
 Resets

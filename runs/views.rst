@@ -246,3 +246,117 @@ which are the larger.
 
 Not checked here: the views themselves, whose checks passed in the rebuild's
 own ``make views`` and were not repeated.
+
+Views of the closure layout
+---------------------------
+
+The flow at commit 5875d27, with the flow changes of c37b5fc that removed the
+buffer trees on constant nets, rebuilt the block from the RTL frozen at
+5f40510 with 38,087 placed cells and 42,093 cells after routing. Its own
+``make views`` wrote and checked the views in that build and ended with
+``check_views: every view passed``. Neither the flow nor ``make views`` was
+run again here. The layout folder, with its views and their work folder,
+was copied to build/ctr of a separate work tree, and every figure of the
+integration guide was read from the copy as the previous section describes.
+The parser is a new short script, ``figures.py`` in build/figures, which
+reads the abstract, the models' clock pins, the model logs and the flat and
+model port tables, and is not committed. The commands were::
+
+    python3 build/figures/figures.py build/ctr
+    cd build/figures
+    for corner in fast slow typ; do CORNER=$corner sta -threads 1 -no_splash -exit skew.tcl > skew_$corner.log; done
+
+The views gave::
+
+    die 2277.12 x 1152.9
+    west: 27 pins, ['Metal3'], sizes [(0.72, 0.2)], y = 664.76 to 912.76
+    north: 100 pins, ['Metal2'], sizes [(0.2, 0.72)], x = 363.26 to 574.66
+    VSS: 23 straps on ['TopMetal1'], widths [4.0], y 10.71 to 1141.78, first centre 35.28, last 2252.88, pitch [100.8]
+    slow model clk: tree 4.033 to 4.410, spread 0.378, minimum period 7.454
+    views: slow_1p08V_125C clk arrives at its registers 4.294 ns after the port on average
+    views: fast_1p32V_m40C ring_clk arrives at its registers 0.785 ns after the port on average
+    flat slow: west inputs (25) on clk: setup -0.4846 [smp_valid] hold 3.6649 [smp_q[0]]
+    flat fast: north inputs (49) on ring_clk: setup -0.0953 [ring_in_data[35]] hold 0.6523 [ring_in_data[1]]
+    flat fast: east outputs (25) on clk: clock to output max 2.4081 [sym_valid] min 1.9676 [sym_pn[1]]
+    fast margins: west inputs 0.2546, north inputs 0.1327, east outputs 0.2326, north outputs 0.1603
+
+The outline, the pins and the supply straps are those of 5f40510, since the
+floorplan did not change. The clock trees are longer. The mean arrival of
+``clk`` at the slow corner rose from 4.108 to 4.294 ns and that of
+``ring_clk`` from 1.786 to 1.916 ns, and the port figures moved with them:
+the west hold time grew by 0.22 ns and the north input setup fell by
+0.22 ns at the slow corner. The worst west hold is now at ``smp_q[0]``
+rather than ``smp_valid``. The hold margins at the fast corner fell by
+0.01 to 0.02 ns, to 0.25 ns at the west inputs and 0.13 ns at the north
+inputs, and the east outputs change at least 0.23 ns after the mean arrival.
+No figure rests on a rounding tie.
+
+The models differ from the flat timing by at most +10.5 ps, at the slow
+clock to output of ``sym_i[5]`` (5.7916 flat, 5.8021 model), within the
+check's 2%. Over each edge's worst ports they differ by 6.3 ps at most (slow
+``sym_valid``, 6.232 flat against 6.238 model), and the guide quotes the flat
+figures as before.
+
+Clock skew
+~~~~~~~~~~
+
+The skew in the guide comes from the layout, not from the models. OpenSTA
+read the written netlist, one corner's cell and SRAM Liberty and SPEF, and
+the functional constraints without port drivers that the model sessions
+read, one corner in each session, and took the rise arrival of each clock at
+every flop and SRAM clock pin, first with the 5% derates and then with the
+derates set to 1. The guide quotes the nominal figures, as the models hold
+them::
+
+    skew slow nominal clk: 5329 flops, early 4.19816 to 4.40992, late 4.19927 to 4.41102, mean late 4.29504; 5 SRAM clock pins, early 4.03232 to 4.09042, late 4.03342 to 4.09152
+    skew slow nominal ring_clk: 696 flops, early 1.88666 to 1.94675, late 1.88892 to 1.94900, mean late 1.91807
+    skew fast derated clk: 5329 flops, early 1.59688 to 1.67654, late 1.76568 to 1.85372, mean late 1.82165; ...
+
+The earliest SRAM clock pin and the latest flop agree with the models' tree
+delays within 1 ps, and the mean late arrivals with the model logs within
+2 ps. The mean arrivals of the model logs are therefore nominal, and the
+guide, which had described them as carrying the 5% on-chip variation, now
+says so. With the derates applied, the latest late arrival minus the earliest
+early one over the ``clk`` flops is 0.64 ns at the slow corner and 0.26 ns at
+the fast corner, which the block's own sign-off timing already covers.
+
+The skew rows give the slow, typical and fast corners in that order.
+
+=======================================  =======================  =======================
+Figure                                   5f40510                  Closure layout
+=======================================  =======================  =======================
+Die (um)                                 2,277.12 x 1,152.90      2,277.12 x 1,152.90
+Pin spans, ``VDD`` and ``VSS`` straps    as in the guide          unchanged
+``clk`` tree and mean, slow (ns)         3.786 to 4.225, 4.108    4.033 to 4.410, 4.294
+``clk`` tree and mean, typical (ns)      2.303 to 2.588, 2.527    2.472 to 2.702, 2.641
+``clk`` tree and mean, fast (ns)         1.493 to 1.697, 1.658    1.608 to 1.766, 1.735
+``ring_clk`` tree and mean, slow (ns)    1.755 to 1.812, 1.786    1.887 to 1.947, 1.916
+``ring_clk`` tree and mean, typical      1.081 to 1.121, 1.105    1.164 to 1.201, 1.184
+``ring_clk`` tree and mean, fast         0.720 to 0.742, 0.734    0.767 to 0.797, 0.785
+``clk`` minimum period, slow (ns)        7.508                    7.454
+``clk`` skew at flops (ns)               not given                0.21 / 0.14 / 0.08
+``clk`` skew with SRAMs                  not given                0.38 / 0.23 / 0.16
+``ring_clk`` skew                        not given                0.06 / 0.04 / 0.03
+West setup / hold, slow (ns)             -0.413 / 3.447           -0.485 / 3.665
+West setup / hold, typical               -0.167 / 2.112           -0.209 / 2.256
+West setup / hold, fast                  -0.039 / 1.394           -0.068 / 1.480
+North setup / hold, slow                 -0.350 / 1.331           -0.574 / 1.524
+North setup / hold, typical              -0.113 / 0.844           -0.257 / 0.960
+North setup / hold, fast                 0.001 / 0.579            -0.095 / 0.652
+East clock to output, slow               6.085 / 4.771            6.232 / 4.929
+East clock to output, typical            3.673 / 2.922            3.764 / 3.017
+East clock to output, fast               2.347 / 1.906            2.408 / 1.968
+North clock to output, slow              2.606 / 2.187            2.702 / 2.304
+North clock to output, typical           1.599 / 1.349            1.663 / 1.424
+North clock to output, fast              1.049 / 0.894            1.095 / 0.945
+Hold margin at west inputs, fast         0.26                     0.25
+Hold margin at north inputs, fast        0.15                     0.13
+Output margin at east outputs, fast      0.25                     0.23
+Output margin at north outputs, fast     0.16                     0.16
+=======================================  =======================  =======================
+
+Not checked here: the views themselves, whose checks passed in the build's
+own ``make views`` and were not repeated, and the block's static IR drop,
+which the guide still quotes from the run record "Whole sign-off after the
+second review" on the earlier layout of the same RTL. The sign-off command
+was not run on this layout here.
