@@ -152,6 +152,41 @@ inputs for data that changes right at your registers' edge, and the outputs
 change at least 0.23 ns (east) and 0.16 ns (north) after it. Without that
 balance, the hold times in the table apply at the pins as they stand.
 
+Power
+-----
+
+Power is measured at the typical corner on the routed netlist with its
+extracted parasitics, in the testbench's three activity states, each one
+PN420 frame long with the configuration loaded through the ring. In mW over
+that frame (run record "Power states at the typical corner", section
+"Closure layout"):
+
+=========  =============  =========  =============  ==============  ================
+State      Clock network  Registers  Combinational  Standard cells  SRAMs (estimate)
+=========  =============  =========  =============  ==============  ================
+Full load  3.400          3.679      2.308          9.387           0.124
+Tracking   2.500          1.836      1.455          5.792           0.115
+Idle       1.054          0.224      0.014          1.291           0.002
+=========  =============  =========  =============  ==============  ================
+
+The clock network holds the clock tree's buffers, the clock gates and the
+clock multiplexers, and the registers include the flops' clock pins. The
+SRAM figures are estimates, because the kit's SRAM models give one fixed
+energy for each pin transition and no slew or load tables. The
+specification's limits count standard cells only:
+
+=======================================  ==========================  ============  ======
+Figure                                   Measured                    Limit         Result
+=======================================  ==========================  ============  ======
+Idle over full load                      13.8%                       at most 15%   met
+Tracking over full load                  61.7%                       at most 75%   met
+Flops behind a clock gate                98.1% (5,908 of 6,025)      at least 90%  met
+=======================================  ==========================  ============  ======
+
+Idle is measured with ``clk`` running. Most of its power (0.94 of 1.29 mW)
+is drawn by the clock tree above the block's clock gates, which runs as long
+as ``clk`` does. The power report in the hand-off set holds these tables.
+
 Resets
 ------
 

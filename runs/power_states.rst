@@ -279,3 +279,53 @@ Not checked
   equivalence check still rest on the e108e72 build.
 * The caveats of the first run hold here too: one frame and one seed per state,
   no glitches, and SRAM power from the kit's Liberty tables.
+
+Closure layout
+--------------
+
+``make power-states`` ran on a copy of the layout that the flow at commit
+5875d27 built from the RTL frozen at 5f40510, with the flow changes of
+c37b5fc that removed the buffer trees on constant nets (38,087 placed cells,
+42,093 after routing). It took the routed netlist and DEF, extracted them,
+simulated the three cases with the testbench of commit db71fe9 and wrote
+``power_report.rst``, in 6 min 47 s::
+
+    power: copied build/ctr/final.v and build/ctr/final.def (routed), RTL 5f40510
+    power: full window: 8400 samples accepted, acquisition state codes [0], 5684 of 42751 nets unknown at the start
+    Flops behind a clock gate: 5908 of 6025, 98.1% (limit 90%); 98 of the 117 ungated are port registers, 99.7% without them
+    idle cells by part (mW): clock tree above the gates 0.937, ungated flops 0.136, flops behind gates 0.088, clock tree below the gates 0.052, logic and data buffers 0.041, clock gates 0.037
+    power states: PASS (idle 13.8%, tracking 61.7%, gated 98.1%)
+
+Every dump annotated all leaf pins. The earlier layout of the same RTL is
+the one of the run record "Hand-off set built twice". Power is in mW at the
+typical corner over one PN420 frame, and the SRAM figures are estimates from
+the kit's scalar models:
+
+=========  ==============  =============  =========  =============  ==============  =====
+State      Layout          Clock network  Registers  Combinational  Standard cells  SRAMs
+=========  ==============  =============  =========  =============  ==============  =====
+Full load  Earlier         3.100          3.681      2.300          9.081           0.124
+Full load  Closure         3.400          3.679      2.308          9.387           0.124
+Tracking   Earlier         2.261          1.838      1.449          5.547           0.115
+Tracking   Closure         2.500          1.836      1.455          5.792           0.115
+Idle       Earlier         0.970          0.224      0.012          1.206           0.002
+Idle       Closure         1.054          0.224      0.014          1.291           0.002
+=========  ==============  =============  =========  =============  ==============  =====
+
+================================  ====================  ====================  =====  ======
+Figure                            Earlier layout        Closure layout        Limit  Result
+================================  ====================  ====================  =====  ======
+Idle over full load, cells        13.3%                 13.8%                 15%    met
+Tracking over full load, cells    61.1%                 61.7%                 75%    met
+Flops behind a clock gate         98.1% (5,908/6,025)   98.1% (5,908/6,025)   90%    met
+================================  ====================  ====================  =====  ======
+
+Registers and logic are unchanged within 0.01 mW. The clock network grew by
+0.30 mW at full load, 0.24 mW in tracking and 0.08 mW in idle, in line with
+the longer clock trees of this layout (run record "Hand-off views", section
+"Views of the closure layout"). Idle keeps 1.2 points of margin to its
+limit.
+
+Not checked here: the caveats of the first run hold (one frame and one seed
+per state, no glitches, SRAM power from the kit's scalar tables), and the
+sign-off command was not run on this layout.
