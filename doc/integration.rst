@@ -191,13 +191,36 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each passes
-a two-stage synchronizer inside the block. Either may be asserted alone. The
-first sample after a core reset is taken at the third rising ``clk`` edge
-after ``rst_n`` rises, and the first ring frame at the third rising
-``ring_clk`` edge after ``ring_rst_n`` rises. The block bounds the wire from
-each reset pin to its synchronizer to one core period and checks no hold on
-it. What each reset does to the core, the ring and the outputs is given in
-the interface description (Resets).
+a two-stage synchronizer inside the block. Either can be asserted alone and at
+any time, in mid-traffic too. While ``rst_n`` is low the block ignores
+``smp_valid`` and holds ``sym_valid`` low, and a frame on its way out is cut.
+While ``ring_rst_n`` is low the ring node drops every frame and forwards
+nothing. The first access after each reset is:
+
+==============  ==================================================================
+Reset           First access
+==============  ==================================================================
+``rst_n``       The first sample is taken at the third rising ``clk`` edge after
+                ``rst_n`` rises. The core runs on the register reset values (PN420,
+                coarse sweep) until the next apply, and ``APPLY`` is refused until
+                ``STATUS`` bit 3 clears, two to four ring cycles after the reset
+                ends.
+``ring_rst_n``  The first ring frame is taken at the third rising ``ring_clk`` edge
+                after ``ring_rst_n`` rises. The configuration registers then hold
+                their reset values, and an ``APPLY`` in that frame starts an apply
+                if the core is out of reset.
+==============  ==================================================================
+
+The block bounds the wire from each reset pin to its synchronizer to one core
+period and checks no hold on it. What each reset does to an apply in flight
+and to the status registers is given in the interface description (Resets).
+
+Registers
+---------
+
+The ring register map, with every field, its reset value and the apply and
+status procedures, is the register description "Badlands-CTR registers". It
+ships in the hand-off set.
 
 Views
 -----
@@ -243,6 +266,20 @@ Note these points when you use them:
   of the port delays, so they apply to the block's netlist and not to its
   model.
 
+Hand-off set
+------------
+
+``make handoff`` builds the GDS, the views and the power report, and copies
+them with the register description into build/handoff: ``ctr_top.gds``, the
+abstract, the three timing models, both netlists, the three SPEF files, both
+modes' constraints, ``power_states.rst`` and ``registers.rst``. Before it
+writes the set it refuses any copy that holds a time stamp or a path of the
+machine that built it. ``MANIFEST.txt`` then lists every file with its size
+and SHA-256 checksum, together with the commit, whether the work tree was
+clean, and the run record of the sign-off that the set rests on. Two builds
+of one commit give the same manifest (run record "Hand-off set built
+twice"), so you can compare a delivery against a rebuild file by file.
+
 Checks
 ------
 
@@ -263,3 +300,29 @@ Checks
 
 The first run of these checks is described in the run record "Hand-off
 views".
+
+Rebuilding and sign-off
+-----------------------
+
+The block rebuilds from a clean checkout with the installed tools, the IHP
+SG13G2 kit under ``$PDK_ROOT`` and its flow platform under ``$FLOW_HOME``:
+
+==============================  ===================================================
+Command                         Result
+==============================  ===================================================
+``make finish gds views``       The routed block in build/ctr, its GDS and the
+                                checked views in build/ctr/views
+``make handoff``                The hand-off set in build/handoff, with its manifest
+``make signoff``                Every stage to GDS and views, the sign-off command
+                                on the result, then the scan shift, four-state,
+                                power-state and long-run checks
+==============================  ===================================================
+
+The sign-off command is ``signoff run signoff/ctr.toml``, run from the
+checkout's root after the build. Its last line must read ``SIGNOFF PASS``.
+For a release, run it again with ``--release``, which holds the release
+bars and fails while any item stands on the pending list (signoff/pending).
+The build folder defaults to build/ctr and can be set with ``-D layout=``. ``make signoff`` fails if
+any step fails, and runs the later steps all the same, so one run lists every
+miss.
+
