@@ -292,15 +292,28 @@ def ppm():
 def fine():
     mode = 0
     position = 40
-    stimulus = st.make_stimulus([st.Segment(mode, 3, lead=20)], seed=111, tau=0.5, carrier_hz=-40.0, snr_db=25)
+    stimulus = st.make_stimulus([st.Segment(mode, 24, lead=20)], seed=111, tau=0.5, carrier_hz=-40.0, snr_db=25)
     acc, symbol_init = lock(stimulus, mode, 0, offset=cm.PEAK_HOME + 0.5 - position)
     config = base_config(mode, cm.FINE, acc_init=acc, symbol_init=symbol_init)
+    frames = cm.fine_frames(LANES)
     case = Case("fine", f"PN420 fine search from a loaded alignment with the header at position {position}, "
-                "through the windows and averaging of two fine frames; no symbols leave",
+                f"through the windows and averaging of all {frames} fine frames and the scan, until the strobe "
+                "that ends the last fine frame has entered tracking; the status is also read after the scan; "
+                "no symbols leave",
                 stimulus.i, stimulus.q, configure(0, config))
     run_model(case)
-    second = next(f for f in case.result.frames if f.fine_frame == 2)
-    trim_after(case, second.window_end + 2)
+
+    # Read the status after the scan and once tracking has begun
+    last = next(f for f in case.result.frames if f.fine_frame == frames)
+    if last.fine_peak != position:
+        raise RuntimeError(f"fine: fine peak at {last.fine_peak}, header at {position}")
+    entry = last.nref + 2 * cm.frame_length(mode)
+    trim_after(case, entry + 20)
+    case.checks = [last.window_end + 1]
+    run_model(case)
+    if case.status[-1][1][0] & 3 != cm.TRACKING:
+        raise RuntimeError("fine: tracking has not begun by the last status check")
+    case.facts.update(scan_check=last.window_end + 1, entry=entry)
     return case
 
 

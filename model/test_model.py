@@ -278,8 +278,12 @@ def test_case_output(name, progress, tmp_path):
             assert rows["header"].sum() == cm.HEADER[int(rows["pn"][0])]
     if name == "fine":
         fine = [f for f in result.frames if f.positions is not None]
-        assert [f.fine_frame for f in fine] == [1, 2]
+        frames = cm.fine_frames(gen_cases.LANES)
+        assert [f.fine_frame for f in fine] == list(range(1, frames + 1))
+        assert fine[0].positions[0] == 0 and fine[-1].positions[1] == cm.POWER_WORDS - 1
+        assert fine[-1].fine_peak == 40
         assert all(f.state == cm.FINE for f in result.frames)
+        assert [status[0] & 3 for _, status in case.status] == [cm.FINE, cm.TRACKING]
     if name == "pn945":
         pair = case.facts["consecutive_strobe"]
         assert np.count_nonzero(np.diff(result.strobe_sample) == 1) >= 1
@@ -328,14 +332,21 @@ def check_status(case):
     starts = result.symbols["frame"][result.symbols["frame_start"] == 1]
     assert final["frames"] == sum(1 for index in starts if result.frames[index].era == era)
     tracked = [f for f in result.frames if f.peak_relative is not None and f.era == era]
+    fine = [f for f in result.frames if f.fine_peak is not None and f.era == era]
     if tracked:
         last = tracked[-1]
         assert final["power"] == last.peak_power
         assert final["error"] == last.timing_error_clamped
         assert final["phase"] == last.theta
+    elif fine:
+        assert final["power"] == fine[-1].fine_power and final["position"] == fine[-1].fine_peak
+        assert final["error"] == 0 and final["phase"] == 0
     else:
         assert final["power"] == 0 and final["error"] == 0 and final["phase"] == 0
-    assert final["state"] == result.frames[-1].state or not result.frames
+
+    # A fine search that found its peak enters tracking at the strobe that ends its last frame
+    entered = bool(fine) and not tracked and fine[-1].entry_index is not None
+    assert final["state"] == (cm.TRACKING if entered else result.frames[-1].state) or not result.frames
 
 
 @pytest.mark.parametrize("name", ["reset_core", "mode_change"])
