@@ -207,8 +207,8 @@ def workload():
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     events = [(0, cm.EV_PACING, 6)] + configure(0, config)
     case = Case("workload", "PN420 tracking from a loaded lock at one sample every 6 cycles with a 120 Hz "
-                "carrier offset, two frames sent; sustained throughput and the tracking power window "
-                "(marks around frame 3, while frame 2 leaves)", stimulus.i, stimulus.q, events)
+                "carrier offset, until one frame is sent; sustained throughput and the tracking power "
+                "window (marks around frame 3, while frame 2 leaves)", stimulus.i, stimulus.q, events)
     run_model(case)
 
     # Mark a frame in which a sent frame leaves
@@ -217,7 +217,9 @@ def workload():
     starts = [f.nref for f in case.result.frames]
     case.events += [(starts[3] + 1, cm.EV_MARK, 1), (starts[4] + 1, cm.EV_MARK, 2)]
     case.events.sort(key=lambda e: e[0])
-    end_with_frame(case, 2)
+    end_with_frame(case, 1)
+    if len(case.samples_i) <= starts[4] + 1:
+        raise RuntimeError("workload: the case ends before the second mark")
     return case
 
 
@@ -273,19 +275,18 @@ def ppm():
     acc, symbol_init = lock(stimulus, mode, 0, offset=0.3)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     case = Case("ppm", "PN420 at -100 ppm sample clock offset from a tracking lock loaded 0.3 sample off the "
-                "header, until four frames are sent; the window origin falls to -2 and climbs back to -1 before "
-                "the final status check", stimulus.i, stimulus.q, configure(0, config))
+                "header; the window origin falls to -2 and climbs back to -1 at the header of frame 6, and the "
+                "case ends after that header's window, with frames 2 to 4 sent and frame 5 leaving",
+                stimulus.i, stimulus.q, configure(0, config))
     run_model(case)
-    end_with_frame(case, 4)
 
-    # Move the origin up from below zero, where its upper bits are all ones
-    last = case.samples_i.size
-    climbs = [f.index for f in case.result.frames
-              if f.origin is not None and f.origin < 0 and f.next_origin is not None and f.next_origin > f.origin
-              and f.window_end is not None and f.window_end < last]
+    # End once the origin has climbed from below zero, where its upper bits are all ones
+    climbs = [f for f in case.result.frames
+              if f.origin is not None and f.origin < 0 and f.next_origin is not None and f.next_origin > f.origin]
     if not climbs:
         raise RuntimeError("ppm: the origin never climbs from below zero")
-    case.facts["climb_frame"] = climbs[0]
+    trim_after(case, climbs[0].window_end + 2)
+    case.facts["climb_frame"] = climbs[0].index
     return case
 
 
@@ -423,9 +424,10 @@ def reset_ring():
     events = configure(0, config) + [(reset_at, cm.EV_RING_RESET, 5)]
     events += write_events(reset_at, {cm.LOSS_LIMIT: 6})
     case = Case("reset_ring", "PN420 tracking, a ring reset alone while frame 2 leaves, then a ring write "
-                "right after the reset ends; the east port is unaffected", stimulus.i, stimulus.q, events)
+                "right after the reset ends; the east port is unaffected until 600 symbols after the reset",
+                stimulus.i, stimulus.q, events)
     run_model(case)
-    end_with_frame(case, 1)
+    trim_after(case, reset_at + 1200)
     case.facts["reset"] = reset_at
     return case
 
