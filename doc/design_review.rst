@@ -46,7 +46,8 @@ testbench (doc/verification.rst), "model" a test of the reference model
      - Model and long runs ``long_acquire_0``, ``long_acquire_3000``,
        ``long_acquire_8300`` and ``long_acquire_pn945`` (RTL against the
        model, from the coarse sweep into tracking). Bench: ``power_full``
-       (every lane on every sample), ``fine``.
+       (every lane on every sample), ``fine`` (the whole fine search and its
+       scan into tracking).
    * - R4
      - A toggle apply reset with the ring reloaded cleared shadows, and a
        status read during a core reset had no defined answer.

@@ -112,7 +112,7 @@ and describes how each case was made.
 ============  ================================================================  ===============
 Run           Checks                                                            Review findings
 ============  ================================================================  ===============
-workload      PN420 tracking from a lock loaded through the ring, two frames    R2
+workload      PN420 tracking from a lock loaded through the ring, one frame     R2
               sent at one sample every 6 cycles. Prints
               ``FIGURE cycles_per_sample``, the mean interval between
               accepted samples in a run in which every symbol was checked
@@ -122,11 +122,14 @@ pn595         PN595 tracking from a loaded lock, one frame sent, at an input    
 pn945         PN945 tracking with an interval step of 0x8002, so strobes fall   R2
               on consecutive samples, through two frame buffer wraps
 ppm           PN420 at -100 ppm, header 0.3 sample off the grid, from a         R1
-              loaded lock, until four frames are sent. The window origin
-              falls to -2 and climbs back to -1 before the final status
-              check, so an origin below zero also moves up
-fine          PN420 fine search from a loaded alignment through two fine        R3
-              frames; no symbol may leave
+              loaded lock. The window origin falls to -2 and climbs back
+              to -1 at the header of frame 6, so an origin below zero also
+              moves up. The run ends after that header's window, with three
+              frames sent and the fourth leaving
+fine          PN420 fine search from a loaded alignment through all 22 fine     R3
+              frames and the scan. The status is read after the scan and
+              again once the strobe that ends the last fine frame has
+              entered tracking; no symbol may leave
 mode_change   PN945 to PN420 with the apply landing mid-body, and back with     R7
               the apply landing mid-header: no partial frame, ``sym_pn``
               right, the first new frame delayed by the new mode's frame
@@ -231,7 +234,8 @@ six and five positions below the window's centre, on lanes that a centred peak
 never uses, while the origin and the timing loop pull in.
 
 In ``reset_ring`` the ring reset runs while samples keep flowing, and the east
-port must stay exactly as the model gives it.
+port must stay exactly as the model gives it for the 600 symbols that follow
+the reset.
 
 After the case's samples, both runs reset the same domain again in ten order
 tests: after one apply and after two, with the reset 0, 1, 2 or 3 ``clk``
@@ -282,46 +286,55 @@ Every run passes on the RTL of commit 5f40510 (24 lanes). With the bench and
 cases of commit c62af25 they passed the whole sign-off run's bench check
 (Verilator, ``+period_ns=8.333``), both netlists in its gate-level check and
 the four-state simulator (``make xcheck``). Commit 86916ca changed the cases
-``ppm`` and ``carrier_fade`` (see Mutants below). With it every run passed
-the sign-off command's bench check, and the two changed cases passed the
-four-state simulator. The gate-level check has not been run on them. Every
-status check agreed with the model in all eight registers. The distance from
+``ppm`` and ``carrier_fade`` (see Mutants below). Commit 8737742 runs ``fine``
+through the whole fine search, and commit 32ceeb0 ends ``workload``, ``ppm``
+and ``reset_ring`` once their checks are done. With the cases of commit
+32ceeb0 every run passed the sign-off command's bench check, and the five
+cases changed since commit c62af25 (``carrier_fade`` with the four above)
+passed the four-state simulator. The gate-level check has not been run on the
+changed cases. Every status check agreed with the model in all eight
+registers. The distance from
 trigger sample to ``sym_valid`` is 20 cycles in every run with symbols, and
 ``workload`` gives ``FIGURE cycles_per_sample 6.000``. The coverage check
 counted 94.9% of lines and 91.7% of branches with the cases of commit
 c62af25 (run record "Whole sign-off after the second review").
 
 The seconds are the CPU seconds that Verilator reports for each run of the
-sign-off command's bench check with the cases of commit 86916ca, six runs at
+sign-off command's bench check with the cases of commit 32ceeb0, six runs at
 a time on a shared machine (load average about 10). Their sum is the
 command's ``rtl_simulation_s``.
 
-============  =================  ==============  =======
-Run           Symbols checked    Status checks   Seconds
-============  =================  ==============  =======
-workload      8,400              1               2.8
-pn595         4,375              1               2.7
-pn945         4,725              1               2.3
-ppm           16,800             1               3.7
-fine          0                  1               1.5
-mode_change   8,925              3               5.7
-power_full    0                  1               1.5
-power_idle    0                  1               0.6
-reset_core    1,288              2               3.7
-reset_ring    4,200              1               3.0
-carrier_fade  9,420              1               3.5
-ring          0                  0               0.1
-Total                                            31.0
-============  =================  ==============  =======
+============  =========  =================  ==============  =======
+Run           Samples    Symbols checked    Status checks   Seconds
+============  =========  =================  ==============  =======
+workload      33,705     4,200              1               2.6
+pn595         35,106     4,375              1               2.8
+pn945         37,902     4,725              1               2.9
+ppm           51,289     12,994             1               3.3
+fine          193,479    0                  2               15.4
+mode_change   71,541     8,925              3               5.7
+power_full    16,901     0                  1               1.2
+power_idle    31         0                  1               0.6
+reset_core    53,191     1,288              2               4.4
+reset_ring    29,443     2,068              1               2.2
+carrier_fade  52,545     9,420              1               3.7
+ring          0          0                  0               0.1
+Total         575,133                                       44.9
+============  =========  =================  ==============  =======
 
-The sign-off command ran the twelve runs in 31.0 s of simulation, within its
-guide of 40 s. The cases of commit c62af25 gave 32.1 s in the same way on the
-same machine, since ``ppm`` and ``carrier_fade`` kept their lengths. The
-whole sign-off run after the second review measured 45.8 s for those cases
-with ten checks at a time, so the figure moves by up to half with the
-machine's load. The runs grew from 29.6 s at the first freeze because every
-tracking case runs one frame longer under the send rule of design review S1,
-and ``carrier_fade`` is new.
+The sign-off command ran the twelve runs in 44.9 s of simulation, over its
+guide of 40 s, and notes that this makes the gate-level and mutant checks
+slower. The cost is about 13 us for each ``clk`` cycle whether samples flow
+or not, so a run's seconds follow its length at six cycles a sample.
+``fine`` holds one third of the total, because the fine search takes 22
+frames and no register loads its frame count. ``workload``, ``ppm`` and
+``reset_ring`` were ended as soon as their checks are done, which saved
+20,274 samples (about 1.6 s). The power cases keep their length, because
+the power states are measured between their marks. With the cases of
+commit 86916ca the twelve runs took 31.0 s in the same way on the same
+machine, and the whole sign-off run after the second review measured 45.8 s
+for the cases of commit c62af25 with ten checks at a time, so the figure
+moves by up to half with the machine's load.
 
 ``make long-tests`` passed every long case in the simulator on the RTL of
 commit 5f40510 with the cases of commit 16f41a0. Every status check agreed
@@ -444,29 +457,24 @@ Mutants
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic from the RTL, and counts one as caught when some bench
 run fails with it. On the RTL of commit 5f40510 with the cases of commit
-86916ca it caught 26 of 30 over all modules (bar 85%) and 16 of 20 in control
-logic (80%, bar 70%), against 26 and 14 with the cases of commit c62af25 (run
-record "Mutants after closure"). The two control mutants that the new cases
-catch are an origin increment with bit 9 of the origin held at 0, which
-``ppm`` shows at its final status check (``PEAK_POSITION`` reads fdff00ff,
-expected ffff00ff), and a slope register that every header's slope step
-loads, which ``carrier_fade`` shows in the body of frame 3.
+32ceeb0 it caught 27 of 30 over all modules (90%, bar 85%) and 17 of 20 in
+control logic (85%, bar 70%), against 26 and 14 with the cases of commit
+c62af25 (run record "Mutants after closure"). The cases of commit 86916ca
+added two control mutants: an origin increment with bit 9 of the origin held
+at 0, which ``ppm`` shows at its final status check (``PEAK_POSITION`` reads
+fdff00ff, expected ffff00ff), and a slope register that every header's slope
+step loads, which ``carrier_fade`` shows in the body of frame 3. The longer
+``fine`` of commit 8737742 catches mutants 1 and 105, which stop the fine
+search's average count. The scan never starts, so the status after the scan
+still shows the reset peak (``PEAK_POWER reads 00000000, expected 0025b20b``)
+and the core never enters tracking.
 
-Eight mutants survive. Four are long counters that no bench run reaches, and
-four change nothing that the ports or the status registers can show.
+Six mutants survive. Two stop the coarse sweep, which no bench run reaches,
+and four change nothing that the ports or the status registers can show.
 
 =====  ==================================  ====================================================
 No.    Mutant (``rtl/``)                   Why no bench run sees it
 =====  ==================================  ====================================================
-1      ``ctr_loop.sv:851``,                The fine search never starts its scan. This shows
-       ``average_count`` steps by 0        first at the status after the scan, 22 fine frames
-                                           (about 193,000 samples) after the aligned frame.
-                                           ``long_acquire_0`` fails there (``PEAK_POWER`` reads
-                                           00937ff9, expected 0024a670)
-105    ``ctr_loop.sv:850``, bit 2 of       The count falls back below 4 in every cycle without
-       ``average_count`` cleared while     an average, so the scan never starts. Seen only as
-       no average is taken                 for mutant 1, and ``long_acquire_0`` fails at the
-                                           same check
 28     ``ctr_loop.sv:685``, bit 2 of the   The sweep frame count skips values and never equals
        next ``sweep_frame`` held at 1      35, so the sweep never ends. This shows first at the
                                            status after the sweep, 294,905 samples (35 frames)
@@ -507,13 +515,13 @@ No.    Mutant (``rtl/``)                   Why no bench run sees it
                                            use
 =====  ==================================  ====================================================
 
-Mutants 1, 105, 28 and 98 are caught by the long cases outside sign-off.
-Each was written into a copy of the RTL and ``long_acquire_0`` run in
-Verilator, which passed on the RTL itself. A bench run that reaches the fine
-search's scan from a loaded alignment would hold about 193,000 samples and
-one that reaches the end of a PN420 sweep about 295,000, against 420,000 in
-all twelve runs now, so either would take the bench well past its 40 s
-guide. No register loads the sweep's or the fine search's frame count.
+Mutants 28 and 98 are caught by the long cases outside sign-off. Each was
+written into a copy of the RTL and ``long_acquire_0`` run in Verilator, which
+passed on the RTL itself. No register loads the sweep's frame count, so a
+bench run that sees them must run a whole PN420 sweep of 35 frames, about
+295,000 samples. At the measured 80 us a sample that adds about 23 s, and
+the bench would take about 68 s against its guide of 40 s, so no bench run
+covers them.
 
 Review findings
 ---------------
@@ -521,18 +529,19 @@ Review findings
 ===  ==============================================================================
 No.  Coverage by the bench
 ===  ==============================================================================
-R1   ``ppm`` covers -100 ppm from 0.3 sample off for four sent frames, and the
+R1   ``ppm`` covers -100 ppm from 0.3 sample off for six frames, and the
      long case ``long_ppm`` +100 ppm for 60 frames. The 60-frame runs at 0 and
      -100 ppm are model runs outside the bench.
 R2   ``workload``, ``pn595`` and ``pn945`` run the three modes at the full rate,
      ``pn945`` with step 0x8002 through a buffer wrap. The frame buffer
      wrapper's assertion is active in every run. A step of 0x7FFE is not run.
-R3   ``fine`` runs two frames of the fine search. The acquisitions from the
-     coarse sweep with headers near samples 0, 3,000 and 8,300 (PN420) and
-     9,400 (PN945) are long cases outside the bench, with the status checked
-     after the sweep and after the fine search's scan. ``power_full`` is the
-     full-load activity run. The bench cannot see lane enables, so it does not
-     check that every lane updates.
+R3   ``fine`` runs the whole fine search from a loaded alignment, with the
+     status checked after the scan and after the entry into tracking. The
+     acquisitions from the coarse sweep with headers near samples 0, 3,000 and
+     8,300 (PN420) and 9,400 (PN945) are long cases outside the bench, with the
+     status checked after the sweep and after the fine search's scan.
+     ``power_full`` is the full-load activity run. The bench cannot see lane
+     enables, so it does not check that every lane updates.
 R4   Covered by ``reset_core``, ``reset_ring`` and ``ring``, except that the
      order tests run with the core idle rather than in mid-frame.
 R5   The X checks on ``sym_*`` and ``ring_out_*`` take effect in the four-state
