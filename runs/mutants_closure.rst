@@ -84,3 +84,66 @@ are in the verification guide (Results, Mutants). 23 is seen by the RTL's
 own assertion ``a_header_budget``, which the mutant check leaves out.
 
 The gate-level check and the coverage check were not run on the new cases.
+
+Second round
+------------
+
+Mutants 1 and 105 stop the fine search's average count, so the scan never
+starts. The ``fine`` case ran only two fine frames, so it never reached the
+scan. Commit 8737742 runs it from the loaded alignment through all 22 fine
+frames and the scan, reads the status after the scan, and ends 20 samples
+after the strobe that ends the last fine frame, where the core has entered
+tracking and the status is read again. The case grew from 17,689 to 193,479
+samples. The first tracked header's window would have cost 17,400 samples
+more (about 1.4 s), so the case stops at the entry. Both mutants now fail at
+the status after the scan::
+
+    ERROR at 9329078.0 ns: status check 0 before sample 186151: PEAK_POWER reads 00000000, expected 0025b20b (bits 0025b20b differ)
+    ERROR at 9329228.0 ns: status check 0 before sample 186151: PEAK_POSITION reads 00000000, expected 00000028 (bits 00000028 differ)
+
+To keep the bench near its time guide, commit 32ceeb0 ends three cases once
+their checks are done. ``workload`` ends with its first sent frame, which
+already spans both power marks. ``ppm`` ends after the window of frame 6, at
+whose header the origin climbs to -1, with three frames sent. ``reset_ring``
+ends 600 symbols after its ring reset. Together they drop 20,274 samples.
+The power cases keep their length, because the power states are measured
+between their marks, and every other case already ended at its last check.
+
+Every case passed the sign-off command's bench check, the four changed cases
+passed the four-state simulator (``scripts/xcheck.py --cases fine ppm
+workload reset_ring``) and the model's tests passed::
+
+    signoff run signoff/ctr.toml --only design,bench --out build/signoff/bench -j 6
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        17 of 17 items passed, 51 s
+            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+
+The mutant check on the cases of commit 32ceeb0::
+
+    signoff run signoff/ctr.toml --only mutants --out build/signoff/mutants -j 6
+    PASS  mutants      2 of 2 items passed, 405 s
+            pass all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+            pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Mutant 110 is still caught by ``ppm`` at its final status check, and 99 by
+``carrier_fade``.
+
+========================  ============  ============  ============
+Mutants caught            c62af25       86916ca       32ceeb0
+========================  ============  ============  ============
+All modules (bar 85%)     26 of 30      26 of 30      27 of 30
+Control logic (bar 70%)   14 of 20      16 of 20      17 of 20
+Bench samples             419,617       419,617       575,133
+Bench simulation          32.1 s        31.0 s        44.9 s
+========================  ============  ============  ============
+
+The bench now takes 44.9 s against the command's guide of 40 s, with
+``fine`` at 15.4 s of it. Every run costs about 13 us for each ``clk``
+cycle, and no register loads the fine search's frame count, so no shorter
+case reaches the scan.
+
+Mutants 28 and 98 still survive. They stop the coarse sweep, which a bench
+run would have to follow for 35 frames (about 295,000 samples and 23 s),
+taking the bench to about 68 s, so they are left to ``long_acquire_0``.
+Mutants 23, 26, 100 and 109 change no port or status register, as before.
+The gate-level check and the coverage check were not run on the new cases.

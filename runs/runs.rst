@@ -39,4 +39,5 @@ Cell census                                 5f40510  finish   0.950   0.00    0.
 Cell census                                 5f40510  signoff  0.973   0.00    0.088   --        --   730,735
 Mutants after closure                       5f40510  mutants  --      --      --      --        --   --
 Acquisition range and residual timing       5f40510  bench    --      --      --      --        --   --
+Mutants after closure (second round)        5f40510  mutants  --      --      --      --        --   --
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
