@@ -88,9 +88,16 @@ STREAM_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.odb scripts/stream_gds.py
+$(BUILD_DIR)/unfilled.gds: $(BUILD_DIR)/finish.odb scripts/stream_gds.py
 	python3 scripts/stream_gds.py --def $(BUILD_DIR)/final.def --map $(LAYER_MAP) --output $@ \
 		$(foreach lef,$(STREAM_LEFS),--lef $(lef)) $(foreach gds,$(STREAM_GDS),--gds $(gds))
+
+# Fill the block below TopMetal2 with the kit's filler
+# The unfilled GDS stays beside the filled one for density comparisons.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/unfilled.gds scripts/fill_gds.py
+	python3 scripts/fill_gds.py --input $< --output $@ --work $(BUILD_DIR)/fill \
+		$(foreach macro,$(MACROS),--macro $(macro)) > $(BUILD_DIR)/fill.log 2>&1 || (tail -20 $(BUILD_DIR)/fill.log; exit 1)
+	@grep "^fill:" $(BUILD_DIR)/fill.log
 
 gds: $(BUILD_DIR)/final.gds
 
