@@ -101,6 +101,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/unfilled.gds scripts/fill_gds.py
 
 gds: $(BUILD_DIR)/final.gds
 
+# Density of each layer by the kit's density deck, before and after fill
+# The sign-off DRC leaves these rules out, because the block alone cannot
+# meet TopMetal2's global minimum.
+.PHONY: density
+density: $(BUILD_DIR)/final.gds
+	python3 scripts/density.py --top $(TOP) --gds unfilled=$(BUILD_DIR)/unfilled.gds --gds filled=$(BUILD_DIR)/final.gds \
+		--threads 4 --work build/density --table build/density/table.tsv
+
 # Flow through placement, held to its gates
 $(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb flow/lib/checks.tcl scripts/check_floorplan.py $(SDC_FILES)
 	for mode in func shift; do \
@@ -235,6 +243,19 @@ $(VIEWS_WORK)/checked: $(VIEWS_WORK)/written $(VIEW_CHECKS) $(BLOCK_SETUP) rtl/$
 	touch $@
 
 views: $(VIEWS_WORK)/checked
+
+# Estimate of the fill's effect on timing
+# The extraction does not see the GDS fill, so its capacitance is added to
+# the hand-off parasitics of each corner and the netlist is timed again.
+.PHONY: fill-timing
+FAST_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(MACROS),$(KIT_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+fill-timing: $(BUILD_DIR)/final.gds $(VIEWS_WORK)/written
+	python3 scripts/fill_timing.py --rules $(RCX_RULES) --fill-log $(BUILD_DIR)/fill.log --def $(BUILD_DIR)/$(VIEW_STAGE).def \
+		--views $(VIEWS_DIR) --top $(TOP) $(foreach mode,$(VIEW_MODES),--sdc constraints/$(BLOCK)_$(mode).sdc) \
+		--corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner fast=$(subst $(space),$(comma),$(FAST_LIBS)) \
+		--work build/fill_timing
 
 # Layout picture for the README
 # It is committed, so it is drawn only when asked for.
