@@ -272,7 +272,7 @@ power-states:
 # One folder with the GDS, the views, the power report and the register map,
 # and a manifest that names the commit and the run record of the sign-off
 # (SIGNOFF_RECORD="record title").
-SIGNOFF_RECORD ?= Whole sign-off after the second review
+SIGNOFF_RECORD ?= Release run 1.0
 HANDOFF_DIR := build/handoff
 .PHONY: handoff
 handoff: gds views power-states
@@ -293,3 +293,10 @@ signoff:
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Release run on the build of a clean checkout
+# It judges the release bars, and nothing may stand on the pending list. Its
+# report goes to a folder of its own, beside the whole run's.
+.PHONY: release
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -D layout=$(BUILD_DIR) --out build/signoff/release -j 10
