@@ -2,16 +2,16 @@ name,figure,value
 ctr,bench_cycles_per_sample,6
 ctr,bench_mark1_ns,1.26493e+06
 ctr,bench_mark2_ns,1.68496e+06
-ctr,cell_area_um2,729353
+ctr,cell_area_um2,730735
 ctr,core_area_um2,2.55086e+06
 ctr,die_area_um2,2.62529e+06
 ctr,excepted_endpoints,916
 ctr,exceptions,20
-ctr,hold_slack_ns,0.059974
+ctr,hold_slack_ns,0.087609
 ctr,max_delays_ns,48.333
 ctr,period_ns,8.333
-ctr,power_mw,5.66723
-ctr,setup_slack_ns,0.895797
+ctr,power_mw,5.91146
+ctr,setup_slack_ns,0.972581
 ctr,synth_cells,33458
 ctr,timed_endpoints,27222
-ctr,wire_length_um,2.01631e+06
+ctr,wire_length_um,1.97494e+06
