@@ -58,6 +58,56 @@ typical corner, the block's own static drop is 0.028% on VDD and 0.037% on
 VSS (0.44 mV), which leaves nearly all of the 3% to your grid (run record
 "Whole sign-off after the second review").
 
+Fill and density
+----------------
+
+The block's GDS carries its own fill below TopMetal2, drawn by the kit's
+filler in the block's top cell as instances of masters named
+``ctr_top_*_FILL_CELL``. Metal1 to Metal5 and TopMetal1 are filled
+everywhere but in the SRAMs, and Activ and GatPoly only outside every
+cell's outline. All fill stays 2 um inside the die edge. TopMetal2 carries
+nothing, so the straps and fill over the block on TopMetal2 are yours. The
+fill is in the GDS alone, and the abstract, netlists and parasitics do not
+show it.
+
+Keep your own filler out of the block below TopMetal2, for example with the
+kit's nofill layers (datatype 23 of Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1) over its outline. Activ or GatPoly fill over the block's cells
+would break its sign-off, and on the other layers the kit's filler finds no
+further room in the block.
+
+The kit's density deck gives the filled block these figures over its die of
+2,625,291.65 um2, in ten windows of 800 x 800 um inside it (run record "Fill
+below TopMetal2"):
+
+==========  =======  ===============  ==========  =======================
+Layer       Global   Windows          Global      Short of the global
+                                      minimum     minimum
+==========  =======  ===============  ==========  =======================
+Activ       34.08%   33.42 to 35.71%  35%         24,153 um2
+GatPoly     24.65%   --               15%         --
+Metal1      28.46%   26.24 to 30.64%  35%         171,694 um2
+Metal2      24.97%   18.81 to 26.37%  35%         263,317 um2
+Metal3      24.82%   19.16 to 25.46%  35%         267,255 um2
+Metal4      26.61%   19.01 to 26.99%  35%         220,262 um2
+Metal5      22.61%   20.38 to 24.70%  35%         325,274 um2
+TopMetal1   29.12%   --               25%         --
+TopMetal2   0        --               25%         656,323 um2
+==========  =======  ===============  ==========  =======================
+
+The block meets the global minimum of GatPoly and TopMetal1, the window
+minimum of 25% on Activ and Metal1, and every maximum. The global rules
+hold over the whole chip, so the rest of your chip must carry the area in
+the last column of each layer beyond its own share, and bring TopMetal2 to
+at least 25%. The windows of Metal2 to Metal5 inside the block stay under
+25% (rules M2Fil.h to M5Fil.h), because the kit's filler finds no more room
+between the block's wires, and your density check will report them there.
+
+The sign-off slack of the block does not include the fill's capacitance.
+The run record estimates it at 90 ps of setup slack at the slow corner
+(+0.735 instead of +0.825 ns with the hand-off views) and at most 1 ps of
+hold slack at the fast corner.
+
 Clocks
 ------
 

@@ -40,4 +40,5 @@ Cell census                                 5f40510  signoff  0.973   0.00    0.
 Mutants after closure                       5f40510  mutants  --      --      --      --        --   --
 Acquisition range and residual timing       5f40510  bench    --      --      --      --        --   --
 Mutants after closure (second round)        5f40510  mutants  --      --      --      --        --   --
+Fill below TopMetal2                        5f40510  gds      --      --      --      --        0    729,353
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========

@@ -57,13 +57,14 @@ verification guide).
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off |
 | Gate-level simulation, coverage | pass, 90% lines and branches | pass; 94.9% lines, 91.7% branches | sign-off |
 | Mutants | 85% overall, 70% in control | 86.7% (26 of 30), 70% (14 of 20) | sign-off |
-| DRC and LVS, kit's decks, no waiver | no violation | pass | sign-off drc, lvs |
+| DRC and LVS, kit's decks, no waiver | no violation | pass, also on the filled GDS | sign-off drc, lvs; run record "Fill below TopMetal2" |
 | Scan shift through every chain | 8 chains | pass, chains of 757 to 762 flops on clk and 696 on ring_clk | `make scan-check` |
 | Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make xcheck` |
 
-Not judged here: fill density (the block carries no fill, run record "GDS
-and the kit's decks"), and 230 of the RTL check's 19,447 compare points, in
-the squarer, rest on random simulation rather than proof.
+Not judged here: the kit's density rules, which the block alone cannot
+meet (it carries the kit's fill below TopMetal2 and leaves TopMetal2 to the
+chip, run record "Fill below TopMetal2"), and 230 of the RTL check's 19,447
+compare points, in the squarer, rest on random simulation rather than proof.
 
 ## Documents
 
@@ -90,7 +91,8 @@ required.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-checks, the testbench and its mutants through `signoff`, the flow through placement with its gates and the equivalence check, and the early sign-off run. CI runs it through `.ci/run` |
-| `make place`, `make finish`, `make gds`, `make views` | The flow to placement, to the finished routed block, the merged GDS and the hand-off views (LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC) in `build/ctr/` |
+| `make place`, `make finish`, `make gds`, `make views` | The flow to placement, to the finished routed block, the merged GDS with the kit's fill below TopMetal2 and the hand-off views (LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC) in `build/ctr/` |
+| `make density`, `make fill-timing` | The kit's density deck on the unfilled and filled GDS, and an estimate of the fill's effect on timing |
 | `make signoff` | Every stage from a clean checkout to GDS and views, the whole `signoff` run, then the scan shift, four-state, power-state and long-run checks |
 | `make long-tests` | The long testbench runs (full acquisitions in every mode, 60 frames at +100 ppm, a core reset with the header moved) |
 
