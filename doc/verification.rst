@@ -395,27 +395,10 @@ sample clock edges stop before their timing has pulled in, because the sweep
 and the fine search alone take about 967,000 samples, so their pull-in is
 checked in the model only.
 
-Known weaknesses
-~~~~~~~~~~~~~~~~
-
-The acquisition range search (run record "Acquisition range and residual
-timing") found these limits of the frozen design. None is a fault of the
-RTL, which matches the model in every case above.
-
-* The body timing limit-cycles because the interval step's unit moves a
-  PN420 frame by 0.256 sample. After tracking settles, the bodies' mean
-  timing error spans 0.65 sample at 0 ppm in PN420 and up to 1.6 samples at
-  the sample clock edges, and one body drifts by up to 0.6 sample.
-* After acquisition at a sample clock offset, the frame start lies up to 13
-  samples off the header for the first 14 to 21 frames, and frames sent
-  then leave up to 7 symbols off.
-* The carrier estimate runs only when the first tracked peak lies within a
-  position of the centre, which a sample clock offset beyond 5 ppm can
-  prevent. The carrier must then lie within 0.8 kHz of ``freq_init``.
-* In PN945 a positive sample clock offset lets the sweep pass over a share
-  of header positions (2.8% at +80 ppm), and a carrier offset beyond about
-  7 kHz lets the header's repeat outrank it. In both cases the core locks
-  511 chips off and stays there.
+The limits that the acquisition range search found (run record
+"Acquisition range and residual timing") stand in the list of known
+weaknesses at the end of this guide. None is a fault of the RTL, which
+matches the model in every case above.
 
 Faults planted in copies of the RTL of commit e108e72 show what the new checks
 catch. The bench before these checks passed every vector run with each of the
@@ -711,3 +694,110 @@ Fresh clone, empty ``HOME``, load about 14  010ebe4       579 s
 
 The mutant check is the longest step (452 s of the second run). Both runs
 are within the guide, so nothing was dropped or shortened for time.
+
+Known weaknesses
+----------------
+
+This is the one list of the design's and the verification's known
+weaknesses, found by a test, a probe or by reasoning. Each entry gives its
+figure, its cause and the test or run that shows it. None of them fails a
+check of the sign-off command.
+
+Acquisition and tracking
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. **Residual timing error of the body.** After tracking settles, the mean
+   timing error of a body wanders over 0.65 sample from frame to frame at
+   0 ppm in PN420 (0.24 sample rms), and over up to 1.6 samples at the
+   sample clock edges of the acquisition range. Within one body the timing
+   drifts by up to 0.6 sample. Cause: one unit of the 16-bit interval step
+   moves the symbol timing by 0.256 sample over a PN420 frame, the
+   proportional path ignores errors below 0.25 sample, and the integrator
+   needs about 50 frames a unit at 0.15 sample, so the loop limit-cycles
+   between two adjacent steps. Shown by ``model/acquisition_range.py`` and
+   ``model/test_range.py`` (design plan, "Residual timing error"; run record
+   "Acquisition range and residual timing"). The RTL is unchanged for it.
+2. **Pull-in after acquisition at a sample clock offset.** At the sample
+   clock edges the first frame start lies up to 13 samples off the header,
+   and it takes 14 to 21 tracked frames to come within a sample. Frames
+   sent meanwhile leave up to 7 symbols off. Cause: the fine search runs at
+   the initial step, so the header drifts across its averaged positions.
+   Shown by the ``long_range_*_fast`` and ``long_range_*_slow`` cases.
+3. **Carrier estimate skipped beyond 5 ppm.** The carrier estimate runs only
+   when the first tracked peak lies within one position of the centre lane.
+   Beyond about 5 ppm the header has drifted further, the estimate is
+   skipped, and the carrier must lie within 0.8 kHz of ``freq_init``, or the
+   carrier loop settles whole turns a frame off (-9,525 Hz in PN420 at
+   +15 ppm and +10 kHz). Shown by the estimate-gate part of
+   ``model/acquisition_range.py``.
+4. **PN945 false lock 511 chips late.** At +80 ppm the sweep passes over
+   2.8% of PN945 header positions, and beyond about 7 kHz of carrier the
+   header's repeat of its first 434 chips outranks the true peak. In both
+   cases the core locks on the repeat and stays there. At +80 ppm 4 of 6
+   header positions acquire in the model. Shown by the listed miss
+   ``long_range_pn945_passed`` (``make long-tests``), in which the RTL
+   matches the model and the acquisition fails.
+5. **Acquisition range edges.** Beyond the stated range, lock is lost at
+   -120 ppm (6 of 6 positions) and +120 ppm (2 of 6) in PN420 and at
+   -100 ppm in PN595 and PN945, where the header reaches the edge of the
+   24-lane window during the fine search, and beyond 12 kHz (PN420) or
+   11 kHz (PN595) of carrier, where the header's power falls below the
+   threshold. Shown by ``model/acquisition_range.py``.
+
+Verification
+~~~~~~~~~~~~
+
+6. **Surviving mutants.** The mutant check catches 27 of 30 over all modules
+   and 17 of 20 in control logic (section "Mutants"). Mutants 28 and 98
+   stop the coarse sweep, which a bench run would have to follow for
+   295,000 samples (about 23 s), and only ``long_acquire_0`` outside
+   sign-off catches them. Mutants 23, 26, 100 and 109 change nothing that
+   the ports or the status registers show, by the reasons given there;
+   these reasons rest on reading the RTL, not on a proof, and 26, 100 and
+   109 were not planted by hand.
+7. **Bench time over the guide.** The twelve bench runs take 44.9 s of
+   simulation (``rtl_simulation_s``), over the sign-off command's guide of
+   40 s, because the ``fine`` case runs all 22 fine frames (15.4 s) to catch
+   mutants 1 and 105. The command notes it and does not fail.
+8. **Squarer compare points.** The RTL-to-netlist check proves every compare
+   point but 230 of 19,447, all in the squarer, which rest on 20,000 random
+   cycles. Cause: the prover does not close the squarer's multiplier
+   cones. Shown in the sign-off command's ``rtl`` check notes.
+
+Layout and power
+~~~~~~~~~~~~~~~~
+
+9. **Density rules.** The block carries the kit's fill below TopMetal2, but
+   the global minima of Activ (34.08% against 35%) and Metal1 to Metal5
+   (22.6% to 28.5% against 35%), and the 800 um windows of Metal2 to
+   Metal5 (18.8% to 20.4% against 25%) stay short, and TopMetal2 is empty.
+   Cause: the cells cover the core, so Activ fill fits only at the edges
+   and around the SRAMs, and the kit's filler keeps its squares 0.42 um
+   off every wire. The chip's fill must add what the integration guide
+   lists. Shown by ``make density`` (run record "Fill below TopMetal2").
+   The sign-off command does not judge density.
+10. **Fill not in the parasitics.** The extraction does not see the GDS fill.
+    Treated as grounded metal, the fill costs an estimated 90 ps of setup
+    slack at the slow corner and leaves hold unchanged (``make
+    fill-timing``, run record "Fill below TopMetal2", on the views of RTL
+    5f40510 before the closure flow changes).
+11. **Idle power margin.** Idle draws 13.8% of full-load standard-cell power
+    against the specification's 15%. Cause: the clock tree above the
+    block's clock gates runs as long as ``clk`` does, and draws 0.94 of the
+    1.29 mW. Shown by ``make power-states``.
+12. **West input setup set by the port clock gate.** ``smp_valid`` enables
+    the port registers' common clock gate, whose clock pin sits early in
+    the tree, so the west inputs need -0.485 ns of setup at the slow corner
+    which moved it up by 1.35 ns when the gate was added at commit 119c36f
+    (integration guide, "Port budgets"; run record "Hand-off views").
+13. **SRAM power is an estimate.** The kit's SRAM models give one energy
+    for each pin transition, so the SRAM columns of the power report are
+    estimates.
+14. **Hold buffers in pairs.** Hold repair leaves 537 pairs of single
+    buffers where one delay cell would serve (run record "Cell census").
+    They meet the hold margin and cost area only.
+15. **SRAM test ties.** The router gives each of the 939 SRAM test and mask
+    pins a tie cell of its own (run record "Cell census").
+16. **ECO stage.** The ECO stage is a timing-repair round on the routed
+    database. It is not part of the released layout, which needed no ECO,
+    and no functional ECO has been tried.
