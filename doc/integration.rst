@@ -104,9 +104,9 @@ at least 25%. The windows of Metal2 to Metal5 inside the block stay under
 between the block's wires, and your density check will report them there.
 
 The sign-off slack of the block does not include the fill's capacitance.
-The run record estimates it at 90 ps of setup slack at the slow corner
-(+0.735 instead of +0.825 ns with the hand-off views) and at most 1 ps of
-hold slack at the fast corner.
+With the fill taken as grounded metal, the run record estimates it at 40 ps
+of setup slack at the slow corner (+0.839 instead of +0.879 ns with the
+hand-off views), and the worst hold path at the fast corner gains 3 ps.
 
 Clocks
 ------

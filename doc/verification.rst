@@ -777,10 +777,10 @@ Layout and power
    lists. Shown by ``make density`` (run record "Fill below TopMetal2").
    The sign-off command does not judge density.
 10. **Fill not in the parasitics.** The extraction does not see the GDS fill.
-    Treated as grounded metal, the fill costs an estimated 90 ps of setup
-    slack at the slow corner and leaves hold unchanged (``make
-    fill-timing``, run record "Fill below TopMetal2", on the views of RTL
-    5f40510 before the closure flow changes).
+    Treated as grounded metal, the fill costs an estimated 40 ps of setup
+    slack at the slow corner and leaves hold at the fast corner 3 ps better
+    (``make fill-timing`` on the closure layout's views, run record "Fill
+    below TopMetal2").
 11. **Idle power margin.** Idle draws 13.8% of full-load standard-cell power
     against the specification's 15%. Cause: the clock tree above the
     block's clock gates runs as long as ``clk`` does, and draws 0.94 of the

@@ -239,6 +239,24 @@ setup, +0.060 ns hold), the filled block keeps about +0.81 ns of setup and
 about +0.06 ns of hold. These are estimates, and the sign-off command does
 not check them.
 
+The estimate above was made on the views of the layout of RTL 5f40510 before
+the closure flow changes (commit c37b5fc). ``make fill-timing`` was run
+again on the closure layout's views (flow at commit 5875d27), whose fill
+adds 15.21 pF to the nets' 316.7 pF at the slow corner (4.8%):
+
+======  ======  ================  ================  ===============  ===============
+Corner  Mode    Setup, unfilled   Setup, filled     Hold, unfilled   Hold, filled
+                ns                ns                ns               ns
+======  ======  ================  ================  ===============  ===============
+Slow    func    +0.879            +0.839            +0.255           +0.262
+Slow    shift   +27.637           +27.567           +0.293           +0.268
+Fast    func    +3.267            +3.250            +0.089           +0.092
+Fast    shift   +28.951           +28.930           +0.100           +0.100
+======  ======  ================  ================  ===============  ===============
+
+On this layout the fill costs an estimated 40 ps of setup at the slow corner
+and no hold at the fast corner, where the worst path gains 3 ps.
+
 What the chip's fill must add
 -----------------------------
 
