@@ -41,4 +41,6 @@ Mutants after closure                       5f40510  mutants  --      --      --
 Acquisition range and residual timing       5f40510  bench    --      --      --      --        --   --
 Mutants after closure (second round)        5f40510  mutants  --      --      --      --        --   --
 Fill below TopMetal2                        5f40510  gds      --      --      --      --        0    729,353
+Whole sign-off after closure                5f40510  finish   0.950   0.00    0.097   0         0    730,735
+Whole sign-off after closure                5f40510  signoff  0.973   0.00    0.088   --        0    730,735
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
