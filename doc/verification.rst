@@ -285,11 +285,11 @@ Results
 Every run passes on the RTL of commit 5f40510 (24 lanes). With the bench and
 cases of commit c62af25 they passed the whole sign-off run's bench check
 (Verilator, ``+period_ns=8.333``), both netlists in its gate-level check and
-the four-state simulator (``make xcheck``). Commit 86916ca changed the cases
-``ppm`` and ``carrier_fade`` (see Mutants below). Commit 8737742 runs ``fine``
-through the whole fine search, and commit 32ceeb0 ends ``workload``, ``ppm``
+the four-state simulator (``make xcheck``). Commit 58a55d4 changed the cases
+``ppm`` and ``carrier_fade`` (see Mutants below). Commit 9139d6c runs ``fine``
+through the whole fine search, and commit 35c344f ends ``workload``, ``ppm``
 and ``reset_ring`` once their checks are done. With the cases of commit
-32ceeb0 every run passed the sign-off command's bench check, and the five
+35c344f every run passed the sign-off command's bench check, and the five
 cases changed since commit c62af25 (``carrier_fade`` with the four above)
 passed the four-state simulator. The gate-level check has not been run on the
 changed cases. Every status check agreed with the model in all eight
@@ -300,7 +300,7 @@ counted 94.9% of lines and 91.7% of branches with the cases of commit
 c62af25 (run record "Whole sign-off after the second review").
 
 The seconds are the CPU seconds that Verilator reports for each run of the
-sign-off command's bench check with the cases of commit 32ceeb0, six runs at
+sign-off command's bench check with the cases of commit 35c344f, six runs at
 a time on a shared machine (load average about 10). Their sum is the
 command's ``rtl_simulation_s``.
 
@@ -331,7 +331,7 @@ frames and no register loads its frame count. ``workload``, ``ppm`` and
 ``reset_ring`` were ended as soon as their checks are done, which saved
 20,274 samples (about 1.6 s). The power cases keep their length, because
 the power states are measured between their marks. With the cases of
-commit 86916ca the twelve runs took 31.0 s in the same way on the same
+commit 58a55d4 the twelve runs took 31.0 s in the same way on the same
 machine, and the whole sign-off run after the second review measured 45.8 s
 for the cases of commit c62af25 with ten checks at a time, so the figure
 moves by up to half with the machine's load.
@@ -357,7 +357,7 @@ acquisition range that the design plan states, in PN420, PN595 and PN945.
 Each ends two sent frames after the frame start has come within a sample of
 the header, or at the bench's limit of 2^20 samples. All eleven passed in
 the simulator on the RTL of commit 5f40510 with the cases of commit
-10c872a, and all three status checks of each agreed with the model
+045bfd1, and all three status checks of each agreed with the model
 (after the sweep, after the fine search's scan and at the end). The pull-in
 is the number of tracked frames before the frame start stays within a
 sample of the header. The seconds are wall-clock times of ``make long-tests``
@@ -440,17 +440,18 @@ Mutants
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic from the RTL, and counts one as caught when some bench
 run fails with it. On the RTL of commit 5f40510 with the cases of commit
-32ceeb0 it caught 27 of 30 over all modules (90%, bar 85%) and 17 of 20 in
+35c344f it caught 27 of 30 over all modules (90%, bar 85%) and 17 of 20 in
 control logic (85%, bar 70%), against 26 and 14 with the cases of commit
-c62af25 (run record "Mutants after closure"). The cases of commit 86916ca
+c62af25 (run record "Mutants after closure"). The cases of commit 58a55d4
 added two control mutants: an origin increment with bit 9 of the origin held
 at 0, which ``ppm`` shows at its final status check (``PEAK_POSITION`` reads
 fdff00ff, expected ffff00ff), and a slope register that every header's slope
 step loads, which ``carrier_fade`` shows in the body of frame 3. The longer
-``fine`` of commit 8737742 catches mutants 1 and 105, which stop the fine
+``fine`` of commit 9139d6c catches mutants 1 and 105, which stop the fine
 search's average count. The scan never starts, so the status after the scan
 still shows the reset peak (``PEAK_POWER reads 00000000, expected 0025b20b``)
-and the core never enters tracking.
+and the core never enters tracking. The closing whole run gave the same
+counts and survivors (run record "Whole sign-off after closure").
 
 Six mutants survive. Two stop the coarse sweep, which no bench run reaches,
 and four change nothing that the ports or the status registers can show.
@@ -755,10 +756,12 @@ Verification
    the ports or the status registers show, by the reasons given there;
    these reasons rest on reading the RTL, not on a proof, and 26, 100 and
    109 were not planted by hand.
-7. **Bench time over the guide.** The twelve bench runs take 44.9 s of
-   simulation (``rtl_simulation_s``), over the sign-off command's guide of
-   40 s, because the ``fine`` case runs all 22 fine frames (15.4 s) to catch
-   mutants 1 and 105. The command notes it and does not fail.
+7. **Bench time near the guide.** The twelve bench runs took 30.1 s of
+   simulation (``rtl_simulation_s``) in the closing whole run (run record
+   "Whole sign-off after closure") and 44.9 s in the mutant closure's runs,
+   six at a time at a load of about 10, against the sign-off command's
+   guide of 40 s. The ``fine`` case alone takes about a third of it,
+   because it runs all 22 fine frames to catch mutants 1 and 105.
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
    point but 230 of 19,447, all in the squarer, which rest on 20,000 random
    cycles. Cause: the prover does not close the squarer's multiplier

@@ -11,15 +11,15 @@ range" and the residual timing error below it.
 Runs
 ----
 
-* ``python3 model/acquisition_range.py`` on the model of commit 2b2ed5b,
+* ``python3 model/acquisition_range.py`` on the model of commit 6fbbda0,
   four worker processes, 835 s. Each offset alone from -160 to +160 ppm and
   from -13 to +13 kHz, the eight corners of the stated range a mode, all at
   six header positions a mode, the sweep's pass-over shares, and the body
   timing of 160-frame tracking runs.
 * ``python3 model/acquisition_range.py --skip ppm,carrier,edges,passed,residual``
-  on commit 1000edb, 108 s: the estimate gate at 5, 10 and 15 ppm.
+  on commit af3ab9f, 108 s: the estimate gate at 5, 10 and 15 ppm.
 * ``make long-tests`` on the RTL of commit 5f40510 with the cases of commit
-  10c872a: the seven earlier cases and the eleven range cases.
+  045bfd1: the seven earlier cases and the eleven range cases.
 * ``python3 -m pytest -q model/test_range.py``: ten checks in 2.8 s, also
   run by ``make model-test``.
 

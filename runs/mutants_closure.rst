@@ -49,7 +49,7 @@ carrier_fade``).
 Result
 ------
 
-The mutant check on the cases of commit 86916ca::
+The mutant check on the cases of commit 58a55d4::
 
     signoff run signoff/ctr.toml --only mutants --out build/signoff/mutants -j 6
     PASS  mutants      2 of 2 items passed, 354 s
@@ -57,7 +57,7 @@ The mutant check on the cases of commit 86916ca::
             pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 1 set aside)
 
 ========================  ============  ============
-Mutants caught            c62af25       86916ca
+Mutants caught            c62af25       58a55d4
 ========================  ============  ============
 All modules (bar 85%)     26 of 30      26 of 30
 Control logic (bar 70%)   14 of 20      16 of 20
@@ -90,7 +90,7 @@ Second round
 
 Mutants 1 and 105 stop the fine search's average count, so the scan never
 starts. The ``fine`` case ran only two fine frames, so it never reached the
-scan. Commit 8737742 runs it from the loaded alignment through all 22 fine
+scan. Commit 9139d6c runs it from the loaded alignment through all 22 fine
 frames and the scan, reads the status after the scan, and ends 20 samples
 after the strobe that ends the last fine frame, where the core has entered
 tracking and the status is read again. The case grew from 17,689 to 193,479
@@ -101,7 +101,7 @@ the status after the scan::
     ERROR at 9329078.0 ns: status check 0 before sample 186151: PEAK_POWER reads 00000000, expected 0025b20b (bits 0025b20b differ)
     ERROR at 9329228.0 ns: status check 0 before sample 186151: PEAK_POSITION reads 00000000, expected 00000028 (bits 00000028 differ)
 
-To keep the bench near its time guide, commit 32ceeb0 ends three cases once
+To keep the bench near its time guide, commit 35c344f ends three cases once
 their checks are done. ``workload`` ends with its first sent frame, which
 already spans both power marks. ``ppm`` ends after the window of frame 6, at
 whose header the origin climbs to -1, with three frames sent. ``reset_ring``
@@ -118,7 +118,7 @@ workload reset_ring``) and the model's tests passed::
     PASS  bench        17 of 17 items passed, 51 s
             note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
 
-The mutant check on the cases of commit 32ceeb0::
+The mutant check on the cases of commit 35c344f::
 
     signoff run signoff/ctr.toml --only mutants --out build/signoff/mutants -j 6
     PASS  mutants      2 of 2 items passed, 405 s
@@ -129,7 +129,7 @@ Mutant 110 is still caught by ``ppm`` at its final status check, and 99 by
 ``carrier_fade``.
 
 ========================  ============  ============  ============
-Mutants caught            c62af25       86916ca       32ceeb0
+Mutants caught            c62af25       58a55d4       35c344f
 ========================  ============  ============  ============
 All modules (bar 85%)     26 of 30      26 of 30      27 of 30
 Control logic (bar 70%)   14 of 20      16 of 20      17 of 20
