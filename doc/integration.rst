@@ -78,19 +78,19 @@ further room in the block.
 
 The kit's density deck gives the filled block these figures over its die of
 2,625,291.65 um2, in ten windows of 800 x 800 um inside it (run record "Fill
-below TopMetal2"):
+below TopMetal2", section "Closure layout"):
 
 ==========  =======  ===============  ==========  =======================
 Layer       Global   Windows          Global      Short of the global
                                       minimum     minimum
 ==========  =======  ===============  ==========  =======================
-Activ       34.08%   33.42 to 35.71%  35%         24,153 um2
+Activ       34.10%   33.47 to 35.72%  35%         23,628 um2
 GatPoly     24.65%   --               15%         --
-Metal1      28.46%   26.24 to 30.64%  35%         171,694 um2
-Metal2      24.97%   18.81 to 26.37%  35%         263,317 um2
-Metal3      24.82%   19.16 to 25.46%  35%         267,255 um2
-Metal4      26.61%   19.01 to 26.99%  35%         220,262 um2
-Metal5      22.61%   20.38 to 24.70%  35%         325,274 um2
+Metal1      28.41%   26.16 to 30.66%  35%         173,007 um2
+Metal2      25.01%   18.91 to 26.48%  35%         262,267 um2
+Metal3      24.84%   19.18 to 25.29%  35%         266,730 um2
+Metal4      26.72%   19.28 to 27.15%  35%         217,374 um2
+Metal5      22.82%   20.28 to 24.84%  35%         319,761 um2
 TopMetal1   29.12%   --               25%         --
 TopMetal2   0        --               25%         656,323 um2
 ==========  =======  ===============  ==========  =======================

@@ -771,14 +771,14 @@ Layout and power
 ~~~~~~~~~~~~~~~~
 
 9. **Density rules.** The block carries the kit's fill below TopMetal2, but
-   the global minima of Activ (34.08% against 35%) and Metal1 to Metal5
-   (22.6% to 28.5% against 35%), and the 800 um windows of Metal2 to
-   Metal5 (18.8% to 20.4% against 25%) stay short, and TopMetal2 is empty.
+   the global minima of Activ (34.10% against 35%) and Metal1 to Metal5
+   (22.8% to 28.4% against 35%), and the 800 um windows of Metal2 to Metal5
+   (18.9% to 20.3% against 25%) stay short, and TopMetal2 is empty.
    Cause: the cells cover the core, so Activ fill fits only at the edges
    and around the SRAMs, and the kit's filler keeps its squares 0.42 um
    off every wire. The chip's fill must add what the integration guide
-   lists. Shown by ``make density`` (run record "Fill below TopMetal2").
-   The sign-off command does not judge density.
+   lists. Shown by ``make density`` (run record "Fill below TopMetal2",
+   section "Closure layout"). The sign-off command does not judge density.
 10. **Fill not in the parasitics.** The extraction does not see the GDS fill.
     Treated as grounded metal, the fill costs an estimated 40 ps of setup
     slack at the slow corner and leaves hold at the fast corner 3 ps better

@@ -284,6 +284,41 @@ chip's fill has no place there below TopMetal2, and the kit's filler finds
 no further room, so these windows stay under 25% unless a denser fill than
 the kit's is drawn in the block.
 
+Closure layout
+--------------
+
+The figures above were taken on the layout of RTL 5f40510 before the
+closure flow changes. ``make density`` was run again on the unfilled and
+filled GDS of the closure layout (flow at commit 5875d27, the layout of
+release 1.0), four threads, in 34 minutes for the four deck runs. The same
+rules are broken, before and after fill, and every figure lies within
+0.25 points of the first run:
+
+==========  ===============  ===============  ===============  ===============
+Layer       Global,          Global,          Windows,         Windows,
+            unfilled         filled           unfilled         filled
+==========  ===============  ===============  ===============  ===============
+Activ       32.23%           34.10%           31.70 to 34.44%  33.47 to 35.72%
+GatPoly     23.51%           24.65%           --               --
+Metal1      26.50%           28.41%           24.62 to 29.27%  26.16 to 30.66%
+Metal2      14.74%           25.01%           8.62 to 15.45%   18.91 to 26.48%
+Metal3      16.54%           24.84%           9.47 to 17.67%   19.18 to 25.29%
+Metal4      15.47%           26.72%           6.33 to 15.86%   19.28 to 27.15%
+Metal5      11.89%           22.82%           9.00 to 13.46%   20.28 to 24.84%
+TopMetal1   7.75%            29.12%           --               --
+TopMetal2   0                0                --               --
+==========  ===============  ===============  ===============  ===============
+
+::
+
+    density: unfilled: rules broken: AFil.g, M1.j, M1Fil.h, M2.j, M2Fil.h, M3.j, M3Fil.h, M4.j, M4Fil.h, M5.j, M5Fil.h, TM1.c, TM2.c
+    density: filled: rules broken: AFil.g, M1.j, M2.j, M2Fil.h, M3.j, M3Fil.h, M4.j, M4Fil.h, M5.j, M5Fil.h, TM2.c
+
+The integration guide gives these figures, with the area that the chip's
+fill must add below each global minimum. The sign-off DRC and LVS of the
+filled GDS of this layout passed in the whole runs of release 1.0 (run
+records "Whole sign-off after closure" and "Release run 1.0").
+
 Not checked
 -----------
 
