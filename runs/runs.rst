@@ -43,4 +43,5 @@ Mutants after closure (second round)        5f40510  mutants  --      --      --
 Fill below TopMetal2                        5f40510  gds      --      --      --      --        0    729,353
 Whole sign-off after closure                5f40510  finish   0.950   0.00    0.097   0         0    730,735
 Whole sign-off after closure                5f40510  signoff  0.973   0.00    0.088   --        0    730,735
+Release run 1.0                             5f40510  signoff  0.973   0.00    0.088   --        0    730,735
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
