@@ -54,9 +54,9 @@ own. The SRAMs' array supply is tied to ``VDD`` inside the block, so there is
 no second supply to bring in. The static drop limit of 3% per rail is shared
 between your grid and the block's, because the drops add. With ideal
 supplies at its own TopMetal1 pins and the workload's activity at the
-typical corner, the block's own static drop is 0.028% on VDD and 0.037% on
-VSS (0.44 mV), which leaves nearly all of the 3% to your grid (run record
-"Whole sign-off after the second review").
+typical corner, the block's own static drop is 0.032% on VDD (0.39 mV) and
+0.025% on VSS, which leaves nearly all of the 3% to your grid (run record
+"Whole sign-off after closure").
 
 Fill and density
 ----------------
