@@ -366,13 +366,14 @@ Command                         Result
 ``make signoff``                Every stage to GDS and views, the sign-off command
                                 on the result, then the scan shift, four-state,
                                 power-state and long-run checks
+``make release``                The sign-off command's release run on the build,
+                                reported in build/signoff/release
 ==============================  ===================================================
 
-The sign-off command is ``signoff run signoff/ctr.toml``, run from the
-checkout's root after the build. Its last line must read ``SIGNOFF PASS``.
-For a release, run it again with ``--release``, which holds the release
-bars and fails while any item stands on the pending list (signoff/pending).
-The build folder defaults to build/ctr and can be set with ``-D layout=``. ``make signoff`` fails if
-any step fails, and runs the later steps all the same, so one run lists every
-miss.
-
+Release 1.0 was built and signed off this way from a clean checkout of
+commit a9f4561: ``make signoff``, then ``make release`` and ``make
+handoff`` (run records "Whole sign-off after closure" and "Release run
+1.0"). The sign-off command's last line must read ``SIGNOFF PASS``. The
+release run holds the release bars and fails while any item stands on the
+pending list (signoff/pending). ``make signoff`` fails if any step fails,
+and runs the later steps all the same, so one run lists every miss.
