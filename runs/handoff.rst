@@ -1,31 +1,38 @@
 Hand-off set built twice
 ========================
 
-``make handoff`` was run twice at commit 5fd89bf, and the two manifests were
-compared. The first build ran in a fresh clone of that commit, from synthesis
-through the GDS, the views and the power states, in 9 min 37 s. The second
-ran in a work tree whose routed databases came from an earlier flow of the
-same RTL (5f40510). Its GDS and every view were written again from those
-databases, and the power states were simulated and analysed again, in
-8 min 37 s. The sign-off command was not run in either build, so the
-manifests name the default record, "Whole sign-off after the second review".
+``make handoff`` was run in two fresh clones of commit a9f4561, the commit
+of release 1.0, and the two manifests were compared. The first build is the
+clone that ``make signoff`` and ``make release`` had built and signed off
+(run records "Whole sign-off after closure" and "Release run 1.0"), where
+``make handoff`` rewrote only the power states, in 6 min 39 s. The second
+clone ran ``make handoff`` alone, from synthesis through the filled GDS, the
+views and the power states, in 11 min 2 s.
 
 Result
 ------
 
 The two manifests are the same, byte for byte. Every one of the 14 files has
-the same size and checksum, the GDS and the three 55.8 MB SPEF files
+the same size and checksum, the filled GDS and the three SPEF files
 included::
 
-    commit: 5fd89bfbde54712d0f9d0c02c75ecbe5ecf78325
+    block: ctr_top
+    commit: a9f456176ca72025828defe1b637eaa45c7320cd
     tree: clean
-    ctr_top.gds                     53624498  2eeb072070a29fb00e31babf619baa84dfb497071d66415ebd2388f63dc7061f
-    ctr_top_slow_1p08V_125C.spef    55811749  b61555ea10d5a9d67c9bd2faab4e167d6f9bdbe7065328086d7092345cbb65e1
-    power_states.rst                    2184  017cd193f25e9cc282e66d058bd6344c75ddbdac673f52902206b235389983b9
+    sign-off record: Release run 1.0
 
-Two earlier builds of the same layout at commits 010ebe4 and 93826f3 gave
-the same checksums for all views and the GDS. Only the power report differed,
-because it names the commit of the testbench that gave the activity.
+    file                               bytes  sha256
+    ctr_top.gds                     55372266  93d3ad8711c00ed69691dd1cbe05c9b87293b3d77d9ba276ffe403db27feb877
+    ctr_top.lef                        81633  1d9753ffeb1e24a5200a6beaeb36100f9ceddb4ec59c677d2556d372781b04b6
+    ctr_top_slow_1p08V_125C.lib       521406  56eabddc4418d6176bc83b00665267a497d6ff593af0691d03db9f3351c77a85
+    ctr_top_slow_1p08V_125C.spef    55128572  c586f71629a3ec6cde1a2fac55388917cbec1032679b828c99ddb223e2809edd
+    power_states.rst                    2184  f0203d534da2a0797d1e105b632630ac85d953bac4f036b3adaf3a3df473e03f
+
+The views in the build from which the integration guide's figures were read
+(run record "Hand-off views", section "Views of the closure layout") have
+the same checksums. The scripts were tried first on earlier layouts of the
+same RTL, before the fill and the closure flow changes, where two builds
+also agreed file for file.
 
 Time stamps
 -----------
@@ -66,24 +73,14 @@ status 1::
 Power states
 ------------
 
-Both builds gave the same power report, at the typical corner on the routed
-netlist with its extracted parasitics (mW over one PN420 frame):
-
-=========  =============  =========  =============  ==============  ========  ========
-State      Clock network  Registers  Combinational  Standard cells  SRAMs     Total
-=========  =============  =========  =============  ==============  ========  ========
-Full load  3.100          3.681      2.300          9.081           0.124     9.205
-Tracking   2.261          1.838      1.449          5.547           0.115     5.662
-Idle       0.970          0.224      0.012          1.206           0.002     1.207
-=========  =============  =========  =============  ==============  ========  ========
-
-Idle is 13.3% and tracking 61.1% of full-load standard-cell power, and
-5,908 of 6,025 flops (98.1%) are behind clock gates. The SRAM and total
-columns are estimates, because the kit's SRAM power models are scalar.
+The power report of the set is the one of the run record "Power states at
+the typical corner", section "Closure layout": idle 13.8% and tracking
+61.7% of full-load standard-cell power, 98.1% of flops behind clock gates,
+with the SRAM figures marked as estimates.
 
 Not checked
 -----------
 
-* The GDS is the one that ``make gds`` wrote at this commit, without fill.
-* Neither build ran the sign-off command, so the set's sign-off record is
-  the one named by ``SIGNOFF_RECORD``, not a run of these files.
+* The set's files are checked for time stamps and paths, and their
+  checksums are compared between builds. Their contents are checked by
+  ``make views`` and the sign-off runs named above, not by ``make handoff``.

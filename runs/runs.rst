@@ -44,4 +44,5 @@ Fill below TopMetal2                        5f40510  gds      --      --      --
 Whole sign-off after closure                5f40510  finish   0.950   0.00    0.097   0         0    730,735
 Whole sign-off after closure                5f40510  signoff  0.973   0.00    0.088   --        0    730,735
 Release run 1.0                             5f40510  signoff  0.973   0.00    0.088   --        0    730,735
+Hand-off set built twice                    5f40510  handoff  --      --      --      --        --   730,735
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
