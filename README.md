@@ -10,61 +10,71 @@ fixed frame plus 32 symbols after interpolation. Configuration and status use
 a register ring on its own clock. The block holds five SRAMs: four 512x64
 macros for the frame buffer and one 512x32 for the correlation powers.
 
-![Layout of the finished block](doc/images/layout.png)
+![Layout of the released block](doc/images/layout.png)
 
-The picture shows the routed block of the RTL frozen at commit 5f40510 (24
-correlator lanes): the frame-buffer SRAMs in the north and south strips at
-the east edge, the power SRAM in the south-west corner, the logic in the band
-between, Metal5 and TopMetal1 shown above the cells.
-
-## Status
-
-The design is **signed off**: `make signoff` in a clean checkout of commit
-0b2d9d0 rebuilt the block from the RTL frozen at 5f40510 to GDS and its
-views, and the whole `signoff` run ended `SIGNOFF PASS ctr: 30 passed`,
-with the project's own scan shift, four-state, power-state and long-run
-checks passing on the same layout (run record "Whole sign-off after the
-second review"). The
-RTL was frozen first at 119c36f and again at 5f40510, after a second review
-of the plan (design review S1 to S6) added the carrier estimate at tracking
-entry, the send rule for a faded header and the choice of the tracking peak
-from the frame's own powers. The locked planned cell count misstates the
-specification (`signoff/pending`).
+The picture shows the released layout, the routed block of the RTL frozen at
+commit 5f40510 (24 correlator lanes) as the flow of commit a9f4561 builds it:
+the frame-buffer SRAMs in the north and south strips at the east edge, the
+power SRAM in the south-west corner, the logic in the band between, Metal5
+and TopMetal1 shown above the cells. The GDS adds the kit's fill below
+TopMetal2.
 
 ## Targets and results
 
-Figures from the RTL frozen at 5f40510, its routed layout and the whole
-sign-off run of commit c62af25, unless a row names another run. "Sign-off"
-is the `signoff` command; the other scripts are the project's own (see the
+Figures of release 1.0: the whole sign-off run of the clean checkout of
+a9f4561 and the project's own checks on the same layout (run record "Whole
+sign-off after closure"), unless a row names another run. "Sign-off" is the
+`signoff` command; the other scripts are the project's own (see the
 verification guide).
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.896 ns, hold slack +0.060 ns, both modes, three corners | sign-off slack |
+| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.973 ns, hold slack +0.088 ns, both modes, three corners | sign-off slack |
 | Sample rate | at most 6 cycles a sample | 6.0 cycles a sample, every symbol checked | sign-off bench, `workload` run |
 | Latency | fixed F + 32 symbols | F + 32 symbols, 20 cycles from sample to `sym_valid` in every run | bench |
 | Header phase ready | within 32 symbols after the header | 155 cycles (about 13 symbols) after the centre lane's window at 24 lanes; RTL assertion on every run | bench, plan "Rates and latency" |
 | Buffer read to east port | at most 9 cycles | 8 cycles | tracker unit bench |
-| Port skew at port registers | 300 ps of the mean | 0.103 ns | sign-off clocks |
+| Port skew at port registers | 300 ps of the mean | 0.085 ns | sign-off clocks |
 | Utilization at RTL freeze | 52% | 52.0% at floorplan (53.2% placed, 55.3% routed) | flow, plan "Outline at RTL freeze" |
-| Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2 | sign-off placement |
-| Cells | about 31,000 placed | 33,463 synthesized, 38,222 placed, 42,192 routed | flow |
-| Static IR drop | at most 3% per rail | 0.037% (0.44 mV) | sign-off ir |
-| Idle power | at most 15% of full load | 13.3% (1.206 of 9.081 mW) | `make power-states` |
-| Tracking power | at most 75% of full load | 61.1% (5.547 mW) | `make power-states` |
+| Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2, within the locked 2.626 mm2 | sign-off placement, goals |
+| Cells | about 31,000 placed (an estimate) | planned size 38,087 placed: 33,463 synthesized, 42,093 routed | flow, plan "Planned size" |
+| Static IR drop | at most 3% per rail | 0.032% (0.39 mV) | sign-off ir |
+| Idle power | at most 15% of full load | 13.8% (1.291 of 9.387 mW) | `make power-states` |
+| Tracking power | at most 75% of full load | 61.7% (5.792 mW) | `make power-states` |
 | Flops behind clock gates | at least 90% | 98.1% (5,908 of 6,025) | `make power-states` |
 | Routing, antennas, grid, placement, macros | no violation | pass | sign-off |
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off |
-| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 94.9% lines, 91.7% branches | sign-off |
-| Mutants | 85% overall, 70% in control | 86.7% (26 of 30), 70% (14 of 20) | sign-off |
-| DRC and LVS, kit's decks, no waiver | no violation | pass, also on the filled GDS | sign-off drc, lvs; run record "Fill below TopMetal2" |
+| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 96.8% lines, 94.2% branches | sign-off |
+| Mutants | 85% overall, 70% in control | 90% (27 of 30), 85% (17 of 20) | sign-off |
+| DRC and LVS, kit's decks, no waiver | no violation | pass on the filled GDS | sign-off drc, lvs |
 | Scan shift through every chain | 8 chains | pass, chains of 757 to 762 flops on clk and 696 on ring_clk | `make scan-check` |
 | Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make xcheck` |
+| Acquisition and tracking range | not given | PN420 +-100 ppm, carrier +-10 kHz within 5 ppm; PN945 misses 2 of 6 header positions at +80 ppm | plan "Acquisition range", `make long-tests` |
 
-Not judged here: the kit's density rules, which the block alone cannot
-meet (it carries the kit's fill below TopMetal2 and leaves TopMetal2 to the
-chip, run record "Fill below TopMetal2"), and 230 of the RTL check's 19,447
-compare points, in the squarer, rest on random simulation rather than proof.
+The locked `cells` value of 62,000 is a ceiling of twice the specification's
+estimate, not the planned size. Not judged by the sign-off command: the
+kit's density rules, which the block alone cannot meet (run record "Fill
+below TopMetal2"), and 230 of the RTL check's 19,447 compare points, in the
+squarer, which rest on random simulation rather than proof. Every known
+weakness, with its figure, cause and test, is listed at the end of the
+verification guide.
+
+## Release
+
+| Release | 1.0 |
+|---|---|
+| Built and signed off from | a clean checkout of commit a9f4561 |
+| RTL | commit 5f40510 |
+| Sign-off | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.0") |
+| Hand-off set | `make handoff` in `build/handoff/`, with `MANIFEST.txt` naming the commit and the release run; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
+| Open | nothing on `signoff/pending`; the known weaknesses, among them the kit's density rules that the block's fill cannot meet, are listed in the verification guide (Known weaknesses) |
+
+The design is **signed off**. The RTL was frozen first at 119c36f and again
+at 5f40510, after a second review of the plan (design review S1 to S6). The
+closure that followed changed no RTL: it took function-less buffer trees
+off the constant nets, added the fill, strengthened the bench against the
+surviving mutants, and stated the acquisition range and the residual timing
+error in the plan.
 
 ## Documents
 
@@ -74,8 +84,8 @@ compare points, in the squarer, rest on random simulation rather than proof.
 | `doc/interface.rst` | Ports, ring frames, register map, crossings, resets, and what happens where requests meet |
 | `doc/registers.rst` | The ring register map for chip integration |
 | `doc/floorplan.rst` | Outline, macro and pin placement, power grid and clock trees, with their derived sizes |
-| `doc/integration.rst` | What the chip team needs: the macro's views, pins, supplies, clocks and budgets |
-| `doc/verification.rst` | The testbench, its runs and checks, and the project's own check scripts |
+| `doc/integration.rst` | What the chip team needs: the macro's views, pins, supplies, clocks, budgets, power, fill and the hand-off set |
+| `doc/verification.rst` | The testbench, its runs and checks, the project's own check scripts and the list of known weaknesses |
 | `doc/design_review.rst` | The review's findings and the test or run that covers each |
 | `runs/` | The table of layout and sign-off runs and a record of each run that decided something |
 | `tools/README.rst` | The synthesis, place-and-route, simulation and equivalence tools, their versions and the steps each runs |
@@ -94,6 +104,11 @@ required.
 | `make place`, `make finish`, `make gds`, `make views` | The flow to placement, to the finished routed block, the merged GDS with the kit's fill below TopMetal2 and the hand-off views (LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC) in `build/ctr/` |
 | `make density`, `make fill-timing` | The kit's density deck on the unfilled and filled GDS, and an estimate of the fill's effect on timing |
 | `make signoff` | Every stage from a clean checkout to GDS and views, the whole `signoff` run, then the scan shift, four-state, power-state and long-run checks |
-| `make long-tests` | The long testbench runs (full acquisitions in every mode, 60 frames at +100 ppm, a core reset with the header moved) |
+| `make release` | The sign-off command's release run on the build, with its report in `build/signoff/release/` |
+| `make handoff` | The hand-off set in `build/handoff/`: filled GDS, LEF, Liberty, netlists, SPEF, SDC, the power report and the register map, with a manifest of checksums |
+| `make power-states` | The power of the full-load, tracking and idle states at the typical corner, with the report for the chip team |
+| `make long-tests` | The long testbench runs (full acquisitions in every mode, the acquisition range's edges, 60 frames at +100 ppm, a core reset with the header moved) |
 
-`build/` is a scratch folder; nothing in it is committed.
+To rebuild and sign off release 1.0, run `make signoff`, `make release` and
+`make handoff` in a clean checkout of its commit. `build/` is a scratch
+folder; nothing in it is committed.
