@@ -758,9 +758,10 @@ Verification
    109 were not planted by hand.
 7. **Bench time near the guide.** The twelve bench runs took 30.1 s of
    simulation (``rtl_simulation_s``) in the closing whole run (run record
-   "Whole sign-off after closure") and 44.9 s in the mutant closure's runs,
-   six at a time at a load of about 10, against the sign-off command's
-   guide of 40 s. The ``fine`` case alone takes about a third of it,
+   "Whole sign-off after closure"), 44.9 s in the mutant closure's runs,
+   six at a time at a load of about 10, and 51.1 s in the release run,
+   beside a density run (run record "Release run 1.0"), against the
+   sign-off command's guide of 40 s, which the release run noted. The ``fine`` case alone takes about a third of it,
    because it runs all 22 fine frames to catch mutants 1 and 105.
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
    point but 230 of 19,447, all in the squarer, which rest on 20,000 random
