@@ -691,10 +691,12 @@ Run                                         Commit        Wall time
 ==========================================  ============  ================
 Landing check of the second review          f64c938       716 s
 Fresh clone, empty ``HOME``, load about 14  010ebe4       579 s
+Fresh clone, empty ``HOME``, idle machine   ba0e328       465 s
 ==========================================  ============  ================
 
-The mutant check is the longest step (452 s of the second run). Both runs
-are within the guide, so nothing was dropped or shortened for time.
+The mutant check is the longest step (452 s of the second run and 358 s of
+the third, whose bench has the longer ``fine`` case). Every run is within
+the guide, so nothing was dropped or shortened for time.
 
 Known weaknesses
 ----------------
