@@ -27,7 +27,7 @@ proc write_port_figures {file} {
         foreach delay {max min} {
             set worst ""
             foreach end [sta::find_timing_paths -from [get_ports $name] -path_delay $delay -group_path_count 1] {
-                if {$end in {"" NULL} || [get_property $end startpoint_clock] eq ""} {
+                if {$end in {"" NULL} || [get_property $end startpoint_clock] in {"" NULL}} {
                     continue
                 }
                 set slack [get_property $end slack]
@@ -47,7 +47,7 @@ proc write_port_figures {file} {
         foreach delay {max min} {
             set worst ""
             foreach end [sta::find_timing_paths -to [get_ports $name] -path_delay $delay -group_path_count 1] {
-                if {$end in {"" NULL} || [get_property $end startpoint_clock] eq "" || [get_property $end endpoint_clock] eq ""} {
+                if {$end in {"" NULL} || [get_property $end startpoint_clock] in {"" NULL} || [get_property $end endpoint_clock] in {"" NULL}} {
                     continue
                 }
                 set arrival [get_property [lindex [get_property $end points] end] arrival]
