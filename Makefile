@@ -245,17 +245,28 @@ $(VIEWS_WORK)/checked: $(VIEWS_WORK)/written $(VIEW_CHECKS) $(BLOCK_SETUP) rtl/$
 views: $(VIEWS_WORK)/checked
 
 # Estimate of the fill's effect on timing
-# The extraction does not see the GDS fill, so its capacitance is added to
-# the hand-off parasitics of each corner and the netlist is timed again.
+# The extraction does not see the GDS fill, so the capacitance of the fill
+# that each net's wires face, lie under and lie over is added to the hand-off
+# parasitics of each corner and the netlist is timed again. The windows pick
+# the paths whose nets go on the list for the fill to keep apart from, a
+# third of the sign-off margins of +0.97 ns setup and +0.088 ns hold.
 .PHONY: fill-timing
 FAST_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(KIT_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
+TYP_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(MACROS),$(KIT_SRAM_LIB)/$(macro)_typ_1p20V_25C.lib)
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_GDS ?= $(BUILD_DIR)/final.gds
+FILL_SETUP_WINDOW ?= 0.32
+FILL_HOLD_WINDOW ?= 0.03
 fill-timing: $(BUILD_DIR)/final.gds $(VIEWS_WORK)/written
-	python3 scripts/fill_timing.py --rules $(RCX_RULES) --fill-log $(BUILD_DIR)/fill.log --def $(BUILD_DIR)/$(VIEW_STAGE).def \
+	python3 scripts/fill_timing.py --rules $(RCX_RULES) --gds $(FILL_GDS) --def $(BUILD_DIR)/final.def \
+		$(foreach lef,$(STREAM_LEFS),--lef $(lef)) --map $(LAYER_MAP) \
 		--views $(VIEWS_DIR) --top $(TOP) $(foreach mode,$(VIEW_MODES),--sdc constraints/$(BLOCK)_$(mode).sdc) \
-		--corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner fast=$(subst $(space),$(comma),$(FAST_LIBS)) \
-		--work build/fill_timing
+		--port-sdc $(VIEWS_WORK)/sdc/$(BLOCK)_func.sdc $(foreach macro,$(MACROS),--macro $(macro)) \
+		--corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner typ=$(subst $(space),$(comma),$(TYP_LIBS)) \
+		--corner fast=$(subst $(space),$(comma),$(FAST_LIBS)) \
+		--setup-window $(FILL_SETUP_WINDOW) --hold-window $(FILL_HOLD_WINDOW) --threads 4 --work build/fill_timing
 
 # Layout picture for the README
 # It is committed, so it is drawn only when asked for.
