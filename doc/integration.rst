@@ -103,10 +103,16 @@ at least 25%. The windows of Metal2 to Metal5 inside the block stay under
 25% (rules M2Fil.h to M5Fil.h), because the kit's filler finds no more room
 between the block's wires, and your density check will report them there.
 
-The sign-off slack of the block does not include the fill's capacitance.
-With the fill taken as grounded metal, the run record estimates it at 40 ps
-of setup slack at the slow corner (+0.839 instead of +0.879 ns with the
-hand-off views), and the worst hold path at the fast corner gains 3 ps.
+The sign-off slack of the block and the figures below do not include the
+fill's capacitance. Measured from where the fill lies beside, over and under
+each net and taken as grounded metal, the fill adds 2.9% to the wires'
+capacitance and costs 6 ps of setup slack at the slow corner (+0.873 instead
+of +0.879 ns with the hand-off views), and the worst hold slack at the fast
+corner gains 5 ps (run record "Fill timing from the fill's geometry"). It
+slows the clock trees by up to 90 ps at the slow corner, so the port figures
+move with them: the east outputs' clock to output grows by up to 0.205 ns
+at the slow corner and 0.064 ns at the fast corner, and the west inputs'
+hold time by up to 0.053 ns.
 
 Clocks
 ------

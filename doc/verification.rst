@@ -783,10 +783,12 @@ Layout and power
    lists. Shown by ``make density`` (run record "Fill below TopMetal2",
    section "Closure layout"). The sign-off command does not judge density.
 10. **Fill not in the parasitics.** The extraction does not see the GDS fill.
-    Treated as grounded metal, the fill costs an estimated 40 ps of setup
-    slack at the slow corner and leaves hold at the fast corner 3 ps better
-    (``make fill-timing`` on the closure layout's views, run record "Fill
-    below TopMetal2").
+    Measured from its geometry and treated as grounded metal, the fill costs
+    an estimated 6 ps of setup slack at the slow corner, leaves hold at the
+    fast corner 5 ps better, and slows the clock trees by up to 90 ps at the
+    slow corner, which moves the east outputs' clock to output by up to
+    0.205 ns (``make fill-timing`` on the closure layout's views, run record
+    "Fill timing from the fill's geometry").
 11. **Idle power margin.** Idle draws 13.8% of full-load standard-cell power
     against the specification's 15%. Cause: the clock tree above the
     block's clock gates runs as long as ``clk`` does, and draws 0.94 of the

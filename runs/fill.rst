@@ -257,6 +257,10 @@ Fast    shift   +28.951           +28.930           +0.100           +0.100
 On this layout the fill costs an estimated 40 ps of setup at the slow corner
 and no hold at the fast corner, where the worst path gains 3 ps.
 
+``make fill-timing`` has since been rewritten to measure where the fill lies
+beside, over and under each net, and its figures replace these (run record
+"Fill timing from the fill's geometry").
+
 What the chip's fill must add
 -----------------------------
 
