@@ -101,13 +101,22 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/unfilled.gds scripts/fill_gds.py
 
 gds: $(BUILD_DIR)/final.gds
 
-# Density of each layer by the kit's density deck, before and after fill
-# The sign-off DRC leaves these rules out, because the block alone cannot
-# meet TopMetal2's global minimum.
-.PHONY: density
-density: $(BUILD_DIR)/final.gds
-	python3 scripts/density.py --top $(TOP) --gds unfilled=$(BUILD_DIR)/unfilled.gds --gds filled=$(BUILD_DIR)/final.gds \
-		--threads 4 --work build/density --table build/density/table.tsv
+# Density check of one GDS by the kit's density deck
+# The sign-off DRC leaves the density rules out, because the block alone
+# cannot meet TopMetal2's global minimum. The rules that only the chip can
+# meet stand with their reasons in flow/$(BLOCK)/density_chip_rules.tsv, and
+# every other rule must be met. The check reads the GDS and builds nothing.
+DENSITY_GDS ?= $(BUILD_DIR)/final.gds
+DENSITY_THREADS := 6
+.PHONY: density density-compare
+density:
+	python3 scripts/density.py check --top $(TOP) --gds $(DENSITY_GDS) --chip-rules flow/$(BLOCK)/density_chip_rules.tsv \
+		--threads $(DENSITY_THREADS) --work build/density/$(basename $(notdir $(DENSITY_GDS)))
+
+# Density before and after fill, side by side, with no verdict
+density-compare:
+	python3 scripts/density.py compare --top $(TOP) --gds unfilled=$(BUILD_DIR)/unfilled.gds --gds filled=$(BUILD_DIR)/final.gds \
+		--threads $(DENSITY_THREADS) --work build/density_compare
 
 # Flow through placement, held to its gates
 $(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb flow/lib/checks.tcl scripts/check_floorplan.py $(SDC_FILES)
@@ -293,14 +302,14 @@ handoff: gds views power-states
 
 # Whole sign-off from a clean checkout
 # Builds every stage to GDS and the hand-off views, runs the sign-off command
-# on the result, then the project's own checks. A failing step does not stop
-# the later ones, and the target fails if any of them failed.
+# on the result, then the project's own checks, density among them. A failing
+# step does not stop the later ones, and the target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) finish gds views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) -j 10 || status=1; \
-	for check in scan-check xcheck power-states long-tests; do \
+	for check in scan-check xcheck power-states long-tests density; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
