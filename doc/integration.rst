@@ -103,6 +103,13 @@ at least 25%. The windows of Metal2 to Metal5 inside the block stay under
 25% (rules M2Fil.h to M5Fil.h), because the kit's filler finds no more room
 between the block's wires, and your density check will report them there.
 
+``make density`` holds the block's GDS to the kit's density deck and leaves
+only two rules to your chip: TopMetal2's global minimum (TM2.c) and Activ's
+(AFil.g). It fails on the GDS of release 1.0 because of the global minima of
+Metal1 to Metal5 and the windows of Metal2 to Metal5 (verification guide,
+"Density check"; run record "Density check").
+
+
 The sign-off slack of the block and the figures below do not include the
 fill's capacitance. Measured from where the fill lies beside, over and under
 each net and taken as grounded metal, the fill adds 2.9% to the wires'
@@ -371,7 +378,7 @@ Command                         Result
 ``make handoff``                The hand-off set in build/handoff, with its manifest
 ``make signoff``                Every stage to GDS and views, the sign-off command
                                 on the result, then the scan shift, four-state,
-                                power-state and long-run checks
+                                power-state, long-run and density checks
 ``make release``                The sign-off command's release run on the build,
                                 reported in build/signoff/release
 ==============================  ===================================================

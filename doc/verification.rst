@@ -677,6 +677,67 @@ The check covers the RTL only. The netlist is not run in four states, and
 internal registers are judged only through the outputs they reach. Its first
 runs are in the run record "Four-state simulation from reset".
 
+Density check
+-------------
+
+``make density`` holds one GDS to the kit's density deck (density.drc, run
+unchanged in KLayout on 6 threads). It judges ``build/ctr/final.gds`` unless
+``DENSITY_GDS`` names another file, reads the GDS and builds nothing. The
+sign-off DRC leaves the density rules out, because the block alone cannot
+meet all of them. ``make signoff`` runs this check after the sign-off
+command, together with ``make scan-check``, ``make xcheck``, ``make
+power-states`` and ``make long-tests``.
+
+The script ``scripts/density.py`` runs the deck once. Every rule value is the
+kit's except the window minima, which are raised to 100% so that the deck
+reports each 800 x 800 um window with its density. The script judges those
+windows against the kit's own minimum and takes every other verdict from the
+deck's markers at the kit's values:
+
+=================================  ===================  ====================================
+Rules                              Kind                 Judged by
+=================================  ===================  ====================================
+AFil.g, GFil.g, M1.j to M5.j,      Global minimum       The deck's markers
+TM1.c, TM2.c
+AFil.g1, M1.k to M5.k, TM1.d,      Global maximum       The deck's markers
+TM2.d, LBE.i
+AFil.g2, M1Fil.h to M5Fil.h        Window minimum       The deck's figure for every window,
+                                                        against the kit's 25%
+AFil.g3, M1Fil.k to M5Fil.k        Window maximum       The deck's markers
+Slt.i_M1 to Slt.i_TM2              Slits in plates      The deck's markers
+                                   over 35 um
+=================================  ===================  ====================================
+
+The rules that only the chip can meet stand, each with its reason, in
+``flow/ctr/density_chip_rules.tsv``. Only a global minimum may be listed
+there:
+
+==========  ==================================================================
+Rule        Reason
+==========  ==================================================================
+TM2.c       TopMetal2 belongs to the chip and is left empty over the block
+AFil.g      Activ fill may not lie over a cell's outline, and the cells cover
+            most of the core
+==========  ==================================================================
+
+The check fails when a rule that is not listed is broken, and when a listed
+rule is met, so that the list stays true. It also fails when the deck does
+not run or finish within an hour, when a line of the deck's log or output or
+a value in its report is not understood, when a rule or a layer's figure is
+missing, and when the deck's markers disagree with its own figures (a global
+marker with the density in its log, a window-maximum marker with the window
+figures, or a layer with fewer windows than the others).
+
+The script prints each rule with its figure and limit (the global density,
+or the lowest or highest window), names each rule left to the chip with its
+reason, and ends with one line, ``density: PASS`` or ``density: FAIL`` with
+the rules that failed. The figures of each layer go to
+``build/density/NAME/table.tsv``, NAME being the GDS file's name. ``make
+density-compare`` runs the deck the same way on the unfilled and filled GDS
+at once, 3 threads each, and writes both sets of figures and broken rules to
+``build/density_compare/table.tsv`` without a verdict. The check's first runs
+are in the run record "Density check".
+
 Continuous integration
 ----------------------
 
@@ -780,8 +841,10 @@ Layout and power
    Cause: the cells cover the core, so Activ fill fits only at the edges
    and around the SRAMs, and the kit's filler keeps its squares 0.42 um
    off every wire. The chip's fill must add what the integration guide
-   lists. Shown by ``make density`` (run record "Fill below TopMetal2",
-   section "Closure layout"). The sign-off command does not judge density.
+   lists. Shown by ``make density``, which fails on the global minima of
+   Metal1 to Metal5 and the windows of Metal2 to Metal5 (run records "Fill
+   below TopMetal2", section "Closure layout", and "Density check"). The
+   sign-off command does not judge density.
 10. **Fill not in the parasitics.** The extraction does not see the GDS fill.
     Measured from its geometry and treated as grounded metal, the fill costs
     an estimated 6 ps of setup slack at the slow corner, leaves hold at the

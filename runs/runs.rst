@@ -46,4 +46,5 @@ Whole sign-off after closure                5f40510  signoff  0.973   0.00    0.
 Release run 1.0                             5f40510  signoff  0.973   0.00    0.088   --        0    730,735
 Hand-off set built twice                    5f40510  handoff  --      --      --      --        --   730,735
 Fill timing from the fill's geometry        5f40510  fill     0.873   0.00    0.093   --        --   730,735
+Density check                               5f40510  density  --      --      --      --        --   --
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========

@@ -52,12 +52,14 @@ verification guide).
 | Acquisition and tracking range | not given | PN420 +-100 ppm, carrier +-10 kHz within 5 ppm; PN945 misses 2 of 6 header positions at +80 ppm | plan "Acquisition range", `make long-tests` |
 
 The locked `cells` value of 62,000 is a ceiling of twice the specification's
-estimate, not the planned size. Not judged by the sign-off command: the
-kit's density rules, which the block alone cannot meet (run record "Fill
-below TopMetal2"), and 230 of the RTL check's 19,447 compare points, in the
-squarer, which rest on random simulation rather than proof. Every known
-weakness, with its figure, cause and test, is listed at the end of the
-verification guide.
+estimate, not the planned size. Not judged by the sign-off command: 230 of
+the RTL check's 19,447 compare points, in the squarer, which rest on random
+simulation rather than proof, and the kit's density rules, which the block
+alone cannot meet (run record "Fill below TopMetal2"). `make density` judges
+the block's share of the density rules and fails on the global minima of
+Metal1 to Metal5 and the windows of Metal2 to Metal5 (run record "Density
+check"). Every known weakness, with its figure, cause and test, is listed at
+the end of the verification guide.
 
 ## Release
 
@@ -102,8 +104,9 @@ required.
 |---|---|
 | `make ci` | The test command: model self-checks, the testbench and its mutants through `signoff`, the flow through placement with its gates and the equivalence check, and the early sign-off run. CI runs it through `.ci/run` |
 | `make place`, `make finish`, `make gds`, `make views` | The flow to placement, to the finished routed block, the merged GDS with the kit's fill below TopMetal2 and the hand-off views (LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC) in `build/ctr/` |
-| `make density`, `make fill-timing` | The kit's density deck on the unfilled and filled GDS, and an estimate of the fill's effect on timing |
-| `make signoff` | Every stage from a clean checkout to GDS and views, the whole `signoff` run, then the scan shift, four-state, power-state and long-run checks |
+| `make density` | Pass or fail of the filled GDS (or `DENSITY_GDS=FILE`) against the kit's density deck, leaving to the chip only the rules in `flow/ctr/density_chip_rules.tsv` |
+| `make density-compare`, `make fill-timing` | The density figures of the unfilled and filled GDS side by side, and an estimate of the fill's effect on timing |
+| `make signoff` | Every stage from a clean checkout to GDS and views, the whole `signoff` run, then the scan shift, four-state, power-state, long-run and density checks |
 | `make release` | The sign-off command's release run on the build, with its report in `build/signoff/release/` |
 | `make handoff` | The hand-off set in `build/handoff/`: filled GDS, LEF, Liberty, netlists, SPEF, SDC, the power report and the register map, with a manifest of checksums |
 | `make power-states` | The power of the full-load, tracking and idle states at the typical corner, with the report for the chip team |
