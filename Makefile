@@ -92,11 +92,13 @@ $(BUILD_DIR)/unfilled.gds: $(BUILD_DIR)/finish.odb scripts/stream_gds.py
 	python3 scripts/stream_gds.py --def $(BUILD_DIR)/final.def --map $(LAYER_MAP) --output $@ \
 		$(foreach lef,$(STREAM_LEFS),--lef $(lef)) $(foreach gds,$(STREAM_GDS),--gds $(gds))
 
-# Fill the block below TopMetal2 with the kit's filler
-# The unfilled GDS stays beside the filled one for density comparisons.
+# Fill the block below TopMetal2
+# The kit's filler draws Activ, GatPoly and TopMetal1, and the script itself
+# fills Metal1 to Metal5 by the kit's fill rules. The unfilled GDS stays
+# beside the filled one for density comparisons.
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/unfilled.gds scripts/fill_gds.py
-	python3 scripts/fill_gds.py --input $< --output $@ --work $(BUILD_DIR)/fill \
-		$(foreach macro,$(MACROS),--macro $(macro)) > $(BUILD_DIR)/fill.log 2>&1 || (tail -20 $(BUILD_DIR)/fill.log; exit 1)
+	python3 scripts/fill_gds.py --input $< --output $@ --work $(BUILD_DIR)/fill --def $(BUILD_DIR)/final.def --map $(LAYER_MAP) \
+		$(foreach lef,$(STREAM_LEFS),--lef $(lef)) $(foreach macro,$(MACROS),--macro $(macro)) > $(BUILD_DIR)/fill.log 2>&1 || (tail -20 $(BUILD_DIR)/fill.log; exit 1)
 	@grep "^fill:" $(BUILD_DIR)/fill.log
 
 gds: $(BUILD_DIR)/final.gds
@@ -292,7 +294,7 @@ power-states:
 # One folder with the GDS, the views, the power report and the register map,
 # and a manifest that names the commit and the run record of the sign-off
 # (SIGNOFF_RECORD="record title").
-SIGNOFF_RECORD ?= Release run 1.0
+SIGNOFF_RECORD ?= Release run 1.1
 HANDOFF_DIR := build/handoff
 .PHONY: handoff
 handoff: gds views power-states
