@@ -856,11 +856,15 @@ Layout and power
     against the specification's 15%. Cause: the clock tree above the
     block's clock gates runs as long as ``clk`` does, and draws 0.94 of the
     1.29 mW. Shown by ``make power-states``.
-12. **West input setup set by the port clock gate.** ``smp_valid`` enables
-    the port registers' common clock gate, whose clock pin sits early in
-    the tree, so the west inputs need -0.485 ns of setup at the slow corner
-    which moved it up by 1.35 ns when the gate was added at commit 119c36f
-    (integration guide, "Port budgets"; run record "Hand-off views").
+12. **West input setup set by the port clock gate.** ``smp_valid`` drives
+    the enable of the clock gate that the port registers share. The gate's
+    clock pin sits 2.13 ns into the ``clk`` tree at the slow corner, 2.18 ns
+    ahead of the registers behind it, so the enable must arrive that much
+    earlier than the data inputs would need. Adding the gate at commit
+    119c36f raised the west setup time by 1.35 ns (run record "Hand-off
+    views"). On the closure layout the west inputs need a setup time of
+    -0.485 ns at the pin at the slow corner (integration guide, "Port
+    budgets").
 13. **SRAM power is an estimate.** The kit's SRAM models give one energy
     for each pin transition, so the SRAM columns of the power report are
     estimates.

@@ -45,10 +45,10 @@ Figures
 -------
 
 The same as in the whole run: setup slack +0.973 ns and hold slack
-+0.088 ns over both modes and three corners, 33,458 synthesized cells, die
-2,625,292 um2 (goal: at most 2,626,000), 5.911 mW on the workload, mutants
-27 of 30 and 17 of 20, lines 96.8% and branches 94.2%, DRC and LVS clean on
-the filled GDS.
++0.088 ns over both modes and three corners, 33,458 synthesized standard
+cells (33,463 with the five SRAMs), die 2,625,292 um2 (goal: at most
+2,626,000), 5.911 mW on the workload, mutants 27 of 30 and 17 of 20, lines
+96.8% and branches 94.2%, DRC and LVS clean on the filled GDS.
 
 Left open
 ---------

@@ -37,7 +37,7 @@ verification guide).
 | Port skew at port registers | 300 ps of the mean | 0.085 ns | sign-off clocks |
 | Utilization at RTL freeze | 52% | 52.0% at floorplan (53.2% placed, 55.3% routed) | flow, plan "Outline at RTL freeze" |
 | Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2, within the locked 2.626 mm2 | sign-off placement, goals |
-| Cells | about 31,000 placed (an estimate) | planned size 38,087 placed: 33,463 synthesized, 42,093 routed | flow, plan "Planned size" |
+| Cells | about 31,000 placed (an estimate) | planned size 38,087 placed: 33,463 synthesized (33,458 standard cells and the five SRAMs), 42,093 routed | flow, plan "Planned size" |
 | Static IR drop | at most 3% per rail | 0.032% (0.39 mV) | sign-off ir |
 | Idle power | at most 15% of full load | 13.8% (1.291 of 9.387 mW) | `make power-states` |
 | Tracking power | at most 75% of full load | 61.7% (5.792 mW) | `make power-states` |
