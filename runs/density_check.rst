@@ -3,7 +3,7 @@ Density check
 
 ``make density`` is now a pass or fail check of one GDS, and ``make
 signoff`` runs it after the sign-off command with the project's other
-checks. Commit a2ab3f6 made the change in ``scripts/density.py``, the
+checks. Commit 7380f61 made the change in ``scripts/density.py``, the
 Makefile and ``flow/ctr/density_chip_rules.tsv``. The verification guide,
 section "Density check", describes what the check judges.
 
@@ -12,7 +12,8 @@ d6a57463... and 93d3ad87...), the closure layout of RTL 5f40510, whose
 stage inputs match the flow files of this commit. The filled GDS is the one
 of release 1.0, with the checksum given in the run record "Hand-off set
 built twice". The figures equal those in the run record "Fill below
-TopMetal2", section "Closure layout", to the last digit. The commands were run from commit a2ab3f6, one at a time::
+TopMetal2", section "Closure layout", to the last digit. The commands were
+run from commit 7380f61, one at a time::
 
     make density DENSITY_GDS=build/ctr/unfilled.gds
     make density

@@ -6,7 +6,7 @@ each net's wires instead of spreading each layer's fill share over every
 wire. It was run on the closure layout (RTL 5f40510, flow at commit 5875d27,
 the layout of release 1.0), with its routed DEF (``build/ctr/final.def``),
 its GDS filled by the kit's filler (``build/ctr/final.gds``, sha256
-93d3ad87...) and its hand-off views. The script is that of commit 5cb3700.
+93d3ad87...) and its hand-off views. The script is that of commit 40ec688.
 No flow stage and no view was rebuilt.
 
 Method
@@ -75,7 +75,7 @@ Commands and run time
 
     make fill-timing -o build/ctr/views_work/written -o build/ctr/final.gds
 
-The ``-o`` options keep make from writing the views again: commit d2979c9
+The ``-o`` options keep make from writing the views again: commit 2357654
 changed flow/lib/port_figures.tcl, on which the views depend, and the views
 of this layout were already written. The run took 2 min 50 s (563 s of CPU)
 and a second one 2 min 36 s, while other jobs shared the machine, and runs
