@@ -61,24 +61,28 @@ typical corner, the block's own static drop is 0.032% on VDD (0.39 mV) and
 Fill and density
 ----------------
 
-The block's GDS carries its own fill below TopMetal2, drawn by the kit's
-filler in the block's top cell as instances of masters named
-``ctr_top_*_FILL_CELL``. Metal1 to Metal5 and TopMetal1 are filled
-everywhere but in the SRAMs, and Activ and GatPoly only outside every
-cell's outline. All fill stays 2 um inside the die edge. TopMetal2 carries
-nothing, so the straps and fill over the block on TopMetal2 are yours. The
-fill is in the GDS alone, and the abstract, netlists and parasitics do not
-show it.
+The block's GDS carries its own fill below TopMetal2, in the block's top
+cell as instances of masters named under the block's name. Metal1 to
+Metal5 carry the project's own fill, rectangles of 1 to 5 um that follow
+each layer's routing direction, 0.42 um apart. It keeps 0.42 um from the
+wires of Metal1 and Metal2, 0.8 um on Metal3 and 1.2 um on Metal4 and
+Metal5, and 2 um from the clock nets' wires, with 1 um of clearance on the
+layers above and below them. The kit's filler draws Activ, GatPoly and
+TopMetal1 (masters ``ctr_top_*_FILL_CELL``). No fill lies in the SRAMs,
+Activ and GatPoly fill lies only outside every cell's outline, and all fill
+stays 2 um inside the die edge. TopMetal2 carries nothing, so the straps
+and fill over the block on TopMetal2 are yours. The fill is in the GDS
+alone, and the abstract, netlists and parasitics do not show it.
 
 Keep your own filler out of the block below TopMetal2, for example with the
 kit's nofill layers (datatype 23 of Activ, GatPoly, Metal1 to Metal5 and
 TopMetal1) over its outline. Activ or GatPoly fill over the block's cells
-would break its sign-off, and on the other layers the kit's filler finds no
-further room in the block.
+would break its sign-off, and fill added to the block's metal layers would
+add coupling that its timing does not allow for.
 
 The kit's density deck gives the filled block these figures over its die of
-2,625,291.65 um2, in ten windows of 800 x 800 um inside it (run record "Fill
-below TopMetal2", section "Closure layout"):
+2,625,291.65 um2, in ten windows of 800 x 800 um inside it (run record "Own
+metal fill"):
 
 ==========  =======  ===============  ==========  =======================
 Layer       Global   Windows          Global      Short of the global
@@ -86,40 +90,63 @@ Layer       Global   Windows          Global      Short of the global
 ==========  =======  ===============  ==========  =======================
 Activ       34.10%   33.47 to 35.72%  35%         23,628 um2
 GatPoly     24.65%   --               15%         --
-Metal1      28.41%   26.16 to 30.66%  35%         173,007 um2
-Metal2      25.01%   18.91 to 26.48%  35%         262,267 um2
-Metal3      24.84%   19.18 to 25.29%  35%         266,730 um2
-Metal4      26.72%   19.28 to 27.15%  35%         217,374 um2
-Metal5      22.82%   20.28 to 24.84%  35%         319,761 um2
+Metal1      38.68%   31.19 to 40.61%  35%         --
+Metal2      37.75%   26.69 to 42.16%  35%         --
+Metal3      37.81%   27.19 to 40.86%  35%         --
+Metal4      40.86%   29.15 to 43.05%  35%         --
+Metal5      39.81%   30.95 to 47.27%  35%         --
 TopMetal1   29.12%   --               25%         --
 TopMetal2   0        --               25%         656,323 um2
 ==========  =======  ===============  ==========  =======================
 
-The block meets the global minimum of GatPoly and TopMetal1, the window
-minimum of 25% on Activ and Metal1, and every maximum. The global rules
-hold over the whole chip, so the rest of your chip must carry the area in
-the last column of each layer beyond its own share, and bring TopMetal2 to
-at least 25%. The windows of Metal2 to Metal5 inside the block stay under
-25% (rules M2Fil.h to M5Fil.h), because the kit's filler finds no more room
-between the block's wires, and your density check will report them there.
+The block meets every window rule and every maximum, and every global
+minimum but two, which it leaves to your chip. TopMetal2 is yours and
+stays empty. Activ stays short because Activ fill may not lie over a cell,
+and the cells' outlines cover 93.4% of the die. Both rules hold over the
+whole chip, so the rest of your chip must carry the area in the last column
+beyond its own share. ``make density`` judges the block's GDS by the deck
+and passes with those two rules left to the chip (verification guide,
+"Density check").
 
-``make density`` holds the block's GDS to the kit's density deck and leaves
-only two rules to your chip: TopMetal2's global minimum (TM2.c) and Activ's
-(AFil.g). It fails on the GDS of release 1.0 because of the global minima of
-Metal1 to Metal5 and the windows of Metal2 to Metal5 (verification guide,
-"Density check"; run record "Density check").
+The sign-off slack of the block and the port figures below do not include
+the fill's capacitance. Measured from where the fill lies beside, over and
+under each net and taken as grounded metal, the fill adds 6.8% to the
+wires' capacitance (run record "Own metal fill", and ``make fill-timing``):
 
+=======  ======  ===============  ===============  ===============  ===============
+Corner   Mode    Setup without    Setup with       Hold without     Hold with
+                 fill ns          fill ns          fill ns          fill ns
+=======  ======  ===============  ===============  ===============  ===============
+Slow     func    +0.879           +0.844           +0.255           +0.260
+Slow     shift   +27.637          +27.349          +0.293           +0.260
+Typical  func    +2.448           +2.405           +0.149           +0.162
+Typical  shift   +28.477          +28.338          +0.180           +0.162
+Fast     func    +3.267           +3.243           +0.089           +0.095
+Fast     shift   +28.951          +28.875          +0.100           +0.100
+=======  ======  ===============  ===============  ===============  ===============
 
-The sign-off slack of the block and the figures below do not include the
-fill's capacitance. Measured from where the fill lies beside, over and under
-each net and taken as grounded metal, the fill adds 2.9% to the wires'
-capacitance and costs 6 ps of setup slack at the slow corner (+0.873 instead
-of +0.879 ns with the hand-off views), and the worst hold slack at the fast
-corner gains 5 ps (run record "Fill timing from the fill's geometry"). It
-slows the clock trees by up to 90 ps at the slow corner, so the port figures
-move with them: the east outputs' clock to output grows by up to 0.205 ns
-at the slow corner and 0.064 ns at the fast corner, and the west inputs'
-hold time by up to 0.053 ns.
+These are the hand-off views' figures in OpenSTA, without the fill and with
+the estimate added. The ``clk`` tree arrives at the flops 4.248 to 4.477 ns
+after the pin at the slow corner with the fill, against 4.199 to 4.411 ns,
+so its skew there grows from 0.212 to 0.229 ns. The ports' figures at the
+slow corner move as follows, and by less at the other corners:
+
+=========================================  ==========  ==========
+Figure at the slow corner                  Without     With fill
+=========================================  ==========  ==========
+West inputs setup / hold ns                -0.484 /    -0.456 /
+                                           3.665       3.683
+North inputs setup / hold ns               -0.574 /    -0.575 /
+                                           1.526       1.528
+East outputs clock to output max / min ns  6.232 /     6.660 /
+                                           4.928       5.037
+North outputs clock to output max / min    2.704 /     2.764 /
+ns                                         2.304       2.309
+=========================================  ==========  ==========
+
+The east outputs move most, because the two long nets between the
+``sym_valid`` register and its output buffer take 62 fF of the fill's
+capacitance (0.105 to 0.120 pF and 0.053 to 0.100 pF).
 
 Clocks
 ------

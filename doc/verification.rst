@@ -684,7 +684,9 @@ Density check
 unchanged in KLayout on 6 threads). It judges ``build/ctr/final.gds`` unless
 ``DENSITY_GDS`` names another file, reads the GDS and builds nothing. The
 sign-off DRC leaves the density rules out, because the block alone cannot
-meet all of them. ``make signoff`` runs this check after the sign-off
+meet all of them. The sign-off command's own density option would hold the
+block to TopMetal2's global minimum, which only the chip can meet, and it
+takes no waiver on this kit, so it stays off. ``make signoff`` runs this check after the sign-off
 command, together with ``make scan-check``, ``make xcheck``, ``make
 power-states`` and ``make long-tests``.
 
@@ -834,24 +836,24 @@ Verification
 Layout and power
 ~~~~~~~~~~~~~~~~
 
-9. **Density rules.** The block carries the kit's fill below TopMetal2, but
-   the global minima of Activ (34.10% against 35%) and Metal1 to Metal5
-   (22.8% to 28.4% against 35%), and the 800 um windows of Metal2 to Metal5
-   (18.9% to 20.3% against 25%) stay short, and TopMetal2 is empty.
-   Cause: the cells cover the core, so Activ fill fits only at the edges
-   and around the SRAMs, and the kit's filler keeps its squares 0.42 um
-   off every wire. The chip's fill must add what the integration guide
-   lists. Shown by ``make density``, which fails on the global minima of
-   Metal1 to Metal5 and the windows of Metal2 to Metal5 (run records "Fill
-   below TopMetal2", section "Closure layout", and "Density check"). The
-   sign-off command does not judge density.
+9. **Density rules left to the chip.** The block's fill meets every window
+   rule and every maximum of the kit's density deck, and the global minima
+   of Metal1 to Metal5 (37.8% to 40.9%). Two global minima stay short:
+   Activ at 34.10% against 35% (AFil.g), because Activ fill may not lie over
+   a cell and the cells' outlines cover 93.4% of the die, and TopMetal2 at
+   0 (TM2.c), which the chip's straps and fill must bring to 25%. The
+   chip's fill must add what the integration guide lists. The lowest
+   Metal2 and Metal3 windows pass with 1.7 and 2.2 points of margin. Shown
+   by ``make density`` in ``make signoff`` (run record "Own metal fill").
 10. **Fill not in the parasitics.** The extraction does not see the GDS fill.
-    Measured from its geometry and treated as grounded metal, the fill costs
-    an estimated 6 ps of setup slack at the slow corner, leaves hold at the
-    fast corner 5 ps better, and slows the clock trees by up to 90 ps at the
-    slow corner, which moves the east outputs' clock to output by up to
-    0.205 ns (``make fill-timing`` on the closure layout's views, run record
-    "Fill timing from the fill's geometry").
+    Measured from its geometry and treated as grounded metal, the fill adds
+    6.8% to the wires' capacitance and costs an estimated 35 ps of setup
+    slack at the slow corner, leaves the worst hold slack at the fast corner
+    6 ps better, slows the ``clk`` tree by up to 66 ps at the slow corner
+    and moves the east outputs' clock to output by up to 0.428 ns there
+    (``make fill-timing``, run record "Own metal fill"). The estimate leaves
+    out fill two layers away and the cells' own Metal1 (run record "Fill
+    timing from the fill's geometry").
 11. **Idle power margin.** Idle draws 13.8% of full-load standard-cell power
     against the specification's 15%. Cause: the clock tree above the
     block's clock gates runs as long as ``clk`` does, and draws 0.94 of the

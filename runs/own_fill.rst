@@ -1,0 +1,176 @@
+Own metal fill
+==============
+
+Release 1.0 left the 800 um windows of Metal2 to Metal5 at 18.9% to 20.3%
+against the kit's 25% (run record "Fill below TopMetal2", section "Closure
+layout"). Those windows lie wholly inside the block, where the chip's fill
+cannot go. The cause was the kit filler's fixed pattern: 1 um squares 1.5
+to 2 um apart beside 3.5 to 4 um squares, so the routed core took only
+squares at a 2.5 or 3 um pitch. The kit's fill rules allow 1 to 5 um
+shapes (MFil.a1, MFil.a2), 0.42 um apart (MFil.b) and 0.42 um from the
+layer's wires (MFil.c).
+
+Commit 50a02f0 replaces the filler's metal step with a fill of the
+project's own in ``scripts/fill_gds.py``. The kit's filler still draws
+Activ, GatPoly and TopMetal1, now with its metal step turned off. Every run
+below used the closure layout of RTL 5f40510, the layout of release 1.0,
+whose unfilled GDS and routed DEF were the same for all of them. Only the
+fill changed.
+
+The fill
+--------
+
+Each of Metal1 to Metal5 is filled in five passes, each filling what the
+passes before it left: 5 x 5 um squares, then 2 x 5, 1 x 5, 1 x 2.5 and
+1 x 1 um shapes, the long side along the layer's routing direction, so the
+channels between wires take strips that run with them. KLayout's
+``fill_region`` places the shapes as arrays of fill masters in the block's
+top cell, named under the block's name (``ctr_top_Metal2_FILL_1x5`` and so
+on). Each shape's footprint is the shape grown by half the fill space, so
+neighbouring shapes stand 0.42 um apart. The area to fill is the die less a
+2 um band along its edge, the five SRAMs grown by 0.42 um, every shape of
+the layer grown by the layer's space to wires, and the clock keep-out
+below.
+
+Before the GDS is written, the script checks every metal fill shape
+against the kit's rules (at least 1 um wide, at most 5 um, 0.42 um apart,
+the layer's space from any wire of the layer, nothing over a wire), and
+against its own clock keep-out. The checks of release 1.0 stay: no fill in
+an SRAM or the edge band, no Activ or GatPoly fill over a cell's outline,
+fill on every layer below TopMetal2 and nothing on TopMetal2.
+
+Three attempts
+--------------
+
+Each attempt was judged by the kit's density deck and by ``make
+fill-timing`` (run record "Fill timing from the fill's geometry"), which
+adds the capacitance of the fill beside, over and under each net, taken as
+grounded metal, to the hand-off parasitics. The unfilled timing is that of
+the hand-off views: setup +0.879 ns at the slow corner, hold +0.089 ns at
+the fast corner, both in the functional mode.
+
+1. **Kit's minimum everywhere.** All five layers kept 0.42 um from their
+   wires. Every density rule but AFil.g and TM2.c was met with room to
+   spare, and the sign-off DRC and LVS passed on this GDS. But the fill
+   added 72.0 pF, 22.7% of the wires' capacitance at the slow corner. Setup
+   fell by 357 ps, more than a third of its margin, and the ``clk`` tree
+   grew up to 0.49 ns slower at the slow corner, its skew at the flops
+   from 0.212 to 0.326 ns. The clock nets alone took 7.27 pF.
+2. **More space on the roomy layers.** Metal3 to Metal5 had more room than
+   the rules need, so their fill kept 0.8 um (Metal3) and 1.2 um (Metal4,
+   Metal5) from wires. The added capacitance halved to 37.7 pF and setup
+   fell by 73 ps, but the clock nets still took 3.36 pF and the ``clk``
+   tree grew up to 0.18 ns slower.
+3. **Clock nets kept apart.** The fill also keeps 2 um from every wire of
+   the DEF's 2,668 clock nets on their own layer, and 1 um clear of them on
+   the layers above and below. This is the committed fill. The clock nets
+   take 0.47 pF, setup falls by 35 ps and the ``clk`` tree grows at most
+   66 ps slower, while every density rule but AFil.g and TM2.c stays met.
+
+==========  ==================  ==================  ==================
+Layer       Attempt 1           Attempt 2           Attempt 3
+            global / windows    global / windows    global / windows
+==========  ==================  ==================  ==================
+Metal1      38.75 / 31.19       38.75 / 31.19       38.68 / 31.19
+Metal2      42.75 / 34.17       42.75 / 34.17       37.75 / 26.69
+Metal3      46.68 / 39.27       40.69 / 31.40       37.81 / 27.19
+Metal4      55.99 / 50.23       46.12 / 36.24       40.86 / 29.15
+Metal5      52.71 / 48.94       44.06 / 37.34       39.81 / 30.95
+==========  ==================  ==================  ==================
+
+The windows column gives the lowest of the ten windows, all in %.
+
+=================================  ==========  ==========  ==========
+Fill timing estimate               Attempt 1   Attempt 2   Attempt 3
+=================================  ==========  ==========  ==========
+Added capacitance, slow corner     72.0 pF     37.7 pF     21.7 pF
+Of it on clock nets                7.27 pF     3.36 pF     0.47 pF
+Setup, slow, func (+0.879 ns)      +0.522      +0.806      +0.844
+Hold, fast, func (+0.089 ns)       +0.084      +0.096      +0.095
+Hold, slow, shift (+0.293 ns)      +0.086      +0.253      +0.260
+``clk`` at flops, slow (4.199 to   4.578 to    4.362 to    4.248 to
+4.411 ns)                          4.904       4.594       4.477
+East clock to output max, slow     7.263       6.808       6.660
+(6.232 ns)
+=================================  ==========  ==========  ==========
+
+The first two attempts were trial copies of the script between commits
+0da59cb and 50a02f0. The third is the committed script, and ``make gds``
+with it wrote the same file, byte for byte, as the trial run of the third
+attempt (sha256 c242c565...).
+
+Density of the committed fill
+-----------------------------
+
+``make density`` (run record "Density check") on the committed fill::
+
+    density: M2Fil.h    Metal2     window min    26.694%  limit  25.00%  lowest of 10 windows  met
+    density: M3Fil.h    Metal3     window min    27.186%  limit  25.00%  lowest of 10 windows  met
+    density: TM2.c      TopMetal2  global min     0.000%  limit  25.00%  left to the chip: ...
+    density: PASS .../final_v3.gds: 35 rules met, left to the chip: TM2.c, AFil.g
+
+Against the fill of release 1.0, by the same deck (1.0 figures from the run
+record "Density check"), in %:
+
+==========  ===============  ===============  ===============  ===============
+Layer       1.0 global       1.0 lowest       1.1 global       1.1 lowest
+                             window                            window
+==========  ===============  ===============  ===============  ===============
+Activ       34.10            33.47            34.10            33.47
+GatPoly     24.65            --               24.65            --
+Metal1      28.41            26.16            38.68            31.19
+Metal2      25.01            18.91            37.75            26.69
+Metal3      24.84            19.18            37.81            27.19
+Metal4      26.72            19.28            40.86            29.15
+Metal5      22.82            20.28            39.81            30.95
+TopMetal1   29.12            --               29.12            --
+TopMetal2   0                --               0                --
+==========  ===============  ===============  ===============  ===============
+
+=========  ====================================================================
+Fill       Rules broken
+=========  ====================================================================
+1.0        AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM2.c
+1.1        AFil.g, TM2.c (both left to the chip)
+=========  ====================================================================
+
+The highest windows are 40.6% to 47.3% on Metal1 to Metal5, against the
+kit's 75%, and the global figures stay under the 60% maximum.
+
+Two rules are left to the chip. TopMetal2 is the chip's layer and stays
+empty. Activ stays at 34.10% against 35% globally, because Activ fill may
+not lie over a cell's outline and the outlines cover 93.4% of the die. The
+160,515 um2 outside them, mostly the band between the core and the die
+edge and the spaces around the SRAMs, carries the kit's Activ fill at
+1.88% of the die. Reaching 35% would need another 23,628 um2 there, 46% of
+that area filled instead of 31%, and the kit's Activ and GatPoly fill rules
+were not tried at such a density here.
+
+Sign-off DRC and LVS
+--------------------
+
+The sign-off command judged the GDS of the first attempt, whose fill is the
+densest and keeps the kit's minimum space everywhere::
+
+    signoff run signoff/ctr.toml --only drc,lvs -D layout=... --out ... -j 4
+    PASS  lvs          11 of 11 items passed, 773 s
+    PASS  drc          3 of 3 items passed, 1839 s
+            note: density was not checked
+
+The committed fill was judged by the whole sign-off run of release 1.1
+(run record "Release run 1.1").
+
+A failing check
+---------------
+
+A copy of the script that grew the wires by 0.2 um instead of the layer's
+space, run on the same unfilled GDS, stopped before writing the GDS::
+
+    fill: FAIL 23132 Metal1 fill shapes closer than 0.42 um to a wire
+
+Time
+----
+
+``make gds`` took 5 min 23 s for the fill step, against 2 min 19 s with the
+kit's metal step. Metal1 (77 s) and Metal2 (62 s) take most of it, because
+their wires include every cell's own metal.
