@@ -18,7 +18,7 @@ include tools/tools.mk
 LIB_SCRIPTS := flow/lib/common.tcl flow/lib/reports.tcl
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl
 
-.PHONY: picture all synth floorplan pdn place cts route finish eco gds ci-place check-place equiv early long-cases long-tests clean FORCE
+.PHONY: picture fill-picture all synth floorplan pdn place cts route finish eco gds ci-place check-place equiv early long-cases long-tests clean FORCE
 all: place
 
 # Hash each stage's inputs by content
@@ -283,6 +283,11 @@ fill-timing: $(BUILD_DIR)/final.gds $(VIEWS_WORK)/written
 # It is committed, so it is drawn only when asked for.
 picture: $(BUILD_DIR)/finish.odb
 	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# Close-up of the Metal2 wires and fill for the fill record
+# It is committed, so it is drawn only when asked for.
+fill-picture: $(BUILD_DIR)/final.gds
+	python3 scripts/fill_picture.py --gds $< --window 900,420,1020,500 --output $(CURDIR)/doc/images/fill_metal2.png
 
 # Power of the three activity states at the typical corner
 POWER_DIR := build/power

@@ -32,6 +32,15 @@ neighbouring shapes stand 0.42 um apart. The area to fill is the die less a
 the layer grown by the layer's space to wires, and the clock keep-out
 below.
 
+The picture shows Metal2 wires (red) and fill (blue) over 120 x 80 um of
+the core, from x = 900 um and y = 420 um, drawn by ``make fill-picture``
+from the committed fill. The upper left part has few wires and takes 5 um
+squares, the lower right is routed densely and takes strips between the
+wires, and the bare strips are kept clear of clock wires.
+
+.. image:: ../doc/images/fill_metal2.png
+   :width: 100%
+
 Before the GDS is written, the script checks every metal fill shape
 against the kit's rules (at least 1 um wide, at most 5 um, 0.42 um apart,
 the layer's space from any wire of the layer, nothing over a wire), and
