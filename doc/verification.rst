@@ -821,12 +821,17 @@ Verification
    the ports or the status registers show, by the reasons given there;
    these reasons rest on reading the RTL, not on a proof, and 26, 100 and
    109 were not planted by hand.
-7. **Bench time near the guide.** The twelve bench runs took 30.1 s of
-   simulation (``rtl_simulation_s``) in the closing whole run (run record
-   "Whole sign-off after closure"), 44.9 s in the mutant closure's runs,
-   six at a time at a load of about 10, and 51.1 s in the release run,
-   beside a density run (run record "Release run 1.0"), against the
-   sign-off command's guide of 40 s, which the release run noted. The ``fine`` case alone takes about a third of it,
+7. **Bench time near the guide.** The twelve bench runs took from 30.1 s
+   to 51.1 s of simulation (``rtl_simulation_s``) in the recorded runs,
+   against the sign-off command's guide of 40 s. The figure is set by what
+   runs beside the bench, because each run is a single-threaded simulation
+   and the command runs its checks in parallel: 30.1 s and 32.6 s in the
+   whole runs of releases 1.0 and 1.1 (run records "Whole sign-off after
+   closure" and "Release run 1.1"), 39.0 s in the release run of 1.1 beside
+   the project's long tests and density check, 44.9 s in the mutant
+   closure's runs at a load of about 10, and 51.1 s in the release run of
+   1.0 beside a density run (run record "Release run 1.0"), which the
+   command noted. The ``fine`` case alone takes about a third of it,
    because it runs all 22 fine frames to catch mutants 1 and 105.
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
    point but 230 of 19,447, all in the squarer, which rest on 20,000 random

@@ -111,12 +111,15 @@ attempt (sha256 c242c565...).
 Density of the committed fill
 -----------------------------
 
-``make density`` (run record "Density check") on the committed fill::
+``make density`` (run record "Density check") judged the committed fill in
+``make signoff`` on the clean checkout of release 1.1 (run record "Release
+run 1.1"), the same file as the trial run of the third attempt::
 
     density: M2Fil.h    Metal2     window min    26.694%  limit  25.00%  lowest of 10 windows  met
     density: M3Fil.h    Metal3     window min    27.186%  limit  25.00%  lowest of 10 windows  met
     density: TM2.c      TopMetal2  global min     0.000%  limit  25.00%  left to the chip: ...
-    density: PASS .../final_v3.gds: 35 rules met, left to the chip: TM2.c, AFil.g
+    density: table in build/density/final/table.tsv, 10 windows, deck 566 s
+    density: PASS build/ctr/final.gds: 35 rules met, left to the chip: TM2.c, AFil.g
 
 Against the fill of release 1.0, by the same deck (1.0 figures from the run
 record "Density check"), in %:
@@ -166,8 +169,12 @@ densest and keeps the kit's minimum space everywhere::
     PASS  drc          3 of 3 items passed, 1839 s
             note: density was not checked
 
-The committed fill was judged by the whole sign-off run of release 1.1
-(run record "Release run 1.1").
+The whole sign-off run of release 1.1 judged the committed fill (run
+record "Release run 1.1")::
+
+    PASS  lvs          11 of 11 items passed, 628 s
+    PASS  drc          3 of 3 items passed, 2028 s
+            note: density was not checked
 
 A failing check
 ---------------

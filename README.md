@@ -13,17 +13,20 @@ macros for the frame buffer and one 512x32 for the correlation powers.
 ![Layout of the released block](doc/images/layout.png)
 
 The picture shows the released layout, the routed block of the RTL frozen at
-commit 5f40510 (24 correlator lanes) as the flow of commit a9f4561 builds it:
+commit 5f40510 (24 correlator lanes) as the flow of commits a9f4561 (release
+1.0) and e404233 (release 1.1) builds it:
 the frame-buffer SRAMs in the north and south strips at the east edge, the
 power SRAM in the south-west corner, the logic in the band between, Metal5
-and TopMetal1 shown above the cells. The GDS adds the kit's fill below
-TopMetal2.
+and TopMetal1 shown above the cells. The GDS adds fill below TopMetal2:
+the project's own on Metal1 to Metal5 since release 1.1, and the kit's on
+Activ, GatPoly and TopMetal1.
 
 ## Targets and results
 
-Figures of release 1.0: the whole sign-off run of the clean checkout of
-a9f4561 and the project's own checks on the same layout (run record "Whole
-sign-off after closure"), unless a row names another run. "Sign-off" is the
+Figures of release 1.1: the whole sign-off run of the clean checkout of
+e404233 and the project's own checks on the same layout (run record "Release
+run 1.1"), unless a row names another run. The layout is that of release
+1.0, so every figure but the fill's is the same. "Sign-off" is the
 `signoff` command; the other scripts are the project's own (see the
 verification guide).
 
@@ -47,6 +50,7 @@ verification guide).
 | Gate-level simulation, coverage | pass, 90% lines and branches | pass; 96.8% lines, 94.2% branches | sign-off |
 | Mutants | 85% overall, 70% in control | 90% (27 of 30), 85% (17 of 20) | sign-off |
 | DRC and LVS, kit's decks, no waiver | no violation | pass on the filled GDS | sign-off drc, lvs |
+| Density, kit's deck | windows 25 to 75%, global minima 35% (metals) | every window and maximum met, lowest windows 26.7 to 31.2% on Metal1 to Metal5, global 37.8 to 40.9%; Activ (34.10%) and TopMetal2 left to the chip | `make density`, run record "Own metal fill" |
 | Scan shift through every chain | 8 chains | pass, chains of 757 to 762 flops on clk and 696 on ring_clk | `make scan-check` |
 | Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make xcheck` |
 | Acquisition and tracking range | not given | PN420 +-100 ppm, carrier +-10 kHz within 5 ppm; PN945 misses 2 of 6 header positions at +80 ppm | plan "Acquisition range", `make long-tests` |
@@ -54,29 +58,33 @@ verification guide).
 The locked `cells` value of 62,000 is a ceiling of twice the specification's
 estimate, not the planned size. Not judged by the sign-off command: 230 of
 the RTL check's 19,447 compare points, in the squarer, which rest on random
-simulation rather than proof, and the kit's density rules, which the block
-alone cannot meet (run record "Fill below TopMetal2"). `make density` judges
-the block's share of the density rules and fails on the global minima of
-Metal1 to Metal5 and the windows of Metal2 to Metal5 (run record "Density
-check"). Every known weakness, with its figure, cause and test, is listed at
-the end of the verification guide.
+simulation rather than proof, and the kit's density rules. The command's
+density option stays off, because it would hold the block to TopMetal2's
+global minimum, which only the chip can meet, and it takes no waiver on this
+kit. `make density` judges the block's share of the density rules in its
+place and passes, leaving TopMetal2's and Activ's global minima to the chip
+(verification guide, "Density check"). Every known weakness, with its
+figure, cause and test, is listed at the end of the verification guide.
 
 ## Release
 
-| Release | 1.0 |
-|---|---|
-| Built and signed off from | a clean checkout of commit a9f4561 |
-| RTL | commit 5f40510 |
-| Sign-off | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.0") |
-| Hand-off set | `make handoff` in `build/handoff/`, with `MANIFEST.txt` naming the commit and the release run; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
-| Open | nothing on `signoff/pending`; the known weaknesses, among them the kit's density rules that the block's fill cannot meet, are listed in the verification guide (Known weaknesses) |
+| Release | 1.1 | 1.0 |
+|---|---|---|
+| Built and signed off from | a clean checkout of commit e404233 | a clean checkout of commit a9f4561 |
+| RTL | commit 5f40510 | commit 5f40510 |
+| Change | own metal fill on Metal1 to Metal5 that meets every density window rule inside the block (run record "Own metal fill"); density checked in `make signoff` | first release |
+| Sign-off | `make signoff`: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, power-state, long-run and density checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.1") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.0") |
+| Hand-off set | `make handoff`; against 1.0's manifest only the GDS, the power report's commit line and the manifest's commit and record lines differ (run record "Release run 1.1") | `make handoff`; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
+| Open | nothing on `signoff/pending`; TopMetal2's and Activ's global density minima left to the chip; the known weaknesses are listed in the verification guide (Known weaknesses) | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
 
 The design is **signed off**. The RTL was frozen first at 119c36f and again
 at 5f40510, after a second review of the plan (design review S1 to S6). The
 closure that followed changed no RTL: it took function-less buffer trees
 off the constant nets, added the fill, strengthened the bench against the
 surviving mutants, and stated the acquisition range and the residual timing
-error in the plan.
+error in the plan. Release 1.1 replaced the kit filler's metal pattern with
+the project's own fill, so that the block's density windows meet the kit's
+rules where the chip's fill cannot reach.
 
 ## Documents
 
@@ -103,15 +111,17 @@ required.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-checks, the testbench and its mutants through `signoff`, the flow through placement with its gates and the equivalence check, and the early sign-off run. CI runs it through `.ci/run` |
-| `make place`, `make finish`, `make gds`, `make views` | The flow to placement, to the finished routed block, the merged GDS with the kit's fill below TopMetal2 and the hand-off views (LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC) in `build/ctr/` |
+| `make place`, `make finish`, `make gds`, `make views` | The flow to placement, to the finished routed block, the merged GDS with its fill below TopMetal2 and the hand-off views (LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC) in `build/ctr/` |
 | `make density` | Pass or fail of the filled GDS (or `DENSITY_GDS=FILE`) against the kit's density deck, leaving to the chip only the rules in `flow/ctr/density_chip_rules.tsv` |
 | `make density-compare`, `make fill-timing` | The density figures of the unfilled and filled GDS side by side, and an estimate of the fill's effect on timing |
 | `make signoff` | Every stage from a clean checkout to GDS and views, the whole `signoff` run, then the scan shift, four-state, power-state, long-run and density checks |
 | `make release` | The sign-off command's release run on the build, with its report in `build/signoff/release/` |
 | `make handoff` | The hand-off set in `build/handoff/`: filled GDS, LEF, Liberty, netlists, SPEF, SDC, the power report and the register map, with a manifest of checksums |
 | `make power-states` | The power of the full-load, tracking and idle states at the typical corner, with the report for the chip team |
+| `make picture`, `make fill-picture` | The layout picture above and the close-up of the Metal2 fill in the fill record, both committed |
 | `make long-tests` | The long testbench runs (full acquisitions in every mode, the acquisition range's edges, 60 frames at +100 ppm, a core reset with the header moved) |
 
-To rebuild and sign off release 1.0, run `make signoff`, `make release` and
-`make handoff` in a clean checkout of its commit. `build/` is a scratch
+To rebuild and sign off a release, run `make signoff`, `make release` and
+`make handoff` in a clean checkout of its commit (e404233 for 1.1, a9f4561
+for 1.0). `build/` is a scratch
 folder; nothing in it is committed.
