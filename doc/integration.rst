@@ -414,7 +414,8 @@ Release 1.1 was built and signed off this way from a clean checkout of
 commit e404233: ``make signoff``, then ``make release`` and ``make
 handoff`` (run record "Release run 1.1"). Release 1.0 was built the same
 way from commit a9f4561 (run records "Whole sign-off after closure" and
-"Release run 1.0"), and its GDS carries the kit filler's metal fill. The sign-off command's last line must read ``SIGNOFF PASS``. The
-release run holds the release bars and fails while any item stands on the
-pending list (signoff/pending). ``make signoff`` fails if any step fails,
+"Release run 1.0"), and its GDS carries the kit filler's metal fill. The
+sign-off command's last line must read ``SIGNOFF PASS``. The release run
+holds the release bars and fails while any item stands on the pending list
+(signoff/pending). ``make signoff`` fails if any step fails,
 and runs the later steps all the same, so one run lists every miss.
