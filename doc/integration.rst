@@ -128,8 +128,10 @@ Fast     shift   +28.951          +28.875          +0.100           +0.100
 These are the hand-off views' figures in OpenSTA, without the fill and with
 the estimate added. The ``clk`` tree arrives at the flops 4.248 to 4.477 ns
 after the pin at the slow corner with the fill, against 4.199 to 4.411 ns,
-so its skew there grows from 0.212 to 0.229 ns. The ports' figures at the
-slow corner move as follows, and by less at the other corners:
+so its skew there grows from 0.212 to 0.229 ns. The port registers' clock
+arrives at most 0.094 ns from the flops' mean with the fill, against
+0.090 ns without, within the specification's 300 ps. The ports' figures at
+the slow corner move as follows, and by less at the other corners:
 
 =========================================  ==========  ==========
 Figure at the slow corner                  Without     With fill

@@ -103,6 +103,12 @@ East clock to output max, slow     7.263       6.808       6.660
 (6.232 ns)
 =================================  ==========  ==========  ==========
 
+For the committed fill, ``make fill-timing`` also gives the port skew, the
+farthest arrival of ``clk`` at a port register from its mean at the flops:
+0.090 ns without and 0.094 ns with the fill at the slow corner, 0.050 and
+0.047 ns at the fast corner (the port registers' figure was added to the
+estimate after the first two attempts had been timed).
+
 The first two attempts were trial copies of the script between commits
 0da59cb and 50a02f0. The third is the committed script, and ``make gds``
 with it wrote the same file, byte for byte, as the trial run of the third

@@ -556,6 +556,14 @@ with open(arguments.work / "skew.tsv", "w") as table:
             table.write(f"{corner}\t{key[0]}\t{key[1]}\t{count}\t{early:.3f}\t{late:.3f}\t{late - early:.3f}\t"
                         f"{early_filled:.3f}\t{late_filled:.3f}\t{late_filled - early_filled:.3f}\t{mean_filled:.3f}\n")
             report(f"{corner} {key[0]} at {count} {key[1]}: {early:.3f} to {late:.3f} -> {early_filled:.3f} to {late_filled:.3f} ns")
+        for clock in sorted({clock for clock, group in before if group == "ports"}):
+            skews = []
+            for found in (before, after):
+                mean = found[clock, "flops"][3]
+                _, early, late, _ = found[clock, "ports"]
+                skews.append(max(abs(early - mean), abs(late - mean)))
+            report(f"{corner} {clock} port skew, the port registers' farthest arrival from the flops' mean: "
+                   f"{skews[0]:.3f} -> {skews[1]:.3f} ns")
 
 # Tabulate the added capacitance by layer and by net
 with open(arguments.work / "layers.tsv", "w") as table:

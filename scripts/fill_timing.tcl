@@ -23,12 +23,42 @@ if {$env(TASK) eq "ports"} {
     set_timing_derate -late 1.0 -cell_delay
     set_timing_derate -early 1.0 -net_delay
     set_timing_derate -late 1.0 -net_delay
+    # Find the port registers, the flops that take a data input or drive an output
+    set ports {}
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach {side port_list} [list from [all_inputs] to [all_outputs]] {
+        foreach port $port_list {
+            if {[get_full_name $port] in $clock_ports} {
+                continue
+            }
+            foreach end [find_timing_paths -$side $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+                if {$end in {"" NULL}} {
+                    continue
+                }
+                set pin [get_property $end [expr {$side eq "from" ? "endpoint" : "startpoint"}]]
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell ni {"" NULL}} {
+                    dict set ports [get_full_name $cell] 1
+                }
+            }
+        }
+    }
+
     set out [open $output/skew.tsv w]
     foreach clock [all_clocks] {
-        set arrivals {flops {} srams {}}
+        set arrivals {flops {} srams {} ports {}}
         foreach pin [all_registers -clock $clock -clock_pins] {
-            set group [expr {[get_property [$pin instance] ref_name] in $env(MACROS) ? "srams" : "flops"}]
+            set cell [$pin instance]
+            set group [expr {[get_property $cell ref_name] in $env(MACROS) ? "srams" : "flops"}]
             dict lappend arrivals $group [get_property $pin arrival_max_rise]
+            if {$group eq "flops" && [dict exists $ports [get_full_name $cell]]} {
+                dict lappend arrivals ports [get_property $pin arrival_max_rise]
+            }
         }
         dict for {group values} $arrivals {
             if {[llength $values] == 0} {
