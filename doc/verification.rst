@@ -755,6 +755,8 @@ Run                                         Commit        Wall time
 Landing check of the second review          f64c938       716 s
 Fresh clone, empty ``HOME``, load about 14  010ebe4       579 s
 Fresh clone, empty ``HOME``, idle machine   ba0e328       465 s
+Landing check of release 1.0                07ed161       515 s
+Fresh clone, empty ``HOME``, load about 5   cde4419       501 s
 ==========================================  ============  ================
 
 The mutant check is the longest step (452 s of the second run and 358 s of

@@ -37,7 +37,7 @@ verification guide).
 | Latency | fixed F + 32 symbols | F + 32 symbols, 20 cycles from sample to `sym_valid` in every run | bench |
 | Header phase ready | within 32 symbols after the header | 155 cycles (about 13 symbols) after the centre lane's window at 24 lanes; RTL assertion on every run | bench, plan "Rates and latency" |
 | Buffer read to east port | at most 9 cycles | 8 cycles | tracker unit bench |
-| Port skew at port registers | 300 ps of the mean | 0.085 ns; 0.094 ns with the fill's estimated capacitance | sign-off clocks, `make fill-timing` |
+| Port skew at port registers | 300 ps of the mean | 0.085 ns; in the fill's timing estimate 0.090 ns without the fill and 0.094 ns with it | sign-off clocks, `make fill-timing` |
 | Utilization at RTL freeze | 52% | 52.0% at floorplan (53.2% placed, 55.3% routed) | flow, plan "Outline at RTL freeze" |
 | Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2, within the locked 2.626 mm2 | sign-off placement, goals |
 | Cells | about 31,000 placed (an estimate) | planned size 38,087 placed: 33,463 synthesized (33,458 standard cells and the five SRAMs), 42,093 routed | flow, plan "Planned size" |
