@@ -72,7 +72,10 @@ the fast corner, both in the functional mode.
    tree grew up to 0.18 ns slower.
 3. **Clock nets kept apart.** The fill also keeps 2 um from every wire of
    the DEF's 2,668 clock nets on their own layer, and 1 um clear of them on
-   the layers above and below. This is the committed fill. The clock nets
+   the layers above and below. The clock nets are those that the DEF marks
+   ``USE CLOCK``, so the fill step needs no timing run. The wider list of
+   nets that ``make fill-timing`` writes, with the nets of the worst paths,
+   was not needed. This is the committed fill. The clock nets
    take 0.47 pF, setup falls by 35 ps and the ``clk`` tree grows at most
    66 ps slower, while every density rule but AFil.g and TM2.c stays met.
 
