@@ -93,9 +93,9 @@ $(BUILD_DIR)/unfilled.gds: $(BUILD_DIR)/finish.odb scripts/stream_gds.py
 		$(foreach lef,$(STREAM_LEFS),--lef $(lef)) $(foreach gds,$(STREAM_GDS),--gds $(gds))
 
 # Fill the block below TopMetal2
-# The kit's filler draws Activ, GatPoly and TopMetal1, and the script itself
-# fills Metal1 to Metal5 by the kit's fill rules. The unfilled GDS stays
-# beside the filled one for density comparisons.
+# The kit's filler draws TopMetal1, and the script itself fills Activ and
+# Metal1 to Metal5 by the kit's fill rules. The unfilled GDS stays beside the
+# filled one for density comparisons.
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/unfilled.gds scripts/fill_gds.py
 	python3 scripts/fill_gds.py --input $< --output $@ --work $(BUILD_DIR)/fill --def $(BUILD_DIR)/final.def --map $(LAYER_MAP) \
 		$(foreach lef,$(STREAM_LEFS),--lef $(lef)) $(foreach macro,$(MACROS),--macro $(macro)) > $(BUILD_DIR)/fill.log 2>&1 || (tail -20 $(BUILD_DIR)/fill.log; exit 1)

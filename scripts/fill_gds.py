@@ -21,6 +21,11 @@ TOPMETAL2 = 134
 EDGE_SEAL = 39
 OUTLINE = (189, 4)
 
+# The kit's Activ fill rules: the space to each drawn layer, um
+# Activ fill takes the same widths and space as metal fill.
+ACTIV_SPACE = {(1, 0): 0.42, (5, 0): 1.1, (6, 0): 1.1, (31, 0): 1.0, (32, 0): 1.0, (26, 0): 1.0, (46, 21): 1.5}
+ACTIV_SHAPES = [(5, 5), (3, 5), (5, 3), (2, 5), (5, 2), (1, 5), (5, 1), (2, 2), (1, 2), (2, 1), (1, 1)]
+
 # The kit's metal fill rules, um
 FILL_MIN_WIDTH = 1.0
 FILL_MAX_WIDTH = 5.0
@@ -178,7 +183,7 @@ if macros.is_empty():
 report(f"outlines: {macros.count()} macro areas, {cells.count()} merged cell areas")
 
 # Build the kit filler's input
-# The kit's filler draws Activ, GatPoly and TopMetal1 fill here. It fills
+# The kit's filler draws the TopMetal1 fill here. It fills
 # only inside the holes of the seal ring, so a ring drawn around the die,
 # minus an edge band, gives it the block's area. It
 # reads every layer flat, so each layer is read only where it can steer the
@@ -216,10 +221,10 @@ filler_output = arguments.work / "filler_output.oas"
 prepared.write(str(filler_input))
 report(f"wrote the filler's input in {time.time() - start:.0f} s")
 
-# Run the kit's filler without its metal step
+# Run the kit's filler without its Activ and metal steps
 environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=str(kit / "libs.tech/klayout"))
-command = ["klayout", "-n", "sg13g2", "-zz", "-r", str(filler), "-rd", f"output_file={filler_output}", "-rd", "no_metal",
-           str(filler_input)]
+command = ["klayout", "-n", "sg13g2", "-zz", "-r", str(filler), "-rd", f"output_file={filler_output}", "-rd", "no_activ",
+           "-rd", "no_metal", str(filler_input)]
 filler_output.unlink(missing_ok=True)
 with open(arguments.work / "filler.log", "w") as log:
     process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -247,7 +252,7 @@ for cell in filled.each_cell():
     for index, info in zip(filled.layer_indexes(), filled.layer_infos()):
         if cell.shapes(index).is_empty():
             continue
-        if info.datatype != FILL_DATATYPE or info.layer in METALS:
+        if info.datatype != FILL_DATATYPE or info.layer != TOPMETAL1:
             fail(f"fill master {cell.name} has shapes on {info}")
         master.shapes(layout.layer(info)).insert(cell.shapes(index))
     masters[cell.cell_index()] = master.cell_index()
@@ -260,6 +265,32 @@ for instance in filled.top_cell().each_inst():
     top.insert(array)
     placed += array.size()
 report(f"placed {placed} fill cells of {len(masters)} masters")
+
+# Fill Activ outside the cells
+# The kit's filler puts a GatPoly bar across each of its Activ squares, and
+# Activ fill must keep 1.1 um from GatPoly, so its pattern left Activ short
+# of its global minimum. This fill is Activ alone, in rectangles of 1 to 5 um
+# that follow the space left between the cells, the SRAMs and the edge band.
+near_free = (db.Region(inner) - cells).sized(int(round(2.0 / dbu)))
+blocked = db.Region()
+for (number, datatype), distance in ACTIV_SPACE.items():
+    index = layout.find_layer(number, datatype)
+    if index is not None:
+        shapes = db.Region(db.RecursiveShapeIterator(layout, top, index, near_free.bbox(), False)) & near_free
+        blocked += shapes.sized(int(round(distance / dbu)))
+half = int(round(FILL_SPACE / 2 / dbu))
+todo = (db.Region(inner) - cells - macros.sized(int(round(1.0 / dbu))) - blocked).sized(half)
+index = layout.layer(ACTIV, FILL_DATATYPE)
+for width, height in ACTIV_SHAPES:
+    master = layout.create_cell(f"{top.name}_Activ_FILL_{width:g}x{height:g}")
+    shape = db.Box(0, 0, int(round(width / dbu)), int(round(height / dbu)))
+    master.shapes(index).insert(shape)
+    footprint = shape.enlarged(half, half)
+    remaining = db.Region()
+    top.fill_region(todo, master.cell_index(), footprint, db.Vector(footprint.width(), 0),
+                    db.Vector(0, footprint.height()), None, remaining, db.Vector(0, 0), None)
+    todo = remaining
+report(f"Activ filled at {time.time() - start:.0f} s")
 
 # Fill Metal1 to Metal5
 # The fill keeps its layer's space from every shape of the layer, SRAMs
@@ -278,7 +309,6 @@ for position, layer in enumerate(layers):
         if other != layer:
             near += clocks[other].sized(int(round(CLOCK_CLEARANCE / dbu)))
     clock_keep_out[layer] = near.merged()
-half = int(round(FILL_SPACE / 2 / dbu))
 keep_out = macros.sized(int(round(WIRE_SPACE / dbu)))
 wires = {}
 for layer, (name, direction, space) in METALS.items():
@@ -309,13 +339,31 @@ for layer, shapes in fill.items():
 for layer in [ACTIV, GATPOLY]:
     if not (fill[layer] & cells).is_empty():
         fail(f"fill on {layer}/{FILL_DATATYPE} over a cell outline")
-if any(shapes.is_empty() for shapes in fill.values()):
-    fail("a layer below TopMetal2 took no fill")
+if not fill[GATPOLY].is_empty():
+    fail("GatPoly fill was drawn")
+if any(shapes.is_empty() for layer, shapes in fill.items() if layer != GATPOLY):
+    fail("a layer below TopMetal2 but GatPoly took no fill")
 on_topmetal2 = [info for index, info in zip(layout.layer_indexes(), layout.layer_infos())
                 if info.layer == TOPMETAL2 and not top.begin_shapes_rec(index).at_end()]
 if on_topmetal2:
     fail(f"shapes on TopMetal2: {', '.join(str(info) for info in on_topmetal2)}")
 report("fill is outside the macros and the edge band, no Activ or GatPoly fill over a cell, TopMetal2 empty")
+
+# Check the Activ fill against the kit's fill rules
+faults = {
+    f"narrower than {FILL_MIN_WIDTH} um": fill[ACTIV].width_check(int(round(FILL_MIN_WIDTH / dbu))).count(),
+    f"wider than {FILL_MAX_WIDTH} um": fill[ACTIV].with_bbox_max(int(round(FILL_MAX_WIDTH / dbu)) + 1, None).count(),
+    f"closer than {FILL_SPACE} um to other fill": fill[ACTIV].space_check(int(round(FILL_SPACE / dbu))).count(),
+}
+for (number, datatype), distance in ACTIV_SPACE.items():
+    drawn = flat(layout, top, number, datatype, near_free)
+    faults[f"closer than {distance} um to {number}/{datatype}"] = \
+        drawn.separation_check(fill[ACTIV], int(round(distance / dbu))).count() + (drawn & fill[ACTIV]).count()
+for fault, count in faults.items():
+    if count:
+        fail(f"{count} Activ fill shapes {fault}")
+report(f"Activ fill is {FILL_MIN_WIDTH} to {FILL_MAX_WIDTH} um wide, at least {FILL_SPACE} um apart and "
+       f"at least the kit's space from Activ, GatPoly, Cont, NWell, nBuLay, TRANS and PWell:block")
 
 # Check the metal fill against the kit's fill rules
 for layer, (name, _, space) in METALS.items():
