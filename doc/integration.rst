@@ -67,10 +67,11 @@ Metal5 carry the project's own fill, rectangles of 1 to 5 um that follow
 each layer's routing direction, 0.42 um apart. It keeps 0.42 um from the
 wires of Metal1 and Metal2, 0.8 um on Metal3 and 1.2 um on Metal4 and
 Metal5, and 2 um from the clock nets' wires, with 1 um of clearance on the
-layers above and below them. The kit's filler draws Activ, GatPoly and
-TopMetal1 (masters ``ctr_top_*_FILL_CELL``). No fill lies in the SRAMs,
-Activ and GatPoly fill lies only outside every cell's outline, and all fill
-stays 2 um inside the die edge. TopMetal2 carries nothing, so the straps
+layers above and below them. Activ carries the project's own fill too,
+rectangles of 1 to 5 um outside every cell's outline at the kit's spaces,
+and no GatPoly fill. The kit's filler draws TopMetal1 (masters
+``ctr_top_*_FILL_CELL``). No fill lies in the SRAMs, and all fill stays
+2 um inside the die edge. TopMetal2 carries nothing, so the straps
 and fill over the block on TopMetal2 are yours. The fill is in the GDS
 alone, and the abstract, netlists and parasitics do not show it.
 
@@ -82,14 +83,14 @@ add coupling that its timing does not allow for.
 
 The kit's density deck gives the filled block these figures over its die of
 2,625,291.65 um2, in ten windows of 800 x 800 um inside it (run record "Own
-metal fill"):
+metal and Activ fill"):
 
 ==========  =======  ===============  ==========  =======================
 Layer       Global   Windows          Global      Short of the global
                                       minimum     minimum
 ==========  =======  ===============  ==========  =======================
-Activ       34.10%   33.47 to 35.72%  35%         23,628 um2
-GatPoly     24.65%   --               15%         --
+Activ       35.90%   35.12 to 36.79%  35%         --
+GatPoly     23.51%   --               15%         --
 Metal1      38.68%   31.19 to 40.61%  35%         --
 Metal2      37.75%   26.69 to 42.16%  35%         --
 Metal3      37.81%   27.19 to 40.86%  35%         --
@@ -99,19 +100,18 @@ TopMetal1   29.12%   --               25%         --
 TopMetal2   0        --               25%         656,323 um2
 ==========  =======  ===============  ==========  =======================
 
-The block meets every window rule and every maximum, and every global
-minimum but two, which it leaves to your chip. TopMetal2 is yours and
-stays empty. Activ stays short because Activ fill may not lie over a cell,
-and the cells' outlines cover 93.4% of the die. Both rules hold over the
-whole chip, so the rest of your chip must carry the area in the last column
-beyond its own share. ``make density`` judges the block's GDS by the deck
-and passes with those two rules left to the chip (verification guide,
-"Density check").
+The block meets every window rule, every maximum and every global minimum
+but TopMetal2's, which it leaves to your chip. TopMetal2 is yours and stays
+empty, and the rule holds over the whole chip, so the rest of your chip
+must carry the area in the last column beyond its own share. ``make
+density`` judges the block's GDS by the deck and passes with that rule
+left to the chip (verification guide, "Density check").
 
 The sign-off slack of the block and the port figures below do not include
 the fill's capacitance. Measured from where the fill lies beside, over and
 under each net and taken as grounded metal, the fill adds 6.8% to the
-wires' capacitance (run record "Own metal fill", and ``make fill-timing``):
+wires' capacitance (run record "Own metal and Activ fill", and ``make
+fill-timing``):
 
 =======  ======  ===============  ===============  ===============  ===============
 Corner   Mode    Setup without    Setup with       Hold without     Hold with
@@ -413,7 +413,7 @@ Command                         Result
 ==============================  ===================================================
 
 Release 1.1 was built and signed off this way from a clean checkout of
-commit e404233: ``make signoff``, then ``make release`` and ``make
+commit 88cacb7: ``make signoff``, then ``make release`` and ``make
 handoff`` (run record "Release run 1.1"). Release 1.0 was built the same
 way from commit a9f4561 (run records "Whole sign-off after closure" and
 "Release run 1.0"), and its GDS carries the kit filler's metal fill. The

@@ -718,9 +718,10 @@ there:
 Rule        Reason
 ==========  ==================================================================
 TM2.c       TopMetal2 belongs to the chip and is left empty over the block
-AFil.g      Activ fill may not lie over a cell's outline, and the cells cover
-            most of the core
 ==========  ==================================================================
+
+AFil.g, Activ's global minimum, stood on the list until the block's own
+Activ fill met it (run record "Own metal and Activ fill").
 
 The check fails when a rule that is not listed is broken, and when a listed
 rule is met, so that the list stays true. It also fails when the deck does
@@ -843,24 +844,22 @@ Verification
 Layout and power
 ~~~~~~~~~~~~~~~~
 
-9. **Density rules left to the chip.** The block's fill meets every window
-   rule and every maximum of the kit's density deck, and the global minima
-   of Metal1 to Metal5 (37.8% to 40.9%). Two global minima stay short:
-   Activ at 34.10% against 35% (AFil.g), because Activ fill may not lie over
-   a cell and the cells' outlines cover 93.4% of the die, and TopMetal2 at
-   0 (TM2.c), which the chip's straps and fill must bring to 25%. The
-   chip's fill must add what the integration guide lists. The lowest
-   Metal2 and Metal3 windows pass with 1.7 and 2.2 points of margin. Shown
-   by ``make density`` in ``make signoff`` (run record "Own metal fill").
+9. **Density rule left to the chip.** The block's fill meets every window
+   rule, every maximum and every global minimum of the kit's density deck
+   but TopMetal2's (TM2.c), which the chip's straps and fill must bring to
+   25%. The chip's fill must add what the integration guide lists. The
+   lowest Metal2 and Metal3 windows pass with 1.7 and 2.2 points of margin,
+   and Activ's global minimum with 0.9. Shown by ``make density`` in ``make
+   signoff`` (run record "Own metal and Activ fill").
 10. **Fill not in the parasitics.** The extraction does not see the GDS fill.
     Measured from its geometry and treated as grounded metal, the fill adds
     6.8% to the wires' capacitance and costs an estimated 35 ps of setup
     slack at the slow corner, leaves the worst hold slack at the fast corner
     6 ps better, slows the ``clk`` tree by up to 66 ps at the slow corner
     and moves the east outputs' clock to output by up to 0.428 ns there
-    (``make fill-timing``, run record "Own metal fill"). The estimate leaves
-    out fill two layers away and the cells' own Metal1 (run record "Fill
-    timing from the fill's geometry").
+    (``make fill-timing``, run record "Own metal and Activ fill"). The
+    estimate leaves out fill two layers away and the cells' own Metal1 (run
+    record "Fill timing from the fill's geometry").
 11. **Idle power margin.** Idle draws 13.8% of full-load standard-cell power
     against the specification's 15%. Cause: the clock tree above the
     block's clock gates runs as long as ``clk`` does, and draws 0.94 of the

@@ -1,5 +1,5 @@
-Own metal fill
-==============
+Own metal and Activ fill
+========================
 
 Release 1.0 left the 800 um windows of Metal2 to Metal5 at 18.9% to 20.3%
 against the kit's 25% (run record "Fill below TopMetal2", section "Closure
@@ -11,11 +11,11 @@ shapes (MFil.a1, MFil.a2), 0.42 um apart (MFil.b) and 0.42 um from the
 layer's wires (MFil.c).
 
 Commit 50a02f0 replaces the filler's metal step with a fill of the
-project's own in ``scripts/fill_gds.py``. The kit's filler still draws
-Activ, GatPoly and TopMetal1, now with its metal step turned off. Every run
-below used the closure layout of RTL 5f40510, the layout of release 1.0,
-whose unfilled GDS and routed DEF were the same for all of them. Only the
-fill changed.
+project's own in ``scripts/fill_gds.py``, and commit 88cacb7 its Activ and
+GatPoly step (section "Activ fill"). The kit's filler now draws TopMetal1
+alone. Every run below used the closure layout of RTL 5f40510, the layout
+of release 1.0, whose unfilled GDS and routed DEF were the same for all of
+them. Only the fill changed.
 
 The fill
 --------
@@ -46,7 +46,8 @@ against the kit's rules (at least 1 um wide, at most 5 um, 0.42 um apart,
 the layer's space from any wire of the layer, nothing over a wire), and
 against its own clock keep-out. The checks of release 1.0 stay: no fill in
 an SRAM or the edge band, no Activ or GatPoly fill over a cell's outline,
-fill on every layer below TopMetal2 and nothing on TopMetal2.
+fill on every layer below TopMetal2 and nothing on TopMetal2. Since commit
+88cacb7 GatPoly takes no fill, and the script fails if it finds any.
 
 Three attempts
 --------------
@@ -120,15 +121,18 @@ attempt (sha256 c242c565...).
 Density of the committed fill
 -----------------------------
 
-``make density`` (run record "Density check") judged the committed fill in
-``make signoff`` on the clean checkout of release 1.1 (run record "Release
-run 1.1"), the same file as the trial run of the third attempt::
+``make density`` (run record "Density check") judged the metal fill of the
+third attempt in ``make signoff`` on a clean checkout of commit e404233,
+with the kit's Activ fill (run record "Release run 1.1", section "First
+candidate")::
 
     density: M2Fil.h    Metal2     window min    26.694%  limit  25.00%  lowest of 10 windows  met
     density: M3Fil.h    Metal3     window min    27.186%  limit  25.00%  lowest of 10 windows  met
     density: TM2.c      TopMetal2  global min     0.000%  limit  25.00%  left to the chip: ...
     density: table in build/density/final/table.tsv, 10 windows, deck 566 s
     density: PASS build/ctr/final.gds: 35 rules met, left to the chip: TM2.c, AFil.g
+
+The released fill adds the own Activ fill below and changes no metal shape.
 
 Against the fill of release 1.0, by the same deck (1.0 figures from the run
 record "Density check"), in %:
@@ -137,8 +141,8 @@ record "Density check"), in %:
 Layer       1.0 global       1.0 lowest       1.1 global       1.1 lowest
                              window                            window
 ==========  ===============  ===============  ===============  ===============
-Activ       34.10            33.47            34.10            33.47
-GatPoly     24.65            --               24.65            --
+Activ       34.10            33.47            35.90            35.12
+GatPoly     24.65            --               23.51            --
 Metal1      28.41            26.16            38.68            31.19
 Metal2      25.01            18.91            37.75            26.69
 Metal3      24.84            19.18            37.81            27.19
@@ -152,20 +156,50 @@ TopMetal2   0                --               0                --
 Fill       Rules broken
 =========  ====================================================================
 1.0        AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM2.c
-1.1        AFil.g, TM2.c (both left to the chip)
+1.1        TM2.c (left to the chip)
 =========  ====================================================================
 
 The highest windows are 40.6% to 47.3% on Metal1 to Metal5, against the
 kit's 75%, and the global figures stay under the 60% maximum.
 
-Two rules are left to the chip. TopMetal2 is the chip's layer and stays
-empty. Activ stays at 34.10% against 35% globally, because Activ fill may
-not lie over a cell's outline and the outlines cover 93.4% of the die. The
-160,515 um2 outside them, mostly the band between the core and the die
-edge and the spaces around the SRAMs, carries the kit's Activ fill at
-1.88% of the die. Reaching 35% would need another 23,628 um2 there, 46% of
-that area filled instead of 31%, and the kit's Activ and GatPoly fill rules
-were not tried at such a density here.
+One rule is left to the chip: TopMetal2 is the chip's layer and stays
+empty (TM2.c).
+
+Activ fill
+----------
+
+With the kit's Activ fill, Activ stayed at 34.10% against its global
+minimum of 35% (AFil.g). Activ fill may not lie over a cell's outline, and
+the outlines cover 93.4% of the die. The 160,515 um2 outside them, mostly
+the band between the core and the die edge and the spaces around the
+SRAMs, carried the kit's fill at 1.88% of the die, 31% of that area. The
+kit's filler draws a GatPoly bar across each of its 3.4 um Activ squares,
+and the kit's rules keep Activ fill 1.1 um from GatPoly (AFil.c), so its
+pattern cannot be packed closer. Own Activ fill added beside the kit's
+squares in a trial took only 0.19% more of the die.
+
+Commit 88cacb7 turns the kit filler's Activ and GatPoly step off and fills
+that area with Activ alone: rectangles of 1 to 5 um in eleven passes from
+5 x 5 um down, 0.42 um apart (AFil.b), 0.42 um from Activ (AFil.c1), 1.1 um
+from GatPoly and Cont (AFil.c), 1.0 um from NWell and nBuLay (AFil.d),
+1.0 um from TRANS (AFil.e) and 1.5 um from PWell:block (AFil.i), outside
+every cell's outline and 1 um off the SRAMs. The script checks each of
+these before it writes the GDS. The fill covers 3.67% of the die, 60% of
+the area outside the cells:
+
+==========  ===============  ===============  ==============
+Layer       Kit's Activ      Own Activ fill   Limit
+            fill
+==========  ===============  ===============  ==============
+Activ       34.10%           35.90%           35 to 55%
+Windows     33.47 to 35.72%  35.12 to 36.79%  25 to 65%
+GatPoly     24.65%           23.51%           at least 15%
+==========  ===============  ===============  ==============
+
+GatPoly loses the kit's bars and stays well over its minimum. The trial GDS
+of this fill and the one that the committed script wrote were the same,
+byte for byte, and the sign-off command's DRC and LVS judged the trial
+(section "Sign-off DRC and LVS").
 
 Sign-off DRC and LVS
 --------------------
@@ -178,12 +212,16 @@ densest and keeps the kit's minimum space everywhere::
     PASS  drc          3 of 3 items passed, 1839 s
             note: density was not checked
 
-The whole sign-off run of release 1.1 judged the committed fill (run
-record "Release run 1.1")::
+It judged the trial GDS of the own Activ fill the same way, the file that
+the committed script writes::
 
-    PASS  lvs          11 of 11 items passed, 628 s
-    PASS  drc          3 of 3 items passed, 2028 s
+    PASS  lvs          11 of 11 items passed, 830 s
+    PASS  drc          3 of 3 items passed, 1967 s
             note: density was not checked
+
+Both runs read the kit's main and extra rules. The whole sign-off runs of
+the first candidate (metal fill alone) and of release 1.1 judged the
+committed fill too (run record "Release run 1.1").
 
 A failing check
 ---------------
@@ -196,6 +234,9 @@ space, run on the same unfilled GDS, stopped before writing the GDS::
 Time
 ----
 
-``make gds`` took 5 min 23 s for the fill step, against 2 min 19 s with the
-kit's metal step. Metal1 (77 s) and Metal2 (62 s) take most of it, because
-their wires include every cell's own metal.
+With the metal fill alone, ``make gds`` took 5 min 23 s for the fill step
+on a lightly loaded machine, against 2 min 19 s with the kit's metal step.
+Metal1 (77 s) and Metal2 (62 s) take most of it, because their wires
+include every cell's own metal. The Activ fill adds 77 to 98 s, and the
+step took 10 min 29 s with it while a DRC and a whole sign-off run shared
+the machine.

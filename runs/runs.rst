@@ -47,6 +47,6 @@ Release run 1.0                             5f40510  signoff  0.973   0.00    0.
 Hand-off set built twice                    5f40510  handoff  --      --      --      --        --   730,735
 Fill timing from the fill's geometry        5f40510  fill     0.873   0.00    0.093   --        --   730,735
 Density check                               5f40510  density  --      --      --      --        --   --
-Own metal fill                              5f40510  fill     0.844   0.00    0.095   --        --   730,735
+Own metal and Activ fill                    5f40510  fill     0.844   0.00    0.095   --        --   730,735
 Release run 1.1                             5f40510  signoff  0.973   0.00    0.088   --        0    730,735
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========

@@ -14,17 +14,17 @@ macros for the frame buffer and one 512x32 for the correlation powers.
 
 The picture shows the released layout, the routed block of the RTL frozen at
 commit 5f40510 (24 correlator lanes) as the flow of commits a9f4561 (release
-1.0) and e404233 (release 1.1) builds it:
+1.0) and 88cacb7 (release 1.1) builds it:
 the frame-buffer SRAMs in the north and south strips at the east edge, the
 power SRAM in the south-west corner, the logic in the band between, Metal5
 and TopMetal1 shown above the cells. The GDS adds fill below TopMetal2:
-the project's own on Metal1 to Metal5 since release 1.1, and the kit's on
-Activ, GatPoly and TopMetal1.
+the project's own on Activ and Metal1 to Metal5 since release 1.1, and the
+kit's on TopMetal1.
 
 ## Targets and results
 
 Figures of release 1.1: the whole sign-off run of the clean checkout of
-e404233 and the project's own checks on the same layout (run record "Release
+88cacb7 and the project's own checks on the same layout (run record "Release
 run 1.1"), unless a row names another run. The layout is that of release
 1.0, so every figure but the fill's is the same. "Sign-off" is the
 `signoff` command; the other scripts are the project's own (see the
@@ -50,7 +50,7 @@ verification guide).
 | Gate-level simulation, coverage | pass, 90% lines and branches | pass; 96.8% lines, 94.2% branches | sign-off |
 | Mutants | 85% overall, 70% in control | 90% (27 of 30), 85% (17 of 20) | sign-off |
 | DRC and LVS, kit's decks, no waiver | no violation | pass on the filled GDS | sign-off drc, lvs |
-| Density, kit's deck | windows 25 to 75%, global minima 35% (metals) | every window and maximum met, lowest windows 26.7 to 31.2% on Metal1 to Metal5, global 37.8 to 40.9%; Activ (34.10%) and TopMetal2 left to the chip | `make density`, run record "Own metal fill" |
+| Density, kit's deck | windows 25 to 75% (Activ 25 to 65%), global minima 35% | every window and maximum met, lowest windows 26.7 to 31.2% on Metal1 to Metal5 and 35.1% on Activ, global 37.8 to 40.9% on Metal1 to Metal5 and 35.9% on Activ; TopMetal2 left to the chip | `make density`, run record "Own metal and Activ fill" |
 | Scan shift through every chain | 8 chains | pass, chains of 757 to 762 flops on clk and 696 on ring_clk | `make scan-check` |
 | Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make xcheck` |
 | Acquisition and tracking range | not given | PN420 +-100 ppm, carrier +-10 kHz within 5 ppm; PN945 misses 2 of 6 header positions at +80 ppm | plan "Acquisition range", `make long-tests` |
@@ -62,7 +62,7 @@ simulation rather than proof, and the kit's density rules. The command's
 density option stays off, because it would hold the block to TopMetal2's
 global minimum, which only the chip can meet, and it takes no waiver on this
 kit. `make density` judges the block's share of the density rules in its
-place and passes, leaving TopMetal2's and Activ's global minima to the chip
+place and passes, leaving TopMetal2's global minimum to the chip
 (verification guide, "Density check"). Every known weakness, with its
 figure, cause and test, is listed at the end of the verification guide.
 
@@ -70,12 +70,12 @@ figure, cause and test, is listed at the end of the verification guide.
 
 | Release | 1.1 | 1.0 |
 |---|---|---|
-| Built and signed off from | a clean checkout of commit e404233 | a clean checkout of commit a9f4561 |
+| Built and signed off from | a clean checkout of commit 88cacb7 | a clean checkout of commit a9f4561 |
 | RTL | commit 5f40510 | commit 5f40510 |
-| Change | own metal fill on Metal1 to Metal5 that meets every density window rule inside the block (run record "Own metal fill"); density checked in `make signoff` | first release |
+| Change | own fill on Activ and Metal1 to Metal5 that meets every density rule the block can meet alone (run record "Own metal and Activ fill"); density checked in `make signoff` | first release |
 | Sign-off | `make signoff`: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, power-state, long-run and density checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.1") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.0") |
 | Hand-off set | `make handoff`; against 1.0's manifest only the GDS, the power report's commit line and the manifest's commit and record lines differ (run record "Release run 1.1") | `make handoff`; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
-| Open | nothing on `signoff/pending`; TopMetal2's and Activ's global density minima left to the chip; the known weaknesses are listed in the verification guide (Known weaknesses) | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
+| Open | nothing on `signoff/pending`; TopMetal2's global density minimum left to the chip; the known weaknesses are listed in the verification guide (Known weaknesses) | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
 
 The design is **signed off**. The RTL was frozen first at 119c36f and again
 at 5f40510, after a second review of the plan (design review S1 to S6). The
@@ -122,6 +122,6 @@ required.
 | `make long-tests` | The long testbench runs (full acquisitions in every mode, the acquisition range's edges, 60 frames at +100 ppm, a core reset with the header moved) |
 
 To rebuild and sign off a release, run `make signoff`, `make release` and
-`make handoff` in a clean checkout of its commit (e404233 for 1.1, a9f4561
+`make handoff` in a clean checkout of its commit (88cacb7 for 1.1, a9f4561
 for 1.0). `build/` is a scratch
 folder; nothing in it is committed.
