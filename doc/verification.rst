@@ -824,18 +824,19 @@ Verification
    the ports or the status registers show, by the reasons given there;
    these reasons rest on reading the RTL, not on a proof, and 26, 100 and
    109 were not planted by hand.
-7. **Bench time near the guide.** The twelve bench runs took from 30.1 s
+7. **Bench time near the guide.** The twelve bench runs took from 29.3 s
    to 51.1 s of simulation (``rtl_simulation_s``) in the recorded runs,
-   against the sign-off command's guide of 40 s. The figure is set by what
-   runs beside the bench, because each run is a single-threaded simulation
-   and the command runs its checks in parallel: 30.1 s and 32.6 s in the
-   whole runs of releases 1.0 and 1.1 (run records "Whole sign-off after
-   closure" and "Release run 1.1"), 39.0 s in the release run of 1.1 beside
-   the project's long tests and density check, 44.9 s in the mutant
-   closure's runs at a load of about 10, and 51.1 s in the release run of
-   1.0 beside a density run (run record "Release run 1.0"), which the
-   command noted. The ``fine`` case alone takes about a third of it,
-   because it runs all 22 fine frames to catch mutants 1 and 105.
+   against the sign-off command's guide of 40 s, which the command notes
+   when it is passed. The figure is set by what runs beside the bench,
+   because each run is a single-threaded simulation and the command runs
+   its checks in parallel. Release 1.1 gave 42.4 s in its whole run and
+   29.3 s in its release run (run record "Release run 1.1"); its first
+   candidate gave 32.6 s and 39.0 s. Release 1.0 gave 30.1 s in its whole
+   run (run record "Whole sign-off after closure") and 51.1 s in its release
+   run beside a density run (run record "Release run 1.0"), and the mutant
+   closure's runs 44.9 s at a load of about 10. The ``fine`` case alone
+   takes about a third of it, because it runs all 22 fine frames to catch
+   mutants 1 and 105.
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
    point but 230 of 19,447, all in the squarer, which rest on 20,000 random
    cycles. Cause: the prover does not close the squarer's multiplier

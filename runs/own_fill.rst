@@ -133,6 +133,10 @@ candidate")::
     density: PASS build/ctr/final.gds: 35 rules met, left to the chip: TM2.c, AFil.g
 
 The released fill adds the own Activ fill below and changes no metal shape.
+The same check in ``make signoff`` on the clean checkout of release 1.1::
+
+    density: AFil.g     Activ      global min    35.895%  limit  35.00%  met
+    density: PASS build/ctr/final.gds: 36 rules met, left to the chip: TM2.c
 
 Against the fill of release 1.0, by the same deck (1.0 figures from the run
 record "Density check"), in %:
