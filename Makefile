@@ -327,3 +327,5 @@ signoff:
 .PHONY: release
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -D layout=$(BUILD_DIR) --out build/signoff/release -j 10
+
+include eco/eco.mk
