@@ -186,3 +186,90 @@ were already handled by the plan, which the tests confirm.
        -4 to +4 around the request's sampling edge, at five phases and
        three alignments: never reset values or a mix, and a copy with reset
        shadows fails.
+
+Release 1.2 review
+------------------
+
+The fractional interval step of release 1.2 (design plan, "Release 1.2
+interval step") is made as a functional ECO on the routed database of release
+1.1. Its plan was reviewed from the requirements, the plan and the released
+design's documents, and finding E4 was also run on a copy of the reference
+model with the new formats. The plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A fresh synthesis of the patched RTL as ``files.synth`` can map the
+       squarer's cones differently from the layout, which keeps release
+       1.1's squarer. Against the RTL 230 squarer points are already
+       undecided, and an undecided point fails ``equiv``.
+     - High
+     - ``files.synth`` is release 1.1's synthesized netlist with the ECO's
+       netlist edit applied by make. ``rtl`` compares the layout with the
+       patched RTL, and the equivalence checker proves the edited netlist
+       equal to the patched RTL.
+     - Equivalence proof of the edited netlist and the ECO configuration's
+       ``equiv`` and ``rtl`` checks.
+   * - E2
+     - The change adds 16 to 24 ``clk`` flops beside registers whose leaf
+       buffers already drive 8 sinks, so their fanout would reach 9 to 12
+       against the kit's limit of 8, and a new leaf buffer is a clock-tree
+       cell that the frozen check rejects.
+     - High
+     - Each new flop hangs on its register's own clock gate, under new leaf
+       buffers where the leaves are full. Those buffers are named in the
+       frozen table's exceptions with their reason, and the skew and hold
+       between old and new flops are timed.
+     - ECO configuration's ``electrical``, ``frozen`` and ``slack`` checks.
+       Clock cells list in run record "Release run 1.2".
+   * - E3
+     - The scan shift check reads the stitching report of the layout's own
+       placement. Stitching 24 new flops into chain 3 without a new report
+       leaves it expecting 821 flops and finding 845. Spreading them over
+       all chains needs scan wires up to 1 mm long.
+     - Medium
+     - New flops join the nearest chain of the ``clk`` domain, each chain's
+       length is recorded before and after, and the ECO script writes the
+       stitching report that the check reads.
+     - ``make scan-check`` on the ECO layout. Chain lengths in run record
+       "Release run 1.2".
+   * - E4
+     - The plan said that the gains keep their meaning. At ``timing_kp`` =
+       32 a 0.25 sample error moved the 16-bit step by one unit (a tie,
+       rounded away from zero) and moves it by half a unit with the
+       fraction. At the reset gains pull-in took up to 22 frames at -100 ppm
+       in PN420 (release 1.1: 21) and 17 to 19 at -80 ppm in PN945 (14 to
+       18).
+     - Medium
+     - The plan's sentence is corrected and the figures stated. The gains
+       were chosen again (``timing_kp`` 31, ``timing_ki`` 3), and the
+       register guide says that the host must load them. The reset values
+       are unchanged. No gains keep every edge run as fast as release 1.1
+       while the residual limits hold, so 26 of 68 edge runs stay 1 to 5
+       frames slower, a listed miss.
+     - Model: ``test_timing_step.py``, pull-in at every edge run against
+       release 1.1's figures (five edges marked as the listed miss) and the
+       ten residual runs. Run record "Fractional interval step in the
+       model". Long tests' edge cases on the patched RTL.
+   * - E5
+     - The specification rounds every division by a power of two, but mu
+       was floored, so a testbench written from it mismatches at acc =
+       0xA00040 (0xBFFF by floor, 0xC000 by rounding). ``STEP_PHASE``
+       truncated the step, so at 0 ppm it flipped between 0x8000 and
+       0x7FFF, and a host copying it into ``STEP_INIT`` started up to 30 ppm
+       off.
+     - Medium
+     - mu keeps the floor as a stated exception with its reason, beside the
+       alignment rule acc <= 0xC00000. ``STEP_PHASE`` reports
+       ``sat16u(rnd(step, 8))``.
+     - Model: ``test_interval_accumulator`` (acc 0xA00040, 0xC00000 and
+       0xC00001) and ``test_step_phase_rounds_to_sixteen_bits`` (0x7FFFF0
+       reads 0x8000). Bench cases ``eco_mu_floor``, ``eco_align`` and
+       ``eco_status_round`` on the patched RTL.

@@ -134,8 +134,9 @@ Address  Name                  Access  Reset             Fields
 0x13     ``TIMING_ERROR``      R       0x00000000        31:0 clamped timing error ec of the last tracked header,
                                                          sign-extended
 0x14     ``FREQ_WORD``         R       0x00000000        31:0 NCO frequency word f in effect
-0x15     ``STEP_PHASE``        R       0x00000000        15:0 interval step in effect, 31:16 header phase of the last
-                                                         tracked header
+0x15     ``STEP_PHASE``        R       0x00000000        15:0 interval step in effect (release 1.2: the 24-bit step as
+                                                         sat16u(rnd(step, 8))), 31:16 header phase of the last tracked
+                                                         header
 0x16     ``COARSE_RESULT``     R       0x00000000        15:0 best position q of the last coarse sweep that ended,
                                                          31:16 coarse sweeps that ended, whether or not they found a header
 0x17     ``ERRORS``            R       0x00000000        0 frame marker mismatch (sticky until core reset)

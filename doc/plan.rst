@@ -86,6 +86,79 @@ interval step ``step`` (16 bits, 0x8000 for exactly two samples a symbol)::
 symbol, interpolated between samples n-2 and n-1 at fraction ``mu / 2^16``
 from sample n-2.
 
+Release 1.2 interval step
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 gives the accumulator and the step eight more fraction bits, so
+that the timing loop can hold the rate that a sample clock offset needs. One
+unit of the 16-bit step moves the strobes by 2F / 32768 samples over a frame,
+and one unit of the 24-bit step by 2F / 2^23 samples (0.001 sample in PN420).
+mu stays 16 bits, and the ports, the register map, the frame timing and the
+latency are unchanged. Everything else in this plan applies to both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``acc``
+     - 16 bits
+     - 24 bits
+   * - ``step``
+     - 16 bits, 0x8000 for two samples a symbol
+     - 24 bits, 0x800000 for two samples a symbol
+   * - Strobe
+     - ``acc + step >= 2^16``
+     - ``acc + step >= 2^24``
+   * - mu
+     - ``min(0xFFFF, 2 * (2^16 - acc))``
+     - ``min(0xFFFF, floor((2^24 - acc) / 128))``
+   * - Alignment strobe (mu >= 0x8000)
+     - ``acc <= 0xC000``
+     - ``acc <= 0xC00000``
+   * - Timing filter step
+     - ``sat16u(rnd(tint, 8) - rnd(ec * timing_kp, 20))``
+     - ``sat24u(tint - rnd(ec * timing_kp, 12))``
+   * - Restart
+     - ``step = step_init``, ``acc = acc_init``
+     - ``step = step_init * 256``, ``acc = acc_init * 256``
+   * - ``STEP_PHASE`` bits 15:0
+     - ``step``
+     - ``sat16u(rnd(step, 8))``
+   * - Recommended gains
+     - ``timing_kp`` 32, ``timing_ki`` 2 (reset values)
+     - ``timing_kp`` 31, ``timing_ki`` 3, loaded by the host
+
+In release 1.2 the accumulator steps as::
+
+    sum = acc + step                 (25 bits)
+    strobe(n) = sum >= 2^24
+    mu(n)     = min(0xFFFF, floor((2^24 - acc) / 128))     (only when strobe(n))
+    acc       = sum mod 2^24
+
+mu is floored, not rounded. This is the one exception to the rounding rule,
+because mu is taken directly from bits 22:7 of ``2^24 - acc`` and is not a
+product, and the floor moves the interpolation instant by less than 2^-16
+sample. At acc = 0xA00040, for example, mu is 0xBFFF, where rounding would
+give 0xC000. The strobe at the alignment sample becomes symbol 0 when its mu
+is at least 0x8000, which holds exactly when acc <= 0xC00000.
+
+The timing filter keeps its integrator, whose 8 fraction bits are now the
+step's own, and takes the step from it directly::
+
+    tint = tint - rnd(ec * timing_ki, 12)
+    step = sat24u(tint - rnd(ec * timing_kp, 12))
+
+``sat24u`` saturates to 0 .. 2^24 - 1. A restart loads ``step`` and ``tint``
+with ``step_init * 256`` and ``acc`` with ``acc_init * 256``, so the register
+fields keep their 16 bits and ``acc``'s low 8 bits stay zero until the first
+loop word. The coarse sweep and the fine search are therefore bit-identical
+to release 1.1's. ``STEP_PHASE`` reports the step in effect rounded to the
+16-bit unit of ``step_init``, so a step of 0x7FFFF0 reads 0x8000 and a host
+can copy the value into ``STEP_INIT``.
+
 Carrier NCO and derotator (``ctr_nco``)
 ---------------------------------------
 
@@ -293,6 +366,8 @@ fraction bits of the step, saturated to 0 .. 2^24 - 1::
     tint = tint - rnd(ec * timing_ki, 12)
     step = sat16u(rnd(tint, 8) - rnd(ec * timing_kp, 20))
 
+Release 1.2 forms the 24-bit step as given under "Release 1.2 interval step".
+
 Carrier filter, with the wrapped 16-bit difference
 ``d = theta(m) - theta(m-1)``, when headers m-1 and m are both found and
 header m-1 is not the first of the tracking run::
@@ -375,8 +450,10 @@ PN945     -80 to +80 ppm      -6 to +6 kHz              -0.8 to +0.8 kHz
 ========  ==================  ========================  ===================
 
 The figures come from the reference model at six header positions a mode
-(run record "Acquisition range and residual timing"). In PN945 a positive
-sample clock offset has one exception, described under the sweep below.
+(run record "Acquisition range and residual timing"). Release 1.2 holds the
+same range at its recommended gains (run record "Fractional interval step in
+the model"). In PN945 a positive sample clock offset has one exception,
+described under the sweep below.
 
 Carrier offset
 ~~~~~~~~~~~~~~
@@ -450,6 +527,19 @@ against the frame by 2F x ppm x 10^-6 samples a frame (0.84 sample at
   the sample clock edges the frame start comes within one sample of the
   header after 14 to 21 frames. Frames sent before then leave with their
   symbol timing up to 7 symbols off the header.
+* Pull-in in release 1.2. The integrator keeps its scale, but the
+  proportional path does not. At ``timing_kp`` = 32 release 1.1 rounded a
+  0.25 sample error up to one 16-bit unit (a tie, rounded away from zero),
+  while release 1.2 moves the step by half a unit, and between 0.25 and 0.5
+  sample it gives 50% to 100% of release 1.1's push. At the clamp both give
+  four units. Release 1.1 also rounded the integrator to whole units, which
+  put the step up to half a unit ahead during the pull-in. At the reset gains
+  release 1.2 therefore holds the timing after 15 to 22 frames in PN420 at
+  +-100 ppm (release 1.1: 15 to 21) and 17 to 19 in PN945 at -80 ppm
+  (release 1.1: 14 to 18). At the recommended gains it takes 13 to 23 frames
+  at the sample clock edges, and 26 of the 68 edge runs that acquire still
+  take 1 to 5 frames more than in release 1.1 (run record "Fractional
+  interval step in the model").
 
 Residual timing error
 ~~~~~~~~~~~~~~~~~~~~~
@@ -491,6 +581,41 @@ frame to frame and drifts by up to 0.6 sample within one body. At 0 ppm the
 needed step is a whole unit and the walk is smallest. Where the needed rate
 falls between two units, no setting of the gains removes the walk of up to one
 unit's 0.256 sample a PN420 frame.
+
+Release 1.2 holds the rate to 0.001 sample a PN420 frame, so the walk is
+gone. In every row of the residual runs the drift within a body must stay at
+or below 0.1 sample, the wander of the body means (their range) at or below
+0.3 sample, their RMS at or below 0.12 sample and the worst body symbol at or
+below 0.25 sample. The same runs on the release 1.2 model at the recommended
+gains (``timing_kp`` 31, ``timing_ki`` 3) give these figures, with release
+1.1's from the table above beside them (run record "Fractional interval step
+in the model"):
+
+======  ========  ==============  ==============  ==============  ==============
+Mode    Offset    Drift within    Body mean       RMS             Worst symbol
+                  a body          wander
+                  1.1 / 1.2       1.1 / 1.2       1.1 / 1.2       1.1 / 1.2
+======  ========  ==============  ==============  ==============  ==============
+PN420   0 ppm     0.231 / 0.004   0.654 / 0.010   0.238 / 0.057   0.556 / 0.063
+PN420   -100 ppm  0.397 / 0.070   1.108 / 0.142   0.277 / 0.063   0.717 / 0.130
+PN420   +100 ppm  0.525 / 0.070   1.225 / 0.152   0.260 / 0.063   0.857 / 0.127
+PN420   -5 ppm    0.499 / 0.041   1.148 / 0.184   0.242 / 0.061   0.901 / 0.105
+PN420   +5 ppm    0.499 / 0.040   1.078 / 0.185   0.251 / 0.061   0.810 / 0.104
+PN595   0 ppm     0.231 / 0.003   0.686 / 0.006   0.254 / 0.063   0.567 / 0.066
+PN595   +100 ppm  0.525 / 0.094   1.385 / 0.248   0.296 / 0.106   0.964 / 0.199
+PN945   0 ppm     0.231 / 0.005   0.865 / 0.009   0.284 / 0.059   0.588 / 0.064
+PN945   -80 ppm   0.605 / 0.050   1.567 / 0.066   0.378 / 0.077   0.858 / 0.122
+PN945   +80 ppm   0.549 / 0.048   1.388 / 0.066   0.390 / 0.078   0.774 / 0.122
+======  ========  ==============  ==============  ==============  ==============
+
+At 0 ppm what remains is a fixed bias of about +0.06 sample, which comes from
+the peak measurement, not the loop. At an offset the samples walk across the
+symbols, the peak refinement's error changes with their phase from frame to
+frame, and the proportional path passes it into the step. That sets the
+drift and wander at the edges, and the worst row is PN595 at +100 ppm,
+where the phase moves by 0.875 sample a frame and repeats about every eight
+frames. Its drift grows with ``timing_kp`` (0.088 sample at 30, 0.094 at 31
+and 0.102 at 32 with ``timing_ki`` 3), which bounds the proportional gain.
 
 Phase tracker (``ctr_track``)
 -----------------------------

@@ -62,8 +62,10 @@ Register              Bits   Field                 Meaning
 \                     4      ``restart``           Restart acquisition with this apply
 ``FREQ_INIT``         31:0   ``freq_init``         NCO frequency word loaded by a restart
 ``STEP_INIT``         15:0   ``step_init``         Interval step loaded by a restart
-                                                   (0x8000 is two samples a symbol)
-\                     31:16  ``acc_init``          Interval accumulator loaded by a restart
+                                                   (0x8000 is two samples a symbol),
+                                                   times 256 in release 1.2
+\                     31:16  ``acc_init``          Interval accumulator loaded by a
+                                                   restart, times 256 in release 1.2
 ``SYMBOL_INIT``       12:0   ``symbol_init``       Symbol index of the first strobe after a
                                                    restart into the fine search or tracking
 ``TIMING_GAINS``      7:0    ``timing_kp``         Timing loop proportional gain
@@ -82,6 +84,17 @@ Register              Bits   Field                 Meaning
 An apply with ``restart`` set, or with a new ``pn_mode``, restarts acquisition.
 An apply without either changes only the gains, thresholds and ``loss_limit``.
 The design plan (Restart and mode change) describes when the core acts on each.
+
+Timing gains
+~~~~~~~~~~~~
+
+Release 1.1 runs with the reset gains, ``timing_kp`` 32 and ``timing_ki`` 2.
+In release 1.2 you must load ``timing_kp`` 31 and ``timing_ki`` 3
+(``TIMING_GAINS`` = 0x0000031F) with the first apply after a ring reset.
+Release 1.2 keeps the reset values, and at those the body timing wanders by
+0.31 sample in PN595 at +100 ppm, beyond the release's limit of 0.3 sample
+(design plan, "Residual timing error"). An apply without ``restart`` changes
+the gains alone, and the timing filter takes them at the next found header.
 
 Status registers
 ----------------
@@ -108,7 +121,9 @@ Register           Bits   Meaning
 ``TIMING_ERROR``   31:0   Clamped timing error of the last tracked header in 1/65536 of
                           a sample, sign-extended
 ``FREQ_WORD``      31:0   NCO frequency word in effect
-``STEP_PHASE``     15:0   Interval step in effect
+``STEP_PHASE``     15:0   Interval step in effect. Release 1.2 reports its 24-bit
+                          step rounded to 16 bits, ``sat16u(rnd(step, 8))``, in the
+                          unit of ``step_init``
 \                  31:16  Header phase of the last tracked header
 ``COARSE_RESULT``  15:0   Best position of the last coarse sweep that ended
 \                  31:16  Coarse sweeps that ended since the last core reset

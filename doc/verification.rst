@@ -786,12 +786,20 @@ Acquisition and tracking
    between two adjacent steps. Shown by ``model/acquisition_range.py`` and
    ``model/test_range.py`` (design plan, "Residual timing error"; run record
    "Acquisition range and residual timing"). The RTL is unchanged for it.
+   Release 1.2 removes the walk with a 24-bit step (design plan, "Release
+   1.2 interval step").
 2. **Pull-in after acquisition at a sample clock offset.** At the sample
    clock edges the first frame start lies up to 13 samples off the header,
    and it takes 14 to 21 tracked frames to come within a sample. Frames
    sent meanwhile leave up to 7 symbols off. Cause: the fine search runs at
    the initial step, so the header drifts across its averaged positions.
-   Shown by the ``long_range_*_fast`` and ``long_range_*_slow`` cases.
+   Shown by the ``long_range_*_fast`` and ``long_range_*_slow`` cases. In
+   release 1.2 at the recommended gains, 26 of the 68 edge runs that acquire
+   in the model take 1 to 5 frames more than in release 1.1 (13 to 23 in
+   all), because no gains that keep the residual limits push hard enough
+   during the slew. Shown by the expected failures of
+   ``model/test_timing_step.py`` in the patched tree (run record
+   "Fractional interval step in the model").
 3. **Carrier estimate skipped beyond 5 ppm.** The carrier estimate runs only
    when the first tracked peak lies within one position of the centre lane.
    Beyond about 5 ppm the header has drifted further, the estimate is
