@@ -124,6 +124,92 @@ sample) and count as held three frames earlier than their neighbours. Even
 at ``timing_kp`` 36 to 40, where PN595's drift is 0.12 to 0.17 sample, 8 to
 17 runs stay slower.
 
+Proportional rounding
+---------------------
+
+Three more attempts changed the rounding of the proportional path, the
+other choice that the release's plan allows, with the integrator left as in
+release 1.1. Each ran in a scratch copy of the patched model whose
+``timing_filter`` was replaced, over the same ten residual runs and 72 edge
+runs as ``model/test_timing_step.py``, in six worker processes. With
+``p = ec * timing_kp``, ``fine = rnd(p, 12)`` and ``coarse = rnd(p, 20)``,
+the step was ``sat24u(tint - push)`` with these pushes:
+
+1. The larger of the two: ``fine``, or ``256 * coarse`` where that has the
+   larger magnitude. The push is at least release 1.1's wherever
+   ``|coarse| >= 1`` (an error above 0.26 sample at 31), and the clamped
+   push returns to four units (``fine`` gives 3.875 at 31).
+2. ``fine`` rounded away from zero to the next multiple of 256 wherever
+   ``coarse`` is not zero, so that every error above 0.26 sample gets up to
+   one unit more than the linear push, to brake the overshoot.
+3. The push of the first attempt with ``timing_ki`` 2, to wind the
+   integrator up only as fast as release 1.1 does.
+
+The same script with release 1.1's filter (``256 * sat16u(rnd(tint, 8) -
+coarse)``) gave release 1.1's pull-in at all 68 runs, and with the patch's
+filter the 26 slower runs listed below, so it measures what the test measures.
+
+======  =====  ===========  ===========  ======  =====  ======  =====  ============  ===========================
+Push    Gains  Slower runs  Most frames  Faster  Drift  Wander  RMS    Worst symbol  Residual rows failing
+======  =====  ===========  ===========  ======  =====  ======  =====  ============  ===========================
+fine    31, 3  26 of 68     5            22      0.094  0.248   0.106  0.199         none
+larger  31, 3  22 of 68     4            36      0.094  0.254   0.106  0.199         none
+away    31, 3  26 of 68     5            34      0.207  0.383   0.109  0.244         PN420 +100, PN595 +100 ppm
+larger  31, 2  30 of 68     4            20      0.191  0.392   0.102  0.269         PN420 +-100, PN595 +100 ppm
+======  =====  ===========  ===========  ======  =====  ======  =====  ============  ===========================
+
+The first line is the patch as it stands. The residual figures are the worst
+over the ten rows. No attempt meets every target, so the patch stays at
+``fine`` and 31 and 3:
+
+1. The larger push keeps every residual row, since it acts only above 0.26
+   sample, and four fewer runs are slower. PN420 at +100 ppm (10 runs, up to
+   2 frames), PN420 at -100 ppm at header 6100.3 (2 frames) and PN945 at
+   -80 and +80 ppm (10 runs, up to 4 frames) stay slower.
+2. Rounding away from zero acts like a relay of up to one unit above 0.26
+   sample. Near lock the peak noise crosses that bound, and the step jumps
+   by a unit, so the drift within a body doubles at +100 ppm (0.201 and
+   0.207 sample). Pull-in gains nothing.
+3. With ``timing_ki`` 2 the residual error at +-100 ppm grows past 0.26
+   sample, where the larger push adds its steps, and three rows fail on drift
+   (up to 0.191 sample). Every PN420 run at -100 ppm takes 22 frames again.
+
+Model traces of the slower runs show why the proportional path cannot fix
+them. The slew itself is faster than release 1.1's. PN420 at -100 ppm,
+header 6100.3, reaches the header in 16 frames against 18. The loss is at
+the end of the slew: as the error leaves the clamp, the integrator stands
+5.6 units above 0x8000 against a final 3.3, about 2 units of windup, where
+release 1.1's stands under 1 unit above. The timing overshoots by 2 to 3
+samples and takes five frames to return. Release 1.1's own runs overshoot by 0.80 to 0.99
+sample and count as held, so its figures sit just under the one-sample bound
+of the check. A proportional change shifts pushes by less than one unit and
+does not remove a 2-unit windup. In several of these runs a header was also
+missed in the frame just after the crossing (for example PN420 at -100 ppm,
+header 6100.3, frame 17 of tracking), which leaves the overshooting step in
+effect for one more frame. Release 1.1's runs miss no header there. Why the
+header's peak falls below the tracking threshold there was not checked.
+
+The RTL cost of each push, beside the filter's shared rounding adder with its
+4- and 12-bit shifts:
+
+* larger: the 20-bit rounding of release 1.1 again (a third shift on the
+  shared adder and one more pass), a 24-bit magnitude compare and a mux.
+* away: a test of ``|p| >= 2^19``, an OR of the low 8 bits of ``|fine|``,
+  a 16-bit incrementer on its upper bits and the sign restored.
+* The discarded coarse push of release 1.1's resolution,
+  ``256 * coarse``, needs only the 20-bit shift back on the shared adder.
+  It was not run: below 0.26 sample it leaves the integrator alone in the
+  loop, which is the limit cycle that release 1.2 removes, and the traces
+  place the loss in the windup, not in the push.
+
+The pull-in miss therefore stays listed at 31 and 3 with 26 of 68 runs up
+to 5 frames slower. The larger push would bring it to 22 runs up to 4
+frames for the RTL above, but still misses. What remains is the
+integrator's windup during the clamped slew, which a change of the
+integrator (for example holding it, or halving ``timing_ki``, while the
+error is at the clamp) would address. That is outside the rounding that the
+plan allows and was not tried.
+
 Pull-in at the sample clock edges
 ---------------------------------
 
@@ -191,3 +277,6 @@ Not done
 * No bench or long test ran on the patched RTL for this record.
 * The residual and pull-in figures rest on one input level and SNR at 24
   lanes, as in release 1.1.
+* The proportional rounding attempts ran in a scratch copy of the model only.
+  Their script is not committed, and the missed headers at the crossing
+  were seen but not explained.
