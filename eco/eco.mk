@@ -28,3 +28,57 @@ $(ECO_DIR)/design.json: $(ECO_TREE)/applied eco/design.py
 # Model self-checks of the patched tree
 eco-model-test: $(ECO_TREE)/applied
 	cd $(ECO_TREE) && python3 -m pytest -q model
+
+# Netlist edit
+# The edit takes release 1.1's synthesized netlist and brings in only the
+# registers and gates that the patched RTL changes, from a synthesis of the
+# patched tree. Every other cone keeps its cells and names, so the edited
+# netlist still matches the routed database of release 1.1 outside the change.
+ECO_RESYNTH := $(ECO_DIR)/resynth
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
+ECO_LIBS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+ECO_CHANGED_MODULES := u_loop.
+
+.PHONY: eco-netlist eco-equiv
+eco-netlist: $(ECO_DIR)/synth.v
+
+# Hash the patched sources by content
+# The file list comes from the patched tree's description, which exists only
+# after the tree is made, so the hash is taken in the recipe.
+$(ECO_RESYNTH)/synth.hash: $(ECO_TREE)/applied $(ECO_DIR)/design.json tools/synth.tcl tools/tools.mk $(SDC_FILES) FORCE
+	@mkdir -p $(@D); new=$@.$$$$; \
+	{ echo '$(TOP) $(PARAMETERS)'; sha256sum $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of the resynthesis changed"; fi
+
+$(ECO_RESYNTH)/synth.v: $(ECO_RESYNTH)/synth.hash
+	@mkdir -p $(ECO_RESYNTH)/reports
+	$(call synthesize,$@.tmp,$(ECO_RESYNTH)/stages,$(ECO_RESYNTH)/reports) > $(ECO_RESYNTH)/synth.log 2>&1 || (tail -20 $(ECO_RESYNTH)/synth.log; exit 1)
+	mv $@.tmp $@
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO_RESYNTH)/synth.log
+
+$(ECO_RESYNTH)/synth.v: RTL_FILES = $(ECO_RTL_FILES)
+
+$(ECO_DIR)/synth.hash: $(BUILD_DIR)/synth.v $(ECO_RESYNTH)/synth.v eco/netlist_edit.py FORCE
+	$(call hash_inputs,$(ECO_CHANGED_MODULES) $(ECO_LIBS))
+
+# Edit release 1.1's netlist and write the change list
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
+	python3 eco/netlist_edit.py --base $(BUILD_DIR)/synth.v --resynthesis $(ECO_RESYNTH)/synth.v \
+		$(ECO_LIBS) $(foreach module,$(ECO_CHANGED_MODULES),--changed-module $(module)) \
+		--output $@.tmp --changes $(ECO_DIR)/netlist_edit.json \
+		--equivalence-copy $(ECO_DIR)/synth_equiv.v --open-list $(ECO_DIR)/open_points.txt \
+		> $(ECO_DIR)/netlist_edit.log 2>&1 || (tail -20 $(ECO_DIR)/netlist_edit.log; exit 1)
+	mv $@.tmp $@
+	@grep -E "^netlist edit: (pins|registers|nets|wrote)" $(ECO_DIR)/netlist_edit.log
+
+# Prove the edited netlist equal to the patched RTL
+# The search takes hints from both syntheses: release 1.1's for the cones that
+# the edit keeps and the patched tree's for those it brings in.
+$(ECO_DIR)/hints: $(ECO_RESYNTH)/synth.v $(BUILD_DIR)/synth.v
+	rm -rf $@ && mkdir -p $@
+	for stage in $(BUILD_DIR)/stages/*.v; do cp $$stage $@/base_$$(basename $$stage); done
+	for stage in $(ECO_RESYNTH)/stages/*.v; do cp $$stage $@/patched_$$(basename $$stage); done
+
+eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv: $(ECO_DIR)/synth.v $(ECO_DIR)/hints
+	$(call equivalence,$(ECO_DIR)/synth_equiv.v,$(ECO_DIR)/hints,$(ECO_DIR)/equiv)
