@@ -37,7 +37,6 @@ eco-model-test: $(ECO_TREE)/applied
 ECO_RESYNTH := $(ECO_DIR)/resynth
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
 ECO_LIBS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
-ECO_CHANGED_MODULES := u_loop.
 
 .PHONY: eco-netlist eco-equiv
 eco-netlist: $(ECO_DIR)/synth.v
@@ -59,12 +58,12 @@ $(ECO_RESYNTH)/synth.v: $(ECO_RESYNTH)/synth.hash
 $(ECO_RESYNTH)/synth.v: RTL_FILES = $(ECO_RTL_FILES)
 
 $(ECO_DIR)/synth.hash: $(BUILD_DIR)/synth.v $(ECO_RESYNTH)/synth.v eco/netlist_edit.py FORCE
-	$(call hash_inputs,$(ECO_CHANGED_MODULES) $(ECO_LIBS))
+	$(call hash_inputs,$(ECO_LIBS))
 
 # Edit release 1.1's netlist and write the change list
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
 	python3 eco/netlist_edit.py --base $(BUILD_DIR)/synth.v --resynthesis $(ECO_RESYNTH)/synth.v \
-		$(ECO_LIBS) $(foreach module,$(ECO_CHANGED_MODULES),--changed-module $(module)) \
+		$(ECO_LIBS) \
 		--output $@.tmp --changes $(ECO_DIR)/netlist_edit.json \
 		--equivalence-copy $(ECO_DIR)/synth_equiv.v --open-list $(ECO_DIR)/open_points.txt \
 		> $(ECO_DIR)/netlist_edit.log 2>&1 || (tail -20 $(ECO_DIR)/netlist_edit.log; exit 1)

@@ -388,6 +388,59 @@ def cone_values(netlist, net, columns, mask):
     return values[net]
 
 
+# Old and new functions of the signals that change at every use
+# Each is written on the registers' simulated values, from the patch: the
+# accumulator and step grow from 16 to 24 bits, the strobe is the carry out
+# of their sum, mu is floored from the accumulator's complement, and the
+# alignment bound moves from 0xC000 to 0xC00000.
+def changed_signals():
+    acc = [leaf_value(("register", f"u_loop.acc[{bit}]")) for bit in range(24)]
+    step = [leaf_value(("register", f"u_loop.step[{bit}]")) for bit in range(24)]
+
+    def carry(a, b):
+        value = 0
+        for x, y in zip(a, b):
+            value = (x & y) | (value & (x ^ y))
+        return value
+
+    def negate(a):
+        bits = []
+        value = MASK
+        for x in a:
+            bits.append((x ^ MASK) ^ value)
+            value &= x ^ MASK
+        return bits
+
+    def greater(a, constant):
+        more = 0
+        equal = MASK
+        for bit in reversed(range(len(a))):
+            if constant >> bit & 1:
+                equal &= a[bit]
+            else:
+                more |= equal & a[bit]
+                equal &= a[bit] ^ MASK
+        return more
+
+    def registers(name, width):
+        return frozenset(("register", f"u_loop.{name}[{bit}]") for bit in range(width))
+
+    old_reach = registers("acc", 16) | registers("step", 16)
+    new_reach = registers("acc", 24) | registers("step", 24)
+    signals = [("strobe", carry(acc[:16], step[:16]), carry(acc, step), old_reach, new_reach)]
+    old_above = greater(acc[:16], 0x8000)
+    new_above = greater(acc, 0x800000)
+    old_negative = negate(acc[:16])
+    new_negative = negate(acc)
+    for bit in range(16):
+        old_mu = old_above ^ MASK if bit == 0 else (old_above & old_negative[bit - 1]) | (old_above ^ MASK)
+        new_mu = (new_above & new_negative[bit + 7]) | (new_above ^ MASK)
+        signals.append((f"mu[{bit}]", old_mu, new_mu, registers("acc", 16), registers("acc", 24)))
+    signals.append(("alignment bound", greater(acc[:16], 0xC000) ^ MASK, greater(acc, 0xC00000) ^ MASK,
+                    registers("acc", 16), registers("acc", 24)))
+    return signals
+
+
 def register_name(instance):
     return instance.lstrip("\\").split("$")[0]
 
@@ -399,8 +452,6 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--changes", required=True)
-    parser.add_argument("--changed-module", action="append", default=[],
-                        help="instance prefix of a module that the patch changes")
     parser.add_argument("--open-list", help="file for the pins that random simulation left open")
     parser.add_argument("--equivalence-copy", help="copy of the output without --drop-port")
     parser.add_argument("--drop-port", default="scan_out")
@@ -436,60 +487,6 @@ def main():
     new_boundary = {n for n in new.order if new.boundary(n)}
     removed_registers = sorted(base_boundary - new_boundary)
     added_registers = sorted(new_boundary - base_boundary, key=new.order.index)
-    # Classify each pin of the kept registers, clock gates and macros
-    # Equal structure or an exhaustive table proves a pin unchanged, and a
-    # random difference proves it changed. A pin left open counts as changed
-    # inside the changed modules and as unchanged elsewhere, where the proof
-    # of the edited netlist has the last word.
-    base_values = simulate(base)
-    new_values = simulate(new)
-    base_support = {}
-    new_support = {}
-    verdicts = defaultdict(int)
-    undecided = []
-    changed_pins = []
-    sibling = {}
-    for name in sorted(base_boundary & new_boundary, key=base.order.index):
-        old_pins = {pin: net for pin, net, output in base.pin_bits(name) if not output}
-        for pin, net, output in new.pin_bits(name):
-            if output:
-                continue
-            old = old_pins.get(pin)
-            if old is None:
-                verdict = "changed"
-            elif base_label[old] == new_label[net]:
-                verdict = "same structure"
-            elif endpoint_value(base_values, name, pin, old) != endpoint_value(new_values, name, pin, net):
-                verdict = "changed"
-            else:
-                keys = sorted(support(base, old, base_support) | support(new, net, new_support))
-                if len(keys) <= EXHAUSTIVE:
-                    columns, mask = truth_table(keys)
-                    equal = (endpoint_value({0: cone_values(base, old, columns, mask)}, name, pin, 0, mask)
-                             == endpoint_value({0: cone_values(new, net, columns, mask)}, name, pin, 0, mask))
-                    verdict = "same table" if equal else "changed"
-                elif name.lstrip("\\").startswith(tuple(args.changed_module)):
-                    verdict = "changed"
-                    undecided.append((name, pin))
-                else:
-                    verdict = "same by simulation"
-                    undecided.append((name, pin))
-            verdicts[verdict] += 1
-            if verdict == "changed":
-                changed_pins.append((name, pin, net))
-            else:
-                sibling.setdefault(new_label[net], old)
-    log("pins of kept cells: " + ", ".join(f"{k} {v}" for k, v in sorted(verdicts.items())))
-    log(f"pins that random simulation left open: {len(undecided)}")
-    if args.open_list:
-        with open(args.open_list, "w") as handle:
-            handle.writelines(f"{name} {pin}\n" for name, pin in undecided)
-    for port, direction in base.ports.items():
-        if direction == "output" and base_values.get(port) != new_values.get(port):
-            sys.exit(f"netlist edit: output port {port} changed, which this edit does not handle")
-    log(f"registers removed {len(removed_registers)}, added {len(added_registers)}, "
-        f"pins of kept registers changed {len(changed_pins)}")
-
     # Keep to the masters that the base netlist uses
     # A size that the base lacks becomes the nearest size of the same function
     # that it has, so the layout needs no new cell views.
@@ -508,6 +505,7 @@ def main():
     # Build the missing logic from the resynthesis
     counter = {"cell": 0, "net": 0}
     made = {}
+    sibling = {}
     added_cells = []
     added_nets = []
     register_outputs = {}
@@ -549,21 +547,88 @@ def main():
     for name in added_registers:
         for pin, net, output in new.pin_bits(name):
             if output and new.loads.get(net):
-                register_outputs[(name, pin)] = net if not NUMBERED.match(net) else new_net()
+                taken = NUMBERED.match(net) or net in base.driver or net in base.loads
+                register_outputs[(name, pin)] = new_net() if taken else net
                 if register_outputs[(name, pin)] == net:
                     added_nets.append(net)
 
-    # Reconnect changed pins of kept cells
+    # Move every load of a changed signal to its new logic
+    # Strobe, mu and the alignment bound change at every use, so their loads
+    # move to the new function and the logic behind them stays. The nets are
+    # found by their simulated function, in either polarity, and must read
+    # exactly the registers of the signal, because a partial carry agrees with
+    # the strobe on nearly every random word. Nets behind them
+    # change function with the move, so new logic never reuses them.
+    base_values = simulate(base)
+    new_values = simulate(new)
+    base_by_value = defaultdict(list)
+    for net in base.driver:
+        if not base.boundary(base.driver[net][0]):
+            base_by_value[base_values[net]].append(net)
+    moves = []
+    new_by_value = defaultdict(list)
+    for net in new.driver:
+        new_by_value[new_values[net]].append(net)
+    base_reach = {}
+    new_reach = {}
+    for point, old_value, new_value, old_support, new_support in changed_signals():
+        sources = [(net, flip) for flip, v in ((False, old_value), (True, old_value ^ MASK))
+                   for net in base_by_value.get(v, []) if support(base, net, base_reach) == old_support]
+        targets = [(net, flip) for flip, v in ((False, new_value), (True, new_value ^ MASK))
+                   for net in new_by_value.get(v, []) if support(new, net, new_reach) == new_support]
+        targets = [(net, flip) for index, (net, flip) in enumerate(targets)
+                   if flip not in [f for n, f in targets[:index]]]
+        if not sources or not targets:
+            log(f"signal {point}: {len(sources)} nets of the old function, {len(targets)} of the new, "
+                "left to its registers")
+            continue
+        moves.append((point, sources, targets))
+
+    behind = set()
+    queue = [net for point, sources, targets in moves for net, polarity in sources]
+    while queue:
+        net = queue.pop()
+        for name, pin in base.loads.get(net, []):
+            if base.boundary(name):
+                continue
+            for p, out, output in base.pin_bits(name):
+                if output and out not in behind:
+                    behind.add(out)
+                    queue.append(out)
+    existing.clear()
+    for net in [p for p, d in base.ports.items() if d == "input"]:
+        existing.setdefault(base_label[net], net)
+    for name in base.order:
+        for pin, net, output in base.pin_bits(name):
+            if output and net not in behind:
+                existing.setdefault(base_label[net], net)
+
     reconnected = []
-    for name, pin, net in changed_pins:
-        target = realize(net)
-        for connection in base.instances[name]["pins"]:
-            if connection[0] == pin:
-                reconnected.append((name, pin, connection[1], target))
-                connection[1] = target
-                break
-        else:
-            sys.exit(f"netlist edit: {name} has no pin {pin}, and bus pins are not handled")
+
+    def move_loads(source, target):
+        for name, pin in list(base.loads.get(source, [])):
+            if name.startswith(PREFIX):
+                continue
+            for connection in base.instances[name]["pins"]:
+                if connection[0] == pin and connection[1] == source:
+                    reconnected.append((name, pin, source, target))
+                    connection[1] = target
+
+    inverter = used_master("sg13g2_inv_1")
+    for point, sources, found in moves:
+        targets = {flip: realize(net) for net, flip in found}
+        for polarity in (False, True):
+            if polarity not in targets:
+                counter["cell"] += 1
+                cell = f"{PREFIX}cell_{counter['cell']}"
+                output = new_net()
+                base.instances[cell] = {"master": inverter, "pins": [["Y", output], ["A", targets[not polarity]]]}
+                added_cells.append(cell)
+                targets[polarity] = output
+        for net, polarity in sources:
+            move_loads(net, targets[polarity])
+        log(f"signal {point}: loads of {', '.join(n + ('(inverted)' if f else '') for n, f in sources)} "
+            f"moved to {targets[False]}")
 
     # Add the new registers with every pin from the resynthesis
     for name in added_registers:
@@ -574,12 +639,110 @@ def main():
             else:
                 pins.append([pin, realize(net)])
         base.instances[name] = {"master": used_master(new.instances[name]["master"]), "pins": pins}
+    base.order += added_registers + [c for c in added_cells if c not in base.order]
+    base.index()
+
+    # Label the base again, now that loads moved
+    base.order += [c for c in added_cells if c not in base.order]
+    base.index()
+    base_label = structure.label(base)
+    existing.clear()
+    for net in [p for p, d in base.ports.items() if d == "input"]:
+        existing.setdefault(base_label[net], net)
+    for name in base.order:
+        for pin, net, output in base.pin_bits(name):
+            if output:
+                existing.setdefault(base_label[net], net)
+
+    # Find the pins that still read a resized register through the base's gates
+    # A bus that gained or lost bits changes its meaning, so every reader of it
+    # that the moved signals do not cover is rebuilt. This catches uses that
+    # synthesis merged into larger gates, which random words rarely reach.
+    resized = {re.sub(r"\[\d+\]$", "", register_name(n)) for n in added_registers + removed_registers}
+    seeds = [n for n in base.order if base.boundary(n) and "$" in n
+             and re.sub(r"\[\d+\]$", "", register_name(n)) in resized and n not in added_registers]
+    stale = set()
+    queue = [net for name in seeds for pin, net, output in base.pin_bits(name) if output]
+    seen = set(queue)
+    while queue:
+        net = queue.pop()
+        for name, pin in base.loads.get(net, []):
+            if base.boundary(name):
+                stale.add((name, pin))
+                continue
+            if name.startswith(PREFIX):
+                continue
+            for p, out, output in base.pin_bits(name):
+                if output and out not in seen:
+                    seen.add(out)
+                    queue.append(out)
+    log(f"registers resized: {', '.join(sorted(resized))}; pins that read them: {len(stale)}")
+
+    # Classify each pin of the kept registers, clock gates and macros
+    # Equal structure or an exhaustive table proves a pin unchanged, and a
+    # random difference proves it changed. A pin left open counts as changed
+    # inside the changed modules and as unchanged elsewhere, where the proof
+    # of the edited netlist has the last word.
+    base_values = simulate(base)
+    base_support = {}
+    new_support = {}
+    verdicts = defaultdict(int)
+    undecided = []
+    changed_pins = []
+    for name in sorted(base_boundary & new_boundary, key=base.order.index):
+        old_pins = {pin: net for pin, net, output in base.pin_bits(name) if not output}
+        for pin, net, output in new.pin_bits(name):
+            if output:
+                continue
+            old = old_pins.get(pin)
+            if old is None or (name, pin) in stale:
+                verdict = "changed"
+            elif base_label[old] == new_label[net]:
+                verdict = "same structure"
+            elif endpoint_value(base_values, name, pin, old) != endpoint_value(new_values, name, pin, net):
+                verdict = "changed"
+            else:
+                keys = sorted(support(base, old, base_support) | support(new, net, new_support))
+                if len(keys) <= EXHAUSTIVE:
+                    columns, mask = truth_table(keys)
+                    equal = (endpoint_value({0: cone_values(base, old, columns, mask)}, name, pin, 0, mask)
+                             == endpoint_value({0: cone_values(new, net, columns, mask)}, name, pin, 0, mask))
+                    verdict = "same table" if equal else "changed"
+                else:
+                    verdict = "same by simulation"
+                    undecided.append((name, pin))
+            verdicts[verdict] += 1
+            if verdict == "changed":
+                changed_pins.append((name, pin, net))
+            else:
+                sibling.setdefault(new_label[net], old)
+    log("pins of kept cells: " + ", ".join(f"{k} {v}" for k, v in sorted(verdicts.items())))
+    log(f"pins that random simulation left open: {len(undecided)}")
+    if args.open_list:
+        with open(args.open_list, "w") as handle:
+            handle.writelines(f"{name} {pin}\n" for name, pin in undecided)
+    for port, direction in base.ports.items():
+        if direction == "output" and base_values.get(port) != new_values.get(port):
+            sys.exit(f"netlist edit: output port {port} changed, which this edit does not handle")
+    log(f"registers removed {len(removed_registers)}, added {len(added_registers)}, "
+        f"pins of kept registers changed {len(changed_pins)}")
+
+    # Rebuild the cones of the changed pins
+    for name, pin, net in changed_pins:
+        target = realize(net)
+        for connection in base.instances[name]["pins"]:
+            if connection[0] == pin:
+                reconnected.append((name, pin, connection[1], target))
+                connection[1] = target
+                break
+        else:
+            sys.exit(f"netlist edit: {name} has no pin {pin}, and bus pins are not handled")
 
     # Remove the registers that the patched RTL lacks
     for name in removed_registers:
         del base.instances[name]
 
-    base.order = [n for n in base.order if n in base.instances] + added_registers + added_cells
+    base.order = [n for n in base.order if n in base.instances] + [c for c in added_cells if c not in base.order]
 
     # Inject a fault on request, to see the proof fail
     if args.inject:
@@ -627,6 +790,23 @@ def main():
         if loads and net not in base.driver and base.ports.get(net) != "input":
             sys.exit(f"netlist edit: {net} is read by {loads[0]} but has no driver")
 
+    # Check every register, clock gate and macro pin against the resynthesis
+    final_values = simulate(base)
+    mismatches = []
+    for name in new.order:
+        if not new.boundary(name):
+            continue
+        edited = {pin: net for pin, net, output in base.pin_bits(name) if not output}
+        for pin, net, output in new.pin_bits(name):
+            if not output and (endpoint_value(final_values, name, pin, edited[pin])
+                               != endpoint_value(new_values, name, pin, net)):
+                mismatches.append((name, pin))
+    for name, pin in mismatches[:20]:
+        log(f"differs from the resynthesis: {name} {pin}")
+    if mismatches:
+        sys.exit(f"netlist edit: {len(mismatches)} pins differ from the resynthesis in simulation")
+    log("every register, clock gate and macro pin agrees with the resynthesis in simulation")
+
     base.write(args.output)
     log(f"wrote {args.output}: {len(base.order)} cells")
 
@@ -673,6 +853,16 @@ def main():
             net = inputs[0]
         return ""
 
+    connections = []
+    for name in base.order:
+        if name not in original.instances:
+            continue
+        before = {pin: net for pin, net, output in original.pin_bits(name)}
+        for pin, net, output in base.pin_bits(name):
+            if before.get(pin) != net:
+                connections.append({"instance": database_name(name), "pin": pin,
+                                    "old_net": database_name(before.get(pin, "")), "new_net": database_name(net)})
+
     entries = []
     for name in added:
         instance = base.instances[name]
@@ -692,9 +882,7 @@ def main():
         "nets_removed": [database_name(n) for n in removed_nets],
         "nets_added": [database_name(n) for n in added_nets],
         "instances_added": entries,
-        "connections_changed": [{"instance": database_name(n), "pin": p, "old_net": database_name(o),
-                                 "new_net": database_name(t)}
-                                for n, p, o, t in reconnected if n in base.instances],
+        "connections_changed": connections,
     }
     with open(args.changes, "w") as handle:
         json.dump(changes, handle, indent=1)
