@@ -438,6 +438,45 @@ def changed_signals():
         signals.append((f"mu[{bit}]", old_mu, new_mu, registers("acc", 16), registers("acc", 24)))
     signals.append(("alignment bound", greater(acc[:16], 0xC000) ^ MASK, greater(acc, 0xC00000) ^ MASK,
                     registers("acc", 16), registers("acc", 24)))
+
+    # Round the filter's product: the step's 20 bit shift joins the 12 bit one
+    product = [leaf_value(("register", f"u_loop.u_filter.product[{bit}]")) for bit in range(36)]
+    sequence = [leaf_value(("register", f"u_loop.u_filter.sequence_step[{bit}]")) for bit in range(4)]
+
+    def state(number):
+        value = MASK
+        for bit, word in enumerate(sequence):
+            value &= word if number >> bit & 1 else word ^ MASK
+        return value
+
+    def add(a, b):
+        bits = []
+        value = 0
+        for x, y in zip(a, b):
+            bits.append(x ^ y ^ value)
+            value = (x & y) | (value & (x ^ y))
+        return bits
+
+    def rounded(shift):
+        bias = [MASK if 1 << (shift - 1) >> bit & 1 else 0 for bit in range(36)]
+        total = add(add(product, bias), [product[35]] * 36)
+        return [total[min(shift + bit, 35)] for bit in range(24)]
+
+    def filter_registers(first, last):
+        names = {("register", f"u_loop.u_filter.product[{bit}]") for bit in range(first, last + 1)}
+        names |= {("register", f"u_loop.u_filter.product[35]")}
+        return frozenset(names | {("register", f"u_loop.u_filter.sequence_step[{bit}]") for bit in range(4)})
+
+    old_step = state(12)
+    old_twelve = state(3) | state(4) | state(10)
+    new_twelve = old_twelve | old_step
+    by_shift = {shift: rounded(shift) for shift in (4, 12, 20)}
+    for bit in range(24):
+        four, twelve, twenty = (by_shift[shift][bit] for shift in (4, 12, 20))
+        old_value = (old_step & twenty) | (old_twelve & twelve) | ((old_step | old_twelve) ^ MASK) & four
+        new_value = (new_twelve & twelve) | (new_twelve ^ MASK) & four
+        signals.append((f"product_rounded[{bit}]", old_value, new_value,
+                        filter_registers(0, min(20 + bit, 35)), filter_registers(0, min(12 + bit, 35))))
     return signals
 
 
