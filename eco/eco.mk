@@ -37,6 +37,8 @@ eco-model-test: $(ECO_TREE)/applied
 ECO_RESYNTH := $(ECO_DIR)/resynth
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
 ECO_LIBS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+# Fault injection for the checks' own test, as in ECO_EDIT_FLAGS="--inject CELL"
+ECO_EDIT_FLAGS ?=
 
 .PHONY: eco-netlist eco-equiv
 eco-netlist: $(ECO_DIR)/synth.v
@@ -57,16 +59,19 @@ $(ECO_RESYNTH)/synth.v: $(ECO_RESYNTH)/synth.hash
 
 $(ECO_RESYNTH)/synth.v: RTL_FILES = $(ECO_RTL_FILES)
 
-$(ECO_DIR)/synth.hash: $(BUILD_DIR)/synth.v $(ECO_RESYNTH)/synth.v eco/netlist_edit.py FORCE
-	$(call hash_inputs,$(ECO_LIBS))
+$(ECO_DIR)/synth.hash: $(BUILD_DIR)/synth.v $(ECO_RESYNTH)/synth.v eco/netlist_edit.py eco/check_changes.py FORCE
+	$(call hash_inputs,$(ECO_LIBS) $(ECO_EDIT_FLAGS))
 
 # Edit release 1.1's netlist and write the change list
+# The change list is replayed on release 1.1's netlist and must give the
+# edited netlist cell for cell, as the layout edit will apply it.
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
 	python3 eco/netlist_edit.py --base $(BUILD_DIR)/synth.v --resynthesis $(ECO_RESYNTH)/synth.v \
-		$(ECO_LIBS) \
+		$(ECO_LIBS) $(ECO_EDIT_FLAGS) \
 		--output $@.tmp --changes $(ECO_DIR)/netlist_edit.json \
 		--equivalence-copy $(ECO_DIR)/synth_equiv.v --open-list $(ECO_DIR)/open_points.txt \
 		> $(ECO_DIR)/netlist_edit.log 2>&1 || (tail -20 $(ECO_DIR)/netlist_edit.log; exit 1)
+	python3 eco/check_changes.py --base $(BUILD_DIR)/synth.v --changes $(ECO_DIR)/netlist_edit.json --edited $@.tmp
 	mv $@.tmp $@
 	@grep -E "^netlist edit: (pins|registers|nets|wrote)" $(ECO_DIR)/netlist_edit.log
 

@@ -30,6 +30,10 @@ instances_added
 connections_changed
     [{"instance", "pin", "old_net", "new_net"}]. Pins of kept cells that move
     to another net.
+net_drivers
+    {net: "instance/pin"}. The driver in the synthesized netlist of every
+    existing net that the list connects to. Find such a net in the routed
+    database by this pin, because repair may have buffered or renamed it.
 """
 
 import argparse
@@ -494,7 +498,8 @@ def main():
     parser.add_argument("--open-list", help="file for the pins that random simulation left open")
     parser.add_argument("--equivalence-copy", help="copy of the output without --drop-port")
     parser.add_argument("--drop-port", default="scan_out")
-    parser.add_argument("--inject", help="cell of the output whose master is swapped, to see the proof fail")
+    parser.add_argument("--inject", help="cell of the output whose master is swapped, to see the checks fail")
+    parser.add_argument("--unchecked", action="store_true", help="write the netlist even if simulation differs")
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -842,9 +847,12 @@ def main():
                 mismatches.append((name, pin))
     for name, pin in mismatches[:20]:
         log(f"differs from the resynthesis: {name} {pin}")
-    if mismatches:
+    if mismatches and not args.unchecked:
         sys.exit(f"netlist edit: {len(mismatches)} pins differ from the resynthesis in simulation")
-    log("every register, clock gate and macro pin agrees with the resynthesis in simulation")
+    if mismatches:
+        log(f"{len(mismatches)} pins differ from the resynthesis in simulation, written anyway (--unchecked)")
+    else:
+        log("every register, clock gate and macro pin agrees with the resynthesis in simulation")
 
     base.write(args.output)
     log(f"wrote {args.output}: {len(base.order)} cells")
@@ -872,6 +880,7 @@ def main():
 
     # Write the change list
     original = Netlist(args.base, cells)
+    original.index()
     removed = [n for n in original.order if n not in base.instances]
     added = [n for n in base.order if n not in original.instances]
     clock_of = {}
@@ -902,6 +911,17 @@ def main():
                 connections.append({"instance": database_name(name), "pin": pin,
                                     "old_net": database_name(before.get(pin, "")), "new_net": database_name(net)})
 
+    # Name the base driver of every kept net that the list reads
+    kept_nets = {net for name in added for pin, net, output in base.pin_bits(name)}
+    kept_nets |= {net for name in base.order if name in original.instances
+                  for pin, net, output in base.pin_bits(name)
+                  if net != dict((p, n) for p, n, o in original.pin_bits(name)).get(pin)}
+    drivers = {}
+    for net in sorted(kept_nets):
+        if net in original.driver and net not in added_nets:
+            name, pin = original.driver[net]
+            drivers[database_name(net)] = f"{database_name(name)}/{pin}"
+
     entries = []
     for name in added:
         instance = base.instances[name]
@@ -922,10 +942,62 @@ def main():
         "nets_added": [database_name(n) for n in added_nets],
         "instances_added": entries,
         "connections_changed": connections,
+        "net_drivers": drivers,
     }
     with open(args.changes, "w") as handle:
         json.dump(changes, handle, indent=1)
         handle.write("\n")
+
+    # Count the pins whose whole cone kept its cells and connections
+    intact = {}
+
+    def kept(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in intact:
+                stack.pop()
+                continue
+            source = original.driver.get(current)
+            if source is None:
+                intact[current] = True
+                stack.pop()
+                continue
+            name, pin = source
+            if original.boundary(name):
+                intact[current] = name in base.instances
+                stack.pop()
+                continue
+            same = name in base.instances and base.instances[name] == original.instances[name]
+            if not same:
+                intact[current] = False
+                stack.pop()
+                continue
+            inputs = [n for p, n, output in original.pin_bits(name) if not output]
+            pending = [n for n in inputs if n not in intact]
+            if pending:
+                stack.extend(pending)
+                continue
+            intact[current] = all(intact[n] for n in inputs)
+            stack.pop()
+        return intact[net]
+
+    touched = defaultdict(int)
+    total = 0
+    for name in original.order:
+        if not original.boundary(name) or name not in base.instances:
+            continue
+        now = {pin: net for pin, net, output in base.pin_bits(name)}
+        for pin, net, output in original.pin_bits(name):
+            if output:
+                continue
+            total += 1
+            if now.get(pin) != net or not kept(net):
+                group = ".".join(register_name(name).split(".")[:2]) if "$" in name else name.lstrip("\\")
+                touched[re.sub(r"\[\d+\]", "[]", group)] += 1
+    log(f"pins of kept cells whose cone lost or changed a cell: {sum(touched.values())} of {total}")
+    for group, count in sorted(touched.items()):
+        log(f"  {group}: {count}")
 
     # Report the counts by master
     def by_master(names, netlist):
