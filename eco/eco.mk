@@ -9,7 +9,7 @@ ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 ECO_SOURCES := $(shell git ls-files 2>/dev/null | grep -v '^eco/\|^doc/\|^runs/')
 
-.PHONY: eco-tree eco-model-test eco-cases
+.PHONY: eco-tree eco-model-test eco-cases eco-long-cases eco-long-tests eco-ci
 eco-tree: $(ECO_TREE)/applied $(ECO_DIR)/design.json
 
 # Copy the tracked tree and apply the patches in order
@@ -86,3 +86,30 @@ $(ECO_DIR)/hints: $(ECO_RESYNTH)/synth.v $(BUILD_DIR)/synth.v
 eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv: $(ECO_DIR)/synth.v $(ECO_DIR)/hints
 	$(call equivalence,$(ECO_DIR)/synth_equiv.v,$(ECO_DIR)/hints,$(ECO_DIR)/equiv)
+
+# Bench cases of the patched tree, from its own model
+# The generator is seeded and writes the copy's tests/cases in place of
+# release 1.1's, so the copy's design description finds them.
+eco-cases: $(ECO_DIR)/cases.done
+
+$(ECO_DIR)/cases.done: $(ECO_TREE)/applied
+	cd $(ECO_TREE) && python3 model/gen_cases.py
+	touch $@
+
+# Long cases of the patched model, run in the testbench on the patched RTL
+ECO_LONG_CASES := $(ECO_DIR)/long_cases
+ECO_FILES = $(shell python3 -c 'import json; design = json.load(open("$(ECO_DIR)/design.json")); print(" ".join($(1)))')
+
+eco-long-cases: $(ECO_TREE)/applied
+	python3 $(ECO_TREE)/model/gen_cases.py --long --output $(ECO_LONG_CASES)
+
+eco-long-tests: RTL_FILES = $(call ECO_FILES,design["files"])
+eco-long-tests: BENCH_FILES = $(call ECO_FILES,design["bench"]["files"])
+eco-long-tests: eco-long-cases $(ECO_DIR)/design.json
+	$(call long_bench_cases,$(ECO_LONG_CASES),$(ECO_DIR)/long_tests)
+
+# Continuous integration of the patched tree, beside release 1.1's
+eco-ci: eco-tree eco-cases eco-model-test
+	signoff run signoff/ctr_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco_ci -j 8
+
+ci: eco-ci
