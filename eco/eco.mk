@@ -26,7 +26,9 @@ $(ECO_DIR)/design.json: $(ECO_TREE)/applied eco/design.py
 	python3 eco/design.py --tree $(ECO_TREE) --output $@
 
 # Model self-checks of the patched tree
-eco-model-test: $(ECO_TREE)/applied
+# They compare the copy's cases with the generator's output, so they run on
+# the regenerated cases.
+eco-model-test: $(ECO_DIR)/cases.done
 	cd $(ECO_TREE) && python3 -m pytest -q model
 
 # Netlist edit
@@ -109,7 +111,11 @@ eco-long-tests: eco-long-cases $(ECO_DIR)/design.json
 	$(call long_bench_cases,$(ECO_LONG_CASES),$(ECO_DIR)/long_tests)
 
 # Continuous integration of the patched tree, beside release 1.1's
-eco-ci: eco-tree eco-cases eco-model-test
+# The bench does not wait for the model's tests, so that make -k runs both.
+.PHONY: eco-bench-ci
+eco-bench-ci: eco-tree eco-cases
 	signoff run signoff/ctr_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco_ci -j 8
+
+eco-ci: eco-model-test eco-bench-ci
 
 ci: eco-ci

@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -36,6 +36,7 @@
+@@ -38,6 +38,7 @@
      facts: dict = field(default_factory=dict)
      checks: list = field(default_factory=list)
      status: list = None
@@ -8,7 +8,7 @@
  
  
  # Status registers as loop control reports them
-@@ -52,8 +53,14 @@
+@@ -54,8 +55,14 @@
  
      def run(self, samples_i, samples_q, events=()):
          self.snapshots = []
@@ -23,7 +23,7 @@
      def _core_reset(self):
          super()._core_reset()
          self.reported = dict(peak_power=0, peak_position=0, timing_error=0, header_phase=0, coarse_position=0,
-@@ -152,6 +159,7 @@
+@@ -154,6 +161,7 @@
      model = StatusModel(lanes=LANES, log=log)
      result = model.run(case.samples_i, case.samples_q, case.events + [(n, STATUS_CHECK, 0) for n in points])
      case.result = result
@@ -31,7 +31,7 @@
  
      # Count the frames whose first symbol has left by each check, since the last core reset
      starts = result.symbols[result.symbols["frame_start"] == 1]
-@@ -198,6 +206,91 @@
+@@ -200,6 +208,91 @@
      return strobes[1:][np.diff(strobes) == 1]
  
  
@@ -123,7 +123,7 @@
  # Cases for the testbench
  
  def workload():
-@@ -230,12 +323,23 @@
+@@ -232,12 +325,23 @@
      stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20, modulation="qam16")], seed=103, tau=1.2,
                                  carrier_hz=60.0, snr_db=28, rms=24.0)
      acc, symbol_init = lock(stimulus, mode, 0)
@@ -149,7 +149,7 @@
      return case
  
  
-@@ -321,14 +425,20 @@
+@@ -323,14 +427,20 @@
  def mode_change():
      lead = 20
      segments = [st.Segment(2, 4, lead=lead), st.Segment(0, 4, lead=lead), st.Segment(2, 1, lead=lead)]
@@ -178,7 +178,7 @@
                  stimulus.i, stimulus.q, configure(0, first))
      headers = [int(round(h.time)) for h in stimulus.headers]
      switch_420 = headers[3] + 5000
-@@ -354,6 +464,12 @@
+@@ -356,6 +466,12 @@
      end_with_frame(case, 2)
      case.facts["switches"] = (switch_420, switch_945)
      case.checks = [switch_420 - 1, switch_945 - 1]
@@ -191,7 +191,7 @@
      return case
  
  
-@@ -522,6 +638,9 @@
+@@ -524,6 +640,9 @@
      "long_range_pn945_passed": "PN945 at +80 ppm with the header near the end of a sweep window, so the sweep "
                                 "passes over it and takes the repeat of the header's first 434 chips 511 chips "
                                 "late; the core tracks that false peak, four frames sent",
@@ -201,7 +201,7 @@
  }
  
  
-@@ -614,6 +733,37 @@
+@@ -616,6 +735,37 @@
      return case
  
  
@@ -239,7 +239,7 @@
  BENCH_SAMPLES = 1 << 20
  
  
-@@ -703,7 +853,7 @@
+@@ -705,7 +855,7 @@
                   long_ppm, long_reset_move,
                   long_range_pn420_fast, long_range_pn420_slow, long_range_pn420_high, long_range_pn420_low,
                   long_range_pn595_fast, long_range_pn595_slow, long_range_pn945_fast, long_range_pn945_slow,
