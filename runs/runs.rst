@@ -50,4 +50,5 @@ Density check                               5f40510  density  --      --      --
 Own metal and Activ fill                    5f40510  fill     0.844   0.00    0.095   --        --   730,735
 Release run 1.1                             5f40510  signoff  0.973   0.00    0.088   --        0    730,735
 Fractional interval step in the model       ECO 1.2  model    --      --      --      --        --   --
+Bench of release 1.2                        97302e3  bench    --      --      --      --        --   --
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
