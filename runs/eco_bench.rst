@@ -71,12 +71,12 @@ becomes symbol 0 with mu 0x8000, and with 0xC00001 the next strobe does::
 Results
 -------
 
-The checks ran on the patched tree with the model patch of commit fe1ce5f in
-the model's branch (gains 31 and 3)::
+The checks ran on the patched tree with the model patch that loads gains 31
+and 3::
 
     signoff run signoff/ctr_eco.toml --only design,bench --out build/signoff/eco_bench
     PASS  design       14 of 14 items passed, 1 s
-    PASS  bench        17 of 17 items passed, 49 s
+    PASS  bench        17 of 17 items passed, 51 s
 
     signoff run signoff/ctr_eco.toml --only mutants,coverage --out build/signoff/eco_mut -j 6
     PASS  coverage     3 of 3 items passed, 66 s
