@@ -271,5 +271,12 @@ model with the new formats. The plan was changed as stated.
        ``sat16u(rnd(step, 8))``.
      - Model: ``test_interval_accumulator`` (acc 0xA00040, 0xC00000 and
        0xC00001) and ``test_step_phase_rounds_to_sixteen_bits`` (0x7FFFF0
-       reads 0x8000). Bench cases ``eco_mu_floor``, ``eco_align`` and
-       ``eco_status_round`` on the patched RTL.
+       reads 0x8000). On the patched RTL, bit-exact against the patched
+       model: bench run ``mode_change`` (a frame starts at acc = 0xA00040
+       and the status read gives that frame's timing error), bench run
+       ``pn595`` (a step of 0x7FFFF0 reads 0x8000) and long case
+       ``long_eco_align`` (alignment at acc = 0xC00000). An alignment at
+       0xC00001 cannot be reached through the ports in a short run, so the
+       loop unit bench sets the accumulator to 0xC00000, 0xC00001 and
+       0xA00040 (scenarios ``align_at``, ``align_after`` and ``floor``).
+       Run record "Bench of release 1.2".
