@@ -1,0 +1,677 @@
+# ECO edit and placement stage
+
+source flow/lib/common.tcl
+source eco/common.tcl
+set ::clock_tree_built 1
+read_libraries {slow fast}
+read_db $build/finish.odb
+read_modes {func shift} {slow fast}
+set_parasitics_model
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $eco_reports
+source flow/lib/reports.tcl
+source $eco_build/change_list.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep the start state of every cell
+set start_status {}
+foreach inst [$block getInsts] {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# Record the chains before the edit
+set domains [chain_domains $build/place.log]
+set chains_before [lmap flops [trace_chains $scan_chains] {lmap flop $flops {$flop getName}}]
+set index 0
+foreach flops $chains_before {
+    puts [format "eco: chain %d on %s, %d flops before the edit" $index [dict get $domains $index] [llength $flops]]
+    incr index
+}
+
+# Take the filler cells out, keeping each one's place
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+remove_fillers
+puts "eco: took out [llength $fillers] filler cells"
+global_route -start_incremental
+
+# Nets whose pins change lose their wires before routing
+set touched [dict create]
+proc touch {net} {
+    global touched
+    if {$net ne "NULL"} {
+        dict set touched [$net getName] 1
+    }
+}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name in the database"
+    }
+    return $net
+}
+
+# Find the net that carries an existing signal of the synthesized netlist
+# Repair renamed some nets, so the net is found by its driver in the
+# synthesized netlist where that cell is still in the database.
+proc root_net {name} {
+    global eco_synth_pins
+    set block [ord::get_db_block]
+    if {[dict exists $eco_synth_pins $name]} {
+        foreach {inst_name pin} [dict get $eco_synth_pins $name] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                return [$iterm getNet]
+            }
+        }
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        return $net
+    }
+
+    # Take the net that most of its loads still read, back through buffers
+    # Repair rebuilt some cones, so the driver is gone while the loads remain.
+    set votes {}
+    set loads 0
+    if {[dict exists $eco_synth_pins $name]} {
+        foreach {inst_name pin} [dict get $eco_synth_pins $name] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+                continue
+            }
+            set net [[$inst findITerm $pin] getNet]
+            while {[set driver [net_driver $net]] ne "NULL" && [string match *dbITerm* $driver]
+                   && [repeater [$driver getInst]] && ![inverter [$driver getInst]]} {
+                set net [input_net [$driver getInst]]
+            }
+            dict incr votes [$net getName]
+            incr loads
+        }
+    }
+    if {[dict size $votes]} {
+        set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+        puts "eco: $name is [lindex $ranked 0] by [lindex $ranked 1] of $loads loads"
+        return [$block findNet [lindex $ranked 0]]
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] eq $name} {
+            return [$bterm getNet]
+        }
+    }
+    error "eco: no net in the database carries $name"
+}
+
+# Remove the replaced cells
+# A removed scan flop hands its scan input to the flop or port that it fed.
+set removed_scan 0
+foreach name $eco_removed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name to remove"
+    }
+    set scan_pin [$inst findITerm SCD]
+    if {$scan_pin ne "NULL"} {
+        set scan_net [$scan_pin getNet]
+        foreach target [scan_targets [[$inst findITerm Q] getNet]] {
+            touch [$target getNet]
+            $target disconnect
+            $target connect $scan_net
+            touch $scan_net
+        }
+        incr removed_scan
+    }
+    foreach iterm [$inst getITerms] {
+        if {![supply $iterm]} {
+            touch [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    dict unset start_status $name
+}
+puts "eco: removed [llength $eco_removed] cells, $removed_scan of them scan flops"
+
+# Add the new nets
+set added_set {}
+foreach name $eco_added_nets {
+    dict set added_set $name 1
+}
+foreach name $eco_added_nets {
+    if {[$block findNet $name] ne "NULL"} {
+        error "eco: net $name exists already"
+    }
+    odb::dbNet_create $block $name
+}
+
+# Add the new cells
+# A flop takes its scan twin, as every flop of the block did, and its scan
+# enable and chain are joined after placement.
+set new_cells {}
+set new_flops {}
+set new_names {}
+foreach cell $eco_cells {
+    set master_name [dict get $cell master]
+    if {[dict exists $scan_twins $master_name]} {
+        set master_name [dict get $scan_twins $master_name]
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master [dict get $cell name]]
+    if {$inst eq "NULL"} {
+        error "eco: cannot add [dict get $cell name]"
+    }
+    dict for {pin name} [dict get $cell pins] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: $master_name has no pin $pin"
+        }
+        if {$pin eq "CLK" && [dict get $cell clock_gate] ne ""} {
+            continue
+        }
+        if {[dict exists $added_set $name]} {
+            set net [$block findNet $name]
+        } elseif {[$iterm isOutputSignal]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            } elseif {[net_driver $net] ne "NULL"} {
+                error "eco: $name keeps its driver [[[net_driver $net] getInst] getName] beside [dict get $cell name]"
+            }
+        } else {
+            set net [root_net $name]
+        }
+        $iterm connect $net
+        touch $net
+    }
+    lappend new_cells $inst
+    lappend new_names [$inst getName]
+    if {[dict get $cell clock_gate] ne ""} {
+        lappend new_flops [list $inst [dict get $cell clock_gate] [dict get $cell register]]
+    }
+}
+set new_set {}
+foreach name $new_names {
+    dict set new_set $name 1
+}
+puts "eco: added [llength $new_cells] cells, [llength $new_flops] of them flops"
+
+# Move the pins of kept cells that the edit reconnects
+foreach change $eco_reconnect {
+    lassign $change inst_name pin name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $inst_name to reconnect"
+    }
+    set iterm [$inst findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    if {[dict exists $added_set $name]} {
+        set net [$block findNet $name]
+    } else {
+        set net [root_net $name]
+    }
+    $iterm connect $net
+    touch $net
+}
+puts "eco: reconnected [llength $eco_reconnect] pins of kept cells"
+
+# Sweep repeaters left without loads
+# Repair buffered some nets of the removed logic, and those buffers now drive
+# nothing.
+set swept 0
+set again 1
+while {$again} {
+    set again 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [load_count $net] > 0} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [string match *dbITerm* $driver] && [repeater [$driver getInst]]} {
+            set inst [$driver getInst]
+            foreach iterm [$inst getITerms] {
+                if {![supply $iterm]} {
+                    touch [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr swept
+            set again 1
+        }
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+puts "eco: swept $swept repeaters without loads"
+
+# Check that every touched net with loads has one driver
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set drivers [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        }
+    }
+    if {[load_count $net] > 0 && $drivers == 0 && ![dict exists $added_set [$net getName]]} {
+        error "eco: net $name has loads and no driver after the edit"
+    }
+}
+
+# Put each new cell where its placed neighbours are
+# A cell takes the mean place of the cells it shares nets with. Nets of more
+# than 16 pins, such as resets, say little about place and are left out.
+# Cells that meet only new cells take their mean in later rounds.
+proc neighbours {inst} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [supply $iterm] || [llength [$net getITerms]] > 16} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst ne $inst && [$other_inst getPlacementStatus] ne "NONE"} {
+                lappend points [centre $other_inst]
+            }
+        }
+    }
+    return $points
+}
+
+foreach inst $new_cells {
+    $inst setPlacementStatus NONE
+}
+for {set round 0} {$round < 8} {incr round} {
+    set placed_now {}
+    foreach inst $new_cells {
+        if {[$inst getPlacementStatus] ne "NONE"} {
+            continue
+        }
+        set points [neighbours $inst]
+        if {[llength $points]} {
+            set x 0
+            set y 0
+            foreach point $points {
+                incr x [lindex $point 0]
+                incr y [lindex $point 1]
+            }
+            lappend placed_now [list $inst [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        }
+    }
+    foreach item $placed_now {
+        lassign $item inst x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst $new_cells {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+        error "eco: no placed neighbour for [$inst getName]"
+    }
+}
+
+# Legalize the new cells with every other cell locked
+proc lock_start_cells {} {
+    global start_status
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+proc legalize {} {
+    global max_displacement
+    lock_start_cells
+    detailed_placement -max_displacement $max_displacement
+}
+legalize
+
+# Hang each new flop on a leaf of its register's clock gate
+# A leaf takes loads up to the fanout limit of 8. Flops that find no leaf
+# with room within 80 um get new leaf buffers of that gate, up to eight flops
+# each, under the branch that drives the nearest leaf.
+proc clock_leaves {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    set leaves {}
+    foreach candidate [same_signal_nets $net] {
+        set sinks 0
+        foreach iterm [$candidate getITerms] {
+            if {![$iterm isOutputSignal] && ![supply $iterm] && ![repeater [$iterm getInst]]} {
+                incr sinks
+            }
+        }
+        if {$sinks} {
+            lappend leaves $candidate
+        }
+    }
+    return $leaves
+}
+
+set leaf_reach [expr {80 * $dbu}]
+set clock_report {}
+set waiting {}
+set new_leaves {}
+foreach item $new_flops {
+    lassign $item flop gate_name register
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+        error "eco: no clock gate $gate_name for [$flop getName]"
+    }
+    set best ""
+    foreach leaf [clock_leaves $gate] {
+        set driver [net_driver $leaf]
+        if {[load_count $leaf] >= 8 || ![string match *dbITerm* $driver]} {
+            continue
+        }
+        set gap [distance [centre [$driver getInst]] [centre $flop]]
+        if {$gap <= $leaf_reach && ($best eq "" || $gap < [lindex $best 1])} {
+            set best [list $leaf $gap]
+        }
+    }
+    if {$best ne ""} {
+        set leaf [lindex $best 0]
+        [$flop findITerm CLK] connect $leaf
+        touch $leaf
+        lappend clock_report [list [$flop getName] $gate_name [$leaf getName] [[net_driver $leaf] getInst] existing]
+    } else {
+        dict lappend waiting $gate_name $flop
+    }
+}
+
+dict for {gate_name flops} $waiting {
+    set gate [$block findInst $gate_name]
+    while {[llength $flops]} {
+        set seed [lindex $flops 0]
+        set ranked [lsort -integer -index 1 [lmap flop $flops {list $flop [distance [centre $seed] [centre $flop]]}]]
+        set group [lmap item [lrange $ranked 0 7] {lindex $item 0}]
+        set flops [lmap item [lrange $ranked 8 end] {lindex $item 0}]
+
+        # Take the branch of the nearest leaf that has room for one more buffer
+        set x 0
+        set y 0
+        foreach flop $group {
+            incr x [lindex [centre $flop] 0]
+            incr y [lindex [centre $flop] 1]
+        }
+        set spot [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+        set branch ""
+        foreach leaf [clock_leaves $gate] {
+            set leaf_buffer [[net_driver $leaf] getInst]
+            set parent [input_net $leaf_buffer]
+            if {[load_count $parent] >= 8} {
+                continue
+            }
+            set gap [distance [centre $leaf_buffer] $spot]
+            if {$branch eq "" || $gap < [lindex $branch 1]} {
+                set branch [list $parent $gap [[$leaf_buffer getMaster] getName]]
+            }
+        }
+        if {$branch eq ""} {
+            error "eco: no branch of $gate_name has room for a new leaf buffer"
+        }
+        lassign $branch parent gap master_name
+        set count [llength $new_leaves]
+        set suffix [string map {. _ \\ {} [ _ ] _} $gate_name]
+        set buffer [odb::dbInst_create $block [$db findMaster $master_name] "clkbuf_eco_${count}_$suffix"]
+        set leaf [odb::dbNet_create $block "clknet_eco_${count}_$suffix"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $leaf
+        touch $parent
+        touch $leaf
+        $buffer setLocation {*}$spot
+        $buffer setPlacementStatus PLACED
+        lappend new_cells $buffer
+        lappend new_names [$buffer getName]
+        dict set new_set [$buffer getName] 1
+        lappend new_leaves [list [$buffer getName] $master_name $gate_name [$parent getName] [llength $group]]
+        foreach flop $group {
+            [$flop findITerm CLK] connect $leaf
+            lappend clock_report [list [$flop getName] $gate_name [$leaf getName] $buffer new]
+        }
+    }
+}
+puts "eco: [llength $clock_report] flops clocked, [llength $new_leaves] new leaf buffers"
+foreach item $new_leaves {
+    lassign $item name master_name gate_name parent loads
+    puts "eco: new leaf buffer $name ($master_name) of $gate_name under $parent, $loads flops"
+}
+if {[llength $new_leaves]} {
+    legalize
+}
+
+# Join each pin on an existing signal to the nearest copy of it with room
+# Repair buffered wide nets into trees, and a new load belongs on the branch
+# next to it rather than at the root.
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [supply $iterm] || [$iterm isOutputSignal] || [$net getSigType] eq "CLOCK"
+            || [dict exists $added_set [$net getName]]} {
+            continue
+        }
+        set nearest ""
+        set roomy ""
+        foreach candidate [same_signal_nets $net] {
+            set driver [net_driver $candidate]
+            if {$driver eq "NULL" || ![string match *dbITerm* $driver]} {
+                continue
+            }
+            set gap [distance [centre [$driver getInst]] [centre $inst]]
+            if {$nearest eq "" || $gap < [lindex $nearest 1]} {
+                set nearest [list $candidate $gap]
+            }
+            if {[load_count $candidate] < 8 && $gap <= $leaf_reach && ($roomy eq "" || $gap < [lindex $roomy 1])} {
+                set roomy [list $candidate $gap]
+            }
+        }
+        set chosen [lindex [expr {$roomy ne "" ? $roomy : ($nearest ne "" ? $nearest : [list $net])}] 0]
+        if {$chosen ne $net} {
+            $iterm disconnect
+            $iterm connect $chosen
+            touch $chosen
+        }
+    }
+}
+
+# Make the new flops scan flops
+# Each takes the scan enable of the nearest scan flop whose enable net has
+# room, and goes into the chain of the nearest clk flop, just ahead of it.
+set chain_of {}
+set index 0
+foreach flops $chains_before {
+    foreach name $flops {
+        dict set chain_of $name $index
+    }
+    incr index
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $new_set [$inst getName]]} {
+        lappend scan_flops [list $inst {*}[centre $inst]]
+    }
+}
+set scan_report {}
+foreach item $new_flops {
+    set flop [lindex $item 0]
+    set here [centre $flop]
+    set ranked [lsort -integer -index 1 [lmap other $scan_flops {
+        list [lindex $other 0] [distance $here [lrange $other 1 2]]
+    }]]
+    set enable ""
+    set next ""
+    foreach other $ranked {
+        set other_inst [lindex $other 0]
+        set other_enable [[$other_inst findITerm SCE] getNet]
+        if {$enable eq "" && [load_count $other_enable] < 8} {
+            set enable $other_enable
+        }
+        set chain [dict get $chain_of [$other_inst getName]]
+        if {$next eq "" && [dict get $domains $chain] eq "clk"} {
+            set next [list $other_inst $chain [lindex $other 1]]
+        }
+        if {$enable ne "" && $next ne ""} {
+            break
+        }
+    }
+    [$flop findITerm SCE] connect $enable
+    touch $enable
+
+    lassign $next follower chain gap
+    set scan_input [$follower findITerm SCD]
+    set previous [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect [[$flop findITerm Q] getNet]
+    [$flop findITerm SCD] connect $previous
+    touch $previous
+    touch [[$flop findITerm Q] getNet]
+    dict set chain_of [$flop getName] $chain
+    lappend scan_flops [list $flop {*}$here]
+    lappend scan_report [format "eco: %s into chain %d ahead of %s, %.1f um, enable %s" \
+        [$flop getName] $chain [$follower getName] [micron $gap] [$enable getName]]
+}
+foreach line $scan_report {
+    puts $line
+}
+
+# Trace the chains again and write the stitching report
+set chains_after [trace_chains $scan_chains]
+set out [open $eco_build/stitch.log w]
+set index 0
+foreach before $chains_before after $chains_after {
+    set domain [dict get $domains $index]
+    set line [format "scan: chain %d on %s, %d flops, %s to %s" $index $domain [llength $after] \
+        [[lindex $after 0] getName] [[lindex $after end] getName]]
+    puts $out $line
+    puts $line
+    puts [format "eco: chain %d on %s, %d flops before, %d after" $index $domain [llength $before] [llength $after]]
+    incr index
+}
+foreach line $scan_report {
+    puts $out $line
+}
+close $out
+set out [open $eco_reports/chains.tsv w]
+puts $out "chain\tdomain\tbefore\tafter"
+set index 0
+foreach before $chains_before after $chains_after {
+    puts $out [join [list $index [dict get $domains $index] [llength $before] [llength $after]] \t]
+    incr index
+}
+close $out
+
+# Open the touched nets for routing
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage eco_edit
+
+# Repair slew and hold on the new paths only
+# Every cell and net that the edit left alone is marked dont_touch for the
+# repairs, so that they buffer and size only new cells and touched nets.
+set held_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $new_set [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr held_cells
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![dict exists $added_set [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "eco: $held_cells cells and [llength $held_nets] nets held for the repairs"
+foreach item $new_leaves {
+    set clock_net [[[$block findInst [lindex $item 0]] findITerm X] getNet]
+    $clock_net setDoNotTouch 1
+    lappend held_nets $clock_net
+}
+
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_cell_moves -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -skip_cell_moves
+legalize
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+puts "eco: repairs added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# Release the start cells to their own state
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+        $inst setPlacementStatus [dict get $start_status $name]
+    }
+}
+check_placement -verbose
+
+# Route the repaired nets globally
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Keep the new flops' clock leaves for the timing report
+set out [open $eco_build/clock_leaves.tcl w]
+puts $out "set eco_clocked {"
+foreach item $clock_report {
+    lassign $item flop_name gate_name leaf_name buffer kind
+    puts $out "    [list [list $flop_name $gate_name $leaf_name [$buffer getName] $kind]]"
+}
+puts $out "}"
+puts $out "set eco_new_leaves {"
+foreach item $new_leaves {
+    puts $out "    [list $item]"
+}
+puts $out "}"
+close $out
+
+# Keep the removed filler places for the routing stage
+set out [open $eco_build/fillers.tcl w]
+puts $out "set start_fillers {"
+foreach filler $fillers {
+    puts $out "    [list $filler]"
+}
+puts $out "}"
+close $out
+
+report_stage eco_place
+write_db $eco_build/eco_place.odb.tmp
+file rename -force $eco_build/eco_place.odb.tmp $eco_build/eco_place.odb
+puts "stage: saved $eco_build/eco_place.odb"
