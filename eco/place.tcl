@@ -43,7 +43,22 @@ remove_fillers
 puts "eco: took out [llength $fillers] filler cells"
 global_route -start_incremental
 
-# Nets whose pins change lose their wires before routing
+# Keep each net's pins, so that only nets whose pins change lose their wires
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    lsort $pins
+}
+set start_pins {}
+foreach net [$block getNets] {
+    dict set start_pins [$net getName] [net_pins $net]
+}
+
 set touched [dict create]
 proc touch {net} {
     global touched
@@ -585,13 +600,25 @@ foreach before $chains_before after $chains_after {
 }
 close $out
 
-# Open the touched nets for routing
+# Open the nets whose pins changed for routing
+# A net that the edit touched but left with its own pins, such as a tree
+# root that a new load left again for a nearer branch, keeps its wires.
+set opened 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+        dict unset touched $name
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr opened
     }
 }
+puts "eco: [dict size $touched] nets with changed pins, $opened of them lose their wires"
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage eco_edit

@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--end", required=True)
     parser.add_argument("--changes", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--added", required=True, help="file for the names of the added cells")
     args = parser.parse_args()
 
     start_cells, start_nets, start_pins, start_header = read_def(args.start)
@@ -124,6 +125,8 @@ def main():
             handle.write(f"\n{title}\n")
             for name in names:
                 handle.write(f"  {name}\n")
+    with open(args.added, "w") as handle:
+        handle.write("".join(f"{name}\n" for name in added))
     for line in lines:
         say(line.replace("\t", ": "))
     say(f"wrote {args.output}")
