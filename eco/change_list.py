@@ -77,6 +77,7 @@ def main():
         referenced.update(entry["pins"].values())
     for entry in reconnected:
         referenced.add(entry["new_net"])
+        referenced.add(entry["old_net"])
     existing = sorted(referenced - set(added_nets))
     missing = [net for net in existing if net not in pins]
     if missing:
@@ -91,10 +92,12 @@ def main():
         connections = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(entry["pins"].items()))
         lines.append(f"lappend eco_cells [dict create name {tcl_word(entry['name'])} master {entry['master']} "
                      f"register {tcl_word(entry.get('register', ''))} clock_gate {tcl_word(entry.get('clock_gate', ''))} "
+                     f"clock_net {tcl_word(entry.get('clock_net', ''))} "
                      f"pins [list {connections}]]")
     lines.append("set eco_reconnect {}")
     for entry in reconnected:
-        lines.append(f"lappend eco_reconnect [list {tcl_word(entry['instance'])} {entry['pin']} {tcl_word(entry['new_net'])}]")
+        lines.append(f"lappend eco_reconnect [list {tcl_word(entry['instance'])} {entry['pin']} "
+                     f"{tcl_word(entry['new_net'])} {tcl_word(entry['old_net'])}]")
     lines.append("set eco_synth_pins [dict create]")
     for net in existing:
         refs = " ".join(f"{tcl_word(instance)} {pin}" for instance, pin in pins[net])

@@ -130,13 +130,75 @@ proc root_net {name} {
     error "eco: no net in the database carries $name"
 }
 
-# Remove the replaced cells
-# A removed scan flop hands its scan input to the flop or port that it fed.
+# Find the net that a new cell drives in place of a removed one
+# It is the net that the removed driver left, whatever repair named it.
+proc driven_net {name} {
+    global eco_synth_pins removed_outputs
+    set block [ord::get_db_block]
+    if {[dict exists $eco_synth_pins $name]} {
+        foreach {inst_name pin} [dict get $eco_synth_pins $name] {
+            if {[dict exists $removed_outputs "$inst_name/$pin"]} {
+                set net [$block findNet [dict get $removed_outputs "$inst_name/$pin"]]
+                if {$net ne "NULL"} {
+                    return $net
+                }
+            }
+        }
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+# Find the pins of kept cells that the edit moves, before any cell goes
+# Repair swapped like pins of some gates, so the pin is the one that reads
+# the old signal, which need not be the pin of that name.
+set moving {}
+foreach change $eco_reconnect {
+    lassign $change inst_name pin new_name old_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $inst_name to reconnect"
+    }
+    set signal {}
+    foreach net [same_signal_nets [root_net $old_name]] {
+        dict set signal [$net getName] 1
+    }
+    set chosen [$inst findITerm $pin]
+    set named [$chosen getNet]
+    if {$named eq "NULL" || ![dict exists $signal [$named getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $signal [[$iterm getNet] getName]]
+                && [lsearch -exact $moving $iterm] < 0} {
+                puts "eco: $inst_name reads $old_name on [[$iterm getMTerm] getName], not $pin"
+                set chosen $iterm
+                break
+            }
+        }
+    }
+    lappend moving $chosen $new_name
+}
+
+# Remove the replaced registers
+# Repair rebuilt, swapped and merged gates of the synthesized netlist in the
+# layout, so the removed gates are not taken out by name. They go in the
+# sweep below once nothing reads them, together with the gates that repair
+# made of them. A removed scan flop hands its scan input to the flop or port
+# that it fed.
 set removed_scan 0
+set removed_outputs {}
+set removed_places {}
+set already_gone {}
 foreach name $eco_removed {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        error "eco: no cell $name to remove"
+        lappend already_gone $name
+        continue
+    }
+    if {![[$inst getMaster] isSequential]} {
+        continue
     }
     set scan_pin [$inst findITerm SCD]
     if {$scan_pin ne "NULL"} {
@@ -153,11 +215,20 @@ foreach name $eco_removed {
         if {![supply $iterm]} {
             touch [$iterm getNet]
         }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set removed_outputs "$name/[[$iterm getMTerm] getName]" [[$iterm getNet] getName]
+        }
     }
+    set clock_pin [$inst findITerm CLK]
+    dict set removed_places $name [list [[$inst getMaster] getWidth] {*}[$inst getLocation] [$inst getOrient] \
+        [expr {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" ? [[$clock_pin getNet] getName] : ""}]]
     odb::dbInst_destroy $inst
     dict unset start_status $name
 }
-puts "eco: removed [llength $eco_removed] cells, $removed_scan of them scan flops"
+puts "eco: removed $removed_scan registers"
+if {[llength $already_gone]} {
+    puts "eco: [llength $already_gone] gates to remove were rebuilt by repair already: $already_gone"
+}
 
 # Add the new nets
 set added_set {}
@@ -195,16 +266,14 @@ foreach cell $eco_cells {
         if {$iterm eq "NULL"} {
             error "eco: $master_name has no pin $pin"
         }
-        if {$pin eq "CLK" && [dict get $cell clock_gate] ne ""} {
+        if {$pin eq "CLK" && [dict get $cell register] ne ""} {
             continue
         }
         if {[dict exists $added_set $name]} {
             set net [$block findNet $name]
         } elseif {[$iterm isOutputSignal]} {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block $name]
-            } elseif {[net_driver $net] ne "NULL"} {
+            set net [driven_net $name]
+            if {[net_driver $net] ne "NULL"} {
                 error "eco: $name keeps its driver [[[net_driver $net] getInst] getName] beside [dict get $cell name]"
             }
         } else {
@@ -215,8 +284,19 @@ foreach cell $eco_cells {
     }
     lappend new_cells $inst
     lappend new_names [$inst getName]
-    if {[dict get $cell clock_gate] ne ""} {
-        lappend new_flops [list $inst [dict get $cell clock_gate] [dict get $cell register]]
+    if {[dict get $cell register] ne ""} {
+        set gate_name [dict get $cell clock_gate]
+        if {$gate_name ne ""} {
+            set gate [$block findInst $gate_name]
+            if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
+                error "eco: no clock gate $gate_name for [dict get $cell name]"
+            }
+            set source [[$gate findITerm GCLK] getNet]
+        } else {
+            set gate_name [dict get $cell clock_net]
+            set source [root_net $gate_name]
+        }
+        lappend new_flops [list $inst $gate_name [$source getName]]
     }
 }
 set new_set {}
@@ -226,13 +306,7 @@ foreach name $new_names {
 puts "eco: added [llength $new_cells] cells, [llength $new_flops] of them flops"
 
 # Move the pins of kept cells that the edit reconnects
-foreach change $eco_reconnect {
-    lassign $change inst_name pin name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "eco: no cell $inst_name to reconnect"
-    }
-    set iterm [$inst findITerm $pin]
+foreach {iterm name} $moving {
     touch [$iterm getNet]
     $iterm disconnect
     if {[dict exists $added_set $name]} {
@@ -245,9 +319,26 @@ foreach change $eco_reconnect {
 }
 puts "eco: reconnected [llength $eco_reconnect] pins of kept cells"
 
-# Sweep repeaters left without loads
-# Repair buffered some nets of the removed logic, and those buffers now drive
-# nothing.
+# Sweep logic left without loads
+# Repair buffered some nets of the removed logic, or rebuilt some of its
+# gates under new names, and those cells now drive nothing. Only cells that
+# drive touched nets are looked at.
+proc dead_logic {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master findMTerm GCLK] ne "NULL"} {
+        return 0
+    }
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr outputs
+            if {[$iterm getNet] ne "NULL" && [load_count [$iterm getNet]] > 0} {
+                return 0
+            }
+        }
+    }
+    expr {$outputs > 0}
+}
 set swept 0
 set again 1
 while {$again} {
@@ -258,7 +349,7 @@ while {$again} {
             continue
         }
         set driver [net_driver $net]
-        if {$driver ne "NULL" && [string match *dbITerm* $driver] && [repeater [$driver getInst]]} {
+        if {$driver ne "NULL" && [string match *dbITerm* $driver] && [dead_logic [$driver getInst]]} {
             set inst [$driver getInst]
             foreach iterm [$inst getITerms] {
                 if {![supply $iterm]} {
@@ -278,7 +369,14 @@ foreach name [dict keys $touched] {
         dict unset touched $name
     }
 }
-puts "eco: swept $swept repeaters without loads"
+puts "eco: swept $swept cells without loads"
+set alive {}
+foreach name $eco_removed {
+    if {[$block findInst $name] ne "NULL"} {
+        lappend alive $name
+    }
+}
+puts "eco: [llength $alive] gates to remove still feed kept logic of the layout and stay: $alive"
 
 # Check that every touched net with loads has one driver
 foreach name [dict keys $touched] {
@@ -302,7 +400,11 @@ foreach name [dict keys $touched] {
 # than 16 pins, such as resets, say little about place and are left out.
 # Cells that meet only new cells take their mean in later rounds.
 proc neighbours {inst} {
+    global siblings
     set points {}
+    if {[dict exists $siblings [$inst getName]]} {
+        set points [dict get $siblings [$inst getName]]
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [supply $iterm] || [llength [$net getITerms]] > 16} {
@@ -318,10 +420,50 @@ proc neighbours {inst} {
     return $points
 }
 
+# A cell added again under a removed cell's name takes its place back
+# The placement check of the sign-off then sees it unmoved.
+set returned {}
 foreach inst $new_cells {
-    $inst setPlacementStatus NONE
+    set name [$inst getName]
+    if {[dict exists $removed_places $name]
+        && [lindex [dict get $removed_places $name] 0] == [[$inst getMaster] getWidth]} {
+        lassign [dict get $removed_places $name] width x y orient clock
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set returned $name $clock
+    } else {
+        $inst setPlacementStatus NONE
+    }
 }
-for {set round 0} {$round < 8} {incr round} {
+puts "eco: [dict size $returned] cells take the place of the removed cell of their name"
+# A new flop also leans to the start flops of its register, which sit by
+# the leaves of its clock gate.
+proc register_stem {name} {
+    if {[regexp {^(.*)\\\[\d+\\\]\$} $name -> stem]} {
+        return $stem
+    }
+    return ""
+}
+set stems {}
+foreach item $new_flops {
+    set name [[lindex $item 0] getName]
+    dict lappend stems [register_stem $name] $name
+}
+set siblings {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set stem [register_stem $name]
+    if {$stem ne "" && [dict exists $stems $stem] && [dict exists $start_status $name]} {
+        foreach flop [dict get $stems $stem] {
+            dict lappend siblings $flop [centre $inst]
+        }
+    }
+}
+puts "eco: [dict size $siblings] new flops have start flops of their register"
+
+set placed_now {-}
+while {[llength $placed_now]} {
     set placed_now {}
     foreach inst $new_cells {
         if {[$inst getPlacementStatus] ne "NONE"} {
@@ -344,9 +486,37 @@ for {set round 0} {$round < 8} {incr round} {
         $inst setPlacementStatus PLACED
     }
 }
+set placed_new [lmap inst $new_cells {expr {[$inst getPlacementStatus] eq "NONE" ? [continue] : [centre $inst]}}]
+set lost 0
 foreach inst $new_cells {
     if {[$inst getPlacementStatus] eq "NONE"} {
-        error "eco: no placed neighbour for [$inst getName]"
+        set x [expr {[tcl::mathop::+ {*}[lmap point $placed_new {lindex $point 0}]] / [llength $placed_new]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $placed_new {lindex $point 1}]] / [llength $placed_new]}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr lost
+    }
+}
+puts "eco: [expr {[llength $new_cells] - $lost}] new cells placed by their neighbours, $lost at the mean of the others"
+
+# Settle the new cells between their neighbours
+# Rounds of moving every new cell to the mean of its neighbours shorten the
+# wires of chains of new cells, which the first pass strings out.
+for {set round 0} {$round < 20} {incr round} {
+    set moves {}
+    foreach inst $new_cells {
+        if {[dict exists $returned [$inst getName]]} {
+            continue
+        }
+        set points [neighbours $inst]
+        if {[llength $points]} {
+            lappend moves $inst [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        }
+    }
+    foreach {inst x y} $moves {
+        set box [$inst getBBox]
+        $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
     }
 }
 
@@ -370,8 +540,7 @@ legalize
 # A leaf takes loads up to the fanout limit of 8. Flops that find no leaf
 # with room within 80 um get new leaf buffers of that gate, up to eight flops
 # each, under the branch that drives the nearest leaf.
-proc clock_leaves {gate} {
-    set net [[$gate findITerm GCLK] getNet]
+proc clock_leaves {net} {
     set leaves {}
     foreach candidate [same_signal_nets $net] {
         set sinks 0
@@ -392,13 +561,18 @@ set clock_report {}
 set waiting {}
 set new_leaves {}
 foreach item $new_flops {
-    lassign $item flop gate_name register
-    set gate [$block findInst $gate_name]
-    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} {
-        error "eco: no clock gate $gate_name for [$flop getName]"
-    }
+    lassign $item flop gate_name source_name
     set best ""
-    foreach leaf [clock_leaves $gate] {
+    if {[dict exists $returned [$flop getName]]} {
+        set leaf [$block findNet [dict get $returned [$flop getName]]]
+        if {$leaf ne "NULL" && [load_count $leaf] < 8 && [lsearch -exact [lmap net [clock_leaves [$block findNet $source_name]] {$net getName}] [$leaf getName]] >= 0} {
+            [$flop findITerm CLK] connect $leaf
+            touch $leaf
+            lappend clock_report [list [$flop getName] $gate_name [$leaf getName] [[net_driver $leaf] getInst] existing]
+            continue
+        }
+    }
+    foreach leaf [clock_leaves [$block findNet $source_name]] {
         set driver [net_driver $leaf]
         if {[load_count $leaf] >= 8 || ![string match *dbITerm* $driver]} {
             continue
@@ -414,12 +588,12 @@ foreach item $new_flops {
         touch $leaf
         lappend clock_report [list [$flop getName] $gate_name [$leaf getName] [[net_driver $leaf] getInst] existing]
     } else {
-        dict lappend waiting $gate_name $flop
+        dict lappend waiting [list $gate_name $source_name] $flop
     }
 }
 
-dict for {gate_name flops} $waiting {
-    set gate [$block findInst $gate_name]
+dict for {source flops} $waiting {
+    lassign $source gate_name source_name
     while {[llength $flops]} {
         set seed [lindex $flops 0]
         set ranked [lsort -integer -index 1 [lmap flop $flops {list $flop [distance [centre $seed] [centre $flop]]}]]
@@ -435,7 +609,7 @@ dict for {gate_name flops} $waiting {
         }
         set spot [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
         set branch ""
-        foreach leaf [clock_leaves $gate] {
+        foreach leaf [clock_leaves [$block findNet $source_name]] {
             set leaf_buffer [[net_driver $leaf] getInst]
             set parent [input_net $leaf_buffer]
             if {[load_count $parent] >= 8} {
@@ -650,7 +824,11 @@ foreach item $new_leaves {
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_cell_moves -setup_margin 0
+
+# Aim the new paths at 0.7 ns of setup slack
+# The ECO must keep 0.65 ns. Only new cells and touched nets may change, so
+# the repair sizes and buffers the new logic alone.
+repair_timing -setup -skip_cell_moves -setup_margin 0.7
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -skip_cell_moves
 legalize
 foreach net $held_nets {

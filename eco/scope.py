@@ -83,7 +83,8 @@ def main():
     fillers_removed = sum(1 for n in start_cells if n not in end_cells and is_filler(start_cells, n))
     kept = [n for n in start_cells if n in end_cells]
     resized = sorted(n for n in kept if start_cells[n][0] != end_cells[n][0] and n not in replaced)
-    readded = sorted(n for n in kept if n in replaced)
+    readded = sorted(n for n in kept if n in replaced and start_cells[n] != end_cells[n])
+    left = sorted(n for n in kept if n in replaced and start_cells[n] == end_cells[n])
     moved = sorted(n for n in kept if start_cells[n][1] != end_cells[n][1] and n not in replaced)
     moved_fillers = [n for n in moved if is_filler(start_cells, n)]
     moved_cells = [n for n in moved if not is_filler(start_cells, n)]
@@ -98,6 +99,7 @@ def main():
         f"cells added\t{len(added)}",
         f"cells removed\t{len(removed)}",
         f"cells removed and added again under their name\t{len(readded)}",
+        f"cells that the edit removes and the layout keeps\t{len(left)}",
         f"cells resized\t{len(resized)}",
         f"cells moved\t{len(moved_cells)}",
         f"fillers removed\t{fillers_removed}",
@@ -120,6 +122,7 @@ def main():
         for master, count in sorted(masters.items()):
             handle.write(f"  {master}\t{count}\n")
         for title, names in (("added", added), ("removed", removed), ("removed and added again", readded),
+                             ("removed by the edit and kept", left),
                              ("resized", resized), ("moved", moved_cells),
                              ("rerouted with unchanged pins", rerouted_untouched)):
             handle.write(f"\n{title}\n")
