@@ -139,6 +139,69 @@ close $out
 puts "eco: clock arrival of [llength $eco_clocked] new flops in $eco_reports/clock_arrival.tsv"
 report_clock_skew > $eco_reports/clock_skew.rpt
 
+# Report the port registers' clock arrival against the mean of all clk flops
+# A port register is one that a data port reaches through logic alone, or
+# that reaches a data port so. Clock, reset and test ports are left out.
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        set port [$bterm getName]
+        if {$net eq "NULL" || [regexp {^(clk|ring_clk|rst_n|ring_rst_n|test_mode|scan_)} $port]} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list $net]
+        set seen([$net getId]) 1
+        while {[llength $queue]} {
+            set queue [lassign $queue current]
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal] == $forward || [supply $iterm]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isSequential] || [$master isBlock]} {
+                    if {[$inst findITerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"
+                        && [[$iterm getMTerm] getName] ni {CLK SCD SCE RESET_B}} {
+                        dict set found [string map {\\ {}} [$inst getName]] $port
+                    }
+                    continue
+                }
+                set next [expr {$forward ? [lmap item [$inst getITerms] {expr {[$item isOutputSignal] ? [$item getNet] : [continue]}}]
+                                         : [lmap item [$inst getITerms] {expr {[$item isInputSignal] ? [$item getNet] : [continue]}}]}]
+                foreach other $next {
+                    if {$other ne "NULL" && ![info exists seen([$other getId])]} {
+                        set seen([$other getId]) 1
+                        lappend queue $other
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+set registers [port_registers]
+set out [open $eco_reports/port_skew.tsv w]
+puts $out [join {scene port_registers mean_ns worst_register worst_offset_ns} \t]
+dict for {scene pins} [::clock_arrival::sinks clk] {
+    set mean [::clock_arrival::mean $pins]
+    set worst {"" 0.0}
+    set count 0
+    dict for {pin time} $pins {
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $registers $name]} {
+            incr count
+            if {abs($time - $mean) > abs([lindex $worst 1])} {
+                set worst [list $name [expr {$time - $mean}]]
+            }
+        }
+    }
+    puts $out [join [list $scene $count [format %.4f $mean] {*}[lreplace $worst 1 1 [format %.4f [lindex $worst 1]]]] \t]
+    puts [format "eco: port skew at %s: %d port registers, worst %s %.3f ns from the mean" $scene $count {*}$worst]
+}
+close $out
+
 # Save the routed ECO
 write_db $eco_build/eco.odb.tmp
 file rename -force $eco_build/eco.odb.tmp $eco_build/eco.odb
