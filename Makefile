@@ -329,3 +329,4 @@ release:
 	signoff run $(SIGNOFF_CONFIG) --release -D layout=$(BUILD_DIR) --out build/signoff/release -j 10
 
 include eco/eco.mk
+include eco/layout.mk
