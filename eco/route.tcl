@@ -89,10 +89,11 @@ report_stage eco
 
 # Report the new flops' clock arrival against their neighbours'
 # The neighbours are the start flops under the same leaf, or under the
-# leaves of the same branch for a new leaf buffer.
+# leaves of the same branch for a new leaf buffer. The hold slacks are the
+# worst over all scenes into the flop's D pin and out of its Q pin.
 source $eco_build/clock_leaves.tcl
 set out [open $eco_reports/clock_arrival.tsv w]
-puts $out [join {flop gate leaf kind scene arrival_ns neighbours neighbours_mean_ns difference_ns hold_slack_ns} \t]
+puts $out [join {flop gate leaf kind scene arrival_ns neighbours neighbours_mean_ns difference_ns hold_in_ns hold_out_ns} \t]
 set new_flops {}
 foreach item $eco_clocked {
     lappend new_flops [lindex $item 0]
@@ -129,10 +130,11 @@ foreach item $eco_clocked {
             set difference [format %.4f [expr {$arrival - $mean}]]
         }
         set hold [format %.4f [get_property [get_pins "$flop_name/D"] slack_min]]
+        set hold_out [format %.4f [get_property [get_pins "$flop_name/Q"] slack_min]]
         if {$arrival ne ""} {
             set arrival [format %.4f $arrival]
         }
-        puts $out [join [list $flop_name $gate_name $leaf_name $kind $scene $arrival [llength $values] $mean $difference $hold] \t]
+        puts $out [join [list $flop_name $gate_name $leaf_name $kind $scene $arrival [llength $values] $mean $difference $hold $hold_out] \t]
     }
 }
 close $out
