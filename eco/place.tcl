@@ -825,10 +825,12 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
 
-# Aim the new paths at 0.7 ns of setup slack
-# The ECO must keep 0.65 ns. Only new cells and touched nets may change, so
-# the repair sizes and buffers the new logic alone.
-repair_timing -setup -skip_cell_moves -setup_margin 0.7
+# Aim the new paths at 1.1 ns of setup slack
+# The ECO must keep 0.65 ns, and the sign-off extraction read the new paths
+# through the loop filter about 0.14 ns worse than the flow's; aimed at
+# 0.9 ns they signed off at 0.70 ns. Only new cells and touched nets may
+# change, so the repair sizes and buffers the new logic alone.
+repair_timing -setup -skip_cell_moves -setup_margin 1.1
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -skip_cell_moves
 legalize
 foreach net $held_nets {
