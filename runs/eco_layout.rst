@@ -9,10 +9,11 @@ electrical and frozen checks of the ECO configuration::
 
     signoff run signoff/ctr_eco.toml --only slack,electrical,frozen,placement,routing --out build/signoff/eco_try
 
-The netlist edit was the one of ``make eco-netlist`` (1,147 cells removed,
-1,210 added, 26 of them registers, and 206 pins of kept cells moved to new
-nets). The scripts were first built against a trial change list of eight
-flops on the word clock gate and seven gates, which is not kept.
+The netlist edit was the one of ``make eco-netlist`` (656 cells removed, 894
+added, 26 of them registers, and 219 pins of kept cells moved to new nets).
+An earlier edit of the same patch (1,147 removed, 1,210 added) went through
+the same stages. The scripts were first built against a trial change list of
+eight flops on the word clock gate and seven gates, which is not kept.
 
 How the edit is made
 --------------------
@@ -30,7 +31,7 @@ again once (12 min), which leaves the DEF as it was.
 
 Repair had rebuilt, resized and pin-swapped gates of the synthesized netlist
 in the layout, so a change list written against the synthesized netlist does
-not name the layout's cells one for one. Of the gates to remove, 15 were no
+not name the layout's cells one for one. Of the gates to remove, 10 were no
 longer in the layout, and one kept gate (``_28014_``) reads the old signal on
 pin A where the synthesized netlist has B. The edit therefore works on
 signals, not names:
@@ -40,9 +41,9 @@ signals, not names:
   where repair rebuilt that driver, at the net that most of its loads read.
 - Removed registers are deleted by name. Removed gates are not: every cell
   that drives nothing after the edit is swept, back from the touched nets.
-  That took out 1,151 cells, among them the gates that repair had made of
-  removed ones. Two removed gates (``_29976_`` and ``_44000_``) still feed
-  logic that repair shared with kept cones, and they stay.
+  That took out 660 cells, among them the gates that repair had made of
+  removed ones. One removed gate (``_29976_``) still feeds logic that repair
+  shared with kept cones, and it stays.
 
 New cells start at the mean place of their placed neighbours and settle in
 20 rounds, and new flops also lean to the start flops of their register. The
@@ -58,7 +59,7 @@ branch. Each new flop is a scan flop and goes into the chain of the nearest
 enable net has room. ``build/ctr_eco/stitch.log`` holds the chains in the form
 that ``scripts/scan_shift.py`` reads.
 
-Slew, capacitance and fanout, setup (aimed at 0.7 ns) and hold (0.1 ns at the
+Slew, capacitance and fanout, setup (aimed at 1.1 ns) and hold (0.1 ns at the
 fast corner) are repaired with every start cell and every untouched net
 marked dont_touch. Only nets whose pins changed lose their wires. The router
 then routes them, the start fillers go back wherever no new cell stands, and
@@ -67,7 +68,7 @@ the gaps get new fillers.
 Results
 -------
 
-The ECO's final DEF has the sha256 ``bd749d50...``, and two runs of the
+The ECO's final DEF has the sha256 ``2018f417...``, and two runs of the
 stages from the same change list gave the same DEF.
 
 The flop clocking, from ``build/ctr_eco/reports/clock_arrival.tsv``:
@@ -75,8 +76,8 @@ The flop clocking, from ``build/ctr_eco/reports/clock_arrival.tsv``:
 ======================================  =================================  ==========  =====================
 Register bits                           Clock gate                         Leaves      Against neighbours
 ======================================  =================================  ==========  =====================
-``u_loop.acc[23:16]``                   ``u_loop.u_sample_gate``           3, 4, 7, 8  +0.0 to +0.3 ps
-``u_loop.step[23:15]``                  ``u_loop.u_word_gate``             13, 14, 15  +0.0 to +0.4 ps
+``u_loop.acc[23:16]``                   ``u_loop.u_sample_gate``           3, 4, 7, 8  +0.0 to +0.2 ps
+``u_loop.step[23:15]``                  ``u_loop.u_word_gate``             13, 14, 15  +0.0 to +0.5 ps
 ``u_loop.u_filter.step_next[23:15]``    ``u_loop.u_filter.u_step_gate``    0, 1, 2     +0.0 to +0.4 ps
 ======================================  =================================  ==========  =====================
 
@@ -84,10 +85,11 @@ The arrivals are at the slow corner in functional mode, against the mean of
 the start flops on the same leaf.
 
 Every new flop found an existing leaf with room, so no clock cell was added.
-Hold into the new flops' D pins is 0.21 ns or more, and out of their Q pins
-0.17 ns or more, the worst over both modes and both corners of the flow. The two registers that the
-edit removes and adds again (``step[15]`` and ``step_next[15]``, whose reset
-value changed) count as one flop removed and one added each.
+Hold into the new flops' D pins is 0.19 ns or more, and out of their Q pins
+0.17 ns or more, the worst over both modes and both corners of the flow. The
+two registers that the edit removes and adds again (``step[15]`` and
+``step_next[15]``, whose reset value changed) count as one flop removed and
+one added each.
 
 Scan chain lengths, traced from each scan input before and after the edit:
 
@@ -95,8 +97,8 @@ Scan chain lengths, traced from each scan input before and after the edit:
 Chain  Domain    Before  After
 =====  ========  ======  =====
 0      clk       762     762
-1      clk       762     779
-2      clk       762     769
+1      clk       762     780
+2      clk       762     768
 3      clk       762     762
 4      clk       762     762
 5      clk       762     762
@@ -105,50 +107,57 @@ Chain  Domain    Before  After
 =====  ========  ======  =====
 
 Scope, from ``make eco-scope`` against release 1.1's final DEF (the frozen
-check gave the same counts, with the 1,153 removed nets among the 3,358 nets
+check gave the same counts, with the 662 removed nets among the 2,612 nets
 rerouted):
 
 ============================================  ======
 Figure                                        Count
 ============================================  ======
-Cells added                                   1,571
-Cells removed                                 1,153
+Cells added                                   1,399
+Cells removed                                 662
 Cells resized                                 0
 Start cells moved                             0
 Clock cells added                             0
-New nets                                      1,571
-Start nets with changed pins, rerouted        435
-Start nets rerouted with unchanged pins       199
-Start fillers removed, new fillers            1,369, 1,410
+New nets                                      1,399
+Start nets with changed pins, rerouted        348
+Start nets rerouted with unchanged pins       203
+Start fillers removed, new fillers            1,304, 1,021
 Pins, outline, rows and tracks                unchanged
 ============================================  ======
 
-Of the cells added, 1,097 are gates of the edit and 26 its registers; repair
-added 271 rebuffers, 110 rebuilt gates, 64 fanout and slew buffers and 3 hold
-buffers. The 199 start nets rerouted with unchanged pins are neighbours that
-the router moved to make way.
+Of the cells added, 621 are gates of the edit and 26 its registers. Setup
+repair replaced 247 of the edit's gates, adding 430 rebuilt gates and 268
+buffers, and the other repairs added 52 fanout and slew buffers and 2 hold
+buffers.
+The 203 start nets rerouted with unchanged pins are neighbours that the
+router moved to make way.
 
 Timing from the sign-off command, over both modes and three corners:
 
 =================================  ===========  ===========
 Figure                             Release 1.1  ECO
 =================================  ===========  ===========
-Setup slack, func slow (ns)        +0.973       +0.833
+Setup slack, func slow (ns)        +0.973       +0.923
 Hold slack, worst (ns)             +0.088       +0.088
-Cell area (um2)                    730,735      735,990
-Port skew, clk slow / fast (ns)    0.073/0.024  0.074/0.024
+Cell area (um2)                    730,735      738,541
+Port skew, clk slow / fast (ns)    0.073/0.024  0.079/0.026
 =================================  ===========  ===========
 
 The hand-off views of the ECO passed every check of ``make eco-views``. Their
 own timing of the netlist with the slow view parasitics gives setup
-+0.746 ns and hold +0.255 ns in functional mode, against +0.879 and +0.255
++0.843 ns and hold +0.255 ns in functional mode, against +0.879 and +0.255
 for release 1.1's views.
 
 Setup and hold slack are positive in both modes at every corner; the worst
 hold is release 1.1's own path into an SRAM's write data at the fast corner.
 The worst setup path now runs from ``u_loop.u_filter.product[1]`` through the
-edit's rounding adder to ``u_loop.u_filter.freq_next[31]``. The port skew row
-is the flow's own figure (``build/ctr_eco/reports/port_skew.tsv``), the
+edit's step logic to ``u_loop.u_filter.step_next[23]``. With the repair aimed
+at 0.7 ns and at 0.9 ns, the sign-off command read this part of the filter
+at +0.696 ns (``product[12]`` to ``integrator[13]``) while the flow's own
+extraction read +0.836 ns, so the aim was raised to 1.1 ns, for 196 more
+repair cells.
+
+The port skew row is the flow's own figure (``build/ctr_eco/reports/port_skew.tsv``), the
 largest distance of a register that a data port meets through logic from the
 mean arrival of every ``clk`` flop, since the sign-off command's clocks check
 was not run.
@@ -167,7 +176,7 @@ Checks seen to fail
 - ``eco/scope.py`` exits 1 on a DEF with one start flop moved by one site
   (``cells moved: 1``).
 - ``scripts/scan_shift.py`` on the ECO netlist with release 1.1's stitching
-  report failed on chains 1 and 2 (``779 flops traced, 762 stitched``); with
+  report failed on chains 1 and 2 (``780 flops traced, 762 stitched``); with
   the ECO's own report it passed (``SCAN CHECK PASS: 8 chains shift
   exactly``).
 
@@ -175,9 +184,10 @@ What is not done
 ----------------
 
 The frozen check fails as expected until the ECO configuration lists its
-exceptions: placement names the 1,153 removed cells (listed in
+exceptions: placement names the 662 removed cells (listed in
 ``build/ctr_eco/reports/scope.txt``), and clock_tree the 26 new flops and the
 two removed ones. The clocks, antenna, DRC, LVS, equivalence and rtl checks
-were not run on this layout. The equivalence of the layout with the edited
+of the sign-off command were not run on this layout; the flow's own antenna
+check after the route found no violation. The equivalence of the layout with the edited
 netlist rests on those checks, since the edit mapped the change list onto a
 netlist that repair had changed.
