@@ -295,28 +295,52 @@ POWER_DIR := build/power
 power-states:
 	python3 scripts/power_states.py --source $(BUILD_DIR) --work $(POWER_DIR)
 
+include eco/eco.mk
+include eco/layout.mk
+
+# Release 1.2
+# The frozen tree still builds release 1.1's routed database, and release 1.2
+# is the ECO on it (eco/eco.mk, eco/layout.mk). Sign-off, the release run and
+# the hand-off set are those of the ECO layout.
+ECO_CONFIG := signoff/ctr_eco.toml
+ECO_POWER_DIR := build/power_eco
+
+# Project checks of the ECO layout, each with the patched tree's bench
+.PHONY: eco-xcheck eco-power-states eco-density
+eco-xcheck: eco-cases
+	cd $(ECO_TREE) && python3 scripts/xcheck.py --work $(CURDIR)/build/xcheck_eco
+
+eco-power-states: eco-cases
+	python3 scripts/power_states.py --source $(ECO_BUILD) --base $(ECO_BASE) --bench-tree $(ECO_TREE) --work $(ECO_POWER_DIR)
+
+eco-density:
+	$(MAKE) density DENSITY_GDS=$(ECO_BUILD)/final.gds
+
 # Hand-off set
 # One folder with the GDS, the views, the power report and the register map,
 # and a manifest that names the commit and the run record of the sign-off
 # (SIGNOFF_RECORD="record title").
-SIGNOFF_RECORD ?= Release run 1.1
+SIGNOFF_RECORD ?= Release run 1.2
 HANDOFF_DIR := build/handoff
 .PHONY: handoff
-handoff: gds views power-states
-	python3 scripts/handoff.py --top $(TOP) --views $(VIEWS_DIR) --gds $(BUILD_DIR)/final.gds \
-		--power $(POWER_DIR)/power_report.rst --registers doc/registers.rst \
+handoff: eco-layout eco-power-states
+	python3 scripts/handoff.py --top $(TOP) --views $(ECO_BUILD)/views --gds $(ECO_BUILD)/final.gds \
+		--power $(ECO_POWER_DIR)/power_report.rst --registers doc/registers.rst \
 		--record "$(SIGNOFF_RECORD)" --output $(HANDOFF_DIR)
 
 # Whole sign-off from a clean checkout
-# Builds every stage to GDS and the hand-off views, runs the sign-off command
-# on the result, then the project's own checks, density among them. A failing
-# step does not stop the later ones, and the target fails if any of them failed.
+# Builds release 1.1's routed database and holds its DEF to the released one,
+# then the patched tree and its cases, the netlist edit, and the ECO layout
+# with its GDS and views. Runs the sign-off command on the ECO's
+# configuration, then the project's own checks on the ECO layout, density
+# among them. A failing step does not stop the later ones, and the target
+# fails if any of them failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) finish gds views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) -j 10 || status=1; \
-	for check in scan-check xcheck power-states long-tests density; do \
+	$(MAKE) eco-base eco-tree eco-cases eco-netlist eco-layout || status=1; \
+	signoff run $(ECO_CONFIG) -j 10 || status=1; \
+	for check in eco-scan-check eco-xcheck eco-power-states eco-long-tests eco-density; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -326,7 +350,4 @@ signoff:
 # report goes to a folder of its own, beside the whole run's.
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_CONFIG) --release -D layout=$(BUILD_DIR) --out build/signoff/release -j 10
-
-include eco/eco.mk
-include eco/layout.mk
+	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j 10
