@@ -10,7 +10,8 @@ electrical and frozen checks of the ECO configuration::
     signoff run signoff/ctr_eco.toml --only slack,electrical,frozen,placement,routing --out build/signoff/eco_try
 
 The netlist edit was the one of ``make eco-netlist`` (656 cells removed, 894
-added, 26 of them registers, and 219 pins of kept cells moved to new nets).
+added, 26 of them registers, and 219 pins of kept cells moved to new nets),
+change list sha256 ``785b8c98...``.
 An earlier edit of the same patch (1,147 removed, 1,210 added) went through
 the same stages. The scripts were first built against a trial change list of
 eight flops on the word clock gate and seven gates, which is not kept.
@@ -23,7 +24,7 @@ DEF to the sha256 in ``eco/base.sha256``. ``make eco-place`` then runs
 ``eco/place.tcl`` on ``build/ctr/finish.odb`` (30 to 50 s), and ``make
 eco-route`` runs ``eco/route.tcl`` on the database that it saved (about
 10 s). ``make eco-gds`` streams and fills the GDS with the release's own
-scripts (11 min), and ``eco-views``, ``eco-scope``, ``eco-scan-check`` and
+scripts (9 to 11 min), and ``eco-views``, ``eco-scope``, ``eco-scan-check`` and
 ``eco-picture`` write the rest of ``build/ctr_eco``. ``make eco-layout``
 builds the GDS, the scope report and the views. In a fresh work tree the
 files are newer than release 1.1's GDS, so ``make eco-base`` fills that GDS
@@ -68,7 +69,7 @@ the gaps get new fillers.
 Results
 -------
 
-The ECO's final DEF has the sha256 ``2018f417...``, and two runs of the
+The ECO's final DEF has the sha256 ``a682b747...``, and two runs of the
 stages from the same change list gave the same DEF.
 
 The flop clocking, from ``build/ctr_eco/reports/clock_arrival.tsv``:
@@ -76,9 +77,9 @@ The flop clocking, from ``build/ctr_eco/reports/clock_arrival.tsv``:
 ======================================  =================================  ==========  =====================
 Register bits                           Clock gate                         Leaves      Against neighbours
 ======================================  =================================  ==========  =====================
-``u_loop.acc[23:16]``                   ``u_loop.u_sample_gate``           3, 4, 7, 8  +0.0 to +0.2 ps
-``u_loop.step[23:15]``                  ``u_loop.u_word_gate``             13, 14, 15  +0.0 to +0.5 ps
-``u_loop.u_filter.step_next[23:15]``    ``u_loop.u_filter.u_step_gate``    0, 1, 2     +0.0 to +0.4 ps
+``u_loop.acc[23:16]``                   ``u_loop.u_sample_gate``           3, 4, 7, 8  +0.0 to +0.3 ps
+``u_loop.step[23:15]``                  ``u_loop.u_word_gate``             13, 14, 15  +0.0 to +0.2 ps
+``u_loop.u_filter.step_next[23:15]``    ``u_loop.u_filter.u_step_gate``    0, 1, 2     +0.0 to +0.5 ps
 ======================================  =================================  ==========  =====================
 
 The arrivals are at the slow corner in functional mode, against the mean of
@@ -86,7 +87,7 @@ the start flops on the same leaf.
 
 Every new flop found an existing leaf with room, so no clock cell was added.
 Hold into the new flops' D pins is 0.19 ns or more, and out of their Q pins
-0.17 ns or more, the worst over both modes and both corners of the flow. The
+0.16 ns or more, the worst over both modes and both corners of the flow. The
 two registers that the edit removes and adds again (``step[15]`` and
 ``step_next[15]``, whose reset value changed) count as one flop removed and
 one added each.
@@ -107,29 +108,29 @@ Chain  Domain    Before  After
 =====  ========  ======  =====
 
 Scope, from ``make eco-scope`` against release 1.1's final DEF (the frozen
-check gave the same counts, with the 662 removed nets among the 2,612 nets
+check gave the same counts, with the 662 removed nets among the 2,577 nets
 rerouted):
 
 ============================================  ======
 Figure                                        Count
 ============================================  ======
-Cells added                                   1,399
+Cells added                                   1,377
 Cells removed                                 662
 Cells resized                                 0
 Start cells moved                             0
 Clock cells added                             0
-New nets                                      1,399
+New nets                                      1,377
 Start nets with changed pins, rerouted        348
-Start nets rerouted with unchanged pins       203
-Start fillers removed, new fillers            1,304, 1,021
+Start nets rerouted with unchanged pins       190
+Start fillers removed, new fillers            1,277, 927
 Pins, outline, rows and tracks                unchanged
 ============================================  ======
 
-Of the cells added, 621 are gates of the edit and 26 its registers. Setup
-repair replaced 247 of the edit's gates, adding 430 rebuilt gates and 268
-buffers, and the other repairs added 52 fanout and slew buffers and 2 hold
+Of the cells added, 613 are gates of the edit and 26 its registers. Setup
+repair replaced 255 of the edit's gates, adding 471 rebuilt gates and 208
+buffers, and the other repairs added 57 fanout and slew buffers and 2 hold
 buffers.
-The 203 start nets rerouted with unchanged pins are neighbours that the
+The 190 start nets rerouted with unchanged pins are neighbours that the
 router moved to make way.
 
 Timing from the sign-off command, over both modes and three corners:
@@ -137,25 +138,27 @@ Timing from the sign-off command, over both modes and three corners:
 =================================  ===========  ===========
 Figure                             Release 1.1  ECO
 =================================  ===========  ===========
-Setup slack, func slow (ns)        +0.973       +0.923
+Setup slack, func slow (ns)        +0.973       +0.942
 Hold slack, worst (ns)             +0.088       +0.088
-Cell area (um2)                    730,735      738,541
-Port skew, clk slow / fast (ns)    0.073/0.024  0.079/0.026
+Cell area (um2)                    730,735      738,691
+Port skew, clk slow / fast (ns)    0.073/0.024  0.083/0.027
 =================================  ===========  ===========
 
 The hand-off views of the ECO passed every check of ``make eco-views``. Their
 own timing of the netlist with the slow view parasitics gives setup
-+0.843 ns and hold +0.255 ns in functional mode, against +0.879 and +0.255
++0.873 ns and hold +0.255 ns in functional mode, against +0.879 and +0.255
 for release 1.1's views.
 
 Setup and hold slack are positive in both modes at every corner; the worst
 hold is release 1.1's own path into an SRAM's write data at the fast corner.
-The worst setup path now runs from ``u_loop.u_filter.product[1]`` through the
-edit's step logic to ``u_loop.u_filter.step_next[23]``. With the repair aimed
-at 0.7 ns and at 0.9 ns, the sign-off command read this part of the filter
-at +0.696 ns (``product[12]`` to ``integrator[13]``) while the flow's own
-extraction read +0.836 ns, so the aim was raised to 1.1 ns, for 196 more
-repair cells.
+The worst setup path runs through release 1.1's own logic from ``in_valid``
+to ``u_loop.schedule_target[15]``. Its only new cell is a fanout buffer
+(``fanout12759``) that repair put on ``in_valid``'s tree for the edit's new
+loads. With the repair aimed at 0.7 ns and
+at 0.9 ns, the sign-off command read the loop filter's new paths at
++0.696 ns (``product[12]`` to ``integrator[13]``) while the flow's own
+extraction read +0.836 ns, so the aim was raised to 1.1 ns, for about 200
+more repair cells.
 
 The port skew row is the flow's own figure (``build/ctr_eco/reports/port_skew.tsv``), the
 largest distance of a register that a data port meets through logic from the

@@ -55,4 +55,6 @@ Layout edit of release 1.2                  97302e3  eco      0.950   0.00    0.
 Layout edit of release 1.2                  97302e3  signoff  0.833   0.00    0.088   --        0    735,990
 Layout edit of release 1.2                  97302e3  eco      0.950   0.00    0.097   --        0    738,541
 Layout edit of release 1.2                  97302e3  signoff  0.923   0.00    0.088   --        0    738,541
+Layout edit of release 1.2                  97302e3  eco      0.950   0.00    0.096   --        0    738,691
+Layout edit of release 1.2                  97302e3  signoff  0.942   0.00    0.088   --        0    738,691
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
