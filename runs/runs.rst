@@ -51,10 +51,6 @@ Own metal and Activ fill                    5f40510  fill     0.844   0.00    0.
 Release run 1.1                             5f40510  signoff  0.973   0.00    0.088   --        0    730,735
 Fractional interval step in the model       ECO 1.2  model    --      --      --      --        --   --
 Bench of release 1.2                        97302e3  bench    --      --      --      --        --   --
-Layout edit of release 1.2                  97302e3  eco      0.950   0.00    0.097   --        0    735,990
-Layout edit of release 1.2                  97302e3  signoff  0.833   0.00    0.088   --        0    735,990
-Layout edit of release 1.2                  97302e3  eco      0.950   0.00    0.097   --        0    738,541
-Layout edit of release 1.2                  97302e3  signoff  0.923   0.00    0.088   --        0    738,541
 Layout edit of release 1.2                  97302e3  eco      0.950   0.00    0.096   --        0    738,691
 Layout edit of release 1.2                  97302e3  signoff  0.942   0.00    0.088   --        0    738,691
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========
