@@ -332,15 +332,16 @@ handoff: eco-layout eco-power-states
 # Builds release 1.1's routed database and holds its DEF to the released one,
 # then the patched tree and its cases, the netlist edit, and the ECO layout
 # with its GDS and views. Runs the sign-off command on the ECO's
-# configuration, then the project's own checks on the ECO layout, density
-# among them. A failing step does not stop the later ones, and the target
+# configuration, then the project's own checks on the ECO layout: the frozen
+# table against the DEFs, scan shift, four-state, power states, long runs and
+# density. A failing step does not stop the later ones, and the target
 # fails if any of them failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) eco-base eco-tree eco-cases eco-netlist eco-layout || status=1; \
 	signoff run $(ECO_CONFIG) -j 10 || status=1; \
-	for check in eco-scan-check eco-xcheck eco-power-states eco-long-tests eco-density; do \
+	for check in eco-frozen-check eco-scan-check eco-xcheck eco-power-states eco-long-tests eco-density; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

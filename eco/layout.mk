@@ -14,7 +14,7 @@ $(ECO_DIR)/netlist_edit.json: $(ECO_DIR)/synth.v
 
 .PHONY: eco-base eco-layout eco-place eco-route eco-gds eco-views eco-scope eco-scan-check eco-picture
 eco-base:
-	$(MAKE) BUILD_DIR=$(ECO_BASE) finish gds
+	$(MAKE) BUILD_DIR=$(ECO_BASE) finish
 	@sha256sum -c eco/base.sha256 || { echo "eco: $(ECO_BASE)/final.def is not release 1.1's"; exit 1; }
 
 $(ECO_BUILD)/change_list.tcl: $(ECO_CHANGES) eco/change_list.py $(ECO_BASE)/synth.v | eco-base
@@ -64,6 +64,17 @@ eco-scan-check: $(ECO_BUILD)/eco.odb
 	python3 scripts/scan_shift.py --netlist $(ECO_BUILD)/final.v --stitch-log $(ECO_BUILD)/stitch.log --work build/scan_check_eco
 
 eco-layout: eco-gds eco-scope eco-views
+
+# Frozen table of the ECO's sign-off configuration
+# The table is committed, so eco-frozen writes it only when asked for, and
+# eco-frozen-check holds the committed one to the DEFs just built.
+ECO_FROZEN := signoff/ctr_eco_frozen.toml
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_BUILD)/eco.odb eco/frozen_except.py
+	python3 eco/frozen_except.py --start $(ECO_BASE)/final.def --end $(ECO_BUILD)/final.def --output $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_BUILD)/eco.odb eco/frozen_except.py
+	python3 eco/frozen_except.py --start $(ECO_BASE)/final.def --end $(ECO_BUILD)/final.def --output $(ECO_FROZEN) --check
 
 # Close-up of the ECO's cells for the run record: added cells red, new clock
 # buffers blue, repair buffers amber, start cells grey. It is committed, so

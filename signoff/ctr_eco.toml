@@ -1,9 +1,10 @@
 # Release 1.2: the fractional interval step as a functional ECO on the routed
 # database of release 1.1. The design description names the patched tree in
 # build/eco/tree, files.synth is release 1.1's synthesized netlist with the
-# ECO's netlist edit, and the layout is the ECO stage's.
+# ECO's netlist edit, and the layout is the ECO stage's. The frozen table,
+# with the cells that the ECO may change, is generated from the two DEFs.
 name = "ctr-eco"
-include = "signoff/ctr.limits.toml"
+include = ["signoff/ctr.limits.toml", "signoff/ctr_eco_frozen.toml"]
 design = "build/eco/design.json"
 
 [vars]
@@ -75,8 +76,3 @@ load_ff = 20
 workload = "case=workload"
 from_ns = "mark1_ns"
 to_ns = "mark2_ns"
-
-# Everything of release 1.1's routed layout stays but the ECO's own cells
-[frozen]
-start = "build/ctr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
