@@ -21,8 +21,17 @@ $(ECO_BUILD)/change_list.tcl: $(ECO_CHANGES) eco/change_list.py $(ECO_BASE)/synt
 	@mkdir -p $(ECO_BUILD)
 	python3 eco/change_list.py --changes $(ECO_CHANGES) --synth $(ECO_BASE)/synth.v --output $@
 
+# Map the existing signals that the edit uses onto the layout's nets
+# Repair renamed nets of the synthesized netlist in the layout, and a few of
+# their names now carry another signal, so each signal is matched by its
+# values over the same random register and port states.
+$(ECO_BUILD)/net_map.tcl: $(ECO_CHANGES) eco/net_map.py $(ECO_BASE)/synth.v | eco-base
+	@mkdir -p $(ECO_BUILD)
+	python3 eco/net_map.py --liberty $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib --synth $(ECO_BASE)/synth.v \
+		--layout $(ECO_BASE)/final.v --changes $(ECO_CHANGES) --output $@
+
 # Edit, place, clock, stitch and repair, then route the touched nets globally
-$(ECO_BUILD)/eco_place.odb: $(ECO_BASE)/finish.odb $(ECO_BUILD)/change_list.tcl eco/place.tcl $(ECO_SCRIPTS) | eco-base
+$(ECO_BUILD)/eco_place.odb: $(ECO_BASE)/finish.odb $(ECO_BUILD)/change_list.tcl $(ECO_BUILD)/net_map.tcl eco/place.tcl $(ECO_SCRIPTS) | eco-base
 	$(call ECO_LAYOUT,eco/place.tcl) > $(ECO_BUILD)/place.log 2>&1 || (tail -20 $(ECO_BUILD)/place.log; exit 1)
 	@grep -E "^(eco|scan|report|stage):" $(ECO_BUILD)/place.log
 

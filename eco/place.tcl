@@ -12,6 +12,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $eco_reports
 source flow/lib/reports.tcl
 source $eco_build/change_list.tcl
+set eco_net_map {}
+source $eco_build/net_map.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -76,11 +78,19 @@ proc find_net {name} {
 }
 
 # Find the net that carries an existing signal of the synthesized netlist
-# Repair renamed some nets, so the net is found by its driver in the
-# synthesized netlist where that cell is still in the database.
+# Repair renamed some nets and gave some names to other signals, so the net
+# is taken from the map that matched the signals by value. The driver and
+# the loads below serve only a name that the map does not hold.
 proc root_net {name} {
-    global eco_synth_pins
+    global eco_synth_pins eco_net_map
     set block [ord::get_db_block]
+    if {[dict exists $eco_net_map $name]} {
+        set net [$block findNet [dict get $eco_net_map $name]]
+        if {$net eq "NULL"} {
+            error "eco: no net [dict get $eco_net_map $name] in the database for $name"
+        }
+        return $net
+    }
     if {[dict exists $eco_synth_pins $name]} {
         foreach {inst_name pin} [dict get $eco_synth_pins $name] {
             set inst [$block findInst $inst_name]
@@ -656,7 +666,9 @@ if {[llength $new_leaves]} {
 
 # Join each pin on an existing signal to the nearest copy of it with room
 # Repair buffered wide nets into trees, and a new load belongs on the branch
-# next to it rather than at the root.
+# next to it rather than at the root. Only copies that the start layout
+# drives count, since a copy made by the edit's own repeaters can lie behind
+# the very pin being joined and would close a loop.
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -668,7 +680,8 @@ foreach inst $new_cells {
         set roomy ""
         foreach candidate [same_signal_nets $net] {
             set driver [net_driver $candidate]
-            if {$driver eq "NULL" || ![string match *dbITerm* $driver]} {
+            if {$driver eq "NULL" || ![string match *dbITerm* $driver]
+                || [dict exists $new_set [[$driver getInst] getName]]} {
                 continue
             }
             set gap [distance [centre [$driver getInst]] [centre $inst]]
