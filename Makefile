@@ -279,10 +279,10 @@ fill-timing: $(BUILD_DIR)/final.gds $(VIEWS_WORK)/written
 		--corner fast=$(subst $(space),$(comma),$(FAST_LIBS)) \
 		--setup-window $(FILL_SETUP_WINDOW) --hold-window $(FILL_HOLD_WINDOW) --threads 4 --work build/fill_timing
 
-# Layout picture for the README
+# Layout picture for the README, of the released ECO layout
 # It is committed, so it is drawn only when asked for.
-picture: $(BUILD_DIR)/finish.odb
-	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+picture: eco-route
+	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$(CURDIR)/doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Close-up of the Metal2 wires and fill for the fill record
 # It is committed, so it is drawn only when asked for.

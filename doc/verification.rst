@@ -775,31 +775,38 @@ check of the sign-off command.
 Acquisition and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. **Residual timing error of the body.** After tracking settles, the mean
-   timing error of a body wanders over 0.65 sample from frame to frame at
-   0 ppm in PN420 (0.24 sample rms), and over up to 1.6 samples at the
-   sample clock edges of the acquisition range. Within one body the timing
-   drifts by up to 0.6 sample. Cause: one unit of the 16-bit interval step
-   moves the symbol timing by 0.256 sample over a PN420 frame, the
-   proportional path ignores errors below 0.25 sample, and the integrator
-   needs about 50 frames a unit at 0.15 sample, so the loop limit-cycles
-   between two adjacent steps. Shown by ``model/acquisition_range.py`` and
-   ``model/test_range.py`` (design plan, "Residual timing error"; run record
-   "Acquisition range and residual timing"). The RTL is unchanged for it.
-   Release 1.2 removes the walk with a 24-bit step (design plan, "Release
-   1.2 interval step").
+1. **Residual timing error of the body.** Release 1.2 holds the body timing
+   within the release's limits at every row of the plan's residual table:
+   the worst row, PN595 at +100 ppm, drifts by up to 0.094 sample within a
+   body, its body means wander over 0.248 sample (0.106 sample rms) and its
+   worst body symbol lies 0.199 sample off, against 0.1, 0.3, 0.12 and 0.25.
+   Drift within a body and wander grow with ``timing_kp``, so the
+   recommended gains leave 0.006 sample of drift margin in that row. At
+   0 ppm a bias of about +0.06 sample remains, which comes from the peak
+   measurement, not the loop. In release 1.1 the body means wandered over
+   0.65 sample at 0 ppm and up to 1.6 samples at the range edges, because
+   one unit of the 16-bit step moved a PN420 frame by 0.256 sample. Shown by
+   ``model/test_timing_step.py`` in the patched tree, which fails every row
+   on the release 1.1 model (run record "Fractional interval step in the
+   model"). The figures rest on the model, which the RTL matches bit for bit
+   on every bench run and long case.
 2. **Pull-in after acquisition at a sample clock offset.** At the sample
    clock edges the first frame start lies up to 13 samples off the header,
-   and it takes 14 to 21 tracked frames to come within a sample. Frames
-   sent meanwhile leave up to 7 symbols off. Cause: the fine search runs at
-   the initial step, so the header drifts across its averaged positions.
-   Shown by the ``long_range_*_fast`` and ``long_range_*_slow`` cases. In
-   release 1.2 at the recommended gains, 26 of the 68 edge runs that acquire
-   in the model take 1 to 5 frames more than in release 1.1 (13 to 23 in
-   all), because no gains that keep the residual limits push hard enough
-   during the slew. Shown by the expected failures of
-   ``model/test_timing_step.py`` in the patched tree (run record
-   "Fractional interval step in the model").
+   and it takes 13 to 23 tracked frames to come within a sample. Frames sent
+   meanwhile leave up to 7 symbols off. Cause: the fine search runs at the
+   initial step, so the header drifts across its averaged positions. Release
+   1.2 misses its pull-in target: at the recommended gains, 26 of the 68
+   edge runs that acquire in the model take 1 to 5 frames more than in
+   release 1.1, and 22 take fewer. Six attempts (three pairs of gains and
+   three roundings of the proportional path) found none that keeps the
+   residual limits and no edge run slower. The traces place the loss in the
+   integrator, which winds up about 2 units of the 16-bit step during the
+   slew against under 1 in release 1.1, so the timing overshoots by 2 to 3
+   samples. Shown by the five expected failures of
+   ``model/test_timing_step.py`` in the patched tree and the
+   ``long_range_*`` cases on the patched RTL (run record "Fractional interval
+   step in the model"). Outside the range's edges, PN945 at +5 ppm with the
+   header at 4100.7 now takes 6 frames (release 1.1: 2).
 3. **Carrier estimate skipped beyond 5 ppm.** The carrier estimate runs only
    when the first tracked peak lies within one position of the centre lane.
    Beyond about 5 ppm the header has drifted further, the estimate is
@@ -890,6 +897,24 @@ Layout and power
     They meet the hold margin and cost area only.
 15. **SRAM test ties.** The router gives each of the 939 SRAM test and mask
     pins a tie cell of its own (run record "Cell census").
-16. **ECO stage.** The ECO stage is a timing-repair round on the routed
-    database. It is not part of the released layout, which needed no ECO,
-    and no functional ECO has been tried.
+16. **Release 1.2's ECO.** The ECO keeps every start cell in place, but its
+    edit was mapped onto a routed database whose repair had renamed,
+    rebuilt and pin-swapped gates of the synthesized netlist. Existing
+    signals are therefore matched to layout nets by their values over 512
+    random register and port states (``eco/net_map.py``), not by proof, and
+    one removed gate (``_29976_``) stays because the layout's kept logic
+    still reads it. The first layout of the edit had two functional faults
+    that only the sign-off equivalence and a gate-level bench run found (run
+    record "Release run 1.2"). The layout's equivalence with the edited
+    netlist rests on the sign-off command's ``equiv`` and ``rtl`` checks.
+    In the netlist edit, 2,842 register and gate pins whose cones are too
+    wide for a truth table count as unchanged on random simulation, and the
+    equivalence checker's proof of the edited netlist covers them (run
+    record "Netlist edit of release 1.2"). The moved signals and their
+    functions are written for this patch alone.
+17. **Alignment at acc = 0xC00001 only in a unit bench.** The accumulator
+    takes fraction bits only from a loop word, and an alignment follows a
+    sweep of 35 frames, so no short bench run can align at 0xC00001. The
+    loop unit bench sets the accumulator there, and the bench reaches 0xA00040
+    (``mode_change``) and the long case ``long_eco_align`` 0xC00000 (run
+    record "Bench of release 1.2").

@@ -69,8 +69,9 @@ the gaps get new fillers.
 Results
 -------
 
-The ECO's final DEF has the sha256 ``a682b747...``, and two runs of the
-stages from the same change list gave the same DEF.
+The ECO's final DEF had the sha256 ``a682b747...``, and two runs of the
+stages from the same change list gave the same DEF. After the fixes of the
+next section it is ``74a9b4f6...``.
 
 The flop clocking, from ``build/ctr_eco/reports/clock_arrival.tsv``:
 
@@ -170,6 +171,42 @@ around the loop filter and the ring registers.
 
 .. image:: ../doc/images/eco_region.png
    :width: 600
+
+Faults found at sign-off
+------------------------
+
+The sign-off command's logic checks on the layout of commit 29db005 failed:
+``structure`` found a loop through ``eco_cell_259`` and ``eco_cell_260``,
+and ``equiv`` and ``rtl`` found the next state of 172 registers different
+(``u_loop.acc``, ``step`` and the ``step_next`` bits among them)::
+
+    FAIL  structure    fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (eco_cell_259, eco_cell_260)
+    FAIL  equiv        fail registers: 172 of 6055 registers' next states differ from the synthesised netlist
+
+A gate-level run of ``mode_change`` on that netlist failed too (``east port:
+symbol 8894 ... missing``), while the edited synthesized netlist passed it.
+There were two causes:
+
+- A new pin was joined to the nearest copy of its signal, and the copy
+  that ``eco_cell_259`` read was the one that the edit's own inverter pair
+  ``eco_cell_259``, ``eco_cell_260`` made behind it. Joins now take only
+  copies that a start cell drives. With that fixed, 57 registers still
+  differed.
+- An existing signal was looked up by its driver's name, but repair had
+  moved names. In release 1.1's layout ``_00648_`` and ``_00646_`` carry the
+  inverse of the synthesized netlist's signals of those names, and
+  ``_00629_``, ``_01480_``, ``_05378_``, ``_13502_`` and ``_13540_`` other
+  signals. ``eco/net_map.py`` now matches each of the edit's 360 existing
+  signals to the layout net with the same values over 512 random register
+  and port states of both netlists (``net map: 360 signals matched by
+  value, 7 under another name``), and fails when a signal has no match (seen
+  with a layout that lacks the removed logic: ``FAIL no layout net carries
+  116 signals``).
+
+After both fixes (commit 35413cb) ``structure`` and ``equiv`` passed, and
+``mode_change`` passed on the layout netlist. The timing and scope figures
+above did not change beyond a few picoseconds; the figures of the released
+layout are in run record "Release run 1.2".
 
 Checks seen to fail
 -------------------
