@@ -73,6 +73,6 @@ load_ff = 20
 
 # Power from one tracked PN420 frame of the sustained workload
 [power]
-workload = "case=workload"
+workload = "+case=workload +case_dir=build/eco/tree/tests/cases"
 from_ns = "mark1_ns"
 to_ns = "mark2_ns"
