@@ -7,7 +7,10 @@
 ECO_DIR := build/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-ECO_SOURCES := $(shell git ls-files 2>/dev/null | grep -v '^eco/\|^doc/\|^runs/')
+# The copy is made again only when a file that the patches or the copy's
+# checks read changes, so that a change elsewhere cannot pull the cases away
+# from a bench that is running.
+ECO_SOURCES := $(shell git ls-files rtl model tb tests scripts tools design.json 2>/dev/null)
 
 .PHONY: eco-tree eco-model-test eco-cases eco-long-cases eco-long-tests eco-ci
 eco-tree: $(ECO_TREE)/applied $(ECO_DIR)/design.json
