@@ -15,3 +15,19 @@ ctr,setup_slack_ns,0.972581
 ctr,synth_cells,33458
 ctr,timed_endpoints,27222
 ctr,wire_length_um,1.97494e+06
+ctr-eco,bench_cycles_per_sample,6
+ctr-eco,bench_mark1_ns,1.26493e+06
+ctr-eco,bench_mark2_ns,1.68496e+06
+ctr-eco,cell_area_um2,737946
+ctr-eco,core_area_um2,2.55086e+06
+ctr-eco,die_area_um2,2.62529e+06
+ctr-eco,excepted_endpoints,916
+ctr-eco,exceptions,20
+ctr-eco,hold_slack_ns,0.087609
+ctr-eco,max_delays_ns,48.333
+ctr-eco,period_ns,8.333
+ctr-eco,power_mw,5.97632
+ctr-eco,setup_slack_ns,0.86815
+ctr-eco,synth_cells,33696
+ctr-eco,timed_endpoints,27342
+ctr-eco,wire_length_um,2.02473e+06
