@@ -9,6 +9,35 @@ north edge. The block is clocked by ``clk`` at 120 MHz and by ``ring_clk`` at
 The ports and registers themselves are specified in the interface
 description.
 
+Release 1.2
+-----------
+
+Release 1.2 widens the interval step to 24 bits as a functional ECO on
+release 1.1's routed database. Its pins, outline, supply grid and abstract
+are those of release 1.1, and its LEF is the same file. The host must load
+``timing_kp`` 31 and ``timing_ki`` 3 after reset (register guide). The
+sections below give release 1.1's figures. Release 1.2 moves those that
+follow the logic as the table shows, from its whole sign-off run, its views
+and ``make fill-timing`` on its GDS (run record "Release run 1.2"):
+
+=========================================  ===============  ===============
+Figure, slow corner unless named           Release 1.1      Release 1.2
+=========================================  ===============  ===============
+Sign-off setup / hold slack ns             +0.973 / +0.088  +0.868 / +0.088
+Views' setup slack, func, without /        +0.879 / +0.844  +0.824 / +0.655
+with the fill's estimate ns
+``clk`` port skew, sign-off ns             0.085            0.090
+West inputs setup / hold ns                -0.484 / 3.665   -0.509 / 3.706
+East outputs clock to output max / min ns  6.232 / 4.928    6.271 / 4.955
+Power on the workload, sign-off mW         5.911            5.976
+Idle / tracking over full load             13.8% / 61.7%    13.7% / 62.2%
+=========================================  ===============  ===============
+
+The ECO's new paths from ``in_valid`` into the interval accumulator set the
+worst setup slack, and with the fill's estimate they lose 0.169 ns, because
+the edit's wires run past the fill that the release's fill script drew
+around them. The estimate still leaves +0.655 ns.
+
 Outline and pins
 ----------------
 
@@ -402,18 +431,24 @@ SG13G2 kit under ``$PDK_ROOT`` and its flow platform under ``$FLOW_HOME``:
 ==============================  ===================================================
 Command                         Result
 ==============================  ===================================================
-``make finish gds views``       The routed block in build/ctr, its GDS and the
-                                checked views in build/ctr/views
-``make handoff``                The hand-off set in build/handoff, with its manifest
-``make signoff``                Every stage to GDS and views, the sign-off command
-                                on the result, then the scan shift, four-state,
-                                power-state, long-run and density checks
-``make release``                The sign-off command's release run on the build,
-                                reported in build/signoff/release
+``make finish gds views``       Release 1.1's routed block in build/ctr, its GDS
+                                and the checked views in build/ctr/views
+``make eco-layout``             The ECO layout in build/ctr_eco, its GDS and the
+                                checked views in build/ctr_eco/views
+``make handoff``                The hand-off set of the ECO layout in
+                                build/handoff, with its manifest
+``make signoff``                Release 1.2: release 1.1's routed database, the
+                                ECO and its GDS and views, the sign-off command on
+                                the ECO's configuration, then the frozen-table,
+                                scan shift, four-state, power-state, long-run and
+                                density checks on the ECO layout
+``make release``                The sign-off command's release run of the ECO's
+                                configuration, reported in build/signoff/release
 ==============================  ===================================================
 
-Release 1.1 was built and signed off this way from a clean checkout of
-commit 88cacb7: ``make signoff``, then ``make release`` and ``make
+Release 1.2 was built and signed off this way from a clean checkout of
+commit 08af433 (run record "Release run 1.2"). Release 1.1 was built and
+signed off from a clean checkout of commit 88cacb7: ``make signoff``, then ``make release`` and ``make
 handoff`` (run record "Release run 1.1"). Release 1.0 was built the same
 way from commit a9f4561 (run records "Whole sign-off after closure" and
 "Release run 1.0"), and its GDS carries the kit filler's metal fill. The

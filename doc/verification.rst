@@ -853,9 +853,11 @@ Verification
    takes about a third of it, because it runs all 22 fine frames to catch
    mutants 1 and 105.
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
-   point but 230 of 19,447, all in the squarer, which rest on 20,000 random
-   cycles. Cause: the prover does not close the squarer's multiplier
-   cones. Shown in the sign-off command's ``rtl`` check notes.
+   point but 229 of 19,519 in release 1.2 (230 of 19,447 in release 1.1),
+   all in the squarer, which rest on 20,000 random cycles. Cause: the prover
+   does not close the squarer's multiplier cones. The ECO kept the squarer's
+   cells, and its ``equiv`` check against the edited netlist proves every
+   point. Shown in the sign-off command's ``rtl`` check notes.
 
 Layout and power
 ~~~~~~~~~~~~~~~~
@@ -873,11 +875,15 @@ Layout and power
     slack at the slow corner, leaves the worst hold slack at the fast corner
     6 ps better, slows the ``clk`` tree by up to 66 ps at the slow corner
     and moves the east outputs' clock to output by up to 0.428 ns there
-    (``make fill-timing``, run record "Own metal and Activ fill"). The
+    (``make fill-timing``, run record "Own metal and Activ fill"). On
+    release 1.2's GDS the estimate costs 0.169 ns of setup slack at the slow
+    corner (+0.824 to +0.655 ns in the views' timing), on the ECO's new
+    paths from ``in_valid`` into the interval accumulator, whose wires run
+    past the fill drawn around them (run record "Release run 1.2"). The
     estimate leaves out fill two layers away and the cells' own Metal1 (run
     record "Fill timing from the fill's geometry").
 11. **Idle power margin.** Idle draws 13.8% of full-load standard-cell power
-    against the specification's 15%. Cause: the clock tree above the
+    (13.7% in release 1.2) against the specification's 15%. Cause: the clock tree above the
     block's clock gates runs as long as ``clk`` does, and draws 0.94 of the
     1.29 mW. Shown by ``make power-states``.
 12. **West input setup set by the port clock gate.** ``smp_valid`` drives
@@ -888,7 +894,7 @@ Layout and power
     119c36f raised the west setup time by 1.35 ns (run record "Hand-off
     views"). On the closure layout the west inputs need a setup time of
     -0.485 ns at the pin at the slow corner (integration guide, "Port
-    budgets").
+    budgets"), and on release 1.2's -0.509 ns.
 13. **SRAM power is an estimate.** The kit's SRAM models give one energy
     for each pin transition, so the SRAM columns of the power report are
     estimates.
