@@ -741,6 +741,40 @@ at once, 3 threads each, and writes both sets of figures and broken rules to
 ``build/density_compare/table.tsv`` without a verdict. The check's first runs
 are in the run record "Density check".
 
+Release 1.2
+-----------
+
+Release 1.2's RTL, model and tests are release 1.1's with the patches in
+``eco/patches/``, and every check of release 1.2 runs on the patched copy in
+``build/eco/tree``. ``make eco-cases`` writes the copy's bench cases from
+its own model, so the bench compares the patched RTL with the patched model
+bit for bit. The cases load ``timing_kp`` 31 and ``timing_ki`` 3 through the
+ring, as the register guide asks of the host. The review's states of
+finding E5 ride in runs that already pass through them: ``mode_change``
+starts a frame at acc = 0xA00040, ``pn595`` reads ``STEP_PHASE`` 0x8000 at a
+step of 0x7FFFF0, and the long case ``long_eco_align`` aligns at acc =
+0xC00000 (run record "Bench of release 1.2"). The model's
+``test_timing_step.py`` holds the residual runs to the release's limits and
+the edge runs to release 1.1's pull-in, with the five edges that stay slower
+as expected failures.
+
+``make signoff`` runs the sign-off command on the ECO's configuration,
+``signoff/ctr_eco.toml``, and then these checks on the ECO layout:
+
+=========================  ===============================================
+Target                     Check
+=========================  ===============================================
+``eco-frozen-check``       The committed frozen table equals the one that
+                           release 1.1's and the ECO's DEFs give
+``eco-scan-check``         Scan shift through every chain, with the ECO's
+                           own stitching report
+``eco-xcheck``             The four-state check on the patched RTL and bench
+``eco-power-states``       The power states of the ECO layout with the
+                           patched bench's cases
+``eco-long-tests``         The patched model's long cases on the patched RTL
+``eco-density``            The density check of the ECO's GDS
+=========================  ===============================================
+
 Continuous integration
 ----------------------
 
@@ -748,7 +782,10 @@ CI runs ``.ci/run``, which installs what the checks use and calls
 ``make -k ci``: the model's self-checks, the sign-off command's lock, design,
 bench, coverage and mutant checks, the flow through placement with its
 floorplan and constraint gates, the equivalence check of the placed netlist
-and the early sign-off run. The guide for its time is 20 minutes.
+and the early sign-off run. Since release 1.2 it also makes the patched
+copy of the tree, its cases and its model tests, and runs the lock, design,
+bench, coverage and mutant checks of the ECO's configuration on the patched
+RTL (``make eco-ci``). The guide for its time is 20 minutes.
 
 ==========================================  ============  ================
 Run                                         Commit        Wall time
@@ -758,11 +795,14 @@ Fresh clone, empty ``HOME``, load about 14  010ebe4       579 s
 Fresh clone, empty ``HOME``, idle machine   ba0e328       465 s
 Landing check of release 1.0                07ed161       515 s
 Fresh clone, empty ``HOME``, load about 5   cde4419       501 s
+Fresh clone, empty environment, load 8      08af433       952 s
 ==========================================  ============  ================
 
 The mutant check is the longest step (452 s of the second run and 358 s of
-the third, whose bench has the longer ``fine`` case). Every run is within
-the guide, so nothing was dropped or shortened for time.
+the third, whose bench has the longer ``fine`` case). The last run is the
+first with the patched tree's checks, which took about 7 minutes of it (its
+mutant check 320 s). Every run is within the guide, so nothing was dropped
+or shortened for time.
 
 Known weaknesses
 ----------------
