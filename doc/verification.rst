@@ -880,18 +880,19 @@ Verification
    these reasons rest on reading the RTL, not on a proof, and 26, 100 and
    109 were not planted by hand.
 7. **Bench time near the guide.** The twelve bench runs took from 29.3 s
-   to 51.1 s of simulation (``rtl_simulation_s``) in the recorded runs,
-   against the sign-off command's guide of 40 s, which the command notes
-   when it is passed. The figure is set by what runs beside the bench,
-   because each run is a single-threaded simulation and the command runs
-   its checks in parallel. Release 1.1 gave 42.4 s in its whole run and
-   29.3 s in its release run (run record "Release run 1.1"); its first
-   candidate gave 32.6 s and 39.0 s. Release 1.0 gave 30.1 s in its whole
-   run (run record "Whole sign-off after closure") and 51.1 s in its release
-   run beside a density run (run record "Release run 1.0"), and the mutant
-   closure's runs 44.9 s at a load of about 10. The ``fine`` case alone
-   takes about a third of it, because it runs all 22 fine frames to catch
-   mutants 1 and 105.
+   to 51.1 s of simulation (``rtl_simulation_s``) in release 1.1's and 1.0's
+   recorded runs, against the sign-off command's guide of 40 s, which the
+   command notes when it is passed. Release 1.2's patched bench has the same
+   samples and cycles, since the review's new states ride in existing runs.
+   It took 24.9 s in the whole run on the main build, with nothing else on
+   the machine during the bench, and 40.7 s in the whole run of the clean
+   checkout, beside a CI run and the fill's timing estimate (run record
+   "Release run 1.2"). The figure is set by what runs beside the bench,
+   because each run is a single-threaded simulation of about 3.5 million
+   ``clk`` cycles at about 7 us each, and the command runs its checks in
+   parallel. No case could be shortened without losing a check: the
+   ``fine`` case takes about a third of it, because it runs all 22 fine
+   frames to catch mutants 1 and 105 (run record "Bench of release 1.2").
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
    point but 229 of 19,519 in release 1.2 (230 of 19,447 in release 1.1),
    all in the squarer, which rest on 20,000 random cycles. Cause: the prover

@@ -49,8 +49,11 @@ Fill timing from the fill's geometry        5f40510  fill     0.873   0.00    0.
 Density check                               5f40510  density  --      --      --      --        --   --
 Own metal and Activ fill                    5f40510  fill     0.844   0.00    0.095   --        --   730,735
 Release run 1.1                             5f40510  signoff  0.973   0.00    0.088   --        0    730,735
-Fractional interval step in the model       ECO 1.2  model    --      --      --      --        --   --
-Bench of release 1.2                        97302e3  bench    --      --      --      --        --   --
-Layout edit of release 1.2                  97302e3  eco      0.950   0.00    0.096   --        0    738,691
-Layout edit of release 1.2                  97302e3  signoff  0.942   0.00    0.088   --        0    738,691
+Fractional interval step in the model       9326142  model    --      --      --      --        --   --
+Bench of release 1.2                        1b8e8be  bench    --      --      --      --        --   --
+Layout edit of release 1.2                  e908387  eco      0.950   0.00    0.096   --        0    738,691
+Layout edit of release 1.2                  e908387  signoff  0.942   0.00    0.088   --        0    738,691
+Netlist edit of release 1.2                 0524be1  netlist  --      --      --      --        --   --
+Release run 1.2, main build                 08af433  signoff  0.868   0.00    0.088   --        0    737,946
+Release run 1.2                             08af433  signoff  0.868   0.00    0.088   --        0    737,946
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========

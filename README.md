@@ -12,53 +12,57 @@ macros for the frame buffer and one 512x32 for the correlation powers.
 
 ![Layout of the released block](doc/images/layout.png)
 
-The picture shows the released layout, the routed block of the RTL frozen at
-commit 5f40510 (24 correlator lanes) as the flow of commits a9f4561 (release
-1.0) and 88cacb7 (release 1.1) builds it:
-the frame-buffer SRAMs in the north and south strips at the east edge, the
-power SRAM in the south-west corner, the logic in the band between, Metal5
-and TopMetal1 shown above the cells. The GDS adds fill below TopMetal2:
-the project's own on Activ and Metal1 to Metal5 since release 1.1, and the
-kit's on TopMetal1.
+The picture shows the released layout of release 1.2: the routed block of
+release 1.1 (RTL frozen at commit 5f40510, 24 correlator lanes) with the
+ECO that widens the interval step to 24 bits. The frame-buffer SRAMs lie in
+the north and south strips at the east edge, the power SRAM in the
+south-west corner and the logic in the band between, with Metal5 and
+TopMetal1 shown above the cells. The ECO's cells lie around the loop filter
+in the west half of the band (run record "Layout edit of release 1.2"). The
+GDS adds fill below TopMetal2: the project's own on Activ and Metal1 to
+Metal5, and the kit's on TopMetal1.
 
 ## Targets and results
 
-Figures of release 1.1: the whole sign-off run of the clean checkout of
-88cacb7 and the project's own checks on the same layout (run record "Release
-run 1.1"), unless a row names another run. The layout is that of release
-1.0, so every figure but the fill's is the same. "Sign-off" is the
-`signoff` command; the other scripts are the project's own (see the
-verification guide).
+Figures of release 1.2: the whole sign-off run of the ECO's configuration
+(`signoff/ctr_eco.toml`) on the build of a clean checkout, and the project's
+own checks on the same layout (run record "Release run 1.2"), unless a row
+names another run. "Sign-off" is the `signoff` command; the other scripts
+are the project's own (see the verification guide).
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.973 ns, hold slack +0.088 ns, both modes, three corners | sign-off slack |
+| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.868 ns (release 1.1: +0.973), hold slack +0.088 ns, both modes, three corners | sign-off slack |
 | Sample rate | at most 6 cycles a sample | 6.0 cycles a sample, every symbol checked | sign-off bench, `workload` run |
 | Latency | fixed F + 32 symbols | F + 32 symbols, 20 cycles from sample to `sym_valid` in every run | bench |
 | Header phase ready | within 32 symbols after the header | 155 cycles (about 13 symbols) after the centre lane's window at 24 lanes; RTL assertion on every run | bench, plan "Rates and latency" |
 | Buffer read to east port | at most 9 cycles | 8 cycles | tracker unit bench |
-| Port skew at port registers | 300 ps of the mean | 0.085 ns; in the fill's timing estimate 0.090 ns without the fill and 0.094 ns with it | sign-off clocks, `make fill-timing` |
-| Utilization at RTL freeze | 52% | 52.0% at floorplan (53.2% placed, 55.3% routed) | flow, plan "Outline at RTL freeze" |
+| Port skew at port registers | 300 ps of the mean | 0.090 ns at the slow corner (release 1.1: 0.085 ns) | sign-off clocks |
+| Utilization at RTL freeze | 52% | 52.0% at floorplan (53.2% placed, 55.3% routed in release 1.1, 55.6% after the ECO) | flow, plan "Outline at RTL freeze" |
 | Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2, within the locked 2.626 mm2 | sign-off placement, goals |
-| Cells | about 31,000 placed (an estimate) | planned size 38,087 placed: 33,463 synthesized (33,458 standard cells and the five SRAMs), 42,093 routed | flow, plan "Planned size" |
-| Static IR drop | at most 3% per rail | 0.032% (0.39 mV) | sign-off ir |
-| Idle power | at most 15% of full load | 13.8% (1.291 of 9.387 mW) | `make power-states` |
-| Tracking power | at most 75% of full load | 61.7% (5.792 mW) | `make power-states` |
-| Flops behind clock gates | at least 90% | 98.1% (5,908 of 6,025) | `make power-states` |
+| Cells | about 31,000 placed (an estimate) | planned size 38,087 placed; release 1.2 has 42,741 routed cells, 33,696 in the edited synthesized netlist | flow, plan "Planned size", sign-off size |
+| Static IR drop | at most 3% per rail | 0.032% (0.38 mV) | sign-off ir |
+| Idle power | at most 15% of full load | 13.7% (1.294 of 9.419 mW) | `make eco-power-states` |
+| Tracking power | at most 75% of full load | 62.2% (5.856 mW) | `make eco-power-states` |
+| Flops behind clock gates | at least 90% | 98.1% (5,932 of 6,049) | `make eco-power-states` |
 | Routing, antennas, grid, placement, macros | no violation | pass | sign-off |
-| Equivalence, RTL match, crossings, structure | pass | pass | sign-off |
-| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 96.8% lines, 94.2% branches | sign-off |
+| Equivalence, RTL match, crossings, structure, frozen | pass | pass; the ECO kept every start cell in place and added no clock cell | sign-off |
+| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 96.8% lines, 94.0% branches | sign-off |
 | Mutants | 85% overall, 70% in control | 90% (27 of 30), 85% (17 of 20) | sign-off |
 | DRC and LVS, kit's decks, no waiver | no violation | pass on the filled GDS | sign-off drc, lvs |
-| Density, kit's deck | windows 25 to 75% (Activ 25 to 65%), global minima 35% | every window and maximum met, lowest windows 26.7 to 31.2% on Metal1 to Metal5 and 35.1% on Activ, global 37.8 to 40.9% on Metal1 to Metal5 and 35.9% on Activ; TopMetal2 left to the chip | `make density`, run record "Own metal and Activ fill" |
-| Scan shift through every chain | 8 chains | pass, chains of 757 to 762 flops on clk and 696 on ring_clk | `make scan-check` |
-| Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make xcheck` |
-| Acquisition and tracking range | not given | PN420 +-100 ppm, carrier +-10 kHz within 5 ppm; PN945 misses 2 of 6 header positions at +80 ppm | plan "Acquisition range", `make long-tests` |
+| Density, kit's deck | windows 25 to 75% (Activ 25 to 65%), global minima 35% | every window and maximum met, lowest windows 26.9 to 31.2% on Metal1 to Metal5 and 35.1% on Activ, global 37.8 to 40.9% on Metal1 to Metal5 and 35.9% on Activ; TopMetal2 left to the chip | `make eco-density` |
+| Scan shift through every chain | 8 chains | pass, chains of 757 to 780 flops on clk and 696 on ring_clk, the ECO's 26 flops in chains 1 and 2 | `make eco-scan-check` |
+| Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make eco-xcheck` |
+| Acquisition and tracking range | not given | PN420 +-100 ppm, carrier +-10 kHz within 5 ppm; PN945 misses 2 of 6 header positions at +80 ppm | plan "Acquisition range", `make eco-long-tests` |
+| Residual body timing (release 1.2) | drift within a body 0.1, body-mean wander 0.3, RMS 0.12, worst symbol 0.25 sample | worst row PN595 at +100 ppm: 0.094, 0.248, 0.106, 0.199 sample (release 1.1: 0.525, 1.385, 0.296, 0.964) | model, `model/test_timing_step.py`, run record "Fractional interval step in the model" |
+| Pull-in at the range edges (release 1.2) | no edge run slower than release 1.1 | missed: 26 of 68 edge runs 1 to 5 frames slower, 22 faster | same |
+| ECO scope (release 1.2) | untouched cells keep master, place and orientation | 1,310 cells added (894 of the netlist edit, 416 of its repair), 662 removed, none resized or moved, no clock cell added, 2,526 nets rerouted; ports, pins, pin order and outline unchanged | sign-off frozen, `make eco-scope` |
 
 The locked `cells` value of 62,000 is a ceiling of twice the specification's
-estimate, not the planned size. Not judged by the sign-off command: 230 of
-the RTL check's 19,447 compare points, in the squarer, which rest on random
-simulation rather than proof, and the kit's density rules. The command's
+estimate, not the planned size. Not judged by the sign-off command: 229 of
+the RTL check's 19,519 compare points, in the squarer, which rest on random
+simulation rather than proof (230 of 19,447 in release 1.1), and the kit's
+density rules. The command's
 density option stays off, because it would hold the block to TopMetal2's
 global minimum, which only the chip can meet, and it takes no waiver on this
 kit. `make density` judges the block's share of the density rules in its
@@ -68,14 +72,14 @@ figure, cause and test, is listed at the end of the verification guide.
 
 ## Release
 
-| Release | 1.1 | 1.0 |
-|---|---|---|
-| Built and signed off from | a clean checkout of commit 88cacb7 | a clean checkout of commit a9f4561 |
-| RTL | commit 5f40510 | commit 5f40510 |
-| Change | own fill on Activ and Metal1 to Metal5 that meets every density rule the block can meet alone (run record "Own metal and Activ fill"); density checked in `make signoff` | first release |
-| Sign-off | `make signoff`: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, power-state, long-run and density checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.1") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.0") |
-| Hand-off set | `make handoff`; against 1.0's manifest only the GDS, the power report's commit line and the manifest's commit and record lines differ (run record "Release run 1.1") | `make handoff`; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
-| Open | nothing on `signoff/pending`; TopMetal2's global density minimum left to the chip; the known weaknesses are listed in the verification guide (Known weaknesses) | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
+| Release | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|
+| Built and signed off from | a clean checkout of commit 08af433 | a clean checkout of commit 88cacb7 | a clean checkout of commit a9f4561 |
+| RTL | release 1.1's RTL (commit 5f40510) with the patch in `eco/patches/`, which make applies to a copy in `build/eco/tree`; the tree's own RTL stays release 1.1's | commit 5f40510 | commit 5f40510 |
+| Change | a 24-bit interval step and accumulator, made as a functional ECO on release 1.1's routed database (design plan, "Release 1.2 interval step"); the host loads `timing_kp` 31 and `timing_ki` 3 (register guide) | own fill on Activ and Metal1 to Metal5 that meets every density rule the block can meet alone (run record "Own metal and Activ fill"); density checked in `make signoff` | first release |
+| Sign-off | `make signoff`: `SIGNOFF PASS ctr-eco: 31 passed` on the ECO's configuration, and the frozen-table, scan, four-state, power-state, long-run and density checks passed; `make release`: `SIGNOFF PASS ctr-eco: 31 passed` at the release bars (run record "Release run 1.2") | `make signoff`: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, power-state, long-run and density checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.1") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.0") |
+| Hand-off set | `make handoff`; against 1.1's manifest the LEF is identical and the other differences are explained in run record "Release run 1.2" | `make handoff`; against 1.0's manifest only the GDS, the power report's commit line and the manifest's commit and record lines differ (run record "Release run 1.1") | `make handoff`; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
+| Open | nothing on `signoff/pending`; the pull-in target at the range edges is missed (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; TopMetal2's global density minimum left to the chip; the known weaknesses are listed in the verification guide (Known weaknesses) | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
 
 The design is **signed off**. The RTL was frozen first at 119c36f and again
 at 5f40510, after a second review of the plan (design review S1 to S6). The
@@ -84,7 +88,12 @@ off the constant nets, added the fill, strengthened the bench against the
 surviving mutants, and stated the acquisition range and the residual timing
 error in the plan. Release 1.1 replaced the kit filler's metal pattern with
 the project's own fill, so that the block's density windows meet the kit's
-rules where the chip's fill cannot reach.
+rules where the chip's fill cannot reach. Release 1.2 removes the walk of
+the symbol timing with eight more fraction bits in the interval step. It is
+a functional ECO: make rebuilds release 1.1's routed database from the
+frozen tree and holds its DEF to the released one byte for byte, applies the
+netlist edit to release 1.1's synthesized netlist, and edits the routed
+database with every other cell locked (design review E1 to E5).
 
 ## Documents
 
@@ -114,14 +123,19 @@ required.
 | `make place`, `make finish`, `make gds`, `make views` | The flow to placement, to the finished routed block, the merged GDS with its fill below TopMetal2 and the hand-off views (LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC) in `build/ctr/` |
 | `make density` | Pass or fail of the filled GDS (or `DENSITY_GDS=FILE`) against the kit's density deck, leaving to the chip only the rules in `flow/ctr/density_chip_rules.tsv` |
 | `make density-compare`, `make fill-timing` | The density figures of the unfilled and filled GDS side by side, and an estimate of the fill's effect on timing |
-| `make signoff` | Every stage from a clean checkout to GDS and views, the whole `signoff` run, then the scan shift, four-state, power-state, long-run and density checks |
-| `make release` | The sign-off command's release run on the build, with its report in `build/signoff/release/` |
-| `make handoff` | The hand-off set in `build/handoff/`: filled GDS, LEF, Liberty, netlists, SPEF, SDC, the power report and the register map, with a manifest of checksums |
+| `make signoff` | Release 1.2 from a clean checkout: release 1.1's routed database, its DEF held to the released one, the patched tree, the netlist edit, the ECO layout with its GDS and views, the whole `signoff` run on the ECO's configuration, then the frozen-table, scan shift, four-state, power-state, long-run and density checks on the ECO layout |
+| `make eco-tree`, `make eco-cases`, `make eco-model-test`, `make eco-long-tests` | The copy of the tree with the patches of `eco/patches/` applied in `build/eco/tree`, its bench cases from the patched model, its model tests and its long runs on the patched RTL |
+| `make eco-netlist`, `make eco-equiv` | The netlist edit of release 1.1's synthesized netlist from a synthesis of the patched tree, and its proof against the patched RTL |
+| `make eco-base`, `make eco-layout`, `make eco-scope` | Release 1.1's routed database with its DEF check, the ECO layout in `build/ctr_eco/` with its GDS and views, and the ECO's scope against release 1.1 |
+| `make eco-frozen`, `make eco-picture` | The sign-off configuration's frozen table from the two DEFs, and the close-up of the ECO's cells, both committed |
+| `make release` | The sign-off command's release run of the ECO's configuration on the build, with its report in `build/signoff/release/` |
+| `make handoff` | The hand-off set of the ECO layout in `build/handoff/`: filled GDS, LEF, Liberty, netlists, SPEF, SDC, the power report and the register map, with a manifest of checksums |
 | `make power-states` | The power of the full-load, tracking and idle states at the typical corner, with the report for the chip team |
-| `make picture`, `make fill-picture` | The layout picture above and the close-up of the Metal2 fill in the fill record, both committed |
+| `make picture`, `make fill-picture` | The layout picture above, of the ECO layout, and the close-up of the Metal2 fill in the fill record, both committed |
 | `make long-tests` | The long testbench runs (full acquisitions in every mode, the acquisition range's edges, 60 frames at +100 ppm, a core reset with the header moved) |
 
 To rebuild and sign off a release, run `make signoff`, `make release` and
-`make handoff` in a clean checkout of its commit (88cacb7 for 1.1, a9f4561
-for 1.0). `build/` is a scratch
+`make handoff` in a clean checkout of its commit (08af433 for 1.2, 88cacb7
+for 1.1, a9f4561 for 1.0). The sign-off command's lock check needs the
+locked limits beside the checkout. `build/` is a scratch
 folder; nothing in it is committed.
