@@ -127,6 +127,7 @@ required.
 | `make eco-tree`, `make eco-cases`, `make eco-model-test`, `make eco-long-tests` | The copy of the tree with the patches of `eco/patches/` applied in `build/eco/tree`, its bench cases from the patched model, its model tests and its long runs on the patched RTL |
 | `make eco-netlist`, `make eco-equiv` | The netlist edit of release 1.1's synthesized netlist from a synthesis of the patched tree, and its proof against the patched RTL |
 | `make eco-base`, `make eco-layout`, `make eco-scope` | Release 1.1's routed database with its DEF check, the ECO layout in `build/ctr_eco/` with its GDS and views, and the ECO's scope against release 1.1 |
+| `make eco-frozen-check`, `make eco-scan-check`, `make eco-xcheck`, `make eco-power-states`, `make eco-density` | The project's checks of the ECO layout that `make signoff` runs, one by one |
 | `make eco-frozen`, `make eco-picture` | The sign-off configuration's frozen table from the two DEFs, and the close-up of the ECO's cells, both committed |
 | `make release` | The sign-off command's release run of the ECO's configuration on the build, with its report in `build/signoff/release/` |
 | `make handoff` | The hand-off set of the ECO layout in `build/handoff/`: filled GDS, LEF, Liberty, netlists, SPEF, SDC, the power report and the register map, with a manifest of checksums |
