@@ -41,7 +41,7 @@ def stimulus_hz(full_rate_hz):
 
 
 def acquisition(mode, header_sample, ppm=0.0, carrier=0.0, seed=None, tracked=TRACKED_FRAMES, snr_db=25):
-    """Stimulus and model result of an acquisition from the coarse sweep on the reset configuration."""
+    """Stimulus and model result of an acquisition from the coarse sweep with the timing gains of the cases."""
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
     frames = sweep_frames + cm.fine_frames(LANES) + tracked + 2
     lead = int(header_sample // 2)

@@ -19,10 +19,12 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
 LONG_DIR = os.path.join(REPOSITORY, "build", "cases")
 LANES = 24
-TIMING_KP, TIMING_KI = 32, 2
 SILENT = ("power_full", "power_idle", "ring", "fine")
 FULL_RATE = 20e6
 CARRIER_TURNS = 1.03
+
+# Load the recommended timing gains, not the reset values 32 and 2
+TIMING_KP, TIMING_KI = 31, 3
 
 
 @dataclass
@@ -36,6 +38,7 @@ class Case:
     facts: dict = field(default_factory=dict)
     checks: list = field(default_factory=list)
     status: list = None
+    frame_acc: dict = None
 
 
 # Status registers as loop control reports them
@@ -52,7 +55,13 @@ class StatusModel(cm.Model):
 
     def run(self, samples_i, samples_q, events=()):
         self.snapshots = []
+        self.frame_acc = {}
         return super().run(samples_i, samples_q, events)
+
+    def _frame_start(self, sample, mu, strobe, aligned):
+        # Keep the accumulator that the frame start strobe saw, before its own step
+        self.frame_acc[sample] = (self.acc - self.step) & cm.MASK24
+        super()._frame_start(sample, mu, strobe, aligned)
 
     def _core_reset(self):
         super()._core_reset()
@@ -96,7 +105,7 @@ def status_words(snapshot, frames_sent):
         (snapshot["peak_position"] & cm.MASK16) | (snapshot["origin"] & cm.MASK16) << 16,
         snapshot["timing_error"] & cm.MASK32,
         snapshot["freq"] & cm.MASK32,
-        (snapshot["step"] & cm.MASK16) | (snapshot["header_phase"] & cm.MASK16) << 16,
+        cm.step_phase(snapshot["step"]) | (snapshot["header_phase"] & cm.MASK16) << 16,
         (snapshot["coarse_position"] & cm.MASK16) | (snapshot["sweeps"] & cm.MASK16) << 16,
         0,
     ]
@@ -152,6 +161,7 @@ def run_model(case, log=None):
     model = StatusModel(lanes=LANES, log=log)
     result = model.run(case.samples_i, case.samples_q, case.events + [(n, STATUS_CHECK, 0) for n in points])
     case.result = result
+    case.frame_acc = model.frame_acc
 
     # Count the frames whose first symbol has left by each check, since the last core reset
     starts = result.symbols[result.symbols["frame_start"] == 1]
@@ -198,6 +208,91 @@ def consecutive_strobes(acc, step, count):
     return strobes[1:][np.diff(strobes) == 1]
 
 
+# Interval states of release 1.2
+# The interval accumulator takes fraction bits only from the first loop word,
+# which a tracked frame loads at the start of the frame after it. A lock loaded
+# at sample 0 therefore reaches a chosen accumulator or step no earlier than
+# frame 3. The header measures of a tracking run (timing error plus muref) do
+# not depend on acc_init while the frame starts keep their samples, so every
+# acc_init of one half can be walked through the loop at once.
+
+FLOOR_ACC = 0xA00040
+ROUND_STEP = 0x7FFFF0
+INTERVAL_ONE = 1 << 24
+
+
+def header_measures(stimulus, mode, acc, symbol_init, frames, **changes):
+    """Timing error plus muref of each tracked frame up to the given one, from a lock at sample 0."""
+    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, **changes)
+    count = min(len(stimulus.i), (frames + 1) * 2 * cm.frame_length(mode) + 3000)
+    result = cm.Model(lanes=LANES).run(stimulus.i[:count], stimulus.q[:count], configure(0, config))
+    measures = [None]
+    for frame in result.frames[1:frames + 1]:
+        if frame.timing_error is None or not frame.found:
+            raise RuntimeError(f"frame {frame.index} is not a found header")
+        measures.append(frame.timing_error + frame.muref)
+    return measures
+
+
+def interval_walk(half, measures, mode, kp=TIMING_KP, ki=TIMING_KI):
+    """Frame start accumulators and loop words of every acc_init from half to half + 0x7FFF."""
+    frame = cm.frame_length(mode)
+    acc_init = np.arange(half, half + 0x8000, dtype=np.int64)
+    first = acc_init << 8
+    first = np.where(first < 0x800000, first + 0x800000, first)
+    plain = np.full_like(first, 0x800000)
+    starts = {1: first}
+    words = {-1: plain, 0: plain, 1: plain}
+    integrator = plain.copy()
+    for k in range(1, len(measures)):
+        if k > 1:
+            # The strobe of frame k - 1 took the step before its loop word
+            after = starts[k - 1] + words[k - 2] - INTERVAL_ONE
+            count = -(-(frame * INTERVAL_ONE - after) // words[k - 1])
+            starts[k] = after + (count - 1) * words[k - 1] - (frame - 1) * INTERVAL_ONE
+        error = np.clip(measures[k] - cm.interval_mu(starts[k]), -131071, 131071)
+        integrator = np.clip(integrator - cm.rnd_array(error * ki, 12), 0, cm.MASK24)
+        words[k + 1] = np.clip(integrator - cm.rnd_array(error * kp, 12), 0, cm.MASK24)
+    return acc_init, starts, {k - 1: words[k] for k in words if k > 1}
+
+
+def nearest(acc_init, hits, acc):
+    return int(acc_init[hits[np.argmin(np.abs(acc_init[hits] - acc))]])
+
+
+def floor_lock(make, tau, mode, frame, tries=250):
+    """Stimulus and acc_init whose frame start strobe of the given frame sees acc 0xA00040.
+
+    The header is moved in steps of 0.002 sample from tau until the walk finds an acc_init.
+    """
+    for attempt in range(tries):
+        shift = round(tau + 0.002 * attempt, 3)
+        stimulus = make(shift)
+        acc, symbol_init = lock(stimulus, mode, 0)
+        measures = header_measures(stimulus, mode, acc, symbol_init, frame)
+        acc_init, starts, _ = interval_walk(acc & 0x8000, measures, mode)
+        hits = np.flatnonzero(starts[frame] == FLOOR_ACC)
+        if len(hits):
+            return stimulus, nearest(acc_init, hits, acc), symbol_init, shift
+    raise RuntimeError(f"no lock puts acc {FLOOR_ACC:#x} at frame {frame}")
+
+
+def round_lock(stimulus, mode, acc, symbol_init, frame, **changes):
+    """acc_init nearest the lock whose loop word of the given frame is 0x7FFFF0."""
+    measures = header_measures(stimulus, mode, acc, symbol_init, frame, **changes)
+    acc_init, _, words = interval_walk(acc & 0x8000, measures, mode)
+    hits = np.flatnonzero(words[frame] == ROUND_STEP)
+    if not len(hits):
+        raise RuntimeError(f"no acc_init gives the loop word {ROUND_STEP:#x} in frame {frame}")
+    return nearest(acc_init, hits, acc)
+
+
+def lock_offset(acc_init, acc):
+    """How far the strobes of acc_init lie from those of the lock acc, both of one half."""
+    offset = 2 * (acc - acc_init) / 65536
+    return f"{abs(offset):.3f} sample {'late' if offset > 0 else 'early'}"
+
+
 # Cases for the testbench
 
 def workload():
@@ -230,12 +325,23 @@ def pn595():
     stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20, modulation="qam16")], seed=103, tau=1.2,
                                 carrier_hz=60.0, snr_db=28, rms=24.0)
     acc, symbol_init = lock(stimulus, mode, 0)
-    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, track_threshold=0x800)
+
+    # Load the lock so that the loop word of frame 3 is 0x7FFFF0
+    # It is in effect at the last status check, which must read it as 0x8000.
+    acc_init = round_lock(stimulus, mode, acc, symbol_init, 3, track_threshold=0x800)
+    config = base_config(mode, cm.TRACKING, acc_init=acc_init, symbol_init=symbol_init, track_threshold=0x800)
+    moved = "" if acc_init == acc else f" with the lock loaded {lock_offset(acc_init, acc)}"
     case = Case("pn595", "PN595 tracking from a loaded lock with 16QAM bodies at an eighth of the usual input "
-                "level (rms 65) and track_threshold 0x10000, until one frame is sent",
+                "level (rms 65) and track_threshold 0x10000, until one frame is sent; the loop word of frame 3 is "
+                f"0x7FFFF0{moved}, so the last status check reads STEP_PHASE 0x8000 (0x7FFF by truncation)",
                 stimulus.i, stimulus.q, configure(0, config))
     run_model(case)
     end_with_frame(case, 1)
+    run_model(case)
+    last = case.result.frames[-1]
+    if last.index != 4 or last.step_in_effect != ROUND_STEP or case.status[-1][1][5] & cm.MASK16 != 0x8000:
+        raise RuntimeError("pn595: the last status check does not see the step 0x7FFFF0")
+    case.facts["round_step_from"] = last.nref
     return case
 
 
@@ -321,14 +427,20 @@ def fine():
 def mode_change():
     lead = 20
     segments = [st.Segment(2, 4, lead=lead), st.Segment(0, 4, lead=lead), st.Segment(2, 1, lead=lead)]
-    stimulus = st.make_stimulus(segments, seed=106, tau=0.6, carrier_hz=80.0, snr_db=28)
-    acc, symbol_init = lock(stimulus, 2, 0)
-    first = base_config(2, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case = Case("mode_change", "PN945 tracking, then PN420 applied mid-body and PN945 applied mid-header, "
-                "both with a restart into tracking; the frame being read finishes, no partial frame, "
-                "the PN420 frame leaves F + 32 symbols late; the PN420 lock is three symbols off, so that its first "
-                "headers peak six and five positions above the window's centre; the status is also read before "
-                "each apply",
+
+    # Move the header from tau 0.9 until a PN945 lock can put acc 0xA00040 at frame 3
+    def make(tau):
+        return st.make_stimulus(segments, seed=106, tau=tau, carrier_hz=80.0, snr_db=28)
+    stimulus, acc_init, symbol_init, tau = floor_lock(make, 0.9, 2, 3)
+    acc, _ = lock(stimulus, 2, 0)
+    first = base_config(2, cm.TRACKING, acc_init=acc_init, symbol_init=symbol_init)
+    case = Case("mode_change", f"PN945 tracking from a lock loaded {lock_offset(acc_init, acc)}, so that the "
+                "strobe that starts frame 3 sees acc 0xA00040 (mu 0xBFFF by the floor, 0xC000 by rounding) and "
+                "the first status check reads that frame's TIMING_ERROR, then PN420 applied mid-body and PN945 "
+                "applied mid-header, both with a restart into tracking; the frame being read finishes, no partial "
+                "frame, the PN420 frame leaves F + 32 symbols late; the PN420 lock is three symbols off, so that "
+                "its first headers peak six and five positions above the window's centre; the status is also "
+                "read before each apply",
                 stimulus.i, stimulus.q, configure(0, first))
     headers = [int(round(h.time)) for h in stimulus.headers]
     switch_420 = headers[3] + 5000
@@ -354,6 +466,12 @@ def mode_change():
     end_with_frame(case, 2)
     case.facts["switches"] = (switch_420, switch_945)
     case.checks = [switch_420 - 1, switch_945 - 1]
+    run_model(case)
+    floor = next(f for f in case.result.frames if case.frame_acc[f.nref] == FLOOR_ACC)
+    if floor.index != 3 or not floor.found or floor.muref != 0xBFFF \
+            or case.status[0][1][3] != floor.timing_error_clamped & cm.MASK32:
+        raise RuntimeError("mode_change: the first status check does not read the frame at acc 0xA00040")
+    case.facts.update(tau=tau, floor_sample=floor.nref)
     return case
 
 
@@ -522,6 +640,9 @@ LONG_SUMMARIES = {
     "long_range_pn945_passed": "PN945 at +80 ppm with the header near the end of a sweep window, so the sweep "
                                "passes over it and takes the repeat of the header's first 434 chips 511 chips "
                                "late; the core tracks that false peak, four frames sent",
+    "long_eco_align": "PN420 acquisition as long_acquire_0 with the first header at sample 5000.5 and acc_init "
+                      "chosen so that the strobe at the alignment sample sees acc 0xC00000, where mu is exactly "
+                      "0x8000 and that strobe becomes symbol 0",
 }
 
 
@@ -614,6 +735,37 @@ def long_reset_move(moved=100):
     return case
 
 
+def long_eco_align():
+    mode = 0
+    header = 5000.5
+    _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
+    frames = sweep_frames + cm.fine_frames(LANES) + 8
+    lead = int(header // 2)
+    stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=41, tau=header - 2 * lead, snr_db=25,
+                                carrier_hz=150.0)
+
+    # Find the alignment sample, which acc_init does not move
+    # acc is acc_init * 256 on even samples and that plus 0x800000 on odd ones
+    # until the first loop word, so the half of acc_init picks 0xC00000.
+    case = Case("long_eco_align", LONG_SUMMARIES["long_eco_align"], stimulus.i, stimulus.q,
+                configure(0, base_config(mode, cm.COARSE, acc_init=0xC000)))
+    run_model(case)
+    align = next(s.align_sample for s in case.result.sweeps if s.align_sample is not None)
+    if align % 2:
+        case.events = configure(0, base_config(mode, cm.COARSE, acc_init=0x4000))
+        run_model(case)
+    strobes = case.result.strobe_sample
+    at = np.flatnonzero(strobes == align)
+    if len(at) != 1 or case.result.strobe_mu[at[0]] != 0x8000 \
+            or case.result.strobe_index[at[0]] != 0:
+        raise RuntimeError("long_eco_align: the strobe at the alignment sample is not symbol 0 at mu 0x8000")
+    end_with_frame(case, 2)
+    case.checks = [s.done_sample + 1 for s in case.result.sweeps if s.best_power is not None]
+    case.checks += [f.window_end + 1 for f in case.result.frames if f.fine_peak is not None]
+    case.facts.update(header=header, align=align)
+    return case
+
+
 BENCH_SAMPLES = 1 << 20
 
 
@@ -703,7 +855,7 @@ LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acqu
                  long_ppm, long_reset_move,
                  long_range_pn420_fast, long_range_pn420_slow, long_range_pn420_high, long_range_pn420_low,
                  long_range_pn595_fast, long_range_pn595_slow, long_range_pn945_fast, long_range_pn945_slow,
-                 long_range_pn945_high, long_range_pn945_low, long_range_pn945_passed]
+                 long_range_pn945_high, long_range_pn945_low, long_range_pn945_passed, long_eco_align]
 
 
 # Files

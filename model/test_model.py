@@ -104,12 +104,26 @@ def test_farrow_cubic_exact_up_to_rounding():
 
 
 def test_interval_accumulator():
-    acc, strobe, mu = cm.interval_step(0x8000, 0x8000)
+    acc, strobe, mu = cm.interval_step(0x800000, 0x800000)
     assert (acc, strobe, mu) == (0, True, 0xFFFF)
-    acc, strobe, mu = cm.interval_step(0x7FFF, 0x8000)
-    assert (acc, strobe, mu) == (0xFFFF, False, None)
-    acc, strobe, mu = cm.interval_step(0xC000, 0x8000)
-    assert (acc, strobe, mu) == (0x4000, True, 0x8000)
+    acc, strobe, mu = cm.interval_step(0x7FFFFF, 0x800000)
+    assert (acc, strobe, mu) == (0xFFFFFF, False, None)
+    acc, strobe, mu = cm.interval_step(0xC00000, 0x800000)
+    assert (acc, strobe, mu) == (0x400000, True, 0x8000)
+    assert cm.interval_step(0xC00001, 0x800000)[2] == 0x7FFF
+
+    # Floor mu where rounding would give 0xC000
+    assert cm.interval_step(0xA00040, 0x800000)[2] == 0xBFFF
+    acc = np.array([0x800001, 0xA00040, 0xC00000, 0xFFFFFF])
+    assert cm.interval_mu(acc).tolist() == [cm.interval_step(int(a), 0x800000)[2] for a in acc]
+
+
+def test_step_phase_rounds_to_sixteen_bits():
+    assert cm.step_phase(0x7FFFF0) == 0x8000
+    assert cm.step_phase(0x80007F) == 0x8000
+    assert cm.step_phase(0x800080) == 0x8001
+    assert cm.step_phase(0xFFFFFF) == 0xFFFF
+    assert cm.step_phase(0) == 0
 
 
 def test_cordic_angle_error(progress):
@@ -146,10 +160,12 @@ def test_loop_pieces():
     assert cm.count_missed(7, 100, 100) == 0
     assert cm.timing_error(256, 0, 32768) == (0, 0)
     assert cm.timing_error(300, 0, 32768)[1] == 131071
-    tint, step = cm.timing_filter(0x8000 * 256, 65536, 32, 8)
-    assert (tint, step) == (0x8000 * 256 - 128, 0x8000 - 2)
-    assert cm.timing_filter(100, 131071, 32, 255)[0] == 0
-    assert cm.timing_filter((1 << 24) - 100, -131071, 0, 255) == ((1 << 24) - 1, 65535)
+    tint, step = cm.timing_filter(0x800000, 65536, 32, 8)
+    assert (tint, step) == (0x800000 - 128, 0x800000 - 128 - 512)
+    assert cm.timing_filter(0x800000, 2047, 1, 0) == (0x800000, 0x800000)
+    assert cm.timing_filter(0x800000, 2048, 1, 0) == (0x800000, 0x800000 - 1)
+    assert cm.timing_filter(100, 131071, 32, 255) == (0, 0)
+    assert cm.timing_filter((1 << 24) - 100, -131071, 0, 255) == ((1 << 24) - 1, (1 << 24) - 1)
     cint, word = cm.carrier_filter(0, 100, 16, 32)
     assert (cint, word) == (200, 300)
     assert cm.body_slope(-1000, 0) == cm.rnd(-1000 * 63913, 12)
@@ -228,7 +244,7 @@ def test_front_end_matches_scalar_definition():
     result = cm.run(samples_i, samples_q, events)
 
     # Replay the NCO, accumulator and interpolator one sample at a time
-    phi, acc, step, freq = 0, 0x4321, 0x80F1, 0x12345678
+    phi, acc, step, freq = 0, 0x432100, 0x80F100, 0x12345678
     history = [(0, 0)] * 3
     strobes = []
     for n in range(count):
@@ -456,7 +472,7 @@ def test_r1_timing_loop_settles(ppm, progress):
     assert all(b - a == cm.frame_length(0) for a, b in zip(starts, starts[1:]))
 
     errors = np.array([f.timing_error_clamped for f in tracked]) / 65536
-    steps = np.array([f.step for f in tracked])
+    steps = np.array([f.step for f in tracked]) / 256
     target = 32768 / (1 + ppm * 1e-6)
     progress(f"R1 {ppm:+d} ppm, timing kp {gen_cases.TIMING_KP} ki {gen_cases.TIMING_KI}: |e| after frame 30 "
              f"at most {np.max(np.abs(errors[30:])):.2f} samples, mean step of the last 20 frames "

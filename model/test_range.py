@@ -17,8 +17,8 @@ import stimulus as st
 
 # Interval step quantum
 
-@pytest.mark.parametrize("mode, moved", [(0, 0.256), (2, 0.288)])
-def test_one_step_moves_a_frame_by_quarter_sample(mode, moved, progress):
+@pytest.mark.parametrize("mode, moved", [(0, 0.001), (2, 0.0011)])
+def test_one_step_moves_a_frame_by_a_thousandth(mode, moved, progress):
     F = cm.frame_length(mode)
 
     def frame_span(step):
@@ -30,12 +30,12 @@ def test_one_step_moves_a_frame_by_quarter_sample(mode, moved, progress):
             n += 1
         return strobes[F] - strobes[0]
 
-    span = frame_span(0x8000)
-    shift = frame_span(0x7FFF) - span
-    progress(f"pn{cm.header_length(mode)}: a frame spans {span:.3f} samples at 0x8000 and {shift:+.3f} more at "
-             f"0x7fff")
+    span = frame_span(0x800000)
+    shift = frame_span(0x7FFFFF) - span
+    progress(f"pn{cm.header_length(mode)}: a frame spans {span:.4f} samples at 0x800000 and {shift:+.4f} more at "
+             f"0x7fffff")
     assert span == 2 * F
-    assert abs(shift - moved) < 0.001
+    assert abs(shift - moved) < 0.0001
 
 
 # Carrier estimate at the carrier edge

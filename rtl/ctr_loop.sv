@@ -213,16 +213,16 @@ module ctr_loop #(
   logic estimate_clk;
 
   // Sample path
-  logic [15:0] acc;
-  logic [15:0] step;
+  logic [23:0] acc;
+  logic [23:0] step;
   logic        sample_first;
   logic        symbol_first;
   logic [12:0] symbol_init;
   logic [12:0] symbol_wrapped;
   logic [1:0]  pn;
-  logic [16:0] acc_sum;
+  logic [24:0] acc_sum;
   logic        strobe;
-  logic [14:0] acc_negative;
+  logic [22:0] acc_negative;
   logic [15:0] mu;
   logic [15:0] count_now;
   logic [12:0] wrap_index;
@@ -348,7 +348,8 @@ module ctr_loop #(
   logic        [3:0]  missed_next;
   logic               lock_lost;
   logic        [15:0] frame_muref;
-  logic        [15:0] step_next;
+  logic        [23:0] step_next;
+  logic        [16:0] step_rounded;
   logic        [31:0] freq_next;
   logic signed [20:0] slope;
 
@@ -373,10 +374,12 @@ module ctr_loop #(
   );
 
   // Step the interval accumulator
+  // mu is floored rather than rounded, because it is the accumulator's own top
+  // bits. The floor moves the interval by less than 2^-16 of a sample.
   assign acc_sum = {1'b0, acc} + {1'b0, step};
-  assign strobe = acc_sum[16];
-  assign acc_negative = 15'(-acc);
-  assign mu = (acc > 16'h8000) ? {acc_negative, 1'b0} : 16'hFFFF;
+  assign strobe = acc_sum[24];
+  assign acc_negative = 23'(-acc);
+  assign mu = (acc > 24'h800000) ? acc_negative[22:7] : 16'hFFFF;
 
   // Number the sample and the symbol
   assign count_now = sample_first ? 16'd0 : smp_count + 16'd1;
@@ -421,9 +424,9 @@ module ctr_loop #(
 
   // Align on the strobe nearest the header
   // The strobe at the target sample counts only when its mu is 0x8000 or more,
-  // which holds exactly when acc is at most 0xC000.
+  // which holds exactly when acc is at most 0xC00000.
   assign align_sum = best_position + 14'd1;
-  assign align_early = (sweep_q == align_target) & (acc <= 16'hC000);
+  assign align_early = (sweep_q == align_target) & (acc <= 24'hC00000);
   assign align_hit = in_valid & strobe & aligning & (align_armed | align_early);
 
   // Schedule fine windows from the reference of the frame before
@@ -513,12 +516,12 @@ module ctr_loop #(
       abort_due <= 1'b0;
     end else begin
       if (restart_now) begin
-        acc <= cfg_acc_init;
+        acc <= {cfg_acc_init, 8'h00};
         sample_first <= 1'b1;
         symbol_first <= 1'b1;
         abort_due <= 1'b1;
       end else if (in_valid) begin
-        acc <= acc_sum[15:0];
+        acc <= acc_sum[23:0];
         sample_first <= 1'b0;
         symbol_first <= symbol_first & ~strobe;
         abort_due <= 1'b0;
@@ -633,10 +636,10 @@ module ctr_loop #(
 
   always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 16'h8000;
+      step <= 24'h800000;
       freq_word <= '0;
     end else if (restart_now) begin
-      step <= cfg_step_init;
+      step <= {cfg_step_init, 8'h00};
       freq_word <= cfg_freq_init;
     end else begin
       step <= step_next;
@@ -1137,7 +1140,9 @@ module ctr_loop #(
   assign st_origin = origin;
   assign st_timing_error = 32'($signed(error_clamped));
   assign st_freq_word = freq_word;
-  assign st_step = step;
+  // Report the step rounded to 16 bits
+  assign step_rounded = 17'((25'(step) + 25'd128) >> 8);
+  assign st_step = step_rounded[16] ? 16'hFFFF : step_rounded[15:0];
   assign st_header_phase = hdr_phase;
   assign st_coarse_position = 16'(coarse_position);
   assign st_sweeps = sweeps;

@@ -22,7 +22,7 @@ module ctr_loop_filter (
   input  logic        [19:0] estimate_factor,
   output logic               busy,
   output logic               slope_pending,
-  output logic        [15:0] step_next,
+  output logic        [23:0] step_next,
   output logic        [31:0] freq_next,
   output logic        [15:0] phase_last,
   output logic signed [20:0] slope,
@@ -83,8 +83,6 @@ module ctr_loop_filter (
   logic signed [35:0] round_sum;
   logic signed [23:0] product_rounded;
   logic signed [25:0] integrator_sum;
-  logic        [16:0] integrator_round8;
-  logic signed [18:0] step_sum;
   logic        [31:0] carrier_sum;
 
   assign multiplying = (sequence_step == SLOPE_PRODUCT) | (sequence_step == ESTIMATE_PRODUCT) | (sequence_step == CARRIER_KI_PRODUCT)
@@ -256,14 +254,13 @@ module ctr_loop_filter (
   end
 
   // Round the product for the step that takes it
-  // Every step takes one rounding, so one adder serves the 4, 12 and 20 bit shifts.
-  assign round_select = (sequence_step == STEP_TAKE) ? 2'd2
-                      : ((sequence_step == SLOPE_TAKE) | (sequence_step == ESTIMATE_TAKE) | (sequence_step == INTEGRATOR_TAKE)) ? 2'd1
+  // Every step takes one rounding, so one adder serves the 4 and 12 bit shifts.
+  assign round_select = ((sequence_step == SLOPE_TAKE) | (sequence_step == ESTIMATE_TAKE) | (sequence_step == INTEGRATOR_TAKE)
+                        | (sequence_step == STEP_TAKE)) ? 2'd1
                       : 2'd0;
 
   always_comb begin
     case (round_select)
-      2'd2: round_bias = (36'sd1 <<< 19) - {35'd0, product[35]};
       2'd1: round_bias = (36'sd1 <<< 11) - {35'd0, product[35]};
       default: round_bias = 36'sd8 - {35'd0, product[35]};
     endcase
@@ -273,7 +270,6 @@ module ctr_loop_filter (
 
   always_comb begin
     case (round_select)
-      2'd2: product_rounded = 24'(round_sum >>> 20);
       2'd1: product_rounded = 24'(round_sum >>> 12);
       default: product_rounded = 24'(round_sum >>> 4);
     endcase
@@ -391,8 +387,8 @@ module ctr_loop_filter (
   end
 
   // Form the interval step for the next frame
-  assign integrator_round8 = 17'((25'(integrator) + 25'd128) >> 8);
-  assign step_sum = $signed({2'b0, integrator_round8}) - 19'(product_rounded);
+  // The step is the updated integrator less the proportional product, so it
+  // takes the integrator's difference and saturation.
 
   ctr_clock_gate u_step_gate (
     .clk         (clk),
@@ -403,15 +399,15 @@ module ctr_loop_filter (
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_next <= 16'h8000;
+      step_next <= 24'h800000;
     end else if (restart) begin
-      step_next <= step_init;
-    end else if (step_sum < 0) begin
-      step_next <= 16'h0000;
-    end else if (step_sum > 65535) begin
-      step_next <= 16'hFFFF;
+      step_next <= {step_init, 8'h00};
+    end else if (integrator_sum[25]) begin
+      step_next <= '0;
+    end else if (integrator_sum[24]) begin
+      step_next <= 24'hFF_FFFF;
     end else begin
-      step_next <= step_sum[15:0];
+      step_next <= integrator_sum[23:0];
     end
   end
 

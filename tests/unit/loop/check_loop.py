@@ -8,12 +8,16 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
 from ctr_model import (ALIGN_MU, HEADER, SWEEP_WINDOWS, body_slope, carrier_estimate,  # noqa: E402
-                       carrier_filter, cordic, count_missed, fine_threshold, origin_step, refine, timing_error,
-                       timing_filter, tracking_entry, wrap)
+                       carrier_filter, cordic, count_missed, fine_threshold, interval_mu, origin_step, refine,
+                       step_phase, timing_error, timing_filter, tracking_entry, wrap)
 
 COARSE, FINE, TRACKING = 0, 1, 2
 WINDOWS = SWEEP_WINDOWS
 HEADER_LATENCY = 35
+
+# The interval accumulator and step hold eight bits below the registers' 16
+STEP_FRACTION = 8
+INTERVAL_ONE = 1 << 24
 FIRST_HEADER_LATENCY = 19
 ESTIMATE_LATENCY = 74
 
@@ -58,11 +62,11 @@ class LoopReference:
         self.pn = 0
         self.state = COARSE
         self.acc = 0
-        self.step = 0x8000
+        self.step = 0x8000 << STEP_FRACTION
         self.freq = 0
-        self.tint = 0x8000 * 256
+        self.tint = 0x8000 << STEP_FRACTION
         self.cint = 0
-        self.step_next = 0x8000
+        self.step_next = 0x8000 << STEP_FRACTION
         self.freq_next = 0
         self.sample_next = 0
         self.symbol_first = True
@@ -120,12 +124,12 @@ class LoopReference:
         self.pn = 0 if c["pn"] == 3 else c["pn"]
         start = COARSE if c["start"] == 3 else c["start"]
         self.state = start
-        self.acc = c["acc"]
-        self.step = c["step"]
+        self.acc = c["acc"] << STEP_FRACTION
+        self.step = c["step"] << STEP_FRACTION
         self.freq = c["freq"]
-        self.tint = c["step"] * 256
+        self.tint = c["step"] << STEP_FRACTION
         self.cint = c["freq"]
-        self.step_next = c["step"]
+        self.step_next = c["step"] << STEP_FRACTION
         self.freq_next = c["freq"]
         self.sample_next = 0
         self.symbol_first = True
@@ -150,6 +154,10 @@ class LoopReference:
         self.clear_due = start == FINE
         self.expected_pulses.append((cycle + 1, "restart"))
         self.report(f"restart at cycle {cycle} into state {start}, mode {self.pn}")
+
+    def deposit(self, cycle, acc):
+        self.acc = acc
+        self.report(f"accumulator set to {acc:#08x} at cycle {cycle}")
 
     def load(self, cycle, fields):
         keys = ["pn", "start", "restart", "freq", "step", "acc", "symbol", "tkp", "tki", "ckp", "cki",
@@ -190,9 +198,9 @@ class LoopReference:
         expected_restart = self.nco_restart
         n = self.sample_next
         total = self.acc + self.step
-        strobe = total >= 1 << 16
-        mu = min(0xFFFF, 2 * (65536 - self.acc))
-        self.acc = total & 0xFFFF
+        strobe = total >= INTERVAL_ONE
+        mu = int(interval_mu(self.acc))
+        self.acc = total & (INTERVAL_ONE - 1)
         self.sample_next = (n + 1) & 0xFFFF
         self.nco_restart = False
         first_after_restart = self.symbol_first and n == 0
@@ -453,7 +461,7 @@ def parse(path):
             cycle = int(words[1])
             rest = words[2:]
             events.append((cycle, kind, rest))
-    order = {"Z": 0, "K": 1, "H": 1, "V": 2, "S": 3, "L": 4, "G": 5, "A": 5, "C": 5, "P": 5, "T": 6}
+    order = {"Z": 0, "K": 1, "H": 1, "D": 1, "V": 2, "S": 3, "L": 4, "G": 5, "A": 5, "C": 5, "P": 5, "T": 6}
     events.sort(key=lambda event: (event[0], order[event[1]]))
     return lanes, events
 
@@ -524,6 +532,8 @@ def check(path, frames_path, verbose):
                 failures.append(f"cycle {cycle}: frame_ref {frame_ref}, expected {record['count']}")
             if cycle not in load_cycles and state != model.state:
                 failures.append(f"cycle {cycle}: state {state}, expected {model.state}")
+        elif kind == "D":
+            model.deposit(cycle, values[0])
         elif kind == "L":
             model.load(cycle, values)
         elif kind == "G":
@@ -569,8 +579,9 @@ def check(path, frames_path, verbose):
          coarse_position, sweeps, _errors) = status
         wanted = dict(state=model.state, configured=int(model.configured), missed=model.missed,
                       peak_power=model.peak_power_status, peak_position=model.peak_position_status,
-                      origin=model.origin, error=model.error_status, freq=model.freq, step=model.step,
-                      phase=model.theta_last, coarse_position=model.coarse_position, sweeps=model.sweeps)
+                      origin=model.origin, error=model.error_status, freq=model.freq,
+                      step=step_phase(model.step), phase=model.theta_last, coarse_position=model.coarse_position,
+                      sweeps=model.sweeps)
         got = dict(state=state, configured=configured, missed=missed, peak_power=peak_power,
                    peak_position=peak_position, origin=origin, error=error, freq=freq & 0xFFFFFFFF, step=step,
                    phase=phase, coarse_position=coarse_position, sweeps=sweeps)

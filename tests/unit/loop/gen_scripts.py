@@ -4,7 +4,7 @@
 import argparse
 import os
 
-APPLY, CHANNEL, SIGNAL, IDLE, RESET, PACING = 1, 2, 3, 4, 5, 6
+APPLY, CHANNEL, SIGNAL, IDLE, RESET, PACING, ACC = 1, 2, 3, 4, 5, 6, 7
 COARSE, FINE, TRACKING = 0, 1, 2
 FRAME = {0: 4200, 1: 4375, 2: 4725}
 LOCK = 0x0100_0000
@@ -104,6 +104,19 @@ def scenarios():
     symbol = aligned_symbol(0, 1, int(header) + 2 if int(header) % 2 == 1 else int(header) + 3)
     lines.append(apply(restart, 2, 0, TRACKING, 1, acc=0x4000, symbol=symbol))
     cases["reset"] = (lines, restart + 6 * 8400)
+
+    # Align after the sweep with acc 0xC00000 at the target sample, where mu is 0x8000 and the
+    # strobe there becomes symbol 0, and with 0xC00001, where mu is 0x7FFF and the next one does
+    # The testbench sets the accumulator, which only a loop word gives fraction bits.
+    for name, acc in (("align_at", 0xC00000), ("align_after", 0xC00001)):
+        lines = [channel(0, 0, 3000.3, 0.0, 60000), apply(0, 2, 0, COARSE, 0), line(0, ACC, acc, 1)]
+        cases[name] = (lines, 35 * 8400 + 9000 + 2 * 8400)
+
+    # Track PN420 with the accumulator set to 0xA00040 before a body strobe, whose mu is 0xBFFF
+    # by the floor where rounding gives 0xC000
+    lines, total = locked(0, 0, 1001.0, TRACKING, 4)
+    lines.append(line(2 * 8400 + 5001, ACC, 0xA00040, 0))
+    cases["floor"] = (lines, total)
     return cases
 
 

@@ -17,6 +17,7 @@ module tb_ctr_loop;
   localparam int KIND_IDLE = 4;
   localparam int KIND_RESET = 5;
   localparam int KIND_PACING = 6;
+  localparam int KIND_ACC = 7;
 
   // Result kinds
   localparam int RESULT_GEN = 1;
@@ -218,6 +219,8 @@ module tb_ctr_loop;
   int     apply_line = -1;
   int     apply_offset = 0;
   bit     finished = 1'b0;
+  bit     acc_armed = 1'b0;
+  logic [23:0] acc_value = '0;
 
   // Channel
   int     channel_pn = 0;
@@ -581,6 +584,15 @@ module tb_ctr_loop;
             script[line][13], 32'(script[line][14]), 32'(script[line][15]), script[line][16]);
   endtask
 
+  // Set the interval accumulator before the next sample
+  // This reaches into the design, so the trace tells the checker.
+  task automatic set_acc();
+    dut.acc = acc_value;
+    acc_armed = 1'b0;
+    $fwrite(trace, "D %0d %0d\n", cycle, acc_value);
+    $display("loop bench: acc set to %06h before sample %0d", acc_value, sample);
+  endtask
+
   // Take the script lines that come before a sample
   task automatic take_script();
     while (script_next < script_length && script[script_next][0] <= sample) begin
@@ -609,6 +621,13 @@ module tb_ctr_loop;
         KIND_PACING: begin
           spacing = script[script_next][2];
           jitter = script[script_next][3];
+        end
+        KIND_ACC: begin
+          acc_value = 24'(script[script_next][2]);
+          acc_armed = 1'b1;
+          if (script[script_next][3] == 0) begin
+            set_acc();
+          end
         end
         default: begin
           $error("unknown script kind %0d", script[script_next][1]);
@@ -828,6 +847,11 @@ module tb_ctr_loop;
         if (reset_cycles > 0) begin
           rst_n <= 1'b0;
         end else if (wait_cycles == 0) begin
+          // Set the accumulator for the sample at the alignment target
+          if (acc_armed && dut.aligning && dut.sweep_q == dut.align_target && !dut.align_armed) begin
+            set_acc();
+          end
+
           // Drive the sample and keep the phase the NCO gives it
           in_valid <= 1'b1;
           previous_valid = 1'b1;

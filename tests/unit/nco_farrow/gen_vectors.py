@@ -201,12 +201,13 @@ def chain_vectors(ref, rng, count):
     stimulus = []
     expected = []
     phase = 0
-    acc = rng.randrange(1 << 16)
+    acc = rng.randrange(1 << 24)
     history = [(0, 0)] * 3
     index = 0
     for n in range(count):
         if n % 500 == 0:
-            step = rng.choice([0x8000, 0x8002, 0x7FFE, 0xA000, 0x6000])
+            # Steps with fraction bits give mu from every accumulator value, floored
+            step = rng.choice([0x800000, 0x800200, 0x7FFE00, 0xA00000, 0x600000, 0x7FFFF0, 0x800013])
             freq = rng.randrange(1 << 32)
         restart = rng.random() < 0.01
         if restart:
