@@ -7,8 +7,7 @@ set reports [lindex $argv 2]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-
-set_thread_count 4
+set_thread_count $::env(THREADS)
 
 # Read the slow corner, macros last
 # Cells come from the flow platform, as sign-off reads them, and SRAMs from

@@ -11,15 +11,19 @@ KIT_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(MACROS),$(KIT_SRAM_LIB)/$(macro)_slow_1p08V_125C.lib)
 
+# Threads of synthesis and of each layout stage
+# A pinned count keeps runs repeatable and leaves room for other jobs.
+THREADS ?= 4
+
 # Synthesize: netlist, stages folder, reports folder
 define synthesize
-TOP=$(TOP) MACROS="$(MACROS)" PARAMETERS="$(PARAMETERS)" RTL_FILES="$(RTL_FILES)" SDC=$(FLOW_SDC) \
+TOP=$(TOP) MACROS="$(MACROS)" PARAMETERS="$(PARAMETERS)" RTL_FILES="$(RTL_FILES)" SDC=$(FLOW_SDC) THREADS=$(THREADS) \
 	$(SYNTH) tools/synth.tcl $(1) $(2) $(3)
 endef
 
-# Run one layout stage script with four threads
+# Run one layout stage script
 define layout
-BLOCK=$(BLOCK) BUILD=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v $(PNR) -threads 4 -exit $(1)
+BLOCK=$(BLOCK) BUILD=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v $(PNR) -threads $(THREADS) -exit $(1)
 endef
 
 # Prove a netlist equal to the RTL: netlist, synthesis stages, work folder
