@@ -279,10 +279,10 @@ fill-timing: $(BUILD_DIR)/final.gds $(VIEWS_WORK)/written
 		--corner fast=$(subst $(space),$(comma),$(FAST_LIBS)) \
 		--setup-window $(FILL_SETUP_WINDOW) --hold-window $(FILL_HOLD_WINDOW) --threads 4 --work build/fill_timing
 
-# Layout picture for the README, of the released ECO layout
+# Layout picture for the README
 # It is committed, so it is drawn only when asked for.
-picture: eco-route
-	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$(CURDIR)/doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+picture: $(BUILD_DIR)/finish.odb
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Close-up of the Metal2 wires and fill for the fill record
 # It is committed, so it is drawn only when asked for.
@@ -295,53 +295,30 @@ POWER_DIR := build/power
 power-states:
 	python3 scripts/power_states.py --source $(BUILD_DIR) --work $(POWER_DIR)
 
-include eco/eco.mk
-include eco/layout.mk
-
-# Release 1.2
-# The frozen tree still builds release 1.1's routed database, and release 1.2
-# is the ECO on it (eco/eco.mk, eco/layout.mk). Sign-off, the release run and
-# the hand-off set are those of the ECO layout.
-ECO_CONFIG := signoff/ctr_eco.toml
-ECO_POWER_DIR := build/power_eco
-
-# Project checks of the ECO layout, each with the patched tree's bench
-.PHONY: eco-xcheck eco-power-states eco-density
-eco-xcheck: eco-cases
-	cd $(ECO_TREE) && python3 scripts/xcheck.py --work $(CURDIR)/build/xcheck_eco
-
-eco-power-states: eco-cases
-	python3 scripts/power_states.py --source $(ECO_BUILD) --base $(ECO_BASE) --bench-tree $(ECO_TREE) --work $(ECO_POWER_DIR)
-
-eco-density:
-	$(MAKE) density DENSITY_GDS=$(ECO_BUILD)/final.gds
-
 # Hand-off set
 # One folder with the GDS, the views, the power report and the register map,
 # and a manifest that names the commit and the run record of the sign-off
 # (SIGNOFF_RECORD="record title").
-SIGNOFF_RECORD ?= Release run 1.2
+SIGNOFF_RECORD ?= not named
 HANDOFF_DIR := build/handoff
 .PHONY: handoff
-handoff: eco-layout eco-power-states
-	python3 scripts/handoff.py --top $(TOP) --views $(ECO_BUILD)/views --gds $(ECO_BUILD)/final.gds \
-		--power $(ECO_POWER_DIR)/power_report.rst --registers doc/registers.rst \
+handoff: $(BUILD_DIR)/final.gds views power-states
+	python3 scripts/handoff.py --top $(TOP) --views $(VIEWS_DIR) --gds $(BUILD_DIR)/final.gds \
+		--power $(POWER_DIR)/power_report.rst --registers doc/registers.rst \
 		--record "$(SIGNOFF_RECORD)" --output $(HANDOFF_DIR)
 
 # Whole sign-off from a clean checkout
-# Builds release 1.1's routed database and holds its DEF to the released one,
-# then the patched tree and its cases, the netlist edit, and the ECO layout
-# with its GDS and views. Runs the sign-off command on the ECO's
-# configuration, then the project's own checks on the ECO layout: the frozen
-# table against the DEFs, scan shift, four-state, power states, long runs and
-# density. A failing step does not stop the later ones, and the target
-# fails if any of them failed.
+# Builds the block from synthesis to the filled GDS and its checked views,
+# runs the sign-off command, then the project's own checks on the same
+# layout: scan shift, four-state, power states, long runs, density and the
+# fill's effect on timing. A failing step does not stop the later ones, and
+# the target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) eco-base eco-tree eco-cases eco-netlist eco-layout || status=1; \
-	signoff run $(ECO_CONFIG) -j 10 || status=1; \
-	for check in eco-frozen-check eco-scan-check eco-xcheck eco-power-states eco-long-tests eco-density; do \
+	$(MAKE) finish gds views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 10 || status=1; \
+	for check in scan-check xcheck power-states long-tests density fill-timing; do \
 		$(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -351,4 +328,4 @@ signoff:
 # report goes to a folder of its own, beside the whole run's.
 .PHONY: release
 release:
-	signoff run $(ECO_CONFIG) --release --out build/signoff/release -j 10
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j 10

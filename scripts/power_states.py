@@ -117,21 +117,8 @@ def stage_chain(source, last, outputs):
     return None
 
 
-# Follow an ECO layout back to the routed database it started from
-# The base must be the current synthesis's routed layout, and the ECO's
-# netlist and DEF must be newer than the base database they edit.
-def eco_chain(source, base, outputs):
-    problem = stage_chain(base, "finish", (base / "final.def",))
-    if problem:
-        return problem
-    start = base / "finish.odb"
-    if any(path.stat().st_mtime < start.stat().st_mtime for path in outputs):
-        return f"the ECO layout in {source} is older than its start {start}"
-    return None
-
-
 # Copy the layout into the work folder
-def snapshot(source, work, base=None):
+def snapshot(source, work):
     routed = (source / "final.v").exists() and (source / "final.def").exists()
     stem = "final" if routed else "place"
     netlist = source / f"{stem}.v"
@@ -141,10 +128,7 @@ def snapshot(source, work, base=None):
         return None
 
     # Refuse a layout that is not the current synthesis's, or still being written
-    if base is not None:
-        problem = eco_chain(source, base, (netlist, layout))
-    else:
-        problem = stage_chain(source, "finish" if routed else "place", (netlist, layout))
+    problem = stage_chain(source, "finish" if routed else "place", (netlist, layout))
     if problem:
         fail(problem)
         return None
@@ -154,12 +138,10 @@ def snapshot(source, work, base=None):
     if [(path.stat().st_mtime, path.stat().st_size) for path in (netlist, layout)] != before:
         fail(f"{netlist} or {layout} changed while it was copied")
         return None
-    hash_file = (base if base is not None else source) / "synth.hash"
+    hash_file = source / "synth.hash"
     commit = rtl_commit(hash_file) if hash_file.exists() else None
     if commit is None:
         say("no commit holds the RTL that the netlist was synthesized from")
-    elif base is not None:
-        commit = f"{commit} with the ECO patches"
     info = {
         "source": str(source),
         "routed": routed,
@@ -197,18 +179,11 @@ def figure(text, name):
 # Take the bench and the power cases from one commit
 # The simulator runs in this copy, so that edits in the work tree do not
 # reach a recorded figure. The window module is the project's own file.
-def export_bench(commit, work, tree=None):
+def export_bench(commit, work):
     bench = work / "bench"
     shutil.rmtree(bench, ignore_errors=True)
     bench.mkdir()
     paths = ["tb/ctr_tb_pkg.sv", "tb/ctr_tb.sv"] + [f"tests/cases/{case_name}" for _, case_name, _ in STATES]
-    if tree is not None:
-        for path in paths:
-            copy = shutil.copytree if (Path(tree) / path).is_dir() else shutil.copyfile
-            (bench / path).parent.mkdir(parents=True, exist_ok=True)
-            copy(Path(tree) / path, bench / path)
-        shutil.copyfile("tb/ctr_power_window.sv", bench / "tb" / "ctr_power_window.sv")
-        return bench, f"{git('rev-parse', '--short=7', commit).strip()} with the ECO patches"
     archive = subprocess.run(["git", "archive", commit, *paths], capture_output=True, check=True).stdout
     subprocess.run(["tar", "-x", "-C", str(bench)], input=archive, check=True)
     shutil.copyfile("tb/ctr_power_window.sv", bench / "tb" / "ctr_power_window.sv")
@@ -610,8 +585,6 @@ def main():
     parser.add_argument("--work", default="build/power")
     parser.add_argument("--simulator", default="tools/gate_sim.sh")
     parser.add_argument("--bench", default="HEAD", help="commit of the testbench and the power cases")
-    parser.add_argument("--bench-tree", help="patched tree whose testbench and power cases replace the commit's")
-    parser.add_argument("--base", help="for an ECO layout: the routed layout folder that the ECO started from")
     parser.add_argument("--reuse", action="store_true",
                         help="keep the layout copy, parasitics and activity already in the work folder")
     arguments = parser.parse_args()
@@ -627,7 +600,7 @@ def main():
         info = json.loads((work / "layout.json").read_text())
         say(f"reusing {work}/layout.v and layout.def from {info['source']}, RTL {info['rtl_commit']}")
     else:
-        info = snapshot(Path(arguments.source), work, Path(arguments.base) if arguments.base else None)
+        info = snapshot(Path(arguments.source), work)
         if info is None:
             return 1
     parasitics = "spef" if info["routed"] else "placement"
@@ -646,7 +619,7 @@ def main():
             marks[state] = None
         else:
             if bench is None:
-                bench, info["bench_commit"] = export_bench(arguments.bench, work, arguments.bench_tree)
+                bench, info["bench_commit"] = export_bench(arguments.bench, work)
                 (work / "layout.json").write_text(json.dumps(info, indent=1) + "\n")
             say(f"{state}: simulating case {case_name} with the bench of {info['bench_commit']}")
             marks[state] = simulate(simulator, work, bench, state, case_name)
