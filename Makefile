@@ -44,7 +44,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 synth: $(BUILD_DIR)/synth.v
 
 # Layout stages
-$(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/$(BLOCK)/floorplan.tcl $(BLOCK_SETUP) $(LIB_SCRIPTS) $(SDC_FILES) FORCE
+$(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tsv $(BLOCK_SETUP) $(LIB_SCRIPTS) $(SDC_FILES) FORCE
 	$(call hash_inputs,floorplan)
 
 $(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/floorplan.odb flow/lib/pdn.tcl $(BLOCK_SETUP) $(LIB_SCRIPTS) FORCE
@@ -121,7 +121,7 @@ density-compare:
 		--threads $(DENSITY_THREADS) --work build/density_compare
 
 # Flow through placement, held to its gates
-$(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb flow/lib/checks.tcl scripts/check_floorplan.py $(SDC_FILES)
+$(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb flow/lib/checks.tcl scripts/check_floorplan.py flow/$(BLOCK)/pins.tsv $(SDC_FILES)
 	for mode in func shift; do \
 		CHECK_MODE=$$mode $(call layout,flow/lib/checks.tcl) > $(BUILD_DIR)/checks_$$mode.log 2>&1; status=$$?; \
 		grep -E "^check" $(BUILD_DIR)/checks_$$mode.log; \
@@ -130,7 +130,8 @@ $(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb flow/lib/checks.tcl scripts/c
 	@echo "check: endpoints unconstrained in every mode:"
 	@comm -12 $(BUILD_DIR)/reports/unconstrained_func.txt $(BUILD_DIR)/reports/unconstrained_shift.txt | tee $(BUILD_DIR)/reports/unconstrained.txt
 	@test ! -s $(BUILD_DIR)/reports/unconstrained.txt
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --setup $(BLOCK_SETUP) --floorplan flow/$(BLOCK)/floorplan.tcl
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --setup $(BLOCK_SETUP) --floorplan flow/$(BLOCK)/floorplan.tcl \
+		--pins flow/$(BLOCK)/pins.tsv
 	touch $@
 
 check-place: $(BUILD_DIR)/place.checked
@@ -306,6 +307,17 @@ handoff: $(BUILD_DIR)/final.gds views power-states
 	python3 scripts/handoff.py --top $(TOP) --views $(VIEWS_DIR) --gds $(BUILD_DIR)/final.gds \
 		--power $(POWER_DIR)/power_report.rst --registers doc/registers.rst \
 		--record "$(SIGNOFF_RECORD)" --output $(HANDOFF_DIR)
+
+# Pin table of a routed release
+# The floorplan places every pin from flow/$(BLOCK)/pins.tsv, which holds
+# release 1.2's places. It is committed, so it is written only when asked
+# for, from the DEF of a release build (PIN_SOURCE_DEF=FILE).
+PIN_SOURCE_DEF ?=
+PIN_SOURCE ?= $(PIN_SOURCE_DEF)
+.PHONY: pin-table
+pin-table:
+	@test -n "$(PIN_SOURCE_DEF)" || { echo "pin-table: name the release's routed DEF as PIN_SOURCE_DEF"; exit 1; }
+	python3 scripts/pin_table.py --def $(PIN_SOURCE_DEF) --source "$(PIN_SOURCE)" --output flow/$(BLOCK)/pins.tsv
 
 # Whole sign-off from a clean checkout
 # Builds the block from synthesis to the filled GDS and its checked views,

@@ -119,6 +119,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--setup", required=True)
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--pins", required=True, help="the floorplan's pin table")
     args = parser.parse_args()
 
     # Read the flow settings
@@ -251,6 +252,28 @@ def main():
         elif edge == "south" and not boxes["u_cp"][2] < x < boxes["u_fb2"][0]:
             fail(f"scan pin {name} is not between u_cp and u_fb2")
     print(f"check_floorplan: {len(design['pins'])} pins checked")
+
+    # Hold the outline and the pins to the kept floorplan
+    die = design["die"]
+    outline = [float(floorplan[key][0]) + 2 * float(floorplan[margin][0])
+               for key, margin in (("core_width", "margin_x"), ("core_height", "margin_y"))]
+    if [round(value * dbu) for value in outline] != [die[2] - die[0], die[3] - die[1]]:
+        fail(f"die {(die[2] - die[0]) / dbu} x {(die[3] - die[1]) / dbu} um is not the kept {outline[0]:.2f} x {outline[1]:.2f} um")
+    table = {}
+    for line in open(args.pins):
+        if line.strip() and not line.startswith("#"):
+            edge, name, layer, x, y, width, height = line.split("\t")
+            table[name] = (layer, round(float(x) * dbu), round(float(y) * dbu))
+    signal_pins = {name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    if set(table) != signal_pins:
+        fail(f"pins without a table row: {sorted(signal_pins - set(table))[:5]}, "
+             f"rows without a pin: {sorted(set(table) - signal_pins)[:5]}")
+    moved = [name for name in sorted(signal_pins & set(table))
+             if design["pins"][name]["place"] != table[name][1:] or design["pins"][name]["layers"] != {table[name][0]}]
+    for name in moved[:5]:
+        fail(f"pin {name} is at {design['pins'][name]['place']} on {sorted(design['pins'][name]['layers'])}, "
+             f"the table has {table[name][1:]} on {table[name][0]}")
+    print(f"check_floorplan: outline and {len(signal_pins & set(table)) - len(moved)} pins as kept, {len(moved)} moved")
 
     # Check the layers
     for net, layers in design["special"].items():

@@ -10,7 +10,8 @@ set scan_gap 40.0
 set margin_x 10.08
 set margin_y 11.34
 set utilization 0.52
-set aspect 2.0
+set core_width 2256.96
+set core_height 1130.22
 
 proc find_macro {pattern} {
     set found {}
@@ -29,10 +30,6 @@ proc size_of {inst} {
     set master [$inst getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
-}
-
-proc snap {value step} {
-    expr {ceil($value / $step - 1e-9) * $step}
 }
 
 # Find the memories by master and name
@@ -63,20 +60,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core
-# The south strip sets the least width: the power SRAM, two frame buffer
-# SRAMs, three halos and the scan pin gap. Where the measured area would make
-# the core taller than 2:1 at that width, the core widens to 2:1 and the
-# south strip's channel west of the frame buffers takes the difference. The
-# height then gives the utilization.
+# Keep the outline of the first RTL freeze
+# The outline was set once, at 52% utilization and 2:1, and the chip's
+# floorplan holds its abstract, so later RTL keeps the core and reports its
+# utilization against it. The south strip still sets the least width: the
+# power SRAM, two frame buffer SRAMs, three halos and the scan pin gap.
 set least_width [expr {$cp_width + 2 * $fb_width + 3 * $halo + $scan_gap}]
-set area_width [expr {sqrt($aspect * ($cell_area + $macro_area) / $utilization)}]
-set core_width [snap [expr {max($least_width, $area_width)}] $site_width]
-set core_height [snap [expr {($cell_area + $macro_area) / $utilization / $core_width}] $row_height]
+if {$core_width < $least_width} {
+    error "floorplan: core width $core_width is below the south strip's $least_width um"
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.2f" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$core_width / $core_height}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.2f, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$core_width / $core_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -133,31 +130,30 @@ foreach {layer pitches} $tracks {
     make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
 }
 
-# Pins by edge
-# Samples and the core clock enter west and symbols leave east, both within
-# the band between the strips. The ring sits north, west of the north strip,
-# and the scan ports use the channel on the south edge.
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
+# Place the pins where release 1.2 has them
+# The chip's floorplan holds release 1.2's abstract, so every pin keeps its
+# layer, place and order along its edge. Samples and the core clock enter
+# west and symbols leave east, within the band between the strips, the ring
+# sits north, west of the north strip, and the scan ports use the channel on
+# the south edge. The table is written by scripts/pin_table.py from release
+# 1.2's routed DEF.
+set table [open flow/$::env(BLOCK)/pins.tsv]
+set placed {}
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+        continue
     }
-    return $names
+    lassign [split $line "\t"] edge name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "floorplan: the pin table's $name is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set placed $name $edge
 }
-
-set band_bottom [expr {$core_bottom + $fb_height + $halo}]
-set band_top [expr {$north_y - $halo}]
-set west [port_names {clk rst_n smp_*}]
-set east [port_names {sym_*}]
-set north [port_names {ring_*}]
-set south [port_names {scan_* test_mode}]
-set_io_pin_constraint -pin_names $west -region "left:$band_bottom-$band_top"
-set_io_pin_constraint -pin_names $east -region "right:$band_bottom-$band_top"
-set_io_pin_constraint -pin_names $north -region "top:[expr {$core_left + $halo}]-[expr {$fb0_x - $halo}]"
-set_io_pin_constraint -pin_names $south -region "bottom:[expr {$channel_left + 2.0}]-[expr {$channel_right - 2.0}]"
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $table
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+        error "floorplan: port [$bterm getName] has no row in the pin table"
+    }
+}
+puts "floorplan: [dict size $placed] pins placed from the pin table"
