@@ -235,6 +235,17 @@ def check_liberty(path, corner, rtl, clocks):
     for name, body in re.findall(r'^\s*pin\("?([\w\[\]]+)"?\) \{(.*?)(?=^\s*(?:pin|bus)\(|\Z)', text[cell.end():], re.M | re.S):
         direction = re.search(r"direction : (\w+);", body)
         pins[name] = (direction.group(1) if direction else "", "clock : true;" in body, body)
+    # Hold the operating conditions to the corner in the file's name
+    label = re.search(r"_(\d+)p(\d+)V_(m?)(\d+)C\.lib$", path)
+    voltage = re.search(r"nom_voltage : ([-\d.]+);", text)
+    temperature = re.search(r"nom_temperature : ([-\d.]+);", text)
+    if not label or not voltage or not temperature:
+        fail(f"{corner} model has no corner in its name or no nominal voltage and temperature")
+    else:
+        wanted = (float(f"{label.group(1)}.{label.group(2)}"), float(label.group(4)) * (-1 if label.group(3) else 1))
+        found = (float(voltage.group(1)), float(temperature.group(1)))
+        if found != wanted:
+            fail(f"{corner} model gives {found[0]} V and {found[1]} C, its name {wanted[0]} V and {wanted[1]} C")
     expected = bits(rtl)
     if set(pins) != set(expected):
         fail(f"{corner} model pins differ from the RTL's bits: "
@@ -431,15 +442,25 @@ for name, required_pg in ((f"{args.top}.v", False), (f"{args.top}.pg.v", True)):
            f"supply ports {sorted(supply) or 'none'}, {fills} fill cells")
 
 scales = dict(zip(*[iter(tcl_settings(args.settings)["rc_scale"])] * 2))
+latencies = {}
 for corner in args.corners:
     library = one_file(os.path.join(args.views, f"{args.top}_{corner}_*.lib"))
     spef = one_file(os.path.join(args.views, f"{args.top}_{corner}_*.spef"))
     if library:
         clocks, _ = read_figures(os.path.join(args.work, f"flat_{corner}.tsv"))
-        check_liberty(library, corner, rtl, clocks)
+        latencies[corner] = check_liberty(library, corner, rtl, clocks)
         check_model_figures(corner, interface)
     if spef:
         check_spef(spef, corner, float(scales[corner]))
+
+# Order the minimum periods by corner
+# A model written with another corner's libraries loaded as well can take
+# that corner's minimum period while its port figures stay right.
+speed_order = [corner for corner in ("fast", "typ", "slow") if corner in latencies]
+for clock in sorted({clock for found in latencies.values() for clock in found}):
+    periods = [latencies[corner].get(clock, (None, None, None))[2] for corner in speed_order]
+    if None not in periods and periods != sorted(periods):
+        fail(f"minimum period of {clock} by corner {dict(zip(speed_order, periods))} does not grow from fast to slow")
 
 for mode, source in zip(args.modes, args.sources):
     check_constraints(mode, source)

@@ -9,9 +9,9 @@ set corner $::env(VIEW_CORNER)
 set label [corner_label $corner]
 
 # Load this corner alone
-# A fast model written with the slow corner loaded as well came out 0.36 ns
-# short on clock-to-output and 0.24 ns low on input hold, which would hide
-# hold misses at the chip.
+# With the slow corner loaded as well, a fast model takes slow-corner
+# figures: once 0.36 ns less clock-to-output, and later the slow minimum
+# period (7.52 ns for 3.22 ns) and operating conditions.
 read_libraries [list $corner]
 read_db $build/$::env(VIEW_STAGE).odb
 read_spef $views/${top}_$label.spef
