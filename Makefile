@@ -261,7 +261,8 @@ views: $(VIEWS_WORK)/checked
 # that each net's wires face, lie under and lie over is added to the hand-off
 # parasitics of each corner and the netlist is timed again. The windows pick
 # the paths whose nets go on the list for the fill to keep apart from, a
-# third of the sign-off margins of +0.97 ns setup and +0.088 ns hold.
+# third of the sign-off margins of +0.97 ns setup and +0.088 ns hold. The
+# check fails where setup or hold with the fill falls below its least slack.
 .PHONY: fill-timing
 FAST_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach macro,$(MACROS),$(KIT_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
@@ -271,6 +272,8 @@ RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns
 FILL_GDS ?= $(BUILD_DIR)/final.gds
 FILL_SETUP_WINDOW ?= 0.32
 FILL_HOLD_WINDOW ?= 0.03
+FILL_LEAST_SETUP ?= 0
+FILL_LEAST_HOLD ?= 0
 fill-timing: $(BUILD_DIR)/final.gds $(VIEWS_WORK)/written
 	python3 scripts/fill_timing.py --rules $(RCX_RULES) --gds $(FILL_GDS) --def $(BUILD_DIR)/final.def \
 		$(foreach lef,$(STREAM_LEFS),--lef $(lef)) --map $(LAYER_MAP) \
@@ -278,7 +281,8 @@ fill-timing: $(BUILD_DIR)/final.gds $(VIEWS_WORK)/written
 		--port-sdc $(VIEWS_WORK)/sdc/$(BLOCK)_func.sdc $(foreach macro,$(MACROS),--macro $(macro)) \
 		--corner slow=$(subst $(space),$(comma),$(SLOW_LIBS)) --corner typ=$(subst $(space),$(comma),$(TYP_LIBS)) \
 		--corner fast=$(subst $(space),$(comma),$(FAST_LIBS)) \
-		--setup-window $(FILL_SETUP_WINDOW) --hold-window $(FILL_HOLD_WINDOW) --threads 4 --work build/fill_timing
+		--setup-window $(FILL_SETUP_WINDOW) --hold-window $(FILL_HOLD_WINDOW) \
+		--least-setup $(FILL_LEAST_SETUP) --least-hold $(FILL_LEAST_HOLD) --threads 4 --work build/fill_timing
 
 # Layout picture for the README
 # It is committed, so it is drawn only when asked for.

@@ -350,6 +350,8 @@ parser.add_argument("--macro", action="append", required=True, help="the SRAMs' 
 parser.add_argument("--setup-window", type=float, default=0.32, help="ns above the worst setup slack")
 parser.add_argument("--hold-window", type=float, default=0.03, help="ns above the worst hold slack")
 parser.add_argument("--paths", type=int, default=5, help="worst paths listed per corner, mode and check")
+parser.add_argument("--least-setup", type=float, default=0.0, help="ns of setup slack that the filled layout must keep")
+parser.add_argument("--least-hold", type=float, default=0.0, help="ns of hold slack that the filled layout must keep")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--work", required=True, type=Path)
 arguments = parser.parse_args()
@@ -638,3 +640,15 @@ report(f"keep apart: {len(keep)} nets, {len(clock_nets)} clock nets, {len(near_w
        f"{len(endpoints['setup'])} endpoints within {window['setup']} ns of the worst setup ({worst['setup']:+.3f} ns), "
        f"{len(near_worst['hold'])} on paths to {len(endpoints['hold'])} endpoints within {window['hold']} ns of the worst hold ({worst['hold']:+.3f} ns)")
 report(f"done, tables in {arguments.work}")
+
+# Judge the filled layout
+# Setup and hold must keep their least slack at every corner and mode once
+# the fill's capacitance is on the nets.
+filled = {key: value for key, value in slack.items() if key[1] == "filled"}
+least_setup = min(filled.items(), key=lambda item: item[1][0])
+least_hold = min(filled.items(), key=lambda item: item[1][1])
+summary = (f"setup {least_setup[1][0]:+.3f} ns ({least_setup[0][0]} {least_setup[0][2]}), "
+           f"hold {least_hold[1][1]:+.3f} ns ({least_hold[0][0]} {least_hold[0][2]}) with the fill")
+if least_setup[1][0] < arguments.least_setup or least_hold[1][1] < arguments.least_hold:
+    fail(f"{summary}, against at least {arguments.least_setup:+.3f} and {arguments.least_hold:+.3f} ns")
+print(f"fill_timing: PASS {summary}", flush=True)
