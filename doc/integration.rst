@@ -414,6 +414,9 @@ Checks
   uncertainty, derate and load, gives every data port's setup, hold and
   clock-to-output figures of the flat netlist at its corner, within 2% or
   10 ps, whichever is larger.
+* Each model's nominal voltage and temperature are those of the corner in
+  its name, and each clock's minimum period grows from the fast model to the
+  slow one.
 * Both netlists have the RTL's ports, and the logical one has no fill cell.
 * The netlist with the slow SPEF gives the same slack with the written
   constraints as with the block's source constraints in both modes, and no
@@ -426,33 +429,40 @@ Rebuilding and sign-off
 -----------------------
 
 The block rebuilds from a clean checkout with the installed tools, the IHP
-SG13G2 kit under ``$PDK_ROOT`` and its flow platform under ``$FLOW_HOME``:
+SG13G2 kit under ``$PDK_ROOT`` and its flow platform under ``$FLOW_HOME``.
+The main line runs the whole flow from its own RTL on release 1.2's
+floorplan: the outline, the pin places and order, the macro places and
+halos, and the power grid are fixed, so the abstract keeps release 1.2's
+outline, pins and blockages. Only its antenna figures follow the routing
+inside the block.
 
 ==============================  ===================================================
 Command                         Result
 ==============================  ===================================================
-``make finish gds views``       Release 1.1's routed block in build/ctr, its GDS
-                                and the checked views in build/ctr/views
-``make eco-layout``             The ECO layout in build/ctr_eco, its GDS and the
-                                checked views in build/ctr_eco/views
-``make handoff``                The hand-off set of the ECO layout in
-                                build/handoff, with its manifest
-``make signoff``                Release 1.2: release 1.1's routed database, the
-                                ECO and its GDS and views, the sign-off command on
-                                the ECO's configuration, then the frozen-table,
-                                scan shift, four-state, power-state, long-run and
-                                density checks on the ECO layout
-``make release``                The sign-off command's release run of the ECO's
-                                configuration, reported in build/signoff/release
+``make finish gds views``       The routed block in build/ctr, its GDS and the
+                                checked views in build/ctr/views
+``make handoff``                The hand-off set in build/handoff, with its
+                                manifest
+``make signoff``                The whole flow, its GDS and views, the sign-off
+                                command on ``signoff/ctr.toml``, then the scan
+                                shift, four-state, power-state, long-run,
+                                density and fill-timing checks on the same layout
+``make release``                The sign-off command's release run of
+                                ``signoff/ctr.toml``, reported in
+                                build/signoff/release
 ==============================  ===================================================
 
-Release 1.2 was built and signed off this way from a clean checkout of
-commit 08af433 (run record "Release run 1.2"). Release 1.1 was built and
-signed off from a clean checkout of commit 88cacb7: ``make signoff``, then ``make release`` and ``make
-handoff`` (run record "Release run 1.1"). Release 1.0 was built the same
-way from commit a9f4561 (run records "Whole sign-off after closure" and
-"Release run 1.0"), and its GDS carries the kit filler's metal fill. The
-sign-off command's last line must read ``SIGNOFF PASS``. The release run
-holds the release bars and fails while any item stands on the pending list
-(signoff/pending). ``make signoff`` fails if any step fails,
-and runs the later steps all the same, so one run lists every miss.
+Each release is rebuilt from a clean checkout of its own commit with the
+same commands: ``git checkout 08af433`` and then ``make signoff``, ``make
+release`` and ``make handoff`` for release 1.2. At that commit the block is
+built as release 1.2 was made, as a functional ECO on release 1.1's routed
+database with its own sign-off configuration, ``signoff/ctr_eco.toml``.
+Release 1.2 was built and signed off this way (run record "Release run
+1.2"). Release 1.1 was built and signed off from a clean checkout of commit
+88cacb7 (run record "Release run 1.1"), and release 1.0 from commit a9f4561
+(run records "Whole sign-off after closure" and "Release run 1.0"); the GDS
+of release 1.0 carries the kit filler's metal fill. The sign-off command's
+last line must read ``SIGNOFF PASS``. The release run holds the release bars
+and fails while any item stands on the pending list (signoff/pending).
+``make signoff`` fails if any step fails, and runs the later steps all the
+same, so one run lists every miss.

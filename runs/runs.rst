@@ -8,52 +8,56 @@ tree is built, and against ideal clocks before it. A dash means that the
 stage was not reached or the figure does not apply. The row marked signoff
 gives the sign-off command's own slack, over both modes and three corners.
 
-==========================================  =======  =======  ======  ======  ======  ========  ===  =========
-Record                                      RTL      Stage    WNS ns  TNS ns  Hold    Overflow  DRC  Cell area
-                                                                              ns                     um2
-==========================================  =======  =======  ======  ======  ======  ========  ===  =========
-Power grid: rails, straps and via stacks    004c107  grid     --      --      --      --        --   --
-SRAM read-data load limit                   004c107  place    --      --      --      --        --   707,516
-First placement at 32 lanes                 004c107  place    0.860   0.00    -0.478  --        --   707,516
-First placement at 32 lanes                 004c107  finish   0.719   0.00    0.077   0         0    747,961
-Floorplan at 24, 32 and 48 lanes (24)       004c107  place    0.583   0.00    -0.615  --        --   643,297
-Floorplan at 24, 32 and 48 lanes (48)       004c107  place    0.742   0.00    -0.483  --        --   835,727
-Flow gates on bad inputs                    004c107  place    --      --      --      --        --   --
-Early sign-off of the placed design         004c107  place    --      --      --      --        --   --
-Sign-off timing of the routed design        004c107  finish   0.671   0.00    0.059   0         0    757,840
-Sign-off timing of the routed design        004c107  signoff  0.641   0.00    0.068   --        --   757,840
-Flow at the RTL's own 24 lanes              e108e72  place    0.584   0.00    -0.548  --        --   653,351
-Flow at the RTL's own 24 lanes              e108e72  finish   0.783   0.00    0.047   0         0    700,963
-Flow at the RTL's own 24 lanes              e108e72  signoff  0.782   0.00    0.030   --        --   700,963
-Hand-off views                              e108e72  views    0.769   0.00    0.038   --        --   700,963
-Power states at the typical corner          119c36f  finish   0.781   0.00    0.060   0         0    701,625
-Power states at the typical corner          119c36f  signoff  0.784   0.00    0.028   --        --   701,625
-Whole sign-off run                          e108e72  signoff  0.782   0.00    0.030   --        0    700,963
-Checks of the frozen RTL                    119c36f  signoff  0.784   0.00    0.028   --        0    701,625
-GDS and the kit's decks                     e108e72  gds      --      --      --      --        0    700,963
-Flow after the second review                5f40510  place    0.789   0.00    -0.661  --        --   677,203
-Flow after the second review                5f40510  finish   0.952   0.00    0.073   0         0    729,353
-Whole sign-off after the second review      5f40510  signoff  0.896   0.00    0.060   --        0    729,353
-Cell census                                 5f40510  place    0.799   0.00    -0.659  --        --   676,628
-Cell census                                 5f40510  finish   0.950   0.00    0.097   0         0    730,735
-Cell census                                 5f40510  signoff  0.973   0.00    0.088   --        --   730,735
-Mutants after closure                       5f40510  mutants  --      --      --      --        --   --
-Acquisition range and residual timing       5f40510  bench    --      --      --      --        --   --
-Mutants after closure (second round)        5f40510  mutants  --      --      --      --        --   --
-Fill below TopMetal2                        5f40510  gds      --      --      --      --        0    729,353
-Whole sign-off after closure                5f40510  finish   0.950   0.00    0.097   0         0    730,735
-Whole sign-off after closure                5f40510  signoff  0.973   0.00    0.088   --        0    730,735
-Release run 1.0                             5f40510  signoff  0.973   0.00    0.088   --        0    730,735
-Hand-off set built twice                    5f40510  handoff  --      --      --      --        --   730,735
-Fill timing from the fill's geometry        5f40510  fill     0.873   0.00    0.093   --        --   730,735
-Density check                               5f40510  density  --      --      --      --        --   --
-Own metal and Activ fill                    5f40510  fill     0.844   0.00    0.095   --        --   730,735
-Release run 1.1                             5f40510  signoff  0.973   0.00    0.088   --        0    730,735
-Fractional interval step in the model       9326142  model    --      --      --      --        --   --
-Bench of release 1.2                        1b8e8be  bench    --      --      --      --        --   --
-Layout edit of release 1.2                  e908387  eco      0.950   0.00    0.096   --        0    738,691
-Layout edit of release 1.2                  e908387  signoff  0.942   0.00    0.088   --        0    738,691
-Netlist edit of release 1.2                 0524be1  netlist  --      --      --      --        --   --
-Release run 1.2, main build                 08af433  signoff  0.868   0.00    0.088   --        0    737,946
-Release run 1.2                             08af433  signoff  0.868   0.00    0.088   --        0    737,946
-==========================================  =======  =======  ======  ======  ======  ========  ===  =========
+=================================================  =======  =======  ======  ======  ======  ========  ===  =========
+Record                                             RTL      Stage    WNS ns  TNS ns  Hold    Overflow  DRC  Cell area
+                                                                                     ns                     um2
+=================================================  =======  =======  ======  ======  ======  ========  ===  =========
+Power grid: rails, straps and via stacks           004c107  grid     --      --      --      --        --   --
+SRAM read-data load limit                          004c107  place    --      --      --      --        --   707,516
+First placement at 32 lanes                        004c107  place    0.860   0.00    -0.478  --        --   707,516
+First placement at 32 lanes                        004c107  finish   0.719   0.00    0.077   0         0    747,961
+Floorplan at 24, 32 and 48 lanes (24)              004c107  place    0.583   0.00    -0.615  --        --   643,297
+Floorplan at 24, 32 and 48 lanes (48)              004c107  place    0.742   0.00    -0.483  --        --   835,727
+Flow gates on bad inputs                           004c107  place    --      --      --      --        --   --
+Early sign-off of the placed design                004c107  place    --      --      --      --        --   --
+Sign-off timing of the routed design               004c107  finish   0.671   0.00    0.059   0         0    757,840
+Sign-off timing of the routed design               004c107  signoff  0.641   0.00    0.068   --        --   757,840
+Flow at the RTL's own 24 lanes                     e108e72  place    0.584   0.00    -0.548  --        --   653,351
+Flow at the RTL's own 24 lanes                     e108e72  finish   0.783   0.00    0.047   0         0    700,963
+Flow at the RTL's own 24 lanes                     e108e72  signoff  0.782   0.00    0.030   --        --   700,963
+Hand-off views                                     e108e72  views    0.769   0.00    0.038   --        --   700,963
+Power states at the typical corner                 119c36f  finish   0.781   0.00    0.060   0         0    701,625
+Power states at the typical corner                 119c36f  signoff  0.784   0.00    0.028   --        --   701,625
+Whole sign-off run                                 e108e72  signoff  0.782   0.00    0.030   --        0    700,963
+Checks of the frozen RTL                           119c36f  signoff  0.784   0.00    0.028   --        0    701,625
+GDS and the kit's decks                            e108e72  gds      --      --      --      --        0    700,963
+Flow after the second review                       5f40510  place    0.789   0.00    -0.661  --        --   677,203
+Flow after the second review                       5f40510  finish   0.952   0.00    0.073   0         0    729,353
+Whole sign-off after the second review             5f40510  signoff  0.896   0.00    0.060   --        0    729,353
+Cell census                                        5f40510  place    0.799   0.00    -0.659  --        --   676,628
+Cell census                                        5f40510  finish   0.950   0.00    0.097   0         0    730,735
+Cell census                                        5f40510  signoff  0.973   0.00    0.088   --        --   730,735
+Mutants after closure                              5f40510  mutants  --      --      --      --        --   --
+Acquisition range and residual timing              5f40510  bench    --      --      --      --        --   --
+Mutants after closure (second round)               5f40510  mutants  --      --      --      --        --   --
+Fill below TopMetal2                               5f40510  gds      --      --      --      --        0    729,353
+Whole sign-off after closure                       5f40510  finish   0.950   0.00    0.097   0         0    730,735
+Whole sign-off after closure                       5f40510  signoff  0.973   0.00    0.088   --        0    730,735
+Release run 1.0                                    5f40510  signoff  0.973   0.00    0.088   --        0    730,735
+Hand-off set built twice                           5f40510  handoff  --      --      --      --        --   730,735
+Fill timing from the fill's geometry               5f40510  fill     0.873   0.00    0.093   --        --   730,735
+Density check                                      5f40510  density  --      --      --      --        --   --
+Own metal and Activ fill                           5f40510  fill     0.844   0.00    0.095   --        --   730,735
+Release run 1.1                                    5f40510  signoff  0.973   0.00    0.088   --        0    730,735
+Fractional interval step in the model              9326142  model    --      --      --      --        --   --
+Bench of release 1.2                               1b8e8be  bench    --      --      --      --        --   --
+Layout edit of release 1.2                         e908387  eco      0.950   0.00    0.096   --        0    738,691
+Layout edit of release 1.2                         e908387  signoff  0.942   0.00    0.088   --        0    738,691
+Netlist edit of release 1.2                        0524be1  netlist  --      --      --      --        --   --
+Release run 1.2, main build                        08af433  signoff  0.868   0.00    0.088   --        0    737,946
+Release run 1.2                                    08af433  signoff  0.868   0.00    0.088   --        0    737,946
+Flow of release 1.2's RTL on the kept floorplan    02519be  place    0.582   0.00    -0.597  --        --   675,690
+Flow of release 1.2's RTL on the kept floorplan    02519be  finish   0.918   0.00    0.090   0         0    729,839
+Flow of release 1.2's RTL on the kept floorplan    02519be  fill     0.779   0.00    0.091   --        --   729,839
+Timing views with one corner loaded                02519be  views    0.816   0.00    0.073   --        --   729,839
+=================================================  =======  =======  ======  ======  ======  ========  ===  =========

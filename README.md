@@ -120,23 +120,29 @@ required.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-checks, the testbench and its mutants through `signoff`, the flow through placement with its gates and the equivalence check, and the early sign-off run. CI runs it through `.ci/run` |
-| `make place`, `make finish`, `make gds`, `make views` | The flow to placement, to the finished routed block, the merged GDS with its fill below TopMetal2 and the hand-off views (LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC) in `build/ctr/` |
-| `make density` | Pass or fail of the filled GDS (or `DENSITY_GDS=FILE`) against the kit's density deck, leaving to the chip only the rules in `flow/ctr/density_chip_rules.tsv` |
-| `make density-compare`, `make fill-timing` | The density figures of the unfilled and filled GDS side by side, and an estimate of the fill's effect on timing |
-| `make signoff` | Release 1.2 from a clean checkout: release 1.1's routed database, its DEF held to the released one, the patched tree, the netlist edit, the ECO layout with its GDS and views, the whole `signoff` run on the ECO's configuration, then the frozen-table, scan shift, four-state, power-state, long-run and density checks on the ECO layout |
-| `make eco-tree`, `make eco-cases`, `make eco-model-test`, `make eco-long-tests` | The copy of the tree with the patches of `eco/patches/` applied in `build/eco/tree`, its bench cases from the patched model, its model tests and its long runs on the patched RTL |
-| `make eco-netlist`, `make eco-equiv` | The netlist edit of release 1.1's synthesized netlist from a synthesis of the patched tree, and its proof against the patched RTL |
-| `make eco-base`, `make eco-layout`, `make eco-scope` | Release 1.1's routed database with its DEF check, the ECO layout in `build/ctr_eco/` with its GDS and views, and the ECO's scope against release 1.1 |
-| `make eco-frozen-check`, `make eco-scan-check`, `make eco-xcheck`, `make eco-power-states`, `make eco-density` | The project's checks of the ECO layout that `make signoff` runs, one by one |
-| `make eco-frozen`, `make eco-picture` | The sign-off configuration's frozen table from the two DEFs, and the close-up of the ECO's cells, both committed |
-| `make release` | The sign-off command's release run of the ECO's configuration on the build, with its report in `build/signoff/release/` |
-| `make handoff` | The hand-off set of the ECO layout in `build/handoff/`: filled GDS, LEF, Liberty, netlists, SPEF, SDC, the power report and the register map, with a manifest of checksums |
-| `make power-states` | The power of the full-load, tracking and idle states at the typical corner, with the report for the chip team |
-| `make picture`, `make fill-picture` | The layout picture above, of the ECO layout, and the close-up of the Metal2 fill in the fill record, both committed |
-| `make long-tests` | The long testbench runs (full acquisitions in every mode, the acquisition range's edges, 60 frames at +100 ppm, a core reset with the header moved) |
+| `make place`, `make finish`, `make gds`, `make views` | The flow from the tree's RTL to placement, to the finished routed block, the merged GDS with its fill below TopMetal2 and the hand-off views (LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC) in `build/ctr/`. `THREADS=8` runs synthesis and each layout stage on eight threads instead of four |
+| `make signoff` | The whole flow from a clean checkout to the filled GDS and the checked views, the whole `signoff` run on `signoff/ctr.toml`, then the scan shift, four-state, power-state, long-run, density and fill-timing checks on the same layout |
+| `make release` | The sign-off command's release run of `signoff/ctr.toml` on the build, with its report in `build/signoff/release/` |
+| `make handoff` | The hand-off set in `build/handoff/`: filled GDS, LEF, Liberty, netlists, SPEF, SDC, the power report and the register map, with a manifest of checksums. `SIGNOFF_RECORD="title"` names the run record of the sign-off in the manifest |
+| `make scan-check`, `make xcheck`, `make power-states`, `make long-tests` | The project's checks that `make signoff` runs, one by one: scan shift through every chain, the four-state run from reset, the power of the full-load, tracking and idle states at the typical corner, and the long testbench runs (full acquisitions in every mode, the acquisition range's edges, 60 frames at +100 ppm, a core reset with the header moved) |
+| `make density`, `make density-compare` | Pass or fail of the filled GDS (or `DENSITY_GDS=FILE`) against the kit's density deck, leaving to the chip only the rules in `flow/ctr/density_chip_rules.tsv`, and the density of the unfilled and filled GDS side by side |
+| `make fill-timing` | The fill's effect on timing, estimated from the fill's geometry; it fails where setup or hold with the fill falls below zero |
+| `make pin-table` | The floorplan's pin table `flow/ctr/pins.tsv` from a release's routed DEF (`PIN_SOURCE_DEF=FILE`), committed |
+| `make picture`, `make fill-picture` | The layout picture above and the close-up of the Metal2 fill in the fill record, both committed |
+
+The floorplan keeps release 1.2's outline, pin places and order, macro
+places, halos and power grid, so that the chip sees the same abstract. The
+core size is fixed in `flow/ctr/floorplan.tcl`, and every pin is placed
+from `flow/ctr/pins.tsv`. `scripts/compare_lef.py --released OLD --new
+build/ctr/views/ctr_top.lef` compares a written abstract with a released one.
 
 To rebuild and sign off a release, run `make signoff`, `make release` and
 `make handoff` in a clean checkout of its commit (08af433 for 1.2, 88cacb7
-for 1.1, a9f4561 for 1.0). The sign-off command's lock check needs the
-locked limits beside the checkout. `build/` is a scratch
+for 1.1, a9f4561 for 1.0), for example `git checkout 08af433` and then
+`make signoff`. Release 1.2 is built there as an ECO: its `make signoff`
+rebuilds release 1.1's routed database, applies the patches of its `eco/`
+folder to a copy of the tree, edits the netlist and the routed database, and
+signs off `signoff/ctr_eco.toml`. The main line has no ECO stages, and
+builds the whole flow from its own RTL. The sign-off command's lock check
+needs the locked limits beside the checkout. `build/` is a scratch
 folder; nothing in it is committed.
