@@ -161,6 +161,31 @@ The scan shift and four-state checks passed on this layout::
 
 The chains hold 765, 765, 765, 765, 765, 765, 763 and 696 flops.
 
+``make power-states`` took 8 min 12 s and passed. Standard-cell power at
+the typical corner, in mW, against release 1.2's ECO layout (integration
+guide):
+
+=====================  ============  ============
+State                  Release 1.2   This run
+=====================  ============  ============
+Full load              9.419         9.192
+Tracking               5.856         5.643
+Idle                   1.294         1.173
+Idle over full load    13.7%         12.8%
+Tracking over full     62.2%         61.4%
+load
+Flops behind a gate    98.1% (5,932  98.1% (5,932
+                       of 6,049)     of 6,049)
+=====================  ============  ============
+
+``make density`` passed in 12 min 16 s (36 rules met, TopMetal2's global
+minimum left to the chip, Metal1 to Metal5 at 26.7% or more in every window),
+and ``make long-tests`` ran the 19 long cases of the tree's model on its
+RTL, every one passing, in 3 min 8 s.
+
+``scripts/handoff.py`` wrote a hand-off set from these views, this GDS and
+this power report. Its LEF is the file that the comparison above read.
+
 Continuous integration
 ----------------------
 
@@ -182,4 +207,4 @@ The equivalence checker proved the placed netlist equal to the RTL in the
 same run.
 
 Not run here: the sign-off command on this layout (neither the whole run
-nor its slack checks), the long-run and density checks.
+nor its slack checks).

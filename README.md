@@ -28,7 +28,9 @@ Figures of release 1.2: the whole sign-off run of the ECO's configuration
 (`signoff/ctr_eco.toml`) on the build of a clean checkout, and the project's
 own checks on the same layout (run record "Release run 1.2"), unless a row
 names another run. "Sign-off" is the `signoff` command; the other scripts
-are the project's own (see the verification guide).
+are the project's own (see the verification guide). The configuration and
+the `eco-` targets named here are those of commit 08af433, and the main line
+no longer has them.
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
