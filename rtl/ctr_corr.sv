@@ -12,7 +12,8 @@ module ctr_corr #(
   input  logic [11:0] nco_q,
   input  logic [15:0] smp_count,
   input  logic        win_start,
-  input  logic [1:0]  win_mode,
+  input  logic [2:0]  win_mode,
+  input  logic        win_halves,
   input  logic [1:0]  win_pn,
   input  logic [13:0] win_pos,
   input  logic [15:0] win_origin,
@@ -30,6 +31,7 @@ module ctr_corr #(
   output logic [31:0] scan_power,
   output logic        peak_valid,
   output logic [9:0]  peak_rel,
+  output logic        peak_central,
   output logic [31:0] peak_power,
   output logic [31:0] peak_raw,
   output logic [31:0] peak_prev,
@@ -39,8 +41,13 @@ module ctr_corr #(
   output logic [19:0] peak_aq,
   output logic [19:0] half_ai,
   output logic [19:0] half_aq,
-  output logic [19:0] centre_ai,
-  output logic [19:0] centre_aq,
+  output logic [19:0] second_ai,
+  output logic [19:0] second_aq,
+  output logic        balance_late,
+  output logic        balance_early,
+  output logic        check_valid,
+  output logic [32:0] check_sum,
+  output logic [15:0] check_pos,
   output logic        clear_busy
 );
 
@@ -82,18 +89,17 @@ module ctr_corr #(
   logic [19:0]      result_q [LANES+1];
   logic [19:0]      half_i [LANES];
   logic [19:0]      half_q [LANES];
-  logic [19:0]      full_i [LANES];
-  logic [19:0]      full_q [LANES];
-  logic             half;
-  logic             estimate;
+  logic [2:0]       half;
 
   logic [15:0] origin_used;
   logic [15:0] base_next;
-  logic [1:0]  start_mode;
+  logic [2:0]  start_mode;
+  logic        start_halves;
   logic [1:0]  start_pn;
   logic [15:0] start_base;
   logic [1:0]  start_delta;
-  logic [1:0]  generation_mode;
+  logic [2:0]  generation_mode;
+  logic        generation_halves;
   logic [1:0]  generation_pn;
   logic [15:0] generation_base;
   logic [1:0]  generation_delta;
@@ -171,16 +177,17 @@ module ctr_corr #(
     .first   (first[0]),
     .last    (last[0]),
     .chip    (chip[0]),
-    .half    (half),
+    .half    (half[0]),
     .running (running)
   );
 
   // Keep the record of the generation that lane 0 runs
   // A coarse record keeps the sweep position of lane 0. The others keep its
   // sample count plus 258 less the tracking origin, so that the frame reference
-  // taken at the unload gives the power SRAM address.
+  // taken at the unload gives the power SRAM address. A repeat check window
+  // keeps the position itself, with no origin taken off.
   assign origin_used = win_mode[1] ? win_origin : 16'd0;
-  assign base_next = (win_mode == 2'd0) ? {2'd0, win_pos} : smp_count + 16'd258 - origin_used;
+  assign base_next = (win_mode == 3'd0) ? {2'd0, win_pos} : smp_count + 16'd258 - origin_used;
 
   ctr_clock_gate u_record_gate (
     .clk         (unit_clk),
@@ -191,12 +198,14 @@ module ctr_corr #(
 
   always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_mode <= 2'd0;
+      start_mode <= 3'd0;
+      start_halves <= 1'b0;
       start_pn <= 2'd0;
       start_base <= 16'd0;
       start_delta <= 2'd0;
     end else begin
       start_mode <= win_mode;
+      start_halves <= win_halves;
       start_pn <= win_pn;
       start_base <= base_next;
       start_delta <= win_delta;
@@ -215,20 +224,31 @@ module ctr_corr #(
 
   always_ff @(posedge generation_clk or negedge rst_n) begin
     if (!rst_n) begin
-      generation_mode <= 2'd0;
+      generation_mode <= 3'd0;
+      generation_halves <= 1'b0;
       generation_pn <= 2'd0;
       generation_base <= 16'd0;
       generation_delta <= 2'd0;
     end else begin
       generation_mode <= start_mode;
+      generation_halves <= start_halves;
       generation_pn <= start_pn;
       generation_base <= start_base;
       generation_delta <= start_delta;
     end
   end
 
-  // Measure the carrier offset in the first tracking frame only
-  assign estimate = (start_mode == 2'd3);
+  // Carry the half strobe from lane CENTRE-1 to the next two lanes
+  // It steps with the lane tokens, so each lane sees it at its own H-th sample.
+  always_ff @(posedge chain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half[2:1] <= '0;
+    end else if (lanes_abort) begin
+      half[2:1] <= '0;
+    end else begin
+      half[2:1] <= half[1:0];
+    end
+  end
 
   // Copy the broadcast and the pass flags into each bank
   // Only a bank with a lane in its window takes the new term.
@@ -282,8 +302,8 @@ module ctr_corr #(
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     ctr_corr_lane #(
-      .INDEX  (k),
-      .CENTRE (k == CENTRE)
+      .INDEX (k),
+      .HALF  (k >= CENTRE - 1 && k <= CENTRE + 1)
     ) u_lane (
       .clk       (unit_clk),
       .chain_clk (chain_clk),
@@ -297,8 +317,8 @@ module ctr_corr #(
       .first_in  (first[k]),
       .last_in   (last[k]),
       .chip_in   (chip[k]),
-      .half_in   (half),
-      .estimate  (estimate),
+      .half_in   (half[(k >= CENTRE - 1 && k <= CENTRE + 1) ? k - CENTRE + 1 : 0]),
+      .halves    (start_halves),
       .active    (active[k+1]),
       .first     (first[k+1]),
       .last      (last[k+1]),
@@ -309,16 +329,9 @@ module ctr_corr #(
       .result_i  (result_i[k]),
       .result_q  (result_q[k]),
       .half_i    (half_i[k]),
-      .half_q    (half_q[k]),
-      .full_i    (full_i[k]),
-      .full_q    (full_q[k])
+      .half_q    (half_q[k])
     );
   end
-
-  assign half_ai = half_i[CENTRE];
-  assign half_aq = half_q[CENTRE];
-  assign centre_ai = full_i[CENTRE];
-  assign centre_aq = full_q[CENTRE];
 
   assign generation_done = chain_step & last[LANES];
 
@@ -335,6 +348,7 @@ module ctr_corr #(
     .clear_request       (corr_clear),
     .scan_request        (scan_start),
     .generation_mode     (generation_mode),
+    .generation_halves   (generation_halves),
     .generation_pn       (generation_pn),
     .generation_base     (generation_base),
     .generation_delta    (generation_delta),
@@ -343,6 +357,12 @@ module ctr_corr #(
     .head_q              (result_q[0]),
     .tap_i               (result_i[LANES-2]),
     .tap_q               (result_q[LANES-2]),
+    .low_i               (half_i[CENTRE-1]),
+    .low_q               (half_q[CENTRE-1]),
+    .middle_i            (half_i[CENTRE]),
+    .middle_q            (half_q[CENTRE]),
+    .high_i              (half_i[CENTRE+1]),
+    .high_q              (half_q[CENTRE+1]),
     .shift               (shift),
     .busy                (power_busy),
     .gen_valid           (gen_valid),
@@ -357,8 +377,18 @@ module ctr_corr #(
     .best_next           (peak_next),
     .best_edge           (peak_edge),
     .best_rel            (peak_rel),
+    .best_central        (peak_central),
     .best_ai             (peak_ai),
-    .best_aq             (peak_aq)
+    .best_aq             (peak_aq),
+    .half_i              (half_ai),
+    .half_q              (half_aq),
+    .second_i            (second_ai),
+    .second_q            (second_aq),
+    .balance_late        (balance_late),
+    .balance_early       (balance_early),
+    .check_valid         (check_valid),
+    .check_sum           (check_sum),
+    .check_pos           (check_pos)
   );
 
   // Share the search registers between the three reports

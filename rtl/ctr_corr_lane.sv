@@ -1,7 +1,7 @@
 // Correlator lane
 module ctr_corr_lane #(
   parameter int INDEX = 0,
-  parameter bit CENTRE = 1'b0
+  parameter bit HALF = 1'b0
 ) (
   input  logic        clk,
   input  logic        chain_clk,
@@ -16,7 +16,7 @@ module ctr_corr_lane #(
   input  logic        last_in,
   input  logic        chip_in,
   input  logic        half_in,
-  input  logic        estimate,
+  input  logic        halves,
   output logic        active,
   output logic        first,
   output logic        last,
@@ -27,9 +27,7 @@ module ctr_corr_lane #(
   output logic [19:0] result_i,
   output logic [19:0] result_q,
   output logic [19:0] half_i,
-  output logic [19:0] half_q,
-  output logic [19:0] full_i,
-  output logic [19:0] full_q
+  output logic [19:0] half_q
 );
 
   logic        acc_i_clk;
@@ -126,40 +124,21 @@ module ctr_corr_lane #(
     end
   end
 
-  // Keep both halves of the centre lane's window in the first tracking frame
-  // Only this lane measures the carrier offset, so the others carry no
-  // registers for it. The full result is kept only for a window whose half
-  // was kept, so the two always come from one window.
-  if (CENTRE) begin : g_centre
+  // Keep the first half of the window in the three central lanes
+  // Only these lanes may carry the carrier estimate, so the others carry no
+  // registers for it. The halves are kept in every tracking window until the
+  // estimate has run.
+  if (HALF) begin : g_half
     logic half_clk;
-    logic full_clk;
-    logic kept_clk;
     logic half_capture;
-    logic full_capture;
-    logic half_kept;
 
-    assign half_capture = pass_q & half_in & estimate;
-    assign full_capture = capture & half_kept;
+    assign half_capture = pass_q & half_in & halves;
 
     ctr_clock_gate u_half_gate (
       .clk         (clk),
       .enable      (half_capture),
       .test_enable (scan_en),
       .gated_clk   (half_clk)
-    );
-
-    ctr_clock_gate u_full_gate (
-      .clk         (clk),
-      .enable      (full_capture),
-      .test_enable (scan_en),
-      .gated_clk   (full_clk)
-    );
-
-    ctr_clock_gate u_kept_gate (
-      .clk         (clk),
-      .enable      (half_capture | ((capture | abort) & half_kept)),
-      .test_enable (scan_en),
-      .gated_clk   (kept_clk)
     );
 
     always_ff @(posedge half_clk or negedge rst_n) begin
@@ -172,34 +151,11 @@ module ctr_corr_lane #(
       end
     end
 
-    always_ff @(posedge full_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        full_i <= '0;
-        full_q <= '0;
-      end else begin
-        full_i <= acc_i;
-        full_q <= total;
-      end
-    end
-
-    // Mark the half kept until the window ends or is cut
-    always_ff @(posedge kept_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        half_kept <= 1'b0;
-      end else begin
-        half_kept <= half_capture & ~abort;
-      end
-    end
-
-    // Check that the half is kept exactly once in every first tracking window
+    // Check that the half falls inside the window
     a_half_inside : assert property (@(posedge clk) disable iff (!rst_n) half_capture |-> active && !first && !last);
-    a_half_once : assert property (@(posedge clk) disable iff (!rst_n) half_capture |-> !half_kept);
-    a_half_before_end : assert property (@(posedge clk) disable iff (!rst_n) (capture && estimate) |-> half_kept);
   end else begin : g_plain
     assign half_i = '0;
     assign half_q = '0;
-    assign full_i = '0;
-    assign full_q = '0;
   end
 
   a_no_capture_in_shift : assert property (@(posedge clk) disable iff (!rst_n) !(capture && shift));

@@ -37,7 +37,8 @@ module ctr_loop #(
 
   output logic [15:0] smp_count,
   output logic        win_start,
-  output logic [1:0]  win_mode,
+  output logic [2:0]  win_mode,
+  output logic        win_halves,
   output logic [1:0]  win_pn,
   output logic [13:0] win_pos,
   output logic [15:0] win_origin,
@@ -55,6 +56,7 @@ module ctr_loop #(
   input  logic [31:0] scan_power,
   input  logic        peak_valid,
   input  logic [9:0]  peak_rel,
+  input  logic        peak_central,
   input  logic [31:0] peak_power,
   input  logic [31:0] peak_raw,
   input  logic [31:0] peak_prev,
@@ -64,8 +66,13 @@ module ctr_loop #(
   input  logic [19:0] peak_aq,
   input  logic [19:0] half_ai,
   input  logic [19:0] half_aq,
-  input  logic [19:0] centre_ai,
-  input  logic [19:0] centre_aq,
+  input  logic [19:0] second_ai,
+  input  logic [19:0] second_aq,
+  input  logic        balance_late,
+  input  logic        balance_early,
+  input  logic        check_valid,
+  input  logic [32:0] check_sum,
+  input  logic [15:0] check_pos,
   input  logic        clear_busy,
 
   output logic        hdr_valid,
@@ -78,6 +85,8 @@ module ctr_loop #(
 
   output logic [1:0]  st_state,
   output logic        st_configured,
+  output logic        st_estimated,
+  output logic        st_checking,
   output logic [3:0]  st_missed,
   output logic [15:0] st_frames_sent,
   output logic [31:0] st_peak_power,
@@ -97,10 +106,16 @@ module ctr_loop #(
   localparam logic [1:0] FINE = 2'd1;
   localparam logic [1:0] TRACKING = 2'd2;
 
-  localparam logic [1:0] WINDOW_COARSE = 2'd0;
-  localparam logic [1:0] WINDOW_FINE = 2'd1;
-  localparam logic [1:0] WINDOW_TRACKING = 2'd2;
-  localparam logic [1:0] WINDOW_FIRST = 2'd3;
+  localparam logic [2:0] WINDOW_COARSE = 3'd0;
+  localparam logic [2:0] WINDOW_FINE = 3'd1;
+  localparam logic [2:0] WINDOW_TRACKING = 3'd2;
+  localparam logic [2:0] WINDOW_FIRST = 3'd3;
+  localparam logic [2:0] WINDOW_CHECK = 3'd4;
+
+  localparam logic [1:0] PN945 = 2'd2;
+
+  // Distance of the repeat check windows from the tracking window
+  localparam logic [15:0] CHECK_OFFSET = 16'd1022;
 
   // Vectors of one header, in the order the CORDIC takes them
   localparam logic [1:0] VECTOR_PEAK = 2'd0;
@@ -211,6 +226,9 @@ module ctr_loop #(
   logic coarse_clk;
   logic vector_clk;
   logic estimate_clk;
+  logic run_clk;
+  logic pair_clk;
+  logic move_clk;
 
   // Sample path
   logic [23:0] acc;
@@ -290,7 +308,7 @@ module ctr_loop #(
   // Window schedule
   logic        schedule_armed;
   logic [15:0] schedule_target;
-  logic [1:0]  schedule_mode;
+  logic [2:0]  schedule_mode;
   logic [9:0]  schedule_position;
   logic [1:0]  schedule_delta;
   logic        schedule_hit;
@@ -300,10 +318,12 @@ module ctr_loop #(
   logic [15:0] schedule_offset;
   logic [15:0] schedule_constant;
   logic [15:0] schedule_target_new;
-  logic [1:0]  schedule_mode_new;
+  logic [2:0]  schedule_mode_new;
   logic [9:0]  schedule_position_new;
   logic [1:0]  schedule_delta_new;
   logic        tracking_first;
+  logic        check_next;
+  logic        check_resume;
 
   // Tracking
   logic [15:0] origin;
@@ -353,6 +373,37 @@ module ctr_loop #(
   logic        [31:0] freq_next;
   logic signed [20:0] slope;
 
+  // Carrier estimate and repeat check
+  logic               header_go;
+  logic               header_found;
+  logic               central;
+  logic               candidate;
+  logic               balance_test;
+  logic               balanced;
+  logic               check_start;
+  logic               frame_send;
+  logic               est_done;
+  logic               check_done;
+  logic               check_armed;
+  logic               check_frame;
+  logic               check_go;
+  logic               check_after;
+  logic               check_seen;
+  logic               check_late;
+  logic               check_take;
+  logic               check_decide;
+  logic               outranks;
+  logic               side_next;
+  logic               sum_due;
+  logic        [32:0] pair_power;
+  logic signed [13:0] move_back;
+  logic               move_origin;
+  logic signed [13:0] move_wrapped;
+  logic        [12:0] move_index;
+  logic               move;
+  logic               run_clear;
+  logic               pair_break;
+
   // Status
   logic [31:0] peak_power_status;
   logic [15:0] peak_position_status;
@@ -364,7 +415,7 @@ module ctr_loop #(
   assign header_busy = divider_busy | cordic_busy | filter_busy;
   assign unit_enable = in_valid | cfg_load | restart_pending | gen_valid | avg_valid | scan_valid | peak_valid
                      | header_busy | corr_clear | scan_start | lanes_abort | track_restart | clear_after_reset
-                     | (marker_error & ~marker_seen);
+                     | header_go | sum_due | check_valid | check_decide | (marker_error & ~marker_seen);
 
   ctr_clock_gate u_unit_gate (
     .clk         (clk),
@@ -456,12 +507,32 @@ module ctr_loop #(
 
   // Form every window target on one adder
   // A fine target counts from the frame start that is latest at its window's
-  // start, a tracking target from the latest frame reference.
-  assign schedule_reference = ((fine_schedule | tracking_first) & frame_start) ? count_now : frame_ref;
-  assign schedule_offset = fine_schedule ? 16'(fine_base) : tracking_first ? origin : origin_next;
-  assign schedule_constant = frame_samples(pn) - 16'd258 + (fine_schedule ? 16'd0 : 16'(TRACK_BASE));
+  // start, a tracking target from the latest frame reference. The repeat
+  // check's second window counts from the first one's target.
+  assign check_next = schedule_hit & (schedule_mode == WINDOW_CHECK) & ~check_after;
+  assign check_resume = check_decide & ~outranks;
+  assign schedule_reference = ((fine_schedule | tracking_first) & frame_start) ? count_now
+                            : check_next ? schedule_target : frame_ref;
+  assign schedule_offset = fine_schedule ? 16'(fine_base) : (tracking_first | check_resume) ? origin
+                         : check_next ? 16'd0 : origin_next;
+
+  always_comb begin
+    if (fine_schedule) begin
+      schedule_constant = frame_samples(pn) - 16'd258;
+    end else if (check_next) begin
+      schedule_constant = 16'd2 * CHECK_OFFSET;
+    end else if (check_go & refine_done) begin
+      schedule_constant = frame_samples(pn) - 16'd258 + 16'(TRACK_BASE) - CHECK_OFFSET;
+    end else begin
+      schedule_constant = frame_samples(pn) - 16'd258 + 16'(TRACK_BASE);
+    end
+  end
+
   assign schedule_target_new = schedule_reference + schedule_offset + schedule_constant;
 
+  // The averages after a repeat check frame are read across the move of the
+  // frame before it, so the check windows and the frame after them keep the
+  // move in schedule_delta.
   always_comb begin
     schedule_load = 1'b0;
     schedule_mode_new = WINDOW_TRACKING;
@@ -476,8 +547,13 @@ module ctr_loop #(
       schedule_load = 1'b1;
       schedule_mode_new = WINDOW_FIRST;
       schedule_delta_new = 2'd0;
+    end else if (check_next | check_resume) begin
+      schedule_load = 1'b1;
+      schedule_mode_new = check_next ? WINDOW_CHECK : WINDOW_TRACKING;
+      schedule_delta_new = schedule_delta;
     end else if (refine_done & ~lock_lost) begin
       schedule_load = 1'b1;
+      schedule_mode_new = check_go ? WINDOW_CHECK : WINDOW_TRACKING;
     end
   end
 
@@ -594,12 +670,15 @@ module ctr_loop #(
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_mode <= '0;
+      win_halves <= 1'b0;
       win_pos <= '0;
     end else if (coarse_window) begin
       win_mode <= WINDOW_COARSE;
+      win_halves <= 1'b0;
       win_pos <= sweep_q;
     end else begin
       win_mode <= schedule_mode;
+      win_halves <= schedule_mode[1] & ~est_done;
       win_pos <= 14'(schedule_position);
     end
   end
@@ -783,9 +862,15 @@ module ctr_loop #(
       track_restart <= 1'b0;
       st_configured <= 1'b0;
       marker_seen <= 1'b0;
+      header_go <= 1'b0;
+      sum_due <= 1'b0;
+      check_decide <= 1'b0;
     end else begin
       clear_after_reset <= 1'b0;
       scan_start <= 1'b0;
+      header_go <= peak_accept & ~restart_now;
+      sum_due <= peak_accept & check_start & ~restart_now;
+      check_decide <= check_take & ~restart_now;
       track_restart <= restart_now;
       lanes_abort <= abort_due & in_valid;
       corr_clear <= clear_after_reset | (clear_due & in_valid) | align_hit;
@@ -861,6 +946,8 @@ module ctr_loop #(
           scan_expected <= 1'b0;
           entry_pending <= scan_found;
           pending_coarse <= ~scan_found;
+        end else if (move) begin
+          entry_pending <= 1'b1;
         end else if (entry_hit) begin
           entry_pending <= 1'b0;
         end
@@ -871,7 +958,7 @@ module ctr_loop #(
         end else if (schedule_hit) begin
           schedule_armed <= 1'b0;
         end
-        if (scan_found) begin
+        if (scan_found | move) begin
           first_pending <= 1'b1;
           run_first <= 1'b0;
         end else if (tracking_first) begin
@@ -902,27 +989,150 @@ module ctr_loop #(
     .gated_clk   (capture_clk)
   );
 
-  // Measure the carrier offset only when the run's first header is found
-  // with its peak within one position of the centre lane
-  assign estimate_start = run_first & (peak_raw >= cfg_track_threshold) & (peak_rel >= 10'd255) & (peak_rel <= 10'd257);
+  // Decide the carrier estimate and the repeat check
+  // Both wait for the first found header of the run whose peak lane is one of
+  // the three that keep half sums. In PN945 the balance of the two halves
+  // comes first, and a header whose power lies mostly in one half is taken
+  // for the repeat, so the estimate waits for the check frame after it.
+  assign header_found = peak_raw >= cfg_track_threshold;
+  assign central = peak_central;
+  assign candidate = ~est_done & header_found & central;
+  assign balance_test = candidate & (pn == PN945) & ~check_done;
+  assign balanced = ~balance_late & ~balance_early;
+  assign estimate_start = candidate & (~balance_test | balanced);
+  assign check_start = balance_test & ~balanced;
 
   // Decide found or missed on the peak lane's own power, so that a fade is missed at once
+  // A frame is sent only when the estimate ran in an earlier frame of the run.
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_position <= '0;
       peak_below <= 1'b0;
       estimate_enable <= 1'b0;
+      check_go <= 1'b0;
+      frame_send <= 1'b0;
+      side_next <= 1'b0;
     end else begin
       peak_position <= peak_rel;
-      peak_below <= peak_raw < cfg_track_threshold;
+      peak_below <= ~header_found;
       estimate_enable <= estimate_start;
+      check_go <= check_start;
+      frame_send <= header_found & est_done;
+      side_next <= peak_next > peak_prev;
     end
   end
+
+  // Keep the run's estimate and repeat check state
+  // A new tracking run, a restart, a loss of lock and a move onto the
+  // repeat's candidate arm both again.
+  assign run_clear = restart_now | tracking_first | (refine_done & lock_lost) | move;
+  assign check_take = check_valid & results_open & check_frame & (check_seen ^ check_late);
+  assign move = check_decide & outranks;
+  assign pair_break = frame_start & check_armed;
+
+  ctr_clock_gate u_run_gate (
+    .clk         (unit_clk),
+    .enable      (run_clear | peak_accept | frame_start | entry_hit | check_next | check_valid | check_decide),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_done <= 1'b0;
+      check_done <= 1'b0;
+      check_armed <= 1'b0;
+      check_after <= 1'b0;
+      check_seen <= 1'b0;
+      check_late <= 1'b0;
+    end else if (run_clear) begin
+      est_done <= 1'b0;
+      check_done <= 1'b0;
+      check_armed <= 1'b0;
+      check_after <= 1'b0;
+      check_seen <= 1'b0;
+    end else if (peak_accept) begin
+      est_done <= est_done | estimate_start;
+      check_done <= check_done | (balance_test & balanced);
+      check_armed <= check_start;
+      if (check_start) begin
+        check_late <= balance_late;
+      end
+    end else begin
+      if (frame_start) begin
+        check_armed <= 1'b0;
+      end
+      if (check_next) begin
+        check_after <= 1'b1;
+      end
+      if (check_valid & results_open & check_frame) begin
+        check_seen <= 1'b1;
+      end
+      if (check_decide) begin
+        check_done <= 1'b1;
+      end
+    end
+  end
+
+  // Mark the repeat check frame from its start to the strobe that ends it
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_frame <= 1'b0;
+    end else if (restart_now) begin
+      check_frame <= 1'b0;
+    end else if (frame_start) begin
+      check_frame <= check_armed;
+    end else if (entry_hit) begin
+      check_frame <= 1'b0;
+    end
+  end
+
+  // Add the tracked header's stronger neighbour to its power
+  ctr_clock_gate u_pair_gate (
+    .clk         (unit_clk),
+    .enable      (sum_due),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_power <= '0;
+    end else begin
+      pair_power <= {1'b0, peak_raw} + {1'b0, side_next ? peak_next : peak_prev};
+    end
+  end
+
+  // Weigh the candidate on the remembered side against the tracked header
+  // The candidate outranks it when twice its pair power reaches the tracked
+  // pair power. The move's symbol index starts as 128 - floor(pc / 2), which
+  // is -k, and wraps into the frame a cycle later.
+  ctr_clock_gate u_move_gate (
+    .clk         (unit_clk),
+    .enable      (check_take),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
+  );
+
+  always_ff @(posedge move_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outranks <= 1'b0;
+      move_back <= '0;
+      move_origin <= 1'b0;
+    end else begin
+      outranks <= {check_sum, 1'b0} >= {1'b0, pair_power};
+      move_back <= 14'sd128 - 14'($signed(check_pos) >>> 1);
+      move_origin <= check_pos[0];
+    end
+  end
+
+  assign move_wrapped = move_back + 14'(frame_last(pn)) + 14'sd1;
+  assign move_index = move_back[13] ? move_wrapped[12:0] : move_back[12:0];
 
   // Keep the first index of the tracking entry
   ctr_clock_gate u_entry_gate (
     .clk         (unit_clk),
-    .enable      (scan_found),
+    .enable      (scan_found | move),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );
@@ -930,6 +1140,8 @@ module ctr_loop #(
   always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_index <= '0;
+    end else if (move) begin
+      entry_index <= move_index;
     end else begin
       entry_index <= entry_index_new;
     end
@@ -952,14 +1164,15 @@ module ctr_loop #(
 
   // Vector both window halves ahead of the peak lane when estimating
   // The peak lane goes last, so that its phase is the one the filters take.
+  // The first vector waits a cycle after the peak, for the decision above.
   assign half_done = cordic_done & (vector_step == VECTOR_FIRST_HALF);
   assign second_done = cordic_done & (vector_step == VECTOR_SECOND_HALF);
   assign phase_done = cordic_done & (vector_step == VECTOR_PEAK);
-  assign cordic_start = peak_accept | half_done | second_done;
+  assign cordic_start = header_go | half_done | second_done;
 
   always_comb begin
-    if (peak_accept) begin
-      vector_next = estimate_start ? VECTOR_FIRST_HALF : VECTOR_PEAK;
+    if (header_go) begin
+      vector_next = estimate_enable ? VECTOR_FIRST_HALF : VECTOR_PEAK;
     end else if (half_done) begin
       vector_next = VECTOR_SECOND_HALF;
     end else begin
@@ -974,8 +1187,8 @@ module ctr_loop #(
         cordic_q = half_aq;
       end
       VECTOR_SECOND_HALF: begin
-        cordic_i = centre_ai - half_ai;
-        cordic_q = centre_aq - half_aq;
+        cordic_i = second_ai;
+        cordic_q = second_aq;
       end
       default: begin
         cordic_i = peak_ai;
@@ -1033,7 +1246,7 @@ module ctr_loop #(
   // Move the origin, count misses and keep the timing error
   ctr_clock_gate u_track_gate (
     .clk         (unit_clk),
-    .enable      (restart_now | refine_done | scan_found),
+    .enable      (restart_now | refine_done | scan_found | move),
     .test_enable (scan_en),
     .gated_clk   (track_clk)
   );
@@ -1048,6 +1261,9 @@ module ctr_loop #(
       missed <= '0;
     end else if (scan_found) begin
       origin <= {15'd0, scan_pos[0]};
+      missed <= '0;
+    end else if (move) begin
+      origin <= {15'd0, move_origin};
       missed <= '0;
     end else begin
       origin <= origin_next;
@@ -1067,6 +1283,7 @@ module ctr_loop #(
     .freq_init       (cfg_freq_init),
     .start           (phase_done),
     .run_start       (tracking_first),
+    .pair_break      (pair_break),
     .header_found    (~peak_below),
     .header_first    (run_first),
     .timing_error    (error_clamped),
@@ -1075,6 +1292,7 @@ module ctr_loop #(
     .header_phase    (cordic_phase),
     .carrier_kp      (cfg_carrier_kp),
     .carrier_ki      (cfg_carrier_ki),
+    .freq_in_effect  (freq_word),
     .slope_factor    (slope_factor(pn)),
     .estimate_enable (estimate_enable),
     .estimate_error  (estimate_phase),
@@ -1085,11 +1303,11 @@ module ctr_loop #(
     .freq_next       (freq_next),
     .phase_last      (hdr_phase),
     .slope           (slope),
-    .slope_valid     (hdr_valid),
-    .header_send     (hdr_send)
+    .slope_valid     (hdr_valid)
   );
 
   assign hdr_slope = slope;
+  assign hdr_send = frame_send;
 
   // Record results for the status snapshot
   ctr_clock_gate u_result_gate (
@@ -1133,6 +1351,8 @@ module ctr_loop #(
   end
 
   assign st_state = state;
+  assign st_estimated = est_done;
+  assign st_checking = check_frame;
   assign st_missed = missed;
   assign st_frames_sent = frames_sent;
   assign st_peak_power = peak_power_status;
@@ -1157,9 +1377,13 @@ module ctr_loop #(
     (in_valid && strobe && state == TRACKING && index_now == header_symbols(pn) + 13'd32)
     |-> !(peak_expected || divider_busy || cordic_busy || slope_pending));
 
-  // The estimate runs only on the first header of a tracking run
-  a_estimate_first : assert property (@(posedge clk) disable iff (!rst_n)
-    (cordic_start && vector_next != VECTOR_PEAK) |-> run_first);
+  // The halves are vectored only for the estimate, once in a tracking run
+  a_estimate_once : assert property (@(posedge clk) disable iff (!rst_n)
+    (cordic_start && vector_next != VECTOR_PEAK) |-> estimate_enable && est_done);
+
+  // A check result comes only in the check frame, before and after window in turn
+  a_check_frame : assert property (@(posedge clk) disable iff (!rst_n)
+    (check_valid && results_open) |-> check_frame);
 
   // Both loop words are ready before the frame start that puts them in effect
   a_words_ready : assert property (@(posedge clk) disable iff (!rst_n)

@@ -8,6 +8,7 @@ module ctr_loop_filter (
   input  logic        [31:0] freq_init,
   input  logic               start,
   input  logic               run_start,
+  input  logic               pair_break,
   input  logic               header_found,
   input  logic               header_first,
   input  logic signed [17:0] timing_error,
@@ -16,6 +17,7 @@ module ctr_loop_filter (
   input  logic        [15:0] header_phase,
   input  logic        [7:0]  carrier_kp,
   input  logic        [7:0]  carrier_ki,
+  input  logic        [31:0] freq_in_effect,
   input  logic        [15:0] slope_factor,
   input  logic               estimate_enable,
   input  logic        [15:0] estimate_error,
@@ -26,15 +28,14 @@ module ctr_loop_filter (
   output logic        [31:0] freq_next,
   output logic        [15:0] phase_last,
   output logic signed [20:0] slope,
-  output logic               slope_valid,
-  output logic               header_send
+  output logic               slope_valid
 );
 
   // Steps of one header's sequence
   // The slope comes first, as the phase tracker waits for it. The products
   // are formed most significant bit first, one bit a cycle, on one adder.
-  // The carrier estimate of a tracking run's first header takes the slope's
-  // place, since that header forms no slope.
+  // The carrier estimate takes the place of the slope and the carrier
+  // filter in its frame.
   typedef enum logic [3:0] {
     IDLE,
     SLOPE_PRODUCT,
@@ -92,9 +93,9 @@ module ctr_loop_filter (
   assign slope_pending = (sequence_step == SLOPE_PRODUCT) | (sequence_step == SLOPE_TAKE);
 
   // Pair this header with the one before when both are found and the one
-  // before is not the run's first
-  assign carrier_now = pair_open & header_found & ~header_first;
-  assign estimate_now = estimate_enable & header_first;
+  // before is neither the run's first nor the estimate's
+  assign estimate_now = estimate_enable;
+  assign carrier_now = pair_open & header_found & ~header_first & ~estimate_now;
 
   // Walk through the sequence
   // Without a pair the carrier products are left out, and a missed header
@@ -276,11 +277,11 @@ module ctr_loop_filter (
   end
 
   // Keep the header phase for the next difference
-  // A found header that is not the run's first opens a pair with the next,
-  // and its frame may be sent.
+  // A found header that is neither the run's first nor the estimate's opens
+  // a pair with the next. The repeat check frame breaks the pair.
   ctr_clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (restart | run_start | start),
+    .enable      (restart | run_start | pair_break | start),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
   );
@@ -290,24 +291,23 @@ module ctr_loop_filter (
       phase_last <= '0;
       slope_tracked <= 1'b0;
       pair_open <= 1'b0;
-    end else if (restart || run_start) begin
+    end else if (restart || run_start || pair_break) begin
       slope_tracked <= 1'b0;
       pair_open <= 1'b0;
     end else begin
       phase_last <= header_phase;
       slope_tracked <= carrier_now;
-      pair_open <= header_found & ~header_first;
+      pair_open <= header_found & ~header_first & ~estimate_now;
     end
   end
 
-  assign header_send = pair_open;
-
   // Scale the phase difference to a slope per symbol
   // The slope holds the last one formed in the run, for a frame whose next
-  // header is missed.
+  // header is missed. The estimate clears it, because a slope formed before
+  // it belongs to the old frequency word.
   ctr_clock_gate u_slope_gate (
     .clk         (clk),
-    .enable      (run_start | ((sequence_step == SLOPE_TAKE) & slope_tracked)),
+    .enable      (run_start | (sequence_step == ESTIMATE_TAKE) | ((sequence_step == SLOPE_TAKE) & slope_tracked)),
     .test_enable (scan_en),
     .gated_clk   (slope_clk)
   );
@@ -315,7 +315,7 @@ module ctr_loop_filter (
   always_ff @(posedge slope_clk or negedge rst_n) begin
     if (!rst_n) begin
       slope <= '0;
-    end else if (run_start) begin
+    end else if (run_start || (sequence_step == ESTIMATE_TAKE)) begin
       slope <= '0;
     end else begin
       slope <= product_rounded[20:0];
@@ -324,12 +324,14 @@ module ctr_loop_filter (
 
   // Integrate the phase difference and form the frequency word
   // The integrator takes d x ki first, so the same sum then gives the word.
-  // The estimate's sum is both the new integrator and the new word.
+  // The estimate corrects the word in effect during its header: the
+  // integrator takes that word as the product starts, and the sum is both the
+  // new integrator and the new word.
   assign carrier_sum = carrier_integrator + 32'(product_rounded);
 
   ctr_clock_gate u_carrier_gate (
     .clk         (clk),
-    .enable      (restart | (sequence_step == CARRIER_TAKE) | (sequence_step == ESTIMATE_TAKE)),
+    .enable      (restart | (start & estimate_now) | (sequence_step == CARRIER_TAKE) | (sequence_step == ESTIMATE_TAKE)),
     .test_enable (scan_en),
     .gated_clk   (carrier_clk)
   );
@@ -339,6 +341,8 @@ module ctr_loop_filter (
       carrier_integrator <= '0;
     end else if (restart) begin
       carrier_integrator <= freq_init;
+    end else if (sequence_step == IDLE) begin
+      carrier_integrator <= freq_in_effect;
     end else begin
       carrier_integrator <= carrier_sum;
     end
@@ -414,8 +418,8 @@ module ctr_loop_filter (
   // A header starts the sequence only when the last one has ended
   a_one_sequence : assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
 
-  // A run begins only between sequences
-  a_run_between : assert property (@(posedge clk) disable iff (!rst_n) run_start |-> !busy && !start);
+  // A run begins, and a pair breaks, only between sequences
+  a_run_between : assert property (@(posedge clk) disable iff (!rst_n) (run_start || pair_break) |-> !busy && !start);
 
   // The estimate and the carrier filter never meet on one header
   a_estimate_alone : assert property (@(posedge clk) disable iff (!rst_n) start |-> !(carrier_now && estimate_now));

@@ -46,28 +46,29 @@ module ctr_pn_gen #(
         chip_now = sequence_now[9];
         feedback = sequence_now[9] ^ sequence_now[2];
         window_end = 11'd1189;
-        half_end = 11'(594 + CENTRE);
+        half_end = 11'(593 + CENTRE);
       end
       2'd2: begin
         chip_now = sequence_now[8];
         feedback = sequence_now[8] ^ sequence_now[3];
         window_end = 11'd1889;
-        half_end = 11'(944 + CENTRE);
+        half_end = 11'(943 + CENTRE);
       end
       default: begin
         chip_now = sequence_now[7];
         feedback = sequence_now[7] ^ sequence_now[5] ^ sequence_now[4] ^ sequence_now[0];
         window_end = 11'd839;
-        half_end = 11'(419 + CENTRE);
+        half_end = 11'(418 + CENTRE);
       end
     endcase
   end
 
   assign last_now = active_now & (index_now == window_end);
 
-  // Mark the sample at which lane CENTRE takes the last of its first H samples
-  // The lane runs CENTRE samples behind lane 0, so the strobe goes to it
-  // directly instead of through the lanes before it.
+  // Mark the sample at which lane CENTRE-1 takes the last of its first H samples
+  // The lane runs CENTRE-1 samples behind lane 0, so the strobe goes to it
+  // directly instead of through the lanes before it, and two more registers
+  // carry it on to lanes CENTRE and CENTRE+1.
   assign half_now = active_now & (index_now == half_end);
 
   // Advance once per sample, stepping the sequence after every second sample

@@ -10,7 +10,8 @@ module ctr_power_ctrl #(
   input  logic        abort,
   input  logic        clear_request,
   input  logic        scan_request,
-  input  logic [1:0]  generation_mode,
+  input  logic [2:0]  generation_mode,
+  input  logic        generation_halves,
   input  logic [1:0]  generation_pn,
   input  logic [15:0] generation_base,
   input  logic [1:0]  generation_delta,
@@ -19,6 +20,12 @@ module ctr_power_ctrl #(
   input  logic [19:0] head_q,
   input  logic [19:0] tap_i,
   input  logic [19:0] tap_q,
+  input  logic [19:0] low_i,
+  input  logic [19:0] low_q,
+  input  logic [19:0] middle_i,
+  input  logic [19:0] middle_q,
+  input  logic [19:0] high_i,
+  input  logic [19:0] high_q,
   output logic        shift,
   output logic        busy,
   output logic        gen_valid,
@@ -33,12 +40,26 @@ module ctr_power_ctrl #(
   output logic [31:0] best_next,
   output logic        best_edge,
   output logic [9:0]  best_rel,
+  output logic        best_central,
   output logic [19:0] best_ai,
-  output logic [19:0] best_aq
+  output logic [19:0] best_aq,
+  output logic [19:0] half_i,
+  output logic [19:0] half_q,
+  output logic [19:0] second_i,
+  output logic [19:0] second_q,
+  output logic        balance_late,
+  output logic        balance_early,
+  output logic        check_valid,
+  output logic [32:0] check_sum,
+  output logic [15:0] check_pos
 );
 
   localparam int LAST_FEED = 2 * LANES - 1;
   localparam int LAST_CYCLE = 2 * LANES + 3;
+  localparam int HALF_FEED = LAST_CYCLE + 1;
+  localparam int HALF_FIRST = LAST_CYCLE + 5;
+  localparam int HALF_END = LAST_CYCLE + 7;
+  localparam int CENTRE = LANES / 2;
   localparam int SCAN_END = 515;
   localparam int CLEAR_END = 512;
 
@@ -54,7 +75,8 @@ module ctr_power_ctrl #(
   logic        clear_pending;
   logic        scan_pending;
   logic        unload_pending;
-  logic [1:0]  mode;
+  logic [2:0]  mode;
+  logic        halves;
   logic [1:0]  pn;
   logic        read_command;
   logic        write_command;
@@ -83,6 +105,7 @@ module ctr_power_ctrl #(
   logic        coarse;
   logic        fine;
   logic        tracking;
+  logic        check;
   logic        odd;
   logic        unload_read;
   logic        unload_write;
@@ -112,6 +135,18 @@ module ctr_power_ctrl #(
   logic        below;
   logic [33:0] weighted;
   logic [31:0] average;
+  logic [19:0] value_in;
+  logic        half_feed;
+  logic [19:0] chosen_i;
+  logic [19:0] chosen_q;
+  logic [31:0] power_before;
+  logic [32:0] pair_sum;
+  logic [15:0] pair_pos;
+  logic        pair_valid;
+  logic        pair_better;
+  logic        unload_last;
+  logic [5:0]  lane;
+  logic [5:0]  best_lane;
 
   logic square_clk;
   logic value_clk;
@@ -119,6 +154,10 @@ module ctr_power_ctrl #(
   logic address_clk;
   logic position_clk;
   logic result_clk;
+  logic half_clk;
+  logic balance_clk;
+  logic pair_clk;
+  logic check_clk;
 
   // Decode the job and its cycle
   assign idle = (state == IDLE);
@@ -126,15 +165,19 @@ module ctr_power_ctrl #(
   assign start_unload = idle & ~clear_pending & unload_pending & ~abort;
   assign start_scan = idle & ~clear_pending & ~unload_pending & scan_pending;
 
-  assign coarse = (mode == 2'd0);
-  assign fine = (mode == 2'd1);
+  assign coarse = (mode == 3'd0);
+  assign fine = (mode == 3'd1);
   assign tracking = mode[1];
+  assign check = mode[2];
   assign odd = count[0];
 
+  // A tracking window that kept its half sums runs seven cycles longer, to
+  // square the peak lane's two halves after the lanes.
+  assign unload_last = halves & tracking;
   assign unload_read = (state == UNLOAD) & odd & (count <= 10'(LAST_FEED));
   assign unload_write = (state == UNLOAD) & ~odd & (count >= 10'd4) & (count <= 10'(LAST_CYCLE - 1));
-  assign unload_compare = (state == UNLOAD) & odd & (count >= 10'd5) & ~fine;
-  assign unload_end = (state == UNLOAD) & (count == 10'(LAST_CYCLE));
+  assign unload_compare = (state == UNLOAD) & odd & (count >= 10'd5) & (count <= 10'(LAST_CYCLE)) & (coarse | tracking);
+  assign unload_end = (state == UNLOAD) & (count == (unload_last ? 10'(HALF_END) : 10'(LAST_CYCLE)));
 
   assign scan_read = (state == SCAN) & (count <= 10'd511);
   assign scan_value = (state == SCAN) & (count >= 10'd3) & (count <= 10'd514);
@@ -214,16 +257,18 @@ module ctr_power_ctrl #(
       avg_valid <= 1'b0;
       peak_valid <= 1'b0;
       scan_valid <= 1'b0;
+      check_valid <= 1'b0;
     end else begin
       gen_valid <= unload_end & coarse & ~abort;
       avg_valid <= unload_end & fine & ~abort;
       peak_valid <= unload_end & tracking & ~abort;
       scan_valid <= scan_end;
+      check_valid <= unload_end & check & ~abort;
     end
   end
 
   assign busy = ~idle | clear_pending | scan_pending | unload_pending | shift
-              | gen_valid | avg_valid | peak_valid | scan_valid;
+              | gen_valid | avg_valid | peak_valid | scan_valid | check_valid;
 
   // Rotate the capture ring towards lane 0 after each lane's second pass
   // Two rotations past the last lane leave each lane's result in lane
@@ -238,26 +283,102 @@ module ctr_power_ctrl #(
   end
 
   // Square the lane results, in-phase first
+  // The half sums follow the lanes: the peak lane's first half and then its
+  // second half, each in-phase first.
   ctr_clock_gate u_square_gate (
     .clk         (clk),
-    .enable      ((state == UNLOAD) & (count <= 10'(LAST_FEED + 2))),
+    .enable      ((state == UNLOAD) & (count <= (unload_last ? 10'(HALF_END - 1) : 10'(LAST_FEED + 2)))),
     .test_enable (scan_en),
     .gated_clk   (square_clk)
   );
+
+  assign half_feed = unload_last & (count >= 10'(HALF_FEED));
+
+  always_comb begin
+    case (count[1:0])
+      2'(HALF_FEED): value_in = chosen_i;
+      2'(HALF_FEED + 1): value_in = half_q;
+      2'(HALF_FEED + 2): value_in = second_i;
+      default: value_in = second_q;
+    endcase
+    if (!half_feed) begin
+      value_in = odd ? head_q : head_i;
+    end
+  end
 
   ctr_squarer u_squarer (
     .clk    (square_clk),
     .rst_n  (rst_n),
     .second (odd),
-    .value  (odd ? head_q : head_i),
+    .value  (value_in),
     .power  (power)
   );
+
+  // Take the half sums of the peak lane when it is one of the central three
+  assign best_central = (best_lane >= 6'(CENTRE - 1)) & (best_lane <= 6'(CENTRE + 1));
+
+  always_comb begin
+    if (best_lane == 6'(CENTRE - 1)) begin
+      chosen_i = low_i;
+      chosen_q = low_q;
+    end else if (best_lane == 6'(CENTRE)) begin
+      chosen_i = middle_i;
+      chosen_q = middle_q;
+    end else begin
+      chosen_i = high_i;
+      chosen_q = high_q;
+    end
+  end
+
+  ctr_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (unload_last & (state == UNLOAD) & (count == 10'(HALF_FEED))),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_i <= '0;
+      half_q <= '0;
+      second_i <= '0;
+      second_q <= '0;
+    end else begin
+      half_i <= chosen_i;
+      half_q <= chosen_q;
+      second_i <= best_ai - chosen_i;
+      second_q <= best_aq - chosen_q;
+    end
+  end
+
+  // Compare the powers of the two halves
+  // The first half's power waits in a register for the second's, and each
+  // compare against four times the other takes a cycle of its own.
+  ctr_clock_gate u_balance_gate (
+    .clk         (clk),
+    .enable      (unload_last & (state == UNLOAD) & ((count == 10'(HALF_FIRST)) | (count == 10'(HALF_END)))),
+    .test_enable (scan_en),
+    .gated_clk   (balance_clk)
+  );
+
+  always_ff @(posedge balance_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_before <= '0;
+      balance_late <= 1'b0;
+      balance_early <= 1'b0;
+    end else if (count == 10'(HALF_FIRST)) begin
+      power_before <= power;
+    end else begin
+      balance_late <= {2'd0, power_before} > {power, 2'd0};
+      balance_early <= {2'd0, power} > {power_before, 2'd0};
+    end
+  end
 
   // Find the first address of the generation
   // Tracking keeps its averages by position relative to the window origin,
   // and reads each one D places on.
-  assign delta_used = (generation_mode == 2'd2) ? {{14{generation_delta[1]}}, generation_delta} : 16'd0;
-  assign write_base = (generation_mode == 2'd0) ? generation_base : generation_base - frame_ref;
+  assign delta_used = (generation_mode == 3'd2) ? {{14{generation_delta[1]}}, generation_delta} : 16'd0;
+  assign write_base = (generation_mode == 3'd0) ? generation_base : generation_base - frame_ref;
   assign read_base = write_base + delta_used;
 
   // Wrap coarse positions at two frames of samples
@@ -282,12 +403,14 @@ module ctr_power_ctrl #(
 
   always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode <= 2'd0;
+      mode <= 3'd0;
+      halves <= 1'b0;
       pn <= 2'd0;
       read_position <= 16'd0;
       write_position <= 16'd0;
     end else if (start_unload) begin
       mode <= generation_mode;
+      halves <= generation_halves;
       pn <= generation_pn;
       read_position <= read_base;
       write_position <= write_base;
@@ -302,19 +425,20 @@ module ctr_power_ctrl #(
   end
 
   // Decide which lanes touch the SRAM
-  // A fine window outside positions 0 to 511 is dropped, and the first
-  // tracking frame writes its power without reading.
+  // A fine window outside positions 0 to 511 is dropped, the first
+  // tracking frame writes its power without reading, and a repeat check
+  // window leaves the SRAM alone.
   always_comb begin
     case (mode)
-      2'd1: begin
+      3'd1: begin
         read_ok = (read_position[15:9] == 7'd0);
         write_ok = (write_position[15:9] == 7'd0);
       end
-      2'd2: begin
+      3'd2: begin
         read_ok = 1'b1;
         write_ok = 1'b1;
       end
-      2'd3: begin
+      3'd3: begin
         read_ok = 1'b0;
         write_ok = 1'b1;
       end
@@ -378,7 +502,7 @@ module ctr_power_ctrl #(
       value_next = 32'd0;
     end else if (state == SCAN) begin
       value_next = stored;
-    end else if (mode == 2'd1 || mode == 2'd2) begin
+    end else if (mode == 3'd1 || mode == 3'd2) begin
       value_next = average;
     end else begin
       value_next = power;
@@ -404,7 +528,7 @@ module ctr_power_ctrl #(
   // Keep each tracking lane's own power beside its average
   ctr_clock_gate u_raw_gate (
     .clk         (clk),
-    .enable      (unload_write & tracking),
+    .enable      (unload_write & (tracking | check)),
     .test_enable (scan_en),
     .gated_clk   (raw_clk)
   );
@@ -424,6 +548,7 @@ module ctr_power_ctrl #(
   assign better = first_compare | (value > best_power);
   assign take_before = ~first_compare & (prev_raw >= raw);
   assign take_after = raw > best_raw;
+  assign lane = 6'(count[9:1] - 9'd2);
 
   ctr_clock_gate u_result_gate (
     .clk         (clk),
@@ -441,6 +566,7 @@ module ctr_power_ctrl #(
       best_next <= 32'd0;
       best_edge <= 1'b0;
       best_rel <= 10'd0;
+      best_lane <= 6'd0;
       best_ai <= 20'd0;
       best_aq <= 20'd0;
       prev_raw <= 32'd0;
@@ -467,6 +593,7 @@ module ctr_power_ctrl #(
           follow <= ~last_compare;
           best_edge <= (count == 10'd7);
           best_rel <= value_position[9:0] - 10'd1;
+          best_lane <= lane - 6'd1;
           best_ai <= prev_ai;
           best_aq <= prev_aq;
         end else if (better) begin
@@ -477,6 +604,7 @@ module ctr_power_ctrl #(
           follow <= ~last_compare;
           best_edge <= first_compare | last_compare;
           best_rel <= value_position[9:0];
+          best_lane <= lane;
           best_ai <= tap_i;
           best_aq <= tap_q;
         end else if (follow && take_after) begin
@@ -487,6 +615,7 @@ module ctr_power_ctrl #(
           follow <= 1'b0;
           best_edge <= last_compare;
           best_rel <= value_position[9:0];
+          best_lane <= lane;
           best_ai <= tap_i;
           best_aq <= tap_q;
         end else if (need_next) begin
@@ -497,6 +626,48 @@ module ctr_power_ctrl #(
           follow <= 1'b0;
         end
       end
+    end
+  end
+
+  // Sum each pair of adjacent lanes in a repeat check window
+  // The sum and the stronger lane are formed as the second lane of the pair
+  // is written, and compared with the best pair in the next cycle. The first
+  // pair wins a tie, and so does the first lane of a pair.
+  ctr_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (unload_write & check),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_sum <= '0;
+      pair_pos <= '0;
+      pair_valid <= 1'b0;
+    end else begin
+      pair_sum <= {1'b0, raw} + {1'b0, power};
+      pair_pos <= (raw >= power) ? {{2{value_position[13]}}, value_position} : write_position;
+      pair_valid <= count != 10'd4;
+    end
+  end
+
+  assign pair_better = (count == 10'd7) | (pair_sum > check_sum);
+
+  ctr_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      ((state == UNLOAD) & check & odd & pair_valid & (count >= 10'd7) & (count <= 10'(LAST_CYCLE)) & ~abort),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_sum <= '0;
+      check_pos <= '0;
+    end else if (pair_better) begin
+      check_sum <= pair_sum;
+      check_pos <= pair_pos;
     end
   end
 

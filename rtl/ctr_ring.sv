@@ -32,6 +32,8 @@ module ctr_ring (
   // Status from loop control
   input  logic [1:0]  st_state,
   input  logic        st_configured,
+  input  logic        st_estimated,
+  input  logic        st_checking,
   input  logic [3:0]  st_missed,
   input  logic [15:0] st_frames_sent,
   input  logic [31:0] st_peak_power,
@@ -67,7 +69,7 @@ module ctr_ring (
   logic        cfg_ack;
   logic        core_down;
   logic        snapshot_request;
-  logic [22:0] snapshot_status;
+  logic [24:0] snapshot_status;
   logic [31:0] snapshot_peak_power;
   logic [31:0] snapshot_peak_position;
   logic [31:0] snapshot_timing_error;
@@ -166,6 +168,8 @@ module ctr_ring (
     .cfg_loss_limit          (cfg_loss_limit),
     .st_state                (st_state),
     .st_configured           (st_configured),
+    .st_estimated            (st_estimated),
+    .st_checking             (st_checking),
     .st_missed               (st_missed),
     .st_frames_sent          (st_frames_sent),
     .st_peak_power           (st_peak_power),

@@ -39,6 +39,8 @@ module ctr_ring_core (
   // Status from loop control
   input  logic [1:0]  st_state,
   input  logic        st_configured,
+  input  logic        st_estimated,
+  input  logic        st_checking,
   input  logic [3:0]  st_missed,
   input  logic [15:0] st_frames_sent,
   input  logic [31:0] st_peak_power,
@@ -54,7 +56,7 @@ module ctr_ring_core (
 
   // Status towards the ring
   output logic        snapshot_request,
-  output logic [22:0] snapshot_status,
+  output logic [24:0] snapshot_status,
   output logic [31:0] snapshot_peak_power,
   output logic [31:0] snapshot_peak_position,
   output logic [31:0] snapshot_timing_error,
@@ -182,8 +184,8 @@ module ctr_ring_core (
       cfg_step_init <= 16'h8000;
       cfg_acc_init <= 16'h0000;
       cfg_symbol_init <= 13'h0000;
-      cfg_timing_kp <= 8'h20;
-      cfg_timing_ki <= 8'h02;
+      cfg_timing_kp <= 8'h1F;
+      cfg_timing_ki <= 8'h03;
       cfg_carrier_kp <= 8'h10;
       cfg_carrier_ki <= 8'h20;
       cfg_coarse_threshold <= 32'h0040_0000;
@@ -253,7 +255,7 @@ module ctr_ring_core (
   );
 
   always_ff @(posedge gclk_snapshot) begin
-    snapshot_status <= {st_frames_sent, st_missed, st_configured, st_state};
+    snapshot_status <= {st_frames_sent, st_missed, st_checking, st_estimated, st_configured, st_state};
     snapshot_peak_power <= st_peak_power;
     snapshot_peak_position <= {st_origin, st_peak_position};
     snapshot_timing_error <= st_timing_error;

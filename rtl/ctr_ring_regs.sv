@@ -30,7 +30,7 @@ module ctr_ring_regs (
 
   // Status from the core
   input  logic        snapshot_request,
-  input  logic [22:0] snapshot_status,
+  input  logic [24:0] snapshot_status,
   input  logic [31:0] snapshot_peak_power,
   input  logic [31:0] snapshot_peak_position,
   input  logic [31:0] snapshot_timing_error,
@@ -63,12 +63,12 @@ module ctr_ring_regs (
   localparam logic [7:0] ADDR_ERRORS = 8'h17;
 
   // Reset values
-  localparam logic [31:0] ID_VALUE = 32'h4354_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4354_5202;
   localparam logic [4:0] CONTROL_RESET = 5'h00;
   localparam logic [31:0] FREQ_INIT_RESET = 32'h0000_0000;
   localparam logic [31:0] STEP_INIT_RESET = 32'h0000_8000;
   localparam logic [12:0] SYMBOL_INIT_RESET = 13'h0000;
-  localparam logic [15:0] TIMING_GAINS_RESET = 16'h0220;
+  localparam logic [15:0] TIMING_GAINS_RESET = 16'h031F;
   localparam logic [15:0] CARRIER_GAINS_RESET = 16'h2010;
   localparam logic [31:0] COARSE_THRESHOLD_RESET = 32'h0040_0000;
   localparam logic [31:0] TRACK_THRESHOLD_RESET = 32'h0040_0000;
@@ -94,7 +94,7 @@ module ctr_ring_regs (
   logic [31:0] track_threshold;
   logic [3:0]  loss_limit;
 
-  logic [22:0] status_held;
+  logic [24:0] status_held;
   logic [31:0] peak_power;
   logic [31:0] peak_position;
   logic [31:0] timing_error;
@@ -422,8 +422,10 @@ module ctr_ring_regs (
   end
 
   // Merge the live bits into STATUS
-  // status_held packs frames sent, missed headers, configured and state.
-  assign status_word = {status_held[22:7], 4'd0, status_held[6:3], 3'd0, apply_in_flight, core_in_reset, status_held[2:0]};
+  // status_held packs frames sent, missed headers, the check frame, the
+  // estimate, configured and state.
+  assign status_word = {status_held[24:9], 4'd0, status_held[8:5], 1'b0, status_held[4:3], apply_in_flight, core_in_reset,
+                        status_held[2:0]};
 
   // Read back
   always_comb begin

@@ -119,6 +119,8 @@ module ctr_top #(
 
   logic [1:0]  st_state;
   logic        st_configured;
+  logic        st_estimated;
+  logic        st_checking;
   logic [3:0]  st_missed;
   logic [15:0] st_frames_sent;
   logic [31:0] st_peak_power;
@@ -159,6 +161,8 @@ module ctr_top #(
     .cfg_loss_limit       (cfg_loss_limit),
     .st_state             (st_state),
     .st_configured        (st_configured),
+    .st_estimated         (st_estimated),
+    .st_checking          (st_checking),
     .st_missed            (st_missed),
     .st_frames_sent       (st_frames_sent),
     .st_peak_power        (st_peak_power),
@@ -185,7 +189,8 @@ module ctr_top #(
   logic [1:0]  frame_pn;
   logic [15:0] smp_count;
   logic        win_start;
-  logic [1:0]  win_mode;
+  logic [2:0]  win_mode;
+  logic        win_halves;
   logic [1:0]  win_pn;
   logic [13:0] win_pos;
   logic [15:0] win_origin;
@@ -203,6 +208,7 @@ module ctr_top #(
   logic [31:0] scan_power;
   logic        peak_valid;
   logic [9:0]  peak_rel;
+  logic        peak_central;
   logic [31:0] peak_power;
   logic [31:0] peak_raw;
   logic [31:0] peak_prev;
@@ -212,8 +218,13 @@ module ctr_top #(
   logic [19:0] peak_aq;
   logic [19:0] half_ai;
   logic [19:0] half_aq;
-  logic [19:0] centre_ai;
-  logic [19:0] centre_aq;
+  logic [19:0] second_ai;
+  logic [19:0] second_aq;
+  logic        balance_late;
+  logic        balance_early;
+  logic        check_valid;
+  logic [32:0] check_sum;
+  logic [15:0] check_pos;
   logic        clear_busy;
   logic        hdr_valid;
   logic [15:0] hdr_phase;
@@ -257,6 +268,7 @@ module ctr_top #(
     .smp_count            (smp_count),
     .win_start            (win_start),
     .win_mode             (win_mode),
+    .win_halves           (win_halves),
     .win_pn               (win_pn),
     .win_pos              (win_pos),
     .win_origin           (win_origin),
@@ -274,6 +286,7 @@ module ctr_top #(
     .scan_power           (scan_power),
     .peak_valid           (peak_valid),
     .peak_rel             (peak_rel),
+    .peak_central         (peak_central),
     .peak_power           (peak_power),
     .peak_raw             (peak_raw),
     .peak_prev            (peak_prev),
@@ -283,8 +296,13 @@ module ctr_top #(
     .peak_aq              (peak_aq),
     .half_ai              (half_ai),
     .half_aq              (half_aq),
-    .centre_ai            (centre_ai),
-    .centre_aq            (centre_aq),
+    .second_ai            (second_ai),
+    .second_aq            (second_aq),
+    .balance_late         (balance_late),
+    .balance_early        (balance_early),
+    .check_valid          (check_valid),
+    .check_sum            (check_sum),
+    .check_pos            (check_pos),
     .clear_busy           (clear_busy),
     .hdr_valid            (hdr_valid),
     .hdr_phase            (hdr_phase),
@@ -295,6 +313,8 @@ module ctr_top #(
     .marker_error         (marker_error),
     .st_state             (st_state),
     .st_configured        (st_configured),
+    .st_estimated         (st_estimated),
+    .st_checking          (st_checking),
     .st_missed            (st_missed),
     .st_frames_sent       (st_frames_sent),
     .st_peak_power        (st_peak_power),
@@ -366,45 +386,52 @@ module ctr_top #(
   ctr_corr #(
     .LANES (LANES)
   ) u_corr (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .test_mode   (test_mode),
-    .nco_valid   (nco_valid),
-    .nco_i       (nco_i),
-    .nco_q       (nco_q),
-    .smp_count   (smp_count),
-    .win_start   (win_start),
-    .win_mode    (win_mode),
-    .win_pn      (win_pn),
-    .win_pos     (win_pos),
-    .win_origin  (win_origin),
-    .win_delta   (win_delta),
-    .frame_ref   (frame_ref),
-    .corr_clear  (corr_clear),
-    .scan_start  (scan_start),
-    .lanes_abort (lanes_abort),
-    .gen_valid   (gen_valid),
-    .gen_power   (gen_power),
-    .gen_pos     (gen_pos),
-    .avg_valid   (avg_valid),
-    .scan_valid  (scan_valid),
-    .scan_pos    (scan_pos),
-    .scan_power  (scan_power),
-    .peak_valid  (peak_valid),
-    .peak_rel    (peak_rel),
-    .peak_power  (peak_power),
-    .peak_raw    (peak_raw),
-    .peak_prev   (peak_prev),
-    .peak_next   (peak_next),
-    .peak_edge   (peak_edge),
-    .peak_ai     (peak_ai),
-    .peak_aq     (peak_aq),
-    .half_ai     (half_ai),
-    .half_aq     (half_aq),
-    .centre_ai   (centre_ai),
-    .centre_aq   (centre_aq),
-    .clear_busy  (clear_busy)
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .nco_valid     (nco_valid),
+    .nco_i         (nco_i),
+    .nco_q         (nco_q),
+    .smp_count     (smp_count),
+    .win_start     (win_start),
+    .win_mode      (win_mode),
+    .win_halves    (win_halves),
+    .win_pn        (win_pn),
+    .win_pos       (win_pos),
+    .win_origin    (win_origin),
+    .win_delta     (win_delta),
+    .frame_ref     (frame_ref),
+    .corr_clear    (corr_clear),
+    .scan_start    (scan_start),
+    .lanes_abort   (lanes_abort),
+    .gen_valid     (gen_valid),
+    .gen_power     (gen_power),
+    .gen_pos       (gen_pos),
+    .avg_valid     (avg_valid),
+    .scan_valid    (scan_valid),
+    .scan_pos      (scan_pos),
+    .scan_power    (scan_power),
+    .peak_valid    (peak_valid),
+    .peak_rel      (peak_rel),
+    .peak_central  (peak_central),
+    .peak_power    (peak_power),
+    .peak_raw      (peak_raw),
+    .peak_prev     (peak_prev),
+    .peak_next     (peak_next),
+    .peak_edge     (peak_edge),
+    .peak_ai       (peak_ai),
+    .peak_aq       (peak_aq),
+    .half_ai       (half_ai),
+    .half_aq       (half_aq),
+    .second_ai     (second_ai),
+    .second_aq     (second_aq),
+    .balance_late  (balance_late),
+    .balance_early (balance_early),
+    .check_valid   (check_valid),
+    .check_sum     (check_sum),
+    .check_pos     (check_pos),
+    .clear_busy    (clear_busy)
   );
 
   // Phase tracker and frame buffer
