@@ -31,7 +31,10 @@ LAST_PASS = 3
 CLEAR_LAST = 512
 SCAN_LAST = 515
 
-COARSE, FINE, TRACKING, FIRST_TRACKING = 0, 1, 2, 3
+COARSE, FINE, TRACKING, FIRST_TRACKING, CHECK = 0, 1, 2, 3, 4
+
+# Cycles that a tracking unload with half sums adds for the balance
+HALF_CYCLES = 7
 
 
 def bits(value, width):
@@ -57,8 +60,9 @@ def write_hex(path, words, digits):
     print(f"wrote {len(words)} words to {path}")
 
 
-def record(mode, pn, pos=0, origin=0, delta=0):
-    return {"mode": mode, "pn": pn, "pos": pos, "origin": bits(origin, 16), "delta": bits(delta, 2)}
+def record(mode, pn, pos=0, origin=0, delta=0, halves=False):
+    return {"mode": mode, "pn": pn, "pos": pos, "origin": bits(origin, 16), "delta": bits(delta, 2),
+            "halves": int(halves)}
 
 
 class Case:
@@ -86,10 +90,17 @@ class Case:
     def noisy(self, amplitude):
         return self.noise(amplitude), self.noise(amplitude)
 
-    def header_samples(self, pn, amplitude, noise):
+    def header_samples(self, pn, amplitude, noise, second=None):
+        # Either half of the header may have an amplitude of its own, given as
+        # the second amplitude or as a pair
         values = []
-        for chip in ctr_model.pn_chips(ctr_model.effective_mode(pn)):
-            level = -amplitude if chip else amplitude
+        chips = ctr_model.pn_chips(ctr_model.effective_mode(pn))
+        first = amplitude
+        if isinstance(second, tuple):
+            first, second = second
+        for index, chip in enumerate(chips):
+            scale = first if second is None or 2 * index < len(chips) else second
+            level = -scale if chip else scale
             for _ in range(2):
                 values.append((clip(level + self.noise(noise)), clip(level + self.noise(noise))))
         return values
@@ -172,7 +183,7 @@ def build_fine(case, pn, frames, scan=True):
             case.add(*case.noisy(200))
 
 
-def build_tracking(case, pn, frames, moves, first=True, origin=None, offsets=None):
+def build_tracking(case, pn, frames, moves, first=True, origin=None, offsets=None, halves=False, seconds=None):
     # Keep the window around position 256, moving the origin and the header as told
     header = HEADER[pn]
     lanes = case.lanes
@@ -191,9 +202,58 @@ def build_tracking(case, pn, frames, moves, first=True, origin=None, offsets=Non
         window_start = frame_start + 256 - lanes // 2 + origin - 258 + slip
         header_at = window_start + lanes // 2 + offsets[frame]
         end = window_start + 2 * header + lanes + 20
-        run_window(case, window_start, end, record(mode, pn, origin=origin, delta=delta), header_at,
-                   case.header_samples(pn, 800, 300), frame_start, frame_ref)
+        second = None if seconds is None else seconds[frame % len(seconds)]
+        run_window(case, window_start, end, record(mode, pn, origin=origin, delta=delta, halves=halves), header_at,
+                   case.header_samples(pn, 800, 300, second), frame_start, frame_ref)
     return origin
+
+
+def build_halves(case):
+    # Keep half sums with the peak on and around the central lanes, with the
+    # header's power in both halves, in the first half only and in the second only
+    for pn in (0, 1, 2):
+        build_tracking(case, pn, 6, [0, 1, -1], offsets=[-1, 0, 1, -2, 2, 0], halves=True,
+                       seconds=[800, 800, 0, 60, 800, (100, 800)])
+        build_tracking(case, pn, 4, [0], first=False, offsets=[-1, 0, 1, 0], halves=True,
+                       seconds=[(0, 800), 800, 100, (380, 800)])
+        build_tracking(case, 0, 2, [0], first=False, offsets=[0, 1], halves=False)
+
+
+def run_check(case, pn, u0, header_lane=None, amplitude=800, second=None, zero=False):
+    # Drive one repeat check window whose lane 0 lies at position u0
+    header = HEADER[pn]
+    lanes = case.lanes
+    window_start = len(case.samples) + 40
+    case.frame_ref = bits(case.count + 40 - u0 + 258, 16)
+    values = case.header_samples(pn, amplitude, 300, second) if header_lane is not None else []
+    header_at = window_start + (header_lane or 0)
+    for index in range(len(case.samples), window_start + 2 * header + lanes + 20):
+        if zero:
+            y_i, y_q = 0, 0
+        elif header_at <= index < header_at + len(values):
+            y_i, y_q = values[index - header_at]
+        else:
+            y_i, y_q = case.noisy(250)
+        start = record(CHECK, pn) if index == window_start else None
+        case.add(y_i, y_q, gap=case.gap(), start=start)
+
+
+def build_check(case):
+    # Run check windows before and after a tracked header, with the candidate
+    # at either edge and inside, a window of equal powers, and one with the
+    # header's power in one half only
+    lanes = case.lanes
+    build_tracking(case, 2, 1, [0], offsets=[0], halves=True, seconds=[0])
+    run_check(case, 2, -778, header_lane=3)
+    run_check(case, 2, 1266, header_lane=lanes - 3)
+    run_check(case, 2, -790, header_lane=0)
+    run_check(case, 2, 1250, header_lane=lanes - 1)
+    run_check(case, 2, 1275, header_lane=lanes // 2, second=0)
+    run_check(case, 2, -760, header_lane=lanes // 2 + 1, second=(0, 800))
+    run_check(case, 2, -770)
+    run_check(case, 2, 17, zero=True)
+    run_check(case, 0, -100, header_lane=7)
+    build_tracking(case, 2, 2, [0, 1], first=False, offsets=[1, -1], halves=True, seconds=[800, 0])
 
 
 def build_abort(case, pn):
@@ -323,6 +383,8 @@ BUILDERS = {
     "full": build_full_scale,
     "reset": lambda case: build_reset(case, 0),
     "idle": build_idle,
+    "halves": build_halves,
+    "check": build_check,
 }
 
 
@@ -385,6 +447,14 @@ def unload(case, start, frame_ref, memory, decision, abort_cycle):
         best = first_largest(powers)
         return "gen", {"power": powers[best], "pos": (rec["pos"] + best) % (2 * FRAME[rec["pn"]])}
     offset = bits(samples[start]["count"] - frame_ref + 258, 16)
+    if rec["mode"] == CHECK:
+        # Take the strongest pair of adjacent lanes and its stronger lane
+        best_sum, stronger = None, 0
+        for k in range(lanes - 1):
+            if best_sum is None or powers[k] + powers[k + 1] > best_sum:
+                best_sum = powers[k] + powers[k + 1]
+                stronger = k if powers[k] >= powers[k + 1] else k + 1
+        return "check", {"sum": best_sum, "pos": bits(offset + stronger, 16)}
     written = lanes
     if abort_cycle is not None:
         written = sum(1 for k in range(lanes) if abort_cycle > decision + 5 + 2 * k)
@@ -409,20 +479,25 @@ def unload(case, start, frame_ref, memory, decision, abort_cycle):
     averaged = first_largest(values)
     best = ctr_model.peak_lane(powers, values)
     centre = lanes // 2
-    half = {"estimate": 0, "half_i": 0, "half_q": 0, "centre_i": 0, "centre_q": 0}
-    if rec["mode"] == FIRST_TRACKING:
-        # Keep lane LANES/2's sums over the first H samples of its window
+    half = {"halves": 0, "half_i": 0, "half_q": 0, "second_i": 0, "second_q": 0, "late": 0, "early": 0}
+    if rec["halves"] and centre - 1 <= best <= centre + 1:
+        # Take the peak lane's sums over the first H samples of its window
         signs = ctr_model.chip_signs(mode)[:HEADER[rec["pn"]]]
-        first_i = c_i[centre:centre + HEADER[rec["pn"]]]
-        first_q = c_q[centre:centre + HEADER[rec["pn"]]]
-        half = {"estimate": 1,
-                "half_i": bits(int(signs @ (np.asarray(first_i) + np.asarray(first_q))), 20),
-                "half_q": bits(int(signs @ (np.asarray(first_q) - np.asarray(first_i))), 20),
-                "centre_i": bits(results[centre][0], 20),
-                "centre_q": bits(results[centre][1], 20)}
+        first_i = np.asarray(c_i[best:best + HEADER[rec["pn"]]])
+        first_q = np.asarray(c_q[best:best + HEADER[rec["pn"]]])
+        half_i = int(signs @ (first_i + first_q))
+        half_q = int(signs @ (first_q - first_i))
+        second_i = results[best][0] - half_i
+        second_q = results[best][1] - half_q
+        power_first = ctr_model.power(half_i, half_q)
+        power_second = ctr_model.power(second_i, second_q)
+        half = {"halves": 1, "half_i": bits(half_i, 20), "half_q": bits(half_q, 20),
+                "second_i": bits(second_i, 20), "second_q": bits(second_q, 20),
+                "late": int(power_first > 4 * power_second), "early": int(power_second > 4 * power_first)}
     return "peak", {
         **half,
         "beside": int(best != averaged),
+        "central": int(centre - 1 <= best <= centre + 1),
         "power": values[averaged],
         "raw": powers[best],
         "prev": powers[best - 1] if best > 0 else 0,
@@ -451,7 +526,7 @@ def run_model(case):
         reset_cycles.update(range(low, high))
     frame_refs = {times[n]: s["frame_ref"] for n, s in enumerate(samples)}
 
-    expected = {"gen": [], "avg": [], "scan": [], "peak": [], "clear": []}
+    expected = {"gen": [], "avg": [], "scan": [], "peak": [], "clear": [], "check": []}
     busy = set()
     memory = [0] * WORDS
     state, count = "clear", 0
@@ -498,7 +573,7 @@ def run_model(case):
             best = first_largest(memory)
             expected["scan"].append({"power": memory[best], "pos": best, "cycle": cycle + 1})
             state, count = "idle", 0
-        elif state == "unload" and count == 2 * lanes + 3:
+        elif state == "unload" and count == job["last"]:
             kind, fields = unload(case, job["start"], job["frame_ref"], memory, job["decision"], None)
             fields["cycle"] = cycle + 1
             expected[kind].append(fields)
@@ -506,7 +581,11 @@ def run_model(case):
         elif start is not None:
             state, count = start, 0
             if start == "unload":
-                job = {"start": unload_pending, "frame_ref": frame_ref, "decision": cycle}
+                rec = samples[unload_pending]["start"]
+                last = 2 * lanes + 3
+                if rec["halves"] and rec["mode"] in (TRACKING, FIRST_TRACKING):
+                    last += HALF_CYCLES
+                job = {"start": unload_pending, "frame_ref": frame_ref, "decision": cycle, "last": last}
         elif state != "idle":
             count += 1
 
@@ -578,19 +657,20 @@ def main():
         word |= bits(s["q"], 12) << 12
         word |= int(s["start"] is not None) << 24
         word |= rec["mode"] << 25
-        word |= rec["pn"] << 27
-        word |= rec["pos"] << 29
-        word |= rec["origin"] << 43
-        word |= rec["delta"] << 59
-        word |= s["count"] << 61
-        word |= s["frame_ref"] << 77
-        word |= int(s["clear"]) << 93
-        word |= int(s["scan"]) << 94
-        word |= int(s["abort"]) << 95
-        word |= s["gap"] << 96
-        word |= int(quiet[n]) << 112
-        word |= int(s["reset"]) << 113
-        word |= int(s["scan_at_release"]) << 114
+        word |= rec["pn"] << 28
+        word |= rec["pos"] << 30
+        word |= rec["origin"] << 44
+        word |= rec["delta"] << 60
+        word |= s["count"] << 62
+        word |= s["frame_ref"] << 78
+        word |= int(s["clear"]) << 94
+        word |= int(s["scan"]) << 95
+        word |= int(s["abort"]) << 96
+        word |= s["gap"] << 97
+        word |= int(quiet[n]) << 113
+        word |= int(s["reset"]) << 114
+        word |= int(s["scan_at_release"]) << 115
+        word |= rec["halves"] << 116
         words.append(word)
 
     os.makedirs(args.out, exist_ok=True)
@@ -603,17 +683,21 @@ def main():
     write_hex(os.path.join(args.out, "peak.hex"),
               [e["power"] | e["prev"] << 32 | e["next"] << 64 | e["ai"] << 96 | e["aq"] << 116
                | e["rel"] << 136 | e["edge"] << 146 | e["cycle"] << 160 | e["raw"] << 192
-               | e["half_i"] << 224 | e["half_q"] << 244 | e["centre_i"] << 264 | e["centre_q"] << 284
-               | e["estimate"] << 304
+               | e["half_i"] << 224 | e["half_q"] << 244 | e["second_i"] << 264 | e["second_q"] << 284
+               | e["halves"] << 304 | e["late"] << 305 | e["early"] << 306 | e["central"] << 307
                for e in expected["peak"]], 80)
     write_hex(os.path.join(args.out, "clear.hex"), [e["cycle"] for e in expected["clear"]], 8)
+    write_hex(os.path.join(args.out, "check.hex"),
+              [e["sum"] | e["pos"] << 33 | e["cycle"] << 64 for e in expected["check"]], 24)
     meta = [len(case.samples), len(expected["gen"]), len(expected["avg"]), len(expected["scan"]),
-            len(expected["peak"]), START_GAP, 1200, args.lanes, len(expected["clear"])]
+            len(expected["peak"]), START_GAP, 1200, args.lanes, len(expected["clear"]), len(expected["check"])]
     write_hex(os.path.join(args.out, "meta.hex"), meta, 8)
     print(f"case {args.case}, {args.lanes} lanes: {len(case.samples)} samples, {len(expected['gen'])} coarse, "
           f"{len(expected['avg'])} fine, {len(expected['scan'])} scans, {len(expected['peak'])} peaks, "
-          f"{len(expected['clear'])} clears, {lost} cut, {sum(quiet)} quiet gaps, "
-          f"{sum(e['beside'] for e in expected['peak'])} peaks beside the averaged lane")
+          f"{len(expected['clear'])} clears, {len(expected['check'])} check windows, {lost} cut, "
+          f"{sum(quiet)} quiet gaps, {sum(e['beside'] for e in expected['peak'])} peaks beside the averaged lane, "
+          f"{sum(e['halves'] for e in expected['peak'])} central peaks with half sums "
+          f"({sum(e['late'] for e in expected['peak'])} late, {sum(e['early'] for e in expected['peak'])} early)")
 
 
 if __name__ == "__main__":

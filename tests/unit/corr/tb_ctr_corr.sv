@@ -19,7 +19,8 @@ module tb_ctr_corr #(
   logic [11:0] nco_q = '0;
   logic [15:0] smp_count = '0;
   logic        win_start = 1'b0;
-  logic [1:0]  win_mode = '0;
+  logic [2:0]  win_mode = '0;
+  logic        win_halves = 1'b0;
   logic [1:0]  win_pn = '0;
   logic [13:0] win_pos = '0;
   logic [15:0] win_origin = '0;
@@ -37,6 +38,7 @@ module tb_ctr_corr #(
   logic [31:0] scan_power;
   logic        peak_valid;
   logic [9:0]  peak_rel;
+  logic        peak_central;
   logic [31:0] peak_power;
   logic [31:0] peak_raw;
   logic [31:0] peak_prev;
@@ -46,8 +48,13 @@ module tb_ctr_corr #(
   logic [19:0] peak_aq;
   logic [19:0] half_ai;
   logic [19:0] half_aq;
-  logic [19:0] centre_ai;
-  logic [19:0] centre_aq;
+  logic [19:0] second_ai;
+  logic [19:0] second_aq;
+  logic        balance_late;
+  logic        balance_early;
+  logic        check_valid;
+  logic [32:0] check_sum;
+  logic [15:0] check_pos;
   logic        clear_busy;
 
   logic [127:0] stimulus [DEPTH];
@@ -56,7 +63,8 @@ module tb_ctr_corr #(
   logic [95:0]  scan_expected [EVENTS];
   logic [319:0] peak_expected [EVENTS];
   logic [31:0]  clear_expected [EVENTS];
-  logic [31:0]  meta [9];
+  logic [95:0]  check_expected [EVENTS];
+  logic [31:0]  meta [10];
   string        folder;
   int           cycle = 0;
   int           errors = 0;
@@ -65,7 +73,8 @@ module tb_ctr_corr #(
   int           avg_seen = 0;
   int           scan_seen = 0;
   int           peak_seen = 0;
-  int           estimate_seen = 0;
+  int           halves_seen = 0;
+  int           check_seen = 0;
   int           clear_seen = 0;
   int           unit_edges = 0;
   int           quiet_checked = 0;
@@ -88,6 +97,7 @@ module tb_ctr_corr #(
     .smp_count   (smp_count),
     .win_start   (win_start),
     .win_mode    (win_mode),
+    .win_halves  (win_halves),
     .win_pn      (win_pn),
     .win_pos     (win_pos),
     .win_origin  (win_origin),
@@ -105,6 +115,7 @@ module tb_ctr_corr #(
     .scan_power  (scan_power),
     .peak_valid  (peak_valid),
     .peak_rel    (peak_rel),
+    .peak_central (peak_central),
     .peak_power  (peak_power),
     .peak_raw    (peak_raw),
     .peak_prev   (peak_prev),
@@ -114,8 +125,13 @@ module tb_ctr_corr #(
     .peak_aq     (peak_aq),
     .half_ai     (half_ai),
     .half_aq     (half_aq),
-    .centre_ai   (centre_ai),
-    .centre_aq   (centre_aq),
+    .second_ai   (second_ai),
+    .second_aq   (second_aq),
+    .balance_late (balance_late),
+    .balance_early (balance_early),
+    .check_valid (check_valid),
+    .check_sum   (check_sum),
+    .check_pos   (check_pos),
     .clear_busy  (clear_busy)
   );
 
@@ -159,10 +175,23 @@ module tb_ctr_corr #(
   // Check every report against the model, in value and cycle
   always @(negedge clk) begin
     if (rst_n) begin
-      check(!$isunknown({gen_valid, avg_valid, scan_valid, peak_valid, clear_busy}), "unknown control output");
-      check(!$isunknown({gen_power, gen_pos, scan_pos, scan_power, peak_rel, peak_power, peak_raw, peak_prev,
-                         peak_next, peak_edge, peak_ai, peak_aq, half_ai, half_aq, centre_ai, centre_aq}),
+      check(!$isunknown({gen_valid, avg_valid, scan_valid, peak_valid, check_valid, clear_busy}),
+            "unknown control output");
+      check(!$isunknown({gen_power, gen_pos, scan_pos, scan_power, peak_rel, peak_central, peak_power, peak_raw,
+                         peak_prev, peak_next, peak_edge, peak_ai, peak_aq, half_ai, half_aq, second_ai, second_aq,
+                         balance_late, balance_early, check_sum, check_pos}),
             "unknown result output");
+      if (check_valid) begin
+        if (check_seen >= meta[9]) begin
+          check(1'b0, "check result beyond the expected ones");
+        end else begin
+          automatic logic [95:0] word = check_expected[check_seen];
+          check(check_sum == word[32:0] && check_pos == word[48:33] && cycle == int'(word[95:64]),
+                $sformatf("check %0d: pair power %0d position %0d cycle %0d, expected %0d %0d %0d", check_seen,
+                          check_sum, signed'(check_pos), cycle, word[32:0], signed'(word[48:33]), word[95:64]));
+          check_seen++;
+        end
+      end
       if (clear_busy_before && !clear_busy) begin
         if (clear_seen >= meta[8]) begin
           check(1'b0, "clear end beyond the expected ones");
@@ -218,14 +247,16 @@ module tb_ctr_corr #(
                           signed'(peak_ai), signed'(peak_aq), cycle,
                           word[145:136], word[31:0], word[223:192], word[63:32], word[95:64], word[146],
                           signed'(word[115:96]), signed'(word[135:116]), word[191:160]));
+          check(peak_central == word[307], $sformatf("peak %0d: central %0d, expected %0d", peak_seen,
+                                                    peak_central, word[307]));
           if (word[304]) begin
-            check(half_ai == word[243:224] && half_aq == word[263:244] && centre_ai == word[283:264]
-                  && centre_aq == word[303:284],
-                  $sformatf("peak %0d: centre lane half %0d %0d full %0d %0d, expected %0d %0d %0d %0d", peak_seen,
-                            signed'(half_ai), signed'(half_aq), signed'(centre_ai), signed'(centre_aq),
-                            signed'(word[243:224]), signed'(word[263:244]), signed'(word[283:264]),
-                            signed'(word[303:284])));
-            estimate_seen++;
+            check(half_ai == word[243:224] && half_aq == word[263:244] && second_ai == word[283:264]
+                  && second_aq == word[303:284] && balance_late == word[305] && balance_early == word[306],
+                  $sformatf("peak %0d: halves %0d %0d and %0d %0d, late %0d early %0d, expected %0d %0d and %0d %0d, %0d %0d",
+                            peak_seen, signed'(half_ai), signed'(half_aq), signed'(second_ai), signed'(second_aq),
+                            balance_late, balance_early, signed'(word[243:224]), signed'(word[263:244]),
+                            signed'(word[283:264]), signed'(word[303:284]), word[305], word[306]));
+            halves_seen++;
           end
           peak_seen++;
         end
@@ -249,6 +280,7 @@ module tb_ctr_corr #(
     if (meta[3] > 0) $readmemh({folder, "/scan.hex"}, scan_expected);
     if (meta[4] > 0) $readmemh({folder, "/peak.hex"}, peak_expected);
     if (meta[8] > 0) $readmemh({folder, "/clear.hex"}, clear_expected);
+    if (meta[9] > 0) $readmemh({folder, "/check.hex"}, check_expected);
     if ($isunknown(meta[0]) || meta[0] == 0 || meta[0] > DEPTH) begin
       $fatal(1, "no usable stimulus in %s", folder);
     end
@@ -273,24 +305,24 @@ module tb_ctr_corr #(
     for (int n = 0; n < int'(meta[0]); n++) begin
       automatic logic [127:0] word = stimulus[n];
       if (n > 0) begin
-        target += int'(word[111:96]);
+        target += int'(word[112:97]);
       end
-      if (word[113]) begin
+      if (word[114]) begin
         while (cycle < target - RESET_LEAD) begin
           next_cycle();
         end
         rst_n = 1'b0;
         repeat (RESET_LENGTH) next_cycle();
         rst_n = 1'b1;
-        scan_start = word[114];
+        scan_start = word[115];
         quiet = 1'b0;
       end
       while (cycle < target - 2) begin
         next_cycle();
       end
-      corr_clear = word[93];
-      scan_start = word[94];
-      lanes_abort = word[95];
+      corr_clear = word[94];
+      scan_start = word[95];
+      lanes_abort = word[96];
       next_cycle();
       next_cycle();
       if (quiet) begin
@@ -298,19 +330,20 @@ module tb_ctr_corr #(
         check(unit_edges == edges_from,
               $sformatf("unit clock ran %0d times between samples %0d and %0d", unit_edges - edges_from, n - 1, n));
       end
-      quiet = word[112];
+      quiet = word[113];
       edges_from = unit_edges;
       nco_valid = 1'b1;
       nco_i = word[11:0];
       nco_q = word[23:12];
       win_start = word[24];
-      win_mode = word[26:25];
-      win_pn = word[28:27];
-      win_pos = word[42:29];
-      win_origin = word[58:43];
-      win_delta = word[60:59];
-      smp_count = word[76:61];
-      frame_ref = word[92:77];
+      win_mode = word[27:25];
+      win_pn = word[29:28];
+      win_pos = word[43:30];
+      win_origin = word[59:44];
+      win_delta = word[61:60];
+      smp_count = word[77:62];
+      frame_ref = word[93:78];
+      win_halves = word[116];
       if (n % 5000 == 4999) begin
         $display("tb_ctr_corr: %0d samples driven, %0d coarse, %0d fine, %0d scans, %0d peaks seen",
                  n + 1, gen_seen, avg_seen, scan_seen, peak_seen);
@@ -324,9 +357,10 @@ module tb_ctr_corr #(
     check(scan_seen == int'(meta[3]), $sformatf("%0d scans, %0d expected", scan_seen, meta[3]));
     check(peak_seen == int'(meta[4]), $sformatf("%0d peaks, %0d expected", peak_seen, meta[4]));
     check(clear_seen == int'(meta[8]), $sformatf("%0d clear ends, %0d expected", clear_seen, meta[8]));
+    check(check_seen == int'(meta[9]), $sformatf("%0d check results, %0d expected", check_seen, meta[9]));
     check(isolation_errors == 0, $sformatf("%0d lane cycles with moving operands outside a window", isolation_errors));
     $display("tb_ctr_corr: %0d quiet sample gaps and %0d idle lane cycles checked", quiet_checked, isolation_checked);
-    $display("tb_ctr_corr: %0d first tracking windows with the centre lane's halves checked", estimate_seen);
+    $display("tb_ctr_corr: %0d central peaks with half sums and %0d check windows checked", halves_seen, check_seen);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors > 0) begin
       $display("tb_ctr_corr: FAIL");
