@@ -83,7 +83,7 @@ def outcome(stimulus, result, carrier):
     figures = dict(sweeps=len(sweeps), coarse_power=sweeps[0].best_power if sweeps else None,
                    fine_peak=fine[0].fine_peak if fine else None,
                    first_rp=first.peak_relative if first else None,
-                   estimated=bool(first and first.estimated), tracked=len(tracked),
+                   estimated=any(f.estimated for f in tracked), tracked=len(tracked),
                    missed=sum(not f.found for f in tracked))
 
     # Follow the first sweep through the fine search into tracking

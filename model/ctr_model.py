@@ -21,6 +21,12 @@ WINDOW_OFFSET = 258
 MISSED_LIMIT = 15
 ALIGN_MU = 0x8000
 
+# PN945 repeat check
+REPEAT_SAMPLES = 1022
+BALANCE_FACTOR = 4
+OUTRANK_FACTOR = 2
+CHECK_NONE, CHECK_PENDING, CHECK_DONE = 0, 1, 2
+
 COARSE, FINE, TRACKING = 0, 1, 2
 STATE_NAMES = {COARSE: "coarse", FINE: "fine", TRACKING: "tracking"}
 
@@ -28,8 +34,13 @@ STATE_NAMES = {COARSE: "coarse", FINE: "fine", TRACKING: "tracking"}
 ID, CONTROL, FREQ_INIT, STEP_INIT, SYMBOL_INIT = 0x00, 0x01, 0x02, 0x03, 0x04
 TIMING_GAINS, CARRIER_GAINS, COARSE_THRESHOLD, TRACK_THRESHOLD = 0x05, 0x06, 0x07, 0x08
 LOSS_LIMIT, APPLY = 0x09, 0x0F
+ID_VALUE = 0x43545202
 WRITABLE = (CONTROL, FREQ_INIT, STEP_INIT, SYMBOL_INIT, TIMING_GAINS, CARRIER_GAINS,
             COARSE_THRESHOLD, TRACK_THRESHOLD, LOSS_LIMIT)
+
+# STATUS bits beside the state, configured and live fields
+STATUS_ESTIMATED = 1 << 5
+STATUS_CHECK_FRAME = 1 << 6
 
 # Event kinds of the test cases
 EV_ADDRESS, EV_DATA, EV_APPLY, EV_CORE_RESET, EV_RING_RESET = 0x01, 0x02, 0x03, 0x04, 0x05
@@ -458,8 +469,40 @@ def carrier_estimate(cint, half_i, half_q, a_i, a_q, mode):
     return first, second, error, (cint + rnd(error * CARRIER_FACTOR[mode], 12)) & MASK32
 
 
-def estimate_window(peak_relative):
-    return abs(peak_relative - PEAK_HOME) <= 1
+def estimate_lanes(lanes):
+    """The central lanes that keep half sums until the carrier estimate."""
+    return lanes // 2 - 1, lanes // 2, lanes // 2 + 1
+
+
+# PN945 repeat check
+
+def repeat_balance(half_i, half_q, a_i, a_q):
+    """-1 when the window lies on the repeat after the header, +1 before it, 0 when balanced.
+
+    The header fills both halves of its window alike at any carrier offset,
+    while a window 511 chips late matches the repeat in its first half only
+    and a window 511 chips early in its second half only.
+    """
+    first = power(half_i, half_q)
+    second = power(a_i - half_i, a_q - half_q)
+    if first > BALANCE_FACTOR * second:
+        return -1
+    if second > BALANCE_FACTOR * first:
+        return 1
+    return 0
+
+
+def best_pair(powers, positions):
+    """Largest sum of two adjacent lanes' powers and the position of the stronger lane of that pair."""
+    powers = np.asarray(powers, dtype=np.int64)
+    pairs = powers[:-1] + powers[1:]
+    k = int(np.argmax(pairs))
+    stronger = k if powers[k] >= powers[k + 1] else k + 1
+    return int(pairs[k]), int(positions[stronger])
+
+
+def outranks(candidate, tracked):
+    return OUTRANK_FACTOR * candidate >= tracked
 
 
 def body_phase(theta, slope, j, mode):
@@ -479,8 +522,8 @@ class Config:
     step_init: int = 0x8000
     acc_init: int = 0
     symbol_init: int = 0
-    timing_kp: int = 32
-    timing_ki: int = 2
+    timing_kp: int = 31
+    timing_ki: int = 3
     carrier_kp: int = 16
     carrier_ki: int = 32
     coarse_threshold: int = 0x400000
@@ -521,7 +564,7 @@ class Config:
         }
 
 
-RESET_REGISTERS = Config().registers()
+RESET_REGISTERS = {ID: ID_VALUE, **Config().registers()}
 
 
 class Ring:
@@ -583,6 +626,15 @@ class Frame:
     theta_second: int = None
     carrier_error: int = None
     estimated: bool = False
+    after_estimate: bool = False
+    balance: int = None
+    check: bool = False
+    check_side: int = None
+    check_tracked: int = None
+    check_powers: tuple = None
+    check_positions: tuple = None
+    moved: bool = False
+    estimate_frame: bool = False
     step: int = None
     freq_word: int = None
     tint: int = None
@@ -611,8 +663,16 @@ class Frame:
                 parts.append("first")
             if self.carrier_error is not None:
                 parts.append(f"e_f {self.carrier_error}" + ("" if self.estimated else " unused"))
+            if self.balance is not None:
+                parts.append({-1: "late", 0: "balanced", 1: "early"}[self.balance])
             if self.slope is not None:
                 parts.append(f"slope {self.slope}" + (" held" if self.slope_held else ""))
+        if self.check:
+            side = "before" if self.check_side < 0 else "after"
+            parts.append(f"check {side}, pairs {self.check_powers[0]} and {self.check_powers[1]} at "
+                         f"{self.check_positions[0]} and {self.check_positions[1]} against {self.check_tracked}")
+            if self.moved:
+                parts.append(f"moved, strobe ending the frame takes index {self.entry_index}")
         if self.fine_peak is not None:
             parts.append(f"fine peak {self.fine_peak} avg {self.fine_power}")
         if self.sent:
@@ -777,8 +837,8 @@ class Model:
         self.origin = 0
         self.first_tracking = True
         self.last_tracked = None
-        self.last_slope = 0
         self.missed = 0
+        self._new_run()
         start = config.start_state if config.start_state in (FINE, TRACKING) else COARSE
         self.state = start
         if start == COARSE:
@@ -786,6 +846,18 @@ class Model:
         elif start == FINE:
             self.memory[:] = 0
         self._note(f"restart ({reason}) into {STATE_NAMES[start]}, pn{HEADER[self.mode]}")
+
+    def _new_run(self):
+        self.last_slope = 0
+        self.est_done = False
+        self.check_state = CHECK_NONE
+        self.check_side = None
+        self.check_tracked = None
+        self.checking = False
+
+    def status_flags(self):
+        """STATUS bits 5 and 6 as the core holds them now."""
+        return (STATUS_ESTIMATED if self.est_done else 0) | (STATUS_CHECK_FRAME if self.checking else 0)
 
     # Sample processing
 
@@ -884,6 +956,7 @@ class Model:
                       nref=sample, muref=mu, first_strobe=strobe,
                       buffer_position=(strobe - self.era_start) % BUFFER_SYMBOLS, state=self.state)
         self.frames.append(frame)
+        self.checking = False
 
         # Run a waiting restart after this sample
         if self.deferred is not None:
@@ -920,15 +993,31 @@ class Model:
         elif self.state == TRACKING and reference is not None:
             frame.origin = self.origin
             frame.tracked = True
+            frame.after_estimate = self.est_done
             start = tracking_window_start(reference.nref, self.mode, self.origin, self.lanes)
-            self._schedule(frame, start, self._tracking_frame)
-            if reference.tracked and reference.found and not reference.run_first:
+            if self.check_state == CHECK_PENDING:
+                self._schedule_check(frame, start)
+            else:
+                self._schedule(frame, start, self._tracking_frame)
+
+            # Send only frames whose bodies follow the carrier estimate
+            if reference.tracked and reference.found and reference.after_estimate:
                 reference.sent = True
 
     def _schedule(self, frame, start, handler):
         frame.window_start = start
         frame.window_end = window_end(start, frame.mode, self.lanes)
         self.actions.append((frame.window_end, handler, (frame,)))
+
+    def _schedule_check(self, frame, start):
+        frame.check = True
+        frame.found = False
+        frame.check_side = self.check_side
+        frame.check_tracked = self.check_tracked
+        self.checking = True
+        frame.window_start = start - REPEAT_SAMPLES
+        frame.window_end = window_end(start + REPEAT_SAMPLES, frame.mode, self.lanes)
+        self.actions.append((frame.window_end, self._check_frame, (frame, start)))
 
     def _lanes(self, frame):
         starts = frame.window_start + np.arange(self.lanes, dtype=np.int64)
@@ -966,8 +1055,8 @@ class Model:
         self.reference = None
         self.first_tracking = True
         self.last_tracked = None
-        self.last_slope = 0
         self.missed = 0
+        self._new_run()
         self._note(f"tracking with origin {self.origin}")
 
     # Tracking
@@ -1012,14 +1101,32 @@ class Model:
             self.tint, step = timing_filter(self.tint, ec, self.config.timing_kp, self.config.timing_ki)
         frame.next_origin = self.origin
 
-        # Run the carrier loop and the body slope
+        # Take the central peak lane's half sums until the estimate has run
         theta = cordic(frame.header_a_i, frame.header_a_q)
         frame.theta = theta
         freq = self.freq if self.pending_words is None else self.pending_words[1]
+        estimating = False
+        if not self.est_done and kp in estimate_lanes(self.lanes):
+            frame.half_i, frame.half_q = half_window(self.sums, self.differences, frame.window_start + kp,
+                                                     frame.mode)
+            frame.theta_first, frame.theta_second, frame.carrier_error, estimate = carrier_estimate(
+                frame.freq_in_effect, frame.half_i, frame.half_q, frame.header_a_i, frame.header_a_q, frame.mode)
+            if frame.found:
+                estimating = self._repeat_allows(frame, powers, kp)
+
+        # Replace the carrier filter by the estimate, which starts no pair
         previous = self.last_tracked
         paired = (previous is not None and previous.epoch == frame.epoch and previous.index == frame.index - 1
-                  and previous.found and not previous.run_first)
-        if paired and frame.found:
+                  and previous.found and not previous.run_first and not previous.estimate_frame)
+        if estimating:
+            frame.estimate_frame = True
+            frame.estimated = self.estimate
+            if self.estimate:
+                self.cint = freq = estimate
+            self.last_slope = 0
+            self.est_done = True
+            self._note(f"carrier estimate e_f {frame.carrier_error} from lane {kp}, f {freq:#010x}")
+        elif paired and frame.found:
             difference = wrap(theta - previous.theta, 16)
             frame.difference = difference
             previous.slope = body_slope(difference, frame.mode)
@@ -1029,20 +1136,46 @@ class Model:
         elif paired:
             previous.slope = self.last_slope
             previous.slope_held = True
-
-        # Measure the carrier offset across the first header's halves
-        if first:
-            centre = frame.window_start + self.lanes // 2
-            frame.half_i, frame.half_q = half_window(self.sums, self.differences, centre, frame.mode)
-            a_i_centre, a_q_centre = int(a_i[self.lanes // 2]), int(a_q[self.lanes // 2])
-            frame.theta_first, frame.theta_second, frame.carrier_error, cint = carrier_estimate(
-                self.cint, frame.half_i, frame.half_q, a_i_centre, a_q_centre, frame.mode)
-            if self.estimate and frame.found and estimate_window(rp):
-                frame.estimated = True
-                self.cint = freq = cint
         self.last_tracked = frame
         self.pending_words = (step, freq)
         frame.step, frame.freq_word, frame.tint, frame.cint = step, freq, self.tint, self.cint
+
+    def _repeat_allows(self, frame, powers, kp):
+        """Whether the estimate may run on this header; in PN945 the first one decides the repeat check."""
+        if frame.mode != 2 or self.check_state == CHECK_DONE:
+            return True
+        frame.balance = repeat_balance(frame.half_i, frame.half_q, frame.header_a_i, frame.header_a_q)
+        if frame.balance == 0:
+            self.check_state = CHECK_DONE
+            return True
+        self.check_state = CHECK_PENDING
+        self.check_side = frame.balance
+        self.check_tracked = int(powers[kp]) + max(int(powers[kp - 1]), int(powers[kp + 1]))
+        self._note(f"header {'late' if frame.balance < 0 else 'early'} against its halves, repeat check next")
+        return False
+
+    # Repeat check
+
+    def _check_frame(self, frame, start):
+        pairs = []
+        for window in (start - REPEAT_SAMPLES, start + REPEAT_SAMPLES):
+            starts = window + np.arange(self.lanes, dtype=np.int64)
+            a_i, a_q = window_correlations(self.sums, self.differences, starts, frame.mode)
+            pairs.append(best_pair(power_array(a_i, a_q), starts - frame.nref + WINDOW_OFFSET))
+        frame.check_powers = tuple(pair for pair, _ in pairs)
+        frame.check_positions = tuple(position for _, position in pairs)
+        candidate, position = pairs[0] if frame.check_side < 0 else pairs[1]
+        if not outranks(candidate, frame.check_tracked):
+            self.check_state = CHECK_DONE
+            self._note(f"repeat check keeps the header ({candidate} against {frame.check_tracked})")
+            return
+
+        # Move the frame as the fine search's entry into tracking does
+        frame.moved = True
+        self.entry_index, self.entry_origin = tracking_entry(position, frame.mode)
+        frame.entry_index = self.entry_index
+        self._note(f"repeat check moves the header to position {position}, strobe ending the frame takes "
+                   f"index {self.entry_index}")
 
     # Coarse sweep
 
@@ -1052,6 +1185,7 @@ class Model:
         self.reference = None
         self.align_from = None
         self.entry_index = None
+        self._new_run()
         _, frames, done = sweep_plan(self.mode, self.lanes)
         sweep = Sweep(start=start, mode=self.mode,
                       done_sample=start + frames * 2 * frame_length(self.mode) + done)

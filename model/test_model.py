@@ -177,7 +177,7 @@ def test_loop_pieces():
 def test_carrier_estimate_pieces():
     assert [cm.CARRIER_FACTOR[m] for m in (0, 1, 2)] == [639132, 451152, 284059]
     assert all(cm.CARRIER_FACTOR[m] == round(2 ** 28 / cm.HEADER[m]) for m in (0, 1, 2))
-    assert [cm.estimate_window(r) for r in (254, 255, 256, 257, 258)] == [False, True, True, True, False]
+    assert cm.estimate_lanes(24) == (11, 12, 13)
     for first, second in ((0x0100, 0x0200), (0xFFC0, 0x0010), (0x4000, 0x3F00), (0x7FF0, 0x8010)):
         radius = 200000
         half_i = int(round(radius * math.cos(2 * math.pi * first / 65536)))

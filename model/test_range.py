@@ -69,17 +69,21 @@ def test_first_header_missed_beyond_carrier_edge(progress):
     assert not first.found and not first.estimated
 
 
-def test_estimate_skipped_two_positions_off(progress):
-    # Load the lock two samples late, so the first peak lies at rp 258
+def test_estimate_waits_for_a_central_peak_lane(progress):
+    # Load the lock two samples late, so the first peak lies at rp 258 beside the central lanes
     carrier = 3000
     tracked = loaded_lock(0, carrier, frames=12, offset=-2.0)
-    error = ar.carrier_residual(tracked[-1], carrier)
+    estimate = next(f for f in tracked if f.estimated)
+    error = ar.carrier_residual(estimate, carrier)
     turn = ar.FULL_RATE / (2 * cm.frame_length(0))
     progress(f"pn420 at {carrier:+d} Hz, lock two samples late: first rp {tracked[0].peak_relative}, estimate "
-             f"{'used' if tracked[0].estimated else 'skipped'}, word off by {error:+.0f} Hz "
-             f"({error / turn:+.2f} turns a frame)")
+             f"in tracked frame {tracked.index(estimate) + 1} at rp {estimate.peak_relative}, word off by "
+             f"{error:+.0f} Hz ({error / turn:+.3f} turns a frame), frames sent "
+             f"{[f.index for f in tracked if f.sent]}")
     assert tracked[0].peak_relative == 258 and not tracked[0].estimated
-    assert abs(abs(error / turn) - 1) < 0.05
+    assert estimate is tracked[1]
+    assert abs(error / turn) < 0.05
+    assert not any(f.sent for f in tracked[:2]) and tracked[2].sent
 
 
 # Sweep drift
