@@ -390,6 +390,7 @@ module ctr_loop #(
   logic               check_after;
   logic               check_seen;
   logic               check_late;
+  logic               check_result;
   logic               check_take;
   logic               check_decide;
   logic               outranks;
@@ -870,7 +871,7 @@ module ctr_loop #(
       scan_start <= 1'b0;
       header_go <= peak_accept & ~restart_now;
       sum_due <= peak_accept & check_start & ~restart_now;
-      check_decide <= check_take & ~restart_now;
+      check_decide <= check_result & check_seen & ~restart_now;
       track_restart <= restart_now;
       lanes_abort <= abort_due & in_valid;
       corr_clear <= clear_after_reset | (clear_due & in_valid) | align_hit;
@@ -1023,10 +1024,13 @@ module ctr_loop #(
   end
 
   // Keep the run's estimate and repeat check state
-  // A new tracking run, a restart, a loss of lock and a move onto the
-  // repeat's candidate arm both again.
-  assign run_clear = restart_now | tracking_first | (refine_done & lock_lost) | move;
-  assign check_take = check_valid & results_open & check_frame & (check_seen ^ check_late);
+  // A new tracking run, a restart, the sweep after a loss of lock and a move
+  // onto the repeat's candidate arm both again. The candidate on the
+  // remembered side is weighed as its window ends, and the decision waits
+  // for the end of the second window.
+  assign run_clear = restart_now | tracking_first | coarse_entry | move;
+  assign check_result = check_valid & results_open & check_frame;
+  assign check_take = check_result & (check_seen ^ check_late);
   assign move = check_decide & outranks;
   assign pair_break = frame_start & check_armed;
 
@@ -1065,7 +1069,7 @@ module ctr_loop #(
       if (check_next) begin
         check_after <= 1'b1;
       end
-      if (check_valid & results_open & check_frame) begin
+      if (check_result) begin
         check_seen <= 1'b1;
       end
       if (check_decide) begin
