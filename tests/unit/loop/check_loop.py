@@ -7,22 +7,24 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
-from ctr_model import (ALIGN_MU, HEADER, SWEEP_WINDOWS, body_slope, carrier_estimate,  # noqa: E402
-                       carrier_filter, cordic, count_missed, fine_threshold, interval_mu, origin_step, refine,
-                       step_phase, timing_error, timing_filter, tracking_entry, wrap)
+from ctr_model import (ALIGN_MU, HEADER, REPEAT_SAMPLES, SWEEP_WINDOWS, body_slope,  # noqa: E402
+                       carrier_estimate, carrier_filter, cordic, count_missed, estimate_lanes, fine_threshold,
+                       interval_mu, origin_step, outranks, refine, repeat_balance, step_phase, timing_error,
+                       timing_filter, tracking_entry, wrap)
 
 COARSE, FINE, TRACKING = 0, 1, 2
 WINDOWS = SWEEP_WINDOWS
-HEADER_LATENCY = 35
+HEADER_LATENCY = 36
+CHECK_NONE, CHECK_PENDING, CHECK_DONE = 0, 1, 2
 
 # The interval accumulator and step hold eight bits below the registers' 16
 STEP_FRACTION = 8
 INTERVAL_ONE = 1 << 24
-FIRST_HEADER_LATENCY = 19
-ESTIMATE_LATENCY = 74
+FIRST_HEADER_LATENCY = 20
+ESTIMATE_LATENCY = 75
 
 RESET_CONFIG = dict(pn=0, start=0, restart=0, freq=0, step=0x8000, acc=0, symbol=0,
-                    tkp=0x20, tki=0x02, ckp=0x10, cki=0x20,
+                    tkp=0x1F, tki=0x03, ckp=0x10, cki=0x20,
                     cthr=0x400000, tthr=0x400000, loss=4)
 
 
@@ -41,6 +43,7 @@ class LoopReference:
         self.frames = []
         self.expected_pulses = []
         self.expected_headers = []
+        self.stand_in_errors = []
         self.reset(0)
 
     # Mode geometry
@@ -102,6 +105,18 @@ class LoopReference:
         self.peak_expected = False
         self.scan_expected = False
         self.entry = None
+        self.new_run()
+
+    def new_run(self):
+        # The estimate and the repeat check are armed again for a new tracking run
+        self.est_done = False
+        self.check_state = CHECK_NONE
+        self.check_side = None
+        self.check_tracked = None
+        self.check_next_frame = False
+        self.checking = False
+        self.check_results = []
+        self.check_delta = 0
 
     def start_sweep(self):
         self.q = 0
@@ -152,6 +167,7 @@ class LoopReference:
         self.entry = None
         self.abort_due = True
         self.clear_due = start == FINE
+        self.new_run()
         self.expected_pulses.append((cycle + 1, "restart"))
         self.report(f"restart at cycle {cycle} into state {start}, mode {self.pn}")
 
@@ -187,9 +203,10 @@ class LoopReference:
         self.frame_seen = False
         self.schedule_due = False
 
-    def schedule_tracking(self, reference, mode, delta):
+    def schedule_tracking(self, reference, mode, delta, shift=0):
         half = self.lanes // 2
-        self.set_schedule(reference + 2 * self.frame() + 256 - half - 258 + self.origin, mode, 256 - half, delta)
+        self.set_schedule(reference + 2 * self.frame() + 256 - half - 258 + self.origin + shift, mode, 256 - half,
+                          delta)
 
     # One accepted sample
     def sample(self, cycle, absolute=None):
@@ -237,10 +254,11 @@ class LoopReference:
             self.symbol_first = False
         frame_start = strobe and index == 0
 
-        # Enter tracking at the strobe that ends the last fine frame
+        # Enter tracking at the strobe that ends the last fine frame or a check frame that moves
         if entry_hit:
             self.state = TRACKING
             self.entry = None
+            self.checking = False
             self.report(f"tracking entered at sample {n} with index {index}, origin {self.origin}")
 
         restart_here = frame_start and self.restart_pending
@@ -262,10 +280,15 @@ class LoopReference:
         scheduled = False
         if self.schedule is not None and n == self.schedule["target"]:
             s = self.schedule
-            window = dict(mode=s["mode"], pos=s["position"], origin=self.origin, delta=s["delta"])
+            window = dict(mode=s["mode"], pos=s["position"], origin=self.origin, delta=s["delta"],
+                          halves=int(s["mode"] in (2, 3) and not self.est_done))
             self.schedule = None
-            if s["mode"] >= 2:
+            if s["mode"] in (2, 3):
                 self.peak_expected = True
+            if s["mode"] == 4 and not s.get("after"):
+                # The after window starts 2,044 samples after the before window
+                self.set_schedule(n + 2 * REPEAT_SAMPLES, 4, s["position"], s["delta"])
+                self.schedule["after"] = True
             if s["mode"] == 1 and self.fine_count < self.fine_frames:
                 if self.frame_seen or frame_start:
                     self.schedule_fine(n if frame_start else self.nref)
@@ -288,6 +311,7 @@ class LoopReference:
                 self.pending = None
                 if new_state == COARSE and self.state != COARSE:
                     self.start_sweep()
+                    self.new_run()
                     q = -1
                 self.state = new_state
                 self.step = self.step_next
@@ -303,7 +327,15 @@ class LoopReference:
                     self.run_first = True
                     self.pair_open = False
                     self.slope_held = 0
+                    self.new_run()
                     self.schedule_tracking(n, 3, 0)
+
+                # The frame after a late or early header is the repeat check frame, which forms no pair
+                self.checking = self.check_next_frame
+                self.check_next_frame = False
+                if self.checking:
+                    self.pair_open = False
+                    self.check_results = []
             self.frames.append(dict(kind="frame", cycle=cycle, nref=n, absolute=absolute, muref=mu,
                                     state=self.state, cut=int(restart_here)))
 
@@ -389,16 +421,19 @@ class LoopReference:
             self.pending = COARSE
             self.report(f"fine peak {position} power {power} below threshold")
 
-    def peak(self, cycle, rel, power, raw, prev, nxt, edge, ai, aq, half_i, half_q, centre_i, centre_q):
+    def peak(self, cycle, rel, power, raw, prev, nxt, edge, ai, aq, central, half_i, half_q, second_i, second_q,
+             late, early):
         if not (self.results_open() and self.peak_expected):
             return
         self.peak_expected = False
         c = self.config
+        ai, aq = signed(ai, 20), signed(aq, 20)
+        half_i, half_q = signed(half_i, 20), signed(half_q, 20)
 
         # Refine from this frame's powers, watch the lock on the average
         delta = 0 if edge else refine(prev, raw, nxt)
         error, clamped = timing_error(rel + self.origin, delta, self.muref)
-        theta = cordic(signed(ai, 20), signed(aq, 20))
+        theta = cordic(ai, aq)
         up = rel + self.origin
         # Decide found or missed on the peak lane's own power
         found = raw >= c["tthr"]
@@ -411,23 +446,49 @@ class LoopReference:
         if found:
             self.tint, self.step_next = timing_filter(self.tint, clamped, c["tkp"], c["tki"])
 
-        # Carrier filter and slope between two found headers, the earlier not the run's first
+        # The estimate waits for a found header on a central lane, and in PN945 for the repeat check
+        estimating = False
+        checking_next = False
+        if not self.est_done and central and found:
+            if signed(second_i, 20) != ai - half_i or signed(second_q, 20) != aq - half_q:
+                self.report(f"cycle {cycle}: second half given is not A - B")
+                self.stand_in_errors.append(f"cycle {cycle}: second half {second_i} {second_q} is not A - B")
+            if self.pn == 2 and self.check_state != CHECK_DONE:
+                balance = repeat_balance(half_i, half_q, ai, aq)
+                if (late, early) != (int(balance < 0), int(balance > 0)):
+                    self.stand_in_errors.append(f"cycle {cycle}: balance flags {late} {early}, model {balance}")
+                if balance == 0:
+                    self.check_state = CHECK_DONE
+                    estimating = True
+                else:
+                    self.check_state = CHECK_PENDING
+                    self.check_side = balance
+                    self.check_tracked = raw + max(prev, nxt)
+                    self.check_next_frame = True
+                    checking_next = True
+                    self.report(f"header {'late' if balance < 0 else 'early'} at cycle {cycle}, check next frame")
+            else:
+                estimating = True
+
+        # The estimate replaces the carrier filter and starts no pair; a pair
+        # needs two found headers, the earlier neither the run's first nor the estimate's
         latency = FIRST_HEADER_LATENCY
-        if self.pair_open and found and not self.run_first:
+        if estimating:
+            _, _, _, self.cint = carrier_estimate(self.freq, half_i, half_q, ai, aq, self.pn)
+            self.freq_next = self.cint
+            self.slope_held = 0
+            latency = ESTIMATE_LATENCY
+            self.report(f"estimate at cycle {cycle}, f {self.cint:#010x}")
+        elif self.pair_open and found and not self.run_first:
             d = wrap(theta - self.theta_previous, 16)
             self.cint, self.freq_next = carrier_filter(self.cint, d, c["ckp"], c["cki"])
             self.slope_held = body_slope(d, self.pn)
             latency = HEADER_LATENCY
-        elif self.run_first and found and 255 <= rel <= 257:
-            # Carrier estimate from the centre lane's two halves
-            _, _, _, self.cint = carrier_estimate(self.cint, signed(half_i, 20), signed(half_q, 20),
-                                                  signed(centre_i, 20), signed(centre_q, 20), self.pn)
-            self.freq_next = self.cint
-            latency = ESTIMATE_LATENCY
-        send = found and not self.run_first
+        send = found and self.est_done
         self.expected_headers.append((cycle + latency, theta, self.slope_held, int(send)))
-        self.pair_open = send
+        self.pair_open = found and not self.run_first and not estimating
         self.run_first = False
+        self.est_done = self.est_done or estimating
         self.theta_previous = theta
         self.theta_last = theta
 
@@ -438,11 +499,37 @@ class LoopReference:
         if lost:
             self.pending = COARSE
             self.report(f"lock lost at cycle {cycle}")
+        elif checking_next:
+            self.check_delta = delta_origin
+            self.schedule_tracking(self.nref, 4, delta_origin, shift=-REPEAT_SAMPLES)
         else:
             self.schedule_tracking(self.nref, 2, delta_origin)
         self.frames.append(dict(kind="header", cycle=cycle, nref=self.nref, muref=self.muref, state=self.state,
                                 e=error, ec=clamped, delta=delta, theta=theta, step=self.step_next,
                                 f=self.freq_next, o=self.origin, rel=rel, missed=self.missed))
+
+    def check(self, cycle, total, position):
+        # Weigh the candidate on the remembered side once both windows have ended
+        if not (self.results_open() and self.checking):
+            return
+        self.check_results.append((total, signed(position, 16)))
+        if len(self.check_results) < 2:
+            return
+        candidate, position = self.check_results[0] if self.check_side < 0 else self.check_results[1]
+        if outranks(candidate, self.check_tracked):
+            self.entry = tracking_entry(position, self.pn)
+            self.origin = self.entry[1]
+            self.missed = 0
+            self.first_pending = True
+            self.theta_previous = None
+            self.run_first = False
+            self.est_done = False
+            self.check_state = CHECK_NONE
+            self.report(f"check at cycle {cycle} moves to {position}, entry index {self.entry[0]}")
+        else:
+            self.check_state = CHECK_DONE
+            self.schedule_tracking(self.nref, 2, self.check_delta)
+            self.report(f"check at cycle {cycle} keeps the header ({candidate} against {self.check_tracked})")
 
 
 def parse(path):
@@ -461,7 +548,7 @@ def parse(path):
             cycle = int(words[1])
             rest = words[2:]
             events.append((cycle, kind, rest))
-    order = {"Z": 0, "K": 1, "H": 1, "D": 1, "V": 2, "S": 3, "L": 4, "G": 5, "A": 5, "C": 5, "P": 5, "T": 6}
+    order = {"Z": 0, "K": 1, "H": 1, "D": 1, "V": 2, "S": 3, "L": 4, "G": 5, "A": 5, "C": 5, "P": 5, "X": 5, "T": 6}
     events.sort(key=lambda event: (event[0], order[event[1]]))
     return lanes, events
 
@@ -514,7 +601,7 @@ def check(path, frames_path, verbose):
                 failures.append(f"cycle {cycle}: record without a sample")
                 continue
             (strobe, mu, index, header, fs, tracking, frame_pn, count, win_start, mode, pn, pos, origin, delta,
-             frame_ref, state) = values
+             frame_ref, state, halves, estimated, checking) = values
             seen = dict(strobe=strobe, fs=fs, count=count, win_start=win_start, tracking=tracking,
                         frame_pn=frame_pn)
             if strobe:
@@ -522,7 +609,7 @@ def check(path, frames_path, verbose):
             if win_start:
                 seen.update(mode=mode, pn=pn, pos=pos)
                 if mode != 0:
-                    seen.update(origin=origin, delta=delta & 3)
+                    seen.update(origin=origin, delta=delta & 3, halves=halves)
             for key, value in record.items():
                 if seen.get(key) != value:
                     failures.append(f"sample at cycle {cycle}: {key} = {seen.get(key)}, expected {value}")
@@ -532,6 +619,9 @@ def check(path, frames_path, verbose):
                 failures.append(f"cycle {cycle}: frame_ref {frame_ref}, expected {record['count']}")
             if cycle not in load_cycles and state != model.state:
                 failures.append(f"cycle {cycle}: state {state}, expected {model.state}")
+            if cycle not in load_cycles and (estimated, checking) != (int(model.est_done), int(model.checking)):
+                failures.append(f"cycle {cycle}: estimate and check frame bits {estimated} {checking}, expected "
+                                f"{int(model.est_done)} {int(model.checking)}")
         elif kind == "D":
             model.deposit(cycle, values[0])
         elif kind == "L":
@@ -546,6 +636,10 @@ def check(path, frames_path, verbose):
             model.scan(cycle, values[0], values[1])
         elif kind == "P":
             model.peak(cycle, *values)
+            if outstanding:
+                windows.append(outstanding.pop(0))
+        elif kind == "X":
+            model.check(cycle, *values)
             if outstanding:
                 windows.append(outstanding.pop(0))
         elif kind == "K":
@@ -576,15 +670,16 @@ def check(path, frames_path, verbose):
         failures.append("no status at the end of the trace")
     else:
         (state, configured, missed, _frames, peak_power, peak_position, origin, error, freq, step, phase,
-         coarse_position, sweeps, _errors) = status
+         coarse_position, sweeps, _errors, estimated, checking) = status
         wanted = dict(state=model.state, configured=int(model.configured), missed=model.missed,
                       peak_power=model.peak_power_status, peak_position=model.peak_position_status,
                       origin=model.origin, error=model.error_status, freq=model.freq,
                       step=step_phase(model.step), phase=model.theta_last, coarse_position=model.coarse_position,
-                      sweeps=model.sweeps)
+                      sweeps=model.sweeps, estimated=int(model.est_done), checking=int(model.checking))
         got = dict(state=state, configured=configured, missed=missed, peak_power=peak_power,
                    peak_position=peak_position, origin=origin, error=error, freq=freq & 0xFFFFFFFF, step=step,
-                   phase=phase, coarse_position=coarse_position, sweeps=sweeps)
+                   phase=phase, coarse_position=coarse_position, sweeps=sweeps, estimated=estimated,
+                   checking=checking)
         for key in wanted:
             if got[key] != wanted[key]:
                 failures.append(f"status {key} = {got[key]}, expected {wanted[key]}")
@@ -594,9 +689,13 @@ def check(path, frames_path, verbose):
             for frame in model.frames:
                 out.write(" ".join(f"{key}={value}" for key, value in frame.items()) + "\n")
 
+    failures += [f"stand-in: {text}" for text in model.stand_in_errors]
     headers_tracked = sum(1 for frame in model.frames if frame["kind"] == "header")
+    estimates = sum(1 for text in notes if text.startswith("estimate"))
+    checked = sum(1 for text in notes if text.startswith("check at"))
+    moves = sum(1 for text in notes if text.startswith("check at") and "moves" in text)
     print(f"checked {samples} samples, {len(pulses)} pulses, {len(headers)} header results "
-          f"({headers_tracked} tracked frames)")
+          f"({headers_tracked} tracked frames, {estimates} estimates, {checked} repeat checks, {moves} moves)")
     return failures, model, windows, samples
 
 
@@ -626,7 +725,12 @@ def compare_model(expect_path, model, windows, samples):
             if seen[key] != want[key]:
                 failures.append(f"header of frame at sample {want['nref']}: {key} {seen[key]}, model {want[key]}")
     scheduled = windows
-    model_windows = [want["window"] for want in wanted if "window" in want and want["end"] < samples]
+    model_windows = []
+    for want in wanted:
+        if "window" in want and want["end"] < samples:
+            model_windows.append(want["window"])
+            if want.get("check"):
+                model_windows.append(want["window"] + 2 * REPEAT_SAMPLES)
     if [start for start, _ in scheduled] != model_windows:
         failures.append(f"window starts differ: {[s for s, _ in scheduled][:8]} against the model's "
                         f"{model_windows[:8]}")

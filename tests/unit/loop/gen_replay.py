@@ -75,6 +75,15 @@ def cases():
     def second(restart_sample):
         return locked(stim, 1, 2, restart_sample, track_threshold=0x0100_0000)
     result["change"] = (stim, [(0, config), (change, second)])
+
+    # PN945 from locks loaded on the header's repeat, 1,022 samples late and early,
+    # which the repeat check moves onto the header, with a carrier offset
+    repeat = make_stimulus([Segment(2, 8, lead=1200)], seed=14, tau=0.6, ppm=20.0, carrier_hz=1500.0,
+                           snr_db=25.0)
+    config = locked(repeat, 2, 2, 0, offset=1022.0)
+    result["repeat_late"] = (repeat, [(0, config)])
+    config = locked(repeat, 2, 2, 0, offset=-1022.0)
+    result["repeat_early"] = (repeat, [(0, config)])
     return result
 
 
@@ -104,19 +113,28 @@ def write_case(folder, name, stim, applies, lanes):
     for sweep in result.sweeps:
         if sweep.best_power is not None:
             replay.append(f"G {sweep.done_sample - 200} {sweep.best_power} {sweep.best_position}")
-    halves = (0, 0, 0, 0)
     for frame in result.frames:
         if frame.fine_peak is not None:
             replay.append(f"C {frame.window_end} {frame.fine_peak} {frame.fine_power}")
-        if frame.half_i is not None:
-            # Give the centre lane's half sums with its own full result, which the model keeps unnamed
-            centre_i, centre_q = ctr_model.window_correlations(model.sums, model.differences,
-                                                               [frame.window_start + lanes // 2], frame.mode)
-            halves = (frame.half_i, frame.half_q, int(centre_i[0]), int(centre_q[0]))
+        if frame.check:
+            # Give both check windows' strongest pairs, before and after
+            for pair, position in zip(frame.check_powers, frame.check_positions):
+                replay.append(f"X {frame.window_end} {pair} {position}")
         if frame.peak_relative is not None:
+            # Give the peak lane's halves and their balance as the correlator forms them
+            # whenever the lane is central, so also after the estimate
+            kp = frame.peak_relative + frame.origin - (frame.window_start - frame.nref + ctr_model.WINDOW_OFFSET)
+            central = kp in ctr_model.estimate_lanes(lanes)
+            halves = (0, 0, 0, 0, 0, 0)
+            if central:
+                half_i, half_q = ctr_model.half_window(model.sums, model.differences, frame.window_start + kp,
+                                                       frame.mode)
+                balance = ctr_model.repeat_balance(half_i, half_q, frame.header_a_i, frame.header_a_q)
+                halves = (half_i, half_q, frame.header_a_i - half_i, frame.header_a_q - half_q, int(balance < 0),
+                          int(balance > 0))
             replay.append(f"P {frame.window_end} {frame.peak_relative} {frame.peak_power} {frame.peak_raw} "
                           f"{frame.peak_previous} {frame.peak_next} {int(frame.peak_edge)} {frame.header_a_i} "
-                          f"{frame.header_a_q} {' '.join(str(value) for value in halves)}")
+                          f"{frame.header_a_q} {int(central)} {' '.join(str(value) for value in halves)}")
 
     # Frames as the model sees them
     expect = []
@@ -124,6 +142,8 @@ def write_case(folder, name, stim, applies, lanes):
         words = [f"nref={frame.nref}", f"muref={frame.muref}", f"state={frame.state}", f"cut={int(frame.cut)}"]
         if frame.window_start is not None:
             words += [f"window={frame.window_start}", f"end={frame.window_end}"]
+        if frame.check:
+            words += ["check=1"]
         if frame.peak_relative is not None:
             words += [f"rel={frame.peak_relative}", f"delta={frame.delta}", f"e={frame.timing_error}",
                       f"ec={frame.timing_error_clamped}", f"theta={frame.theta}", f"step={frame.step}",
@@ -139,8 +159,11 @@ def write_case(folder, name, stim, applies, lanes):
     with open(os.path.join(folder, name + ".expect"), "w") as out:
         out.write("\n".join(expect) + "\n")
     tracked = sum(1 for frame in result.frames if frame.peak_relative is not None)
+    estimated = sum(1 for frame in result.frames if frame.estimate_frame)
+    checks = [frame for frame in result.frames if frame.check]
+    moved = sum(1 for frame in checks if frame.moved)
     print(f"wrote {name}: {total} samples, {len(result.frames)} frames, {tracked} tracked, "
-          f"{len(result.sweeps)} sweeps")
+          f"{len(result.sweeps)} sweeps, {estimated} estimates, {len(checks)} check frames, {moved} moves")
 
 
 def main():

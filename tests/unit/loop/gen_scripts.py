@@ -4,7 +4,7 @@
 import argparse
 import os
 
-APPLY, CHANNEL, SIGNAL, IDLE, RESET, PACING, ACC = 1, 2, 3, 4, 5, 6, 7
+APPLY, CHANNEL, SIGNAL, IDLE, RESET, PACING, ACC, HALVES, ECHO = 1, 2, 3, 4, 5, 6, 7, 8, 9
 COARSE, FINE, TRACKING = 0, 1, 2
 FRAME = {0: 4200, 1: 4375, 2: 4725}
 LOCK = 0x0100_0000
@@ -16,7 +16,7 @@ def line(sample, kind, *values):
     return " ".join(str(field) for field in fields)
 
 
-def apply(sample, offset, pn, start, restart, freq=0, step=0x8000, acc=0, symbol=0, timing=(0x20, 0x02),
+def apply(sample, offset, pn, start, restart, freq=0, step=0x8000, acc=0, symbol=0, timing=(0x1F, 0x03),
           carrier=(0x10, 0x20), coarse=LOCK, track=LOCK, loss=4):
     if freq >= 1 << 31:
         freq -= 1 << 32
@@ -117,6 +117,28 @@ def scenarios():
     lines, total = locked(0, 0, 1001.0, TRACKING, 4)
     lines.append(line(2 * 8400 + 5001, ACC, 0xA00040, 0))
     cases["floor"] = (lines, total)
+
+    # Load a PN420 lock two symbols off with a carrier offset, so the estimate
+    # waits until the origin has brought the peak onto a central lane
+    lines, total = locked(0, 0, 1001.3, TRACKING, 8, carrier=400000, shift=1)
+    cases["wait"] = (lines, total)
+    lines, total = locked(0, 0, 1001.3, TRACKING, 8, carrier=-400000, shift=-2)
+    cases["wait_below"] = (lines, total)
+
+    # Track a PN945 header whose power lies in one half of the window, as a
+    # window on the repeat sees it, with a true header 1,022 samples before or
+    # after it at full, at 0.75 and at 0.6 of its level, or none: the check
+    # frame moves the frame onto a full or 0.75 header and keeps the tracked
+    # one otherwise, and the estimate follows
+    for name, weights, offset, level in (("repeat_late", (1000, 0), -1022, 1000),
+                                         ("repeat_early", (0, 1000), 1022, 1000),
+                                         ("repeat_close", (1000, 0), -1022, 750),
+                                         ("repeat_weak", (1000, 0), -1022, 600),
+                                         ("repeat_none", (0, 1000), 1022, 0)):
+        lines, total = locked(2, 0, 3001.0, TRACKING, 7, carrier=200000)
+        lines.append(line(0, HALVES, *weights))
+        lines.append(line(0, ECHO, offset, level))
+        cases[name] = (lines, total)
     return cases
 
 

@@ -18,6 +18,8 @@ module tb_ctr_loop;
   localparam int KIND_RESET = 5;
   localparam int KIND_PACING = 6;
   localparam int KIND_ACC = 7;
+  localparam int KIND_HALVES = 8;
+  localparam int KIND_ECHO = 9;
 
   // Result kinds
   localparam int RESULT_GEN = 1;
@@ -25,6 +27,10 @@ module tb_ctr_loop;
   localparam int RESULT_SCAN = 3;
   localparam int RESULT_PEAK = 4;
   localparam int RESULT_GIVEN = 5;
+  localparam int RESULT_CHECK = 6;
+
+  // Extra cycles of a tracking unload that squares the half sums
+  localparam int HALF_CYCLES = 7;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -38,8 +44,8 @@ module tb_ctr_loop;
   logic [15:0] cfg_step_init = 16'h8000;
   logic [15:0] cfg_acc_init = '0;
   logic [12:0] cfg_symbol_init = '0;
-  logic [7:0]  cfg_timing_kp = 8'h20;
-  logic [7:0]  cfg_timing_ki = 8'h02;
+  logic [7:0]  cfg_timing_kp = 8'h1F;
+  logic [7:0]  cfg_timing_ki = 8'h03;
   logic [7:0]  cfg_carrier_kp = 8'h10;
   logic [7:0]  cfg_carrier_ki = 8'h20;
   logic [31:0] cfg_coarse_threshold = 32'h0040_0000;
@@ -57,7 +63,8 @@ module tb_ctr_loop;
   logic [1:0]  frame_pn;
   logic [15:0] smp_count;
   logic        win_start;
-  logic [1:0]  win_mode;
+  logic [2:0]  win_mode;
+  logic        win_halves;
   logic [1:0]  win_pn;
   logic [13:0] win_pos;
   logic [15:0] win_origin;
@@ -75,6 +82,7 @@ module tb_ctr_loop;
   logic [31:0] scan_power = '0;
   logic        peak_valid = 1'b0;
   logic [9:0]  peak_rel = '0;
+  logic        peak_central = 1'b0;
   logic [31:0] peak_power = '0;
   logic [31:0] peak_raw = '0;
   logic [31:0] peak_prev = '0;
@@ -84,9 +92,14 @@ module tb_ctr_loop;
   logic [19:0] peak_aq = '0;
   logic [19:0] half_ai = '0;
   logic [19:0] half_aq = '0;
-  logic [19:0] centre_ai = '0;
-  logic [19:0] centre_aq = '0;
-  int          halves [4] = '{0, 0, 0, 0};
+  logic [19:0] second_ai = '0;
+  logic [19:0] second_aq = '0;
+  logic        balance_late = 1'b0;
+  logic        balance_early = 1'b0;
+  logic        check_valid = 1'b0;
+  logic [32:0] check_sum = '0;
+  logic [15:0] check_pos = '0;
+  int          halves [7] = '{0, 0, 0, 0, 0, 0, 0};
   logic        clear_busy = 1'b0;
   logic        hdr_valid;
   logic [15:0] hdr_phase;
@@ -97,6 +110,8 @@ module tb_ctr_loop;
   logic        marker_error = 1'b0;
   logic [1:0]  st_state;
   logic        st_configured;
+  logic        st_estimated;
+  logic        st_checking;
   logic [3:0]  st_missed;
   logic [15:0] st_frames_sent;
   logic [31:0] st_peak_power;
@@ -146,6 +161,7 @@ module tb_ctr_loop;
     .smp_count            (smp_count),
     .win_start            (win_start),
     .win_mode             (win_mode),
+    .win_halves           (win_halves),
     .win_pn               (win_pn),
     .win_pos              (win_pos),
     .win_origin           (win_origin),
@@ -163,6 +179,7 @@ module tb_ctr_loop;
     .scan_power           (scan_power),
     .peak_valid           (peak_valid),
     .peak_rel             (peak_rel),
+    .peak_central         (peak_central),
     .peak_power           (peak_power),
     .peak_raw             (peak_raw),
     .peak_prev            (peak_prev),
@@ -172,8 +189,13 @@ module tb_ctr_loop;
     .peak_aq              (peak_aq),
     .half_ai              (half_ai),
     .half_aq              (half_aq),
-    .centre_ai            (centre_ai),
-    .centre_aq            (centre_aq),
+    .second_ai            (second_ai),
+    .second_aq            (second_aq),
+    .balance_late         (balance_late),
+    .balance_early        (balance_early),
+    .check_valid          (check_valid),
+    .check_sum            (check_sum),
+    .check_pos            (check_pos),
     .clear_busy           (clear_busy),
     .hdr_valid            (hdr_valid),
     .hdr_phase            (hdr_phase),
@@ -184,6 +206,8 @@ module tb_ctr_loop;
     .marker_error         (marker_error),
     .st_state             (st_state),
     .st_configured        (st_configured),
+    .st_estimated         (st_estimated),
+    .st_checking          (st_checking),
     .st_missed            (st_missed),
     .st_frames_sent       (st_frames_sent),
     .st_peak_power        (st_peak_power),
@@ -228,6 +252,10 @@ module tb_ctr_loop;
   real    channel_period = 8400.0;
   real    channel_carrier = 0.0;
   real    channel_phase = 0.1;
+  real    first_weight = 0.5;
+  real    second_weight = 0.5;
+  real    echo_offset = 0.0;
+  real    echo_level = 0.0;
   bit     signal_on = 1'b1;
   real    peak_level = 268435456.0;
   real    noise_level = 4.0;
@@ -245,6 +273,7 @@ module tb_ctr_loop;
   int     window_pos [MAX_WINDOWS];
   int     window_origin [MAX_WINDOWS];
   int     window_delta [MAX_WINDOWS];
+  int     window_halves [MAX_WINDOWS];
   int     event_count = 0;
   longint event_due [MAX_EVENTS];
   int     event_kind [MAX_EVENTS];
@@ -263,7 +292,10 @@ module tb_ctr_loop;
   longint scans [MAX_REPLAY][2];
   int     peak_count = 0;
   int     peak_next_index = 0;
-  longint peaks [MAX_REPLAY][12];
+  longint peaks [MAX_REPLAY][15];
+  int     check_count = 0;
+  int     check_next = 0;
+  longint checks [MAX_REPLAY][2];
 
   // Frame geometry of a header mode
   function automatic int header_of(input int pn);
@@ -284,38 +316,58 @@ module tb_ctr_loop;
     return -((-value + half) >>> shift);
   endfunction
 
-  // Correlate one lane that starts at an absolute sample
-  task automatic lane_result(input int first, input int pn, output longint power, output int ai, output int aq);
+  // Add both halves of one header source as a lane that starts at an absolute sample sees it
+  // The true header sits at delay 0 and the echo at echo_offset. Each half is
+  // vectored at its own middle, a quarter of the window from either end.
+  task automatic add_source(input int first, input int pn, input real delay, input real level, input real weight_first,
+                            input real weight_second, inout real part_i [2], inout real part_q [2]);
     real    offset;
     real    shape;
     real    amplitude;
     real    phase;
     real    middle;
-    int     header;
-    longint round_i;
-    longint round_q;
     longint frame;
     int     index;
-    header = header_of(pn);
-    frame = longint'(((real'(first) - channel_start) / channel_period) + 0.5);
-    if (real'(first) - channel_start < -0.5 * channel_period) begin
+    frame = longint'(((real'(first) - channel_start - delay) / channel_period) + 0.5);
+    if (real'(first) - channel_start - delay < -0.5 * channel_period) begin
       frame = -1;
     end
-    offset = real'(first) - (channel_start + real'(frame) * channel_period);
+    offset = real'(first) - (channel_start + delay + real'(frame) * channel_period);
     shape = 1.0 - ((offset < 0.0) ? -offset : offset) / 2.0;
     if (shape < 0.0 || !signal_on || pn != channel_pn || frame < 0) begin
       shape = 0.0;
     end
-    amplitude = 16.0 * $sqrt(peak_level) * shape;
-    middle = channel_start + real'(frame) * channel_period + real'(header);
-    phase = channel_phase + channel_carrier * middle;
-    index = int'($floor(middle));
-    if (index >= 0 && index < total_samples) begin
-      phase = phase - sample_phase[index];
+    amplitude = 16.0 * $sqrt(peak_level) * shape * level;
+    for (int h = 0; h < 2; h++) begin
+      middle = channel_start + delay + real'(frame) * channel_period + real'(header_of(pn)) * (0.5 + real'(h));
+      phase = channel_phase + channel_carrier * middle;
+      index = int'($floor(middle));
+      if (index >= 0 && index < total_samples) begin
+        phase = phase - sample_phase[index];
+      end
+      phase = 2.0 * 3.14159265358979 * (phase - $floor(phase));
+      part_i[h] += amplitude * ((h == 0) ? weight_first : weight_second) * $cos(phase);
+      part_q[h] += amplitude * ((h == 0) ? weight_first : weight_second) * $sin(phase);
     end
-    phase = 2.0 * 3.14159265358979 * (phase - $floor(phase));
-    ai = int'(amplitude * $cos(phase)) + int'($urandom_range(0, 64)) - 32;
-    aq = int'(amplitude * $sin(phase)) + int'($urandom_range(0, 64)) - 32;
+  endtask
+
+  // Correlate one lane that starts at an absolute sample, with the sum over its first half
+  task automatic lane_result(input int first, input int pn, output longint power, output int ai, output int aq,
+                             output int half_i, output int half_q);
+    real    part_i [2];
+    real    part_q [2];
+    longint round_i;
+    longint round_q;
+    part_i = '{0.0, 0.0};
+    part_q = '{0.0, 0.0};
+    add_source(first, pn, 0.0, 1.0, first_weight, second_weight, part_i, part_q);
+    if (echo_level > 0.0) begin
+      add_source(first, pn, echo_offset, echo_level, 0.5, 0.5, part_i, part_q);
+    end
+    half_i = int'(part_i[0]) + int'($urandom_range(0, 32)) - 16;
+    half_q = int'(part_q[0]) + int'($urandom_range(0, 32)) - 16;
+    ai = half_i + int'(part_i[1]) + int'($urandom_range(0, 32)) - 16;
+    aq = half_q + int'(part_q[1]) + int'($urandom_range(0, 32)) - 16;
     if (ai > 524287) ai = 524287;
     if (ai < -524288) ai = -524288;
     if (aq > 524287) aq = 524287;
@@ -325,41 +377,45 @@ module tb_ctr_loop;
     power = round_i * round_i + round_q * round_q + longint'($urandom_range(0, int'(noise_level)));
   endtask
 
-  // Give the centre lane's two half sums and their total for a first tracking window
-  // Each half is vectored at its own middle, a quarter of the window from either end.
-  task automatic half_results(input int first, input int pn);
-    int  header;
-    real amplitude;
-    real phase;
-    real middle;
-    int  index;
-    int  part_i [2];
-    int  part_q [2];
-    longint power;
-    int  ai;
-    int  aq;
-    header = header_of(pn);
-    lane_result(first, pn, power, ai, aq);
-    amplitude = $sqrt(real'(ai) * real'(ai) + real'(aq) * real'(aq)) / 2.0;
-    for (int h = 0; h < 2; h++) begin
-      middle = real'(first) + real'(header) * (0.5 + real'(h));
-      phase = channel_phase + channel_carrier * middle;
-      index = int'($floor(middle));
-      if (index >= 0 && index < total_samples) begin
-        phase = phase - sample_phase[index];
-      end
-      phase = 2.0 * 3.14159265358979 * (phase - $floor(phase));
-      part_i[h] = int'(amplitude * $cos(phase)) + int'($urandom_range(0, 32)) - 16;
-      part_q[h] = int'(amplitude * $sin(phase)) + int'($urandom_range(0, 32)) - 16;
+  // Power of a vector as the squarer forms it
+  function automatic longint vector_power(input int value_i, input int value_q);
+    longint round_i;
+    longint round_q;
+    round_i = round_shift(longint'(value_i), 4);
+    round_q = round_shift(longint'(value_q), 4);
+    return round_i * round_i + round_q * round_q;
+  endfunction
+
+  // Give the peak lane's halves and their balance, or noise where the loop must not look
+  task automatic half_results(input bit valid, input bit central, input int half_i, input int half_q, input int ai,
+                              input int aq);
+    longint first_power;
+    longint second_power;
+    if (valid && central) begin
+      first_power = vector_power(half_i, half_q);
+      second_power = vector_power(ai - half_i, aq - half_q);
+      halves[0] = half_i;
+      halves[1] = half_q;
+      halves[2] = ai - half_i;
+      halves[3] = aq - half_q;
+      halves[4] = first_power > 4 * second_power;
+      halves[5] = second_power > 4 * first_power;
+    end else begin
+      halves[0] = int'($urandom_range(0, 2000)) - 1000;
+      halves[1] = int'($urandom_range(0, 2000)) - 1000;
+      halves[2] = int'($urandom_range(0, 2000)) - 1000;
+      halves[3] = int'($urandom_range(0, 2000)) - 1000;
+      halves[4] = $urandom_range(0, 1);
+      halves[5] = halves[4] ? 0 : $urandom_range(0, 1);
     end
-    halves[0] = part_i[0];
-    halves[1] = part_q[0];
-    halves[2] = part_i[0] + part_i[1];
-    halves[3] = part_q[0] + part_q[1];
+    halves[6] = central;
+    peak_central <= central;
     half_ai <= 20'(halves[0]);
     half_aq <= 20'(halves[1]);
-    centre_ai <= 20'(halves[2]);
-    centre_aq <= 20'(halves[3]);
+    second_ai <= 20'(halves[2]);
+    second_aq <= 20'(halves[3]);
+    balance_late <= 1'(halves[4]);
+    balance_early <= 1'(halves[5]);
   endtask
 
   // Produce the result of a finished window generation
@@ -375,6 +431,10 @@ module tb_ctr_loop;
     int     averaged_lane;
     int     lane_ai [];
     int     lane_aq [];
+    int     lane_bi [];
+    int     lane_bq [];
+    int     half_i;
+    int     half_q;
     int     best_ai;
     int     best_aq;
     int     position;
@@ -389,15 +449,19 @@ module tb_ctr_loop;
     powers = new[LANES];
     lane_ai = new[LANES];
     lane_aq = new[LANES];
+    lane_bi = new[LANES];
+    lane_bq = new[LANES];
     best = -1;
     best_lane = 0;
     best_ai = 0;
     best_aq = 0;
     for (int k = 0; k < LANES; k++) begin
-      lane_result(window_first[w] + k, window_pn[w], power, ai, aq);
+      lane_result(window_first[w] + k, window_pn[w], power, ai, aq, half_i, half_q);
       powers[k] = power;
       lane_ai[k] = ai;
       lane_aq[k] = aq;
+      lane_bi[k] = half_i;
+      lane_bq[k] = half_q;
       position = int'(16'(window_count_at[w] + k - int'(frame_ref) + 258));
       if (position >= 32768) begin
         position = position - 65536;
@@ -411,6 +475,12 @@ module tb_ctr_loop;
         if (position >= 0 && position < 512) begin
           old_average = fine_average[position];
           fine_average[position] = old_average + round_shift(power - old_average, 2);
+        end
+      end else if (kind == RESULT_CHECK) begin
+        // Keep the largest pair of adjacent lanes and its stronger lane, the first on a tie
+        if (k > 0 && (k == 1 || powers[k - 1] + power > best)) begin
+          best = powers[k - 1] + power;
+          best_lane = (powers[k - 1] >= power) ? position - 1 : position;
         end
       end else begin
         relative = position - window_origin[w];
@@ -436,6 +506,11 @@ module tb_ctr_loop;
     end else if (kind == RESULT_AVG) begin
       avg_valid <= 1'b1;
       $fwrite(trace, "A %0d\n", cycle);
+    end else if (kind == RESULT_CHECK) begin
+      check_valid <= 1'b1;
+      check_sum <= 33'(best);
+      check_pos <= 16'(best_lane);
+      $fwrite(trace, "X %0d %0d %0d\n", cycle, best, best_lane);
     end else begin
       for (int k = 0; k < LANES; k++) begin
         position = int'(16'(window_count_at[w] + k - int'(frame_ref) + 258));
@@ -467,14 +542,13 @@ module tb_ctr_loop;
       peak_edge <= (best_lane == 0) || (best_lane == LANES - 1);
       peak_ai <= 20'(best_ai);
       peak_aq <= 20'(best_aq);
-      if (window_mode[w] == 3) begin
-        half_results(window_first[w] + LANES / 2, window_pn[w]);
-      end
-      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, (position - window_origin[w]) & 1023,
-              averages[averaged_lane], powers[best_lane], (best_lane > 0) ? powers[best_lane - 1] : 0,
-              (best_lane < LANES - 1) ? powers[best_lane + 1] : 0,
-              (best_lane == 0) || (best_lane == LANES - 1), best_ai, best_aq, halves[0], halves[1], halves[2],
-              halves[3]);
+      half_results(window_halves[w] != 0, best_lane >= LANES / 2 - 1 && best_lane <= LANES / 2 + 1,
+                   lane_bi[best_lane], lane_bq[best_lane], best_ai, best_aq);
+      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle,
+              (position - window_origin[w]) & 1023, averages[averaged_lane], powers[best_lane],
+              (best_lane > 0) ? powers[best_lane - 1] : 0, (best_lane < LANES - 1) ? powers[best_lane + 1] : 0,
+              (best_lane == 0) || (best_lane == LANES - 1), best_ai, best_aq, halves[6], halves[0], halves[1],
+              halves[2], halves[3], halves[4], halves[5]);
     end
   endtask
 
@@ -498,16 +572,30 @@ module tb_ctr_loop;
       peak_edge <= 1'(peaks[peak_next_index][5]);
       peak_ai <= 20'(peaks[peak_next_index][6]);
       peak_aq <= 20'(peaks[peak_next_index][7]);
-      half_ai <= 20'(peaks[peak_next_index][8]);
-      half_aq <= 20'(peaks[peak_next_index][9]);
-      centre_ai <= 20'(peaks[peak_next_index][10]);
-      centre_aq <= 20'(peaks[peak_next_index][11]);
-      $fwrite(trace, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, peaks[peak_next_index][0],
-              peaks[peak_next_index][1], peaks[peak_next_index][2], peaks[peak_next_index][3],
-              peaks[peak_next_index][4], peaks[peak_next_index][5], peaks[peak_next_index][6],
-              peaks[peak_next_index][7], peaks[peak_next_index][8], peaks[peak_next_index][9],
-              peaks[peak_next_index][10], peaks[peak_next_index][11]);
+      peak_central <= 1'(peaks[peak_next_index][8]);
+      half_ai <= 20'(peaks[peak_next_index][9]);
+      half_aq <= 20'(peaks[peak_next_index][10]);
+      second_ai <= 20'(peaks[peak_next_index][11]);
+      second_aq <= 20'(peaks[peak_next_index][12]);
+      balance_late <= 1'(peaks[peak_next_index][13]);
+      balance_early <= 1'(peaks[peak_next_index][14]);
+      $fwrite(trace, "P %0d", cycle);
+      for (int f = 0; f < 15; f++) begin
+        $fwrite(trace, " %0d", peaks[peak_next_index][f]);
+      end
+      $fwrite(trace, "\n");
       peak_next_index++;
+    end else if (kind == RESULT_CHECK) begin
+      if (check_next == check_count) begin
+        $error("no model result left for a check window");
+        errors++;
+        return;
+      end
+      check_valid <= 1'b1;
+      check_sum <= 33'(checks[check_next][0]);
+      check_pos <= 16'(checks[check_next][1]);
+      $fwrite(trace, "X %0d %0d %0d\n", cycle, checks[check_next][0], checks[check_next][1]);
+      check_next++;
     end else if (kind == RESULT_GIVEN) begin
       gen_valid <= 1'b1;
       gen_power <= 32'(given[given_next][1]);
@@ -622,6 +710,16 @@ module tb_ctr_loop;
           spacing = script[script_next][2];
           jitter = script[script_next][3];
         end
+        KIND_HALVES: begin
+          first_weight = real'(script[script_next][2]) / 1000.0;
+          second_weight = real'(script[script_next][3]) / 1000.0;
+          $fwrite(trace, "# halves %f %f at sample %0d\n", first_weight, second_weight, sample);
+        end
+        KIND_ECHO: begin
+          echo_offset = real'(script[script_next][2]);
+          echo_level = real'(script[script_next][3]) / 1000.0;
+          $fwrite(trace, "# echo %f at %f at sample %0d\n", echo_level, echo_offset, sample);
+        end
         KIND_ACC: begin
           acc_value = 24'(script[script_next][2]);
           acc_armed = 1'b1;
@@ -663,17 +761,25 @@ module tb_ctr_loop;
         scan_count++;
       end else if (kind == "P") begin
         void'($fscanf(file, "%d", word));
-        for (int f = 0; f < 12; f++) begin
+        for (int f = 0; f < 15; f++) begin
           void'($fscanf(file, "%d", word));
           peaks[peak_count][f] = word;
         end
         peak_count++;
+      end else if (kind == "X") begin
+        void'($fscanf(file, "%d", word));
+        for (int f = 0; f < 2; f++) begin
+          void'($fscanf(file, "%d", word));
+          checks[check_count][f] = word;
+        end
+        check_count++;
       end else begin
         $fatal(1, "unknown replay line %s", kind);
       end
     end
     $fclose(file);
-    $display("loop bench: replaying %0d sweep, %0d scan and %0d peak results", given_count, scan_count, peak_count);
+    $display("loop bench: replaying %0d sweep, %0d scan, %0d peak and %0d check results", given_count, scan_count,
+             peak_count, check_count);
   endtask
 
   // Load the script
@@ -736,6 +842,7 @@ module tb_ctr_loop;
     avg_valid <= 1'b0;
     scan_valid <= 1'b0;
     peak_valid <= 1'b0;
+    check_valid <= 1'b0;
     in_valid <= 1'b0;
     clear_busy <= cycle < clear_end;
 
@@ -775,10 +882,10 @@ module tb_ctr_loop;
 
     // Record the previous sample and start its windows
     if (previous_valid) begin
-      $fwrite(trace, "S %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle - 1,
-              smp_strobe, smp_mu, sym_index, sym_header, sym_frame_start, frame_tracking, frame_pn,
+      $fwrite(trace, "S %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
+              cycle - 1, smp_strobe, smp_mu, sym_index, sym_header, sym_frame_start, frame_tracking, frame_pn,
               smp_count, win_start, win_mode, win_pn, win_pos, $signed(win_origin), $signed(win_delta), frame_ref,
-              st_state);
+              st_state, win_halves, st_estimated, st_checking);
       if (win_start) begin
         if (window_count == MAX_WINDOWS) begin
           $error("too many windows in flight");
@@ -791,6 +898,7 @@ module tb_ctr_loop;
           window_pos[window_count] = win_pos;
           window_origin[window_count] = $signed(win_origin);
           window_delta[window_count] = $signed(win_delta);
+          window_halves[window_count] = win_halves;
           window_count++;
         end
       end
@@ -872,7 +980,9 @@ module tb_ctr_loop;
               continue;
             end
             if (window_first[w] + LANES - 1 + 2 * header_of(window_pn[w]) - 1 == sample) begin
-              push_event(cycle + 4 + 2 * LANES + 6, (window_mode[w] == 0) ? RESULT_GEN : (window_mode[w] == 1) ? RESULT_AVG : RESULT_PEAK, w);
+              push_event(cycle + 4 + 2 * LANES + 6 + ((window_halves[w] != 0) ? HALF_CYCLES : 0),
+                         (window_mode[w] == 0) ? RESULT_GEN : (window_mode[w] == 1) ? RESULT_AVG
+                         : (window_mode[w] == 4) ? RESULT_CHECK : RESULT_PEAK, w);
             end
           end
           sample++;
@@ -896,6 +1006,7 @@ module tb_ctr_loop;
           window_pos[m] = window_pos[m + 1];
           window_origin[m] = window_origin[m + 1];
           window_delta[m] = window_delta[m + 1];
+          window_halves[m] = window_halves[m + 1];
         end
         for (int e = 0; e < event_count; e++) begin
           if (event_window[e] > w) begin
@@ -908,10 +1019,10 @@ module tb_ctr_loop;
 
     // End with the status
     if (finished && event_count == 0) begin
-      $fwrite(trace, "T %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, st_state,
+      $fwrite(trace, "T %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, st_state,
               st_configured, st_missed, st_frames_sent, st_peak_power, st_peak_position, $signed(st_origin),
               $signed(st_timing_error), st_freq_word, st_step, st_header_phase, st_coarse_position, st_sweeps,
-              st_errors);
+              st_errors, st_estimated, st_checking);
       $fclose(trace);
       $display("loop bench: %0d samples in %0d cycles, %0d bench errors", sample, cycle, errors);
       if (errors != 0) begin
