@@ -16,7 +16,7 @@ module tb_ctr_ring;
   localparam logic [1:0] OP_RESPONSE = 2'd3;
   localparam logic [7:0] ADDR_APPLY = 8'h0F;
   localparam logic [7:0] ADDR_STATUS = 8'h10;
-  localparam logic [31:0] ID_VALUE = 32'h4354_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4354_5202;
 
   // Stream kinds driven across a reset release
   localparam int STREAM_NONE = 0;
@@ -232,6 +232,8 @@ module tb_ctr_ring;
     .cfg_loss_limit       (cfg_loss_limit),
     .st_state             (stamp[1:0]),
     .st_configured        (st_configured),
+    .st_estimated         (stamp[6]),
+    .st_checking          (stamp[7]),
     .st_missed            (stamp[5:2]),
     .st_frames_sent       (stamp[15:0]),
     .st_peak_power        (stamp),
@@ -260,7 +262,7 @@ module tb_ctr_ring;
   // Expected status register contents for one snapshot stamp
   function automatic logic [31:0] status_field(input logic [7:0] address, input logic [31:0] s);
     case (address)
-      8'h10: return {s[15:0], 4'd0, s[5:2], 3'd0, 2'b00, configured_at[s[19:0]], s[1:0]};
+      8'h10: return {s[15:0], 4'd0, s[5:2], 1'b0, s[7:6], 2'b00, configured_at[s[19:0]], s[1:0]};
       8'h11: return s;
       8'h12: return {s[15:0] ^ 16'h2222, s[15:0] ^ 16'h1111};
       8'h13: return s ^ 32'h7777_7777;
@@ -275,7 +277,8 @@ module tb_ctr_ring;
   // Read the ring's held snapshot as registers
   function automatic logic [31:0] held_field(input logic [7:0] address);
     case (address)
-      8'h10: return {dut.u_regs.status_held[22:7], 4'd0, dut.u_regs.status_held[6:3], 5'd0, dut.u_regs.status_held[2:0]};
+      8'h10: return {dut.u_regs.status_held[24:9], 4'd0, dut.u_regs.status_held[8:5], 1'b0, dut.u_regs.status_held[4:3],
+                     2'd0, dut.u_regs.status_held[2:0]};
       8'h11: return dut.u_regs.peak_power;
       8'h12: return dut.u_regs.peak_position;
       8'h13: return dut.u_regs.timing_error;
@@ -1091,7 +1094,7 @@ module tb_ctr_ring;
     reg_reset[2] = 32'h0000_0000;
     reg_reset[3] = 32'h0000_8000;
     reg_reset[4] = 32'h0000_0000;
-    reg_reset[5] = 32'h0000_0220;
+    reg_reset[5] = 32'h0000_031F;
     reg_reset[6] = 32'h0000_2010;
     reg_reset[7] = 32'h0040_0000;
     reg_reset[8] = 32'h0040_0000;

@@ -147,6 +147,8 @@ module tb_ctr_ring_apply_reset;
     .cfg_loss_limit       (cfg_loss_limit),
     .st_state             (2'd0),
     .st_configured        (st_configured),
+    .st_estimated         (1'b0),
+    .st_checking          (1'b0),
     .st_missed            (4'd0),
     .st_frames_sent       (16'd0),
     .st_peak_power        (32'd0),
@@ -423,7 +425,7 @@ module tb_ctr_ring_apply_reset;
     reset_values[2] = 32'h0000_0000;
     reset_values[3] = 32'h0000_8000;
     reset_values[4] = 32'h0000_0000;
-    reset_values[5] = 32'h0000_0220;
+    reset_values[5] = 32'h0000_031F;
     reset_values[6] = 32'h0000_2010;
     reset_values[7] = 32'h0040_0000;
     reset_values[8] = 32'h0040_0000;

@@ -17,7 +17,7 @@ module tb_ctr_ring_chain;
   localparam logic [7:0] ADDR_FREQ_INIT = 8'h02;
   localparam logic [7:0] ADDR_APPLY = 8'h0F;
   localparam logic [7:0] ADDR_STATUS = 8'h10;
-  localparam logic [31:0] ID_VALUE = 32'h4354_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4354_5202;
 
   // Response flags in the hop field
   localparam logic [5:0] HOP_REFUSED = 6'h20;
@@ -163,6 +163,8 @@ module tb_ctr_ring_chain;
     .cfg_loss_limit       (cfg_loss_limit),
     .st_state             (2'd2),
     .st_configured        (st_configured),
+    .st_estimated         (1'b0),
+    .st_checking          (1'b0),
     .st_missed            (4'd0),
     .st_frames_sent       (16'h0123),
     .st_peak_power        (32'h0001_0000),
