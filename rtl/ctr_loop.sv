@@ -509,11 +509,10 @@ module ctr_loop #(
   // Form every window target on one adder
   // A fine target counts from the frame start that is latest at its window's
   // start, a tracking target from the latest frame reference. The repeat
-  // check's second window counts from the first one's target.
+  // check's second window counts from the sample that starts the first.
   assign check_next = schedule_hit & (schedule_mode == WINDOW_CHECK) & ~check_after;
   assign check_resume = check_decide & ~outranks;
-  assign schedule_reference = ((fine_schedule | tracking_first) & frame_start) ? count_now
-                            : check_next ? schedule_target : frame_ref;
+  assign schedule_reference = (((fine_schedule | tracking_first) & frame_start) | check_next) ? count_now : frame_ref;
   assign schedule_offset = fine_schedule ? 16'(fine_base) : (tracking_first | check_resume) ? origin
                          : check_next ? 16'd0 : origin_next;
 
