@@ -573,8 +573,18 @@ def check(path, frames_path, verbose):
     headers = []
     samples = 0
     status = None
+    bits_due = []
+
+    def compare_bits(upto):
+        # The record of a sample shows the registers after the results of its own cycle
+        while bits_due and bits_due[0][0] < upto:
+            due, estimated, checking = bits_due.pop(0)
+            if (estimated, checking) != (int(model.est_done), int(model.checking)):
+                failures.append(f"cycle {due}: estimate and check frame bits {estimated} {checking}, expected "
+                                f"{int(model.est_done)} {int(model.checking)}")
 
     for cycle, kind, rest in events:
+        compare_bits(cycle)
         if kind == "K":
             values = []
         elif all(word.lstrip("-").isdigit() for word in rest):
@@ -619,9 +629,8 @@ def check(path, frames_path, verbose):
                 failures.append(f"cycle {cycle}: frame_ref {frame_ref}, expected {record['count']}")
             if cycle not in load_cycles and state != model.state:
                 failures.append(f"cycle {cycle}: state {state}, expected {model.state}")
-            if cycle not in load_cycles and (estimated, checking) != (int(model.est_done), int(model.checking)):
-                failures.append(f"cycle {cycle}: estimate and check frame bits {estimated} {checking}, expected "
-                                f"{int(model.est_done)} {int(model.checking)}")
+            if cycle not in load_cycles:
+                bits_due.append((cycle, estimated, checking))
         elif kind == "D":
             model.deposit(cycle, values[0])
         elif kind == "L":
@@ -652,6 +661,7 @@ def check(path, frames_path, verbose):
             status = values
         if len(failures) > 20:
             break
+    compare_bits(float("inf"))
 
     # Compare the pulses and header results
     expected = sorted(model.expected_pulses)
