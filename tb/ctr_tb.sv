@@ -3,7 +3,7 @@
 module ctr_tb;
   import ctr_tb_pkg::*;
 
-  localparam int MAX_SAMPLES = 1 << 20;
+  localparam int MAX_SAMPLES = 1 << 21;
   localparam int MAX_SYMBOLS = 1 << 18;
   localparam int MAX_EVENTS = 1 << 12;
   localparam int MAX_CHECKS = 32;
@@ -1028,6 +1028,7 @@ module ctr_tb;
     logic [31:0] want;
     logic [5:0] hop;
     int mismatches;
+    string flags;
 
     quiet_input();
     wait (!ring_reset_running);
@@ -1062,8 +1063,15 @@ module ctr_tb;
       end
     end
     ring_unlock();
-    $display("status check %0d before sample %0d: STATUS %h, %0d of 8 registers differ", check, check_sample(check),
-             status, mismatches);
+    flags = "";
+    if (status[STATUS_ESTIMATED]) begin
+      flags = {flags, ", estimate done"};
+    end
+    if (status[STATUS_CHECK_FRAME]) begin
+      flags = {flags, ", repeat check frame"};
+    end
+    $display("status check %0d before sample %0d: STATUS %h%s, %0d of 8 registers differ", check,
+             check_sample(check), status, flags, mismatches);
   endtask
 
   task automatic run_vectors();

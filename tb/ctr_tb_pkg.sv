@@ -32,12 +32,14 @@ package ctr_tb_pkg;
   localparam logic [7:0] REG_COARSE_RESULT = 8'h16;
   localparam logic [7:0] REG_ERRORS = 8'h17;
 
-  localparam logic [31:0] ID_VALUE = 32'h4354_5201;
+  localparam logic [31:0] ID_VALUE = 32'h4354_5202;
 
   // STATUS fields
   localparam int STATUS_CONFIGURED = 2;
   localparam int STATUS_CORE_RESET = 3;
   localparam int STATUS_APPLY_BUSY = 4;
+  localparam int STATUS_ESTIMATED = 5;
+  localparam int STATUS_CHECK_FRAME = 6;
 
   // Vector event kinds
   localparam logic [7:0] EV_WRITE_ADDR = 8'h01;
@@ -81,7 +83,7 @@ package ctr_tb_pkg;
     case (addr)
       REG_ID: return ID_VALUE;
       REG_STEP_INIT: return 32'h0000_8000;
-      REG_TIMING_GAINS: return 32'h0000_0220;
+      REG_TIMING_GAINS: return 32'h0000_031F;
       REG_CARRIER_GAINS: return 32'h0000_2010;
       REG_COARSE_THRESHOLD: return 32'h0040_0000;
       REG_TRACK_THRESHOLD: return 32'h0040_0000;
