@@ -149,14 +149,18 @@ early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def
 
 # Long testbench cases
-# They are about 21 MB of vectors, so they are written to the build folder
-# instead of being committed under tests/cases.
+# They hold up to 2^21 samples each, so they are written to the build folder
+# instead of being committed under tests/cases. LONG_CASES="NAME ..." writes
+# and runs only those, in a folder of their own.
+LONG_CASES ?=
+LONG_DIR := build/cases$(if $(LONG_CASES),_chosen)
 long-cases:
-	python3 model/gen_cases.py --long --output build/cases
+	$(if $(LONG_CASES),rm -rf $(LONG_DIR))
+	python3 model/gen_cases.py --long --output $(LONG_DIR) $(LONG_CASES)
 
 # Run the long cases in the testbench, outside sign-off
 long-tests: long-cases
-	$(call long_bench_cases,build/cases,build/long_tests)
+	$(call long_bench_cases,$(LONG_DIR),build/long_tests)
 
 clean:
 	rm -rf $(BUILD_DIR)
