@@ -23,8 +23,11 @@ SILENT = ("power_full", "power_idle", "ring", "fine")
 FULL_RATE = 20e6
 CARRIER_TURNS = 1.03
 
-# Load the recommended timing gains, not the reset values 32 and 2
+# Load the timing gains that the register guide recommends
 TIMING_KP, TIMING_KI = 31, 3
+
+# The PN945 header repeats its first 434 chips 511 chips (1,022 samples) after it starts
+REPEAT = 1022
 
 
 @dataclass
@@ -78,7 +81,7 @@ class StatusModel(cm.Model):
         self.snapshots.append(dict(self.reported, sample=sample, era=self.era, state=self.state,
                                    configured=self.configured, missed=0 if entry else self.missed,
                                    origin=self.entry_origin if entry else self.origin, freq=self.freq,
-                                   step=self.step))
+                                   step=self.step, flags=self.status_flags()))
 
     def _sweep_done(self, sweep):
         super()._sweep_done(sweep)
@@ -99,7 +102,7 @@ class StatusModel(cm.Model):
 def status_words(snapshot, frames_sent):
     """The eight status registers 0x10 to 0x17 of one snapshot."""
     return [
-        snapshot["state"] | int(snapshot["configured"]) << 2 | snapshot["missed"] << 8
+        snapshot["state"] | int(snapshot["configured"]) << 2 | snapshot["flags"] | snapshot["missed"] << 8
         | (frames_sent & cm.MASK16) << 16,
         snapshot["peak_power"] & cm.MASK32,
         (snapshot["peak_position"] & cm.MASK16) | (snapshot["origin"] & cm.MASK16) << 16,
@@ -345,32 +348,62 @@ def pn595():
     return case
 
 
+def check_frames(result):
+    return [f for f in result.frames if f.check]
+
+
 def pn945():
     mode = 2
+    H = cm.header_length(mode)
     step = 0x8002
     ppm = (0x8000 / step - 1) * 1e6
-    frame = 2 * cm.frame_length(mode)
 
-    # Place a pair of strobes on consecutive samples while the sent frame is read
+    # Load the lock on the header's repeat, 1,022 samples late
+    # The first tracked header is then the repeat, whose window matches in
+    # its first half only, so the next frame is a repeat check frame that
+    # finds the header 1,022 samples before and moves the frame there.
     for tenth in range(20):
         tau = 0.1 * tenth
-        stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20)], seed=104, tau=tau, ppm=ppm,
+        stimulus = st.make_stimulus([st.Segment(mode, 9, lead=20)], seed=104, tau=tau, ppm=ppm,
                                     carrier_hz=40.0, snr_db=28)
-        acc, symbol_init = lock(stimulus, mode, 0, step=step)
+        acc, symbol_init = lock(stimulus, mode, 0, step=step, offset=REPEAT)
+        config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, step_init=step,
+                             timing_kp=0, timing_ki=0)
+        case = Case("pn945", "", stimulus.i, stimulus.q, configure(0, config))
+        run_model(case)
+        sent = sent_frames(case.result)
+        if not sent:
+            raise RuntimeError("pn945: no frame sent")
+
+        # Place a pair of strobes on consecutive samples while the sent frame's start is read
+        rows = case.result.symbols[case.result.symbols["frame"] == sent[0].index]
+        end = int(rows["trigger"][H + 599])
         pairs = consecutive_strobes(acc, step, len(stimulus.i))
-        inside = pairs[(pairs > 3 * frame + 200) & (pairs < 4 * frame - 200)]
+        inside = pairs[(pairs > rows["trigger"][0] + 200) & (pairs < end - 200)]
         if len(inside):
             break
     else:
         raise RuntimeError("pn945: no consecutive strobes while the sent frame is read")
-    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, step_init=step,
-                         timing_kp=0, timing_ki=0)
-    case = Case("pn945", "PN945 tracking from a loaded lock with the interval step held at 0x8002 (timing "
-                "gains 0), so strobes fall on consecutive samples while the sent frame is read, through "
-                "two frame buffer wraps until one frame is sent", stimulus.i, stimulus.q, configure(0, config))
-    run_model(case)
-    end_with_frame(case, 1)
-    case.facts["consecutive_strobe"] = int(inside[0])
+
+    # Check that the check frame moved the frame onto the header
+    checks = check_frames(case.result)
+    tracked = [f for f in case.result.frames if f.peak_relative is not None]
+    headers = np.array([h.time for h in stimulus.headers])
+    errors = [f.nref - 2 + f.muref / 65536 - headers[np.argmin(np.abs(headers - f.nref))] for f in tracked]
+    if len(checks) != 1 or not checks[0].moved or abs(errors[0] - REPEAT) > 2 \
+            or any(abs(e) > 2 for e in errors[1:]) or sent[0].index <= checks[0].index:
+        raise RuntimeError(f"pn945: check frames {[f.index for f in checks]}, frame start errors {errors}")
+    check = checks[0]
+    case.summary = (f"PN945 tracking from a lock loaded on the header's repeat, 1,022 samples late, with the "
+                    f"interval step held at 0x8002 (timing gains 0); the first tracked header is the repeat, "
+                    f"frame {check.index} is the repeat check frame, which finds the header in its window "
+                    f"before and moves the frame 511 symbols back, and tracking starts again there; the "
+                    f"status is also read in the check frame; the first sent frame is the one after the "
+                    f"estimate's, and strobes fall on consecutive samples while it is read, until its header and "
+                    f"600 body symbols have left")
+    trim_after(case, end)
+    case.checks = [check.nref + 100]
+    case.facts.update(consecutive_strobe=int(inside[0]), check_frame=check.index, tau=tau)
     return case
 
 
@@ -380,10 +413,7 @@ def ppm():
                                 snr_db=25)
     acc, symbol_init = lock(stimulus, mode, 0, offset=0.3)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case = Case("ppm", "PN420 at -100 ppm sample clock offset from a tracking lock loaded 0.3 sample off the "
-                "header; the window origin falls to -2 and climbs back to -1 at the header of frame 6, and the "
-                "case ends after that header's window, with frames 2 to 4 sent and frame 5 leaving",
-                stimulus.i, stimulus.q, configure(0, config))
+    case = Case("ppm", "", stimulus.i, stimulus.q, configure(0, config))
     run_model(case)
 
     # End once the origin has climbed from below zero, where its upper bits are all ones
@@ -391,8 +421,18 @@ def ppm():
               if f.origin is not None and f.origin < 0 and f.next_origin is not None and f.next_origin > f.origin]
     if not climbs:
         raise RuntimeError("ppm: the origin never climbs from below zero")
-    trim_after(case, climbs[0].window_end + 2)
-    case.facts["climb_frame"] = climbs[0].index
+    climb = climbs[0]
+    trim_after(case, climb.window_end + 2)
+    tracked = [f for f in case.result.frames if f.peak_relative is not None]
+    estimate = next(f for f in tracked if f.estimated)
+    leaving = [int(k) for k in np.unique(case.result.symbols["frame"])]
+    case.summary = (f"PN420 at -100 ppm sample clock offset from a tracking lock loaded 0.3 sample off the header; "
+                    f"the first header peaks {cm.PEAK_HOME - tracked[0].peak_relative} positions below the "
+                    f"window's centre, so the carrier estimate waits for frame {estimate.index}; the window origin "
+                    f"falls to {min(f.origin for f in tracked)} and climbs back to {climb.next_origin} at the header "
+                    f"of frame {climb.index}, and the case ends after that header's window, with frames "
+                    f"{' and '.join(str(k) for k in leaving[:-1])} sent and frame {leaving[-1]} leaving")
+    case.facts["climb_frame"] = climb.index
     return case
 
 
@@ -438,18 +478,19 @@ def mode_change():
                 "strobe that starts frame 3 sees acc 0xA00040 (mu 0xBFFF by the floor, 0xC000 by rounding) and "
                 "the first status check reads that frame's TIMING_ERROR, then PN420 applied mid-body and PN945 "
                 "applied mid-header, both with a restart into tracking; the frame being read finishes, no partial "
-                "frame, the PN420 frame leaves F + 32 symbols late; the PN420 lock is three symbols off, so that "
-                "its first headers peak six and five positions above the window's centre; the status is also "
-                "read before each apply",
+                "frame, the PN420 frame leaves F + 32 symbols late; the PN420 lock is half a symbol off, so that "
+                "its first header peaks one position above the window's centre and the carrier estimate takes "
+                "the half sums of that lane, not the centre lane's; the status is also read before each apply",
                 stimulus.i, stimulus.q, configure(0, first))
     headers = [int(round(h.time)) for h in stimulus.headers]
     switch_420 = headers[3] + 5000
     switch_945 = headers[7] + 400
 
     # Lock each restart to the stream once the model shows its sample
-    # The PN420 lock is three symbols off the other way from reset_core's, so
-    # that its first headers peak above the window's centre.
-    for switch, mode, offset in ((switch_420, 0, -6.0), (switch_945, 2, 0.0)):
+    # The PN420 lock is half a symbol off the other way from reset_core's, so
+    # that its first header peaks on the central lane above the centre. A lock
+    # a symbol or more off would delay the estimate past the PN945 apply.
+    for switch, mode, offset in ((switch_420, 0, -1.0), (switch_945, 2, 0.0)):
         case.events += configure(switch, base_config(mode, cm.TRACKING))
         case.events.sort(key=lambda e: e[0])
         run_model(case)
@@ -463,6 +504,10 @@ def mode_change():
     run_model(case)
     if [f.mode for f in sent_frames(case.result)][:2] != [2, 0]:
         raise RuntimeError("mode_change: one PN945 and one PN420 frame should be sent")
+    estimate = next(f for f in case.result.frames if f.mode == 0 and f.estimated)
+    if not estimate.run_first or estimate.peak_relative != cm.PEAK_HOME + 1:
+        raise RuntimeError(f"mode_change: the PN420 estimate runs in frame {estimate.index} at rp "
+                           f"{estimate.peak_relative}")
     end_with_frame(case, 2)
     case.facts["switches"] = (switch_420, switch_945)
     case.checks = [switch_420 - 1, switch_945 - 1]
@@ -498,37 +543,89 @@ def power_idle():
                 stimulus.i, stimulus.q, events)
 
 
+def stimulus_hz(full_rate_hz):
+    """Carrier offset of the stimulus for an offset given at one sample every 6 cycles."""
+    return full_rate_hz * st.SAMPLE_RATE / FULL_RATE
+
+
+def header_start(stimulus, sample, shift=0):
+    """First sample of the header nearest to the sample, in a stream that starts at the shift."""
+    times = np.array([h.time for h in stimulus.headers]) + shift
+    return int(math.floor(times[np.argmin(np.abs(times - sample))]))
+
+
+RELOCK_OFFSET = 4.0
+RELOCK_CARRIER = 4000.0
+RELOCK_KP, RELOCK_KI = 8, 1
+
+
 def reset_core():
     mode = 0
+    H = cm.header_length(mode)
     before = st.make_stimulus([st.Segment(mode, 4, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
     acc, symbol_init = lock(before, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
 
     # Reset in the header of frame 3 while frame 2 leaves, then lock to a new stream
-    # The new lock is three symbols off, so that the first two headers peak
-    # six and five positions below the window's centre, on lanes that a
-    # centred peak never uses, while the origin and the timing loop pull in.
+    # The new lock is two symbols off and the carrier 4 kHz, so the first
+    # headers peak on lanes below the centre, the carrier estimate waits for
+    # a central peak lane, and the frames before it must not leave. The
+    # lower timing gains let the window origin walk the peak in while every
+    # header is found; at the recommended gains the timing loop overshoots
+    # and the headers after the fourth are missed.
     reset_at = int(round(before.headers[3].time)) + 600
-    after = st.make_stimulus([st.Segment(mode, 4, lead=20)], seed=112, tau=1.3, carrier_hz=-30.0, snr_db=28)
-    acc, symbol_init = lock(after, mode, 0, offset=6.0)
-    relock = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    after = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=112, tau=1.3,
+                             carrier_hz=stimulus_hz(RELOCK_CARRIER), snr_db=28)
+    acc, symbol_init = lock(after, mode, 0, offset=RELOCK_OFFSET)
+    relock = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, timing_kp=RELOCK_KP,
+                         timing_ki=RELOCK_KI)
     samples_i = np.concatenate([before.i[:reset_at], after.i])
     samples_q = np.concatenate([before.q[:reset_at], after.q])
     events = configure(0, config)
-    events += write_events(reset_at, {cm.STEP_INIT: relock.registers()[cm.STEP_INIT],
-                                      cm.SYMBOL_INIT: symbol_init})
+    events += write_events(reset_at, {a: relock.registers()[a] for a in (cm.STEP_INIT, cm.SYMBOL_INIT,
+                                                                         cm.TIMING_GAINS)})
     events += [(reset_at, cm.EV_CORE_RESET, 20), (reset_at, cm.EV_APPLY, 1)]
-    case = Case("reset_core", "PN420 tracking, a core reset alone in the header of frame 3 while frame 2 "
-                "leaves, then an apply right after the reset ends with a lock loaded three symbols off for a new "
-                "stream, so that its first headers peak six and five positions below the window's centre, "
-                "until the header and 600 body symbols of a new frame have left; the status is also read "
-                "before the reset",
-                samples_i, samples_q, events)
+    case = Case("reset_core", "", samples_i, samples_q, events)
     run_model(case)
-    frame = next(f for f in sent_frames(case.result) if f.era == 1)
-    rows = case.result.symbols[case.result.symbols["frame"] == frame.index]
-    trim_after(case, int(rows["trigger"][cm.HEADER[mode] + 599]))
-    case.facts["reset"] = reset_at
+
+    # Zero the header two frames after the estimate's
+    # The frame after the estimate's is the first sent, and with its next
+    # header missed its body must take slope 0, not the slope formed before
+    # the estimate at the old frequency word.
+    run = [f for f in case.result.frames if f.era == 1 and f.peak_relative is not None]
+    estimate = next((f for f in run if f.estimated), None)
+    if estimate is None or run.index(estimate) < 3:
+        raise RuntimeError(f"reset_core: the estimate runs in tracked frame "
+                           f"{run.index(estimate) + 1 if estimate else None}, not the fourth or later")
+    first = header_start(after, case.result.frames[estimate.index + 2].nref, reset_at)
+    case.samples_i[first:first + 2 * H] = 0
+    case.samples_q[first:first + 2 * H] = 0
+    run_model(case)
+    frames = case.result.frames
+    run = [f for f in frames if f.era == 1 and f.peak_relative is not None]
+    estimate = next(f for f in run if f.estimated)
+    formed = [f.slope for f in run if f.index < estimate.index and f.slope is not None and not f.slope_held]
+    sent = [f for f in sent_frames(case.result) if f.era == 1]
+    following = frames[estimate.index + 1]
+    if not formed or abs(formed[-1]) < 2048 or not sent or sent[0] is not following \
+            or following.slope != 0 or not following.slope_held or frames[estimate.index + 2].found:
+        raise RuntimeError(f"reset_core: slopes before the estimate {formed}, frames sent "
+                           f"{[f.index for f in sent]}, frame {following.index} slope {following.slope}")
+    rows = case.result.symbols[case.result.symbols["frame"] == following.index]
+    trim_after(case, int(rows["trigger"][H + 599]))
+    below = [cm.PEAK_HOME - f.peak_relative for f in run[:2]]
+    case.summary = (f"PN420 tracking, a core reset alone in the header of frame 3 while frame 2 leaves, then "
+                    f"an apply right after the reset ends with a lock loaded two symbols off for a new stream "
+                    f"with a 4 kHz carrier offset (1.68 turns a frame) and timing gains kp {RELOCK_KP} and ki "
+                    f"{RELOCK_KI}, so that its first headers peak {below[0]} and {below[1]} positions below the "
+                    f"window's centre and the carrier estimate waits for tracked frame "
+                    f"{run.index(estimate) + 1}, whose peak lane is central; no frame "
+                    f"before the estimate's frame is sent; the header two frames after the estimate's is "
+                    f"zeroed, so the first sent frame takes body slope 0 and not the slope {formed[-1]} formed "
+                    f"before the estimate; until that frame's header and 600 body symbols have left; the "
+                    f"status is also read before the reset")
+    case.facts.update(reset=reset_at, estimate_frame=run.index(estimate) + 1, old_slope=formed[-1],
+                      fade=(first, first + 2 * H))
     case.checks = [reset_at - 1]
     return case
 
@@ -627,19 +724,30 @@ LONG_SUMMARIES = {
                              "edge of the acquisition range, until two frames are sent after the timing loop has "
                              "pulled the frame start within a sample of the header",
     "long_range_pn420_slow": "PN420 acquisition as above at -100 ppm and -800 Hz",
-    "long_range_pn420_high": "PN420 acquisition as above at +5 ppm and +10 kHz, the carrier edge, which the first "
-                             "tracked header's carrier estimate must reach",
+    "long_range_pn420_high": "PN420 acquisition as above at +5 ppm and +10 kHz, the carrier edge near 0 ppm, which "
+                             "the carrier estimate must reach",
     "long_range_pn420_low": "PN420 acquisition as above at -5 ppm and -10 kHz",
     "long_range_pn595_fast": "PN595 acquisition as above at +100 ppm and +800 Hz",
     "long_range_pn595_slow": "PN595 acquisition as above at -90 ppm and -800 Hz",
-    "long_range_pn945_fast": "PN945 acquisition as above at +80 ppm and +800 Hz, stopped five frames into "
-                             "tracking, before the timing has pulled in, at the testbench's limit of 2^20 samples",
-    "long_range_pn945_slow": "PN945 acquisition as above at -80 ppm and -800 Hz, stopped four frames into tracking",
+    "long_range_pn945_fast": "PN945 acquisition as above at +80 ppm and +800 Hz",
+    "long_range_pn945_slow": "PN945 acquisition as above at -80 ppm and -800 Hz",
     "long_range_pn945_high": "PN945 acquisition as above at +5 ppm and +6 kHz",
     "long_range_pn945_low": "PN945 acquisition as above at -5 ppm and -6 kHz",
-    "long_range_pn945_passed": "PN945 at +80 ppm with the header near the end of a sweep window, so the sweep "
-                               "passes over it and takes the repeat of the header's first 434 chips 511 chips "
-                               "late; the core tracks that false peak, four frames sent",
+    "long_range_pn945_passed": "PN945 acquisition as above at +80 ppm with the header at sample 9400.2, near the "
+                               "end of a sweep window, so the sweep passes over it and takes the repeat of the "
+                               "header's first 434 chips 511 chips late; the first tracked header's halves show "
+                               "the repeat, and the repeat check frame finds the header 1,022 samples before it "
+                               "and moves the frame there; no frame is sent before the move",
+    "long_range_pn945_pass40": "PN945 acquisition as above at +40 ppm with the header at sample 9430.3, in the "
+                               "sweep's pass-over band at that offset, where the sweep takes the position 511 "
+                               "chips before the header, whose window's second half matches the header's first "
+                               "434 chips; the repeat check frame finds the header 1,022 samples after it and moves "
+                               "the frame there",
+    "long_range_pn420_corner": "PN420 acquisition as above at -100 ppm and +4 kHz, a corner of the acquisition "
+                               "box, where the carrier estimate waits for a central peak lane during the pull-in "
+                               "and no frame before it is sent",
+    "long_range_pn595_corner": "PN595 acquisition as above at +100 ppm and -7 kHz, a corner of the acquisition box",
+    "long_range_pn945_corner": "PN945 acquisition as above at -80 ppm and +5 kHz, a corner of the acquisition box",
     "long_eco_align": "PN420 acquisition as long_acquire_0 with the first header at sample 5000.5 and acc_init "
                       "chosen so that the strobe at the alignment sample sees acc 0xC00000, where mu is exactly "
                       "0x8000 and that strobe becomes symbol 0",
@@ -766,44 +874,67 @@ def long_eco_align():
     return case
 
 
-BENCH_SAMPLES = 1 << 20
+BENCH_SAMPLES = 1 << 21
+SENT_WORD_TURNS = 0.05
 
 
-def range_case(name, mode, header_sample, ppm, carrier, seed, sent=2, false_lock=False):
-    """Acquisition from the coarse sweep at a sample clock and a carrier offset (Hz at the full rate)."""
+def range_case(name, mode, header_sample, ppm, carrier, seed, sent=2, repeat=None):
+    """Acquisition from the coarse sweep at a sample clock and a carrier offset (Hz at the full rate).
+
+    repeat is the side ("late" or "early") on which the sweep takes the header's
+    repeat, so that one repeat check frame must move the frame; otherwise no
+    check frame may move it.
+    """
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 30
+    frames = sweep_frames + cm.fine_frames(LANES) + 34
     lead = int(header_sample // 2)
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=seed, tau=header_sample - 2 * lead,
-                                ppm=ppm, snr_db=25, carrier_hz=carrier * st.SAMPLE_RATE / FULL_RATE)
+                                ppm=ppm, snr_db=25, carrier_hz=stimulus_hz(carrier))
     case = Case(name, LONG_SUMMARIES[name], stimulus.i, stimulus.q, configure(0, base_config(mode, cm.COARSE)))
     run_model(case)
 
-    # Find the frame from which every header is found within a sample of its place
+    # Check the repeat check against the side on which the sweep took the repeat
     headers = np.array([h.time for h in stimulus.headers])
     tracked = [f for f in case.result.frames if f.peak_relative is not None]
     errors = [f.nref - 2 + f.muref / 65536 - headers[np.argmin(np.abs(headers - f.nref))] for f in tracked]
-    held = [f.found and abs(e) < 1 for f, e in zip(tracked, errors)]
-    settled = len(held) - next((k for k, h in enumerate(reversed(held)) if not h), len(held))
-    frames = sent_frames(case.result)
-    if false_lock:
-        if not all(abs(e) > 1000 for e in errors):
-            raise RuntimeError(f"{name}: expected a lock on the header's repeat, frame start errors {errors[:4]}")
-        last = frames[3]
-    elif settled >= len(held) - sent - 2:
-        raise RuntimeError(f"{name}: timing not held after {len(held)} tracked frames")
-    else:
-        last = [f for f in frames if f.index >= tracked[settled].index][sent - 1]
+    moves = [f for f in check_frames(case.result) if f.moved]
+    if repeat is None and moves:
+        raise RuntimeError(f"{name}: the repeat check moved frame {moves[0].index}")
+    if repeat is not None:
+        offset = REPEAT if repeat == "late" else -REPEAT
+        before = [e for f, e in zip(tracked, errors) if moves and f.index < moves[0].index]
+        if len(moves) != 1 or not before or any(abs(e - offset) > 40 for e in before):
+            raise RuntimeError(f"{name}: moves {[f.index for f in moves]}, frame start errors {errors[:4]}")
+    run = [(f, e) for f, e in zip(tracked, errors) if not moves or f.index > moves[-1].index]
 
-    # Stop at the last whole sent frame within the testbench's 2^20 samples
+    # Check every sent frame's place and frequency word
+    frames = sent_frames(case.result)
+    frame_samples = 2 * cm.frame_length(mode)
+    words = [abs(cm.wrap(f.freq_in_effect, 32) / 2 ** 32 - carrier / FULL_RATE) * frame_samples for f in frames]
+    placed = [abs(errors[tracked.index(f)]) for f in frames]
+    if max(words) > SENT_WORD_TURNS or max(placed) > 20:
+        raise RuntimeError(f"{name}: a sent frame's word lies {max(words):.3f} turn a frame off, or its start "
+                           f"{max(placed):.1f} samples off the header")
+
+    # Find the frame from which every header is found within a sample of its place
+    held = [f.found and abs(e) < 1 for f, e in run]
+    settled = len(held) - next((k for k, h in enumerate(reversed(held)) if not h), len(held))
+    if settled >= len(held) - sent - 2:
+        raise RuntimeError(f"{name}: timing not held after {len(held)} tracked frames")
+    last = [f for f in frames if f.index >= run[settled][0].index][sent - 1]
+
+    # Stop at the last whole sent frame within the testbench's 2^21 samples
     if last_trigger(case.result, last) >= BENCH_SAMPLES - 1:
         last = [f for f in frames if last_trigger(case.result, f) < BENCH_SAMPLES - 1][-1]
         case.facts["cut_at_frame"] = last.index - tracked[0].index
     trim_after(case, last_trigger(case.result, last))
     case.checks = [s.done_sample + 1 for s in case.result.sweeps if s.best_power is not None]
     case.checks += [f.window_end + 1 for f in case.result.frames if f.fine_peak is not None]
-    case.facts.update(header=header_sample, pull_in=settled, first_error=round(float(errors[0]), 2),
-                      estimated=int(tracked[0].estimated))
+    case.checks += [f.nref + 100 for f in check_frames(case.result)]
+    estimate = next(f for f in tracked if f.estimated)
+    case.facts.update(header=header_sample, pull_in=settled, first_error=round(float(run[0][1]), 2),
+                      estimate_frame=tracked.index(estimate) + 1, worst_word=round(max(words), 4),
+                      moved_at=tracked.index(next(f for f in tracked if f.index > moves[0].index)) if moves else 0)
     return case
 
 
@@ -848,14 +979,31 @@ def long_range_pn945_low():
 
 
 def long_range_pn945_passed():
-    return range_case("long_range_pn945_passed", 2, 9400.2, 80, 800, 59, false_lock=True)
+    return range_case("long_range_pn945_passed", 2, 9400.2, 80, 800, 59, repeat="late")
+
+
+def long_range_pn945_pass40():
+    return range_case("long_range_pn945_pass40", 2, 9430.3, 40, 800, 60, repeat="early")
+
+
+def long_range_pn420_corner():
+    return range_case("long_range_pn420_corner", 0, 1500.3, -100, 4000, 71)
+
+
+def long_range_pn595_corner():
+    return range_case("long_range_pn595_corner", 1, 5200.6, 100, -7000, 72)
+
+
+def long_range_pn945_corner():
+    return range_case("long_range_pn945_corner", 2, 12000.3, -80, 5000, 73)
 
 
 LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acquire_pn945, long_acquire_pn595,
                  long_ppm, long_reset_move,
                  long_range_pn420_fast, long_range_pn420_slow, long_range_pn420_high, long_range_pn420_low,
                  long_range_pn595_fast, long_range_pn595_slow, long_range_pn945_fast, long_range_pn945_slow,
-                 long_range_pn945_high, long_range_pn945_low, long_range_pn945_passed, long_eco_align]
+                 long_range_pn945_high, long_range_pn945_low, long_range_pn945_passed, long_range_pn945_pass40,
+                 long_range_pn420_corner, long_range_pn595_corner, long_range_pn945_corner, long_eco_align]
 
 
 # Files
@@ -932,14 +1080,15 @@ README_LONG = """
 Long cases
 ----------
 
-The long cases hold 0.5 to 1 million samples each, so they run outside
+The long cases hold 0.5 to 1.3 million samples each, so they run outside
 sign-off and are not committed. ``make long-cases`` writes them to
-``build/cases/NAME/`` in the same format (about 100 MB in all), and
+``build/cases/NAME/`` in the same format (about 140 MB in all), and
 ``python3 model/gen_cases.py --long NAME ...`` writes some of them. The
 testbench takes them with ``+case_dir=build/cases +case=NAME``, and
-``make long-tests`` runs them all. Note that ``long_ppm`` expects 235,200
-symbols. The acquisitions also check the status after each coarse sweep and
-after the fine search's scan.
+``make long-tests`` runs them all (``LONG_CASES="NAME ..."`` runs some).
+The testbench holds at most 2^21 samples and 2^18 symbols, and ``long_ppm``
+expects 226,800 symbols. The acquisitions also check the status after each
+coarse sweep, after the fine search's scan and in each repeat check frame.
 
 {table}
 """
