@@ -1109,7 +1109,8 @@ module ctr_loop #(
   // Weigh the candidate on the remembered side against the tracked header
   // The candidate outranks it when twice its pair power reaches the tracked
   // pair power. The move's symbol index starts as 128 - floor(pc / 2), which
-  // is -k, and wraps into the frame a cycle later.
+  // is -k, and wraps into the frame a cycle later. Only PN945 has a check,
+  // so the index wraps by its frame length alone.
   ctr_clock_gate u_move_gate (
     .clk         (unit_clk),
     .enable      (check_take),
@@ -1129,7 +1130,7 @@ module ctr_loop #(
     end
   end
 
-  assign move_wrapped = move_back + 14'(frame_last(pn)) + 14'sd1;
+  assign move_wrapped = move_back + 14'(frame_last(PN945)) + 14'sd1;
   assign move_index = move_back[13] ? move_wrapped[12:0] : move_back[12:0];
 
   // Keep the first index of the tracking entry
