@@ -247,6 +247,8 @@ module ctr_loop #(
   logic [12:0] index_next;
   logic [12:0] index_now;
   logic        frame_start;
+  logic        frame_last_seen;
+  logic        index_zero;
 
   // Acquisition and tracking state
   logic [1:0]  state;
@@ -396,6 +398,9 @@ module ctr_loop #(
   logic               outranks;
   logic               side_next;
   logic               sum_due;
+  logic               sum_high;
+  logic               pair_carry;
+  logic        [31:0] pair_side;
   logic        [32:0] pair_power;
   logic signed [13:0] move_back;
   logic               move_origin;
@@ -416,7 +421,7 @@ module ctr_loop #(
   assign header_busy = divider_busy | cordic_busy | filter_busy;
   assign unit_enable = in_valid | cfg_load | restart_pending | gen_valid | avg_valid | scan_valid | peak_valid
                      | header_busy | corr_clear | scan_start | lanes_abort | track_restart | clear_after_reset
-                     | header_go | sum_due | check_valid | check_decide | (marker_error & ~marker_seen);
+                     | header_go | sum_due | sum_high | check_valid | check_decide | (marker_error & ~marker_seen);
 
   ctr_clock_gate u_unit_gate (
     .clk         (clk),
@@ -438,7 +443,14 @@ module ctr_loop #(
   assign wrap_index = entry_pending ? entry_index : 13'd0;
   assign index_next = (sym_index >= frame_last(pn)) ? wrap_index : sym_index + 13'd1;
   assign index_now = align_hit ? 13'd0 : symbol_first ? symbol_init : index_next;
-  assign frame_start = in_valid & strobe & (index_now == 13'd0);
+
+  // Find symbol 0 without the increment
+  // The index stays below the frame length, so sym_index + 1 is never 0, and
+  // symbol 0 comes only from the alignment, the restart's index or a wrap.
+  assign frame_last_seen = sym_index >= frame_last(pn);
+  assign index_zero = align_hit | (symbol_first ? (symbol_init == 13'd0)
+                                                : frame_last_seen & (~entry_pending | (entry_index == 13'd0)));
+  assign frame_start = in_valid & strobe & index_zero;
 
   // Decide restarts
   // A restart asked for in tracking waits for the next frame start, so the
@@ -864,12 +876,14 @@ module ctr_loop #(
       marker_seen <= 1'b0;
       header_go <= 1'b0;
       sum_due <= 1'b0;
+      sum_high <= 1'b0;
       check_decide <= 1'b0;
     end else begin
       clear_after_reset <= 1'b0;
       scan_start <= 1'b0;
       header_go <= peak_accept & ~restart_now;
       sum_due <= peak_accept & check_start & ~restart_now;
+      sum_high <= sum_due & ~restart_now;
       check_decide <= check_result & check_seen & ~restart_now;
       track_restart <= restart_now;
       lanes_abort <= abort_due & in_valid;
@@ -1091,9 +1105,13 @@ module ctr_loop #(
   end
 
   // Add the tracked header's stronger neighbour to its power
+  // The sum takes two cycles, low half first, so that no 33-bit carry chain
+  // lies in one cycle; the powers hold until the next unload.
+  assign pair_side = side_next ? peak_next : peak_prev;
+
   ctr_clock_gate u_pair_gate (
     .clk         (unit_clk),
-    .enable      (sum_due),
+    .enable      (sum_due | sum_high),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
   );
@@ -1101,8 +1119,11 @@ module ctr_loop #(
   always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_power <= '0;
+      pair_carry <= 1'b0;
+    end else if (sum_due) begin
+      {pair_carry, pair_power[15:0]} <= {1'b0, peak_raw[15:0]} + {1'b0, pair_side[15:0]};
     end else begin
-      pair_power <= {1'b0, peak_raw} + {1'b0, side_next ? peak_next : peak_prev};
+      pair_power[32:16] <= {1'b0, peak_raw[31:16]} + {1'b0, pair_side[31:16]} + {16'd0, pair_carry};
     end
   end
 
@@ -1371,6 +1392,10 @@ module ctr_loop #(
   assign st_coarse_position = 16'(coarse_position);
   assign st_sweeps = sweeps;
   assign st_errors = {7'd0, marker_seen};
+
+  // Symbol 0 is found without the increment only while the index stays in the frame
+  a_index_in_frame : assert property (@(posedge clk) disable iff (!rst_n)
+    (in_valid && strobe && !symbol_first) |-> sym_index <= frame_last(pn));
 
   // Samples come at least six cycles apart
   a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n)
