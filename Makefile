@@ -293,6 +293,16 @@ fill-timing: $(BUILD_DIR)/final.gds $(VIEWS_WORK)/written
 picture: $(BUILD_DIR)/finish.odb
 	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(CURDIR)/doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
+# Placement picture by unit
+# Registers, clock gates and SRAMs keep their unit's name and take its
+# colour, and the numbered gates of synthesis are grey. UNIT_MARK="REGEX"
+# draws the matching instances black.
+UNIT_MARK ?=
+.PHONY: unit-picture
+unit-picture: $(BUILD_DIR)/place.odb
+	python3 scripts/unit_picture.py --def $(BUILD_DIR)/place.def $(foreach lef,$(STREAM_LEFS),--lef $(lef)) \
+		$(if $(UNIT_MARK),--mark '$(UNIT_MARK)') --output $(BUILD_DIR)/reports/place_units.png
+
 # Close-up of the Metal2 wires and fill for the fill record
 # It is committed, so it is drawn only when asked for.
 fill-picture: $(BUILD_DIR)/final.gds
