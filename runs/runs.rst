@@ -60,4 +60,7 @@ Flow of release 1.2's RTL on the kept floorplan    02519be  place    0.582   0.0
 Flow of release 1.2's RTL on the kept floorplan    02519be  finish   0.918   0.00    0.090   0         0    729,839
 Flow of release 1.2's RTL on the kept floorplan    02519be  fill     0.779   0.00    0.091   --        --   729,839
 Timing views with one corner loaded                02519be  views    0.816   0.00    0.073   --        --   729,839
+Flow of the release 2.0 RTL on the kept floorplan  7675c53  place    0.801   0.00    -0.550  --        --   715,211
+Flow of the release 2.0 RTL on the kept floorplan  7675c53  finish   0.937   0.00    0.090   0         0    768,529
+Flow of the release 2.0 RTL on the kept floorplan  7675c53  fill     0.812   0.00    0.093   --        --   768,529
 =================================================  =======  =======  ======  ======  ======  ========  ===  =========
