@@ -130,6 +130,7 @@ required.
 | `make density`, `make density-compare` | Pass or fail of the filled GDS (or `DENSITY_GDS=FILE`) against the kit's density deck, leaving to the chip only the rules in `flow/ctr/density_chip_rules.tsv`, and the density of the unfilled and filled GDS side by side |
 | `make fill-timing` | The fill's effect on timing, estimated from the fill's geometry; it fails where setup or hold with the fill falls below zero |
 | `make pin-table` | The floorplan's pin table `flow/ctr/pins.tsv` from a release's routed DEF (`PIN_SOURCE_DEF=FILE`), committed |
+| `make unit-picture` | A picture of the placed block in `build/ctr/reports/place_units.png`, each unit's registers in its own colour and the instances that `UNIT_MARK="REGEX"` matches in black |
 | `make picture`, `make fill-picture` | The layout picture above and the close-up of the Metal2 fill in the fill record, both committed |
 
 The floorplan keeps release 1.2's outline, pin places and order, macro
