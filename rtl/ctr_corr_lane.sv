@@ -126,8 +126,8 @@ module ctr_corr_lane #(
 
   // Keep the first half of the window in the three central lanes
   // Only these lanes may carry the carrier estimate, so the others carry no
-  // registers for it. The halves are kept in every tracking window until the
-  // estimate has run.
+  // registers for it. The halves are kept in every tracking window until
+  // both estimates have run.
   if (HALF) begin : g_half
     logic half_clk;
     logic half_capture;

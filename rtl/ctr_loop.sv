@@ -384,6 +384,7 @@ module ctr_loop #(
   logic               balanced;
   logic               check_start;
   logic               frame_send;
+  logic               est_first;
   logic               est_done;
   logic               check_done;
   logic               check_armed;
@@ -1004,10 +1005,11 @@ module ctr_loop #(
   );
 
   // Decide the carrier estimate and the repeat check
-  // Both wait for the first found header of the run whose peak lane is one of
-  // the three that keep half sums. In PN945 the balance of the two halves
-  // comes first, and a header whose power lies mostly in one half is taken
-  // for the repeat, so the estimate waits for the check frame after it.
+  // The estimate runs on the first two found headers of the run whose peak
+  // lane is one of the three that keep half sums, the second measuring what
+  // the first left. In PN945 the balance of the two halves comes first, and
+  // a header whose power lies mostly in one half is taken for the repeat, so
+  // the first estimate waits for the check frame after it.
   assign header_found = peak_raw >= cfg_track_threshold;
   assign central = peak_central;
   assign candidate = ~est_done & header_found & central;
@@ -1017,7 +1019,7 @@ module ctr_loop #(
   assign check_start = balance_test & ~balanced;
 
   // Decide found or missed on the peak lane's own power, so that a fade is missed at once
-  // A frame is sent only when the estimate ran in an earlier frame of the run.
+  // A frame is sent only when both estimates ran in earlier frames of the run.
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_position <= '0;
@@ -1056,6 +1058,7 @@ module ctr_loop #(
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
+      est_first <= 1'b0;
       est_done <= 1'b0;
       check_done <= 1'b0;
       check_armed <= 1'b0;
@@ -1063,13 +1066,15 @@ module ctr_loop #(
       check_seen <= 1'b0;
       check_late <= 1'b0;
     end else if (run_clear) begin
+      est_first <= 1'b0;
       est_done <= 1'b0;
       check_done <= 1'b0;
       check_armed <= 1'b0;
       check_after <= 1'b0;
       check_seen <= 1'b0;
     end else if (peak_accept) begin
-      est_done <= est_done | estimate_start;
+      est_first <= est_first | estimate_start;
+      est_done <= est_done | (est_first & estimate_start);
       check_done <= check_done | (balance_test & balanced);
       check_armed <= check_start;
       if (check_start) begin
@@ -1406,9 +1411,9 @@ module ctr_loop #(
     (in_valid && strobe && state == TRACKING && index_now == header_symbols(pn) + 13'd32)
     |-> !(peak_expected || divider_busy || cordic_busy || slope_pending));
 
-  // The halves are vectored only for the estimate, once in a tracking run
-  a_estimate_once : assert property (@(posedge clk) disable iff (!rst_n)
-    (cordic_start && vector_next != VECTOR_PEAK) |-> estimate_enable && est_done);
+  // The halves are vectored only for an estimate, twice in a tracking run
+  a_estimate_twice : assert property (@(posedge clk) disable iff (!rst_n)
+    (cordic_start && vector_next != VECTOR_PEAK) |-> estimate_enable && est_first);
 
   // A check result comes only in the check frame, before and after window in turn
   a_check_frame : assert property (@(posedge clk) disable iff (!rst_n)
