@@ -23,6 +23,9 @@ INTERVAL_ONE = 1 << 24
 FIRST_HEADER_LATENCY = 20
 ESTIMATE_LATENCY = 75
 
+# The carrier estimate runs twice in a tracking run, and frames are sent after the second
+ESTIMATES = 2
+
 RESET_CONFIG = dict(pn=0, start=0, restart=0, freq=0, step=0x8000, acc=0, symbol=0,
                     tkp=0x1F, tki=0x03, ckp=0x10, cki=0x20,
                     cthr=0x400000, tthr=0x400000, loss=4)
@@ -107,9 +110,13 @@ class LoopReference:
         self.entry = None
         self.new_run()
 
+    @property
+    def est_done(self):
+        return self.estimates == ESTIMATES
+
     def new_run(self):
-        # The estimate and the repeat check are armed again for a new tracking run
-        self.est_done = False
+        # The estimates and the repeat check are armed again for a new tracking run
+        self.estimates = 0
         self.check_state = CHECK_NONE
         self.check_side = None
         self.check_tracked = None
@@ -478,7 +485,7 @@ class LoopReference:
             self.freq_next = self.cint
             self.slope_held = 0
             latency = ESTIMATE_LATENCY
-            self.report(f"estimate at cycle {cycle}, f {self.cint:#010x}")
+            self.report(f"estimate {self.estimates + 1} at cycle {cycle}, f {self.cint:#010x}")
         elif self.pair_open and found and not self.run_first:
             d = wrap(theta - self.theta_previous, 16)
             self.cint, self.freq_next = carrier_filter(self.cint, d, c["ckp"], c["cki"])
@@ -488,7 +495,7 @@ class LoopReference:
         self.expected_headers.append((cycle + latency, theta, self.slope_held, int(send)))
         self.pair_open = found and not self.run_first and not estimating
         self.run_first = False
-        self.est_done = self.est_done or estimating
+        self.estimates += int(estimating)
         self.theta_previous = theta
         self.theta_last = theta
 
@@ -523,7 +530,7 @@ class LoopReference:
             self.first_pending = True
             self.theta_previous = None
             self.run_first = False
-            self.est_done = False
+            self.estimates = 0
             self.check_state = CHECK_NONE
             self.report(f"check at cycle {cycle} moves to {position}, entry index {self.entry[0]}")
         else:
@@ -702,10 +709,13 @@ def check(path, frames_path, verbose):
     failures += [f"stand-in: {text}" for text in model.stand_in_errors]
     headers_tracked = sum(1 for frame in model.frames if frame["kind"] == "header")
     estimates = sum(1 for text in notes if text.startswith("estimate"))
+    seconds = sum(1 for text in notes if text.startswith("estimate 2"))
+    sent = sum(1 for header in model.expected_headers if header[3])
     checked = sum(1 for text in notes if text.startswith("check at"))
     moves = sum(1 for text in notes if text.startswith("check at") and "moves" in text)
     print(f"checked {samples} samples, {len(pulses)} pulses, {len(headers)} header results "
-          f"({headers_tracked} tracked frames, {estimates} estimates, {checked} repeat checks, {moves} moves)")
+          f"({headers_tracked} tracked frames, {estimates} estimates of which {seconds} second, {sent} sent, "
+          f"{checked} repeat checks, {moves} moves)")
     return failures, model, windows, samples
 
 

@@ -68,7 +68,7 @@ def scenarios():
     cases["lose"] = (lines, total)
 
     # Fine search from a loaded start in PN595, then tracking
-    lines, total = locked(1, 0, 1400.6, FINE, 30, ppm=30.0, carrier=20000)
+    lines, total = locked(1, 0, 1400.6, FINE, 32, ppm=30.0, carrier=20000)
     cases["fine"] = (lines, total)
 
     # Fine search with the loaded frame start 90 symbols early and 100 late, so that
@@ -122,7 +122,7 @@ def scenarios():
     # waits until the origin has brought the peak onto a central lane
     lines, total = locked(0, 0, 1001.3, TRACKING, 8, carrier=400000, shift=1)
     cases["wait"] = (lines, total)
-    lines, total = locked(0, 0, 1001.3, TRACKING, 8, carrier=-400000, shift=-2)
+    lines, total = locked(0, 0, 1001.3, TRACKING, 13, carrier=-400000, shift=-2)
     cases["wait_below"] = (lines, total)
 
     # Track a PN945 header whose power lies in one half of the window, as a
@@ -135,7 +135,7 @@ def scenarios():
                                          ("repeat_close", (1000, 0), -1022, 750),
                                          ("repeat_weak", (1000, 0), -1022, 600),
                                          ("repeat_none", (0, 1000), 1022, 0)):
-        lines, total = locked(2, 0, 3001.0, TRACKING, 7, carrier=200000)
+        lines, total = locked(2, 0, 3001.0, TRACKING, 8, carrier=200000)
         lines.append(line(0, HALVES, *weights))
         lines.append(line(0, ECHO, offset, level))
         cases[name] = (lines, total)
