@@ -2,6 +2,7 @@
 # Acquisition range and residual timing error
 
 import argparse
+import importlib.util
 import os
 import sys
 import time
@@ -34,6 +35,32 @@ RANGE = {0: (-100, 100, 10000), 1: (-90, 100, 9000), 2: (-80, 80, 6000)}
 ESTIMATE_PPM = 5
 LOOP_CARRIER = 800
 
+# The box: the carrier edge (Hz) that holds at every sample clock offset of the range
+BOX_CARRIER = {0: 4000, 1: 7000, 2: 5000}
+WORKERS_BOX = 8
+
+# PN945 headers that the sweep passes over, at +40 and +80 ppm (15100.4 at both and 9400.2 at +80 are
+# among the six header positions)
+PASS_OVER = {40: (1878.3, 3768.1, 9438.4, 15100.4), 80: (1850.6, 3760.2, 7540.8, 9400.2, 15100.4)}
+
+# Points beyond the box: carriers (kHz) at the sample clock edges and at 0 ppm, and sample clock offsets
+# (ppm) at the box's carrier edge
+PUSH_CARRIER = {0: (5, 6, 7), 1: (8, 9), 2: (6, 7)}
+PUSH_CENTRE = {0: (11, 12), 1: (10, 11), 2: (7, 8)}
+PUSH_PPM = {0: (-120, -110, 110, 120), 1: (-110, -100, 110, 120), 2: (-100, -90, 90, 100)}
+
+# Largest error of a sent frame's frequency word, in turns a frame
+SENT_WORD_LIMIT = 0.05
+
+
+def use_model(path):
+    """Run the trials on another copy of the reference model, such as an earlier release's."""
+    global cm
+    if path:
+        spec = importlib.util.spec_from_file_location("ctr_model_other", path)
+        cm = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(cm)
+
 
 def stimulus_hz(full_rate_hz):
     """Carrier offset of the stimulus for an offset given at the full sample rate."""
@@ -51,6 +78,9 @@ def acquisition(mode, header_sample, ppm=0.0, carrier=0.0, seed=None, tracked=TR
     config = gen_cases.base_config(mode, cm.COARSE)
     result = cm.Model(lanes=LANES).run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
     return stimulus, result
+
+
+REPEAT_OFFSET = 1022
 
 
 def strobe_instant(sample, mu):
@@ -74,17 +104,31 @@ def carrier_residual(frame, carrier):
     return (word - carrier / FULL_RATE) * FULL_RATE
 
 
+def word_error(frame, carrier):
+    """Frequency word in effect during the frame minus the true offset, in turns a frame."""
+    word = cm.wrap(frame.freq_in_effect, 32) / 2 ** 32
+    return (word - carrier / FULL_RATE) * 2 * cm.frame_length(frame.mode)
+
+
 def outcome(stimulus, result, carrier):
     """The stage an acquisition reached, and why it stopped there."""
     sweeps = [s for s in result.sweeps if s.best_power is not None]
     fine = [f for f in result.frames if f.fine_peak is not None]
     tracked = [f for f in result.frames if f.peak_relative is not None]
     first = tracked[0] if tracked else None
+    moves = sum(bool(getattr(f, "moved", False)) for f in result.frames)
+
+    # Keep the PN945 balance of the window halves and the check frame's pair ratio
+    balances = [cm.power(f.half_i, f.half_q) / max(1, cm.power(f.header_a_i - f.half_i, f.header_a_q - f.half_q))
+                for f in result.frames if getattr(f, "balance", None) is not None]
+    checks = [(f.check_powers[0] if f.check_side < 0 else f.check_powers[1]) / f.check_tracked
+              for f in result.frames if getattr(f, "check", False)]
     figures = dict(sweeps=len(sweeps), coarse_power=sweeps[0].best_power if sweeps else None,
                    fine_peak=fine[0].fine_peak if fine else None,
                    first_rp=first.peak_relative if first else None,
+                   first_origin=first.origin if first else None,
                    estimated=any(f.estimated for f in tracked), tracked=len(tracked),
-                   missed=sum(not f.found for f in tracked))
+                   missed=sum(not f.found for f in tracked), moves=moves, balances=balances, checks=checks)
 
     # Follow the first sweep through the fine search into tracking
     if not sweeps or not sweeps[0].found:
@@ -92,18 +136,28 @@ def outcome(stimulus, result, carrier):
     if fine[0].fine_power < cm.fine_threshold(cm.Config().track_threshold):
         return dict(figures, ok=False, stage="fine", cause="fine peak below threshold")
     lost = [f for f in tracked if f.missed >= cm.Config().loss_limit]
-    if len(sweeps) > 1 or lost or len(tracked) < TRACKED_FRAMES - 2:
+    if len(sweeps) > 1 or lost or len(tracked) < TRACKED_FRAMES - 2 - 2 * moves:
         return dict(figures, ok=False, stage="tracking", cause="lock lost")
 
     # Judge the last frames, and count the frames until the timing stays within a sample
     errors = np.array([start_error(stimulus, f) for f in tracked])
     held = (np.abs(errors) < 1) & np.array([bool(f.found) for f in tracked])
-    figures["pull_in"] = len(held) - int(np.argmin(held[::-1])) if not held.all() else 0
+    settled = 0 if held.all() else len(held) - int(np.argmin(held[::-1]))
+    figures["pull_in"] = tracked[settled].index - first.index if settled < len(tracked) else None
     figures["first_error"] = float(errors[0])
     figures["worst_error"] = float(np.abs(errors).max())
     figures["carrier_hz"] = carrier_residual(tracked[-1], carrier)
+
+    # Hold every frame sent east to the true carrier offset
+    sent = [f for f in result.frames if f.sent]
+    figures["sent"] = len(sent)
+    figures["sent_word"] = max((abs(word_error(f, carrier)) for f in sent), default=0.0)
     if not held[-SETTLED:].all():
-        return dict(figures, ok=False, stage="tracking", cause="timing not held")
+        repeat = abs(abs(errors[-1]) - REPEAT_OFFSET) < 2
+        return dict(figures, ok=False, stage="tracking",
+                    cause="locked on the header's repeat" if repeat else "timing not held")
+    if figures["sent_word"] > SENT_WORD_LIMIT:
+        return dict(figures, ok=False, stage="tracking", cause="a sent frame's word beyond 0.05 turn a frame")
     frame_samples = 2 * cm.frame_length(first.mode)
     if abs(figures["carrier_hz"]) * frame_samples / FULL_RATE > 0.05:
         return dict(figures, ok=False, stage="tracking", cause="carrier word off by whole turns a frame")
@@ -125,7 +179,14 @@ def describe(row):
             f"estimate {'used' if row['estimated'] else 'skipped'}, {row['missed']} of {row['tracked']} missed")
     if "carrier_hz" in row:
         text += (f", first error {row['first_error']:+.2f}, worst {row['worst_error']:.2f}, held after "
-                 f"{row['pull_in']} frames, carrier word off by {row['carrier_hz']:+.0f} Hz")
+                 f"{row['pull_in']} frames, carrier word off by {row['carrier_hz']:+.0f} Hz, {row['sent']} sent "
+                 f"within {row['sent_word']:.3f} turn a frame")
+    if row.get("balances"):
+        text += f", halves {' '.join(f'{b:.3g}' for b in row['balances'])}"
+    if row.get("checks"):
+        text += f", check pair {' '.join(f'{c:.3g}' for c in row['checks'])} of the tracked"
+    if row.get("moves"):
+        text += f", {row['moves']} repeat move"
     return text + f", {row['seconds']:.1f} s"
 
 
@@ -242,6 +303,82 @@ def edges(mode):
     return corners
 
 
+# Release 2.0 box
+
+def box_offsets(mode):
+    """Sample clock offsets of the box: the range's edges and half-edges, +-10, +-1 and 0 ppm."""
+    slow, fast, _ = RANGE[mode]
+    return sorted({slow, fast, slow / 2, fast / 2, -10, 10, -1, 1, 0})
+
+
+def box_runs(mode):
+    """Every run of the box in one mode, as (mode, header sample, ppm, carrier Hz)."""
+    runs = []
+    for ppm in box_offsets(mode):
+        carriers = [BOX_CARRIER[mode], -BOX_CARRIER[mode]]
+        if abs(ppm) <= ESTIMATE_PPM:
+            carriers += [RANGE[mode][2], -RANGE[mode][2]]
+
+        # Shift every header by one sample at +-1 ppm, so both window origins occur
+        shifts = (0.0, 1.0) if abs(ppm) == 1 else (0.0,)
+        runs += [(mode, header + shift, float(ppm), float(carrier)) for carrier in carriers
+                 for header in HEADERS[mode] for shift in shifts]
+    if mode == 2:
+        runs += [(mode, header, float(ppm), float(carrier)) for ppm, headers in PASS_OVER.items()
+                 for header in headers for carrier in (0, BOX_CARRIER[mode], -BOX_CARRIER[mode])]
+    return list(dict.fromkeys(runs))
+
+
+def push_runs(mode):
+    """A few runs beyond each edge of the box, to find where it stops."""
+    slow, fast, _ = RANGE[mode]
+    points = [(ppm, sign * 1000 * khz) for ppm in (slow, fast) for khz in PUSH_CARRIER[mode] for sign in (1, -1)]
+    points += [(0, sign * 1000 * khz) for khz in PUSH_CENTRE[mode] for sign in (1, -1)]
+    points += [(ppm, sign * BOX_CARRIER[mode]) for ppm in PUSH_PPM[mode] for sign in (1, -1)]
+    return [(mode, header, float(ppm), float(carrier)) for ppm, carrier in points for header in HEADERS[mode]]
+
+
+def pull_in_runs(mode):
+    """Runs at the sample clock edges, with the loop's carrier offset and at the box's carrier edge."""
+    carriers = (LOOP_CARRIER, -LOOP_CARRIER, BOX_CARRIER[mode], -BOX_CARRIER[mode])
+    return [(mode, header, float(ppm), float(carrier)) for ppm in RANGE[mode][:2] for carrier in carriers
+            for header in HEADERS[mode]]
+
+
+def pull_in_summary(rows):
+    """Frames until the timing holds, one figure a header position; a dash where it never holds."""
+    groups = {}
+    for row in rows:
+        held = row.get("pull_in") is not None and row["cause"] not in ("timing not held", "lock lost",
+                                                                       "locked on the header's repeat")
+        groups.setdefault((row["mode"], row["ppm"], row["carrier"]), []).append(row["pull_in"] if held else None)
+    return [f"{NAMES[mode]} {ppm:+6.0f} ppm {carrier:+7.0f} Hz: pull-in "
+            + " ".join("-" if value is None else str(value) for value in values)
+            for (mode, ppm, carrier), values in groups.items()]
+
+
+def box_summary(rows):
+    """Runs acquired at each sample clock offset and carrier, with their worst figures."""
+    groups = {}
+    for row in rows:
+        groups.setdefault((row["mode"], row["ppm"], row["carrier"]), []).append(row)
+    lines = []
+    for (mode, ppm, carrier), group in sorted(groups.items()):
+        acquired = [r for r in group if r["ok"]]
+        pull_in = [r["pull_in"] for r in acquired]
+        words = [r["sent_word"] for r in group if "sent_word" in r]
+        causes = sorted({r["cause"] for r in group if not r["ok"]})
+        balances = [b for r in group for b in r["balances"]]
+        spread = [max(b, 1 / b) for b in balances if b > 0]
+        lines.append(f"{NAMES[mode]} {ppm:+6.0f} ppm {carrier:+7.0f} Hz: {len(acquired)} of {len(group)} acquired"
+                     + (f", pull-in {min(pull_in)} to {max(pull_in)} frames" if pull_in else "")
+                     + (f", sent words within {max(words):.3f} turn a frame" if words else "")
+                     + (f", halves within {min(spread):.3g} to {max(spread):.3g}" if spread else "")
+                     + (f", {sum(r['moves'] for r in group)} moves" if any(r["moves"] for r in group) else "")
+                     + (f", failed: {'; '.join(causes)}" if causes else ""))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Search the acquisition range and the residual timing error "
                                                  "in the reference model.")
@@ -251,7 +388,12 @@ def main():
                                                                         "rate, first:last:step")
     parser.add_argument("--residual", default="-100,-80,-5,0,5,80,100",
                         help="sample clock offsets of the residual runs")
-    parser.add_argument("--skip", default="", help="parts to leave out: ppm, carrier, edges, gate, passed, residual")
+    parser.add_argument("--skip", default="box", help="parts to leave out: ppm, carrier, edges, gate, passed, "
+                                                       "residual, box")
+    parser.add_argument("--box", action="store_true", help="run only the release 2.0 box")
+    parser.add_argument("--push", action="store_true", help="with --box, also run the points beyond its edges")
+    parser.add_argument("--pull-in", action="store_true", help="run only the pull-in runs at the sample clock edges")
+    parser.add_argument("--model", default="", help="copy of ctr_model.py to run instead of this one")
     args = parser.parse_args()
 
     def span(text):
@@ -261,7 +403,26 @@ def main():
     modes = [int(m) for m in args.modes.split(",")]
     skip = args.skip.split(",")
     started = time.time()
-    with ProcessPoolExecutor(max_workers=WORKERS) as pool:
+    if args.pull_in:
+        with ProcessPoolExecutor(max_workers=WORKERS_BOX, initializer=use_model, initargs=(args.model,)) as pool:
+            rows = list(pool.map(trial, [run for mode in modes for run in pull_in_runs(mode)]))
+        for line in pull_in_summary(rows):
+            print(line)
+        print(f"done in {time.time() - started:.0f} s")
+        return
+    if args.box:
+        rows = []
+        with ProcessPoolExecutor(max_workers=WORKERS_BOX, initializer=use_model, initargs=(args.model,)) as pool:
+            for mode in modes:
+                runs = box_runs(mode) + (push_runs(mode) if args.push else [])
+                print(f"{NAMES[mode]}: the box, {len(runs)} runs", flush=True)
+                rows += sweep(runs, pool)
+        for line in box_summary(rows):
+            print(line)
+        failed = [r for r in rows if not r["ok"]]
+        print(f"box: {len(rows) - len(failed)} of {len(rows)} runs acquired, done in {time.time() - started:.0f} s")
+        return
+    with ProcessPoolExecutor(max_workers=WORKERS, initializer=use_model, initargs=(args.model,)) as pool:
         for mode in modes:
             name = NAMES[mode]
 
