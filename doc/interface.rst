@@ -48,13 +48,17 @@ Symbol j of a sent frame leaves when the symbol one frame plus 32 symbols
 younger is interpolated, so every symbol's delay is F + 32 symbols, fixed for
 the mode. It reaches ``sym_valid`` a fixed number of cycles, at most 20, after
 the input register took the sample whose strobe interpolated that younger
-symbol. A frame is sent when its own header was found in tracking, it is not
-the first frame after tracking began, and the next frame also starts in
-tracking. Frames written before the last core reset or the start of
-acquisition are never sent, so ``sym_valid`` stays low during acquisition. A
-sent frame always leaves whole. When the next header is missed (a fade), the
+symbol. A frame is sent when its own header was found in tracking, the
+carrier estimate had already run in its tracking run when the frame started,
+and the next frame also starts in tracking. No frame of a tracking run up to
+and including the estimate's frame is sent, nor a PN945 repeat check frame,
+so ``STATUS`` bit 5 is set before the first frame of a run leaves. Frames
+written before the last core reset or the start of acquisition are never
+sent, so ``sym_valid`` stays low during acquisition. A sent frame always
+leaves whole. When the next header is missed (a fade), the
 frame's body is derotated with the last phase slope measured between two found
-headers, and the frame with the missed header is not sent.
+headers since the estimate, or with none if there is no such slope, and the
+frame with the missed header is not sent.
 
 Ring frames
 -----------
@@ -98,7 +102,7 @@ a core reset. A write to ``APPLY`` sends all of them to the core at once.
 =======  ====================  ======  ================  ==================================================================
 Address  Name                  Access  Reset             Fields
 =======  ====================  ======  ================  ==================================================================
-0x00     ``ID``                R       0x43545201        Block identifier and revision
+0x00     ``ID``                R       0x43545202        Block identifier and revision 2
 0x01     ``CONTROL``           RW      0x00000000        1:0 pn_mode, 3:2 start_state (0 coarse, 1 fine, 2 tracking),
                                                          4 restart
 0x02     ``FREQ_INIT``         RW      0x00000000        31:0 NCO frequency word after a restart
@@ -106,7 +110,7 @@ Address  Name                  Access  Reset             Fields
                                                          31:16 interval accumulator after a restart
 0x04     ``SYMBOL_INIT``       RW      0x00000000        12:0 symbol index of the first strobe after a restart into the
                                                          fine search or tracking
-0x05     ``TIMING_GAINS``      RW      0x00000220        7:0 timing_kp, 15:8 timing_ki
+0x05     ``TIMING_GAINS``      RW      0x0000031F        7:0 timing_kp, 15:8 timing_ki
 0x06     ``CARRIER_GAINS``     RW      0x00002010        7:0 carrier_kp, 15:8 carrier_ki
 0x07     ``COARSE_THRESHOLD``  RW      0x00400000        31:0 least coarse-sweep power for a header
 0x08     ``TRACK_THRESHOLD``   RW      0x00400000        31:0 least peak power of a found header
@@ -115,11 +119,17 @@ Address  Name                  Access  Reset             Fields
 0x10     ``STATUS``            R       0x00000000        1:0 state: 0 coarse sweep, also while the frame counter waits
                                                          for the aligning strobe, 1 fine search, 2 tracking from the strobe
                                                          that ends the last fine frame until the frame start after lock is
-                                                         lost. 2 configured: an apply was loaded since the last core reset.
-                                                         3 core in reset. 4 apply in flight. 11:8 missed headers: tracked
+                                                         lost, also during a repeat check frame. 2 configured: an apply was
+                                                         loaded since the last core reset. 3 core in reset. 4 apply in
+                                                         flight. 5 estimate run: the carrier estimate has run in this
+                                                         tracking run, from the estimate's header until the run ends at a
+                                                         restart, at the frame start that begins the sweep after lock loss
+                                                         or a failed fine search, or at a repeat move. 6 check frame: from
+                                                         the start of a PN945 repeat check frame until the strobe that ends
+                                                         it. 11:8 missed headers: tracked
                                                          headers in a row whose peak power was below track_threshold, at
-                                                         most 15, cleared by a restart and by a fine search that finds its
-                                                         peak. 31:16 frames sent: frames whose first symbol has left the
+                                                         most 15, cleared by a restart, by a fine search that finds its
+                                                         peak and by a repeat move. 31:16 frames sent: frames whose first symbol has left the
                                                          east port since the last core reset, modulo 2^16
 0x11     ``PEAK_POWER``        R       0x00000000        31:0 power of the latest of these results: the peak's new
                                                          average of a tracked header, the fine peak's average when the
@@ -130,19 +140,20 @@ Address  Name                  Access  Reset             Fields
                                                          position rp + o(m) of a tracked header, and the fine peak p when
                                                          the scan ends (a coarse sweep leaves it unchanged). 31:16 window
                                                          origin, two's complement: 0 after a restart, p mod 2 when the
-                                                         scan finds the fine peak, then o(m+1) after each tracked header
+                                                         scan finds the fine peak, pc mod 2 when a repeat check moves the
+                                                         frame, then o(m+1) after each tracked header
 0x13     ``TIMING_ERROR``      R       0x00000000        31:0 clamped timing error ec of the last tracked header,
                                                          sign-extended
 0x14     ``FREQ_WORD``         R       0x00000000        31:0 NCO frequency word f in effect
-0x15     ``STEP_PHASE``        R       0x00000000        15:0 interval step in effect (release 1.2: the 24-bit step as
-                                                         sat16u(rnd(step, 8))), 31:16 header phase of the last tracked
+0x15     ``STEP_PHASE``        R       0x00000000        15:0 interval step in effect, the 24-bit step as
+                                                         sat16u(rnd(step, 8)), 31:16 header phase of the last tracked
                                                          header
 0x16     ``COARSE_RESULT``     R       0x00000000        15:0 best position q of the last coarse sweep that ended,
                                                          31:16 coarse sweeps that ended, whether or not they found a header
 0x17     ``ERRORS``            R       0x00000000        0 frame marker mismatch (sticky until core reset)
 =======  ====================  ======  ================  ==================================================================
 
-Status registers 0x11 to 0x17 and bits 1:0, 2 and 31:8 of ``STATUS`` hold the
+Status registers 0x11 to 0x17 and bits 1:0, 2, 6:5 and 31:8 of ``STATUS`` hold the
 last complete snapshot from the core. Bit 3 of ``STATUS`` shows the core reset
 as seen from the ring, and bit 4 shows an apply whose handshake has not ended.
 The core sends a new snapshot about every 12 ``ring_clk`` cycles.

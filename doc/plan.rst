@@ -74,69 +74,20 @@ Samples are numbered n = 0, 1, 2, ... in the order they are accepted, from the
 last core reset or restart. The sample count kept in hardware is n modulo
 2^16; differences of sample counts are taken modulo 2^16 as signed values.
 
-The interval accumulator ``acc`` (16 bits) steps once per sample by the
-interval step ``step`` (16 bits, 0x8000 for exactly two samples a symbol)::
-
-    sum = acc + step                 (17 bits)
-    strobe(n) = sum >= 2^16
-    mu(n)     = min(0xFFFF, 2 * (2^16 - acc))     (only when strobe(n))
-    acc       = sum mod 2^16
-
-``acc`` is the value before sample n's step. A strobe at sample n produces one
-symbol, interpolated between samples n-2 and n-1 at fraction ``mu / 2^16``
-from sample n-2.
-
-Release 1.2 interval step
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 gives the accumulator and the step eight more fraction bits, so
-that the timing loop can hold the rate that a sample clock offset needs. One
-unit of the 16-bit step moves the strobes by 2F / 32768 samples over a frame,
-and one unit of the 24-bit step by 2F / 2^23 samples (0.001 sample in PN420).
-mu stays 16 bits, and the ports, the register map, the frame timing and the
-latency are unchanged. Everything else in this plan applies to both releases.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 39 39
-
-   * - Item
-     - Release 1.1
-     - Release 1.2
-   * - ``acc``
-     - 16 bits
-     - 24 bits
-   * - ``step``
-     - 16 bits, 0x8000 for two samples a symbol
-     - 24 bits, 0x800000 for two samples a symbol
-   * - Strobe
-     - ``acc + step >= 2^16``
-     - ``acc + step >= 2^24``
-   * - mu
-     - ``min(0xFFFF, 2 * (2^16 - acc))``
-     - ``min(0xFFFF, floor((2^24 - acc) / 128))``
-   * - Alignment strobe (mu >= 0x8000)
-     - ``acc <= 0xC000``
-     - ``acc <= 0xC00000``
-   * - Timing filter step
-     - ``sat16u(rnd(tint, 8) - rnd(ec * timing_kp, 20))``
-     - ``sat24u(tint - rnd(ec * timing_kp, 12))``
-   * - Restart
-     - ``step = step_init``, ``acc = acc_init``
-     - ``step = step_init * 256``, ``acc = acc_init * 256``
-   * - ``STEP_PHASE`` bits 15:0
-     - ``step``
-     - ``sat16u(rnd(step, 8))``
-   * - Recommended gains
-     - ``timing_kp`` 32, ``timing_ki`` 2 (reset values)
-     - ``timing_kp`` 31, ``timing_ki`` 3, loaded by the host
-
-In release 1.2 the accumulator steps as::
+The interval accumulator ``acc`` (24 bits) steps once per sample by the
+interval step ``step`` (24 bits, 0x800000 for exactly two samples a symbol)::
 
     sum = acc + step                 (25 bits)
     strobe(n) = sum >= 2^24
     mu(n)     = min(0xFFFF, floor((2^24 - acc) / 128))     (only when strobe(n))
     acc       = sum mod 2^24
+
+``acc`` is the value before sample n's step. A strobe at sample n produces one
+symbol, interpolated between samples n-2 and n-1 at fraction ``mu / 2^16``
+from sample n-2. One unit of the step moves the strobes by 2F / 2^23 samples
+over a frame (0.001 sample in PN420), so the timing loop can hold the rate
+that a sample clock offset needs. Release 1.1 and earlier used a 16-bit
+accumulator and step, whose unit moved a PN420 frame by 0.256 sample.
 
 mu is floored, not rounded. This is the one exception to the rounding rule,
 because mu is taken directly from bits 22:7 of ``2^24 - acc`` and is not a
@@ -145,19 +96,12 @@ sample. At acc = 0xA00040, for example, mu is 0xBFFF, where rounding would
 give 0xC000. The strobe at the alignment sample becomes symbol 0 when its mu
 is at least 0x8000, which holds exactly when acc <= 0xC00000.
 
-The timing filter keeps its integrator, whose 8 fraction bits are now the
-step's own, and takes the step from it directly::
-
-    tint = tint - rnd(ec * timing_ki, 12)
-    step = sat24u(tint - rnd(ec * timing_kp, 12))
-
-``sat24u`` saturates to 0 .. 2^24 - 1. A restart loads ``step`` and ``tint``
-with ``step_init * 256`` and ``acc`` with ``acc_init * 256``, so the register
-fields keep their 16 bits and ``acc``'s low 8 bits stay zero until the first
-loop word. The coarse sweep and the fine search are therefore bit-identical
-to release 1.1's. ``STEP_PHASE`` reports the step in effect rounded to the
-16-bit unit of ``step_init``, so a step of 0x7FFFF0 reads 0x8000 and a host
-can copy the value into ``STEP_INIT``.
+The registers keep 16-bit fields. A restart loads ``step`` and the timing
+integrator with ``step_init * 256`` and ``acc`` with ``acc_init * 256``, so
+``acc``'s low 8 bits stay zero until the first loop word. ``STEP_PHASE`` reports
+the step in effect rounded to the unit of ``step_init``,
+``sat16u(rnd(step, 8))``, so a step of 0x7FFFF0 reads 0x8000 and you can copy
+the value into ``STEP_INIT``.
 
 Carrier NCO and derotator (``ctr_nco``)
 ---------------------------------------
@@ -332,14 +276,14 @@ and stays otherwise. After a missed header it stays. Lock is lost when the heade
 missed in ``loss_limit`` consecutive frames (never, if ``loss_limit`` is 0).
 The coarse sweep then starts after the next frame start.
 
-The first tracking frame after the fine search or a restart also measures the
-carrier offset, because the header-to-header phase difference cannot tell an
-offset of whole turns per frame (2.38 kHz in PN420 at the full sample rate)
-from none, and aliases every offset beyond half a turn per frame. Lane
-LANES/2, at relative position 256 or next to it, keeps its partial sums (B_I,
-B_Q) over the first H samples of its window (j = 0 .. H-1), in the format of
-A_I and A_Q. The second half of the window is then (A_I - B_I, A_Q - B_Q),
-with A that lane's own result.
+Until the carrier estimate (below) has run in the tracking run, the three
+central lanes LANES/2 - 1, LANES/2 and LANES/2 + 1 also keep their partial
+sums (B_I, B_Q) over the first H samples of their windows (j = 0 .. H-1), in
+the format of A_I and A_Q, in every tracking frame. The second half of a
+lane's window is then (A_I - B_I, A_Q - B_Q), with A that lane's own result.
+When kp is one of the three, its own (B_I, B_Q) goes to loop control with its
+(A_I, A_Q). The three lanes cover relative positions 255 to 257 when the
+previous frame held exactly 2F samples.
 
 The lanes run only across the header window in tracking, and their clocks
 stop in between.
@@ -360,48 +304,141 @@ up = rp + o(m)::
 Header phase, 16 bits, from the peak lane's (A_I, A_Q) by CORDIC vectoring
 (below).
 
-Timing filter, after a found header. ``tint`` is 24 bits unsigned with 8
-fraction bits of the step, saturated to 0 .. 2^24 - 1::
+Timing filter, after a found header. ``tint`` and ``step`` are 24 bits
+unsigned with the step's 8 fraction bits, and ``sat24u`` saturates to
+0 .. 2^24 - 1::
 
-    tint = tint - rnd(ec * timing_ki, 12)
-    step = sat16u(rnd(tint, 8) - rnd(ec * timing_kp, 20))
+    tint = sat24u(tint - rnd(ec * timing_ki, 12))
+    step = sat24u(tint - rnd(ec * timing_kp, 12))
 
-Release 1.2 forms the 24-bit step as given under "Release 1.2 interval step".
+The reset gains are ``timing_kp`` 31 and ``timing_ki`` 3. The drift of the
+body timing at PN595's +100 ppm edge grows with ``timing_kp`` (0.088 sample
+at 30, 0.094 at 31 and 0.102 at 32 with ``timing_ki`` 3), and at 32 and 2 the
+wander of the body means there reaches 0.31 sample, beyond its 0.3 limit
+(Residual timing error).
 
 Carrier filter, with the wrapped 16-bit difference
-``d = theta(m) - theta(m-1)``, when headers m-1 and m are both found and
-header m-1 is not the first of the tracking run::
+``d = theta(m) - theta(m-1)``, when headers m-1 and m are both found, header
+m-1 is not the first of the tracking run, and neither header is the carrier
+estimate's::
 
     cint = cint + rnd(d * carrier_ki, 4)          (32 bits, wraps)
     f    = cint + rnd(d * carrier_kp, 4)          (32 bits, wraps)
 
-Otherwise the carrier filter does not run and f keeps its value, except in
-the first tracking frame. There the carrier estimate replaces the filter when
-the header is found and its peak lies at rp = 255, 256 or 257, so that lane
-LANES/2 lies within one position of it. Both halves of that lane's window are
-vectored with the CORDIC below, ``theta1`` from (B_I, B_Q) and ``theta2`` from
-(A_I - B_I, A_Q - B_Q), and::
-
-    e_f  = wrap16(theta2 - theta1)                (signed)
-    cint = cint + rnd(e_f * FH, 12)               (32 bits, wraps)
-    f    = cint
-
-with FH = round(2^28 / H) = 639132 (PN420), 451152 (PN595) and 284059
-(PN945). The halves lie H samples apart, so this is the offset in 32-bit
-phase per sample, unambiguous up to half a turn per H samples (23.8 kHz in
-PN420 at the full sample rate), which is beyond the point where the header's
-own correlation fails.
-
-``sat16u`` saturates to 0 .. 65535. Both new words take effect after the next
-frame start. A restart loads ``step = step_init``, ``tint = step_init * 256``,
-``f = cint = freq_init``, ``acc = acc_init`` and phi = 0.
+Otherwise the carrier filter does not run and f keeps its value. A restart
+loads ``f = cint = freq_init``, ``step = tint = step_init * 256``,
+``acc = acc_init * 256`` and phi = 0. Every new loop word takes effect after
+the next frame start.
 
 Body slope, for the phase tracker, from the same d::
 
     slope = rnd(d * RF, 12),    RF = 63913 (PN420), 61356 (PN595), 56811 (PN945)
 
 RF is floor(2^28 / F), so the slope is the phase change per symbol in 32-bit
-phase units.
+phase units. The last slope formed is held for a frame whose next header is
+missed (Phase tracker).
+
+Carrier estimate
+~~~~~~~~~~~~~~~~
+
+The header-to-header difference cannot tell an offset of whole turns a frame
+(2.38 kHz in PN420, 2.29 kHz in PN595 and 2.12 kHz in PN945 at the full
+sample rate) from none, and it aliases every offset beyond half a turn a
+frame. Once in every tracking run, the carrier estimate therefore measures
+the offset within one header. It runs on the first found header of the run
+whose peak lane kp is one of the three central lanes, and in PN945 only once
+the repeat check allows it (below). Both halves of lane kp's window are
+vectored with the CORDIC below, ``theta1`` from (B_I, B_Q) and ``theta2``
+from (A_I - B_I, A_Q - B_Q), and::
+
+    e_f  = wrap16(theta2 - theta1)                (signed)
+    f    = f_hdr + rnd(e_f * FH, 12)              (32 bits, wraps)
+    cint = f
+
+with FH = round(2^28 / H) = 639132 (PN420), 451152 (PN595) and 284059
+(PN945), and f_hdr the frequency word in effect during that header, the one
+loaded at its frame's start. The halves lie H samples apart, so e_f * FH is
+the remaining offset in 32-bit phase per sample, unambiguous up to half a
+turn per H samples (23.8 kHz in PN420), beyond the point where the header's
+own correlation fails. The estimate corrects f_hdr and not ``freq_init``,
+because the carrier filter may have moved f before the estimate.
+
+In the estimate's frame the carrier filter does not run and the held body
+slope becomes 0. The estimate's header starts no pair either, because the
+next header is derotated at the new word and the body between them at the
+old one, so their difference would measure the old word's alias. A slope
+formed before the estimate would turn the next bodies by up to 68 degrees at
+their last symbol after a missed header, which is why it is cleared.
+
+The estimate takes the peak lane's own sums, so the lane lies within half a
+position of the refined peak, where the halves' phases agree best. Because it
+waits for a central peak lane instead of requiring one in
+the first tracked frame, the estimate also runs where the first tracked peak
+lies far from the centre, as it does beyond a few ppm (up to 12 positions at
+100 ppm in PN420), and where a window origin of 1 holds the peak between
+255.0 and 255.5 at a small offset.
+
+Header repeat check (PN945)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PN945 header repeats its first 434 chips, because its generator's period
+is 511, so a window 511 chips (1,022 samples) early or late matches 434 chips
+of it. That shorter match loses less to a carrier offset, and the coarse sweep
+takes it for the header from about 7 kHz, and in the sweep's pass-over band
+at positive sample clock offsets, where the sweep never meets the header
+itself (Acquisition range). The check runs in tracking, where the header and
+its repeat move together, once in every PN945 tracking run. PN420 and PN595
+have no check.
+
+The check begins at the first found header of the run whose kp is central.
+Loop control compares the powers of lane kp's two halves::
+
+    Hb = rnd(B_I, 4)^2 + rnd(B_Q, 4)^2
+    Ha = rnd(A_I - B_I, 4)^2 + rnd(A_Q - B_Q, 4)^2
+
+The window is late (the header lies 1,022 samples earlier) when
+Hb > 4 * Ha, early (the header lies 1,022 samples later) when Ha > 4 * Hb, and
+balanced otherwise. A balanced header ends the check, and the estimate runs on
+it in the same frame, so a run on the header loses no frame. After a late or
+early header the estimate does not run. Loop control keeps the side and the
+tracked pair power ``S_t = P0 + max(Pm, Pp)`` of that frame (33 bits), and the
+next frame of the run is the check frame.
+
+In the check frame lane 0 starts two windows instead of the tracking window,
+at s0 - 1022 (before) and at s0 + 1022 (after), where s0 is the tracking
+window's start for the frame's origin. Lane k of each window has the position
+u(k) = start + k - nref(m) + 258, which is negative in the before window. For
+each window, S is the largest sum ``P_k + P_(k+1)`` of two adjacent lanes (the
+first pair wins a tie) and pc is the position u of the stronger lane of that
+pair (the first of the two on a tie). The candidate on the kept side (before
+if late, after if early) outranks the tracked header when
+``2 * S_side >= S_t``. The frame then moves as at the end of the fine search.
+With ``k = floor((pc - 256) / 2)``, the strobe that ends the check frame takes
+symbol index ``(-k) mod F`` instead of 0, the origin becomes
+``o = pc - 256 - 2k``, and a new tracking run starts at the next frame start,
+whose reference schedules its first tracking window one frame later.
+Otherwise the check is done, and the estimate runs on the next found header
+with a central kp. The check frame reads and writes no averages and runs no
+loop filter. Its header is neither found nor sent and forms no pair, and the
+missed count, the origin, the loop words and the status results keep their
+values.
+
+The factors come from the reference model's box runs (run record "Release
+2.0 acquisition box"). In every run of the box and beyond it, the header
+filled its halves within a ratio of 1.00 to 1.13, while a window on the repeat
+gave 53 to 81,000, so the factor of 4 keeps a margin of 3.5 on the header's
+side and 13 on the repeat's. A plain power
+compare of the candidate against the tracked header cannot make the
+decision, because at the carrier edge the repeat approaches the header's
+power. In PN945 at 6 kHz the header's 1,890-sample correlation keeps 0.30 of
+its power while the repeat's 868-sample match keeps 0.80 of its own. With the
+check forced onto the header at 0 ppm, the repeat's pair sum reached 0.21 to
+0.29 of S_t up to 3 kHz, 0.36 to 0.47 at 5 kHz, 0.49 to 0.66 at 6 kHz and 0.77
+to 1.04 at 7 kHz. The halves' balance therefore makes the decision, and the
+rule of 2 only confirms that a header lies on the side that the halves point
+to. The candidate header's pair sum was 1.46 to 5.2 times S_t at every move
+up to 6 kHz, 0.96 to 5.2 times up to 7 kHz, and 0.52 times at 8 kHz, beyond
+the box.
 
 CORDIC vectoring. With X = A_I and Y = A_Q widened to 24 bits, z = 0: if X < 0
 then X = -X, Y = -Y and z = 0x8000. Then for i = 0 .. 15::
@@ -427,67 +464,94 @@ Further rules
   count of missed headers stops at 15.
 * Lock loss and a failed fine search keep the loop words. The carrier filter
   then waits again for two consecutive found headers.
+* Every restart (a mode change included), lock loss, failed fine search and
+  repeat move ends the tracking run. The next run starts with the estimate and
+  the repeat check armed again and the held slope at 0. After lock loss or a
+  failed fine search this takes effect at the frame start that begins the
+  sweep.
 * ``start_state`` 3 is taken as the coarse sweep, and ``pn_mode`` 3 as PN420
   (``sym_pn`` 0).
 
 Acquisition range
 -----------------
 
-The block acquires from the coarse sweep into tracking within the offsets
-below. They hold at the RTL's 24 lanes with the reset gains, thresholds and
-``loss_limit``, for an input at rms 520 with 25 dB SNR. Offsets count from
-the rates that ``freq_init`` and ``step_init`` give, so you can load a known
-offset there. Carrier offsets are in Hz at the full sample rate (one sample
-every 6 cycles) and scale with the sample rate.
+The block acquires from the coarse sweep into tracking within a box of
+offsets, in which the carrier range holds at every sample clock offset of the
+range. The box holds at the RTL's 24 lanes with the reset gains, thresholds
+and ``loss_limit``, for an input at rms 520 with 25 dB SNR. Offsets count
+from the rates that ``freq_init`` and ``step_init`` give, so you can load a
+known offset there. Carrier offsets are in Hz at the full sample rate (one
+sample every 6 cycles) and scale with the sample rate.
 
-========  ==================  ========================  ===================
-Mode      Sample clock        Carrier, sample clock     Carrier, otherwise
-                              within 5 ppm
-========  ==================  ========================  ===================
-PN420     -100 to +100 ppm    -10 to +10 kHz            -0.8 to +0.8 kHz
-PN595     -90 to +100 ppm     -9 to +9 kHz              -0.8 to +0.8 kHz
-PN945     -80 to +80 ppm      -6 to +6 kHz              -0.8 to +0.8 kHz
-========  ==================  ========================  ===================
+========  ==================  ======================  =======================
+Mode      Sample clock        Carrier at every        Carrier, sample clock
+                              sample clock offset     within 5 ppm
+========  ==================  ======================  =======================
+PN420     -100 to +100 ppm    -4 to +4 kHz            -10 to +10 kHz
+PN595     -90 to +100 ppm     -7 to +7 kHz            -9 to +9 kHz
+PN945     -80 to +80 ppm      -5 to +5 kHz            -6 to +6 kHz
+========  ==================  ======================  =======================
 
-The figures come from the reference model at six header positions a mode
-(run record "Acquisition range and residual timing"). Release 1.2 holds the
-same range at its recommended gains (run record "Fractional interval step in
-the model"). In PN945 a positive sample clock offset has one exception,
-described under the sweep below.
+A run acquires when lock holds, the frame starts lie within one sample of the
+headers over the last 8 of about 40 tracked frames, and every frame sent east
+has its frequency word within 0.05 turn a frame of the true offset. In PN945
+this also means that the core tracks the header and not its repeat. The model
+test holds the box at six header positions a mode, at both carrier edges and
+at the sample clock range's edges, half-edges, +-10, +-1 and 0 ppm, with both
+window origins at +-1 ppm, and in PN945 at headers that the sweep passes over
+at +40 and +80 ppm (run record "Release 2.0 acquisition box"). Two runs
+miss: PN420 at -1 ppm and +-10 kHz at one header position with origin 1,
+where the frames sent right after the estimate carry a word 0.050 and 0.052
+turn a frame off (Carrier offset).
+
+The model reaches a wider box: -5 to +5 kHz in PN420, -9 to +9 kHz in PN595
+and -7 to +7 kHz in PN945 at every sample clock offset above, and 11, 10 and
+7 kHz at 0 ppm. What sets each edge:
+
+* The negative sample clock edge. After the fine search the first tracked
+  peak lies at the edge of the 24-lane window (Sample clock offset). A little
+  further it leaves the window and lock is lost, at -110 ppm in PN420, -100
+  in PN595 and -90 in PN945. A carrier offset lowers the headers' power and
+  brings the loss in earlier, which sets PN420's 5 kHz at -100 ppm (6 kHz
+  loses 2 of 12 runs).
+* The positive sample clock edge. The same, further out, because the fine
+  search meets a header drifting upward later. Every run holds at +110 ppm
+  in PN420 and PN595 and at +100 ppm in PN945.
+* The carrier edge. The header's own power, which falls below
+  ``coarse_threshold`` in the sweep at 12 kHz in PN420 and 11 kHz in PN595,
+  and to ``track_threshold`` in PN945 at 8 kHz.
 
 Carrier offset
 ~~~~~~~~~~~~~~
 
-The sweep, the fine search and the first tracked header all correlate at
-``freq_init``. A carrier offset turns the header against the sequence, and the
-window's power falls as sinc^2 of the turns made over its 2H samples, to
-nothing at one turn (23.8 kHz in PN420, 16.8 kHz in PN595 and 10.6 kHz in
-PN945). At rms 520 the header's power is about 9.8 x 10^6 in PN420,
-1.9 x 10^7 in PN595 and 4.7 x 10^7 in PN945, against reset thresholds of
-4.19 x 10^6. PN420 therefore fails between 11 and 12 kHz, and PN595 between
-10 and 11 kHz, where the power falls below the threshold. The PN945 header
-repeats its first 434 chips, because its generator's period is 511, so a
-window 511 chips early or late matches 434 chips. That shorter match loses
-less to the carrier, and from about 7 kHz it beats the header's own peak and
-the core locks 511 chips off. The carrier estimate is unambiguous up to one
-turn over the header, the same point as the correlation's null, so the
-estimate never sets the limit. The range keeps at least 1 kHz below the
-first failure.
+The sweep, the fine search and the tracked headers before the estimate
+correlate at ``freq_init`` or the carrier filter's alias of it. A carrier
+offset turns the header against the sequence, and the window's power falls as
+sinc^2 of the turns made over its 2H samples, to nothing at one turn
+(23.8 kHz in PN420, 16.8 kHz in PN595 and 10.6 kHz in PN945). At rms 520 the
+header's power is about 9.8 x 10^6 in PN420, 1.9 x 10^7 in PN595 and
+4.7 x 10^7 in PN945, against reset thresholds of 4.19 x 10^6. PN420 therefore
+fails between 11 and 12 kHz and PN595 between 10 and 11 kHz, where the sweep's
+power falls below ``coarse_threshold``, and PN945 between 7 and 8 kHz, where
+the header's own power reaches ``track_threshold``. The carrier estimate is
+unambiguous up to half a turn over H samples, beyond the correlation's null,
+so the estimate never sets these limits.
 
-The estimate runs only when the first tracked peak lies at rp 255 to 257. The
-fine search measures the header once, in the fine frame whose lanes cover it,
-near the middle of the search, and the first tracked window follows about 13
-frames later with the step still at ``step_init``. By then the header has
-moved by about 13 x 2F x ppm x 10^-6 samples, 1.1 samples at 10 ppm in
-PN420. Beyond 5 ppm the estimate can be skipped (the model first saw it at
-10 ppm in PN595 and PN945 and at 15 ppm in PN420). The header-to-header
-difference then measures the offset only modulo one turn a frame (2.38 kHz
-in PN420, 2.29 kHz in PN595 and 2.12 kHz in PN945), and the carrier loop
-settles on the alias nearest ``freq_init``. The carrier must then lie within
-half a turn a frame of ``freq_init``, and the range keeps 0.8 kHz against
-the smallest half turn, 1.06 kHz in PN945. Outside it the headers are still
-found, but the frequency word is off by whole turns a frame and the body
-phase with it.
+The estimate runs in the first frame whose peak lane is central, whatever the
+sample clock offset. Beyond a few ppm the first tracked peak lies up to 12
+positions from the centre, and the origin brings it to a central lane within
+about 10 frames. Until then the carrier filter runs on the header-to-header
+difference and can settle on an alias whole turns a frame away, which is why
+no frame before the estimate is sent. The estimate's own error sets the
+precision of the first frames sent. Their word stays the estimate's for two
+frames, because the estimate's header starts no pair, and the filter refines
+it from the third. At PN420's 10 kHz within 5 ppm the error reached 0.052
+turn a frame (124 Hz) at one header position whose first frame start lay 0.8
+sample off the header. The body slope of every sent frame still follows the
+header phases, so such a word turns no body. Combining the peak lane with its
+stronger neighbour was tried and was worse (0.044 to 0.069 turn a frame at
+10 kHz, against 0.003 to 0.029 for the peak lane alone, with the lock
+loaded at the header).
 
 Sample clock offset
 ~~~~~~~~~~~~~~~~~~~
@@ -503,11 +567,10 @@ against the frame by 2F x ppm x 10^-6 samples a frame (0.84 sample at
   positions past the frame's end (0 in PN420, 22 in PN595 and 6 in PN945).
   At the positive edge this passes over 3.3% of header positions in PN420
   (+100 ppm), 0.4% in PN595 (+100 ppm) and 2.8% in PN945 (+80 ppm), and
-  none at a negative offset. In PN420 and PN595
-  such a sweep finds nothing above the threshold and the next sweep starts.
-  In PN945 it finds the header's repeat 511 chips off, at about a fifth of
-  the header's power, and the core tracks it. This is the exception to the
-  PN945 range.
+  none at a negative offset. In PN420 and PN595 such a sweep finds nothing
+  above the threshold and the next sweep starts. In PN945 it finds the
+  header's repeat 511 chips off, at about a fifth of the header's power, and
+  the repeat check moves the run to the header (Header repeat check).
 * Coarse alignment. The result is final after the last sweep frame, up to K
   frames after the window that found the header, so the header lies up to
   K x 2F x ppm x 10^-6 positions from 256 in the fine search (30 at 100 ppm
@@ -521,101 +584,59 @@ against the frame by 2F x ppm x 10^-6 samples a frame (0.84 sample at
   and has fewer frames left to drift, and the positive edge lies further
   out.
 * Pull-in. The first tracked timing error reaches 13 samples, which the
-  clamp limits to 2 samples. The proportional path then moves the step by 4
-  units a frame (about one sample a PN420 frame) and the integrator by a
-  quarter unit, while the origin follows the peak one position a frame. At
-  the sample clock edges the frame start comes within one sample of the
-  header after 14 to 21 frames. Frames sent before then leave with their
-  symbol timing up to 7 symbols off the header.
-* Pull-in in release 1.2. The integrator keeps its scale, but the
-  proportional path does not. At ``timing_kp`` = 32 release 1.1 rounded a
-  0.25 sample error up to one 16-bit unit (a tie, rounded away from zero),
-  while release 1.2 moves the step by half a unit, and between 0.25 and 0.5
-  sample it gives 50% to 100% of release 1.1's push. At the clamp both give
-  four units. Release 1.1 also rounded the integrator to whole units, which
-  put the step up to half a unit ahead during the pull-in. At the reset gains
-  release 1.2 therefore holds the timing after 15 to 22 frames in PN420 at
-  +-100 ppm (release 1.1: 15 to 21) and 17 to 19 in PN945 at -80 ppm
-  (release 1.1: 14 to 18). At the recommended gains it takes 13 to 23 frames
-  at the sample clock edges, and 26 of the 68 edge runs that acquire still
-  take 1 to 5 frames more than in release 1.1 (run record "Fractional
-  interval step in the model").
+  clamp limits to 2 samples. The proportional path then moves the step by
+  ``rnd(131071 * 31, 12)`` = 992 units a frame (about one sample a PN420
+  frame) and the integrator by 96, while the origin follows the peak one
+  position a frame. At the sample clock edges the frame start comes within
+  one sample of the header after 13 to 23 frames (25 in PN945 at +80 ppm
+  after a repeat move). The estimate usually runs before then, so the first
+  frames sent can leave with their symbol timing some symbols off the header.
+  Every edge run at +-0.8 kHz pulls in within as many frames as in release
+  1.2, and the two PN945 positions at +80 ppm that locked on the repeat there
+  now acquire. At the box's carrier edges five of 144 edge runs take one frame
+  more than in release 1.2, where the timing crosses the one-sample line at
+  1.00 to 1.31 sample against release 1.2's 0.70 to 0.998 (run record "Release
+  2.0 acquisition box").
 
 Residual timing error
 ~~~~~~~~~~~~~~~~~~~~~
 
-One unit of the 16-bit interval step moves the strobes by 2F / 32768
-samples over a frame, 0.256 sample in PN420 and 0.288 sample in PN945. The
-rate that a sample clock offset needs mostly lies between two units, so the
-loop holds it only on average, and the body timing walks between the steps. The
-proportional path rounds an error below 0.25 sample to no change
-(``rnd(ec * 32, 20)``), and the integrator changes the step by one unit only
-after 256 / ``rnd(ec * 2, 12)`` frames, about 50 frames at 0.15 sample.
-The timing therefore drifts for many frames before the step turns, and the
-proportional path then kicks it by one or two units. The bodies' timing
-errors, measured in the model over 118 frames after 40 frames of tracking
-from a lock loaded 0.3 sample off, are as follows (run record "Acquisition
-range and residual timing"). The drift is the change of the error across one
-body, the body mean error the range of the bodies' mean errors and the RMS
-their root mean square.
-
-======  ========  ============  ================  =====  ============
-Mode    Offset    Drift within  Body mean error   RMS    Worst symbol
-                  a body
-======  ========  ============  ================  =====  ============
-PN420   0 ppm     0.231         -0.441 to +0.213  0.238  0.556
-PN420   -100 ppm  0.397         -0.678 to +0.430  0.277  0.717
-PN420   +100 ppm  0.525         -0.452 to +0.773  0.260  0.857
-PN420   -5 ppm    0.499         -0.805 to +0.343  0.242  0.901
-PN420   +5 ppm    0.499         -0.364 to +0.714  0.251  0.810
-PN595   0 ppm     0.231         -0.451 to +0.235  0.254  0.567
-PN595   +100 ppm  0.525         -0.504 to +0.881  0.296  0.964
-PN945   0 ppm     0.231         -0.588 to +0.277  0.284  0.588
-PN945   -80 ppm   0.605         -0.814 to +0.752  0.378  0.858
-PN945   +80 ppm   0.549         -0.703 to +0.685  0.390  0.774
-======  ========  ============  ================  =====  ============
-
-All figures are in samples, two to a symbol. The equalizer must therefore
-take body symbols whose mean timing wanders over up to 1.6 samples from
-frame to frame and drifts by up to 0.6 sample within one body. At 0 ppm the
-needed step is a whole unit and the walk is smallest. Where the needed rate
-falls between two units, no setting of the gains removes the walk of up to one
-unit's 0.256 sample a PN420 frame.
-
-Release 1.2 holds the rate to 0.001 sample a PN420 frame, so the walk is
-gone. In every row of the residual runs the drift within a body must stay at
-or below 0.1 sample, the wander of the body means (their range) at or below
-0.3 sample, their RMS at or below 0.12 sample and the worst body symbol at or
-below 0.25 sample. The same runs on the release 1.2 model at the recommended
-gains (``timing_kp`` 31, ``timing_ki`` 3) give these figures, with release
-1.1's from the table above beside them (run record "Fractional interval step
-in the model"):
+Once pulled in, the timing loop holds the rate to one step unit, 0.001
+sample a PN420 frame. The bodies' timing errors are measured in the model
+over 118 frames after 40 frames of tracking from a lock loaded 0.3 sample
+off. The drift is the change of the error across one body, the wander the
+range of the bodies' mean errors and the RMS their root mean square. In
+every row the drift must stay at or below 0.1 sample, the wander at or below
+0.3 sample, the RMS at or below 0.12 sample and the worst body symbol at or
+below 0.25 sample. The model gives these figures at the reset gains, with
+release 1.2's beside them (run record "Release 2.0 acquisition box").
 
 ======  ========  ==============  ==============  ==============  ==============
 Mode    Offset    Drift within    Body mean       RMS             Worst symbol
                   a body          wander
-                  1.1 / 1.2       1.1 / 1.2       1.1 / 1.2       1.1 / 1.2
+                  1.2 / 2.0       1.2 / 2.0       1.2 / 2.0       1.2 / 2.0
 ======  ========  ==============  ==============  ==============  ==============
-PN420   0 ppm     0.231 / 0.004   0.654 / 0.010   0.238 / 0.057   0.556 / 0.063
-PN420   -100 ppm  0.397 / 0.070   1.108 / 0.142   0.277 / 0.063   0.717 / 0.130
-PN420   +100 ppm  0.525 / 0.070   1.225 / 0.152   0.260 / 0.063   0.857 / 0.127
-PN420   -5 ppm    0.499 / 0.041   1.148 / 0.184   0.242 / 0.061   0.901 / 0.105
-PN420   +5 ppm    0.499 / 0.040   1.078 / 0.185   0.251 / 0.061   0.810 / 0.104
-PN595   0 ppm     0.231 / 0.003   0.686 / 0.006   0.254 / 0.063   0.567 / 0.066
-PN595   +100 ppm  0.525 / 0.094   1.385 / 0.248   0.296 / 0.106   0.964 / 0.199
-PN945   0 ppm     0.231 / 0.005   0.865 / 0.009   0.284 / 0.059   0.588 / 0.064
-PN945   -80 ppm   0.605 / 0.050   1.567 / 0.066   0.378 / 0.077   0.858 / 0.122
-PN945   +80 ppm   0.549 / 0.048   1.388 / 0.066   0.390 / 0.078   0.774 / 0.122
+PN420   0 ppm     0.004 / 0.005   0.010 / 0.010   0.057 / 0.057   0.063 / 0.062
+PN420   -100 ppm  0.070 / 0.070   0.142 / 0.142   0.063 / 0.063   0.130 / 0.130
+PN420   +100 ppm  0.070 / 0.070   0.152 / 0.155   0.063 / 0.063   0.127 / 0.127
+PN420   -5 ppm    0.041 / 0.041   0.184 / 0.183   0.061 / 0.061   0.105 / 0.103
+PN420   +5 ppm    0.040 / 0.041   0.185 / 0.183   0.061 / 0.061   0.104 / 0.102
+PN595   0 ppm     0.003 / 0.003   0.006 / 0.006   0.063 / 0.063   0.066 / 0.066
+PN595   +100 ppm  0.094 / 0.095   0.248 / 0.247   0.106 / 0.107   0.199 / 0.200
+PN945   0 ppm     0.005 / 0.005   0.009 / 0.009   0.059 / 0.059   0.064 / 0.064
+PN945   -80 ppm   0.050 / 0.050   0.066 / 0.066   0.077 / 0.077   0.122 / 0.122
+PN945   +80 ppm   0.048 / 0.048   0.066 / 0.066   0.078 / 0.078   0.122 / 0.122
 ======  ========  ==============  ==============  ==============  ==============
 
-At 0 ppm what remains is a fixed bias of about +0.06 sample, which comes from
-the peak measurement, not the loop. At an offset the samples walk across the
-symbols, the peak refinement's error changes with their phase from frame to
-frame, and the proportional path passes it into the step. That sets the
-drift and wander at the edges, and the worst row is PN595 at +100 ppm,
-where the phase moves by 0.875 sample a frame and repeats about every eight
-frames. Its drift grows with ``timing_kp`` (0.088 sample at 30, 0.094 at 31
-and 0.102 at 32 with ``timing_ki`` 3), which bounds the proportional gain.
+All figures are in samples, two to a symbol. At 0 ppm what remains is a fixed
+bias of about +0.06 sample, which comes from the peak measurement, not the
+loop. At an offset the samples walk across the symbols, the peak
+refinement's error changes with their phase from frame to frame, and the
+proportional path passes it into the step. That sets the drift and wander at
+the edges, and the worst row is PN595 at +100 ppm, where the phase moves by
+0.875 sample a frame and repeats about every eight frames. The small
+differences from release 1.2 come from the estimate's word, which changes the
+header powers that the refinement reads.
 
 Phase tracker (``ctr_track``)
 -----------------------------
@@ -629,14 +650,17 @@ flag (20); slots 0, 1 and 2 sit at bits 20:0, 41:21 and 62:42, and bit 63
 marks the word that holds a frame's first symbol. A word is written in the
 cycle of the strobe that completes it, and a read takes the cycle after.
 
-Frame m is sent east when its header was found in tracking, it is not the
-first frame of the tracking run, and the frame after it also starts in
-tracking. All three are known when frame m+1 starts, 32 symbols before the
-first symbol of frame m leaves, whereas the next header's phase is known only
-32 symbols after that header ends. The frame is therefore committed before
-its next header is measured, and a missed next header changes only the slope
-of its body. The first frame of a tracking run is never sent, since its body
-was derotated by the frequency word from before the carrier estimate.
+Frame m is sent east when its header was found in tracking, the carrier
+estimate had already run in its tracking run when frame m started, and the
+frame after it also starts in tracking. All three are known when frame m+1
+starts, 32 symbols before the first symbol of frame m leaves, whereas the next
+header's phase is known only 32 symbols after that header ends. The frame is
+therefore committed before its next header is measured, and a missed next
+header changes only the slope of its body. No frame up to and including the
+estimate's frame is sent, and in PN945 none before the repeat check, since
+their bodies were derotated at a word that can be whole turns a frame off.
+The first frame sent in a tracking run is therefore the one after the
+estimate's frame, and a check frame is never sent.
 
 The symbols of a sent frame leave one per strobe, symbol j when symbol
 ``w0(m) + F + 32 + j`` is written (w0 is the buffer position of the frame's
@@ -647,7 +671,8 @@ own header phase. Body symbol j (j >= H) is rotated by::
 
 where slope(m) is the body slope from theta(m+1) - theta(m) when header m+1
 is found. When header m+1 is missed, slope(m) is the last body slope formed
-in this tracking run, or 0 if none has been formed. Both use the rotation
+in this tracking run since the carrier estimate, or 0 if none has been formed
+since. Both use the rotation
 above with W = 10. ``sym_frame_start`` marks j = 0, ``sym_header`` marks
 j < H and ``sym_pn`` carries the frame's header mode.
 
@@ -665,13 +690,16 @@ the same alignment and o = 0. An apply without a restart changes only the
 gains, thresholds and ``loss_limit``, at once. A deferred restart also changes
 those at once, and the rest at the frame start. A second apply while one waits
 replaces it when it restarts too, and cancels it when it does not. A restart outside tracking takes effect before the next sample.
+The strobe that ends a check frame with a move is not a frame start, so a
+restart that waits there takes effect at the frame start that begins the new
+tracking run.
 
 Rates and latency
 -----------------
 
 At most one sample arrives every 6 cycles, and every unit accepts one every 6
 cycles with a fixed latency. Two strobes can fall on consecutive samples when
-the step is above 0x8000, so the buffer, the tracker and the east path accept
+the step is above 0x800000, so the buffer, the tracker and the east path accept
 a symbol every 6 cycles.
 
 ================================================  ===================
@@ -690,11 +718,19 @@ Total, against 384 (32 symbols)                   210
 At 48 lanes the same steps take about 290 cycles. In the top-level bench at
 24 lanes the header phase and slope reach the tracker 155 cycles after the
 centre lane's window ends when a slope is formed, and 139 cycles when it is
-not. The first frame of a tracking run takes 194 cycles, because the carrier
-estimate adds two CORDIC passes and one filter step. No body waits for that
-frame's phase, since the frame is never sent. A buffer read reaches the east
-port within 9 cycles: SRAM read, capture register, symbol select, rotation
-(two stages), round and saturate, output register.
+not. The carrier estimate's frame takes longer, because the estimate adds
+two CORDIC passes, but no body waits for that frame's phase, since the frame
+is never sent. A buffer read reaches the east port within 9 cycles: SRAM
+read, capture register, symbol select, rotation (two stages), round and
+saturate, output register.
+
+The repeat check frame runs its two windows on the same lanes. At 24 lanes
+the before window ends at s0 + 890, 131 samples before the after window
+starts at s0 + 1022 (107 samples at 48 lanes), and s0 lies about 14 samples
+before the frame reference. The after window ends about 2,920 samples after
+the frame reference, so the pair search over both windows and the decision
+finish more than 6,500 samples (39,000 cycles) before the strobe that ends
+the check frame, which a move renumbers.
 
 Pipeline and unit interfaces
 ----------------------------
@@ -729,10 +765,11 @@ farrow, track  ``fsym_valid``, ``fsym_i[9:0]``,              ``fsym_valid`` puls
                ``fsym_tracking``, ``fsym_pn[1:0]``
 loop, track    ``hdr_valid``, ``hdr_phase[15:0]``,           ``hdr_valid`` pulses once per tracked header,
                ``hdr_slope[20:0]``, ``hdr_send``,            found or missed. The slope is the last one
-               ``track_restart``                             formed in the tracking run (0 if none) and
-                                                             belongs to the frame before that header.
-                                                             ``hdr_send`` is 1 when the header was found and
-                                                             is not the run's first, so its frame may be sent
+               ``track_restart``                             formed in the tracking run since the estimate
+                                                             (0 if none) and belongs to the frame before
+                                                             that header. ``hdr_send`` is 1 when the header
+                                                             was found and the estimate had run before its
+                                                             frame started, so its frame may be sent
 track, loop    ``frames_sent[15:0]``,                        Held
                ``marker_error``
 ring, core     ``cfg_load`` and the configuration            ``cfg_load`` pulses in the core domain; the fields
@@ -757,9 +794,9 @@ The configuration fields in the core domain are ``cfg_pn_mode[1:0]``,
 ``cfg_carrier_ki[7:0]``, ``cfg_coarse_threshold[31:0]``,
 ``cfg_track_threshold[31:0]`` and ``cfg_loss_limit[3:0]``; after a core reset
 they hold the register reset values until the first load. The status fields
-are ``st_state[1:0]``, ``st_configured``, ``st_missed[3:0]``,
-``st_frames_sent[15:0]``, ``st_peak_power[31:0]``, ``st_peak_position[15:0]``,
-``st_origin[15:0]``, ``st_timing_error[31:0]``, ``st_freq_word[31:0]``,
+are ``st_state[1:0]``, ``st_configured``, ``st_estimated``, ``st_checking``,
+``st_missed[3:0]``, ``st_frames_sent[15:0]``, ``st_peak_power[31:0]``,
+``st_peak_position[15:0]``, ``st_origin[15:0]``, ``st_timing_error[31:0]``, ``st_freq_word[31:0]``,
 ``st_step[15:0]``, ``st_header_phase[15:0]``, ``st_coarse_position[15:0]``,
 ``st_sweeps[15:0]`` and ``st_errors[7:0]``, in the registers' formats.
 
@@ -785,9 +822,12 @@ corr, loop           ``peak_valid``, ``peak_rel[9:0]``,          Tracking: rp, t
                      ``peak_prev[31:0]``, ``peak_next[31:0]``,   the first or last lane, and the peak lane's
                      ``peak_edge``, ``peak_ai[19:0]``,           complex result
                      ``peak_aq[19:0]``
-corr, loop           ``half_ai[19:0]``, ``half_aq[19:0]``,       First tracking frame: lane LANES/2's (B_I,
-                     ``centre_ai[19:0]``, ``centre_aq[19:0]``    B_Q) and (A_I, A_Q), held from before
-                                                                 ``peak_valid`` until the next such frame
+corr, loop           ``half_ai[19:0]``, ``half_aq[19:0]``        Tracking frames until the estimate: the peak
+                                                                 lane's (B_I, B_Q) when it is a central lane,
+                                                                 held from before ``peak_valid``
+corr, loop           ``check_valid``, ``check_sum[32:0]``,       Check frame, once for each window: the
+                     ``check_pos[15:0]``                         largest pair sum S and the position pc of
+                                                                 its stronger lane
 corr, loop           ``clear_busy``                              The clear has not ended
 ===================  ==========================================  =============================================
 

@@ -22,19 +22,20 @@ Bits that no field names read as 0, and writes to them are ignored.
 =======  ====================  ======  ==========  ==========================================
 Address  Name                  Access  Reset       Contents
 =======  ====================  ======  ==========  ==========================================
-0x00     ``ID``                R       0x43545201  Block identifier and revision
+0x00     ``ID``                R       0x43545202  Block identifier and revision
 0x01     ``CONTROL``           RW      0x00000000  Header mode, start state, restart
 0x02     ``FREQ_INIT``         RW      0x00000000  NCO frequency word after a restart
 0x03     ``STEP_INIT``         RW      0x00008000  Interval step and accumulator after a restart
 0x04     ``SYMBOL_INIT``       RW      0x00000000  Symbol index of the first strobe after a restart
-0x05     ``TIMING_GAINS``      RW      0x00000220  Timing loop gains
+0x05     ``TIMING_GAINS``      RW      0x0000031F  Timing loop gains
 0x06     ``CARRIER_GAINS``     RW      0x00002010  Carrier loop gains
 0x07     ``COARSE_THRESHOLD``  RW      0x00400000  Least coarse-sweep power for a header
 0x08     ``TRACK_THRESHOLD``   RW      0x00400000  Least peak power of a found header
 0x09     ``LOSS_LIMIT``        RW      0x00000004  Missed headers before lock is lost
 0x0F     ``APPLY``             W                   Sends the configuration to the core
 0x10     ``STATUS``            R       0x00000000  State, configured, core in reset, apply in
-                                                   flight, missed headers, frames sent
+                                                   flight, estimate run, check frame, missed
+                                                   headers, frames sent
 0x11     ``PEAK_POWER``        R       0x00000000  Last peak power
 0x12     ``PEAK_POSITION``     R       0x00000000  Last peak position and window origin
 0x13     ``TIMING_ERROR``      R       0x00000000  Last timing error
@@ -61,11 +62,10 @@ Register              Bits   Field                 Meaning
                                                    1 fine search, 2 tracking
 \                     4      ``restart``           Restart acquisition with this apply
 ``FREQ_INIT``         31:0   ``freq_init``         NCO frequency word loaded by a restart
-``STEP_INIT``         15:0   ``step_init``         Interval step loaded by a restart
-                                                   (0x8000 is two samples a symbol),
-                                                   times 256 in release 1.2
+``STEP_INIT``         15:0   ``step_init``         Interval step loaded by a restart, times
+                                                   256 (0x8000 is two samples a symbol)
 \                     31:16  ``acc_init``          Interval accumulator loaded by a
-                                                   restart, times 256 in release 1.2
+                                                   restart, times 256
 ``SYMBOL_INIT``       12:0   ``symbol_init``       Symbol index of the first strobe after a
                                                    restart into the fine search or tracking
 ``TIMING_GAINS``      7:0    ``timing_kp``         Timing loop proportional gain
@@ -88,13 +88,13 @@ The design plan (Restart and mode change) describes when the core acts on each.
 Timing gains
 ~~~~~~~~~~~~
 
-Release 1.1 runs with the reset gains, ``timing_kp`` 32 and ``timing_ki`` 2.
-In release 1.2 you must load ``timing_kp`` 31 and ``timing_ki`` 3
-(``TIMING_GAINS`` = 0x0000031F) with the first apply after a ring reset.
-Release 1.2 keeps the reset values, and at those the body timing wanders by
-0.31 sample in PN595 at +100 ppm, beyond the release's limit of 0.3 sample
-(design plan, "Residual timing error"). An apply without ``restart`` changes
-the gains alone, and the timing filter takes them at the next found header.
+The reset gains, ``timing_kp`` 31 and ``timing_ki`` 3, are the ones that the
+residual timing limits and the acquisition range are given for, so you need
+not load them. At ``timing_kp`` 32 and ``timing_ki`` 2, the reset values of
+releases 1.1 and 1.2, the body timing wanders by 0.31 sample in PN595 at
++100 ppm, beyond the limit of 0.3 sample (design plan, "Residual timing
+error"). An apply without ``restart`` changes the gains alone, and the timing
+filter takes them at the next found header.
 
 Status registers
 ----------------
@@ -103,12 +103,15 @@ Status registers
 Register           Bits   Meaning
 =================  =====  ================================================================
 ``ID``             31:8   Block identifier 0x435452 ("CTR" in ASCII)
-\                  7:0    Revision, 1
+\                  7:0    Revision, 2
 ``STATUS``         1:0    State: 0 coarse sweep, 1 fine search, 2 tracking
 \                  2      Configured: the core has loaded a configuration since its
                           last reset
 \                  3      Core in reset, as the ring sees it (live)
 \                  4      Apply in flight: its handshake has not ended (live)
+\                  5      Estimate run: the carrier estimate has run in this tracking
+                          run, so frames after it are being sent
+\                  6      Check frame: the core was in a PN945 repeat check frame
 \                  11:8   Missed headers in a row, at most 15
 \                  31:16  Frames whose first symbol has left the east port since the
                           last core reset
@@ -121,9 +124,8 @@ Register           Bits   Meaning
 ``TIMING_ERROR``   31:0   Clamped timing error of the last tracked header in 1/65536 of
                           a sample, sign-extended
 ``FREQ_WORD``      31:0   NCO frequency word in effect
-``STEP_PHASE``     15:0   Interval step in effect. Release 1.2 reports its 24-bit
-                          step rounded to 16 bits, ``sat16u(rnd(step, 8))``, in the
-                          unit of ``step_init``
+``STEP_PHASE``     15:0   Interval step in effect, the 24-bit step rounded to 16
+                          bits, ``sat16u(rnd(step, 8))``, in the unit of ``step_init``
 \                  31:16  Header phase of the last tracked header
 ``COARSE_RESULT``  15:0   Best position of the last coarse sweep that ended
 \                  31:16  Coarse sweeps that ended since the last core reset
@@ -135,6 +137,15 @@ Register           Bits   Meaning
 A core reset clears every result, and a restart keeps the results, the frame
 count and the sweep count. The interface description (Register map) gives the
 exact rule for each field.
+
+``STATUS`` bit 5 rises with the snapshot after the carrier estimate's header
+and falls when the tracking run ends: at a restart, at the frame start that
+begins the sweep after lock loss or a failed fine search, and at a repeat
+move. While it is 0 in tracking, no frame leaves east. Bit 6 is set for the
+one repeat check frame that a PN945 run can have, while ``STATUS`` bits 1:0
+still read tracking. When the check moves the frame, a new tracking run
+starts on the header. During the check frame ``PEAK_POWER``, ``PEAK_POSITION``, ``TIMING_ERROR`` and the header
+phase keep the values of the frame before it.
 
 Applying a configuration
 ------------------------

@@ -56,4 +56,5 @@ Layout edit of release 1.2                  e908387  signoff  0.942   0.00    0.
 Netlist edit of release 1.2                 0524be1  netlist  --      --      --      --        --   --
 Release run 1.2, main build                 08af433  signoff  0.868   0.00    0.088   --        0    737,946
 Release run 1.2                             08af433  signoff  0.868   0.00    0.088   --        0    737,946
+Release 2.0 acquisition box                 4d3eed3  model    --      --      --      --        --   --
 ==========================================  =======  =======  ======  ======  ======  ========  ===  =========

@@ -1,0 +1,221 @@
+Release 2.0 acquisition box
+===========================
+
+Release 1.2 acquired over the plan's range only where the carrier lay within
+0.8 kHz of ``freq_init`` or the sample clock within 5 ppm of ``step_init``.
+Beyond that the estimate was skipped, because the first tracked peak was not
+at rp 255 to 257, and the carrier loop settled whole turns a frame off while
+frames were sent. In PN945 the core also locked on the header's repeat where
+the sweep passes over the header. The reference model at commit 4d3eed3 runs
+the carrier estimate on the first found header whose peak lane is central,
+from that lane's own half sums, sends only frames after the estimate's frame,
+clears the held slope at the estimate and adds the PN945 repeat check (design
+plan, "Carrier estimate" and "Header repeat check"). This record gives the
+box that it reaches.
+
+Runs
+----
+
+Every run is ``model/acquisition_range.py``'s acquisition from the coarse
+sweep at 24 lanes, reset gains (31 and 3), rms 520 and 25 dB SNR, at the six
+header positions of each mode, with eight worker processes. Release 1.2 is
+the model of commit 02519be, taken with ``git show`` into a copy outside the
+tree and run with ``--model``.
+
+* ``acquisition_range.py --box --push``: the box and a few points beyond
+  each edge, 981 runs in 517 s.
+* ``acquisition_range.py --box`` with the box's carrier edges widened to
+  5, 9 and 7 kHz in a driver outside the tree, 537 runs in 286 s.
+* ``acquisition_range.py --box --model``: release 1.2's model, 597 runs in
+  352 s.
+* ``acquisition_range.py --pull-in``, on both models: 144 runs each, in 103
+  and 80 s.
+* ``python3 -m pytest -q model/test_box.py --slow``: 25 passed and 4
+  expected failures in 425 s.
+* ``python3 -m pytest -q model``: the fast tests, listed under "Model tests".
+* The short box test on release 1.2's model, in a copy of ``model/`` with
+  release 1.2's ``ctr_model.py``: 7 of its 8 runs fail.
+
+The box
+-------
+
+Acquired runs at each point of the box, new model against release 1.2's. A
+run acquires when lock holds, the last 8 of about 40 tracked frames start
+within one sample of their headers, and every frame sent east has its
+frequency word within 0.05 turn a frame of the true offset.
+
+========  ============  ===========  =============  ===============
+Mode      Sample clock  Carrier      Release 2.0    Release 1.2
+========  ============  ===========  =============  ===============
+PN420     -100, +100    +-4 kHz      24 of 24       0 of 24
+PN420     -50, +50      +-4 kHz      24 of 24       0 of 24
+PN420     -10, +10      +-4 kHz      24 of 24       9 of 24
+PN420     -1, 0, +1     +-4 kHz      60 of 60       60 of 60
+PN420     -1, 0, +1     +-10 kHz     58 of 60       49 of 60
+PN595     -90, +100     +-7 kHz      24 of 24       0 of 24
+PN595     -45, +50      +-7 kHz      24 of 24       0 of 24
+PN595     -10, +10      +-7 kHz      24 of 24       22 of 24
+PN595     -1, 0, +1     +-7, 9 kHz   120 of 120     120 of 120
+PN945     -80, +80      +-5 kHz      24 of 24       0 of 24
+PN945     -40, +40      +-5 kHz      24 of 24       0 of 24
+PN945     -10, +10      +-5 kHz      24 of 24       12 of 24
+PN945     -1, 0, +1     +-5, 6 kHz   120 of 120     120 of 120
+PN945     pass-over     0, +-5 kHz   21 of 21       0 of 21
+========  ============  ===========  =============  ===============
+
+The runs at +-1 ppm take every header one sample later as well, so both
+window origins occur. The PN945 pass-over runs lie at +40 and +80 ppm at
+headers that no sweep window meets, four at +40 ppm and five at +80 ppm (one
+and two of them among the six positions). Release 1.2 fails every run beyond 10 ppm
+with a sent frame 2.0 to 3.1 turns a frame off, and locks on the repeat in
+every pass-over run. Lines from the new model::
+
+    PN945 header  9400.2    +80 ppm    +800 Hz: acquired, coarse power 11269925, fine peak 295, first rp 264,
+        estimate used, 3 of 37 missed, first error +1013.18, worst 1015.85, held after 25 frames, ...,
+        22 sent within 0.002 turn a frame, halves 922 1.02, check pair 4.76 of the tracked, 1 repeat move
+    PN420     -1 ppm  +10000 Hz: 11 of 12 acquired, pull-in 0 to 2 frames, sent words within 0.052 turn
+        a frame, failed: a sent frame's word beyond 0.05 turn a frame
+
+and from release 1.2's::
+
+    PN420 header   300.6   -100 ppm   +4000 Hz: FAILED in tracking (a sent frame's word beyond 0.05 turn
+        a frame), ..., first rp 244, estimate skipped, ..., carrier word off by -4763 Hz, 33 sent within
+        2.000 turn a frame
+    PN945 header  1878.3    +40 ppm      +0 Hz: FAILED in tracking (locked on the header's repeat), ...
+
+The one miss is PN420 at -1 ppm and +-10 kHz, header 6101.3 (window origin
+1): the first frame starts 0.79 sample off the header, the estimate's lane
+lies about 0.4 position from the peak, and the two frames sent at the
+estimate's word carry 0.0502 and 0.052 turn a frame (124 Hz). One fix was
+tried in a throwaway copy: the estimate from the sum of the peak lane's and
+its stronger neighbour's halves, on locks loaded at the header. It was worse
+(0.044 to 0.069 turn a frame at +-10 kHz against 0.000 to 0.029 for the peak
+lane alone), so the rule stays and the run is a listed miss
+(``test_box_listed_miss``). Release 1.2 misses the same limit at 11 of these
+60 runs, by up to 0.071 turn a frame.
+
+The short box test, ``test_box_short``, run on release 1.2's model in a copy
+of ``model/``::
+
+    PN420 header  4700.5   +100 ppm   +4000 Hz: FAILED in tracking (a sent frame's word beyond 0.05 turn a frame)
+    PN420 header  1501.3     -1 ppm  +10000 Hz: acquired, coarse power 4603833, fine peak 255, first rp 256, ...
+    PN945 header  9400.2    +80 ppm   +5000 Hz: FAILED in tracking (locked on the header's repeat), ...
+    PN945 header  1878.3    +40 ppm      +0 Hz: FAILED in tracking (locked on the header's repeat), ...
+    FAILED test_box.py::test_box_short - assert ['PN420 heade..., 4.6 s', ...] == []
+    1 failed, 28 deselected in 12.28s
+
+On this model it passes in 15 s.
+
+Edges of the box
+----------------
+
+Points beyond each edge, acquired of six header positions:
+
+========  ===================================  ====================================================
+Mode      Carrier beyond the box               Sample clock beyond the range (box carrier)
+========  ===================================  ====================================================
+PN420     -100 ppm: 5 kHz 12/12, 6 kHz 10/12,  -110 ppm 0/12, -120 ppm 0/12,
+          7 kHz 7/12. +100 ppm: 7 kHz 12/12.   +110 ppm 12/12, +120 ppm 8/12
+          0 ppm: 11 kHz 12/12, 12 kHz 0/12
+PN595     -90 and +100 ppm: 9 kHz 24/24.       -100 ppm 3/12, -110 ppm 0/12,
+          0 ppm: 10 kHz 12/12, 11 kHz 0/12     +110 ppm 12/12, +120 ppm 8/12
+PN945     -80 and +80 ppm: 7 kHz 24/24.        -90 ppm 6/12, -100 ppm 2/12,
+          0 ppm: 7 kHz 12/12, 8 kHz 4/12       +90 ppm 12/12, +100 ppm 12/12
+========  ===================================  ====================================================
+
+With the box's carriers widened to 5 kHz in PN420, 9 kHz in PN595 and 7 kHz
+in PN945, 535 of 537 runs acquire at every sample clock point of the box, the
+two misses being the PN420 runs at -1 ppm and +-10 kHz above. The model
+therefore reaches +-5, +-9 and +-7 kHz over the whole sample clock range::
+
+    PN420   -100 ppm   -5000 Hz: 6 of 6 acquired, pull-in 21 to 22 frames, sent words within 0.020 turn a frame
+    PN595   +100 ppm   +9000 Hz: 6 of 6 acquired, pull-in 18 to 19 frames, sent words within 0.017 turn a frame
+    PN945    -40 ppm   -7000 Hz: 6 of 6 acquired, pull-in 9 to 21 frames, sent words within 0.009 turn a frame,
+        halves within 1.01 to 53.2, 1 moves
+    box: 535 of 537 runs acquired, done in 286 s
+
+What limits each edge:
+
+* Negative sample clock edge: the first tracked peak lies at the edge of the
+  24-lane window (rp 244) after the fine search. A little further it leaves
+  the window, four headers are missed and lock is lost. A carrier offset
+  lowers the headers' power and brings the loss in earlier, which sets
+  PN420's carrier edge of 5 kHz at -100 ppm.
+* Positive sample clock edge: the same, later, because the fine search's
+  lanes step upward and meet a header drifting upward later.
+* Carrier at 0 ppm: the header's own power. The sweep's best power falls
+  below ``coarse_threshold`` at 12 kHz in PN420 and 11 kHz in PN595. In PN945
+  the sweep takes the repeat from 7 kHz, the check moves to the header, and
+  at 8 kHz the header's tracked power falls to the track threshold, so lock
+  is lost.
+* The carrier estimate is unambiguous to half a turn over H samples and sets
+  no edge.
+
+Repeat check factors
+--------------------
+
+The halves' balance of the first central header, max(Hb/Ha, Ha/Hb), was
+1.00 to 1.13 on the header in every run above and 53 to 81,000 on the repeat,
+against the factor 4. The 113 check frames all moved. The candidate header's
+pair sum was 1.46 to 5.2 times the tracked pair up to 6 kHz, 0.96 to 5.2
+times up to 7 kHz, and 0.515 to 0.77 at 8 kHz. A check forced onto the header (``BALANCE_FACTOR`` set to 0 in
+a throwaway run, PN945 loaded at the header, 0 ppm, two seeds) found the
+repeat's pair at 0.21 to 0.29 of the tracked pair up to 3 kHz, 0.36 to 0.47
+at 5 kHz, 0.49 to 0.66 at 6 kHz, 0.77 to 1.04 at 7 kHz and 1.45 to 1.92 at
+8 kHz. A plain power compare cannot separate header and repeat at the carrier
+edge, so the balance makes the decision and the factor 2 stays.
+
+Pull-in against release 1.2
+---------------------------
+
+Frames until the timing holds within one sample, at the six header positions
+(``--pull-in``). Release 2.0 / release 1.2, a dash where the run locks on the
+repeat. Both carrier signs gave the same figures except where shown.
+
+=====  ======  =========  ============================  ============================
+Mode   ppm     Carrier    Release 2.0                   Release 1.2
+=====  ======  =========  ============================  ============================
+PN420  -100    +-0.8 kHz  21 21 21 22 23 21             21 21 21 22 23 21
+PN420  -100    +-4 kHz    21 21 21 22 21 21             21 21 21 22 21 21
+PN420  +100    both       18 19 19 20 17 18             18 19 19 20 17 18
+PN595  -90     +-0.8 kHz  20 19 19 20 19 19             20 19 19 20 19 19
+PN595  -90     +7 kHz     20 19 18 20 19 19             19 19 18 20 19 19
+PN595  -90     -7 kHz     19 19 18 20 19 19             19 19 18 20 19 19
+PN595  +100    +-0.8, +7  18 18 18 18 18 18             18 18 18 18 18 18
+PN595  +100    -7 kHz     18 18 16 18 18 18             18 18 16 18 18 18
+PN945  -80     +-0.8 kHz  20 19 17 17 18 17             20 19 17 17 18 17
+PN945  -80     +-5 kHz    20 20 17 17 18 17             20 19 17 17 18 16
+PN945  +80     +-0.8 kHz  13 13 16 25 16 25             13 13 16 - 16 -
+PN945  +80     +-5 kHz    13 13 16 18 16 18             13 13 16 - 16 -
+=====  ======  =========  ============================  ============================
+
+Five of the 144 runs take one frame more than release 1.2. In each, the
+frame where release 1.2 first holds has its start 0.70 to 0.998 sample off
+the header there and 1.00 to 1.31 sample off here. The estimate's word
+changes the header powers, the refinement reads them, and in PN945 release
+1.2 missed one header at its aliased word, which skipped one push of the
+timing loop. The timing loop is not part of this release, so the five runs
+stay as listed misses (``test_pull_in_no_slower_than_release_1_2``, three
+expected failures).
+
+Residual timing error
+---------------------
+
+``model/test_timing_step.py`` on commit 4d3eed3 gives the design plan's table
+("Residual timing error"), within the limits at every row. The figures differ
+from release 1.2's by at most 0.003 sample.
+
+Model tests
+-----------
+
+``python3 -m pytest -q model``: 105 passed, 30 skipped (the long runs), 5
+expected failures and 5 failures in 141 s. The five tests fail until the bench's cases are regenerated with the
+new model: ``test_case_output`` for ``ppm``, ``mode_change`` and
+``reset_core``, and ``test_mid_run_status`` for ``mode_change`` and
+``reset_core``. ``ppm`` sends its frames one frame later, since its first
+tracked peak lies at rp 254. The relocks of ``mode_change`` and
+``reset_core``, loaded three symbols off, now estimate about five frames in,
+so their streams end before a frame is sent.
+
+Not run: the long cases of ``model/gen_cases.py``, and the model tests with
+``--slow`` other than ``test_box.py``.
