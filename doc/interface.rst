@@ -48,10 +48,10 @@ Symbol j of a sent frame leaves when the symbol one frame plus 32 symbols
 younger is interpolated, so every symbol's delay is F + 32 symbols, fixed for
 the mode. It reaches ``sym_valid`` a fixed number of cycles, at most 20, after
 the input register took the sample whose strobe interpolated that younger
-symbol. A frame is sent when its own header was found in tracking, the
-carrier estimate had already run in its tracking run when the frame started,
+symbol. A frame is sent when its own header was found in tracking, both
+carrier estimates had already run in its tracking run when the frame started,
 and the next frame also starts in tracking. No frame of a tracking run up to
-and including the estimate's frame is sent, nor a PN945 repeat check frame,
+and including the second estimate's frame is sent, nor a PN945 repeat check frame,
 so ``STATUS`` bit 5 is set before the first frame of a run leaves. Frames
 written before the last core reset or the start of acquisition are never
 sent, so ``sym_valid`` stays low during acquisition. A sent frame always
@@ -121,8 +121,8 @@ Address  Name                  Access  Reset             Fields
                                                          that ends the last fine frame until the frame start after lock is
                                                          lost, also during a repeat check frame. 2 configured: an apply was
                                                          loaded since the last core reset. 3 core in reset. 4 apply in
-                                                         flight. 5 estimate run: the carrier estimate has run in this
-                                                         tracking run, from the estimate's header until the run ends at a
+                                                         flight. 5 estimate run: both carrier estimates have run in this
+                                                         tracking run, from the second estimate's header until the run ends at a
                                                          restart, at the frame start that begins the sweep after lock loss
                                                          or a failed fine search, or at a repeat move. 6 check frame: from
                                                          the start of a PN945 repeat check frame until the strobe that ends

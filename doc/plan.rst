@@ -276,7 +276,7 @@ and stays otherwise. After a missed header it stays. Lock is lost when the heade
 missed in ``loss_limit`` consecutive frames (never, if ``loss_limit`` is 0).
 The coarse sweep then starts after the next frame start.
 
-Until the carrier estimate (below) has run in the tracking run, the three
+Until both carrier estimates (below) have run in the tracking run, the three
 central lanes LANES/2 - 1, LANES/2 and LANES/2 + 1 also keep their partial
 sums (B_I, B_Q) over the first H samples of their windows (j = 0 .. H-1), in
 the format of A_I and A_Q, in every tracking frame. The second half of a
@@ -319,7 +319,7 @@ wander of the body means there reaches 0.31 sample, beyond its 0.3 limit
 
 Carrier filter, with the wrapped 16-bit difference
 ``d = theta(m) - theta(m-1)``, when headers m-1 and m are both found, header
-m-1 is not the first of the tracking run, and neither header is the carrier
+m-1 is not the first of the tracking run, and neither header is a carrier
 estimate's::
 
     cint = cint + rnd(d * carrier_ki, 4)          (32 bits, wraps)
@@ -344,10 +344,11 @@ Carrier estimate
 The header-to-header difference cannot tell an offset of whole turns a frame
 (2.38 kHz in PN420, 2.29 kHz in PN595 and 2.12 kHz in PN945 at the full
 sample rate) from none, and it aliases every offset beyond half a turn a
-frame. Once in every tracking run, the carrier estimate therefore measures
-the offset within one header. It runs on the first found header of the run
-whose peak lane kp is one of the three central lanes, and in PN945 only once
-the repeat check allows it (below). Both halves of lane kp's window are
+frame. Twice in every tracking run, the carrier estimate therefore measures
+the offset within one header. The first estimate runs on the first found
+header of the run whose peak lane kp is one of the three central lanes, and
+in PN945 only once the repeat check allows it (below). The second runs on the
+next found header whose peak lane is central, usually in the next frame. Both halves of lane kp's window are
 vectored with the CORDIC below, ``theta1`` from (B_I, B_Q) and ``theta2``
 from (A_I - B_I, A_Q - B_Q), and::
 
@@ -363,8 +364,18 @@ turn per H samples (23.8 kHz in PN420), beyond the point where the header's
 own correlation fails. The estimate corrects f_hdr and not ``freq_init``,
 because the carrier filter may have moved f before the estimate.
 
-In the estimate's frame the carrier filter does not run and the held body
-slope becomes 0. The estimate's header starts no pair either, because the
+The estimate's error grows with the offset that it measures. Within a half,
+the chips' contributions to the sum are weighted unevenly by the pulse's
+overlap with neighbouring chips, so the two halves' phase centres lie not
+exactly H samples apart. In the model this biases e_f by 0.4 to 0.5% of the
+offset with the lane at the refined peak, and by up to 1.15% with the lane
+half a position off. At PN420's 10 kHz within 5 ppm (4.2 turns a frame) the
+first estimate was up to 0.052 turn a frame off with the noise at 25 dB. The
+second estimate measures only what the first left, at most about 0.05 turn a
+frame, so its bias falls below 0.001 and only its noise remains.
+
+In each estimate's frame the carrier filter does not run and the held body
+slope becomes 0. An estimate's header starts no pair either, because the
 next header is derotated at the new word and the body between them at the
 old one, so their difference would measure the old word's alias. A slope
 formed before the estimate would turn the next bodies by up to 68 degrees at
@@ -499,10 +510,9 @@ this also means that the core tracks the header and not its repeat. The model
 test holds the box at six header positions a mode, at both carrier edges and
 at the sample clock range's edges, half-edges, +-10, +-1 and 0 ppm, with both
 window origins at +-1 ppm, and in PN945 at headers that the sweep passes over
-at +40 and +80 ppm (run record "Release 2.0 acquisition box"). Two runs
-miss: PN420 at -1 ppm and +-10 kHz at one header position with origin 1,
-where the frames sent right after the estimate carry a word 0.050 and 0.052
-turn a frame off (Carrier offset).
+at +40 and +80 ppm (run record "Release 2.0 acquisition box"). Every run
+acquires, and the frames sent carry words within 0.027 turn a frame of the
+true offset (Carrier offset).
 
 The model reaches a wider box: -5 to +5 kHz in PN420, -9 to +9 kHz in PN595
 and -7 to +7 kHz in PN945 at every sample clock offset above, and 11, 10 and
@@ -542,16 +552,24 @@ sample clock offset. Beyond a few ppm the first tracked peak lies up to 12
 positions from the centre, and the origin brings it to a central lane within
 about 10 frames. Until then the carrier filter runs on the header-to-header
 difference and can settle on an alias whole turns a frame away, which is why
-no frame before the estimate is sent. The estimate's own error sets the
-precision of the first frames sent. Their word stays the estimate's for two
-frames, because the estimate's header starts no pair, and the filter refines
-it from the third. At PN420's 10 kHz within 5 ppm the error reached 0.052
-turn a frame (124 Hz) at one header position whose first frame start lay 0.8
-sample off the header. The body slope of every sent frame still follows the
-header phases, so such a word turns no body. Combining the peak lane with its
-stronger neighbour was tried and was worse (0.044 to 0.069 turn a frame at
-10 kHz, against 0.003 to 0.029 for the peak lane alone, with the lock
-loaded at the header).
+no frame before the estimates is sent. The second estimate's error sets the
+precision of the first frames sent. Their word stays the second estimate's
+for two frames, because its header starts no pair, and the filter refines it
+from the third. With the first estimate alone, the error reached 0.052 turn a
+frame (124 Hz) at PN420's 10 kHz within 5 ppm, at one header position whose
+first frame start lay 0.8 sample off the header. With the second it stays
+within 0.027 turn a frame over the box. The second estimate delays the first
+sent frame by one frame in 568 of the 597 box runs and in every run within
+10 ppm but two, where the next header's peak lane is central too. Where the
+peak leaves the central lanes while the timing pulls in, it waits up to six
+frames (PN945 after a repeat move). Two other fixes were tried and not
+kept. Combining the peak lane with its stronger neighbour was worse (0.044 to
+0.069 turn a frame at 10 kHz, against 0.003 to 0.029 for the peak lane
+alone, with the lock loaded at the header). Sending only after the carrier
+filter had updated the estimate's word once met the limit (0.032 turn a
+frame), but delays the first sent frame by two to four frames, and its
+word is less exact, because the filter's gains correct only about 40% of the
+word's error in one update.
 
 Sample clock offset
 ~~~~~~~~~~~~~~~~~~~
@@ -650,16 +668,17 @@ flag (20); slots 0, 1 and 2 sit at bits 20:0, 41:21 and 62:42, and bit 63
 marks the word that holds a frame's first symbol. A word is written in the
 cycle of the strobe that completes it, and a read takes the cycle after.
 
-Frame m is sent east when its header was found in tracking, the carrier
-estimate had already run in its tracking run when frame m started, and the
+Frame m is sent east when its header was found in tracking, both carrier
+estimates had already run in its tracking run when frame m started, and the
 frame after it also starts in tracking. All three are known when frame m+1
 starts, 32 symbols before the first symbol of frame m leaves, whereas the next
 header's phase is known only 32 symbols after that header ends. The frame is
 therefore committed before its next header is measured, and a missed next
 header changes only the slope of its body. No frame up to and including the
-estimate's frame is sent, and in PN945 none before the repeat check, since
-their bodies were derotated at a word that can be whole turns a frame off.
-The first frame sent in a tracking run is therefore the one after the
+second estimate's frame is sent, and in PN945 none before the repeat check,
+since their bodies were derotated at a word that can be whole turns a frame
+off, or up to 0.052 turn a frame off after the first estimate. The first
+frame sent in a tracking run is therefore the one after the second
 estimate's frame, and a check frame is never sent.
 
 The symbols of a sent frame leave one per strobe, symbol j when symbol
@@ -718,7 +737,7 @@ Total, against 384 (32 symbols)                   210
 At 48 lanes the same steps take about 290 cycles. In the top-level bench at
 24 lanes the header phase and slope reach the tracker 155 cycles after the
 centre lane's window ends when a slope is formed, and 139 cycles when it is
-not. The carrier estimate's frame takes longer, because the estimate adds
+not. A carrier estimate's frame takes longer, because the estimate adds
 two CORDIC passes, but no body waits for that frame's phase, since the frame
 is never sent. A buffer read reaches the east port within 9 cycles: SRAM
 read, capture register, symbol select, rotation (two stages), round and
@@ -765,10 +784,10 @@ farrow, track  ``fsym_valid``, ``fsym_i[9:0]``,              ``fsym_valid`` puls
                ``fsym_tracking``, ``fsym_pn[1:0]``
 loop, track    ``hdr_valid``, ``hdr_phase[15:0]``,           ``hdr_valid`` pulses once per tracked header,
                ``hdr_slope[20:0]``, ``hdr_send``,            found or missed. The slope is the last one
-               ``track_restart``                             formed in the tracking run since the estimate
+               ``track_restart``                             formed in the tracking run since the estimates
                                                              (0 if none) and belongs to the frame before
                                                              that header. ``hdr_send`` is 1 when the header
-                                                             was found and the estimate had run before its
+                                                             was found and both estimates had run before its
                                                              frame started, so its frame may be sent
 track, loop    ``frames_sent[15:0]``,                        Held
                ``marker_error``
@@ -822,7 +841,7 @@ corr, loop           ``peak_valid``, ``peak_rel[9:0]``,          Tracking: rp, t
                      ``peak_prev[31:0]``, ``peak_next[31:0]``,   the first or last lane, and the peak lane's
                      ``peak_edge``, ``peak_ai[19:0]``,           complex result
                      ``peak_aq[19:0]``
-corr, loop           ``half_ai[19:0]``, ``half_aq[19:0]``        Tracking frames until the estimate: the peak
+corr, loop           ``half_ai[19:0]``, ``half_aq[19:0]``        Tracking frames until the second estimate: the peak
                                                                  lane's (B_I, B_Q) when it is a central lane,
                                                                  held from before ``peak_valid``
 corr, loop           ``check_valid``, ``check_sum[32:0]``,       Check frame, once for each window: the

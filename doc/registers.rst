@@ -109,8 +109,8 @@ Register           Bits   Meaning
                           last reset
 \                  3      Core in reset, as the ring sees it (live)
 \                  4      Apply in flight: its handshake has not ended (live)
-\                  5      Estimate run: the carrier estimate has run in this tracking
-                          run, so frames after it are being sent
+\                  5      Estimate run: both carrier estimates have run in this
+                          tracking run, so frames after them are being sent
 \                  6      Check frame: the core was in a PN945 repeat check frame
 \                  11:8   Missed headers in a row, at most 15
 \                  31:16  Frames whose first symbol has left the east port since the
@@ -138,7 +138,7 @@ A core reset clears every result, and a restart keeps the results, the frame
 count and the sweep count. The interface description (Register map) gives the
 exact rule for each field.
 
-``STATUS`` bit 5 rises with the snapshot after the carrier estimate's header
+``STATUS`` bit 5 rises with the snapshot after the second carrier estimate's header
 and falls when the tracking run ends: at a restart, at the frame start that
 begins the sweep after lock loss or a failed fine search, and at a repeat
 move. While it is 0 in tracking, no frame leaves east. Bit 6 is set for the

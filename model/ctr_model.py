@@ -25,6 +25,9 @@ ALIGN_MU = 0x8000
 REPEAT_SAMPLES = 1022
 BALANCE_FACTOR = 4
 OUTRANK_FACTOR = 2
+
+# The second estimate measures the first one's residual, whose bias from the lane position is far smaller.
+ESTIMATE_PASSES = 2
 CHECK_NONE, CHECK_PENDING, CHECK_DONE = 0, 1, 2
 
 COARSE, FINE, TRACKING = 0, 1, 2
@@ -635,6 +638,7 @@ class Frame:
     check_positions: tuple = None
     moved: bool = False
     estimate_frame: bool = False
+    estimate_pass: int = None
     step: int = None
     freq_word: int = None
     tint: int = None
@@ -850,6 +854,7 @@ class Model:
     def _new_run(self):
         self.last_slope = 0
         self.est_done = False
+        self.estimates = 0
         self.check_state = CHECK_NONE
         self.check_side = None
         self.check_tracked = None
@@ -1101,7 +1106,7 @@ class Model:
             self.tint, step = timing_filter(self.tint, ec, self.config.timing_kp, self.config.timing_ki)
         frame.next_origin = self.origin
 
-        # Take the central peak lane's half sums until the estimate has run
+        # Take the central peak lane's half sums until both estimates have run
         theta = cordic(frame.header_a_i, frame.header_a_q)
         frame.theta = theta
         freq = self.freq if self.pending_words is None else self.pending_words[1]
@@ -1124,8 +1129,10 @@ class Model:
             if self.estimate:
                 self.cint = freq = estimate
             self.last_slope = 0
-            self.est_done = True
-            self._note(f"carrier estimate e_f {frame.carrier_error} from lane {kp}, f {freq:#010x}")
+            self.estimates += 1
+            frame.estimate_pass = self.estimates
+            self.est_done = self.estimates == ESTIMATE_PASSES
+            self._note(f"carrier estimate {self.estimates} e_f {frame.carrier_error} from lane {kp}, f {freq:#010x}")
         elif paired and frame.found:
             difference = wrap(theta - previous.theta, 16)
             frame.difference = difference

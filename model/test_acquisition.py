@@ -102,16 +102,16 @@ class KeepsSlope(cm.Model):
 def slope_run(model):
     # Hold the timing loop, so that the origin alone brings the peak from rp 260 to a central lane
     carrier = 1.2 * ar.FULL_RATE / (2 * cm.frame_length(0))
-    _, case, result = loaded_run(0, carrier, -4.0, frames=9, model=model, fade=6, timing_kp=0, timing_ki=0)
+    _, case, result = loaded_run(0, carrier, -4.0, frames=10, model=model, fade=7, timing_kp=0, timing_ki=0)
     return case, result, carrier
 
 
 def test_estimate_clears_the_held_slope(progress):
     case, result, carrier = slope_run(cm.Model)
     frames = result.frames
-    estimate = next(f for f in frames if f.estimate_frame)
+    estimate = next(f for f in frames if f.estimate_pass == cm.ESTIMATE_PASSES)
     after = frames[estimate.index + 1]
-    formed = [f.slope for f in frames[:estimate.index] if f.slope is not None and not f.slope_held]
+    formed = [f.slope for f in frames[:estimate.index - 1] if f.slope is not None and not f.slope_held]
     rms, right = test_model.constellation(case, result, after)
     progress(f"held slope: {trace(result)}; slope {formed} formed before the estimate in frame "
              f"{estimate.index}, frame {after.index} sent with held slope {after.slope}, phase error "
@@ -124,7 +124,7 @@ def test_estimate_clears_the_held_slope(progress):
 
 def test_slope_check_fails_when_the_slope_is_kept(progress):
     case, result, _ = slope_run(KeepsSlope)
-    estimate = next(f for f in result.frames if f.estimate_frame)
+    estimate = next(f for f in result.frames if f.estimate_pass == cm.ESTIMATE_PASSES)
     after = result.frames[estimate.index + 1]
     rms, right = test_model.constellation(case, result, after)
     progress(f"held slope kept across the estimate: frame {after.index} slope {after.slope}, phase error "
@@ -189,13 +189,14 @@ def test_repeat_check_moves_to_the_header(carrier, offset, progress):
     assert tracked[1].estimated and tracked[1].index == check.index + 2
     assert abs(errors[-1]) < 1 and all(abs(e) < 1 for e in errors[1:])
     assert send_faults(result, carrier) == []
-    assert [f.index for f in frames if f.sent] == [f.index for f in tracked[2:-1]]
+    second = next(f for f in tracked if f.estimate_pass == cm.ESTIMATE_PASSES)
+    assert [f.index for f in frames if f.sent] == [f.index for f in tracked[:-1] if f.index > second.index]
 
     # Report the check frame and the estimate in STATUS
     checking = [index for index, _, value in flags if value & cm.STATUS_CHECK_FRAME]
     estimated = [index for index, _, value in flags if value & cm.STATUS_ESTIMATED]
     assert set(checking) == {check.index}
-    assert estimated[0] == tracked[1].index and all(index >= tracked[1].index for index in estimated)
+    assert estimated[0] == second.index and all(index >= second.index for index in estimated)
 
 
 def test_balanced_header_needs_no_check_frame(progress):

@@ -13,12 +13,13 @@ import acquisition_range as ar
 
 # Box corners, a header that the PN945 sweep passes over, and window origin 1 at the carrier edge
 SHORT_RUNS = [(0, 4700.5, 100.0, 4000.0), (0, 1500.3, -100.0, -4000.0), (0, 1501.3, -1.0, 10000.0),
-              (1, 3900.8, -90.0, -7000.0), (1, 8600.7, 100.0, 7000.0), (2, 2200.6, -80.0, -5000.0),
-              (2, 9400.2, 80.0, 5000.0), (2, 1878.3, 40.0, 0.0)]
+              (0, 6101.3, -1.0, 10000.0), (0, 6101.3, -1.0, -10000.0), (1, 3900.8, -90.0, -7000.0),
+              (1, 8600.7, 100.0, 7000.0), (2, 2200.6, -80.0, -5000.0), (2, 9400.2, 80.0, 5000.0),
+              (2, 1878.3, 40.0, 0.0)]
 
-# The estimate's word at PN420's carrier edge within 5 ppm, from a lane 0.8 sample off the header,
-# reaches 0.0502 and 0.052 turn a frame at this header position. These runs stay in as a listed miss.
-LISTED = [(0, 6101.3, -1.0, 10000.0), (0, 6101.3, -1.0, -10000.0)]
+# A single estimate at PN420's carrier edge within 5 ppm, from a lane 0.8 sample off the header, leaves
+# the first sent frames 0.052 turn a frame off here
+ONE_ESTIMATE_MISS = (0, 6101.3, -1.0, 10000.0)
 
 
 def run_all(runs, workers):
@@ -40,7 +41,7 @@ def test_box_short(progress):
 @pytest.mark.slow
 @pytest.mark.parametrize("mode", [0, 1, 2])
 def test_box(mode, progress):
-    runs = [run for run in ar.box_runs(mode) if run not in LISTED]
+    runs = ar.box_runs(mode)
     progress(f"{ar.NAMES[mode]}: {len(runs)} box runs")
     rows = run_all(runs, ar.WORKERS_BOX)
     for line in ar.box_summary(rows):
@@ -48,14 +49,11 @@ def test_box(mode, progress):
     assert faults(rows) == []
 
 
-@pytest.mark.slow
-@pytest.mark.xfail(strict=True, reason="listed miss: a sent frame's word 0.052 turn a frame off at PN420's "
-                                       "carrier edge within 5 ppm")
-def test_box_listed_miss(progress):
-    rows = run_all(LISTED, ar.WORKERS)
-    for row in rows:
-        progress(ar.describe(row))
-    assert faults(rows) == []
+def test_one_estimate_misses_the_sent_word(monkeypatch, progress):
+    monkeypatch.setattr(ar.cm, "ESTIMATE_PASSES", 1)
+    row = ar.trial(ONE_ESTIMATE_MISS)
+    progress(f"one estimate: {ar.describe(row)}")
+    assert not row["ok"] and row["sent_word"] > ar.SENT_WORD_LIMIT
 
 
 # Pull-in at the sample clock edges against release 1.2

@@ -402,12 +402,13 @@ def test_header_symbols_decode(progress):
 # Restart and lock rules
 
 @functools.lru_cache(maxsize=None)
-def short_stream():
-    return st.make_stimulus([st.Segment(0, 4, lead=20)], seed=61, tau=0.4, snr_db=28)
+def short_stream(frames=4):
+    return st.make_stimulus([st.Segment(0, frames, lead=20)], seed=61, tau=0.4, snr_db=28)
 
 
 def test_apply_without_restart_replaces_waiting_restart():
-    stimulus = short_stream()
+    # Take one frame more than the other short runs, so that a frame is sent after both estimates
+    stimulus = short_stream(frames=5)
     acc, symbol_init = gen_cases.lock(stimulus, 0, 0)
     config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     middle = int(stimulus.headers[1].time) + 3000

@@ -81,9 +81,9 @@ def test_estimate_waits_for_a_central_peak_lane(progress):
              f"{error:+.0f} Hz ({error / turn:+.3f} turns a frame), frames sent "
              f"{[f.index for f in tracked if f.sent]}")
     assert tracked[0].peak_relative == 258 and not tracked[0].estimated
-    assert estimate is tracked[1]
-    assert abs(error / turn) < 0.05
-    assert not any(f.sent for f in tracked[:2]) and tracked[2].sent
+    assert estimate is tracked[1] and tracked[2].estimate_pass == 2
+    assert abs(ar.carrier_residual(tracked[2], carrier) / turn) < 0.05
+    assert not any(f.sent for f in tracked[:3]) and tracked[3].sent
 
 
 # Sweep drift
