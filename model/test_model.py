@@ -374,7 +374,7 @@ def test_mid_run_status(name):
         fields = status_fields(words)
         assert fields["state"] == cm.TRACKING and fields["configured"] == 1 and fields["live"] == 0
     if name == "reset_core":
-        before, after = checks
+        before, after = checks[0], checks[-1]
         assert before["frames"] == 1 and after["frames"] == 1
         assert before["phase"] != after["phase"]
     else:
