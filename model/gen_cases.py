@@ -554,7 +554,7 @@ def header_start(stimulus, sample, shift=0):
     return int(math.floor(times[np.argmin(np.abs(times - sample))]))
 
 
-RELOCK_OFFSET = 4.0
+RELOCK_OFFSET = 6.0
 RELOCK_CARRIER = 4000.0
 RELOCK_KP, RELOCK_KI = 8, 1
 
@@ -567,14 +567,14 @@ def reset_core():
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
 
     # Reset in the header of frame 3 while frame 2 leaves, then lock to a new stream
-    # The new lock is two symbols off and the carrier 4 kHz, so the first
-    # headers peak on lanes below the centre, the carrier estimate waits for
-    # a central peak lane, and the frames before it must not leave. The
-    # lower timing gains let the window origin walk the peak in while every
-    # header is found; at the recommended gains the timing loop overshoots
-    # and the headers after the fourth are missed.
+    # The new lock is three symbols off and the carrier 4 kHz, so the first
+    # headers peak on lanes 6 and 7, which a centred peak never uses, the
+    # carrier estimate waits for a central peak lane, and the frames before
+    # it must not leave. The lower timing gains let the window origin walk
+    # the peak in while every header is found; at the recommended gains the
+    # timing loop overshoots and the headers after the fourth are missed.
     reset_at = int(round(before.headers[3].time)) + 600
-    after = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=112, tau=1.3,
+    after = st.make_stimulus([st.Segment(mode, 8, lead=20)], seed=112, tau=1.3,
                              carrier_hz=stimulus_hz(RELOCK_CARRIER), snr_db=28)
     acc, symbol_init = lock(after, mode, 0, offset=RELOCK_OFFSET)
     relock = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, timing_kp=RELOCK_KP,
@@ -615,7 +615,7 @@ def reset_core():
     trim_after(case, int(rows["trigger"][H + 599]))
     below = [cm.PEAK_HOME - f.peak_relative for f in run[:2]]
     case.summary = (f"PN420 tracking, a core reset alone in the header of frame 3 while frame 2 leaves, then "
-                    f"an apply right after the reset ends with a lock loaded two symbols off for a new stream "
+                    f"an apply right after the reset ends with a lock loaded three symbols off for a new stream "
                     f"with a 4 kHz carrier offset (1.68 turns a frame) and timing gains kp {RELOCK_KP} and ki "
                     f"{RELOCK_KI}, so that its first headers peak {below[0]} and {below[1]} positions below the "
                     f"window's centre and the carrier estimate waits for tracked frame "
@@ -623,10 +623,11 @@ def reset_core():
                     f"before the estimate's frame is sent; the header two frames after the estimate's is "
                     f"zeroed, so the first sent frame takes body slope 0 and not the slope {formed[-1]} formed "
                     f"before the estimate; until that frame's header and 600 body symbols have left; the "
-                    f"status is also read before the reset")
+                    f"status is also read before the reset and after the second header of the new stream, "
+                    f"whose power and phase come from lane 7")
     case.facts.update(reset=reset_at, estimate_frame=run.index(estimate) + 1, old_slope=formed[-1],
                       fade=(first, first + 2 * H))
-    case.checks = [reset_at - 1]
+    case.checks = [reset_at - 1, run[1].window_end + 1]
     return case
 
 
