@@ -358,15 +358,15 @@ def pn945():
     step = 0x8002
     ppm = (0x8000 / step - 1) * 1e6
 
-    # Load the lock on the header's repeat, 1,022 samples late
-    # The first tracked header is then the repeat, whose window matches in
-    # its first half only, so the next frame is a repeat check frame that
-    # finds the header 1,022 samples before and moves the frame there.
+    # Load the lock 1,022 samples early, where the window's second half matches the header's first 434 chips
+    # The next frame is then a repeat check frame that finds the header
+    # 1,022 samples after the tracked peak and moves the frame there. The
+    # lead puts the first frame start near sample 0.
     for tenth in range(20):
         tau = 0.1 * tenth
-        stimulus = st.make_stimulus([st.Segment(mode, 9, lead=20)], seed=104, tau=tau, ppm=ppm,
+        stimulus = st.make_stimulus([st.Segment(mode, 9, lead=REPEAT // 2 + 20)], seed=104, tau=tau, ppm=ppm,
                                     carrier_hz=40.0, snr_db=28)
-        acc, symbol_init = lock(stimulus, mode, 0, step=step, offset=REPEAT)
+        acc, symbol_init = lock(stimulus, mode, 0, step=step, offset=-REPEAT)
         config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, step_init=step,
                              timing_kp=0, timing_ki=0)
         case = Case("pn945", "", stimulus.i, stimulus.q, configure(0, config))
@@ -390,14 +390,14 @@ def pn945():
     tracked = [f for f in case.result.frames if f.peak_relative is not None]
     headers = np.array([h.time for h in stimulus.headers])
     errors = [f.nref - 2 + f.muref / 65536 - headers[np.argmin(np.abs(headers - f.nref))] for f in tracked]
-    if len(checks) != 1 or not checks[0].moved or abs(errors[0] - REPEAT) > 2 \
+    if len(checks) != 1 or not checks[0].moved or abs(errors[0] + REPEAT) > 2 \
             or any(abs(e) > 2 for e in errors[1:]) or sent[0].index <= checks[0].index:
         raise RuntimeError(f"pn945: check frames {[f.index for f in checks]}, frame start errors {errors}")
     check = checks[0]
-    case.summary = (f"PN945 tracking from a lock loaded on the header's repeat, 1,022 samples late, with the "
-                    f"interval step held at 0x8002 (timing gains 0); the first tracked header is the repeat, "
-                    f"frame {check.index} is the repeat check frame, which finds the header in its window "
-                    f"before and moves the frame 511 symbols back, and tracking starts again there; the "
+    case.summary = (f"PN945 tracking from a lock loaded 1,022 samples early, with the interval step held at "
+                    f"0x8002 (timing gains 0); the first tracked window matches the header's first 434 chips in "
+                    f"its second half, frame {check.index} is the repeat check frame, which finds the header in "
+                    f"its window after and moves the frame 511 symbols on, and tracking starts again there; the "
                     f"status is also read in the check frame; the first sent frame is the one after the "
                     f"estimate's, and strobes fall on consecutive samples while it is read, until its header and "
                     f"600 body symbols have left")
@@ -466,7 +466,7 @@ def fine():
 
 def mode_change():
     lead = 20
-    segments = [st.Segment(2, 4, lead=lead), st.Segment(0, 4, lead=lead), st.Segment(2, 1, lead=lead)]
+    segments = [st.Segment(2, 4, lead=lead), st.Segment(0, 4, lead=lead), st.Segment(2, 4, lead=lead)]
 
     # Move the header from tau 0.9 until a PN945 lock can put acc 0xA00040 at frame 3
     def make(tau):
@@ -480,7 +480,11 @@ def mode_change():
                 "applied mid-header, both with a restart into tracking; the frame being read finishes, no partial "
                 "frame, the PN420 frame leaves F + 32 symbols late; the PN420 lock is half a symbol off, so that "
                 "its first header peaks one position above the window's centre and the carrier estimate takes "
-                "the half sums of that lane, not the centre lane's; the status is also read before each apply",
+                "the half sums of that lane, not the centre lane's; the PN945 lock lies on the header's repeat, "
+                "1,022 samples late, so its first header is taken for the repeat and the next frame is a repeat "
+                "check frame, in which the header 1,022 samples before is zeroed, so the check keeps the tracked "
+                "peak and the next header's estimate runs on it; the case ends after that header's window; the "
+                "status is also read before each apply",
                 stimulus.i, stimulus.q, configure(0, first))
     headers = [int(round(h.time)) for h in stimulus.headers]
     switch_420 = headers[3] + 5000
@@ -489,8 +493,9 @@ def mode_change():
     # Lock each restart to the stream once the model shows its sample
     # The PN420 lock is half a symbol off the other way from reset_core's, so
     # that its first header peaks on the central lane above the centre. A lock
-    # a symbol or more off would delay the estimate past the PN945 apply.
-    for switch, mode, offset in ((switch_420, 0, -1.0), (switch_945, 2, 0.0)):
+    # a symbol or more off would delay the estimate past the PN945 apply. The
+    # PN945 lock lies on the header's repeat, 1,022 samples late.
+    for switch, mode, offset in ((switch_420, 0, -1.0), (switch_945, 2, REPEAT)):
         case.events += configure(switch, base_config(mode, cm.TRACKING))
         case.events.sort(key=lambda e: e[0])
         run_model(case)
@@ -508,8 +513,25 @@ def mode_change():
     if not estimate.run_first or estimate.peak_relative != cm.PEAK_HOME + 1:
         raise RuntimeError(f"mode_change: the PN420 estimate runs in frame {estimate.index} at rp "
                            f"{estimate.peak_relative}")
-    end_with_frame(case, 2)
-    case.facts["switches"] = (switch_420, switch_945)
+    # Zero the header that the repeat check frame weighs, so the check keeps the tracked repeat
+    # The decision then rests on the tracked pair power that the frame before
+    # it remembered. The case ends after the next header's window, which a
+    # move would have left out, and in which the estimate runs on the kept
+    # peak.
+    check = next(f for f in check_frames(case.result) if f.mode == 2 and f.index > estimate.index)
+    first = header_start(stimulus, check.nref - REPEAT)
+    H = cm.header_length(2)
+    case.samples_i[first:first + 2 * H] = 0
+    case.samples_q[first:first + 2 * H] = 0
+    run_model(case)
+    check = next(f for f in check_frames(case.result) if f.mode == 2 and f.index > estimate.index)
+    weighed = case.result.frames[check.index - 1]
+    following = case.result.frames[check.index + 1]
+    if check.moved or weighed.balance != -1 or len(sent_frames(case.result)) < 2 or not following.estimate_frame:
+        raise RuntimeError(f"mode_change: check frame {check.index} moved {check.moved}, balance "
+                           f"{weighed.balance}, estimate in the next frame {following.estimate_frame}")
+    trim_after(case, following.window_end + 2)
+    case.facts.update(switches=(switch_420, switch_945), check_frame=check.index, fade=(first, first + 2 * H))
     case.checks = [switch_420 - 1, switch_945 - 1]
     run_model(case)
     floor = next(f for f in case.result.frames if case.frame_acc[f.nref] == FLOOR_ACC)
