@@ -10,8 +10,10 @@ the sweep passes over the header. The reference model at commit 4d3eed3 runs
 the carrier estimate on the first found header whose peak lane is central,
 from that lane's own half sums, sends only frames after the estimate's frame,
 clears the held slope at the estimate and adds the PN945 repeat check (design
-plan, "Carrier estimate" and "Header repeat check"). This record gives the
-box that it reaches.
+plan, "Carrier estimate" and "Header repeat check"). The model of
+commit 714546f runs the estimate twice, the second time on the first
+one's residual, which closes the two runs that missed the sent-word limit
+(below). This record gives the box that it reaches.
 
 Runs
 ----
@@ -35,6 +37,13 @@ tree and run with ``--model``.
 * ``python3 -m pytest -q model``: the fast tests, listed under "Model tests".
 * The short box test on release 1.2's model, in a copy of ``model/`` with
   release 1.2's ``ctr_model.py``: 7 of its 8 runs fail.
+* The two attempts on the sent words and the one-estimate model of commit
+  90a1d2c, each as a copy of ``ctr_model.py`` run through the box's trial
+  function by a driver outside the tree: the ten runs of the short box test,
+  the 48 affected points, the 597 box runs (355, 378 and 529 s) and the 144
+  pull-in runs.
+* ``acquisition_range.py --box`` on commit 714546f: 597 of 597 runs acquired
+  in 430 s, every sent word within 0.027 turn a frame.
 
 The box
 -------
@@ -51,7 +60,7 @@ PN420     -100, +100    +-4 kHz      24 of 24       0 of 24
 PN420     -50, +50      +-4 kHz      24 of 24       0 of 24
 PN420     -10, +10      +-4 kHz      24 of 24       9 of 24
 PN420     -1, 0, +1     +-4 kHz      60 of 60       60 of 60
-PN420     -1, 0, +1     +-10 kHz     58 of 60       49 of 60
+PN420     -1, 0, +1     +-10 kHz     60 of 60       49 of 60
 PN595     -90, +100     +-7 kHz      24 of 24       0 of 24
 PN595     -45, +50      +-7 kHz      24 of 24       0 of 24
 PN595     -10, +10      +-7 kHz      24 of 24       22 of 24
@@ -83,19 +92,15 @@ and from release 1.2's::
         2.000 turn a frame
     PN945 header  1878.3    +40 ppm      +0 Hz: FAILED in tracking (locked on the header's repeat), ...
 
-The one miss is PN420 at -1 ppm and +-10 kHz, header 6101.3 (window origin
-1): the first frame starts 0.79 sample off the header, the estimate's lane
-lies about 0.4 position from the peak, and the two frames sent at the
-estimate's word carry 0.0502 and 0.052 turn a frame (124 Hz). One fix was
-tried in a throwaway copy: the estimate from the sum of the peak lane's and
-its stronger neighbour's halves, on locks loaded at the header. It was worse
-(0.044 to 0.069 turn a frame at +-10 kHz against 0.000 to 0.029 for the peak
-lane alone), so the rule stays and the run is a listed miss
-(``test_box_listed_miss``). Release 1.2 misses the same limit at 11 of these
-60 runs, by up to 0.071 turn a frame.
+With one estimate, two runs missed: PN420 at -1 ppm and +-10 kHz, header
+6101.3 (window origin 1), where the frames sent right after the estimate
+carried 0.0502 and 0.052 turn a frame. The section "Sent words at the carrier
+edge" below gives the cause and the fix. With the second estimate every run
+of the box acquires. Release 1.2 misses the same limit at 11 of these 60
+runs, by up to 0.071 turn a frame.
 
-The short box test, ``test_box_short``, run on release 1.2's model in a copy
-of ``model/``::
+The short box test, ``test_box_short``, as it stood with eight runs, on
+release 1.2's model in a copy of ``model/``::
 
     PN420 header  4700.5   +100 ppm   +4000 Hz: FAILED in tracking (a sent frame's word beyond 0.05 turn a frame)
     PN420 header  1501.3     -1 ppm  +10000 Hz: acquired, coarse power 4603833, fine peak 255, first rp 256, ...
@@ -104,7 +109,76 @@ of ``model/``::
     FAILED test_box.py::test_box_short - assert ['PN420 heade..., 4.6 s', ...] == []
     1 failed, 28 deselected in 12.28s
 
-On this model it passes in 15 s.
+On this model it passes in 15 s. The two runs at header 6101.3 that it now
+holds as well fail on release 1.2's model and on the one-estimate model, and
+``test_one_estimate_misses_the_sent_word`` runs the first of them with
+``ESTIMATE_PASSES`` set to 1 and sees it fail (0.052 turn a frame).
+
+Sent words at the carrier edge
+------------------------------
+
+In the failing run (PN420 header 6101.3, -1 ppm, +10 kHz) the estimate ran in
+the first tracked frame, from lane rp 256 with ``delta`` +56, and left the
+word 0.0523 turn a frame off for the two frames before the first filter
+update. The same run with the stimulus at 80 dB SNR, and the header moved in
+steps of 0.2 sample to vary the lane's place against the refined peak, gives
+the estimate's error without noise, in turns a frame:
+
+==============  =======  ========  ========  =========
+``delta``       0 Hz     +5 kHz    +10 kHz   -10 kHz
+==============  =======  ========  ========  =========
++17, +18        +0.001   +0.010    +0.020    -0.018
++57, +58        -0.002   +0.013    +0.025    -0.027
++126, +127      +0.004   +0.025    +0.049    -0.041
+==============  =======  ========  ========  =========
+
+The error follows the offset and its sign. It is 0.4 to 0.5% of the offset
+with the lane near the refined peak and up to 1.15% with the lane half a
+position off, so the halves' phase centres lie not exactly H samples apart.
+Noise at 25 dB adds about 0.025 turn a frame (0.0249 at 80 dB against
+0.0523 at 25 dB in the failing run). The rounding of FH (639,132 for
+639,132.19) and the 16-bit e_f (0.0003 turn a frame a step) are too small to
+matter. Each attempt below therefore targets the offset-proportional bias.
+
+* (a) A second estimate on the next found header whose peak lane is central,
+  from the word that the first set, sending only after it. It measures the
+  first estimate's residual of at most about 0.05 turn a frame, whose bias is
+  about 1% of that.
+* (b) Sending only from the frame whose word has had one carrier filter
+  update after the estimate, which corrects about 40% of the word's error.
+
+Each attempt ran as a copy of ``ctr_model.py`` through the box's trial
+function with eight worker processes. The affected points are PN420 at +-1
+ppm and +-10 kHz at the six header positions, each also one sample later. The
+first sent frame is counted from the first tracked frame.
+
+=====================  ==========  ==========  ==========  ===========  ==========
+Rule                   Affected    Box         Worst word  First sent   Pull-in
+                       points                  sent        frame        runs
+=====================  ==========  ==========  ==========  ===========  ==========
+One estimate           46 of 48    595 of 597  0.052       3.05 mean    as below
+(4d3eed3)              0.052                               19 max
+(a) Second estimate    48 of 48    597 of 597  0.027       4.14 mean    identical
+                       0.019                               22 max
+(b) After one update   48 of 48    597 of 597  0.032       5.11 mean    identical
+                       0.032                               21 max
+=====================  ==========  ==========  ==========  ===========  ==========
+
+Against the one-estimate model, (a) sends its first frame one frame later in
+568 of the 597 box runs (430 of the 432 runs within 10 ppm), two frames later
+in 20, three in 3, and five or six in 6 PN945 runs after a repeat move, where
+the peak leaves the central lanes while the timing still pulls in. (b) sends
+two frames later in 579 runs and three or four in 18. The pull-in figures of
+both are those of the table below at all 144 runs. In the RTL, (a) turns the
+estimate flag into a two-bit count and reuses the estimate's datapath and
+half sums, and (b) adds one flag to the send rule.
+
+Attempt (a) is kept (commit 714546f). It meets the limit with a margin
+of 0.023 turn a frame, costs one frame less than (b) and almost nothing in
+the RTL. Its cost is the later first sent frame, and the bench's directed
+cases must be regenerated with one more frame where they end after the first
+sent frame (below). The earlier attempt, the sum of the peak lane's and its
+stronger neighbour's halves, stays recorded above as worse.
 
 Edges of the box
 ----------------
@@ -189,33 +263,73 @@ PN945  +80     +-0.8 kHz  13 13 16 25 16 25             13 13 16 - 16 -
 PN945  +80     +-5 kHz    13 13 16 18 16 18             13 13 16 - 16 -
 =====  ======  =========  ============================  ============================
 
-Five of the 144 runs take one frame more than release 1.2. In each, the
-frame where release 1.2 first holds has its start 0.70 to 0.998 sample off
-the header there and 1.00 to 1.31 sample off here. The estimate's word
-changes the header powers, the refinement reads them, and in PN945 release
-1.2 missed one header at its aliased word, which skipped one push of the
-timing loop. The timing loop is not part of this release, so the five runs
-stay as listed misses (``test_pull_in_no_slower_than_release_1_2``, three
-expected failures).
+Five of the 144 runs take one frame more than release 1.2, with one estimate
+and with two alike. The traces give the mechanism. At the sample clock
+edges the timing loop starts 10 to 13 samples off, the clamp limits each
+push, and the integrator carries the loop past the header by 1.7 to 3.3
+samples before it settles. Pull-in ends when that overshoot decays back
+through one sample, so a small change in the pushes moves the crossing by a
+frame. In the four PN945 runs at -80 ppm and +-5 kHz (headers 4100.7 and
+15100.4), release 1.2 misses one header at its aliased word, 2 turns a frame
+off (power 0.78 x 10^6 and 3.98 x 10^6 against the 4.19 x 10^6 threshold),
+and skips that frame's push. Release 2.0 finds the header at the estimate's
+word and pushes once more, so the overshoot reaches -3.30 and -2.08 samples
+against -3.00 and -1.86, and the timing comes back within one sample one
+frame later. In PN595 at -90 ppm and +7 kHz (header 900.4) no header is
+missed in either release. The higher header power changes the peak
+refinement by one step of 1/256 position in four frames, and the frame start
+that release 1.2 has at -0.998 sample lies at -1.000 here. Both mechanisms
+belong to the timing loop, which this release leaves alone, and a change to
+it (the integrator frozen while the error is clamped) was worse, so no
+attempt was made. The five runs stay as listed misses
+(``test_pull_in_no_slower_than_release_1_2``, three expected failures).
 
 Residual timing error
 ---------------------
 
 ``model/test_timing_step.py`` on commit 4d3eed3 gives the design plan's table
 ("Residual timing error"), within the limits at every row. The figures differ
-from release 1.2's by at most 0.003 sample.
+from release 1.2's by at most 0.003 sample. On commit 714546f
+(``pytest --slow model/test_timing_step.py -k body_timing``, 10 passed in
+78 s) they differ from those of one estimate by at most 0.003 sample. The
+largest are PN595's at +100 ppm, where the drift within a body is 0.094 sample
+(limit 0.1), the wander 0.246 (0.3), the rms 0.106 (0.12) and the worst body
+symbol 0.199 (0.25), against 0.095, 0.247, 0.107 and 0.200 with one
+estimate.
 
 Model tests
 -----------
 
-``python3 -m pytest -q model``: 105 passed, 30 skipped (the long runs), 5
-expected failures and 5 failures in 141 s. The five tests fail until the bench's cases are regenerated with the
-new model: ``test_case_output`` for ``ppm``, ``mode_change`` and
-``reset_core``, and ``test_mid_run_status`` for ``mode_change`` and
-``reset_core``. ``ppm`` sends its frames one frame later, since its first
-tracked peak lies at rp 254. The relocks of ``mode_change`` and
-``reset_core``, loaded three symbols off, now estimate about five frames in,
-so their streams end before a frame is sent.
+``python3 -m pytest -q model`` with the second estimate: 96 passed, 29
+skipped (the long runs), 5 expected failures and 15 failures in 298 s, against
+105 passed and 5 failures with one estimate. Every failure comes from the
+directed cases, which ``model/gen_cases.py`` builds and the bench keeps, and
+which must be regenerated with the new model:
 
-Not run: the long cases of ``model/gen_cases.py``, and the model tests with
-``--slow`` other than ``test_box.py``.
+* ``test_case_output`` for ``ppm``, ``mode_change`` and ``reset_core``, and
+  ``test_mid_run_status`` for ``mode_change`` and ``reset_core``, as with one
+  estimate. ``ppm`` sends its frames one frame later, since its first tracked
+  peak lies at rp 254, and the relocks of ``mode_change`` and ``reset_core``,
+  loaded three symbols off, estimate about five frames in, so their streams
+  end before a frame is sent.
+* ``test_case_output`` for ``workload``, ``pn595``, ``pn945``,
+  ``reset_ring`` and ``carrier_fade``, and the four tests built on
+  ``carrier_fade`` (``test_fade_holds_the_last_slope``,
+  ``test_fade_before_any_slope_holds_zero``,
+  ``test_fade_check_fails_when_the_fade_is_taken_as_found`` and
+  ``test_carrier_estimate_sets_the_frequency``, with
+  ``test_carrier_check_fails_without_the_estimate``). Their first sent frame
+  comes one frame later, so the committed streams differ, and the builders of
+  ``carrier_fade`` and ``reset_ring`` fail, because their frame counts assume
+  that the frame after the first estimate is sent. Each builder needs one
+  more frame.
+
+The model's own tests of the estimate, the send rule, the held slope and the
+repeat check (``test_acquisition.py``, ``test_range.py``) follow the second
+estimate and pass, and ``test_apply_without_restart_replaces_waiting_restart``
+takes a stream one frame longer.
+
+Not run with the second estimate: the long cases of ``model/gen_cases.py``,
+the model tests with ``--slow`` other than ``test_timing_step.py``'s residual
+runs and ``test_box.py``, and the points beyond the box's edges, which the
+table "Edges of the box" gives for one estimate.
