@@ -682,10 +682,11 @@ def test_fade_holds_the_last_slope(progress):
 
 
 def test_fade_before_any_slope_holds_zero():
-    case = gen_cases.carrier_fade(faded=3)
+    case = gen_cases.carrier_fade(faded=cm.ESTIMATE_PASSES + 2)
     result = case.result
+    before = result.frames[cm.ESTIMATE_PASSES + 1]
     assert fade_faults(case, result) == []
-    assert result.frames[2].slope == 0 and result.frames[2].slope_held
+    assert before.slope == 0 and before.slope_held
 
 
 def test_fade_check_fails_when_the_fade_is_taken_as_found(progress):
