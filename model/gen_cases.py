@@ -221,6 +221,7 @@ def consecutive_strobes(acc, step, count):
 
 FLOOR_ACC = 0xA00040
 ROUND_STEP = 0x7FFFF0
+ROUND_PPM = 1.9
 INTERVAL_ONE = 1 << 24
 
 
@@ -300,24 +301,24 @@ def lock_offset(acc_init, acc):
 
 def workload():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=20)], seed=101, tau=0.4, carrier_hz=120.0, snr_db=28)
+    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=101, tau=0.4, carrier_hz=120.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     events = [(0, cm.EV_PACING, 6)] + configure(0, config)
-    case = Case("workload", "PN420 tracking from a loaded lock at one sample every 6 cycles with a 120 Hz "
-                "carrier offset, until one frame is sent; sustained throughput and the tracking power "
-                "window (marks around frame 3, while frame 2 leaves)", stimulus.i, stimulus.q, events)
+    case = Case("workload", "", stimulus.i, stimulus.q, events)
     run_model(case)
 
-    # Mark a frame in which a sent frame leaves
-    # The first frame of a tracking run is never sent, so frame 2 is the
-    # first to leave, during frame 3.
+    # Mark the frame in which the first sent frame leaves
+    sent = sent_frames(case.result)[0].index
     starts = [f.nref for f in case.result.frames]
-    case.events += [(starts[3] + 1, cm.EV_MARK, 1), (starts[4] + 1, cm.EV_MARK, 2)]
+    case.events += [(starts[sent + 1] + 1, cm.EV_MARK, 1), (starts[sent + 2] + 1, cm.EV_MARK, 2)]
     case.events.sort(key=lambda e: e[0])
     end_with_frame(case, 1)
-    if len(case.samples_i) <= starts[4] + 1:
+    if len(case.samples_i) <= starts[sent + 2] + 1:
         raise RuntimeError("workload: the case ends before the second mark")
+    case.summary = ("PN420 tracking from a loaded lock at one sample every 6 cycles with a 120 Hz carrier offset, "
+                    "until one frame is sent; sustained throughput and the tracking power window (marks around "
+                    f"frame {sent + 1}, while frame {sent} leaves)")
     return case
 
 
@@ -325,24 +326,32 @@ def pn595():
     mode = 1
     # Drive an eighth of the usual level, so that the header powers and the
     # refinement's divisor come out 64 times smaller
-    stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20, modulation="qam16")], seed=103, tau=1.2,
+    # Run the sample clock 1.9 ppm fast, so that the loop word settles near 0x7FFFF0
+    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=20, modulation="qam16")], seed=103, tau=1.2, ppm=ROUND_PPM,
                                 carrier_hz=60.0, snr_db=28, rms=24.0)
     acc, symbol_init = lock(stimulus, mode, 0)
+    probe = Case("pn595", "", stimulus.i, stimulus.q, configure(0, base_config(
+        mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, track_threshold=0x800)))
+    run_model(probe)
+    word_frame = sent_frames(probe.result)[0].index + 1
 
-    # Load the lock so that the loop word of frame 3 is 0x7FFFF0
+    # Load the lock so that the loop word of the frame after the first sent one is 0x7FFFF0
     # It is in effect at the last status check, which must read it as 0x8000.
-    acc_init = round_lock(stimulus, mode, acc, symbol_init, 3, track_threshold=0x800)
+    acc_init = round_lock(stimulus, mode, acc, symbol_init, word_frame, track_threshold=0x800)
     config = base_config(mode, cm.TRACKING, acc_init=acc_init, symbol_init=symbol_init, track_threshold=0x800)
     moved = "" if acc_init == acc else f" with the lock loaded {lock_offset(acc_init, acc)}"
     case = Case("pn595", "PN595 tracking from a loaded lock with 16QAM bodies at an eighth of the usual input "
-                "level (rms 65) and track_threshold 0x10000, until one frame is sent; the loop word of frame 3 is "
-                f"0x7FFFF0{moved}, so the last status check reads STEP_PHASE 0x8000 (0x7FFF by truncation)",
+                f"level (rms 65), track_threshold 0x10000 and the sample clock {ROUND_PPM} ppm fast, until one "
+                f"frame is sent; the loop word of frame "
+                f"{word_frame} is 0x7FFFF0{moved}, so the last status check reads STEP_PHASE 0x8000 (0x7FFF by "
+                f"truncation)",
                 stimulus.i, stimulus.q, configure(0, config))
     run_model(case)
     end_with_frame(case, 1)
     run_model(case)
     last = case.result.frames[-1]
-    if last.index != 4 or last.step_in_effect != ROUND_STEP or case.status[-1][1][5] & cm.MASK16 != 0x8000:
+    if last.index != word_frame + 1 or last.step_in_effect != ROUND_STEP \
+            or case.status[-1][1][5] & cm.MASK16 != 0x8000:
         raise RuntimeError("pn595: the last status check does not see the step 0x7FFFF0")
     case.facts["round_step_from"] = last.nref
     return case
@@ -466,36 +475,38 @@ def fine():
 
 def mode_change():
     lead = 20
-    segments = [st.Segment(2, 4, lead=lead), st.Segment(0, 4, lead=lead), st.Segment(2, 4, lead=lead)]
+    segments = [st.Segment(2, 5, lead=lead), st.Segment(0, 5, lead=lead), st.Segment(2, 4, lead=lead)]
 
-    # Move the header from tau 0.9 until a PN945 lock can put acc 0xA00040 at frame 3
+    # Move the header from tau 0.9 until a PN945 lock puts acc 0xA00040 at the first sent frame
+    # With the estimates in frames 1 and 2, frame 3 is the first sent. It is
+    # committed as frame 4 starts, and the first status check reads its
+    # TIMING_ERROR before frame 4's header is taken.
+    floor_frame = cm.ESTIMATE_PASSES + 1
+
     def make(tau):
         return st.make_stimulus(segments, seed=106, tau=tau, carrier_hz=80.0, snr_db=28)
-    stimulus, acc_init, symbol_init, tau = floor_lock(make, 0.9, 2, 3)
+    stimulus, acc_init, symbol_init, tau = floor_lock(make, 0.9, 2, floor_frame)
     acc, _ = lock(stimulus, 2, 0)
     first = base_config(2, cm.TRACKING, acc_init=acc_init, symbol_init=symbol_init)
-    case = Case("mode_change", f"PN945 tracking from a lock loaded {lock_offset(acc_init, acc)}, so that the "
-                "strobe that starts frame 3 sees acc 0xA00040 (mu 0xBFFF by the floor, 0xC000 by rounding) and "
-                "the first status check reads that frame's TIMING_ERROR, then PN420 applied mid-body and PN945 "
-                "applied mid-header, both with a restart into tracking; the frame being read finishes, no partial "
-                "frame, the PN420 frame leaves F + 32 symbols late; the PN420 lock is half a symbol off, so that "
-                "its first header peaks one position above the window's centre and the carrier estimate takes "
-                "the half sums of that lane, not the centre lane's; the PN945 lock lies on the header's repeat, "
-                "1,022 samples late, so its first header is taken for the repeat and the next frame is a repeat "
-                "check frame, in which the header 1,022 samples before is zeroed, so the check keeps the tracked "
-                "peak and the next header's estimate runs on it; the case ends after that header's window; the "
-                "status is also read before each apply",
-                stimulus.i, stimulus.q, configure(0, first))
-    headers = [int(round(h.time)) for h in stimulus.headers]
-    switch_420 = headers[3] + 5000
-    switch_945 = headers[7] + 400
+    case = Case("mode_change", "", stimulus.i, stimulus.q, configure(0, first))
+
+    # Apply PN420 mid-header of the frame in which the first sent frame leaves
+    run_model(case)
+    leaving = sent_frames(case.result)[0].index + 1
+    switch_420 = case.result.frames[leaving].nref + 1000
 
     # Lock each restart to the stream once the model shows its sample
     # The PN420 lock is half a symbol off the other way from reset_core's, so
     # that its first header peaks on the central lane above the centre. A lock
-    # a symbol or more off would delay the estimate past the PN945 apply. The
-    # PN945 lock lies on the header's repeat, 1,022 samples late.
-    for switch, mode, offset in ((switch_420, 0, -1.0), (switch_945, 2, REPEAT)):
+    # a symbol or more off would delay the estimates past the PN945 apply.
+    # The PN945 lock lies on the header's repeat, 1,022 samples late, and is
+    # applied mid-body of the frame in which the first PN420 frame leaves.
+    switch_945 = None
+    for mode, offset in ((0, -1.0), (2, REPEAT)):
+        if mode == 2:
+            pn420 = [f for f in sent_frames(case.result) if f.mode == 0]
+            switch_945 = case.result.frames[pn420[0].index + 1].nref + 5000
+        switch = switch_420 if mode == 0 else switch_945
         case.events += configure(switch, base_config(mode, cm.TRACKING))
         case.events.sort(key=lambda e: e[0])
         run_model(case)
@@ -504,15 +515,16 @@ def mode_change():
         config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
         case.events = [e for e in case.events if e[0] != switch] + configure(switch, config)
         case.events.sort(key=lambda e: e[0])
+        run_model(case)
 
-    # End once the PN420 frame has left
-    run_model(case)
+    # Check both runs' frames sent and where the PN420 estimate took its half sums
     if [f.mode for f in sent_frames(case.result)][:2] != [2, 0]:
         raise RuntimeError("mode_change: one PN945 and one PN420 frame should be sent")
     estimate = next(f for f in case.result.frames if f.mode == 0 and f.estimated)
     if not estimate.run_first or estimate.peak_relative != cm.PEAK_HOME + 1:
         raise RuntimeError(f"mode_change: the PN420 estimate runs in frame {estimate.index} at rp "
                            f"{estimate.peak_relative}")
+
     # Zero the header that the repeat check frame weighs, so the check keeps the tracked repeat
     # The decision then rests on the tracked pair power that the frame before
     # it remembered. The case ends after the next header's window, which a
@@ -527,18 +539,29 @@ def mode_change():
     check = next(f for f in check_frames(case.result) if f.mode == 2 and f.index > estimate.index)
     weighed = case.result.frames[check.index - 1]
     following = case.result.frames[check.index + 1]
-    if check.moved or weighed.balance != -1 or len(sent_frames(case.result)) < 2 or not following.estimate_frame:
+    if check.moved or weighed.balance != -1 or len(sent_frames(case.result)) != 2 or not following.estimate_frame:
         raise RuntimeError(f"mode_change: check frame {check.index} moved {check.moved}, balance "
                            f"{weighed.balance}, estimate in the next frame {following.estimate_frame}")
     trim_after(case, following.window_end + 2)
-    case.facts.update(switches=(switch_420, switch_945), check_frame=check.index, fade=(first, first + 2 * H))
     case.checks = [switch_420 - 1, switch_945 - 1]
     run_model(case)
     floor = next(f for f in case.result.frames if case.frame_acc[f.nref] == FLOOR_ACC)
-    if floor.index != 3 or not floor.found or floor.muref != 0xBFFF \
+    if floor.index != floor_frame or not floor.found or floor.muref != 0xBFFF \
             or case.status[0][1][3] != floor.timing_error_clamped & cm.MASK32:
         raise RuntimeError("mode_change: the first status check does not read the frame at acc 0xA00040")
-    case.facts.update(tau=tau, floor_sample=floor.nref)
+    case.summary = (f"PN945 tracking from a lock loaded {lock_offset(acc_init, lock(stimulus, 2, 0)[0])}, so that "
+                    f"the strobe that starts frame {floor_frame} sees acc 0xA00040 (mu 0xBFFF by the floor, 0xC000 "
+                    f"by rounding) and the first status check reads that frame's TIMING_ERROR, then PN420 applied "
+                    f"mid-header and PN945 applied mid-body, both with a restart into tracking; the frame being "
+                    f"read finishes, no partial frame, the PN420 frame leaves F + 32 symbols late; the PN420 lock "
+                    f"is half a symbol off, so that its first header peaks one position above the window's centre "
+                    f"and the carrier estimate takes the half sums of that lane, not the centre lane's; the PN945 "
+                    f"lock lies on the header's repeat, 1,022 samples late, so its first header is taken for the "
+                    f"repeat and the next frame is a repeat check frame, in which the header 1,022 samples before "
+                    f"is zeroed, so the check keeps the tracked peak and the next header's estimate runs on it; the "
+                    f"case ends after that header's window; the status is also read before each apply")
+    case.facts.update(switches=(switch_420, switch_945), check_frame=check.index, fade=(first, first + 2 * H),
+                      tau=tau, floor_sample=floor.nref)
     return case
 
 
@@ -584,19 +607,22 @@ RELOCK_KP, RELOCK_KI = 8, 1
 def reset_core():
     mode = 0
     H = cm.header_length(mode)
-    before = st.make_stimulus([st.Segment(mode, 4, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
+    before = st.make_stimulus([st.Segment(mode, 5, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
     acc, symbol_init = lock(before, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    probe = Case("reset_core", "", before.i, before.q, configure(0, config))
+    run_model(probe)
+    leaving = sent_frames(probe.result)[0].index
 
-    # Reset in the header of frame 3 while frame 2 leaves, then lock to a new stream
+    # Reset in the header of the frame in which the first sent frame leaves, then lock to a new stream
     # The new lock is three symbols off and the carrier 4 kHz, so the first
     # headers peak on lanes 6 and 7, which a centred peak never uses, the
     # carrier estimate waits for a central peak lane, and the frames before
     # it must not leave. The lower timing gains let the window origin walk
     # the peak in while every header is found; at the recommended gains the
     # timing loop overshoots and the headers after the fourth are missed.
-    reset_at = int(round(before.headers[3].time)) + 600
-    after = st.make_stimulus([st.Segment(mode, 8, lead=20)], seed=112, tau=1.3,
+    reset_at = int(round(before.headers[leaving + 1].time)) + 600
+    after = st.make_stimulus([st.Segment(mode, 10, lead=20)], seed=112, tau=1.3,
                              carrier_hz=stimulus_hz(RELOCK_CARRIER), snr_db=28)
     acc, symbol_init = lock(after, mode, 0, offset=RELOCK_OFFSET)
     relock = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, timing_kp=RELOCK_KP,
@@ -610,23 +636,24 @@ def reset_core():
     case = Case("reset_core", "", samples_i, samples_q, events)
     run_model(case)
 
-    # Zero the header two frames after the estimate's
-    # The frame after the estimate's is the first sent, and with its next
-    # header missed its body must take slope 0, not the slope formed before
-    # the estimate at the old frequency word.
+    # Zero the header two frames after the second estimate's
+    # The frame after the second estimate's is the first sent, and with its
+    # next header missed its body must take slope 0, not the slope formed
+    # before the estimates at the old frequency word.
     run = [f for f in case.result.frames if f.era == 1 and f.peak_relative is not None]
-    estimate = next((f for f in run if f.estimated), None)
-    if estimate is None or run.index(estimate) < 3:
-        raise RuntimeError(f"reset_core: the estimate runs in tracked frame "
-                           f"{run.index(estimate) + 1 if estimate else None}, not the fourth or later")
-    first = header_start(after, case.result.frames[estimate.index + 2].nref, reset_at)
+    estimates = [f for f in run if f.estimate_frame]
+    if len(estimates) < 2 or run.index(estimates[0]) < 3:
+        raise RuntimeError(f"reset_core: the estimates run in tracked frames "
+                           f"{[run.index(f) + 1 for f in estimates]}, not the fourth or later")
+    first = header_start(after, case.result.frames[estimates[1].index + 2].nref, reset_at)
     case.samples_i[first:first + 2 * H] = 0
     case.samples_q[first:first + 2 * H] = 0
     run_model(case)
     frames = case.result.frames
     run = [f for f in frames if f.era == 1 and f.peak_relative is not None]
-    estimate = next(f for f in run if f.estimated)
-    formed = [f.slope for f in run if f.index < estimate.index and f.slope is not None and not f.slope_held]
+    estimates = [f for f in run if f.estimate_frame]
+    estimate = estimates[1]
+    formed = [f.slope for f in run if f.index < estimates[0].index and f.slope is not None and not f.slope_held]
     sent = [f for f in sent_frames(case.result) if f.era == 1]
     following = frames[estimate.index + 1]
     if not formed or abs(formed[-1]) < 2048 or not sent or sent[0] is not following \
@@ -636,18 +663,19 @@ def reset_core():
     rows = case.result.symbols[case.result.symbols["frame"] == following.index]
     trim_after(case, int(rows["trigger"][H + 599]))
     below = [cm.PEAK_HOME - f.peak_relative for f in run[:2]]
-    case.summary = (f"PN420 tracking, a core reset alone in the header of frame 3 while frame 2 leaves, then "
-                    f"an apply right after the reset ends with a lock loaded three symbols off for a new stream "
-                    f"with a 4 kHz carrier offset (1.68 turns a frame) and timing gains kp {RELOCK_KP} and ki "
-                    f"{RELOCK_KI}, so that its first headers peak {below[0]} and {below[1]} positions below the "
-                    f"window's centre and the carrier estimate waits for tracked frame "
-                    f"{run.index(estimate) + 1}, whose peak lane is central; no frame "
-                    f"before the estimate's frame is sent; the header two frames after the estimate's is "
-                    f"zeroed, so the first sent frame takes body slope 0 and not the slope {formed[-1]} formed "
-                    f"before the estimate; until that frame's header and 600 body symbols have left; the "
+    case.summary = (f"PN420 tracking, a core reset alone in the header of frame {leaving + 1} while frame "
+                    f"{leaving} leaves, then an apply right after the reset ends with a lock loaded three symbols "
+                    f"off for a new stream with a 4 kHz carrier offset (1.68 turns a frame) and timing gains kp "
+                    f"{RELOCK_KP} and ki {RELOCK_KI}, so that its first headers peak {below[0]} and {below[1]} "
+                    f"positions below the window's centre and the carrier estimates wait for tracked frames "
+                    f"{run.index(estimates[0]) + 1} and {run.index(estimate) + 1}, whose peak lanes are central; "
+                    f"no frame up to the second estimate's is sent; the header two frames after it is zeroed, so "
+                    f"the first sent frame takes body slope 0 and not the slope {formed[-1]} formed before the "
+                    f"estimates; until that frame's header and 600 body symbols have left; the "
                     f"status is also read before the reset and after the second header of the new stream, "
                     f"whose power and phase come from lane 7")
-    case.facts.update(reset=reset_at, estimate_frame=run.index(estimate) + 1, old_slope=formed[-1],
+    case.facts.update(reset=reset_at, estimate_frames=(run.index(estimates[0]) + 1, run.index(estimate) + 1),
+                      old_slope=formed[-1],
                       fade=(first, first + 2 * H))
     case.checks = [reset_at - 1, run[1].window_end + 1]
     return case
@@ -655,13 +683,18 @@ def reset_core():
 
 def reset_ring():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 5, lead=20)], seed=110, tau=1.6, carrier_hz=-70.0, snr_db=28)
+    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=20)], seed=110, tau=1.6, carrier_hz=-70.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    reset_at = int(round(stimulus.headers[3].time)) + 3000
+    probe = Case("reset_ring", "", stimulus.i, stimulus.q, configure(0, config))
+    run_model(probe)
+    sent = sent_frames(probe.result)[0].index
+
+    # Reset the ring while the first sent frame leaves
+    reset_at = int(round(stimulus.headers[sent + 1].time)) + 3000
     events = configure(0, config) + [(reset_at, cm.EV_RING_RESET, 5)]
     events += write_events(reset_at, {cm.LOSS_LIMIT: 6})
-    case = Case("reset_ring", "PN420 tracking, a ring reset alone while frame 2 leaves, then a ring write "
+    case = Case("reset_ring", f"PN420 tracking, a ring reset alone while frame {sent} leaves, then a ring write "
                 "right after the reset ends; the east port is unaffected until 600 symbols after the reset",
                 stimulus.i, stimulus.q, events)
     run_model(case)
@@ -670,13 +703,13 @@ def reset_ring():
     return case
 
 
-def carrier_fade(faded=4):
+def carrier_fade(faded=5):
     mode = 0
     H = cm.header_length(mode)
     turns = CARRIER_TURNS
     frame = 2 * cm.frame_length(mode)
     carrier_hz = turns * st.SAMPLE_RATE / frame
-    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=113, tau=0.5, carrier_hz=carrier_hz,
+    stimulus = st.make_stimulus([st.Segment(mode, faded + 3, lead=20)], seed=113, tau=0.5, carrier_hz=carrier_hz,
                                 snr_db=28)
     # Load the lock 0.3 sample off, so that the body slope which the frame
     # before the fade keeps is large
@@ -694,7 +727,7 @@ def carrier_fade(faded=4):
                 f"0 and a carrier offset of "
                 f"{turns} turns a frame ({turns * FULL_RATE / frame / 1e3:.2f} kHz at one sample every 6 cycles), "
                 f"which the header-to-header difference alone would take for {turns - 1:.2f} turns, so the "
-                f"carrier estimate of the first tracked header sets the frequency word; the header of frame "
+                f"carrier estimates of the first two tracked headers set the frequency word; the header of frame "
                 f"{faded} is zeroed, so that header alone is missed at the reset track_threshold, frame "
                 f"{faded - 1} is sent whole with the body slope of frame {faded - 2}, frame {faded} is not sent "
                 f"and leaves the loops and the window alone, and frame {faded + 1} is sent, until its header and "
@@ -706,7 +739,7 @@ def carrier_fade(faded=4):
         raise RuntimeError(f"carrier_fade: headers found {found}")
     # A held slope of 2048 turns the body by two steps of the derotator's phase table
     held = case.result.frames[faded - 1]
-    if faded > 3 and abs(held.slope) < 2048:
+    if faded > 4 and abs(held.slope) < 2048:
         raise RuntimeError(f"carrier_fade: frame {faded - 1} keeps the slope {held.slope}")
     sent = case.result.frames[faded + 1]
     rows = case.result.symbols[case.result.symbols["frame"] == sent.index]
@@ -738,7 +771,7 @@ LONG_SUMMARIES = {
     "long_acquire_pn595": "PN595 acquisition as above with the first header at sample 8600.7, a position that "
                           "only the last window of sweep frame 61 of 68 tests",
     "long_ppm": "60 PN420 frames at +100 ppm from a tracking lock loaded 0.3 sample off the header, every "
-                "frame from frame 2 on sent",
+                "frame after the second estimate's sent",
     "long_reset_move": "PN420 tracking, a core reset alone in the header of frame 3, then the stream goes on with "
                        "its headers 100 samples later and no apply, so the core acquires on its reset values from "
                        "the coarse sweep and finds the moved header in one sweep, until two frames after the reset "
@@ -841,7 +874,7 @@ def long_reset_move(moved=100):
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
 
     # Reset in the header of frame 3, then move the next header by 100 samples
-    reset_at = int(round(before.headers[3].time)) + 600
+    reset_at = int(round(before.headers[leaving + 1].time)) + 600
     header_after = before.headers[3].time + 2 * cm.frame_length(mode) - reset_at + moved
     lead = int(header_after // 2)
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
@@ -859,7 +892,7 @@ def long_reset_move(moved=100):
     expected = (reset_at + header_after - sweeps[0].start) % (2 * cm.frame_length(mode))
     if abs(sweeps[0].best_position - expected) > 1:
         raise RuntimeError(f"long_reset_move: coarse position {sweeps[0].best_position}, header at {expected:.1f}")
-    end_with_frame(case, 3)
+    end_with_frame(case, sum(1 for f in sent_frames(case.result) if f.era == 0) + 2)
     case.facts.update(reset=reset_at, header_after=header_after)
     case.checks = [reset_at - 1] + [s.done_sample + 1 for s in sweeps if s.best_power is not None]
     case.checks += [f.window_end + 1 for f in case.result.frames if f.fine_peak is not None]
@@ -1110,8 +1143,9 @@ sign-off and are not committed. ``make long-cases`` writes them to
 testbench takes them with ``+case_dir=build/cases +case=NAME``, and
 ``make long-tests`` runs them all (``LONG_CASES="NAME ..."`` runs some).
 The testbench holds at most 2^21 samples and 2^18 symbols, and ``long_ppm``
-expects 226,800 symbols. The acquisitions also check the status after each
-coarse sweep, after the fine search's scan and in each repeat check frame.
+comes closest to the second limit. The acquisitions also check the status
+after each coarse sweep, after the fine search's scan and in each repeat check
+frame.
 
 {table}
 """
