@@ -407,7 +407,7 @@ def pn945():
                     f"0x8002 (timing gains 0); the first tracked window matches the header's first 434 chips in "
                     f"its second half, frame {check.index} is the repeat check frame, which finds the header in "
                     f"its window after and moves the frame 511 symbols on, and tracking starts again there; the "
-                    f"status is also read in the check frame; the first sent frame is the one after the "
+                    f"status is also read in the check frame; the first sent frame is the one after the second "
                     f"estimate's, and strobes fall on consecutive samples while it is read, until its header and "
                     f"600 body symbols have left")
     trim_after(case, end)
@@ -433,14 +433,16 @@ def ppm():
     climb = climbs[0]
     trim_after(case, climb.window_end + 2)
     tracked = [f for f in case.result.frames if f.peak_relative is not None]
-    estimate = next(f for f in tracked if f.estimated)
+    estimates = [f.index for f in tracked if f.estimate_frame]
     leaving = [int(k) for k in np.unique(case.result.symbols["frame"])]
+    sent = " and ".join(str(k) for k in leaving[:-1])
     case.summary = (f"PN420 at -100 ppm sample clock offset from a tracking lock loaded 0.3 sample off the header; "
                     f"the first header peaks {cm.PEAK_HOME - tracked[0].peak_relative} positions below the "
-                    f"window's centre, so the carrier estimate waits for frame {estimate.index}; the window origin "
+                    f"window's centre, so the carrier estimates wait for frames {estimates[0]} and {estimates[1]}; "
+                    f"the window origin "
                     f"falls to {min(f.origin for f in tracked)} and climbs back to {climb.next_origin} at the header "
-                    f"of frame {climb.index}, and the case ends after that header's window, with frames "
-                    f"{' and '.join(str(k) for k in leaving[:-1])} sent and frame {leaving[-1]} leaving")
+                    f"of frame {climb.index}, and the case ends after that header's window, with "
+                    f"{'frames' if len(leaving) > 2 else 'frame'} {sent} sent and frame {leaving[-1]} leaving")
     case.facts["climb_frame"] = climb.index
     return case
 
@@ -874,7 +876,7 @@ def long_reset_move(moved=100):
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
 
     # Reset in the header of frame 3, then move the next header by 100 samples
-    reset_at = int(round(before.headers[leaving + 1].time)) + 600
+    reset_at = int(round(before.headers[3].time)) + 600
     header_after = before.headers[3].time + 2 * cm.frame_length(mode) - reset_at + moved
     lead = int(header_after // 2)
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
