@@ -247,6 +247,8 @@ module ctr_loop #(
   logic [12:0] index_next;
   logic [12:0] index_now;
   logic        frame_start;
+  logic        frame_last_seen;
+  logic        index_zero;
 
   // Acquisition and tracking state
   logic [1:0]  state;
@@ -382,6 +384,7 @@ module ctr_loop #(
   logic               balanced;
   logic               check_start;
   logic               frame_send;
+  logic               est_first;
   logic               est_done;
   logic               check_done;
   logic               check_armed;
@@ -396,6 +399,9 @@ module ctr_loop #(
   logic               outranks;
   logic               side_next;
   logic               sum_due;
+  logic               sum_high;
+  logic               pair_carry;
+  logic        [31:0] pair_side;
   logic        [32:0] pair_power;
   logic signed [13:0] move_back;
   logic               move_origin;
@@ -416,7 +422,7 @@ module ctr_loop #(
   assign header_busy = divider_busy | cordic_busy | filter_busy;
   assign unit_enable = in_valid | cfg_load | restart_pending | gen_valid | avg_valid | scan_valid | peak_valid
                      | header_busy | corr_clear | scan_start | lanes_abort | track_restart | clear_after_reset
-                     | header_go | sum_due | check_valid | check_decide | (marker_error & ~marker_seen);
+                     | header_go | sum_due | sum_high | check_valid | check_decide | (marker_error & ~marker_seen);
 
   ctr_clock_gate u_unit_gate (
     .clk         (clk),
@@ -438,7 +444,14 @@ module ctr_loop #(
   assign wrap_index = entry_pending ? entry_index : 13'd0;
   assign index_next = (sym_index >= frame_last(pn)) ? wrap_index : sym_index + 13'd1;
   assign index_now = align_hit ? 13'd0 : symbol_first ? symbol_init : index_next;
-  assign frame_start = in_valid & strobe & (index_now == 13'd0);
+
+  // Find symbol 0 without the increment
+  // The index stays below the frame length, so sym_index + 1 is never 0, and
+  // symbol 0 comes only from the alignment, the restart's index or a wrap.
+  assign frame_last_seen = sym_index >= frame_last(pn);
+  assign index_zero = align_hit | (symbol_first ? (symbol_init == 13'd0)
+                                                : frame_last_seen & (~entry_pending | (entry_index == 13'd0)));
+  assign frame_start = in_valid & strobe & index_zero;
 
   // Decide restarts
   // A restart asked for in tracking waits for the next frame start, so the
@@ -509,11 +522,10 @@ module ctr_loop #(
   // Form every window target on one adder
   // A fine target counts from the frame start that is latest at its window's
   // start, a tracking target from the latest frame reference. The repeat
-  // check's second window counts from the first one's target.
+  // check's second window counts from the sample that starts the first.
   assign check_next = schedule_hit & (schedule_mode == WINDOW_CHECK) & ~check_after;
   assign check_resume = check_decide & ~outranks;
-  assign schedule_reference = ((fine_schedule | tracking_first) & frame_start) ? count_now
-                            : check_next ? schedule_target : frame_ref;
+  assign schedule_reference = (((fine_schedule | tracking_first) & frame_start) | check_next) ? count_now : frame_ref;
   assign schedule_offset = fine_schedule ? 16'(fine_base) : (tracking_first | check_resume) ? origin
                          : check_next ? 16'd0 : origin_next;
 
@@ -865,12 +877,14 @@ module ctr_loop #(
       marker_seen <= 1'b0;
       header_go <= 1'b0;
       sum_due <= 1'b0;
+      sum_high <= 1'b0;
       check_decide <= 1'b0;
     end else begin
       clear_after_reset <= 1'b0;
       scan_start <= 1'b0;
       header_go <= peak_accept & ~restart_now;
       sum_due <= peak_accept & check_start & ~restart_now;
+      sum_high <= sum_due & ~restart_now;
       check_decide <= check_result & check_seen & ~restart_now;
       track_restart <= restart_now;
       lanes_abort <= abort_due & in_valid;
@@ -991,10 +1005,11 @@ module ctr_loop #(
   );
 
   // Decide the carrier estimate and the repeat check
-  // Both wait for the first found header of the run whose peak lane is one of
-  // the three that keep half sums. In PN945 the balance of the two halves
-  // comes first, and a header whose power lies mostly in one half is taken
-  // for the repeat, so the estimate waits for the check frame after it.
+  // The estimate runs on the first two found headers of the run whose peak
+  // lane is one of the three that keep half sums, the second measuring what
+  // the first left. In PN945 the balance of the two halves comes first, and
+  // a header whose power lies mostly in one half is taken for the repeat, so
+  // the first estimate waits for the check frame after it.
   assign header_found = peak_raw >= cfg_track_threshold;
   assign central = peak_central;
   assign candidate = ~est_done & header_found & central;
@@ -1004,7 +1019,7 @@ module ctr_loop #(
   assign check_start = balance_test & ~balanced;
 
   // Decide found or missed on the peak lane's own power, so that a fade is missed at once
-  // A frame is sent only when the estimate ran in an earlier frame of the run.
+  // A frame is sent only when both estimates ran in earlier frames of the run.
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_position <= '0;
@@ -1043,6 +1058,7 @@ module ctr_loop #(
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
+      est_first <= 1'b0;
       est_done <= 1'b0;
       check_done <= 1'b0;
       check_armed <= 1'b0;
@@ -1050,13 +1066,15 @@ module ctr_loop #(
       check_seen <= 1'b0;
       check_late <= 1'b0;
     end else if (run_clear) begin
+      est_first <= 1'b0;
       est_done <= 1'b0;
       check_done <= 1'b0;
       check_armed <= 1'b0;
       check_after <= 1'b0;
       check_seen <= 1'b0;
     end else if (peak_accept) begin
-      est_done <= est_done | estimate_start;
+      est_first <= est_first | estimate_start;
+      est_done <= est_done | (est_first & estimate_start);
       check_done <= check_done | (balance_test & balanced);
       check_armed <= check_start;
       if (check_start) begin
@@ -1092,9 +1110,13 @@ module ctr_loop #(
   end
 
   // Add the tracked header's stronger neighbour to its power
+  // The sum takes two cycles, low half first, so that no 33-bit carry chain
+  // lies in one cycle; the powers hold until the next unload.
+  assign pair_side = side_next ? peak_next : peak_prev;
+
   ctr_clock_gate u_pair_gate (
     .clk         (unit_clk),
-    .enable      (sum_due),
+    .enable      (sum_due | sum_high),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
   );
@@ -1102,15 +1124,19 @@ module ctr_loop #(
   always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_power <= '0;
+      pair_carry <= 1'b0;
+    end else if (sum_due) begin
+      {pair_carry, pair_power[15:0]} <= {1'b0, peak_raw[15:0]} + {1'b0, pair_side[15:0]};
     end else begin
-      pair_power <= {1'b0, peak_raw} + {1'b0, side_next ? peak_next : peak_prev};
+      pair_power[32:16] <= {1'b0, peak_raw[31:16]} + {1'b0, pair_side[31:16]} + {16'd0, pair_carry};
     end
   end
 
   // Weigh the candidate on the remembered side against the tracked header
   // The candidate outranks it when twice its pair power reaches the tracked
   // pair power. The move's symbol index starts as 128 - floor(pc / 2), which
-  // is -k, and wraps into the frame a cycle later.
+  // is -k, and wraps into the frame a cycle later. Only PN945 has a check,
+  // so the index wraps by its frame length alone.
   ctr_clock_gate u_move_gate (
     .clk         (unit_clk),
     .enable      (check_take),
@@ -1130,7 +1156,7 @@ module ctr_loop #(
     end
   end
 
-  assign move_wrapped = move_back + 14'(frame_last(pn)) + 14'sd1;
+  assign move_wrapped = move_back + 14'(frame_last(PN945)) + 14'sd1;
   assign move_index = move_back[13] ? move_wrapped[12:0] : move_back[12:0];
 
   // Keep the first index of the tracking entry
@@ -1372,6 +1398,10 @@ module ctr_loop #(
   assign st_sweeps = sweeps;
   assign st_errors = {7'd0, marker_seen};
 
+  // Symbol 0 is found without the increment only while the index stays in the frame
+  a_index_in_frame : assert property (@(posedge clk) disable iff (!rst_n)
+    (in_valid && strobe && !symbol_first) |-> sym_index <= frame_last(pn));
+
   // Samples come at least six cycles apart
   a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n)
     in_valid |-> !($past(in_valid, 1) || $past(in_valid, 2) || $past(in_valid, 3) || $past(in_valid, 4) || $past(in_valid, 5)));
@@ -1381,9 +1411,9 @@ module ctr_loop #(
     (in_valid && strobe && state == TRACKING && index_now == header_symbols(pn) + 13'd32)
     |-> !(peak_expected || divider_busy || cordic_busy || slope_pending));
 
-  // The halves are vectored only for the estimate, once in a tracking run
-  a_estimate_once : assert property (@(posedge clk) disable iff (!rst_n)
-    (cordic_start && vector_next != VECTOR_PEAK) |-> estimate_enable && est_done);
+  // The halves are vectored only for an estimate, twice in a tracking run
+  a_estimate_twice : assert property (@(posedge clk) disable iff (!rst_n)
+    (cordic_start && vector_next != VECTOR_PEAK) |-> estimate_enable && est_first);
 
   // A check result comes only in the check frame, before and after window in turn
   a_check_frame : assert property (@(posedge clk) disable iff (!rst_n)
