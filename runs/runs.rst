@@ -64,4 +64,6 @@ Release 2.0 acquisition box                        4d3eed3  model    --      -- 
 Flow of the release 2.0 RTL on the kept floorplan  7675c53  place    0.801   0.00    -0.550  --        --   715,211
 Flow of the release 2.0 RTL on the kept floorplan  7675c53  finish   0.937   0.00    0.090   0         0    768,529
 Flow of the release 2.0 RTL on the kept floorplan  7675c53  fill     0.812   0.00    0.093   --        --   768,529
+RTL freeze 2.0                                     27b5e82  place    0.645   0.00    -0.589  --        --   715,539
+RTL freeze 2.0                                     27b5e82  finish   0.909   0.00    0.091   0         0    775,627
 =================================================  =======  =======  ======  ======  ======  ========  ===  =========
