@@ -21,7 +21,7 @@ strip, which holds the power SRAM, two frame buffer SRAMs, three halos of
 
     W_least = 416.64 + 2 x 784.48 + 3 x 20 + 40 = 2,085.60 um
 
-The height follows from the utilization of 52%, counted as standard-cell area
+The height followed from the utilization of 52%, counted as standard-cell area
 plus macro area over the core area. The cell area is measured on the
 synthesized netlist, with every flop counted at the area of its scan twin,
 because the flops are swapped before placement::
@@ -38,7 +38,12 @@ adds 10.08 um (21 sites) on the left and right and 11.34 um (3 rows) at the
 bottom and top, so that the core's corner lies on the site and row grid and
 the pins at the die edge clear the macros.
 
-The sizes at RTL freeze are in `Sizes by lane count`_.
+This sizing set the outline once, at the RTL freeze of commit 5f40510
+(2,256.96 x 1,130.22 um). The chip's floorplan holds the abstract built on
+it, so the floorplan script now keeps that core, die, SRAM places and pins
+fixed for later RTL, checks that the core is no narrower than the south
+strip's least width, and reports the utilization against it. The sizes at
+each freeze are in `Sizes by lane count`_.
 
 Memories
 --------
@@ -91,8 +96,10 @@ South  ``scan_*``, ``scan_en``, ``test_mode``        The scan channel, 2 um insi
 =====  ============================================  =============================================
 
 Signal pins are on Metal2 (north and south) and Metal3 (west and east), at
-two tracks apart at the least. The placer orders them along their edge for
-the least wire.
+two tracks apart at the least. The placer ordered them along their edge for
+the least wire up to release 1.2. Since then every pin keeps release 1.2's
+layer, place and order, from the pin table flow/ctr/pins.tsv, which
+scripts/pin_table.py wrote from release 1.2's routed DEF.
 
 Power grid
 ----------
@@ -184,12 +191,16 @@ gave a core of 2,238.24 x 1,122.66 um and a die of 2,258.40 x 1,145.34 um
 (run record "Flow at the RTL's own 24 lanes"). The RTL frozen again at
 commit 5f40510, after the second review, measures 643,914 um2 and gives a
 core of 2,256.96 x 1,130.22 um and a die of 2,277.12 x 1,152.90 um (run
-record "Flow after the second review").
+record "Flow after the second review"). The RTL frozen for release 2.0 at
+commit 27b5e82 measures 682,394 um2 and keeps that outline, at 53.4%
+utilization instead of 52% (run record "RTL freeze 2.0").
 
 After placement repair the utilization reads 53.0% at 24 and 32 lanes and
 53.2% at 48 lanes. Port buffers, the clock tree, hold repair in both modes
 and routing bring it to 54.9% at 32 lanes (run record "Sign-off timing of the
-routed design") and to 55.0% at the RTL's own 24 lanes.
+routed design") and to 55.0% at the RTL's own 24 lanes. On the kept
+outline, the RTL of commit 5f40510 reads 53.2% placed and 55.3% routed, and
+that of commit 27b5e82 54.7% placed and 57.1% routed.
 
 Checks
 ------
