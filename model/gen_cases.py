@@ -221,7 +221,7 @@ def consecutive_strobes(acc, step, count):
 
 FLOOR_ACC = 0xA00040
 ROUND_STEP = 0x7FFFF0
-ROUND_PPM = 1.9
+ROUND_PPM = 1.7
 INTERVAL_ONE = 1 << 24
 
 
@@ -325,8 +325,9 @@ def workload():
 def pn595():
     mode = 1
     # Drive an eighth of the usual level, so that the header powers and the
-    # refinement's divisor come out 64 times smaller
-    # Run the sample clock 1.9 ppm fast, so that the loop word settles near 0x7FFFF0
+    # refinement's divisor come out 64 times smaller, and run the sample clock
+    # 1.7 ppm fast, so that the loop word settles near 0x7FFFF0. At 1.9 ppm
+    # the refinement's low remainder bits reach no output.
     stimulus = st.make_stimulus([st.Segment(mode, 6, lead=20, modulation="qam16")], seed=103, tau=1.2, ppm=ROUND_PPM,
                                 carrier_hz=60.0, snr_db=28, rms=24.0)
     acc, symbol_init = lock(stimulus, mode, 0)
