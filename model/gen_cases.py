@@ -825,7 +825,7 @@ def r1_case(ppm_offset, frames=60, name="r1", **changes):
 
 def acquisition_case(name, mode, header_sample, lanes=LANES):
     _, sweep_frames, _ = cm.sweep_plan(mode, lanes)
-    frames = sweep_frames + cm.fine_frames(lanes) + 8
+    frames = sweep_frames + cm.fine_frames(lanes) + 9
     lead = int(header_sample // 2)
     tau = header_sample - 2 * lead
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=31 + lead, tau=tau, snr_db=25,
@@ -881,7 +881,7 @@ def long_reset_move(moved=100):
     header_after = before.headers[3].time + 2 * cm.frame_length(mode) - reset_at + moved
     lead = int(header_after // 2)
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 8
+    frames = sweep_frames + cm.fine_frames(LANES) + 9
     after = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=116, tau=header_after - 2 * lead,
                              carrier_hz=70.0, snr_db=25)
     samples_i = np.concatenate([before.i[:reset_at], after.i])
@@ -906,7 +906,7 @@ def long_eco_align():
     mode = 0
     header = 5000.5
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 8
+    frames = sweep_frames + cm.fine_frames(LANES) + 9
     lead = int(header // 2)
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=41, tau=header - 2 * lead, snr_db=25,
                                 carrier_hz=150.0)
