@@ -318,7 +318,7 @@ power-states:
 # One folder with the GDS, the views, the power report and the register map,
 # and a manifest that names the commit and the run record of the sign-off
 # (SIGNOFF_RECORD="record title").
-SIGNOFF_RECORD ?= not named
+SIGNOFF_RECORD ?= Release run 2.0
 HANDOFF_DIR := build/handoff
 .PHONY: handoff
 handoff: $(BUILD_DIR)/final.gds views power-states
