@@ -280,3 +280,99 @@ model with the new formats. The plan was changed as stated.
        loop unit bench sets the accumulator to 0xC00000, 0xC00001 and
        0xA00040 (scenarios ``align_at``, ``align_after`` and ``floor``).
        Run record "Bench of release 1.2".
+
+Release 2.0 review
+------------------
+
+Release 2.0 acquires over the whole offset range in the RTL. The carrier
+estimates wait for a central peak lane, only frames after the second are
+sent, and PN945 tracking checks the header's repeat (design plan, "Carrier estimate"
+and "Header repeat check (PN945)"). Its
+plan was reviewed in one reading pass from the requirements, the plan, the
+design plan and release 1.2's model and RTL. Each finding was checked against
+the design plan and the trial figures, and the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Only the first frame of a tracking run was held back. With the
+       estimate later in the run, PN420 at +15 ppm and +10 kHz sent frames 2
+       and 3 derotated at ``freq_init``, 4.2 turns a frame off, with a body
+       slope from the aliased difference (about 3.6 turns across each body).
+       At +/-100 ppm about 12 such frames left.
+     - High
+     - No frame up to and including the estimate's frame is sent, and in
+       PN945 none before the repeat check. The target holds the word of
+       every sent frame within 0.05 turn a frame. (The model's box runs then
+       added a second estimate, and frames wait for it.)
+     - Bench: ``reset_core`` (the estimates wait for tracked frames 5 and 6
+       of the new stream, and nothing before them leaves) and ``ppm``
+       (frames 2 and 3). Every tracking run fails on release 1.2's RTL and
+       with release 1.2's send rule planted in the new RTL. Long cases:
+       every sent frame's word checked by the generator, and bit-exact on
+       the RTL. Model: ``test_acquisition.py``.
+   * - A2
+     - A repeat check after the sweep looks at the sweep's best position
+       -/+ 1,022 samples, where the header was up to 79 frames earlier. At
+       +80 ppm in PN945's pass-over band the header has moved 27 to 35
+       positions by then, beyond the window, so the check keeps the repeat.
+     - High
+     - The check runs in tracking, around the tracked peak, where the header
+       and its repeat move together. A move of 511 symbols starts the
+       tracking run again there.
+     - Bench: ``pn945`` (a restart 1,022 samples early, moved by the check
+       frame) and ``mode_change`` (a restart on the repeat 1,022 samples
+       late, kept when the weighed header fades). ``pn945`` fails on release
+       1.2's RTL, with a check that never moves and with the early balance
+       flag held at 0; ``mode_change`` fails with a check that always
+       moves. Long cases on the RTL: ``long_range_pn945_passed`` (+80 ppm,
+       late) and ``long_range_pn945_pass40`` (+40 ppm, early), both moved
+       to the header and both failing on release 1.2's RTL. Model:
+       ``test_repeat_check_moves_to_the_header``.
+   * - A3
+     - A bench run that reaches the check from the sweep needs about 6.0
+       million cycles (79 sweep frames, the check and 23 fine frames), about
+       42 s alone against the bench's guide of 40 s, and every mutant in the
+       check logic would need it.
+     - Medium
+     - Full PN945 acquisitions are long cases. The bench reaches the check
+       by a restart into tracking on the repeat, and the correlator's unit
+       bench covers the check from loaded states.
+     - ``pn945`` took 4.6 s of a bench run of 51.6 s. The sign-off mutant
+       draw put mutants into the half sums and the check's pair result,
+       each caught by a short run (verification guide, "Release 2.0"). The
+       bench as a whole stays over the guide on a shared machine, a listed
+       weakness.
+   * - A4
+     - A header missed after the estimate gave its body the last slope
+       formed in the run, formed before the estimate at the old word (0.2
+       turn a frame in the A1 case), which turned the body up to 68 degrees
+       by its last symbol.
+     - Medium
+     - The estimate clears the held slope to 0.
+     - Bench: ``reset_core`` (slope -321,375 formed before the estimates,
+       the header two frames after the second one zeroed, the first sent
+       frame's body at slope 0), failing at its first body symbol with the
+       clear removed from the RTL. Model:
+       ``test_estimate_clears_the_held_slope``.
+   * - A5
+     - With the centre lane's half sums only and the estimate gated on the
+       refined peak within half a position, an origin of 1 can hold the
+       relative peak between 255.0 and 255.5 for about 50 frames at -1 ppm,
+       so the estimate waits and the word stays 4 turns off at 10 kHz.
+     - Medium
+     - Lanes LANES/2 - 1, LANES/2 and LANES/2 + 1 keep half sums, and the
+       estimate takes the peak lane's own when it is one of them.
+     - Bench: ``mode_change`` (estimate on lane 13), ``ppm`` and
+       ``reset_core`` (lane 11), each failing with the estimate limited to
+       the centre lane in the RTL. Model:
+       ``test_estimate_waits_for_a_central_peak_lane``. The model's runs at
+       +/-1 ppm with both window origins belong to its box runs and were
+       not run for this table.

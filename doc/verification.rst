@@ -119,37 +119,54 @@ workload      PN420 tracking from a lock loaded through the ring, one frame     
 pn595         PN595 tracking from a loaded lock, one frame sent, at an input    R2
               level of rms 24 (the other cases use 520), so that the peak
               refinement's divisor is small and its low remainder bits count
-pn945         PN945 tracking with an interval step of 0x8002, so strobes fall   R2
-              on consecutive samples, through two frame buffer wraps
-ppm           PN420 at -100 ppm, header 0.3 sample off the grid, from a         R1
-              loaded lock. The window origin falls to -2 and climbs back
-              to -1 at the header of frame 6, so an origin below zero also
-              moves up. The run ends after that header's window, with three
-              frames sent and the fourth leaving
+pn945         PN945 tracking with an interval step of 0x8002, so strobes fall   R2, A2, A3
+              on consecutive samples while the sent frame is read. The lock
+              is loaded 1,022 samples early, where the window's second half
+              matches the header's first 434 chips, so frame 2 is a repeat
+              check frame, in which the status is read (``STATUS`` bit 6).
+              The check finds the header in its window after and moves the
+              frame 511 symbols on, and the symbol index wraps
+ppm           PN420 at -100 ppm, header 0.3 sample off the grid, from a         R1, A1, A5
+              loaded lock. The first header peaks two positions below the
+              centre, so the carrier estimates wait for frames 2 and 3, and
+              nothing before frame 4 is sent. The window origin falls to -2
+              and climbs back to -1 at the header of frame 6, so an origin
+              below zero also moves up. The run ends after that header's
+              window, with one frame sent and the next leaving
 fine          PN420 fine search from a loaded alignment through all 22 fine     R3
               frames and the scan. The status is read after the scan and
               again once the strobe that ends the last fine frame has
               entered tracking; no symbol may leave
-mode_change   PN945 to PN420 with the apply landing mid-body, and back with     R7
-              the apply landing mid-header: no partial frame, ``sym_pn``
+mode_change   PN945 to PN420 with the apply landing mid-header, and back with   R7, A2, A5
+              the apply landing mid-body: no partial frame, ``sym_pn``
               right, the first new frame delayed by the new mode's frame
-              plus 32 symbols. The PN420 lock is three symbols off, so its
-              first headers peak above the window's centre
+              plus 32 symbols. The PN420 lock is half a symbol off, so its
+              first header peaks on lane 13 and the estimate takes that
+              lane's half sums. The PN945 restart lies on the header's
+              repeat, 1,022 samples late, and the header that its check
+              frame weighs is zeroed, so the check keeps the tracked peak
+              and the next header's estimate runs on it
 power_full    One PN420 frame of coarse sweep at the full sample rate, with     R3
               marks around it; no symbol may leave
 power_idle    ``smp_valid`` low for one PN420 frame time, with marks around
               it; no symbol may leave
-reset_core    A core reset in mid-traffic and the order tests below             R4
+reset_core    A core reset in mid-traffic and the order tests below. The new    R4, A1, A4,
+              stream is locked three symbols off with a carrier of 4 kHz, so    A5
+              its first headers peak on lanes 6 and 7 (the status is read
+              after the second), the estimates wait for tracked frames 5
+              and 6 and no frame before them leaves, and the header two
+              frames after the second estimate's is zeroed, so the first
+              sent frame takes body slope 0
 reset_ring    A ring reset in mid-traffic and the order tests below             R4
 carrier_fade  PN420 tracking from freq_init 0 with a carrier offset of 1.03       S1, S3
               turns a frame (2.45 kHz at one sample every 6 cycles): the
-              first tracked header's carrier estimate sets the frequency
-              word. The header of frame 4 is zeroed, so it alone is missed:
-              frame 3 leaves whole with the body slope of frame 2, frame 4
-              is not sent and frame 5 is. The lock is loaded 0.3 sample off
-              the header, which leaves a held slope of -3,246 (about three
-              steps of the derotator's phase table across the body), so
-              frame 3 shows which slope it took
+              carrier estimates of the first two tracked headers set the
+              frequency word. The header of frame 5 is zeroed, so it alone
+              is missed: frame 4 leaves whole with the body slope of frame
+              3, frame 5 is not sent and frame 6 is. The lock is loaded 0.3
+              sample off the header, which leaves a held slope of 5,056
+              (about 4.6 steps of the derotator's phase table across the
+              body), so frame 4 shows which slope it took
 ring          The ring protocol, the register map and test mode (below)         R4
 ============  ================================================================  ===============
 
@@ -167,13 +184,17 @@ the check's sample, after that sample's events. It lets the input rest 2,000
 it, waits 24 ``ring_clk`` cycles for a snapshot taken after that, and reads
 ``STATUS`` to ``ERRORS`` (0x10 to 0x17). Each must equal the model's word
 exactly, ``STATUS`` bits 3 and 4 included, which must both be 0, and every
-response must have hop bits 5 and 4 clear.
+response must have hop bits 5 and 4 clear. ``STATUS`` bit 5 (the carrier
+estimate has run in this tracking run) and bit 6 (a repeat check frame) are
+compared like every other bit, and the bench prints them with each check.
 
 The final check follows the last sample, once every expected symbol has left.
 There the frames sent in ``STATUS`` must also equal the frame starts that the
 east port showed since the last core reset. Checks within a run stand before
-the core reset in ``reset_core``, before each apply in ``mode_change``, and
-after each coarse sweep and after the fine search's scan in the long
+the core reset and after the new stream's second header in ``reset_core``,
+before each apply in ``mode_change``, 100 samples into the repeat check frame
+in ``pn945``, and after each coarse sweep,
+after the fine search's scan and in each repeat check frame in the long
 acquisition cases, whose results tracking later overwrites. ``workload`` has
 none, because a pause would change its sample interval.
 
@@ -229,9 +250,15 @@ bench keeps offering samples, reads ``STATUS`` until bit 3 is set, and sees
 the release must be ignored, and the next sample is driven for the third edge.
 An apply that follows a core reset is sent in every ring cycle until it is
 taken, so it lands in the first ring cycle in which the core is out of reset.
-Its lock is three symbols off, so the first two headers of the new stream peak
-six and five positions below the window's centre, on lanes that a centred peak
-never uses, while the origin and the timing loop pull in.
+Its lock is three symbols off, so the first two headers of the new stream
+peak six and five positions below the window's centre, on lanes 6 and 7, which
+a centred peak never uses, while the window origin walks the peak in. The
+status read after the second header shows lane 7's power and phase, because
+no frame before the estimates is sent and the outer lanes reach the ports
+through the status alone. The apply loads timing gains kp 8 and ki 1 for this.
+At the recommended gains the timing loop moves the header by more than a lane
+a frame while the averages lag, and the headers after the fourth are missed
+(see the known weaknesses).
 
 In ``reset_ring`` the ring reset runs while samples keep flowing, and the east
 port must stay exactly as the model gives it for the 600 symbols that follow
@@ -537,6 +564,17 @@ R6   Not covered by the bench, which runs the RTL's own 24 lanes only. The windo
 R7   ``mode_change``.
 R8   Not a bench item. Floorplan runs at 24, 32 and 48 lanes cover it.
 R9   Not a bench item. Sign-off timing checks port skew.
+A1   ``reset_core`` and ``ppm``: nothing before the second estimate's frame
+     leaves, bit-exact on the east port; the long range cases hold every sent
+     frame's word within 0.05 turn a frame.
+A2   ``pn945`` (early side, moved) and ``mode_change`` (late side, kept); the
+     long cases ``long_range_pn945_passed`` (+80 ppm) and
+     ``long_range_pn945_pass40`` (+40 ppm) in the sweep's pass-over band.
+A3   The bench reaches the check through restarts on the repeat; the figures
+     stand under "Release 2.0".
+A4   ``reset_core``: the first sent frame's next header is zeroed and its body
+     takes slope 0.
+A5   ``mode_change`` (lane 13), ``ppm`` and ``reset_core`` (lane 11).
 ===  ==============================================================================
 
 Timing search checks
@@ -741,39 +779,199 @@ at once, 3 threads each, and writes both sets of figures and broken rules to
 ``build/density_compare/table.tsv`` without a verdict. The check's first runs
 are in the run record "Density check".
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2's RTL, model and tests are release 1.1's with the patches in
-``eco/patches/``, and every check of release 1.2 runs on the patched copy in
-``build/eco/tree``. ``make eco-cases`` writes the copy's bench cases from
-its own model, so the bench compares the patched RTL with the patched model
-bit for bit. The cases load ``timing_kp`` 31 and ``timing_ki`` 3 through the
-ring, as the register guide asks of the host. The review's states of
-finding E5 ride in runs that already pass through them: ``mode_change``
-starts a frame at acc = 0xA00040, ``pn595`` reads ``STEP_PHASE`` 0x8000 at a
-step of 0x7FFFF0, and the long case ``long_eco_align`` aligns at acc =
-0xC00000 (run record "Bench of release 1.2"). The model's
-``test_timing_step.py`` holds the residual runs to the release's limits and
-the edge runs to release 1.1's pull-in, with the five edges that stay slower
-as expected failures.
+Release 2.0 changes acquisition (design plan, "Carrier estimate" and "Header
+repeat check (PN945)"). Two carrier estimates run on found headers whose peak
+lane is one of the three central lanes, each from that lane's own half sums,
+and each clears the held body slope. Frames are sent only after the second
+estimate's frame. PN945 tracking weighs the halves of its first central
+header and, when one half holds most of the power, runs a repeat check frame
+that can move the frame by 511 symbols. The interval step is the RTL's own
+24-bit format, the reset gains are ``timing_kp`` 31 and ``timing_ki`` 3, and
+``ID`` reads revision 2.
 
-``make signoff`` runs the sign-off command on the ECO's configuration,
-``signoff/ctr_eco.toml``, and then these checks on the ECO layout:
+The sign-off command takes at most twelve bench runs, so the review's new
+states ride in runs that already exist:
 
-=========================  ===============================================
-Target                     Check
-=========================  ===============================================
-``eco-frozen-check``       The committed frozen table equals the one that
-                           release 1.1's and the ECO's DEFs give
-``eco-scan-check``         Scan shift through every chain, with the ECO's
-                           own stitching report
-``eco-xcheck``             The four-state check on the patched RTL and bench
-``eco-power-states``       The power states of the ECO layout with the
-                           patched bench's cases
-``eco-long-tests``         The patched model's long cases on the patched RTL
-``eco-density``            The density check of the ECO's GDS
-=========================  ===============================================
+==========================================  ================  =======
+State                                       Run               Finding
+==========================================  ================  =======
+Estimates wait for a central peak lane,     ``reset_core``,   A1, A5
+and no frame up to the second estimate's    ``ppm``
+frame leaves
+Estimate from the peak lane's own half      ``mode_change``   A5
+sums on lane 13 (and lane 11)               (``ppm``,
+                                            ``reset_core``)
+Held slope cleared: the first sent frame's  ``reset_core``    A4
+next header is zeroed, and its body takes
+slope 0 instead of -321,375
+Repeat check, early side, with a move       ``pn945``         A2, A3
+that wraps the symbol index, and
+``STATUS`` bit 6 read in the check frame
+Repeat check, late side, kept because the   ``mode_change``   A2
+weighed header is zeroed; the next header
+estimates on the kept peak
+Peaks on lanes 6 and 7 read through the     ``reset_core``
+status
+==========================================  ================  =======
+
+Every tracking case runs one frame longer than in release 1.2, because the
+first sent frame follows the second estimate. ``pn595`` runs 1.7 ppm fast, so
+that the loop word of frame 4 is 0x7FFFF0 and the refinement's low remainder
+bits reach the east port. ``mode_change`` now applies PN420 mid-header and
+PN945 mid-body, so that its first status check reads frame 3, which starts at
+acc = 0xA00040 and is the first frame sent.
+
+Seen failing
+~~~~~~~~~~~~
+
+The bench of commit fd69f12 was run in Verilator on release 1.2's RTL (commit
+02519be) and on copies of the release 2.0 RTL of commit 9e4ee94 with one
+fault each. The release 2.0 RTL passes every run. Release 1.2's RTL fails 9
+of the 12 runs (``power_full``, ``power_idle`` and ``fine`` pass).
+
+============================  ===============================  ==================================================
+RTL                           Runs that fail                   First failing line of the run named first
+============================  ===============================  ==================================================
+Release 1.2                   every tracking run and ``ring``  ``pn945``: ``STATUS reads 00000006, expected
+                                                               00000046`` in the check frame, then ``FREQ_WORD``
+                                                               and the first symbol, which leaves before its
+                                                               trigger sample
+One estimate (commit          every tracking run               ``reset_core``: ``symbol 0 mismatch``, the frame
+a178393)                                                       after the first estimate's leaves
+Release 1.2's send rule       every tracking run               ``ppm``: ``symbol 0 mismatch``, frame 2 leaves
+Held slope kept at the        ``reset_core``                   ``symbol 688 mismatch``, the first body symbol of
+estimate                                                       the first sent frame
+Estimate on the centre lane   ``mode_change``, ``ppm``,        ``mode_change``: ``symbol 4725 missing``, the
+only                          ``reset_core``, ``pn945``        PN420 frame is not sent
+Check never moves             ``pn945``                        ``symbol 0 mismatch``, the frame stays on the
+                                                               alias
+Check always moves            ``mode_change``                  Last status check: ``PEAK_POWER`` reads 00845ff2,
+                                                               expected 00882d61
+Early balance never set       ``pn945``                        ``STATUS reads 00000006, expected 00000046``
+Lane 7's operand bit 4        ``reset_core``                   Second status check: ``PEAK_POWER`` reads
+inverted                                                       008542bb, expected 00853278
+Lane 6's accumulator gate     ``reset_core``                   Second status check: ``PEAK_POWER`` reads
+inverted                                                       00835b5f, expected 00853278
+Divider remainder bit 9       ``pn595``                        ``symbol 28 mismatch``
+inverted
+============================  ===============================  ==================================================
+
+Long cases
+~~~~~~~~~~
+
+The long cases gain a PN945 acquisition in the sweep's pass-over band at each
+of +40 and +80 ppm and one acquisition at a corner of each mode's
+acquisition box. ``long_range_pn945_passed``, a listed miss in release 1.2,
+now passes: its repeat check moves the frame onto the header. The generator
+holds every sent frame's word within 0.05 turn a frame of the true offset and
+its start within 20 samples of the header, and the testbench takes up to 2^21
+samples, so the PN945 edge cases run through their pull-in. Every long case
+passed in the simulator (``make long-tests``) on the RTL of commit 9e4ee94,
+every status check agreeing with the model.
+
+=========================  ======================  =========  =======  =======  ==========================================
+Case                       Offsets                 Samples    Symbols  Seconds  Outcome, the same in the model and the RTL
+=========================  ======================  =========  =======  =======  ==========================================
+long_range_pn945_passed    +80 ppm, +800 Hz,       1,256,965  23,625   12.8     The sweep takes the repeat; the check
+                           header at 9,400.2                                    frame moves the frame 1,022 samples back
+                                                                                after 7 tracked frames, pull-in 16 frames
+long_range_pn945_pass40    +40 ppm, +800 Hz,       1,105,740  9,450    9.2      The sweep takes the position 1,022
+                           header at 9,430.3                                    samples early; the check frame moves the
+                                                                                frame on after 6 tracked frames
+long_range_pn420_corner    -100 ppm, +4 kHz        707,094    46,200   12.5     First estimate in tracked frame 11,
+                                                                                pull-in 21 frames
+long_range_pn595_corner    +100 ppm, -7 kHz        994,114    39,375   14.5     First estimate in tracked frame 9,
+                                                                                pull-in 18 frames
+long_range_pn945_corner    -80 ppm, +5 kHz         1,183,770  42,525   18.6     First estimate in tracked frame 10,
+                                                                                pull-in 18 frames
+long_range_pn945_fast      +80 ppm, +800 Hz        1,155,607  42,525   12.1     Pull-in 16 frames (release 1.2's case
+                                                                                stopped before it)
+long_range_pn945_slow      -80 ppm, -800 Hz        1,194,770  37,800   11.2     Pull-in 19 frames
+=========================  ======================  =========  =======  =======  ==========================================
+
+Both pass-over cases fail on release 1.2's RTL, whose first sent frame
+leaves before its trigger sample because it tracks the alias. Release 1.2
+itself builds and signs off from its own commit (08af433) with its ECO checks.
+
+Bench time
+~~~~~~~~~~
+
+The twelve runs hold 741,046 samples, against release 1.2's 575,133. The
+second estimate adds a frame to every tracking case, ``pn945`` and
+``mode_change`` carry the repeat check, and ``reset_core`` walks its relock in
+from lanes 6 and 7. The sign-off command's bench check gave these
+``rtl_simulation_s`` on the RTL of commit 9e4ee94 with four runs at a time,
+and release 1.2's tree (commit 02519be) gave the others in runs that
+alternated with them on the same shared machine:
+
+==================================  =========================  =================
+Conditions                          Release 2.0                Release 1.2
+==================================  =========================  =================
+Load 2 to 5, bench alone            43.2 s, 35.5 s             27.6 s, 52.1 s
+Load 5 to 6, bench alone            51.6 s, 48.5 s             41.8 s, 43.3 s
+Beside the mutant check and a       69.4 s
+whole sign-off run
+==================================  =========================  =================
+
+The figure moves with what else runs, so an instruction count decides the
+comparison: under callgrind the release 2.0 RTL takes 5.7% more instructions
+than release 1.2's for the same ``power_full`` and ``power_idle`` runs. With
+29% more samples the bench costs about 1.37 times release 1.2's, an estimated
+34 s on a machine as idle as release 1.2's 24.9 s, and over the guide of 40 s
+whenever the machine is shared. In the first run above, ``fine`` took 13.3 s,
+``mode_change`` 7.2 s, ``reset_core`` 6.6 s and ``pn945`` 4.6 s.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit 9e4ee94 with the cases of commit fd69f12 the sign-off
+command's mutant check caught 28 of 30 mutants over all modules (93%, bar
+85%) and 17 of 20 in control logic (85%, bar 70%). Coverage reached 97.07% of
+lines and 94.42% of branches. Four of the drawn mutants lie on lines that
+release 2.0 added, and short runs catch each: lane 12's half-sum capture
+(``reset_ring``), the lanes' half-sum enable (``reset_ring``), the check
+window's pair result (``pn945``) and the slope register's enable
+(``carrier_fade``). Two earlier draws of the same seed showed two more
+survivors, which now have tests: lanes 6 and 7, read through ``reset_core``'s
+second status check, and bit 9 of the divider's remainder, which ``pn595``
+reaches at 1.7 ppm.
+
+=====  ======================================  ================================================
+No.    Survivor (``rtl/``)                     Why no bench run sees it
+=====  ======================================  ================================================
+26     ``ctr_loop.sv:1023``, ``peak_below``    Release 1.2's mutant 26: the register is written
+       without reset                           at every accepted peak and read only after one
+28     ``ctr_loop.sv:780``, bit 2 of the next  Release 1.2's mutant 28: the sweep never ends;
+       ``sweep_frame`` held at 1               ``long_acquire_0`` fails at its first status check
+94     ``ctr_loop.sv:683``, ``win_halves``     The flag loads with the window mode at every
+       without reset                           window start and is read only inside a window
+102    ``ctr_loop.sv:481``, ``sweeping``       Release 1.2's mutant 98, caught by
+       takes ``aligning``                      ``long_acquire_0`` as for mutant 28
+103    ``ctr_loop_filter.sv:202``, first term  Release 1.2's mutant 100: the operand is already
+       of ``product_load`` inverted            loaded when a product starts
+=====  ======================================  ================================================
+
+Each survivor was also written into a copy of the RTL. Mutants 28 and 102 fail
+``long_acquire_0`` (``PEAK_POWER reads 00000000, expected 00922b85`` after
+the sweep), and 26, 94 and 103 pass every bench run and all 23 long cases,
+as their reasons say. These reasons rest on reading the RTL, not on a proof.
+
+A review draw with ``--seed 2`` lands more mutants in the new logic. It
+caught 26 of 30 over all modules and 13 of 20 in control logic, one short of
+that bar, and it is not the sign-off draw. Of its survivors in the new
+logic, the early balance flag held at 0 (an earlier draw's mutant 90) now
+fails ``pn945``. Mutant 109 (the tracked pair power loaded in every cycle but
+the right one) passes every bench run as planted, because the pair power's
+inputs change only at a tracked peak. Mutant 91 (the estimate's product
+started again while its flag stays set) passes every bench run as planted,
+since the repeated product gives the same word, and mutant 93 matches
+release 1.2's mutant 100. Lane 8's accumulator gate held open (mutant 92)
+passes as planted too, because outside its window the lane adds zero. The others lie in the ring's interval counter and running flag, the
+divider's zero flag, the header generator and the coarse result, as in release
+1.2's draws.
 
 Continuous integration
 ----------------------
@@ -782,10 +980,11 @@ CI runs ``.ci/run``, which installs what the checks use and calls
 ``make -k ci``: the model's self-checks, the sign-off command's lock, design,
 bench, coverage and mutant checks, the flow through placement with its
 floorplan and constraint gates, the equivalence check of the placed netlist
-and the early sign-off run. Since release 1.2 it also makes the patched
-copy of the tree, its cases and its model tests, and runs the lock, design,
-bench, coverage and mutant checks of the ECO's configuration on the patched
-RTL (``make eco-ci``). The guide for its time is 20 minutes.
+and the early sign-off run. Release 1.2 also made a patched copy of the tree
+and ran its model tests and the ECO configuration's lock, design, bench,
+coverage and mutant checks on it (``make eco-ci``). That copy left the main
+line with release 2.0, whose RTL carries the change itself. The guide for
+CI's time is 20 minutes.
 
 ==========================================  ============  ================
 Run                                         Commit        Wall time
@@ -847,20 +1046,28 @@ Acquisition and tracking
    ``long_range_*`` cases on the patched RTL (run record "Fractional interval
    step in the model"). Outside the range's edges, PN945 at +5 ppm with the
    header at 4100.7 now takes 6 frames (release 1.1: 2).
-3. **Carrier estimate skipped beyond 5 ppm.** The carrier estimate runs only
-   when the first tracked peak lies within one position of the centre lane.
-   Beyond about 5 ppm the header has drifted further, the estimate is
-   skipped, and the carrier must lie within 0.8 kHz of ``freq_init``, or the
-   carrier loop settles whole turns a frame off (-9,525 Hz in PN420 at
-   +15 ppm and +10 kHz). Shown by the estimate-gate part of
-   ``model/acquisition_range.py``.
-4. **PN945 false lock 511 chips late.** At +80 ppm the sweep passes over
-   2.8% of PN945 header positions, and beyond about 7 kHz of carrier the
-   header's repeat of its first 434 chips outranks the true peak. In both
-   cases the core locks on the repeat and stays there. At +80 ppm 4 of 6
-   header positions acquire in the model. Shown by the listed miss
-   ``long_range_pn945_passed`` (``make long-tests``), in which the RTL
-   matches the model and the acquisition fails.
+3. **Headers missed after a lock loaded a symbol or more off.** At the
+   recommended timing gains, a tracking lock loaded one symbol or more off
+   the header misses headers from about the fourth tracked frame on. The
+   timing loop moves the frame start by more than a position a frame while
+   the window origin follows one position a frame, so the peak crosses lanes
+   faster than the averages that choose the peak lane, which then falls
+   beside the header. On ``reset_core``'s new stream (4 kHz) a lock one
+   symbol off misses its fifth header, and locks two and three symbols off
+   miss three headers in a row and send nothing in eight frames. At timing
+   gains kp 8 and ki 1 every header is found. Release 1.2's model behaves alike, but its relocks ended by their
+   second frame. Acquisitions from the fine search start within a position of
+   the centre. Shown by a probe of the model at lock offsets of 0 to 3
+   symbols either way; ``reset_core`` therefore loads kp 8 and ki 1 with its
+   relock.
+4. **PN945 repeat checked once a run.** Release 2.0's repeat check moves a
+   PN945 run off the header's repeat, 511 chips late or early, which release
+   1.2 tracked for good (``long_range_pn945_passed`` and
+   ``long_range_pn945_pass40`` pass and fail on release 1.2's RTL). The check
+   runs once, at the first found header with a central peak lane. When the
+   header that it weighs fades in the check frame, the check keeps the
+   tracked peak, and a run on the repeat stays there until its lock is lost
+   (``mode_change`` ends on such a kept check).
 5. **Acquisition range edges.** Beyond the stated range, lock is lost at
    -120 ppm (6 of 6 positions) and +120 ppm (2 of 6) in PN420 and at
    -100 ppm in PN595 and PN945, where the header reaches the edge of the
@@ -871,28 +1078,26 @@ Acquisition and tracking
 Verification
 ~~~~~~~~~~~~
 
-6. **Surviving mutants.** The mutant check catches 27 of 30 over all modules
-   and 17 of 20 in control logic (section "Mutants"). Mutants 28 and 98
-   stop the coarse sweep, which a bench run would have to follow for
-   295,000 samples (about 23 s), and only ``long_acquire_0`` outside
-   sign-off catches them. Mutants 23, 26, 100 and 109 change nothing that
-   the ports or the status registers show, by the reasons given there;
-   these reasons rest on reading the RTL, not on a proof, and 26, 100 and
-   109 were not planted by hand.
-7. **Bench time near the guide.** The twelve bench runs took from 29.3 s
-   to 51.1 s of simulation (``rtl_simulation_s``) in release 1.1's and 1.0's
-   recorded runs, against the sign-off command's guide of 40 s, which the
-   command notes when it is passed. Release 1.2's patched bench has the same
-   samples and cycles, since the review's new states ride in existing runs.
-   It took 24.9 s in the whole run on the main build, with nothing else on
-   the machine during the bench, and 40.7 s in the whole run of the clean
-   checkout, beside a CI run and the fill's timing estimate (run record
-   "Release run 1.2"). The figure is set by what runs beside the bench,
-   because each run is a single-threaded simulation of about 3.5 million
-   ``clk`` cycles at about 7 us each, and the command runs its checks in
-   parallel. No case could be shortened without losing a check: the
-   ``fine`` case takes about a third of it, because it runs all 22 fine
-   frames to catch mutants 1 and 105 (run record "Bench of release 1.2").
+6. **Surviving mutants.** On release 2.0 the mutant check catches 28 of 30
+   over all modules and 17 of 20 in control logic (section "Release 2.0").
+   Mutants 28 and 102 stop the coarse sweep, which a bench run would have to
+   follow for 295,000 samples, and only ``long_acquire_0`` outside sign-off
+   catches them. Mutants 26, 94 and 103 change nothing that the ports or the
+   status registers show; written into the RTL they pass every bench run and
+   long case, and their reasons rest on reading the RTL, not on a proof. A
+   review draw with another seed catches only 13 of 20 control mutants, one
+   short of that bar, mostly on enables whose extra loads nothing uses.
+7. **Bench time over the guide.** Release 2.0's twelve runs hold 741,046
+   samples, 29% more than release 1.2's, because the second carrier estimate
+   adds a frame to every tracking case and the repeat check and the outer
+   lanes need states of their own. An instruction count puts the bench at
+   about 1.37 times release 1.2's, an estimated 34 s on an idle machine
+   against release 1.2's 24.9 s. On the shared machine it took 35.5 to 51.6 s
+   alone and 69.4 s beside the mutant check, against the sign-off command's
+   guide of 40 s, which the command notes when it is passed. No case was
+   shortened further: ``fine`` runs all 22 fine frames to catch release 1.2's
+   mutants 1 and 105, and each tracking case ends soon after its first sent
+   frame leaves (section "Release 2.0").
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
    point but 229 of 19,519 in release 1.2 (230 of 19,447 in release 1.1),
    all in the squarer, which rest on 20,000 random cycles. Cause: the prover
