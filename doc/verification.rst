@@ -303,8 +303,10 @@ The long cases run outside sign-off. ``make long-tests`` writes them with
 ``make long-cases`` into ``build/cases/``, builds the bench once in the
 simulator and runs every case with ``+case_dir=build/cases``. It prints one
 ``PASS`` or ``FAIL`` line with the time of each case, keeps the logs in
-``build/long_tests/`` and fails if any case fails. To run one by hand, give the
-bench ``+case_dir=build/cases +case=long_ppm``.
+``build/long_tests/`` and fails if any case fails. ``make long-tests
+LONG_CASES="NAME ..."`` writes and runs only the named cases, in
+``build/cases_chosen/``. To run one by hand, give the bench
+``+case_dir=build/cases +case=long_ppm``.
 
 Results
 -------
@@ -413,14 +415,14 @@ long_range_pn945_passed  +80 ppm, +800    1,040,613  18,900   8.3      Miss: the
                          Hz                                            the core tracks its repeat 511 chips late
 =======================  ===============  =========  =======  =======  ===========================================
 
-``long_range_pn945_passed`` is a listed miss of the design, not of the bench.
-Its header lies in the 2.8% of PN945 positions that the sweep passes over at
-+80 ppm, and the core locks onto the header's repeat and sends frames that
-start about 1,020 samples (511 chips) late. It holds that lock in the model
-for as long as it runs. The RTL does the same as the model. The two PN945
-sample clock edges stop before their timing has pulled in, because the sweep
-and the fine search alone take about 967,000 samples, so their pull-in is
-checked in the model only.
+Up to release 1.2, ``long_range_pn945_passed`` was a listed miss of the
+design, not of the bench. Its header lies in the 2.8% of PN945 positions that
+the sweep passes over at +80 ppm, and the core locked onto the header's
+repeat and sent frames that started about 1,020 samples (511 chips) late. The
+RTL did the same as the model. Release 2.0's repeat check moves it onto the
+header (section "Release 2.0"). With the bench's limit then at 2^20 samples,
+the two PN945 sample clock edges stopped before their timing had pulled in;
+since release 2.0 the limit is 2^21 and they run through it.
 
 The limits that the acquisition range search found (run record
 "Acquisition range and residual timing") stand in the list of known
