@@ -979,14 +979,12 @@ Continuous integration
 ----------------------
 
 CI runs ``.ci/run``, which installs what the checks use and calls
-``make -k ci``: the model's self-checks, the sign-off command's lock, design,
-bench, coverage and mutant checks, the flow through placement with its
-floorplan and constraint gates, the equivalence check of the placed netlist
-and the early sign-off run. Release 1.2 also made a patched copy of the tree
-and ran its model tests and the ECO configuration's lock, design, bench,
-coverage and mutant checks on it (``make eco-ci``). That copy left the main
-line with release 2.0, whose RTL carries the change itself. The guide for
-CI's time is 20 minutes.
+``make -k ci`` on ``signoff/ctr.toml``: the model's self-checks
+(``make model-test``), the sign-off command's lock, design, bench, coverage
+and mutant checks (``make bench-ci``), the flow through placement with its
+floorplan and constraint gates and the equivalence check of the placed
+netlist (``make ci-place``), and the early sign-off run (``make early``). The
+guide for CI's time is 20 minutes.
 
 ==========================================  ============  ================
 Run                                         Commit        Wall time
@@ -997,13 +995,24 @@ Fresh clone, empty ``HOME``, idle machine   ba0e328       465 s
 Landing check of release 1.0                07ed161       515 s
 Fresh clone, empty ``HOME``, load about 5   cde4419       501 s
 Fresh clone, empty environment, load 8      08af433       952 s
+Fresh clone, empty ``HOME``, load 6 to 14   43aeff0       597 s
+Fresh clone, empty ``HOME``, load 14 to 22  12ed6d4       876 s
 ==========================================  ============  ================
 
-The mutant check is the longest step (452 s of the second run and 358 s of
-the third, whose bench has the longer ``fine`` case). The last run is the
-first with the patched tree's checks, which took about 7 minutes of it (its
-mutant check 320 s). Every run is within the guide, so nothing was dropped
-or shortened for time.
+The mutant check is the longest step (452 s of the second run, 358 s of the
+third, whose bench has the longer ``fine`` case, and 603 s of the last). The
+run at commit 08af433 is release 1.2's. It also made a patched copy of the
+tree and ran its model tests and the ECO configuration's checks on it
+(``make eco-ci``), which took about 7 minutes of the run (its mutant check
+320 s). That target and the ECO stages belong to commit 08af433 and left the
+main line with release 2.0, whose RTL carries the change itself. The run at
+commit 43aeff0 is the first without them, on release 1.2's RTL and the kept
+floorplan (run record "Flow of release 1.2's RTL on the kept floorplan"),
+and the run at commit 12ed6d4 the first on release 2.0's RTL, with one
+carrier estimate (run record "Flow of the release 2.0 RTL on the kept
+floorplan"). Every run is within the guide, so nothing was dropped or
+shortened for time. No CI time is recorded yet for the frozen RTL of
+commit 27b5e82.
 
 Known weaknesses
 ----------------
@@ -1011,71 +1020,153 @@ Known weaknesses
 This is the one list of the design's and the verification's known
 weaknesses, found by a test, a probe or by reasoning. Each entry gives its
 figure, its cause and the test or run that shows it. None of them fails a
-check of the sign-off command.
+check of the sign-off command. An entry keeps its number from release to
+release, so that older run records still point at the right one. A closed
+entry stays, with the runs that closed it, and a new entry takes the next
+free number. Where an entry gives a release 2.0 figure without naming a run,
+the figure comes from ``make signoff`` on the release 2.0 layout (the flow of
+commit a5e41c4, RTL of commit 27b5e82).
 
 Acquisition and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. **Residual timing error of the body.** Release 1.2 holds the body timing
-   within the release's limits at every row of the plan's residual table:
-   the worst row, PN595 at +100 ppm, drifts by up to 0.094 sample within a
-   body, its body means wander over 0.248 sample (0.106 sample rms) and its
-   worst body symbol lies 0.199 sample off, against 0.1, 0.3, 0.12 and 0.25.
-   Drift within a body and wander grow with ``timing_kp``, so the
-   recommended gains leave 0.006 sample of drift margin in that row. At
-   0 ppm a bias of about +0.06 sample remains, which comes from the peak
-   measurement, not the loop. In release 1.1 the body means wandered over
-   0.65 sample at 0 ppm and up to 1.6 samples at the range edges, because
-   one unit of the 16-bit step moved a PN420 frame by 0.256 sample. Shown by
-   ``model/test_timing_step.py`` in the patched tree, which fails every row
-   on the release 1.1 model (run record "Fractional interval step in the
-   model"). The figures rest on the model, which the RTL matches bit for bit
-   on every bench run and long case.
-2. **Pull-in after acquisition at a sample clock offset.** At the sample
-   clock edges the first frame start lies up to 13 samples off the header,
-   and it takes 13 to 23 tracked frames to come within a sample. Frames sent
-   meanwhile leave up to 7 symbols off. Cause: the fine search runs at the
-   initial step, so the header drifts across its averaged positions. Release
-   1.2 misses its pull-in target: at the recommended gains, 26 of the 68
-   edge runs that acquire in the model take 1 to 5 frames more than in
-   release 1.1, and 22 take fewer. Six attempts (three pairs of gains and
-   three roundings of the proportional path) found none that keeps the
-   residual limits and no edge run slower. The traces place the loss in the
-   integrator, which winds up about 2 units of the 16-bit step during the
-   slew against under 1 in release 1.1, so the timing overshoots by 2 to 3
-   samples. Shown by the five expected failures of
-   ``model/test_timing_step.py`` in the patched tree and the
-   ``long_range_*`` cases on the patched RTL (run record "Fractional interval
-   step in the model"). Outside the range's edges, PN945 at +5 ppm with the
-   header at 4100.7 now takes 6 frames (release 1.1: 2).
-3. **Headers missed after a lock loaded a symbol or more off.** At the
-   recommended timing gains, a tracking lock loaded one symbol or more off
-   the header misses headers from about the fourth tracked frame on. The
-   timing loop moves the frame start by more than a position a frame while
-   the window origin follows one position a frame, so the peak crosses lanes
-   faster than the averages that choose the peak lane, which then falls
-   beside the header. On ``reset_core``'s new stream (4 kHz) a lock one
-   symbol off misses its fifth header, and locks two and three symbols off
-   miss three headers in a row and send nothing in eight frames. At timing
-   gains kp 8 and ki 1 every header is found. Release 1.2's model behaves alike, but its relocks ended by their
-   second frame. Acquisitions from the fine search start within a position of
-   the centre. Shown by a probe of the model at lock offsets of 0 to 3
-   symbols either way; ``reset_core`` therefore loads kp 8 and ki 1 with its
-   relock.
-4. **PN945 repeat checked once a run.** Release 2.0's repeat check moves a
-   PN945 run off the header's repeat, 511 chips late or early, which release
-   1.2 tracked for good (``long_range_pn945_passed`` and
-   ``long_range_pn945_pass40`` pass and fail on release 1.2's RTL). The check
-   runs once, at the first found header with a central peak lane. When the
-   header that it weighs fades in the check frame, the check keeps the
-   tracked peak, and a run on the repeat stays there until its lock is lost
-   (``mode_change`` ends on such a kept check).
-5. **Acquisition range edges.** Beyond the stated range, lock is lost at
-   -120 ppm (6 of 6 positions) and +120 ppm (2 of 6) in PN420 and at
-   -100 ppm in PN595 and PN945, where the header reaches the edge of the
-   24-lane window during the fine search, and beyond 12 kHz (PN420) or
-   11 kHz (PN595) of carrier, where the header's power falls below the
-   threshold. Shown by ``model/acquisition_range.py``.
+1. **Residual timing error of the body.** Release 2.0 holds the body timing
+   within the limits at every row of the plan's residual table. The worst row,
+   PN595 at +100 ppm, drifts by up to 0.094 sample within a body, its body
+   means wander over 0.246 sample (0.106 sample rms) and its worst body symbol
+   lies 0.199 sample off, against 0.1, 0.3, 0.12 and 0.25 (``pytest
+   model/test_timing_step.py -k body_timing`` on commit bea9f7a, 10 passed).
+   Release 1.2 gave 0.094, 0.248, 0.106 and 0.199 there, and the model with
+   one estimate 0.095, 0.247, 0.107 and 0.200 (run record "Release 2.0
+   acquisition box"). Drift within a body and wander grow with ``timing_kp``,
+   so the reset gains leave 0.006 sample of drift margin in that row. At 0 ppm
+   a bias of about +0.06 sample remains, which comes from the peak
+   measurement, not the loop. In release 1.1 the body means wandered over 0.65
+   sample at 0 ppm and up to 1.6 samples at the range edges, because one unit
+   of the 16-bit step moved a PN420 frame by 0.256 sample. Shown by
+   ``test_body_timing_within_limits`` in ``model/test_timing_step.py``, which
+   fails every row on the release 1.1 model (run record "Fractional interval
+   step in the model"). The figures rest on the model, which the RTL matches
+   bit for bit on every bench run and long case.
+2. **Pull-in after acquisition at a sample clock offset.** At the sample clock
+   edges the first tracked timing error reaches 10 to 13 samples, and the
+   frame start comes within a sample of the header after 13 to 23 tracked
+   frames (25 in PN945 at +80 ppm after a repeat move). Cause: the fine search
+   runs at the initial step, so the header drifts across its averaged
+   positions. The clamp then limits each push, and the integrator carries the
+   timing past the header by 1.7 to 3.3 samples before it settles. Frames sent
+   before the pull-in ends leave some symbols off the header (up to 7 in
+   release 1.2's runs).
+
+   Release 1.2 missed its pull-in target against release 1.1: 26 of the 68
+   edge runs that acquire took 1 to 5 frames more, 22 took fewer, and six
+   attempts (three pairs of gains and three roundings of the proportional
+   path) found none that keeps the residual limits and no edge run slower (run
+   record "Fractional interval step in the model"). The five expected failures
+   of ``test_pull_in_no_slower_than_release_1_1`` in
+   ``model/test_timing_step.py`` still fail on release 2.0's model (``pytest
+   model/test_timing_step.py`` on commit bea9f7a, 11 passed and 5 expected
+   failures).
+
+   Release 2.0 misses its own target, pull-in no slower than release 1.2 at
+   each edge run. Of the 144 edge runs (``acquisition_range.py --pull-in``),
+   every run at +-0.8 kHz pulls in as fast as in release 1.2, and the two
+   PN945 positions at +80 ppm that locked on the repeat there now acquire.
+   Five runs at the box's carrier edges take one frame more. In PN945 at -80
+   ppm and +-5 kHz (headers 4100.7 and 15100.4) release 1.2 misses one header
+   at its aliased word and skips that frame's push. Release 2.0 finds the
+   header at the estimate's word and pushes once more, so the overshoot
+   reaches -3.30 and -2.08 samples against -3.00 and -1.86, and the timing
+   comes back within a sample one frame later. In PN595 at -90 ppm and +7 kHz
+   (header 900.4) no header is missed, but the higher header power moves the
+   peak refinement by one step of 1/256 position in four frames, and the frame
+   start that release 1.2 has at -0.998 sample lies at -1.000. Both mechanisms
+   belong to the timing loop, which the release leaves alone. A trial that
+   froze the integrator while the error is clamped was worse. Shown by the
+   three expected failures of ``test_pull_in_no_slower_than_release_1_2`` in
+   ``model/test_box.py`` (``--slow``) and by the ``long_range_*`` cases (run
+   record "Release 2.0 acquisition box").
+3. **Carrier estimate skipped beyond 5 ppm.** Closed in release 2.0. In
+   release 1.2 the carrier estimate ran only when the first tracked peak lay
+   within one position of the centre lane. Beyond about 5 ppm the header had
+   drifted further, the estimate was skipped, and the carrier had to lie
+   within 0.8 kHz of ``freq_init``, or the carrier loop settled whole turns a
+   frame off while frames were sent (-9,525 Hz in PN420 at +15 ppm and +10
+   kHz). Release 2.0 runs the estimate on the first found headers whose peak
+   lane is one of the three central lanes, from that lane's own half sums, and
+   sends no frame up to the second estimate's frame. In the model all 597 runs
+   of the acquisition box acquire, with every sent word within 0.027 turn a
+   frame of the true offset, where release 1.2's model acquires no run beyond
+   10 ppm (``acquisition_range.py --box`` on commit 714546f, run record
+   "Release 2.0 acquisition box"). The RTL matches the model in every bench
+   run and long case, and the bench fails on release 1.2's RTL and on copies
+   with one estimate, release 1.2's send rule or the estimate on the centre
+   lane only (section "Release 2.0"). What remains: the estimate waits for a
+   central peak lane, which at the sample clock edges comes in tracked frame 9
+   to 11 (the corner long cases), and one estimate alone is biased with the
+   carrier offset (entry 19).
+4. **PN945 false lock 511 chips late.** Closed in release 2.0. In release 1.2,
+   at +80 ppm the sweep passed over 2.8% of PN945 header positions, and beyond
+   about 7 kHz of carrier the header's repeat of its first 434 chips outranked
+   the true peak. In both cases the core locked on the repeat and stayed
+   there, and at +80 ppm 4 of 6 header positions acquired in the model.
+   Release 2.0's repeat check weighs the halves of the first central header of
+   a PN945 tracking run and, where one half holds most of the power,
+   correlates windows on either side and moves the frame by 511 symbols onto
+   the header. In the model all 21 runs in the sweep's pass-over band at +40
+   and +80 ppm acquire on the header (release 1.2: 0 of 21), and at 0 ppm the
+   check moves the frame off the repeat that the sweep takes from 7 kHz (run
+   record "Release 2.0 acquisition box"). ``long_range_pn945_passed`` (+80
+   ppm, late side) and ``long_range_pn945_pass40`` (+40 ppm, early side) pass
+   in ``make long-tests`` on the release 2.0 RTL and fail on release 1.2's
+   (section "Release 2.0"). What remains: the check runs once in a tracking
+   run, at the first found header with a central peak lane. When the header
+   that it weighs fades in the check frame, the check keeps the tracked peak,
+   and a run on the repeat stays there until its lock is lost (``mode_change``
+   ends on such a kept check).
+5. **Acquisition range edges.** The model acquires over the box that the plan
+   states, and with one estimate it reached +-5, +-9 and +-7 kHz over the
+   whole sample clock range. Beyond that range lock is lost at -110 ppm in
+   PN420 (0 of 12 runs), -100 ppm in PN595 (3 of 12) and -90 ppm in PN945 (6
+   of 12), and some runs fail at +120 ppm in PN420 and PN595 (8 of 12 hold),
+   where the first tracked peak reaches the edge of the 24-lane window after
+   the fine search. A carrier offset brings the loss in earlier: PN420 at -100
+   ppm holds 10 of 12 runs at 6 kHz and 7 of 12 at 7 kHz. At 0 ppm the carrier
+   ends at 12 kHz in PN420 and 11 kHz in PN595, where the sweep's best power
+   falls below ``coarse_threshold``, and at 8 kHz in PN945 (4 of 12), where
+   the header's tracked power falls to ``track_threshold``. Shown by
+   ``acquisition_range.py --box --push`` with one estimate (run record
+   "Release 2.0 acquisition box"). These points were not run again with the
+   second estimate.
+
+18. **Headers missed after a lock loaded a symbol or more off.** At the
+    recommended timing gains, a tracking lock loaded one symbol or more off
+    the header misses headers from about the fourth tracked frame on. The
+    timing loop moves the frame start by more than a position a frame while
+    the window origin follows one position a frame, so the peak crosses lanes
+    faster than the averages that choose the peak lane, which then falls
+    beside the header. On ``reset_core``'s new stream (4 kHz) a lock one
+    symbol off misses its fifth header, and locks two and three symbols off
+    miss three headers in a row and send nothing in eight frames. At timing
+    gains kp 8 and ki 1 every header is found. Release 1.2's model behaves
+    alike, but its relocks ended by their second frame. Acquisitions from the
+    fine search start within a position of the centre. Shown by a probe of the
+    model at lock offsets of 0 to 3 symbols either way; ``reset_core``
+    therefore loads kp 8 and ki 1 with its relock.
+19. **Carrier estimate bias.** One estimate leaves the frequency word off by
+    0.4 to 0.5% of the carrier offset with the peak lane near the refined
+    peak, and by up to 1.15% with the lane half a position off, because the
+    phase centres of the two halves do not lie exactly H samples apart. Noise
+    at 25 dB adds about 0.025 turn a frame. With one estimate two box runs
+    (PN420 at -1 ppm and +-10 kHz, header 6101.3) sent frames 0.0502 and 0.052
+    turn a frame off, over the limit of 0.05. Release 2.0 therefore runs a
+    second estimate on the first one's residual and sends only after it, which
+    holds every sent word of the box within 0.027 turn a frame, a margin of
+    0.023. The cost is the first sent frame: against one estimate it leaves
+    one frame later in 568 of the 597 box runs, two frames later in 20, three
+    in 3, and five or six in 6 PN945 runs after a repeat move. The bench grew
+    with it (entry 7). Shown by ``test_one_estimate_misses_the_sent_word`` in
+    ``model/test_box.py`` (run record "Release 2.0 acquisition box").
 
 Verification
 ~~~~~~~~~~~~
@@ -1088,87 +1179,109 @@ Verification
    status registers show; written into the RTL they pass every bench run and
    long case, and their reasons rest on reading the RTL, not on a proof. A
    review draw with another seed catches only 13 of 20 control mutants, one
-   short of that bar, mostly on enables whose extra loads nothing uses.
+   short of that bar, mostly on enables whose extra loads nothing uses. The
+   ``make signoff`` run of release 2.0 ran the cases of commit a5e41c4, in
+   which ``pn595`` still ran 1.9 ppm fast, so its draw caught 27 of 30, with
+   mutant 11 (bit 9 of the divider's remainder) surviving.
 7. **Bench time over the guide.** Release 2.0's twelve runs hold 741,046
    samples, 29% more than release 1.2's, because the second carrier estimate
    adds a frame to every tracking case and the repeat check and the outer
    lanes need states of their own. An instruction count puts the bench at
    about 1.37 times release 1.2's, an estimated 34 s on an idle machine
    against release 1.2's 24.9 s. On the shared machine it took 35.5 to 51.6 s
-   alone and 69.4 s beside the mutant check, against the sign-off command's
-   guide of 40 s, which the command notes when it is passed. No case was
-   shortened further: ``fine`` runs all 22 fine frames to catch release 1.2's
-   mutants 1 and 105, and each tracking case ends soon after its first sent
-   frame leaves (section "Release 2.0").
+   alone, 57 s in the ``make signoff`` run of release 2.0 and 69.4 s beside
+   the mutant check, against the sign-off command's guide of 40 s, which the
+   command notes when it is passed. No case was shortened further: ``fine``
+   runs all 22 fine frames to catch release 1.2's mutants 1 and 105, and each
+   tracking case ends soon after its first sent frame leaves (section "Release
+   2.0").
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
-   point but 229 of 19,519 in release 1.2 (230 of 19,447 in release 1.1),
-   all in the squarer, which rest on 20,000 random cycles. Cause: the prover
-   does not close the squarer's multiplier cones. The ECO kept the squarer's
-   cells, and its ``equiv`` check against the edited netlist proves every
-   point. Shown in the sign-off command's ``rtl`` check notes.
+   point but 222 of 20,530 in release 2.0 (229 of 19,519 in release 1.2 and
+   230 of 19,447 in release 1.1), all in the squarer, which rest on 20,000
+   random cycles. Cause: the prover does not close the squarer's multiplier
+   cones. Shown in the sign-off command's ``rtl`` check notes. The same run's
+   ``equiv`` check notes no such points.
 
 Layout and power
 ~~~~~~~~~~~~~~~~
 
 9. **Density rule left to the chip.** The block's fill meets every window
-   rule, every maximum and every global minimum of the kit's density deck
-   but TopMetal2's (TM2.c), which the chip's straps and fill must bring to
-   25%. The chip's fill must add what the integration guide lists. The
-   lowest Metal2 and Metal3 windows pass with 1.7 and 2.2 points of margin,
-   and Activ's global minimum with 0.9. Shown by ``make density`` in ``make
-   signoff`` (run record "Own metal and Activ fill").
+   rule, every maximum and every global minimum of the kit's density deck but
+   TopMetal2's (TM2.c), which the chip's straps and fill must bring to 25%.
+   The chip's fill must add what the integration guide lists. On release 2.0's
+   GDS the lowest Metal3 and Metal2 windows pass with 1.3 and 1.6 points of
+   margin, and Activ's global minimum with 1.1 (``make density`` in ``make
+   signoff``). On the earlier layout of the run record "Own metal and Activ
+   fill" the margins were 2.2, 1.7 and 0.9 points.
 10. **Fill not in the parasitics.** The extraction does not see the GDS fill.
     Measured from its geometry and treated as grounded metal, the fill adds
-    6.8% to the wires' capacitance and costs an estimated 35 ps of setup
-    slack at the slow corner, leaves the worst hold slack at the fast corner
-    6 ps better, slows the ``clk`` tree by up to 66 ps at the slow corner
-    and moves the east outputs' clock to output by up to 0.428 ns there
-    (``make fill-timing``, run record "Own metal and Activ fill"). On
-    release 1.2's GDS the estimate costs 0.169 ns of setup slack at the slow
-    corner (+0.824 to +0.655 ns in the views' timing), on the ECO's new
-    paths from ``in_valid`` into the interval accumulator, whose wires run
-    past the fill drawn around them (run record "Release run 1.2"). The
+    6.18% to the wires' capacitance on release 2.0's GDS and costs an
+    estimated 0.144 ns of setup slack at the slow corner (+0.818 to +0.674 ns
+    in the views' timing), on the squarer's path from ``magnitude[0]`` to
+    ``square[31]``, 31 of whose 33 nets run beside fill. It leaves the worst
+    hold slack at the fast corner 22 ps better (+0.074 to +0.096 ns), slows
+    the ``clk`` tree at the flops by up to 66 ps at the slow corner and moves
+    the east outputs' clock to output from 6.319 to 6.595 ns there (``make
+    fill-timing`` in ``make signoff``, tables in ``build/fill_timing/``). On
+    release 1.2's GDS the estimate cost 0.169 ns of setup slack (+0.824 to
+    +0.655 ns), on the ECO's new paths from ``in_valid`` into the interval
+    accumulator (run record "Release run 1.2"), and on the layout of the run
+    record "Own metal and Activ fill" 35 ps, with 6.8% more capacitance. The
     estimate leaves out fill two layers away and the cells' own Metal1 (run
     record "Fill timing from the fill's geometry").
-11. **Idle power margin.** Idle draws 13.8% of full-load standard-cell power
-    (13.7% in release 1.2) against the specification's 15%. Cause: the clock tree above the
-    block's clock gates runs as long as ``clk`` does, and draws 0.94 of the
-    1.29 mW. Shown by ``make power-states``.
-12. **West input setup set by the port clock gate.** ``smp_valid`` drives
-    the enable of the clock gate that the port registers share. The gate's
-    clock pin sits 2.13 ns into the ``clk`` tree at the slow corner, 2.18 ns
-    ahead of the registers behind it, so the enable must arrive that much
-    earlier than the data inputs would need. Adding the gate at commit
-    119c36f raised the west setup time by 1.35 ns (run record "Hand-off
-    views"). On the closure layout the west inputs need a setup time of
-    -0.485 ns at the pin at the slow corner (integration guide, "Port
-    budgets"), and on release 1.2's -0.509 ns.
-13. **SRAM power is an estimate.** The kit's SRAM models give one energy
-    for each pin transition, so the SRAM columns of the power report are
+11. **Idle power margin.** Idle draws 13.4% of full-load standard-cell power
+    in release 2.0 (13.7% in release 1.2) against the specification's 15%.
+    Cause: the clock tree above the block's clock gates runs as long as
+    ``clk`` does, and draws 0.933 of the 1.297 mW. Shown by ``make
+    power-states``, whose report gives the cells' power by part.
+12. **West input setup set by the port clock gate.** ``smp_valid`` drives the
+    enable of the clock gate that the port registers share. In the run record
+    "Hand-off views" the gate's clock pin sat 2.13 ns into the ``clk`` tree at
+    the slow corner, 2.18 ns ahead of the registers behind it, so the enable
+    must arrive that much earlier than the data inputs would need, and adding
+    the gate at commit 119c36f raised the west setup time by 1.35 ns. The
+    gate's place in the release 2.0 tree was not measured. In the views of
+    release 2.0, ``smp_valid`` sets the west inputs' setup time at -0.731 ns
+    at the pin at the slow corner, where the data inputs need at most -2.641
+    ns (``make views``, flat port table
+    ``build/ctr/views_work/flat_slow.tsv``). The fill's estimate moves it to
+    -0.675 ns. The closure layout needed -0.485 ns (integration guide, "Port
+    budgets") and release 1.2's layout -0.509 ns.
+13. **SRAM power is an estimate.** The kit's SRAM models give one energy for
+    each pin transition, so the SRAM columns of the power report are
     estimates.
-14. **Hold buffers in pairs.** Hold repair leaves 537 pairs of single
-    buffers where one delay cell would serve (run record "Cell census").
-    They meet the hold margin and cost area only.
+14. **Hold buffers in pairs.** Hold repair leaves pairs of single buffers
+    where one delay cell would serve: 537 on release 1.1's layout (run record
+    "Cell census"). A count of hold buffers whose only load is another hold
+    buffer gives 592 in release 2.0's routed DEF, among 2,200 hold cells, and
+    539 on release 1.2's layout. They meet the hold margin and cost area only.
 15. **SRAM test ties.** The router gives each of the 939 SRAM test and mask
-    pins a tie cell of its own (run record "Cell census").
-16. **Release 1.2's ECO.** The ECO keeps every start cell in place, but its
-    edit was mapped onto a routed database whose repair had renamed,
-    rebuilt and pin-swapped gates of the synthesized netlist. Existing
-    signals are therefore matched to layout nets by their values over 512
-    random register and port states (``eco/net_map.py``), not by proof, and
-    one removed gate (``_29976_``) stays because the layout's kept logic
-    still reads it. The first layout of the edit had two functional faults
-    that only the sign-off equivalence and a gate-level bench run found (run
-    record "Release run 1.2"). The layout's equivalence with the edited
-    netlist rests on the sign-off command's ``equiv`` and ``rtl`` checks.
-    In the netlist edit, 2,842 register and gate pins whose cones are too
-    wide for a truth table count as unchanged on random simulation, and the
-    equivalence checker's proof of the edited netlist covers them (run
-    record "Netlist edit of release 1.2"). The moved signals and their
-    functions are written for this patch alone.
+    pins a tie cell of its own (run record "Cell census"). Release 2.0's
+    routed DEF holds the same 939 ties, one to each pin.
+16. **Release 1.2's ECO.** This entry concerns release 1.2's layout alone,
+    which builds from its own commit (08af433). Release 2.0 was laid out again
+    from its RTL and has no ECO stage. The ECO kept every start cell in place,
+    but its edit was mapped onto a routed database whose repair had renamed,
+    rebuilt and pin-swapped gates of the synthesized netlist. Existing signals
+    were therefore matched to layout nets by their values over 512 random
+    register and port states (``eco/net_map.py`` at that commit), not by
+    proof, and one removed gate (``_29976_``) stayed because the layout's kept
+    logic still read it. The first layout of the edit had two functional
+    faults that only the sign-off equivalence and a gate-level bench run found
+    (run record "Release run 1.2"). The layout's equivalence with the edited
+    netlist rests on the sign-off command's ``equiv`` and ``rtl`` checks. In
+    the netlist edit, 2,842 register and gate pins whose cones are too wide
+    for a truth table count as unchanged on random simulation, and the
+    equivalence checker's proof of the edited netlist covers them (run record
+    "Netlist edit of release 1.2"). The moved signals and their functions were
+    written for that patch alone.
 17. **Alignment at acc = 0xC00001 only in a unit bench.** The accumulator
     takes fraction bits only from a loop word, and an alignment follows a
-    sweep of 35 frames, so no short bench run can align at 0xC00001. The
-    loop unit bench sets the accumulator there, and the bench reaches 0xA00040
-    (``mode_change``) and the long case ``long_eco_align`` 0xC00000 (run
-    record "Bench of release 1.2").
+    sweep of 35 frames, so no short bench run can align at 0xC00001. The loop
+    unit bench sets the accumulator there. In release 2.0 the bench still
+    reaches 0xA00040 (``mode_change``, the frame of its first status check)
+    and the long case ``long_eco_align`` 0xC00000. The case generator stops
+    with an error when either misses its value, and both cases passed on the
+    release 2.0 RTL (section "Release 2.0", and ``make long-tests`` in ``make
+    signoff``). The case and its name come from release 1.2 (run record "Bench
+    of release 1.2").
