@@ -9,34 +9,74 @@ north edge. The block is clocked by ``clk`` at 120 MHz and by ``ring_clk`` at
 The ports and registers themselves are specified in the interface
 description.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 widens the interval step to 24 bits as a functional ECO on
-release 1.1's routed database. Its pins, outline, supply grid and abstract
-are those of release 1.1, and its LEF is the same file. The host must load
-``timing_kp`` 31 and ``timing_ki`` 3 after reset (register guide). The
-sections below give release 1.1's figures. Release 1.2 moves those that
-follow the logic as the table shows, from its whole sign-off run, its views
-and ``make fill-timing`` on its GDS (run record "Release run 1.2"):
+Release 2.0 acquires over the whole carrier and sample clock offset range of
+the design plan ("Acquisition range"), where release 1.2 acquired only while
+one of the two offsets was small. Its RTL, frozen at commit 27b5e82, was
+laid out again by the whole flow on release 1.2's outline, pin places and
+order, SRAM places and supply grid (run record "RTL freeze 2.0"). The
+abstract therefore keeps release 1.2's outline, pins and blockages, and the
+LEF is the same file apart from the pins' antenna figures, which follow the
+new routing inside the block (run record "Abstract of release 2.0"). The
+ports and the ring frame format do not change. What the host and the
+equalizer see changes as follows (register guide):
+
+* ``timing_kp`` 31 and ``timing_ki`` 3 are now the reset values, so the host
+  no longer needs to load them after reset.
+* The first frames of a tracking run are held back until both carrier
+  estimates have run. The first frame sent east is the one after the second
+  estimate's frame, and in PN945 no frame before the repeat check is sent.
+  ``STATUS`` bit 5 (estimate run) is set before the first frame of a run
+  leaves, and bit 6 is set during the PN945 repeat check frame. A sent frame
+  still leaves one frame plus 32 symbols after its interpolation.
+* ``ID`` reads revision 2 (0x43545202).
+
+The sections below give release 2.0's figures. Those that follow the logic
+compare with release 1.2's as the table shows. Release 1.2's come from its
+whole sign-off run, its views and ``make fill-timing`` on its GDS (run
+record "Release run 1.2"). Release 2.0's come from ``make signoff`` on the
+layout of commit a5e41c4 (run record "RTL freeze 2.0"): the sign-off
+command's whole run on ``signoff/ctr.toml``, the views, ``make
+power-states`` and ``make fill-timing`` on that layout. The release commit
+builds the same layout, and its release run repeats this one (run record
+"Release run 2.0").
 
 =========================================  ===============  ===============
-Figure, slow corner unless named           Release 1.1      Release 1.2
+Figure, slow corner unless named           Release 1.2      Release 2.0
 =========================================  ===============  ===============
-Sign-off setup / hold slack ns             +0.973 / +0.088  +0.868 / +0.088
-Views' setup slack, func, without /        +0.879 / +0.844  +0.824 / +0.655
+Sign-off setup / hold slack ns             +0.868 / +0.088  +0.914 / +0.081
+Views' setup slack, func, without /        +0.824 / +0.655  +0.818 / +0.674
 with the fill's estimate ns
-``clk`` port skew, sign-off ns             0.085            0.090
-West inputs setup / hold ns                -0.484 / 3.665   -0.509 / 3.706
-East outputs clock to output max / min ns  6.232 / 4.928    6.271 / 4.955
-Power on the workload, sign-off mW         5.911            5.976
-Idle / tracking over full load             13.8% / 61.7%    13.7% / 62.2%
+``clk`` port skew, sign-off ns             0.090            0.058
+West inputs setup / hold ns                -0.509 / 3.706   -0.731 / 3.785
+East outputs clock to output max / min ns  6.271 / 4.955    6.320 / 5.119
+Power on the workload, sign-off mW         5.976            5.951
+Idle / tracking over full load             13.7% / 62.2%    13.4% / 60.4%
+Flops behind a clock gate                  98.1%            98.2%
 =========================================  ===============  ===============
 
-The ECO's new paths from ``in_valid`` into the interval accumulator set the
-worst setup slack, and with the fill's estimate they lose 0.169 ns, because
-the edit's wires run past the fill that the release's fill script drew
-around them. The estimate still leaves +0.655 ns.
+Release 1.2's worst setup paths were the ECO's new paths from ``in_valid``
+into the interval accumulator. In release 2.0 these are placed and routed
+with the rest of the logic, and the worst setup path is the correlator's
+squarer (``u_corr.u_power.u_squarer``, +0.914 ns). Hold is set at the fast
+corner by the correlation power's write data into its SRAM (+0.081 ns).
+The new ``clk`` tree arrives later than release 1.1's, which release 1.2
+kept (a mean of 4.425 ns at the slow corner against 4.294 ns in release
+1.1's views), and this moves the west inputs' setup and hold and the east
+outputs' clock to output by up to 0.22 ns. With the fill's estimate the
+squarer's path loses 0.144 ns, since 31 of its 33 nets run beside or under
+fill, where release 1.2's worst path lost 0.169 ns.
+
+In that run every check of the sign-off command passed but the record
+check, whose recorded figures were an earlier layout's (35,455 synthesized
+cells against 33,458 recorded, for example), so its last line read
+``SIGNOFF FAIL`` and ``make signoff`` failed on it. The record now holds
+this run's figures. The scan shift,
+four-state, power state, long test, density and fill timing checks passed on
+the same layout. The hand-off set of release 2.0 was not built in that run,
+and its manifest has not been compared with release 1.2's.
 
 Outline and pins
 ----------------
@@ -44,9 +84,10 @@ Outline and pins
 The abstract's outline is the block's die, with its origin at the south-west
 corner. The pin edges below hold with the block placed unrotated (R0), north
 up. Every signal pin is a 0.20 x 0.72 um rectangle on the block's edge, and
-the abstract gives each pin its antenna areas. The figures in this section
-and the next are those of the closure layout's abstract (run record "Views
-of the closure layout").
+the abstract gives each pin its antenna areas. The pins, outline and
+blockages are those of release 1.2's abstract, and so of release 1.1's
+(run records "Views of the closure layout" and "Abstract of release
+2.0").
 
 =====  ==========================================  ==========  =============================
 Edge   Ports                                       Layer       Span along the edge
@@ -60,6 +101,16 @@ South  ``scan_*``, ``test_mode`` (19 pins)         Metal2      x = 448.70 to 484
 Metal1 to Metal5 and TopMetal1 are blocked over the whole outline, so you
 can route across the block on TopMetal2 alone. The block draws nothing on
 TopMetal2.
+
+The antenna figures follow the routing inside the block, so they change
+with each layout. The largest cumulative area ratio is on ``test_mode``,
+which reaches every clock multiplexer without a buffer inside the block.
+It is 136.1 on Metal2 in release 2.0 and was 133.2 on Metal2 in release
+1.2, against the kit's limit of 200. An earlier layout of the release 2.0
+RTL, before its freeze, had 172.2 on Metal5 there (run record "Flow of the
+release 2.0 RTL on the kept floorplan"). Check your wire to ``test_mode``
+with the figures of the abstract that you receive, and put a diode near the
+pin if your wire takes the ratio over the limit.
 
 Supply
 ------
@@ -83,9 +134,9 @@ own. The SRAMs' array supply is tied to ``VDD`` inside the block, so there is
 no second supply to bring in. The static drop limit of 3% per rail is shared
 between your grid and the block's, because the drops add. With ideal
 supplies at its own TopMetal1 pins and the workload's activity at the
-typical corner, the block's own static drop is 0.032% on VDD (0.39 mV) and
-0.025% on VSS, which leaves nearly all of the 3% to your grid (run record
-"Whole sign-off after closure").
+typical corner, the block's own static drop is 0.036% on VDD (0.43 mV) and
+0.020% on VSS (0.25 mV), which leaves nearly all of the 3% to your grid
+(``make signoff`` on the layout of run record "RTL freeze 2.0").
 
 Fill and density
 ----------------
@@ -111,20 +162,21 @@ would break its sign-off, and fill added to the block's metal layers would
 add coupling that its timing does not allow for.
 
 The kit's density deck gives the filled block these figures over its die of
-2,625,291.65 um2, in ten windows of 800 x 800 um inside it (run record "Own
-metal and Activ fill"):
+2,625,291.65 um2, in ten windows of 800 x 800 um inside it, as ``make
+density`` reports them (``make signoff`` on the layout of run record "RTL
+freeze 2.0"):
 
 ==========  =======  ===============  ==========  =======================
 Layer       Global   Windows          Global      Short of the global
                                       minimum     minimum
 ==========  =======  ===============  ==========  =======================
-Activ       35.90%   35.12 to 36.79%  35%         --
-GatPoly     23.51%   --               15%         --
-Metal1      38.68%   31.19 to 40.61%  35%         --
-Metal2      37.75%   26.69 to 42.16%  35%         --
-Metal3      37.81%   27.19 to 40.86%  35%         --
-Metal4      40.86%   29.15 to 43.05%  35%         --
-Metal5      39.81%   30.95 to 47.27%  35%         --
+Activ       36.12%   35.54 to 36.99%  35%         --
+GatPoly     23.15%   --               15%         --
+Metal1      38.09%   31.59 to 40.50%  35%         --
+Metal2      36.15%   26.57 to 37.36%  35%         --
+Metal3      36.91%   26.28 to 37.88%  35%         --
+Metal4      38.80%   27.58 to 39.51%  35%         --
+Metal5      38.18%   29.82 to 43.40%  35%         --
 TopMetal1   29.12%   --               25%         --
 TopMetal2   0        --               25%         656,323 um2
 ==========  =======  ===============  ==========  =======================
@@ -138,46 +190,50 @@ left to the chip (verification guide, "Density check").
 
 The sign-off slack of the block and the port figures below do not include
 the fill's capacitance. Measured from where the fill lies beside, over and
-under each net and taken as grounded metal, the fill adds 6.8% to the
-wires' capacitance (run record "Own metal and Activ fill", and ``make
-fill-timing``):
+under each net and taken as grounded metal, the fill adds 6.2% to the
+wires' capacitance. ``make fill-timing`` gives the estimate (run record
+"Own metal and Activ fill" describes the method), here on release 2.0's
+GDS (``make signoff`` on the layout of run record "RTL freeze 2.0"):
 
 =======  ======  ===============  ===============  ===============  ===============
 Corner   Mode    Setup without    Setup with       Hold without     Hold with
                  fill ns          fill ns          fill ns          fill ns
 =======  ======  ===============  ===============  ===============  ===============
-Slow     func    +0.879           +0.844           +0.255           +0.260
-Slow     shift   +27.637          +27.349          +0.293           +0.260
-Typical  func    +2.448           +2.405           +0.149           +0.162
-Typical  shift   +28.477          +28.338          +0.180           +0.162
-Fast     func    +3.267           +3.243           +0.089           +0.095
-Fast     shift   +28.951          +28.875          +0.100           +0.100
+Slow     func    +0.818           +0.674           +0.234           +0.249
+Slow     shift   +27.646          +27.356          +0.260           +0.288
+Typical  func    +2.511           +2.457           +0.146           +0.154
+Typical  shift   +28.526          +28.359          +0.141           +0.165
+Fast     func    +3.301           +3.270           +0.080           +0.096
+Fast     shift   +28.998          +28.930          +0.074           +0.096
 =======  ======  ===============  ===============  ===============  ===============
 
 These are the hand-off views' figures in OpenSTA, without the fill and with
-the estimate added. The ``clk`` tree arrives at the flops 4.248 to 4.477 ns
-after the pin at the slow corner with the fill, against 4.199 to 4.411 ns,
-so its skew there grows from 0.212 to 0.229 ns. The port registers' clock
-arrives at most 0.094 ns from the flops' mean with the fill, against
-0.090 ns without, within the specification's 300 ps. The ports' figures at
-the slow corner move as follows, and by less at the other corners:
+the estimate added. The ``clk`` tree arrives at the flops 4.320 to 4.569 ns
+after the pin at the slow corner with the fill, against 4.283 to 4.503 ns,
+so its skew there grows from 0.220 to 0.250 ns. The port registers' clock
+arrives at most 0.104 ns from the flops' mean with the fill, against
+0.102 ns without, within the specification's 300 ps. This figure is taken
+without on-chip variation over the 59 registers at the ``clk`` ports, while
+the sign-off command's own port skew, over its 50 port registers, is
+0.058 ns. The ports' figures at the slow corner move as follows, and by
+less at the other corners:
 
 =========================================  ==========  ==========
 Figure at the slow corner                  Without     With fill
 =========================================  ==========  ==========
-West inputs setup / hold ns                -0.484 /    -0.456 /
-                                           3.665       3.683
-North inputs setup / hold ns               -0.574 /    -0.575 /
-                                           1.526       1.528
-East outputs clock to output max / min ns  6.232 /     6.660 /
-                                           4.928       5.037
-North outputs clock to output max / min    2.704 /     2.764 /
-ns                                         2.304       2.309
+West inputs setup / hold ns                -0.731 /    -0.675 /
+                                           3.785       3.825
+North inputs setup / hold ns               -0.555 /    -0.526 /
+                                           1.527       1.513
+East outputs clock to output max / min ns  6.319 /     6.595 /
+                                           5.118       5.247
+North outputs clock to output max / min    2.875 /     2.906 /
+ns                                         2.312       2.322
 =========================================  ==========  ==========
 
 The east outputs move most, because the two long nets between the
-``sym_valid`` register and its output buffer take 62 fF of the fill's
-capacitance (0.105 to 0.120 pF and 0.053 to 0.100 pF).
+``sym_valid`` register and its output buffer take 39.5 fF of the fill's
+capacitance (20.2 and 19.3 fF).
 
 Clocks
 ------
@@ -201,37 +257,39 @@ arrival of each clock at the block's registers, so your tree must reach the
 block's clock pin that much earlier than your own registers. The figures
 below are those of the models at zero input slew and the mean arrivals at
 the block's flops in the sessions that wrote the models, all without
-on-chip variation (run record "Views of the closure layout"):
+on-chip variation, from ``make views`` in ``make signoff`` on the layout of
+run record "RTL freeze 2.0":
 
 =======  ==================  ==============  ==================  ==============
 Corner   ``clk`` tree ns     ``clk`` mean    ``ring_clk`` tree   ``ring_clk``
                                              ns                  mean
 =======  ==================  ==============  ==================  ==============
-Slow     4.033 to 4.410      4.294           1.887 to 1.947      1.916
-Typical  2.472 to 2.702      2.641           1.164 to 1.201      1.184
-Fast     1.608 to 1.766      1.735           0.767 to 0.797      0.785
+Slow     4.112 to 4.503      4.425           1.901 to 1.965      1.927
+Typical  2.507 to 2.764      2.717           1.179 to 1.220      1.195
+Fast     1.637 to 1.817      1.783           0.785 to 0.815      0.796
 =======  ==================  ==============  ==================  ==============
 
-The models give ``clk`` a minimum period of 7.454 ns at the slow corner,
+The models give ``clk`` a minimum period of 7.516 ns at the slow corner,
 against 8.333 ns.
 
 The skew below is the spread of each clock's arrivals at the block's sinks,
 from OpenSTA on the written netlist and each corner's SPEF, one corner in
-each session, without on-chip variation. The five SRAMs take ``clk`` ahead
-of the flops, and the earliest of them sets the low end of the models'
-``clk`` tree delay.
+each session, without on-chip variation and without the fill, as ``make
+fill-timing`` reports them (``make signoff`` on the layout of run record
+"RTL freeze 2.0"). The five SRAMs take ``clk`` ahead of the flops, and the
+earliest of them sets the low end of the models' ``clk`` tree delay.
 
 =======  =========================  ================  =========================
 Corner   ``clk`` at flops ns        ``clk`` at SRAM   ``ring_clk`` at flops ns
                                     clock pins ns
 =======  =========================  ================  =========================
-Slow     4.198 to 4.411, skew 0.21  4.032 to 4.092    1.887 to 1.949, skew 0.06
-Typical  2.565 to 2.703, skew 0.14  2.471 to 2.504    1.164 to 1.203, skew 0.04
-Fast     1.681 to 1.765, skew 0.08  1.607 to 1.643    0.767 to 0.797, skew 0.03
+Slow     4.283 to 4.503, skew 0.22  4.112 to 4.316    1.901 to 1.965, skew 0.06
+Typical  2.622 to 2.765, skew 0.14  2.507 to 2.648    1.181 to 1.222, skew 0.04
+Fast     1.717 to 1.817, skew 0.10  1.636 to 1.735    0.785 to 0.815, skew 0.03
 =======  =========================  ================  =========================
 
-Over the flops and SRAMs together, the ``clk`` skew is 0.38 ns at the slow
-corner, 0.23 ns at the typical and 0.16 ns at the fast corner. The block's
+Over the flops and SRAMs together, the ``clk`` skew is 0.39 ns at the slow
+corner, 0.26 ns at the typical and 0.18 ns at the fast corner. The block's
 own timing, with its 5% on-chip variation, and the port figures below
 already include this skew.
 
@@ -253,24 +311,25 @@ Ports                                     Clock       Input delay max   Output d
 Seen from the clock pins, with the block's insertion included and the
 block's own uncertainty of 250 ps for setup and 50 ps for hold, the ports
 need the following. Each figure is the worst over the edge's ports in the
-flat timing of the closure layout, which the Liberty models reproduce within
-11 ps (run record "Views of the closure layout"). A negative setup time lets
-data arrive after the edge at the pin.
+flat timing of release 2.0, which the Liberty models reproduce within
+11 ps, as ``make views`` checks them (``make signoff`` on the layout of run
+record "RTL freeze 2.0"). A negative setup time lets data arrive after the
+edge at the pin.
 
 =======  ================  ================  ==================  ==================
 Corner   West inputs       North inputs      East outputs        North outputs
          setup / hold ns   setup / hold ns   clock to output     clock to output
                                              max / min ns        max / min ns
 =======  ================  ================  ==================  ==================
-Slow     -0.485 / 3.665    -0.574 / 1.524    6.232 / 4.929       2.702 / 2.304
-Typical  -0.209 / 2.256    -0.257 / 0.960    3.764 / 3.017       1.663 / 1.424
-Fast     -0.068 / 1.480    -0.095 / 0.652    2.408 / 1.968       1.095 / 0.945
+Slow     -0.731 / 3.785    -0.555 / 1.528    6.320 / 5.119       2.875 / 2.313
+Typical  -0.352 / 2.320    -0.250 / 0.965    3.817 / 3.132       1.759 / 1.431
+Fast     -0.152 / 1.523    -0.095 / 0.660    2.440 / 2.043       1.151 / 0.954
 =======  ================  ================  ==================  ==================
 
 With your tree balanced to the mean arrivals above, hold at the fast corner
-is met with 0.25 ns to spare at the west inputs and 0.13 ns at the north
+is met with 0.26 ns to spare at the west inputs and 0.14 ns at the north
 inputs for data that changes right at your registers' edge, and the outputs
-change at least 0.23 ns (east) and 0.16 ns (north) after it. Without that
+change at least 0.26 ns (east) and 0.16 ns (north) after it. Without that
 balance, the hold times in the table apply at the pins as they stand.
 
 Power
@@ -279,15 +338,15 @@ Power
 Power is measured at the typical corner on the routed netlist with its
 extracted parasitics, in the testbench's three activity states, each one
 PN420 frame long with the configuration loaded through the ring. In mW over
-that frame (run record "Power states at the typical corner", section
-"Closure layout"):
+that frame, from ``make power-states`` (``make signoff`` on the layout of
+run record "RTL freeze 2.0"):
 
 =========  =============  =========  =============  ==============  ================
 State      Clock network  Registers  Combinational  Standard cells  SRAMs (estimate)
 =========  =============  =========  =============  ==============  ================
-Full load  3.400          3.679      2.308          9.387           0.124
-Tracking   2.500          1.836      1.455          5.792           0.115
-Idle       1.054          0.224      0.014          1.291           0.002
+Full load  3.608          3.720      2.322          9.650           0.124
+Tracking   2.504          1.846      1.478          5.828           0.118
+Idle       1.062          0.224      0.012          1.297           0.002
 =========  =============  =========  =============  ==============  ================
 
 The clock network holds the clock tree's buffers, the clock gates and the
@@ -299,14 +358,18 @@ specification's limits count standard cells only:
 =======================================  ==========================  ============  ======
 Figure                                   Measured                    Limit         Result
 =======================================  ==========================  ============  ======
-Idle over full load                      13.8%                       at most 15%   met
-Tracking over full load                  61.7%                       at most 75%   met
-Flops behind a clock gate                98.1% (5,908 of 6,025)      at least 90%  met
+Idle over full load                      13.4%                       at most 15%   met
+Tracking over full load                  60.4%                       at most 75%   met
+Flops behind a clock gate                98.2% (6,269 of 6,386)      at least 90%  met
 =======================================  ==========================  ============  ======
 
-Idle is measured with ``clk`` running. Most of its power (0.94 of 1.29 mW)
+Idle is measured with ``clk`` running. Most of its power (0.93 of 1.30 mW)
 is drawn by the clock tree above the block's clock gates, which runs as long
 as ``clk`` does. The power report in the hand-off set holds these tables.
+
+Against release 1.2's layout, full load rises by 0.23 mW from 9.419 mW
+(run record "Flow of the release 2.0 RTL on the kept floorplan"), and
+tracking's share falls from 62.2% to 60.4%.
 
 Resets
 ------
@@ -397,9 +460,16 @@ modes' constraints, ``power_states.rst`` and ``registers.rst``. Before it
 writes the set it refuses any copy that holds a time stamp or a path of the
 machine that built it. ``MANIFEST.txt`` then lists every file with its size
 and SHA-256 checksum, together with the commit, whether the work tree was
-clean, and the run record of the sign-off that the set rests on. Two builds
-of one commit give the same manifest (run record "Hand-off set built
-twice"), so you can compare a delivery against a rebuild file by file.
+clean, and the run record of the sign-off that the set rests on, "Release
+run 2.0" for release 2.0. Two builds of one commit give the same manifest
+(run record "Hand-off set built twice"), so you can compare a delivery
+against a rebuild file by file.
+
+Against release 1.2's set, release 2.0's abstract differs only in the
+antenna figures of 127 of its 173 pins (run record "Abstract of release
+2.0"), and every other file follows the new layout. Release 2.0's set has
+not yet been built, so its manifest has not been compared with release
+1.2's.
 
 Checks
 ------
@@ -423,14 +493,15 @@ Checks
   driver with a load lacks parasitics.
 
 The first run of these checks is described in the run record "Hand-off
-views".
+views". Release 2.0's views passed every check in ``make signoff`` on the
+layout of run record "RTL freeze 2.0".
 
 Rebuilding and sign-off
 -----------------------
 
 The block rebuilds from a clean checkout with the installed tools, the IHP
 SG13G2 kit under ``$PDK_ROOT`` and its flow platform under ``$FLOW_HOME``.
-The main line runs the whole flow from its own RTL on release 1.2's
+Release 2.0 runs the whole flow from its own RTL on release 1.2's
 floorplan: the outline, the pin places and order, the macro places and
 halos, and the power grid are fixed, so the abstract keeps release 1.2's
 outline, pins and blockages. Only its antenna figures follow the routing
@@ -453,14 +524,17 @@ Command                         Result
 ==============================  ===================================================
 
 Each release is rebuilt from a clean checkout of its own commit with the
-same commands: ``git checkout 08af433`` and then ``make signoff``, ``make
-release`` and ``make handoff`` for release 1.2. At that commit the block is
-built as release 1.2 was made, as a functional ECO on release 1.1's routed
+same commands, ``make signoff``, ``make release`` and ``make handoff``.
+Release 2.0's release commit builds the layout that ``make signoff`` made
+from the tree of commit a5e41c4 (run record "RTL freeze 2.0"), and its
+release run repeats that run (run record "Release run 2.0"). For release
+1.2, run ``git checkout 08af433`` first. At that commit the block is built
+as release 1.2 was made, as a functional ECO on release 1.1's routed
 database with its own sign-off configuration, ``signoff/ctr_eco.toml``.
 Release 1.2 was built and signed off this way (run record "Release run
 1.2"). Release 1.1 was built and signed off from a clean checkout of commit
 88cacb7 (run record "Release run 1.1"), and release 1.0 from commit a9f4561
-(run records "Whole sign-off after closure" and "Release run 1.0"); the GDS
+(run records "Whole sign-off after closure" and "Release run 1.0"). The GDS
 of release 1.0 carries the kit filler's metal fill. The sign-off command's
 last line must read ``SIGNOFF PASS``. The release run holds the release bars
 and fails while any item stands on the pending list (signoff/pending).
