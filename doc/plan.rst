@@ -448,8 +448,9 @@ check forced onto the header at 0 ppm, the repeat's pair sum reached 0.21 to
 to 1.04 at 7 kHz. The halves' balance therefore makes the decision, and the
 rule of 2 only confirms that a header lies on the side that the halves point
 to. The candidate header's pair sum was 1.46 to 5.2 times S_t at every move
-up to 6 kHz, 0.96 to 5.2 times up to 7 kHz, and 0.52 times at 8 kHz, beyond
-the box.
+up to 6 kHz, 0.96 to 5.2 times up to 7 kHz, and 0.52 to 0.77 times at
+8 kHz, beyond the box. The check runs before either carrier estimate, so
+these figures do not depend on the estimates.
 
 CORDIC vectoring. With X = A_I and Y = A_Q widened to 24 bits, z = 0: if X < 0
 then X = -X, Y = -Y and z = 0x8000. Then for i = 0 .. 15::
@@ -516,7 +517,8 @@ true offset (Carrier offset).
 
 The model reaches a wider box: -5 to +5 kHz in PN420, -9 to +9 kHz in PN595
 and -7 to +7 kHz in PN945 at every sample clock offset above, and 11, 10 and
-7 kHz at 0 ppm. What sets each edge:
+7 kHz at 0 ppm (run record "Release 2.0 acquisition box", with both
+estimates). What sets each edge:
 
 * The negative sample clock edge. After the fine search the first tracked
   peak lies at the edge of the 24-lane window (Sample clock offset). A little
@@ -626,24 +628,25 @@ off. The drift is the change of the error across one body, the wander the
 range of the bodies' mean errors and the RMS their root mean square. In
 every row the drift must stay at or below 0.1 sample, the wander at or below
 0.3 sample, the RMS at or below 0.12 sample and the worst body symbol at or
-below 0.25 sample. The model gives these figures at the reset gains, with
-release 1.2's beside them (run record "Release 2.0 acquisition box").
+below 0.25 sample. The model gives these figures at the reset gains with
+both carrier estimates, with release 1.2's beside them (run record "Release
+2.0 acquisition box").
 
 ======  ========  ==============  ==============  ==============  ==============
 Mode    Offset    Drift within    Body mean       RMS             Worst symbol
                   a body          wander
                   1.2 / 2.0       1.2 / 2.0       1.2 / 2.0       1.2 / 2.0
 ======  ========  ==============  ==============  ==============  ==============
-PN420   0 ppm     0.004 / 0.005   0.010 / 0.010   0.057 / 0.057   0.063 / 0.062
-PN420   -100 ppm  0.070 / 0.070   0.142 / 0.142   0.063 / 0.063   0.130 / 0.130
-PN420   +100 ppm  0.070 / 0.070   0.152 / 0.155   0.063 / 0.063   0.127 / 0.127
-PN420   -5 ppm    0.041 / 0.041   0.184 / 0.183   0.061 / 0.061   0.105 / 0.103
-PN420   +5 ppm    0.040 / 0.041   0.185 / 0.183   0.061 / 0.061   0.104 / 0.102
-PN595   0 ppm     0.003 / 0.003   0.006 / 0.006   0.063 / 0.063   0.066 / 0.066
-PN595   +100 ppm  0.094 / 0.095   0.248 / 0.247   0.106 / 0.107   0.199 / 0.200
+PN420   0 ppm     0.004 / 0.003   0.010 / 0.008   0.057 / 0.058   0.063 / 0.064
+PN420   -100 ppm  0.070 / 0.069   0.142 / 0.142   0.063 / 0.063   0.130 / 0.130
+PN420   +100 ppm  0.070 / 0.069   0.152 / 0.153   0.063 / 0.063   0.127 / 0.127
+PN420   -5 ppm    0.041 / 0.041   0.184 / 0.184   0.061 / 0.061   0.105 / 0.105
+PN420   +5 ppm    0.040 / 0.040   0.185 / 0.182   0.061 / 0.061   0.104 / 0.102
+PN595   0 ppm     0.003 / 0.003   0.006 / 0.005   0.063 / 0.063   0.066 / 0.066
+PN595   +100 ppm  0.094 / 0.094   0.248 / 0.246   0.106 / 0.106   0.199 / 0.199
 PN945   0 ppm     0.005 / 0.005   0.009 / 0.009   0.059 / 0.059   0.064 / 0.064
-PN945   -80 ppm   0.050 / 0.050   0.066 / 0.066   0.077 / 0.077   0.122 / 0.122
-PN945   +80 ppm   0.048 / 0.048   0.066 / 0.066   0.078 / 0.078   0.122 / 0.122
+PN945   -80 ppm   0.050 / 0.050   0.066 / 0.065   0.077 / 0.077   0.122 / 0.123
+PN945   +80 ppm   0.048 / 0.048   0.066 / 0.066   0.078 / 0.079   0.122 / 0.122
 ======  ========  ==============  ==============  ==============  ==============
 
 All figures are in samples, two to a symbol. At 0 ppm what remains is a fixed

@@ -24,10 +24,11 @@ header positions of each mode, with eight worker processes. Release 1.2 is
 the model of commit 02519be, taken with ``git show`` into a copy outside the
 tree and run with ``--model``.
 
-* ``acquisition_range.py --box --push``: the box and a few points beyond
-  each edge, 981 runs in 517 s.
-* ``acquisition_range.py --box`` with the box's carrier edges widened to
-  5, 9 and 7 kHz in a driver outside the tree, 537 runs in 286 s.
+* ``acquisition_range.py --box --push`` on the one-estimate model of commit
+  4d3eed3: the box and a few points beyond each edge, 981 runs in 517 s.
+* ``acquisition_range.py --box`` on the same model with the box's carrier
+  edges widened to 5, 9 and 7 kHz in a driver outside the tree, 537 runs in
+  286 s.
 * ``acquisition_range.py --box --model``: release 1.2's model, 597 runs in
   352 s.
 * ``acquisition_range.py --pull-in``, on both models: 144 runs each, in 103
@@ -44,6 +45,13 @@ tree and run with ``--model``.
   pull-in runs.
 * ``acquisition_range.py --box`` on commit 714546f: 597 of 597 runs acquired
   in 430 s, every sent word within 0.027 turn a frame.
+* On commit a542a20, whose model is that of 714546f, a driver outside the
+  tree that passes ``acquisition_range.py``'s ``trial`` the 156 runs of
+  ``--push`` that the design plan quotes (below) and the 537 runs of
+  ``box_runs`` with ``BOX_CARRIER`` set to 5, 9 and 7 kHz, with eight worker
+  processes: 693 runs in 336 s.
+* ``python3 -m pytest -q model/test_timing_step.py -k body_timing -s`` on
+  commit a542a20: 10 passed in 77 s.
 
 The box
 -------
@@ -183,7 +191,8 @@ stronger neighbour's halves, stays recorded above as worse.
 Edges of the box
 ----------------
 
-Points beyond each edge, acquired of six header positions:
+Points beyond each edge, acquired of six header positions, each at both
+carrier signs:
 
 ========  ===================================  ====================================================
 Mode      Carrier beyond the box               Sample clock beyond the range (box carrier)
@@ -197,16 +206,48 @@ PN945     -80 and +80 ppm: 7 kHz 24/24.        -90 ppm 6/12, -100 ppm 2/12,
           0 ppm: 7 kHz 12/12, 8 kHz 4/12       +90 ppm 12/12, +100 ppm 12/12
 ========  ===================================  ====================================================
 
-With the box's carriers widened to 5 kHz in PN420, 9 kHz in PN595 and 7 kHz
-in PN945, 535 of 537 runs acquire at every sample clock point of the box, the
-two misses being the PN420 runs at -1 ppm and +-10 kHz above. The model
-therefore reaches +-5, +-9 and +-7 kHz over the whole sample clock range::
+The table was first measured with one estimate (``--box --push`` on commit
+4d3eed3). Every point that the design plan quotes was run again with two
+estimates and gave the same count: PN420 at -100 ppm and 5 and 6 kHz, at
+0 ppm and 11 and 12 kHz, and at -110 and +110 ppm, PN595 at -90 and +100 ppm
+and 9 kHz, at 0 ppm and 10 and 11 kHz, and at -100 and +110 ppm, and PN945
+at -80 and +80 ppm and 7 kHz, at 0 ppm and 7 and 8 kHz, and at -90 and
++100 ppm. The rest of the table is from one estimate and was not run again:
+PN420 at 7 kHz at -100 and +100 ppm and at -120 and +120 ppm, PN595 at -110
+and +120 ppm, and PN945 at -100 and +90 ppm. Lines from the two-estimate run::
 
-    PN420   -100 ppm   -5000 Hz: 6 of 6 acquired, pull-in 21 to 22 frames, sent words within 0.020 turn a frame
-    PN595   +100 ppm   +9000 Hz: 6 of 6 acquired, pull-in 18 to 19 frames, sent words within 0.017 turn a frame
-    PN945    -40 ppm   -7000 Hz: 6 of 6 acquired, pull-in 9 to 21 frames, sent words within 0.009 turn a frame,
+    PN420   -100 ppm   +6000 Hz: 5 of 6 acquired, pull-in 21 to 21 frames, sent words within 0.011 turn a frame,
+        failed: lock lost
+    PN595   -100 ppm   +7000 Hz: 2 of 6 acquired, pull-in 22 to 23 frames, sent words within 0.004 turn a frame,
+        failed: lock lost
+    PN945     +0 ppm   +8000 Hz: 2 of 6 acquired, pull-in 3 to 4 frames, sent words within 0.005 turn a frame,
+        halves within 1 to 4.12e+03, 6 moves, failed: lock lost
+
+With the box's carriers widened to 5 kHz in PN420, 9 kHz in PN595 and 7 kHz
+in PN945, every sample clock point of the box acquires. With one estimate
+535 of 537 runs acquired, the two misses being the PN420 runs at -1 ppm and
++-10 kHz above. With two estimates all 537 acquire, and the sent words stay
+within 0.028 turn a frame. The model therefore reaches +-5, +-9 and +-7 kHz
+over the whole sample clock range. Before and after:
+
+========================  ==============  ==============
+Widened box               One estimate    Two estimates
+========================  ==============  ==============
+Runs acquired             535 of 537      537 of 537
+PN420 -100 ppm -5 kHz     0.020           0.012
+PN595 +100 ppm +9 kHz     0.017           0.015
+PN945 -40 ppm -7 kHz      0.009           0.005
+========================  ==============  ==============
+
+The last three rows give the worst sent word of the six runs, in turns a
+frame. Lines from the two-estimate run::
+
+    PN420   -100 ppm   -5000 Hz: 6 of 6 acquired, pull-in 21 to 22 frames, sent words within 0.012 turn a frame
+    PN595   +100 ppm   +9000 Hz: 6 of 6 acquired, pull-in 18 to 19 frames, sent words within 0.015 turn a frame
+    PN945    -40 ppm   -7000 Hz: 6 of 6 acquired, pull-in 9 to 21 frames, sent words within 0.005 turn a frame,
         halves within 1.01 to 53.2, 1 moves
-    box: 535 of 537 runs acquired, done in 286 s
+    widened box: 537 of 537 runs acquired
+    done in 336 s
 
 What limits each edge:
 
@@ -238,6 +279,13 @@ repeat's pair at 0.21 to 0.29 of the tracked pair up to 3 kHz, 0.36 to 0.47
 at 5 kHz, 0.49 to 0.66 at 6 kHz, 0.77 to 1.04 at 7 kHz and 1.45 to 1.92 at
 8 kHz. A plain power compare cannot separate header and repeat at the carrier
 edge, so the balance makes the decision and the factor 2 stays.
+
+These figures come mostly from one-estimate runs. The check runs before
+either estimate, so the number of estimates does not change them, and the
+two-estimate runs above agree. Their 68 check frames all moved, the header's
+balance was 1.00 to 1.09 and the repeat's 53 to 76,000, and the candidate's
+pair sum was 0.96 to 1.79 times the tracked pair at 7 kHz and 0.515 to 0.77
+at 8 kHz.
 
 Pull-in against release 1.2
 ---------------------------
@@ -287,15 +335,28 @@ attempt was made. The five runs stay as listed misses
 Residual timing error
 ---------------------
 
-``model/test_timing_step.py`` on commit 4d3eed3 gives the design plan's table
-("Residual timing error"), within the limits at every row. The figures differ
-from release 1.2's by at most 0.003 sample. On commit 714546f
-(``pytest --slow model/test_timing_step.py -k body_timing``, 10 passed in
-78 s) they differ from those of one estimate by at most 0.003 sample. The
-largest are PN595's at +100 ppm, where the drift within a body is 0.094 sample
-(limit 0.1), the wander 0.246 (0.3), the rms 0.106 (0.12) and the worst body
-symbol 0.199 (0.25), against 0.095, 0.247, 0.107 and 0.200 with one
-estimate.
+``model/test_timing_step.py`` on commit 4d3eed3 gave the release 2.0 column
+of the design plan's table ("Residual timing error") with one estimate. The
+column now holds the two-estimate figures of
+``python3 -m pytest -q model/test_timing_step.py -k body_timing -s`` on
+commit a542a20 (10 passed in 77 s, the same figures as on commit 714546f).
+Every row is within the limits. The printed figures differ from one
+estimate's by at most 0.002 sample and from release 1.2's by at most
+0.003 sample. The largest are PN595's at +100 ppm::
+
+    timing kp 31 ki 3, PN595  +100 ppm: 118 frames after the first 40, drift within a body up to 0.094 sample,
+        body mean from -0.068 to +0.178 (0.246 wander, rms 0.106), worst body symbol 0.199 sample off, ...
+
+PN595 at +100 ppm, in samples:
+
+==========  ======  ============  =============  ===========
+Figure      Limit   One estimate  Two estimates  Release 1.2
+==========  ======  ============  =============  ===========
+Drift       0.1     0.095         0.094          0.094
+Wander      0.3     0.247         0.246          0.248
+RMS         0.12    0.107         0.106          0.106
+Worst       0.25    0.200         0.199          0.199
+==========  ======  ============  =============  ===========
 
 Model tests
 -----------
@@ -331,5 +392,8 @@ takes a stream one frame longer.
 
 Not run with the second estimate: the long cases of ``model/gen_cases.py``,
 the model tests with ``--slow`` other than ``test_timing_step.py``'s residual
-runs and ``test_box.py``, and the points beyond the box's edges, which the
-table "Edges of the box" gives for one estimate.
+runs and ``test_box.py``, and the points beyond the box's edges that the
+design plan does not quote (PN420 at 7 kHz at -100 and +100 ppm and at
+-120 and +120 ppm, PN595 at 8 kHz at -90 and +100 ppm and at -110 and
++120 ppm, PN945 at 6 kHz at -80 and +80 ppm and at -100 and +90 ppm), whose
+figures are from one estimate.
