@@ -997,6 +997,7 @@ Fresh clone, empty ``HOME``, load about 5   cde4419       501 s
 Fresh clone, empty environment, load 8      08af433       952 s
 Fresh clone, empty ``HOME``, load 6 to 14   43aeff0       597 s
 Fresh clone, empty ``HOME``, load 14 to 22  12ed6d4       876 s
+Fresh clone, empty environment, frozen RTL  e2adec3       611 s
 ==========================================  ============  ================
 
 The mutant check is the longest step (452 s of the second run, 358 s of the

@@ -67,4 +67,5 @@ Flow of the release 2.0 RTL on the kept floorplan  7675c53  fill     0.812   0.0
 RTL freeze 2.0                                     27b5e82  place    0.645   0.00    -0.589  --        --   715,539
 RTL freeze 2.0                                     27b5e82  finish   0.909   0.00    0.091   0         0    775,627
 Abstract of release 2.0                            27b5e82  views    --      --      --      --        --   775,627
+Release run 2.0                                    27b5e82  signoff  0.914   0.00    0.081   --        0    775,627
 =================================================  =======  =======  ======  ======  ======  ========  ===  =========

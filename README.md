@@ -12,59 +12,55 @@ macros for the frame buffer and one 512x32 for the correlation powers.
 
 ![Layout of the released block](doc/images/layout.png)
 
-The picture shows the released layout of release 1.2: the routed block of
-release 1.1 (RTL frozen at commit 5f40510, 24 correlator lanes) with the
-ECO that widens the interval step to 24 bits. The frame-buffer SRAMs lie in
-the north and south strips at the east edge, the power SRAM in the
-south-west corner and the logic in the band between, with Metal5 and
-TopMetal1 shown above the cells. The ECO's cells lie around the loop filter
-in the west half of the band (run record "Layout edit of release 1.2"). The
-GDS adds fill below TopMetal2: the project's own on Activ and Metal1 to
-Metal5, and the kit's on TopMetal1.
+The picture shows the released layout of release 2.0: the RTL frozen at
+commit 27b5e82 (24 correlator lanes), laid out again by the whole flow on
+release 1.2's outline, pin places and order, SRAM places and power grid, so
+that the chip sees the same abstract. The frame-buffer SRAMs lie in the north
+and south strips at the east edge, the power SRAM in the south-west corner
+and the logic in the band between, with Metal5 and TopMetal1 shown above the
+cells. The GDS adds fill below TopMetal2: the project's own on Activ and
+Metal1 to Metal5, and the kit's on TopMetal1.
 
 ## Targets and results
 
-Figures of release 1.2: the whole sign-off run of the ECO's configuration
-(`signoff/ctr_eco.toml`) on the build of a clean checkout, and the project's
-own checks on the same layout (run record "Release run 1.2"), unless a row
-names another run. "Sign-off" is the `signoff` command; the other scripts
-are the project's own (see the verification guide). The configuration and
-the `eco-` targets named here are those of commit 08af433, and the main line
-no longer has them.
+Figures of release 2.0: the whole sign-off run of `signoff/ctr.toml` in
+`make signoff` on a fresh clone of the release commit, and the project's own
+checks on the same layout (run record "Release run 2.0"), unless a row names
+another run. "Sign-off" is the `signoff` command; the other scripts are the
+project's own (see the verification guide).
 
 | Target (specification) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.868 ns (release 1.1: +0.973), hold slack +0.088 ns, both modes, three corners | sign-off slack |
+| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns, release 2.0 at least +0.65 ns of setup slack | setup slack +0.914 ns (release 1.2: +0.868), hold slack +0.081 ns, both modes, three corners | sign-off slack |
+| Setup with the fill's estimated capacitance | positive | setup +0.674 ns at the slow corner and hold +0.096 ns at the fast corner with the fill's capacitance (+0.818 and +0.074 ns in the views' timing without it) | `make fill-timing` |
 | Sample rate | at most 6 cycles a sample | 6.0 cycles a sample, every symbol checked | sign-off bench, `workload` run |
-| Latency | fixed F + 32 symbols | F + 32 symbols, 20 cycles from sample to `sym_valid` in every run | bench |
-| Header phase ready | within 32 symbols after the header | 155 cycles (about 13 symbols) after the centre lane's window at 24 lanes; RTL assertion on every run | bench, plan "Rates and latency" |
+| Latency | fixed F + 32 symbols | F + 32 symbols in every run | bench |
+| Header phase ready | within 32 symbols after the header | RTL assertion on every run; budget in the plan's "Rates and latency" | bench, plan "Rates and latency" |
 | Buffer read to east port | at most 9 cycles | 8 cycles | tracker unit bench |
-| Port skew at port registers | 300 ps of the mean | 0.090 ns at the slow corner (release 1.1: 0.085 ns) | sign-off clocks |
-| Utilization at RTL freeze | 52% | 52.0% at floorplan (53.2% placed, 55.3% routed in release 1.1, 55.6% after the ECO) | flow, plan "Outline at RTL freeze" |
-| Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2, within the locked 2.626 mm2 | sign-off placement, goals |
-| Cells | about 31,000 placed (an estimate) | planned size 38,087 placed; release 1.2 has 42,741 routed cells, 33,696 in the edited synthesized netlist | flow, plan "Planned size", sign-off size |
-| Static IR drop | at most 3% per rail | 0.032% (0.38 mV) | sign-off ir |
-| Idle power | at most 15% of full load | 13.7% (1.294 of 9.419 mW) | `make eco-power-states` |
-| Tracking power | at most 75% of full load | 62.2% (5.856 mW) | `make eco-power-states` |
-| Flops behind clock gates | at least 90% | 98.1% (5,932 of 6,049) | `make eco-power-states` |
+| Port skew at port registers | 300 ps of the mean | 0.058 ns at the slow corner (release 1.2: 0.090 ns) | sign-off clocks |
+| Utilization at RTL freeze | 52% | 53.4% at floorplan on the kept outline (54.7% placed, 57.1% routed; release 1.2: 52.0%, 53.2%, 55.6%) | flow, plan "Outline at RTL freeze" |
+| Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2, within the locked 2.626 mm2, unchanged since release 1.0's freeze | sign-off placement, goals |
+| Cells | about 31,000 placed (an estimate) | 35,455 synthesized, 40,315 placed, 44,801 routed (release 1.2: 33,696 and 42,741) | flow, plan "Planned size", sign-off size |
+| Static IR drop | at most 3% per rail | 0.036% (0.43 mV) | sign-off ir |
+| Idle power | at most 15% of full load | 13.4% (1.297 of 9.650 mW; release 1.2: 13.7%) | `make power-states` |
+| Tracking power | at most 75% of full load | 60.4% (5.828 mW; release 1.2: 62.2%) | `make power-states` |
+| Flops behind clock gates | at least 90% | 98.2% (6,269 of 6,386) | `make power-states` |
 | Routing, antennas, grid, placement, macros | no violation | pass | sign-off |
-| Equivalence, RTL match, crossings, structure, frozen | pass | pass; the ECO kept every start cell in place and added no clock cell | sign-off |
-| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 96.8% lines, 94.0% branches | sign-off |
-| Mutants | 85% overall, 70% in control | 90% (27 of 30), 85% (17 of 20) | sign-off |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off |
+| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 97.1% lines, 94.4% branches | sign-off |
+| Mutants | 85% overall, 70% in control | 93% (28 of 30), 85% (17 of 20); survivors listed in the verification guide | sign-off |
 | DRC and LVS, kit's decks, no waiver | no violation | pass on the filled GDS | sign-off drc, lvs |
-| Density, kit's deck | windows 25 to 75% (Activ 25 to 65%), global minima 35% | every window and maximum met, lowest windows 26.9 to 31.2% on Metal1 to Metal5 and 35.1% on Activ, global 37.8 to 40.9% on Metal1 to Metal5 and 35.9% on Activ; TopMetal2 left to the chip | `make eco-density` |
-| Scan shift through every chain | 8 chains | pass, chains of 757 to 780 flops on clk and 696 on ring_clk, the ECO's 26 flops in chains 1 and 2 | `make eco-scan-check` |
-| Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make eco-xcheck` |
-| Acquisition and tracking range | not given | PN420 +-100 ppm, carrier +-10 kHz within 5 ppm; PN945 misses 2 of 6 header positions at +80 ppm | plan "Acquisition range", `make eco-long-tests` |
-| Residual body timing (release 1.2) | drift within a body 0.1, body-mean wander 0.3, RMS 0.12, worst symbol 0.25 sample | worst row PN595 at +100 ppm: 0.094, 0.248, 0.106, 0.199 sample (release 1.1: 0.525, 1.385, 0.296, 0.964) | model, `model/test_timing_step.py`, run record "Fractional interval step in the model" |
-| Pull-in at the range edges (release 1.2) | no edge run slower than release 1.1 | missed: 26 of 68 edge runs 1 to 5 frames slower, 22 faster | same |
-| ECO scope (release 1.2) | untouched cells keep master, place and orientation | 1,310 cells added (894 of the netlist edit, 416 of its repair), 662 removed, none resized or moved, no clock cell added, 2,526 nets rerouted; ports, pins, pin order and outline unchanged | sign-off frozen, `make eco-scope` |
+| Density, kit's deck | windows 25 to 75% (Activ 25 to 65%), global minima 35% | every window and maximum met, lowest windows 26.3 to 31.6% on Metal1 to Metal5 and 35.5% on Activ, global 36.1 to 38.8% on Metal1 to Metal5 and 36.1% on Activ; TopMetal2 left to the chip | `make density` |
+| Scan shift through every chain | 8 chains | pass, chains of 810 to 813 flops on clk and 698 on ring_clk | `make scan-check` |
+| Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make xcheck` |
+| Acquisition range | the box of the release 2.0 plan | PN420 -100 to +100 ppm with +-4 kHz, PN595 -90 to +100 ppm with +-7 kHz, PN945 -80 to +80 ppm with +-5 kHz at every sample clock offset; +-10, +-9 and +-6 kHz within 5 ppm; 597 of 597 model runs at six header positions a mode acquire, PN945 in the sweep's pass-over band included, with every sent frame's word within 0.027 turn a frame of the true offset | plan "Acquisition range", `model/test_box.py`, `make long-tests`, run record "Release 2.0 acquisition box" |
+| Residual body timing | drift within a body 0.1, body-mean wander 0.3, RMS 0.12, worst symbol 0.25 sample | worst row PN595 at +100 ppm: 0.094, 0.246, 0.106, 0.199 sample (release 1.2: 0.094, 0.248, 0.106, 0.199) | model, run record "Release 2.0 acquisition box" |
+| Pull-in at the range edges | no edge run slower than release 1.2 | missed: 5 of 144 edge runs take one frame more (PN595 at -90 ppm with +7 kHz, PN945 at -80 ppm with +-5 kHz), where a header that release 1.2 missed is found and the timing loop's overshoot decays a frame later | same |
 
 The locked `cells` value of 62,000 is a ceiling of twice the specification's
-estimate, not the planned size. Not judged by the sign-off command: 229 of
-the RTL check's 19,519 compare points, in the squarer, which rest on random
-simulation rather than proof (230 of 19,447 in release 1.1), and the kit's
-density rules. The command's
+estimate, not the planned size. Not judged by the sign-off command: 222 of
+the RTL check's 20,530 compare points, in the squarer, which rest on random
+simulation rather than proof, and the kit's density rules. The command's
 density option stays off, because it would hold the block to TopMetal2's
 global minimum, which only the chip can meet, and it takes no waiver on this
 kit. `make density` judges the block's share of the density rules in its
@@ -74,28 +70,27 @@ figure, cause and test, is listed at the end of the verification guide.
 
 ## Release
 
-| Release | 1.2 | 1.1 | 1.0 |
-|---|---|---|---|
-| Built and signed off from | a clean checkout of commit 08af433 | a clean checkout of commit 88cacb7 | a clean checkout of commit a9f4561 |
-| RTL | release 1.1's RTL (commit 5f40510) with the patch in `eco/patches/`, which make applies to a copy in `build/eco/tree`; the tree's own RTL stays release 1.1's | commit 5f40510 | commit 5f40510 |
-| Change | a 24-bit interval step and accumulator, made as a functional ECO on release 1.1's routed database (design plan, "Release 1.2 interval step"); the host loads `timing_kp` 31 and `timing_ki` 3 (register guide) | own fill on Activ and Metal1 to Metal5 that meets every density rule the block can meet alone (run record "Own metal and Activ fill"); density checked in `make signoff` | first release |
-| Sign-off | `make signoff`: `SIGNOFF PASS ctr-eco: 31 passed` on the ECO's configuration, and the frozen-table, scan, four-state, power-state, long-run and density checks passed; `make release`: `SIGNOFF PASS ctr-eco: 31 passed` at the release bars (run record "Release run 1.2") | `make signoff`: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, power-state, long-run and density checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.1") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 1.0") |
-| Hand-off set | `make handoff`; against 1.1's manifest the LEF is identical and the other differences are explained in run record "Release run 1.2" | `make handoff`; against 1.0's manifest only the GDS, the power report's commit line and the manifest's commit and record lines differ (run record "Release run 1.1") | `make handoff`; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
-| Open | nothing on `signoff/pending`; the pull-in target at the range edges is missed (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; TopMetal2's global density minimum left to the chip; the known weaknesses are listed in the verification guide (Known weaknesses) | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
+| Release | 2.0 | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|
+| Built and signed off from | a fresh clone of commit 1a560b4 | a clean checkout of commit 08af433 | a clean checkout of commit 88cacb7 | a clean checkout of commit a9f4561 |
+| RTL | frozen at commit 27b5e82 | release 1.1's RTL (commit 5f40510) with the patch in that commit's `eco/patches/`, applied by make to a copy | commit 5f40510 | commit 5f40510 |
+| Change | acquisition over the whole offset range: the carrier estimate runs twice from the peak lane's own half sums once the peak is on a central lane, only frames after both estimates are sent, and a PN945 repeat check moves a lock off the header's repeat (design review A1 to A5); release 1.2's 24-bit interval step is in the RTL, with reset gains `timing_kp` 31 and `timing_ki` 3; laid out again by the whole flow on release 1.2's floorplan | a 24-bit interval step and accumulator, made as a functional ECO on release 1.1's routed database; the host loads `timing_kp` 31 and `timing_ki` 3 | own fill on Activ and Metal1 to Metal5 that meets every density rule the block can meet alone (run record "Own metal and Activ fill") | first release |
+| Sign-off | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.0") | `make signoff`: `SIGNOFF PASS ctr-eco: 31 passed` on the ECO's configuration and every project check; `make release`: the same at the release bars (run record "Release run 1.2") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` and every project check; `make release`: the same at the release bars (run record "Release run 1.1") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: the same at the release bars (run record "Release run 1.0") |
+| Hand-off set | `make handoff`; against 1.2's manifest every file differs, since the block was laid out again; the LEF differs only in its antenna figures, with outline, pins, pin order, layers and obstructions unchanged, and each difference is explained in run record "Release run 2.0" | `make handoff`; against 1.1's manifest the LEF is identical and the other differences are explained in run record "Release run 1.2" | `make handoff`; against 1.0's manifest only the GDS, the power report's commit line and the manifest's commit and record lines differ | `make handoff`; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
+| Open | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target at the range edges missed (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
 
-The design is **signed off**. The RTL was frozen first at 119c36f and again
-at 5f40510, after a second review of the plan (design review S1 to S6). The
-closure that followed changed no RTL: it took function-less buffer trees
-off the constant nets, added the fill, strengthened the bench against the
-surviving mutants, and stated the acquisition range and the residual timing
-error in the plan. Release 1.1 replaced the kit filler's metal pattern with
-the project's own fill, so that the block's density windows meet the kit's
-rules where the chip's fill cannot reach. Release 1.2 removes the walk of
-the symbol timing with eight more fraction bits in the interval step. It is
-a functional ECO: make rebuilds release 1.1's routed database from the
-frozen tree and holds its DEF to the released one byte for byte, applies the
-netlist edit to release 1.1's synthesized netlist, and edits the routed
-database with every other cell locked (design review E1 to E5).
+The design is **signed off** at release 2.0. The RTL was frozen first at
+119c36f, again at 5f40510 after a second review of the plan (design review
+S1 to S6), and a third time at 27b5e82 for release 2.0 after the review of
+its plan (design review A1 to A5). Release 1.1 replaced the kit filler's
+metal pattern with the project's own fill, so that the block's density
+windows meet the kit's rules where the chip's fill cannot reach. Release 1.2
+removed the walk of the symbol timing with eight more fraction bits in the
+interval step, as a functional ECO on release 1.1's routed database. Release
+2.0 puts that step into the RTL, acquires where the carrier and the sample
+clock are both offset, as they are when the tuner and the sample clock share
+one reference, and no longer locks on PN945's header repeat; it is laid out
+again from synthesis, and its main line has no ECO stages.
 
 ## Documents
 
@@ -140,9 +135,9 @@ from `flow/ctr/pins.tsv`. `scripts/compare_lef.py --released OLD --new
 build/ctr/views/ctr_top.lef` compares a written abstract with a released one.
 
 To rebuild and sign off a release, run `make signoff`, `make release` and
-`make handoff` in a clean checkout of its commit (08af433 for 1.2, 88cacb7
-for 1.1, a9f4561 for 1.0), for example `git checkout 08af433` and then
-`make signoff`. Release 1.2 is built there as an ECO: its `make signoff`
+`make handoff` in a clean checkout of its commit (1a560b4 for 2.0, 08af433
+for 1.2, 88cacb7 for 1.1, a9f4561 for 1.0), for example `git checkout
+08af433` and then `make signoff`. Release 1.2 is built there as an ECO: its `make signoff`
 rebuilds release 1.1's routed database, applies the patches of its `eco/`
 folder to a copy of the tree, edits the netlist and the routed database, and
 signs off `signoff/ctr_eco.toml`. The main line has no ECO stages, and
