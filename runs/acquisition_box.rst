@@ -52,6 +52,9 @@ tree and run with ``--model``.
   processes: 693 runs in 336 s.
 * ``python3 -m pytest -q model/test_timing_step.py -k body_timing -s`` on
   commit a542a20: 10 passed in 77 s.
+* The attempts on the pull-in miss, each a copy of ``ctr_model.py`` outside
+  the tree on commit ce5e99d, run as the section "Attempts on the pull-in
+  miss" gives.
 
 The box
 -------
@@ -327,10 +330,111 @@ frame later. In PN595 at -90 ppm and +7 kHz (header 900.4) no header is
 missed in either release. The higher header power changes the peak
 refinement by one step of 1/256 position in four frames, and the frame start
 that release 1.2 has at -0.998 sample lies at -1.000 here. Both mechanisms
-belong to the timing loop, which this release leaves alone, and a change to
-it (the integrator frozen while the error is clamped) was worse, so no
-attempt was made. The five runs stay as listed misses
+belong to the timing loop, which this release leaves alone. The three
+attempts below each aimed at them, and none met the target without breaking
+the box, so the five runs stay as listed misses
 (``test_pull_in_no_slower_than_release_1_2``, three expected failures).
+
+Attempts on the pull-in miss
+----------------------------
+
+Each attempt changed only the timing filter's call in a copy of
+``ctr_model.py`` outside the tree, counting the found headers (pushes) of a
+tracking run from the same point where the run's estimate and check state
+are cleared. The frozen RTL of release 2.0 and the committed model are
+unchanged. Each copy was run with these commands, one after the other, with
+at most eight processes:
+
+* ``acquisition_range.py --pull-in --model COPY``: the 144 edge runs,
+  compared run by run with the same command on release 1.2's model (commit
+  02519be, 68 s).
+* ``python3 -m pytest -q model/test_timing_step.py -k body_timing -s`` and
+  ``python3 -m pytest -q model/test_box.py -k test_box_short -s``, side by
+  side with four workers each, in a copy of ``model/`` that holds the
+  attempt's ``ctr_model.py`` (the residual run with ``--slow``, which
+  selects the same ten tests).
+
+Before the full runs, eight runs (the five misses and the PN420 corners
+300.6 at -100 ppm and 4700.5 at +100 ppm, and PN945 9400.2 at +80 ppm) were
+run on the copies of attempts 1 to 3 to pick their settings. The copy that
+keeps the clamp of 2 samples in PN945 until the repeat check went straight to
+the full runs.
+
+1. Integrator input limited while the error saturates. In the first 16
+   pushes of a run, where the unclamped error lies beyond the clamp of two
+   samples, the integrator takes 3/4 of the clamped error and the
+   proportional path the whole. It aims at the windup that carries the loop
+   past the header. Half the error was tried first and was worse on the
+   eight runs (PN420 header 300.6 at -100 ppm: 25 frames against 21).
+2. Proportional only on the first push of a run. The integrator starts on
+   the second found header. It removes the one extra push that release 2.0
+   makes in the PN945 runs, where release 1.2 missed a header.
+3. A wider proportional clamp early in the run. In the first 16 pushes the
+   proportional path is clamped at 2.5 samples instead of 2 while the
+   integrator keeps the clamp of 2, so the phase offset of 10 to 13 samples
+   is taken out by the proportional path and the integrator winds up less.
+   A clamp of 4 samples lost lock in five of the eight runs, with four to
+   six headers missed, and one of 3 samples is given in the table.
+
+Pull-in runs compared with release 1.2, of the 136 runs that release 1.2
+holds (it locks on the repeat at the other 8):
+
+=====================  ======  ====  ======  ========  ===========  =========  =========
+Rule                   Slower  Same  Faster  Not held  Mean frames  Residual   Short box
+=====================  ======  ====  ======  ========  ===========  =========  =========
+Release 2.0 (ce5e99d)  5       131   0       0         18.48        10 passed  passed
+Integrator 3/4         80      34    22      0         18.75        10 passed  passed
+Proportional first     99      31    6       0         19.35        10 passed  passed
+Clamp 3                6       0     130     4         12.82        10 passed  2 failed
+Clamp 2.5              0       0     136     1         15.60        10 passed  1 failed
+Clamp 2.5 after check  4       16    116     0         16.27        10 passed  passed
+=====================  ======  ====  ======  ========  ===========  =========  =========
+
+Release 1.2's mean over the same runs is 18.44 frames. The mean of the
+3-sample clamp is over the 132 runs that it holds. "Not held" counts runs of
+the 144 that lose lock or never hold the timing. The rows name the
+attempts as numbered above, the clamps in samples. Release 2.0's row takes its
+pull-in from the table above, its residual from the same test run again on
+commit ce5e99d (10 passed in 63 s) and its short box from "The box". Every
+attempt keeps all ten residual rows within the limits and within 0.006
+sample of release 2.0's, because the change acts only in the first 16
+pushes and the figures are taken after the first 40 frames. The largest
+stay PN595's at +100 ppm (drift 0.094, wander 0.246 or 0.247, rms 0.106,
+worst 0.199 sample).
+
+Attempts 1 and 2 slow the pull-in almost everywhere, by up to 2 and 3
+frames. At the sample clock edges the integrator has to reach the offset's
+step at the clamped rate, and anything that takes from its input lengthens
+that ramp by more than the smaller overshoot gains. This is the same reason
+the integrator freeze of the release's trial failed.
+
+Attempt 3 shortens pull-in at every run that release 1.2 holds, at 2.5
+samples by 2.8 frames on average and with none slower, but it breaks
+acquisition in the PN945 pass-over band. There the loop tracks the repeat
+until the check frame, the error is clamped at every push, and the larger
+kicks lose the repeat's peak before the check runs::
+
+    PN945 header  1878.3    +40 ppm      +0 Hz: FAILED in tracking (lock lost), coarse power 10999210,
+        fine peak 275, first rp 261, estimate skipped, 4 of 7 missed, 4.0 s
+    PN945    +80 ppm   -5000 Hz: pull-in 8 11 13 - 13 18
+
+The same lock loss hits PN595 header 8600.7 at +100 ppm at every carrier
+with 3 samples. The last row therefore keeps the clamp of 2 samples in
+PN945 until the repeat check has run. It passes the short box test, but four
+runs are slower than release 1.2 (PN945 header 7000.3 at -80 ppm, 18 frames
+against 17 at each carrier). In PN945 the check comes late in the pull-in,
+so the wider clamp acts first on the push at +2.08 samples just before the
+crossing. That push lands the frame at +0.25 instead of +0.53 sample, the
+next header is missed at -1.53 and the overshoot reaches -3.05 samples
+against -2.06.
+
+None of the attempts meets the target without breaking the box, so the miss
+stays listed. Its best figure is release 2.0's own, five runs one frame
+slower than release 1.2, and its cause is the windup described above. The
+2.5-sample clamp after the check is the closest (four runs one frame
+slower, every other run as fast or faster, 2.2 frames faster on average).
+It was run only on the commands above, not on the full box, the bench or
+the RTL.
 
 Residual timing error
 ---------------------
