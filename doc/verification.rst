@@ -1083,7 +1083,14 @@ Acquisition and tracking
    peak refinement by one step of 1/256 position in four frames, and the frame
    start that release 1.2 has at -0.998 sample lies at -1.000. Both mechanisms
    belong to the timing loop, which the release leaves alone. A trial that
-   froze the integrator while the error is clamped was worse. Shown by the
+   froze the integrator while the error is clamped was worse, and three
+   attempts on a copy of the model missed too: a smaller integrator input
+   while the error saturates (80 runs slower), a proportional-only first
+   push (99 slower), and a wider proportional clamp over the first pushes,
+   which is faster at every run release 1.2 holds but loses lock in PN945's
+   pass-over band, or, kept narrow in PN945 until the repeat check, leaves 4
+   runs slower (run record "Release 2.0 acquisition box", "Attempts on the
+   pull-in miss"). Shown by the
    three expected failures of ``test_pull_in_no_slower_than_release_1_2`` in
    ``model/test_box.py`` (``--slow``) and by the ``long_range_*`` cases (run
    record "Release 2.0 acquisition box").

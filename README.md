@@ -55,7 +55,7 @@ project's own (see the verification guide).
 | Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make xcheck` |
 | Acquisition range | the box of the release 2.0 plan | PN420 -100 to +100 ppm with +-4 kHz, PN595 -90 to +100 ppm with +-7 kHz, PN945 -80 to +80 ppm with +-5 kHz at every sample clock offset; +-10, +-9 and +-6 kHz within 5 ppm; 597 of 597 model runs at six header positions a mode acquire, PN945 in the sweep's pass-over band included, with every sent frame's word within 0.027 turn a frame of the true offset | plan "Acquisition range", `model/test_box.py`, `make long-tests`, run record "Release 2.0 acquisition box" |
 | Residual body timing | drift within a body 0.1, body-mean wander 0.3, RMS 0.12, worst symbol 0.25 sample | worst row PN595 at +100 ppm: 0.094, 0.246, 0.106, 0.199 sample (release 1.2: 0.094, 0.248, 0.106, 0.199) | model, run record "Release 2.0 acquisition box" |
-| Pull-in at the range edges | no edge run slower than release 1.2 | missed: 5 of 144 edge runs take one frame more (PN595 at -90 ppm with +7 kHz, PN945 at -80 ppm with +-5 kHz), where a header that release 1.2 missed is found and the timing loop's overshoot decays a frame later | same |
+| Pull-in at the range edges | no edge run slower than release 1.2 | missed: 5 of 144 edge runs take one frame more (PN595 at -90 ppm with +7 kHz, PN945 at -80 ppm with +-5 kHz), where a header that release 1.2 missed is found and the timing loop's overshoot decays a frame later; three attempts on the timing loop in a copy of the model missed too | same |
 
 The locked `cells` value of 62,000 is a ceiling of twice the specification's
 estimate, not the planned size. Not judged by the sign-off command: 222 of
