@@ -39,7 +39,7 @@ straight from a register. The sample input has no back-pressure: a sample is
 taken in every cycle in which ``smp_valid`` is high, and at most one sample may
 arrive every 6 cycles. Symbols leave at most one every 6 cycles, each for one
 cycle, with the markers valid in the same cycle as ``sym_valid``; outside that
-cycle the symbol outputs hold their last value.
+cycle every ``sym_*`` output holds its last value, the markers included.
 
 Symbol timing at the east port
 ------------------------------
@@ -163,7 +163,7 @@ A result reaches the status fields when loop control takes it, within 1,000
 needed. A core reset returns every status field to its reset value, except the
 interval step, which returns to 0x8000. A restart sets the state, clears the
 missed headers and the origin, and puts ``freq_init`` and ``step_init`` in
-effect. It keeps the frames sent, the results in ``PEAK_POWER``,
+effect. A restart drops a result that loop control has not yet taken. It keeps the frames sent, the results in ``PEAK_POWER``,
 ``PEAK_POSITION`` bits 15:0, ``TIMING_ERROR``, ``STEP_PHASE`` bits 31:16 and
 ``COARSE_RESULT``, and ``ERRORS``. The frequency word and the step that
 the loop filters form after each tracked header take effect after the next
@@ -238,6 +238,10 @@ Power SRAM clear, averaging and peak search        One controller runs them in t
 PN mode change against a frame in flight           In tracking the change waits for the next frame start;
                                                    the frame being read is finished and no partial frame
                                                    leaves. Outside tracking it takes effect at once
+Apply without a restart, loaded between a header   The new gains, thresholds and ``loss_limit`` can act on
+window's end and loop control taking that          that header or only from the next, each value on its
+header's result (up to about 155 cycles at 24      own, so either is possible. A load before the window
+lanes)                                             ends acts on that header
 =================================================  =========================================================
 
 Power states

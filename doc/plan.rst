@@ -240,12 +240,13 @@ In tracking frame m lane 0 starts at::
 
 Lane k covers absolute position u(k) = s0 + k - nref(m) + 258 and relative
 position r(k) = u(k) - o(m), which lies within 256 - LANES/2 - 1 ..
-256 + LANES/2. Averages are kept by relative position at address r. When the
-origin moved by D = o(m) - o(m-1) (one of -1, 0, +1), lane k reads its old
-average from address r(k) + D and writes the new one at r(k), so every
-average stays with its absolute position. The reads run one lane ahead of the
-writes, so no entry is written before it is read. In the first tracking frame
-after the fine search or a restart, no average is read and ``avg' = P``.
+256 + LANES/2. Averages are kept by relative position at address r. D is the
+origin's move since the last frame that wrote averages (one of -1, 0, +1).
+Lane k reads its old average from address r(k) + D and writes the new one at
+r(k), so every average stays with its absolute position. The reads run one
+lane ahead of the writes, so no entry is written before it is read. In the
+first tracking frame after the fine search, a restart or a repeat move, no
+average is read and ``avg' = P``.
 
 The averaged peak is the lane ka with the largest new average (the first
 wins a tie), and its average is the peak's average. The peak itself is the lane kp with the largest power P of this frame among
@@ -715,6 +716,8 @@ replaces it when it restarts too, and cancels it when it does not. A restart out
 The strobe that ends a check frame with a move is not a frame start, so a
 restart that waits there takes effect at the frame start that begins the new
 tracking run.
+A tracking window in flight when a deferred restart or a lock loss takes
+effect yields no result.
 
 Rates and latency
 -----------------
@@ -745,6 +748,25 @@ two CORDIC passes, but no body waits for that frame's phase, since the frame
 is never sent. A buffer read reaches the east port within 9 cycles: SRAM
 read, capture register, symbol select, rotation (two stages), round and
 saturate, output register.
+
+The header phase must reach the tracker by the strobe with index H + 32, near
+sample nref(m) + 2H + 64, where the previous frame's first body symbol leaves
+and needs it (assertion ``a_header_budget``). The centre lane's window ends
+at sample nref(m) + 2H - 3 + d, where d = o(m) + 2F - (nref(m) - nref(m-1))
+is the number of samples by which the window lies late against its frame.
+At one sample every 6 cycles the 155 cycles at 24 lanes and about 290 at 48
+are 26 and 48 samples, so the header path has a slack of about 40 - d
+samples at 24 lanes and 19 - d at 48. The header phase therefore reaches its
+body only while d stays below 40 and 19. With frames of 2F samples this
+bounds the origin to 39 and 19. With o = 0 it bounds the step to 39 / 2F
+above the stream's symbol rate at 24 lanes (0.46% in PN420 and 0.41% in
+PN945) and 19 / 2F at 48 (0.23% and 0.20%). In tracking the timing loop
+holds d near 0, and during pull-in at the sample clock edges d reaches about
+13 samples (Sample clock offset). The timing gains must hold the frame start
+within this range. Gains of 0 do not, since with a step e off the stream's
+rate the header moves 2F x e samples a frame against its frame start and the
+origin follows it without bound. A step or origin outside these limits is not
+supported.
 
 The repeat check frame runs its two windows on the same lanes. At 24 lanes
 the before window ends at s0 + 890, 131 samples before the after window

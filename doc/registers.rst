@@ -63,7 +63,11 @@ Register              Bits   Field                 Meaning
 \                     4      ``restart``           Restart acquisition with this apply
 ``FREQ_INIT``         31:0   ``freq_init``         NCO frequency word loaded by a restart
 ``STEP_INIT``         15:0   ``step_init``         Interval step loaded by a restart, times
-                                                   256 (0x8000 is two samples a symbol)
+                                                   256 (0x8000 is two samples a symbol).
+                                                   A restart into the fine search or
+                                                   tracking takes a step within 100 ppm of
+                                                   the stream's symbol rate (0x7FFD to
+                                                   0x8003 at two samples a symbol)
 \                     31:16  ``acc_init``          Interval accumulator loaded by a
                                                    restart, times 256
 ``SYMBOL_INIT``       12:0   ``symbol_init``       Symbol index of the first strobe after a
@@ -82,6 +86,7 @@ Register              Bits   Field                 Meaning
 ====================  =====  ====================  =============================================
 
 An apply with ``restart`` set, or with a new ``pn_mode``, restarts acquisition.
+A new ``pn_mode`` differs from the mode in effect, with 3 counted as 0.
 An apply without either changes only the gains, thresholds and ``loss_limit``.
 The design plan (Restart and mode change) describes when the core acts on each.
 
