@@ -19,7 +19,10 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
 LONG_DIR = os.path.join(REPOSITORY, "build", "cases")
 LANES = 24
-SILENT = ("power_full", "power_idle", "ring", "fine")
+SILENT = ("power_full", "power_idle", "ring", "fine", "reset_pulse")
+
+# Cases whose every frame a send rule may hold back
+HELD = ("pull_in",)
 FULL_RATE = 20e6
 CARRIER_TURNS = 1.03
 
@@ -42,6 +45,7 @@ class Case:
     checks: list = field(default_factory=list)
     status: list = None
     frame_acc: dict = None
+    transmitted: list = None
 
 
 # Status registers as loop control reports them
@@ -203,6 +207,31 @@ def end_with_frame(case, count):
     trim_after(case, last_trigger(case.result, frames[count - 1]))
 
 
+# Transmitted frames, for the testbench's check of every sent frame
+
+QAM_OUTER = 2 / math.sqrt(5)
+
+
+def transmitted(stimulus, shift=0, end=None):
+    """Frames of a stimulus whose samples are driven from the shift on: header instant, mode, modulation, symbols.
+
+    With an end, only frames whose header starts before that sample of the stimulus are kept.
+    """
+    frames = []
+    for header in stimulus.headers:
+        if end is not None and header.time >= end:
+            continue
+        symbols = stimulus.symbols[header.symbol:header.symbol + cm.frame_length(header.mode)]
+        frames.append((header.time + shift, header.mode, header.modulation, symbols))
+    return frames
+
+
+def symbol_codes(symbols):
+    """One hex digit a symbol: I negative, I outer level, Q negative, Q outer level."""
+    return ((symbols.real < 0).astype(np.int64) << 3 | (np.abs(symbols.real) > QAM_OUTER).astype(np.int64) << 2
+            | (symbols.imag < 0).astype(np.int64) << 1 | (np.abs(symbols.imag) > QAM_OUTER).astype(np.int64))
+
+
 def consecutive_strobes(acc, step, count):
     """Samples whose strobe follows one on the sample before."""
     n = np.arange(count, dtype=np.int64)
@@ -306,6 +335,7 @@ def workload():
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     events = [(0, cm.EV_PACING, 6)] + configure(0, config)
     case = Case("workload", "", stimulus.i, stimulus.q, events)
+    case.transmitted = transmitted(stimulus)
     run_model(case)
 
     # Mark the frame in which the first sent frame leaves
@@ -347,6 +377,7 @@ def pn595():
                 f"{word_frame} is 0x7FFFF0{moved}, so the last status check reads STEP_PHASE 0x8000 (0x7FFF by "
                 f"truncation)",
                 stimulus.i, stimulus.q, configure(0, config))
+    case.transmitted = transmitted(stimulus)
     run_model(case)
     end_with_frame(case, 1)
     run_model(case)
@@ -412,6 +443,7 @@ def pn945():
                     f"estimate's, and strobes fall on consecutive samples while it is read, until its header and "
                     f"600 body symbols have left")
     trim_after(case, end)
+    case.transmitted = transmitted(stimulus)
     case.checks = [check.nref + 100]
     case.facts.update(consecutive_strobe=int(inside[0]), check_frame=check.index, tau=tau)
     return case
@@ -424,6 +456,7 @@ def ppm():
     acc, symbol_init = lock(stimulus, mode, 0, offset=0.3)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     case = Case("ppm", "", stimulus.i, stimulus.q, configure(0, config))
+    case.transmitted = transmitted(stimulus)
     run_model(case)
 
     # End once the origin has climbed from below zero, where its upper bits are all ones
@@ -492,6 +525,7 @@ def mode_change():
     acc, _ = lock(stimulus, 2, 0)
     first = base_config(2, cm.TRACKING, acc_init=acc_init, symbol_init=symbol_init)
     case = Case("mode_change", "", stimulus.i, stimulus.q, configure(0, first))
+    case.transmitted = transmitted(stimulus)
 
     # Apply PN420 mid-header of the frame in which the first sent frame leaves
     run_model(case)
@@ -637,6 +671,7 @@ def reset_core():
                                                                          cm.TIMING_GAINS)})
     events += [(reset_at, cm.EV_CORE_RESET, 20), (reset_at, cm.EV_APPLY, 1)]
     case = Case("reset_core", "", samples_i, samples_q, events)
+    case.transmitted = transmitted(before, end=reset_at) + transmitted(after, shift=reset_at)
     run_model(case)
 
     # Zero the header two frames after the second estimate's
@@ -700,6 +735,7 @@ def reset_ring():
     case = Case("reset_ring", f"PN420 tracking, a ring reset alone while frame {sent} leaves, then a ring write "
                 "right after the reset ends; the east port is unaffected until 600 symbols after the reset",
                 stimulus.i, stimulus.q, events)
+    case.transmitted = transmitted(stimulus)
     run_model(case)
     trim_after(case, reset_at + 1200)
     case.facts["reset"] = reset_at
@@ -736,6 +772,7 @@ def carrier_fade(faded=5):
                 f"and leaves the loops and the window alone, and frame {faded + 1} is sent, until its header and "
                 f"600 body symbols have left",
                 samples_i, samples_q, configure(0, config))
+    case.transmitted = transmitted(stimulus)
     run_model(case)
     found = [f.found for f in case.result.frames[1:faded + 3]]
     if found != [True] * (faded - 1) + [False] + [True] * 2:
@@ -753,14 +790,54 @@ def carrier_fade(faded=5):
     return case
 
 
+PULL_IN_PPM = 60.0
+PULL_IN_CARRIER = -3000.0
+PULL_IN_FRAME = 3
+
+
+def pull_in():
+    mode = 0
+    H = cm.header_length(mode)
+    F = cm.frame_length(mode)
+    stimulus = st.make_stimulus([st.Segment(mode, PULL_IN_FRAME + 2)], seed=121, tau=1.5, ppm=PULL_IN_PPM,
+                                carrier_hz=stimulus_hz(PULL_IN_CARRIER), snr_db=25, rms=700.0)
+
+    # Restart into tracking on the first header, STEP_INIT 0x40008000
+    acc, symbol_init = lock(stimulus, mode, 0)
+    if acc != 0x4000:
+        raise RuntimeError(f"pull_in: the lock on the header loads acc_init {acc:#x}")
+    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    case = Case("pull_in", "", stimulus.i, stimulus.q, configure(0, config))
+    case.transmitted = transmitted(stimulus)
+    run_model(case)
+
+    # End once the header and 600 body symbols of the chosen frame would have left
+    # The end follows from the stream alone, so that a send rule that holds the
+    # frame back shortens nothing.
+    last = stimulus.headers[PULL_IN_FRAME].symbol + H + 599
+    trim_after(case, int(math.ceil(stimulus.symbol_time(last + F + 32))) + 2)
+    case.summary = (f"PN420 QPSK at {PULL_IN_PPM:+.0f} ppm and {PULL_IN_CARRIER / 1e3:+.0f} kHz (rms 700, 25 dB), "
+                    f"restarted into tracking on the first header (STEP_INIT 0x40008000), until the header and 600 "
+                    f"body symbols of frame {PULL_IN_FRAME}, the first after the second estimate's, would have left; "
+                    f"a frame sent while the timing loop pulls in fails the sent-frame check")
+    return case
+
+
 def ring():
     empty = np.zeros(0, dtype=np.int64)
     return Case("ring", "Ring protocol and register map, checked by the testbench alone; no samples",
                 empty, empty, [])
 
 
+def reset_pulse():
+    empty = np.zeros(0, dtype=np.int64)
+    return Case("reset_pulse", "Core resets of one and two clk cycles at several phases against a STATUS read in "
+                "every ring cycle, and applies met by one-cycle resets, checked by the testbench alone; no samples",
+                empty, empty, [])
+
+
 BUILDERS = [workload, pn595, pn945, ppm, fine, mode_change, power_full, power_idle, reset_core, reset_ring,
-            carrier_fade, ring]
+            carrier_fade, ring, pull_in, reset_pulse]
 
 
 # Long cases, run outside the sign-off bench
@@ -810,6 +887,9 @@ LONG_SUMMARIES = {
     "long_eco_align": "PN420 acquisition as long_acquire_0 with the first header at sample 5000.5 and acc_init "
                       "chosen so that the strobe at the alignment sample sees acc 0xC00000, where mu is exactly "
                       "0x8000 and that strobe becomes symbol 0",
+    "long_pull_in": "PN420 acquisition from the coarse sweep at +20 ppm and +2 kHz (rms 700, 25 dB) with every "
+                    "register at its reset value and the stream fed from inside a frame, until the last whole sent "
+                    "frame of 72; a frame sent while the timing loop pulls in fails the sent-frame check",
 }
 
 
@@ -819,6 +899,7 @@ def r1_case(ppm_offset, frames=60, name="r1", **changes):
     acc, symbol_init = lock(stimulus, 0, 0, offset=-0.3)
     config = base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, **changes)
     case = Case(name, LONG_SUMMARIES.get(name, ""), stimulus.i, stimulus.q, configure(0, config))
+    case.transmitted = transmitted(stimulus)
     case.facts["headers"] = np.array([h.time for h in stimulus.headers])
     return case
 
@@ -832,6 +913,7 @@ def acquisition_case(name, mode, header_sample, lanes=LANES):
                                 carrier_hz=150.0)
     config = base_config(mode, cm.COARSE)
     case = Case(name, LONG_SUMMARIES[name], stimulus.i, stimulus.q, configure(0, config))
+    case.transmitted = transmitted(stimulus)
     case.facts["header"] = header_sample
     case.facts["sweep_frames"] = sweep_frames
     run_model(case)
@@ -888,6 +970,7 @@ def long_reset_move(moved=100):
     samples_q = np.concatenate([before.q[:reset_at], after.q])
     events = configure(0, config) + [(reset_at, cm.EV_CORE_RESET, 20)]
     case = Case("long_reset_move", LONG_SUMMARIES["long_reset_move"], samples_i, samples_q, events)
+    case.transmitted = transmitted(before, end=reset_at) + transmitted(after, shift=reset_at)
     run_model(case)
     sweeps = [s for s in case.result.sweeps if s.start >= reset_at]
     if not sweeps or not sweeps[0].found:
@@ -899,6 +982,21 @@ def long_reset_move(moved=100):
     case.facts.update(reset=reset_at, header_after=header_after)
     case.checks = [reset_at - 1] + [s.done_sample + 1 for s in sweeps if s.best_power is not None]
     case.checks += [f.window_end + 1 for f in case.result.frames if f.fine_peak is not None]
+    return case
+
+
+def long_pull_in():
+    mode = 0
+    stimulus = st.make_stimulus([st.Segment(mode, 72, lead=1500)], seed=131, tau=0.4, ppm=20.0,
+                                carrier_hz=stimulus_hz(2000.0), snr_db=25, rms=700.0)
+
+    # Restart into the coarse sweep on reset values: CONTROL 0x10 alone, applied with the input idle
+    config = cm.Config(restart=1)
+    case = Case("long_pull_in", LONG_SUMMARIES["long_pull_in"], stimulus.i, stimulus.q,
+                configure(0, config, only=[cm.CONTROL]))
+    case.transmitted = transmitted(stimulus)
+    run_model(case)
+    end_with_frame(case, len(sent_frames(case.result)) - 1)
     return case
 
 
@@ -916,6 +1014,7 @@ def long_eco_align():
     # until the first loop word, so the half of acc_init picks 0xC00000.
     case = Case("long_eco_align", LONG_SUMMARIES["long_eco_align"], stimulus.i, stimulus.q,
                 configure(0, base_config(mode, cm.COARSE, acc_init=0xC000)))
+    case.transmitted = transmitted(stimulus)
     run_model(case)
     align = next(s.align_sample for s in case.result.sweeps if s.align_sample is not None)
     if align % 2:
@@ -950,6 +1049,7 @@ def range_case(name, mode, header_sample, ppm, carrier, seed, sent=2, repeat=Non
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=seed, tau=header_sample - 2 * lead,
                                 ppm=ppm, snr_db=25, carrier_hz=stimulus_hz(carrier))
     case = Case(name, LONG_SUMMARIES[name], stimulus.i, stimulus.q, configure(0, base_config(mode, cm.COARSE)))
+    case.transmitted = transmitted(stimulus)
     run_model(case)
 
     # Check the repeat check against the side on which the sweep took the repeat
@@ -1062,7 +1162,8 @@ LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acqu
                  long_range_pn420_fast, long_range_pn420_slow, long_range_pn420_high, long_range_pn420_low,
                  long_range_pn595_fast, long_range_pn595_slow, long_range_pn945_fast, long_range_pn945_slow,
                  long_range_pn945_high, long_range_pn945_low, long_range_pn945_passed, long_range_pn945_pass40,
-                 long_range_pn420_corner, long_range_pn595_corner, long_range_pn945_corner, long_eco_align]
+                 long_range_pn420_corner, long_range_pn595_corner, long_range_pn945_corner, long_eco_align,
+                 long_pull_in]
 
 
 # Files
@@ -1087,6 +1188,23 @@ def write_case(case, directory):
     with open(os.path.join(directory, "status.hex"), "w") as out:
         for sample, registers in case.status:
             out.write("".join(f"{w:08x}\n" for w in [sample] + registers))
+    if case.transmitted:
+        write_transmitted(case, directory)
+
+
+def write_transmitted(case, directory):
+    """frames.hex: header instant in 1/256 sample, modulation, mode and first symbol; symbols.hex: symbol codes."""
+    # Keep the frames whose start can be due at the east port before the last sample
+    frames = [f for f in case.transmitted if f[0] + 2 * (cm.frame_length(f[1]) + 32) < len(case.samples_i) + 100]
+    offset = 0
+    with open(os.path.join(directory, "frames.hex"), "w") as out:
+        for start, mode, modulation, _ in frames:
+            qam = int(modulation == "qam16")
+            out.write(f"{int(round(start * 256)) << 32 | qam << 30 | mode << 28 | offset:016x}\n")
+            offset += cm.frame_length(mode)
+    codes = np.concatenate([symbol_codes(f[3]) for f in frames])
+    with open(os.path.join(directory, "symbols.hex"), "w") as out:
+        out.write("".join(f"{c:x}\n" for c in codes.tolist()))
 
 
 def check_case(case):
@@ -1105,7 +1223,7 @@ def check_case(case):
     silent = case.name in SILENT
     if silent and len(symbols):
         raise RuntimeError(f"{case.name}: symbols expected to be absent")
-    if not silent and not len(symbols):
+    if not silent and not len(symbols) and case.name not in HELD:
         raise RuntimeError(f"{case.name}: no symbols")
 
 
@@ -1122,13 +1240,28 @@ hand. To regenerate every case, run this from the repository root::
 and ``python3 model/gen_cases.py NAME ...`` to regenerate some of them. The
 generator is seeded, so a run reproduces the committed files exactly.
 
+The testbench takes several cases in one run when they are separated by
+commas (``+case=ppm,pull_in``), each from its own resets. The sign-off command
+allows twelve runs, so its bench runs ``pull_in`` after ``ppm`` and
+``reset_pulse`` after ``reset_core``.
+
 A case folder contains ``meta.hex`` (sample, symbol and event counts),
 ``samples.hex``, ``events.hex``, ``expected.hex`` and, in every case with
 samples, ``status.hex``, in the formats that the testbench reads. The status
 file holds one block of nine words for each status check: the sample before
 which the testbench stops the input and reads the status registers, then the
 values of ``STATUS`` to ``ERRORS`` (0x10 to 0x17) that the model predicts. The
-last check follows the last sample. Unless a case says otherwise, the
+last check follows the last sample.
+
+Every case with symbols also holds the transmitted frames, taken from the
+stimulus and not from the model, so that the testbench can check each sent
+frame whatever the send rule decides. ``frames.hex`` has one word for each
+frame whose start can leave before the last sample: the instant of its first
+header symbol in 1/256 sample of the driven stream (63:32), 1 for 16QAM bodies
+(30), the PN mode (29:28) and the index of its first symbol in
+``symbols.hex`` (23:0). ``symbols.hex`` holds one hex digit a symbol, header
+and body: I negative (3), I on an outer 16QAM level (2), Q negative (1) and Q on
+an outer level (0). Unless a case says otherwise, the
 configuration is written through the ring at sample 0 and applied with a
 restart, with timing gains kp {kp} and ki {ki} and every other register at its
 reset value.

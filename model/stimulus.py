@@ -24,6 +24,7 @@ class Header:
     symbol: int
     mode: int
     time: float
+    modulation: str = "qpsk"
 
 
 @dataclass
@@ -71,7 +72,7 @@ def frame_sequence(segments, rng):
             pieces.append(body_symbols(segment.lead, segment.modulation, rng))
             k += segment.lead
         for _ in range(segment.frames):
-            headers.append((k, segment.mode))
+            headers.append((k, segment.mode, segment.modulation))
             pieces.append(header_symbols(segment.mode))
             pieces.append(body_symbols(BODY, segment.modulation, rng))
             k += frame_length(segment.mode)
@@ -134,7 +135,8 @@ def make_stimulus(segments, seed=1, tau=0.0, ppm=0.0, carrier_hz=0.0, phase=0.0,
     clipped = int(np.count_nonzero((i > 2047) | (i < -2048)) + np.count_nonzero((q > 2047) | (q < -2048)))
     i = np.clip(i, -2048, 2047).astype(np.int64)
     q = np.clip(q, -2048, 2047).astype(np.int64)
-    headers = [Header(symbol=k, mode=mode, time=tau + k * sps) for k, mode in header_list]
+    headers = [Header(symbol=k, mode=mode, time=tau + k * sps, modulation=modulation)
+               for k, mode, modulation in header_list]
     return Stimulus(i=i, q=q, symbols=symbols, headers=headers, tau=tau, samples_per_symbol=sps,
                     clipped=clipped, scale=scale)
 
