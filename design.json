@@ -71,12 +71,12 @@
    "+case=workload",
    "+case=pn595",
    "+case=pn945",
-   "+case=ppm",
+   "+case=ppm,pull_in",
    "+case=fine",
    "+case=mode_change",
    "+case=power_full",
    "+case=power_idle",
-   "+case=reset_core",
+   "+case=reset_core,reset_pulse",
    "+case=reset_ring",
    "+case=carrier_fade",
    "+case=ring"

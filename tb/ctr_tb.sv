@@ -78,7 +78,7 @@ module ctr_tb;
   string case_folder = "";
   int errors = 0;
   real period_ns = 8.333;
-  real watchdog_ns = 0.0;
+  real watchdog_end_ns = 0.0;
   logic [31:0] random_state = 32'h2545_F491;
 
   // Vectors
@@ -263,6 +263,237 @@ module ctr_tb;
     last_outputs = outputs;
     reset_seen_by_east = !rst_n;
   end
+
+  // Sent-frame checker
+  // Every frame that leaves is compared with the frame that was transmitted
+  // at that place in the stream, from frames.hex and symbols.hex, so that the
+  // check does not rest on which frames the model sends.
+
+  localparam int MAX_FRAMES = 1024;
+  localparam int MAX_TRANSMITTED = 1 << 20;
+  localparam int MAX_FRAME_SYMBOLS = 945 + 3780;
+  localparam int BODY_SYMBOLS = 3780;
+
+  // 16QAM levels split at 2 / sqrt(5) of the header level
+  localparam real QAM_SPLIT = 0.894427;
+
+  // A frame start leaves when the symbol F + 32 younger is interpolated, so
+  // it is matched with the transmitted frame whose header lies that far back.
+  localparam int SEND_DELAY_SYMBOLS = 32;
+
+  logic [64:0] frame_file [MAX_FRAMES];
+  logic [4:0] transmitted_symbols [MAX_TRANSMITTED];
+  int n_frames = 0;
+  bit frame_checking = 1'b0;
+
+  // Frame being received
+  bit frame_open = 1'b0;
+  int frame_number = 0;
+  int frame_source = 0;
+  int frame_mode = 0;
+  int frame_count = 0;
+  real frame_offset = 0.0;
+  logic [9:0] frame_i [MAX_FRAME_SYMBOLS];
+  logic [9:0] frame_q [MAX_FRAME_SYMBOLS];
+  logic [3:0] frame_flags [MAX_FRAME_SYMBOLS];
+
+  function automatic real magnitude(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic int header_symbols(int mode);
+    return mode == 0 ? 420 : mode == 1 ? 595 : 945;
+  endfunction
+
+  function automatic real frame_instant(int frame);
+    return real'(frame_file[frame][63:32]) / 256.0;
+  endfunction
+
+  // Load the transmitted frames; a case with expected symbols must have them
+  task automatic load_frames();
+    int handle;
+    int total;
+
+    n_frames = 0;
+    frame_checking = 1'b0;
+    handle = $fopen({case_folder, "/frames.hex"}, "r");
+    if (handle == 0) begin
+      if (n_expected > 0) begin
+        fail("frame check: frames.hex is missing from a case with symbols");
+      end
+      return;
+    end
+    $fclose(handle);
+    foreach (frame_file[index]) begin
+      frame_file[index] = {1'b1, 64'd0};
+    end
+    $readmemh({case_folder, "/frames.hex"}, frame_file);
+    while (n_frames < MAX_FRAMES && !frame_file[n_frames][64]) begin
+      n_frames++;
+    end
+    if (n_frames == 0) begin
+      fail("frame check: frames.hex holds no frame");
+      return;
+    end
+    total = int'(frame_file[n_frames - 1][23:0]) + header_symbols(int'(frame_file[n_frames - 1][29:28]))
+            + BODY_SYMBOLS;
+    check_file("symbols.hex");
+    transmitted_symbols[total - 1] = 5'h10;
+    if (total < MAX_TRANSMITTED) transmitted_symbols[total] = 5'h10;
+    $readmemh({case_folder, "/symbols.hex"}, transmitted_symbols);
+    if (transmitted_symbols[total - 1][4] || (total < MAX_TRANSMITTED && !transmitted_symbols[total][4])) begin
+      fail("frame check: symbols.hex does not hold the symbols of frames.hex");
+    end
+    frame_checking = 1'b1;
+    $display("frame check: %0d transmitted frames, %0d symbols", n_frames, total);
+  endtask
+
+  // Judge the frame received so far against its transmitted frame
+  function automatic void judge_frame(string ending);
+    int length;
+    int header;
+    int first;
+    bit qam;
+    real scale;
+    int chips;
+    int chips_seen;
+    int decisions;
+    int decisions_seen;
+    int markers;
+    int allowed;
+    logic [3:0] want;
+    logic [3:0] got;
+    logic [3:0] mask;
+    real level_i;
+    real level_q;
+    string modulation;
+    string tally;
+
+    header = header_symbols(frame_mode);
+    length = header + BODY_SYMBOLS;
+    first = int'(frame_file[frame_source][23:0]);
+    qam = frame_file[frame_source][30];
+
+    // Take the scale from the header, whose symbols sit at one unit on each axis
+    scale = 0.0;
+    chips_seen = frame_count < header ? frame_count : header;
+    for (int j = 0; j < chips_seen; j++) begin
+      scale += magnitude(real'($signed(frame_i[j]))) + magnitude(real'($signed(frame_q[j])));
+    end
+    scale = chips_seen > 0 ? scale / real'(2 * chips_seen) : 1.0;
+
+    chips = 0;
+    decisions = 0;
+    markers = 0;
+    decisions_seen = frame_count - chips_seen;
+    for (int j = 0; j < frame_count; j++) begin
+      level_i = real'($signed(frame_i[j]));
+      level_q = real'($signed(frame_q[j]));
+      got = {level_i < 0.0, magnitude(level_i) > QAM_SPLIT * scale, level_q < 0.0,
+             magnitude(level_q) > QAM_SPLIT * scale};
+      want = transmitted_symbols[first + j][3:0];
+      mask = qam && j >= header ? 4'b1111 : 4'b1010;
+      if (j < header) begin
+        chips += (got & mask) == (want & mask);
+      end else begin
+        decisions += (got & mask) == (want & mask);
+      end
+
+      // Markers: frame start on symbol 0, header flag on the header, the frame's mode throughout
+      if (frame_flags[j] != {j == 0, j < header, 2'(frame_mode)}) begin
+        markers++;
+      end
+    end
+
+    // QPSK and header chips allow no error; 16QAM allows 1% of the body
+    // The model's frames at 25 dB lose up to 0.7% of their 16QAM decisions
+    // at the plan's worst residual timing error of 0.25 sample, and none of
+    // their QPSK decisions.
+    allowed = qam ? decisions_seen / 100 : 0;
+    modulation = "QPSK";
+    if (qam) begin
+      modulation = "16QAM";
+    end
+    tally = $sformatf("header %0d of %0d chips, body %0d of %0d decisions, %0d marker errors", chips, chips_seen,
+                      decisions, decisions_seen, markers);
+    $display("frame check: sent frame %0d is transmitted frame %0d (pn %0d, %s), %0d of %0d symbols%s, %s%s",
+             frame_number, frame_source, frame_mode, modulation, frame_count, length, ending,
+             $sformatf("marker %0.1f samples after its due sample: ", frame_offset), tally);
+    if (chips != chips_seen || markers != 0 || decisions_seen - decisions > allowed) begin
+      fail($sformatf("frame check: sent frame %0d differs from transmitted frame %0d (%s)", frame_number,
+                     frame_source, tally));
+    end
+    frame_open = 1'b0;
+  endfunction
+
+  // Find the transmitted frame whose start is due now, and open the sent frame
+  function automatic void open_frame();
+    real now;
+    real due;
+    real best;
+    int length;
+
+    now = real'(samples_sent - 1);
+    frame_mode = int'(sym_pn);
+    length = header_symbols(frame_mode) + BODY_SYMBOLS;
+    frame_source = -1;
+    best = 0.0;
+    for (int frame = 0; frame < n_frames; frame++) begin
+      if (int'(frame_file[frame][29:28]) == frame_mode) begin
+        due = frame_instant(frame) + 2.0 * real'(length + SEND_DELAY_SYMBOLS);
+        if (frame_source < 0 || magnitude(now - due) < magnitude(best)) begin
+          frame_source = frame;
+          best = now - due;
+        end
+      end
+    end
+    frame_number++;
+    if (frame_source < 0 || magnitude(best) > real'(length)) begin
+      fail($sformatf("frame check: sent frame %0d (pn %0d) at sample %0d has no transmitted frame due near it",
+                     frame_number, frame_mode, samples_sent - 1));
+      return;
+    end
+    frame_offset = best;
+    frame_count = 0;
+    frame_open = 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (east_checking && frame_checking) begin
+      if (!rst_n && frame_open) begin
+        judge_frame(", cut by a core reset");
+      end else if (sym_valid) begin
+        if (sym_frame_start) begin
+          if (frame_open) begin
+            judge_frame(", cut by the next frame start");
+            fail($sformatf("frame check: sent frame %0d left %0d symbols only", frame_number, frame_count));
+          end
+          open_frame();
+        end else if (!frame_open) begin
+          fail("frame check: a symbol left outside a frame");
+        end
+        if (frame_open) begin
+          frame_i[frame_count] = sym_i;
+          frame_q[frame_count] = sym_q;
+          frame_flags[frame_count] = {sym_frame_start, sym_header, sym_pn};
+          frame_count++;
+          if (frame_count == header_symbols(frame_mode) + BODY_SYMBOLS) begin
+            judge_frame("");
+          end
+        end
+      end
+    end
+  end
+
+  // Judge a frame that the end of the case cut
+  task automatic end_frame_check();
+    if (frame_open) begin
+      judge_frame(", cut by the end of the case");
+    end
+    if (frame_checking) begin
+      $display("frame check: %0d sent frames checked", frame_number);
+    end
+  endtask
 
   // Ring monitor
 
@@ -873,6 +1104,7 @@ module ctr_tb;
       end
     end
     load_status();
+    load_frames();
     $display("case %s: %0d samples, %0d expected symbols, %0d events, %0d status checks", case_name, n_samples,
              n_expected, n_events, n_checks);
   endtask
@@ -1081,7 +1313,7 @@ module ctr_tb;
     logic [31:0] status;
 
     load_case();
-    watchdog_ns = case_budget_ns();
+    arm_watchdog(case_budget_ns());
     poller_on = 1'b1;
     fork
       status_poller();
@@ -1126,6 +1358,7 @@ module ctr_tb;
       fail($sformatf("east port: %0d of %0d expected symbols arrived", exp_index, n_expected));
     end
     $display("east port: %0d symbols checked, distance %0d cycles", exp_index, ref_distance);
+    end_frame_check();
 
     // Stop the poller and check the final status
     poller_on = 1'b0;
@@ -1532,7 +1765,7 @@ module ctr_tb;
   endtask
 
   task automatic run_ring();
-    watchdog_ns = 2.0e6;
+    arm_watchdog(2.0e6);
     ring_lock();
     ring_reset_values();
     ring_read_back();
@@ -1683,36 +1916,220 @@ module ctr_tb;
     end
   endtask
 
+  // Core reset pulses
+
+  // Longest run of consecutive responses that show the core in reset, both in STATUS bit 3 and hop bit 4
+  function automatic int reset_shown(int from);
+    int run;
+    int longest;
+    logic [95:0] pair;
+
+    run = 0;
+    longest = 0;
+    for (int index = from; index < reply_queue.size(); index++) begin
+      pair = reply_queue[index];
+      if (pair[47:46] == OP_RESPONSE && pair[39:32] == REG_STATUS && pair[STATUS_CORE_RESET]
+          && pair[40 + HOP_CORE_RESET]) begin
+        run++;
+        longest = run > longest ? run : longest;
+      end else begin
+        run = 0;
+      end
+    end
+    return longest;
+  endfunction
+
+  // Pulse rst_n low for a number of clk periods, delay_ns after the call
+  task automatic core_reset_pulse(real delay_ns, int width);
+    #(delay_ns);
+    assert_core_reset();
+    #(real'(width) * period_ns);
+    rst_n = 1'b1;
+    core_reset_changed_ns = $realtime;
+  endtask
+
+  // Read STATUS in every ring cycle across one core reset pulse
+  task automatic pulse_against_reads(int width, real phase_ns, output int shown);
+    reply_queue.delete();
+    @(posedge ring_clk);
+    fork
+      core_reset_pulse(4.0 * RING_PERIOD_NS + phase_ns, width);
+    join_none
+    for (int slot = 0; slot < 24; slot++) begin
+      ring_slot(1'b1, ring_frame(OP_READ, 6'd0, REG_STATUS, 32'd0));
+    end
+    ring_slot(1'b0, '0);
+    wait_ring_cycles(3);
+    shown = reset_shown(0);
+    reply_queue.delete();
+    wait_ring_cycles(16);
+  endtask
+
+  // Send APPLY with a one-cycle core reset offset_ns from the ring edge that takes it
+  // An APPLY that the node accepts without flags must be loaded, or the ring
+  // must show the reset that lost it, since the host has no other sign.
+  task automatic apply_against_pulse(real offset_ns, logic [31:0] word, inout int lost);
+    logic [47:0] response;
+    logic [31:0] status;
+    logic [31:0] value;
+    bit refused;
+    bit flagged;
+    bit loaded;
+    int shown;
+    string outcome;
+
+    write_ok(REG_CONTROL, control_word(2'd2, 2'd1, 1'b1));
+    write_ok(REG_FREQ_INIT, word);
+
+    // Drive APPLY for the next edge, then STATUS reads in every cycle
+    reply_queue.delete();
+    @(posedge ring_clk);
+    fork
+      core_reset_pulse(RING_PERIOD_NS + offset_ns, 1);
+    join_none
+    ring_slot(1'b1, ring_frame(OP_WRITE, 6'd0, REG_APPLY, 32'd1));
+    for (int slot = 0; slot < 24; slot++) begin
+      ring_slot(1'b1, ring_frame(OP_READ, 6'd0, REG_STATUS, 32'd0));
+    end
+    ring_slot(1'b0, '0);
+    wait_ring_cycles(3);
+    response = reply_queue.size() > 0 ? reply_queue[0][47:0] : '0;
+    if (response[47:46] != OP_RESPONSE || response[39:32] != REG_APPLY) begin
+      fail($sformatf("ring: no response to the APPLY met by a core reset, first response %h", response));
+    end
+    refused = response[40 + HOP_REFUSED];
+    flagged = response[40 + HOP_CORE_RESET];
+    shown = reset_shown(1);
+    reply_queue.delete();
+
+    // Wait for the handshake to end and a snapshot after it
+    poll_status(32'h1 << STATUS_APPLY_BUSY, 32'h0, 40, "the apply to end after a core reset pulse", status);
+    wait_ring_cycles(30);
+    read_value(REG_STATUS, status);
+    read_value(REG_FREQ_WORD, value);
+    loaded = status[STATUS_CONFIGURED] && value == word;
+    outcome = "accepted";
+    if (refused) begin
+      outcome = "refused";
+    end
+    if (flagged) begin
+      outcome = {outcome, " with the core-in-reset flag"};
+    end
+    outcome = {outcome, $sformatf(", reset shown in %0d consecutive reads, ", shown)};
+    if (!loaded) begin
+      outcome = {outcome, "not "};
+    end
+    outcome = {outcome, "loaded"};
+    if (!refused && !flagged && !loaded && shown < 2) begin
+      outcome = {outcome, ", lost without a sign"};
+    end
+    $display("reset pulse %0.1f ns from the ring edge that takes APPLY: %s (STATUS %h FREQ_WORD %h)", offset_ns,
+             outcome, status, value);
+    if (refused && !flagged) begin
+      fail($sformatf("ring: APPLY met by a core reset %0.1f ns from its edge refused without the core-in-reset flag",
+                     offset_ns));
+    end
+    if (refused && loaded) begin
+      fail($sformatf("ring: a refused APPLY was loaded (core reset %0.1f ns from its edge)", offset_ns));
+    end
+    if (!refused && !flagged && !loaded && shown < 2) begin
+      lost++;
+    end
+    if (!loaded && status[STATUS_CONFIGURED]) begin
+      fail($sformatf("ring: STATUS %h shows the core configured after a lost APPLY", status));
+    end
+  endtask
+
+  task automatic run_reset_pulse();
+    real phase_ns;
+    int shown;
+    int missed;
+    int lost;
+
+    arm_watchdog(2.0e6);
+    ring_lock();
+
+    // One- and two-cycle pulses at twelve phases of the ring clock
+    missed = 0;
+    for (int width = 1; width <= 2; width++) begin
+      for (int phase = 0; phase < 12; phase++) begin
+        phase_ns = (real'(phase) + real'(random_word() % 1000) / 1000.0) * RING_PERIOD_NS / 12.0;
+        pulse_against_reads(width, phase_ns, shown);
+        $display("reset pulse of %0d clk cycles %0.2f ns after a ring edge: shown in %0d consecutive reads", width,
+                 phase_ns, shown);
+        missed += shown < 2;
+      end
+    end
+    if (missed > 0) begin
+      fail($sformatf("ring: %0d of 24 core resets shown in fewer than two consecutive STATUS reads", missed));
+    end
+
+    // APPLY met by one-cycle pulses from 40 ns before to 70 ns after the edge that takes it
+    lost = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      apply_against_pulse(-40.0 + 10.0 * real'(trial), {8'hA0 + 8'(trial), 24'h5A_C35A}, lost);
+    end
+    if (lost > 0) begin
+      fail($sformatf("ring: %0d of 12 APPLYs met by a core reset accepted without flags, never loaded or shown",
+                     lost));
+    end
+    ring_unlock();
+  endtask
+
   // Watchdog
 
+  // Give the running case budget_ns from now
+  function automatic void arm_watchdog(real budget_ns);
+    watchdog_end_ns = $realtime + budget_ns;
+  endfunction
+
   initial begin
-    wait (watchdog_ns > 0.0);
-    #(watchdog_ns);
+    wait (watchdog_end_ns > 0.0);
+    while ($realtime < watchdog_end_ns) begin
+      #(watchdog_end_ns - $realtime);
+    end
     $display("ERROR: watchdog expired after %0.1f ns in case %s", $realtime, case_name);
     $display("BENCH FAIL (%s)", case_name);
     $finish;
   end
 
-  // Main
+  // Bench state between cases of one run
 
-  initial begin
-    if (!$value$plusargs("case=%s", case_name)) begin
-      $display("ERROR: no +case=NAME given");
-      $display("BENCH FAIL");
-      $finish;
-    end
-    void'($value$plusargs("case_dir=%s", case_root));
-    case_folder = {case_root, "/", case_name};
-    for (int address = 0; address < 16; address++) begin
-      config_model[address] = reset_value(8'(address));
-    end
-    $display("case %s, clk period %0.3f ns", case_name, period_ns);
+  task automatic clear_run_state();
+    east_checking = 1'b0;
+    ring_checking = 1'b0;
+    frame_checking = 1'b0;
+    frame_open = 1'b0;
+    frame_number = 0;
+    n_samples = 0;
+    n_expected = 0;
+    n_events = 0;
+    n_checks = 0;
+    pacing = MIN_PACING;
+    samples_sent = 0;
+    last_sample_cycle = -1000;
+    engine_next = 0;
+    engine_stop = 0;
+    engine_gap = 0;
+    exp_index = 0;
+    ref_distance = -1;
+    last_beat_cycle = -1000;
+    frames_started = 0;
+    core_resets = 0;
+    core_configured = 1'b0;
+    apply_unconfirmed = 1'b0;
+    apply_after_reset = 1'b0;
+    early_apply_done = 1'b1;
+    apply_stream_pending = 1'b0;
+    reply_queue.delete();
+  endtask
 
-    // Reset both domains twice
-    // The first reset comes before any clock edge, so a four-state simulation
-    // starts clean. The second follows a release, so that the reset synchronizers'
-    // outputs fall once more: registers on clocks that are gated off during reset
-    // need that edge in a simulation that starts from zeros.
+  // Reset both domains twice
+  // The first reset comes before any clock edge, so a four-state simulation
+  // starts clean. The second follows a release, so that the reset synchronizers'
+  // outputs fall once more: registers on clocks that are gated off during reset
+  // need that edge in a simulation that starts from zeros.
+  task automatic reset_both_twice();
     #1.0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1734,9 +2151,13 @@ module ctr_tb;
     ring_rst_n = 1'b1;
     release_core_reset();
     wait_ring_cycles(4);
+  endtask
 
+  task automatic run_case();
     if (case_name == "ring") begin
       run_ring();
+    end else if (case_name == "reset_pulse") begin
+      run_reset_pulse();
     end else begin
       run_vectors();
       if (case_name == "reset_core") begin
@@ -1749,6 +2170,37 @@ module ctr_tb;
     // Watch the east port a little longer for extra symbols
     repeat (100) @(negedge clk);
     $display("case %s done at %0.1f ns, %0d errors", case_name, $realtime, errors);
+  endtask
+
+  // Main
+
+  // A run takes one case, or several separated by commas, each from its own resets
+  initial begin
+    string cases;
+    int from;
+
+    if (!$value$plusargs("case=%s", cases)) begin
+      $display("ERROR: no +case=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    void'($value$plusargs("case_dir=%s", case_root));
+    for (int address = 0; address < 16; address++) begin
+      config_model[address] = reset_value(8'(address));
+    end
+    from = 0;
+    for (int index = 0; index <= cases.len(); index++) begin
+      if (index == cases.len() || cases[index] == ",") begin
+        case_name = cases.substr(from, index - 1);
+        case_folder = {case_root, "/", case_name};
+        from = index + 1;
+        $display("case %s, clk period %0.3f ns", case_name, period_ns);
+        clear_run_state();
+        reset_both_twice();
+        run_case();
+      end
+    end
+    case_name = cases;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
