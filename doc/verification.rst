@@ -9,7 +9,8 @@ in ``tests/cases/NAME/``. Everything about the ring, the registers and the
 resets is checked against the interface description alone.
 
 Each run takes one case, chosen with ``+case=NAME``, from ``tests/cases/NAME``
-or from the folder that ``+case_dir=FOLDER`` gives. The bench prints its
+or from the folder that ``+case_dir=FOLDER`` gives, or several separated by
+commas (``+case=ppm,pull_in``), each from its own resets. The bench prints its
 progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after twelve
 errors, and a watchdog ends a run that exceeds twice its expected length.
 
@@ -59,6 +60,34 @@ following.
 * ``sym_valid`` stays low during a core reset, and no ``sym_*`` output is
   unknown after reset (this check has effect in the four-state simulator).
 
+Sent-frame check
+~~~~~~~~~~~~~~~~
+
+Every frame that leaves is also compared with the frame that was transmitted,
+from the stimulus's own record (``frames.hex`` and ``symbols.hex``), so the
+check does not rest on which frames the model sends. A frame start leaves
+F + 32 symbols after its header, so each ``sym_frame_start`` is matched with
+the transmitted frame of its mode whose header lies that many symbols, about
+2(F + 32) samples, before the last sample driven. The bench fails when no
+transmitted frame lies within F samples of that place, and otherwise prints
+one line for each sent frame and fails it on any of the following.
+
+* A header chip whose sign of I or Q differs from the transmitted chip. A
+  frame start off its header's first symbol shifts the chips and fails here.
+* ``sym_frame_start`` anywhere but the first symbol, ``sym_header`` other than
+  on the H header symbols, or ``sym_pn`` other than the frame's mode.
+* A QPSK body symbol whose sign of I or Q differs. None may differ: at 25 dB
+  and within the plan's residual timing limits the model's frames carry no
+  QPSK error.
+* More than 1% of the 16QAM body decisions wrong. Each axis is split at 0 and
+  at 2/sqrt(5) of the frame's header level, the mean of the header's absolute
+  I and Q. The model's frames at 25 dB lose up to 0.7% of their 16QAM
+  decisions at the plan's worst residual timing error of 0.25 sample.
+* A frame cut short by the next frame start, or a symbol outside a frame.
+
+A frame cut by a core reset or by the end of the case is judged on the symbols
+that left. A case with symbols but no ``frames.hex`` fails.
+
 The case files are plain hex words, which the bench reads with ``$readmemh``.
 Their lengths are checked against ``meta.hex``, and ``status.hex`` must hold
 whole checks, sorted, the last one after the last sample.
@@ -74,6 +103,10 @@ File               One word per line
 ``status.hex``     Nine words for each status check: the sample index before
                    which it is made (the number of samples for the final
                    check), then ``STATUS`` to ``ERRORS`` (0x10 to 0x17)
+``frames.hex``     Transmitted frame: header instant in 1/256 sample (63:32),
+                   16QAM body (30), mode (29:28), first symbol (23:0)
+``symbols.hex``    Transmitted symbol: I negative (3), I outer 16QAM level
+                   (2), Q negative (1), Q outer level (0)
 =================  ==========================================================
 
 An event takes place before its sample is driven. The kinds are a ring write
@@ -168,7 +201,21 @@ carrier_fade  PN420 tracking from freq_init 0 with a carrier offset of 1.03     
               (about 4.6 steps of the derotator's phase table across the
               body), so frame 4 shows which slope it took
 ring          The ring protocol, the register map and test mode (below)         R4
+pull_in       PN420 QPSK at +60 ppm and -3 kHz (rms 700, 25 dB), restarted
+              into tracking on the first header with ``STEP_INIT``
+              0x40008000, until the header and 600 body symbols of frame 3,
+              the first after the second estimate's, would have left. The
+              sent-frame check fails a frame sent while the timing loop
+              pulls in. Its end follows from the stream, so the case holds
+              no symbol when the send rule holds that frame back
+reset_pulse   Core resets of one and two ``clk`` cycles against a ``STATUS``
+              read in every ring cycle, and applies met by one-cycle resets
+              (below); no samples
 ============  ================================================================  ===============
+
+The sign-off command takes at most twelve runs, so its bench runs
+``pull_in`` after ``ppm`` and ``reset_pulse`` after ``reset_core``, in the
+runs ``case=ppm,pull_in`` and ``case=reset_core,reset_pulse``.
 
 Every vector run also reads ``STATUS`` every 16 ``ring_clk`` cycles during
 traffic and checks the core-in-reset bit and that the frame count never falls
@@ -239,6 +286,30 @@ checks the following.
    apply ends and reaches a snapshot only on core root edges, so the check
    fails if either root ignores ``scan_clk``. The functional clocks then
    restart, and a read of ``FREQ_WORD`` must give the same word.
+
+Core reset pulses
+~~~~~~~~~~~~~~~~~
+
+``reset_pulse`` needs no case files and drives no samples. It checks that a
+core reset of any width shows at the ring, and that an apply which a reset
+meets never vanishes without a sign.
+
+#. Twelve one-cycle and twelve two-cycle pulses of ``rst_n``, each starting at
+   a phase of its own across the ring period (twelve steps with a random part),
+   40 ring cycles apart, with a ``STATUS`` read entering the node in every ring
+   cycle from 4 cycles before the pulse. At least two consecutive responses
+   must have ``STATUS`` bit 3 and hop bit 4 set for every pulse.
+#. Twelve applies, each with its own ``FREQ_INIT`` and a restart into the
+   fine search in PN945, and a one-cycle pulse from 40 ns before to 70 ns after
+   the ring edge that takes ``APPLY``, in 10 ns steps, followed by a
+   ``STATUS`` read in every ring cycle. Once the apply has ended, ``STATUS``
+   and ``FREQ_WORD`` tell whether the core loaded it. A refused ``APPLY`` must
+   carry the core-in-reset flag and must not be loaded. An ``APPLY`` accepted
+   without flags must be loaded, or be followed by at least two consecutive
+   responses that show the reset, with ``STATUS`` bit 2 clear after it.
+
+The second rule allows an apply that a reset meets in flight to be lost, as
+the register guide states, but only with the reset shown to the host.
 
 Reset runs
 ~~~~~~~~~~
@@ -892,6 +963,43 @@ Divider remainder bit 9       ``pn595``                        ``symbol 28 misma
 inverted
 ============================  ===============================  ==================================================
 
+Misses on release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The sent-frame check and ``reset_pulse`` fail on release 2.1's RTL (commit
+6532e6c), in the sign-off command's bench check and in the simulator. Both
+runs that hold them stand in the sign-off pending list until the RTL is
+mended.
+
+================  ==============================================================
+Case              What fails on release 2.1's RTL
+================  ==============================================================
+``pull_in``       Transmitted frame 3 leaves with 254 of 420 header chips and
+                  230 of 601 body decisions right
+``ppm``           Transmitted frame 4 leaves with 216 of 420 chips and 987 of
+                  3,780 decisions, and frame 5 starts with 207 of 394 chips
+``reset_core``    The first frame sent after the relock, transmitted frame 12,
+                  has 206 of 420 chips and 160 of 600 decisions
+``reset_pulse``   All 24 pulses show in one ``STATUS`` read or none, and 5 of
+                  12 applies (pulses 30 to 70 ns after the edge that takes
+                  ``APPLY``) are accepted without flags, never loaded and not
+                  shown
+``long_pull_in``  Transmitted frames 63 to 66, 68 and 69 (417, 216, 224, 396,
+                  420 and 417 of 420 chips, 967 to 3,773 of 3,780 decisions);
+                  frame 67 is right
+================  ==============================================================
+
+``make long-tests`` on the same RTL fails 16 of the 24 long cases, each on the
+sent-frame check alone, because they send frames during a pull-in:
+``long_ppm``, ``long_pull_in``, the fast, slow and corner cases of every mode,
+``long_range_pn945_passed``, and, each by one or two frames whose own or next
+header lies 0.48 to 0.85 sample off in the model, ``long_range_pn420_high``,
+``long_range_pn945_high``, ``long_range_pn945_pass40`` and ``long_eco_align``
+(one QPSK decision wrong). The other cases pass: ``workload``, ``pn595``,
+``pn945``, ``mode_change``, ``reset_ring``, ``carrier_fade``, the five
+``long_acquire_*`` cases, ``long_reset_move``, ``long_range_pn420_low`` and
+``long_range_pn945_low``.
+
 Long cases
 ~~~~~~~~~~
 
@@ -956,6 +1064,12 @@ than release 1.2's for the same ``power_full`` and ``power_idle`` runs. With
 34 s on a machine as idle as release 1.2's 24.9 s, and over the guide of 40 s
 whenever the machine is shared. In the first run above, ``fine`` took 13.3 s,
 ``mode_change`` 7.2 s, ``reset_core`` 6.6 s and ``pn945`` 4.6 s.
+
+``pull_in`` (35,709 samples) and ``reset_pulse`` add about 2 s. On release
+2.1's RTL two pairs of bench checks, each run right after one without them,
+gave ``rtl_simulation_s`` 33.0 against 31.2 s and 37.6 against 35.6 s, and the
+compiled bench took 1.5 s for ``pull_in`` and 0.13 s for ``reset_pulse``
+alone.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
