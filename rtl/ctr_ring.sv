@@ -151,6 +151,7 @@ module ctr_ring (
     .shadow_loss_limit       (shadow_loss_limit),
     .cfg_ack                 (cfg_ack),
     .core_down               (core_down),
+    .core_down_ack           (core_in_reset),
     .cfg_load                (cfg_load),
     .cfg_pn_mode             (cfg_pn_mode),
     .cfg_start_state         (cfg_start_state),

@@ -18,6 +18,7 @@ module ctr_ring_core (
   input  logic [3:0]  shadow_loss_limit,
   output logic        cfg_ack,
   output logic        core_down,
+  input  logic        core_down_ack,
 
   // Configuration in effect
   output logic        cfg_load,
@@ -73,8 +74,8 @@ module ctr_ring_core (
   logic       apply_request_seen;
   logic       ring_running;
   logic       status_ack_seen;
+  logic       core_down_ack_seen;
   logic       request_live;
-  logic       core_waking;
   logic       armed;
   logic       load;
   logic       gclk_config;
@@ -108,6 +109,13 @@ module ctr_ring_core (
     .q     (status_ack_seen)
   );
 
+  ctr_sync u_core_down_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_down_ack),
+    .q     (core_down_ack_seen)
+  );
+
   // Clock the handshake registers only when one of them changes
   // The synchronizers stay on the ungated clock, so they sample every cycle.
   assign handshake_enable = core_down | ~armed | (request_live ^ cfg_ack) | cfg_load | take_snapshot
@@ -121,15 +129,16 @@ module ctr_ring_core (
   );
 
   // Show the ring that the core is in reset
-  // core_down stays set for two cycles after the reset, until the
-  // synchronizers above hold their first real samples.
+  // A reset can be far shorter than a ring cycle, so core_down is held until
+  // the ring's view of it comes back through u_core_down_ack_sync, which the
+  // reset clears. It falls three cycles after the reset at the earliest, when
+  // the other synchronizers above hold real samples. With ring_clk stopped it
+  // waits for the ring.
   always_ff @(posedge gclk_handshake or negedge rst_n) begin
     if (!rst_n) begin
-      core_waking <= 1'b1;
       core_down <= 1'b1;
-    end else begin
-      core_waking <= 1'b0;
-      core_down <= core_waking;
+    end else if (core_down_ack_seen) begin
+      core_down <= 1'b0;
     end
   end
 

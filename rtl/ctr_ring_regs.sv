@@ -129,7 +129,8 @@ module ctr_ring_regs (
   // the ring reset, and an apply taken then would be lost if the core were
   // still in reset. The core sets core_down at once with its own reset, and
   // the ring's reset lasts at least two ring cycles, so the output is known by
-  // the first cycle after it.
+  // the first cycle after it. The core also waits for this output before it
+  // drops core_down, so the handshake ends during a ring reset too.
   ctr_sync u_core_down_sync (
     .clk   (ring_clk),
     .rst_n (1'b1),
