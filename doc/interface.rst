@@ -196,8 +196,9 @@ Core reset alone          The core stops at once: ``sym_valid`` falls, partial f
                           and the sample input is ignored until the reset ends. The core then
                           runs on the register reset values (PN420, coarse sweep) and reports
                           itself unconfigured until the next apply. The ring's registers keep
-                          their written values; ``STATUS`` bit 3 is set while the reset lasts,
-                          and writes to ``APPLY`` are refused. Reads return the last snapshot.
+                          their written values, and reads return the last snapshot. ``STATUS``
+                          bit 3 and hop bit 4 show the reset as given below, and writes to
+                          ``APPLY`` are refused while they are set.
 Ring reset alone          The ring node forwards nothing and drops incoming frames, and the
                           registers return to their reset values. The core samples an apply's
                           request at the first rising ``clk`` edge after the ring edge that
@@ -211,6 +212,27 @@ Ring reset alone          The ring node forwards nothing and drops incoming fram
                           the reset values or a mixture.
 Both                      Both of the above.
 ========================  ==================================================================
+
+The core holds its reset indication from the fall of ``rst_n`` until the
+ring's view of it has come back to the core through a synchronizer, so that a
+core reset of any width reaches the ring. Outside test mode the indication
+ends at the fifth rising ``clk`` edge after ``rst_n`` rises, or at the third
+rising ``clk`` edge after the second ring edge after ``rst_n`` falls if that is
+later. Counting the
+ring edges at which the block samples ``ring_in_data``, ``STATUS`` bit 3 and hop
+bit 4 are set in the responses to the frames sampled from the second ring edge
+after ``rst_n`` falls to the first ring edge after the indication ends. Every
+core reset therefore shows in at least two consecutive responses. A reset of
+up to four ``clk`` cycles shows in exactly two, and the last response with bit
+3 set leaves two to four ring cycles after ``rst_n`` rises. Where ``rst_n``
+falls, or the indication ends, close to a ring edge, the synchronizer can take
+that edge's sample either way, which moves the first or the last of these
+frames one edge later.
+
+The handshake runs on through a ring reset. While ``ring_clk`` is stopped the
+indication holds, and once the clock returns the reset shows as above. A
+second core reset that begins while the ring still shows the first can be
+taken as part of it, and then shows in as few as one response after it ends.
 
 In test mode both clock roots take ``scan_clk`` and both reset synchronizers
 are bypassed, so ``rst_n`` and ``ring_rst_n`` act on their domains directly.
@@ -230,7 +252,13 @@ an apply                                           not
 Ring read of a status register while a snapshot    The read returns the complete previous or the complete
 lands                                              new snapshot, never a mixture
 Write to ``APPLY`` while an apply is in flight     Refused
-Apply while the core is in reset                   Refused
+Apply while the core is in reset                   Refused while the response shows the core in reset
+                                                   (hop bits 5 and 4). An ``APPLY`` sampled at ring edge T
+                                                   and accepted loads at the third rising ``clk`` edge
+                                                   after T + 1, unless ``rst_n`` falls after ring edge
+                                                   T - 1 and before that ``clk`` edge. Such an apply is
+                                                   never loaded, and the reset shows from the response to
+                                                   the frame sampled at T + 1, T + 2 or T + 3
 Frame buffer read and write                        A word is written in the strobe's cycle and read in the
                                                    next cycle, so no macro sees both in one cycle
 Power SRAM clear, averaging and peak search        One controller runs them in that order; a clear that is

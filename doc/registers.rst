@@ -221,15 +221,22 @@ an ``APPLY`` in that cycle starts an apply if the core is out of reset.
 **Core reset.** The core returns to the register reset values (PN420, coarse
 sweep), and ``STATUS`` bit 2 falls with the first snapshot after the reset. The configuration
 registers keep their written values. Reads return the last snapshot taken
-before the reset, with ``STATUS`` bit 3 set, and every response has hop bit 4
-set. ``APPLY`` is refused for as long as bit 3 is set, which lasts two to four
-ring cycles beyond the core reset. Write ``APPLY`` once
-bit 3 has cleared to configure the core again.
+before the reset. Every core reset, however short, sets ``STATUS`` bit 3 and
+hop bit 4 in at least two consecutive responses, and the last of them leaves
+two to four ring cycles after ``rst_n`` rises. ``APPLY`` is refused for as long
+as bit 3 is set. Write ``APPLY`` once bit 3 has cleared to configure the core
+again. The interface description (Resets) gives the exact ring and ``clk``
+edges.
 
-An apply that is in flight when a core reset begins, or that the ring takes
-during a core reset before it sees it, is never loaded, even after the reset ends. Its
-handshake ends by itself shortly after the core comes out of reset, and
-``STATUS`` bit 4 then clears. Write ``APPLY`` again.
+An accepted ``APPLY`` is never loaded, even after the reset ends, if ``rst_n``
+falls from one ring cycle before the block samples the ``APPLY`` frame until
+the core's load, three ``clk`` edges after the ring raises its request. The
+reset then sets hop bit 4 from the response to the frame one, two or three
+ring cycles after the ``APPLY``. Write ``APPLY`` again once bit 3 has cleared. If no frames reach the
+block in those cycles, ``STATUS`` bit 2 shows whether the core is configured.
+The cut apply's handshake ends by itself shortly after the core comes out of
+reset, and ``STATUS`` bit 4 then clears. A configuration that the core loaded
+before the reset began is lost with the reset.
 
 **Both.** The two descriptions above both apply. If the ring comes out of reset
 first, it sees the core reset from its first cycle, so ``APPLY`` is refused
