@@ -55,6 +55,7 @@ module ctr_ring (
   logic [31:0] read_data;
   logic        access_refused;
   logic        core_in_reset;
+  logic        core_reset_shown;
   logic        apply_request;
   logic        ring_up;
   logic [4:0]  shadow_control;
@@ -93,7 +94,7 @@ module ctr_ring (
     .access_data    (access_data),
     .read_data      (read_data),
     .access_refused (access_refused),
-    .core_in_reset  (core_in_reset)
+    .core_in_reset  (core_reset_shown)
   );
 
   // Hold the registers on the ring clock
@@ -108,6 +109,7 @@ module ctr_ring (
     .read_data               (read_data),
     .access_refused          (access_refused),
     .core_in_reset           (core_in_reset),
+    .core_reset_shown        (core_reset_shown),
     .apply_request           (apply_request),
     .ring_up                 (ring_up),
     .shadow_control          (shadow_control),

@@ -12,6 +12,7 @@ module ctr_ring_regs (
   output logic [31:0] read_data,
   output logic        access_refused,
   output logic        core_in_reset,
+  output logic        core_reset_shown,
 
   // Configuration towards the core
   output logic        apply_request,
@@ -83,6 +84,7 @@ module ctr_ring_regs (
   logic        apply_in_flight;
   logic        snapshot_request_seen;
   logic        status_copy;
+  logic        core_in_reset_last;
 
   logic [4:0]  control;
   logic [31:0] freq_init;
@@ -138,6 +140,18 @@ module ctr_ring_regs (
     .q     (core_in_reset)
   );
 
+  // Show the core reset one ring cycle beyond the synchronizer
+  // The core can take core_in_reset left over from an earlier reset as its
+  // acknowledge and drop core_down before this synchronizer samples it. The
+  // extra cycle keeps every core reset in two responses after it ends. Like the
+  // synchronizer, this register has no reset, so a ring reset cannot cut the
+  // extra cycle short.
+  always_ff @(posedge ring_clk) begin
+    core_in_reset_last <= core_in_reset;
+  end
+
+  assign core_reset_shown = core_in_reset || core_in_reset_last;
+
   ctr_sync u_snapshot_request_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -190,7 +204,7 @@ module ctr_ring_regs (
     end else if (!access_write) begin
       access_refused = address_apply;
     end else if (address_apply) begin
-      access_refused = apply_in_flight || core_in_reset;
+      access_refused = apply_in_flight || core_reset_shown;
     end else begin
       access_refused = !address_configuration;
     end
@@ -425,7 +439,7 @@ module ctr_ring_regs (
   // Merge the live bits into STATUS
   // status_held packs frames sent, missed headers, the check frame, the
   // estimate, configured and state.
-  assign status_word = {status_held[24:9], 4'd0, status_held[8:5], 1'b0, status_held[4:3], apply_in_flight, core_in_reset,
+  assign status_word = {status_held[24:9], 4'd0, status_held[8:5], 1'b0, status_held[4:3], apply_in_flight, core_reset_shown,
                         status_held[2:0]};
 
   // Read back
