@@ -441,7 +441,7 @@ module tb_ctr_ring;
     apply_t a;
 
     in_flight = dut.u_regs.apply_request || dut.u_regs.apply_ack_seen;
-    core_seen = dut.u_regs.core_in_reset;
+    core_seen = dut.u_regs.core_reset_shown;
     snapshot_valid = (dut.u_regs.freq_word != 0);
 
     e.valid = 1'b0;
@@ -452,9 +452,10 @@ module tb_ctr_ring;
     if (!checking) begin
       e.valid = 1'b0;
     end else if (ring_rst_n === 1'b1) begin
-      // Check what the ring sees of the core reset, two ring edges late
+      // Check what the ring sees of the core reset, two ring edges late and
+      // held for one more
       sample_time = ring_edge_time[1];
-      level = core_level_over(sample_time - 3 * CLK_PERIOD - 1000, sample_time + 1000);
+      level = core_level_over(ring_edge_time[2] - 3 * CLK_PERIOD - 1000, sample_time + 1000);
       if (level == 1) begin
         check(core_seen == 1'b0, "ring sees the core in reset long after the reset ended");
       end

@@ -366,7 +366,7 @@ module tb_ctr_ring_short_reset;
     rise = $time;
     wait_ring(40);
     count_shown(first, edge_count - 2, rise, shown, after, runs);
-    check(after >= 1, $sformatf("second reset %0d ps after the first shows in no response after it ends", gap));
+    check(after >= 2, $sformatf("second reset %0d ps after the first shows in %0d responses after it ends", gap, after));
     check(dut.u_core.core_down === 1'b0, "core_down still set 40 ring cycles after two short resets");
     double_after_min = (after < double_after_min) ? after : double_after_min;
     double_after_max = (after > double_after_max) ? after : double_after_max;
@@ -429,7 +429,8 @@ module tb_ctr_ring_short_reset;
     frame = response[port_edge];
     edge_before = edge_time[port_edge - 1];
     third_clk = clk_edge_after(edge_time[port_edge + 1], 3);
-    check(frame[45] == down_at_edge[port_edge - 1], "APPLY refusal differs from core_down at ring edge T - 1");
+    check(frame[45] == (down_at_edge[port_edge - 1] || down_at_edge[port_edge - 2]),
+          "APPLY refusal differs from core_down at ring edges T - 2 and T - 1");
     if (frame[45]) begin
       outcome = REFUSED;
       check(frame[44] == 1'b1, "APPLY refused with no apply in flight and no core reset seen");
@@ -443,9 +444,9 @@ module tb_ctr_ring_short_reset;
     end
 
     // Hold the outcome to the rule
-    // The APPLY is refused when core_down is set at ring edge T - 1. An
-    // accepted one loads unless rst_n falls after that edge and before the
-    // third rising clk edge after T + 1.
+    // The APPLY is refused when core_down is set at ring edge T - 2 or T - 1. An
+    // accepted one loads unless rst_n falls after ring edge T - 1 and before
+    // the third rising clk edge after T + 1.
     expect_load = !((reset_time >= edge_before) && (reset_time < third_clk));
     as_rule = (outcome == REFUSED) || ((outcome == LOADED) == expect_load);
 
