@@ -539,9 +539,9 @@ Reset           First access
 ``rst_n``       The first sample is taken at the third rising ``clk`` edge after
                 ``rst_n`` rises. The core runs on the register reset values (PN420,
                 coarse sweep) until the next apply, and ``APPLY`` is refused until
-                ``STATUS`` bit 3 clears, two to four ring cycles after the reset
-                ends. A reset of any width, down to one ``clk`` cycle, sets bit 3
-                for at least two ring cycles.
+                ``STATUS`` bit 3 clears, at the third to fifth ring edge after a
+                lone reset ends. A reset of any width, down to one ``clk`` cycle,
+                keeps bit 3 set for at least two ring cycles after it ends.
 ``ring_rst_n``  The first ring frame is taken at the third rising ``ring_clk`` edge
                 after ``ring_rst_n`` rises. The configuration registers then hold
                 their reset values, and an ``APPLY`` in that frame starts an apply

@@ -221,18 +221,20 @@ rising ``clk`` edge after the second ring edge after ``rst_n`` falls if that is
 later. Counting the
 ring edges at which the block samples ``ring_in_data``, ``STATUS`` bit 3 and hop
 bit 4 are set in the responses to the frames sampled from the second ring edge
-after ``rst_n`` falls to the first ring edge after the indication ends. Every
-core reset therefore shows in at least two consecutive responses. A reset of
-up to four ``clk`` cycles shows in exactly two, and the last response with bit
-3 set leaves two to four ring cycles after ``rst_n`` rises. Where ``rst_n``
-falls, or the indication ends, close to a ring edge, the synchronizer can take
-that edge's sample either way, which moves the first or the last of these
-frames one edge later.
+after ``rst_n`` falls to the second ring edge after the indication ends. Every
+core reset therefore shows in at least three consecutive responses. A reset of
+up to four ``clk`` cycles shows in exactly three, and the last response with
+bit 3 set leaves at the third to fifth ring edge after ``rst_n`` rises. Where
+``rst_n`` falls, or the indication ends, close to a ring edge, the
+synchronizer can take that edge's sample either way, which moves the first or
+the last of these frames one edge later.
 
 The handshake runs on through a ring reset. While ``ring_clk`` is stopped the
 indication holds, and once the clock returns the reset shows as above. A
-second core reset that begins while the ring still shows the first can be
-taken as part of it, and then shows in as few as one response after it ends.
+second core reset that begins while the ring still shows the first can end
+before the ring samples it, and then lengthens the first reset's run of
+responses. In every case at least two responses that leave after ``rst_n``
+rises show the reset.
 
 In test mode both clock roots take ``scan_clk`` and both reset synchronizers
 are bypassed, so ``rst_n`` and ``ring_rst_n`` act on their domains directly.

@@ -198,8 +198,9 @@ Write to ``APPLY`` while bit 4 or bit 3 of  1             Write data as sent
 ``STATUS`` is set
 ==========================================  ============  ========================
 
-Hop bit 4 of every response is set while the ring sees the core in reset, and
-the other hop bits are 0. A refused access changes nothing.
+Hop bit 4 of every response is set while the ring sees the core in reset and
+for one ring cycle after, and the other hop bits are 0. A refused access
+changes nothing.
 
 Resets
 ------
@@ -222,11 +223,11 @@ an ``APPLY`` in that cycle starts an apply if the core is out of reset.
 sweep), and ``STATUS`` bit 2 falls with the first snapshot after the reset. The configuration
 registers keep their written values. Reads return the last snapshot taken
 before the reset. Every core reset, however short, sets ``STATUS`` bit 3 and
-hop bit 4 in at least two consecutive responses, and the last of them leaves
-two to four ring cycles after ``rst_n`` rises. ``APPLY`` is refused for as long
-as bit 3 is set. Write ``APPLY`` once bit 3 has cleared to configure the core
-again. The interface description (Resets) gives the exact ring and ``clk``
-edges.
+hop bit 4 in at least two responses after ``rst_n`` rises, and after a lone
+reset the last of them leaves at the third to fifth ring edge after ``rst_n``
+rises. ``APPLY`` is refused for as long as bit 3 is set. Write ``APPLY`` once
+bit 3 has cleared to configure the core again. The interface description
+(Resets) gives the exact ring and ``clk`` edges.
 
 An accepted ``APPLY`` is never loaded, even after the reset ends, if ``rst_n``
 falls from one ring cycle before the block samples the ``APPLY`` frame until
