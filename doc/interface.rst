@@ -75,8 +75,9 @@ Bits   Field   Meaning
 31:0   data    Write data, or read data in a response
 =====  ======  ==========================================
 
-The node takes a write or read whose hop count is zero and, one ``ring_clk``
-cycle later, sends a response in its place. Every other write or read leaves
+A frame is taken at the rising ``ring_clk`` edge that samples it at the
+port. The node takes a write or read whose hop count is zero and sends a
+response in its place at the next edge, one ``ring_clk`` cycle later. Every other write or read leaves
 one cycle later with its hop count decremented, and idle and response frames
 leave one cycle later unchanged. In a response, hop bit 5 is set when the
 access was refused and hop bit 4 is set when the core is in reset; the other
@@ -173,8 +174,9 @@ Configuration and status crossings
 ----------------------------------
 
 Configuration crosses from the ring to the core as shadow registers under a
-four-phase request and acknowledge. A write to ``APPLY`` copies the
-configuration registers into the shadow registers and raises the request. The
+four-phase request and acknowledge. At the ring edge that sends an
+``APPLY``'s response, the ring copies the configuration registers into the
+shadow registers and raises the request. The
 core loads the shadows on the request's rising edge, as seen through its
 synchronizer, and acknowledges; the ring drops the request when the
 acknowledge arrives, and the apply has ended when the acknowledge falls. A
@@ -202,11 +204,11 @@ Core reset alone          The core stops at once: ``sym_valid`` falls, partial f
 Ring reset alone          The ring node forwards nothing and drops incoming frames, and the
                           registers return to their reset values. The core samples an apply's
                           request at the first rising ``clk`` edge after the ring edge that
-                          takes the ``APPLY`` frame. A ring reset before that edge drops the
-                          apply, and the core keeps its last applied configuration. After
-                          that edge the apply completes: the core loads the whole
-                          configuration of that apply at the third rising ``clk`` edge after
-                          the ring edge, because the shadow registers hold it until the next
+                          sends the ``APPLY``'s response. A ring reset before that ``clk``
+                          edge drops the apply, and the core keeps its last applied
+                          configuration. After it the apply completes: the core loads the
+                          whole configuration of that apply at the third rising ``clk`` edge
+                          after that ring edge, because the shadow registers hold it until the next
                           apply is taken. A ring reset that meets the sampling edge can have
                           either outcome, but the core loads at most once and never loads
                           the reset values or a mixture.
@@ -218,10 +220,8 @@ ring's view of it has come back to the core through a synchronizer, so that a
 core reset of any width reaches the ring. Outside test mode the indication
 ends at the fifth rising ``clk`` edge after ``rst_n`` rises, or at the third
 rising ``clk`` edge after the second ring edge after ``rst_n`` falls if that is
-later. Counting the
-ring edges at which the block samples ``ring_in_data``, ``STATUS`` bit 3 and hop
-bit 4 are set in the responses to the frames sampled from the second ring edge
-after ``rst_n`` falls to the second ring edge after the indication ends. Every
+later. ``STATUS`` bit 3 and hop bit 4 are set in the responses to the frames
+taken from the second ring edge after ``rst_n`` falls to the second ring edge after the indication ends. Every
 core reset therefore shows in at least three consecutive responses. A reset of
 up to four ``clk`` cycles shows in exactly three, and the last response with
 bit 3 set leaves at the third to fifth ring edge after ``rst_n`` rises. Where
@@ -255,12 +255,12 @@ Ring read of a status register while a snapshot    The read returns the complete
 lands                                              new snapshot, never a mixture
 Write to ``APPLY`` while an apply is in flight     Refused
 Apply while the core is in reset                   Refused while the response shows the core in reset
-                                                   (hop bits 5 and 4). An ``APPLY`` sampled at ring edge T
+                                                   (hop bits 5 and 4). An ``APPLY`` taken at ring edge T
                                                    and accepted loads at the third rising ``clk`` edge
                                                    after T + 1, unless ``rst_n`` falls after ring edge
                                                    T - 1 and before that ``clk`` edge. Such an apply is
                                                    never loaded, and the reset shows from the response to
-                                                   the frame sampled at T + 1, T + 2 or T + 3
+                                                   the frame taken at T + 1, T + 2 or T + 3
 Frame buffer read and write                        A word is written in the strobe's cycle and read in the
                                                    next cycle, so no macro sees both in one cycle
 Power SRAM clear, averaging and peak search        One controller runs them in that order; a clear that is

@@ -161,10 +161,11 @@ To configure the core:
 2. Write ``APPLY`` with any data. The response shows whether it was accepted.
 3. Read ``STATUS`` until bit 4 is clear. The apply has then ended.
 
-The ring copies all configuration registers into a set of shadow registers in
-the cycle that it takes the ``APPLY`` frame, and raises its request to the
-core. The core loads the shadows at the third rising ``clk`` edge after the
-ring edge that takes the frame, and ``STATUS`` bit 4 stays set for five to
+At the ring edge after the one that takes the ``APPLY`` frame, the edge that
+sends its response, the ring copies all configuration registers into a set of
+shadow registers and raises its request to the core. The core samples the
+request at the first rising ``clk`` edge after that ring edge and loads the
+shadows at the third, and ``STATUS`` bit 4 stays set for five to
 seven ring cycles while the handshake ends. Bit 2 of ``STATUS`` shows the core
 configured once the next snapshot has landed.
 
@@ -188,7 +189,9 @@ between them.
 Responses
 ---------
 
-The node answers a write or read in place, one ring cycle after it arrives.
+The node takes a frame at the rising ``ring_clk`` edge that samples it at the
+port, and answers a write or read in place at the next edge, one ring cycle
+later.
 
 ==========================================  ============  ========================
 Access                                      Hop bit 5     Response data
@@ -218,7 +221,7 @@ The configuration registers return to their reset values, and the status
 registers read their reset values until the first snapshot after the reset
 lands. An apply in flight is dropped unless the core has already sampled its
 request, which it does at the first rising ``clk`` edge after the ring edge
-that takes the ``APPLY`` frame. Such an apply completes with its whole
+that sends the ``APPLY``'s response. Such an apply completes with its whole
 configuration, because the shadow registers keep it through the ring reset.
 Otherwise the core keeps the configuration it last loaded, and it never loads
 the cleared registers. The first frame after the reset is handled normally, so
@@ -235,8 +238,9 @@ bit 3 has cleared to configure the core again. The interface description
 (Resets) gives the exact ring and ``clk`` edges.
 
 An accepted ``APPLY`` is never loaded, even after the reset ends, if ``rst_n``
-falls from one ring cycle before the block samples the ``APPLY`` frame until
-the core's load, three ``clk`` edges after the ring raises its request. The
+falls after the ring edge before the one that takes the ``APPLY`` frame and
+before the core's load, at the third ``clk`` edge after the ring raises its
+request. The
 reset then sets hop bit 4 from the response to the frame one, two or three
 ring cycles after the ``APPLY``. Write ``APPLY`` again once bit 3 has cleared. If no frames reach the
 block in those cycles, ``STATUS`` bit 2 shows whether the core is configured.
