@@ -148,6 +148,10 @@ proc merge_hold_pairs {} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $out
         $next swapMaster $long
+        # Free a kept cell that an ECO locked, since the longer cell can overlap its neighbour
+        if {[$next getPlacementStatus] eq "LOCKED"} {
+            $next setPlacementStatus PLACED
+        }
         incr merged
     }
     puts "hold: merged $merged pairs of delay cells"
