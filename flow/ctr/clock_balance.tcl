@@ -19,7 +19,8 @@
 # by groups or branches: raising every group to the latest one would lift
 # the whole tree to its one slowest group.
 # A round counts the delay of a pad cell as pad_step, or of the coarse cell
-# as pad_coarse_step, and rounds to the nearest count, or down for a lead.
+# as pad_coarse_step, and rounds to the nearest count, or down for a lead
+# (none for the synchronizers while sync_lead is 0).
 # A group later than its target by half a pad or more loses pads that an
 # earlier round gave it; otherwise cells only go in.
 
@@ -234,7 +235,7 @@ proc ::ctree::balance_groups {scene target} {
         if {$lag < $pad_least} {
             continue
         }
-        set cells [pad_cells $lag [expr {$role eq "flops" ? 0.5 : 0.0}]]
+        set cells [pad_cells $lag [expr {$role eq "flops" || ($role eq "sync" && $sync_lead <= 0.0) ? 0.5 : 0.0}]]
         if {[llength $cells] == 0} {
             continue
         }
@@ -281,7 +282,7 @@ proc ::ctree::balance_branches {scene target {remove 0}} {
     dict for {name entry} [branch_means $scene] {
         set lag [expr {$target - [lindex $entry 0]}]
         set rounding 0.5
-        if {$name eq "(ungated)"} {
+        if {$name eq "(ungated)" && $sync_lead > 0.0} {
             set lag [expr {$lag - $sync_lead}]
             set rounding 0.0
         }
