@@ -39,7 +39,7 @@ reason = "Four-phase request and acknowledge of the configuration and status han
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_core.core_down", "u_ring.u_regs.ring_up", "u_ring.u_regs.core_in_reset"]
+from = ["u_ring.u_core.core_down", "u_ring.u_regs.ring_up", "u_ring.u_regs.u_core_down_sync.q"]
 reason = "Each domain's reset state, seen by the other domain through a two-stage synchronizer, and the ring's view of the core reset returned to the core, which holds core_down until it arrives"
 
 [[crossing]]
