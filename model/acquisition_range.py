@@ -98,6 +98,16 @@ def start_error(stimulus, frame):
     return strobe_instant(frame.nref, frame.muref) - stimulus.symbol_time(header_symbol(stimulus, frame))
 
 
+def wrong_decisions(stimulus, result, frame):
+    """Symbols of a sent frame whose I or Q sign differs from the transmitted symbol."""
+    rows = result.symbols[result.symbols["frame"] == frame.index]
+    first = header_symbol(stimulus, frame)
+    sent = stimulus.symbols[first:first + len(rows)]
+    rows = rows[:len(sent)]
+    wrong = (np.sign(rows["i"]) != np.sign(sent.real)) | (np.sign(rows["q"]) != np.sign(sent.imag))
+    return int(np.count_nonzero(wrong))
+
+
 def carrier_residual(frame, carrier):
     """Frequency word error of the frame, in Hz at the full sample rate."""
     word = cm.wrap(frame.freq_word, 32) / 2 ** 32
@@ -148,10 +158,15 @@ def outcome(stimulus, result, carrier):
     figures["worst_error"] = float(np.abs(errors).max())
     figures["carrier_hz"] = carrier_residual(tracked[-1], carrier)
 
-    # Hold every frame sent east to the true carrier offset
+    # Hold every frame sent east to the true carrier offset, and note where the first leaves
     sent = [f for f in result.frames if f.sent]
     figures["sent"] = len(sent)
     figures["sent_word"] = max((abs(word_error(f, carrier)) for f in sent), default=0.0)
+    figures["first_sent"] = sent[0].index - first.index if sent else None
+    figures["sent_start"] = max((abs(start_error(stimulus, f)) for f in sent), default=0.0)
+    wrong = [wrong_decisions(stimulus, result, f) for f in sent]
+    figures["sent_wrong"] = max(wrong, default=0)
+    figures["sent_flawed"] = sum(1 for w in wrong if w)
     if not held[-SETTLED:].all():
         repeat = abs(abs(errors[-1]) - REPEAT_OFFSET) < 2
         return dict(figures, ok=False, stage="tracking",
@@ -180,7 +195,9 @@ def describe(row):
     if "carrier_hz" in row:
         text += (f", first error {row['first_error']:+.2f}, worst {row['worst_error']:.2f}, held after "
                  f"{row['pull_in']} frames, carrier word off by {row['carrier_hz']:+.0f} Hz, {row['sent']} sent "
-                 f"within {row['sent_word']:.3f} turn a frame")
+                 f"within {row['sent_word']:.3f} turn a frame, the first {row['first_sent']} frames after the first "
+                 f"tracked, starts within {row['sent_start']:.2f} sample, {row['sent_flawed']} with a wrong "
+                 f"decision (at most {row['sent_wrong']})")
     if row.get("balances"):
         text += f", halves {' '.join(f'{b:.3g}' for b in row['balances'])}"
     if row.get("checks"):
@@ -367,12 +384,18 @@ def box_summary(rows):
         acquired = [r for r in group if r["ok"]]
         pull_in = [r["pull_in"] for r in acquired]
         words = [r["sent_word"] for r in group if "sent_word" in r]
+        first = [r["first_sent"] for r in acquired if r["first_sent"] is not None]
+        starts = [r["sent_start"] for r in acquired]
+        flawed = sum(r["sent_flawed"] for r in acquired)
         causes = sorted({r["cause"] for r in group if not r["ok"]})
         balances = [b for r in group for b in r["balances"]]
         spread = [max(b, 1 / b) for b in balances if b > 0]
         lines.append(f"{NAMES[mode]} {ppm:+6.0f} ppm {carrier:+7.0f} Hz: {len(acquired)} of {len(group)} acquired"
                      + (f", pull-in {min(pull_in)} to {max(pull_in)} frames" if pull_in else "")
                      + (f", sent words within {max(words):.3f} turn a frame" if words else "")
+                     + (f", first sent {min(first)} to {max(first)} frames after the first tracked, starts within "
+                        f"{max(starts):.2f} sample" if first else "")
+                     + (f", {flawed} sent frames with a wrong decision" if flawed else "")
                      + (f", halves within {min(spread):.3g} to {max(spread):.3g}" if spread else "")
                      + (f", {sum(r['moves'] for r in group)} moves" if any(r["moves"] for r in group) else "")
                      + (f", failed: {'; '.join(causes)}" if causes else ""))

@@ -21,6 +21,10 @@ WINDOW_OFFSET = 258
 MISSED_LIMIT = 15
 ALIGN_MU = 0x8000
 
+# Frames leave once four found headers in a row lie within a quarter sample
+SETTLED_ERROR = 1 << 14
+SETTLED_HEADERS = 4
+
 # PN945 repeat check
 REPEAT_SAMPLES = 1022
 BALANCE_FACTOR = 4
@@ -630,6 +634,7 @@ class Frame:
     carrier_error: int = None
     estimated: bool = False
     after_estimate: bool = False
+    settled: bool = False
     balance: int = None
     check: bool = False
     check_side: int = None
@@ -679,6 +684,8 @@ class Frame:
                 parts.append(f"moved, strobe ending the frame takes index {self.entry_index}")
         if self.fine_peak is not None:
             parts.append(f"fine peak {self.fine_peak} avg {self.fine_power}")
+        if self.settled:
+            parts.append("settled")
         if self.sent:
             parts.append("sent")
         if self.cut:
@@ -855,6 +862,8 @@ class Model:
         self.last_slope = 0
         self.est_done = False
         self.estimates = 0
+        self.close_count = 0
+        self.timing_settled = False
         self.check_state = CHECK_NONE
         self.check_side = None
         self.check_tracked = None
@@ -1005,8 +1014,8 @@ class Model:
             else:
                 self._schedule(frame, start, self._tracking_frame)
 
-            # Send only frames whose bodies follow the carrier estimate
-            if reference.tracked and reference.found and reference.after_estimate:
+            # Send only frames whose bodies follow the carrier estimate and the settled timing
+            if reference.tracked and reference.found and reference.after_estimate and reference.settled:
                 reference.sent = True
 
     def _schedule(self, frame, start, handler):
@@ -1105,6 +1114,12 @@ class Model:
             self.origin = origin + origin_step(rp, delta)
             self.tint, step = timing_filter(self.tint, ec, self.config.timing_kp, self.config.timing_ki)
         frame.next_origin = self.origin
+
+        # Settle the run's timing on found headers in a row near their frame starts
+        close = frame.found and -SETTLED_ERROR <= ec < SETTLED_ERROR
+        self.timing_settled = self.timing_settled or (close and self.close_count == SETTLED_HEADERS - 1)
+        self.close_count = min(self.close_count + 1, SETTLED_HEADERS - 1) if close else 0
+        frame.settled = self.timing_settled
 
         # Take the central peak lane's half sums until both estimates have run
         theta = cordic(frame.header_a_i, frame.header_a_q)

@@ -89,7 +89,15 @@ def send_faults(result, carrier):
     return faults
 
 
-class KeepsSlope(cm.Model):
+class SendsEarly(cm.Model):
+    """The model with frames sent before the timing settles, so that the frame after the estimate leaves."""
+
+    def _tracking_frame(self, frame):
+        self.timing_settled = True
+        super()._tracking_frame(frame)
+
+
+class KeepsSlope(SendsEarly):
     """The model with the held body slope kept across the carrier estimate."""
 
     def _tracking_frame(self, frame):
@@ -107,7 +115,9 @@ def slope_run(model):
 
 
 def test_estimate_clears_the_held_slope(progress):
-    case, result, carrier = slope_run(cm.Model)
+    # The frame after the estimate is held back until the timing settles, which the loop here never does
+    assert not any(f.sent for f in slope_run(cm.Model)[1].frames)
+    case, result, carrier = slope_run(SendsEarly)
     frames = result.frames
     estimate = next(f for f in frames if f.estimate_pass == cm.ESTIMATE_PASSES)
     after = frames[estimate.index + 1]
@@ -190,7 +200,8 @@ def test_repeat_check_moves_to_the_header(carrier, offset, progress):
     assert abs(errors[-1]) < 1 and all(abs(e) < 1 for e in errors[1:])
     assert send_faults(result, carrier) == []
     second = next(f for f in tracked if f.estimate_pass == cm.ESTIMATE_PASSES)
-    assert [f.index for f in frames if f.sent] == [f.index for f in tracked[:-1] if f.index > second.index]
+    sent = [f.index for f in tracked[:-1] if f.index > second.index and f.settled]
+    assert sent and [f.index for f in frames if f.sent] == sent
 
     # Report the check frame and the estimate in STATUS
     checking = [index for index, _, value in flags if value & cm.STATUS_CHECK_FRAME]
@@ -230,3 +241,57 @@ def test_repeat_check_fails_when_the_candidate_never_outranks(monkeypatch, progr
     progress(f"pn945 on the repeat with no move: {trace(result)}, last frame start {error:+.1f} samples off "
              f"the header")
     assert abs(error) > 1000
+
+
+# Send rule against the transmitted frames
+
+def stream_faults(stimulus, result):
+    """Sent frames whose start misses their header's first symbol, or whose symbols decide wrongly."""
+    faults = []
+    levels = np.array([-3.0, -1.0, 1.0, 3.0]) / math.sqrt(5)
+    for frame in (f for f in result.frames if f.sent):
+        rows = result.symbols[result.symbols["frame"] == frame.index]
+        first = ar.header_symbol(stimulus, frame)
+        H = cm.header_length(frame.mode)
+        sent = stimulus.symbols[first:first + len(rows)]
+        values = rows["i"][:len(sent)] + 1j * rows["q"][:len(sent)]
+        unit = np.mean(np.abs(np.concatenate([values[:H].real, values[:H].imag])))
+        body = values[H:] / unit
+        decided = (levels[np.argmin(np.abs(body.real[:, None] - levels), axis=1)]
+                   + 1j * levels[np.argmin(np.abs(body.imag[:, None] - levels), axis=1)])
+        chips = np.count_nonzero((np.sign(values[:H].real) != np.sign(sent[:H].real))
+                                 | (np.sign(values[:H].imag) != np.sign(sent[:H].imag)))
+        wrong = np.count_nonzero(np.abs(decided - sent[H:]) > 1e-9)
+        error = ar.start_error(stimulus, frame)
+        if abs(error) >= 0.5 or chips or wrong:
+            faults.append(f"frame {frame.index}: start {error:+.2f} sample, {chips} header chips and {wrong} body "
+                          f"symbols wrong")
+    return faults
+
+
+def restart_run():
+    # Restart PN420 with 16QAM bodies into tracking on the header at +60 ppm and -3 kHz
+    stimulus = st.make_stimulus([st.Segment(0, 24, lead=20, modulation="qam16")], seed=10, tau=0.5, ppm=60.0,
+                                snr_db=25, carrier_hz=ar.stimulus_hz(-3000), rms=700.0)
+    acc, symbol_init = gen_cases.lock(stimulus, 0, 0)
+    config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    result = cm.Model(lanes=ar.LANES).run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
+    return stimulus, result
+
+
+def test_sent_frames_are_the_transmitted_frames(progress):
+    stimulus, result = restart_run()
+    tracked = [f for f in result.frames if f.peak_relative is not None]
+    sent = [f for f in result.frames if f.sent]
+    progress(f"pn420 16QAM restart at +60 ppm: timing errors "
+             f"{' '.join(f'{f.timing_error_clamped / 65536:+.2f}' for f in tracked)}, frames sent "
+             f"{[f.index for f in sent]}")
+    assert sent and stream_faults(stimulus, result) == []
+
+
+def test_stream_check_fails_on_frames_sent_before_the_timing_settles(monkeypatch, progress):
+    monkeypatch.setattr(cm, "SETTLED_HEADERS", 1)
+    monkeypatch.setattr(cm, "SETTLED_ERROR", 1 << 18)
+    faults = stream_faults(*restart_run())
+    progress(f"sent without the settled timing: {'; '.join(faults[:3])}")
+    assert faults

@@ -50,7 +50,12 @@ def test_box(mode, progress):
 
 
 def test_one_estimate_misses_the_sent_word(monkeypatch, progress):
+    # Send from the frame after the estimate, without waiting for the timing to settle
+    # The frames that the settled timing holds back give the carrier filter
+    # time to correct a single estimate's word in this run.
     monkeypatch.setattr(ar.cm, "ESTIMATE_PASSES", 1)
+    monkeypatch.setattr(ar.cm, "SETTLED_HEADERS", 1)
+    monkeypatch.setattr(ar.cm, "SETTLED_ERROR", 1 << 18)
     row = ar.trial(ONE_ESTIMATE_MISS)
     progress(f"one estimate: {ar.describe(row)}")
     assert not row["ok"] and row["sent_word"] > ar.SENT_WORD_LIMIT

@@ -312,7 +312,8 @@ def test_case_output(name, progress, tmp_path):
             rows = symbols[symbols["frame"] == frame.index]
             assert rows["trigger"][0] == result.strobe_sample[first]
     if name == "reset_core":
-        assert symbols["trigger"][0] < case.facts["reset"] < symbols["trigger"][-1]
+        # The reset cuts the frame that leaves, and the new stream's timing never settles in the case
+        assert symbols["trigger"][0] < symbols["trigger"][-1] < case.facts["reset"]
     if len(case.samples_i):
         check_status(case)
 
@@ -375,10 +376,10 @@ def test_mid_run_status(name):
         assert fields["state"] == cm.TRACKING and fields["configured"] == 1 and fields["live"] == 0
     if name == "reset_core":
         before, after = checks[0], checks[-1]
-        assert before["frames"] == 1 and after["frames"] == 1
+        assert before["frames"] == 1 and after["frames"] == 0
         assert before["phase"] != after["phase"]
     else:
-        assert [c["frames"] for c in checks] == [1, 2, 2]
+        assert [c["frames"] for c in checks] == [0, 1, 2, 2]
 
 
 def test_committed_cases_are_the_generated_ones():
@@ -407,8 +408,8 @@ def short_stream(frames=4):
 
 
 def test_apply_without_restart_replaces_waiting_restart():
-    # Take one frame more than the other short runs, so that a frame is sent after both estimates
-    stimulus = short_stream(frames=5)
+    # Take two frames more than the other short runs, so that a frame is sent once the timing settles
+    stimulus = short_stream(frames=6)
     acc, symbol_init = gen_cases.lock(stimulus, 0, 0)
     config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     middle = int(stimulus.headers[1].time) + 3000
@@ -677,16 +678,23 @@ def test_fade_holds_the_last_slope(progress):
              f"{case.facts['threshold']}, frame {before.index} sent with held slope {before.slope}, "
              f"phase error {rms:.2f} degrees rms")
     assert fade_faults(case, result) == []
-    assert [f.index for f in result.frames if f.sent] == [faded - 2, faded - 1, faded + 1]
+    assert [f.index for f in result.frames if f.sent] == [faded - 1, faded + 1]
     assert before.slope == result.frames[faded - 2].slope
 
 
 def test_fade_before_any_slope_holds_zero():
-    case = gen_cases.carrier_fade(faded=cm.ESTIMATE_PASSES + 2)
-    result = case.result
-    before = result.frames[cm.ESTIMATE_PASSES + 1]
-    assert fade_faults(case, result) == []
-    assert before.slope == 0 and before.slope_held
+    # Zero the header after the second estimate's frame as well
+    # That frame then keeps slope 0, and it waits with the rest for the timing to settle.
+    case = built_case("carrier_fade")
+    faded = cm.ESTIMATE_PASSES + 2
+    first = int(math.floor(case.facts["stimulus"].headers[faded].time))
+    samples_i, samples_q = case.samples_i.copy(), case.samples_q.copy()
+    samples_i[first:first + 2 * cm.HEADER[0]] = 0
+    samples_q[first:first + 2 * cm.HEADER[0]] = 0
+    result = cm.Model(lanes=gen_cases.LANES).run(samples_i, samples_q, case.events)
+    before = result.frames[faded - 1]
+    assert result.frames[faded - 2].estimate_pass == cm.ESTIMATE_PASSES and not result.frames[faded].found
+    assert before.slope == 0 and before.slope_held and not before.sent
 
 
 def test_fade_check_fails_when_the_fade_is_taken_as_found(progress):

@@ -83,7 +83,7 @@ def test_estimate_waits_for_a_central_peak_lane(progress):
     assert tracked[0].peak_relative == 258 and not tracked[0].estimated
     assert estimate is tracked[1] and tracked[2].estimate_pass == 2
     assert abs(ar.carrier_residual(tracked[2], carrier) / turn) < 0.05
-    assert not any(f.sent for f in tracked[:3]) and tracked[3].sent
+    assert not any(f.sent and not f.settled for f in tracked) and not any(f.sent for f in tracked[:3])
 
 
 # Sweep drift
