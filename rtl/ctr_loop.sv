@@ -410,6 +410,9 @@ module ctr_loop #(
   logic               move;
   logic               run_clear;
   logic               pair_break;
+  logic               timing_close;
+  logic        [1:0]  close_count;
+  logic               timing_settled;
 
   // Status
   logic [31:0] peak_power_status;
@@ -1019,7 +1022,8 @@ module ctr_loop #(
   assign check_start = balance_test & ~balanced;
 
   // Decide found or missed on the peak lane's own power, so that a fade is missed at once
-  // A frame is sent only when both estimates ran in earlier frames of the run.
+  // A frame is sent only when both estimates ran in earlier frames of the run
+  // and the run's timing has settled.
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_position <= '0;
@@ -1051,7 +1055,8 @@ module ctr_loop #(
 
   ctr_clock_gate u_run_gate (
     .clk         (unit_clk),
-    .enable      (run_clear | peak_accept | frame_start | entry_hit | check_next | check_valid | check_decide),
+    .enable      (run_clear | peak_accept | refine_done | frame_start | entry_hit | check_next | check_valid
+                  | check_decide),
     .test_enable (scan_en),
     .gated_clk   (run_clk)
   );
@@ -1093,6 +1098,25 @@ module ctr_loop #(
       if (check_decide) begin
         check_done <= 1'b1;
       end
+    end
+  end
+
+  // Settle the run's timing before any frame leaves
+  // Four found headers in a row must lie within a quarter sample, because the
+  // averaged peak lags the header by about three frames and a pair of small
+  // errors can still hide a timing swing during the pull-in.
+  assign timing_close = ~peak_below & ((error_next[17:14] == 4'b0000) | (error_next[17:14] == 4'b1111));
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_count <= '0;
+      timing_settled <= 1'b0;
+    end else if (run_clear) begin
+      close_count <= '0;
+      timing_settled <= 1'b0;
+    end else if (refine_done) begin
+      close_count <= ~timing_close ? 2'd0 : (close_count == 2'd3) ? close_count : close_count + 2'd1;
+      timing_settled <= timing_settled | (timing_close & (close_count == 2'd3));
     end
   end
 
@@ -1337,7 +1361,7 @@ module ctr_loop #(
   );
 
   assign hdr_slope = slope;
-  assign hdr_send = frame_send;
+  assign hdr_send = frame_send & timing_settled;
 
   // Record results for the status snapshot
   ctr_clock_gate u_result_gate (
@@ -1418,6 +1442,10 @@ module ctr_loop #(
   // A check result comes only in the check frame, before and after window in turn
   a_check_frame : assert property (@(posedge clk) disable iff (!rst_n)
     (check_valid && results_open) |-> check_frame);
+
+  // The timing is settled on the refinement before the tracker takes the send flag
+  a_settled_before_send : assert property (@(posedge clk) disable iff (!rst_n)
+    hdr_valid |-> !divider_busy);
 
   // Both loop words are ready before the frame start that puts them in effect
   a_words_ready : assert property (@(posedge clk) disable iff (!rst_n)

@@ -7,10 +7,10 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
-from ctr_model import (ALIGN_MU, HEADER, REPEAT_SAMPLES, SWEEP_WINDOWS, body_slope,  # noqa: E402
-                       carrier_estimate, carrier_filter, cordic, count_missed, estimate_lanes, fine_threshold,
-                       interval_mu, origin_step, outranks, refine, repeat_balance, step_phase, timing_error,
-                       timing_filter, tracking_entry, wrap)
+from ctr_model import (ALIGN_MU, HEADER, REPEAT_SAMPLES, SETTLED_ERROR, SETTLED_HEADERS, SWEEP_WINDOWS,  # noqa: E402
+                       body_slope, carrier_estimate, carrier_filter, cordic, count_missed, estimate_lanes,
+                       fine_threshold, interval_mu, origin_step, outranks, refine, repeat_balance, step_phase,
+                       timing_error, timing_filter, tracking_entry, wrap)
 
 COARSE, FINE, TRACKING = 0, 1, 2
 WINDOWS = SWEEP_WINDOWS
@@ -23,7 +23,7 @@ INTERVAL_ONE = 1 << 24
 FIRST_HEADER_LATENCY = 20
 ESTIMATE_LATENCY = 75
 
-# The carrier estimate runs twice in a tracking run, and frames are sent after the second
+# The carrier estimate runs twice in a tracking run, and frames are sent after the second once the timing settles
 ESTIMATES = 2
 
 RESET_CONFIG = dict(pn=0, start=0, restart=0, freq=0, step=0x8000, acc=0, symbol=0,
@@ -115,8 +115,10 @@ class LoopReference:
         return self.estimates == ESTIMATES
 
     def new_run(self):
-        # The estimates and the repeat check are armed again for a new tracking run
+        # The estimates, the settled timing and the repeat check are armed again for a new tracking run
         self.estimates = 0
+        self.close_count = 0
+        self.settled = False
         self.check_state = CHECK_NONE
         self.check_side = None
         self.check_tracked = None
@@ -491,7 +493,10 @@ class LoopReference:
             self.cint, self.freq_next = carrier_filter(self.cint, d, c["ckp"], c["cki"])
             self.slope_held = body_slope(d, self.pn)
             latency = HEADER_LATENCY
-        send = found and self.est_done
+        close = found and -SETTLED_ERROR <= clamped < SETTLED_ERROR
+        self.settled = self.settled or (close and self.close_count == SETTLED_HEADERS - 1)
+        self.close_count = min(self.close_count + 1, SETTLED_HEADERS - 1) if close else 0
+        send = found and self.est_done and self.settled
         self.expected_headers.append((cycle + latency, theta, self.slope_held, int(send)))
         self.pair_open = found and not self.run_first and not estimating
         self.run_first = False
@@ -531,6 +536,8 @@ class LoopReference:
             self.theta_previous = None
             self.run_first = False
             self.estimates = 0
+            self.close_count = 0
+            self.settled = False
             self.check_state = CHECK_NONE
             self.report(f"check at cycle {cycle} moves to {position}, entry index {self.entry[0]}")
         else:
