@@ -19,7 +19,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
 LONG_DIR = os.path.join(REPOSITORY, "build", "cases")
 LANES = 24
-SILENT = ("power_full", "power_idle", "ring", "fine")
+SILENT = ("power_full", "power_idle", "ring", "fine", "ppm")
 FULL_RATE = 20e6
 CARRIER_TURNS = 1.03
 
@@ -328,7 +328,7 @@ def pn595():
     # refinement's divisor come out 64 times smaller, and run the sample clock
     # 1.7 ppm fast, so that the loop word settles near 0x7FFFF0. At 1.9 ppm
     # the refinement's low remainder bits reach no output.
-    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=20, modulation="qam16")], seed=103, tau=1.2, ppm=ROUND_PPM,
+    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20, modulation="qam16")], seed=103, tau=1.2, ppm=ROUND_PPM,
                                 carrier_hz=60.0, snr_db=28, rms=24.0)
     acc, symbol_init = lock(stimulus, mode, 0)
     probe = Case("pn595", "", stimulus.i, stimulus.q, configure(0, base_config(
@@ -408,9 +408,9 @@ def pn945():
                     f"0x8002 (timing gains 0); the first tracked window matches the header's first 434 chips in "
                     f"its second half, frame {check.index} is the repeat check frame, which finds the header in "
                     f"its window after and moves the frame 511 symbols on, and tracking starts again there; the "
-                    f"status is also read in the check frame; the first sent frame is the one after the second "
-                    f"estimate's, and strobes fall on consecutive samples while it is read, until its header and "
-                    f"600 body symbols have left")
+                    f"status is also read in the check frame; frame {sent[0].index} is the first sent, once four "
+                    f"headers in a row lie within a quarter sample of their frame starts, and strobes fall on "
+                    f"consecutive samples while it is read, until its header and 600 body symbols have left")
     trim_after(case, end)
     case.checks = [check.nref + 100]
     case.facts.update(consecutive_strobe=int(inside[0]), check_frame=check.index, tau=tau)
@@ -435,15 +435,13 @@ def ppm():
     trim_after(case, climb.window_end + 2)
     tracked = [f for f in case.result.frames if f.peak_relative is not None]
     estimates = [f.index for f in tracked if f.estimate_frame]
-    leaving = [int(k) for k in np.unique(case.result.symbols["frame"])]
-    sent = " and ".join(str(k) for k in leaving[:-1])
     case.summary = (f"PN420 at -100 ppm sample clock offset from a tracking lock loaded 0.3 sample off the header; "
                     f"the first header peaks {cm.PEAK_HOME - tracked[0].peak_relative} positions below the "
                     f"window's centre, so the carrier estimates wait for frames {estimates[0]} and {estimates[1]}; "
                     f"the window origin "
                     f"falls to {min(f.origin for f in tracked)} and climbs back to {climb.next_origin} at the header "
-                    f"of frame {climb.index}, and the case ends after that header's window, with "
-                    f"{'frames' if len(leaving) > 2 else 'frame'} {sent} sent and frame {leaving[-1]} leaving")
+                    f"of frame {climb.index}, and the case ends after that header's window; no frame leaves, "
+                    f"because the timing is still pulling in")
     case.facts["climb_frame"] = climb.index
     return case
 
@@ -478,13 +476,12 @@ def fine():
 
 def mode_change():
     lead = 20
-    segments = [st.Segment(2, 5, lead=lead), st.Segment(0, 5, lead=lead), st.Segment(2, 4, lead=lead)]
+    segments = [st.Segment(2, 8, lead=lead), st.Segment(0, 13, lead=lead), st.Segment(2, 4, lead=lead)]
 
-    # Move the header from tau 0.9 until a PN945 lock puts acc 0xA00040 at the first sent frame
-    # With the estimates in frames 1 and 2, frame 3 is the first sent. It is
-    # committed as frame 4 starts, and the first status check reads its
-    # TIMING_ERROR before frame 4's header is taken.
-    floor_frame = cm.ESTIMATE_PASSES + 1
+    # Move the header from tau 0.9 until a PN945 lock puts acc 0xA00040 at frame 3
+    # The first status check reads frame 3's TIMING_ERROR before frame 4's
+    # header is taken.
+    floor_frame = 3
 
     def make(tau):
         return st.make_stimulus(segments, seed=106, tau=tau, carrier_hz=80.0, snr_db=28)
@@ -546,7 +543,7 @@ def mode_change():
         raise RuntimeError(f"mode_change: check frame {check.index} moved {check.moved}, balance "
                            f"{weighed.balance}, estimate in the next frame {following.estimate_frame}")
     trim_after(case, following.window_end + 2)
-    case.checks = [switch_420 - 1, switch_945 - 1]
+    case.checks = [case.result.frames[floor_frame + 1].nref + 999, switch_420 - 1, switch_945 - 1]
     run_model(case)
     floor = next(f for f in case.result.frames if case.frame_acc[f.nref] == FLOOR_ACC)
     if floor.index != floor_frame or not floor.found or floor.muref != 0xBFFF \
@@ -610,7 +607,7 @@ RELOCK_KP, RELOCK_KI = 8, 1
 def reset_core():
     mode = 0
     H = cm.header_length(mode)
-    before = st.make_stimulus([st.Segment(mode, 5, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
+    before = st.make_stimulus([st.Segment(mode, 6, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
     acc, symbol_init = lock(before, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     probe = Case("reset_core", "", before.i, before.q, configure(0, config))
@@ -640,9 +637,10 @@ def reset_core():
     run_model(case)
 
     # Zero the header two frames after the second estimate's
-    # The frame after the second estimate's is the first sent, and with its
-    # next header missed its body must take slope 0, not the slope formed
-    # before the estimates at the old frequency word.
+    # With its next header missed, the frame after the second estimate's keeps
+    # slope 0, not the slope formed before the estimates at the old frequency
+    # word. The timing is still pulling in, so no frame of the new stream is
+    # sent.
     run = [f for f in case.result.frames if f.era == 1 and f.peak_relative is not None]
     estimates = [f for f in run if f.estimate_frame]
     if len(estimates) < 2 or run.index(estimates[0]) < 3:
@@ -659,12 +657,11 @@ def reset_core():
     formed = [f.slope for f in run if f.index < estimates[0].index and f.slope is not None and not f.slope_held]
     sent = [f for f in sent_frames(case.result) if f.era == 1]
     following = frames[estimate.index + 1]
-    if not formed or abs(formed[-1]) < 2048 or not sent or sent[0] is not following \
+    if not formed or abs(formed[-1]) < 2048 or sent \
             or following.slope != 0 or not following.slope_held or frames[estimate.index + 2].found:
         raise RuntimeError(f"reset_core: slopes before the estimate {formed}, frames sent "
                            f"{[f.index for f in sent]}, frame {following.index} slope {following.slope}")
-    rows = case.result.symbols[case.result.symbols["frame"] == following.index]
-    trim_after(case, int(rows["trigger"][H + 599]))
+    trim_after(case, frames[estimate.index + 2].window_end + 2)
     below = [cm.PEAK_HOME - f.peak_relative for f in run[:2]]
     case.summary = (f"PN420 tracking, a core reset alone in the header of frame {leaving + 1} while frame "
                     f"{leaving} leaves, then an apply right after the reset ends with a lock loaded three symbols "
@@ -672,9 +669,10 @@ def reset_core():
                     f"{RELOCK_KP} and ki {RELOCK_KI}, so that its first headers peak {below[0]} and {below[1]} "
                     f"positions below the window's centre and the carrier estimates wait for tracked frames "
                     f"{run.index(estimates[0]) + 1} and {run.index(estimate) + 1}, whose peak lanes are central; "
-                    f"no frame up to the second estimate's is sent; the header two frames after it is zeroed, so "
-                    f"the first sent frame takes body slope 0 and not the slope {formed[-1]} formed before the "
-                    f"estimates; until that frame's header and 600 body symbols have left; the "
+                    f"the header two frames after the second estimate's is zeroed, so the frame after that "
+                    f"estimate keeps body slope 0 and not the slope {formed[-1]} formed before the estimates; no "
+                    f"frame of the new stream leaves, because its timing is still pulling in; the case ends after the "
+                    f"zeroed header's window; the "
                     f"status is also read before the reset and after the second header of the new stream, "
                     f"whose power and phase come from lane 7")
     case.facts.update(reset=reset_at, estimate_frames=(run.index(estimates[0]) + 1, run.index(estimate) + 1),
@@ -714,9 +712,9 @@ def carrier_fade(faded=5):
     carrier_hz = turns * st.SAMPLE_RATE / frame
     stimulus = st.make_stimulus([st.Segment(mode, faded + 3, lead=20)], seed=113, tau=0.5, carrier_hz=carrier_hz,
                                 snr_db=28)
-    # Load the lock 0.3 sample off, so that the body slope which the frame
-    # before the fade keeps is large
-    acc, symbol_init = lock(stimulus, mode, 0, offset=0.3)
+    # Load the lock 0.15 sample off, within the quarter sample that lets the
+    # first four headers settle the timing
+    acc, symbol_init = lock(stimulus, mode, 0, offset=0.15)
 
     # Zero the samples of one header
     first = int(math.floor(stimulus.headers[faded].time))
@@ -726,7 +724,7 @@ def carrier_fade(faded=5):
 
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     threshold = config.track_threshold
-    case = Case("carrier_fade", f"PN420 tracking from a lock loaded 0.3 sample off the header with freq_init "
+    case = Case("carrier_fade", f"PN420 tracking from a lock loaded 0.15 sample off the header with freq_init "
                 f"0 and a carrier offset of "
                 f"{turns} turns a frame ({turns * FULL_RATE / frame / 1e3:.2f} kHz at one sample every 6 cycles), "
                 f"which the header-to-header difference alone would take for {turns - 1:.2f} turns, so the "
@@ -774,7 +772,7 @@ LONG_SUMMARIES = {
     "long_acquire_pn595": "PN595 acquisition as above with the first header at sample 8600.7, a position that "
                           "only the last window of sweep frame 61 of 68 tests",
     "long_ppm": "60 PN420 frames at +100 ppm from a tracking lock loaded 0.3 sample off the header, every "
-                "frame after the second estimate's sent",
+                "frame sent from the first whose own header and the three before it lie within a quarter sample",
     "long_reset_move": "PN420 tracking, a core reset alone in the header of frame 3, then the stream goes on with "
                        "its headers 100 samples later and no apply, so the core acquires on its reset values from "
                        "the coarse sweep and finds the moved header in one sweep, until two frames after the reset "
@@ -825,7 +823,7 @@ def r1_case(ppm_offset, frames=60, name="r1", **changes):
 
 def acquisition_case(name, mode, header_sample, lanes=LANES):
     _, sweep_frames, _ = cm.sweep_plan(mode, lanes)
-    frames = sweep_frames + cm.fine_frames(lanes) + 9
+    frames = sweep_frames + cm.fine_frames(lanes) + 16
     lead = int(header_sample // 2)
     tau = header_sample - 2 * lead
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=31 + lead, tau=tau, snr_db=25,
@@ -881,7 +879,7 @@ def long_reset_move(moved=100):
     header_after = before.headers[3].time + 2 * cm.frame_length(mode) - reset_at + moved
     lead = int(header_after // 2)
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 9
+    frames = sweep_frames + cm.fine_frames(LANES) + 16
     after = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=116, tau=header_after - 2 * lead,
                              carrier_hz=70.0, snr_db=25)
     samples_i = np.concatenate([before.i[:reset_at], after.i])
@@ -906,7 +904,7 @@ def long_eco_align():
     mode = 0
     header = 5000.5
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 9
+    frames = sweep_frames + cm.fine_frames(LANES) + 16
     lead = int(header // 2)
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=41, tau=header - 2 * lead, snr_db=25,
                                 carrier_hz=150.0)
@@ -945,7 +943,7 @@ def range_case(name, mode, header_sample, ppm, carrier, seed, sent=2, repeat=Non
     check frame may move it.
     """
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 34
+    frames = sweep_frames + cm.fine_frames(LANES) + 50
     lead = int(header_sample // 2)
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=seed, tau=header_sample - 2 * lead,
                                 ppm=ppm, snr_db=25, carrier_hz=stimulus_hz(carrier))
