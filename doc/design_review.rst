@@ -357,11 +357,13 @@ the design plan and the trial figures, and the plan was changed as stated.
        by its last symbol.
      - Medium
      - The estimate clears the held slope to 0.
-     - Bench: ``reset_core`` (slope -321,375 formed before the estimates,
-       the header two frames after the second one zeroed, the first sent
-       frame's body at slope 0), failing at its first body symbol with the
-       clear removed from the RTL. Model:
-       ``test_estimate_clears_the_held_slope``.
+     - Loop control's unit bench, which checks the held slope of every
+       header result. Model: ``test_estimate_clears_the_held_slope``, with
+       frames sent before the timing settles. Since frames wait for the
+       settled timing, the frame after the second estimate never leaves,
+       and ``reset_core`` (slope -321,375 formed before the estimates, the
+       header two frames after the second one zeroed) shows the slope at no
+       symbol.
    * - A5
      - With the centre lane's half sums only and the estimate gated on the
        refined peak within half a position, an origin of 1 can hold the

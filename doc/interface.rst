@@ -50,10 +50,14 @@ the mode. It reaches ``sym_valid`` a fixed number of cycles, at most 20, after
 the input register took the sample whose strobe interpolated that younger
 symbol. A frame is sent when its own header was found in tracking, both
 carrier estimates had already run in its tracking run when the frame started,
-and the next frame also starts in tracking. No frame of a tracking run up to
-and including the second estimate's frame is sent, nor a PN945 repeat check frame,
-so ``STATUS`` bit 5 is set before the first frame of a run leaves. Frames
-written before the last core reset or the start of acquisition are never
+the run's timing has settled by the frame's own header, and the next frame
+also starts in tracking. The timing settles at the fourth found header in a
+row whose ``TIMING_ERROR`` lies in -16,384 to 16,383 (a quarter sample), and
+it stays settled until the tracking run ends, so frames are held back while
+the timing pulls in after an acquisition, a restart or a repeat move. No
+frame of a tracking run up to and including the second estimate's frame is
+sent, nor a PN945 repeat check frame, so ``STATUS`` bit 5 is set before the
+first frame of a run leaves. Frames written before the last core reset or the start of acquisition are never
 sent, so ``sym_valid`` stays low during acquisition. A sent frame always
 leaves whole. When the next header is missed (a fade), the
 frame's body is derotated with the last phase slope measured between two found

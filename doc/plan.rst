@@ -478,9 +478,9 @@ Further rules
   then waits again for two consecutive found headers.
 * Every restart (a mode change included), lock loss, failed fine search and
   repeat move ends the tracking run. The next run starts with the estimate and
-  the repeat check armed again and the held slope at 0. After lock loss or a
-  failed fine search this takes effect at the frame start that begins the
-  sweep.
+  the repeat check armed again, the held slope at 0 and the timing unsettled.
+  After lock loss or a failed fine search this takes effect at the frame
+  start that begins the sweep.
 * ``start_state`` 3 is taken as the coarse sweep, and ``pn_mode`` 3 as PN420
   (``sym_pn`` 0).
 
@@ -554,20 +554,20 @@ sample clock offset. Beyond a few ppm the first tracked peak lies up to 12
 positions from the centre, and the origin brings it to a central lane within
 about 10 frames. Until then the carrier filter runs on the header-to-header
 difference and can settle on an alias whole turns a frame away, which is why
-no frame before the estimates is sent. The second estimate's error sets the
-precision of the first frames sent. Their word stays the second estimate's
+no frame before the estimates is sent. The word stays the second estimate's
 for two frames, because its header starts no pair, and the filter refines it
-from the third. With the first estimate alone, the error reached 0.052 turn a
-frame (124 Hz) at PN420's 10 kHz within 5 ppm, at one header position whose
-first frame start lay 0.8 sample off the header. With the second it stays
-within 0.027 turn a frame over the box. The second estimate delays the first
-sent frame by one frame in 568 of the 597 box runs and in every run within
-10 ppm but two, where the next header's peak lane is central too. Where the
-peak leaves the central lanes while the timing pulls in, it waits up to six
-frames (PN945 after a repeat move). Two other fixes were tried and not
-kept. Combining the peak lane with its stronger neighbour was worse (0.044 to
-0.069 turn a frame at 10 kHz, against 0.003 to 0.029 for the peak lane
-alone, with the lock loaded at the header). Sending only after the carrier
+from the third. Where the peak leaves the central lanes while the timing
+pulls in, the second estimate waits up to six frames (PN945 after a repeat
+move). Frames also wait for the timing to settle (Phase tracker), so over the
+box the first frame is sent 3 to 35 frames after the first tracked one (3 to
+18 within 10 ppm), and every sent word lies within 0.018 turn a frame of the
+true offset. With frames sent from the one after the estimate, the first
+estimate alone left the word up to 0.052 turn a frame (124 Hz) off at PN420's
+10 kHz within 5 ppm, at one header position whose first frame start lay 0.8
+sample off the header, and the second kept it within 0.027. Two other fixes
+were tried and not kept. Combining the peak lane with its stronger neighbour
+was worse (0.044 to 0.069 turn a frame at 10 kHz, against 0.003 to 0.029 for
+the peak lane alone, with the lock loaded at the header). Sending only after the carrier
 filter had updated the estimate's word once met the limit (0.032 turn a
 frame), but delays the first sent frame by two to four frames, and its
 word is less exact, because the filter's gains correct only about 40% of the
@@ -609,8 +609,9 @@ against the frame by 2F x ppm x 10^-6 samples a frame (0.84 sample at
   frame) and the integrator by 96, while the origin follows the peak one
   position a frame. At the sample clock edges the frame start comes within
   one sample of the header after 13 to 23 frames (25 in PN945 at +80 ppm
-  after a repeat move). The estimate usually runs before then, so the first
-  frames sent can leave with their symbol timing some symbols off the header.
+  after a repeat move). No frame leaves before the timing settles (Phase
+  tracker), which at the edges comes 19 to 35 frames after the first tracked
+  frame.
   Every edge run at +-0.8 kHz pulls in within as many frames as in release
   1.2, and the two PN945 positions at +80 ppm that locked on the repeat there
   now acquire. At the box's carrier edges five of 144 edge runs take one frame
@@ -672,17 +673,44 @@ marks the word that holds a frame's first symbol. A word is written in the
 cycle of the strobe that completes it, and a read takes the cycle after.
 
 Frame m is sent east when its header was found in tracking, both carrier
-estimates had already run in its tracking run when frame m started, and the
-frame after it also starts in tracking. All three are known when frame m+1
-starts, 32 symbols before the first symbol of frame m leaves, whereas the next
-header's phase is known only 32 symbols after that header ends. The frame is
+estimates had already run in its tracking run when frame m started, the run's
+timing had settled by header m, and the frame after it also starts in
+tracking. All four are known when frame m+1 starts, 32 symbols before the
+first symbol of frame m leaves, whereas the next header's phase and timing
+error are known only 32 symbols after that header ends. The frame is
 therefore committed before its next header is measured, and a missed next
 header changes only the slope of its body. No frame up to and including the
 second estimate's frame is sent, and in PN945 none before the repeat check,
 since their bodies were derotated at a word that can be whole turns a frame
-off, or up to 0.052 turn a frame off after the first estimate. The first
-frame sent in a tracking run is therefore the one after the second
-estimate's frame, and a check frame is never sent.
+off, or up to 0.052 turn a frame off after the first estimate. A check frame
+is never sent.
+
+The timing settles at the fourth found header in a row whose clamped timing
+error lies within a quarter sample, -16,384 <= ec < 16,384 (bits 17:14 of ec
+all equal), and stays settled until the tracking run ends. A missed header or
+a larger error starts the count again, and a repeat check frame, which has no
+timing error, leaves the count alone. The quarter sample is the residual limit
+on the worst body symbol (Residual timing error), because a body whose own
+frame start and the next one both lie within it keeps that limit throughout.
+The next header's error comes too late for the frame, so the rule looks back
+over the frame's own header and the three before it. Two headers are not
+enough. The peak lane is taken within one lane of the averaged peak, whose
+averages lag the header by about three frames (Tracking), so while the timing
+pulls in the error reads short, and the integrator, charged while the error
+was clamped, can swing the timing back after two small errors. Over the model's acquisition box (run record "Send
+rule and the settled timing"), a rule of two headers sent frames up to 0.63
+sample off their headers, 82 of 18,024 of them with wrong symbol decisions
+(up to 157 in a frame). With four, every sent frame starts within 0.47 sample
+of its header, and 2 of 16,012 sent frames hold a wrong decision (1 and 3
+symbols), both at PN595's +100 ppm and +-7 kHz corner, where the timing
+swings back after four small errors.
+
+In steady tracking at rms 520 and 25 dB, the level and SNR of the acquisition
+box, the headers' timing error stays within 0.205 sample at PN595's +100 ppm,
+0.16 sample at PN420's +-100 ppm, 0.11 sample at PN945's +-80 ppm, 0.08 sample
+within 5 ppm and 0.011 sample at 0 ppm (the runs of Residual timing error,
+118 frames each). A run therefore settles as soon as its pull-in ends, and
+once settled it holds back no frame.
 
 The symbols of a sent frame leave one per strobe, symbol j when symbol
 ``w0(m) + F + 32 + j`` is written (w0 is the buffer position of the frame's
@@ -790,8 +818,9 @@ loop, track    ``hdr_valid``, ``hdr_phase[15:0]``,           ``hdr_valid`` pulse
                ``track_restart``                             formed in the tracking run since the estimates
                                                              (0 if none) and belongs to the frame before
                                                              that header. ``hdr_send`` is 1 when the header
-                                                             was found and both estimates had run before its
-                                                             frame started, so its frame may be sent
+                                                             was found, both estimates had run before its
+                                                             frame started and the run's timing has settled
+                                                             by this header, so its frame may be sent
 track, loop    ``frames_sent[15:0]``,                        Held
                ``marker_error``
 ring, core     ``cfg_load`` and the configuration            ``cfg_load`` pulses in the core domain; the fields

@@ -128,11 +128,11 @@ pn945         PN945 tracking with an interval step of 0x8002, so strobes fall   
               frame 511 symbols on, and the symbol index wraps
 ppm           PN420 at -100 ppm, header 0.3 sample off the grid, from a         R1, A1, A5
               loaded lock. The first header peaks two positions below the
-              centre, so the carrier estimates wait for frames 2 and 3, and
-              nothing before frame 4 is sent. The window origin falls to -2
-              and climbs back to -1 at the header of frame 6, so an origin
-              below zero also moves up. The run ends after that header's
-              window, with one frame sent and the next leaving
+              centre, so the carrier estimates wait for frames 2 and 3. The
+              window origin falls to -2 and climbs back to -1 at the header
+              of frame 6, so an origin below zero also moves up. The run
+              ends after that header's window. The timing is still pulling
+              in, so no symbol may leave
 fine          PN420 fine search from a loaded alignment through all 22 fine     R3
               frames and the scan. The status is read after the scan and
               again once the strobe that ends the last fine frame has
@@ -154,16 +154,16 @@ reset_core    A core reset in mid-traffic and the order tests below. The new    
               stream is locked three symbols off with a carrier of 4 kHz, so    A5
               its first headers peak on lanes 6 and 7 (the status is read
               after the second), the estimates wait for tracked frames 5
-              and 6 and no frame before them leaves, and the header two
-              frames after the second estimate's is zeroed, so the first
-              sent frame takes body slope 0
+              and 6, and the header two frames after the second estimate's
+              is zeroed. The new stream's timing is still pulling in when
+              the run ends, so no symbol may leave after the reset
 reset_ring    A ring reset in mid-traffic and the order tests below             R4
 carrier_fade  PN420 tracking from freq_init 0 with a carrier offset of 1.03       S1, S3
               turns a frame (2.45 kHz at one sample every 6 cycles): the
               carrier estimates of the first two tracked headers set the
               frequency word. The header of frame 5 is zeroed, so it alone
               is missed: frame 4 leaves whole with the body slope of frame
-              3, frame 5 is not sent and frame 6 is. The lock is loaded 0.3
+              3, frame 5 is not sent and frame 6 is. The lock is loaded 0.15
               sample off the header, which leaves a held slope of 5,056
               (about 4.6 steps of the derotator's phase table across the
               body), so frame 4 shows which slope it took
@@ -192,7 +192,8 @@ The final check follows the last sample, once every expected symbol has left.
 There the frames sent in ``STATUS`` must also equal the frame starts that the
 east port showed since the last core reset. Checks within a run stand before
 the core reset and after the new stream's second header in ``reset_core``,
-before each apply in ``mode_change``, 100 samples into the repeat check frame
+after frame 3's header and before each apply in ``mode_change``, 100 samples
+into the repeat check frame
 in ``pn945``, and after each coarse sweep,
 after the fine search's scan and in each repeat check frame in the long
 acquisition cases, whose results tracking later overwrites. ``workload`` has
@@ -566,16 +567,21 @@ R6   Not covered by the bench, which runs the RTL's own 24 lanes only. The windo
 R7   ``mode_change``.
 R8   Not a bench item. Floorplan runs at 24, 32 and 48 lanes cover it.
 R9   Not a bench item. Sign-off timing checks port skew.
-A1   ``reset_core`` and ``ppm``: nothing before the second estimate's frame
-     leaves, bit-exact on the east port; the long range cases hold every sent
+A1   ``reset_core`` and ``ppm``: nothing leaves while the estimates wait,
+     bit-exact on the east port; the long range cases hold every sent
      frame's word within 0.05 turn a frame.
 A2   ``pn945`` (early side, moved) and ``mode_change`` (late side, kept); the
      long cases ``long_range_pn945_passed`` (+80 ppm) and
      ``long_range_pn945_pass40`` (+40 ppm) in the sweep's pass-over band.
 A3   The bench reaches the check through restarts on the repeat; the figures
      stand under "Release 2.0".
-A4   ``reset_core``: the first sent frame's next header is zeroed and its body
-     takes slope 0.
+A4   The frame after the second estimate's never leaves now, because the
+     timing settles four headers into a run at the earliest. The loop control
+     unit bench checks the held slope of every header result, and
+     ``test_estimate_clears_the_held_slope`` in ``model/test_acquisition.py``
+     shows the body that the slope gives when frames are sent before the timing
+     settles. ``reset_core`` keeps the zeroed header, whose slope 0 reaches no
+     symbol.
 A5   ``mode_change`` (lane 13), ``ppm`` and ``reset_core`` (lane 11).
 ===  ==============================================================================
 
@@ -1088,9 +1094,16 @@ Acquisition and tracking
    frames (25 in PN945 at +80 ppm after a repeat move). Cause: the fine search
    runs at the initial step, so the header drifts across its averaged
    positions. The clamp then limits each push, and the integrator carries the
-   timing past the header by 1.7 to 3.3 samples before it settles. Frames sent
-   before the pull-in ends leave some symbols off the header (up to 7 in
-   release 1.2's runs).
+   timing past the header by 1.7 to 3.3 samples before it settles. No frame
+   is sent during the pull-in. Frames wait until four found headers in a row
+   lie within a quarter sample (design plan, "Phase tracker"), which at the
+   sample clock edges comes 19 to 35 tracked frames after the first, so the
+   slow pull-in now delays the first sent frame. The integrator can still
+   swing the timing back after the fourth small error, and over the
+   acquisition box the sent frames start within 0.47 sample of their headers,
+   beyond the residual limit of 0.25 sample on the worst body symbol, with 2
+   of 16,012 sent frames holding a wrong decision (``acquisition_range.py
+   --box``, run record "Send rule and the settled timing").
 
    Release 1.2 missed its pull-in target against release 1.1: 26 of the 68
    edge runs that acquire took 1 to 5 frames more, 22 took fewer, and six

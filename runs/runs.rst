@@ -73,4 +73,5 @@ Release 2.1 clock tree                             27b5e82  cts      1.019   0.0
 Release 2.1 clock tree                             27b5e82  finish   0.996   0.00    0.097   4         0    763,140
 Release 2.1 clock tree                             27b5e82  fill     0.766   0.00    0.099   --        --   762,886
 Release run 2.1                                    27b5e82  signoff  0.930   0.00    0.081   --        0    763,140
+Send rule and the settled timing                   68f7938  model    --      --      --      --        --   --
 =================================================  =======  =======  ======  ======  ======  ========  ===  =========
