@@ -887,7 +887,7 @@ LONG_SUMMARIES = {
                       "0x8000 and that strobe becomes symbol 0",
     "long_pull_in": "PN420 acquisition from the coarse sweep at +20 ppm and +2 kHz (rms 700, 25 dB) with every "
                     "register at its reset value and the stream fed from inside a frame, until the last whole sent "
-                    "frame of 72; a frame sent while the timing loop pulls in fails the sent-frame check",
+                    "frame of 80; a frame sent while the timing loop pulls in fails the sent-frame check",
 }
 
 
@@ -985,7 +985,7 @@ def long_reset_move(moved=100):
 
 def long_pull_in():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 72, lead=1500)], seed=131, tau=0.4, ppm=20.0,
+    stimulus = st.make_stimulus([st.Segment(mode, 80, lead=1500)], seed=131, tau=0.4, ppm=20.0,
                                 carrier_hz=stimulus_hz(2000.0), snr_db=25, rms=700.0)
 
     # Restart into the coarse sweep on reset values: CONTROL 0x10 alone, applied with the input idle
