@@ -9,6 +9,64 @@ north edge. The block is clocked by ``clk`` at 120 MHz and by ``ring_clk`` at
 The ports and registers themselves are specified in the interface
 description.
 
+Release 2.2
+-----------
+
+Release 2.2 mends two faults of release 2.1's RTL and is laid out again by
+release 2.1's flow on the same floorplan. A frame now leaves the east port
+only once the symbol timing has settled, at the fourth found header in a row
+within a quarter sample of its frame start (interface description, "Symbol
+timing at the east port"). After an acquisition, a restart or a PN945
+repeat move, the frames of the timing loop's pull-in are held back, so the
+first frame leaves later than in release 2.1: 3 to 35 tracked frames after
+the first in the model's acquisition box, against 2 to 22. A core reset of
+any width, down to one ``clk`` cycle, now sets ``STATUS`` bit 3 and hop bit
+4 in at least two ring responses after ``rst_n`` rises, and ``APPLY`` is
+refused one ring cycle longer after a reset (interface description,
+"Resets"). The ports, the ring frame format and the register map do not
+change.
+
+The abstract's outline, pins, pin order, layers and obstructions are
+release 2.1's, and the LEF differs only in the antenna figures of 120 of its
+173 pins. The mean ``clk`` arrival at the registers is 0.03 to 0.09 ns
+shorter:
+
+=======  ===========  ===========
+Corner   Release 2.1  Release 2.2
+=======  ===========  ===========
+Slow     2.877 ns     2.786 ns
+Typical  1.764 ns     1.709 ns
+Fast     1.138 ns     1.104 ns
+=======  ===========  ===========
+
+A chip balanced to release 2.1's mean can take release 2.2's models as
+they are. With that balance, at the fast corner, the west inputs keep
+0.28 ns of hold margin and the east outputs change 0.22 ns after your
+registers' edge, against 0.24 and 0.26 ns with your tree balanced to
+release 2.2's own mean (see "Port budgets"). At the slow corner the
+0.09 ns comes out of the west inputs' setup slack of 1.31 ns into
+``u_port_gate``'s enable and out of the east outputs' 3 ns to spare on
+their budget.
+
+=========================================  ===============  ===============
+Figure, slow corner unless named           Release 2.1      Release 2.2
+=========================================  ===============  ===============
+``clk`` at the flops ns                    2.790 to 2.989   2.699 to 2.877
+Models' ``clk`` minimum period ns          7.495            7.334
+Views' setup / hold slack, func ns         +0.838 / +0.319  +0.999 / +0.313
+West inputs setup / hold ns                0.603 / 2.210    0.937 / 2.096
+East outputs clock to output max / min ns  4.805 / 3.498    4.108 / 3.406
+Fast corner, balanced to the mean: west    0.24 / 0.25      0.24 / 0.26
+hold margin / east outputs after the
+edge ns
+Hold cells                                 1,047            922
+=========================================  ===============  ===============
+
+Release 2.2's figures come from the layout of ``make signoff`` on a fresh
+clone of the release commit (run record "Release run 2.2"), and release
+2.1's from the same targets run again on commit d030a8b, which reproduce
+the figures that the release 2.1 section gives.
+
 Release 2.1
 -----------
 
@@ -338,8 +396,10 @@ arrivals at the block's flops, all without on-chip variation. Release
 2.0's come from ``make views`` in ``make signoff`` on the layout of run
 record "RTL freeze 2.0", its means from the sessions that wrote the models.
 Release 2.1's come from ``make views`` in ``make signoff`` on the layout of
-commit 5027368 (run record "Release 2.1 clock tree"), its means from ``make
-clock-arrivals`` on those views.
+commit 5027368 (run record "Release 2.1 clock tree"), and release 2.2's from
+``make views`` in ``make signoff`` on a fresh clone of its release commit
+(run record "Release run 2.2"), their means from ``make clock-arrivals`` on
+those views.
 
 =======  =======  ==================  ==============  ==================  ==============
 Corner   Release  ``clk`` tree ns     ``clk`` mean    ``ring_clk`` tree   ``ring_clk``
@@ -351,10 +411,14 @@ Typical  2.0      2.507 to 2.764      2.717           1.179 to 1.220      1.195
 Typical  2.1      1.382 to 1.823      1.764           0.820 to 0.873      0.843
 Fast     2.0      1.637 to 1.817      1.783           0.785 to 0.815      0.796
 Fast     2.1      0.905 to 1.203      1.138           0.541 to 0.579      0.557
+Slow     2.2      2.144 to 2.877      2.786           1.411 to 1.463      1.438
+Typical  2.2      1.317 to 1.764      1.709           0.875 to 0.912      0.894
+Fast     2.2      0.861 to 1.181      1.104           0.578 to 0.609      0.594
 =======  =======  ==================  ==============  ==================  ==============
 
 The models give ``clk`` a minimum period of 7.516 ns at the slow corner in
-release 2.0 and 7.495 ns in release 2.1, against 8.333 ns.
+release 2.0, 7.495 ns in release 2.1 and 7.334 ns in release 2.2, against
+8.333 ns.
 
 The skew below is the spread of each clock's nominal arrivals at the
 block's sinks from an ideal edge at the clock pin, on the written netlist
@@ -362,9 +426,9 @@ and each corner's SPEF, one corner in each session, without on-chip
 variation and without the fill. Release 2.0's come from ``make
 fill-timing`` in ``make signoff`` on the layout of run record "RTL freeze
 2.0", and the arrival script of ``make clock-arrivals`` gives them again
-within 2 ps (run record "Release 2.0's clock trees"). Release 2.1's come
-from ``make clock-arrivals`` on the views of the same run as the table
-above.
+within 2 ps (run record "Release 2.0's clock trees"). Release 2.1's and
+2.2's come from ``make clock-arrivals`` on the views of the same runs as the
+table above.
 
 =======  =======  =========================  ================  =========================
 Corner   Release  ``clk`` at flops ns        ``clk`` at SRAM   ``ring_clk`` at flops ns
@@ -376,6 +440,9 @@ Typical  2.0      2.622 to 2.765, skew 0.14  2.507 to 2.648    1.181 to 1.222, s
 Typical  2.1      1.708 to 1.823, skew 0.12  1.382 to 1.653    0.820 to 0.873, skew 0.05
 Fast     2.0      1.717 to 1.817, skew 0.10  1.636 to 1.735    0.785 to 0.815, skew 0.03
 Fast     2.1      1.084 to 1.203, skew 0.12  0.905 to 1.055    0.541 to 0.579, skew 0.04
+Slow     2.2      2.699 to 2.877, skew 0.18  2.144 to 2.593    1.411 to 1.463, skew 0.05
+Typical  2.2      1.650 to 1.764, skew 0.11  1.317 to 1.587    0.875 to 0.912, skew 0.04
+Fast     2.2      1.065 to 1.181, skew 0.12  0.861 to 1.021    0.578 to 0.609, skew 0.03
 =======  =======  =========================  ================  =========================
 
 The five SRAMs take ``clk`` ahead of the flops, and the earliest of them
@@ -385,12 +452,15 @@ mean at the slow corner, because their read paths into the capture
 registers bind (floorplan guide, "Clock trees"). They take ``clk`` at
 2.240 to 2.350 ns there, 0.53 to 0.64 ns ahead of the mean of 2.877 ns.
 The correlation power's SRAM is clocked in the correlator's branch below
-its unit gate and takes it at 2.711 ns, 0.17 ns ahead.
+its unit gate and takes it at 2.711 ns, 0.17 ns ahead. In release 2.2 the
+frame buffer SRAMs take ``clk`` at 2.144 to 2.210 ns, 0.58 to 0.64 ns ahead
+of the mean of 2.786 ns, and the correlation power's SRAM at 2.593 ns,
+0.19 ns ahead.
 
 Over the flops and SRAMs together, the ``clk`` skew is 0.39 ns at the slow
 corner, 0.26 ns at the typical and 0.18 ns at the fast corner in release
-2.0, and 0.75, 0.44 and 0.30 ns in release 2.1, where most of it is the
-SRAMs' lead. The block's own timing, with its 5% on-chip variation, and
+2.0, 0.75, 0.44 and 0.30 ns in release 2.1, and 0.73, 0.45 and 0.32 ns in
+release 2.2, where most of it is the SRAMs' lead. The block's own timing, with its 5% on-chip variation, and
 the port figures below already include this skew.
 
 Port budgets
@@ -413,10 +483,12 @@ block's own uncertainty of 250 ps for setup and 50 ps for hold, the ports
 need the following. Each figure is the worst over the edge's ports (west
 ``smp_valid``, ``smp_i`` and ``smp_q``, east ``sym_*``, north ``ring_*``) in
 the flat timing, which the Liberty models reproduce within 11 ps in release
-2.0 and within 4 ps in release 2.1, as ``make views`` checks them. Release
-2.0's come from ``make signoff`` on the layout of run record "RTL freeze
-2.0", and release 2.1's from the views of ``make signoff`` on the layout of
-commit 5027368 (run record "Release 2.1 clock tree"). A negative setup time
+2.0 and within 5 ps in releases 2.1 and 2.2, as ``make views`` checks
+them. Release 2.0's come from ``make signoff`` on the layout of run record
+"RTL freeze 2.0", release 2.1's from the views of ``make signoff`` on the
+layout of commit 5027368 (run record "Release 2.1 clock tree"), and release
+2.2's from the views of ``make signoff`` on a fresh clone of its release
+commit (run record "Release run 2.2"). A negative setup time
 lets data arrive after the edge at the pin.
 
 =======  =======  ================  ================  ==================  ==================
@@ -430,17 +502,20 @@ Typical  2.0      -0.352 / 2.320    -0.250 / 0.965    3.817 / 3.132       1.759 
 Typical  2.1      0.442 / 1.369     0.054 / 0.614     2.906 / 2.145       1.382 / 1.097
 Fast     2.0      -0.152 / 1.523    -0.095 / 0.660    2.440 / 2.043       1.151 / 0.954
 Fast     2.1      0.363 / 0.903     0.112 / 0.421     1.845 / 1.388       0.899 / 0.729
+Slow     2.2      0.937 / 2.096     -0.381 / 1.060    4.108 / 3.406       2.212 / 1.854
+Typical  2.2      0.649 / 1.301     -0.145 / 0.675    2.523 / 2.092       1.366 / 1.151
+Fast     2.2      0.501 / 0.863     -0.024 / 0.463    1.649 / 1.361       0.899 / 0.765
 =======  =======  ================  ================  ==================  ==================
 
 With your tree balanced to the mean arrivals of the Clocks section, hold at
 the fast corner is met for data that changes right at your registers' edge,
-with 0.24 ns to spare at the west inputs and 0.14 ns at the north inputs in
-release 2.1 (0.26 and 0.14 ns in release 2.0). The outputs change at least
-0.25 ns (east) and 0.17 ns (north) after that edge (0.26 and 0.16 ns in
-release 2.0). Each margin is the mean arrival less the hold time at the
-pin, or the least clock to output less the mean. For release 2.1's west
-inputs that is 1.138 less 0.903 ns, and for its east outputs 1.388 less
-1.138 ns. The buffers of the west data inputs and the east outputs are
+with 0.24 ns to spare at the west inputs and 0.13 ns at the north inputs in
+release 2.2 (0.24 and 0.14 ns in release 2.1, 0.26 and 0.14 ns in release
+2.0). The outputs change at least 0.26 ns (east) and 0.17 ns (north) after
+that edge (0.25 and 0.17 ns in release 2.1, 0.26 and 0.16 ns in release
+2.0). Each margin is the mean arrival less the hold time at the pin, or the
+least clock to output less the mean. For release 2.2's west inputs that is
+1.104 less 0.863 ns, and for its east outputs 1.361 less 1.104 ns. The buffers of the west data inputs and the east outputs are
 delay cells (``sg13g2_dlygate4sd3_1`` at ``smp_i`` and ``smp_q``, ``sd2``
 at ``sym_*``), which keep these margins over 0.2 ns with the shorter tree. Without that
 balance, the hold times in the table apply at the pins as they stand, and
@@ -452,8 +527,8 @@ to. The input budget counts from the mean arrival L, so the setup time at
 the pin is 5.033 ns (the period less the 3.3 ns budget) less L less the
 slack S of ``smp_valid`` into the enable of ``u_port_gate``, the west input
 that sets it. The setup time therefore rises as the tree shortens, from
--0.731 ns in release 2.0 to 0.603 ns in release 2.1 at the slow corner,
-which puts S at 1.339 and 1.553 ns. The specification's budget, counted
+-0.731 ns in release 2.0 to 0.603 ns in release 2.1 and 0.937 ns in
+release 2.2 at the slow corner, which puts S at 1.339, 1.553 and 1.310 ns. The specification's budget, counted
 from the mean, is what the block's sign-off checks.
 
 Power

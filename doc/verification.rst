@@ -973,9 +973,8 @@ Misses on release 2.1
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sent-frame check and ``reset_pulse`` fail on release 2.1's RTL (commit
-6532e6c), in the sign-off command's bench check and in the simulator. Both
-runs that hold them stand in the sign-off pending list until the RTL is
-mended.
+6532e6c), in the sign-off command's bench check and in the simulator, and
+pass on release 2.2's.
 
 ================  ==============================================================
 Case              What fails on release 2.1's RTL
