@@ -354,11 +354,12 @@ def workload():
 
 def pn595():
     mode = 1
-    # Drive an eighth of the usual level, so that the header powers and the
-    # refinement's divisor come out 64 times smaller, and run the sample clock
-    # 1.7 ppm fast, so that the loop word settles near 0x7FFFF0. At 1.9 ppm
-    # the refinement's low remainder bits reach no output.
-    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20, modulation="qam16")], seed=103, tau=1.2, ppm=ROUND_PPM,
+    # Drive rms 24 instead of the usual 520, so that the header powers and the
+    # refinement's divisor come out small, and run the sample clock 1.7 ppm
+    # fast, so that the loop word settles near 0x7FFFF0. The seed is chosen so
+    # that the refinements' low remainder bits reach the east port and
+    # TIMING_ERROR, which they do not with many seeds.
+    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20, modulation="qam16")], seed=119, tau=1.2, ppm=ROUND_PPM,
                                 carrier_hz=60.0, snr_db=28, rms=24.0)
     acc, symbol_init = lock(stimulus, mode, 0)
     probe = Case("pn595", "", stimulus.i, stimulus.q, configure(0, base_config(
@@ -371,8 +372,8 @@ def pn595():
     acc_init = round_lock(stimulus, mode, acc, symbol_init, word_frame, track_threshold=0x800)
     config = base_config(mode, cm.TRACKING, acc_init=acc_init, symbol_init=symbol_init, track_threshold=0x800)
     moved = "" if acc_init == acc else f" with the lock loaded {lock_offset(acc_init, acc)}"
-    case = Case("pn595", "PN595 tracking from a loaded lock with 16QAM bodies at an eighth of the usual input "
-                f"level (rms 65), track_threshold 0x10000 and the sample clock {ROUND_PPM} ppm fast, until one "
+    case = Case("pn595", "PN595 tracking from a loaded lock with 16QAM bodies at input level rms 24 (the usual "
+                f"520), track_threshold 0x800 and the sample clock {ROUND_PPM} ppm fast, until one "
                 f"frame is sent; the loop word of frame "
                 f"{word_frame} is 0x7FFFF0{moved}, so the last status check reads STEP_PHASE 0x8000 (0x7FFF by "
                 f"truncation)",
