@@ -19,10 +19,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
 LONG_DIR = os.path.join(REPOSITORY, "build", "cases")
 LANES = 24
-SILENT = ("power_full", "power_idle", "ring", "fine", "reset_pulse", "ppm")
-
-# Cases whose every frame a send rule may hold back
-HELD = ("pull_in",)
+SILENT = ("power_full", "power_idle", "ring", "fine", "reset_pulse", "ppm", "pull_in")
 FULL_RATE = 20e6
 CARRIER_TURNS = 1.03
 
@@ -1222,7 +1219,7 @@ def check_case(case):
     silent = case.name in SILENT
     if silent and len(symbols):
         raise RuntimeError(f"{case.name}: symbols expected to be absent")
-    if not silent and not len(symbols) and case.name not in HELD:
+    if not silent and not len(symbols):
         raise RuntimeError(f"{case.name}: no symbols")
 
 
