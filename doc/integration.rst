@@ -538,19 +538,23 @@ Power is measured at the typical corner on the routed netlist with its
 extracted parasitics, in the testbench's three activity states, each one
 PN420 frame long with the configuration loaded through the ring. The
 figures are in mW over that frame, from ``make power-states``, for release
-2.0 in ``make signoff`` on the layout of run record "RTL freeze 2.0" and
-for release 2.1 in ``make signoff`` on the layout of commit 5027368 (run
-record "Release 2.1 clock tree").
+2.0 in ``make signoff`` on the layout of run record "RTL freeze 2.0", for
+release 2.1 in ``make signoff`` on the layout of commit 5027368 (run record
+"Release 2.1 clock tree") and for release 2.2 in ``make signoff`` on a fresh
+clone of its release commit (run record "Release run 2.2").
 
 =========  =======  =============  =========  =============  ==============  ================
 State      Release  Clock network  Registers  Combinational  Standard cells  SRAMs (estimate)
 =========  =======  =============  =========  =============  ==============  ================
 Full load  2.0      3.608          3.720      2.322          9.650           0.124
 Full load  2.1      2.779          3.719      2.315          8.813           0.124
+Full load  2.2      2.698          3.728      2.282          8.708           0.124
 Tracking   2.0      2.504          1.846      1.478          5.828           0.118
 Tracking   2.1      1.766          1.848      1.474          5.088           0.118
+Tracking   2.2      1.802          1.862      1.432          5.096           0.118
 Idle       2.0      1.062          0.224      0.012          1.297           0.002
 Idle       2.1      0.579          0.224      0.012          0.814           0.002
+Idle       2.2      0.576          0.234      0.015          0.825           0.002
 =========  =======  =============  =========  =============  ==============  ================
 
 The clock network holds the clock tree's buffers, the clock gates and the
@@ -559,35 +563,36 @@ SRAM figures are estimates, because the kit's SRAM models give one fixed
 energy for each pin transition and no slew or load tables. The
 specification's limits count standard cells only:
 
-=========================  =====================  =====================  ============  ======
-Figure                     Release 2.0            Release 2.1            Limit         Result
-=========================  =====================  =====================  ============  ======
-Idle over full load        13.4%                  9.2%                   at most 15%   met
-Tracking over full load    60.4%                  57.7%                  at most 75%   met
-Flops behind a clock gate  98.2% (6,269 of        98.2% (6,269 of        at least 90%  met
-                           6,386)                 6,386)
-=========================  =====================  =====================  ============  ======
+=========================  =====================  =====================  =====================  ============  ======
+Figure                     Release 2.0            Release 2.1            Release 2.2            Limit         Result
+=========================  =====================  =====================  =====================  ============  ======
+Idle over full load        13.4%                  9.2%                   9.5%                   at most 15%   met
+Tracking over full load    60.4%                  57.7%                  58.5%                  at most 75%   met
+Flops behind a clock gate  98.2% (6,269 of        98.2% (6,269 of        98.1% (6,271 of        at least 90%  met
+                           6,386)                 6,386)                 6,391)
+=========================  =====================  =====================  =====================  ============  ======
 
 The power report in the hand-off set holds the two tables above.
 
 Idle is measured with ``clk`` running, so most of its power is drawn by
 the clock tree above the block's clock gates, which runs as long as
 ``clk`` does. The power report's figure for that tree counts the buffers
-above the gates of both clock trees. It is 0.437 of the 0.814 mW in
-release 2.1, against 0.933 of 1.297 mW in release 2.0. By part, the tree above ``clk``'s gates (its port
+above the gates of both clock trees. It is 0.442 of the 0.825 mW in
+release 2.2, 0.437 of 0.814 mW in release 2.1 and 0.933 of 1.297 mW in
+release 2.0. By part, the tree above ``clk``'s gates (its port
 leg, its multiplexer, the trunk and the first-level gates, all of which
 toggle in every state) draws the following in idle:
 
-=====================================  ===========  ===========
-Part, idle mW                          Release 2.0  Release 2.1
-=====================================  ===========  ===========
-Trunk                                  0.830        0.346
-First-level gates                      0.031        0.030
-Above ``clk``'s gates, with the port   0.892        0.381
+=====================================  ===========  ===========  ===========
+Part, idle mW                          Release 2.0  Release 2.1  Release 2.2
+=====================================  ===========  ===========  ===========
+Trunk                                  0.830        0.346        0.347
+First-level gates                      0.031        0.030        0.030
+Above ``clk``'s gates, with the port   0.892        0.381        0.382
 leg and the multiplexer
-=====================================  ===========  ===========
+=====================================  ===========  ===========  ===========
 
-Release 2.1's trunk is 30 cells, against 149 in release 2.0. Of its
+Release 2.1's and 2.2's trunk is 30 cells, against 149 in release 2.0. Of its
 0.346 mW, the spine, the hub and the taps (7 cells) draw 0.205 mW and the
 synchronizers' legs (23 cells) 0.141 mW. Release 2.0's figures by part come
 from its power run again (run record "Release 2.0's clock trees").
@@ -597,6 +602,9 @@ less in tracking and 0.483 mW less in idle, nearly all of it in the clock
 network. Against release 1.2's layout, release 2.0's full load rose by
 0.23 mW from 9.419 mW (run record "Flow of the release 2.0 RTL on the kept
 floorplan").
+
+Against release 2.1, release 2.2 draws 0.105 mW less at full load, 0.008 mW
+more in tracking and 0.011 mW more in idle.
 
 Resets
 ------
@@ -688,19 +696,16 @@ modes' constraints, ``power_states.rst`` and ``registers.rst``. Before it
 writes the set it refuses any copy that holds a time stamp or a path of the
 machine that built it. ``MANIFEST.txt`` then lists every file with its size
 and SHA-256 checksum, together with the commit, whether the work tree was
-clean, and the run record of the sign-off that the set rests on, "Release
-run 2.0" for release 2.0 and "Release run 2.1" for release 2.1. Two builds
+clean, and the run record of the sign-off that the set rests on, such as
+"Release run 2.2" for release 2.2. Two builds
 of one commit give the same manifest (run record "Hand-off set built
 twice"), so you can compare a delivery against a rebuild file by file.
 
-Against release 1.2's set, release 2.0's abstract differs only in the
-antenna figures of 127 of its 173 pins (run record "Abstract of release
-2.0"), and every other file follows the new layout. Release 2.0's set has
-not yet been built, so its manifest has not been compared with release
-1.2's. Against release 2.0's abstract, release 2.1's differs only in the
-antenna figures of 133 of its 173 pins, as ``scripts/compare_lef.py``
-reads the views of ``make signoff`` on the layout of commit 5027368.
-Release 2.1's set has not been built either.
+Each release's run record compares its set with the one before
+("Release run 2.0", "Release run 2.1", "Release run 2.2"). Since release
+1.2 the abstract has changed only in its antenna figures, on 120 of its 173
+pins from release 2.1 to 2.2, as ``scripts/compare_lef.py`` reads them, and
+every other file follows the new layout.
 
 Checks
 ------
@@ -725,9 +730,10 @@ Checks
 
 The first run of these checks is described in the run record "Hand-off
 views". Release 2.0's views passed every check in ``make signoff`` on the
-layout of run record "RTL freeze 2.0", and release 2.1's in ``make
-signoff`` on the layout of commit 5027368 (run record "Release 2.1 clock
-tree").
+layout of run record "RTL freeze 2.0", release 2.1's in ``make signoff``
+on the layout of commit 5027368 (run record "Release 2.1 clock tree"), and
+release 2.2's in ``make signoff`` on a fresh clone of its release commit
+(run record "Release run 2.2").
 
 Rebuilding and sign-off
 -----------------------
@@ -757,8 +763,9 @@ Command                         Result
 ==============================  ===================================================
 
 Each release is rebuilt from a clean checkout of its own commit with the
-same commands, ``make signoff``, ``make release`` and ``make handoff``.
-Release 2.0's release commit builds the layout that ``make signoff`` made
+same commands, ``make signoff``, ``make release`` and ``make handoff``:
+commit 4b0b4e1 for release 2.2 and d030a8b for release 2.1. Release 2.0's
+release commit builds the layout that ``make signoff`` made
 from the tree of commit a5e41c4 (run record "RTL freeze 2.0"), and its
 release run repeats that run (run record "Release run 2.0"). For release
 1.2, run ``git checkout 08af433`` first. At that commit the block is built
