@@ -154,7 +154,7 @@ and flow/ctr/clock.tcl builds it. The script finds the test clock muxes,
 the clock gates, the SRAM clock pins and the port registers by query from
 the clock ports, so it names no instance but the cells that it adds.
 Above the 15 first-level clock gates, ``clk`` reaches only a trunk of
-placed buffers and the 8 synchronizer flops. Below each gate the tree
+placed buffers and the 10 synchronizer flops. Below each gate the tree
 builder builds the tree, and a balance pass pads each branch and each
 group of flops to one arrival. ``ring_clk`` keeps the tree builder's tree
 from its mux, which stands at the ``ring_clk`` pin on the north edge.
@@ -307,7 +307,11 @@ in that round, and the router wires the nets that they cut. The predicted mean i
 corner, against release 2.0's 4.425 ns. The spread is at most 0.22 ns,
 which is the 0.10 ns that the tree builder allows within a group plus one
 pad step of 0.12 ns between groups (a ``sg13g2_buf_4``). The release record compares
-these predictions with the routed layout's arrivals.
+these predictions with the routed layout's arrivals. The figures of this section
+come from release 2.1's layout. On release 2.2's layout ``make clock-plan``
+gives a spine of 1,144 um, first-level gate pins at 0.941 to 1.038 ns and a
+predicted mean of 2.676 ns, and the synchronizers' legs carry 2 and 8
+flops; the routed mean is 2.786 ns (run record "Release run 2.2").
 
 Arrival targets
 ~~~~~~~~~~~~~~~
