@@ -858,6 +858,42 @@ at once, 3 threads each, and writes both sets of figures and broken rules to
 ``build/density_compare/table.tsv`` without a verdict. The check's first runs
 are in the run record "Density check".
 
+Release 2.2
+-----------
+
+Release 2.2 mends two faults of release 2.1's RTL. Loop control sends a frame
+only once four found headers in a row lie within a quarter sample of their
+frame starts (design plan, "Phase tracker"), and the core holds its reset
+indication until the ring's view of it returns, while the ring shows it one
+ring cycle longer (interface description, "Resets"). Only the bench's power
+window, its cell models and its pending list stay locked, so the testbench and
+its cases can change. The bench gains the sent-frame check and the
+cases ``pull_in`` and ``reset_pulse``, the long cases gain ``long_pull_in``,
+and every tracking case is generated again for the send rule, which holds
+its first sent frame back by a frame or more (``tests/cases/README.rst``).
+
+=================================  =====================================================
+Check                              What it holds
+=================================  =====================================================
+Sent-frame check, every case       Every sent frame against the transmitted one; it
+                                   fails ``ppm,pull_in`` and ``reset_core`` and 16 long
+                                   cases on release 2.1's RTL (below)
+``reset_pulse``                    One- and two-cycle core resets in at least two
+                                   consecutive responses, and no apply lost without
+                                   a sign; it fails on release 2.1's RTL
+Ring unit bench ``short_reset``    One- and two-cycle resets at 50 offsets across the
+                                   ring period, long resets, a second reset during the
+                                   handshake, a stopped ``ring_clk`` and 604 applies
+                                   against the apply rule; 25,581 checks pass, 1,080
+                                   fail on release 2.1's ring
+Loop unit bench replay ``settle``  Sends six frames once the timing settles; it fails
+                                   with release 2.1's send flag
+Model ``test_box.py`` and          Every sent frame of a 16QAM restart at +60 ppm
+``test_acquisition.py``            against the transmitted stream; the acquisition
+                                   box's first sent frame, worst start and wrong
+                                   decisions
+=================================  =====================================================
+
 Release 2.1
 -----------
 
@@ -1352,7 +1388,16 @@ Verification
    mutant 11 (bit 9 of the divider's remainder) surviving. Release 2.1's
    release run, on the same RTL and bench, caught the same 28 of 30 and 17
    of 20, with the same survivors 26, 28, 94, 102 and 103 (run record
-   "Release run 2.1").
+   "Release run 2.1"). Once the cases were generated again for release
+   2.2's send rule, mutant 11 survived (27 of 30), because ``pn595`` from
+   seed 103 now loads its lock 0.022 sample late instead of 0.277 and none
+   of its five refinements changes under that mutant. ``pn595`` now draws
+   its stimulus from seed 119 (commit 286bc9c), whose refinements in frames
+   2, 4 and 5 do change, and release 2.2's release run caught 28 of 30 and
+   17 of 20 with the survivors 26, 28, 94, 102 and 103 (run record "Release
+   run 2.2"). The catch rests on the stimulus, so a later change to the case
+   can lose it again; a direct check of the divider in a unit bench would
+   not.
 7. **Bench time over the guide.** Release 2.0's twelve runs hold 741,046
    samples, 29% more than release 1.2's, because the second carrier estimate
    adds a frame to every tracking case and the repeat check and the outer
@@ -1365,7 +1410,11 @@ Verification
    runs all 22 fine frames to catch release 1.2's mutants 1 and 105, and each
    tracking case ends soon after its first sent frame leaves (section "Release
    2.0"). In the ``make signoff`` run of release 2.1 they took 62 s beside
-   the flow's other jobs.
+   the flow's other jobs. Release 2.2's runs hold 914,449 samples, since
+   every tracking case runs until a frame leaves after the timing settles
+   (``mode_change`` alone grew from 120,645 to 216,195) and ``pull_in`` is
+   new, and took 42.6 s in release 2.2's ``make signoff`` run, which the
+   command notes against its guide of 40 s (run record "Release run 2.2").
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
    point but 222 of 20,530 in release 2.0 and in release 2.1 (229 of 19,519 in release 1.2 and
    230 of 19,447 in release 1.1), all in the squarer, which rest on 20,000
@@ -1480,10 +1529,26 @@ Found in release 2.1's runs:
     drop reads 0.075% (0.90 mV) on release 2.1's layout against 0.036% on
     release 2.0's, far within the specification's 3%. Its cause was not
     traced; the trunk's ``sg13g2_buf_8`` cells at the hub and taps and the
-    balance's pads are the new loads on the grid.
-21. **Synchronizer legs above the gates.** The 8 synchronizer flops sit
+    balance's pads are the new loads on the grid. On release 2.2's layout it
+    reads 0.115% (1.37 mV) on VDD, worst at a tree builder's buffer beside
+    the ``clk`` multiplexer at the core's west edge (16.8, 876.5 um), and
+    0.021% on VSS (run record "Release run 2.2").
+21. **Synchronizer legs above the gates.** The synchronizer flops (8 in
+    release 2.1, 10 in release 2.2 with the core reset's return) sit
     above every clock gate, and their legs hold 20 pads that bring them from
     about 0.5 ns to the flops' mean, 23 cells that draw 0.141 mW in every
     state, idle included (``make power-states``), where the floorplan guide
     predicted 13 cells and 0.095 mW. Coarser delay cells on these legs would
     draw less.
+22. **Short cases that send nothing.** Since release 2.2 a frame leaves only
+    once the timing has settled, four found headers into a tracking run at
+    the earliest. ``ppm``, ``pull_in`` and ``reset_core``'s new stream end
+    before that, so there the sent-frame check holds only that nothing
+    leaves during the pull-in, and a design that never sent would pass them.
+    The other tracking cases and the long cases, ``long_pull_in`` among them,
+    check sent frames against the model and the transmitted stream. The held
+    slope's clearing (design review A4) no longer reaches the east port,
+    because the frame after the second estimate's never leaves. The loop
+    control unit bench and ``test_estimate_clears_the_held_slope`` check it
+    instead. Running these cases on until a frame leaves would add about
+    140,000 samples to a bench at its time guide (entry 7).

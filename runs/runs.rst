@@ -74,4 +74,8 @@ Release 2.1 clock tree                             27b5e82  finish   0.996   0.0
 Release 2.1 clock tree                             27b5e82  fill     0.766   0.00    0.099   --        --   762,886
 Release run 2.1                                    27b5e82  signoff  0.930   0.00    0.081   --        0    763,140
 Send rule and the settled timing                   68f7938  model    --      --      --      --        --   --
+Release run 2.2                                    4b0b4e1  cts      1.097   0.00    0.100   --        --   758,532
+Release run 2.2                                    4b0b4e1  finish   1.109   0.00    0.096   0         0    763,946
+Release run 2.2                                    4b0b4e1  fill     0.917   0.00    0.094   --        --   763,946
+Release run 2.2                                    4b0b4e1  signoff  1.093   0.00    0.086   --        0    763,946
 =================================================  =======  =======  ======  ======  ======  ========  ===  =========

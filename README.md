@@ -12,11 +12,12 @@ macros for the frame buffer and one 512x32 for the correlation powers.
 
 ![Layout of the released block](doc/images/layout.png)
 
-The picture shows the layout of release 2.1: release 2.0's RTL, frozen at
-commit 27b5e82 (24 correlator lanes), on release 1.2's outline, pin places
-and order, SRAM places and power grid, so that the chip sees the same
-abstract, with the clock tree that release 2.1 designs (floorplan guide,
-"Clock trees", whose picture shows the trunk). The frame-buffer SRAMs lie in the north
+The picture shows the layout of release 2.2: release 2.0's RTL (24
+correlator lanes) with two mends, the send rule that waits for the symbol
+timing and the core reset that always reaches the ring, laid out by release
+2.1's flow and clock tree (floorplan guide, "Clock trees", whose picture
+shows the trunk) on release 1.2's outline, pin places and order, SRAM places
+and power grid, so that the chip sees the same abstract. The frame-buffer SRAMs lie in the north
 and south strips at the east edge, the power SRAM in the south-west corner
 and the logic in the band between, with Metal5 and TopMetal1 shown above the
 cells. The GDS adds fill below TopMetal2: the project's own on Activ and
@@ -24,41 +25,43 @@ Metal1 to Metal5, and the kit's on TopMetal1.
 
 ## Targets and results
 
-Figures of release 2.1: the whole sign-off run of `signoff/ctr.toml` in
+Figures of release 2.2: the whole sign-off run of `signoff/ctr.toml` in
 `make signoff` on a fresh clone of the release commit, and the project's own
-checks on the same layout (run record "Release run 2.1"), unless a row names
+checks on the same layout (run record "Release run 2.2"), unless a row names
 another run. "Sign-off" is the `signoff` command; the other scripts are the
-project's own (see the verification guide). Release 2.1 keeps release 2.0's
-RTL and floorplan and designs the clock tree, so the rows of the logic and
-the acquisition model are release 2.0's.
+project's own (see the verification guide). The limits of release 2.1's
+clock tree design stay the targets of release 2.2, and figures in
+parentheses are release 2.1's.
 
-| Target (specification, release 2.1) | Limit | Result | Source |
+| Target (specification, release 2.1 and 2.2) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns, release 2.1 at least release 2.0's +0.914 ns of setup slack | setup slack +0.930 ns (release 2.0: +0.914), hold slack +0.081 ns, both modes, three corners | sign-off slack |
-| Setup with the fill's estimated capacitance | positive | setup +0.766 ns at the slow corner and hold +0.099 ns at the fast corner with the fill's capacitance (+0.838 and +0.085 ns in the views' timing without it) | `make fill-timing` |
-| `clk` mean insertion at the flops, nominal, slow corner | at most 3.0 ns, within 10% of the floorplan guide's prediction | 2.877 ns (release 2.0: 4.425 ns); the guide predicts 2.66 ns, 8.2% under; 1.764 and 1.138 ns at the typical and fast corners | `make clock-check`, floorplan guide "Clock trees" |
-| `clk` skew over the flops, nominal, slow corner | at most 0.22 ns | 0.198 ns (2.790 to 2.989 ns; release 2.0: 0.22 ns) | `make clock-check` |
-| Hold cells | fewer than 2,200, no buffer pair | 1,047 (310 scan links, 410 crossings in shift mode, 2 ports, 325 functional), no buffer pair, 23 delay cells in chains (release 2.0: 2,200 with 592 in pairs) | `make hold-cells` |
-| Shift-mode gap between the trees | the clock script stops over 60 ps | +0.017 ns at the tree stage, +0.041 ns routed | clock script, `make clock-check` |
-| Port timing seen by the chip, balanced to the mean, fast corner | at least 0.2 ns | west hold margin 0.24 ns, east outputs 0.25 ns after the edge (release 2.0: 0.26 and 0.26) | views, integration guide "Port budgets" |
-| Port skew at port registers | 300 ps of the mean | 0.048 ns at the slow corner (release 2.0: 0.058 ns) | sign-off clocks |
-| Utilization at RTL freeze | 52% | 53.4% at floorplan on the kept outline (54.7% placed, 56.6% routed; release 2.0: 57.1% routed) | flow, plan "Outline at RTL freeze" |
-| Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2, within the locked 2.626 mm2, unchanged since release 1.0's freeze; abstract identical to release 2.0's but for antenna figures | sign-off placement, goals, `scripts/compare_lef.py` |
-| Cells | about 31,000 placed (an estimate) | 35,455 synthesized, 40,315 placed, 43,611 routed (release 2.0: 44,801 routed) | flow, plan "Planned size", sign-off size |
-| Static IR drop | at most 3% per rail | 0.075% (0.90 mV; release 2.0: 0.036%) | sign-off ir |
-| Idle power | at most 15% of full load (release 2.1: 10%) | 9.2% (0.814 of 8.813 mW; release 2.0: 13.4%); the tree above `clk`'s gates 0.381 mW in idle (release 2.0: 0.892 mW) | `make power-states` |
-| Full-load and tracking power | below release 2.0's, tracking at most 75% | full load 8.813 mW (9.650), tracking 5.088 mW, 57.7% (5.828 mW, 60.4%) | `make power-states` |
-| Power on the workload | below release 2.0's | 5.211 mW (release 2.0: 5.951 mW) | sign-off power |
-| Flops behind clock gates | at least 90% | 98.2% (6,269 of 6,386) | `make power-states` |
+| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns, at least release 2.0's +0.914 ns of setup slack | setup slack +1.093 ns (+0.930), hold slack +0.086 ns (+0.081), both modes, three corners | sign-off slack |
+| Setup with the fill's estimated capacitance | positive | setup +0.917 ns at the slow corner and hold +0.094 ns at the fast corner with the fill's capacitance (+0.999 and +0.087 ns in the views' timing without it; release 2.1: +0.766 and +0.099 ns) | `make fill-timing` |
+| `clk` mean insertion at the flops, nominal, slow corner | at most 3.0 ns, within 10% of the floorplan guide's prediction | 2.786 ns (2.877); 4.7% over the floorplan guide's prediction of 2.66 ns; 1.709 and 1.104 ns at the typical and fast corners | `make clock-check`, floorplan guide "Clock trees" |
+| `clk` skew over the flops, nominal, slow corner | at most 0.22 ns | 0.178 ns (2.699 to 2.877 ns; 0.198 ns) | `make clock-check` |
+| Hold cells | fewer than 2,200, no buffer pair | 922 (326 scan links, 389 crossings in shift mode, 6 ports, 201 functional), no buffer pair, 23 delay cells in chains (1,047) | `make hold-cells` |
+| Shift-mode gap between the trees | the clock script stops over 60 ps | 0.000 ns at the tree stage, +0.031 ns routed (+0.041) | clock script, `make clock-check` |
+| Port timing seen by the chip, balanced to the mean, fast corner | at least 0.2 ns | west hold margin 0.24 ns, east outputs 0.26 ns after the edge (0.24 and 0.25); balanced to release 2.1's mean, 0.28 and 0.22 ns | views, integration guide "Release 2.2" and "Port budgets" |
+| Port skew at port registers | 300 ps of the mean | 0.044 ns at the slow corner (0.048 ns) | sign-off clocks |
+| Utilization at RTL freeze | 52% | 53.4% at floorplan on the kept outline (54.7% placed, 56.6% routed) | flow, plan "Outline at RTL freeze" |
+| Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2, within the locked 2.626 mm2, unchanged since release 1.0's freeze; abstract identical to release 2.1's but for antenna figures on 120 of 173 pins | sign-off placement, goals, `scripts/compare_lef.py` |
+| Cells | about 31,000 placed (an estimate) | 35,437 synthesized, 40,264 placed, 43,419 routed (43,611 routed) | flow, plan "Planned size", sign-off size |
+| Static IR drop | at most 3% per rail | 0.115% (1.37 mV; 0.075%) | sign-off ir |
+| Idle power | at most 15% of full load (release 2.1: 10%) | 9.5% (0.825 of 8.708 mW; 9.2%); the tree above `clk`'s gates 0.382 mW in idle (0.381 mW) | `make power-states` |
+| Full-load and tracking power | below release 2.0's (9.650 and 5.828 mW), tracking at most 75% | full load 8.708 mW (8.813), tracking 5.096 mW, 58.5% (5.088 mW, 57.7%) | `make power-states` |
+| Power on the workload | below release 2.0's 5.951 mW | 5.219 mW (5.211 mW) | sign-off power |
+| Flops behind clock gates | at least 90% | 98.1% (6,271 of 6,391) | `make power-states` |
 | Routing, antennas, grid, placement, macros | no violation | pass | sign-off |
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off |
-| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 97.1% lines, 94.4% branches | sign-off |
+| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 97.1% lines, 94.8% branches | sign-off |
 | Mutants | 85% overall, 70% in control | 93% (28 of 30), 85% (17 of 20); survivors listed in the verification guide | sign-off |
 | DRC and LVS, kit's decks, no waiver | no violation | pass on the filled GDS | sign-off drc, lvs |
-| Density, kit's deck | windows 25 to 75% (Activ 25 to 65%), global minima 35% | every window and maximum met, lowest windows 26.6 to 31.4% on Metal1 to Metal5 and 35.4% on Activ, global 36.6 to 38.8% on Metal1 to Metal5 and 36.0% on Activ; TopMetal2 left to the chip | `make density` |
-| Scan shift through every chain | 8 chains | pass, chains of 810 to 813 flops on clk and 698 on ring_clk | `make scan-check` |
-| Four-state, no unknown control output after reset | pass | pass on 12 bench cases | `make xcheck` |
-| Acquisition range | the box of the release 2.0 plan | PN420 -100 to +100 ppm with +-4 kHz, PN595 -90 to +100 ppm with +-7 kHz, PN945 -80 to +80 ppm with +-5 kHz at every sample clock offset; +-10, +-9 and +-6 kHz within 5 ppm; 597 of 597 model runs at six header positions a mode acquire, PN945 in the sweep's pass-over band included, with every sent frame's word within 0.027 turn a frame of the true offset | plan "Acquisition range", `model/test_box.py`, `make long-tests`, run record "Release 2.0 acquisition box" |
+| Density, kit's deck | windows 25 to 75% (Activ 25 to 65%), global minima 35% | every window and maximum met, lowest windows 27.0 to 31.6% on Metal1 to Metal5 and 35.6% on Activ, global 36.6 to 38.9% on Metal1 to Metal5 and 36.0% on Activ; TopMetal2 left to the chip | `make density` |
+| Scan shift through every chain | 8 chains | pass, chains of 808 to 814 flops on clk and 699 on ring_clk | `make scan-check` |
+| Four-state, no unknown control output after reset | pass | pass on 12 bench runs | `make xcheck` |
+| Sent frames | every sent frame on its header and its symbols at their instants, within the plan's residual limits | bench and long cases: every sent frame matches the transmitted frame (marker, header chips, decisions), where release 2.1's RTL fails 3 bench runs and 16 long cases; missed in the model's acquisition box: frames wait 3 to 35 tracked frames for the timing to settle, but 88 of 597 runs still send a first frame 0.25 to 0.47 sample off its header, and 2 of 16,012 sent frames hold a wrong decision (1 and 3 symbols; known weakness 2) | bench, `make long-tests`, plan "Phase tracker", run record "Send rule and the settled timing" |
+| Core reset at the ring | `STATUS` bit 3 and hop bit 4 for at least two ring cycles beyond every core reset | every reset, one `clk` cycle included, shows in at least two responses after `rst_n` rises (three for a lone reset of up to four cycles); on release 2.1's RTL 24 of 24 short pulses showed in one read or none | bench `reset_pulse`, ring unit benches |
+| Acquisition range | the box of the release 2.0 plan | PN420 -100 to +100 ppm with +-4 kHz, PN595 -90 to +100 ppm with +-7 kHz, PN945 -80 to +80 ppm with +-5 kHz at every sample clock offset; +-10, +-9 and +-6 kHz within 5 ppm; 597 of 597 model runs at six header positions a mode acquire, PN945 in the sweep's pass-over band included, with every sent frame's word within 0.018 turn a frame of the true offset (0.027 with release 2.1's send rule) | plan "Acquisition range", `model/test_box.py`, `make long-tests`, run records "Release 2.0 acquisition box" and "Send rule and the settled timing" |
 | Residual body timing | drift within a body 0.1, body-mean wander 0.3, RMS 0.12, worst symbol 0.25 sample | worst row PN595 at +100 ppm: 0.094, 0.246, 0.106, 0.199 sample (release 1.2: 0.094, 0.248, 0.106, 0.199) | model, run record "Release 2.0 acquisition box" |
 | Pull-in at the range edges | no edge run slower than release 1.2 | missed: 5 of 144 edge runs take one frame more (PN595 at -90 ppm with +7 kHz, PN945 at -80 ppm with +-5 kHz), where a header that release 1.2 missed is found and the timing loop's overshoot decays a frame later; three attempts on the timing loop in a copy of the model missed too | same |
 
@@ -75,16 +78,16 @@ figure, cause and test, is listed at the end of the verification guide.
 
 ## Release
 
-| Release | 2.1 | 2.0 | 1.2 | 1.1 | 1.0 |
-|---|---|---|---|---|---|
-| Built and signed off from | a fresh clone of commit d030a8b | a fresh clone of commit 1a560b4 | a clean checkout of commit 08af433 | a clean checkout of commit 88cacb7 | a clean checkout of commit a9f4561 |
-| RTL | release 2.0's, frozen at commit 27b5e82 | frozen at commit 27b5e82 | release 1.1's RTL (commit 5f40510) with the patch in that commit's `eco/patches/`, applied by make to a copy | commit 5f40510 | commit 5f40510 |
-| Change | a `clk` tree designed from the floorplan and the gating hierarchy: the mux at the pin, a trunk of placed buffers to the 15 first-level gates, the tree builder below the gates, a balance below the gates at the tree stage, on the global routes and on the extracted routes, the shift-mode match on the `scan_clk` legs, hold repair with delay cells, and delay cells as the west and east ports' buffers (design review C1 to C5); mean insertion 2.877 ns against 4.425 ns | acquisition over the whole offset range: the carrier estimate runs twice from the peak lane's own half sums once the peak is on a central lane, only frames after both estimates are sent, and a PN945 repeat check moves a lock off the header's repeat (design review A1 to A5); release 1.2's 24-bit interval step is in the RTL, with reset gains `timing_kp` 31 and `timing_ki` 3; laid out again by the whole flow on release 1.2's floorplan | a 24-bit interval step and accumulator, made as a functional ECO on release 1.1's routed database; the host loads `timing_kp` 31 and `timing_ki` 3 | own fill on Activ and Metal1 to Metal5 that meets every density rule the block can meet alone (run record "Own metal and Activ fill") | first release |
-| Sign-off | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, clock tree, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.1") | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.0") | `make signoff`: `SIGNOFF PASS ctr-eco: 31 passed` on the ECO's configuration and every project check; `make release`: the same at the release bars (run record "Release run 1.2") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` and every project check; `make release`: the same at the release bars (run record "Release run 1.1") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: the same at the release bars (run record "Release run 1.0") |
-| Hand-off set | `make handoff`; against 2.0's manifest only the register guide is the same file; the LEF differs only in its antenna figures, with outline, pins, pin order, layers and obstructions unchanged, and each difference is explained in run record "Release run 2.1" | `make handoff`; against 1.2's manifest every file differs, since the block was laid out again; the LEF differs only in its antenna figures, with outline, pins, pin order, layers and obstructions unchanged, and each difference is explained in run record "Release run 2.0" | `make handoff`; against 1.1's manifest the LEF is identical and the other differences are explained in run record "Release run 1.2" | `make handoff`; against 1.0's manifest only the GDS, the power report's commit line and the manifest's commit and record lines differ | `make handoff`; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
-| Open | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); TopMetal2's global density minimum left to the chip; the chip must balance its tree to the new mean before it takes the new models | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target at the range edges missed (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
+| Release | 2.2 | 2.1 | 2.0 | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|---|---|
+| Built and signed off from | a fresh clone of commit 4b0b4e1 | a fresh clone of commit d030a8b | a fresh clone of commit 1a560b4 | a clean checkout of commit 08af433 | a clean checkout of commit 88cacb7 | a clean checkout of commit a9f4561 |
+| RTL | release 2.0's with the send rule that waits for the symbol timing and the core reset handshake with the ring (commits 0c22dae and face7f4 merge them) | release 2.0's, frozen at commit 27b5e82 | frozen at commit 27b5e82 | release 1.1's RTL (commit 5f40510) with the patch in that commit's `eco/patches/`, applied by make to a copy | commit 5f40510 | commit 5f40510 |
+| Change | a frame leaves east only once four found headers in a row lie within a quarter sample of their frame starts, so no frame leaves during the timing loop's pull-in; a core reset of any width, one `clk` cycle included, shows at the ring in at least two responses after it; laid out again by release 2.1's flow, with a locked delay cell freed when the hold pass merges it and the synchronizers' legs padded to the nearest pad | a `clk` tree designed from the floorplan and the gating hierarchy: the mux at the pin, a trunk of placed buffers to the 15 first-level gates, the tree builder below the gates, a balance below the gates at the tree stage, on the global routes and on the extracted routes, the shift-mode match on the `scan_clk` legs, hold repair with delay cells, and delay cells as the west and east ports' buffers (design review C1 to C5); mean insertion 2.877 ns against 4.425 ns | acquisition over the whole offset range: the carrier estimate runs twice from the peak lane's own half sums once the peak is on a central lane, only frames after both estimates are sent, and a PN945 repeat check moves a lock off the header's repeat (design review A1 to A5); release 1.2's 24-bit interval step is in the RTL, with reset gains `timing_kp` 31 and `timing_ki` 3; laid out again by the whole flow on release 1.2's floorplan | a 24-bit interval step and accumulator, made as a functional ECO on release 1.1's routed database; the host loads `timing_kp` 31 and `timing_ki` 3 | own fill on Activ and Metal1 to Metal5 that meets every density rule the block can meet alone (run record "Own metal and Activ fill") | first release |
+| Sign-off | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, clock tree, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.2") | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, clock tree, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.1") | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.0") | `make signoff`: `SIGNOFF PASS ctr-eco: 31 passed` on the ECO's configuration and every project check; `make release`: the same at the release bars (run record "Release run 1.2") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` and every project check; `make release`: the same at the release bars (run record "Release run 1.1") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: the same at the release bars (run record "Release run 1.0") |
+| Hand-off set | `make handoff`; against 2.1's manifest every file differs: the LEF only in its antenna figures (120 of 173 pins), with outline, pins, pin order, layers and obstructions unchanged, and the register guide in the documented rules; each difference is explained in run record "Release run 2.2" | `make handoff`; against 2.0's manifest only the register guide is the same file; the LEF differs only in its antenna figures, with outline, pins, pin order, layers and obstructions unchanged, and each difference is explained in run record "Release run 2.1" | `make handoff`; against 1.2's manifest every file differs, since the block was laid out again; the LEF differs only in its antenna figures, with outline, pins, pin order, layers and obstructions unchanged, and each difference is explained in run record "Release run 2.0" | `make handoff`; against 1.1's manifest the LEF is identical and the other differences are explained in run record "Release run 1.2" | `make handoff`; against 1.0's manifest only the GDS, the power report's commit line and the manifest's commit and record lines differ | `make handoff`; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
+| Open | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs and first sent frames up to 0.47 sample off in 88 of 597 box runs (known weakness 2); short bench cases that send nothing (known weakness 22); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); TopMetal2's global density minimum left to the chip; the chip must balance its tree to the new mean before it takes the new models | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target at the range edges missed (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
 
-The design is **signed off** at release 2.1. The RTL was frozen first at
+The design is **signed off** at release 2.2. The RTL was frozen first at
 119c36f, again at 5f40510 after a second review of the plan (design review
 S1 to S6), and a third time at 27b5e82 for release 2.0 after the review of
 its plan (design review A1 to A5). Release 1.1 replaced the kit filler's
@@ -100,7 +103,12 @@ keeps that RTL and floorplan and designs the clock tree, which reaches the
 flops 1.5 ns sooner with fewer cells, less power and half the hold repair.
 Its abstract is release 2.0's, but its timing models are not: a chip built
 on release 2.0 must balance its tree to release 2.1's mean arrival before it
-takes them (integration guide, "Release 2.1").
+takes them (integration guide, "Release 2.1"). Release 2.2 mends two faults
+of that RTL: frames no longer leave east while the symbol timing pulls in,
+and a core reset of one or two `clk` cycles now reaches the ring. It is laid
+out again by release 2.1's flow; its abstract is release 2.1's but for
+antenna figures, and a chip balanced to release 2.1's mean can take its
+models (integration guide, "Release 2.2").
 
 ## Documents
 
@@ -147,7 +155,7 @@ from `flow/ctr/pins.tsv`. `scripts/compare_lef.py --released OLD --new
 build/ctr/views/ctr_top.lef` compares a written abstract with a released one.
 
 To rebuild and sign off a release, run `make signoff`, `make release` and
-`make handoff` in a clean checkout of its commit (d030a8b for 2.1, 1a560b4 for 2.0, 08af433
+`make handoff` in a clean checkout of its commit (4b0b4e1 for 2.2, d030a8b for 2.1, 1a560b4 for 2.0, 08af433
 for 1.2, 88cacb7 for 1.1, a9f4561 for 1.0), for example `git checkout
 08af433` and then `make signoff`. Release 1.2 is built there as an ECO: its `make signoff`
 rebuilds release 1.1's routed database, applies the patches of its `eco/`
