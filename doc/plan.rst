@@ -784,8 +784,8 @@ at sample nref(m) + 2H - 3 + d, where d = o(m) + 2F - (nref(m) - nref(m-1))
 is the number of samples by which the window lies late against its frame.
 At one sample every 6 cycles the 155 cycles at 24 lanes and about 290 at 48
 are 26 and 48 samples, so the header path has a slack of about 40 - d
-samples at 24 lanes and 19 - d at 48. The header phase therefore reaches its
-body only while d stays below 40 and 19. With frames of 2F samples this
+samples at 24 lanes and 20 - d at 48. The header phase therefore reaches its
+body only while d stays below 40 and 20. With frames of 2F samples this
 bounds the origin to 39 and 19. With o = 0 it bounds the step to 39 / 2F
 above the stream's symbol rate at 24 lanes (0.46% in PN420 and 0.41% in
 PN945) and 19 / 2F at 48 (0.23% and 0.20%). In tracking the timing loop
