@@ -18,7 +18,7 @@ import stimulus as st
 
 LANES = gen_cases.LANES
 FULL_RATE = gen_cases.FULL_RATE
-TRACKED_FRAMES = 40
+TRACKED_FRAMES = 56
 SETTLED = 8
 RESIDUAL_FRAMES = 160
 RESIDUAL_SETTLED = 40
@@ -51,6 +51,9 @@ PUSH_PPM = {0: (-120, -110, 110, 120), 1: (-110, -100, 110, 120), 2: (-100, -90,
 
 # Largest error of a sent frame's frequency word, in turns a frame
 SENT_WORD_LIMIT = 0.05
+
+# Worst body symbol of a sent frame, in samples (plan, "Residual timing error")
+BODY_LIMIT = 0.25
 
 
 def use_model(path):
@@ -96,6 +99,16 @@ def header_symbol(stimulus, frame):
 def start_error(stimulus, frame):
     """The frame's first strobe instant minus the centre of the header's first symbol, in samples."""
     return strobe_instant(frame.nref, frame.muref) - stimulus.symbol_time(header_symbol(stimulus, frame))
+
+
+def body_error(stimulus, result, frame):
+    """Largest distance of a body strobe instant of the frame from its symbol's centre, in samples."""
+    F = cm.frame_length(frame.mode)
+    H = cm.header_length(frame.mode)
+    strobes = slice(frame.first_strobe + H, frame.first_strobe + F)
+    instants = strobe_instant(result.strobe_sample[strobes], result.strobe_mu[strobes])
+    symbols = header_symbol(stimulus, frame) + np.arange(H, H + len(instants))
+    return float(np.abs(instants - stimulus.symbol_time(symbols)).max())
 
 
 def wrong_decisions(stimulus, result, frame):
@@ -164,6 +177,7 @@ def outcome(stimulus, result, carrier):
     figures["sent_word"] = max((abs(word_error(f, carrier)) for f in sent), default=0.0)
     figures["first_sent"] = sent[0].index - first.index if sent else None
     figures["sent_start"] = max((abs(start_error(stimulus, f)) for f in sent), default=0.0)
+    figures["sent_body"] = max((body_error(stimulus, result, f) for f in sent), default=0.0)
     wrong = [wrong_decisions(stimulus, result, f) for f in sent]
     figures["sent_wrong"] = max(wrong, default=0)
     figures["sent_flawed"] = sum(1 for w in wrong if w)
@@ -171,6 +185,12 @@ def outcome(stimulus, result, carrier):
         repeat = abs(abs(errors[-1]) - REPEAT_OFFSET) < 2
         return dict(figures, ok=False, stage="tracking",
                     cause="locked on the header's repeat" if repeat else "timing not held")
+    if not sent:
+        return dict(figures, ok=False, stage="tracking", cause="no frame sent")
+    if figures["sent_body"] > BODY_LIMIT:
+        return dict(figures, ok=False, stage="tracking", cause="a sent body symbol beyond 0.25 sample")
+    if figures["sent_flawed"]:
+        return dict(figures, ok=False, stage="tracking", cause="a sent frame with a wrong decision")
     if figures["sent_word"] > SENT_WORD_LIMIT:
         return dict(figures, ok=False, stage="tracking", cause="a sent frame's word beyond 0.05 turn a frame")
     frame_samples = 2 * cm.frame_length(first.mode)
@@ -196,7 +216,8 @@ def describe(row):
         text += (f", first error {row['first_error']:+.2f}, worst {row['worst_error']:.2f}, held after "
                  f"{row['pull_in']} frames, carrier word off by {row['carrier_hz']:+.0f} Hz, {row['sent']} sent "
                  f"within {row['sent_word']:.3f} turn a frame, the first {row['first_sent']} frames after the first "
-                 f"tracked, starts within {row['sent_start']:.2f} sample, {row['sent_flawed']} with a wrong "
+                 f"tracked, starts within {row['sent_start']:.2f} sample, bodies within {row['sent_body']:.3f} sample, "
+                 f"{row['sent_flawed']} with a wrong "
                  f"decision (at most {row['sent_wrong']})")
     if row.get("balances"):
         text += f", halves {' '.join(f'{b:.3g}' for b in row['balances'])}"
@@ -386,6 +407,7 @@ def box_summary(rows):
         words = [r["sent_word"] for r in group if "sent_word" in r]
         first = [r["first_sent"] for r in acquired if r["first_sent"] is not None]
         starts = [r["sent_start"] for r in acquired]
+        bodies = [r["sent_body"] for r in group if "sent_body" in r]
         flawed = sum(r["sent_flawed"] for r in acquired)
         causes = sorted({r["cause"] for r in group if not r["ok"]})
         balances = [b for r in group for b in r["balances"]]
@@ -395,6 +417,7 @@ def box_summary(rows):
                      + (f", sent words within {max(words):.3f} turn a frame" if words else "")
                      + (f", first sent {min(first)} to {max(first)} frames after the first tracked, starts within "
                         f"{max(starts):.2f} sample" if first else "")
+                     + (f", bodies within {max(bodies):.3f} sample" if bodies else "")
                      + (f", {flawed} sent frames with a wrong decision" if flawed else "")
                      + (f", halves within {min(spread):.3g} to {max(spread):.3g}" if spread else "")
                      + (f", {sum(r['moves'] for r in group)} moves" if any(r["moves"] for r in group) else "")
@@ -443,6 +466,13 @@ def main():
         for line in box_summary(rows):
             print(line)
         failed = [r for r in rows if not r["ok"]]
+        sent = [r for r in rows if r.get("sent")]
+        if sent:
+            firsts = [r["first_sent"] for r in sent]
+            print(f"box: {sum(r['sent'] for r in sent)} frames sent, the first {min(firsts)} to {max(firsts)} frames "
+                  f"after the first tracked, starts within {max(r['sent_start'] for r in sent):.3f} sample, bodies "
+                  f"within {max(r['sent_body'] for r in sent):.3f} sample, {sum(r['sent_flawed'] for r in sent)} "
+                  f"with a wrong decision")
         print(f"box: {len(rows) - len(failed)} of {len(rows)} runs acquired, done in {time.time() - started:.0f} s")
         return
     with ProcessPoolExecutor(max_workers=WORKERS, initializer=use_model, initargs=(args.model,)) as pool:

@@ -21,9 +21,9 @@ WINDOW_OFFSET = 258
 MISSED_LIMIT = 15
 ALIGN_MU = 0x8000
 
-# Frames leave once four found headers in a row lie within a quarter sample
+# Frames leave once ten found headers in a row lie within a quarter sample
 SETTLED_ERROR = 1 << 14
-SETTLED_HEADERS = 4
+SETTLED_HEADERS = 10
 
 # PN945 repeat check
 REPEAT_SAMPLES = 1022

@@ -117,6 +117,9 @@ module ctr_loop #(
   // Distance of the repeat check windows from the tracking window
   localparam logic [15:0] CHECK_OFFSET = 16'd1022;
 
+  // Found headers in a row within a quarter sample before frames leave
+  localparam int SETTLED_HEADERS = 10;
+
   // Vectors of one header, in the order the CORDIC takes them
   localparam logic [1:0] VECTOR_PEAK = 2'd0;
   localparam logic [1:0] VECTOR_FIRST_HALF = 2'd1;
@@ -411,7 +414,7 @@ module ctr_loop #(
   logic               run_clear;
   logic               pair_break;
   logic               timing_close;
-  logic        [1:0]  close_count;
+  logic        [3:0]  close_count;
   logic               timing_settled;
 
   // Status
@@ -1102,9 +1105,10 @@ module ctr_loop #(
   end
 
   // Settle the run's timing before any frame leaves
-  // Four found headers in a row must lie within a quarter sample, because the
-  // averaged peak lags the header by about three frames and a pair of small
-  // errors can still hide a timing swing during the pull-in.
+  // Ten found headers in a row must lie within a quarter sample. The averaged
+  // peak lags the header by about three frames, so the error reads short during
+  // the pull-in, and the integrator can carry the timing back out after a few
+  // small errors.
   assign timing_close = ~peak_below & ((error_next[17:14] == 4'b0000) | (error_next[17:14] == 4'b1111));
 
   always_ff @(posedge run_clk or negedge rst_n) begin
@@ -1115,8 +1119,9 @@ module ctr_loop #(
       close_count <= '0;
       timing_settled <= 1'b0;
     end else if (refine_done) begin
-      close_count <= ~timing_close ? 2'd0 : (close_count == 2'd3) ? close_count : close_count + 2'd1;
-      timing_settled <= timing_settled | (timing_close & (close_count == 2'd3));
+      close_count <= ~timing_close ? 4'd0 : (close_count == 4'(SETTLED_HEADERS - 1)) ? close_count
+                                                                                     : close_count + 4'd1;
+      timing_settled <= timing_settled | (timing_close & (close_count == 4'(SETTLED_HEADERS - 1)));
     end
   end
 
