@@ -62,6 +62,7 @@ cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml
 endef
 
 # Run every long_* case of a folder in the testbench: case folder, work folder
+# and the bench files that these runs alone compile
 # The simulator keeps the compiled bench in its cache, so only the first case
 # compiles it. Each case prints one PASS or FAIL line with its time, and the
 # call fails if any case fails or none is found.
@@ -72,7 +73,7 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 define long_bench_cases
 @mkdir -p $(2)
-@printf '%s\n' -DFUNCTIONAL $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(2)/files.f
+@printf '%s\n' -DFUNCTIONAL $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) $(3) > $(2)/files.f
 @names=$$(cd $(1) 2>/dev/null && ls -d long_* 2>/dev/null); \
 	if [ -z "$$names" ]; then echo "FAIL  no long cases in $(1)"; exit 1; fi; \
 	failed=0; \
