@@ -210,7 +210,9 @@ QAM_OUTER = 2 / math.sqrt(5)
 
 
 def transmitted(stimulus, shift=0, end=None):
-    """Frames of a stimulus whose samples are driven from the shift on: header instant, mode, modulation, symbols.
+    """Frames of a stimulus whose samples are driven from the shift on.
+
+    Each frame is its header instant, mode, modulation, symbols and symbol period in samples.
 
     With an end, only frames whose header starts before that sample of the stimulus are kept.
     """
@@ -219,8 +221,20 @@ def transmitted(stimulus, shift=0, end=None):
         if end is not None and header.time >= end:
             continue
         symbols = stimulus.symbols[header.symbol:header.symbol + cm.frame_length(header.mode)]
-        frames.append((header.time + shift, header.mode, header.modulation, symbols))
+        frames.append((header.time + shift, header.mode, header.modulation, symbols, stimulus.samples_per_symbol))
     return frames
+
+
+def body_timing(case, frame):
+    """Strobe instants of a frame minus those of its transmitted symbols: start, body mean and worst body error."""
+    F = cm.frame_length(frame.mode)
+    H = cm.header_length(frame.mode)
+    strobes = slice(frame.first_strobe, frame.first_strobe + F)
+    instants = case.result.strobe_sample[strobes] - 2 + case.result.strobe_mu[strobes] / 65536
+    start, _, _, _, period = min((f for f in case.transmitted if f[1] == frame.mode),
+                                 key=lambda f: abs(f[0] - instants[0]))
+    error = instants - (start + period * np.arange(len(instants)))
+    return float(error[0]), float(error[H:].mean()), float(np.abs(error[H:]).max())
 
 
 def symbol_codes(symbols):
@@ -886,6 +900,13 @@ LONG_SUMMARIES = {
     "long_pull_in": "PN420 acquisition from the coarse sweep at +20 ppm and +2 kHz (rms 700, 25 dB) with every "
                     "register at its reset value and the stream fed from inside a frame, until the last whole sent "
                     "frame of 80; a frame sent while the timing loop pulls in fails the sent-frame check",
+    "long_corner_instants": "PN420 acquisition from the coarse sweep on reset values (CONTROL 0x10 alone) at +100 "
+                            "ppm and +4 kHz, a corner of the acquisition box, with the stream fed from inside a "
+                            "frame and the first header at sample 268.37, until the last whole sent frame of 122; "
+                            "every sent body symbol must lie within 0.25 sample of its transmitted instant",
+    "long_corner_instants_pn945": "PN945 acquisition as long_corner_instants (CONTROL 0x12 alone) at +80 ppm and "
+                                  "+5 kHz with the first header at sample 1900.4, until the last whole sent frame "
+                                  "of 158",
 }
 
 
@@ -996,6 +1017,40 @@ def long_pull_in():
     return case
 
 
+def corner_case(name, mode, header_sample, ppm, carrier, seed, frames):
+    """Acquisition on reset values at a corner of the acquisition box, until the last whole sent frame."""
+    lead = int(header_sample // 2)
+    stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=seed, tau=header_sample - 2 * lead,
+                                ppm=ppm, snr_db=25, carrier_hz=stimulus_hz(carrier))
+    config = cm.Config(pn_mode=mode, restart=1)
+    case = Case(name, LONG_SUMMARIES[name], stimulus.i, stimulus.q, configure(0, config, only=[cm.CONTROL]))
+    case.transmitted = transmitted(stimulus)
+    run_model(case)
+    sent = sent_frames(case.result)
+    if len(sent) < 3:
+        raise RuntimeError(f"{name}: {len(sent)} frames sent")
+
+    # Keep the first sent frame's timing, then end with the last whole frame
+    start, mean, worst = body_timing(case, sent[0])
+    end_with_frame(case, len(sent) - 1)
+    if len(case.samples_i) > BENCH_SAMPLES or len(case.result.symbols) > BENCH_SYMBOLS:
+        raise RuntimeError(f"{name}: {len(case.samples_i)} samples and {len(case.result.symbols)} symbols")
+    case.checks = [s.done_sample + 1 for s in case.result.sweeps if s.best_power is not None]
+    case.checks += [f.window_end + 1 for f in case.result.frames if f.fine_peak is not None]
+    case.checks += [f.nref + 100 for f in check_frames(case.result)]
+    case.facts.update(first_sent=sent[0].index, sent=len(sent) - 1, first_start=round(start, 3),
+                      first_mean=round(mean, 3), first_worst=round(worst, 3))
+    return case
+
+
+def long_corner_instants():
+    return corner_case("long_corner_instants", 0, 268.37, 100, 4000, 81, 122)
+
+
+def long_corner_instants_pn945():
+    return corner_case("long_corner_instants_pn945", 2, 1900.4, 80, 5000, 82, 158)
+
+
 def long_eco_align():
     mode = 0
     header = 5000.5
@@ -1029,6 +1084,7 @@ def long_eco_align():
 
 
 BENCH_SAMPLES = 1 << 21
+BENCH_SYMBOLS = 1 << 18
 SENT_WORD_TURNS = 0.05
 
 
@@ -1159,12 +1215,12 @@ LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acqu
                  long_range_pn595_fast, long_range_pn595_slow, long_range_pn945_fast, long_range_pn945_slow,
                  long_range_pn945_high, long_range_pn945_low, long_range_pn945_passed, long_range_pn945_pass40,
                  long_range_pn420_corner, long_range_pn595_corner, long_range_pn945_corner, long_eco_align,
-                 long_pull_in]
+                 long_pull_in, long_corner_instants, long_corner_instants_pn945]
 
 
 # Files
 
-def write_case(case, directory):
+def write_case(case, directory, instants=False):
     os.makedirs(directory, exist_ok=True)
     symbols = case.result.symbols
     with open(os.path.join(directory, "meta.hex"), "w") as out:
@@ -1185,22 +1241,30 @@ def write_case(case, directory):
         for sample, registers in case.status:
             out.write("".join(f"{w:08x}\n" for w in [sample] + registers))
     if case.transmitted:
-        write_transmitted(case, directory)
+        write_transmitted(case, directory, instants)
 
 
-def write_transmitted(case, directory):
-    """frames.hex: header instant in 1/256 sample, modulation, mode and first symbol; symbols.hex: symbol codes."""
+def write_transmitted(case, directory, instants=False):
+    """frames.hex: header instant in 1/256 sample, modulation, mode and first symbol; symbols.hex: symbol codes.
+
+    With instants, instants.hex holds each frame's mode, header instant in 2^-16 sample and symbol period in 2^-32
+    sample.
+    """
     # Keep the frames whose start can be due at the east port before the last sample
     frames = [f for f in case.transmitted if f[0] + 2 * (cm.frame_length(f[1]) + 32) < len(case.samples_i) + 100]
     offset = 0
     with open(os.path.join(directory, "frames.hex"), "w") as out:
-        for start, mode, modulation, _ in frames:
+        for start, mode, modulation, _, _ in frames:
             qam = int(modulation == "qam16")
             out.write(f"{int(round(start * 256)) << 32 | qam << 30 | mode << 28 | offset:016x}\n")
             offset += cm.frame_length(mode)
     codes = np.concatenate([symbol_codes(f[3]) for f in frames])
     with open(os.path.join(directory, "symbols.hex"), "w") as out:
         out.write("".join(f"{c:x}\n" for c in codes.tolist()))
+    if instants:
+        with open(os.path.join(directory, "instants.hex"), "w") as out:
+            for start, mode, _, _, period in frames:
+                out.write(f"{mode << 78 | int(round(start * 65536)) << 40 | int(round(period * 2 ** 32)):020x}\n")
 
 
 def check_case(case):
@@ -1268,9 +1332,9 @@ README_LONG = """
 Long cases
 ----------
 
-The long cases hold 0.5 to 1.3 million samples each, so they run outside
+The long cases hold 0.5 to 1.5 million samples each, so they run outside
 sign-off and are not committed. ``make long-cases`` writes them to
-``build/cases/NAME/`` in the same format (about 140 MB in all), and
+``build/cases/NAME/`` in the same format (about 190 MB in all), and
 ``python3 model/gen_cases.py --long NAME ...`` writes some of them. The
 testbench takes them with ``+case_dir=build/cases +case=NAME``, and
 ``make long-tests`` runs them all (``LONG_CASES="NAME ..."`` runs some).
@@ -1278,6 +1342,12 @@ The testbench holds at most 2^21 samples and 2^18 symbols, and ``long_ppm``
 comes closest to the second limit. The acquisitions also check the status
 after each coarse sweep, after the fine search's scan and in each repeat check
 frame.
+
+The long cases also hold ``instants.hex`` for the instant check of the long
+runs, one word for each frame of ``frames.hex``: the mode (79:78), the header
+instant in 2^-16 sample of the driven stream (77:40) and the symbol period in
+2^-32 sample (39:0). Body symbol j of a frame lies at the header instant plus
+j symbol periods.
 
 {table}
 """
@@ -1329,7 +1399,7 @@ def main():
     cases = []
     for name in names:
         case, seconds = build(known[name])
-        write_case(case, os.path.join(output, name))
+        write_case(case, os.path.join(output, name), instants=args.long)
         cases.append(case)
         facts = " ".join(f"{k} {v}" for k, v in case.facts.items() if isinstance(v, (int, float, tuple)))
         print(f"{name}: {len(case.samples_i)} samples, {len(case.result.symbols)} symbols, "
