@@ -161,8 +161,11 @@ long-cases:
 	python3 model/gen_cases.py --long --output $(LONG_DIR) $(LONG_CASES)
 
 # Run the long cases in the testbench, outside sign-off
+# The instant check reads the timing loop's strobes by hierarchical name, so
+# it is compiled for these RTL runs only and never with a netlist.
+LONG_BENCH_FILES := tb/ctr_instant_check.sv
 long-tests: long-cases
-	$(call long_bench_cases,$(LONG_DIR),build/long_tests)
+	$(call long_bench_cases,$(LONG_DIR),build/long_tests,$(LONG_BENCH_FILES))
 
 clean:
 	rm -rf $(BUILD_DIR)
