@@ -88,6 +88,42 @@ one line for each sent frame and fails it on any of the following.
 A frame cut by a core reset or by the end of the case is judged on the symbols
 that left. A case with symbols but no ``frames.hex`` fails.
 
+Instant check
+~~~~~~~~~~~~~
+
+In the long runs every body symbol that leaves east must have been
+interpolated within 0.25 sample of its transmitted instant, the residual limit
+on the worst body symbol (design plan, "Residual timing error"). The checker
+``ctr_instant_check`` (``tb/ctr_instant_check.sv``) is bound into ``ctr_top``
+and reads the timing loop's strobe, mu and frame start by hierarchical name,
+so it is compiled for ``make long-tests`` alone and never with a netlist.
+It counts the samples that the core accepts, so a strobe on sample n with
+mu lies at n - 2 + mu/65536 in the stream (design plan, "Samples and the
+interval accumulator").
+
+A frame start leaves F + 32 strobes after the strobe that started the frame,
+and the east port follows by up to two more, so each ``sym_frame_start`` is
+matched with the last frame start that lies F + 32 to F + 36 strobes back.
+The frame is then matched with the transmitted frame of its mode whose header
+instant is nearest its first strobe. Body symbol j of the frame belongs to
+the j-th strobe after the frame start, and its transmitted instant is the
+header instant plus j symbol periods. For each sent frame the checker prints
+the start error, the body mean error and the worst body error with its
+symbol, and fails the run through the bench's error path on the following.
+
+* A body symbol more than 0.25 sample off its transmitted instant.
+* A sent frame with no frame start F + 32 strobes back, or no transmitted
+  header of its mode within F samples.
+* A case with symbols and no ``instants.hex``, an ``instants.hex`` whose
+  frames differ in number or mode from ``frames.hex``, or a case in which
+  frames leave or symbols are expected and no body symbol is checked.
+
+``long_corner_instants`` (PN420, +100 ppm, +4 kHz) and
+``long_corner_instants_pn945`` (PN945, +80 ppm, +5 kHz) acquire on reset
+values at corners of the acquisition box. Each runs on for about 35 frames
+after its first sent frame, so that a send rule that waits longer still
+sends several frames.
+
 The case files are plain hex words, which the bench reads with ``$readmemh``.
 Their lengths are checked against ``meta.hex``, and ``status.hex`` must hold
 whole checks, sorted, the last one after the last sample.
@@ -107,6 +143,9 @@ File               One word per line
                    16QAM body (30), mode (29:28), first symbol (23:0)
 ``symbols.hex``    Transmitted symbol: I negative (3), I outer 16QAM level
                    (2), Q negative (1), Q outer level (0)
+``instants.hex``   Long cases only, one word for each frame of
+                   ``frames.hex``: mode (79:78), header instant in 2^-16
+                   sample (77:40), symbol period in 2^-32 sample (39:0)
 =================  ==========================================================
 
 An event takes place before its sample is driven. The kinds are a ring write
@@ -373,8 +412,9 @@ takes the same files and plusargs (see ``tools/``).
 
 The long cases run outside sign-off. ``make long-tests`` writes them with
 ``make long-cases`` into ``build/cases/``, builds the bench once in the
-simulator and runs every case with ``+case_dir=build/cases``. It prints one
-``PASS`` or ``FAIL`` line with the time of each case, keeps the logs in
+simulator with the instant check and runs every case with
+``+case_dir=build/cases``. It prints one ``PASS`` or ``FAIL`` line with the
+time of each case, keeps the logs in
 ``build/long_tests/`` and fails if any case fails. ``make long-tests
 LONG_CASES="NAME ..."`` writes and runs only the named cases, in
 ``build/cases_chosen/``. To run one by hand, give the bench
@@ -1252,7 +1292,15 @@ Acquisition and tracking
    acquisition box the sent frames start within 0.47 sample of their headers,
    beyond the residual limit of 0.25 sample on the worst body symbol, with 2
    of 16,012 sent frames holding a wrong decision (``acquisition_range.py
-   --box``, run record "Send rule and the settled timing").
+   --box``, run record "Send rule and the settled timing"). The instant check
+   fails 9 of the 26 long cases on this (``make long-tests`` on the RTL of
+   commit 4752331), and no other check fails any of them.
+   ``long_corner_instants`` and ``long_corner_instants_pn945`` send three or
+   four frames with body symbols up to 0.372 and 0.382 sample off.
+   ``long_acquire_3000``, ``long_reset_move``, ``long_range_pn420_slow``,
+   ``long_range_pn420_corner``, ``long_range_pn595_fast``,
+   ``long_range_pn595_corner`` and ``long_range_pn945_corner`` send one or two
+   frames whose worst body symbol lies 0.251 to 0.285 sample off.
 
    Release 1.2 missed its pull-in target against release 1.1: 26 of the 68
    edge runs that acquire took 1 to 5 frames more, 22 took fewer, and six
