@@ -376,6 +376,59 @@ def push_runs(mode):
     return [(mode, header, float(ppm), float(carrier)) for ppm, carrier in points for header in HEADERS[mode]]
 
 
+# Restarts into tracking from a loaded lock
+
+RESTART_FRAMES = 48
+RESTART_OFFSETS = (-0.2, -0.1, 0.0, 0.1, 0.2)
+
+
+def restart_runs(mode):
+    """A lock loaded near the header with the reset step, over the sample clock range, five offsets each."""
+    slow, fast, _ = RANGE[mode]
+    offsets = sorted(set(range(slow, fast + 1, 10)) | {-5, -2, 2, 5, 15, 25})
+    return [(mode, float(ppm), offset, LOOP_CARRIER * (1 if k % 2 else -1), 300 + k)
+            for ppm in offsets for k, offset in enumerate(RESTART_OFFSETS)]
+
+
+def restart_trial(arguments):
+    """Frames sent after a restart into tracking, held to the body limit and the transmitted decisions."""
+    mode, ppm, offset, carrier, seed = arguments
+    stimulus = st.make_stimulus([st.Segment(mode, RESTART_FRAMES, lead=100)], seed=seed, tau=0.3, ppm=ppm,
+                                snr_db=25, carrier_hz=stimulus_hz(carrier))
+    acc, symbol_init = gen_cases.lock(stimulus, mode, 0, offset=offset)
+    config = gen_cases.base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    result = cm.Model(lanes=LANES).run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
+    tracked = [f for f in result.frames if f.peak_relative is not None]
+    sent = [f for f in result.frames if f.sent]
+    bodies = [body_error(stimulus, result, f) for f in sent]
+    wrong = [wrong_decisions(stimulus, result, f) for f in sent]
+    row = dict(mode=mode, ppm=ppm, offset=offset, carrier=carrier, sent=len(sent),
+               first_sent=sent[0].index - tracked[0].index if sent else None,
+               sent_body=max(bodies, default=0.0), over=sum(b > BODY_LIMIT for b in bodies),
+               sent_flawed=sum(1 for w in wrong if w))
+    row["ok"] = bool(sent) and not row["over"] and not row["sent_flawed"]
+    return row
+
+
+def restart_summary(rows):
+    """Worst sent body and first sent frame at each mode and sample clock offset."""
+    groups = {}
+    for row in rows:
+        groups.setdefault((row["mode"], row["ppm"]), []).append(row)
+    lines = []
+    for (mode, ppm), group in sorted(groups.items()):
+        first = [r["first_sent"] for r in group if r["first_sent"] is not None]
+        lines.append(f"{NAMES[mode]} {ppm:+6.0f} ppm: {sum(r['ok'] for r in group)} of {len(group)} within the "
+                     f"limits, bodies within {max(r['sent_body'] for r in group):.3f} sample"
+                     + (f", first sent {min(first)} to {max(first)} frames after the first tracked" if first else "")
+                     + (f", {sum(r['over'] for r in group)} sent frames beyond 0.25 sample"
+                        if any(r["over"] for r in group) else "")
+                     + (f", {sum(r['sent_flawed'] for r in group)} with a wrong decision"
+                        if any(r["sent_flawed"] for r in group) else "")
+                     + ("" if all(r["sent"] for r in group) else ", a run sent nothing"))
+    return lines
+
+
 def pull_in_runs(mode):
     """Runs at the sample clock edges, with the loop's carrier offset and at the box's carrier edge."""
     carriers = (LOOP_CARRIER, -LOOP_CARRIER, BOX_CARRIER[mode], -BOX_CARRIER[mode])
@@ -439,6 +492,7 @@ def main():
     parser.add_argument("--box", action="store_true", help="run only the release 2.0 box")
     parser.add_argument("--push", action="store_true", help="with --box, also run the points beyond its edges")
     parser.add_argument("--pull-in", action="store_true", help="run only the pull-in runs at the sample clock edges")
+    parser.add_argument("--restart", action="store_true", help="run only the restarts into tracking")
     parser.add_argument("--model", default="", help="copy of ctr_model.py to run instead of this one")
     args = parser.parse_args()
 
@@ -455,6 +509,15 @@ def main():
         for line in pull_in_summary(rows):
             print(line)
         print(f"done in {time.time() - started:.0f} s")
+        return
+    if args.restart:
+        with ProcessPoolExecutor(max_workers=WORKERS_BOX, initializer=use_model, initargs=(args.model,)) as pool:
+            rows = list(pool.map(restart_trial, [run for mode in modes for run in restart_runs(mode)]))
+        for line in restart_summary(rows):
+            print(line)
+        print(f"restarts: {sum(r['ok'] for r in rows)} of {len(rows)} runs within the limits, bodies within "
+              f"{max(r['sent_body'] for r in rows):.3f} sample, "
+              f"{sum(r['over'] for r in rows)} sent frames beyond 0.25 sample, done in {time.time() - started:.0f} s")
         return
     if args.box:
         rows = []
