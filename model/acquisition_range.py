@@ -18,7 +18,8 @@ import stimulus as st
 
 LANES = gen_cases.LANES
 FULL_RATE = gen_cases.FULL_RATE
-TRACKED_FRAMES = 56
+TRACKED_FRAMES = 40
+BOX_TRACKED = 56
 SETTLED = 8
 RESIDUAL_FRAMES = 160
 RESIDUAL_SETTLED = 40
@@ -133,7 +134,7 @@ def word_error(frame, carrier):
     return (word - carrier / FULL_RATE) * 2 * cm.frame_length(frame.mode)
 
 
-def outcome(stimulus, result, carrier):
+def outcome(stimulus, result, carrier, tracked_frames=TRACKED_FRAMES, sent_checks=False):
     """The stage an acquisition reached, and why it stopped there."""
     sweeps = [s for s in result.sweeps if s.best_power is not None]
     fine = [f for f in result.frames if f.fine_peak is not None]
@@ -159,7 +160,7 @@ def outcome(stimulus, result, carrier):
     if fine[0].fine_power < cm.fine_threshold(cm.Config().track_threshold):
         return dict(figures, ok=False, stage="fine", cause="fine peak below threshold")
     lost = [f for f in tracked if f.missed >= cm.Config().loss_limit]
-    if len(sweeps) > 1 or lost or len(tracked) < TRACKED_FRAMES - 2 - 2 * moves:
+    if len(sweeps) > 1 or lost or len(tracked) < tracked_frames - 2 - 2 * moves:
         return dict(figures, ok=False, stage="tracking", cause="lock lost")
 
     # Judge the last frames, and count the frames until the timing stays within a sample
@@ -185,11 +186,11 @@ def outcome(stimulus, result, carrier):
         repeat = abs(abs(errors[-1]) - REPEAT_OFFSET) < 2
         return dict(figures, ok=False, stage="tracking",
                     cause="locked on the header's repeat" if repeat else "timing not held")
-    if not sent:
+    if sent_checks and not sent:
         return dict(figures, ok=False, stage="tracking", cause="no frame sent")
-    if figures["sent_body"] > BODY_LIMIT:
+    if sent_checks and figures["sent_body"] > BODY_LIMIT:
         return dict(figures, ok=False, stage="tracking", cause="a sent body symbol beyond 0.25 sample")
-    if figures["sent_flawed"]:
+    if sent_checks and figures["sent_flawed"]:
         return dict(figures, ok=False, stage="tracking", cause="a sent frame with a wrong decision")
     if figures["sent_word"] > SENT_WORD_LIMIT:
         return dict(figures, ok=False, stage="tracking", cause="a sent frame's word beyond 0.05 turn a frame")
@@ -205,6 +206,15 @@ def trial(arguments):
     stimulus, result = acquisition(mode, header, ppm, carrier)
     return dict(outcome(stimulus, result, carrier), mode=mode, header=header, ppm=ppm, carrier=carrier,
                 seconds=time.time() - started)
+
+
+def box_trial(arguments):
+    """An acquisition long enough for the settled timing to send, with its sent frames held to the limits."""
+    mode, header, ppm, carrier = arguments
+    started = time.time()
+    stimulus, result = acquisition(mode, header, ppm, carrier, tracked=BOX_TRACKED)
+    return dict(outcome(stimulus, result, carrier, BOX_TRACKED, sent_checks=True), mode=mode, header=header,
+                ppm=ppm, carrier=carrier, seconds=time.time() - started)
 
 
 def describe(row):
@@ -228,9 +238,9 @@ def describe(row):
     return text + f", {row['seconds']:.1f} s"
 
 
-def sweep(trials, pool):
+def sweep(trials, pool, function=trial):
     rows = []
-    for row in pool.map(trial, trials):
+    for row in pool.map(function, trials):
         print(describe(row), flush=True)
         rows.append(row)
     return rows
@@ -525,7 +535,7 @@ def main():
             for mode in modes:
                 runs = box_runs(mode) + (push_runs(mode) if args.push else [])
                 print(f"{NAMES[mode]}: the box, {len(runs)} runs", flush=True)
-                rows += sweep(runs, pool)
+                rows += sweep(runs, pool, box_trial)
         for line in box_summary(rows):
             print(line)
         failed = [r for r in rows if not r["ok"]]

@@ -22,9 +22,9 @@ SHORT_RUNS = [(0, 4700.5, 100.0, 4000.0), (0, 1500.3, -100.0, -4000.0), (0, 1501
 ONE_ESTIMATE_MISS = (0, 6101.3, -1.0, 10000.0)
 
 
-def run_all(runs, workers):
+def run_all(runs, workers, function=ar.trial):
     with ProcessPoolExecutor(max_workers=min(workers, len(runs))) as pool:
-        return list(pool.map(ar.trial, runs))
+        return list(pool.map(function, runs))
 
 
 def faults(rows):
@@ -32,7 +32,7 @@ def faults(rows):
 
 
 def test_box_short(progress):
-    rows = run_all(SHORT_RUNS, ar.WORKERS)
+    rows = run_all(SHORT_RUNS, ar.WORKERS, ar.box_trial)
     for row in rows:
         progress(ar.describe(row))
     assert faults(rows) == []
@@ -43,7 +43,7 @@ def test_box_short(progress):
 def test_box(mode, progress):
     runs = ar.box_runs(mode)
     progress(f"{ar.NAMES[mode]}: {len(runs)} box runs")
-    rows = run_all(runs, ar.WORKERS_BOX)
+    rows = run_all(runs, ar.WORKERS_BOX, ar.box_trial)
     for line in ar.box_summary(rows):
         progress(line)
     assert faults(rows) == []
@@ -125,3 +125,33 @@ def test_pull_in_no_slower_than_release_1_2(mode, ppm, carrier, progress):
     progress(f"{ar.NAMES[mode]} {ppm:+d} ppm {carrier:+d} Hz: pull-in {', '.join(figures)} frames, release 1.2 "
              f"in parentheses")
     assert not slower, "; ".join(slower)
+
+
+# Restarts into tracking from a loaded lock
+
+# PN420 at +15 ppm: with four headers in a row, three of these five restarts
+# send a frame whose body reaches 0.28 to 0.35 sample off its instants
+RESTART_SHORT = [run for run in ar.restart_runs(0) if run[1] == 15.0]
+
+
+def test_restarts_short(progress):
+    rows = run_all(RESTART_SHORT, ar.WORKERS, ar.restart_trial)
+    for line in ar.restart_summary(rows):
+        progress(line)
+    assert all(row["ok"] for row in rows)
+
+
+def test_four_headers_miss_the_body_limit(monkeypatch, progress):
+    monkeypatch.setattr(ar.cm, "SETTLED_HEADERS", 4)
+    row = ar.restart_trial(RESTART_SHORT[4])
+    progress(f"four headers: bodies within {row['sent_body']:.3f} sample, {row['over']} sent frames beyond 0.25")
+    assert not row["ok"] and row["sent_body"] > ar.BODY_LIMIT
+
+
+@pytest.mark.slow
+@pytest.mark.parametrize("mode", [0, 1, 2])
+def test_restarts(mode, progress):
+    rows = run_all(ar.restart_runs(mode), ar.WORKERS_BOX, ar.restart_trial)
+    for line in ar.restart_summary(rows):
+        progress(line)
+    assert all(row["ok"] for row in rows)
