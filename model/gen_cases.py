@@ -327,7 +327,7 @@ def lock_offset(acc_init, acc):
 
 def workload():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=101, tau=0.4, carrier_hz=120.0, snr_db=28)
+    stimulus = st.make_stimulus([st.Segment(mode, 13, lead=20)], seed=101, tau=0.4, carrier_hz=120.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     events = [(0, cm.EV_PACING, 6)] + configure(0, config)
@@ -356,7 +356,7 @@ def pn595():
     # fast, so that the loop word settles near 0x7FFFF0. The seed is chosen so
     # that the refinements' low remainder bits reach the east port and
     # TIMING_ERROR, which they do not with many seeds.
-    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20, modulation="qam16")], seed=119, tau=1.2, ppm=ROUND_PPM,
+    stimulus = st.make_stimulus([st.Segment(mode, 13, lead=20, modulation="qam16")], seed=119, tau=1.2, ppm=ROUND_PPM,
                                 carrier_hz=60.0, snr_db=28, rms=24.0)
     acc, symbol_init = lock(stimulus, mode, 0)
     probe = Case("pn595", "", stimulus.i, stimulus.q, configure(0, base_config(
@@ -403,7 +403,7 @@ def pn945():
     # lead puts the first frame start near sample 0.
     for tenth in range(20):
         tau = 0.1 * tenth
-        stimulus = st.make_stimulus([st.Segment(mode, 9, lead=REPEAT // 2 + 20)], seed=104, tau=tau, ppm=ppm,
+        stimulus = st.make_stimulus([st.Segment(mode, 15, lead=REPEAT // 2 + 20)], seed=104, tau=tau, ppm=ppm,
                                     carrier_hz=40.0, snr_db=28)
         acc, symbol_init = lock(stimulus, mode, 0, step=step, offset=-REPEAT)
         config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, step_init=step,
@@ -437,9 +437,10 @@ def pn945():
                     f"0x8002 (timing gains 0); the first tracked window matches the header's first 434 chips in "
                     f"its second half, frame {check.index} is the repeat check frame, which finds the header in "
                     f"its window after and moves the frame 511 symbols on, and tracking starts again there; the "
-                    f"status is also read in the check frame; frame {sent[0].index} is the first sent, once four "
-                    f"headers in a row lie within a quarter sample of their frame starts, and strobes fall on "
-                    f"consecutive samples while it is read, until its header and 600 body symbols have left")
+                    f"status is also read in the check frame; frame {sent[0].index} is the first sent, once "
+                    f"{cm.SETTLED_HEADERS} headers in a row lie within a quarter sample of their frame starts, and "
+                    f"strobes fall on consecutive samples while it is read, until its header and 600 body symbols "
+                    f"have left")
     trim_after(case, end)
     case.transmitted = transmitted(stimulus)
     case.checks = [check.nref + 100]
@@ -507,7 +508,7 @@ def fine():
 
 def mode_change():
     lead = 20
-    segments = [st.Segment(2, 8, lead=lead), st.Segment(0, 13, lead=lead), st.Segment(2, 4, lead=lead)]
+    segments = [st.Segment(2, 14, lead=lead), st.Segment(0, 19, lead=lead), st.Segment(2, 4, lead=lead)]
 
     # Move the header from tau 0.9 until a PN945 lock puts acc 0xA00040 at frame 3
     # The first status check reads frame 3's TIMING_ERROR before frame 4's
@@ -639,7 +640,7 @@ RELOCK_KP, RELOCK_KI = 8, 1
 def reset_core():
     mode = 0
     H = cm.header_length(mode)
-    before = st.make_stimulus([st.Segment(mode, 6, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
+    before = st.make_stimulus([st.Segment(mode, 12, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
     acc, symbol_init = lock(before, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     probe = Case("reset_core", "", before.i, before.q, configure(0, config))
@@ -717,7 +718,7 @@ def reset_core():
 
 def reset_ring():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=20)], seed=110, tau=1.6, carrier_hz=-70.0, snr_db=28)
+    stimulus = st.make_stimulus([st.Segment(mode, 12, lead=20)], seed=110, tau=1.6, carrier_hz=-70.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     probe = Case("reset_ring", "", stimulus.i, stimulus.q, configure(0, config))
@@ -738,7 +739,10 @@ def reset_ring():
     return case
 
 
-def carrier_fade(faded=5):
+FADE_KI = 4
+
+
+def carrier_fade(faded=11):
     mode = 0
     H = cm.header_length(mode)
     turns = CARRIER_TURNS
@@ -747,7 +751,7 @@ def carrier_fade(faded=5):
     stimulus = st.make_stimulus([st.Segment(mode, faded + 3, lead=20)], seed=113, tau=0.5, carrier_hz=carrier_hz,
                                 snr_db=28)
     # Load the lock 0.15 sample off, within the quarter sample that lets the
-    # first four headers settle the timing
+    # first ten headers settle the timing
     acc, symbol_init = lock(stimulus, mode, 0, offset=0.15)
 
     # Zero the samples of one header
@@ -756,10 +760,14 @@ def carrier_fade(faded=5):
     samples_i[first:first + 2 * H] = 0
     samples_q[first:first + 2 * H] = 0
 
-    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    # Slow the carrier integrator, so that the slope is still large when the timing lets frames leave
+    # At the reset ki of 32 the body slope is below 500 from frame 8 on, and a
+    # held slope that small turns the body by less than half a step of the
+    # derotator's phase table.
+    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, carrier_ki=FADE_KI)
     threshold = config.track_threshold
     case = Case("carrier_fade", f"PN420 tracking from a lock loaded 0.15 sample off the header with freq_init "
-                f"0 and a carrier offset of "
+                f"0, carrier gain ki {FADE_KI} and a carrier offset of "
                 f"{turns} turns a frame ({turns * FULL_RATE / frame / 1e3:.2f} kHz at one sample every 6 cycles), "
                 f"which the header-to-header difference alone would take for {turns - 1:.2f} turns, so the "
                 f"carrier estimates of the first two tracked headers set the frequency word; the header of frame "
@@ -775,7 +783,7 @@ def carrier_fade(faded=5):
         raise RuntimeError(f"carrier_fade: headers found {found}")
     # A held slope of 2048 turns the body by two steps of the derotator's phase table
     held = case.result.frames[faded - 1]
-    if faded > 4 and abs(held.slope) < 2048:
+    if abs(held.slope) < 2048:
         raise RuntimeError(f"carrier_fade: frame {faded - 1} keeps the slope {held.slope}")
     sent = case.result.frames[faded + 1]
     rows = case.result.symbols[case.result.symbols["frame"] == sent.index]
