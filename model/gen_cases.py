@@ -196,11 +196,18 @@ def trim_after(case, sample):
         case.result.symbols = symbols[symbols["trigger"] <= sample]
 
 
+def whole(result, frame):
+    """Whether every symbol of the frame leaves before the stream ends."""
+    return np.count_nonzero(result.symbols["frame"] == frame.index) == cm.frame_length(frame.mode)
+
+
 def end_with_frame(case, count):
     """End the case with the last symbol of the count-th sent frame."""
     frames = sent_frames(case.result)
     if len(frames) < count:
         raise RuntimeError(f"{case.name}: {len(frames)} frames sent, {count} wanted")
+    if not whole(case.result, frames[count - 1]):
+        raise RuntimeError(f"{case.name}: the stream ends inside sent frame {frames[count - 1].index}")
     trim_after(case, last_trigger(case.result, frames[count - 1]))
 
 
@@ -855,7 +862,8 @@ LONG_SUMMARIES = {
     "long_acquire_pn595": "PN595 acquisition as above with the first header at sample 8600.7, a position that "
                           "only the last window of sweep frame 61 of 68 tests",
     "long_ppm": "60 PN420 frames at +100 ppm from a tracking lock loaded 0.3 sample off the header, every "
-                "frame sent from the first whose own header and the three before it lie within a quarter sample",
+                f"frame sent from the first whose header ends a row of {cm.SETTLED_HEADERS} found headers within "
+                "a quarter sample",
     "long_reset_move": "PN420 tracking, a core reset alone in the header of frame 3, then the stream goes on with "
                        "its headers 100 samples later and no apply, so the core acquires on its reset values from "
                        "the coarse sweep and finds the moved header in one sweep, until two frames after the reset "
@@ -893,7 +901,7 @@ LONG_SUMMARIES = {
                       "0x8000 and that strobe becomes symbol 0",
     "long_pull_in": "PN420 acquisition from the coarse sweep at +20 ppm and +2 kHz (rms 700, 25 dB) with every "
                     "register at its reset value and the stream fed from inside a frame, until the last whole sent "
-                    "frame of 80; a frame sent while the timing loop pulls in fails the sent-frame check",
+                    "frame of 86; a frame sent while the timing loop pulls in fails the sent-frame check",
 }
 
 
@@ -910,7 +918,7 @@ def r1_case(ppm_offset, frames=60, name="r1", **changes):
 
 def acquisition_case(name, mode, header_sample, lanes=LANES):
     _, sweep_frames, _ = cm.sweep_plan(mode, lanes)
-    frames = sweep_frames + cm.fine_frames(lanes) + 16
+    frames = sweep_frames + cm.fine_frames(lanes) + 22
     lead = int(header_sample // 2)
     tau = header_sample - 2 * lead
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=31 + lead, tau=tau, snr_db=25,
@@ -967,7 +975,7 @@ def long_reset_move(moved=100):
     header_after = before.headers[3].time + 2 * cm.frame_length(mode) - reset_at + moved
     lead = int(header_after // 2)
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 16
+    frames = sweep_frames + cm.fine_frames(LANES) + 22
     after = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=116, tau=header_after - 2 * lead,
                              carrier_hz=70.0, snr_db=25)
     samples_i = np.concatenate([before.i[:reset_at], after.i])
@@ -991,7 +999,7 @@ def long_reset_move(moved=100):
 
 def long_pull_in():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 80, lead=1500)], seed=131, tau=0.4, ppm=20.0,
+    stimulus = st.make_stimulus([st.Segment(mode, 86, lead=1500)], seed=131, tau=0.4, ppm=20.0,
                                 carrier_hz=stimulus_hz(2000.0), snr_db=25, rms=700.0)
 
     # Restart into the coarse sweep on reset values: CONTROL 0x10 alone, applied with the input idle
@@ -1008,7 +1016,7 @@ def long_eco_align():
     mode = 0
     header = 5000.5
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 16
+    frames = sweep_frames + cm.fine_frames(LANES) + 22
     lead = int(header // 2)
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=41, tau=header - 2 * lead, snr_db=25,
                                 carrier_hz=150.0)
@@ -1048,7 +1056,7 @@ def range_case(name, mode, header_sample, ppm, carrier, seed, sent=2, repeat=Non
     check frame may move it.
     """
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 50
+    frames = sweep_frames + cm.fine_frames(LANES) + 56
     lead = int(header_sample // 2)
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=seed, tau=header_sample - 2 * lead,
                                 ppm=ppm, snr_db=25, carrier_hz=stimulus_hz(carrier))
@@ -1085,6 +1093,8 @@ def range_case(name, mode, header_sample, ppm, carrier, seed, sent=2, repeat=Non
     if settled >= len(held) - sent - 2:
         raise RuntimeError(f"{name}: timing not held after {len(held)} tracked frames")
     last = [f for f in frames if f.index >= run[settled][0].index][sent - 1]
+    if not whole(case.result, last):
+        raise RuntimeError(f"{name}: the stream ends inside sent frame {last.index}")
 
     # Stop at the last whole sent frame within the testbench's 2^21 samples
     if last_trigger(case.result, last) >= BENCH_SAMPLES - 1:
@@ -1276,9 +1286,9 @@ README_LONG = """
 Long cases
 ----------
 
-The long cases hold 0.5 to 1.3 million samples each, so they run outside
+The long cases hold 0.5 to 1.4 million samples each, so they run outside
 sign-off and are not committed. ``make long-cases`` writes them to
-``build/cases/NAME/`` in the same format (about 140 MB in all), and
+``build/cases/NAME/`` in the same format (about 180 MB in all), and
 ``python3 model/gen_cases.py --long NAME ...`` writes some of them. The
 testbench takes them with ``+case_dir=build/cases +case=NAME``, and
 ``make long-tests`` runs them all (``LONG_CASES="NAME ..."`` runs some).
