@@ -173,7 +173,7 @@ def repeat_run(carrier, offset):
         model = StatusRecorder(**arguments)
         return model
 
-    stimulus, case, result = loaded_run(2, carrier, offset, model=keep, seed=61)
+    stimulus, case, result = loaded_run(2, carrier, offset, frames=16, model=keep, seed=61)
     return stimulus, result, model.flags
 
 
@@ -271,7 +271,7 @@ def stream_faults(stimulus, result):
 
 def restart_run():
     # Restart PN420 with 16QAM bodies into tracking on the header at +60 ppm and -3 kHz
-    stimulus = st.make_stimulus([st.Segment(0, 24, lead=20, modulation="qam16")], seed=10, tau=0.5, ppm=60.0,
+    stimulus = st.make_stimulus([st.Segment(0, 30, lead=20, modulation="qam16")], seed=10, tau=0.5, ppm=60.0,
                                 snr_db=25, carrier_hz=ar.stimulus_hz(-3000), rms=700.0)
     acc, symbol_init = gen_cases.lock(stimulus, 0, 0)
     config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)

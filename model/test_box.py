@@ -17,9 +17,9 @@ SHORT_RUNS = [(0, 4700.5, 100.0, 4000.0), (0, 1500.3, -100.0, -4000.0), (0, 1501
               (1, 8600.7, 100.0, 7000.0), (2, 2200.6, -80.0, -5000.0), (2, 9400.2, 80.0, 5000.0),
               (2, 1878.3, 40.0, 0.0)]
 
-# A single estimate at PN420's carrier edge within 5 ppm, from a lane 0.8 sample off the header, leaves
-# the first sent frames 0.052 turn a frame off here
-ONE_ESTIMATE_MISS = (0, 6101.3, -1.0, 10000.0)
+# A single estimate at PN420's carrier edge within 5 ppm leaves the first sent frames 0.052 turn a frame
+# off here, with every sent body within a quarter sample
+ONE_ESTIMATE_MISS = (0, 1501.3, 1.0, -10000.0)
 
 
 def run_all(runs, workers):

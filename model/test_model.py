@@ -408,8 +408,8 @@ def short_stream(frames=4):
 
 
 def test_apply_without_restart_replaces_waiting_restart():
-    # Take two frames more than the other short runs, so that a frame is sent once the timing settles
-    stimulus = short_stream(frames=6)
+    # Take eight frames more than the other short runs, so that a frame is sent once the timing settles
+    stimulus = short_stream(frames=12)
     acc, symbol_init = gen_cases.lock(stimulus, 0, 0)
     config = gen_cases.base_config(0, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     middle = int(stimulus.headers[1].time) + 3000
