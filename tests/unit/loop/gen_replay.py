@@ -85,8 +85,8 @@ def cases():
     config = locked(repeat, 2, 2, 0, offset=-1022.0)
     result["repeat_early"] = (repeat, [(0, config)])
 
-    # PN420 from a lock loaded on the header, so that four headers settle the timing and frames are sent
-    settle = make_stimulus([Segment(0, 10, lead=600)], seed=15, tau=0.5, carrier_hz=300.0, snr_db=25.0)
+    # PN420 from a lock loaded on the header, so that ten headers settle the timing and six frames are sent
+    settle = make_stimulus([Segment(0, 16, lead=600)], seed=15, tau=0.5, carrier_hz=300.0, snr_db=25.0)
     result["settle"] = (settle, [(0, locked(settle, 0, 2, 0))])
     return result
 
