@@ -196,11 +196,18 @@ def trim_after(case, sample):
         case.result.symbols = symbols[symbols["trigger"] <= sample]
 
 
+def whole(result, frame):
+    """Whether every symbol of the frame leaves before the stream ends."""
+    return np.count_nonzero(result.symbols["frame"] == frame.index) == cm.frame_length(frame.mode)
+
+
 def end_with_frame(case, count):
     """End the case with the last symbol of the count-th sent frame."""
     frames = sent_frames(case.result)
     if len(frames) < count:
         raise RuntimeError(f"{case.name}: {len(frames)} frames sent, {count} wanted")
+    if not whole(case.result, frames[count - 1]):
+        raise RuntimeError(f"{case.name}: the stream ends inside sent frame {frames[count - 1].index}")
     trim_after(case, last_trigger(case.result, frames[count - 1]))
 
 
@@ -341,7 +348,7 @@ def lock_offset(acc_init, acc):
 
 def workload():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20)], seed=101, tau=0.4, carrier_hz=120.0, snr_db=28)
+    stimulus = st.make_stimulus([st.Segment(mode, 13, lead=20)], seed=101, tau=0.4, carrier_hz=120.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     events = [(0, cm.EV_PACING, 6)] + configure(0, config)
@@ -370,7 +377,7 @@ def pn595():
     # fast, so that the loop word settles near 0x7FFFF0. The seed is chosen so
     # that the refinements' low remainder bits reach the east port and
     # TIMING_ERROR, which they do not with many seeds.
-    stimulus = st.make_stimulus([st.Segment(mode, 7, lead=20, modulation="qam16")], seed=119, tau=1.2, ppm=ROUND_PPM,
+    stimulus = st.make_stimulus([st.Segment(mode, 13, lead=20, modulation="qam16")], seed=119, tau=1.2, ppm=ROUND_PPM,
                                 carrier_hz=60.0, snr_db=28, rms=24.0)
     acc, symbol_init = lock(stimulus, mode, 0)
     probe = Case("pn595", "", stimulus.i, stimulus.q, configure(0, base_config(
@@ -417,7 +424,7 @@ def pn945():
     # lead puts the first frame start near sample 0.
     for tenth in range(20):
         tau = 0.1 * tenth
-        stimulus = st.make_stimulus([st.Segment(mode, 9, lead=REPEAT // 2 + 20)], seed=104, tau=tau, ppm=ppm,
+        stimulus = st.make_stimulus([st.Segment(mode, 15, lead=REPEAT // 2 + 20)], seed=104, tau=tau, ppm=ppm,
                                     carrier_hz=40.0, snr_db=28)
         acc, symbol_init = lock(stimulus, mode, 0, step=step, offset=-REPEAT)
         config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, step_init=step,
@@ -451,9 +458,10 @@ def pn945():
                     f"0x8002 (timing gains 0); the first tracked window matches the header's first 434 chips in "
                     f"its second half, frame {check.index} is the repeat check frame, which finds the header in "
                     f"its window after and moves the frame 511 symbols on, and tracking starts again there; the "
-                    f"status is also read in the check frame; frame {sent[0].index} is the first sent, once four "
-                    f"headers in a row lie within a quarter sample of their frame starts, and strobes fall on "
-                    f"consecutive samples while it is read, until its header and 600 body symbols have left")
+                    f"status is also read in the check frame; frame {sent[0].index} is the first sent, once "
+                    f"{cm.SETTLED_HEADERS} headers in a row lie within a quarter sample of their frame starts, and "
+                    f"strobes fall on consecutive samples while it is read, until its header and 600 body symbols "
+                    f"have left")
     trim_after(case, end)
     case.transmitted = transmitted(stimulus)
     case.checks = [check.nref + 100]
@@ -521,7 +529,7 @@ def fine():
 
 def mode_change():
     lead = 20
-    segments = [st.Segment(2, 8, lead=lead), st.Segment(0, 13, lead=lead), st.Segment(2, 4, lead=lead)]
+    segments = [st.Segment(2, 14, lead=lead), st.Segment(0, 19, lead=lead), st.Segment(2, 4, lead=lead)]
 
     # Move the header from tau 0.9 until a PN945 lock puts acc 0xA00040 at frame 3
     # The first status check reads frame 3's TIMING_ERROR before frame 4's
@@ -653,7 +661,7 @@ RELOCK_KP, RELOCK_KI = 8, 1
 def reset_core():
     mode = 0
     H = cm.header_length(mode)
-    before = st.make_stimulus([st.Segment(mode, 6, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
+    before = st.make_stimulus([st.Segment(mode, 12, lead=20)], seed=109, tau=0.9, carrier_hz=50.0, snr_db=28)
     acc, symbol_init = lock(before, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     probe = Case("reset_core", "", before.i, before.q, configure(0, config))
@@ -731,7 +739,7 @@ def reset_core():
 
 def reset_ring():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 6, lead=20)], seed=110, tau=1.6, carrier_hz=-70.0, snr_db=28)
+    stimulus = st.make_stimulus([st.Segment(mode, 12, lead=20)], seed=110, tau=1.6, carrier_hz=-70.0, snr_db=28)
     acc, symbol_init = lock(stimulus, mode, 0)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
     probe = Case("reset_ring", "", stimulus.i, stimulus.q, configure(0, config))
@@ -752,7 +760,10 @@ def reset_ring():
     return case
 
 
-def carrier_fade(faded=5):
+FADE_KI = 4
+
+
+def carrier_fade(faded=11):
     mode = 0
     H = cm.header_length(mode)
     turns = CARRIER_TURNS
@@ -761,7 +772,7 @@ def carrier_fade(faded=5):
     stimulus = st.make_stimulus([st.Segment(mode, faded + 3, lead=20)], seed=113, tau=0.5, carrier_hz=carrier_hz,
                                 snr_db=28)
     # Load the lock 0.15 sample off, within the quarter sample that lets the
-    # first four headers settle the timing
+    # first ten headers settle the timing
     acc, symbol_init = lock(stimulus, mode, 0, offset=0.15)
 
     # Zero the samples of one header
@@ -770,10 +781,14 @@ def carrier_fade(faded=5):
     samples_i[first:first + 2 * H] = 0
     samples_q[first:first + 2 * H] = 0
 
-    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    # Slow the carrier integrator, so that the slope is still large when the timing lets frames leave
+    # At the reset ki of 32 the body slope is below 500 from frame 8 on, and a
+    # held slope that small turns the body by less than half a step of the
+    # derotator's phase table.
+    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, carrier_ki=FADE_KI)
     threshold = config.track_threshold
     case = Case("carrier_fade", f"PN420 tracking from a lock loaded 0.15 sample off the header with freq_init "
-                f"0 and a carrier offset of "
+                f"0, carrier gain ki {FADE_KI} and a carrier offset of "
                 f"{turns} turns a frame ({turns * FULL_RATE / frame / 1e3:.2f} kHz at one sample every 6 cycles), "
                 f"which the header-to-header difference alone would take for {turns - 1:.2f} turns, so the "
                 f"carrier estimates of the first two tracked headers set the frequency word; the header of frame "
@@ -789,7 +804,7 @@ def carrier_fade(faded=5):
         raise RuntimeError(f"carrier_fade: headers found {found}")
     # A held slope of 2048 turns the body by two steps of the derotator's phase table
     held = case.result.frames[faded - 1]
-    if faded > 4 and abs(held.slope) < 2048:
+    if abs(held.slope) < 2048:
         raise RuntimeError(f"carrier_fade: frame {faded - 1} keeps the slope {held.slope}")
     sent = case.result.frames[faded + 1]
     rows = case.result.symbols[case.result.symbols["frame"] == sent.index]
@@ -861,7 +876,8 @@ LONG_SUMMARIES = {
     "long_acquire_pn595": "PN595 acquisition as above with the first header at sample 8600.7, a position that "
                           "only the last window of sweep frame 61 of 68 tests",
     "long_ppm": "60 PN420 frames at +100 ppm from a tracking lock loaded 0.3 sample off the header, every "
-                "frame sent from the first whose own header and the three before it lie within a quarter sample",
+                f"frame sent from the first whose header ends a row of {cm.SETTLED_HEADERS} found headers within "
+                "a quarter sample",
     "long_reset_move": "PN420 tracking, a core reset alone in the header of frame 3, then the stream goes on with "
                        "its headers 100 samples later and no apply, so the core acquires on its reset values from "
                        "the coarse sweep and finds the moved header in one sweep, until two frames after the reset "
@@ -899,7 +915,7 @@ LONG_SUMMARIES = {
                       "0x8000 and that strobe becomes symbol 0",
     "long_pull_in": "PN420 acquisition from the coarse sweep at +20 ppm and +2 kHz (rms 700, 25 dB) with every "
                     "register at its reset value and the stream fed from inside a frame, until the last whole sent "
-                    "frame of 80; a frame sent while the timing loop pulls in fails the sent-frame check",
+                    "frame of 86; a frame sent while the timing loop pulls in fails the sent-frame check",
     "long_corner_instants": "PN420 acquisition from the coarse sweep on reset values (CONTROL 0x10 alone) at +100 "
                             "ppm and +4 kHz, a corner of the acquisition box, with the stream fed from inside a "
                             "frame and the first header at sample 268.37, until the last whole sent frame of 122; "
@@ -923,7 +939,7 @@ def r1_case(ppm_offset, frames=60, name="r1", **changes):
 
 def acquisition_case(name, mode, header_sample, lanes=LANES):
     _, sweep_frames, _ = cm.sweep_plan(mode, lanes)
-    frames = sweep_frames + cm.fine_frames(lanes) + 16
+    frames = sweep_frames + cm.fine_frames(lanes) + 22
     lead = int(header_sample // 2)
     tau = header_sample - 2 * lead
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=31 + lead, tau=tau, snr_db=25,
@@ -980,7 +996,7 @@ def long_reset_move(moved=100):
     header_after = before.headers[3].time + 2 * cm.frame_length(mode) - reset_at + moved
     lead = int(header_after // 2)
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 16
+    frames = sweep_frames + cm.fine_frames(LANES) + 22
     after = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=116, tau=header_after - 2 * lead,
                              carrier_hz=70.0, snr_db=25)
     samples_i = np.concatenate([before.i[:reset_at], after.i])
@@ -1004,7 +1020,7 @@ def long_reset_move(moved=100):
 
 def long_pull_in():
     mode = 0
-    stimulus = st.make_stimulus([st.Segment(mode, 80, lead=1500)], seed=131, tau=0.4, ppm=20.0,
+    stimulus = st.make_stimulus([st.Segment(mode, 86, lead=1500)], seed=131, tau=0.4, ppm=20.0,
                                 carrier_hz=stimulus_hz(2000.0), snr_db=25, rms=700.0)
 
     # Restart into the coarse sweep on reset values: CONTROL 0x10 alone, applied with the input idle
@@ -1055,7 +1071,7 @@ def long_eco_align():
     mode = 0
     header = 5000.5
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 16
+    frames = sweep_frames + cm.fine_frames(LANES) + 22
     lead = int(header // 2)
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=41, tau=header - 2 * lead, snr_db=25,
                                 carrier_hz=150.0)
@@ -1096,7 +1112,7 @@ def range_case(name, mode, header_sample, ppm, carrier, seed, sent=2, repeat=Non
     check frame may move it.
     """
     _, sweep_frames, _ = cm.sweep_plan(mode, LANES)
-    frames = sweep_frames + cm.fine_frames(LANES) + 50
+    frames = sweep_frames + cm.fine_frames(LANES) + 56
     lead = int(header_sample // 2)
     stimulus = st.make_stimulus([st.Segment(mode, frames, lead=lead)], seed=seed, tau=header_sample - 2 * lead,
                                 ppm=ppm, snr_db=25, carrier_hz=stimulus_hz(carrier))
@@ -1133,6 +1149,8 @@ def range_case(name, mode, header_sample, ppm, carrier, seed, sent=2, repeat=Non
     if settled >= len(held) - sent - 2:
         raise RuntimeError(f"{name}: timing not held after {len(held)} tracked frames")
     last = [f for f in frames if f.index >= run[settled][0].index][sent - 1]
+    if not whole(case.result, last):
+        raise RuntimeError(f"{name}: the stream ends inside sent frame {last.index}")
 
     # Stop at the last whole sent frame within the testbench's 2^21 samples
     if last_trigger(case.result, last) >= BENCH_SAMPLES - 1:
