@@ -51,7 +51,7 @@ the input register took the sample whose strobe interpolated that younger
 symbol. A frame is sent when its own header was found in tracking, both
 carrier estimates had already run in its tracking run when the frame started,
 the run's timing has settled by the frame's own header, and the next frame
-also starts in tracking. The timing settles at the fourth found header in a
+also starts in tracking. The timing settles at the tenth found header in a
 row whose ``TIMING_ERROR`` lies in -16,384 to 16,383 (a quarter sample), and
 it stays settled until the tracking run ends, so frames are held back while
 the timing pulls in after an acquisition, a restart or a repeat move. No

@@ -506,15 +506,16 @@ PN945     -80 to +80 ppm      -5 to +5 kHz            -6 to +6 kHz
 ========  ==================  ======================  =======================
 
 A run acquires when lock holds, the frame starts lie within one sample of the
-headers over the last 8 of about 40 tracked frames, and every frame sent east
-has its frequency word within 0.05 turn a frame of the true offset. In PN945
+headers over the last 8 of 56 tracked frames, and frames are sent, each with
+its frequency word within 0.05 turn a frame of the true offset, its body
+symbols within 0.25 sample of their instants and every decision right. In PN945
 this also means that the core tracks the header and not its repeat. The model
 test holds the box at six header positions a mode, at both carrier edges and
 at the sample clock range's edges, half-edges, +-10, +-1 and 0 ppm, with both
 window origins at +-1 ppm, and in PN945 at headers that the sweep passes over
-at +40 and +80 ppm (run record "Release 2.0 acquisition box"). Every run
-acquires, and the frames sent carry words within 0.027 turn a frame of the
-true offset (Carrier offset).
+at +40 and +80 ppm (run records "Release 2.0 acquisition box" and "Ten
+headers and the sent instants"). Every run acquires, and the frames sent carry
+words within 0.002 turn a frame of the true offset (Carrier offset).
 
 The model reaches a wider box: -5 to +5 kHz in PN420, -9 to +9 kHz in PN595
 and -7 to +7 kHz in PN945 at every sample clock offset above, and 11, 10 and
@@ -560,8 +561,8 @@ for two frames, because its header starts no pair, and the filter refines it
 from the third. Where the peak leaves the central lanes while the timing
 pulls in, the second estimate waits up to six frames (PN945 after a repeat
 move). Frames also wait for the timing to settle (Phase tracker), so over the
-box the first frame is sent 3 to 35 frames after the first tracked one (3 to
-18 within 10 ppm), and every sent word lies within 0.018 turn a frame of the
+box the first frame is sent 9 to 45 frames after the first tracked one (9 to
+24 within 10 ppm), and every sent word lies within 0.002 turn a frame of the
 true offset. With frames sent from the one after the estimate, the first
 estimate alone left the word up to 0.052 turn a frame (124 Hz) off at PN420's
 10 kHz within 5 ppm, at one header position whose first frame start lay 0.8
@@ -611,7 +612,7 @@ against the frame by 2F x ppm x 10^-6 samples a frame (0.84 sample at
   position a frame. At the sample clock edges the frame start comes within
   one sample of the header after 13 to 23 frames (25 in PN945 at +80 ppm
   after a repeat move). No frame leaves before the timing settles (Phase
-  tracker), which at the edges comes 19 to 35 frames after the first tracked
+  tracker), which at the edges comes 26 to 45 frames after the first tracked
   frame.
   Every edge run at +-0.8 kHz pulls in within as many frames as in release
   1.2, and the two PN945 positions at +80 ppm that locked on the repeat there
@@ -686,32 +687,36 @@ since their bodies were derotated at a word that can be whole turns a frame
 off, or up to 0.052 turn a frame off after the first estimate. A check frame
 is never sent.
 
-The timing settles at the fourth found header in a row whose clamped timing
+The timing settles at the tenth found header in a row whose clamped timing
 error lies within a quarter sample, -16,384 <= ec < 16,384 (bits 17:14 of ec
 all equal), and stays settled until the tracking run ends. A missed header or
 a larger error starts the count again, and a repeat check frame, which has no
 timing error, leaves the count alone. The quarter sample is the residual limit
-on the worst body symbol (Residual timing error), because a body whose own
-frame start and the next one both lie within it keeps that limit throughout.
-The next header's error comes too late for the frame, so the rule looks back
-over the frame's own header and the three before it. Two headers are not
-enough. The peak lane is taken within one lane of the averaged peak, whose
-averages lag the header by about three frames (Tracking), so while the timing
-pulls in the error reads short, and the integrator, charged while the error
-was clamped, can swing the timing back after two small errors. Over the model's acquisition box (run record "Send
-rule and the settled timing"), a rule of two headers sent frames up to 0.63
-sample off their headers, 82 of 18,024 of them with wrong symbol decisions
-(up to 157 in a frame). With four, every sent frame starts within 0.47 sample
-of its header, and 2 of 16,012 sent frames hold a wrong decision (1 and 3
-symbols), both at PN595's +100 ppm and +-7 kHz corner, where the timing
-swings back after four small errors.
+on the worst body symbol (Residual timing error). The next header's error,
+which would bound the frame's body, comes too late for the frame, so the rule
+looks back over the frame's own header and the nine before it. Fewer are not
+enough, for two reasons. The peak lane is taken within one lane of the
+averaged peak, whose averages lag the header by about three frames
+(Tracking), so while the timing pulls in the error reads short. And the
+integrator, charged while the error was clamped or while a lock loaded near
+the header learns the sample rate, carries the timing back out of the quarter
+sample after several small errors. A tighter margin does not serve, because
+in steady tracking at PN595's +100 ppm the headers' error reaches 0.205
+sample.
+
+Over the model's acquisition box every sent body symbol lies within 0.232
+sample of its instant and no sent decision is wrong, and over restarts into
+tracking from a lock loaded within 0.2 sample of the header at every sample
+clock offset of the range the sent bodies lie within 0.185 sample (run
+record "Ten headers and the sent instants"). The first frame leaves 9 to 45
+tracked frames after the first in the box, 9 to 24 within 10 ppm.
 
 In steady tracking at rms 520 and 25 dB, the level and SNR of the acquisition
 box, the headers' timing error stays within 0.205 sample at PN595's +100 ppm,
 0.16 sample at PN420's +-100 ppm, 0.11 sample at PN945's +-80 ppm, 0.08 sample
 within 5 ppm and 0.011 sample at 0 ppm (the runs of Residual timing error,
-118 frames each). A run therefore settles as soon as its pull-in ends, and
-once settled it holds back no frame.
+118 frames each). A run therefore settles ten headers after its pull-in ends,
+and once settled it holds back no frame.
 
 The symbols of a sent frame leave one per strobe, symbol j when symbol
 ``w0(m) + F + 32 + j`` is written (w0 is the buffer position of the frame's

@@ -120,9 +120,9 @@ symbol, and fails the run through the bench's error path on the following.
 
 ``long_corner_instants`` (PN420, +100 ppm, +4 kHz) and
 ``long_corner_instants_pn945`` (PN945, +80 ppm, +5 kHz) acquire on reset
-values at corners of the acquisition box. Each runs on for about 35 frames
-after its first sent frame, so that a send rule that waits longer still
-sends several frames.
+values at corners of the acquisition box and send 24 and 23 frames, from
+transmitted frames 96 and 133, with every body symbol within 0.173 and
+0.139 sample of its instant.
 
 The case files are plain hex words, which the bench reads with ``$readmemh``.
 Their lengths are checked against ``meta.hex``, and ``status.hex`` must hold
@@ -687,7 +687,7 @@ A2   ``pn945`` (early side, moved) and ``mode_change`` (late side, kept); the
 A3   The bench reaches the check through restarts on the repeat; the figures
      stand under "Release 2.0".
 A4   The frame after the second estimate's never leaves now, because the
-     timing settles four headers into a run at the earliest. The loop control
+     timing settles ten headers into a run at the earliest. The loop control
      unit bench checks the held slope of every header result, and
      ``test_estimate_clears_the_held_slope`` in ``model/test_acquisition.py``
      shows the body that the slope gives when frames are sent before the timing
@@ -1284,23 +1284,19 @@ Acquisition and tracking
    runs at the initial step, so the header drifts across its averaged
    positions. The clamp then limits each push, and the integrator carries the
    timing past the header by 1.7 to 3.3 samples before it settles. No frame
-   is sent during the pull-in. Frames wait until four found headers in a row
+   is sent during the pull-in. Frames wait until ten found headers in a row
    lie within a quarter sample (design plan, "Phase tracker"), which at the
-   sample clock edges comes 19 to 35 tracked frames after the first, so the
-   slow pull-in now delays the first sent frame. The integrator can still
-   swing the timing back after the fourth small error, and over the
-   acquisition box the sent frames start within 0.47 sample of their headers,
-   beyond the residual limit of 0.25 sample on the worst body symbol, with 2
-   of 16,012 sent frames holding a wrong decision (``acquisition_range.py
-   --box``, run record "Send rule and the settled timing"). The instant check
-   fails 9 of the 26 long cases on this (``make long-tests`` on the RTL of
-   commit 4752331), and no other check fails any of them.
-   ``long_corner_instants`` and ``long_corner_instants_pn945`` send three or
-   four frames with body symbols up to 0.372 and 0.382 sample off.
-   ``long_acquire_3000``, ``long_reset_move``, ``long_range_pn420_slow``,
-   ``long_range_pn420_corner``, ``long_range_pn595_fast``,
-   ``long_range_pn595_corner`` and ``long_range_pn945_corner`` send one or two
-   frames whose worst body symbol lies 0.251 to 0.285 sample off.
+   sample clock edges comes 26 to 45 tracked frames after the first, so the
+   slow pull-in delays the first sent frame. Once they leave, every sent body
+   symbol lies within 0.232 sample of its instant over the acquisition box
+   and within 0.185 sample over restarts into tracking, and no sent decision
+   is wrong (``acquisition_range.py --box`` and ``--restart``, run record
+   "Ten headers and the sent instants"). In the long runs the instant check
+   holds every sent body symbol within 0.198 sample, and all 26 long cases
+   pass (``make long-tests`` on the RTL of commit 7b66bfd).
+   ``long_corner_instants`` now sends from transmitted frame 96 with its
+   worst body symbol 0.133 sample off, where release 2.2's RTL sent frame 83
+   with 0.338 sample.
 
    Release 1.2 missed its pull-in target against release 1.1: 26 of the 68
    edge runs that acquire took 1 to 5 frames more, 22 took fewer, and six
@@ -1588,9 +1584,9 @@ Found in release 2.1's runs:
     state, idle included (``make power-states``), where the floorplan guide
     predicted 13 cells and 0.095 mW. Coarser delay cells on these legs would
     draw less.
-22. **Short cases that send nothing.** Since release 2.2 a frame leaves only
-    once the timing has settled, four found headers into a tracking run at
-    the earliest. ``ppm``, ``pull_in`` and ``reset_core``'s new stream end
+22. **Short cases that send nothing.** A frame leaves only once the timing
+    has settled, ten found headers into a tracking run at the earliest (four
+    in release 2.2). ``ppm``, ``pull_in`` and ``reset_core``'s new stream end
     before that, so there the sent-frame check holds only that nothing
     leaves during the pull-in, and a design that never sent would pass them.
     The other tracking cases and the long cases, ``long_pull_in`` among them,

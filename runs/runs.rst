@@ -78,4 +78,5 @@ Release run 2.2                                    4b0b4e1  cts      1.097   0.0
 Release run 2.2                                    4b0b4e1  finish   1.109   0.00    0.096   0         0    763,946
 Release run 2.2                                    4b0b4e1  fill     0.917   0.00    0.094   --        --   763,946
 Release run 2.2                                    4b0b4e1  signoff  1.093   0.00    0.086   --        0    763,946
+Ten headers and the sent instants                  1c36655  model    --      --      --      --        --   --
 =================================================  =======  =======  ======  ======  ======  ========  ===  =========
