@@ -476,3 +476,99 @@ as stated. No requirement was eased.
        section; the hand-off manifest's comparison with release 2.0's in
        run record "Release run 2.1".
 
+
+Release 2.3 review
+------------------
+
+Release 2.3 sends a frame only once ten found headers lie within a quarter
+sample of their frame starts. A reading of that rule from the requirements,
+the plan and the interface description alone worked cases through the
+reference model: fades and misses after the timing has settled, gains and
+thresholds applied during tracking, restarts, lock loss, repeat moves, 48
+lanes, 5 to 40 dB and sample clock offsets beyond the box. Faults are shown
+against the plan as it stood with the rule that kept the run settled until
+its end; the figures are the model's, at 24 lanes, rms 520 and 25 dB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - PN595 at +100 ppm with the reset configuration, headers 42 to 44
+       faded by 8 dB once settled. The step keeps its last proportional push
+       through the misses, the timing walks, and frames 45 and 46 leave with
+       bodies 0.407 and 0.382 sample off (827 and 381 wrong 16QAM decisions
+       with 16QAM bodies).
+     - High
+     - A found header beyond the quarter sample clears the count and the
+       settled state, so frames stop until ten more headers lie within it.
+     - Model: ``test_fade_after_settling_holds_frames`` in
+       ``model/test_box.py`` (fails on the previous rule with 0.407 sample).
+       Long run: ``long_fade_settled``, whose frames 45 to 59 stay back; the
+       previous RTL sends frame 45 and fails it.
+   * - T2
+     - The same with ``loss_limit`` 0 and a 20 dB fade over eight headers:
+       frame 50 leaves 0.771 sample off its header with 1,026 wrong QPSK
+       decisions.
+     - High
+     - As T1.
+     - The review's case run again with the fix: no frame leaves after the
+       fade within the stream's 60 frames.
+   * - T3
+     - An apply without a restart changes ``TIMING_GAINS`` in tracking
+       (PN420 at +100 ppm, kp 64 and ki 6 after frame 35). The run stays
+       settled while the loop answers the new gains, and 27 of 32 sent
+       frames exceed 0.25 sample, up to 3.37.
+     - High
+     - With T1's fix one frame of the 5 sent exceeds it (0.306 sample). The
+       interface description and the register guide tell you to change the
+       timing gains with a restart; the settled state is not cleared by an
+       apply, whose moment against a pending header result is not fixed.
+     - Plan "Phase tracker"; verification guide, known weakness 23.
+   * - T4
+     - No gain range is stated. At kp 1 and ki 1, PN420 at 0 ppm from a
+       lock 0.3 sample off settles in the middle of a slow swing, and 39 of
+       63 sent frames exceed 0.25 sample.
+     - Medium
+     - The plan states that the residual figures hold at the reset gains
+       only (kp 31, ki 3). With T1's fix 4 frames exceed it (0.31 sample).
+     - Plan "Phase tracker".
+   * - T5
+     - ``track_threshold`` 0x880000 at PN420 +100 ppm, where the header
+       power swings with the sample phase and about one header in six is
+       missed: lock holds, yet no frame of 119 is sent, because each miss
+       restarts the count.
+     - Medium
+     - A missed header leaves the count alone.
+     - Model: ``test_missed_headers_do_not_hold_frames_back`` (48 frames
+       sent within 0.191 sample; none with the previous rule).
+   * - T6
+     - Beyond the box, PN945 at +-200 ppm restarted on the header: 20 of 45
+       sent frames exceed 0.25 sample, because the refined error is biased
+       there.
+     - Low
+     - The plan states that the residual figures hold within the box's
+       sample clock range.
+     - Plan "Phase tracker".
+   * - T7
+     - The box checks QPSK decisions only. With 16QAM bodies at PN595 +100
+       ppm and bodies within 0.191 sample, 22 decisions of 23 sent frames
+       are wrong at 25 dB.
+     - Low
+     - The plan states that the decision figures are QPSK's. The bench
+       allows 1% of a 16QAM body, which the model's frames at the residual
+       limit stay within.
+     - Plan "Phase tracker"; the bench's sent-frame check.
+
+Cases that held: a single missed header after settling (worst body 0.229
+sample), restarts into tracking from -1.5 to +1.5 samples off (0.195), 5 to
+40 dB in steady tracking (0.213), lock loss and a new acquisition after a
+6-frame fade, a deferred restart with new gains, PN945 repeat moves at +80
+ppm, 48 lanes at the sample clock edges, and ``STEP_INIT`` 150 to 200 ppm off
+(0.143). The RTL, the testbench and multipath channels were not part of the
+reading. The cases ran as scripts outside the tree.

@@ -51,10 +51,13 @@ the input register took the sample whose strobe interpolated that younger
 symbol. A frame is sent when its own header was found in tracking, both
 carrier estimates had already run in its tracking run when the frame started,
 the run's timing has settled by the frame's own header, and the next frame
-also starts in tracking. The timing settles at the tenth found header in a
-row whose ``TIMING_ERROR`` lies in -16,384 to 16,383 (a quarter sample), and
-it stays settled until the tracking run ends, so frames are held back while
-the timing pulls in after an acquisition, a restart or a repeat move. No
+also starts in tracking. The timing settles at the tenth found header whose
+``TIMING_ERROR`` lies in -16,384 to 16,383 (a quarter sample) with no found
+header beyond that in between, so frames are held back while the timing pulls
+in after an acquisition, a restart or a repeat move. A found header beyond
+the quarter sample unsettles the run until ten more lie within it, and a
+missed header counts neither way. Change ``TIMING_GAINS`` with a restart,
+since an apply without one keeps the settled state. No
 frame of a tracking run up to and including the second estimate's frame is
 sent, nor a PN945 repeat check frame, so ``STATUS`` bit 5 is set before the
 first frame of a run leaves. Frames written before the last core reset or the start of acquisition are never

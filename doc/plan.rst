@@ -687,12 +687,16 @@ since their bodies were derotated at a word that can be whole turns a frame
 off, or up to 0.052 turn a frame off after the first estimate. A check frame
 is never sent.
 
-The timing settles at the tenth found header in a row whose clamped timing
-error lies within a quarter sample, -16,384 <= ec < 16,384 (bits 17:14 of ec
-all equal), and stays settled until the tracking run ends. A missed header or
-a larger error starts the count again, and a repeat check frame, which has no
-timing error, leaves the count alone. The quarter sample is the residual limit
-on the worst body symbol (Residual timing error). The next header's error,
+The timing settles at the tenth found header whose clamped timing error lies
+within a quarter sample, -16,384 <= ec < 16,384 (bits 17:14 of ec all equal),
+with no found header beyond it in between. A found header beyond the quarter
+sample starts the count again and unsettles the run, so that after a fade,
+through which the step keeps its last proportional push and the timing walks,
+frames stop until ten more headers lie within it. A missed header, whose frame
+is not sent, and a repeat check frame, which has no timing error, leave the
+count and the settled state alone. Both are cleared with the rest of the run
+state. The quarter sample is the residual limit on the worst body symbol
+(Residual timing error). The next header's error,
 which would bound the frame's body, comes too late for the frame, so the rule
 looks back over the frame's own header and the nine before it. Fewer are not
 enough, for two reasons. The peak lane is taken within one lane of the
@@ -709,14 +713,23 @@ sample of its instant and no sent decision is wrong, and over restarts into
 tracking from a lock loaded within 0.2 sample of the header at every sample
 clock offset of the range the sent bodies lie within 0.185 sample (run
 record "Ten headers and the sent instants"). The first frame leaves 9 to 45
-tracked frames after the first in the box, 9 to 24 within 10 ppm.
+tracked frames after the first in the box, 9 to 24 within 10 ppm. These
+figures hold at the reset timing gains (kp 31, ki 3) within the sample clock
+range of the box, and for QPSK decisions. Other gains are not covered: at kp 1
+and ki 1 a lock loaded 0.3 sample off settles in the middle of a slow swing
+and sends bodies up to 0.31 sample off. Change the timing gains with a
+restart, because an apply without one keeps the settled state while the loop
+answers the new gains (at kp 64 and ki 6 a body then reaches 0.31 sample;
+design review, T3 and T4).
 
 In steady tracking at rms 520 and 25 dB, the level and SNR of the acquisition
 box, the headers' timing error stays within 0.205 sample at PN595's +100 ppm,
 0.16 sample at PN420's +-100 ppm, 0.11 sample at PN945's +-80 ppm, 0.08 sample
 within 5 ppm and 0.011 sample at 0 ppm (the runs of Residual timing error,
 118 frames each). A run therefore settles ten headers after its pull-in ends,
-and once settled it holds back no frame.
+and once settled it holds back no frame whose header is found. With
+``track_threshold`` near the header power, where some headers are missed, the
+count waits over the misses.
 
 The symbols of a sent frame leave one per strobe, symbol j when symbol
 ``w0(m) + F + 32 + j`` is written (w0 is the buffer position of the frame's

@@ -73,7 +73,9 @@ Register              Bits   Field                 Meaning
 ``SYMBOL_INIT``       12:0   ``symbol_init``       Symbol index of the first strobe after a
                                                    restart into the fine search or tracking
 ``TIMING_GAINS``      7:0    ``timing_kp``         Timing loop proportional gain
-\                     15:8   ``timing_ki``         Timing loop integral gain
+\                     15:8   ``timing_ki``         Timing loop integral gain; change the
+                                                   gains with a restart, which the settled
+                                                   timing needs
 ``CARRIER_GAINS``     7:0    ``carrier_kp``        Carrier loop proportional gain
 \                     15:8   ``carrier_ki``        Carrier loop integral gain
 ``COARSE_THRESHOLD``  31:0   ``coarse_threshold``  Least best power of a coarse sweep that

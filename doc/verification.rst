@@ -1594,5 +1594,14 @@ Found in release 2.1's runs:
     slope's clearing (design review A4) no longer reaches the east port,
     because the frame after the second estimate's never leaves. The loop
     control unit bench and ``test_estimate_clears_the_held_slope`` check it
-    instead. Running these cases on until a frame leaves would add about
-    140,000 samples to a bench at its time guide (entry 7).
+    instead. Running these cases on until a frame leaves would lengthen a
+    bench that is already past its time guide (entry 7).
+23. **Timing gains changed without a restart.** An apply without a restart
+    keeps the settled state, so frames keep leaving while the timing loop
+    answers new gains. At kp 64 and ki 6, applied to PN420 at +100 ppm in
+    tracking, one of five sent frames reaches 0.306 sample (design review
+    T3). The interface description and the register guide tell you to
+    change the gains with a restart. Clearing the settled state at the apply
+    would need the apply's moment against a pending header result to be
+    fixed, and it is not (interface description, "Where requests meet").
+    The residual figures hold at the reset gains only (T4).

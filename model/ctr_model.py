@@ -21,7 +21,7 @@ WINDOW_OFFSET = 258
 MISSED_LIMIT = 15
 ALIGN_MU = 0x8000
 
-# Frames leave once ten found headers in a row lie within a quarter sample
+# Frames leave once ten found headers lie within a quarter sample with none beyond it between them
 SETTLED_ERROR = 1 << 14
 SETTLED_HEADERS = 10
 
@@ -1115,10 +1115,13 @@ class Model:
             self.tint, step = timing_filter(self.tint, ec, self.config.timing_kp, self.config.timing_ki)
         frame.next_origin = self.origin
 
-        # Settle the run's timing on found headers in a row near their frame starts
-        close = frame.found and -SETTLED_ERROR <= ec < SETTLED_ERROR
-        self.timing_settled = self.timing_settled or (close and self.close_count == SETTLED_HEADERS - 1)
-        self.close_count = min(self.close_count + 1, SETTLED_HEADERS - 1) if close else 0
+        # Settle the run's timing on found headers near their frame starts
+        # A missed header leaves the count and the settled state alone, and a
+        # found header beyond the quarter sample clears both.
+        if frame.found:
+            close = -SETTLED_ERROR <= ec < SETTLED_ERROR
+            self.timing_settled = close and (self.timing_settled or self.close_count == SETTLED_HEADERS - 1)
+            self.close_count = min(self.close_count + 1, SETTLED_HEADERS - 1) if close else 0
         frame.settled = self.timing_settled
 
         # Take the central peak lane's half sums until both estimates have run

@@ -923,6 +923,10 @@ LONG_SUMMARIES = {
     "long_corner_instants_pn945": "PN945 acquisition as long_corner_instants (CONTROL 0x12 alone) at +80 ppm and "
                                   "+5 kHz with the first header at sample 1900.4, until the last whole sent frame "
                                   "of 158",
+    "long_fade_settled": "PN595 tracking at +100 ppm from a lock loaded 0.3 sample off the header, with headers 42 "
+                         "to 44 faded by 8 dB once the timing has settled; the first header found after the fade "
+                         "lies beyond the quarter sample and unsettles the run, and frames leave again only after "
+                         "ten more headers within it",
 }
 
 
@@ -976,6 +980,41 @@ def long_acquire_pn945():
 
 def long_acquire_pn595():
     return acquisition_case("long_acquire_pn595", 1, 8600.7)
+
+
+def long_fade_settled():
+    mode = 1
+    stimulus = st.make_stimulus([st.Segment(mode, 70, lead=100)], seed=41, tau=0.3, ppm=100.0, snr_db=25,
+                                carrier_hz=stimulus_hz(800.0))
+
+    # Fade headers 42 to 44 by 8 dB once the timing has settled
+    # The step keeps its last proportional push while the headers are missed,
+    # so the timing walks off, and the first header found after the fade lies
+    # beyond the quarter sample.
+    start = int(stimulus.headers[42].time) - 40
+    end = int(stimulus.headers[45].time) - 40
+    rng = np.random.default_rng(7)
+    sigma = 520 * 10 ** (-25 / 20)
+    for part in (stimulus.i, stimulus.q):
+        noise = rng.standard_normal(end - start) * sigma
+        part[start:end] = np.round(part[start:end] * 0.4 + noise).astype(np.int64)
+    acc, symbol_init = lock(stimulus, mode, 0, offset=-0.3)
+    config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
+    case = Case("long_fade_settled", LONG_SUMMARIES["long_fade_settled"], stimulus.i, stimulus.q,
+                configure(0, config))
+    case.transmitted = transmitted(stimulus)
+    run_model(case)
+
+    # Check that the run unsettles after the fade and sends again ten headers later
+    frames = case.result.frames
+    after = next(f for f in frames if f.tracked and f.index > 44 and f.found)
+    sent = [f.index for f in sent_frames(case.result)]
+    if abs(after.timing_error_clamped) < cm.SETTLED_ERROR or any(after.index <= k < after.index + 10 for k in sent) \
+            or not [k for k in sent if k < 42] or len([k for k in sent if k > after.index]) < 2:
+        raise RuntimeError(f"long_fade_settled: header {after.index} error {after.timing_error_clamped}, sent {sent}")
+    end_with_frame(case, len(sent) - 1)
+    case.facts.update(unsettled=after.index, resent=min(k for k in sent if k > after.index))
+    return case
 
 
 def long_ppm():
@@ -1233,7 +1272,7 @@ LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acqu
                  long_range_pn595_fast, long_range_pn595_slow, long_range_pn945_fast, long_range_pn945_slow,
                  long_range_pn945_high, long_range_pn945_low, long_range_pn945_passed, long_range_pn945_pass40,
                  long_range_pn420_corner, long_range_pn595_corner, long_range_pn945_corner, long_eco_align,
-                 long_pull_in, long_corner_instants, long_corner_instants_pn945]
+                 long_pull_in, long_fade_settled, long_corner_instants, long_corner_instants_pn945]
 
 
 # Files

@@ -5,6 +5,7 @@ import os
 import sys
 from concurrent.futures import ProcessPoolExecutor
 
+import numpy as np
 import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -155,3 +156,47 @@ def test_restarts(mode, progress):
     for line in ar.restart_summary(rows):
         progress(line)
     assert all(row["ok"] for row in rows)
+
+
+# Fades and missed headers once the timing has settled
+
+def settled_run(mode, ppm, frames, fade=None, **changes):
+    """Tracking from a lock loaded 0.3 sample off the header, with headers faded by (factor, first, count)."""
+    stimulus = ar.st.make_stimulus([ar.st.Segment(mode, frames, lead=100)], seed=41, tau=0.3, ppm=ppm, snr_db=25,
+                                   carrier_hz=ar.stimulus_hz(800.0))
+    if fade:
+        factor, first, count = fade
+        start = int(stimulus.headers[first].time) - 40
+        end = int(stimulus.headers[first + count].time) - 40
+        rng = np.random.default_rng(7)
+        sigma = 520 * 10 ** (-25 / 20)
+        for part in (stimulus.i, stimulus.q):
+            noise = rng.standard_normal(end - start) * sigma
+            part[start:end] = np.round(part[start:end] * factor + noise).astype(np.int64)
+    acc, symbol_init = ar.gen_cases.lock(stimulus, mode, 0, offset=-0.3)
+    config = ar.gen_cases.base_config(mode, ar.cm.TRACKING, acc_init=acc, symbol_init=symbol_init, **changes)
+    result = ar.cm.Model(lanes=ar.LANES).run(stimulus.i, stimulus.q, ar.gen_cases.configure(0, config))
+    sent = [f for f in result.frames if f.sent]
+    bodies = [ar.body_error(stimulus, result, f) for f in sent]
+    wrong = [ar.wrong_decisions(stimulus, result, f) for f in sent]
+    return result, sent, bodies, wrong
+
+
+def test_fade_after_settling_holds_frames(progress):
+    # PN595 at +100 ppm, headers 42 to 44 faded by 8 dB: the step keeps its
+    # last proportional push through the fade, and the timing walks 0.3 sample
+    result, sent, bodies, wrong = settled_run(1, 100.0, 60, fade=(0.4, 42, 3))
+    after = [(f.index, b) for f, b in zip(sent, bodies) if f.index >= 40]
+    progress(f"fade after settling: {len(sent)} sent, bodies within {max(bodies):.3f} sample, sent from frame 40 "
+             f"{[(index, round(body, 3)) for index, body in after]}")
+    assert sent and max(bodies) <= ar.BODY_LIMIT and not any(wrong)
+
+
+def test_missed_headers_do_not_hold_frames_back(progress):
+    # PN420 at +100 ppm with track_threshold just below the header power,
+    # which swings with the sample phase, so that about one header in six is missed
+    result, sent, bodies, wrong = settled_run(0, 100.0, 120, track_threshold=0x880000)
+    tracked = [f for f in result.frames if f.tracked]
+    progress(f"missed headers: {sum(not f.found for f in tracked)} of {len(tracked)} missed, {len(sent)} sent, "
+             f"bodies within {max(bodies, default=0):.3f} sample")
+    assert len(sent) >= 20 and max(bodies) <= ar.BODY_LIMIT and not any(wrong)

@@ -117,7 +117,7 @@ module ctr_loop #(
   // Distance of the repeat check windows from the tracking window
   localparam logic [15:0] CHECK_OFFSET = 16'd1022;
 
-  // Found headers in a row within a quarter sample before frames leave
+  // Found headers within a quarter sample before frames leave
   localparam int SETTLED_HEADERS = 10;
 
   // Vectors of one header, in the order the CORDIC takes them
@@ -1105,11 +1105,12 @@ module ctr_loop #(
   end
 
   // Settle the run's timing before any frame leaves
-  // Ten found headers in a row must lie within a quarter sample. The averaged
-  // peak lags the header by about three frames, so the error reads short during
-  // the pull-in, and the integrator can carry the timing back out after a few
-  // small errors.
-  assign timing_close = ~peak_below & ((error_next[17:14] == 4'b0000) | (error_next[17:14] == 4'b1111));
+  // Ten found headers must lie within a quarter sample. The averaged peak lags
+  // the header by about three frames, so the error reads short during the
+  // pull-in, and the integrator can carry the timing back out after a few
+  // small errors. A missed header counts neither way, and a found header
+  // beyond the quarter sample, after a fade for example, unsettles the run.
+  assign timing_close = (error_next[17:14] == 4'b0000) | (error_next[17:14] == 4'b1111);
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1118,10 +1119,10 @@ module ctr_loop #(
     end else if (run_clear) begin
       close_count <= '0;
       timing_settled <= 1'b0;
-    end else if (refine_done) begin
+    end else if (refine_done & ~peak_below) begin
       close_count <= ~timing_close ? 4'd0 : (close_count == 4'(SETTLED_HEADERS - 1)) ? close_count
                                                                                      : close_count + 4'd1;
-      timing_settled <= timing_settled | (timing_close & (close_count == 4'(SETTLED_HEADERS - 1)));
+      timing_settled <= timing_close & (timing_settled | (close_count == 4'(SETTLED_HEADERS - 1)));
     end
   end
 

@@ -493,9 +493,10 @@ class LoopReference:
             self.cint, self.freq_next = carrier_filter(self.cint, d, c["ckp"], c["cki"])
             self.slope_held = body_slope(d, self.pn)
             latency = HEADER_LATENCY
-        close = found and -SETTLED_ERROR <= clamped < SETTLED_ERROR
-        self.settled = self.settled or (close and self.close_count == SETTLED_HEADERS - 1)
-        self.close_count = min(self.close_count + 1, SETTLED_HEADERS - 1) if close else 0
+        if found:
+            close = -SETTLED_ERROR <= clamped < SETTLED_ERROR
+            self.settled = close and (self.settled or self.close_count == SETTLED_HEADERS - 1)
+            self.close_count = min(self.close_count + 1, SETTLED_HEADERS - 1) if close else 0
         send = found and self.est_done and self.settled
         self.expected_headers.append((cycle + latency, theta, self.slope_held, int(send)))
         self.pair_open = found and not self.run_first and not estimating
