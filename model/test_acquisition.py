@@ -93,8 +93,8 @@ class SendsEarly(cm.Model):
     """The model with frames sent before the timing settles, so that the frame after the estimate leaves."""
 
     def _tracking_frame(self, frame):
-        self.timing_settled = True
         super()._tracking_frame(frame)
+        self.timing_settled = frame.settled = True
 
 
 class KeepsSlope(SendsEarly):
