@@ -127,7 +127,7 @@ were already handled by the plan, which the tests confirm.
        is rotated by its own phase. When the next header is missed, the body
        takes the run's last formed slope. A missed header forms no phase
        difference and moves neither loop word nor the window.
-     - Bench: ``carrier_fade`` (header 4 zeroed). Model: the fade tests, also at
+     - Bench: ``carrier_fade`` (header 11 zeroed). Model: the fade tests, also at
        threshold 0, where the check fails. Tracker unit bench: headers 2, 5
        and 6 missed.
    * - S2

@@ -233,12 +233,13 @@ reset_ring    A ring reset in mid-traffic and the order tests below             
 carrier_fade  PN420 tracking from freq_init 0 with a carrier offset of 1.03       S1, S3
               turns a frame (2.45 kHz at one sample every 6 cycles): the
               carrier estimates of the first two tracked headers set the
-              frequency word. The header of frame 5 is zeroed, so it alone
-              is missed: frame 4 leaves whole with the body slope of frame
-              3, frame 5 is not sent and frame 6 is. The lock is loaded 0.15
-              sample off the header, which leaves a held slope of 5,056
-              (about 4.6 steps of the derotator's phase table across the
-              body), so frame 4 shows which slope it took
+              frequency word. The header of frame 11 is zeroed, so it
+              alone is missed: frame 10 leaves whole with the body slope of
+              frame 9, frame 11 is not sent and frame 12 is. The lock is
+              loaded 0.15 sample off the header and the carrier loop's ki is
+              4, which leaves a held slope of 2,216 (about two steps of the
+              derotator's phase table across the body), so frame 10 shows
+              which slope it took
 ring          The ring protocol, the register map and test mode (below)         R4
 pull_in       PN420 QPSK at +60 ppm and -3 kHz (rms 700, 25 dB), restarted
               into tracking on the first header with ``STEP_INIT``
@@ -897,6 +898,36 @@ density-compare`` runs the deck the same way on the unfilled and filled GDS
 at once, 3 threads each, and writes both sets of figures and broken rules to
 ``build/density_compare/table.tsv`` without a verdict. The check's first runs
 are in the run record "Density check".
+
+Release 2.3
+-----------
+
+Release 2.3 mends the send rule of release 2.2's RTL. Loop control sends a
+frame only once ten found headers lie within a quarter sample of their frame
+starts, with none beyond it in between, and a found header beyond it
+unsettles the run (design plan, "Phase tracker"). Every case that sends is
+generated again and runs six frames or more longer, and the long runs gain
+the instant check and three cases.
+
+=================================  =====================================================
+Check                              What it holds
+=================================  =====================================================
+Instant check, long runs           Every sent body symbol within 0.25 sample of its
+                                   transmitted instant; it fails 9 of the 26 long cases
+                                   of that time on release 2.2's RTL
+``long_corner_instants``,          Acquisitions at box corners (PN420 +100 ppm +4 kHz,
+``long_corner_instants_pn945``     PN945 +80 ppm +5 kHz) that release 2.2's RTL sends
+                                   0.338 and 0.382 sample off
+``long_fade_settled``              Frames held back after a fade until ten headers lie
+                                   within the quarter sample again; it fails on the RTL
+                                   that kept the run settled
+Sent-frame check, every case       The regenerated cases fail 7 of the 12 bench runs on
+                                   release 2.2's RTL
+Model ``test_box.py``              Sent bodies and decisions over the box and 380
+                                   restarts into tracking; five restarts at PN420 +15
+                                   ppm, which four headers fail; the fade and the missed
+                                   headers of design review T1 and T5
+=================================  =====================================================
 
 Release 2.2
 -----------

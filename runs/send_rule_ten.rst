@@ -20,7 +20,13 @@ the frame is committed.
 
 The model of commit 1c36655 and the same commit's RTL wait for ten found
 headers in a row within a quarter sample (``SETTLED_HEADERS``, a 4-bit
-``close_count``). Everything else in the rule is release 2.2's.
+``close_count``). A reading of that rule against the plan (design review,
+"Release 2.3 review") then showed that a run which stays settled until its
+end sends frames after a fade with bodies up to 0.41 sample off (T1, T2), and
+that a miss which restarts the count holds every frame back when
+``track_threshold`` lies near the header power (T5). Since commit 91b24c8 a
+found header beyond the quarter sample clears the count and the settled
+state, and a missed header leaves both alone.
 
 Choice of the rule
 ------------------
@@ -55,6 +61,11 @@ the header at small offsets (PN420 at +15 ppm), where the integrator learns
 the rate with small errors only. Ten headers is the shortest count that held
 every set with margin, and needs only a wider counter. The cost is the first
 sent frame, six frames later where the timing settles at once.
+
+The rule of commit 91b24c8 replays the box and restart frames above exactly
+as ten headers in a row, since no header is missed or beyond the quarter
+sample after settling there, and the box and restarts run again on it give
+the same figures as below.
 
 Model runs
 ----------
@@ -106,3 +117,56 @@ tracking alone reaches 0.20 sample (design plan, "Residual timing error").
 The box's 56 tracked frames give every run a sent frame. The pull-in runs
 and the one-estimate test keep the 40 tracked frames of the stimulus that
 their figures were taken from, since a longer stimulus draws other noise.
+
+Fades and misses after settling
+-------------------------------
+
+``model/test_box.py`` holds the review's two cases at 24 lanes and rms 520:
+
+===========================================  ==========================  ==========================
+Case                                         Ten in a row, kept settled  Commit 91b24c8
+===========================================  ==========================  ==========================
+PN595 +100 ppm, headers 42 to 44 down 8 dB   frames 45 and 46 sent,      frames 45 on held back,
+(``test_fade_after_settling_holds_frames``)  bodies 0.407 and 0.382      bodies within 0.163
+PN420 +100 ppm, ``track_threshold``          no frame of 119 sent        48 sent, bodies within
+0x880000, 34 headers missed                                              0.191
+(``test_missed_headers_do_not_hold_...``)
+===========================================  ==========================  ==========================
+
+The long case ``long_fade_settled`` (PN595 +100 ppm, the same fade, 70
+frames) unsettles at header 45 and sends again from frame 60. It passes on
+the RTL of commit 91b24c8 and fails on that of commit 2bd5d52, which sends
+frame 45 against the model's expectation (``east port: symbol 30625
+mismatch``).
+
+Testbench and long runs
+-----------------------
+
+Every case that sends runs six frames or more longer, because its first frame
+now leaves after the tenth header: the bench's twelve runs hold 1,332,345
+samples against 914,449 (``workload`` 100,905, ``mode_change`` 323,295).
+``carrier_fade`` zeroes the header of frame 11 and loads the carrier loop's
+ki as 4, since at the reset ki the body slope that frame 10 holds has decayed
+to 468, less than a step of the derotator's phase table across the body.
+``signoff run signoff/ctr.toml --only lock,design,bench`` passes 17 of 17
+items on the RTL of the new cases, and on release 2.2's RTL 7 of the 12
+runs fail (each that sends, at its first symbol, which arrives before its
+trigger sample). The runs took 66 to 85 s on the shared machine, where
+release 2.2's cases took 46 to 61 s in the same way. The mutant check caught
+28 of 30 and 17 of 20 in control, with release 2.2's survivors.
+
+``make long-tests`` builds the bench with the instant check and runs 27 long
+cases. On the RTL of commit 7b66bfd all 26 then present passed, the worst
+sent body symbol 0.198 sample (``long_range_pn945_corner``), and on release
+2.2's RTL the instant check failed 9 of the 26. The two corner cases sent
+from transmitted frames 96 and 133 (release 2.2's RTL sent the PN420 one from 83).
+The loop unit bench's ``settle`` replay runs 16 frames so that it sends six,
+and all 19 scenarios and 7 replays pass at 24 lanes.
+
+Not run
+-------
+
+The pull-in runs were not repeated, since the rule changes no loop and their
+40-frame stimuli are release 2.2's. The power states were measured only in
+the release run. The review's gain and range cases (T3, T4, T6) were run as
+scripts outside the tree; their figures stand in the design review.
