@@ -9,6 +9,62 @@ north edge. The block is clocked by ``clk`` at 120 MHz and by ``ring_clk`` at
 The ports and registers themselves are specified in the interface
 description.
 
+Release 2.3
+-----------
+
+Release 2.3 mends the send rule of release 2.2's RTL and is laid out again
+by the same flow on the same floorplan. A frame now leaves the east port only
+once ten found headers lie within a quarter sample of their frame starts,
+with none beyond it in between, and a found header beyond it, after a fade
+for example, holds frames back until ten more lie within it (interface
+description, "Symbol timing at the east port"). Every sent body symbol then
+lies within the plan's residual limit of 0.25 sample of its instant. The
+first frame leaves later than in release 2.2: 9 to 45 tracked frames after
+the first in the model's acquisition box, against 3 to 35, and ten frames
+after a restart into tracking on the header, against four. Change
+``TIMING_GAINS`` with a restart. The ports, the ring frame format and the
+register map do not change.
+
+The abstract's outline, pins, pin order, layers and obstructions are
+release 2.2's, and the LEF differs only in the antenna figures of 136 of its 173 pins,
+whose largest ``ANTENNAMAXAREACAR`` rises from 65.2 to 125.4
+(``scripts/compare_lef.py``).
+The mean ``clk`` arrival at the registers is 0.007 to 0.022 ns shorter:
+
+=======  ===========  ===========
+Corner   Release 2.2  Release 2.3
+=======  ===========  ===========
+Slow     2.786 ns     2.764 ns
+Typical  1.709 ns     1.696 ns
+Fast     1.104 ns     1.097 ns
+=======  ===========  ===========
+
+A chip balanced to release 2.2's mean can take release 2.3's models as
+they are. With that balance, at the fast corner, the west inputs keep
+0.23 ns of hold margin and the east outputs change 0.24 ns after your
+registers' edge, against 0.22 and 0.25 ns with your tree balanced to
+release 2.3's own mean (see "Port budgets").
+
+=========================================  ===============  ===============
+Figure, slow corner unless named           Release 2.2      Release 2.3
+=========================================  ===============  ===============
+``clk`` at the flops ns                    2.699 to 2.877   2.690 to 2.837
+Models' ``clk`` minimum period ns          7.334            7.403
+Views' setup / hold slack, func ns         +0.999 / +0.313  +0.930 / +0.297
+West inputs setup / hold ns                0.937 / 2.096    0.316 / 2.134
+East outputs clock to output max / min ns  4.108 / 3.406    4.813 / 3.356
+Fast corner, balanced to the mean: west    0.24 / 0.26      0.22 / 0.25
+hold margin / east outputs after the
+edge ns
+Hold cells                                 922              1,037
+=========================================  ===============  ===============
+
+The east outputs' latest change grows by 0.7 ns at the slow corner and
+stays within the output budget of 3.8 ns from the mean, which the
+sign-off checks. Release 2.3's figures come from the layout of ``make
+signoff`` on a fresh clone of the release commit (run record "Release run
+2.3"), and release 2.2's from the release 2.2 section.
+
 Release 2.2
 -----------
 
@@ -398,8 +454,8 @@ record "RTL freeze 2.0", its means from the sessions that wrote the models.
 Release 2.1's come from ``make views`` in ``make signoff`` on the layout of
 commit 5027368 (run record "Release 2.1 clock tree"), and release 2.2's from
 ``make views`` in ``make signoff`` on a fresh clone of its release commit
-(run record "Release run 2.2"), their means from ``make clock-arrivals`` on
-those views.
+(run record "Release run 2.2"), and release 2.3's in the same way (run record
+"Release run 2.3"), their means from ``make clock-arrivals`` on those views.
 
 =======  =======  ==================  ==============  ==================  ==============
 Corner   Release  ``clk`` tree ns     ``clk`` mean    ``ring_clk`` tree   ``ring_clk``
@@ -414,11 +470,14 @@ Fast     2.1      0.905 to 1.203      1.138           0.541 to 0.579      0.557
 Slow     2.2      2.144 to 2.877      2.786           1.411 to 1.463      1.438
 Typical  2.2      1.317 to 1.764      1.709           0.875 to 0.912      0.894
 Fast     2.2      0.861 to 1.181      1.104           0.578 to 0.609      0.594
+Slow     2.3      2.161 to 2.837      2.764           1.335 to 1.399      1.358
+Typical  2.3      1.323 to 1.753      1.696           0.827 to 0.868      0.842
+Fast     2.3      0.860 to 1.158      1.097           0.544 to 0.575      0.556
 =======  =======  ==================  ==============  ==================  ==============
 
 The models give ``clk`` a minimum period of 7.516 ns at the slow corner in
-release 2.0, 7.495 ns in release 2.1 and 7.334 ns in release 2.2, against
-8.333 ns.
+release 2.0, 7.495 ns in release 2.1, 7.334 ns in release 2.2 and 7.403 ns
+in release 2.3, against 8.333 ns.
 
 The skew below is the spread of each clock's nominal arrivals at the
 block's sinks from an ideal edge at the clock pin, on the written netlist
@@ -426,9 +485,9 @@ and each corner's SPEF, one corner in each session, without on-chip
 variation and without the fill. Release 2.0's come from ``make
 fill-timing`` in ``make signoff`` on the layout of run record "RTL freeze
 2.0", and the arrival script of ``make clock-arrivals`` gives them again
-within 2 ps (run record "Release 2.0's clock trees"). Release 2.1's and
-2.2's come from ``make clock-arrivals`` on the views of the same runs as the
-table above.
+within 2 ps (run record "Release 2.0's clock trees"). Release 2.1's, 2.2's
+and 2.3's come from ``make clock-arrivals`` on the views of the same runs as
+the table above.
 
 =======  =======  =========================  ================  =========================
 Corner   Release  ``clk`` at flops ns        ``clk`` at SRAM   ``ring_clk`` at flops ns
@@ -443,6 +502,9 @@ Fast     2.1      1.084 to 1.203, skew 0.12  0.905 to 1.055    0.541 to 0.579, s
 Slow     2.2      2.699 to 2.877, skew 0.18  2.144 to 2.593    1.411 to 1.463, skew 0.05
 Typical  2.2      1.650 to 1.764, skew 0.11  1.317 to 1.587    0.875 to 0.912, skew 0.04
 Fast     2.2      1.065 to 1.181, skew 0.12  0.861 to 1.021    0.578 to 0.609, skew 0.03
+Slow     2.3      2.690 to 2.837, skew 0.15  2.161 to 2.551    1.335 to 1.399, skew 0.07
+Typical  2.3      1.653 to 1.753, skew 0.10  1.323 to 1.563    0.827 to 0.868, skew 0.04
+Fast     2.3      1.058 to 1.158, skew 0.10  0.860 to 1.008    0.544 to 0.575, skew 0.03
 =======  =======  =========================  ================  =========================
 
 The five SRAMs take ``clk`` ahead of the flops, and the earliest of them
@@ -483,12 +545,13 @@ block's own uncertainty of 250 ps for setup and 50 ps for hold, the ports
 need the following. Each figure is the worst over the edge's ports (west
 ``smp_valid``, ``smp_i`` and ``smp_q``, east ``sym_*``, north ``ring_*``) in
 the flat timing, which the Liberty models reproduce within 11 ps in release
-2.0 and within 5 ps in releases 2.1 and 2.2, as ``make views`` checks
+2.0 and within 5 ps in releases 2.1 to 2.3, as ``make views`` checks
 them. Release 2.0's come from ``make signoff`` on the layout of run record
 "RTL freeze 2.0", release 2.1's from the views of ``make signoff`` on the
 layout of commit 5027368 (run record "Release 2.1 clock tree"), and release
-2.2's from the views of ``make signoff`` on a fresh clone of its release
-commit (run record "Release run 2.2"). A negative setup time
+2.2's and 2.3's from the views of ``make signoff`` on a fresh clone of each
+release commit (run records "Release run 2.2" and "Release run 2.3"). A
+negative setup time
 lets data arrive after the edge at the pin.
 
 =======  =======  ================  ================  ==================  ==================
@@ -505,17 +568,21 @@ Fast     2.1      0.363 / 0.903     0.112 / 0.421     1.845 / 1.388       0.899 
 Slow     2.2      0.937 / 2.096     -0.381 / 1.060    4.108 / 3.406       2.212 / 1.854
 Typical  2.2      0.649 / 1.301     -0.145 / 0.675    2.523 / 2.092       1.366 / 1.151
 Fast     2.2      0.501 / 0.863     -0.024 / 0.463    1.649 / 1.361       0.899 / 0.765
+Slow     2.3      0.316 / 2.134     -0.294 / 0.976    4.813 / 3.356       2.134 / 1.769
+Typical  2.3      0.296 / 1.316     -0.090 / 0.622    2.905 / 2.065       1.315 / 1.097
+Fast     2.3      0.281 / 0.873     0.014 / 0.425     1.839 / 1.347       0.861 / 0.727
 =======  =======  ================  ================  ==================  ==================
 
 With your tree balanced to the mean arrivals of the Clocks section, hold at
 the fast corner is met for data that changes right at your registers' edge,
-with 0.24 ns to spare at the west inputs and 0.13 ns at the north inputs in
-release 2.2 (0.24 and 0.14 ns in release 2.1, 0.26 and 0.14 ns in release
-2.0). The outputs change at least 0.26 ns (east) and 0.17 ns (north) after
-that edge (0.25 and 0.17 ns in release 2.1, 0.26 and 0.16 ns in release
-2.0). Each margin is the mean arrival less the hold time at the pin, or the
-least clock to output less the mean. For release 2.2's west inputs that is
-1.104 less 0.863 ns, and for its east outputs 1.361 less 1.104 ns. The buffers of the west data inputs and the east outputs are
+with 0.22 ns to spare at the west inputs and 0.13 ns at the north inputs in
+release 2.3 (0.24 and 0.13 ns in release 2.2, 0.24 and 0.14 ns in release
+2.1, 0.26 and 0.14 ns in release 2.0). The outputs change at least 0.25 ns
+(east) and 0.17 ns (north) after that edge (0.26 and 0.17 ns in release 2.2,
+0.25 and 0.17 ns in release 2.1, 0.26 and 0.16 ns in release 2.0). Each
+margin is the mean arrival less the hold time at the pin, or the least clock
+to output less the mean. For release 2.3's west inputs that is 1.097 less
+0.873 ns, and for its east outputs 1.347 less 1.097 ns. The buffers of the west data inputs and the east outputs are
 delay cells (``sg13g2_dlygate4sd3_1`` at ``smp_i`` and ``smp_q``, ``sd2``
 at ``sym_*``), which keep these margins over 0.2 ns with the shorter tree. Without that
 balance, the hold times in the table apply at the pins as they stand, and
@@ -526,10 +593,11 @@ The west inputs' setup time at the pin is not a figure that the block holds
 to. The input budget counts from the mean arrival L, so the setup time at
 the pin is 5.033 ns (the period less the 3.3 ns budget) less L less the
 slack S of ``smp_valid`` into the enable of ``u_port_gate``, the west input
-that sets it. The setup time therefore rises as the tree shortens, from
--0.731 ns in release 2.0 to 0.603 ns in release 2.1 and 0.937 ns in
-release 2.2 at the slow corner, which puts S at 1.339, 1.553 and 1.310 ns. The specification's budget, counted
-from the mean, is what the block's sign-off checks.
+that sets it. The setup time therefore moves with the tree and with S,
+from -0.731 ns in release 2.0 to 0.603 ns in release 2.1, 0.937 ns in
+release 2.2 and 0.316 ns in release 2.3 at the slow corner, which puts S at
+1.339, 1.553, 1.310 and 1.953 ns. The specification's budget, counted from
+the mean, is what the block's sign-off checks.
 
 Power
 -----

@@ -1470,9 +1470,11 @@ Verification
    its stimulus from seed 119 (commit 286bc9c), whose refinements in frames
    2, 4 and 5 do change, and release 2.2's release run caught 28 of 30 and
    17 of 20 with the survivors 26, 28, 94, 102 and 103 (run record "Release
-   run 2.2"). The catch rests on the stimulus, so a later change to the case
-   can lose it again; a direct check of the divider in a unit bench would
-   not.
+   run 2.2"). Release 2.3's ``pn595``, six frames longer from the same
+   seed, still catches it, and its ``make signoff`` run caught the same 28 of
+   30 and 17 of 20 (run record "Release run 2.3"). The catch rests on the
+   stimulus, so a later change to the case can lose it again; a direct check
+   of the divider in a unit bench would not.
 7. **Bench time over the guide.** Release 2.0's twelve runs hold 741,046
    samples, 29% more than release 1.2's, because the second carrier estimate
    adds a frame to every tracking case and the repeat check and the outer
@@ -1490,6 +1492,11 @@ Verification
    (``mode_change`` alone grew from 120,645 to 216,195) and ``pull_in`` is
    new, and took 42.6 s in release 2.2's ``make signoff`` run, which the
    command notes against its guide of 40 s (run record "Release run 2.2").
+   Release 2.3's hold 1,332,345 samples, because every case that sends
+   waits for ten settled headers and runs six frames or more longer
+   (``mode_change`` 323,295), and took 66.9 s in release 2.3's ``make
+   signoff`` run, where the same machine ran release 2.2's cases in 46 to
+   61 s beside other jobs. The mutant check took 890 s against 645 s.
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
    point but 222 of 20,530 in release 2.0 and in release 2.1 (229 of 19,519 in release 1.2 and
    230 of 19,447 in release 1.1), all in the squarer, which rest on 20,000
@@ -1607,7 +1614,9 @@ Found in release 2.1's runs:
     balance's pads are the new loads on the grid. On release 2.2's layout it
     reads 0.115% (1.37 mV) on VDD, worst at a tree builder's buffer beside
     the ``clk`` multiplexer at the core's west edge (16.8, 876.5 um), and
-    0.021% on VSS (run record "Release run 2.2").
+    0.021% on VSS (run record "Release run 2.2"), and on release 2.3's
+    0.067% (0.81 mV) on VDD, worst at the same west edge (14.6, 877.0 um),
+    and 0.028% on VSS (run record "Release run 2.3").
 21. **Synchronizer legs above the gates.** The synchronizer flops (8 in
     release 2.1, 10 in release 2.2 with the core reset's return) sit
     above every clock gate, and their legs hold 20 pads that bring them from
