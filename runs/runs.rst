@@ -79,4 +79,8 @@ Release run 2.2                                    4b0b4e1  finish   1.109   0.0
 Release run 2.2                                    4b0b4e1  fill     0.917   0.00    0.094   --        --   763,946
 Release run 2.2                                    4b0b4e1  signoff  1.093   0.00    0.086   --        0    763,946
 Ten headers and the sent instants                  1c36655  model    --      --      --      --        --   --
+Release run 2.3                                    91b24c8  cts      1.041   0.00    0.100   --        --   755,924
+Release run 2.3                                    91b24c8  finish   1.088   0.00    0.105   0         0    770,692
+Release run 2.3                                    91b24c8  fill     0.897   0.00    0.109   --        --   770,692
+Release run 2.3                                    91b24c8  signoff  1.016   0.00    0.083   --        0    770,692
 =================================================  =======  =======  ======  ======  ======  ========  ===  =========
