@@ -275,10 +275,11 @@ Power SRAM clear, averaging and peak search        One controller runs them in t
 PN mode change against a frame in flight           In tracking the change waits for the next frame start;
                                                    the frame being read is finished and no partial frame
                                                    leaves. Outside tracking it takes effect at once
-Apply without a restart, loaded between a header   The new gains, thresholds and ``loss_limit`` can act on
-window's end and loop control taking that          that header or only from the next, each value on its
-header's result (up to about 155 cycles at 24      own, so either is possible. A load before the window
-lanes)                                             ends acts on that header
+Apply without a restart, or with a restart that    The new gains, thresholds and ``loss_limit`` can act on
+waits for the frame start, loaded between a        that header or only from the next, each value on its
+header window's end and loop control taking that   own, so either is possible. A load before the window
+header's result (up to about 155 cycles at 24      ends acts on that header
+lanes)
 =================================================  =========================================================
 
 Power states
