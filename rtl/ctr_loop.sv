@@ -416,6 +416,7 @@ module ctr_loop #(
   logic               timing_close;
   logic        [3:0]  close_count;
   logic               timing_settled;
+  logic               resumed;
 
   // Status
   logic [31:0] peak_power_status;
@@ -1109,7 +1110,9 @@ module ctr_loop #(
   // the header by about three frames, so the error reads short during the
   // pull-in, and the integrator can carry the timing back out after a few
   // small errors. A missed header counts neither way, and a found header
-  // beyond the quarter sample, after a fade for example, unsettles the run.
+  // beyond the quarter sample unsettles the run. The first header found
+  // after a miss holds its own frame back, whose body still runs on the step
+  // kept through the fade.
   assign timing_close = (error_next[17:14] == 4'b0000) | (error_next[17:14] == 4'b1111);
 
   always_ff @(posedge run_clk or negedge rst_n) begin
@@ -1123,6 +1126,14 @@ module ctr_loop #(
       close_count <= ~timing_close ? 4'd0 : (close_count == 4'(SETTLED_HEADERS - 1)) ? close_count
                                                                                      : close_count + 4'd1;
       timing_settled <= timing_close & (timing_settled | (close_count == 4'(SETTLED_HEADERS - 1)));
+    end
+  end
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resumed <= 1'b0;
+    end else if (refine_done) begin
+      resumed <= missed != 4'd0;
     end
   end
 
@@ -1367,7 +1378,7 @@ module ctr_loop #(
   );
 
   assign hdr_slope = slope;
-  assign hdr_send = frame_send & timing_settled;
+  assign hdr_send = frame_send & timing_settled & ~resumed;
 
   // Record results for the status snapshot
   ctr_clock_gate u_result_gate (

@@ -69,6 +69,7 @@ module ctr_loop_filter (
   logic               estimate_now;
   logic               slope_tracked;
   logic               pair_open;
+  logic               coast;
   logic               product_load;
   logic        [19:0] operand_b_load;
   logic signed [17:0] operand_a;
@@ -99,7 +100,8 @@ module ctr_loop_filter (
 
   // Walk through the sequence
   // Without a pair the carrier products are left out, and a missed header
-  // runs no product at all, so both loop words keep their values.
+  // runs no product at all: the frequency word keeps its value, and the step
+  // drops its proportional push and takes the integrator.
   ctr_clock_gate u_control_gate (
     .clk         (clk),
     .enable      (restart | start | busy),
@@ -392,11 +394,14 @@ module ctr_loop_filter (
 
   // Form the interval step for the next frame
   // The step is the updated integrator less the proportional product, so it
-  // takes the integrator's difference and saturation.
+  // takes the integrator's difference and saturation. After a missed header
+  // the step is the integrator alone: a push kept through a fade would walk
+  // the timing on by as much each frame.
+  assign coast = (sequence_step == SLOPE_TAKE) & ~slope_tracked & ~header_found;
 
   ctr_clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (restart | (sequence_step == STEP_TAKE)),
+    .enable      (restart | (sequence_step == STEP_TAKE) | coast),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
@@ -406,6 +411,8 @@ module ctr_loop_filter (
       step_next <= 24'h800000;
     end else if (restart) begin
       step_next <= {step_init, 8'h00};
+    end else if (coast) begin
+      step_next <= integrator;
     end else if (integrator_sum[25]) begin
       step_next <= '0;
     end else if (integrator_sum[24]) begin
