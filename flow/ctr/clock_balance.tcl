@@ -36,6 +36,7 @@ set sync_lead 0.0
 set target_share 0.9
 set shift_gap_aim 0.045
 set shift_gap_limit 0.06
+set fast_cell sg13g2_buf_8
 
 namespace eval ::ctree {
     variable touched {}
@@ -156,6 +157,23 @@ proc ::ctree::remove_pads {kind name count} {
         incr removed
     }
     return $removed
+}
+
+# Take a buffer out, its loads back onto the net in front of it
+proc ::ctree::take_out {inst} {
+    set in [[$inst findITerm A] getNet]
+    set out [driven_net $inst]
+    foreach iterm [$out getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $in
+        }
+    }
+    if {[$in getWire] ne "NULL"} {
+        odb::dbWire_destroy [$in getWire]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
 }
 
 # Nominal slow-corner arrivals of the core tree's sinks by group:
@@ -319,6 +337,61 @@ proc ::ctree::balance_branches {scene target {remove 0}} {
     return $changed
 }
 
+# Speed up a late branch
+# A branch later than the target by half a pad or more before any pad goes
+# in has no pad to lose, and padding the others up to it would lift the
+# whole tree. Every buffer of its tree that drives another buffer or a gate
+# takes fast_cell instead, since those buffers drive the long wires.
+proc ::ctree::upsize_inner {net} {
+    global fast_cell
+    set resized 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set gate [expr {[is_gate $master] && [[$iterm getMTerm] getName] eq "CLK"}]
+        if {![is_buffer $master] && !$gate} {
+            continue
+        }
+        set below [driven_net $inst]
+        set inner 0
+        foreach load [$below getITerms] {
+            set load_master [[[$load getInst] getMaster] getName]
+            if {![$load isOutputSignal] && ([is_buffer $load_master] || [is_gate $load_master])} {
+                set inner 1
+            }
+        }
+        if {$inner && [string match sg13g2_buf_* $master] && $master ne $fast_cell} {
+            replace_cell [$inst getName] $fast_cell
+            incr resized
+        }
+        incr resized [upsize_inner $below]
+    }
+    return $resized
+}
+
+proc ::ctree::speed_late_branches {scene target refresh} {
+    global pad_step fast_cell max_displacement
+    set block [ord::get_db_block]
+    set resized 0
+    dict for {name entry} [branch_means $scene] {
+        lassign $entry mean flops
+        if {$flops == 0 || $name eq "(ungated)" || $mean - $target < $pad_step / 2.0} {
+            continue
+        }
+        set count [upsize_inner [driven_net [$block findInst $name]]]
+        puts [format "clock: %s %.3f ns late, %d buffers of its tree to %s" $name [expr {$mean - $target}] \
+            $count $fast_cell]
+        incr resized $count
+    }
+    if {$resized} {
+        detailed_placement -max_displacement $max_displacement
+        uplevel #0 $refresh
+    }
+}
+
 # The target of the branch rounds, from the gated branches' means
 proc ::ctree::latest_branch {scene} {
     global target_share
@@ -340,6 +413,7 @@ proc ::ctree::balance {scene rounds refresh {branches 1}} {
     if {$branches} {
         set target [latest_branch $scene]
         puts [format "clock: branch target %.3f ns" $target]
+        speed_late_branches $scene $target $refresh
         for {set round 1} {$round <= $rounds} {incr round} {
             if {[balance_branches $scene $target] == 0} {
                 break
@@ -401,8 +475,8 @@ proc ::ctree::match_shift {scene refresh} {
 # takes pads out of late branches and groups as well as adding them to
 # early ones, toward the mean below which routed_share of the flops lie,
 # the branches first and then the groups. Then the shift-mode gap is
-# measured on the extracted routes and closed on the scan_clk legs in one
-# step, the delay of a leg cell taken as leg_step. Only the new cells move
+# measured on the extracted routes and closed on the scan_clk legs, a cell
+# of about leg_step at a time. Only the new cells move
 # in legalization (eco_open and eco_close in the flow's common procedures).
 set routed_share 0.9
 set leg_step 0.09
@@ -444,20 +518,31 @@ proc ::ctree::routed_balance {rules drc_report} {
     ::eco_close $locked $drc_report
     read_slow_parasitics $rules $spef
     set gap [nominal {gap shift_slow}]
-    set count [expr {int(round(abs($gap) / $leg_step))}]
     puts [format "clock: %d cells in or out on the extracted routes, ring tree %.3f ns ahead in shift mode" $added $gap]
-    if {abs($gap) > $shift_gap_aim && $count > 0} {
+    # Close the gap a leg cell at a time, measured after each, and take back
+    # a cell that leaves the gap wider than it found it
+    set count 0
+    while {abs($gap) > $shift_gap_aim && $count < 8} {
         set mux [find_mux [expr {$gap > 0 ? "ring_clk" : "clk"}]]
         set locked [::eco_open]
-        for {set k 0} {$k < $count} {incr k} {
-            insert_buffer -load_pins [list [get_pins [$mux getName]/A1]] -buffer_cell sg13g2_buf_1 \
-                -location [center $mux] -buffer_name scan_clock_delay -net_name scan_clock_delay
-        }
+        set cell [insert_buffer -load_pins [list [get_pins [$mux getName]/A1]] -buffer_cell sg13g2_buf_1 \
+            -location [center $mux] -buffer_name scan_clock_delay -net_name scan_clock_delay]
         ::eco_close $locked $drc_report
         read_slow_parasitics $rules $spef
+        set last $gap
         set gap [nominal {gap shift_slow}]
-        puts [format "clock: %d cells on a scan_clk leg, ring tree %.3f ns ahead in shift mode" $count $gap]
+        incr count
+        if {abs($gap) >= abs($last)} {
+            set locked [::eco_open]
+            take_out [[ord::get_db_block] findInst [name_of $cell]]
+            ::eco_close $locked $drc_report
+            read_slow_parasitics $rules $spef
+            set gap [nominal {gap shift_slow}]
+            incr count -1
+            break
+        }
     }
+    puts [format "clock: %d cells on a scan_clk leg, ring tree %.3f ns ahead in shift mode" $count $gap]
     if {abs($gap) > $shift_gap_limit} {
         error [format "clock: the trees stay %.3f ns apart in shift mode on the routes, over %.3f ns" $gap $shift_gap_limit]
     }

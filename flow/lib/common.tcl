@@ -155,6 +155,45 @@ proc merge_hold_pairs {} {
         incr merged
     }
     puts "hold: merged $merged pairs of delay cells"
+
+    # A buffer that hold repair puts in front of another of its buffers
+    # makes a pair with about one short delay cell's delay, so both become
+    # one sg13g2_dlygate4sd2_1
+    set short [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+    set merged 0
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL" || [llength [$out getITerms]] != 2 || [llength [$out getBTerms]] != 0} {
+            continue
+        }
+        set next ""
+        foreach iterm [$out getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "" || ![string match hold* [$next getName]] || ![string match sg13g2_buf_* [[$next getMaster] getName]]} {
+            continue
+        }
+        set in [[$inst findITerm A] getNet]
+        set next_input [$next findITerm A]
+        $next_input disconnect
+        $next_input connect $in
+        if {[$in getWire] ne "NULL"} {
+            odb::dbWire_destroy [$in getWire]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        $next swapMaster $short
+        if {[$next getPlacementStatus] eq "LOCKED"} {
+            $next setPlacementStatus PLACED
+        }
+        incr merged
+    }
+    puts "hold: merged $merged pairs of hold buffers"
 }
 
 # Open a routed design for added cells
