@@ -439,6 +439,101 @@ def restart_summary(rows):
     return lines
 
 
+# Fades once the timing has settled
+
+FADE_RUNS = 60
+FADE_LEVELS = (0.0, 0.4)
+
+
+def fade_runs(mode, count=FADE_RUNS):
+    """Runs at the box's corners and centre, each with two fades of one to three headers after settling.
+
+    Each fade zeroes its headers or takes them 8 dB down (a factor of 0.4) and
+    keeps the bodies. The first fade starts at header 16 to 23, and the second
+    12 to 19 headers after the first ends.
+    """
+    slow, fast, _ = RANGE[mode]
+    corners = [(float(ppm), float(carrier)) for ppm in (slow, fast, 0)
+               for carrier in (-BOX_CARRIER[mode], 0, BOX_CARRIER[mode])]
+    rng = np.random.default_rng(1700 + mode)
+    runs = []
+    for k, (ppm, carrier) in enumerate(corners):
+        for index in range(count):
+            first_count, second_count = (int(c) for c in rng.integers(1, 4, size=2))
+            first = int(rng.integers(16, 24))
+            second = int(rng.integers(first + first_count + 12, first + first_count + 20))
+            levels = [FADE_LEVELS[int(v)] for v in rng.integers(0, 2, size=2)]
+            fades = ((levels[0], first, first_count), (levels[1], second, second_count))
+            runs.append((mode, ppm, carrier, 2000 + 1000 * mode + 100 * k + index, fades))
+    return runs
+
+
+def fade_stimulus(mode, ppm, carrier, seed, fades, frames):
+    """A stream whose faded headers are scaled and given fresh noise at the 25 dB level, bodies kept."""
+    stimulus = st.make_stimulus([st.Segment(mode, frames, lead=100)], seed=seed, tau=0.3, ppm=ppm, snr_db=25,
+                                carrier_hz=stimulus_hz(carrier))
+    rng = np.random.default_rng(seed + 1)
+    sigma = 520 * 10 ** (-25 / 20)
+    span = (cm.header_length(mode) - 1) * stimulus.samples_per_symbol
+    for level, first, count in fades:
+        for header in stimulus.headers[first:first + count]:
+            start, end = int(header.time), int(header.time + span) + 2
+            for part in (stimulus.i, stimulus.q):
+                noise = rng.standard_normal(end - start) * sigma
+                part[start:end] = np.round(part[start:end] * level + noise).astype(np.int64)
+    return stimulus
+
+
+def fade_trial(arguments):
+    """Frames sent around two fades, from a lock on the header at the stream's rate, held to the limits."""
+    mode, ppm, carrier, seed, fades = arguments
+    level, first, count = fades[-1]
+    stimulus = fade_stimulus(mode, ppm, carrier, seed, fades, first + count + 8)
+    step = int(round(0x8000 / (1 + ppm * 1e-6)))
+    acc, symbol_init = gen_cases.lock(stimulus, mode, 0, step=step)
+    config = gen_cases.base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init, step_init=step,
+                                   freq_init=int(round(carrier / FULL_RATE * 2 ** 32)) & cm.MASK32)
+    result = cm.Model(lanes=LANES).run(stimulus.i, stimulus.q, gen_cases.configure(0, config))
+    tracked = [f for f in result.frames if f.tracked]
+    sent = [f for f in result.frames if f.sent]
+    bodies = [body_error(stimulus, result, f) for f in sent]
+    wrong = [wrong_decisions(stimulus, result, f) for f in sent]
+    faded = {k for _, first, count in fades for k in range(first, first + count)}
+    settled = next((f.index for f in tracked if f.settled), None)
+    after = [b for f, b in zip(sent, bodies) if f.index > min(faded)]
+    row = dict(mode=mode, ppm=ppm, carrier=carrier, seed=seed, fades=fades, sent=len(sent), settled=settled,
+               missed=[f.index for f in tracked if not f.found], sent_body=max(bodies, default=0.0),
+               after_body=max(after, default=0.0), over=sum(b > BODY_LIMIT for b in bodies),
+               sent_flawed=sum(1 for w in wrong if w), lost=any(f.missed >= cm.Config().loss_limit for f in tracked))
+    row["ok"] = (settled is not None and settled < min(faded) and bool(after) and not row["over"]
+                 and not row["sent_flawed"] and not row["lost"])
+    return row
+
+
+def fade_summary(rows):
+    """Worst sent body at each corner, and the runs that failed."""
+    groups = {}
+    for row in rows:
+        groups.setdefault((row["mode"], row["ppm"], row["carrier"]), []).append(row)
+    lines = []
+    for (mode, ppm, carrier), group in sorted(groups.items()):
+        lines.append(f"{NAMES[mode]} {ppm:+6.0f} ppm {carrier:+7.0f} Hz: {sum(r['ok'] for r in group)} of "
+                     f"{len(group)} within the limits, {sum(r['sent'] for r in group)} frames sent, bodies within "
+                     f"{max(r['sent_body'] for r in group):.3f} sample, after a fade within "
+                     f"{max(r['after_body'] for r in group):.3f}"
+                     + (f", {sum(r['over'] for r in group)} sent frames beyond 0.25 sample"
+                        if any(r["over"] for r in group) else "")
+                     + (f", {sum(r['sent_flawed'] for r in group)} with a wrong decision"
+                        if any(r["sent_flawed"] for r in group) else ""))
+    for row in rows:
+        if not row["ok"]:
+            lines.append(f"  failed: {NAMES[row['mode']]} {row['ppm']:+.0f} ppm {row['carrier']:+.0f} Hz seed "
+                         f"{row['seed']} fades {row['fades']}: settled at {row['settled']}, missed {row['missed']}, "
+                         f"bodies within {row['sent_body']:.3f}, {row['over']} beyond 0.25 sample"
+                         + (", lock lost" if row["lost"] else ""))
+    return lines
+
+
 def pull_in_runs(mode):
     """Runs at the sample clock edges, with the loop's carrier offset and at the box's carrier edge."""
     carriers = (LOOP_CARRIER, -LOOP_CARRIER, BOX_CARRIER[mode], -BOX_CARRIER[mode])
@@ -503,6 +598,7 @@ def main():
     parser.add_argument("--push", action="store_true", help="with --box, also run the points beyond its edges")
     parser.add_argument("--pull-in", action="store_true", help="run only the pull-in runs at the sample clock edges")
     parser.add_argument("--restart", action="store_true", help="run only the restarts into tracking")
+    parser.add_argument("--fade", action="store_true", help="run only the fades after settling")
     parser.add_argument("--model", default="", help="copy of ctr_model.py to run instead of this one")
     args = parser.parse_args()
 
@@ -528,6 +624,16 @@ def main():
         print(f"restarts: {sum(r['ok'] for r in rows)} of {len(rows)} runs within the limits, bodies within "
               f"{max(r['sent_body'] for r in rows):.3f} sample, "
               f"{sum(r['over'] for r in rows)} sent frames beyond 0.25 sample, done in {time.time() - started:.0f} s")
+        return
+    if args.fade:
+        with ProcessPoolExecutor(max_workers=WORKERS_BOX, initializer=use_model, initargs=(args.model,)) as pool:
+            rows = list(pool.map(fade_trial, [run for mode in modes for run in fade_runs(mode)]))
+        for line in fade_summary(rows):
+            print(line)
+        print(f"fades: {sum(r['ok'] for r in rows)} of {len(rows)} runs within the limits, "
+              f"{sum(r['sent'] for r in rows)} frames sent, bodies within {max(r['sent_body'] for r in rows):.3f} "
+              f"sample, {sum(r['over'] for r in rows)} sent frames beyond 0.25 sample, "
+              f"{sum(r['sent_flawed'] for r in rows)} with a wrong decision, done in {time.time() - started:.0f} s")
         return
     if args.box:
         rows = []
