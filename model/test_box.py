@@ -183,8 +183,7 @@ def settled_run(mode, ppm, frames, fade=None, **changes):
 
 
 def test_fade_after_settling_holds_frames(progress):
-    # PN595 at +100 ppm, headers 42 to 44 faded by 8 dB: the step keeps its
-    # last proportional push through the fade, and the timing walks 0.3 sample
+    # PN595 at +100 ppm, headers 42 to 44 faded by 8 dB across their frames
     result, sent, bodies, wrong = settled_run(1, 100.0, 60, fade=(0.4, 42, 3))
     after = [(f.index, b) for f, b in zip(sent, bodies) if f.index >= 40]
     progress(f"fade after settling: {len(sent)} sent, bodies within {max(bodies):.3f} sample, sent from frame 40 "
@@ -200,3 +199,57 @@ def test_missed_headers_do_not_hold_frames_back(progress):
     progress(f"missed headers: {sum(not f.found for f in tracked)} of {len(tracked)} missed, {len(sent)} sent, "
              f"bodies within {max(bodies, default=0):.3f} sample")
     assert len(sent) >= 20 and max(bodies) <= ar.BODY_LIMIT and not any(wrong)
+
+
+# Runs of the fade sweep, one a mode and sample clock edge, in which a frame left beyond 0.25 sample when
+# the step kept the last proportional push through the misses
+FADE_SHORT = [(0, -100.0, -4000.0, 2003, ((0.4, 19, 1), (0.0, 36, 3))),
+              (0, 100.0, -4000.0, 2311, ((0.0, 18, 1), (0.0, 33, 3))),
+              (1, -90.0, -7000.0, 3005, ((0.0, 18, 3), (0.4, 33, 2))),
+              (1, 100.0, -7000.0, 3305, ((0.4, 20, 1), (0.4, 34, 2))),
+              (2, -80.0, -5000.0, 4032, ((0.0, 20, 3), (0.4, 40, 3))),
+              (2, 80.0, -5000.0, 4314, ((0.0, 18, 3), (0.4, 35, 1)))]
+
+
+def describe_fade(row):
+    return (f"{ar.NAMES[row['mode']]} {row['ppm']:+.0f} ppm {row['carrier']:+.0f} Hz seed {row['seed']}: "
+            f"settled at {row['settled']}, missed {row['missed']}, {row['sent']} sent, bodies within "
+            f"{row['sent_body']:.3f} sample, after a fade within {row['after_body']:.3f}")
+
+
+def test_fades_short(progress):
+    rows = run_all(FADE_SHORT, ar.WORKERS, ar.fade_trial)
+    for row in rows:
+        progress(describe_fade(row))
+    assert all(row["ok"] for row in rows)
+
+
+@pytest.mark.slow
+@pytest.mark.parametrize("mode", [0, 1, 2])
+def test_fades(mode, progress):
+    rows = run_all(ar.fade_runs(mode), ar.WORKERS_BOX, ar.fade_trial)
+    for line in ar.fade_summary(rows):
+        progress(line)
+    assert all(row["ok"] for row in rows)
+
+
+def test_missed_header_coasts_and_holds_the_next_frame(progress):
+    # Headers 20 to 22 zeroed once settled: each missed header's step is the
+    # integrator alone, and frame 23, the first found after them, stays back
+    mode, ppm, carrier, seed = 0, -100.0, -4000.0, 2003
+    fades = ((0.0, 20, 3),)
+    stimulus = ar.fade_stimulus(mode, ppm, carrier, seed, fades, 32)
+    step = int(round(0x8000 / (1 + ppm * 1e-6)))
+    acc, symbol_init = ar.gen_cases.lock(stimulus, mode, 0, step=step)
+    config = ar.gen_cases.base_config(mode, ar.cm.TRACKING, acc_init=acc, symbol_init=symbol_init, step_init=step,
+                                      freq_init=int(round(carrier / ar.FULL_RATE * 2 ** 32)) & ar.cm.MASK32)
+    result = ar.cm.Model(lanes=ar.LANES).run(stimulus.i, stimulus.q, ar.gen_cases.configure(0, config))
+    frames = {f.index: f for f in result.frames if f.tracked}
+    missed = sorted(k for k, f in frames.items() if not f.found)
+    progress(f"missed {missed}, steps {[hex(frames[k].step) for k in missed]}, integrator "
+             f"{[hex(frames[k].tint) for k in missed]}, sent from 18 "
+             f"{[k for k, f in frames.items() if f.sent and k >= 18]}")
+    assert missed == [20, 21, 22] and all(frames[k].settled for k in range(19, 26))
+    assert all(frames[k].step == frames[k].tint for k in missed)
+    assert frames[22].step != frames[19].step
+    assert frames[19].sent and not frames[23].sent and frames[23].resumed and frames[24].sent
