@@ -298,7 +298,13 @@ Branch                     Flops  Lower gates  Levels  Flop arrival ns
 and group to it with cells below their gates, so the padding runs only
 while its branch is enabled. The balance aims at the mean below which 90%
 of the flops lie, which stands about 0.04 ns above the largest branch's
-mean. It runs at the clock tree stage and on the global routes, and once
+mean. A branch that the tree builder leaves later than that target by half a
+pad or more has no pad to lose, and lifting every other branch to it would
+raise the whole tree, so its buffers that drive other buffers or gates become
+``sg13g2_buf_8`` before any pad goes in. ``u_track``'s registers span most of
+the die's width, from its input side to the east ports, and its branch needs
+this on some placements (0.28 ns late on the layout of release 2.4, 0.16 ns
+late after the resizing). It runs at the clock tree stage and on the global routes, and once
 more on the extracted routes with the slow corner's capacitance, as the
 views take it. Routing leaves some groups up to 0.1 ns off the estimates,
 either way, so that round also takes pads out of a branch or group that
@@ -355,7 +361,8 @@ the gap is within 45 ps. Delay on that leg acts in shift mode only and
 leaves the functional insertion alone, and it works on either sign of the
 gap. The script stops with an error when the gap stays over 60 ps either
 way. The match runs at the clock tree stage, again on the global routes
-and once more on the extracted routes.
+and once more on the extracted routes, where each leg cell is measured
+before the next goes in and a cell that leaves the gap wider is taken out.
 
 Hold repair
 ~~~~~~~~~~~
@@ -365,7 +372,9 @@ cells alone. The buffers and the shortest delay cell
 (``sg13g2_dlygate4sd1_1``) are barred while the repair runs, so a hold miss
 takes one ``sg13g2_dlygate4sd2_1`` (about 0.30 ns at the slow corner) or
 ``sg13g2_dlygate4sd3_1`` (about 0.58 ns), and any two ``sd2`` cells that the
-repair strings in a row become one ``sd3`` cell. The repair runs at the
+repair strings in a row become one ``sd3`` cell. The repair still puts in a
+few ``sg13g2_buf_1`` cells, and two of them in a row become one ``sd2``
+cell. The repair runs at the
 clock tree stage with a margin of 0.1 ns, on estimated wires. Release
 2.0's 0.1 ns margin left +0.081 ns at sign-off, so it is the least that
 kept hold positive from estimates. The balance's last round moves clock
