@@ -448,12 +448,16 @@ class LoopReference:
         found = raw >= c["tthr"]
         origin_next = self.origin + origin_step(rel, delta) if found else self.origin
         delta_origin = origin_next - self.origin
+        missed_before = self.missed
+        resumed = found and missed_before != 0
         self.missed = count_missed(self.missed, raw, c["tthr"])
         lost = not found and c["loss"] != 0 and self.missed >= c["loss"]
 
-        # Timing filter after a found header
+        # Run the timing filter after a found header, and coast on the integrator after a miss
         if found:
             self.tint, self.step_next = timing_filter(self.tint, clamped, c["tkp"], c["tki"])
+        else:
+            self.step_next = self.tint
 
         # The estimate waits for a found header on a central lane, and in PN945 for the repeat check
         estimating = False
@@ -497,7 +501,10 @@ class LoopReference:
             close = -SETTLED_ERROR <= clamped < SETTLED_ERROR
             self.settled = close and (self.settled or self.close_count == SETTLED_HEADERS - 1)
             self.close_count = min(self.close_count + 1, SETTLED_HEADERS - 1) if close else 0
-        send = found and self.est_done and self.settled
+        # Hold back the frame of the first header found after a miss, whose body ran on the coast step
+        send = found and self.est_done and self.settled and not resumed
+        if found and self.est_done and self.settled and resumed:
+            self.report(f"held back at cycle {cycle}, the first header found after {missed_before} missed")
         self.expected_headers.append((cycle + latency, theta, self.slope_held, int(send)))
         self.pair_open = found and not self.run_first and not estimating
         self.run_first = False
@@ -719,11 +726,12 @@ def check(path, frames_path, verbose):
     estimates = sum(1 for text in notes if text.startswith("estimate"))
     seconds = sum(1 for text in notes if text.startswith("estimate 2"))
     sent = sum(1 for header in model.expected_headers if header[3])
+    held = sum(1 for text in notes if text.startswith("held back"))
     checked = sum(1 for text in notes if text.startswith("check at"))
     moves = sum(1 for text in notes if text.startswith("check at") and "moves" in text)
     print(f"checked {samples} samples, {len(pulses)} pulses, {len(headers)} header results "
           f"({headers_tracked} tracked frames, {estimates} estimates of which {seconds} second, {sent} sent, "
-          f"{checked} repeat checks, {moves} moves)")
+          f"{held} held back, {checked} repeat checks, {moves} moves)")
     return failures, model, windows, samples
 
 
