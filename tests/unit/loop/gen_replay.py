@@ -6,6 +6,7 @@ NAME.replay (the correlator results the model computed) and NAME.expect (the mod
 """
 
 import argparse
+import math
 import os
 import sys
 
@@ -17,6 +18,8 @@ from ctr_model import EV_ADDRESS, EV_APPLY, EV_DATA, Config  # noqa: E402
 from stimulus import Segment, lock_timing, make_stimulus, symbol_index  # noqa: E402
 
 from gen_scripts import APPLY as SCRIPT_APPLY, IDLE, line  # noqa: E402
+
+FADE_FRAMES = (12, 13, 14)
 
 
 def apply_events(sample, config):
@@ -88,7 +91,36 @@ def cases():
     # PN420 from a lock loaded on the header, so that ten headers settle the timing and six frames are sent
     settle = make_stimulus([Segment(0, 16, lead=600)], seed=15, tau=0.5, carrier_hz=300.0, snr_db=25.0)
     result["settle"] = (settle, [(0, locked(settle, 0, 2, 0))])
+
+    # The same run at +5 ppm with the headers of frames 12 to 14 zeroed after the timing has settled
+    # The step coasts on the integrator through the three misses, frame 15, the
+    # first found after them, is held back, and frames 16 and 17 are sent.
+    # At 0 ppm every timing error of this stream reads 0, so the coast step
+    # would equal the held one.
+    fade = make_stimulus([Segment(0, 19, lead=600)], seed=15, tau=0.5, ppm=5.0, carrier_hz=300.0, snr_db=25.0)
+    for frame in FADE_FRAMES:
+        first = int(math.floor(fade.headers[frame].time))
+        fade.i[first:first + 2 * ctr_model.HEADER[0]] = 0
+        fade.q[first:first + 2 * ctr_model.HEADER[0]] = 0
+    result["fade"] = (fade, [(0, locked(fade, 0, 2, 0))])
     return result
+
+
+def check_fade(result):
+    """Refuse a fade replay that misses other headers, sends other frames or whose coast equals the held step."""
+    tracked = [frame for frame in result.frames if frame.tracked]
+    missed = [frame.index for frame in tracked if not frame.found]
+    sent = [frame.index for frame in result.frames if frame.sent]
+    held = [frame.index for frame in result.frames if frame.resumed]
+    last = FADE_FRAMES[-1]
+    before = result.frames[FADE_FRAMES[0] - 1]
+    if (missed != list(FADE_FRAMES) or held != [last + 1] or not before.settled
+            or sent != [before.index - 1, before.index, last + 2, last + 3] or before.step == before.tint):
+        raise RuntimeError(f"fade: missed {missed}, held back {held}, sent {sent}, step before the fade "
+                           f"{before.step} against the integrator {before.tint}")
+
+
+CHECKS = {"fade": check_fade}
 
 
 def run_model(stim, applies, lanes):
@@ -110,6 +142,8 @@ def write_case(folder, name, stim, applies, lanes):
     for sample, config in applies:
         script += apply_line(sample, config)
     result, model = run_model(stim, applies, lanes)
+    if name in CHECKS:
+        CHECKS[name](result)
     total = len(stim.i)
 
     # Correlator results in the order the testbench meets them
