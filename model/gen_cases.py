@@ -930,6 +930,17 @@ LONG_SUMMARIES = {
                          "to 44 faded by 8 dB once the timing has settled; the first header found after the fade "
                          "lies beyond the quarter sample and unsettles the run, and frames leave again only after "
                          "ten more headers within it",
+    "long_fade_corner": "PN420 tracking at -100 ppm and -4 kHz, a corner of the acquisition box, from a lock loaded "
+                        "on the first header at the stream's own rate with the input idle (CONTROL 0x18, STEP_INIT "
+                        "step 0x8003 and SYMBOL_INIT from the lock, FREQ_INIT 0xFFF2E48F, every other register at "
+                        "its reset value), with the headers of frames 16 to 18 faded by 8 dB once the timing has settled; the step "
+                        "coasts on the timing integrator through the misses, frame 19, the first found after the "
+                        "fade, is held back, and the case ends with frame 20, the next sent; every sent body symbol "
+                        "must lie within 0.25 sample of its transmitted instant",
+    "long_fade_corner_pn945": "PN945 tracking as long_fade_corner at +80 ppm and +5 kHz (step 0x7FFD, FREQ_INIT "
+                              "0x0010624E), with the headers of frames 16 to 18 and 22 to 23 zeroed once the timing "
+                              "has settled; frames 19 and 24, each the first found after a fade, are held back, and "
+                              "the case ends with frame 25",
 }
 
 
@@ -1269,13 +1280,95 @@ def long_range_pn945_corner():
     return range_case("long_range_pn945_corner", 2, 12000.3, -80, 5000, 73)
 
 
+# Fades once the timing has settled
+
+BODY_LIMIT = 0.25
+FADE_GAIN = 0.4
+
+
+def fade_headers(stimulus, frames, gain, seed):
+    """Scale the header samples of the frames by the gain and add fresh noise at the 25 dB level, or zero them."""
+    rng = np.random.default_rng(seed)
+    sigma = 520 * 10 ** (-25 / 20)
+    for index in frames:
+        header = stimulus.headers[index]
+        first = int(math.floor(header.time))
+        span = slice(first, first + 2 * cm.header_length(header.mode))
+        for part in (stimulus.i, stimulus.q):
+            noise = rng.standard_normal(span.stop - span.start) * sigma if gain else 0.0
+            part[span] = np.round(part[span] * gain + noise).astype(np.int64)
+
+
+def fade_runs(frames):
+    """The first and last frame of each run of consecutive faded frames."""
+    runs = []
+    for index in frames:
+        if runs and index == runs[-1][1] + 1:
+            runs[-1][1] = index
+        else:
+            runs.append([index, index])
+    return [tuple(run) for run in runs]
+
+
+def fade_corner_case(name, mode, ppm, carrier, step, tau, seed, frames, faded, gain):
+    """Tracking at a box corner from a lock loaded on the header at the stream's rate and carrier, with faded headers.
+
+    Only CONTROL, FREQ_INIT, STEP_INIT and SYMBOL_INIT are written, before the first sample of frame 0.
+    """
+    stimulus = st.make_stimulus([st.Segment(mode, frames)], seed=seed, tau=tau, ppm=ppm, snr_db=25,
+                                carrier_hz=stimulus_hz(carrier))
+    fade_headers(stimulus, faded, gain, seed + 1)
+    acc, symbol_init = lock(stimulus, mode, 0, step=step)
+    freq = round(carrier / FULL_RATE * 2 ** 32) & cm.MASK32
+    config = cm.Config(pn_mode=mode, start_state=cm.TRACKING, restart=1, freq_init=freq, step_init=step,
+                       acc_init=acc, symbol_init=symbol_init)
+    registers = [cm.CONTROL, cm.FREQ_INIT, cm.STEP_INIT, cm.SYMBOL_INIT]
+    case = Case(name, LONG_SUMMARIES[name], stimulus.i, stimulus.q, configure(0, config, only=registers))
+    case.transmitted = transmitted(stimulus)
+    run_model(case)
+
+    # Check that exactly the faded headers are missed, after the timing has settled
+    result = case.result
+    runs = fade_runs(faded)
+    missed = [f.index for f in result.frames if f.tracked and not f.found]
+    settled = [result.frames[first - 1].settled for first, _ in runs]
+    if missed != list(faded) or not all(settled):
+        raise RuntimeError(f"{name}: headers {missed} missed, settled before each fade {settled}")
+
+    # Check that the first frame found after each fade is held back and the next one sent
+    sent = [f.index for f in sent_frames(result)]
+    held = [f.index for f in result.frames if f.resumed]
+    if held != [last + 1 for _, last in runs] or any(k in sent for k in held) \
+            or any(k + 1 not in sent for k in held):
+        raise RuntimeError(f"{name}: frames {held} held back, frames {sent} sent")
+
+    # End with the frame sent after the last fade, every sent body within the limit
+    end_with_frame(case, sent.index(held[-1] + 1) + 1)
+    bodies = {k: body_timing(case, result.frames[k])[2] for k in sent if k <= held[-1] + 1}
+    worst = max(bodies, key=bodies.get)
+    if bodies[worst] > BODY_LIMIT or len(case.samples_i) > BENCH_SAMPLES or len(result.symbols) > BENCH_SYMBOLS:
+        raise RuntimeError(f"{name}: body of frame {worst} {bodies[worst]:.3f} sample off, "
+                           f"{len(case.samples_i)} samples, {len(result.symbols)} symbols")
+    case.facts.update(freq_init=freq, held=tuple(held), worst_frame=worst, worst_body=round(bodies[worst], 3))
+    return case
+
+
+def long_fade_corner():
+    return fade_corner_case("long_fade_corner", 0, -100.0, -4000.0, 0x8003, 0.5, 37, 23, (16, 17, 18), FADE_GAIN)
+
+
+def long_fade_corner_pn945():
+    return fade_corner_case("long_fade_corner_pn945", 2, 80.0, 5000.0, 0x7FFD, 0.1, 62, 28, (16, 17, 18, 22, 23),
+                            0.0)
+
 LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acquire_pn945, long_acquire_pn595,
                  long_ppm, long_reset_move,
                  long_range_pn420_fast, long_range_pn420_slow, long_range_pn420_high, long_range_pn420_low,
                  long_range_pn595_fast, long_range_pn595_slow, long_range_pn945_fast, long_range_pn945_slow,
                  long_range_pn945_high, long_range_pn945_low, long_range_pn945_passed, long_range_pn945_pass40,
                  long_range_pn420_corner, long_range_pn595_corner, long_range_pn945_corner, long_eco_align,
-                 long_pull_in, long_fade_settled, long_corner_instants, long_corner_instants_pn945]
+                 long_pull_in, long_fade_settled, long_corner_instants, long_corner_instants_pn945,
+                 long_fade_corner, long_fade_corner_pn945]
 
 
 # Files
