@@ -926,10 +926,11 @@ LONG_SUMMARIES = {
     "long_corner_instants_pn945": "PN945 acquisition as long_corner_instants (CONTROL 0x12 alone) at +80 ppm and "
                                   "+5 kHz with the first header at sample 1900.4, until the last whole sent frame "
                                   "of 158",
-    "long_fade_settled": "PN595 tracking at +100 ppm from a lock loaded 0.3 sample off the header, with headers 42 "
-                         "to 44 faded by 8 dB once the timing has settled; the first header found after the fade "
-                         "lies beyond the quarter sample and unsettles the run, and frames leave again only after "
-                         "ten more headers within it",
+    "long_fade_settled": "PN595 tracking at +100 ppm from a lock loaded 0.3 sample off the header, with frames 42 "
+                         "to 44 faded by 8 dB once the timing has settled and the stream's timing moved 0.4 sample "
+                         "later at the end of the fade, just before header 45; header 45, the first found after the "
+                         "fade, lies beyond the quarter sample and unsettles the run, and frames leave again only "
+                         "after ten more headers within it",
     "long_fade_corner": "PN420 tracking at -100 ppm and -4 kHz, a corner of the acquisition box, from a lock loaded "
                         "on the first header at the stream's own rate with the input idle (CONTROL 0x18, STEP_INIT "
                         "step 0x8003 and SYMBOL_INIT from the lock, FREQ_INIT 0xFFF2E48F, every other register at "
@@ -996,38 +997,57 @@ def long_acquire_pn595():
     return acquisition_case("long_acquire_pn595", 1, 8600.7)
 
 
+TIMING_STEP = 0.4
+
+
 def long_fade_settled():
     mode = 1
-    stimulus = st.make_stimulus([st.Segment(mode, 70, lead=100)], seed=41, tau=0.3, ppm=100.0, snr_db=25,
+
+    def render(tau):
+        return st.make_stimulus([st.Segment(mode, 70, lead=100)], seed=41, tau=tau, ppm=100.0, snr_db=25,
                                 carrier_hz=stimulus_hz(800.0))
 
-    # Fade headers 42 to 44 by 8 dB once the timing has settled
-    # The step keeps its last proportional push while the headers are missed,
-    # so the timing walks off, and the first header found after the fade lies
-    # beyond the quarter sample.
-    start = int(stimulus.headers[42].time) - 40
-    end = int(stimulus.headers[45].time) - 40
+    # Move the stream's timing 0.4 sample later just before header 45
+    # Both renderings hold the same symbols and carrier, so the splice moves
+    # the symbol instants alone, inside the body of frame 44, whose header is
+    # faded and which is therefore never sent.
+    before = render(0.3)
+    after = render(0.3 + TIMING_STEP)
+    splice = int(before.headers[45].time) - 40
+    count = min(len(before.i), len(after.i))
+    samples_i = np.concatenate([before.i[:splice], after.i[splice:count]])
+    samples_q = np.concatenate([before.q[:splice], after.q[splice:count]])
+
+    # Fade frames 42 to 44 by 8 dB once the timing has settled
+    start = int(before.headers[42].time) - 40
     rng = np.random.default_rng(7)
     sigma = 520 * 10 ** (-25 / 20)
-    for part in (stimulus.i, stimulus.q):
-        noise = rng.standard_normal(end - start) * sigma
-        part[start:end] = np.round(part[start:end] * 0.4 + noise).astype(np.int64)
-    acc, symbol_init = lock(stimulus, mode, 0, offset=-0.3)
+    for part in (samples_i, samples_q):
+        noise = rng.standard_normal(splice - start) * sigma
+        part[start:splice] = np.round(part[start:splice] * 0.4 + noise).astype(np.int64)
+    acc, symbol_init = lock(before, mode, 0, offset=-0.3)
     config = base_config(mode, cm.TRACKING, acc_init=acc, symbol_init=symbol_init)
-    case = Case("long_fade_settled", LONG_SUMMARIES["long_fade_settled"], stimulus.i, stimulus.q,
+    case = Case("long_fade_settled", LONG_SUMMARIES["long_fade_settled"], samples_i, samples_q,
                 configure(0, config))
-    case.transmitted = transmitted(stimulus)
+    case.transmitted = transmitted(before, end=splice) + [f for f in transmitted(after) if f[0] >= splice]
     run_model(case)
 
-    # Check that the run unsettles after the fade and sends again ten headers later
+    # Check that header 45 unsettles the run and that frames leave again from the tenth header within the
+    # quarter sample after the last one beyond it
     frames = case.result.frames
-    after = next(f for f in frames if f.tracked and f.index > 44 and f.found)
+    missed = [f.index for f in frames if f.tracked and not f.found]
     sent = [f.index for f in sent_frames(case.result)]
-    if abs(after.timing_error_clamped) < cm.SETTLED_ERROR or any(after.index <= k < after.index + 10 for k in sent) \
-            or not [k for k in sent if k < 42] or len([k for k in sent if k > after.index]) < 2:
-        raise RuntimeError(f"long_fade_settled: header {after.index} error {after.timing_error_clamped}, sent {sent}")
+    far = [f.index for f in frames[45:] if f.found and abs(f.timing_error_clamped) >= cm.SETTLED_ERROR]
+    close = [f.index for f in frames[45:] if f.found and abs(f.timing_error_clamped) < cm.SETTLED_ERROR
+             and f.index > far[-1]] if far else []
+    resent = [k for k in sent if k >= 45]
+    if missed != [42, 43, 44] or not frames[41].settled or 41 not in sent or not far or far[0] != 45 \
+            or len(close) < 10 or len(resent) < 2 or resent[0] != close[9]:
+        raise RuntimeError(f"long_fade_settled: headers {missed} missed, headers {far} beyond the quarter sample, "
+                           f"sent {sent}")
     end_with_frame(case, len(sent) - 1)
-    case.facts.update(unsettled=after.index, resent=min(k for k in sent if k > after.index))
+    case.facts.update(splice=splice, unsettled=far[-1], resent=resent[0],
+                      error=frames[45].timing_error_clamped)
     return case
 
 
@@ -1485,9 +1505,9 @@ README_LONG = """
 Long cases
 ----------
 
-The long cases hold 0.5 to 1.5 million samples each, so they run outside
+The long cases hold 0.18 to 1.5 million samples each, so they run outside
 sign-off and are not committed. ``make long-cases`` writes them to
-``build/cases/NAME/`` in the same format (about 190 MB in all), and
+``build/cases/NAME/`` in the same format (about 210 MB in all), and
 ``python3 model/gen_cases.py --long NAME ...`` writes some of them. The
 testbench takes them with ``+case_dir=build/cases +case=NAME``, and
 ``make long-tests`` runs them all (``LONG_CASES="NAME ..."`` runs some).
