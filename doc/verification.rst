@@ -899,6 +899,67 @@ at once, 3 threads each, and writes both sets of figures and broken rules to
 ``build/density_compare/table.tsv`` without a verdict. The check's first runs
 are in the run record "Density check".
 
+Missed headers in tracking
+--------------------------
+
+After a missed header in tracking, the interval step for the next frame is
+the timing integrator alone, without the proportional push of the last found
+header, and the frequency word keeps its value. The frame whose header is the
+first found after a miss is not sent, because its body still runs on the step
+formed at the miss. The run stays settled and the count of headers within a
+quarter sample goes on, and a PN945 repeat check frame leaves the miss count
+alone. Release 2.3 kept the last push through the misses, so the timing
+walked, and sent that frame.
+
+==================================  =====================================================
+Check                               What it holds
+==================================  =====================================================
+Loop unit bench checker             The coast step after every missed header, and no
+                                    send flag on the first header found after a miss.
+                                    It fails the 8 scenarios with missed headers and
+                                    the replays ``change`` and ``fade`` on release
+                                    2.3's RTL, at the first strobe on a step formed at
+                                    a miss
+Loop unit bench replay ``fade``     ``settle`` at +5 ppm with headers 12 to 14 zeroed,
+                                    so that frame 15 is held back and frames 16 and 17
+                                    are sent. It alone fails a copy of the RTL without
+                                    the send hold, at frame 15's send flag
+``long_fade_corner``                PN420 at -100 ppm and -4 kHz with headers 16 to 18
+                                    down 8 dB, so that frame 19 is held back and frame
+                                    20 sent. Release 2.3's model sends frame 19 with a
+                                    body symbol 0.304 sample off
+``long_fade_corner_pn945``          PN945 at +80 ppm and +5 kHz with headers 16 to 18
+                                    and 22 to 23 zeroed, so that frames 19 and 24 are
+                                    held back. Release 2.3's model sends frame 24,
+                                    after the second fade, 0.410 sample off
+``long_fade_settled``               The stream's timing moves 0.4 sample later just
+                                    before header 45, the first found after the fade,
+                                    which unsettles the run, and frames leave again
+                                    from frame 56. It fails on a copy of the RTL whose
+                                    settled state a far header does not clear
+Model ``test_model.py``             In ``carrier_fade`` frame 12, the first found after
+                                    the zeroed header, is held back and frame 13 sent
+==================================  =====================================================
+
+Without the move of the stream's timing, the coast step leaves
+``long_fade_settled``'s first header after the fade 0.14 sample off, within
+the quarter sample, so the case moves the timing to keep the branch that
+unsettles a run. Both fade corner
+cases start from a lock on the first header at the stream's own rate and
+carrier (``STEP_INIT`` step 0x8003 and 0x7FFD), and an 8 dB fade of a PN945
+header is still found, so the PN945 case zeroes its headers.
+
+At 24 lanes all 19 scenarios and 8 replays of the loop unit bench pass on the
+RTL of commit 7dbd615. ``make long-tests`` passed all 29 long cases there
+with the generator of commit 8e4a7be, the instant check holding every sent
+body symbol within 0.199 sample (``long_fade_settled``, transmitted frame
+62). The fade corner cases send bodies within 0.081 and 0.181 sample. The
+three cases fail on release 2.3's RTL (commit 3a56b19) at the east port,
+where it sends frame 19 (frame 45 in ``long_fade_settled``). With case files
+written by release 2.3's model, the fade corner cases fail on release 2.3's
+RTL on the instant check alone: frames 19 and 20 at 0.304 and 0.293 sample,
+and frame 24 at 0.410 sample.
+
 Release 2.3
 -----------
 
@@ -1445,6 +1506,19 @@ Acquisition and tracking
     in 3, and five or six in 6 PN945 runs after a repeat move. The bench grew
     with it (entry 7). Shown by ``test_one_estimate_misses_the_sent_word`` in
     ``model/test_box.py`` (run record "Release 2.0 acquisition box").
+
+24. **Frames lost after a fade in PN595 at +100 ppm.** The coast step stops
+    release 2.3's walk through missed headers, but a run can still unsettle
+    after a fade. In PN595 at +100 ppm and -7 kHz with the first header at
+    sample 0.5, the first header found after three missed ones lies 0.27 to
+    0.28 sample off in every one of 10 seeds, with the headers zeroed or 8 dB
+    down alike, so no frame leaves for the next ten headers. The other 80
+    runs at that corner (first header at sample 0.1, 0.9, 1.3 or 1.7) and
+    400 runs at the other box corners (PN420 at +-100 ppm, PN595 at -90 ppm,
+    and PN945 at +-80 ppm, where an 8 dB fade of a header is still found)
+    stayed settled. The cause was not traced. Shown by a probe of the model
+    of commit 7dbd615 from a lock on the first header at the stream's rate
+    and carrier, with headers 16 to 18 faded.
 
 Verification
 ~~~~~~~~~~~~
