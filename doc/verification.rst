@@ -921,9 +921,9 @@ Loop unit bench checker             The coast step after every missed header, an
                                     2.3's RTL, at the first strobe on a step formed at
                                     a miss
 Loop unit bench replay ``fade``     ``settle`` at +5 ppm with headers 12 to 14 zeroed,
-                                    so that frame 15 is held back and frames 16 and 17
-                                    are sent. It alone fails a copy of the RTL without
-                                    the send hold, at frame 15's send flag
+                                    so that frame 15 is held back and the frames from
+                                    16 on are sent. It alone fails a copy of the RTL
+                                    without the send hold, at frame 15's send flag
 ``long_fade_corner``                PN420 at -100 ppm and -4 kHz with headers 16 to 18
                                     down 8 dB, so that frame 19 is held back and frame
                                     20 sent. Release 2.3's model sends frame 19 with a

@@ -94,7 +94,7 @@ def cases():
 
     # The same run at +5 ppm with the headers of frames 12 to 14 zeroed after the timing has settled
     # The step coasts on the integrator through the three misses, frame 15, the
-    # first found after them, is held back, and frames 16 and 17 are sent.
+    # first found after them, is held back, and the frames from 16 on are sent.
     # At 0 ppm every timing error of this stream reads 0, so the coast step
     # would equal the held one.
     fade = make_stimulus([Segment(0, 19, lead=600)], seed=15, tau=0.5, ppm=5.0, carrier_hz=300.0, snr_db=25.0)
