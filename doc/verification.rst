@@ -902,14 +902,9 @@ are in the run record "Density check".
 Missed headers in tracking
 --------------------------
 
-After a missed header in tracking, the interval step for the next frame is
-the timing integrator alone, without the proportional push of the last found
-header, and the frequency word keeps its value. The frame whose header is the
-first found after a miss is not sent, because its body still runs on the step
-formed at the miss. The run stays settled and the count of headers within a
-quarter sample goes on, and a PN945 repeat check frame leaves the miss count
-alone. Release 2.3 kept the last push through the misses, so the timing
-walked, and sent that frame.
+After a missed header in tracking the step takes the timing integrator
+alone, and the frame whose header is the first found after a miss is not
+sent (plan, "Loop control" and "Phase tracker"). These checks hold both.
 
 ==================================  =====================================================
 Check                               What it holds
