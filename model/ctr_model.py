@@ -24,6 +24,7 @@ ALIGN_MU = 0x8000
 # Frames leave once ten found headers lie within a quarter sample with none beyond it between them
 SETTLED_ERROR = 1 << 14
 SETTLED_HEADERS = 10
+FADE_HEADERS = 4
 
 # PN945 repeat check
 REPEAT_SAMPLES = 1022
@@ -635,7 +636,6 @@ class Frame:
     estimated: bool = False
     after_estimate: bool = False
     settled: bool = False
-    resumed: bool = False
     balance: int = None
     check: bool = False
     check_side: int = None
@@ -687,8 +687,6 @@ class Frame:
             parts.append(f"fine peak {self.fine_peak} avg {self.fine_power}")
         if self.settled:
             parts.append("settled")
-        if self.resumed:
-            parts.append("resumed")
         if self.sent:
             parts.append("sent")
         if self.cut:
@@ -1017,10 +1015,8 @@ class Model:
             else:
                 self._schedule(frame, start, self._tracking_frame)
 
-            # Send only frames whose bodies follow the carrier estimate and the settled timing, and none
-            # whose header is the first found after a miss
-            if (reference.tracked and reference.found and reference.after_estimate and reference.settled
-                    and not reference.resumed):
+            # Send only frames whose bodies follow the carrier estimate and the settled timing
+            if reference.tracked and reference.found and reference.after_estimate and reference.settled:
                 reference.sent = True
 
     def _schedule(self, frame, start, handler):
@@ -1106,36 +1102,41 @@ class Model:
 
         # Watch the lock
         frame.found = frame.peak_raw >= self.config.track_threshold
-        resumed = frame.found and self.missed != 0
         self.missed = count_missed(self.missed, frame.peak_raw, self.config.track_threshold)
         frame.missed = self.missed
         if self.config.loss_limit and self.missed >= self.config.loss_limit:
             self.pending_coarse = True
 
         # Move the origin and run the timing loop on a found header only
-        # A missed header leaves the step at the integrator alone, without the
-        # last found header's proportional push, so the timing does not walk
-        # through a fade.
         e, ec = timing_error(rp + origin, delta, frame.muref)
         frame.timing_error, frame.timing_error_clamped = e, ec
+        step = self.step if self.pending_words is None else self.pending_words[0]
         if frame.found:
             self.origin = origin + origin_step(rp, delta)
             self.tint, step = timing_filter(self.tint, ec, self.config.timing_kp, self.config.timing_ki)
-        else:
-            step = self.tint
         frame.next_origin = self.origin
 
         # Settle the run's timing on found headers near their frame starts
-        # A missed header leaves the count and the settled state alone, and a
-        # found header beyond the quarter sample clears both. The first header
-        # found after a miss keeps its frame back, because that body still runs
-        # on the step of the fade.
+        # A found header beyond the quarter sample clears the count and the
+        # settled state, and so does the fourth missed header in a row. A
+        # shorter fade leaves both alone.
         if frame.found:
             close = -SETTLED_ERROR <= ec < SETTLED_ERROR
             self.timing_settled = close and (self.timing_settled or self.close_count == SETTLED_HEADERS - 1)
             self.close_count = min(self.close_count + 1, SETTLED_HEADERS - 1) if close else 0
+        elif self.missed >= FADE_HEADERS:
+            self.close_count = 0
+            self.timing_settled = False
         frame.settled = self.timing_settled
-        frame.resumed = resumed
+
+        # Coast through a missed header once the count runs
+        # The step drops the last found header's proportional push, which
+        # would walk the timing on by as much in every missed frame. While the
+        # timing pulls in from beyond the quarter sample, the push still
+        # carries the rate that the integrator has not learnt, so the step
+        # keeps its value.
+        if not frame.found and self.close_count != 0:
+            step = self.tint
 
         # Take the central peak lane's half sums until both estimates have run
         theta = cordic(frame.header_a_i, frame.header_a_q)

@@ -769,7 +769,7 @@ def carrier_fade(faded=11):
     turns = CARRIER_TURNS
     frame = 2 * cm.frame_length(mode)
     carrier_hz = turns * st.SAMPLE_RATE / frame
-    stimulus = st.make_stimulus([st.Segment(mode, faded + 4, lead=20)], seed=113, tau=0.5, carrier_hz=carrier_hz,
+    stimulus = st.make_stimulus([st.Segment(mode, faded + 3, lead=20)], seed=113, tau=0.5, carrier_hz=carrier_hz,
                                 snr_db=28)
     # Load the lock 0.15 sample off, within the quarter sample that lets the
     # first ten headers settle the timing
@@ -794,22 +794,22 @@ def carrier_fade(faded=11):
                 f"carrier estimates of the first two tracked headers set the frequency word; the header of frame "
                 f"{faded} is zeroed, so that header alone is missed at the reset track_threshold, frame "
                 f"{faded - 1} is sent whole with the body slope of frame {faded - 2}, frame {faded} is not sent "
-                f"and leaves the loops and the window alone, frame {faded + 1}, the first found after the miss, is held "
-                f"back, and frame {faded + 2} is sent, until its header and 600 body symbols have left",
+                f"and leaves the window and the frequency word alone, and frame {faded + 1} is sent, until its header "
+                f"and 600 body symbols have left",
                 samples_i, samples_q, configure(0, config))
     case.transmitted = transmitted(stimulus)
     run_model(case)
-    found = [f.found for f in case.result.frames[1:faded + 4]]
-    if found != [True] * (faded - 1) + [False] + [True] * 3:
+    found = [f.found for f in case.result.frames[1:faded + 3]]
+    if found != [True] * (faded - 1) + [False] + [True] * 2:
         raise RuntimeError(f"carrier_fade: headers found {found}")
     sent = [f.index for f in case.result.frames if f.sent]
-    if faded - 1 not in sent or faded in sent or faded + 1 in sent or faded + 2 not in sent:
+    if faded - 1 not in sent or faded in sent or faded + 1 not in sent:
         raise RuntimeError(f"carrier_fade: frames sent {sent}")
     # A held slope of 2048 turns the body by two steps of the derotator's phase table
     held = case.result.frames[faded - 1]
     if abs(held.slope) < 2048:
         raise RuntimeError(f"carrier_fade: frame {faded - 1} keeps the slope {held.slope}")
-    sent = case.result.frames[faded + 2]
+    sent = case.result.frames[faded + 1]
     rows = case.result.symbols[case.result.symbols["frame"] == sent.index]
     trim_after(case, int(rows["trigger"][H + 599]))
     case.facts.update(faded=faded, fade=(first, first + 2 * H), threshold=threshold, held_slope=held.slope,

@@ -119,6 +119,7 @@ module ctr_loop #(
 
   // Found headers within a quarter sample before frames leave
   localparam int SETTLED_HEADERS = 10;
+  localparam int FADE_HEADERS = 4;
 
   // Vectors of one header, in the order the CORDIC takes them
   localparam logic [1:0] VECTOR_PEAK = 2'd0;
@@ -416,7 +417,6 @@ module ctr_loop #(
   logic               timing_close;
   logic        [3:0]  close_count;
   logic               timing_settled;
-  logic               resumed;
 
   // Status
   logic [31:0] peak_power_status;
@@ -1109,10 +1109,10 @@ module ctr_loop #(
   // Ten found headers must lie within a quarter sample. The averaged peak lags
   // the header by about three frames, so the error reads short during the
   // pull-in, and the integrator can carry the timing back out after a few
-  // small errors. A missed header counts neither way, and a found header
-  // beyond the quarter sample unsettles the run. The first header found
-  // after a miss holds its own frame back, whose body still runs on the step
-  // kept through the fade.
+  // small errors. A found header beyond the quarter sample unsettles the
+  // run, and so does the fourth missed header in a row, after which the
+  // coasting timing may have left the quarter sample. A shorter fade counts
+  // neither way.
   assign timing_close = (error_next[17:14] == 4'b0000) | (error_next[17:14] == 4'b1111);
 
   always_ff @(posedge run_clk or negedge rst_n) begin
@@ -1126,14 +1126,9 @@ module ctr_loop #(
       close_count <= ~timing_close ? 4'd0 : (close_count == 4'(SETTLED_HEADERS - 1)) ? close_count
                                                                                      : close_count + 4'd1;
       timing_settled <= timing_close & (timing_settled | (close_count == 4'(SETTLED_HEADERS - 1)));
-    end
-  end
-
-  always_ff @(posedge run_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      resumed <= 1'b0;
-    end else if (refine_done) begin
-      resumed <= missed != 4'd0;
+    end else if (refine_done & (missed_next >= 4'(FADE_HEADERS))) begin
+      close_count <= '0;
+      timing_settled <= 1'b0;
     end
   end
 
@@ -1356,6 +1351,7 @@ module ctr_loop #(
     .run_start       (tracking_first),
     .pair_break      (pair_break),
     .header_found    (~peak_below),
+    .coast_enable    (close_count != 4'd0),
     .header_first    (run_first),
     .timing_error    (error_clamped),
     .timing_kp       (cfg_timing_kp),
@@ -1378,7 +1374,7 @@ module ctr_loop #(
   );
 
   assign hdr_slope = slope;
-  assign hdr_send = frame_send & timing_settled & ~resumed;
+  assign hdr_send = frame_send & timing_settled;
 
   // Record results for the status snapshot
   ctr_clock_gate u_result_gate (

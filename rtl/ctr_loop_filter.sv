@@ -10,6 +10,7 @@ module ctr_loop_filter (
   input  logic               run_start,
   input  logic               pair_break,
   input  logic               header_found,
+  input  logic               coast_enable,
   input  logic               header_first,
   input  logic signed [17:0] timing_error,
   input  logic        [7:0]  timing_kp,
@@ -100,8 +101,7 @@ module ctr_loop_filter (
 
   // Walk through the sequence
   // Without a pair the carrier products are left out, and a missed header
-  // runs no product at all: the frequency word keeps its value, and the step
-  // drops its proportional push and takes the integrator.
+  // runs no product at all, so the frequency word keeps its value.
   ctr_clock_gate u_control_gate (
     .clk         (clk),
     .enable      (restart | start | busy),
@@ -395,9 +395,10 @@ module ctr_loop_filter (
   // Form the interval step for the next frame
   // The step is the updated integrator less the proportional product, so it
   // takes the integrator's difference and saturation. After a missed header
-  // the step is the integrator alone: a push kept through a fade would walk
-  // the timing on by as much each frame.
-  assign coast = (sequence_step == SLOPE_TAKE) & ~slope_tracked & ~header_found;
+  // the step is the integrator alone once the timing lies within a quarter
+  // sample, since a push kept through a fade would walk the timing on by as
+  // much each frame.
+  assign coast = (sequence_step == SLOPE_TAKE) & ~slope_tracked & ~header_found & coast_enable;
 
   ctr_clock_gate u_step_gate (
     .clk         (clk),
