@@ -233,23 +233,63 @@ def test_fades(mode, progress):
     assert all(row["ok"] for row in rows)
 
 
-def test_missed_header_coasts_and_holds_the_next_frame(progress):
-    # Headers 20 to 22 zeroed once settled: each missed header's step is the
-    # integrator alone, and frame 23, the first found after them, stays back
-    mode, ppm, carrier, seed = 0, -100.0, -4000.0, 2003
-    fades = ((0.0, 20, 3),)
-    stimulus = ar.fade_stimulus(mode, ppm, carrier, seed, fades, 32)
-    step = int(round(0x8000 / (1 + ppm * 1e-6)))
-    acc, symbol_init = ar.gen_cases.lock(stimulus, mode, 0, step=step)
+def lock_run(mode, ppm, carrier, seed, fades, frames, lock="stream", offset=0.0, **changes):
+    """Tracking from a lock at the stream's rate and carrier, or at the reset step, with faded headers."""
+    stimulus = ar.fade_stimulus(mode, ppm, carrier, seed, fades, frames)
+    step = int(round(0x8000 / (1 + ppm * 1e-6))) if lock == "stream" else 0x8000
+    acc, symbol_init = ar.gen_cases.lock(stimulus, mode, 0, step=step, offset=offset)
     config = ar.gen_cases.base_config(mode, ar.cm.TRACKING, acc_init=acc, symbol_init=symbol_init, step_init=step,
-                                      freq_init=int(round(carrier / ar.FULL_RATE * 2 ** 32)) & ar.cm.MASK32)
+                                      freq_init=int(round(carrier / ar.FULL_RATE * 2 ** 32)) & ar.cm.MASK32,
+                                      **changes)
     result = ar.cm.Model(lanes=ar.LANES).run(stimulus.i, stimulus.q, ar.gen_cases.configure(0, config))
     frames = {f.index: f for f in result.frames if f.tracked}
+    bodies = {k: ar.body_error(stimulus, result, f) for k, f in frames.items() if f.sent}
+    return result, frames, bodies
+
+
+def test_missed_header_coasts(progress):
+    # Headers 20 to 22 zeroed once settled: each missed header's step is the
+    # integrator alone, and frame 23, the first found after them, leaves
+    result, frames, bodies = lock_run(0, -100.0, -4000.0, 2003, ((0.0, 20, 3),), 32)
     missed = sorted(k for k, f in frames.items() if not f.found)
     progress(f"missed {missed}, steps {[hex(frames[k].step) for k in missed]}, integrator "
              f"{[hex(frames[k].tint) for k in missed]}, sent from 18 "
-             f"{[k for k, f in frames.items() if f.sent and k >= 18]}")
+             f"{[(k, round(b, 3)) for k, b in bodies.items() if k >= 18]}")
     assert missed == [20, 21, 22] and all(frames[k].settled for k in range(19, 26))
     assert all(frames[k].step == frames[k].tint for k in missed)
     assert frames[22].step != frames[19].step
-    assert frames[19].sent and not frames[23].sent and frames[23].resumed and frames[24].sent
+    assert frames[19].sent and frames[23].sent and max(bodies.values()) <= ar.BODY_LIMIT
+
+
+def test_alternating_misses_still_send(progress):
+    # PN595 at +57.1 ppm moves the header half a sample a frame against the
+    # samples, so with track_threshold between the two header powers every
+    # other header is missed while lock holds
+    result, frames, bodies = lock_run(1, 57.1, 800.0, 901, (), 100, track_threshold=18_000_000)
+    missed = sum(not f.found for f in frames.values())
+    progress(f"alternating misses: {missed} of {len(frames)} missed, {len(bodies)} sent, bodies within "
+             f"{max(bodies.values(), default=0):.3f} sample")
+    assert missed >= 40 and len(bodies) >= 30 and max(bodies.values()) <= ar.BODY_LIMIT
+
+
+def test_long_fade_unsettles(progress):
+    # PN595 at +100 ppm with loss_limit 0 and headers 27 to 40 zeroed: the
+    # fourth miss in a row unsettles the run, which sends again only after ten
+    # headers within the quarter sample
+    result, frames, bodies = lock_run(1, 100.0, 800.0, 5247, ((0.0, 27, 14),), 55, loss_limit=0)
+    after = sorted(k for k in bodies if k > 40)
+    progress(f"long fade: settled {frames[29].settled} at the fourth miss, sent after it {after}, bodies within "
+             f"{max(bodies.values()):.3f} sample")
+    assert frames[29].settled and not frames[30].settled
+    assert after and min(after) >= 50 and max(bodies.values()) <= ar.BODY_LIMIT
+
+
+def test_pull_in_fade_keeps_lock(progress):
+    # PN420 at +100 ppm from a lock 0.2 sample early at the reset step, with
+    # headers 2 to 4 zeroed while the timing pulls in: the step keeps the
+    # push that carries the rate, so lock holds
+    result, frames, bodies = lock_run(0, 100.0, 800.0, 6005, ((0.0, 2, 3),), 60, lock="reset", offset=-0.2)
+    sweeps = [s for s in result.sweeps if s.best_power is not None]
+    progress(f"pull-in fade: {len(sweeps)} sweeps, {len(bodies)} sent, bodies within "
+             f"{max(bodies.values(), default=0):.3f} sample")
+    assert not sweeps and len(bodies) >= 10 and max(bodies.values()) <= ar.BODY_LIMIT
