@@ -17,7 +17,12 @@ ABSOLUTE_TOLERANCE = 0.010
 RELATIVE_TOLERANCE = 0.02
 
 # Slack with the written constraints against the source constraints, in ns
-SLACK_TOLERANCE = 0.0015
+# The source constraints name the register nearest the mean clock arrival in
+# the session that reads them, and the written ones keep the layout session's
+# choice. The two sessions' latencies differ by a few ps (release 2.4's shift
+# mode: the written reference register lies 2.5 ps from the netlist session's
+# mean, and the slack differs by 4.5 ps), so the budgets can move by that much.
+SLACK_TOLERANCE = 0.006
 
 faults = []
 

@@ -103,13 +103,16 @@ set routed_hold_margin 0.05
 # the 0.2 ns that the chip is given. Hold repair had already made most input
 # buffers sg13g2_dlygate4sd2_1, so the data inputs take sd3 cells (about
 # 0.13 ns more at the fast corner) and the outputs sd2 cells (about 0.08 ns
-# more); both have over 2 ns of setup to spare. smp_valid keeps its buffer,
-# because its path into the port clock gate's enable holds the block's
-# worst setup slack with an sd3 cell (+0.848 ns), and its own hold margin
-# is over 0.3 ns without one.
+# more); both have over 2 ns of setup to spare. smp_valid takes only the
+# shortest delay cell, because its path into the port clock gate's enable
+# holds the block's worst setup slack with an sd3 cell (+0.848 ns), while
+# with its buffer alone its hold margin fell to 0.18 ns on the layout of
+# release 2.4, where its capture registers take the clock 0.02 ns after
+# the mean.
 set hold_port_buffers {
     {smp_i* smp_q*} sg13g2_dlygate4sd3_1
     {sym_*} sg13g2_dlygate4sd2_1
+    {smp_valid} sg13g2_dlygate4sd1_1
 }
 
 # Cells that hold repair may not use: the buffers, so that a hold miss takes
