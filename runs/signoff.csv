@@ -2,19 +2,19 @@ name,figure,value
 ctr,bench_cycles_per_sample,6
 ctr,bench_mark1_ns,4.6252e+06
 ctr,bench_mark2_ns,5.04523e+06
-ctr,cell_area_um2,767007
+ctr,cell_area_um2,766125
 ctr,core_area_um2,2.55086e+06
 ctr,die_area_um2,2.62529e+06
 ctr,excepted_endpoints,924
 ctr,exceptions,20
-ctr,hold_slack_ns,0.077723
+ctr,hold_slack_ns,0.076813
 ctr,max_delays_ns,48.333
 ctr,period_ns,8.333
-ctr,power_mw,5.53436
-ctr,setup_slack_ns,1.05292
-ctr,synth_cells,35416
-ctr,timed_endpoints,29081
-ctr,wire_length_um,2.15262e+06
+ctr,power_mw,5.28305
+ctr,setup_slack_ns,1.13432
+ctr,synth_cells,35626
+ctr,timed_endpoints,29076
+ctr,wire_length_um,2.13784e+06
 ctr-eco,bench_cycles_per_sample,6
 ctr-eco,bench_mark1_ns,1.26493e+06
 ctr-eco,bench_mark2_ns,1.68496e+06
