@@ -572,3 +572,73 @@ sample), restarts into tracking from -1.5 to +1.5 samples off (0.195), 5 to
 ppm, 48 lanes at the sample clock edges, and ``STEP_INIT`` 150 to 200 ppm off
 (0.143). The RTL, the testbench and multipath channels were not part of the
 reading. The cases ran as scripts outside the tree.
+
+Release 2.4 review
+------------------
+
+Release 2.4 stops the timing's walk through missed headers. A reading of the
+first form of that change, in which the step coasted on the integrator after
+every missed header and the first frame found after a miss was held back,
+worked cases through the reference model from the requirements and the plan
+alone: headers missed in alternation, ``track_threshold`` near the header
+power, fades of 1 to 15 headers with ``loss_limit`` 4 and 0, fades during the
+pull-in, misses on a run's first headers, 48 lanes, and 5 and 40 dB. The
+figures are the model's, at 24 lanes, rms 520 and 25 dB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - PN595 at +57.1 ppm, where the header moves half a sample a frame
+       against the samples, with ``track_threshold`` 18,000,000 between the
+       two header powers: every other header is missed, lock holds, and no
+       frame of 99 is sent, because every found header follows a miss. The
+       same at PN420 +59.5 ppm and PN945 +52.9 ppm.
+     - High
+     - The hold of the first frame found after a miss is dropped. The
+       coast alone keeps those frames within the limit (40 of 99 sent,
+       bodies within 0.117 sample).
+     - Model: ``test_alternating_misses_still_send`` in
+       ``model/test_box.py`` (no frame on the first form).
+   * - F2
+     - PN595 at +100 ppm with ``loss_limit`` 0 and headers 27 to 40 zeroed:
+       the integrator, about 24 step units off the rate, walks the coasting
+       timing 0.13 sample, and frame 42 leaves 0.312 sample off although its
+       header reads inside the quarter sample. 11 of 192 runs with fades of
+       12 to 15 headers fail.
+     - Medium
+     - The fourth missed header in a row clears the count and the settled
+       state, so frames wait for ten more headers within the quarter sample.
+     - Model: ``test_long_fade_unsettles`` (0.312 sample on the first form).
+       Fades of 4 to 15 headers (432 runs) within 0.206 sample.
+   * - F3
+     - PN420 at +100 ppm from a lock 0.2 sample early at the reset step,
+       headers 2 to 4 zeroed while the timing pulls in: the integrator has
+       barely charged, the coasting timing walks at almost the whole offset,
+       the next header is missed too and lock is lost. 4 of 198 pull-in runs
+       lose lock, against 1 with release 2.3's loop.
+     - Medium
+     - The step coasts only while the settle count runs, that is once the
+       last found header lay within the quarter sample. During a pull-in
+       from beyond it the step keeps its value as before.
+     - Model: ``test_pull_in_fade_keeps_lock`` (lock lost on the first
+       form). Pull-in runs: 1 of 198 lose lock, as in release 2.3.
+
+Coasting only once the run had settled, a narrower fix for F3 that was tried
+first, sent a frame 0.353 sample off with ``track_threshold`` near the header
+power (PN945 at -80 ppm), where the run settled at a header that followed
+misses walked on the push; coasting while the count runs does not. Cases
+that held with the first form and still hold: fades of 1 to 3 headers after
+settling (1,620 runs), misses on a run's first three headers, 48 lanes, 5 and
+40 dB, and decisions at the box's carrier edges through fades of up to 15
+headers, where the frequency word keeps its last push. A fade across a
+restart or an apply, acquisitions from the sweep with fades and PN945 check
+frames right after a miss were not run. The RTL was not part of the reading.
+The cases ran as scripts outside the tree; those of F1 to F3 are in the model
+tests.

@@ -50,16 +50,16 @@ the mode. It reaches ``sym_valid`` a fixed number of cycles, at most 20, after
 the input register took the sample whose strobe interpolated that younger
 symbol. A frame is sent when its own header was found in tracking, both
 carrier estimates had already run in its tracking run when the frame started,
-the run's timing has settled by the frame's own header, the header before it
-was not missed, and the next frame also starts in tracking. The timing settles at the tenth found header whose
+the run's timing has settled by the frame's own header, and the next frame
+also starts in tracking. The timing settles at the tenth found header whose
 ``TIMING_ERROR`` lies in -16,384 to 16,383 (a quarter sample) with no found
 header beyond that in between, so frames are held back while the timing pulls
 in after an acquisition, a restart or a repeat move. A found header beyond
 the quarter sample unsettles the run until ten more lie within it, and a
-missed header counts neither way. Through missed headers the timing runs at
-the loop's integrated rate, and the first frame whose header is found after
-a miss is held back, so the frames sent after a fade keep their symbols
-within a quarter sample of their instants. Change ``TIMING_GAINS`` with a restart,
+missed header counts neither way, but the fourth in a row unsettles the run
+as well. Through missed headers the timing runs at the loop's integrated
+rate once it has come within the quarter sample, so the frames sent after a
+fade keep their symbols within a quarter sample of their instants. Change ``TIMING_GAINS`` with a restart,
 since an apply without one keeps the settled state. No
 frame of a tracking run up to and including the second estimate's frame is
 sent, nor a PN945 repeat check frame, so ``STATUS`` bit 5 is set before the

@@ -312,11 +312,16 @@ unsigned with the step's 8 fraction bits, and ``sat24u`` saturates to
     tint = sat24u(tint - rnd(ec * timing_ki, 12))
     step = sat24u(tint - rnd(ec * timing_kp, 12))
 
-After a missed header in tracking, ``step = tint``. The proportional term
-corrects the error of one header over one frame, so a step that kept it
-through a fade would walk the timing on by as much in every missed frame.
-Without it the timing coasts at the integrator's rate until the next found
-header.
+After a missed header in tracking, ``step = tint`` while the settle count
+(Phase tracker) is not zero, that is once the last found header lay within a
+quarter sample. The proportional term corrects the error of one header over
+one frame, so a step that kept it through a fade would walk the timing on by
+as much in every missed frame. Without it the timing coasts at the
+integrator's rate until the next found header. While the timing pulls in
+from beyond the quarter sample the count is zero and the step keeps its
+value, because there the push still carries much of the rate that the
+integrator has yet to learn, and coasting on the integrator alone can walk
+the header out of the window.
 
 The reset gains are ``timing_kp`` 31 and ``timing_ki`` 3. The drift of the
 body timing at PN595's +100 ppm edge grows with ``timing_kp`` (0.088 sample
@@ -479,7 +484,8 @@ Further rules
   first after a core reset takes 0.
 * Tracking addresses r and r + D are taken modulo 512.
 * A missed header runs neither loop filter. The frequency word keeps its
-  value and the step takes the integrator (Timing filter). The header forms
+  value, and the step takes the integrator while the settle count runs
+  (Timing filter). The header forms
   no phase difference, so the body slope skips it too. The count of missed
   headers stops at 15.
 * Lock loss and a failed fine search keep the loop words. The carrier filter
@@ -568,7 +574,7 @@ for two frames, because its header starts no pair, and the filter refines it
 from the third. Where the peak leaves the central lanes while the timing
 pulls in, the second estimate waits up to six frames (PN945 after a repeat
 move). Frames also wait for the timing to settle (Phase tracker), so over the
-box the first frame is sent 9 to 49 frames after the first tracked one (9 to
+box the first frame is sent 9 to 45 frames after the first tracked one (9 to
 24 within 10 ppm), and every sent word lies within 0.002 turn a frame of the
 true offset. With frames sent from the one after the estimate, the first
 estimate alone left the word up to 0.052 turn a frame (124 Hz) off at PN420's
@@ -619,7 +625,7 @@ against the frame by 2F x ppm x 10^-6 samples a frame (0.84 sample at
   position a frame. At the sample clock edges the frame start comes within
   one sample of the header after 13 to 23 frames (25 in PN945 at +80 ppm
   after a repeat move). No frame leaves before the timing settles (Phase
-  tracker), which at the edges comes 26 to 49 frames after the first tracked
+  tracker), which at the edges comes 26 to 45 frames after the first tracked
   frame.
   Every edge run at +-0.8 kHz pulls in within as many frames as in release
   1.2, and the two PN945 positions at +80 ppm that locked on the repeat there
@@ -683,8 +689,8 @@ cycle of the strobe that completes it, and a read takes the cycle after.
 
 Frame m is sent east when its header was found in tracking, both carrier
 estimates had already run in its tracking run when frame m started, the run's
-timing had settled by header m, header m-1 was not missed, and the frame after
-it also starts in tracking. All five are known when frame m+1 starts, 32 symbols before the
+timing had settled by header m, and the frame after it also starts in
+tracking. All four are known when frame m+1 starts, 32 symbols before the
 first symbol of frame m leaves, whereas the next header's phase and timing
 error are known only 32 symbols after that header ends. The frame is
 therefore committed before its next header is measured, and a missed next
@@ -700,15 +706,14 @@ with no found header beyond it in between. A found header beyond the quarter
 sample starts the count again and unsettles the run, so frames stop until ten
 more headers lie within it. A missed header, whose frame is not sent, and a
 repeat check frame, which has no timing error, leave the count and the
-settled state alone. Both are cleared with the rest of the run state.
+settled state alone, except that the fourth missed header in a row clears
+both. Over a fade that long the integrator's own error can carry the
+coasting timing out of the quarter sample before any header shows it. At
+the reset ``loss_limit`` of 4 lock is lost at the same header, so the rule
+acts only with ``loss_limit`` 0 or above 4. The count and the settled state
+are cleared with the rest of the run state.
 
-The first header found after one or more misses keeps its own frame back,
-although the run stays settled and the count goes on. Its error is measured
-after a fade through which the timing coasted on the integrator, and its
-body still runs on that step, because the header's word takes effect only
-at the next frame start. The next frame runs on a step that has answered
-the error and is judged as any other. A repeat check frame between the miss
-and the found header changes nothing, since it leaves the missed count alone. The quarter sample is the residual limit on the worst body symbol
+The quarter sample is the residual limit on the worst body symbol
 (Residual timing error). The next header's error,
 which would bound the frame's body, comes too late for the frame, so the rule
 looks back over the frame's own header and the nine before it. Fewer are not
@@ -721,17 +726,16 @@ sample after several small errors. A tighter margin does not serve, because
 in steady tracking at PN595's +100 ppm the headers' error reaches 0.205
 sample.
 
-Over the model's acquisition box every sent body symbol lies within 0.215
+Over the model's acquisition box every sent body symbol lies within 0.232
 sample of its instant and no sent decision is wrong, and over restarts into
 tracking from a lock loaded within 0.2 sample of the header at every sample
 clock offset of the range the sent bodies lie within 0.185 sample. Over
 fades after the timing has settled (two fades of one to three headers a
 run, zeroed or 8 dB down, 60 runs at each corner and at the centre of the
-box in every mode) they lie within 0.220 sample (run record "Coasting
-through fades"). The first frame leaves 9 to 49 tracked frames after the
-first in the box, 9 to 24 within 10 ppm. A few headers missed while the
-timing pulls in now slow the settling, because the step no longer keeps
-their push. These
+box in every mode) they lie within 0.230 sample, and over fades of 4 to 15
+headers with ``loss_limit`` 0 within 0.206 sample (run record "Coasting
+through fades"). The first frame leaves 9 to 45 tracked frames after the
+first in the box, 9 to 24 within 10 ppm. These
 figures hold at the reset timing gains (kp 31, ki 3) within the sample clock
 range of the box, and for QPSK decisions. Other gains are not covered: at kp 1
 and ki 1 a lock loaded 0.3 sample off settles in the middle of a slow swing
@@ -745,10 +749,10 @@ box, the headers' timing error stays within 0.205 sample at PN595's +100 ppm,
 0.16 sample at PN420's +-100 ppm, 0.11 sample at PN945's +-80 ppm, 0.08 sample
 within 5 ppm and 0.011 sample at 0 ppm (the runs of Residual timing error,
 118 frames each). A run therefore settles ten headers after its pull-in ends,
-and once settled it holds back no frame whose header is found and follows a
-found header. With ``track_threshold`` near the header power, where some
-headers are missed, the count waits over the misses, and the frame after
-each miss stays back.
+and once settled it holds back no frame whose header is found. With
+``track_threshold`` near the header power, where some headers are missed,
+the count waits over the misses, and frames still leave when every other
+header is missed.
 
 The symbols of a sent frame leave one per strobe, symbol j when symbol
 ``w0(m) + F + 32 + j`` is written (w0 is the buffer position of the frame's
