@@ -9,6 +9,60 @@ north edge. The block is clocked by ``clk`` at 120 MHz and by ``ring_clk`` at
 The ports and registers themselves are specified in the interface
 description.
 
+Release 2.4
+-----------
+
+Release 2.4 mends the timing's walk through missed headers and is laid out
+again by the same flow on the same floorplan. Once the timing lies within a
+quarter sample, a missed header leaves the interval step at the timing
+loop's integrated rate, so the frames sent after a fade keep their symbols
+within the plan's residual limit, and the fourth missed header in a row
+holds frames back until the timing has settled again (interface
+description, "Symbol timing at the east port"). Acquisition, restarts and
+the first sent frame are as in release 2.3. The ports, the ring frame
+format and the register map do not change.
+
+The flow's clock balance now resizes the buffers of a branch that the tree
+builder leaves late, and ``smp_valid`` takes ``sg13g2_dlygate4sd1_1`` as its
+port buffer (floorplan guide, "Clock trees"). The abstract's outline, pins,
+pin order, layers and obstructions are release 2.3's, and the LEF differs
+only in the antenna figures of 136 of its 173 pins, whose largest
+``ANTENNAMAXAREACAR`` falls from 125.4 to 60.6 (``scripts/compare_lef.py``).
+The mean arrivals at
+the registers are longer than release 2.3's, ``clk``'s by 0.025 to 0.069 ns
+and ``ring_clk``'s by 0.059 to 0.159 ns:
+
+=======  ======================  ======================
+Corner   ``clk``, 2.3 / 2.4      ``ring_clk``, 2.3 / 2.4
+=======  ======================  ======================
+Slow     2.764 / 2.833 ns        1.358 / 1.517 ns
+Typical  1.696 / 1.737 ns        0.842 / 0.939 ns
+Fast     1.097 / 1.122 ns        0.556 / 0.615 ns
+=======  ======================  ======================
+
+Balance your trees to release 2.4's means before you take its models. With
+release 2.3's balance kept, at the fast corner, the west inputs keep only
+0.18 ns of hold margin and the north inputs 0.07 ns, against 0.21 and
+0.13 ns with release 2.4's (see "Port budgets").
+
+=========================================  ===============  ===============
+Figure, slow corner unless named           Release 2.3      Release 2.4
+=========================================  ===============  ===============
+``clk`` at the flops ns                    2.690 to 2.837   2.744 to 2.940
+Models' ``clk`` minimum period ns          7.403            7.274
+Views' setup / hold slack, func ns         +0.930 / +0.297  +1.059 / +0.312
+West inputs setup / hold ns                0.316 / 2.134    0.796 / 2.239
+East outputs clock to output max / min ns  4.813 / 3.356    4.907 / 3.443
+Fast corner, balanced to the mean: west    0.22 / 0.25      0.21 / 0.25
+hold margin / east outputs after the
+edge ns
+Hold cells                                 1,037            934
+=========================================  ===============  ===============
+
+Release 2.4's figures come from the layout of ``make signoff`` on a fresh
+clone of the release commit (run record "Release run 2.4"), and release
+2.3's from the release 2.3 section.
+
 Release 2.3
 -----------
 
@@ -454,8 +508,9 @@ record "RTL freeze 2.0", its means from the sessions that wrote the models.
 Release 2.1's come from ``make views`` in ``make signoff`` on the layout of
 commit 5027368 (run record "Release 2.1 clock tree"), and release 2.2's from
 ``make views`` in ``make signoff`` on a fresh clone of its release commit
-(run record "Release run 2.2"), and release 2.3's in the same way (run record
-"Release run 2.3"), their means from ``make clock-arrivals`` on those views.
+(run record "Release run 2.2"), and release 2.3's and 2.4's in the same way
+(run records "Release run 2.3" and "Release run 2.4"), their means from
+``make clock-arrivals`` on those views.
 
 =======  =======  ==================  ==============  ==================  ==============
 Corner   Release  ``clk`` tree ns     ``clk`` mean    ``ring_clk`` tree   ``ring_clk``
@@ -473,11 +528,14 @@ Fast     2.2      0.861 to 1.181      1.104           0.578 to 0.609      0.594
 Slow     2.3      2.161 to 2.837      2.764           1.335 to 1.399      1.358
 Typical  2.3      1.323 to 1.753      1.696           0.827 to 0.868      0.842
 Fast     2.3      0.860 to 1.158      1.097           0.544 to 0.575      0.556
+Slow     2.4      2.162 to 2.940      2.833           1.482 to 1.550      1.517
+Typical  2.4      1.329 to 1.812      1.737           0.919 to 0.957      0.939
+Fast     2.4      0.863 to 1.186      1.122           0.603 to 0.628      0.615
 =======  =======  ==================  ==============  ==================  ==============
 
 The models give ``clk`` a minimum period of 7.516 ns at the slow corner in
-release 2.0, 7.495 ns in release 2.1, 7.334 ns in release 2.2 and 7.403 ns
-in release 2.3, against 8.333 ns.
+release 2.0, 7.495 ns in release 2.1, 7.334 ns in release 2.2, 7.403 ns
+in release 2.3 and 7.274 ns in release 2.4, against 8.333 ns.
 
 The skew below is the spread of each clock's nominal arrivals at the
 block's sinks from an ideal edge at the clock pin, on the written netlist
@@ -485,8 +543,8 @@ and each corner's SPEF, one corner in each session, without on-chip
 variation and without the fill. Release 2.0's come from ``make
 fill-timing`` in ``make signoff`` on the layout of run record "RTL freeze
 2.0", and the arrival script of ``make clock-arrivals`` gives them again
-within 2 ps (run record "Release 2.0's clock trees"). Release 2.1's, 2.2's
-and 2.3's come from ``make clock-arrivals`` on the views of the same runs as
+within 2 ps (run record "Release 2.0's clock trees"). Release 2.1's to
+2.4's come from ``make clock-arrivals`` on the views of the same runs as
 the table above.
 
 =======  =======  =========================  ================  =========================
@@ -505,6 +563,9 @@ Fast     2.2      1.065 to 1.181, skew 0.12  0.861 to 1.021    0.578 to 0.609, s
 Slow     2.3      2.690 to 2.837, skew 0.15  2.161 to 2.551    1.335 to 1.399, skew 0.07
 Typical  2.3      1.653 to 1.753, skew 0.10  1.323 to 1.563    0.827 to 0.868, skew 0.04
 Fast     2.3      1.058 to 1.158, skew 0.10  0.860 to 1.008    0.544 to 0.575, skew 0.03
+Slow     2.4      2.744 to 2.940, skew 0.20  2.162 to 2.612    1.482 to 1.550, skew 0.07
+Typical  2.4      1.681 to 1.812, skew 0.13  1.328 to 1.597    0.919 to 0.957, skew 0.04
+Fast     2.4      1.082 to 1.186, skew 0.10  0.863 to 1.025    0.603 to 0.628, skew 0.03
 =======  =======  =========================  ================  =========================
 
 The five SRAMs take ``clk`` ahead of the flops, and the earliest of them
@@ -545,12 +606,13 @@ block's own uncertainty of 250 ps for setup and 50 ps for hold, the ports
 need the following. Each figure is the worst over the edge's ports (west
 ``smp_valid``, ``smp_i`` and ``smp_q``, east ``sym_*``, north ``ring_*``) in
 the flat timing, which the Liberty models reproduce within 11 ps in release
-2.0 and within 5 ps in releases 2.1 to 2.3, as ``make views`` checks
+2.0 and within 5 ps in releases 2.1 to 2.4, as ``make views`` checks
 them. Release 2.0's come from ``make signoff`` on the layout of run record
 "RTL freeze 2.0", release 2.1's from the views of ``make signoff`` on the
 layout of commit 5027368 (run record "Release 2.1 clock tree"), and release
-2.2's and 2.3's from the views of ``make signoff`` on a fresh clone of each
-release commit (run records "Release run 2.2" and "Release run 2.3"). A
+2.2's to 2.4's from the views of ``make signoff`` on a fresh clone of each
+release commit (run records "Release run 2.2", "Release run 2.3" and
+"Release run 2.4"). A
 negative setup time
 lets data arrive after the edge at the pin.
 
@@ -571,20 +633,25 @@ Fast     2.2      0.501 / 0.863     -0.024 / 0.463    1.649 / 1.361       0.899 
 Slow     2.3      0.316 / 2.134     -0.294 / 0.976    4.813 / 3.356       2.134 / 1.769
 Typical  2.3      0.296 / 1.316     -0.090 / 0.622    2.905 / 2.065       1.315 / 1.097
 Fast     2.3      0.281 / 0.873     0.014 / 0.425     1.839 / 1.347       0.861 / 0.727
+Slow     2.4      0.796 / 2.239     -0.220 / 1.143    4.907 / 3.443       2.304 / 1.915
+Typical  2.4      0.566 / 1.381     -0.039 / 0.725    2.963 / 2.115       1.419 / 1.187
+Fast     2.4      0.448 / 0.913     0.055 / 0.486     1.883 / 1.374       0.925 / 0.784
 =======  =======  ================  ================  ==================  ==================
 
 With your tree balanced to the mean arrivals of the Clocks section, hold at
 the fast corner is met for data that changes right at your registers' edge,
-with 0.22 ns to spare at the west inputs and 0.13 ns at the north inputs in
-release 2.3 (0.24 and 0.13 ns in release 2.2, 0.24 and 0.14 ns in release
-2.1, 0.26 and 0.14 ns in release 2.0). The outputs change at least 0.25 ns
-(east) and 0.17 ns (north) after that edge (0.26 and 0.17 ns in release 2.2,
-0.25 and 0.17 ns in release 2.1, 0.26 and 0.16 ns in release 2.0). Each
-margin is the mean arrival less the hold time at the pin, or the least clock
-to output less the mean. For release 2.3's west inputs that is 1.097 less
-0.873 ns, and for its east outputs 1.347 less 1.097 ns. The buffers of the west data inputs and the east outputs are
-delay cells (``sg13g2_dlygate4sd3_1`` at ``smp_i`` and ``smp_q``, ``sd2``
-at ``sym_*``), which keep these margins over 0.2 ns with the shorter tree. Without that
+with 0.21 ns to spare at the west inputs and 0.13 ns at the north inputs in
+release 2.4 (0.22 and 0.13 ns in release 2.3, 0.24 and 0.13 ns in release
+2.2, 0.24 and 0.14 ns in release 2.1, 0.26 and 0.14 ns in release 2.0). The
+outputs change at least 0.25 ns (east) and 0.17 ns (north) after that edge
+(0.25 and 0.17 ns in release 2.3, 0.26 and 0.17 ns in release 2.2, 0.25 and
+0.17 ns in release 2.1, 0.26 and 0.16 ns in release 2.0). Each margin is the
+mean arrival less the hold time at the pin, or the least clock to output
+less the mean. For release 2.4's west inputs that is 1.122 less 0.913 ns,
+and for its east outputs 1.374 less 1.122 ns. The buffers of the west data inputs and the east outputs are
+delay cells (``sg13g2_dlygate4sd3_1`` at ``smp_i`` and ``smp_q``,
+``sg13g2_dlygate4sd1_1`` at ``smp_valid`` from release 2.4, ``sd2`` at
+``sym_*``), which keep these margins over 0.2 ns with the shorter tree. Without that
 balance, the hold times in the table apply at the pins as they stand, and
 a chip balanced to release 2.0's mean fails hold at its ``sym_*`` capture
 flops with release 2.1 (see "Release 2.1").
@@ -595,8 +662,8 @@ the pin is 5.033 ns (the period less the 3.3 ns budget) less L less the
 slack S of ``smp_valid`` into the enable of ``u_port_gate``, the west input
 that sets it. The setup time therefore moves with the tree and with S,
 from -0.731 ns in release 2.0 to 0.603 ns in release 2.1, 0.937 ns in
-release 2.2 and 0.316 ns in release 2.3 at the slow corner, which puts S at
-1.339, 1.553, 1.310 and 1.953 ns. The specification's budget, counted from
+release 2.2, 0.316 ns in release 2.3 and 0.796 ns in release 2.4 at the
+slow corner, which puts S at 1.339, 1.553, 1.310, 1.953 and 1.404 ns. The specification's budget, counted from
 the mean, is what the block's sign-off checks.
 
 Power
