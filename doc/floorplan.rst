@@ -303,8 +303,9 @@ pad or more has no pad to lose, and lifting every other branch to it would
 raise the whole tree, so its buffers that drive other buffers or gates become
 ``sg13g2_buf_8`` before any pad goes in. ``u_track``'s registers span most of
 the die's width, from its input side to the east ports, and its branch needs
-this on some placements (0.28 ns late on the layout of release 2.4, 0.16 ns
-late after the resizing). It runs at the clock tree stage and on the global routes, and once
+this on some placements: on the layout of commit 7dbd615 it came 0.28 ns
+late, and 0.16 ns late after the resizing. On release 2.4's layout no branch
+is late. It runs at the clock tree stage and on the global routes, and once
 more on the extracted routes with the slow corner's capacitance, as the
 views take it. Routing leaves some groups up to 0.1 ns off the estimates,
 either way, so that round also takes pads out of a branch or group that
