@@ -7,10 +7,10 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 
-from ctr_model import (ALIGN_MU, HEADER, REPEAT_SAMPLES, SETTLED_ERROR, SETTLED_HEADERS, SWEEP_WINDOWS,  # noqa: E402
-                       body_slope, carrier_estimate, carrier_filter, cordic, count_missed, estimate_lanes,
-                       fine_threshold, interval_mu, origin_step, outranks, refine, repeat_balance, step_phase,
-                       timing_error, timing_filter, tracking_entry, wrap)
+from ctr_model import (ALIGN_MU, FADE_HEADERS, HEADER, REPEAT_SAMPLES, SETTLED_ERROR,  # noqa: E402
+                       SETTLED_HEADERS, SWEEP_WINDOWS, body_slope, carrier_estimate, carrier_filter, cordic,
+                       count_missed, estimate_lanes, fine_threshold, interval_mu, origin_step, outranks, refine,
+                       repeat_balance, step_phase, timing_error, timing_filter, tracking_entry, wrap)
 
 COARSE, FINE, TRACKING = 0, 1, 2
 WINDOWS = SWEEP_WINDOWS
@@ -448,16 +448,12 @@ class LoopReference:
         found = raw >= c["tthr"]
         origin_next = self.origin + origin_step(rel, delta) if found else self.origin
         delta_origin = origin_next - self.origin
-        missed_before = self.missed
-        resumed = found and missed_before != 0
         self.missed = count_missed(self.missed, raw, c["tthr"])
         lost = not found and c["loss"] != 0 and self.missed >= c["loss"]
 
-        # Run the timing filter after a found header, and coast on the integrator after a miss
+        # Run the timing filter after a found header
         if found:
             self.tint, self.step_next = timing_filter(self.tint, clamped, c["tkp"], c["tki"])
-        else:
-            self.step_next = self.tint
 
         # The estimate waits for a found header on a central lane, and in PN945 for the repeat check
         estimating = False
@@ -497,14 +493,28 @@ class LoopReference:
             self.cint, self.freq_next = carrier_filter(self.cint, d, c["ckp"], c["cki"])
             self.slope_held = body_slope(d, self.pn)
             latency = HEADER_LATENCY
+        # Settle on found headers, and unsettle at the fourth miss in a row
         if found:
             close = -SETTLED_ERROR <= clamped < SETTLED_ERROR
             self.settled = close and (self.settled or self.close_count == SETTLED_HEADERS - 1)
             self.close_count = min(self.close_count + 1, SETTLED_HEADERS - 1) if close else 0
-        # Hold back the frame of the first header found after a miss, whose body ran on the coast step
-        send = found and self.est_done and self.settled and not resumed
-        if found and self.est_done and self.settled and resumed:
-            self.report(f"held back at cycle {cycle}, the first header found after {missed_before} missed")
+        elif self.missed >= FADE_HEADERS:
+            if self.settled:
+                self.report(f"unsettled at cycle {cycle} by {self.missed} missed headers")
+            self.close_count = 0
+            self.settled = False
+
+        # Coast on the integrator after a miss while the count runs, and keep the step otherwise
+        # The notes say whether the rule moved the step, since a step already
+        # on the integrator reads the same under either branch.
+        if not found:
+            push = self.step_next - self.tint
+            if self.close_count != 0:
+                self.step_next = self.tint
+                self.report(f"coast at cycle {cycle} with count {self.close_count}, push {push} dropped")
+            else:
+                self.report(f"step kept at cycle {cycle} with count 0, push {push} kept")
+        send = found and self.est_done and self.settled
         self.expected_headers.append((cycle + latency, theta, self.slope_held, int(send)))
         self.pair_open = found and not self.run_first and not estimating
         self.run_first = False
@@ -726,12 +736,16 @@ def check(path, frames_path, verbose):
     estimates = sum(1 for text in notes if text.startswith("estimate"))
     seconds = sum(1 for text in notes if text.startswith("estimate 2"))
     sent = sum(1 for header in model.expected_headers if header[3])
-    held = sum(1 for text in notes if text.startswith("held back"))
+    coasts = sum(1 for text in notes if text.startswith("coast at") and not text.endswith("push 0 dropped"))
+    kept = sum(1 for text in notes if text.startswith("step kept") and not text.endswith("push 0 kept"))
+    unsettled = sum(1 for text in notes if text.startswith("unsettled"))
     checked = sum(1 for text in notes if text.startswith("check at"))
     moves = sum(1 for text in notes if text.startswith("check at") and "moves" in text)
     print(f"checked {samples} samples, {len(pulses)} pulses, {len(headers)} header results "
           f"({headers_tracked} tracked frames, {estimates} estimates of which {seconds} second, {sent} sent, "
-          f"{held} held back, {checked} repeat checks, {moves} moves)")
+          f"{coasts} coasts and {kept} kept steps off the integrator, {unsettled} unsettled by a fade, "
+          f"{checked} repeat checks, "
+          f"{moves} moves)")
     return failures, model, windows, samples
 
 

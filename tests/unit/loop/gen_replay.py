@@ -20,6 +20,9 @@ from stimulus import Segment, lock_timing, make_stimulus, symbol_index  # noqa: 
 from gen_scripts import APPLY as SCRIPT_APPLY, IDLE, line  # noqa: E402
 
 FADE_FRAMES = (12, 13, 14)
+ALTERNATE_FRAMES = (12, 14, 16, 18, 20)
+UNSETTLE_FRAMES = (12, 13, 14, 15, 16)
+PULL_IN_FRAMES = (4, 10)
 
 
 def apply_events(sample, config):
@@ -93,34 +96,106 @@ def cases():
     result["settle"] = (settle, [(0, locked(settle, 0, 2, 0))])
 
     # The same run at +5 ppm with the headers of frames 12 to 14 zeroed after the timing has settled
-    # The step coasts on the integrator through the three misses, frame 15, the
-    # first found after them, is held back, and the frames from 16 on are sent.
-    # At 0 ppm every timing error of this stream reads 0, so the coast step
-    # would equal the held one.
-    fade = make_stimulus([Segment(0, 19, lead=600)], seed=15, tau=0.5, ppm=5.0, carrier_hz=300.0, snr_db=25.0)
-    for frame in FADE_FRAMES:
-        first = int(math.floor(fade.headers[frame].time))
-        fade.i[first:first + 2 * ctr_model.HEADER[0]] = 0
-        fade.q[first:first + 2 * ctr_model.HEADER[0]] = 0
+    # The step coasts on the integrator through the three misses and the frames
+    # from 15 on are sent. At 0 ppm every timing error of this stream reads 0,
+    # so the coast step would equal the kept one.
+    fade = settled_run(19, 5.0)
+    zero_headers(fade, FADE_FRAMES)
     result["fade"] = (fade, [(0, locked(fade, 0, 2, 0))])
+
+    # The same run over 24 frames with every second header from 12 to 20 zeroed
+    alternate = settled_run(24, 5.0)
+    zero_headers(alternate, ALTERNATE_FRAMES)
+    result["alternate"] = (alternate, [(0, locked(alternate, 0, 2, 0))])
+
+    # The same run over 30 frames with loss_limit 0 and the headers of frames 12 to 16 zeroed
+    # The fourth miss unsettles the run, and frames leave again at the tenth
+    # found header within the quarter sample after the fade.
+    unsettle = settled_run(30, 5.0)
+    zero_headers(unsettle, UNSETTLE_FRAMES)
+    result["fade_unsettle"] = (unsettle, [(0, locked(unsettle, 0, 2, 0, loss_limit=0))])
+
+    # A lock loaded 0.4 sample off at +30 ppm with headers 4 and 10 zeroed while the timing pulls in
+    # Header 3 lies beyond the quarter sample, so the step keeps its push
+    # through miss 4, and header 9 lies within it, so the step coasts through
+    # miss 10.
+    pull = settled_run(12, 30.0)
+    zero_headers(pull, PULL_IN_FRAMES)
+    result["pull_in_miss"] = (pull, [(0, locked(pull, 0, 2, 0, offset=0.4))])
     return result
 
 
-def check_fade(result):
-    """Refuse a fade replay that misses other headers, sends other frames or whose coast equals the held step."""
-    tracked = [frame for frame in result.frames if frame.tracked]
-    missed = [frame.index for frame in tracked if not frame.found]
+def settled_run(frames, ppm):
+    return make_stimulus([Segment(0, frames, lead=600)], seed=15, tau=0.5, ppm=ppm, carrier_hz=300.0, snr_db=25.0)
+
+
+def zero_headers(stim, frames):
+    for frame in frames:
+        first = int(math.floor(stim.headers[frame].time))
+        stim.i[first:first + 2 * ctr_model.HEADER[0]] = 0
+        stim.q[first:first + 2 * ctr_model.HEADER[0]] = 0
+
+
+def tracked_headers(result):
+    """Missed and sent frames, and each tracked frame by index."""
+    tracked = {frame.index: frame for frame in result.frames if frame.tracked}
+    missed = [index for index, frame in tracked.items() if not frame.found]
     sent = [frame.index for frame in result.frames if frame.sent]
-    held = [frame.index for frame in result.frames if frame.resumed]
-    last = FADE_FRAMES[-1]
-    before = result.frames[FADE_FRAMES[0] - 1]
-    if (missed != list(FADE_FRAMES) or held != [last + 1] or not before.settled
-            or sent != [before.index - 1, before.index, last + 2, last + 3] or before.step == before.tint):
-        raise RuntimeError(f"fade: missed {missed}, held back {held}, sent {sent}, step before the fade "
-                           f"{before.step} against the integrator {before.tint}")
+    return tracked, missed, sent
 
 
-CHECKS = {"fade": check_fade}
+def coasts(tracked, index):
+    """A miss whose step is the integrator, where the step before it was not."""
+    return tracked[index].step == tracked[index].tint and tracked[index - 1].step != tracked[index - 1].tint
+
+
+def close(frame):
+    return abs(frame.timing_error_clamped) < ctr_model.SETTLED_ERROR and frame.found
+
+
+def check_fade(result):
+    """Refuse a fade replay that misses other headers, sends other frames or does not coast."""
+    tracked, missed, sent = tracked_headers(result)
+    first = FADE_FRAMES[0]
+    if (missed != list(FADE_FRAMES) or not tracked[first - 1].settled or not coasts(tracked, first)
+            or sent != [first - 2, first - 1] + list(range(FADE_FRAMES[-1] + 1, 18))):
+        raise RuntimeError(f"fade: missed {missed}, sent {sent}, step before the fade {tracked[first - 1].step} "
+                           f"against the integrator {tracked[first - 1].tint}")
+
+
+def check_alternate(result):
+    """Refuse an alternating replay unless every miss coasts and every found header from 10 on is sent."""
+    tracked, missed, sent = tracked_headers(result)
+    wanted = [index for index in range(10, 23) if index not in ALTERNATE_FRAMES]
+    if (missed != list(ALTERNATE_FRAMES) or sent != wanted
+            or not all(coasts(tracked, index) and tracked[index].settled for index in ALTERNATE_FRAMES)):
+        raise RuntimeError(f"alternate: missed {missed}, sent {sent}")
+
+
+def check_fade_unsettle(result):
+    """Refuse the replay unless the fourth miss unsettles the run and frames leave again ten close headers on."""
+    tracked, missed, sent = tracked_headers(result)
+    first, last = UNSETTLE_FRAMES[0], UNSETTLE_FRAMES[-1]
+    after = [index for index in range(last + 1, 30) if index in tracked and close(tracked[index])]
+    if (missed != list(UNSETTLE_FRAMES) or not coasts(tracked, first) or not tracked[first + 2].settled
+            or tracked[first + 3].settled
+            or after[:10] != list(range(last + 1, last + 11)) or sent != [first - 2, first - 1, after[9], 27, 28]):
+        raise RuntimeError(f"fade_unsettle: missed {missed}, sent {sent}, close headers after the fade {after}")
+
+
+def check_pull_in_miss(result):
+    """Refuse the replay unless the first miss keeps a step off the integrator and the second coasts."""
+    tracked, missed, sent = tracked_headers(result)
+    kept, coasted = PULL_IN_FRAMES
+    if (missed != list(PULL_IN_FRAMES) or sent or close(tracked[kept - 1]) or not close(tracked[coasted - 1])
+            or tracked[kept].step != tracked[kept - 1].step or tracked[kept].step == tracked[kept].tint
+            or not coasts(tracked, coasted)):
+        raise RuntimeError(f"pull_in_miss: missed {missed}, sent {sent}, steps "
+                           f"{[(tracked[k].step, tracked[k].tint) for k in PULL_IN_FRAMES]}")
+
+
+CHECKS = {"fade": check_fade, "alternate": check_alternate, "fade_unsettle": check_fade_unsettle,
+          "pull_in_miss": check_pull_in_miss}
 
 
 def run_model(stim, applies, lanes):
