@@ -934,14 +934,20 @@ LONG_SUMMARIES = {
     "long_fade_corner": "PN420 tracking at -100 ppm and -4 kHz, a corner of the acquisition box, from a lock loaded "
                         "on the first header at the stream's own rate with the input idle (CONTROL 0x18, STEP_INIT "
                         "step 0x8003 and SYMBOL_INIT from the lock, FREQ_INIT 0xFFF2E48F, every other register at "
-                        "its reset value), with the headers of frames 16 to 18 faded by 8 dB once the timing has settled; the step "
-                        "coasts on the timing integrator through the misses, frame 19, the first found after the "
-                        "fade, is held back, and the case ends with frame 20, the next sent; every sent body symbol "
-                        "must lie within 0.25 sample of its transmitted instant",
+                        "its reset value), with the headers of frames 16 to 18 faded by 8 dB once the timing has "
+                        "settled; the step coasts on the timing integrator through the misses, frame 19, the first "
+                        "found after the fade, is sent, and the case ends with frame 20; every sent body symbol must "
+                        "lie within 0.25 sample of its transmitted instant",
     "long_fade_corner_pn945": "PN945 tracking as long_fade_corner at +80 ppm and +5 kHz (step 0x7FFD, FREQ_INIT "
                               "0x0010624E), with the headers of frames 16 to 18 and 22 to 23 zeroed once the timing "
-                              "has settled; frames 19 and 24, each the first found after a fade, are held back, and "
-                              "the case ends with frame 25",
+                              "has settled; frames 19 and 24, each the first found after a fade, are sent, and the "
+                              "case ends with frame 25",
+    "long_fade_alternate_pn595": "PN595 tracking as long_fade_corner at +100 ppm and -7 kHz (step 0x7FFD, FREQ_INIT "
+                                 "0xFFE90FF9), with the headers of frames 16, 18, 20, 22 and 24 faded by 8 dB once "
+                                 "the timing has settled; the step coasts through each miss, every found frame from "
+                                 "13, the first sent, is sent, and no two found headers pair from header 15 to 25, so "
+                                 "frames 15 to 23 keep the body slope formed between headers 14 and 15 and the "
+                                 "frequency word of header 15; the case ends with frame 26",
 }
 
 
@@ -1350,26 +1356,36 @@ def fade_corner_case(name, mode, ppm, carrier, step, tau, seed, frames, faded, g
     # Check that exactly the faded headers are missed, after the timing has settled
     result = case.result
     runs = fade_runs(faded)
-    missed = [f.index for f in result.frames if f.tracked and not f.found]
-    settled = [result.frames[first - 1].settled for first, _ in runs]
+    tracked = {f.index: f for f in result.frames if f.tracked}
+    missed = [index for index, f in tracked.items() if not f.found]
+    settled = [tracked[first - 1].settled for first, _ in runs]
     if missed != list(faded) or not all(settled):
         raise RuntimeError(f"{name}: headers {missed} missed, settled before each fade {settled}")
 
-    # Check that the first frame found after each fade is held back and the next one sent
-    sent = [f.index for f in sent_frames(result)]
-    held = [f.index for f in result.frames if f.resumed]
-    if held != [last + 1 for _, last in runs] or any(k in sent for k in held) \
-            or any(k + 1 not in sent for k in held):
-        raise RuntimeError(f"{name}: frames {held} held back, frames {sent} sent")
+    # Check that the step coasts on the integrator at the first miss of each fade, where it had a push
+    pushes = [(tracked[first - 1].step - tracked[first - 1].tint, tracked[first].step - tracked[first].tint)
+              for first, _ in runs]
+    if any(before == 0 or after != 0 for before, after in pushes):
+        raise RuntimeError(f"{name}: pushes before and after the first miss of each fade {pushes}")
 
-    # End with the frame sent after the last fade, every sent body within the limit
-    end_with_frame(case, sent.index(held[-1] + 1) + 1)
-    bodies = {k: body_timing(case, result.frames[k])[2] for k in sent if k <= held[-1] + 1}
+    # Check that every header found from the first sent frame on sends its frame, the first found after each
+    # fade among them
+    sent = [f.index for f in sent_frames(result)]
+    resumed = [last + 1 for _, last in runs]
+    end = resumed[-1] + 1
+    wanted = [index for index in range(sent[0] if sent else end, end + 1) if index not in faded]
+    if not sent or sent[0] >= faded[0] or sent[:len(wanted)] != wanted:
+        raise RuntimeError(f"{name}: frames {sent} sent, {wanted} wanted")
+
+    # End with the frame after the last one resumed, every sent body within the limit
+    end_with_frame(case, len(wanted))
+    bodies = {k: body_timing(case, result.frames[k])[2] for k in wanted}
     worst = max(bodies, key=bodies.get)
     if bodies[worst] > BODY_LIMIT or len(case.samples_i) > BENCH_SAMPLES or len(result.symbols) > BENCH_SYMBOLS:
         raise RuntimeError(f"{name}: body of frame {worst} {bodies[worst]:.3f} sample off, "
                            f"{len(case.samples_i)} samples, {len(result.symbols)} symbols")
-    case.facts.update(freq_init=freq, held=tuple(held), worst_frame=worst, worst_body=round(bodies[worst], 3))
+    case.facts.update(freq_init=freq, resumed=tuple(resumed), worst_frame=worst, worst_body=round(bodies[worst], 3),
+                      resumed_bodies=tuple(round(bodies[k], 3) for k in resumed))
     return case
 
 
@@ -1381,6 +1397,18 @@ def long_fade_corner_pn945():
     return fade_corner_case("long_fade_corner_pn945", 2, 80.0, 5000.0, 0x7FFD, 0.1, 62, 28, (16, 17, 18, 22, 23),
                             0.0)
 
+
+def long_fade_alternate_pn595():
+    case = fade_corner_case("long_fade_alternate_pn595", 1, 100.0, -7000.0, 0x7FFD, 0.5, 41, 29,
+                            (16, 18, 20, 22, 24), FADE_GAIN)
+
+    # Check that the found frames 15 to 23 keep the slope formed between headers 14 and 15
+    frames = case.result.frames
+    slopes = [(frames[k].slope, frames[k].slope_held) for k in range(15, 24) if frames[k].found]
+    if frames[14].slope_held or any(slope != (frames[14].slope, True) for slope in slopes):
+        raise RuntimeError(f"long_fade_alternate_pn595: slopes of the found frames 15 to 23 {slopes}")
+    return case
+
 LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acquire_pn945, long_acquire_pn595,
                  long_ppm, long_reset_move,
                  long_range_pn420_fast, long_range_pn420_slow, long_range_pn420_high, long_range_pn420_low,
@@ -1388,7 +1416,7 @@ LONG_BUILDERS = [long_acquire_0, long_acquire_3000, long_acquire_8300, long_acqu
                  long_range_pn945_high, long_range_pn945_low, long_range_pn945_passed, long_range_pn945_pass40,
                  long_range_pn420_corner, long_range_pn595_corner, long_range_pn945_corner, long_eco_align,
                  long_pull_in, long_fade_settled, long_corner_instants, long_corner_instants_pn945,
-                 long_fade_corner, long_fade_corner_pn945]
+                 long_fade_corner, long_fade_corner_pn945, long_fade_alternate_pn595]
 
 
 # Files
