@@ -624,7 +624,7 @@ def constellation(case, result, frame):
 def fade_faults(case, result):
     faded = case.facts["faded"]
     frames = result.frames
-    before, missed, resumed, after = frames[faded - 1], frames[faded], frames[faded + 1], frames[faded + 2]
+    before, missed, after = frames[faded - 1], frames[faded], frames[faded + 1]
     formed = [f.slope for f in frames[:faded - 1] if f.slope is not None and not f.slope_held]
     F = cm.frame_length(before.mode)
     faults = []
@@ -634,10 +634,10 @@ def fade_faults(case, result):
         faults.append(f"frame {before.index} not sent whole")
     if not before.slope_held or before.slope != (formed[-1] if formed else 0):
         faults.append(f"frame {before.index} slope {before.slope}, last formed {formed[-1:]}")
-    if not resumed.found or resumed.sent or np.any(result.symbols["frame"] == resumed.index):
-        faults.append(f"frame {resumed.index}, the first found after the fade, not held back")
+    if before.step == before.tint or missed.step != missed.tint:
+        faults.append(f"step {missed.step} after the miss, integrator {missed.tint}, step before it {before.step}")
     if not after.sent or not np.any(result.symbols["frame"] == after.index):
-        faults.append(f"frame {after.index} after the held-back frame not sent")
+        faults.append(f"frame {after.index} after the fade not sent")
     for frame in (before, after):
         if frame.sent:
             rms, right = constellation(case, result, frame)
@@ -678,9 +678,9 @@ def test_fade_holds_the_last_slope(progress):
     rms, right = constellation(case, result, before)
     progress(f"fade: header {faded} power {result.frames[faded].peak_raw} against threshold "
              f"{case.facts['threshold']}, frame {before.index} sent with held slope {before.slope}, "
-             f"phase error {rms:.2f} degrees rms")
+             f"phase error {rms:.2f} degrees rms, step {result.frames[faded].step} after the miss")
     assert fade_faults(case, result) == []
-    assert [f.index for f in result.frames if f.sent] == [faded - 1, faded + 2]
+    assert [f.index for f in result.frames if f.sent] == [faded - 1, faded + 1]
     assert before.slope == result.frames[faded - 2].slope
 
 
