@@ -902,58 +902,87 @@ are in the run record "Density check".
 Missed headers in tracking
 --------------------------
 
-After a missed header in tracking the step takes the timing integrator
-alone, and the frame whose header is the first found after a miss is not
-sent (plan, "Loop control" and "Phase tracker"). These checks hold both.
+After a missed header in tracking the step takes the timing integrator alone
+while the settle count is not zero and keeps its value while it is zero, the
+fourth missed header in a row clears the count and unsettles the run, and no
+frame is held back after a miss (plan, "Loop control" and "Phase tracker").
+These checks hold the rule.
 
 ==================================  =====================================================
 Check                               What it holds
 ==================================  =====================================================
-Loop unit bench checker             The coast step after every missed header, and no
-                                    send flag on the first header found after a miss.
-                                    It fails the 8 scenarios with missed headers and
-                                    the replays ``change`` and ``fade`` on release
-                                    2.3's RTL, at the first strobe on a step formed at
-                                    a miss
-Loop unit bench replay ``fade``     ``settle`` at +5 ppm with headers 12 to 14 zeroed,
-                                    so that frame 15 is held back and the frames from
-                                    16 on are sent. It alone fails a copy of the RTL
-                                    without the send hold, at frame 15's send flag
+Loop unit bench checker             The step after every missed header by the count,
+                                    the fourth-miss clear and the send flags. Of the 19
+                                    scenarios, ``repeat_none`` and ``repeat_weak``
+                                    coast, and ``behind``, ``fine``, ``lose``,
+                                    ``track``, ``wait`` and ``wait_below`` keep a step
+                                    off the integrator
+Loop unit bench replay ``fade``     ``settle`` at +5 ppm with headers 12 to 14 zeroed.
+                                    The step coasts, and frame 10, frame 11 and the
+                                    frames from 15 on are sent
+Replay ``alternate``                Headers 12, 14, 16, 18 and 20 zeroed once settled.
+                                    Every miss coasts and every found frame from 10 on
+                                    is sent
+Replay ``fade_unsettle``            Headers 12 to 16 zeroed with ``loss_limit`` 0. Miss
+                                    15 unsettles the run and frames leave again from 26
+Replay ``pull_in_miss``             +30 ppm from a lock 0.4 sample off. The step keeps
+                                    its push through miss 4, after a far header, and
+                                    coasts through miss 10, after a close one
 ``long_fade_corner``                PN420 at -100 ppm and -4 kHz with headers 16 to 18
-                                    down 8 dB, so that frame 19 is held back and frame
-                                    20 sent. Release 2.3's model sends frame 19 with a
-                                    body symbol 0.304 sample off
+                                    down 8 dB. Frame 19 is sent within 0.081 sample,
+                                    where release 2.3's model sent it 0.304 off
 ``long_fade_corner_pn945``          PN945 at +80 ppm and +5 kHz with headers 16 to 18
-                                    and 22 to 23 zeroed, so that frames 19 and 24 are
-                                    held back. Release 2.3's model sends frame 24,
-                                    after the second fade, 0.410 sample off
+                                    and 22 to 23 zeroed. Frames 19 and 24 are sent
+                                    within 0.125 and 0.183 sample, where release 2.3's
+                                    model sent frame 24 0.410 off
+``long_fade_alternate_pn595``       PN595 at +100 ppm and -7 kHz with headers 16 to 24
+                                    missed in alternation. The frames between the
+                                    misses are sent on the coast step, keeping the slope
+                                    formed between headers 14 and 15, within 0.157
+                                    sample
 ``long_fade_settled``               The stream's timing moves 0.4 sample later just
-                                    before header 45, the first found after the fade,
-                                    which unsettles the run, and frames leave again
-                                    from frame 56. It fails on a copy of the RTL whose
-                                    settled state a far header does not clear
-Model ``test_model.py``             In ``carrier_fade`` frame 12, the first found after
-                                    the zeroed header, is held back and frame 13 sent
+                                    before header 45, which reads 0.40 sample and
+                                    unsettles the run, and frames leave again from 56
+Model ``test_model.py``             In ``carrier_fade`` the step formed at missed
+                                    header 11 is the integrator, and frames 10 and 12
+                                    are sent
 ==================================  =====================================================
 
-Without the move of the stream's timing, the coast step leaves
-``long_fade_settled``'s first header after the fade 0.14 sample off, within
-the quarter sample, so the case moves the timing to keep the branch that
-unsettles a run. Both fade corner
-cases start from a lock on the first header at the stream's own rate and
-carrier (``STEP_INIT`` step 0x8003 and 0x7FFD), and an 8 dB fade of a PN945
-header is still found, so the PN945 case zeroes its headers.
+Each generator refuses its replay or case when other headers are missed,
+other frames are sent, a coast or kept step would read the same under the
+other branch, or a sent body lies beyond 0.25 sample. The generators refuse
+all seven with release 2.3's model and with that of commit 7dbd615, which
+held the first frame found after a miss back. Both fade corner cases and the
+alternating case start from a lock on the first header at the stream's own
+rate and carrier (``STEP_INIT`` step 0x8003 or 0x7FFD), and an 8 dB fade of
+a PN945 header is still found, so the PN945 case zeroes its headers.
 
-At 24 lanes all 19 scenarios and 8 replays of the loop unit bench pass on the
-RTL of commit 7dbd615. ``make long-tests`` passed all 29 long cases there
-with the generator of commit 8e4a7be, the instant check holding every sent
-body symbol within 0.199 sample (``long_fade_settled``, transmitted frame
-62). The fade corner cases send bodies within 0.081 and 0.181 sample. The
-three cases fail on release 2.3's RTL (commit 3a56b19) at the east port,
-where it sends frame 19 (frame 45 in ``long_fade_settled``). With case files
-written by release 2.3's model, the fade corner cases fail on release 2.3's
-RTL on the instant check alone: frames 19 and 20 at 0.304 and 0.293 sample,
-and frame 24 at 0.410 sample.
+At 24 lanes all 19 scenarios and 11 replays of the loop unit bench pass on
+the RTL of commit a03c939. The bad inputs fail as follows:
+
+=======================================  ===========  ===========================================
+RTL                                      Runs failed  Where
+=======================================  ===========  ===========================================
+Release 2.3 (commit 3a56b19)             6 of 30      ``repeat_none``, ``repeat_weak``, ``fade``,
+                                                      ``alternate``, ``fade_unsettle`` and
+                                                      ``pull_in_miss``, at the first strobe on a
+                                                      coast step
+``coast_enable`` tied to 1               8 of 30      The six scenarios that keep a step,
+                                                      ``change`` and ``pull_in_miss``
+Without the fourth-miss clear            1 of 30      ``fade_unsettle``, at header 17's send flag
+Commit 7dbd615, with the hold            11 of 30     Among them ``fade`` and ``alternate`` on
+                                                      send flags
+=======================================  ===========  ===========================================
+
+``make long-tests THREADS=4`` passed all 30 long cases on the RTL of commit
+a03c939, the instant check holding every sent body symbol within 0.199
+sample (``long_fade_settled``). On release 2.3's RTL the three fade corner
+cases and ``long_fade_settled`` fail at the east port, where frames 19, 19,
+17 and 45 leave. The case files written by release 2.3's model were not run
+for this rule. In ``python3 -m pytest -q model``,
+``test_missed_header_coasts_and_holds_the_next_frame`` in
+``model/test_box.py`` fails, because it still expects the frame after a
+fade to be held back.
 
 Release 2.3
 -----------
@@ -1505,15 +1534,15 @@ Acquisition and tracking
 24. **Frames lost after a fade in PN595 at +100 ppm.** The coast step stops
     release 2.3's walk through missed headers, but a run can still unsettle
     after a fade. In PN595 at +100 ppm and -7 kHz with the first header at
-    sample 0.5, the first header found after three missed ones lies 0.27 to
-    0.28 sample off in every one of 10 seeds, with the headers zeroed or 8 dB
-    down alike, so no frame leaves for the next ten headers. The other 80
-    runs at that corner (first header at sample 0.1, 0.9, 1.3 or 1.7) and
-    400 runs at the other box corners (PN420 at +-100 ppm, PN595 at -90 ppm,
-    and PN945 at +-80 ppm, where an 8 dB fade of a header is still found)
-    stayed settled. The cause was not traced. Shown by a probe of the model
-    of commit 7dbd615 from a lock on the first header at the stream's rate
-    and carrier, with headers 16 to 18 faded.
+    sample 0.5, the first header found after three missed ones lies 0.270
+    to 0.286 sample off in every one of 10 seeds, with the headers zeroed or
+    8 dB down alike, so no frame leaves for the next ten headers. Release
+    2.3's model gives 0.341 to 0.363 there. The other 80 runs at that corner
+    (first header at sample 0.1, 0.9, 1.3 or 1.7) stay settled, with that
+    header 0.079 to 0.150 sample off, and every sent body lies within 0.181
+    sample. The cause was not traced. Shown by a probe of the model of
+    commit a03c939 from a lock on the first header at the stream's rate and
+    carrier, with headers 16 to 18 faded and seeds 1 to 10.
 
 Verification
 ~~~~~~~~~~~~
