@@ -509,8 +509,9 @@ its end; the figures are the model's, at 24 lanes, rms 520 and 25 dB.
        settled state, so frames stop until ten more headers lie within it.
      - Model: ``test_fade_after_settling_holds_frames`` in
        ``model/test_box.py`` (fails on the previous rule with 0.407 sample).
-       Long run: ``long_fade_settled``, whose frames 45 to 59 stay back; the
-       previous RTL sends frame 45 and fails it.
+       Long run: ``long_fade_settled``, in which a 0.4-sample step of the
+       stream's timing before header 45 unsettles the run and frames 45 to
+       55 stay back.
    * - T2
      - The same with ``loss_limit`` 0 and a 20 dB fade over eight headers:
        frame 50 leaves 0.771 sample off its header with 1,026 wrong QPSK
@@ -546,7 +547,8 @@ its end; the figures are the model's, at 24 lanes, rms 520 and 25 dB.
      - Medium
      - A missed header leaves the count alone.
      - Model: ``test_missed_headers_do_not_hold_frames_back`` (48 frames
-       sent within 0.191 sample; none with the previous rule).
+       sent within 0.122 sample in release 2.4; none with the previous
+       rule).
    * - T6
      - Beyond the box, PN945 at +-200 ppm restarted on the header: 20 of 45
        sent frames exceed 0.25 sample, because the refined error is biased

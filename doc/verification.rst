@@ -984,6 +984,33 @@ for this rule. In ``python3 -m pytest -q model``,
 ``model/test_box.py`` fails, because it still expects the frame after a
 fade to be held back.
 
+Release 2.4
+-----------
+
+Release 2.4 stops the timing's walk through missed headers. While the
+settle count runs, a missed header leaves the step at the timing
+integrator, and the fourth missed header in a row unsettles the run (design
+plan, "Loop control" and "Phase tracker"). The cases that miss a header
+while the count runs are generated again (``carrier_fade`` among the bench
+cases), and the checks of "Missed headers in tracking" are new or changed.
+
+=================================  =====================================================
+Check                              What it holds
+=================================  =====================================================
+Loop unit bench, 19 scenarios and  The coast, the kept step and the fourth-miss clear
+11 replays                         against the reference; 6 runs fail on release 2.3's
+                                   RTL
+Long cases ``long_fade_corner``,   Frames sent after fades at box corners within the
+``long_fade_corner_pn945``,        instant check, and in alternation; each fails on
+``long_fade_alternate_pn595``,     release 2.3's RTL
+``long_fade_settled``
+Model ``test_box.py``              1,620 fade runs, six of release 2.3's failing fade
+                                   runs, the coast step, and the design review's F1 to
+                                   F3 (alternating misses, a 14-header fade with
+                                   ``loss_limit`` 0, a fade in the pull-in), each
+                                   failing on commit 7dbd615's model
+=================================  =====================================================
+
 Release 2.3
 -----------
 
@@ -1543,6 +1570,14 @@ Acquisition and tracking
     sample. The cause was not traced. Shown by a probe of the model of
     commit a03c939 from a lock on the first header at the stream's rate and
     carrier, with headers 16 to 18 faded and seeds 1 to 10.
+
+25. **Frames held after a long fade that stayed settled.** With
+    ``loss_limit`` 0, the fourth missed header in a row unsettles the run
+    whatever the timing did, so after a fade of six headers at a box corner,
+    through which the coasting timing stayed within the quarter sample, no
+    frame leaves for the next ten headers. The rule trades those frames for
+    the fades of 12 or more headers that carried the timing out (design
+    review, F2). Seen in a probe of the model of commit a03c939.
 
 Verification
 ~~~~~~~~~~~~

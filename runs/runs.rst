@@ -83,4 +83,5 @@ Release run 2.3                                    91b24c8  cts      1.041   0.0
 Release run 2.3                                    91b24c8  finish   1.088   0.00    0.105   0         0    770,692
 Release run 2.3                                    91b24c8  fill     0.897   0.00    0.109   --        --   770,692
 Release run 2.3                                    91b24c8  signoff  1.016   0.00    0.083   --        0    770,692
+Coasting through fades                             a03c939  model    --      --      --      --        --   --
 =================================================  =======  =======  ======  ======  ======  ========  ===  =========
