@@ -1630,6 +1630,10 @@ Verification
    (``mode_change`` 323,295), and took 66.9 s in release 2.3's ``make
    signoff`` run, where the same machine ran release 2.2's cases in 46 to
    61 s beside other jobs. The mutant check took 890 s against 645 s.
+   Release 2.4's cases hold the same samples; its runs took 171 s in
+   release 2.4's ``make signoff`` run and 151 s in its release run, and the
+   mutant check 1,785 s, on a machine whose DRC of the same layout size took
+   3,954 s against release 2.3's 1,715 s (run record "Release run 2.4").
 8. **Squarer compare points.** The RTL-to-netlist check proves every compare
    point but 222 of 20,530 in release 2.0 and in release 2.1 (229 of 19,519 in release 1.2 and
    230 of 19,447 in release 1.1), all in the squarer, which rest on 20,000
@@ -1749,7 +1753,10 @@ Found in release 2.1's runs:
     the ``clk`` multiplexer at the core's west edge (16.8, 876.5 um), and
     0.021% on VSS (run record "Release run 2.2"), and on release 2.3's
     0.067% (0.81 mV) on VDD, worst at the same west edge (14.6, 877.0 um),
-    and 0.028% on VSS (run record "Release run 2.3").
+    and 0.028% on VSS (run record "Release run 2.3"), and on release 2.4's
+    0.058% (0.70 mV) on VDD, worst at a tree builder's buffer at the same
+    west edge (16.8, 876.5 um), and 0.028% on VSS (run record "Release run
+    2.4").
 21. **Synchronizer legs above the gates.** The synchronizer flops (8 in
     release 2.1, 10 in release 2.2 with the core reset's return) sit
     above every clock gate, and their legs hold 20 pads that bring them from
@@ -1778,3 +1785,17 @@ Found in release 2.1's runs:
     would need the apply's moment against a pending header result to be
     fixed, and it is not (interface description, "Where requests meet").
     The residual figures hold at the reset gains only (T4).
+
+Found in release 2.4's runs:
+
+26. **Fourth-miss branch outside the sign-off bench.** No run of the bench
+    that the sign-off command runs misses four headers in a row after the
+    timing has settled, so the coverage check lists the branch of loop
+    control that then clears the settle count (``refine_done & (missed_next
+    >= FADE_HEADERS)`` in ``rtl/ctr_loop.sv``) as not reached, and its
+    mutants can survive there. The loop control unit bench reaches it
+    (replay ``fade_unsettle``) and fails without it (section "Missed headers
+    in tracking"), and so does the model's ``test_long_fade_unsettles``; no
+    long case at the top misses four headers in a row while settled. Lines
+    96.9% and branches 94.6% in release 2.4's ``make signoff`` run (run
+    record "Release run 2.4").
