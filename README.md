@@ -12,13 +12,13 @@ macros for the frame buffer and one 512x32 for the correlation powers.
 
 ![Layout of the released block](doc/images/layout.png)
 
-The picture shows the layout of release 2.3: release 2.0's RTL (24
-correlator lanes) with the mends of releases 2.2 and 2.3, the send rule that
-waits for ten settled headers and the core reset that always reaches the
-ring, laid out by release
-2.1's flow and clock tree (floorplan guide, "Clock trees", whose picture
-shows the trunk) on release 1.2's outline, pin places and order, SRAM places
-and power grid, so that the chip sees the same abstract. The frame-buffer SRAMs lie in the north
+The picture shows the layout of release 2.4: release 2.0's RTL (24
+correlator lanes) with the mends of releases 2.2 to 2.4, the send rule that
+waits for ten settled headers, the core reset that always reaches the ring
+and the timing's coast through missed headers, laid out by release 2.1's
+flow and clock tree with release 2.4's balance of late branches (floorplan
+guide, "Clock trees", whose picture shows the trunk) on release 1.2's
+outline, pin places and order, SRAM places and power grid, so that the chip sees the same abstract. The frame-buffer SRAMs lie in the north
 and south strips at the east edge, the power SRAM in the south-west corner
 and the logic in the band between, with Metal5 and TopMetal1 shown above the
 cells. The GDS adds fill below TopMetal2: the project's own on Activ and
@@ -26,41 +26,41 @@ Metal1 to Metal5, and the kit's on TopMetal1.
 
 ## Targets and results
 
-Figures of release 2.3: the whole sign-off run of `signoff/ctr.toml` in
+Figures of release 2.4: the whole sign-off run of `signoff/ctr.toml` in
 `make signoff` on a fresh clone of the release commit, and the project's own
-checks on the same layout (run record "Release run 2.3"), unless a row names
+checks on the same layout (run record "Release run 2.4"), unless a row names
 another run. "Sign-off" is the `signoff` command; the other scripts are the
 project's own (see the verification guide). The limits of release 2.1's
-clock tree design stay the targets of releases 2.2 and 2.3, and figures in
-parentheses are release 2.2's.
+clock tree design stay the targets of releases 2.2 to 2.4, and figures in
+parentheses are release 2.3's.
 
-| Target (specification, releases 2.1 to 2.3) | Limit | Result | Source |
+| Target (specification, releases 2.1 to 2.4) | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns, at least release 2.0's +0.914 ns of setup slack | setup slack +1.016 ns (+1.093), hold slack +0.083 ns (+0.086), both modes, three corners | sign-off slack |
-| Setup with the fill's estimated capacitance | positive | setup +0.897 ns at the slow corner and hold +0.109 ns at the fast corner with the fill's capacitance (+0.930 and +0.087 ns in the views' timing without it; release 2.2: +0.917 and +0.094 ns) | `make fill-timing` |
-| `clk` mean insertion at the flops, nominal, slow corner | at most 3.0 ns, within 10% of the floorplan guide's prediction | 2.764 ns (2.786); 3.9% over the floorplan guide's prediction of 2.66 ns; 1.696 and 1.097 ns at the typical and fast corners | `make clock-check`, floorplan guide "Clock trees" |
-| `clk` skew over the flops, nominal, slow corner | at most 0.22 ns | 0.147 ns (2.690 to 2.837 ns; 0.178 ns) | `make clock-check` |
-| Hold cells | fewer than 2,200, no buffer pair | 1,037 (337 scan links, 414 crossings in shift mode, 1 port, 285 functional), no buffer pair, 27 delay cells in chains (922) | `make hold-cells` |
-| Shift-mode gap between the trees | the clock script stops over 60 ps | 0.051 ns at the tree stage, -0.014 ns routed (+0.031) | clock script, `make clock-check` |
-| Port timing seen by the chip, balanced to the mean, fast corner | at least 0.2 ns | west hold margin 0.22 ns, east outputs 0.25 ns after the edge (0.24 and 0.26); balanced to release 2.2's mean, 0.23 and 0.24 ns | views, integration guide "Release 2.3" and "Port budgets" |
-| Port skew at port registers | 300 ps of the mean | 0.049 ns at the slow corner (0.044 ns) | sign-off clocks |
-| Utilization at RTL freeze | 52% | 53.4% at floorplan on the kept outline (54.7% placed, 56.9% routed) | flow, plan "Outline at RTL freeze" |
-| Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2, within the locked 2.626 mm2, unchanged since release 1.0's freeze; abstract identical to release 2.2's but for antenna figures on 136 of 173 pins | sign-off placement, goals, `scripts/compare_lef.py` |
-| Cells | about 31,000 placed (an estimate) | 35,498 synthesized, 40,388 placed, 44,353 routed (43,419 routed) | flow, plan "Planned size", sign-off size |
-| Static IR drop | at most 3% per rail | 0.067% (0.81 mV; 0.115%) | sign-off ir |
-| Idle power | at most 15% of full load (release 2.1: 10%) | 9.2% (0.807 of 8.792 mW; 9.5%); the tree above `clk`'s gates 0.376 mW in idle (0.382 mW) | `make power-states` |
-| Full-load and tracking power | below release 2.0's (9.650 and 5.828 mW), tracking at most 75% | full load 8.792 mW (8.708), tracking 5.220 mW, 59.4% (5.096 mW, 58.5%) | `make power-states` |
-| Power on the workload | below release 2.0's 5.951 mW | 5.340 mW (5.219 mW) | sign-off power |
+| Core clock, slow corner with 5% OCV, 250 ps uncertainty | 8.333 ns, at least release 2.0's +0.914 ns of setup slack | setup slack +1.134 ns (+1.016), hold slack +0.077 ns (+0.083), both modes, three corners | sign-off slack |
+| Setup with the fill's estimated capacitance | positive | setup +1.045 ns at the slow corner and hold +0.095 ns at the fast corner with the fill's capacitance (+1.059 and +0.075 ns in the views' timing without it; release 2.3: +0.897 and +0.109 ns) | `make fill-timing` |
+| `clk` mean insertion at the flops, nominal, slow corner | at most 3.0 ns, within 10% of the floorplan guide's prediction | 2.833 ns (2.764); 6.5% over the floorplan guide's prediction of 2.66 ns; 1.737 and 1.122 ns at the typical and fast corners | `make clock-check`, floorplan guide "Clock trees" |
+| `clk` skew over the flops, nominal, slow corner | at most 0.22 ns | 0.196 ns (2.744 to 2.940 ns; 0.147 ns) | `make clock-check` |
+| Hold cells | fewer than 2,200, no buffer pair | 934 (277 scan links, 414 crossings in shift mode, 1 port, 242 functional), no buffer pair, 31 delay cells in chains (1,037) | `make hold-cells` |
+| Shift-mode gap between the trees | the clock script stops over 60 ps | -0.007 ns at the tree stage, -0.029 ns routed (-0.014) | clock script, `make clock-check` |
+| Port timing seen by the chip, balanced to the mean, fast corner | at least 0.2 ns | west hold margin 0.21 ns, east outputs 0.25 ns after the edge (0.22 and 0.25); balanced to release 2.3's mean, 0.18 and 0.28 ns, below the limit at the west inputs, so the chip balances to release 2.4's mean | views, integration guide "Release 2.4" and "Port budgets" |
+| Port skew at port registers | 300 ps of the mean | 0.084 ns at the slow corner (0.049 ns) | sign-off clocks |
+| Utilization at RTL freeze | 52% | 53.5% at floorplan on the kept outline (54.7% placed, 56.7% routed) | flow, plan "Outline at RTL freeze" |
+| Outline | about 2:1 | core 2,256.96 x 1,130.22 um (2.00), die 2.625 mm2, within the locked 2.626 mm2, unchanged since release 1.0's freeze; abstract identical to release 2.3's but for antenna figures on 136 of 173 pins | sign-off placement, goals, `scripts/compare_lef.py` |
+| Cells | about 31,000 placed (an estimate) | 35,631 synthesized, 40,444 placed, 43,629 routed (44,353 routed) | flow, plan "Planned size", sign-off size |
+| Static IR drop | at most 3% per rail | 0.058% (0.70 mV; 0.067%) | sign-off ir |
+| Idle power | at most 15% of full load (release 2.1: 10%) | 9.4% (0.829 of 8.842 mW; 9.2%); the tree above `clk`'s gates 0.394 mW in idle (0.376 mW) | `make power-states` |
+| Full-load and tracking power | below release 2.0's (9.650 and 5.828 mW), tracking at most 75% | full load 8.842 mW (8.792), tracking 5.163 mW, 58.4% (5.220 mW, 59.4%) | `make power-states` |
+| Power on the workload | below release 2.0's 5.951 mW | 5.283 mW (5.340 mW) | sign-off power |
 | Flops behind clock gates | at least 90% | 98.1% (6,273 of 6,393) | `make power-states` |
 | Routing, antennas, grid, placement, macros | no violation | pass | sign-off |
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off |
-| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 97.1% lines, 94.8% branches | sign-off |
+| Gate-level simulation, coverage | pass, 90% lines and branches | pass; 96.9% lines, 94.6% branches (97.1% and 94.8%); the fourth-miss branch of loop control is not reached (known weakness 26) | sign-off |
 | Mutants | 85% overall, 70% in control | 93% (28 of 30), 85% (17 of 20); survivors listed in the verification guide | sign-off |
 | DRC and LVS, kit's decks, no waiver | no violation | pass on the filled GDS | sign-off drc, lvs |
-| Density, kit's deck | windows 25 to 75% (Activ 25 to 65%), global minima 35% | every window and maximum met, lowest windows 26.9 to 31.7% on Metal1 to Metal5 and 35.6% on Activ, global 36.3 to 38.9% on Metal1 to Metal5 and 36.1% on Activ; TopMetal2 left to the chip | `make density` |
+| Density, kit's deck | windows 25 to 75% (Activ 25 to 65%), global minima 35% | every window and maximum met, lowest windows 26.3 to 31.7% on Metal1 to Metal5 and 35.6% on Activ, global 36.2 to 39.1% on Metal1 to Metal5 and 36.1% on Activ; TopMetal2 left to the chip | `make density` |
 | Scan shift through every chain | 8 chains | pass, chains of 810 to 814 flops on clk and 699 on ring_clk | `make scan-check` |
 | Four-state, no unknown control output after reset | pass | pass on 12 bench runs | `make xcheck` |
-| Sent frames | every sent frame on its header and its symbols at their instants, within the plan's residual limits | met at the reset timing gains within the box's sample clock range: in the long runs every sent body symbol lies within 0.198 sample of its transmitted instant (27 of 27 cases, three of them at box corners and after a fade, where release 2.2's RTL fails 9 of the 26 it can run), and in the bench and long cases every sent frame matches the transmitted frame (release 2.2's RTL fails 7 of 12 bench runs); in the model the sent bodies lie within 0.232 sample over the acquisition box (597 runs, first frame 9 to 45 tracked frames after the first, no wrong decision) and within 0.185 sample over 380 restarts into tracking (release 2.2's rule: 0.470 and 0.347) | `make long-tests`, bench, `model/test_box.py`, plan "Phase tracker", run record "Ten headers and the sent instants" |
+| Sent frames | every sent frame on its header and its symbols at their instants, within the plan's residual limits | met at the reset timing gains within the box's sample clock range, after fades too: in the long runs every sent body symbol lies within 0.199 sample of its transmitted instant (30 of 30 cases, four of them fades after the timing has settled, which release 2.3's RTL fails at the east port), and in the bench and long cases every sent frame matches the transmitted frame; in the model the sent bodies lie within 0.230 sample over 1,620 runs with two fades of one to three headers after settling (release 2.3's rule: 211 runs beyond 0.25, up to 0.336), within 0.232 sample over the acquisition box (597 runs, first frame 9 to 45 tracked frames after the first, no wrong decision) and within 0.185 sample over 380 restarts into tracking; after some fades a run stops sending for ten headers (known weaknesses 24 and 25) | `make long-tests`, bench, loop control unit bench, `model/test_box.py`, plan "Phase tracker", run records "Ten headers and the sent instants" and "Coasting through fades" |
 | Core reset at the ring | `STATUS` bit 3 and hop bit 4 for at least two ring cycles beyond every core reset | every reset, one `clk` cycle included, shows in at least two responses after `rst_n` rises (three for a lone reset of up to four cycles); on release 2.1's RTL 24 of 24 short pulses showed in one read or none | bench `reset_pulse`, ring unit benches |
 | Acquisition range | the box of the release 2.0 plan | PN420 -100 to +100 ppm with +-4 kHz, PN595 -90 to +100 ppm with +-7 kHz, PN945 -80 to +80 ppm with +-5 kHz at every sample clock offset; +-10, +-9 and +-6 kHz within 5 ppm; 597 of 597 model runs at six header positions a mode acquire, PN945 in the sweep's pass-over band included, with every sent frame's word within 0.002 turn a frame of the true offset (0.018 with release 2.2's send rule) | plan "Acquisition range", `model/test_box.py`, `make long-tests`, run records "Release 2.0 acquisition box" and "Ten headers and the sent instants" |
 | Residual body timing | drift within a body 0.1, body-mean wander 0.3, RMS 0.12, worst symbol 0.25 sample | worst row PN595 at +100 ppm: 0.094, 0.246, 0.106, 0.199 sample (release 1.2: 0.094, 0.248, 0.106, 0.199) | model, run record "Release 2.0 acquisition box" |
@@ -79,16 +79,16 @@ figure, cause and test, is listed at the end of the verification guide.
 
 ## Release
 
-| Release | 2.3 | 2.2 | 2.1 | 2.0 | 1.2 | 1.1 | 1.0 |
-|---|---|---|---|---|---|---|---|
-| Built and signed off from | a fresh clone of commit 543d848 | a fresh clone of commit 4b0b4e1 | a fresh clone of commit d030a8b | a fresh clone of commit 1a560b4 | a clean checkout of commit 08af433 | a clean checkout of commit 88cacb7 | a clean checkout of commit a9f4561 |
-| RTL | release 2.2's with the send rule that waits for ten settled headers (commits 1c36655 and 91b24c8) | release 2.0's with the send rule that waits for the symbol timing and the core reset handshake with the ring (commits 0c22dae and face7f4 merge them) | release 2.0's, frozen at commit 27b5e82 | frozen at commit 27b5e82 | release 1.1's RTL (commit 5f40510) with the patch in that commit's `eco/patches/`, applied by make to a copy | commit 5f40510 | commit 5f40510 |
-| Change | a frame leaves east only once ten found headers lie within a quarter sample of their frame starts with none beyond it in between, and a found header beyond it holds frames back again, so every sent body symbol lies within the plan's residual limit; laid out again by the same flow and floorplan | a frame leaves east only once four found headers in a row lie within a quarter sample of their frame starts, so no frame leaves during the timing loop's pull-in; a core reset of any width, one `clk` cycle included, shows at the ring in at least two responses after it; laid out again by release 2.1's flow, with a locked delay cell freed when the hold pass merges it and the synchronizers' legs padded to the nearest pad | a `clk` tree designed from the floorplan and the gating hierarchy: the mux at the pin, a trunk of placed buffers to the 15 first-level gates, the tree builder below the gates, a balance below the gates at the tree stage, on the global routes and on the extracted routes, the shift-mode match on the `scan_clk` legs, hold repair with delay cells, and delay cells as the west and east ports' buffers (design review C1 to C5); mean insertion 2.877 ns against 4.425 ns | acquisition over the whole offset range: the carrier estimate runs twice from the peak lane's own half sums once the peak is on a central lane, only frames after both estimates are sent, and a PN945 repeat check moves a lock off the header's repeat (design review A1 to A5); release 1.2's 24-bit interval step is in the RTL, with reset gains `timing_kp` 31 and `timing_ki` 3; laid out again by the whole flow on release 1.2's floorplan | a 24-bit interval step and accumulator, made as a functional ECO on release 1.1's routed database; the host loads `timing_kp` 31 and `timing_ki` 3 | own fill on Activ and Metal1 to Metal5 that meets every density rule the block can meet alone (run record "Own metal and Activ fill") | first release |
-| Sign-off | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, clock tree, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.3") | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, clock tree, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.2") | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, clock tree, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.1") | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.0") | `make signoff`: `SIGNOFF PASS ctr-eco: 31 passed` on the ECO's configuration and every project check; `make release`: the same at the release bars (run record "Release run 1.2") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` and every project check; `make release`: the same at the release bars (run record "Release run 1.1") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: the same at the release bars (run record "Release run 1.0") |
-| Hand-off set | `make handoff`; against 2.2's manifest every file differs, the power report only in its figures and commits: the LEF only in its antenna figures (136 of 173 pins), with outline, pins, pin order, layers and obstructions unchanged, and the register guide in the timing gains' note; each difference is explained in run record "Release run 2.3" | `make handoff`; against 2.1's manifest every file differs: the LEF only in its antenna figures (120 of 173 pins), with outline, pins, pin order, layers and obstructions unchanged, and the register guide in the documented rules; each difference is explained in run record "Release run 2.2" | `make handoff`; against 2.0's manifest only the register guide is the same file; the LEF differs only in its antenna figures, with outline, pins, pin order, layers and obstructions unchanged, and each difference is explained in run record "Release run 2.1" | `make handoff`; against 1.2's manifest every file differs, since the block was laid out again; the LEF differs only in its antenna figures, with outline, pins, pin order, layers and obstructions unchanged, and each difference is explained in run record "Release run 2.0" | `make handoff`; against 1.1's manifest the LEF is identical and the other differences are explained in run record "Release run 1.2" | `make handoff`; against 1.0's manifest only the GDS, the power report's commit line and the manifest's commit and record lines differ | `make handoff`; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
-| Open | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); short bench cases that send nothing (known weakness 22); timing gains changed without a restart (known weakness 23); bench time over the command's guide (known weakness 7); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs and first sent frames up to 0.47 sample off in 88 of 597 box runs (known weakness 2); short bench cases that send nothing (known weakness 22); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); TopMetal2's global density minimum left to the chip; the chip must balance its tree to the new mean before it takes the new models | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target at the range edges missed (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
+| Release | 2.4 | 2.3 | 2.2 | 2.1 | 2.0 | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|---|---|---|---|
+| Built and signed off from | a fresh clone of commit ae10532 | a fresh clone of commit 543d848 | a fresh clone of commit 4b0b4e1 | a fresh clone of commit d030a8b | a fresh clone of commit 1a560b4 | a clean checkout of commit 08af433 | a clean checkout of commit 88cacb7 | a clean checkout of commit a9f4561 |
+| RTL | release 2.3's with the timing's coast through missed headers and the fourth-miss unsettle (commit a03c939) | release 2.2's with the send rule that waits for ten settled headers (commits 1c36655 and 91b24c8) | release 2.0's with the send rule that waits for the symbol timing and the core reset handshake with the ring (commits 0c22dae and face7f4 merge them) | release 2.0's, frozen at commit 27b5e82 | frozen at commit 27b5e82 | release 1.1's RTL (commit 5f40510) with the patch in that commit's `eco/patches/`, applied by make to a copy | commit 5f40510 | commit 5f40510 |
+| Change | once the timing lies within a quarter sample, a missed header leaves the interval step at the timing loop's integrated rate, so frames sent after a fade keep their body symbols within the plan's residual limit, and the fourth missed header in a row unsettles the run; laid out again with the clock balance speeding late branches and a delay cell as `smp_valid`'s port buffer | a frame leaves east only once ten found headers lie within a quarter sample of their frame starts with none beyond it in between, and a found header beyond it holds frames back again, so every sent body symbol lies within the plan's residual limit; laid out again by the same flow and floorplan | a frame leaves east only once four found headers in a row lie within a quarter sample of their frame starts, so no frame leaves during the timing loop's pull-in; a core reset of any width, one `clk` cycle included, shows at the ring in at least two responses after it; laid out again by release 2.1's flow, with a locked delay cell freed when the hold pass merges it and the synchronizers' legs padded to the nearest pad | a `clk` tree designed from the floorplan and the gating hierarchy: the mux at the pin, a trunk of placed buffers to the 15 first-level gates, the tree builder below the gates, a balance below the gates at the tree stage, on the global routes and on the extracted routes, the shift-mode match on the `scan_clk` legs, hold repair with delay cells, and delay cells as the west and east ports' buffers (design review C1 to C5); mean insertion 2.877 ns against 4.425 ns | acquisition over the whole offset range: the carrier estimate runs twice from the peak lane's own half sums once the peak is on a central lane, only frames after both estimates are sent, and a PN945 repeat check moves a lock off the header's repeat (design review A1 to A5); release 1.2's 24-bit interval step is in the RTL, with reset gains `timing_kp` 31 and `timing_ki` 3; laid out again by the whole flow on release 1.2's floorplan | a 24-bit interval step and accumulator, made as a functional ECO on release 1.1's routed database; the host loads `timing_kp` 31 and `timing_ki` 3 | own fill on Activ and Metal1 to Metal5 that meets every density rule the block can meet alone (run record "Own metal and Activ fill") | first release |
+| Sign-off | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, clock tree, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.4") | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, clock tree, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.3") | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, clock tree, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.2") | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, clock tree, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.1") | `make signoff` in a fresh clone: `SIGNOFF PASS ctr: 30 passed`, and the scan, four-state, power-state, long-run, density and fill-timing checks passed; `make release`: `SIGNOFF PASS ctr: 30 passed` at the release bars (run record "Release run 2.0") | `make signoff`: `SIGNOFF PASS ctr-eco: 31 passed` on the ECO's configuration and every project check; `make release`: the same at the release bars (run record "Release run 1.2") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` and every project check; `make release`: the same at the release bars (run record "Release run 1.1") | `make signoff`: `SIGNOFF PASS ctr: 30 passed` (run record "Whole sign-off after closure"); `make release`: the same at the release bars (run record "Release run 1.0") |
+| Hand-off set | `make handoff`; against 2.3's set every file differs but the register guide: the power report only in its figures and commits, the LEF only in its antenna figures (136 of 173 pins), with outline, pins, pin order, layers and obstructions unchanged; each difference is explained in run record "Release run 2.4" | `make handoff`; against 2.2's manifest every file differs, the power report only in its figures and commits: the LEF only in its antenna figures (136 of 173 pins), with outline, pins, pin order, layers and obstructions unchanged, and the register guide in the timing gains' note; each difference is explained in run record "Release run 2.3" | `make handoff`; against 2.1's manifest every file differs: the LEF only in its antenna figures (120 of 173 pins), with outline, pins, pin order, layers and obstructions unchanged, and the register guide in the documented rules; each difference is explained in run record "Release run 2.2" | `make handoff`; against 2.0's manifest only the register guide is the same file; the LEF differs only in its antenna figures, with outline, pins, pin order, layers and obstructions unchanged, and each difference is explained in run record "Release run 2.1" | `make handoff`; against 1.2's manifest every file differs, since the block was laid out again; the LEF differs only in its antenna figures, with outline, pins, pin order, layers and obstructions unchanged, and each difference is explained in run record "Release run 2.0" | `make handoff`; against 1.1's manifest the LEF is identical and the other differences are explained in run record "Release run 1.2" | `make handoff`; against 1.0's manifest only the GDS, the power report's commit line and the manifest's commit and record lines differ | `make handoff`; two builds of a9f4561 gave the same manifest (run record "Hand-off set built twice") |
+| Open | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); frames held for ten headers after some fades (known weaknesses 24 and 25); the fourth-miss branch outside the sign-off bench (known weakness 26); short bench cases that send nothing (known weakness 22); timing gains changed without a restart (known weakness 23); bench time over the command's guide (known weakness 7); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); short bench cases that send nothing (known weakness 22); timing gains changed without a restart (known weakness 23); bench time over the command's guide (known weakness 7); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs and first sent frames up to 0.47 sample off in 88 of 597 box runs (known weakness 2); short bench cases that send nothing (known weakness 22); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); TopMetal2's global density minimum left to the chip; the chip must balance its tree to the new mean before it takes the new models | nothing on `signoff/pending`; the pull-in target missed at 5 of 144 edge runs (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the pull-in target at the range edges missed (known weakness 2); TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; TopMetal2's global density minimum left to the chip | nothing on `signoff/pending`; the kit's density rules that the block's fill could not meet |
 
-The design is **signed off** at release 2.3. The RTL was frozen first at
+The design is **signed off** at release 2.4. The RTL was frozen first at
 119c36f, again at 5f40510 after a second review of the plan (design review
 S1 to S6), and a third time at 27b5e82 for release 2.0 after the review of
 its plan (design review A1 to A5). Release 1.1 replaced the kit filler's
@@ -114,7 +114,12 @@ until the symbol timing has settled over ten headers, and again after a
 header beyond a quarter sample, so that every sent body symbol lies within
 the plan's residual limit; its abstract is release 2.2's but for antenna
 figures, and a chip balanced to release 2.2's mean can take its models
-(integration guide, "Release 2.3").
+(integration guide, "Release 2.3"). Release 2.4 lets the symbol timing
+coast on the loop's integrated rate through missed headers, so that frames sent after a
+fade keep their symbols within that limit; its abstract is release 2.3's but
+for antenna figures, and its clock trees reach the registers later, so a
+chip balances its trees to release 2.4's means before it takes the models
+(integration guide, "Release 2.4").
 
 ## Documents
 
@@ -161,7 +166,7 @@ from `flow/ctr/pins.tsv`. `scripts/compare_lef.py --released OLD --new
 build/ctr/views/ctr_top.lef` compares a written abstract with a released one.
 
 To rebuild and sign off a release, run `make signoff`, `make release` and
-`make handoff` in a clean checkout of its commit (543d848 for 2.3, 4b0b4e1 for 2.2, d030a8b for 2.1, 1a560b4 for 2.0, 08af433
+`make handoff` in a clean checkout of its commit (ae10532 for 2.4, 543d848 for 2.3, 4b0b4e1 for 2.2, d030a8b for 2.1, 1a560b4 for 2.0, 08af433
 for 1.2, 88cacb7 for 1.1, a9f4561 for 1.0), for example `git checkout
 08af433` and then `make signoff`. Release 1.2 is built there as an ECO: its `make signoff`
 rebuilds release 1.1's routed database, applies the patches of its `eco/`
