@@ -84,4 +84,8 @@ Release run 2.3                                    91b24c8  finish   1.088   0.0
 Release run 2.3                                    91b24c8  fill     0.897   0.00    0.109   --        --   770,692
 Release run 2.3                                    91b24c8  signoff  1.016   0.00    0.083   --        0    770,692
 Coasting through fades                             a03c939  model    --      --      --      --        --   --
+Release run 2.4                                    a03c939  cts      1.059   0.00    0.100   --        --   757,623
+Release run 2.4                                    a03c939  finish   1.175   0.00    0.095   0         0    766,125
+Release run 2.4                                    a03c939  fill     1.045   0.00    0.095   --        --   766,125
+Release run 2.4                                    a03c939  signoff  1.134   0.00    0.077   --        0    766,125
 =================================================  =======  =======  ======  ======  ======  ========  ===  =========
