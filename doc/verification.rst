@@ -1475,7 +1475,10 @@ Acquisition and tracking
    pull-in miss"). Shown by the
    three expected failures of ``test_pull_in_no_slower_than_release_1_2`` in
    ``model/test_box.py`` (``--slow``) and by the ``long_range_*`` cases (run
-   record "Release 2.0 acquisition box").
+   record "Release 2.0 acquisition box"). On release 2.4's model all eight
+   expected failures of the two files still fail, and the other long model
+   tests pass (``pytest model --slow`` on the model of commit ae10532, 156
+   passed and 8 expected failures; run record "Release run 2.4").
 3. **Carrier estimate skipped beyond 5 ppm.** Closed in release 2.0. In
    release 1.2 the carrier estimate ran only when the first tracked peak lay
    within one position of the centre lane. Beyond about 5 ppm the header had
